@@ -1,0 +1,411 @@
+===================================
+Altair-CGT interface specification
+===================================
+
+This is what is seen at the ports of ``altair_cgt`` and ``cgt_lane``, and what software can set and
+read. The rules behind it are in the Altair-CGT specification. Cycle and edge numbers count
+``clk_smp`` rising edges from edge 0 of an input frame, the ``clk_d4`` edge that captures its beat 0.
+
+Top-level ports
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+     - function
+   * - ``in0_data`` .. ``in3_data``
+     - 96
+     - in
+     - ``clk_d4``
+     - four bins, bin 4j+i of beat j in [24i+23:24i], I upper
+   * - ``in0_sof`` .. ``in3_sof``
+     - 1
+     - in
+     - ``clk_d4``
+     - beat 0 of a frame
+   * - ``in0_valid`` .. ``in3_valid``
+     - 1
+     - in
+     - ``clk_d4``
+     - the beat counts
+   * - ``in0_type`` .. ``in3_type``
+     - 1
+     - in
+     - ``clk_d4``
+     - configuration beat
+   * - ``out0_data`` .. ``out3_data``
+     - 48
+     - out
+     - ``clk_d2``
+     - two bins, bin 2j+i of beat j in [24i+23:24i]
+   * - ``out0_sof`` .. ``out3_sof``
+     - 1
+     - out
+     - ``clk_d2``
+     - beat 0 of an output frame
+   * - ``out0_valid`` .. ``out3_valid``
+     - 1
+     - out
+     - ``clk_d2``
+     - the beat carries a frame
+   * - ``clk_smp``
+     - 1
+     - in
+     -
+     - 115 MHz sample clock
+   * - ``sync``
+     - 1
+     - in
+     - ``clk_smp``
+     - realigns the dividers and the frame origin
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - active-low reset, at least 16 ``clk_smp`` cycles
+   * - ``clk_d2_out``, ``clk_d4_out``
+     - 1
+     - out
+     -
+     - the divided clocks, for timing the beam ports
+   * - ``scan_clk``
+     - 1
+     - in
+     -
+     - scan shift clock, 50 MHz
+   * - ``scan_en``, ``test_mode``
+     - 1
+     - in
+     - static
+     - 0 in ``func``, 1 in ``shift``
+   * - ``scan_in``, ``scan_out``
+     - 10
+     - in, out
+     - ``scan_clk``
+     - chains 2l and 2l+1 are lane l's, 8 and 9 the top's
+
+Inputs change 1.5 to 13.3 ns after the ``clk_d4`` edge, outputs 0.8 to 9.89 ns after the ``clk_d2``
+edge (7.5 ns before the next), measured at the mean clock arrival at the registers, which is 5.1 ns
+after the clock pin. ``sync`` changes up to 3.75 ns after that arrival.
+
+Output frames
+=============
+
+``valid`` rises with ``sof`` on the output frame that carries the NCO's first input frame and then
+stays high. Beat 0 of an output frame is launched 536 cycles after the input beat with ``sof``. On
+port 0, bin 255 (``out0_data[47:24]`` of beat 127) carries the status word.
+
+Configuration beat
+==================
+
+A beat on ``in0`` with ``valid`` and ``type`` high. Its four bins become zero samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - values
+   * - [95:92]
+     - opcode
+     - 1 table write, 2 commit, 3 probe select, 4 status select
+   * - [91:90]
+     - lane
+     - 0 to 3 (table write, probe select)
+   * - [89]
+     - table
+     - 0 slot control, 1 frequency (table write)
+   * - [88]
+     - reserved
+     -
+   * - [87:80]
+     - address
+     - slot or subchannel (table write, probe select); select in [2:0] (status select)
+   * - [79:48]
+     - data
+     - table word (table write); frame number F in [63:48] (commit)
+   * - [47:16]
+     - reserved
+     -
+   * - [15:0]
+     - CRC
+     - CRC-16/CCITT, polynomial 0x1021, initial 0xFFFF, over [95:16] MSB first
+
+Tables
+======
+
+Each lane has two tables, each with two pages of 256 words. A table write goes to the spare page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - address
+     - bits
+     - field
+     - default (lane l)
+   * - slot control
+     - slot t
+     - [10]
+     - ``mute``: send a zero sample
+     - 1
+   * -
+     -
+     - [9:8]
+     - ``dest_port``
+     - l
+   * -
+     -
+     - [7:0]
+     - ``src_bin``
+     - t
+   * - frequency
+     - subchannel s
+     - [31:24]
+     - ``dest_bin``
+     - s
+   * -
+     -
+     - [23:0]
+     - increment, 2^-24 cycle a frame
+     - 0
+
+Bits [31:11] of a slot control word are stored and ignored.
+
+Status words
+============
+
+Shown in bin 255 of port 0, as the 24-bit sample (I in [23:12], Q in [11:0]). Each describes the
+input frame f that the output frame carries. Counters saturate and clear on reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - select
+     - bits
+     - field
+   * - 0 (default)
+     - [23]
+     - timer locked
+   * -
+     - [22]
+     - tables busy (fill, commit pending or copy)
+   * -
+     - [21]
+     - commit pending (accepted, NCO not yet flipped)
+   * -
+     - [20:16]
+     - zero
+   * -
+     - [15:0]
+     - frame number f
+   * - 1
+     - [23:0]
+     - rotator phase phi of the probed lane and subchannel in frame f (0 before any probe select)
+   * - 2
+     - [23:16]
+     - bad beats (CRC or opcode)
+   * -
+     - [15:8]
+     - configuration beats dropped on ports 1 to 3
+   * -
+     - [7:0]
+     - commits rejected
+   * - 3
+     - [23:16]
+     - table writes dropped while busy
+   * -
+     - [15:8]
+     - tag errors, all ports, while ``valid``
+   * -
+     - [7:0]
+     - space-stage collisions
+   * - 4
+     - [23:16]
+     - timer moves
+   * -
+     - [15:0]
+     - ``sof`` mismatches, four bits a lane, lane 0 in [3:0]
+   * - 5 to 7
+     - [23:0]
+     - zero
+
+The flags of select 0 are sampled while the output frame is read, so they may lag an event by up to
+three frames. The frame number and the probe phase are exact.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - two or more lanes name one port in one slot
+     - one write: unmuted before muted, then the lowest lane; one collision counted
+   * - two slots of one frame name one port and bin
+     - both write; the later slot's sample stays; a location that neither slot wrote reads as a tag error
+   * - an output location no slot wrote this frame
+     - zero sample, tag error counted (unless last written 256k frames earlier)
+   * - one source bin in several slots
+     - every slot gets the sample
+   * - table write while busy (fill, commit pending, copy)
+     - dropped, counted
+   * - table write when idle
+     - written to the spare page; the page in use is never written by a table write
+   * - commit with (F - N) mod 65536 outside 2 .. 32767
+     - rejected, counted
+   * - commit while a commit is pending or the tables are busy
+     - rejected, counted
+   * - configuration beat on ports 1 to 3
+     - dropped, counted, bins zero
+   * - configuration beat with a bad CRC or opcode
+     - dropped, counted as a bad beat
+   * - configuration beat before the timer is locked
+     - ignored, not counted
+   * - beat in the first cycle after reset, or before SYNC
+     - ignored
+   * - single port-0 ``sof`` at a new position
+     - counted as a mismatch; timer unchanged
+   * - port-0 ``sof`` at a new position, repeated a frame later
+     - timer moves at the repeat, frame number counts on, move counted
+   * - first port-0 ``sof`` after SYNC
+     - timer set at once, frame number 0
+
+Lane ports
+==========
+
+``cgt_lane`` is built once and placed four times. Its ports on the top's side are registered at both
+ends, and their timing below is the contract between the two levels. "Sampled at edge e" means that
+the receiving register captures the value at ``clk_smp`` edge e of input frame f.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - dir
+     - clock
+     - function
+   * - ``clk_smp``, ``clk_d4``
+     - 1
+     - in
+     -
+     - clock roots from the top (``scan_clk`` on both in ``shift``)
+   * - ``rst_smp_n``, ``rst_d4_n``
+     - 1
+     - in
+     - own clock
+     - synchronized resets, registered once in the lane with asynchronous assertion
+   * - ``in_data``, ``in_sof``, ``in_valid``, ``in_type``
+     - 96, 1, 1, 1
+     - in
+     - ``clk_d4``
+     - the beam input from the pins
+   * - ``beat_data``
+     - 96
+     - out
+     - ``clk_d4``
+     - the input register's data
+   * - ``beat_sof``, ``beat_config``, ``beat_valid``
+     - 1
+     - out
+     - ``clk_d4``
+     - valid and sof, valid and type, valid
+   * - ``frame_bin``
+     - 8
+     - in
+     - ``clk_smp``
+     - sampled as n mod 256 at edge n
+   * - ``frame_number``
+     - 16
+     - in
+     - ``clk_smp``
+     - f while ``frame_bin`` counts frame f
+   * - ``frame_run``
+     - 1
+     - in
+     - ``clk_smp``
+     - timer locked; sampled at edge 0 of frame f, the lane may run frame f
+   * - ``page_frequency``
+     - 1
+     - in
+     - ``clk_smp``
+     - sampled at edge 0 of frame f: frequency page for input frame f
+   * - ``page_slot``
+     - 1
+     - in
+     - ``clk_smp``
+     - sampled at edge 0 of frame f: slot control page for reading input frame f-1
+   * - ``frame_mismatch``
+     - 1
+     - out
+     - ``clk_smp``
+     - one-cycle pulse per ``sof`` mismatch while ``frame_run``
+   * - ``slot_data``
+     - 24
+     - out
+     - ``clk_smp``
+     - slot t of frame f, launched at edge 256 + t + 16
+   * - ``slot_bin``, ``slot_port``, ``slot_mute``, ``slot_tag``
+     - 8, 2, 1, 8
+     - out
+     - ``clk_smp``
+     - with ``slot_data``: dest_bin, dest_port, mute, f[7:0]
+   * - ``slot_valid``
+     - 1
+     - out
+     - ``clk_smp``
+     - the slot belongs to a frame that the NCO processed
+   * - ``table_write``
+     - 1
+     - in
+     - ``clk_d4``
+     - one-cycle write request
+   * - ``table_select``, ``table_page``, ``table_address``, ``table_data``
+     - 1, 1, 8, 32
+     - in
+     - ``clk_d4``
+     - with ``table_write``: 0 slot control or 1 frequency, page, address, word
+   * - ``table_copy``
+     - 1
+     - in
+     - ``clk_d4``
+     - one-cycle request: copy page not ``table_page`` into ``table_page``, both tables
+   * - ``table_busy``
+     - 1
+     - out
+     - ``clk_d4``
+     - reset fill or copy in progress (1 in reset)
+   * - ``probe_subchannel``
+     - 8
+     - in
+     - ``clk_d4``
+     - subchannel to probe, changes only on a probe select
+   * - ``probe_phase``
+     - 24
+     - out
+     - ``clk_smp``
+     - phi of the probed subchannel in frame f, launched at edge 256 + 32 and held for 256 cycles
+   * - ``lane_index``
+     - 2
+     - in
+     - static
+     - the lane's own port, for the default map
+   * - ``scan_en``, ``test_mode``
+     - 1
+     - in
+     - static
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - 2
+     - in, out
+     - ``scan_clk``
+     - the lane's two chains
+
+``slot_valid`` is low for every slot until the NCO's first frame has been read out of the input
+buffer. The lane leaves ``probe_phase`` at zero until its first frame.

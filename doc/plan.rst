@@ -1,0 +1,374 @@
+=====================================
+Altair-CGT specification
+=====================================
+
+Altair-CGT is the channel-group translator of a four-beam transparent payload processor. Each beam
+arrives from its analysis bank as a frame of 256 complex subchannel samples every 256 cycles of
+``clk_smp`` (115 MHz). Every input subchannel gets its own residual frequency correction from an NCO,
+and a time-space-time (TST) switch then places it in any bin of any output beam. Output beams leave
+two bins per ``clk_d2`` beat toward the synthesis banks.
+
+The block is built in IHP SG13G2 as four copies of one hardened lane partition, ``cgt_lane``
+(instances ``u_lane0`` to ``u_lane3``), under the top level ``altair_cgt``. The top holds the
+clocking, the frame timer, the configuration parser, the space stage, four output time stages and
+four packers. The ports, tables and status words are listed in the Altair-CGT interface
+specification. This document gives the rules behind them.
+
+Samples and beats
+=================
+
+A sample is 12-bit I and 12-bit Q in two's complement, packed as a 24-bit word with I in bits
+[23:12] and Q in bits [11:0]. An input beat carries four bins on ``clk_d4``. Bin 4j+i of a frame is in
+``data[24i+23:24i]`` of beat j, so a frame is 64 beats. An output beat carries two bins on
+``clk_d2``. Bin 2j+i of a frame is in ``data[24i+23:24i]`` of output beat j, so an output frame is
+128 beats.
+
+An input beat counts only while ``valid`` is high. A beat with ``valid`` low contributes four zero
+samples, and its ``sof`` and ``type`` are ignored. ``sof`` marks beat 0 of a frame. A valid beat with
+``type`` high is a configuration beat (see Configuration). Its four bins are replaced by zero samples
+on every port.
+
+Frame timing and latency
+========================
+
+All cycle numbers in this document count ``clk_smp`` rising edges. Edge 0 of input frame f is the
+``clk_d4`` edge at which the lanes' input registers capture beat 0 of that frame, so edge 256 of
+frame f is edge 0 of frame f+1. The frame timer at the top owns this count. Every stage takes its bin
+number, frame number and page selects from the timer, and no logic reads the divider registers.
+
+The pipeline runs at fixed offsets from edge 0, the same for every port, bin and map:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event for bin s, slot t of input frame f
+     - edge
+   * - input beat captured by the lane
+     - 4 * (s div 4)
+   * - input buffer written at {f mod 2, s}
+     - s + A
+   * - input buffer read for slot t
+     - 256 + t + A
+   * - slot t leaves the lane on ``slot_*``
+     - 256 + t + 16
+   * - output buffer written at {f mod 2, dest_bin}
+     - 256 + t + B
+   * - output buffer read for bin k
+     - 512 + k + B
+   * - output beat j launched by ``clk_d2``
+     - 512 + 2j + 24
+
+A and B are the lane's and the top's own pipeline depths (A at most 13, B at most 20). The edge at
+which a slot leaves the lane is fixed, because the lane and the top are built apart.
+
+A page is therefore read exactly 256 cycles after its write began, and the next write to it starts
+256 cycles after that. The latency from the ``clk_d4`` edge that captures an input beat with ``sof``
+to the ``clk_d2`` edge that launches the output beat with ``sof`` is exactly 536 cycles (two frames
+plus d = 24). The specification's limit is 544. The total is fixed, and the testbench measures it
+on every port.
+
+Clocks and dividers
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - use
+   * - ``clk_smp``
+     - port
+     - 8.695 ns
+     - sample path, frame timer
+   * - ``clk_d2``
+     - divider at the top
+     - 17.39 ns
+     - packers and output registers
+   * - ``clk_d4``
+     - divider at the top
+     - 34.78 ns
+     - lanes' input registers, configuration parser, table ports
+   * - ``scan_clk``
+     - port
+     - 20 ns
+     - every register in ``shift``
+
+The divider is a two-bit counter on ``clk_smp`` whose registers drive only the clock roots of
+``clk_d2`` and ``clk_d4``. Both divided clocks rise together every fourth edge, so each ``clk_d4``
+edge is also a ``clk_d2`` and a ``clk_smp`` edge. The divided clocks leave the block unchanged in
+phase on ``clk_d2_out`` and ``clk_d4_out``, taken from the roots after the test multiplexers.
+
+SYNC is sampled by a ``clk_smp`` register clocked at the balanced leaf arrival, like every other
+port register, and reaches the divider one cycle later as an ordinary timed path. If that register
+samples ``sync`` high at edge n after it was low, then from edge n+8 on ``clk_d4`` rises exactly at
+edges n+4m and ``clk_d2`` at edges n+2m. Between n and n+8 the divider only lengthens a high or low
+phase, never shortens one, so no divided-clock phase is shorter than two ``clk_smp`` cycles. A SYNC
+that finds the divider already in that phase changes nothing.
+
+The divided clocks are synchronous to ``clk_smp``. Every crossing between ``clk_smp``, ``clk_d2``
+and ``clk_d4`` is timed as an ordinary path of one ``clk_smp`` period: launch on one clock's edge,
+capture on the next ``clk_smp`` edge. There is no multicycle path and no clock group between them.
+The crossings are the lanes' input register to the serializer, the forwarded beat and ``sof`` into
+the frame timer, the timer's page selects and frame number into the table ports and parser, the
+probe select into the lanes, and the packers into the output registers.
+
+Resets
+======
+
+``rst_n`` is the block's only reset, asynchronous and active low. Its assertion clears every
+register at once. There is no reset of a single clock domain; every domain is reset together and
+leaves reset in this order:
+
+1. the divider, two ``clk_smp`` edges after ``rst_n`` rises,
+2. the ``clk_smp`` logic, two ``clk_smp`` edges later,
+3. the ``clk_d2`` logic, at the second ``clk_d2`` edge after that,
+4. the ``clk_d4`` side, including the lanes' input registers, at the second ``clk_d4`` edge after that.
+
+All domains have left reset within 40 ``clk_smp`` cycles of ``rst_n`` rising. The top synchronizes
+``rst_n`` once for each clock and gives each lane ``rst_smp_n`` and ``rst_d4_n``. A lane registers
+each once, with asynchronous assertion, so all four lanes leave reset on the same edge. In test
+mode every reset synchronizer is bypassed and ``rst_n`` drives the registers directly.
+
+The minimum length of ``rst_n`` low is 16 ``clk_smp`` cycles. Assertion is asynchronous, so the
+length only has to cover the registers' reset pulse width and the divider's stop, and 16 cycles
+leaves ``clk_d4`` at least two full periods to settle into its reset state. The SRAM contents are
+not cleared by reset; every table is refilled (see Table fill and page copy), and the buffers are
+read only after they have been written.
+
+After reset the divider runs at an arbitrary phase until the first SYNC. Until SYNC has realigned
+it, no input beat is accepted: the timer stays unlocked, configuration beats are ignored and
+not counted, and ``valid`` stays low on every output. A beat offered in the first cycle after reset
+ends is therefore ignored. Every ``rst_n`` must be followed by a SYNC before traffic, because the
+divider and the frame number restart with ``rst_n`` while the channelizer and the synthesis banks
+keep their own.
+
+Frame timer
+===========
+
+The timer counts bins (0 to 255) and a 16-bit frame number. It locks to ``sof`` on input port 0.
+
+- The first valid port-0 beat with ``sof`` after a SYNC sets the timer's position to that beat and
+  its frame number to 0 at once. This is the frame origin that the synthesis banks count from, so
+  frame parity agrees with theirs. It applies to a SYNC during traffic too.
+- While locked, a port-0 ``sof`` at a new position moves the timer only when it repeats at the same
+  position one frame later. The move starts a new frame at the repeated ``sof``, and the frame number
+  then counts on from the last frame started. Each move is counted in status. A single corrupted
+  ``sof`` therefore changes neither position nor count.
+- Each lane compares its own valid beats with the timer. A beat with ``sof`` at a beat other than
+  beat 0, or beat 0 without ``sof``, is a mismatch, counted per lane in status. Port 0 counts too.
+- The frame number wraps from 65535 to 0.
+
+A SYNC or a timer move during traffic may corrupt the frames in flight (at most two output frames).
+Output ``valid`` stays high across it.
+
+Start-up
+========
+
+1. After reset the table ports fill both pages of both tables in every lane (512 ``clk_d4`` cycles,
+   about eight frames). Status shows busy meanwhile.
+2. After SYNC the timer locks at the next port-0 ``sof``.
+3. The NCO starts at the first frame that begins with the timer locked and the fill ended. In that
+   first frame it takes every accumulator as zero, serving the bin that the frequency table names.
+4. The output ports raise ``valid`` with ``sof`` on the output frame that carries that first input
+   frame, and keep it high. Until a committed map routes traffic, the default map sends zero samples.
+   The status word, including the frame number, is readable from the first valid output frame.
+
+NCO and rotator
+===============
+
+The frequency table entry of subchannel s holds ``dest_bin`` (bits [31:24]) and a 24-bit increment
+(bits [23:0]) in units of 2^-24 cycle per frame. The phase accumulator entry holds ``last_bin`` (bits
+[31:24]), the destination bin that the entry last served, and the stored phase P (bits [23:0]).
+
+For subchannel s of input frame f, with f the timer's 16-bit frame number:
+
+1. Read (dest_bin, inc) from the frequency table page in use for frame f, and (last_bin, P) from the
+   accumulator. In the NCO's first frame take P = 0 and last_bin = dest_bin.
+2. The correction c is 2^23 (half a cycle) when the lowest bits of dest_bin and last_bin differ and
+   f is odd, else 0.
+3. The rotator phase is phi = (P + c) mod 2^24.
+4. Write back (dest_bin, (phi + inc) mod 2^24).
+5. Rotate the sample by phi.
+
+The old increment thus applies up to the frame before the flip, and the new one from the flip on.
+A 2x-oversampled synthesis bank advances bin k by k half cycles a frame, so the carrier phase seen at
+the output in frame f is phi_f + k_f * f / 2 (in cycles). With the rule above,
+phi_F = phi_(F-1) + inc_old + c_F, and c_F equals (k_old - k_new) * F / 2 modulo one cycle, so the
+carrier continues exactly where the old bin and increment would have taken it. For example, a
+subchannel in bin 4 with increment 0 and phase 0 is moved at frame 7 to bin 5 with increment 2^22.
+Frame 7 rotates by 0 + 2^23, and the bank adds 5 * 7 / 2 = 17.5 cycles, so the output phase is
+0.5 + 0.5 = 0 cycles modulo one, which is where bin 4 would have been (4 * 7 / 2 = 14). Frame 8
+rotates by 2^23 + 2^22.
+
+The sine and cosine ROM is a quarter wave of 1024 entries, generated by a committed script for the
+coefficient width W (``COEF_WIDTH``, 14):
+
+    Q[i] = round((2^(W-1) - 1) * sin(2 * pi * (i + 0.5) / 4096)),  i = 0 .. 1023
+
+rounded half away from zero. The rotator takes p = phi[23:12], quadrant q = p[11:10] and i = p[9:0]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - sin
+     - cos
+   * - 0
+     - Q[i]
+     - Q[1023-i]
+   * - 1
+     - Q[1023-i]
+     - -Q[i]
+   * - 2
+     - -Q[i]
+     - -Q[1023-i]
+   * - 3
+     - -Q[1023-i]
+     - Q[i]
+
+The rotated sample is
+
+    yI = sat(floor((xI*cos - xQ*sin + 2^(W-2)) / 2^(W-1)))
+    yQ = sat(floor((xI*sin + xQ*cos + 2^(W-2)) / 2^(W-1)))
+
+where sat limits to -2048 .. 2047. A zero increment and phase leave a sample within one LSB of
+itself, not exactly equal, because the table holds 2^(W-1) - 1 and a half-step phase offset.
+
+Switch
+======
+
+Input time stage
+----------------
+
+Each lane writes its rotated samples in bin order into the input buffer at {f mod 2, s}, with the
+sample's ``dest_bin`` in bits [31:24]. During frame f+1 it reads the slot control page in use in slot
+order. Slot t holds ``mute`` (bit 10), ``dest_port`` (bits [9:8]) and ``src_bin`` (bits [7:0]). It
+reads the input buffer at {f mod 2, src_bin} and sends the sample, its ``dest_bin``, ``dest_port``,
+``mute`` and the frame tag f[7:0] to the top. A muted slot sends a zero sample, so every slot writes
+its destination in every frame. One source bin may feed several slots.
+
+Space stage
+-----------
+
+The space stage passes each lane's slot to the output port that it names. When two or more lanes
+name one port in the same slot, exactly one write happens: an unmuted slot wins over a muted one,
+then the lowest lane wins. The other writes to that port in that slot are dropped, and the event is
+counted once as a collision in status.
+
+Output time stage
+-----------------
+
+Each port writes the winning sample with its tag at {tag mod 2, dest_bin}. Two slots of one frame
+that name the same port and bin both write it, and the later slot's sample stays. During frame f+2
+the buffer is read in bin order. A word whose tag is not f[7:0] is replaced by a zero sample and
+counted as a tag error. The count is kept only while the port's ``valid`` is high. The tag catches a
+location that the map leaves unwritten, unless it was last written a multiple of 256 frames earlier,
+so every committed map must still write every output location once a frame.
+
+Packer and status
+-----------------
+
+The packer pairs bins (2j, 2j+1) into output beat j on ``clk_d2``, with ``sof`` on beat 0. On port 0
+the status word replaces bin 255. The status select (default 0 after reset) chooses the word; the
+words are listed in the Altair-CGT interface specification. Each word describes the input frame f that
+the output frame carries: select 0 carries f itself, and select 1 carries the phase phi that the NCO
+applied to the probed subchannel in frame f. Counters are eight bits (four per lane for ``sof``
+mismatches), saturate, and clear only on reset.
+
+Configuration
+=============
+
+Configuration is in-band on input port 0. A valid configuration beat carries 96 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [95:92]
+     - opcode: 1 table write, 2 commit, 3 probe select, 4 status select
+   * - [91:90]
+     - lane
+   * - [89]
+     - table: 0 slot control, 1 frequency
+   * - [88]
+     - reserved
+   * - [87:80]
+     - address: slot, subchannel, or status select in [2:0]
+   * - [79:48]
+     - table data (32 bits); a commit's frame number F in [63:48]
+   * - [47:16]
+     - reserved
+   * - [15:0]
+     - CRC
+
+The CRC is CRC-16/CCITT (polynomial 0x1021, initial value 0xFFFF, no reflection, no final XOR) over
+bits [95:16], most significant bit first. Reserved bits are covered by the CRC and otherwise ignored.
+A beat with a wrong CRC or an unknown opcode is dropped and counted as a bad beat. A configuration
+beat on ports 1 to 3 is dropped and counted. Configuration beats are processed only while the timer
+is locked.
+
+Versions and commits
+--------------------
+
+The slot control memory and the frequency table each hold two pages. One is in use; the table port
+keeps the other, the spare, equal to it, so that a commit changes only the entries written since the
+last one.
+
+- A table write puts its data into the spare page of the named lane and table at the given address.
+- A commit names frame F. The NCO uses the new frequency page from input frame F, and the input time
+  stage uses the new slot control page when it reads frame F (during frame F+1). The space and output
+  stages follow the tags that the samples carry, so the whole map changes at input frame F.
+- With N the number of the frame in which the commit beat arrives, a commit is accepted when
+  (F - N) mod 65536 is between 2 and 32767. Otherwise F has passed or is too close, and the commit is
+  rejected and counted. The comparison is modular, so frame-number wrap needs no special case.
+- A commit while another is pending or while the tables are busy is rejected and counted.
+- From the first ``clk_d4`` beat of frame F+2 the table ports copy the page now in use into the spare
+  page, which takes 512 ``clk_d4`` cycles.
+
+The tables are busy from reset until the fill ends, and from an accepted commit until its copy ends
+(about ten frames after F). A table write that arrives while the tables are busy is dropped and
+counted, because the inputs have no flow control and the writes can't be stored. A controller must
+therefore wait for busy to clear in status before it writes. Port A of a table never writes a page
+that a ``clk_smp`` port reads, and the lane's RTL asserts this.
+
+Probe and status select
+-----------------------
+
+A probe select names a lane and a subchannel. From the next frame on, the status word of select 1
+carries that subchannel's rotator phase. A status select sets the status word shown in bin 255 of
+port 0, from the output frame after the one in which it arrives.
+
+Table fill and page copy
+------------------------
+
+After reset each table port writes both pages of both tables with the default map: slot t reads
+source t and sends it, muted, to the lane's own port (``lane_index``); source s keeps bin s with a
+zero increment. The slot control word is ``{mute = 1, dest_port = lane_index, src_bin = t}`` and the
+frequency word is ``{dest_bin = s, increment = 0}``. Page 0 is in use after reset.
+
+Scan and modes
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_smp``, ``clk_d2``, ``clk_d4``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` on every root
+
+Scan is full scan with mux-D flops (``sg13g2_sdfrbpq``): two chains in each lane and two at the top,
+so the top has ``scan_in[9:0]`` and ``scan_out[9:0]`` (chains 0 to 7 are the lanes', 2l and 2l+1 for
+lane l). In ``shift`` a multiplexer in front of each of the three clock roots selects ``scan_clk``.
+Reset synchronizers are bypassed in test mode, a chain that changes clock tree gets a lockup latch,
+and no chain ends on a synchronizer's first stage.
