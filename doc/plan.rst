@@ -372,3 +372,132 @@ so the top has ``scan_in[9:0]`` and ``scan_out[9:0]`` (chains 0 to 7 are the lan
 lane l). In ``shift`` a multiplexer in front of each of the three clock roots selects ``scan_clk``.
 Reset synchronizers are bypassed in test mode, a chain that changes clock tree gets a lockup latch,
 and no chain ends on a synchronizer's first stage.
+
+Floorplan
+=========
+
+The data flow fixes the floorplan. Each beam enters on the south edge under its own lane, the lanes
+hand their slots north to the switch, and the output beams return south to pins that sit between the
+lanes' input groups.
+
+Lane
+----
+
+The four SRAMs of a lane form a column along its east edge, each with its pin edge (the long bottom
+edge in R0) facing a channel of at least 40 um that holds the registers and hold buffers on its
+pins. The phase accumulator and frequency table sit at the south end near the NCO, the input buffer
+in the middle, and the slot control memory at the north end. The beam inputs and the two clock
+pins are on the south edge, the clocks at its middle. Every other port is on the north edge, grouped
+by interface.
+
+The first outline comes from the first estimate of area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+   * - three 512x32 macros, 685.49 x 219.77 um
+     - 451,950 um2
+   * - one 256x32 macro, 702.83 x 136.97 um
+     - 96,267 um2
+   * - standard cells, estimate
+     - 250,000 um2
+   * - total at 53%
+     - 1,506,000 um2
+
+A lane of 1.03 x 1.47 mm (1,514,100 um2) holds that at 52.7%, with 345 um beside the 685 um macro
+column for the NCO, rotator and serializer. The outline is derived again from the routed cell area
+of the first full pass, tree, repair and hold buffers included (review finding R13), and then frozen.
+
+Top
+---
+
+The lanes stand side by side along the south edge, lane 0 at the west, with 40 um channels between
+them and a 40 um strip east of lane 3. A 40 um strip of top-level rows runs under the lanes for port
+buffers and the clock trunk, and a band across the north holds the four output buffers and the top's
+logic. Each port's packer and output registers sit at the head of the channel east of its lane, so
+that port's wires run down that channel to its pins, and its output buffer sits in the band beside
+that channel. The parser, timer and space stage take the widest gap between buffers near the middle.
+The dividers and clock multiplexers sit by the clock pin in the middle of the south strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dimension
+     - derivation
+     - value
+   * - die width
+     - 4 x 1030 + 3 x 40 + 40
+     - 4280 um
+   * - die height
+     - 2.4:1
+     - 1783 um
+   * - north band
+     - 1783 - 1470 - 40
+     - 273 um
+   * - top area without lanes
+     - 4280 x 1783 - 4 x 1,514,100
+     - 1,575,000 um2
+   * - top cells and macros
+     - 190,000 + 4 x 150,650
+     - 792,600 um2 (50.3%)
+
+All 596 data pins are on the south edge, from the west in0, out0, in1, out1, then the clock, SYNC and
+reset group with the forwarded clocks, then in2, out2, in3, out3. Each beam group keeps the
+channelizer's order. Scan pins are on the north edge.
+
+Clock trees
+===========
+
+``clk_smp`` enters mid-south. The divider and the three test multiplexers sit beside the pin, and
+the ``clk_smp``, ``clk_d2`` and ``clk_d4`` trees branch from there and share one trunk along the
+south strip, which reaches each lane's clock pins at the middle of its south edge. Every clock
+reaches its registers 5.1 ns after its pin, within 0.25 ns, at both levels together. The chip
+balances its own tree to that figure, so the block's port timing counts from the mean arrival, and
+the roots are padded to reach it. ``scan_clk`` comes from the north edge and reaches its multiplexer
+later than ``clk_smp``, so the functional side of each multiplexer carries the padding.
+
+The divider registers drive only the roots of ``clk_d2`` and ``clk_d4`` and are left out of the
+skew groups, because they sit at the root, ahead of the tree, and exchange no data with a leaf
+register. The generated clocks are defined on the multiplexer outputs after the divider registers.
+
+Skew is at most 0.7 ns within a domain and 0.5 ns between domains at registers that exchange data,
+split as 0.3 ns inside a lane and 0.2 ns between the lanes' clock ports. Fast-corner hold from
+``clk_d4`` to ``clk_smp`` at the lanes' serializer registers is the known risk, because those
+registers capture on the same edge at which the input register launches, so the trees are balanced
+at those registers and the flat timing report lists that pair first.
+
+Timing budgets
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at the slow corner
+   * - 512x32 read, clock to DOUT
+     - 6.56 ns (6.9 ns derated) of 8.695 ns; DOUT goes straight into a register beside the macro
+   * - 256x32 read, clock to DOUT
+     - 5.25 ns
+   * - SRAM data-input hold
+     - 1.0 ns slow, 0.4 ns fast; hold buffers in front of the macro pins
+   * - beam inputs
+     - 1.5 to 13.3 ns after the mean ``clk_d4`` arrival
+   * - beam outputs
+     - 7.5 ns setup and 0.8 ns hold against the mean ``clk_d2`` arrival
+   * - ``sync``
+     - 3.75 ns after the mean ``clk_smp`` arrival, into a leaf register
+   * - ``rst_n``
+     - at most one ``clk_smp`` period to the synchronizers' reset pins
+   * - lane ports to and from the top
+     - registered at both ends, one ``clk_smp`` period shared between the two levels
+
+Power grid
+==========
+
+A lane has Metal1 rails, Metal5 horizontal straps that cross the SRAMs' Metal4 supply pins, and
+TopMetal1 vertical straps, which are its supply pins. The top adds Metal5 and TopMetal1 straps over
+its own rows and SRAMs, and a TopMetal2 grid over the whole die that joins the lanes' TopMetal1
+pins. Static IR drop is 3% a rail in all, shared as 1.5% inside a lane and 1.5% at the top, because
+the two drops add.
