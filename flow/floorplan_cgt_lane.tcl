@@ -1,0 +1,94 @@
+# Outline: three 512x32 SRAMs and one 256x32 (548,200 um2) and about 250,000 um2 of cells need
+# 1,506,000 um2 at 53%, which 1.03 x 1.47 mm holds; the core keeps a row and ten sites from the edge
+set lane_width [snap 1030 $site_width]
+set lane_height [snap 1470 $row_height]
+set margin_x [expr {10 * $site_width}]
+set margin_y $row_height
+make_outline [list 0 0 $lane_width $lane_height] \
+  [list $margin_x $margin_y [expr {$lane_width - $margin_x}] [expr {$lane_height - $margin_y}]]
+
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set core_bottom [microns [$core yMin]]
+set core_top [microns [$core yMax]]
+
+# SRAM column
+set phase_accumulator [find_unit u_phase_accumulator* $sram_masters]
+set frequency_table [find_unit u_frequency_table* $sram_masters]
+set input_buffer [find_unit u_input_buffer* $sram_masters]
+set slot_control [find_unit u_slot_control* $sram_masters]
+
+proc width_of {instance} {
+  return [microns [[$instance getMaster] getWidth]]
+}
+proc height_of {instance} {
+  return [microns [[$instance getMaster] getHeight]]
+}
+
+# The column stands against the east edge of the core.
+# The phase accumulator (MX) and frequency table (R0) face one channel that holds the NCO's
+# registers, the input buffer (MX) and slot control (R0) another that holds the input time stage.
+set east_rows 0.0
+set south_strip 170.0
+set nco_channel 100.0
+set middle_gap 60.0
+set slot_channel 100.0
+set column_east [expr {$core_right - $east_rows}]
+
+set y [snap [expr {$core_bottom + $south_strip}] $row_height]
+place_sram $phase_accumulator [expr {$column_east - [width_of $phase_accumulator]}] $y MX
+
+set y [snap [expr {$y + [height_of $phase_accumulator] + $nco_channel}] $row_height]
+place_sram $frequency_table [expr {$column_east - [width_of $frequency_table]}] $y R0
+
+set y [snap [expr {$y + [height_of $frequency_table] + $middle_gap}] $row_height]
+place_sram $input_buffer [expr {$column_east - [width_of $input_buffer]}] $y MX
+
+set y [snap [expr {$y + [height_of $input_buffer] + $slot_channel}] $row_height]
+place_sram $slot_control [expr {$column_east - [width_of $slot_control]}] $y R0
+
+set north_strip [expr {$core_top - $y - [height_of $slot_control]}]
+if {$north_strip < $macro_channel_min} {
+  error "north strip of [format %.1f $north_strip] um is under $macro_channel_min um"
+}
+
+# South pins: the beam input from the west, in_data bit 0 first, then sof, valid and type, under
+# the top's own pins; both clocks at the middle of the edge
+set pin_pitch_south 4.8
+set x [expr {40 * $track_pitch_x}]
+place_pin_row [ports_of {in_data in_sof in_valid in_type}] south $x $pin_pitch_south
+set middle [snap [expr {$lane_width / 2}] $track_pitch_x]
+place_pin_row {clk_smp clk_d4} south $middle [expr {20 * $track_pitch_x}]
+
+# North pins, grouped by interface, west to east
+set north_groups {
+  {beat_data beat_sof beat_config beat_valid}
+  {rst_smp_n rst_d4_n}
+  {scan_en test_mode scan_in scan_out}
+  {frame_bin frame_number frame_run frame_mismatch}
+  {page_frequency page_slot}
+  {probe_subchannel probe_phase}
+  {lane_index}
+  {table_write table_select table_page table_address table_data table_copy table_busy}
+  {slot_data slot_bin slot_port slot_mute slot_tag slot_valid}
+}
+set pin_pitch_north [expr {7 * $track_pitch_x}]
+set group_gap [expr {30 * $track_pitch_x}]
+set north_count 0
+foreach group $north_groups {
+  incr north_count [llength [ports_of $group]]
+}
+set north_span [expr {($north_count - 1) * $pin_pitch_north + ([llength $north_groups] - 1) * $group_gap}]
+set x [snap [expr {($lane_width - $north_span) / 2}] $track_pitch_x]
+foreach group $north_groups {
+  set x [place_pin_row [ports_of $group] north $x $pin_pitch_north]
+  set x [expr {$x - $pin_pitch_north + $group_gap}]
+}
+
+# Every port placed
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [$bterm getName] has no place"
+  }
+}
