@@ -1,0 +1,108 @@
+// Complex rotator on clk_smp. The sample waits in a delay line until its sine and
+// cosine arrive, then yI = xI*cos - xQ*sin and yQ = xI*sin + xQ*cos are formed in two
+// multiplier stages that split each sample component into its upper and lower six
+// bits. The sums are rounded by floor((y + 2^(W-2)) / 2^(W-1)) and saturated to 12 bits.
+module cgt_rotator #(
+  parameter int COEF_WIDTH = 14,
+  parameter int SAMPLE_DELAY = 6
+) (
+  input  logic                  clk,
+  input  logic [23:0]           sample,
+  input  logic [COEF_WIDTH-2:0] sine_magnitude,
+  input  logic [COEF_WIDTH-2:0] cosine_magnitude,
+  input  logic                  sine_negative,
+  input  logic                  cosine_negative,
+  input  logic [7:0]            destination,
+  output logic [23:0]           rotated,
+  output logic [7:0]            rotated_destination
+);
+
+  localparam int HIGH_WIDTH = COEF_WIDTH + 7;
+  localparam int LOW_WIDTH = COEF_WIDTH + 8;
+  localparam int SUM_WIDTH = COEF_WIDTH + 13;
+  localparam logic signed [SUM_WIDTH-1:0] ROUNDING = SUM_WIDTH'(1) <<< (COEF_WIDTH - 2);
+
+  logic [23:0]                   sample_delay [SAMPLE_DELAY];
+  logic signed [COEF_WIDTH-1:0]  sine_positive;
+  logic signed [COEF_WIDTH-1:0]  cosine_positive;
+  logic signed [COEF_WIDTH-1:0]  sine;
+  logic signed [COEF_WIDTH-1:0]  cosine;
+  logic [23:0]                   operand;
+  logic [7:0]                    operand_destination;
+  logic signed [5:0]             i_high;
+  logic signed [5:0]             q_high;
+  logic signed [6:0]             i_low;
+  logic signed [6:0]             q_low;
+  logic signed [HIGH_WIDTH-1:0]  i_high_sum;
+  logic signed [LOW_WIDTH-1:0]   i_low_sum;
+  logic signed [HIGH_WIDTH-1:0]  q_high_sum;
+  logic signed [LOW_WIDTH-1:0]   q_low_sum;
+  logic [7:0]                    partial_destination;
+  logic signed [SUM_WIDTH-1:0]   i_total;
+  logic signed [SUM_WIDTH-1:0]   q_total;
+  logic signed [13:0]            i_rounded;
+  logic signed [13:0]            q_rounded;
+  logic [7:0]                    rounded_destination;
+
+  // Sample alignment with the coefficients
+  always_ff @(posedge clk) begin
+    sample_delay[0] <= sample;
+    for (int stage = 1; stage < SAMPLE_DELAY; stage++) begin
+      sample_delay[stage] <= sample_delay[stage-1];
+    end
+  end
+
+  // Signed coefficients
+  assign sine_positive = $signed({1'b0, sine_magnitude});
+  assign cosine_positive = $signed({1'b0, cosine_magnitude});
+
+  always_ff @(posedge clk) begin
+    sine <= sine_negative ? -sine_positive : sine_positive;
+    cosine <= cosine_negative ? -cosine_positive : cosine_positive;
+    operand <= sample_delay[SAMPLE_DELAY-1];
+    operand_destination <= destination;
+  end
+
+  // Multiplier stage 1, upper and lower six bits of each component
+  assign i_high = $signed(operand[23:18]);
+  assign i_low = $signed({1'b0, operand[17:12]});
+  assign q_high = $signed(operand[11:6]);
+  assign q_low = $signed({1'b0, operand[5:0]});
+
+  always_ff @(posedge clk) begin
+    i_high_sum <= i_high * cosine - q_high * sine;
+    i_low_sum <= i_low * cosine - q_low * sine;
+    q_high_sum <= i_high * sine + q_high * cosine;
+    q_low_sum <= i_low * sine + q_low * cosine;
+    partial_destination <= operand_destination;
+  end
+
+  // Multiplier stage 2, sum and round
+  assign i_total = (SUM_WIDTH'(i_high_sum) <<< 6) + SUM_WIDTH'(i_low_sum) + ROUNDING;
+  assign q_total = (SUM_WIDTH'(q_high_sum) <<< 6) + SUM_WIDTH'(q_low_sum) + ROUNDING;
+
+  always_ff @(posedge clk) begin
+    i_rounded <= 14'(i_total >>> (COEF_WIDTH - 1));
+    q_rounded <= 14'(q_total >>> (COEF_WIDTH - 1));
+    rounded_destination <= partial_destination;
+  end
+
+  // Saturation to 12 bits
+  function automatic logic [11:0] saturate(input logic signed [13:0] value);
+    logic [11:0] limited;
+    if (value > 14'sd2047) begin
+      limited = 12'h7ff;
+    end else if (value < -14'sd2048) begin
+      limited = 12'h800;
+    end else begin
+      limited = value[11:0];
+    end
+    return limited;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    rotated <= {saturate(i_rounded), saturate(q_rounded)};
+    rotated_destination <= rounded_destination;
+  end
+
+endmodule
