@@ -1,0 +1,378 @@
+// Lane partition: one beam's input register, serializer, NCO, rotator, input time
+// stage and table port, with its four SRAMs. Every clk_smp stage runs at a fixed
+// offset from the frame timer's bin count, so bin s is written into the input
+// buffer at edge s+13 and slot t leaves at edge 256+t+16 of the next frame.
+module cgt_lane #(
+  parameter int COEF_WIDTH = 14
+) (
+  input  logic        clk_smp,
+  input  logic        clk_d4,
+  input  logic        rst_smp_n,
+  input  logic        rst_d4_n,
+  input  logic [95:0] in_data,
+  input  logic        in_sof,
+  input  logic        in_valid,
+  input  logic        in_type,
+  output logic [95:0] beat_data,
+  output logic        beat_sof,
+  output logic        beat_config,
+  output logic        beat_valid,
+  input  logic [7:0]  frame_bin,
+  // Only the low byte of the frame number is used in the lane
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0] frame_number,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        frame_run,
+  input  logic        page_frequency,
+  input  logic        page_slot,
+  output logic        frame_mismatch,
+  output logic [23:0] slot_data,
+  output logic [7:0]  slot_bin,
+  output logic [1:0]  slot_port,
+  output logic        slot_mute,
+  output logic [7:0]  slot_tag,
+  output logic        slot_valid,
+  input  logic        table_write,
+  input  logic        table_select,
+  input  logic        table_page,
+  input  logic [7:0]  table_address,
+  input  logic [31:0] table_data,
+  input  logic        table_copy,
+  output logic        table_busy,
+  input  logic [7:0]  probe_subchannel,
+  output logic [23:0] probe_phase,
+  input  logic [1:0]  lane_index,
+  // Scan chains are stitched after synthesis
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        scan_en,
+  input  logic [1:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        test_mode,
+  output logic [1:0]  scan_out
+);
+
+  logic        reset_smp_n;
+  logic        reset_d4_n;
+  logic [7:0]  bin;
+  logic        frame_page_frequency;
+  logic        frame_page_slot;
+  logic [7:0]  frame_tag;
+  logic        frame_locked;
+  logic        frame_go;
+  logic        fill_done;
+  logic [23:0] sample;
+  logic                  frequency_page_in_use;
+  logic                  frequency_reading;
+  logic [23:0]           phase;
+  logic [COEF_WIDTH-2:0] sine_magnitude;
+  logic [COEF_WIDTH-2:0] cosine_magnitude;
+  logic                  sine_negative;
+  logic                  cosine_negative;
+  logic [7:0]            destination;
+  logic [23:0] rotated;
+  logic [7:0]  rotated_destination;
+  logic        control_page_in_use;
+  logic        control_reading;
+
+  // SRAM ports
+  logic        buffer_write_enable;
+  logic [8:0]  buffer_write_address;
+  logic [31:0] buffer_write_data;
+  logic        buffer_read_enable;
+  logic [8:0]  buffer_read_address;
+  logic [31:0] buffer_read_data;
+  logic        control_a_enable;
+  logic        control_a_write;
+  logic [8:0]  control_a_address;
+  logic [31:0] control_a_write_data;
+  logic [31:0] control_a_read_data;
+  logic        control_b_enable;
+  logic [8:0]  control_b_address;
+  logic [31:0] control_b_read_data;
+  logic        frequency_a_enable;
+  logic        frequency_a_write;
+  logic [8:0]  frequency_a_address;
+  logic [31:0] frequency_a_write_data;
+  logic [31:0] frequency_a_read_data;
+  logic        frequency_b_enable;
+  logic [8:0]  frequency_b_address;
+  logic [31:0] frequency_b_read_data;
+  logic        accumulator_write_enable;
+  logic [7:0]  accumulator_write_address;
+  logic [31:0] accumulator_write_data;
+  logic        accumulator_read_enable;
+  logic [7:0]  accumulator_read_address;
+  logic [31:0] accumulator_read_data;
+
+  // Read ports that are never used, and stored bits that are never read: bits [31:11]
+  // of a slot control word and last_bin[7:1] of an accumulator word
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] buffer_a_read_data;
+  logic [31:0] accumulator_a_read_data;
+  logic [31:0] control_b_read_unused;
+  logic [31:0] accumulator_read_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign control_b_read_unused = control_b_read_data;
+  assign accumulator_read_unused = accumulator_read_data;
+
+  // Resets
+  cgt_lane_reset u_reset_smp (
+    .clk         (clk_smp),
+    .reset_in_n  (rst_smp_n),
+    .test_mode   (test_mode),
+    .reset_out_n (reset_smp_n)
+  );
+
+  cgt_lane_reset u_reset_d4 (
+    .clk         (clk_d4),
+    .reset_in_n  (rst_d4_n),
+    .test_mode   (test_mode),
+    .reset_out_n (reset_d4_n)
+  );
+
+  assign scan_out = 2'b00;
+
+  // Timer inputs. Frame state is sampled at edge 0 of each frame; fill_done crosses
+  // from clk_d4 as a one-period path and is static once set.
+  always_ff @(posedge clk_smp or negedge reset_smp_n) begin
+    if (!reset_smp_n) begin
+      bin <= 8'd0;
+      frame_page_frequency <= 1'b0;
+      frame_page_slot <= 1'b0;
+      frame_tag <= 8'd0;
+      frame_locked <= 1'b0;
+      frame_go <= 1'b0;
+    end else begin
+      bin <= frame_bin;
+      if (frame_bin == 8'd0) begin
+        frame_page_frequency <= page_frequency;
+        frame_page_slot <= page_slot;
+        frame_tag <= frame_number[7:0];
+        frame_locked <= frame_run;
+        frame_go <= frame_run & fill_done;
+      end
+    end
+  end
+
+  // Beam input
+  cgt_input_register u_input_register (
+    .clk         (clk_d4),
+    .reset_n     (reset_d4_n),
+    .in_data     (in_data),
+    .in_sof      (in_sof),
+    .in_valid    (in_valid),
+    .in_type     (in_type),
+    .beat_data   (beat_data),
+    .beat_sof    (beat_sof),
+    .beat_config (beat_config),
+    .beat_valid  (beat_valid)
+  );
+
+  cgt_serializer u_serializer (
+    .clk         (clk_smp),
+    .reset_n     (reset_smp_n),
+    .beat_phase  (bin[1:0]),
+    .beat_data   (beat_data),
+    .beat_valid  (beat_valid),
+    .beat_config (beat_config),
+    .sample      (sample)
+  );
+
+  cgt_sof_compare u_sof_compare (
+    .clk            (clk_smp),
+    .reset_n        (reset_smp_n),
+    .bin            (bin),
+    .frame_locked   (frame_locked),
+    .beat_valid     (beat_valid),
+    .beat_sof       (beat_sof),
+    .frame_mismatch (frame_mismatch)
+  );
+
+  // Phase and rotation
+  cgt_nco #(
+    .COEF_WIDTH (COEF_WIDTH)
+  ) u_nco (
+    .clk                       (clk_smp),
+    .reset_n                   (reset_smp_n),
+    .bin                       (bin),
+    .frame_page                (frame_page_frequency),
+    .frame_go                  (frame_go),
+    .frame_odd                 (frame_tag[0]),
+    .page_in_use               (frequency_page_in_use),
+    .reading                   (frequency_reading),
+    .frequency_read_enable     (frequency_b_enable),
+    .frequency_read_address    (frequency_b_address),
+    .frequency_read_data       (frequency_b_read_data),
+    .accumulator_read_enable   (accumulator_read_enable),
+    .accumulator_read_address  (accumulator_read_address),
+    .accumulator_read_data     (accumulator_read_data[24:0]),
+    .accumulator_write_enable  (accumulator_write_enable),
+    .accumulator_write_address (accumulator_write_address),
+    .accumulator_write_data    (accumulator_write_data),
+    .phase                     (phase),
+    .sine_magnitude            (sine_magnitude),
+    .cosine_magnitude          (cosine_magnitude),
+    .sine_negative             (sine_negative),
+    .cosine_negative           (cosine_negative),
+    .destination               (destination)
+  );
+
+  // The sample leaves the serializer at edge s+2 and meets its coefficients at s+9
+  cgt_rotator #(
+    .COEF_WIDTH   (COEF_WIDTH),
+    .SAMPLE_DELAY (6)
+  ) u_rotator (
+    .clk                 (clk_smp),
+    .sample              (sample),
+    .sine_magnitude      (sine_magnitude),
+    .cosine_magnitude    (cosine_magnitude),
+    .sine_negative       (sine_negative),
+    .cosine_negative     (cosine_negative),
+    .destination         (destination),
+    .rotated             (rotated),
+    .rotated_destination (rotated_destination)
+  );
+
+  cgt_probe u_probe (
+    .clk              (clk_smp),
+    .reset_n          (reset_smp_n),
+    .clk_d4           (clk_d4),
+    .reset_d4_n       (reset_d4_n),
+    .probe_subchannel (probe_subchannel),
+    .bin              (bin),
+    .phase            (phase),
+    .phase_subchannel (accumulator_write_address),
+    .phase_valid      (accumulator_write_enable),
+    .probe_phase      (probe_phase)
+  );
+
+  // Switch input side
+  cgt_input_time_stage u_input_time_stage (
+    .clk                  (clk_smp),
+    .reset_n              (reset_smp_n),
+    .bin                  (bin),
+    .frame_page_slot      (frame_page_slot),
+    .frame_go             (frame_go),
+    .frame_tag            (frame_tag),
+    .rotated              (rotated),
+    .rotated_destination  (rotated_destination),
+    .page_in_use          (control_page_in_use),
+    .reading              (control_reading),
+    .buffer_write_enable  (buffer_write_enable),
+    .buffer_write_address (buffer_write_address),
+    .buffer_write_data    (buffer_write_data),
+    .buffer_read_enable   (buffer_read_enable),
+    .buffer_read_address  (buffer_read_address),
+    .buffer_read_data     (buffer_read_data),
+    .control_read_enable  (control_b_enable),
+    .control_read_address (control_b_address),
+    .control_read_data    (control_b_read_data[10:0]),
+    .slot_data            (slot_data),
+    .slot_bin             (slot_bin),
+    .slot_port            (slot_port),
+    .slot_mute            (slot_mute),
+    .slot_tag             (slot_tag),
+    .slot_valid           (slot_valid)
+  );
+
+  // Table port
+  cgt_table_port u_table_port (
+    .clk                  (clk_d4),
+    .reset_n              (reset_d4_n),
+    .lane_index           (lane_index),
+    .table_write          (table_write),
+    .table_select         (table_select),
+    .table_page           (table_page),
+    .table_address        (table_address),
+    .table_data           (table_data),
+    .table_copy           (table_copy),
+    .table_busy           (table_busy),
+    .fill_done            (fill_done),
+    .control_enable       (control_a_enable),
+    .control_write        (control_a_write),
+    .control_address      (control_a_address),
+    .control_write_data   (control_a_write_data),
+    .control_read_data    (control_a_read_data),
+    .frequency_enable     (frequency_a_enable),
+    .frequency_write      (frequency_a_write),
+    .frequency_address    (frequency_a_address),
+    .frequency_write_data (frequency_a_write_data),
+    .frequency_read_data  (frequency_a_read_data)
+  );
+
+  // Memories
+  cgt_sram_2p_512x32 u_input_buffer (
+    .a_clk        (clk_smp),
+    .a_enable     (buffer_write_enable),
+    .a_write      (1'b1),
+    .a_address    (buffer_write_address),
+    .a_write_data (buffer_write_data),
+    .a_read_data  (buffer_a_read_data),
+    .b_clk        (clk_smp),
+    .b_enable     (buffer_read_enable),
+    .b_write      (1'b0),
+    .b_address    (buffer_read_address),
+    .b_write_data (32'd0),
+    .b_read_data  (buffer_read_data)
+  );
+
+  cgt_sram_2p_512x32 u_slot_control (
+    .a_clk        (clk_d4),
+    .a_enable     (control_a_enable),
+    .a_write      (control_a_write),
+    .a_address    (control_a_address),
+    .a_write_data (control_a_write_data),
+    .a_read_data  (control_a_read_data),
+    .b_clk        (clk_smp),
+    .b_enable     (control_b_enable),
+    .b_write      (1'b0),
+    .b_address    (control_b_address),
+    .b_write_data (32'd0),
+    .b_read_data  (control_b_read_data)
+  );
+
+  cgt_sram_2p_512x32 u_frequency_table (
+    .a_clk        (clk_d4),
+    .a_enable     (frequency_a_enable),
+    .a_write      (frequency_a_write),
+    .a_address    (frequency_a_address),
+    .a_write_data (frequency_a_write_data),
+    .a_read_data  (frequency_a_read_data),
+    .b_clk        (clk_smp),
+    .b_enable     (frequency_b_enable),
+    .b_write      (1'b0),
+    .b_address    (frequency_b_address),
+    .b_write_data (32'd0),
+    .b_read_data  (frequency_b_read_data)
+  );
+
+  cgt_sram_2p_256x32 u_phase_accumulator (
+    .a_clk        (clk_smp),
+    .a_enable     (accumulator_write_enable),
+    .a_write      (1'b1),
+    .a_address    (accumulator_write_address),
+    .a_write_data (accumulator_write_data),
+    .a_read_data  (accumulator_a_read_data),
+    .b_clk        (clk_smp),
+    .b_enable     (accumulator_read_enable),
+    .b_write      (1'b0),
+    .b_address    (accumulator_read_address),
+    .b_write_data (32'd0),
+    .b_read_data  (accumulator_read_data)
+  );
+
+  // Port A of a table never writes the page that its clk_smp reader uses
+  frequency_page_check : assert property (
+    @(posedge clk_d4)
+    (frequency_a_enable && frequency_a_write && frequency_reading)
+      |-> (frequency_a_address[8] != frequency_page_in_use)
+  ) else $error("frequency table port A wrote page %0d while it is in use", frequency_a_address[8]);
+
+  slot_control_page_check : assert property (
+    @(posedge clk_d4)
+    (control_a_enable && control_a_write && control_reading)
+      |-> (control_a_address[8] != control_page_in_use)
+  ) else $error("slot control port A wrote page %0d while it is in use", control_a_address[8]);
+
+endmodule

@@ -1,0 +1,52 @@
+// Probe of one subchannel's rotator phase
+module cgt_probe (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        clk_d4,
+  input  logic        reset_d4_n,
+  input  logic [7:0]  probe_subchannel,
+  input  logic [7:0]  bin,
+  input  logic [23:0] phase,
+  input  logic [7:0]  phase_subchannel,
+  input  logic        phase_valid,
+  output logic [23:0] probe_phase
+);
+
+  // Phase of bin s is held after edge s+7; the frame's last is taken at edge 264
+  // and launched at edge 288
+  localparam logic [7:0] HOLD_LEAD = 8'd7;
+  localparam logic [7:0] LAUNCH_LEAD = 8'd31;
+
+  logic [7:0]  probe_select;
+  logic [23:0] captured_phase;
+  logic [23:0] held_phase;
+
+  always_ff @(posedge clk_d4 or negedge reset_d4_n) begin
+    if (!reset_d4_n) begin
+      probe_select <= 8'd0;
+    end else begin
+      probe_select <= probe_subchannel;
+    end
+  end
+
+  // Capture, hold for the frame, launch. The hold stage is needed because the next
+  // frame's capture of a low subchannel comes before this frame's launch.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      captured_phase <= 24'd0;
+      held_phase <= 24'd0;
+      probe_phase <= 24'd0;
+    end else begin
+      if (phase_valid && phase_subchannel == probe_select) begin
+        captured_phase <= phase;
+      end
+      if (bin == HOLD_LEAD) begin
+        held_phase <= captured_phase;
+      end
+      if (bin == LAUNCH_LEAD) begin
+        probe_phase <= held_phase;
+      end
+    end
+  end
+
+endmodule
