@@ -1,0 +1,249 @@
+// Configuration parser on clk_d4. Lane 0's configuration beats are registered, checked
+// against their CRC one beat later and turned into table writes to the spare page,
+// commits, probe selects and status selects. A commit stays pending until the timer flips
+// the frequency page, and from the first beat of frame F+2 the lanes copy the page in use
+// into the spare page. Table writes are dropped from the commit until that copy ends.
+module cgt_config_parser (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [95:0] beat_data,
+  input  logic [3:0]  beat_config,
+  input  logic        locked,
+  input  logic [1:0]  frame_number_low,
+  input  logic [15:0] arrival_frame,
+  input  logic        page_frequency,
+  input  logic [3:0]  table_busy,
+  output logic [3:0]  table_write,
+  output logic        table_select,
+  output logic        table_page,
+  output logic [7:0]  table_address,
+  output logic [31:0] table_data,
+  output logic        table_copy,
+  output logic [7:0]  probe_subchannel,
+  output logic [1:0]  probe_lane,
+  output logic        probe_selected,
+  output logic [2:0]  status_select,
+  output logic        busy,
+  output logic        commit_pending,
+  output logic [15:0] commit_frame,
+  output logic [7:0]  bad_beats,
+  output logic [7:0]  dropped_beats,
+  output logic [7:0]  rejected_commits,
+  output logic [7:0]  dropped_writes
+);
+
+  localparam logic [3:0] OPCODE_WRITE = 4'd1;
+  localparam logic [3:0] OPCODE_COMMIT = 4'd2;
+  localparam logic [3:0] OPCODE_PROBE = 4'd3;
+  localparam logic [3:0] OPCODE_STATUS = 4'd4;
+
+  typedef enum logic [2:0] {
+    COMMIT_IDLE,
+    COMMIT_PENDING,
+    COMMIT_FLIPPED,
+    COMMIT_COPY_WAIT,
+    COMMIT_COPYING
+  } commit_state_t;
+
+  commit_state_t commit_state;
+
+  logic        config_beat;
+  logic [95:0] beat;
+  logic [2:0]  foreign_config;
+  logic [3:0]  busy_lanes;
+  logic [15:0] crc;
+  logic        beat_good;
+  logic [3:0]  opcode;
+  logic        is_write;
+  logic        is_commit;
+  logic        is_probe;
+  logic        is_status;
+  logic        bad_beat;
+  logic        write_dropped;
+  logic [15:0] commit_distance;
+  logic        commit_in_range;
+  logic        commit_accept;
+  logic        commit_reject;
+  logic        page_in_use;
+  logic        page_flipped;
+  logic        copy_frame;
+  logic [1:0]  foreign_count;
+
+  // CRC-16/CCITT, MSB first
+  function automatic logic [15:0] crc16(input logic [79:0] bits);
+    logic [15:0] value;
+    value = 16'hFFFF;
+    for (int index = 79; index >= 0; index--) begin
+      value = {value[14:0], 1'b0} ^ ((value[15] ^ bits[index]) ? 16'h1021 : 16'h0000);
+    end
+    return value;
+  endfunction
+
+  // Beat register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_beat <= 1'b0;
+      foreign_config <= 3'd0;
+      busy_lanes <= 4'd0;
+    end else begin
+      config_beat <= locked & beat_config[0];
+      foreign_config <= locked ? beat_config[3:1] : 3'd0;
+      busy_lanes <= table_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_config[0]) begin
+      beat <= beat_data;
+    end
+  end
+
+  // Decode
+  assign crc = crc16(beat[95:16]);
+  assign opcode = beat[95:92];
+  assign beat_good = crc == beat[15:0];
+  assign is_write = beat_good & (opcode == OPCODE_WRITE);
+  assign is_commit = beat_good & (opcode == OPCODE_COMMIT);
+  assign is_probe = beat_good & (opcode == OPCODE_PROBE);
+  assign is_status = beat_good & (opcode == OPCODE_STATUS);
+  assign bad_beat = config_beat & ~(is_write | is_commit | is_probe | is_status);
+
+  assign busy = (|busy_lanes) | (commit_state != COMMIT_IDLE);
+
+  assign write_dropped = config_beat & is_write & busy;
+
+  // F - N taken modulo 2^16, so a wrapped frame number needs no special case
+  assign commit_distance = beat[63:48] - arrival_frame;
+  assign commit_in_range = ~commit_distance[15] & (commit_distance > 16'd1);
+  assign commit_accept = config_beat & is_commit & ~busy & commit_in_range;
+  assign commit_reject = config_beat & is_commit & ~commit_accept;
+
+  // Table writes to the spare page
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_write <= 4'd0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        table_write[lane] <= config_beat & is_write & ~busy & (beat[91:90] == lane[1:0]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (config_beat & is_write & ~busy) begin
+      table_select <= beat[89];
+      table_address <= beat[87:80];
+      table_data <= beat[79:48];
+    end
+  end
+
+  // Probe and status select
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      probe_subchannel <= 8'd0;
+      probe_lane <= 2'd0;
+      probe_selected <= 1'b0;
+      status_select <= 3'd0;
+    end else if (config_beat) begin
+      if (is_probe) begin
+        probe_subchannel <= beat[87:80];
+        probe_lane <= beat[91:90];
+        probe_selected <= 1'b1;
+      end
+      if (is_status) begin
+        status_select <= beat[82:80];
+      end
+    end
+  end
+
+  // Spare page follows the frequency page, and a change of it is the commit's flip
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_in_use <= 1'b0;
+    end else begin
+      page_in_use <= page_frequency;
+    end
+  end
+
+  assign table_page = ~page_in_use;
+  assign page_flipped = page_frequency != page_in_use;
+
+  // Frame F+2 from the low frame-number bits, counted from the flip in frame F
+  assign copy_frame = frame_number_low == (commit_frame[1:0] + 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (commit_accept) begin
+      commit_frame <= beat[63:48];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_state <= COMMIT_IDLE;
+      table_copy <= 1'b0;
+    end else begin
+      table_copy <= 1'b0;
+      case (commit_state)
+        COMMIT_IDLE: begin
+          if (commit_accept) begin
+            commit_state <= COMMIT_PENDING;
+          end
+        end
+        COMMIT_PENDING: begin
+          if (page_flipped) begin
+            commit_state <= COMMIT_FLIPPED;
+          end
+        end
+        COMMIT_FLIPPED: begin
+          if (copy_frame) begin
+            commit_state <= COMMIT_COPY_WAIT;
+            table_copy <= 1'b1;
+          end
+        end
+        COMMIT_COPY_WAIT: begin
+          if (|busy_lanes) begin
+            commit_state <= COMMIT_COPYING;
+          end
+        end
+        COMMIT_COPYING: begin
+          if (~|busy_lanes) begin
+            commit_state <= COMMIT_IDLE;
+          end
+        end
+        default: begin
+          commit_state <= COMMIT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign commit_pending = commit_state == COMMIT_PENDING;
+
+  // Saturating event counters
+  assign foreign_count = {1'b0, foreign_config[0]} + {1'b0, foreign_config[1]} + {1'b0, foreign_config[2]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bad_beats <= 8'd0;
+      dropped_beats <= 8'd0;
+      rejected_commits <= 8'd0;
+      dropped_writes <= 8'd0;
+    end else begin
+      if (bad_beat & (bad_beats != 8'hFF)) begin
+        bad_beats <= bad_beats + 8'd1;
+      end
+      if ({1'b0, dropped_beats} + {7'd0, foreign_count} > 9'd255) begin
+        dropped_beats <= 8'hFF;
+      end else begin
+        dropped_beats <= dropped_beats + {6'd0, foreign_count};
+      end
+      if (commit_reject & (rejected_commits != 8'hFF)) begin
+        rejected_commits <= rejected_commits + 8'd1;
+      end
+      if (write_dropped & (dropped_writes != 8'hFF)) begin
+        dropped_writes <= dropped_writes + 8'd1;
+      end
+    end
+  end
+
+endmodule
