@@ -75,7 +75,7 @@ proc place_sram {instance x y orientation} {
 proc find_unit {pattern masters} {
   set found {}
   foreach instance [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [$instance getName]] && [lsearch $masters [[$instance getMaster] getName]] >= 0} {
+    if {[string match $pattern [$instance getName]] && [lsearch -exact $masters [[$instance getMaster] getName]] >= 0} {
       lappend found $instance
     }
   }

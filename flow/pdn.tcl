@@ -19,7 +19,7 @@ pdngen
 set open_pins 0
 foreach instance [$block getInsts] {
   foreach iterm [$instance getITerms] {
-    if {[lsearch {POWER GROUND} [$iterm getSigType]] >= 0 && [$iterm getNet] eq "NULL"} {
+    if {[lsearch -exact {POWER GROUND} [$iterm getSigType]] >= 0 && [$iterm getNet] eq "NULL"} {
       puts "pdn: [$instance getName]/[[$iterm getMTerm] getName] is on no net"
       incr open_pins
     }

@@ -50,10 +50,6 @@ set track_pitch_y 0.42
 # Global routing capacity kept back, by layer
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
-# Timing: 5% on-chip variation, uncertainty comes from the constraints
-set derate_late 1.05
-set derate_early 0.95
-
 # Cells kept out of placement and repair
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
@@ -106,20 +102,18 @@ proc read_constraints {} {
   }
 }
 
+# Wire values from the technology LEF; on-chip variation and uncertainty come from the constraints
 proc set_wire_values {} {
-  global derate_late derate_early
   set_wire_rc -signal -layer Metal3
   set_wire_rc -clock -layer Metal4
-  set_timing_derate -late $derate_late
-  set_timing_derate -early $derate_early
 }
 
 proc set_routing_settings {} {
   global signal_layer_min signal_layer_max routing_adjustments
   set_routing_layers -signal $signal_layer_min-$signal_layer_max
   foreach {layer adjustment} $routing_adjustments {
-    set index [lsearch {Metal2 Metal3 Metal4 Metal5 TopMetal1} $layer]
-    if {$index <= [lsearch {Metal2 Metal3 Metal4 Metal5 TopMetal1} $signal_layer_max]} {
+    set index [lsearch -exact {Metal2 Metal3 Metal4 Metal5 TopMetal1} $layer]
+    if {$index <= [lsearch -exact {Metal2 Metal3 Metal4 Metal5 TopMetal1} $signal_layer_max]} {
       set_global_routing_layer_adjustment $layer $adjustment
     }
   }
