@@ -1,0 +1,96 @@
+# Tool commands and the recipes that call them, included by the Makefile
+
+THREADS ?= 4
+
+SYNTH := gatesyn
+PNR := laypnr -exit -no_splash -threads $(THREADS)
+SIM := poppy sim
+EQUIV := eqcheck
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
+# Versions, part of every stage's input hash
+TOOL_VERSIONS := $(shell for command in $(TOOL_COMMANDS); do $$command --version 2>/dev/null | head -n 1; done | tr -s ' \n' ' ')
+
+# Tool check
+.PHONY: tools-check
+tools-check:
+	@for command in $(TOOL_COMMANDS); do \
+	  command -v $$command >/dev/null || { echo "missing tool: $$command (see tools/README.rst)"; exit 1; }; \
+	done
+	@echo "tools: $(TOOL_VERSIONS)"
+
+# Synthesis of level $(1) into the folder of the target
+define run_synthesis
+	@rm -rf $(@D)/stages $(@D)/netlist.v
+	@mkdir -p $(@D)
+	@echo "synthesis of $(1): $(@D)/synth.log"
+	@SYNTH_TOP=$(1) \
+	SYNTH_DIR=$(@D) \
+	SYNTH_THREADS=$(THREADS) \
+	SYNTH_FILES="$(FILES_$(1))" \
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
+	SYNTH_PARAMETERS="$(PARAMETERS_$(1))" \
+	SYNTH_SDC=$(SDC_$(1)) \
+	SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	SYNTH_LIBERTY="$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" \
+	SYNTH_TECH_LEF=$(TECH_LEF) \
+	$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	  || { tail -n 30 $(@D)/synth.log; echo "synthesis of $(1) failed"; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log || true
+	@cat $(@D)/cells.txt
+endef
+
+# Layout stage $(2) of level $(1)
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "$(2) of $(1): $(BUILD)/$(1)/logs/$(2).log"
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; echo "$(2) of $(1) failed"; exit 1; }
+endef
+
+# Script $(2) on level $(1), in the router's shell
+define run_script
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "$(2) on $(1): $(BUILD)/$(1)/logs/$(notdir $(basename $(2))).log"
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) $(2) > $(BUILD)/$(1)/logs/$(notdir $(basename $(2))).log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/logs/$(notdir $(basename $(2))).log; echo "$(2) on $(1) failed"; exit 1; }
+endef
+
+comma := ,
+
+# Equivalence of netlist $(2) of level $(1) with its RTL
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real folder
+# with copies of its inputs one folder below. With two clocks the glitch and crossing rule is off
+# (control_rule), and scan_en is held at 0, its functional value. Scan ports that layout adds or
+# rewires ($(3)) are taken off the reference and off the netlist's copy. The memories are compared at
+# their pins. Only exit 0 passes.
+define run_equivalence
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	@echo "equivalence of $(1): $(@D)/equivalence.log"
+	@cp $(STDCELL_SLOW_LIB) $(@D)/in/cells.lib
+	@$(foreach library,$(SRAM_SLOW_LIBS),cp $(library) $(@D)/in/$(notdir $(library));)
+	@cp -r $(BUILD)/$(1)/synth/stages $(@D)/in/stages
+	@python3 tools/netlist_without_ports.py $(2) $(@D)/in/netlist.v $(1) $(3)
+	@$(SYNTH) ref --top $(1) $(foreach library,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS),--lib $(library)) \
+	  $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) $(foreach parameter,$(PARAMETERS_$(1)),-G $(parameter)) \
+	  $(foreach port,$(3),--remove-port $(port)) --findings $(@D)/in/findings.txt \
+	  -o $(@D)/in/reference.v $(FILES_$(1)) > $(@D)/reference.log 2>&1 \
+	  || { tail -n 20 $(@D)/reference.log; echo "reference of $(1) failed"; exit 1; }
+	@sed -e 's/@TOP@/$(1)/g' -e 's/@CLOCKS@/$(subst $(eval) ,$(comma) ,$(CLOCKS_$(1)))/g' \
+	  -e "s|@LIBERTY@|'in/cells.lib'$(foreach library,$(SRAM_SLOW_LIBS),$(comma) 'in/$(notdir $(library))')|" \
+	  tools/equivalence.yaml > $(@D)/job.yaml
+	@cd $$(realpath $(@D)) && status=0 && $(EQUIV) --config job.yaml > equivalence.log 2>&1 || status=$$?; \
+	  tail -n 2 equivalence.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence of $(1) failed (exit $$status, only 0 passes)"; exit 1; fi
+	@touch $@
+endef
+
+# Testbench run $(2) of level $(1)'s design on its RTL, four-state, with the kit's SRAM models
+define run_simulation
+	@mkdir -p $(BUILD)/simulation
+	@echo "simulation +test=$(2): $(BUILD)/simulation/$(2).log"
+	@$(SIM) -D FUNCTIONAL --threads $(THREADS) --top $(BENCH_TOP) $(SRAM_MODELS) $(FILES_$(1)) $(BENCH_FILES) \
+	  +test=$(2) +period_ns=8.695 > $(BUILD)/simulation/$(2).log 2>&1 \
+	  || { tail -n 20 $(BUILD)/simulation/$(2).log; echo "simulation +test=$(2) failed"; exit 1; }
+	@tail -n 3 $(BUILD)/simulation/$(2).log
+endef
