@@ -1,0 +1,57 @@
+include = "signoff/altair_cgt.limits.toml"
+design = "designs/altair_cgt.json"
+
+[files]
+synth = "build/altair_cgt/synth/netlist.v"
+def = "build/altair_cgt/final.def"
+gds = "build/altair_cgt/final.gds"
+
+# Memories, the lane's too
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Lane partition, four copies of one layout
+[[macro]]
+name = "cgt_lane"
+lef = "build/cgt_lane/abstract/cgt_lane.lef"
+gds = "build/cgt_lane/final.gds"
+lib = { slow = "build/cgt_lane/abstract/cgt_lane_slow.lib", typical = "build/cgt_lane/abstract/cgt_lane_typ.lib", fast = "build/cgt_lane/abstract/cgt_lane_fast.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/altair_cgt.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/altair_cgt.shift.sdc"]
+
+# Scan ports in functional mode, idle and held to a share of a clk_smp period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.48]
+output_ns = [0.0, 3.48]
+
+# Asynchronous reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the only reset, asynchronous at the pin, synchronized once for each clock in the clocking unit"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed, and rst_n is held high through a shift"
+
+# Scan, stitched in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
