@@ -1,0 +1,162 @@
+# Altair-CGT: synthesis, layout stages, checks and sign-off
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+BUILD := build
+LEVELS := cgt_lane altair_cgt
+
+# Kit views
+KIT := $(PDK_ROOT)/ihp-sg13g2
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+STDCELL_SLOW_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW_LIBS := $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
+  $(KIT)/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+SIGNOFF_SDC_DIR := /opt/signoff
+
+# Sources, as the design descriptions list them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+FILES_cgt_lane := $(call design_files,cgt_lane)
+FILES_altair_cgt := $(call design_files,altair_cgt)
+
+# Testbench, as the top's design description lists it
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("designs/altair_cgt.json"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/altair_cgt.json"))["bench"]["files"]))')
+SRAM_MODELS := $(foreach model,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,\
+  $(KIT)/libs.ref/sg13g2_sram/verilog/$(model).v)
+
+# The top is built with the lane as a black box
+BLACKBOXES_altair_cgt := cgt_lane
+
+# RTL parameters of the level's top, as NAME=VALUE
+PARAMETERS_cgt_lane :=
+PARAMETERS_altair_cgt :=
+
+# Constraints
+SDC_cgt_lane := constraints/cgt_lane.func.sdc
+SDC_altair_cgt := constraints/altair_cgt.func.sdc
+CLOCKS_cgt_lane := clk_smp clk_d4
+CLOCKS_altair_cgt := clk_smp scan_clk
+
+include tools/tools.mk
+
+.PHONY: all sim synth-lane synth-top place-lane place-top abstract-lane check check-top picture \
+  equivalence-lane early-lane early-top signoff-function ci clean-lane clean-top FORCE
+all: place-lane
+
+# Content stamps
+# A stamp holds a hash of its prerequisites' content, their names and the settings in $(1), and is
+# rewritten only when that hash changes. A stage depends on its stamp, so make redoes the stage when
+# the content of its inputs changes and not when only their dates do.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(1))'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Layout stages in order: name, checkpoint
+STAGES := floorplan:1_floorplan.odb scan_swap:2_scan.odb pdn:3_pdn.odb place:4_place.odb \
+  cts:5_cts.odb route:6_route.odb finish:final.def
+stage_names := $(foreach stage,$(STAGES),$(word 1,$(subst :, ,$(stage))))
+checkpoint = $(word 2,$(subst :, ,$(filter $(1):%,$(STAGES))))
+
+# Flow files that are not a stage's own script count for every stage
+FLOW_SHARED := $(filter-out $(foreach name,$(stage_names) abstract,flow/$(name).tcl),$(shell find flow -type f 2>/dev/null | sort))
+
+# Synthesis
+define synthesis_rules
+$(BUILD)/$(1)/stamps/synth.sha256: $(FILES_$(1)) designs/$(1).json $(SDC_$(1)) tools/synth.tcl $(STDCELL_SLOW_LIB) \
+  $(SRAM_SLOW_LIBS) $(TECH_LEF) FORCE
+	$$(call content_stamp,$(TOOL_VERSIONS) $(FILES_$(1)) $(BLACKBOXES_$(1)) $(PARAMETERS_$(1)) $(THREADS))
+
+$(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/stamps/synth.sha256
+	$$(call run_synthesis,$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+synth-lane: $(BUILD)/cgt_lane/synth/netlist.v
+synth-top: $(BUILD)/altair_cgt/synth/netlist.v
+
+# Lane abstract for the top's floorplan, from the lane's placed database
+ABSTRACT := $(BUILD)/cgt_lane/abstract/cgt_lane.lef
+$(BUILD)/cgt_lane/stamps/abstract.sha256: $(BUILD)/cgt_lane/4_place.odb flow/abstract.tcl $(FLOW_SHARED) FORCE
+	$(call content_stamp,$(TOOL_VERSIONS))
+
+$(ABSTRACT): $(BUILD)/cgt_lane/stamps/abstract.sha256
+	$(call run_stage,cgt_lane,abstract)
+
+abstract-lane: $(ABSTRACT)
+
+# Layout stages
+# Each stage reads the checkpoint before it, or the netlist, with the level's functional constraints.
+LEVEL_INPUTS_cgt_lane :=
+LEVEL_INPUTS_altair_cgt := $(ABSTRACT)
+
+define stage_rules
+$(BUILD)/$(1)/stamps/$(2).sha256: $(3) $(SDC_$(1)) flow/$(2).tcl $(FLOW_SHARED) $(if $(filter floorplan,$(2)),$(LEVEL_INPUTS_$(1))) FORCE
+	$$(call content_stamp,$(TOOL_VERSIONS) $(THREADS))
+
+$(BUILD)/$(1)/$(call checkpoint,$(2)): $(BUILD)/$(1)/stamps/$(2).sha256
+	$$(call run_stage,$(1),$(2))
+endef
+stage_input = $(if $(filter 1,$(2)),$(BUILD)/$(1)/synth/netlist.v,$(BUILD)/$(1)/$(call checkpoint,$(word $(shell expr $(2) - 1),$(stage_names))))
+$(foreach level,$(LEVELS),$(foreach index,$(shell seq $(words $(stage_names))),\
+  $(eval $(call stage_rules,$(level),$(word $(index),$(stage_names)),$(call stage_input,$(level),$(index))))))
+
+place-lane: $(BUILD)/cgt_lane/4_place.odb
+place-top: $(BUILD)/altair_cgt/4_place.odb
+
+# Floorplan and scan targets, on the placed layout
+check: $(BUILD)/cgt_lane/4_place.odb
+	$(call run_script,cgt_lane,scripts/check_floorplan.tcl)
+
+check-top: $(BUILD)/altair_cgt/4_place.odb
+	$(call run_script,altair_cgt,scripts/check_floorplan.tcl)
+
+# Layout picture, drawn from the DEF by OpenROAD's viewer
+PICTURE_LEVEL ?= altair_cgt
+picture: $(BUILD)/$(PICTURE_LEVEL)/4_place.odb
+	@mkdir -p $(BUILD)/$(PICTURE_LEVEL)/logs
+	LEVEL=$(PICTURE_LEVEL) BUILD_DIR=$(BUILD)/$(PICTURE_LEVEL) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl > $(BUILD)/$(PICTURE_LEVEL)/logs/picture.log 2>&1
+
+# Equivalence of the lane's synthesized netlist with its RTL
+EQUIVALENCE_NETLIST_cgt_lane := $(BUILD)/cgt_lane/synth/netlist.v
+EQUIVALENCE_REMOVED_PORTS_cgt_lane :=
+$(BUILD)/cgt_lane/equivalence/passed: $(EQUIVALENCE_NETLIST_cgt_lane) tools/equivalence.yaml
+	$(call run_equivalence,cgt_lane,$(EQUIVALENCE_NETLIST_cgt_lane),$(EQUIVALENCE_REMOVED_PORTS_cgt_lane))
+
+equivalence-lane: $(BUILD)/cgt_lane/equivalence/passed
+
+# One testbench run on the RTL, by name (make sim TEST=retune)
+TEST ?= workload
+sim:
+	$(call run_simulation,altair_cgt,$(TEST))
+
+# Sign-off
+SIGNOFF := signoff run -j $(THREADS)
+
+signoff-function:
+	$(SIGNOFF) signoff/altair_cgt.toml --only lock,design,bench --out $(BUILD)/signoff/altair_cgt.function
+
+early-lane: $(BUILD)/cgt_lane/4_place.odb
+	$(SIGNOFF) signoff/cgt_lane.toml --early $(BUILD)/cgt_lane/4_place.def
+
+early-top: $(BUILD)/altair_cgt/synth/netlist.v
+	$(SIGNOFF) signoff/altair_cgt.toml --early $(BUILD)/altair_cgt/synth/netlist.v
+
+# Continuous integration: each part runs, and any failure fails the whole
+CI_PARTS := signoff-function synth-lane place-lane check equivalence-lane early-lane synth-top early-top
+ci: $(CI_PARTS)
+
+clean-lane:
+	rm -rf $(BUILD)/cgt_lane
+
+clean-top:
+	rm -rf $(BUILD)/altair_cgt
+
+FORCE:
