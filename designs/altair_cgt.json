@@ -69,7 +69,8 @@
   "model": "tb/cgt_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "cgt_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
