@@ -1,7 +1,8 @@
 // Complex rotator on clk_smp. The sample waits in a delay line until its sine and
-// cosine arrive, then yI = xI*cos - xQ*sin and yQ = xI*sin + xQ*cos are formed in two
-// multiplier stages that split each sample component into its upper and lower six
-// bits. The sums are rounded by floor((y + 2^(W-2)) / 2^(W-1)) and saturated to 12 bits.
+// cosine arrive. The first multiplier stage forms each product of a coefficient with the
+// upper or lower six bits of a sample component, and the second adds them into
+// yI = xI*cos - xQ*sin and yQ = xI*sin + xQ*cos with the rounding constant.
+// The result floor((y + 2^(W-2)) / 2^(W-1)) is then saturated to 12 bits.
 module cgt_rotator #(
   parameter int COEF_WIDTH = 14,
   parameter int SAMPLE_DELAY = 6
@@ -17,8 +18,8 @@ module cgt_rotator #(
   output logic [7:0]            rotated_destination
 );
 
-  localparam int HIGH_WIDTH = COEF_WIDTH + 7;
-  localparam int LOW_WIDTH = COEF_WIDTH + 8;
+  localparam int HIGH_WIDTH = COEF_WIDTH + 6;
+  localparam int LOW_WIDTH = COEF_WIDTH + 7;
   localparam int SUM_WIDTH = COEF_WIDTH + 13;
   localparam logic signed [SUM_WIDTH-1:0] ROUNDING = SUM_WIDTH'(1) <<< (COEF_WIDTH - 2);
 
@@ -33,10 +34,14 @@ module cgt_rotator #(
   logic signed [5:0]             q_high;
   logic signed [6:0]             i_low;
   logic signed [6:0]             q_low;
-  logic signed [HIGH_WIDTH-1:0]  i_high_sum;
-  logic signed [LOW_WIDTH-1:0]   i_low_sum;
-  logic signed [HIGH_WIDTH-1:0]  q_high_sum;
-  logic signed [LOW_WIDTH-1:0]   q_low_sum;
+  logic signed [HIGH_WIDTH-1:0]  i_high_cosine;
+  logic signed [HIGH_WIDTH-1:0]  i_high_sine;
+  logic signed [HIGH_WIDTH-1:0]  q_high_cosine;
+  logic signed [HIGH_WIDTH-1:0]  q_high_sine;
+  logic signed [LOW_WIDTH-1:0]   i_low_cosine;
+  logic signed [LOW_WIDTH-1:0]   i_low_sine;
+  logic signed [LOW_WIDTH-1:0]   q_low_cosine;
+  logic signed [LOW_WIDTH-1:0]   q_low_sine;
   logic [7:0]                    partial_destination;
   logic signed [SUM_WIDTH-1:0]   i_total;
   logic signed [SUM_WIDTH-1:0]   q_total;
@@ -63,23 +68,29 @@ module cgt_rotator #(
     operand_destination <= destination;
   end
 
-  // Multiplier stage 1, upper and lower six bits of each component
+  // Multiplier stage 1, products with the upper and lower six bits of each component
   assign i_high = $signed(operand[23:18]);
   assign i_low = $signed({1'b0, operand[17:12]});
   assign q_high = $signed(operand[11:6]);
   assign q_low = $signed({1'b0, operand[5:0]});
 
   always_ff @(posedge clk) begin
-    i_high_sum <= i_high * cosine - q_high * sine;
-    i_low_sum <= i_low * cosine - q_low * sine;
-    q_high_sum <= i_high * sine + q_high * cosine;
-    q_low_sum <= i_low * sine + q_low * cosine;
+    i_high_cosine <= i_high * cosine;
+    i_high_sine <= i_high * sine;
+    q_high_cosine <= q_high * cosine;
+    q_high_sine <= q_high * sine;
+    i_low_cosine <= i_low * cosine;
+    i_low_sine <= i_low * sine;
+    q_low_cosine <= q_low * cosine;
+    q_low_sine <= q_low * sine;
     partial_destination <= operand_destination;
   end
 
   // Multiplier stage 2, sum and round
-  assign i_total = (SUM_WIDTH'(i_high_sum) <<< 6) + SUM_WIDTH'(i_low_sum) + ROUNDING;
-  assign q_total = (SUM_WIDTH'(q_high_sum) <<< 6) + SUM_WIDTH'(q_low_sum) + ROUNDING;
+  assign i_total = (SUM_WIDTH'(i_high_cosine) <<< 6) - (SUM_WIDTH'(q_high_sine) <<< 6)
+                 + SUM_WIDTH'(i_low_cosine) - SUM_WIDTH'(q_low_sine) + ROUNDING;
+  assign q_total = (SUM_WIDTH'(i_high_sine) <<< 6) + (SUM_WIDTH'(q_high_cosine) <<< 6)
+                 + SUM_WIDTH'(i_low_sine) + SUM_WIDTH'(q_low_cosine) + ROUNDING;
 
   always_ff @(posedge clk) begin
     i_rounded <= 14'(i_total >>> (COEF_WIDTH - 1));
