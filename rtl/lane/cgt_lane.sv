@@ -57,7 +57,11 @@ module cgt_lane #(
   logic        frame_page_frequency;
   logic        frame_page_slot;
   logic [7:0]  frame_tag;
-  logic        frame_locked;
+  logic [7:0]  number_sample;
+  logic        run_sample;
+  logic        fill_sample;
+  logic        page_frequency_sample;
+  logic        page_slot_sample;
   logic        frame_go;
   logic        fill_done;
   logic [23:0] sample;
@@ -133,25 +137,38 @@ module cgt_lane #(
 
   assign scan_out = 2'b00;
 
-  // Timer inputs. Frame state is sampled at edge 0 of each frame; fill_done crosses
-  // from clk_d4 as a one-period path and is static once set.
+  // Timer inputs, registered at the port. fill_done crosses from clk_d4 here as a
+  // one-period path and is static once set.
   always_ff @(posedge clk_smp or negedge reset_smp_n) begin
     if (!reset_smp_n) begin
       bin <= 8'd0;
+      number_sample <= 8'd0;
+      run_sample <= 1'b0;
+      fill_sample <= 1'b0;
+      page_frequency_sample <= 1'b0;
+      page_slot_sample <= 1'b0;
+    end else begin
+      bin <= frame_bin;
+      number_sample <= frame_number[7:0];
+      run_sample <= frame_run;
+      fill_sample <= fill_done;
+      page_frequency_sample <= page_frequency;
+      page_slot_sample <= page_slot;
+    end
+  end
+
+  // Frame state as sampled at edge 0, held for the frame
+  always_ff @(posedge clk_smp or negedge reset_smp_n) begin
+    if (!reset_smp_n) begin
       frame_page_frequency <= 1'b0;
       frame_page_slot <= 1'b0;
       frame_tag <= 8'd0;
-      frame_locked <= 1'b0;
       frame_go <= 1'b0;
-    end else begin
-      bin <= frame_bin;
-      if (frame_bin == 8'd0) begin
-        frame_page_frequency <= page_frequency;
-        frame_page_slot <= page_slot;
-        frame_tag <= frame_number[7:0];
-        frame_locked <= frame_run;
-        frame_go <= frame_run & fill_done;
-      end
+    end else if (bin == 8'd0) begin
+      frame_page_frequency <= page_frequency_sample;
+      frame_page_slot <= page_slot_sample;
+      frame_tag <= number_sample;
+      frame_go <= run_sample & fill_sample;
     end
   end
 
@@ -183,7 +200,7 @@ module cgt_lane #(
     .clk            (clk_smp),
     .reset_n        (reset_smp_n),
     .bin            (bin),
-    .frame_locked   (frame_locked),
+    .frame_locked   (run_sample),
     .beat_valid     (beat_valid),
     .beat_sof       (beat_sof),
     .frame_mismatch (frame_mismatch)
