@@ -140,6 +140,9 @@ sim:
 # Sign-off
 SIGNOFF := signoff run -j $(THREADS)
 
+# Testbench runs on the RTL
+# Mutants join once every run of the testbench passes, as a second line:
+#	$(SIGNOFF) signoff/altair_cgt.toml --only mutants --out $(BUILD)/signoff/altair_cgt.mutants
 signoff-function:
 	$(SIGNOFF) signoff/altair_cgt.toml --only lock,design,bench --out $(BUILD)/signoff/altair_cgt.function
 
