@@ -82,11 +82,11 @@ synth-lane: $(BUILD)/cgt_lane/synth/netlist.v
 synth-top: $(BUILD)/altair_cgt/synth/netlist.v
 
 # Lane abstract for the top's floorplan, from the lane's placed database
-ABSTRACT := $(BUILD)/cgt_lane/abstract/cgt_lane.lef
-$(BUILD)/cgt_lane/stamps/abstract.sha256: $(BUILD)/cgt_lane/4_place.odb flow/abstract.tcl $(FLOW_SHARED) FORCE
+ABSTRACT := $(addprefix $(BUILD)/cgt_lane/abstract/,cgt_lane.lef cgt_lane_slow.lib cgt_lane_typ.lib cgt_lane_fast.lib)
+$(BUILD)/cgt_lane/stamps/abstract.sha256: $(BUILD)/cgt_lane/4_place.odb $(SDC_cgt_lane) flow/abstract.tcl $(FLOW_SHARED) FORCE
 	$(call content_stamp,$(TOOL_VERSIONS))
 
-$(ABSTRACT): $(BUILD)/cgt_lane/stamps/abstract.sha256
+$(ABSTRACT) &: $(BUILD)/cgt_lane/stamps/abstract.sha256
 	$(call run_stage,cgt_lane,abstract)
 
 abstract-lane: $(ABSTRACT)
