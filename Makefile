@@ -44,8 +44,8 @@ CLOCKS_altair_cgt := clk_smp scan_clk
 
 include tools/tools.mk
 
-.PHONY: all sim synth-lane synth-top place-lane place-top abstract-lane check check-top picture \
-  equivalence-lane early-lane early-top signoff-function ci clean-lane clean-top FORCE
+.PHONY: all sim synth-lane synth-top place-lane place-top route-lane route-top abstract-lane check check-top \
+  picture equivalence-lane signoff early-lane early-top signoff-function ci clean-lane clean-top FORCE
 all: place-lane
 
 # Content stamps
@@ -71,7 +71,7 @@ FLOW_SHARED := $(filter-out $(foreach name,$(stage_names) abstract,flow/$(name).
 define synthesis_rules
 $(BUILD)/$(1)/stamps/synth.sha256: $(FILES_$(1)) designs/$(1).json $(SDC_$(1)) tools/synth.tcl $(STDCELL_SLOW_LIB) \
   $(SRAM_SLOW_LIBS) $(TECH_LEF) FORCE
-	$$(call content_stamp,$(TOOL_VERSIONS) $(FILES_$(1)) $(BLACKBOXES_$(1)) $(PARAMETERS_$(1)) $(THREADS))
+	$$(call content_stamp,$(TOOL_VERSIONS) $(SYNTH) $(FILES_$(1)) $(BLACKBOXES_$(1)) $(PARAMETERS_$(1)) $(THREADS))
 
 $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/stamps/synth.sha256
 	$$(call run_synthesis,$(1))
@@ -84,7 +84,7 @@ synth-top: $(BUILD)/altair_cgt/synth/netlist.v
 # Lane abstract for the top's floorplan, from the lane's placed database
 ABSTRACT := $(addprefix $(BUILD)/cgt_lane/abstract/,cgt_lane.lef cgt_lane_slow.lib cgt_lane_typ.lib cgt_lane_fast.lib)
 $(BUILD)/cgt_lane/stamps/abstract.sha256: $(BUILD)/cgt_lane/4_place.odb $(SDC_cgt_lane) flow/abstract.tcl $(FLOW_SHARED) FORCE
-	$(call content_stamp,$(TOOL_VERSIONS))
+	$(call content_stamp,$(TOOL_VERSIONS) $(PNR))
 
 $(ABSTRACT) &: $(BUILD)/cgt_lane/stamps/abstract.sha256
 	$(call run_stage,cgt_lane,abstract)
@@ -98,7 +98,7 @@ LEVEL_INPUTS_altair_cgt := $(ABSTRACT)
 
 define stage_rules
 $(BUILD)/$(1)/stamps/$(2).sha256: $(3) $(SDC_$(1)) flow/$(2).tcl $(FLOW_SHARED) $(if $(filter floorplan,$(2)),$(LEVEL_INPUTS_$(1))) FORCE
-	$$(call content_stamp,$(TOOL_VERSIONS) $(THREADS))
+	$$(call content_stamp,$(TOOL_VERSIONS) $(PNR))
 
 $(BUILD)/$(1)/$(call checkpoint,$(2)): $(BUILD)/$(1)/stamps/$(2).sha256
 	$$(call run_stage,$(1),$(2))
@@ -109,6 +109,8 @@ $(foreach level,$(LEVELS),$(foreach index,$(shell seq $(words $(stage_names))),\
 
 place-lane: $(BUILD)/cgt_lane/4_place.odb
 place-top: $(BUILD)/altair_cgt/4_place.odb
+route-lane: $(BUILD)/cgt_lane/final.def
+route-top: $(BUILD)/altair_cgt/final.def
 
 # Floorplan and scan targets, on the placed layout
 check: $(BUILD)/cgt_lane/4_place.odb
@@ -121,8 +123,10 @@ check-top: $(BUILD)/altair_cgt/4_place.odb
 PICTURE_LEVEL ?= altair_cgt
 picture: $(BUILD)/$(PICTURE_LEVEL)/4_place.odb
 	@mkdir -p $(BUILD)/$(PICTURE_LEVEL)/logs
-	LEVEL=$(PICTURE_LEVEL) BUILD_DIR=$(BUILD)/$(PICTURE_LEVEL) QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl > $(BUILD)/$(PICTURE_LEVEL)/logs/picture.log 2>&1
+	@LEVEL=$(PICTURE_LEVEL) BUILD_DIR=$(BUILD)/$(PICTURE_LEVEL) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl > $(BUILD)/$(PICTURE_LEVEL)/logs/picture.log 2>&1 \
+	  || { tail -n 10 $(BUILD)/$(PICTURE_LEVEL)/logs/picture.log; echo "picture of $(PICTURE_LEVEL) failed"; exit 1; }
+	@tail -n 1 $(BUILD)/$(PICTURE_LEVEL)/logs/picture.log
 
 # Equivalence of the lane's synthesized netlist with its RTL
 EQUIVALENCE_NETLIST_cgt_lane := $(BUILD)/cgt_lane/synth/netlist.v
@@ -145,6 +149,11 @@ SIGNOFF := signoff run -j $(THREADS)
 #	$(SIGNOFF) signoff/altair_cgt.toml --only mutants --out $(BUILD)/signoff/altair_cgt.mutants
 signoff-function:
 	$(SIGNOFF) signoff/altair_cgt.toml --only lock,design,bench --out $(BUILD)/signoff/altair_cgt.function
+
+# Whole sign-off, the lane first, since the top's check of levels reads the lane's run
+signoff: route-lane route-top
+	$(SIGNOFF) signoff/cgt_lane.toml
+	$(SIGNOFF) signoff/altair_cgt.toml
 
 early-lane: $(BUILD)/cgt_lane/4_place.odb
 	$(SIGNOFF) signoff/cgt_lane.toml --early $(BUILD)/cgt_lane/4_place.def
