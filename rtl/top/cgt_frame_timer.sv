@@ -56,7 +56,7 @@ module cgt_frame_timer (
   logic        valid_pending;
   logic [3:0]  mismatch_captured;
 
-  // Beat phase from SYNC: 0 after each clk_d4 edge, so beats are captured one edge later
+  // Beat phase is 0 after each clk_d4 edge, so beats are captured one edge later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_phase <= 2'd0;
@@ -179,10 +179,8 @@ module cgt_frame_timer (
     if (!rst_n) begin
       read_bin <= 8'd0;
       read_frame <= 16'd0;
-      read_enable <= 1'b0;
     end else begin
       read_bin <= frame_bin - 8'd18;
-      read_enable <= locked;
       if (frame_bin == 8'd18) begin
         read_frame <= frame_number - 16'd2;
       end
@@ -190,6 +188,7 @@ module cgt_frame_timer (
   end
 
   assign read_address = {read_frame[0], read_bin};
+  assign read_enable = locked;
 
   // Tag check values change with the first word of each read frame. Valid needs one
   // frame of delay, because the first valid slot is written two edges before the read
@@ -206,16 +205,17 @@ module cgt_frame_timer (
     end
   end
 
-  // Packer and status strobes
+  // Packer and status strobes. A pair loads at the edge after the count turns odd,
+  // one edge before a clk_d2 edge.
+  assign pair_strobe = frame_bin[0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_strobe <= 1'b0;
       sof_strobe <= 1'b0;
       last_strobe <= 1'b0;
       status_strobe <= 1'b0;
       select_strobe <= 1'b0;
     end else begin
-      pair_strobe <= count_next[0];
       sof_strobe <= count_next == 8'd23;
       last_strobe <= count_next == 8'd21;
       status_strobe <= count_next == 8'd17;
