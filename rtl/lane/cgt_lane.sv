@@ -92,7 +92,6 @@ module cgt_lane #(
   logic [31:0] control_a_read_data;
   logic        control_b_enable;
   logic [8:0]  control_b_address;
-  logic [31:0] control_b_read_data;
   logic        frequency_a_enable;
   logic        frequency_a_write;
   logic [8:0]  frequency_a_address;
@@ -106,19 +105,15 @@ module cgt_lane #(
   logic [31:0] accumulator_write_data;
   logic        accumulator_read_enable;
   logic [7:0]  accumulator_read_address;
-  logic [31:0] accumulator_read_data;
 
   // Read ports that are never used, and stored bits that are never read: bits [31:11]
   // of a slot control word and last_bin[7:1] of an accumulator word
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] buffer_a_read_data;
   logic [31:0] accumulator_a_read_data;
-  logic [31:0] control_b_read_unused;
-  logic [31:0] accumulator_read_unused;
+  logic [31:0] control_b_read_data;
+  logic [31:0] accumulator_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
-
-  assign control_b_read_unused = control_b_read_data;
-  assign accumulator_read_unused = accumulator_read_data;
 
   // Resets
   cgt_lane_reset u_reset_smp (
@@ -382,14 +377,14 @@ module cgt_lane #(
   // Port A of a table never writes the page that its clk_smp reader uses
   frequency_page_check : assert property (
     @(posedge clk_d4)
-    (frequency_a_enable && frequency_a_write && frequency_reading)
-      |-> (frequency_a_address[8] != frequency_page_in_use)
+    !(frequency_a_enable && frequency_a_write && frequency_reading
+      && frequency_a_address[8] == frequency_page_in_use)
   ) else $error("frequency table port A wrote page %0d while it is in use", frequency_a_address[8]);
 
   slot_control_page_check : assert property (
     @(posedge clk_d4)
-    (control_a_enable && control_a_write && control_reading)
-      |-> (control_a_address[8] != control_page_in_use)
+    !(control_a_enable && control_a_write && control_reading
+      && control_a_address[8] == control_page_in_use)
   ) else $error("slot control port A wrote page %0d while it is in use", control_a_address[8]);
 
 endmodule

@@ -30,7 +30,7 @@ module cgt_nco #(
   output logic [7:0]            destination
 );
 
-  // Bin s is addressed at edge s+4 and its phase is written back at edge s+7
+  // The read address of bin s is loaded at edge s+4 and its write-back at edge s+7
   localparam logic [7:0] ADDRESS_LEAD = 8'd3;
   localparam logic [7:0] WRITE_LEAD = 8'd6;
 
