@@ -49,6 +49,12 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizers are bypassed, and rst_n is held high through a shift"
 
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the chain where it passes from one clock tree to another"
+
 # Scan, stitched in layout
 [[inserted]]
 hold = { scan_en = 0 }

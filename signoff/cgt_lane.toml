@@ -72,6 +72,19 @@ from = ["rst_smp_n", "rst_d4_n"]
 modes = ["shift"]
 reason = "in test mode the top's reset synchronizers are bypassed, and rst_n is held high through a shift"
 
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch holds the chain where it passes from one clock tree to another"
+
+# The lane reads only the low byte of the frame number
+[[allow]]
+what = "unread_input"
+names = ["frame_number[8]", "frame_number[9]", "frame_number[10]", "frame_number[11]", "frame_number[12]",
+         "frame_number[13]", "frame_number[14]", "frame_number[15]"]
+reason = "the lane tags slots with the low byte of the frame number, and the port keeps the full width that the interface gives"
+
 # Scan, stitched in layout
 [[inserted]]
 hold = { scan_en = 0 }
