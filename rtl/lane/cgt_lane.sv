@@ -3,7 +3,7 @@
 // offset from the frame timer's bin count, so bin s is written into the input
 // buffer at edge s+13 and slot t leaves at edge 256+t+16 of the next frame.
 module cgt_lane #(
-  parameter int COEF_WIDTH = 14
+  parameter int COEF_WIDTH = 16
 ) (
   input  logic        clk_smp,
   input  logic        clk_d4,
