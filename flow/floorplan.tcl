@@ -51,24 +51,42 @@ proc make_outline {die core} {
   make_tracks TopMetal2
 }
 
-# Places ports in a row along the south or north edge from x, west to east
-proc place_pin_row {ports edge x pitch} {
+# Places one port on the south or north edge at x
+proc place_port {port edge x} {
   global pin_layer_vertical
   set die [[ord::get_db_block] getDieArea]
-  set y [expr {$edge eq "south" ? [microns [$die yMin]] : [microns [$die yMax]]}]
+  set pin_length 1.0
+  if {$edge eq "south"} {
+    set y [expr {[microns [$die yMin]] + $pin_length / 2}]
+  } else {
+    set y [expr {[microns [$die yMax]] - $pin_length / 2}]
+  }
+  place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x $y] -pin_size [list 0.2 $pin_length]
+}
+
+# Places ports in a row along the south or north edge from x, west to east
+proc place_pin_row {ports edge x pitch} {
   foreach port $ports {
-    place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x $y] -pin_size {0.2 1.0} -force_to_die_boundary
+    place_port $port $edge $x
     set x [expr {$x + $pitch}]
   }
   return $x
 }
 
-# Places a macro with its lower left corner at x y, x rounded down to the site grid
-proc place_sram {instance x y orientation} {
+# Places a macro or a lane with its lower left corner at x y, x rounded down to the site grid
+proc place_block {instance x y orientation} {
   global site_width
   set x [format %.3f [expr {floor($x / $site_width + 1e-6) * $site_width}]]
   place_macro -macro_name [$instance getName] -location [list $x $y] -orientation $orientation -exact
   $instance setPlacementStatus FIRM
+}
+
+proc width_of {instance} {
+  return [microns [[$instance getMaster] getWidth]]
+}
+
+proc height_of {instance} {
+  return [microns [[$instance getMaster] getHeight]]
 }
 
 # Instance of one of the architecture's units, found by its name and master

@@ -19,13 +19,6 @@ set frequency_table [find_unit u_frequency_table* $sram_masters]
 set input_buffer [find_unit u_input_buffer* $sram_masters]
 set slot_control [find_unit u_slot_control* $sram_masters]
 
-proc width_of {instance} {
-  return [microns [[$instance getMaster] getWidth]]
-}
-proc height_of {instance} {
-  return [microns [[$instance getMaster] getHeight]]
-}
-
 # The column stands against the east edge of the core.
 # The phase accumulator (MX) and frequency table (R0) face one channel that holds the NCO's
 # registers, the input buffer (MX) and slot control (R0) another that holds the input time stage.
@@ -37,16 +30,16 @@ set slot_channel 100.0
 set column_east [expr {$core_right - $east_rows}]
 
 set y [snap [expr {$core_bottom + $south_strip}] $row_height]
-place_sram $phase_accumulator [expr {$column_east - [width_of $phase_accumulator]}] $y MX
+place_block $phase_accumulator [expr {$column_east - [width_of $phase_accumulator]}] $y MX
 
 set y [snap [expr {$y + [height_of $phase_accumulator] + $nco_channel}] $row_height]
-place_sram $frequency_table [expr {$column_east - [width_of $frequency_table]}] $y R0
+place_block $frequency_table [expr {$column_east - [width_of $frequency_table]}] $y R0
 
 set y [snap [expr {$y + [height_of $frequency_table] + $middle_gap}] $row_height]
-place_sram $input_buffer [expr {$column_east - [width_of $input_buffer]}] $y MX
+place_block $input_buffer [expr {$column_east - [width_of $input_buffer]}] $y MX
 
 set y [snap [expr {$y + [height_of $input_buffer] + $slot_channel}] $row_height]
-place_sram $slot_control [expr {$column_east - [width_of $slot_control]}] $y R0
+place_block $slot_control [expr {$column_east - [width_of $slot_control]}] $y R0
 
 set north_strip [expr {$core_top - $y - [height_of $slot_control]}]
 if {$north_strip < $macro_channel_min} {

@@ -8,7 +8,7 @@ require_constrained_endpoints
 buffer_ports
 
 # Timing-driven global placement at the constraints' clocks
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # Slew, capacitance and fanout repair
 estimate_parasitics -placement
@@ -25,21 +25,25 @@ report_checks -path_delay max -format full_clock_expanded -digits 3
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_design_area
+# Utilization counts cells and SRAMs over the core, less the lanes' footprints at the top
 set cell_area 0.0
-set macro_area 0.0
+set sram_area 0.0
+set lane_area 0.0
 foreach instance [$block getInsts] {
   set master [$instance getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
+  if {[lsearch -exact $sram_masters [$master getName]] >= 0} {
+    set sram_area [expr {$sram_area + $area}]
+  } elseif {[$master isBlock]} {
+    set lane_area [expr {$lane_area + $area}]
   } elseif {[$master isCore]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
 set core [$block getCoreArea]
-set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-puts [format "place: cells %.0f um2, macros %.0f um2, core %.0f um2, utilization %.1f%% (target %s%%)" \
-  $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $utilization_target]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]] - $lane_area}]
+puts [format "place: cells %.0f um2, SRAMs %.0f um2, core %.0f um2 without lanes, utilization %.1f%% (target %s%%)" \
+  $cell_area $sram_area $core_area [expr {100.0 * ($cell_area + $sram_area) / $core_area}] $utilization_target]
 
 write_db $build_dir/4_place.odb
 write_def $build_dir/4_place.def

@@ -74,7 +74,8 @@ proc remove_if_unloaded {instance} {
   }
 }
 
-# Flops to mux-D scan flops of the same drive; a used complement output gets an inverter
+# Flops to mux-D scan flops of the same drive, in the same floorplan group; a used complement output
+# gets an inverter
 set scan_enable [port_net scan_en]
 set swapped 0
 set inverters 0
@@ -85,6 +86,7 @@ foreach instance [$block getInsts] {
     continue
   }
   set instance_name [$instance getName]
+  set group [$instance getGroup]
   set nets {}
   foreach pin {D CLK RESET_B Q Q_N} {
     dict set nets $pin [net_of $instance $pin]
@@ -97,6 +99,9 @@ foreach instance [$block getInsts] {
     }
   }
   [$scan_flop findITerm SCE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   if {[dict get $nets Q_N] ne "NULL"} {
     set inverter [odb::dbInst_create $block [master_of sg13g2_inv_1] ${instance_name}_complement]
     [$inverter findITerm A] connect [net_on $scan_flop Q]

@@ -47,8 +47,11 @@ set pin_layer_horizontal Metal3
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
-# Global routing capacity kept back, by layer
-set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Global routing capacity kept back, by layer; the top's band and strips need more of theirs
+set routing_adjustments [dict get {
+  cgt_lane {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+  altair_cgt {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+} $level]
 
 # Cells kept out of placement and repair
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
@@ -130,14 +133,37 @@ proc load_stage {name} {
   set_dont_use $dont_use_cells
 }
 
-# Stops on endpoints that no constraint times
+# Stops on endpoints that no constraint times; a port that a clock is defined on is a clock source
 proc require_constrained_endpoints {} {
-  tee -variable setup_messages {check_setup -unconstrained_endpoints -verbose}
-  foreach line [split $setup_messages "\n"] {
-    if {[regexp -nocase {unconstrained} $line]} {
-      error "unconstrained endpoints: $line"
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_sources [get_full_name $source]
     }
   }
+  tee -quiet -variable setup_messages {check_setup -unconstrained_endpoints -verbose}
+  set count 0
+  set listed {}
+  foreach line [split $setup_messages "\n"] {
+    if {[regexp {There (?:is|are) ([0-9]+) unconstrained endpoints?} $line match count]} {
+      continue
+    }
+    if {$count > 0 && [regexp {^\s+(\S+)\s*$} $line match endpoint]} {
+      lappend listed $endpoint
+    }
+  }
+  set open_endpoints [expr {$count - [llength $listed]}]
+  set named {}
+  foreach endpoint $listed {
+    if {[lsearch -exact $clock_sources $endpoint] < 0} {
+      lappend named $endpoint
+      incr open_endpoints
+    }
+  }
+  if {$open_endpoints > 0} {
+    error "$open_endpoints unconstrained endpoints: [lrange $named 0 9]"
+  }
+  puts "constraints: every endpoint timed ([llength $listed] clock outputs left aside)"
 }
 
 proc microns {value} {

@@ -1,0 +1,42 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# The lane's views for the top: one LEF, and a timing model for each corner written in a session of
+# its own, since with several corners loaded the fast model takes the slow clock-to-output
+set abstract_corners {slow typ fast}
+file mkdir $lane_abstract_dir
+
+# Constraints for the models, without the driving cells, which name the slow library
+set model_sdc $lane_abstract_dir/model.sdc
+if {![info exists ::env(ABSTRACT_CORNER)]} {
+  set source [open $func_sdc]
+  set target [open $model_sdc w]
+  foreach line [split [read $source] "\n"] {
+    if {![string match *set_driving_cell* $line]} {
+      puts $target $line
+    }
+  }
+  close $source
+  close $target
+
+  read_libraries
+  read_db $build_dir/4_place.odb
+  write_abstract_lef -bloat_occupied_layers $lane_abstract_dir/cgt_lane.lef
+
+  foreach abstract_corner $abstract_corners {
+    set ::env(ABSTRACT_CORNER) $abstract_corner
+    set ::env(CORNER) $abstract_corner
+    puts "abstract: timing model at the $abstract_corner corner"
+    exec [info nameofexecutable] -exit -no_splash [file normalize [info script]] >@ stdout 2>@ stderr
+  }
+  unset ::env(ABSTRACT_CORNER)
+  exit
+}
+
+# One corner's timing model
+read_libraries
+read_db $build_dir/4_place.odb
+read_sdc $model_sdc
+set_wire_values
+estimate_parasitics -placement
+write_timing_model -library_name cgt_lane_$corner -cell_name cgt_lane $lane_abstract_dir/cgt_lane_$corner.lib
+puts "abstract: $lane_abstract_dir/cgt_lane_$corner.lib"

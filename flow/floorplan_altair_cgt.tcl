@@ -1,0 +1,136 @@
+# Outline: the four lanes side by side along the south edge with a channel of at most 40 um between
+# each two and a strip as wide east of lane 3, over a strip of rows for port buffers and the clock trunk; a band across
+# the north holds the output buffers and the shared units, and the die is 2.4 times as wide as high
+set lane_master [[ord::get_db] findMaster cgt_lane]
+set lane_width [microns [$lane_master getWidth]]
+set lane_height [microns [$lane_master getHeight]]
+set lane_channel [expr {floor(40.0 / $site_width) * $site_width}]
+set south_strip 40.0
+set aspect_ratio 2.4
+set margin_x [expr {10 * $site_width}]
+set margin_y $row_height
+set die_width [expr {ceil((2 * $margin_x + 4 * ($lane_width + $lane_channel)) / $site_width) * $site_width}]
+set core_rows [expr {ceil(($die_width / $aspect_ratio - 2 * $margin_y) / $row_height)}]
+set die_height [expr {$core_rows * $row_height + 2 * $margin_y}]
+make_outline [list 0 0 $die_width $die_height] \
+  [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set core_bottom [microns [$core yMin]]
+set core_top [microns [$core yMax]]
+
+# Lanes, lane 0 at the west
+set lane_bottom [expr {$core_bottom + ceil($south_strip / $row_height) * $row_height}]
+set lane_top [expr {$lane_bottom + $lane_height}]
+set lane_left {}
+set lane_right {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  set instance [find_unit u_lane$lane cgt_lane]
+  place_block $instance [expr {$core_left + $lane * ($lane_width + $lane_channel)}] $lane_bottom R0
+  lappend lane_left [microns [[$instance getBBox] xMin]]
+  lappend lane_right [microns [[$instance getBBox] xMax]]
+}
+
+# Output buffers in the band, each against the channel east of its lane, pins facing south
+set buffer_bottom 0.0
+for {set port 0} {$port < 4} {incr port} {
+  set instance [find_unit u_output_stage$port* $sram_masters]
+  set buffer_bottom [expr {$core_top - [height_of $instance]}]
+  place_block $instance [expr {[lindex $lane_right $port] - [width_of $instance]}] $buffer_bottom R0
+}
+if {$buffer_bottom - $lane_top < $macro_channel_min} {
+  error "channel under the output buffers of [format %.1f [expr {$buffer_bottom - $lane_top}]] um"
+}
+
+# South pins, from the west: in0, out0, in1, out1, the clock group, in2, out2, in3, out3. A beam
+# input pin stands under its lane's own pin (in_data bit 0 first, then sof, valid and type); a beam
+# output group (out_data bit 0 first, then sof and valid) ends beside the channel east of its lane.
+proc lane_pin_x {name} {
+  set mterm [[[ord::get_db] findMaster cgt_lane] findMTerm $name]
+  if {$mterm eq "NULL"} {
+    error "lane has no pin $name"
+  }
+  set box [$mterm getBBox]
+  return [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set pin_pitch [expr {10 * $track_pitch_x}]
+for {set beam 0} {$beam < 4} {incr beam} {
+  foreach port [ports_of [list in${beam}_data in${beam}_sof in${beam}_valid in${beam}_type]] {
+    place_port $port south [expr {[lindex $lane_left $beam] + [lane_pin_x [regsub {^in[0-9]_} $port in_]]}]
+  }
+  set outputs [ports_of [list out${beam}_data out${beam}_sof out${beam}_valid]]
+  set x [expr {[lindex $lane_right $beam] - ([llength $outputs] + 1) * $pin_pitch}]
+  place_pin_row $outputs south [snap $x $track_pitch_x] $pin_pitch
+}
+
+# Clock, SYNC and reset group with the forwarded clocks in the channel between lanes 1 and 2
+set clock_ports {clk_smp sync rst_n clk_d2_out clk_d4_out}
+set clock_middle [expr {([lindex $lane_right 1] + [lindex $lane_left 2]) / 2}]
+set x [snap [expr {$clock_middle - 2 * $pin_pitch}] $track_pitch_x]
+place_pin_row $clock_ports south $x $pin_pitch
+
+# Scan pins at the middle of the north edge
+set scan_ports [ports_of {scan_clk scan_en test_mode scan_in scan_out}]
+set x [snap [expr {$die_width / 2 - [llength $scan_ports] * $pin_pitch / 2}] $track_pitch_x]
+place_pin_row $scan_ports north $x $pin_pitch
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [$bterm getName] has no place"
+  }
+}
+
+# Regions that hold units where the data flow wants them
+proc make_region {name patterns boxes} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [database_units $x0] [database_units $y0] [database_units $x1] [database_units $y1]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach instance [$block getInsts] {
+    if {![[$instance getMaster] isCore]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$instance getName]]} {
+        $group addInst $instance
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "region $name holds no cells"
+  }
+  puts "floorplan: region $name with $members cells"
+}
+
+# Dividers, clock multiplexers and reset synchronizers in the south strip by the clock pin
+set clocking_reach 120.0
+make_region clocking {u_clocking*} [list [list \
+  [expr {$clock_middle - $clocking_reach}] $core_bottom [expr {$clock_middle + $clocking_reach}] $lane_bottom]]
+
+# Parser, frame timer, space stage and status in the gap between output buffers 1 and 2
+set buffer_two_left [microns [[[find_unit u_output_stage2* $sram_masters] getBBox] xMin]]
+make_region shared {u_config_parser* u_frame_timer* u_space_stage* u_status*} [list [list \
+  [lindex $lane_right 1] $lane_top $buffer_two_left $core_top]]
+
+# Each packer and its output registers at the head of the channel east of its lane: in front of the
+# output buffer's pins and up the channel's top. Below the head the channel is kept for the beam
+# output's wires, because cells there draw wires into it that then overflow.
+set head_reach 100.0
+set head_depth 100.0
+for {set port 0} {$port < 4} {incr port} {
+  set channel_left [lindex $lane_right $port]
+  set channel_right [expr {$port < 3 ? [lindex $lane_left [expr {$port + 1}]] : $core_right}]
+  make_region packer$port [list u_packer$port*] [list \
+    [list [expr {$channel_left - $head_reach}] $lane_top $channel_right $buffer_bottom] \
+    [list $channel_left [expr {$lane_top - $head_depth}] $channel_right $core_top]]
+  create_blockage -soft -region [list $channel_left $lane_bottom $channel_right [expr {$lane_top - $head_depth}]]
+}

@@ -1,0 +1,136 @@
+# Top pins: the 596 data pins and the clock group on the south edge, scan pins on the north edge
+set south_sequence {}
+foreach beam {0 1} {
+  lappend south_sequence {*}[bits_of [list in${beam}_data in${beam}_sof in${beam}_valid in${beam}_type]]
+  lappend south_sequence {*}[bits_of [list out${beam}_data out${beam}_sof out${beam}_valid]]
+}
+set clock_group {clk_smp sync rst_n clk_d2_out clk_d4_out}
+lappend south_sequence {*}$clock_group
+foreach beam {2 3} {
+  lappend south_sequence {*}[bits_of [list in${beam}_data in${beam}_sof in${beam}_valid in${beam}_type]]
+  lappend south_sequence {*}[bits_of [list out${beam}_data out${beam}_sof out${beam}_valid]]
+}
+set data_pins [expr {[llength $south_sequence] - [llength $clock_group]}]
+verdict pin_count [expr {$data_pins == 596}] "$data_pins data pins"
+
+set misplaced {}
+foreach port $signal_ports {
+  set side [side_of [$block findBTerm $port]]
+  set wanted [expr {[lsearch -exact $south_sequence $port] >= 0 ? "south" : "north"}]
+  if {$side ne $wanted} {
+    lappend misplaced "$port:$side"
+  }
+}
+verdict pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] ports off their edge [lrange $misplaced 0 4]"
+verdict pin_order [in_order $south_sequence] "in0, out0, in1, out1, clock group, in2, out2, in3, out3 west to east, buses bit 0 first"
+
+# Lanes along the south edge, lane 0 at the west, channels of at most 40 um, each under its own input pins
+set lanes {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  set instance [$block findInst u_lane$lane]
+  if {$instance eq "NULL"} {
+    verdict lane_$lane 0 "u_lane$lane missing"
+    continue
+  }
+  lappend lanes $instance
+  verdict lane_${lane}_orientation [expr {[$instance getOrient] eq "R0"}] [$instance getOrient]
+}
+if {[llength $lanes] == 4} {
+  set boxes {}
+  foreach instance $lanes {
+    lappend boxes [box_microns [$instance getBBox]]
+  }
+  set gaps {}
+  for {set lane 1} {$lane < 4} {incr lane} {
+    lappend gaps [format %.2f [expr {[lindex $boxes $lane 0] - [lindex $boxes [expr {$lane - 1}] 2]}]]
+  }
+  lappend gaps [format %.2f [expr {[lindex $core_box 2] - [lindex $boxes 3 2]}]]
+  set channels_ok 1
+  foreach gap $gaps {
+    if {$gap < $target_channel - 1.0 || $gap > $target_channel} {
+      set channels_ok 0
+    }
+  }
+  verdict lane_channels $channels_ok "channels and east strip of $gaps um, at most $target_channel um"
+  set south_strip [expr {[lindex $boxes 0 1] - [lindex $core_box 1]}]
+  set level_ok 1
+  foreach box $boxes {
+    if {abs([lindex $box 1] - [lindex $boxes 0 1]) > 1e-3} {
+      set level_ok 0
+    }
+  }
+  verdict lane_south_strip [expr {$level_ok && $south_strip >= $target_channel && $south_strip <= $target_channel + 10}] \
+    [format "lanes in one row over a strip of %.2f um" $south_strip]
+  set off_pins {}
+  for {set lane 0} {$lane < 4} {incr lane} {
+    set master [[lindex $lanes $lane] getMaster]
+    foreach port [bits_of [list in${lane}_data in${lane}_sof in${lane}_valid in${lane}_type]] {
+      set box [[$master findMTerm [regsub {^in[0-9]_} $port in_]] getBBox]
+      set lane_x [expr {[lindex $boxes $lane 0] + [microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+      if {abs([pin_x $port] - $lane_x) > 0.01} {
+        lappend off_pins $port
+      }
+    }
+  }
+  verdict pins_under_lanes [expr {[llength $off_pins] == 0}] "[llength $off_pins] beam input pins not under their lane's pin [lrange $off_pins 0 4]"
+
+  # Output buffers in the north band, each beside the channel east of its lane
+  set lane_top [lindex $boxes 0 3]
+  set buffers {}
+  for {set port 0} {$port < 4} {incr port} {
+    set found {}
+    foreach instance $srams {
+      if {[string match u_output_stage$port* [$instance getName]]} {
+        lappend found $instance
+      }
+    }
+    if {[llength $found] != 1} {
+      verdict output_buffer_$port 0 "[llength $found] instances"
+      continue
+    }
+    lassign [box_microns [[lindex $found 0] getBBox]] x0 y0 x1 y1
+    lappend buffers [list $x0 $y0 $x1 $y1]
+    set beside [expr {abs($x1 - [lindex $boxes $port 2]) <= 1.0}]
+    verdict output_buffer_$port [expr {$beside && $y0 >= $lane_top + $target_channel}] \
+      [format "at x %.1f to %.1f, y %.1f; channel east of lane %d at %.1f, lanes end at %.1f" $x0 $x1 $y0 $port [lindex $boxes $port 2] $lane_top]
+  }
+
+  # Units where the data flow puts them
+  proc unit_inside {patterns box} {
+    lassign $box x0 y0 x1 y1
+    set total 0
+    set outside 0
+    foreach instance [[ord::get_db_block] getInsts] {
+      if {![[$instance getMaster] isCore]} {
+        continue
+      }
+      foreach pattern $patterns {
+        if {[string match $pattern [$instance getName]]} {
+          incr total
+          lassign [box_microns [$instance getBBox]] a0 b0 a1 b1
+          if {$a0 < $x0 || $b0 < $y0 || $a1 > $x1 || $b1 > $y1} {
+            incr outside
+          }
+          break
+        }
+      }
+    }
+    return [list $total $outside]
+  }
+  set head_reach 150.0
+  for {set port 0} {$port < 4} {incr port} {
+    set channel_left [lindex $boxes $port 2]
+    set channel_right [expr {$port < 3 ? [lindex $boxes [expr {$port + 1}] 0] : [lindex $core_box 2]}]
+    lassign [unit_inside [list u_packer$port*] [list [expr {$channel_left - $head_reach}] [expr {$lane_top - $head_reach}] $channel_right [lindex $core_box 3]]] total outside
+    verdict packer_$port [expr {$total > 0 && $outside == 0}] "$total cells, $outside away from the head of the channel east of lane $port"
+  }
+  if {[llength $buffers] == 4} {
+    set gap_box [list [lindex $boxes 1 2] $lane_top [lindex $buffers 2 0] [lindex $core_box 3]]
+    lassign [unit_inside {u_config_parser* u_frame_timer* u_space_stage* u_status*} $gap_box] total outside
+    verdict shared_units [expr {$total > 0 && $outside == 0}] "$total cells, $outside outside the gap between output buffers 1 and 2"
+  }
+  set clock_x [pin_x clk_smp]
+  set clocking_reach 150.0
+  lassign [unit_inside {u_clocking*} [list [expr {$clock_x - $clocking_reach}] [lindex $core_box 1] [expr {$clock_x + $clocking_reach}] [lindex $boxes 0 1]]] total outside
+  verdict clocking [expr {$total > 0 && $outside == 0}] "$total cells, $outside away from the clock pin in the south strip"
+}
