@@ -81,6 +81,7 @@ module altair_cgt (
   logic             page_slot;
   logic             locked;
   logic [15:0]      arrival_frame;
+  logic             beat_strobe;
   logic             read_enable;
   logic [8:0]       read_address;
   logic [15:0]      read_frame;
@@ -91,6 +92,7 @@ module altair_cgt (
   logic             last_strobe;
   logic             status_strobe;
   logic             select_strobe;
+  logic             probe_strobe;
   logic [7:0]       moves;
   logic [15:0]      mismatches;
 
@@ -326,6 +328,7 @@ module altair_cgt (
     .page_slot      (page_slot),
     .locked         (locked),
     .arrival_frame  (arrival_frame),
+    .beat_strobe    (beat_strobe),
     .read_enable    (read_enable),
     .read_address   (read_address),
     .read_frame     (read_frame),
@@ -336,6 +339,7 @@ module altair_cgt (
     .last_strobe    (last_strobe),
     .status_strobe  (status_strobe),
     .select_strobe  (select_strobe),
+    .probe_strobe   (probe_strobe),
     .moves          (moves),
     .mismatches     (mismatches)
   );
@@ -344,6 +348,8 @@ module altair_cgt (
   cgt_config_parser u_config_parser (
     .clk              (clk_d4),
     .rst_n            (rst_d4_n),
+    .clk_smp          (clk_smp_root),
+    .beat_strobe      (beat_strobe),
     .beat_data        (beat_data[0]),
     .beat_config      (beat_config),
     .locked           (locked),
@@ -519,6 +525,7 @@ module altair_cgt (
     .rst_n            (rst_smp_n),
     .status_strobe    (status_strobe),
     .select_strobe    (select_strobe),
+    .probe_strobe     (probe_strobe),
     .locked           (locked),
     .busy             (busy),
     .commit_pending   (commit_pending),

@@ -1,11 +1,15 @@
-// Configuration parser on clk_d4. Lane 0's configuration beats are registered, checked
-// against their CRC one beat later and turned into table writes to the spare page,
-// commits, probe selects and status selects. A commit stays pending until the timer flips
-// the frequency page, and from the first beat of frame F+2 the lanes copy the page in use
-// into the spare page. Table writes are dropped from the commit until that copy ends.
+// Configuration parser. Lane 0's configuration beat is captured on clk_smp one edge after
+// the lane's clk_d4 edge, checked against its CRC and decoded at the next clk_d4 edge into
+// table writes to the spare page, commits, probe selects and status selects. A commit stays
+// pending until the timer flips the frequency page, and from the first beat of frame F+2 the
+// lanes copy the page in use into the spare page. Table writes are dropped from the commit
+// until that copy ends. A probe select reaches the lanes at the first clk_d4 edge of the
+// next frame, so every frame is probed on one subchannel.
 module cgt_config_parser (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clk_smp,
+  input  logic        beat_strobe,
   input  logic [95:0] beat_data,
   input  logic [3:0]  beat_config,
   input  logic        locked,
@@ -68,6 +72,15 @@ module cgt_config_parser (
   logic        page_flipped;
   logic        copy_frame;
   logic [1:0]  foreign_count;
+  logic        frame_parity;
+  logic        frame_start;
+  logic        probe_arrives;
+  logic [7:0]  probe_next_subchannel;
+  logic [1:0]  probe_next_lane;
+  logic        probe_next_selected;
+  logic [7:0]  probe_request_subchannel;
+  logic [1:0]  probe_request_lane;
+  logic        probe_request_selected;
 
   // CRC-16/CCITT, MSB first
   function automatic logic [15:0] crc16(input logic [79:0] bits);
@@ -79,22 +92,32 @@ module cgt_config_parser (
     return value;
   endfunction
 
-  // Beat register
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Beat capture on clk_smp. It loads only one edge after a clk_d4 edge and holds across
+  // the next one, where the decode registers take it, so the CRC has a clk_smp period
+  // beside the parser instead of sharing the lane port's budget. The parser's own reset
+  // holds it, because nothing reads it before that reset ends.
+  always_ff @(posedge clk_smp or negedge rst_n) begin
     if (!rst_n) begin
       config_beat <= 1'b0;
-      foreign_config <= 3'd0;
-      busy_lanes <= 4'd0;
-    end else begin
+    end else if (beat_strobe) begin
       config_beat <= locked & beat_config[0];
-      foreign_config <= locked ? beat_config[3:1] : 3'd0;
-      busy_lanes <= table_busy;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_config[0]) begin
+  always_ff @(posedge clk_smp) begin
+    if (beat_strobe & beat_config[0]) begin
       beat <= beat_data;
+    end
+  end
+
+  // Lanes 1 to 3 and table port state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      foreign_config <= 3'd0;
+      busy_lanes <= 4'd0;
+    end else begin
+      foreign_config <= locked ? beat_config[3:1] : 3'd0;
+      busy_lanes <= table_busy;
     end
   end
 
@@ -137,21 +160,42 @@ module cgt_config_parser (
     end
   end
 
-  // Probe and status select
+  // Status select
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      status_select <= 3'd0;
+    end else if (config_beat & is_status) begin
+      status_select <= beat[82:80];
+    end
+  end
+
+  // Probe select, held until the next frame starts. The frame number changes one clk_smp
+  // edge before a frame's first clk_d4 edge, and a select decoded at that same edge still
+  // makes it.
+  assign frame_start = frame_number_low[0] != frame_parity;
+  assign probe_arrives = config_beat & is_probe;
+  assign probe_next_subchannel = probe_arrives ? beat[87:80] : probe_request_subchannel;
+  assign probe_next_lane = probe_arrives ? beat[91:90] : probe_request_lane;
+  assign probe_next_selected = probe_arrives | probe_request_selected;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_parity <= 1'b0;
+      probe_request_subchannel <= 8'd0;
+      probe_request_lane <= 2'd0;
+      probe_request_selected <= 1'b0;
       probe_subchannel <= 8'd0;
       probe_lane <= 2'd0;
       probe_selected <= 1'b0;
-      status_select <= 3'd0;
-    end else if (config_beat) begin
-      if (is_probe) begin
-        probe_subchannel <= beat[87:80];
-        probe_lane <= beat[91:90];
-        probe_selected <= 1'b1;
-      end
-      if (is_status) begin
-        status_select <= beat[82:80];
+    end else begin
+      frame_parity <= frame_number_low[0];
+      probe_request_subchannel <= probe_next_subchannel;
+      probe_request_lane <= probe_next_lane;
+      probe_request_selected <= probe_next_selected;
+      if (frame_start) begin
+        probe_subchannel <= probe_next_subchannel;
+        probe_lane <= probe_next_lane;
+        probe_selected <= probe_next_selected;
       end
     end
   end

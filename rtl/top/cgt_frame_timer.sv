@@ -20,6 +20,7 @@ module cgt_frame_timer (
   output logic        page_slot,
   output logic        locked,
   output logic [15:0] arrival_frame,
+  output logic        beat_strobe,
   output logic        read_enable,
   output logic [8:0]  read_address,
   output logic [15:0] read_frame,
@@ -30,6 +31,7 @@ module cgt_frame_timer (
   output logic        last_strobe,
   output logic        status_strobe,
   output logic        select_strobe,
+  output logic        probe_strobe,
   output logic [7:0]  moves,
   output logic [15:0] mismatches
 );
@@ -68,6 +70,7 @@ module cgt_frame_timer (
   end
 
   assign capture_enable = aligned & (beat_phase == 2'd0);
+  assign beat_strobe = capture_enable;
 
   // Lane 0 sof capture
   always_ff @(posedge clk or negedge rst_n) begin
@@ -165,11 +168,12 @@ module cgt_frame_timer (
     end
   end
 
-  // Frame of the beat that the parser holds, changed away from clk_d4 edges
+  // Frame of the beat that the parser decodes one clk_d4 edge after its capture,
+  // changed away from clk_d4 edges
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arrival_frame <= 16'd0;
-    end else if (frame_bin == 8'd7) begin
+    end else if (frame_bin == 8'd3) begin
       arrival_frame <= frame_number;
     end
   end
@@ -215,11 +219,13 @@ module cgt_frame_timer (
       last_strobe <= 1'b0;
       status_strobe <= 1'b0;
       select_strobe <= 1'b0;
+      probe_strobe <= 1'b0;
     end else begin
       sof_strobe <= count_next == 8'd23;
       last_strobe <= count_next == 8'd21;
       status_strobe <= count_next == 8'd17;
-      select_strobe <= count_next == 8'd29;
+      select_strobe <= count_next == 8'd25;
+      probe_strobe <= count_next == 8'd5;
     end
   end
 

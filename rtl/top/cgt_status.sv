@@ -1,13 +1,14 @@
 // Status word for bin 255 of port 0. It is built once a frame, at edge 17 of the frame
 // after the read of frame f began, and then describes frame f exactly. The probe phase of
 // frame f is captured at the same edge one frame earlier, inside the 256 cycles that the
-// lane holds it. Both edges come one clk_smp edge after a clk_d4 edge, so the parser's
-// registers are read directly.
+// lane holds it, from the lane that was probed when frame f began. These edges come one
+// clk_smp edge after a clk_d4 edge, so the parser's registers are read directly.
 module cgt_status (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             status_strobe,
   input  logic             select_strobe,
+  input  logic             probe_strobe,
   input  logic             locked,
   input  logic             busy,
   input  logic             commit_pending,
@@ -28,6 +29,7 @@ module cgt_status (
 );
 
   logic [2:0]  applied_select;
+  logic [2:0][2:0] probe_frames;
   logic [23:0] probe_captured;
   logic [7:0]  tag_errors;
   logic [2:0]  tag_error_count;
@@ -43,10 +45,20 @@ module cgt_status (
     end
   end
 
-  // Probe phase of the probed lane
+  // Probe select in force at edge 5 of each frame, kept until that frame's phase is
+  // captured two frames later. A select changes the lane's subchannel at once, so a
+  // frame that began before it still shows the previous lane.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      probe_frames <= '0;
+    end else if (probe_strobe) begin
+      probe_frames <= {probe_frames[1:0], {probe_selected, probe_lane}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (status_strobe) begin
-      probe_captured <= probe_phase[probe_lane];
+      probe_captured <= probe_frames[2][2] ? probe_phase[probe_frames[2][1:0]] : 24'd0;
     end
   end
 
@@ -68,7 +80,7 @@ module cgt_status (
   always_comb begin
     case (applied_select)
       3'd0: word = {locked, busy, commit_pending, 5'd0, read_frame};
-      3'd1: word = probe_selected ? probe_captured : 24'd0;
+      3'd1: word = probe_captured;
       3'd2: word = {bad_beats, dropped_beats, rejected_commits};
       3'd3: word = {dropped_writes, tag_errors, collisions};
       3'd4: word = {moves, mismatches};
