@@ -82,15 +82,29 @@ module cgt_config_parser (
   logic [1:0]  probe_request_lane;
   logic        probe_request_selected;
 
-  // CRC-16/CCITT, MSB first
-  function automatic logic [15:0] crc16(input logic [79:0] bits);
-    logic [15:0] value;
-    value = 16'hFFFF;
-    for (int index = 79; index >= 0; index--) begin
-      value = {value[14:0], 1'b0} ^ ((value[15] ^ bits[index]) ? 16'h1021 : 16'h0000);
+  // CRC-16/CCITT over bits [95:16], MSB first. Each CRC bit is the parity of a fixed set of
+  // beat bits and of the initial value, worked out here once at elaboration, so that it maps
+  // to a balanced XOR tree instead of an 80-step chain. Bit 80 of a term stands for the
+  // constant 1.
+  localparam logic [15:0] CRC_POLYNOMIAL = 16'h1021;
+
+  function automatic logic [15:0][80:0] crc_terms();
+    logic [15:0][80:0] state;
+    logic [80:0] feedback;
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      state[bit_index] = 81'd1 << 80;
     end
-    return value;
+    for (int index = 79; index >= 0; index--) begin
+      feedback = state[15] ^ (81'd1 << index);
+      for (int bit_index = 15; bit_index > 0; bit_index--) begin
+        state[bit_index] = state[bit_index - 1] ^ (CRC_POLYNOMIAL[bit_index] ? feedback : 81'd0);
+      end
+      state[0] = feedback;
+    end
+    return state;
   endfunction
+
+  localparam logic [15:0][80:0] CRC_TERMS = crc_terms();
 
   // Beat capture on clk_smp. It loads only one edge after a clk_d4 edge and holds across
   // the next one, where the decode registers take it, so the CRC has a clk_smp period
@@ -122,7 +136,11 @@ module cgt_config_parser (
   end
 
   // Decode
-  assign crc = crc16(beat[95:16]);
+  always_comb begin
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      crc[bit_index] = ^({1'b1, beat[95:16]} & CRC_TERMS[bit_index]);
+    end
+  end
   assign opcode = beat[95:92];
   assign beat_good = crc == beat[15:0];
   assign is_write = beat_good & (opcode == OPCODE_WRITE);
