@@ -103,6 +103,35 @@ proc find_unit {pattern masters} {
   return [lindex $found 0]
 }
 
+# Region that holds the cells of some units where the data flow wants them
+proc make_region {name patterns boxes} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [database_units $x0] [database_units $y0] [database_units $x1] [database_units $y1]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach instance [$block getInsts] {
+    if {![[$instance getMaster] isCore]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$instance getName]]} {
+        $group addInst $instance
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "region $name holds no cells"
+  }
+  puts "floorplan: region $name with $members cells"
+}
+
 source $flow_dir/floorplan_$level.tcl
 
 # Rows, cut around the macros

@@ -46,13 +46,19 @@ if {$north_strip < $macro_channel_min} {
   error "north strip of [format %.1f $north_strip] um is under $macro_channel_min um"
 }
 
+# Input register and serializer, which hold the crossing from clk_d4 to clk_smp, in the south strip
+# by the clock pins
+set crossing_reach 200.0
+set middle [expr {$lane_width / 2}]
+make_region crossing {u_input_register* u_serializer*} [list [list \
+  $core_left $core_bottom [expr {$middle + $crossing_reach}] [expr {$core_bottom + $south_strip - [lindex $macro_halo 1]}]]]
+
 # South pins: the beam input from the west, in_data bit 0 first, then sof, valid and type, under
 # the top's own pins; both clocks at the middle of the edge
 set pin_pitch_south 4.8
 set x [expr {40 * $track_pitch_x}]
 place_pin_row [ports_of {in_data in_sof in_valid in_type}] south $x $pin_pitch_south
-set middle [snap [expr {$lane_width / 2}] $track_pitch_x]
-place_pin_row {clk_smp clk_d4} south $middle [expr {20 * $track_pitch_x}]
+place_pin_row {clk_smp clk_d4} south [snap $middle $track_pitch_x] [expr {20 * $track_pitch_x}]
 
 # North pins, grouped by interface, west to east
 set north_groups {

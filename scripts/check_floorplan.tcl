@@ -201,6 +201,29 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Cells of some units inside a box: their count and how many lie outside
+proc unit_inside {patterns box} {
+  lassign $box x0 y0 x1 y1
+  set total 0
+  set outside 0
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {![[$instance getMaster] isCore]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$instance getName]]} {
+        incr total
+        lassign [box_microns [$instance getBBox]] a0 b0 a1 b1
+        if {$a0 < $x0 || $b0 < $y0 || $a1 > $x1 || $b1 > $y1} {
+          incr outside
+        }
+        break
+      }
+    }
+  }
+  return [list $total $outside]
+}
+
 source [file join [file dirname [file normalize [info script]]] check_floorplan_$level.tcl]
 
 # Pin layers: signal pins at most on the top signal layer, supply pins on the supply pin layer

@@ -96,27 +96,6 @@ if {[llength $lanes] == 4} {
   }
 
   # Units where the data flow puts them
-  proc unit_inside {patterns box} {
-    lassign $box x0 y0 x1 y1
-    set total 0
-    set outside 0
-    foreach instance [[ord::get_db_block] getInsts] {
-      if {![[$instance getMaster] isCore]} {
-        continue
-      }
-      foreach pattern $patterns {
-        if {[string match $pattern [$instance getName]]} {
-          incr total
-          lassign [box_microns [$instance getBBox]] a0 b0 a1 b1
-          if {$a0 < $x0 || $b0 < $y0 || $a1 > $x1 || $b1 > $y1} {
-            incr outside
-          }
-          break
-        }
-      }
-    }
-    return [list $total $outside]
-  }
   set head_reach 150.0
   for {set port 0} {$port < 4} {incr port} {
     set channel_left [lindex $boxes $port 2]

@@ -106,3 +106,12 @@ if {[llength $column] == 4} {
   }
   verdict sram_column_east [expr {$east_gap <= 5.0}] [format "east edges at most %.2f um from the core's east edge" $east_gap]
 }
+
+# Input register and serializer in the south strip, within reach of the clock pins
+if {[llength $column] == 4} {
+  set strip_top [lindex [lsort -real [lmap item $by_height {lindex $item 1}]] 0]
+  set clock_x [pin_x clk_smp]
+  set crossing_reach 250.0
+  lassign [unit_inside {u_input_register* u_serializer*} [list [lindex $core_box 0] [lindex $core_box 1] [expr {$clock_x + $crossing_reach}] $strip_top]] total outside
+  verdict crossing_registers [expr {$total > 0 && $outside == 0}] "$total cells, $outside outside the south strip by the clock pins"
+}

@@ -26,5 +26,6 @@ if {$level eq "altair_cgt"} {
 }
 read_def $def_file
 
-save_image -width $width $picture
+# Supply wires left out, so that the cells show
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
 puts "picture: $picture"

@@ -38,7 +38,7 @@ foreach instance [$block getInsts] {
 
 # Chain 0 broken: its tenth flop takes its scan input from scan_in[1]
 set lines [split [read [open $::env(CHAIN_FILE)]] "\n"]
-set flop [lindex [lindex $lines 10] 1]
+set flop [lindex [split [lindex $lines 10] " "] 1]
 set scan_data [[$block findInst $flop] findITerm SCD]
 $scan_data disconnect
 $scan_data connect [[$block findBTerm {scan_in[1]}] getNet]
