@@ -16,18 +16,7 @@ source $flow_dir/pdn_$level.tcl
 pdngen
 
 # Every supply pin on its net, and every net one connected grid
-set open_pins 0
-foreach instance [$block getInsts] {
-  foreach iterm [$instance getITerms] {
-    if {[lsearch -exact {POWER GROUND} [$iterm getSigType]] >= 0 && [$iterm getNet] eq "NULL"} {
-      puts "pdn: [$instance getName]/[[$iterm getMTerm] getName] is on no net"
-      incr open_pins
-    }
-  }
-}
-if {$open_pins > 0} {
-  error "$open_pins supply pins are on no net"
-}
+require_supply_connections
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }

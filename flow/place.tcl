@@ -14,9 +14,14 @@ global_placement -timing_driven -density $place_density -keep_resize_below_overf
 estimate_parasitics -placement
 repair_design
 
-# Legal placement
+# Legal placement, with the new cells on the supply nets
 detailed_placement
 check_placement
+global_connect
+require_supply_connections
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
 require_constrained_endpoints
 
 # Figures: slack at the slow corner with on-chip variation, utilization, routing estimate

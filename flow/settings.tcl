@@ -166,6 +166,21 @@ proc require_constrained_endpoints {} {
   puts "constraints: every endpoint timed ([llength $listed] clock outputs left aside)"
 }
 
+# Stops on a supply pin that is on no net
+proc require_supply_connections {} {
+  set open_pins {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    foreach iterm [$instance getITerms] {
+      if {[lsearch -exact {POWER GROUND} [$iterm getSigType]] >= 0 && [$iterm getNet] eq "NULL"} {
+        lappend open_pins [$instance getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $open_pins] > 0} {
+    error "[llength $open_pins] supply pins are on no net: [lrange $open_pins 0 4]"
+  }
+}
+
 proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
