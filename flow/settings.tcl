@@ -11,10 +11,13 @@ if {[info exists ::env(FUNC_SDC)]} {
   set func_sdc $::env(FUNC_SDC)
 }
 
-# Kit files
+# Kit files: the technology and cells as the flow platform packs them, which is what the sign-off
+# reads back, and the SRAMs from the kit itself, since the platform has no two-port ones
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set cell_lib_dir $platform/lib
 set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set site_name CoreSite
 
@@ -69,7 +72,7 @@ set synchronizer_first_stage {*reset_sync*first_stage*}
 set place_density [dict get {cgt_lane 0.60 altair_cgt 0.60} $level]
 
 proc read_libraries {} {
-  global tech_lef cell_lef kit sram_masters corner cell_corners sram_corners level lane_lef lane_lib
+  global tech_lef cell_lef cell_lib_dir kit sram_masters corner cell_corners sram_corners level lane_lef lane_lib
   read_lef $tech_lef
   read_lef $cell_lef
   foreach master $sram_masters {
@@ -78,7 +81,7 @@ proc read_libraries {} {
   if {$level eq "altair_cgt"} {
     read_lef $lane_lef
   }
-  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+  read_liberty $cell_lib_dir/sg13g2_stdcell_[dict get $cell_corners $corner].lib
   foreach master $sram_masters {
     read_liberty $kit/sg13g2_sram/lib/${master}_[dict get $sram_corners $corner].lib
   }

@@ -16,8 +16,9 @@ if {[info exists ::env(PICTURE_WIDTH)]} {
 
 # Views
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_2P_*.lef] {
   read_lef $lef
 }
