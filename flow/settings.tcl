@@ -66,7 +66,8 @@ set tie_high_master sg13g2_tiehi
 set scan_buffer_master sg13g2_buf_2
 set scan_chain_ports [dict get {cgt_lane {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}} altair_cgt {{scan_in[8] scan_out[8]} {scan_in[9] scan_out[9]}}} $level]
 set scan_chain_file $build_dir/scan_chains.txt
-set synchronizer_first_stage {*reset_sync*first_stage*}
+# First register of every reset synchronizer, which no chain may end on
+set synchronizer_first_stage {*first_stage*}
 
 # Placement
 set place_density [dict get {cgt_lane 0.60 altair_cgt 0.60} $level]

@@ -46,6 +46,7 @@ set targets_utilization {cgt_lane 53 altair_cgt 50}
 set target_channel 40.0
 set target_chains {cgt_lane 2 altair_cgt 2}
 set fanout_limit 8
+set first_stage_pattern {*first_stage*}
 
 # Flow settings against the targets and the sign-off limits
 set limits [read [open $repository/signoff/$level.limits.toml]]
@@ -407,7 +408,7 @@ if {![file exists $scan_chain_file]} {
       lappend faults "$scan_out driven by $out_source, not by $previous"
     }
     set last [lindex [dict get $chain elements] end 1]
-    if {[string match $synchronizer_first_stage $last]} {
+    if {[string match $first_stage_pattern $last]} {
       lappend faults "ends on the synchronizer stage $last"
     }
     if {$flops != [dict get $chain length]} {
