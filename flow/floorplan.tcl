@@ -26,7 +26,7 @@ proc ports_of {names} {
       set port [$bterm getName]
       if {$port eq $name} {
         lappend bits [list -1 $port]
-      } elseif {[regexp "^[string map {[ \\[ ] \\]} $name]\\\[(\[0-9\]+)\\\]\$" $port match index]} {
+      } elseif {[string first "$name\[" $port] == 0 && [regexp {\[([0-9]+)\]$} $port match index]} {
         lappend bits [list $index $port]
       }
     }

@@ -24,12 +24,13 @@ foreach net {VDD VSS} {
 }
 require_constrained_endpoints
 
-# Figures: slack at the slow corner with on-chip variation, utilization, routing estimate
+# Figures: slack at the slow corner with the constraints' on-chip variation and uncertainty
 estimate_parasitics -placement
 report_checks -path_delay max -format full_clock_expanded -digits 3
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_design_area
+
 # Utilization counts cells and SRAMs over the core, less the lanes' footprints at the top
 set cell_area 0.0
 set sram_area 0.0

@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] settings.tcl]
 
 load_stage 1_floorplan
 set block [ord::get_db_block]
-set database [ord::get_db]
 
 proc master_of {name} {
   set master [[ord::get_db] findMaster $name]
@@ -75,8 +74,9 @@ proc remove_if_unloaded {instance} {
 }
 
 # Flops to mux-D scan flops of the same drive, in the same floorplan group; a used complement output
-# gets an inverter
+# gets an inverter, and a flop without reset a tie cell on its reset pin
 set scan_enable [port_net scan_en]
+set tie_high [master_of $tie_high_master]
 set swapped 0
 set inverters 0
 foreach instance [$block getInsts] {
@@ -92,13 +92,19 @@ foreach instance [$block getInsts] {
     dict set nets $pin [net_of $instance $pin]
   }
   odb::dbInst_destroy $instance
-  set scan_flop [odb::dbInst_create $block [master_of sg13g2_sdfrbpq_$drive] $instance_name]
+  set scan_flop [odb::dbInst_create $block [master_of ${scan_flop_family}_$drive] $instance_name]
   foreach pin {D CLK RESET_B Q} {
     if {[dict get $nets $pin] ne "NULL"} {
       [$scan_flop findITerm $pin] connect [dict get $nets $pin]
     }
   }
   [$scan_flop findITerm SCE] connect $scan_enable
+  if {[dict get $nets RESET_B] eq "NULL"} {
+    set tie [odb::dbInst_create $block $tie_high ${instance_name}_reset_tie]
+    set tie_net [odb::dbNet_create $block ${instance_name}_reset]
+    [$tie findITerm L_HI] connect $tie_net
+    [$scan_flop findITerm RESET_B] connect $tie_net
+  }
   if {$group ne "NULL"} {
     $group addInst $scan_flop
   }
@@ -196,7 +202,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # Stitching: scan_in to the first flop, each Q to the next SCD, a lockup latch wherever the clock
 # changes, the last Q through a buffer to scan_out
-set tie_high [master_of $tie_high_master]
 set lockup [master_of $lockup_master]
 set buffer [master_of $scan_buffer_master]
 set chain_file [open $scan_chain_file w]

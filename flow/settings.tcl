@@ -21,7 +21,7 @@ set cell_lib_dir $platform/lib
 set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set site_name CoreSite
 
-# Corner of this session, one a session
+# Corner of this session; each session loads one
 set corner slow
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
@@ -44,7 +44,6 @@ set signal_layer_min Metal2
 set signal_layer_max [dict get {cgt_lane Metal5 altair_cgt TopMetal1} $level]
 set supply_pin_layer [dict get {cgt_lane TopMetal1 altair_cgt TopMetal2} $level]
 set pin_layer_vertical Metal2
-set pin_layer_horizontal Metal3
 
 # Tracks on the cells' grid: sites are 0.48 um wide and rows 3.78 um (nine 0.42 um steps) high
 set track_pitch_x 0.48
@@ -60,17 +59,20 @@ set routing_adjustments [dict get {
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 # Scan
-set scan_flop_master sg13g2_sdfrbpq_1
+set scan_flop_family sg13g2_sdfrbpq
 set lockup_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
 set scan_buffer_master sg13g2_buf_2
-set scan_chain_ports [dict get {cgt_lane {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}} altair_cgt {{scan_in[8] scan_out[8]} {scan_in[9] scan_out[9]}}} $level]
+set scan_chain_ports [dict get {
+  cgt_lane {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+  altair_cgt {{scan_in[8] scan_out[8]} {scan_in[9] scan_out[9]}}
+} $level]
 set scan_chain_file $build_dir/scan_chains.txt
 # First register of every reset synchronizer, which no chain may end on
 set synchronizer_first_stage {*first_stage*}
 
 # Placement
-set place_density [dict get {cgt_lane 0.60 altair_cgt 0.60} $level]
+set place_density 0.60
 
 proc read_libraries {} {
   global tech_lef cell_lef cell_lib_dir kit sram_masters corner cell_corners sram_corners level lane_lef lane_lib
@@ -167,7 +169,7 @@ proc require_constrained_endpoints {} {
   if {$open_endpoints > 0} {
     error "$open_endpoints unconstrained endpoints: [lrange $named 0 9]"
   }
-  puts "constraints: every endpoint timed ([llength $listed] clock outputs left aside)"
+  puts "constraints: every endpoint timed, [llength $listed] clock outputs left aside"
 }
 
 # Stops on a supply pin that is on no net
