@@ -1,6 +1,7 @@
-# Outline: the four lanes side by side along the south edge with a channel of at most 40 um between
-# each two and a strip as wide east of lane 3, over a strip of rows for port buffers and the clock trunk; a band across
-# the north holds the output buffers and the shared units, and the die is 2.4 times as wide as high
+# Outline: the four lanes side by side along the south edge, with a channel of at most 40 um between
+# each two and a strip as wide east of lane 3, over a strip of rows for port buffers and the clock
+# trunk. A band across the north holds the output buffers and the shared units, and the die is 2.4
+# times as wide as high.
 set lane_master [[ord::get_db] findMaster cgt_lane]
 set lane_width [microns [$lane_master getWidth]]
 set lane_height [microns [$lane_master getHeight]]

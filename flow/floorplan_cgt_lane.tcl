@@ -19,15 +19,14 @@ set frequency_table [find_unit u_frequency_table* $sram_masters]
 set input_buffer [find_unit u_input_buffer* $sram_masters]
 set slot_control [find_unit u_slot_control* $sram_masters]
 
-# The column stands against the east edge of the core.
-# The phase accumulator (MX) and frequency table (R0) face one channel that holds the NCO's
-# registers, the input buffer (MX) and slot control (R0) another that holds the input time stage.
-set east_rows 0.0
+# The column stands against the core's east edge. The phase accumulator (MX) and frequency table
+# (R0) face one channel that holds the NCO's registers, the input buffer (MX) and slot control (R0)
+# another that holds the input time stage.
 set south_strip 170.0
 set nco_channel 100.0
 set middle_gap 60.0
 set slot_channel 100.0
-set column_east [expr {$core_right - $east_rows}]
+set column_east $core_right
 
 set y [snap [expr {$core_bottom + $south_strip}] $row_height]
 place_block $phase_accumulator [expr {$column_east - [width_of $phase_accumulator]}] $y MX
