@@ -94,3 +94,11 @@ define run_simulation
 	  || { tail -n 20 $(BUILD)/simulation/$(2).log; echo "simulation +test=$(2) failed"; exit 1; }
 	@tail -n 3 $(BUILD)/simulation/$(2).log
 endef
+
+# Verilog netlist of checkpoint $(2) of level $(1), for the equivalence check
+define write_netlist
+	@mkdir -p $(BUILD)/$(1)/logs
+	@printf 'read_db %s\nwrite_verilog %s\n' $(BUILD)/$(1)/$(2).odb $@ > $(BUILD)/$(1)/logs/netlist_$(2).tcl
+	@$(PNR) $(BUILD)/$(1)/logs/netlist_$(2).tcl > $(BUILD)/$(1)/logs/netlist_$(2).log 2>&1 \
+	  || { tail -n 10 $(BUILD)/$(1)/logs/netlist_$(2).log; echo "netlist of $(2) of $(1) failed"; exit 1; }
+endef
