@@ -128,9 +128,13 @@ picture: $(BUILD)/$(PICTURE_LEVEL)/4_place.odb
 	  || { tail -n 10 $(BUILD)/$(PICTURE_LEVEL)/logs/picture.log; echo "picture of $(PICTURE_LEVEL) failed"; exit 1; }
 	@tail -n 1 $(BUILD)/$(PICTURE_LEVEL)/logs/picture.log
 
-# Equivalence of the lane's synthesized netlist with its RTL
-EQUIVALENCE_NETLIST_cgt_lane := $(BUILD)/cgt_lane/synth/netlist.v
-EQUIVALENCE_REMOVED_PORTS_cgt_lane :=
+# Equivalence of the lane's placed netlist with its RTL
+# The last netlist of the CI flow, scan stitched. scan_out is rewired by the chains and left out.
+EQUIVALENCE_NETLIST_cgt_lane := $(BUILD)/cgt_lane/4_place.v
+EQUIVALENCE_REMOVED_PORTS_cgt_lane := scan_out
+$(BUILD)/cgt_lane/4_place.v: $(BUILD)/cgt_lane/4_place.odb
+	$(call write_netlist,cgt_lane,4_place)
+
 $(BUILD)/cgt_lane/equivalence/passed: $(EQUIVALENCE_NETLIST_cgt_lane) tools/equivalence.yaml
 	$(call run_equivalence,cgt_lane,$(EQUIVALENCE_NETLIST_cgt_lane),$(EQUIVALENCE_REMOVED_PORTS_cgt_lane))
 
