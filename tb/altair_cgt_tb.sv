@@ -78,10 +78,9 @@ module altair_cgt_tb;
   // run settings
   string test_name = "workload";
   int seed = 0;
-  int phase_set = 0;
   real period_ns = 8.695;
   int period_ps = 8695;
-  int watchdog_frames = 80;
+  int watchdog_frames = 100;
 
   // time base
   int edge_count = 0;
@@ -118,6 +117,7 @@ module altair_cgt_tb;
   int chan_origin = 0;
   int chan_epoch = 0;
   bit chan_junk = 1'b0;
+  bit chan_holes = 1'b0;
   int junk_count = 0;
   logic [31:0] noise_state = 32'h1234_5678;
   sof_case_t corruptions[$];
@@ -349,6 +349,10 @@ module altair_cgt_tb;
         beat_index = (capture - chan_frame_start) / 4;
         for (int port = 0; port < 4; port++) begin
           beats[port] = data_beat(port, chan_frame_index, beat_index);
+          // a beat with valid low now and then, whose bins count as zero
+          if (chan_holes && beat_index != 0 && mix(seed + port * 977 + chan_frame_index * 131 + beat_index) % 16 == 0) begin
+            beats[port].valid = 1'b0;
+          end
           foreach (corruptions[i]) begin
             if (corruptions[i].port == port && corruptions[i].frame == chan_frame_index) begin
               beats[port].sof = beat_index == corruptions[i].beat;
@@ -1387,6 +1391,10 @@ module altair_cgt_tb;
       end
     end
     note($sformatf("%0d whole output frames with the full map checked from frame %0d", WORKLOAD_OUTPUT_FRAMES, target));
+    note($sformatf("%0d rotated samples saturated in the model", model.rotator.saturations));
+    if (model.rotator.saturations == 0) begin
+      fail("no rotated sample reached saturation");
+    end
   endtask
 
   function automatic int retune_partner(int lane, int subchannel, int move);
@@ -1412,39 +1420,25 @@ module altair_cgt_tb;
     end
   endfunction
 
-  // Retunes of one commit at a planned frame. The odd move is probed on every frame across it and
-  // the even move before and after, where the check spans the frames between.
-  task automatic retune_commit(int commit, int target, int odd_case, int even_case);
+  // One retune at a planned frame, its subchannel probed on every frame across it
+  task automatic retune_commit(int index, int target);
     cgt_map map;
-    int lane;
-    int subchannel;
-    int move;
+    retune_case_t retune;
     int partner;
-    int port;
+    retune = retune_case(index);
+    partner = retune_partner(retune.lane, retune.subchannel, retune.move);
     map = bench_spare.copy();
-    for (int index = 0; index < RETUNE_CASE_COUNT; index++) begin
-      if (retune_case(index).commit == commit) begin
-        lane = retune_case(index).lane;
-        subchannel = retune_case(index).subchannel;
-        move = retune_case(index).move;
-        partner = retune_partner(lane, subchannel, move);
-        port = (lane + route_rotation(subchannel)) % 4;
-        set_destination(map, lane, subchannel, subchannel + move);
-        set_destination(map, partner, subchannel + move, subchannel);
-        set_increment(map, lane, subchannel, noise() | 24'h1);
-        set_increment(map, partner, subchannel + move, noise() | 24'h1);
-        note($sformatf("retune at frame %0d: lane %0d subchannel %0d from bin %0d to %0d of port %0d, lane %0d subchannel %0d the other way",
-                       target, lane, subchannel, subchannel, subchannel + move, port, partner, subchannel + move));
-      end
-    end
+    set_destination(map, retune.lane, retune.subchannel, retune.subchannel + retune.move);
+    set_destination(map, partner, retune.subchannel + retune.move, retune.subchannel);
+    set_increment(map, retune.lane, retune.subchannel, noise() | 24'h1);
+    set_increment(map, partner, retune.subchannel + retune.move, noise() | 24'h1);
+    note($sformatf("retune at frame %0d: lane %0d subchannel %0d from bin %0d to %0d of port %0d, lane %0d subchannel %0d the other way",
+                   target, retune.lane, retune.subchannel, retune.subchannel, retune.subchannel + retune.move,
+                   (retune.lane + route_rotation(retune.subchannel)) % 4, partner, retune.subchannel + retune.move));
     fork
       begin
-        wait_beat(target - 5, 12);
-        set_probe(retune_case(even_case).lane, retune_case(even_case).subchannel);
         wait_beat(target - 3, 12);
-        set_probe(retune_case(odd_case).lane, retune_case(odd_case).subchannel);
-        wait_beat(target + 3, 12);
-        set_probe(retune_case(even_case).lane, retune_case(even_case).subchannel);
+        set_probe(retune.lane, retune.subchannel);
       end
       begin
         wait_idle();
@@ -1452,27 +1446,23 @@ module altair_cgt_tb;
         commit_to(target);
       end
     join
-    wait_output(target + 5);
-    expect_phase_span(retune_case(odd_case).lane, retune_case(odd_case).subchannel, target - 2, target + 2, 1);
-    expect_phase_span(retune_case(even_case).lane, retune_case(even_case).subchannel, target - 4, target + 5, 0);
+    wait_output(target + 2);
+    expect_phase_span(retune.lane, retune.subchannel, target - 2, target + 2, 1);
   endtask
 
   task automatic test_retune();
     cgt_map map;
+    retune_case_t retune;
     int target;
     int capture;
-    int lane;
-    int subchannel;
-    int move;
     noise_state = seed ^ 32'h00C0_FFEE;
     map = route_map();
     // live increments on every retuned subchannel and its partner
     for (int index = 0; index < RETUNE_CASE_COUNT; index++) begin
-      lane = retune_case(index).lane;
-      subchannel = retune_case(index).subchannel;
-      move = retune_case(index).move;
-      set_increment(map, lane, subchannel, noise() | 24'h1);
-      set_increment(map, retune_partner(lane, subchannel, move), subchannel + move, noise() | 24'h1);
+      retune = retune_case(index);
+      set_increment(map, retune.lane, retune.subchannel, noise() | 24'h1);
+      set_increment(map, retune_partner(retune.lane, retune.subchannel, retune.move), retune.subchannel + retune.move,
+                    noise() | 24'h1);
     end
     start_up(20);
     wait_idle();
@@ -1481,16 +1471,13 @@ module altair_cgt_tb;
     set_probe(retune_case(0).lane, retune_case(0).subchannel);
     set_select(1, capture);
     // the copy after each commit ends ten frames after it, so a commit fits every thirteen frames
-    target = target + 13;
-    if ((target & 1) == 0) begin
-      target++;
+    for (int index = 0; index < RETUNE_CASE_COUNT; index++) begin
+      target = target + 13;
+      if ((target & 1) != retune_case(index).frame_parity) begin
+        target++;
+      end
+      retune_commit(index, target);
     end
-    retune_commit(1, target, 0, 1);
-    target = target + 13;
-    if ((target & 1) == 1) begin
-      target++;
-    end
-    retune_commit(2, target, 2, 3);
     note($sformatf("%0d carrier phase steps checked, each at most one LSB", phase_checks));
   endtask
 
@@ -1503,6 +1490,7 @@ module altair_cgt_tb;
     int rejected;
     int bad;
     int port;
+    chan_holes = 1'b1;
     start_up(20);
     wait_idle();
     rejected = 0;
@@ -1571,6 +1559,7 @@ module altair_cgt_tb;
         fail($sformatf("bins of the configuration beat on port %0d are not zero in its frame alone", port));
       end
     end
+    read_status(6, status);
     read_counters(words);
     expect_counters(words, bad, 3, rejected, 1, 0, 0, 0, 0, 0, 0, 0);
     status = words[0];
@@ -1688,6 +1677,7 @@ module altair_cgt_tb;
     int collisions_before;
     int capture;
     cgt_frame frame;
+    chan_holes = 1'b1;
     start_up(20);
 
     // first map: the moving route on bin 40, the muted partner on bin 41
@@ -1708,6 +1698,7 @@ module altair_cgt_tb;
     set_destination(map, ROUTE_MOVE_LANE, ROUTE_MOVE_FROM, ROUTE_MOVE_TO);
     set_destination(map, partner, ROUTE_MOVE_TO, ROUTE_MOVE_FROM);
     set_destination(map, ROUTE_GAP_LANE, ROUTE_GAP_SOURCE, ROUTE_GAP_BIN);
+    map.slot[ROUTE_SHARED_LANE][ROUTE_SHARED_SLOT][7:0] = ROUTE_SHARED_SOURCE[7:0];
     for (int index = 0; index < COLLISION_CASE_COUNT; index++) begin
       map.slot[collision_case(index).lane][collision_case(index).slot] =
         slot_word(collision_case(index).mute,
@@ -1718,7 +1709,7 @@ module altair_cgt_tb;
     map_summary(map, collisions, unwritten, unmuted, overwritten);
     note($sformatf("second routes map: %0d collisions, %0d unwritten locations, %0d written twice", collisions,
                    unwritten, overwritten));
-    if (collisions != COLLISION_CASE_COUNT || unwritten != 5) begin
+    if (collisions != COLLISION_CASE_COUNT || unwritten != ROUTE_UNWRITTEN) begin
       fail("the second routes map does not hold the planned collisions and gaps");
     end
     wait_idle();
@@ -1752,8 +1743,15 @@ module altair_cgt_tb;
       if (seen_sample(number, ROUTE_GAP_LANE, ROUTE_GAP_BIN) != frame.rotated[ROUTE_GAP_LANE][ROUTE_GAP_SOURCE]) begin
         fail("bin 98 of port 2 does not hold the later slot's sample");
       end
-      if (frame.tag_errors != 5) begin
-        fail($sformatf("the model counts %0d tag errors in frame %0d, the test planned 5", frame.tag_errors, number));
+      if (seen_sample(number, (ROUTE_SHARED_LANE + route_rotation(ROUTE_SHARED_SOURCE)) % 4, ROUTE_SHARED_SOURCE) !=
+          frame.rotated[ROUTE_SHARED_LANE][ROUTE_SHARED_SOURCE] ||
+          seen_sample(number, (ROUTE_SHARED_LANE + route_rotation(ROUTE_SHARED_SLOT)) % 4, ROUTE_SHARED_SOURCE) !=
+          frame.rotated[ROUTE_SHARED_LANE][ROUTE_SHARED_SOURCE]) begin
+        fail("a source read in two slots does not reach both outputs");
+      end
+      if (frame.tag_errors != ROUTE_UNWRITTEN) begin
+        fail($sformatf("the model counts %0d tag errors in frame %0d, the test planned %0d", frame.tag_errors, number,
+                       ROUTE_UNWRITTEN));
       end
     end
     if (seen_sample(second_target - 1, port, ROUTE_MOVE_FROM) == 24'h0) begin
@@ -1781,8 +1779,9 @@ module altair_cgt_tb;
     int partner;
     noise_state = seed ^ 32'h0F0F_0F0F;
     start_up(20);
-    // every increment zero, so the accumulators stay known through the cut frames
+    // one live increment, on a bin that the cut frame of the move does not reach
     map = route_map();
+    set_increment(map, FRAMES_PROBE_LANE, FRAMES_PROBE_SUBCHANNEL, FRAMES_PROBE_INCREMENT);
     wait_idle();
     write_map(map);
     commit_map(-1, target);
@@ -1791,6 +1790,8 @@ module altair_cgt_tb;
     for (int index = 0; index < SOF_CASE_COUNT; index++) begin
       corruptions.push_back(sof_case(index));
     end
+    wait_beat(MOVE_FRAME - 2, 12);
+    set_probe(FRAMES_PROBE_LANE, FRAMES_PROBE_SUBCHANNEL);
     wait_beat(MOVE_FRAME, 4);
     chan_next_start = frame_edge(MOVE_FRAME, 0) + MOVE_CYCLES;
     wait_beat(MOVE_FRAME + 3, 0);
@@ -1798,17 +1799,22 @@ module altair_cgt_tb;
     chan_origin = frame_edge(MOVE_FRAME, 0) + MOVE_CYCLES - (MOVE_FRAME + 1) * FRAME_CYCLES;
     note($sformatf("sof moved by %0d cycles at frame %0d; frame %0d starts at edge %0d", MOVE_CYCLES, MOVE_FRAME,
                    MOVE_FRAME + 2, frame_edge(MOVE_FRAME + 2, 0)));
-    wait_output(MOVE_FRAME + 4);
+    // frame number of the first moved frame, then the probed phase of the frames after it
+    wait_beat(MOVE_FRAME + 4, 12);
+    set_select(1, capture);
+    wait_output(MOVE_FRAME + 5);
     if (!status_numbers.exists(frame_edge(MOVE_FRAME + 2, 0)) ||
         status_numbers[frame_edge(MOVE_FRAME + 2, 0)] != MOVE_FRAME + 2) begin
       fail($sformatf("status does not show frame %0d at the repeated sof", MOVE_FRAME + 2));
     end
+    expect_phase_span(FRAMES_PROBE_LANE, FRAMES_PROBE_SUBCHANNEL, MOVE_FRAME + 3, MOVE_FRAME + 5, 1);
     read_counters(words);
     expect_counters(words, 0, 0, 0, 0, -1, 0, 1, 4, 4, 2, 2);
 
-    // SYNC in traffic, moving the divider by two cycles and the frame
+    // SYNC in traffic 40 cycles into a frame, moving the divider by two cycles and the frame
     wait_idle();
-    sync_edge = edge_count + 40;
+    wait_beat(capture_frame(edge_count + 4) + 1, 0);
+    sync_edge = frame_edge(capture_frame(edge_count + 4), 0) + 40;
     while (((sync_edge - chan_phase) & 3) != SYNC_SHIFT_CYCLES) begin
       sync_edge++;
     end
@@ -1883,8 +1889,8 @@ module altair_cgt_tb;
   endtask
 
   // one reset of minimum length in mid-traffic, starting PHASE cycles after a clk_d4 edge, or two
-  // back to back, then SYNC and recovery with a map and the counters
-  task automatic reset_and_recover(int phase, bit back_to_back);
+  // with GAP cycles between them, then SYNC and recovery with a map and the counters
+  task automatic reset_and_recover(int phase, int gap);
     cgt_map map;
     logic [23:0] words[5];
     int fall;
@@ -1896,10 +1902,11 @@ module altair_cgt_tb;
     end
     offer_junk_after_reset = 1'b1;
     request_reset(fall, 16);
-    if (back_to_back) begin
-      request_reset(fall + 16 + 3, 16);
-      note($sformatf("resets at edges %0d and %0d, 16 cycles each, %0d cycles after a clk_d4 edge", fall, fall + 19, phase));
-      fall = fall + 19;
+    if (gap > 0) begin
+      request_reset(fall + 16 + gap, 16);
+      note($sformatf("resets at edges %0d and %0d, 16 cycles each, %0d cycles after a clk_d4 edge", fall,
+                     fall + 16 + gap, phase));
+      fall = fall + 16 + gap;
     end else begin
       note($sformatf("reset at edge %0d for 16 cycles, %0d cycles after a clk_d4 edge", fall, phase));
     end
@@ -1933,12 +1940,8 @@ module altair_cgt_tb;
     start_up(16);
     load_route_map(target);
     wait_output(target + 1);
-    if (phase_set == 0) begin
-      reset_and_recover(0, 0);
-      reset_and_recover(1, 0);
-    end else begin
-      reset_and_recover(2, 0);
-      reset_and_recover(3, 0);
+    for (int phase = 0; phase < 4; phase++) begin
+      reset_and_recover(phase, 0);
     end
   endtask
 
@@ -1947,7 +1950,8 @@ module altair_cgt_tb;
     start_up(16);
     load_route_map(target);
     wait_output(target + 1);
-    reset_and_recover(1, 1);
+    reset_and_recover(1, 3);
+    reset_and_recover(2, 1);
   endtask
 
   task automatic test_sync();
@@ -1987,6 +1991,11 @@ module altair_cgt_tb;
     end
     read_counters(words);
     expect_counters(words, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+    read_status(1, words[1]);
+    if (words[1] != 24'h0) begin
+      fail("the probe word is not zero before any probe select");
+    end
+    read_status(7, words[1]);
     if (clock_checks < 50) begin
       fail($sformatf("only %0d clk_d4 edges were checked against the SYNC rule", clock_checks));
     end
@@ -2072,7 +2081,6 @@ module altair_cgt_tb;
     void'($value$plusargs("test=%s", test_name));
     seed = BENCH_SEED;
     void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("phase_set=%d", phase_set));
     void'($value$plusargs("period_ns=%f", period_ns));
     period_ps = int'(period_ns * 1000.0);
     if (period_ps < 8000 || period_ps > 20000) begin

@@ -14,6 +14,7 @@ package cgt_model_pkg;
   localparam int TABLE_SLACK_CYCLES = 64;
   localparam int FLIP_SLACK_CYCLES = 16;
   localparam int SELECT_SLACK_CYCLES = 8;
+  localparam int CUT_MARGIN_CYCLES = 24;
 
   // a status word may show its counters and flags from this window around its input frame
   localparam int STATUS_WINDOW_BEFORE = 256;
@@ -93,11 +94,13 @@ package cgt_model_pkg;
   class cgt_rotator;
     int width;
     int rom[1024];
+    int saturations;
 
     function new(int coef_width);
       real amplitude;
       real value;
       width = coef_width;
+      saturations = 0;
       amplitude = real'((1 << (coef_width - 1)) - 1);
       for (int i = 0; i < 1024; i++) begin
         value = amplitude * $sin(2.0 * 3.14159265358979323846 * (real'(i) + 0.5) / 4096.0);
@@ -155,6 +158,9 @@ package cgt_model_pkg;
       half = longint'(1) << (width - 2);
       out_i = (in_i * longint'(cosine) - in_q * longint'(sine) + half) >>> (width - 1);
       out_q = (in_i * longint'(sine) + in_q * longint'(cosine) + half) >>> (width - 1);
+      if (out_i > 2047 || out_i < -2048 || out_q > 2047 || out_q < -2048) begin
+        saturations++;
+      end
       return {saturate(out_i), saturate(out_q)};
     endfunction
   endclass
@@ -759,8 +765,9 @@ package cgt_model_pkg;
       end
     endfunction
 
-    // A frame cut short: every accumulator that the frame would change becomes unknown, and so
-    // does every output buffer word, whose writes the cut interrupts
+    // A frame cut short. The NCO reaches bin s some cycles after the frame starts, so a bin well
+    // before the cut is updated and a bin at or after it is not; the bins between become unknown.
+    // Every output buffer word becomes unknown, because the cut interrupts its writes.
     function void cut(cgt_frame frame);
       logic [7:0] destination;
       logic [23:0] increment;
@@ -779,11 +786,14 @@ package cgt_model_pkg;
             previous_bin = last_bin[lane][bin];
           end
           correction = (destination[0] != previous_bin[0] && frame.number[0]) ? 24'h80_0000 : 24'h0;
-          if (phase + correction + increment != phase || destination != previous_bin) begin
+          if (bin < frame.length - CUT_MARGIN_CYCLES) begin
+            accumulator[lane][bin] = phase + correction + increment;
+            last_bin[lane][bin] = destination;
+          end else if (bin < frame.length + CUT_MARGIN_CYCLES &&
+                       (phase + correction + increment != phase || destination != previous_bin)) begin
             accumulator_unknown[lane][bin] = 1;
-          end
-          if (is_first(frame)) begin
-            accumulator[lane][bin] = '0;
+          end else if (is_first(frame)) begin
+            accumulator[lane][bin] = phase;
             last_bin[lane][bin] = destination;
           end
         end
@@ -1042,6 +1052,7 @@ package cgt_model_pkg;
     function string diagnose(cgt_frame frame, logic [23:0] observed);
       string text;
       int found;
+      logic [9:0] near;
       text = "";
       found = 0;
       if (observed == 24'h0) begin
@@ -1056,8 +1067,10 @@ package cgt_model_pkg;
         end
       end
       if (found == 0) begin
-        return $sformatf("observed %s matches no rotated input of frame %0d, its Q bits name port %0d bin %0d",
-                         sample_text(observed), frame.number, observed[11:10], observed[9:2]);
+        // Q carries port and bin above two frame bits, within an LSB or two when the phase is near zero
+        near = (observed[11:0] + 12'd2) >> 2;
+        return $sformatf("observed %s matches no rotated input of frame %0d, its Q bits are near port %0d bin %0d",
+                         sample_text(observed), frame.number, near[9:8], near[7:0]);
       end
       return {"observed matches", text};
     endfunction

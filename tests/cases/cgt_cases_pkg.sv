@@ -13,10 +13,10 @@ package cgt_cases_pkg;
   localparam int WORKLOAD_SWAPS_PER_LANE = 16;
   localparam int WORKLOAD_OUTPUT_FRAMES = 8;
 
-  // Retunes: the subchannel's source slot moves by MOVE bins, and the subchannel that held the
-  // new bin on that port takes the old one. Commit 1 is on an odd frame, commit 2 on an even one.
+  // Retunes, one commit each: the subchannel's source slot moves by MOVE bins on its port, and the
+  // subchannel that held the new bin takes the old one. FRAME_PARITY is that of the commit's frame.
   typedef struct {
-    int commit;
+    int frame_parity;
     int lane;
     int subchannel;
     int move;
@@ -27,9 +27,9 @@ package cgt_cases_pkg;
   function automatic retune_case_t retune_case(int index);
     case (index)
       0: return '{1, 1, 40, 1};
-      1: return '{1, 2, 80, 2};
-      2: return '{2, 3, 120, 3};
-      default: return '{2, 0, 160, 4};
+      1: return '{0, 3, 120, 3};
+      2: return '{1, 2, 80, 2};
+      default: return '{0, 0, 160, 4};
     endcase
   endfunction
 
@@ -73,6 +73,12 @@ package cgt_cases_pkg;
   localparam int ROUTE_GAP_LANE = 2;
   localparam int ROUTE_GAP_SOURCE = 99;
   localparam int ROUTE_GAP_BIN = 98;
+  // one source in two slots: lane 1 also reads subchannel 7 in slot 99, so bin 99 of its port is left
+  localparam int ROUTE_SHARED_LANE = 1;
+  localparam int ROUTE_SHARED_SLOT = 99;
+  localparam int ROUTE_SHARED_SOURCE = 7;
+  // unwritten locations of the second map: the gap, the shared source and three collisions
+  localparam int ROUTE_UNWRITTEN = 6;
   // collisions: in each slot LANE also names the port of OTHER_LANE
   typedef struct {
     int slot;
@@ -109,6 +115,10 @@ package cgt_cases_pkg;
     endcase
   endfunction
   localparam int MOVE_FRAME = 17;
+  // probed across the move; bin 160 lies after the 128 cycles that the cut frame runs
+  localparam int FRAMES_PROBE_LANE = 0;
+  localparam int FRAMES_PROBE_SUBCHANNEL = 160;
+  localparam logic [23:0] FRAMES_PROBE_INCREMENT = 24'h03_0507;
   localparam int MOVE_CYCLES = 128;
   localparam int SYNC_SHIFT_CYCLES = 2;
 
