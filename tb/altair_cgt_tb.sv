@@ -97,7 +97,6 @@ module altair_cgt_tb;
   int checked_frames = 0;
   int phase_checks = 0;
   int clock_checks = 0;
-  string notes[$];
 
   // resets and SYNC requested by the test
   int reset_falls[$];
@@ -131,7 +130,6 @@ module altair_cgt_tb;
   config_item_t urgent_items[$];
   config_item_t bulk_items[$];
   int last_config_capture = -1;
-  int sent_config_beats = 0;
   int next_item_id = 0;
   int item_capture[int];
 
@@ -179,7 +177,6 @@ module altair_cgt_tb;
   // divided clocks
   realtime divided_change[2];
   int divided_rise_edge[2];
-  bit divided_level[2];
   int rule_sync = -1;
   int rule_from = -1;
   bit clock_monitor = 1'b0;
@@ -361,7 +358,6 @@ module altair_cgt_tb;
           if (take_config(port, beat_index, capture, data)) begin
             beats[port] = config_input(data);
             last_config_capture = capture;
-            sent_config_beats++;
           end
         end
       end
@@ -511,7 +507,6 @@ module altair_cgt_tb;
       divided_rise_edge[which] = edge_count;
     end
     divided_change[which] = now;
-    divided_level[which] = level;
   endfunction
 
   always @(clk_d4_out) begin
@@ -528,15 +523,6 @@ module altair_cgt_tb;
 
   // ---------------------------------------------------------------------------------------------
   // output checks
-
-  function automatic bit select_open(int start);
-    foreach (select_edges[i]) begin
-      if (select_edges[i] > start - SELECT_SLACK_CYCLES && select_edges[i] < start + SELECT_SLACK_CYCLES) begin
-        return 1;
-      end
-    end
-    return 0;
-  endfunction
 
   function automatic int bench_select(int output_start);
     int value;
@@ -2076,7 +2062,6 @@ module altair_cgt_tb;
     for (int index = 0; index < 2; index++) begin
       divided_change[index] = 0.0;
       divided_rise_edge[index] = -1;
-      divided_level[index] = 1'b0;
     end
     void'($value$plusargs("test=%s", test_name));
     seed = BENCH_SEED;

@@ -397,7 +397,6 @@ package cgt_model_pkg;
     // frame timer
     bit locked;
     bit armed;
-    int sync_edge;
     bit sync_in_traffic;
     cgt_frame current;
     int next_seq;
@@ -446,7 +445,6 @@ package cgt_model_pkg;
     // stimulus that the model can't judge: the bench treats each line as a failure
     string stimulus_errors[$];
     int accepted_commits;
-    int verbose;
 
     function new(int coef_width);
       rotator = new(coef_width);
@@ -472,7 +470,6 @@ package cgt_model_pkg;
           end
         end
       end
-      verbose = 0;
       accepted_commits = 0;
       next_seq = 0;
       reset_assert(0);
@@ -552,7 +549,6 @@ package cgt_model_pkg;
         return;
       end
       armed = 1;
-      sync_edge = cycle;
       if (locked) begin
         sync_in_traffic = 1;
         locked_flag.set(cycle, -1);
