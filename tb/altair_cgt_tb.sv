@@ -1478,9 +1478,16 @@ module altair_cgt_tb;
     int port;
     chan_holes = 1'b1;
     start_up(20);
-    wait_idle();
     rejected = 0;
     bad = 0;
+
+    // a table write and a commit during the reset fill: dropped and rejected
+    wait_beat(2, 12);
+    void'(send_urgent(0, config_beat(OPCODE_WRITE, 0, TABLE_SLOT, 9, slot_word(0, 2, 9))));
+    void'(send_urgent(0, config_beat(OPCODE_COMMIT, 0, 0, 0, 32'd5)));
+    flush_config();
+    rejected++;
+    wait_idle();
 
     // bad CRC on a write and on a status select, unknown opcodes: dropped and counted as bad beats
     wait_slot(12, 40);
@@ -1523,6 +1530,12 @@ module altair_cgt_tb;
     end
     flush_config();
 
+    // a commit during the copy, which keeps the tables busy
+    wait_beat(target + 4, 12);
+    void'(send_urgent(0, config_beat(OPCODE_COMMIT, 0, 0, 0, (target + 7) & 16'hFFFF)));
+    flush_config();
+    rejected++;
+
     // after the copy: the farthest frame that the rule accepts, then a commit while it is pending
     wait_idle();
     wait_slot(12, 50);
@@ -1547,7 +1560,7 @@ module altair_cgt_tb;
     end
     read_status(6, status);
     read_counters(words);
-    expect_counters(words, bad, 3, rejected, 1, 0, 0, 0, 0, 0, 0, 0);
+    expect_counters(words, bad, 3, rejected, 2, 0, 0, 0, 0, 0, 0, 0);
     status = words[0];
     if (status[21] !== 1'b1 || status[22] !== 1'b1) begin
       fail($sformatf("status shows busy %0b pending %0b with a commit 32767 frames ahead", status[22], status[21]));
