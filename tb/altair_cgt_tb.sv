@@ -485,7 +485,9 @@ module altair_cgt_tb;
     if (clock_monitor && now == reset_fall_time) begin
       // the reset clears the divider at once
     end else if (clock_monitor) begin
-      if (!rst_n) begin
+      // From a random start an edge-triggered reset model may leave a divider register that sees
+      // no reset edge to its first clock, so the power-on reset is not judged here.
+      if (!rst_n && last_release >= 0) begin
         fail($sformatf("%s changes while rst_n is low", name));
       end else if (now != edge_time) begin
         fail($sformatf("%s changes at %0.3f ns, away from the clk_smp edge at %0.3f ns", name, now, edge_time));
@@ -998,11 +1000,17 @@ module altair_cgt_tb;
     wait_edge(cycle + 1);
   endtask
 
+  // The power-on reset holds rst_n low from 1 ns until the drive point of edge CYCLES + 1, which is
+  // CYCLES + 0.73 periods
+  task automatic power_on(int cycles);
+    reset_rises.push_back(cycles + 1);
+    wait_edge(cycles + 1);
+  endtask
+
   // power-on reset, SYNC and the first frame 160 cycles after it
   task automatic start_up(int reset_cycles);
-    request_reset(2, reset_cycles);
-    wait_edge(2 + reset_cycles);
-    request_sync(2 + reset_cycles + SYNC_AFTER_RELEASE_CYCLES);
+    power_on(reset_cycles);
+    request_sync(reset_cycles + 1 + SYNC_AFTER_RELEASE_CYCLES);
   endtask
 
   // a small map: every route slot unmuted in every lane
@@ -1113,6 +1121,39 @@ module altair_cgt_tb;
     value = last_status_value[select];
     note($sformatf("status word %0d reads %06h (frame %0d)", select, value, last_status_number[select]));
   endtask
+
+  // The output bin carries the rotated sample of a lane's subchannel, as the test meant it to; the
+  // model's own frame gives the sample, which is zero where the input beat was a hole or a
+  // configuration beat
+  function automatic bit carries(int number, int port, int bin, int lane, int subchannel);
+    cgt_frame frame;
+    frame = model.frame_by_number(number);
+    if (frame == null) begin
+      fail($sformatf("the model no longer holds frame %0d", number));
+      return 0;
+    end
+    if (frame.source[port][bin] != lane * 256 + subchannel) begin
+      fail($sformatf("test: lane %0d subchannel %0d is not routed to port %0d bin %0d in frame %0d", lane, subchannel,
+                     port, bin, number));
+      return 0;
+    end
+    return seen_sample(number, port, bin) == frame.rotated[lane][subchannel];
+  endfunction
+
+  // the output bin is zero, from a muted slot or a location that no slot wrote
+  function automatic bit silent(int number, int port, int bin);
+    cgt_frame frame;
+    frame = model.frame_by_number(number);
+    if (frame == null) begin
+      fail($sformatf("the model no longer holds frame %0d", number));
+      return 0;
+    end
+    if (frame.source[port][bin] >= 0) begin
+      fail($sformatf("test: port %0d bin %0d of frame %0d is routed", port, bin, number));
+      return 0;
+    end
+    return seen_sample(number, port, bin) == 24'h0;
+  endfunction
 
   // reads status words 2, 3 and 4, then select 0 again
   task automatic read_counters(output logic [23:0] words[5]);
@@ -1268,9 +1309,10 @@ module altair_cgt_tb;
     end
   endfunction
 
-  // Every slot of every lane unmuted. Source s of every lane belongs to class c(s) and slot t
-  // to class r(t), 64 of each; lane l sends its slots of class c, which read its sources of class
-  // c, to port (l + c) mod 4, so each port receives every bin once and no two lanes meet.
+  // Every slot of every lane unmuted and every increment live. Source s of every lane belongs to
+  // class c(s) and slot t to class r(t), 64 of each; lane l sends its slots of class c, which read
+  // its sources of class c, to port (l + c) mod 4, so each port receives every bin once and no two
+  // lanes meet.
   function automatic cgt_map workload_map();
     cgt_map map;
     int classes[$];
@@ -1305,7 +1347,10 @@ module altair_cgt_tb;
           map.slot[lane][slots[i]] = slot_word(0, (lane + kind) % 4, sources[i]);
         end
       end
-      // destination swaps between sources that share a port, with live increments
+      // a live increment on every subchannel, and destination swaps between sources that share a port
+      for (int index = 0; index < 256; index++) begin
+        set_increment(map, lane, index, noise() | 24'h1);
+      end
       for (int swap = 0; swap < WORKLOAD_SWAPS_PER_LANE; swap++) begin
         do begin
           random = noise();
@@ -1318,8 +1363,6 @@ module altair_cgt_tb;
                    map.frequency[lane][second][31:24] != second[7:0]);
         set_destination(map, lane, first, second);
         set_destination(map, lane, second, first);
-        set_increment(map, lane, first, noise() | 24'h1);
-        set_increment(map, lane, second, noise() | 24'h1);
       end
     end
     return map;
@@ -1553,8 +1596,9 @@ module altair_cgt_tb;
 
     // the routed bins of the configuration beats' lanes were zero in that frame only
     for (port = 1; port < 4; port++) begin
-      if (seen_sample(target + 1, (port + route_rotation(40)) % 4, 40) != 24'h0 ||
-          seen_sample(target + 2, (port + route_rotation(40)) % 4, 40) == 24'h0) begin
+      if (model.frame_by_number(target + 1) == null || model.frame_by_number(target + 1).input_sample[port][40] != 24'h0 ||
+          !carries(target + 1, (port + route_rotation(40)) % 4, 40, port, 40) ||
+          !carries(target + 2, (port + route_rotation(40)) % 4, 40, port, 40)) begin
         fail($sformatf("bins of the configuration beat on port %0d are not zero in its frame alone", port));
       end
     end
@@ -1641,17 +1685,17 @@ module altair_cgt_tb;
     // what each version shows at the outputs
     for (int lane = 0; lane < 4; lane++) begin
       port = (lane + route_rotation(VERSION_SECOND_UNMUTED)) % 4;
-      if (seen_sample(third_target + 1, port, VERSION_SECOND_UNMUTED) == 24'h0) begin
+      if (!carries(third_target + 1, port, VERSION_SECOND_UNMUTED, lane, VERSION_SECOND_UNMUTED)) begin
         fail($sformatf("the route that the second update unmuted is silent on port %0d after the third", port));
       end
       port = (lane + route_rotation(VERSION_DROPPED_SLOT)) % 4;
-      if (seen_sample(third_target + 1, port, VERSION_DROPPED_SLOT) != 24'h0) begin
+      if (!silent(third_target + 1, port, VERSION_DROPPED_SLOT)) begin
         fail($sformatf("a dropped write unmuted bin %0d of port %0d", VERSION_DROPPED_SLOT, port));
       end
     end
     port = (VERSION_THIRD_MUTED_LANE + route_rotation(VERSION_THIRD_MUTED_SLOT)) % 4;
-    if (seen_sample(third_target + 1, port, VERSION_THIRD_MUTED_SLOT) != 24'h0 ||
-        seen_sample(third_target - 1, port, VERSION_THIRD_MUTED_SLOT) == 24'h0) begin
+    if (!silent(third_target + 1, port, VERSION_THIRD_MUTED_SLOT) ||
+        !carries(third_target - 1, port, VERSION_THIRD_MUTED_SLOT, VERSION_THIRD_MUTED_LANE, VERSION_THIRD_MUTED_SLOT)) begin
       fail("the mute of the third update did not apply at its frame");
     end
     read_counters(words);
@@ -1720,32 +1764,32 @@ module altair_cgt_tb;
     // the move: old bin zero, new bin carries the route; the collision winners; the gap
     for (int number = second_target; number <= second_target + 2; number++) begin
       frame = model.frame_by_number(number);
-      if (seen_sample(number, port, ROUTE_MOVE_FROM) != 24'h0) begin
+      if (!silent(number, port, ROUTE_MOVE_FROM)) begin
         fail($sformatf("old bin %0d of port %0d is not zero in frame %0d after the move", ROUTE_MOVE_FROM, port, number));
       end
-      if (seen_sample(number, ROUTE_GAP_LANE, ROUTE_GAP_SOURCE) != 24'h0) begin
+      if (!silent(number, ROUTE_GAP_LANE, ROUTE_GAP_SOURCE)) begin
         fail($sformatf("the unwritten bin %0d of port %0d is not zero", ROUTE_GAP_SOURCE, ROUTE_GAP_LANE));
       end
       if (frame == null) begin
         fail($sformatf("the model no longer holds frame %0d", number));
         continue;
       end
-      if (seen_sample(number, port, ROUTE_MOVE_TO) != frame.rotated[ROUTE_MOVE_LANE][ROUTE_MOVE_FROM]) begin
+      if (!carries(number, port, ROUTE_MOVE_TO, ROUTE_MOVE_LANE, ROUTE_MOVE_FROM)) begin
         fail($sformatf("new bin %0d of port %0d does not carry the moved route in frame %0d", ROUTE_MOVE_TO, port, number));
       end
-      if (seen_sample(number, (2 + route_rotation(160)) % 4, 160) != frame.rotated[2][160]) begin
+      if (!carries(number, (2 + route_rotation(160)) % 4, 160, 2, 160)) begin
         fail("slot 160: the unmuted lane 2 did not win over the muted lane 1");
       end
-      if (seen_sample(number, (1 + route_rotation(200)) % 4, 200) != frame.rotated[1][200]) begin
+      if (!carries(number, (1 + route_rotation(200)) % 4, 200, 1, 200)) begin
         fail("slot 200: lane 1 did not win over lane 3");
       end
-      if (seen_sample(number, ROUTE_GAP_LANE, ROUTE_GAP_BIN) != frame.rotated[ROUTE_GAP_LANE][ROUTE_GAP_SOURCE]) begin
+      if (!carries(number, ROUTE_GAP_LANE, ROUTE_GAP_BIN, ROUTE_GAP_LANE, ROUTE_GAP_SOURCE)) begin
         fail("bin 98 of port 2 does not hold the later slot's sample");
       end
-      if (seen_sample(number, (ROUTE_SHARED_LANE + route_rotation(ROUTE_SHARED_SOURCE)) % 4, ROUTE_SHARED_SOURCE) !=
-          frame.rotated[ROUTE_SHARED_LANE][ROUTE_SHARED_SOURCE] ||
-          seen_sample(number, (ROUTE_SHARED_LANE + route_rotation(ROUTE_SHARED_SLOT)) % 4, ROUTE_SHARED_SOURCE) !=
-          frame.rotated[ROUTE_SHARED_LANE][ROUTE_SHARED_SOURCE]) begin
+      if (!carries(number, (ROUTE_SHARED_LANE + route_rotation(ROUTE_SHARED_SOURCE)) % 4, ROUTE_SHARED_SOURCE,
+                   ROUTE_SHARED_LANE, ROUTE_SHARED_SOURCE) ||
+          !carries(number, (ROUTE_SHARED_LANE + route_rotation(ROUTE_SHARED_SLOT)) % 4, ROUTE_SHARED_SOURCE,
+                   ROUTE_SHARED_LANE, ROUTE_SHARED_SOURCE)) begin
         fail("a source read in two slots does not reach both outputs");
       end
       if (frame.tag_errors != ROUTE_UNWRITTEN) begin
@@ -1753,7 +1797,7 @@ module altair_cgt_tb;
                        ROUTE_UNWRITTEN));
       end
     end
-    if (seen_sample(second_target - 1, port, ROUTE_MOVE_FROM) == 24'h0) begin
+    if (!carries(second_target - 1, port, ROUTE_MOVE_FROM, ROUTE_MOVE_LANE, ROUTE_MOVE_FROM)) begin
       fail("the route was silent before the move");
     end
     tag_before = last_status_value[3][15:8];
@@ -1881,8 +1925,8 @@ module altair_cgt_tb;
     target = read_number + 6;
     commit_to(target);
     wait_output(target + 1);
-    if (seen_sample(target, (0 + ROUTE_ROTATIONS[1]) % 4, ROUTE_SLOTS[1]) == 24'h0 ||
-        seen_sample(target - 1, (0 + ROUTE_ROTATIONS[1]) % 4, ROUTE_SLOTS[1]) != 24'h0) begin
+    if (!carries(target, (0 + ROUTE_ROTATIONS[1]) % 4, ROUTE_SLOTS[1], 0, ROUTE_SLOTS[1]) ||
+        !silent(target - 1, (0 + ROUTE_ROTATIONS[1]) % 4, ROUTE_SLOTS[1])) begin
       fail("the map committed on the read frame number did not start at that frame");
     end
   endtask
@@ -1929,7 +1973,7 @@ module altair_cgt_tb;
     read_counters(words);
     expect_counters(words, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0);
     wait_output(target + 1);
-    if (seen_sample(target, (1 + ROUTE_ROTATIONS[2]) % 4, ROUTE_SLOTS[2]) == 24'h0) begin
+    if (!carries(target, (1 + ROUTE_ROTATIONS[2]) % 4, ROUTE_SLOTS[2], 1, ROUTE_SLOTS[2])) begin
       fail("no data after the recovery");
     end
   endtask
@@ -1958,7 +2002,7 @@ module altair_cgt_tb;
     int cycle;
     int shifts[5];
     // traffic, configuration and sof beats on a grid of its own, before any SYNC
-    request_reset(2, 20);
+    power_on(20);
     wait_edge(40);
     chan_phase = 1;
     chan_traffic = 1'b1;
@@ -2090,13 +2134,16 @@ module altair_cgt_tb;
     self_test();
     bench_reset(0);
     $display("altair_cgt_tb: test=%s seed=%0d period %0d ps", test_name, seed, period_ps);
-    // the power-on reset falls at the second edge, so every register sees its falling edge
     started = 1'b1;
     clock_monitor = 1'b1;
     fork
       clock_loop();
       watchdog();
     join_none
+    // the power-on reset falls before the first clock edge, late enough to be an edge itself
+    #1.0;
+    rst_n = 1'b0;
+    reset_fall_time = $realtime;
     case (test_name)
       "workload": test_workload();
       "retune": test_retune();

@@ -740,7 +740,7 @@ package cgt_model_pkg;
       end
       frames.push_back(frame);
       current = frame;
-      while (frames.size() > 16) begin
+      while (frames.size() > 32) begin
         void'(frames.pop_front());
       end
     endfunction

@@ -9,9 +9,10 @@ package cgt_cases_pkg;
   localparam int ROUTE_SLOTS[ROUTE_SLOT_COUNT] = '{7, 40, 41, 80, 82, 99, 120, 123, 160, 164, 200, 230};
   localparam int ROUTE_ROTATIONS[ROUTE_SLOT_COUNT] = '{1, 2, 3, 1, 3, 0, 2, 1, 3, 2, 1, 3};
 
-  // workload: every slot of every lane unmuted, with this many destination swaps per lane
+  // workload: every slot of every lane unmuted and every increment live, with this many destination
+  // swaps per lane; twelve output frames put about 12,000 random phases through the ROM
   localparam int WORKLOAD_SWAPS_PER_LANE = 16;
-  localparam int WORKLOAD_OUTPUT_FRAMES = 8;
+  localparam int WORKLOAD_OUTPUT_FRAMES = 12;
 
   // Retunes, one commit each: the subchannel's source slot moves by MOVE bins on its port, and the
   // subchannel that held the new bin takes the old one. FRAME_PARITY is that of the commit's frame.
