@@ -102,3 +102,26 @@ define write_netlist
 	@$(PNR) $(BUILD)/$(1)/logs/netlist_$(2).tcl > $(BUILD)/$(1)/logs/netlist_$(2).log 2>&1 \
 	  || { tail -n 10 $(BUILD)/$(1)/logs/netlist_$(2).log; echo "netlist of $(2) of $(1) failed"; exit 1; }
 endef
+
+# Own check bench $(2) on files and options $(3), logged in $(1). Cell models run without their
+# specify blocks, so a netlist starts from X as the RTL does, and the kit's SRAM models take their
+# functional view. The simulator's warnings stay in the log.
+define run_check_simulation
+	@mkdir -p $(dir $(1))
+	@echo "simulation $(2): $(1)"
+	@$(SIM) -D FUNCTIONAL -nospecify --threads $(THREADS) --top $(2) $(3) > $(1) 2>&1 \
+	  || { grep -v ': warning: ' $(1) | tail -n 30; echo "simulation $(2) failed: $(1)"; exit 1; }
+	@grep -v ': warning: ' $(1) | tail -n 12
+endef
+
+# The same on a bad input: passes only when the run fails and its log holds $(4)
+define run_check_simulation_failing
+	@mkdir -p $(dir $(1))
+	@echo "simulation $(2) on a bad input: $(1)"
+	@if $(SIM) -D FUNCTIONAL -nospecify --threads $(THREADS) --top $(2) $(3) > $(1) 2>&1; then \
+	  echo "simulation $(2) passed on a bad input: $(1)"; exit 1; \
+	fi
+	@grep -q -e '$(strip $(4))' $(1) || { grep -v ': warning: ' $(1) | tail -n 20; echo "simulation $(2) failed without '$(strip $(4))': $(1)"; exit 1; }
+	@grep -m 4 -e '$(strip $(4))' $(1)
+	@echo "simulation $(2) failed on the bad input, as it must"
+endef
