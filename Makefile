@@ -145,6 +145,69 @@ TEST ?= workload
 sim:
 	$(call run_simulation,altair_cgt,$(TEST))
 
+# Gate-level simulation inputs
+# A run-time copy of the kit's cell models puts 100 ps on every register and latch output. In a
+# zero-delay netlist a register behind more clock buffers than the one that feeds it would
+# otherwise take the new value on the same edge.
+SIM_CHECKS := $(BUILD)/sim_checks
+KIT_CELL_MODELS := $(KIT)/libs.ref/sg13g2_stdcell/verilog
+CELL_MODELS := $(KIT_CELL_MODELS)/sg13g2_udp.v $(SIM_CHECKS)/cells/sg13g2_stdcell.v
+SRAM_LEFS := $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
+  $(KIT)/libs.ref/sg13g2_sram/lef/$(macro).lef)
+LANE_NETLIST := $(BUILD)/cgt_lane/4_place.v
+TOP_NETLIST := $(SIM_CHECKS)/altair_cgt/4_place.v
+
+$(SIM_CHECKS)/cells/sg13g2_stdcell.v: $(KIT_CELL_MODELS)/sg13g2_stdcell.v
+	@mkdir -p $(@D)
+	@sed -E 's/buf \((Q|Q_N), (int_fwire_IQN?)\);/buf #(0.1) (\1, \2);/' $< > $@.new
+	@if grep -q 'buf (Q, int_fwire_IQ)' $@.new || ! grep -q 'buf #(0.1)' $@.new; then \
+	  echo "cell models: register outputs not found as expected in $<"; exit 1; \
+	fi
+	@mv $@.new $@
+
+# The top's placed netlist, from its DEF and the lane's abstract
+$(TOP_NETLIST): $(BUILD)/altair_cgt/4_place.odb $(ABSTRACT) scripts/netlist_from_def.tcl
+	@mkdir -p $(@D)
+	@NETLIST_LEFS="$(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_LEFS) $(BUILD)/cgt_lane/abstract/cgt_lane.lef" \
+	  NETLIST_DEF=$(BUILD)/altair_cgt/4_place.def NETLIST_OUT=$@ \
+	  openroad -exit -no_splash -threads $(THREADS) scripts/netlist_from_def.tcl > $(@D)/netlist.log 2>&1 \
+	  || { tail -n 10 $(@D)/netlist.log; echo "netlist of altair_cgt failed"; exit 1; }
+
+# Four-state reset check
+# From unknown registers and SRAM contents: rst_n at its minimum length, SYNC, traffic, the first
+# valid frames and a commit that must take effect, then a second reset in traffic. Control outputs
+# must stay known from the first reset on, and data while valid is high. The RTL runs, and the
+# synthesized and the placed top, each with the placed lane.
+RESET_XCHECK_BENCH := tests/reset_xcheck/reset_xcheck_tb.sv
+
+.PHONY: reset-xcheck reset-xcheck-rtl reset-xcheck-synth reset-xcheck-place reset-xcheck-unreset
+reset-xcheck: reset-xcheck-rtl reset-xcheck-synth reset-xcheck-place
+
+reset-xcheck-rtl:
+	$(call run_check_simulation,$(SIM_CHECKS)/reset_xcheck/rtl.log,reset_xcheck_tb,\
+	  $(SRAM_MODELS) $(FILES_altair_cgt) $(RESET_XCHECK_BENCH))
+
+reset-xcheck-synth: $(CELL_MODELS) $(BUILD)/altair_cgt/synth/netlist.v $(LANE_NETLIST)
+	$(call run_check_simulation,$(SIM_CHECKS)/reset_xcheck/synth.log,reset_xcheck_tb,\
+	  $(CELL_MODELS) $(SRAM_MODELS) $(BUILD)/altair_cgt/synth/netlist.v $(LANE_NETLIST) $(RESET_XCHECK_BENCH))
+
+reset-xcheck-place: $(CELL_MODELS) $(TOP_NETLIST) $(LANE_NETLIST)
+	$(call run_check_simulation,$(SIM_CHECKS)/reset_xcheck/place.log,reset_xcheck_tb,\
+	  $(CELL_MODELS) $(SRAM_MODELS) $(TOP_NETLIST) $(LANE_NETLIST) $(RESET_XCHECK_BENCH))
+
+# Bad input: a run-time copy of the packer whose pair_valid has no reset must fail the check
+RESET_XCHECK_CASE := tests/cases/reset_xcheck/unreset_pair_valid.sed
+RESET_XCHECK_CASE_RTL := rtl/top/cgt_packer.sv
+RESET_XCHECK_CASE_COPY := $(SIM_CHECKS)/reset_xcheck_unreset/$(notdir $(RESET_XCHECK_CASE_RTL))
+
+reset-xcheck-unreset:
+	@mkdir -p $(dir $(RESET_XCHECK_CASE_COPY))
+	@sed -f $(RESET_XCHECK_CASE) $(RESET_XCHECK_CASE_RTL) > $(RESET_XCHECK_CASE_COPY)
+	@! cmp -s $(RESET_XCHECK_CASE_RTL) $(RESET_XCHECK_CASE_COPY) || { echo "$(RESET_XCHECK_CASE) changed nothing"; exit 1; }
+	$(call run_check_simulation_failing,$(SIM_CHECKS)/reset_xcheck_unreset/rtl.log,reset_xcheck_tb,\
+	  $(SRAM_MODELS) $(filter-out $(RESET_XCHECK_CASE_RTL),$(FILES_altair_cgt)) $(RESET_XCHECK_CASE_COPY) $(RESET_XCHECK_BENCH),\
+	  UNKNOWN out[0-3]_valid)
+
 # Sign-off
 SIGNOFF := signoff run -j $(THREADS)
 
