@@ -208,6 +208,46 @@ reset-xcheck-unreset:
 	  $(SRAM_MODELS) $(filter-out $(RESET_XCHECK_CASE_RTL),$(FILES_altair_cgt)) $(RESET_XCHECK_CASE_COPY) $(RESET_XCHECK_BENCH),\
 	  UNKNOWN out[0-3]_valid)
 
+# Scan shift through every chain
+# In shift mode a pattern as long as the longest chain and a margin enters every scan_in and must
+# leave its scan_out as many edges later as the flow's chain list has flops in that chain. The lane
+# runs alone, and the top with its four lanes, whose chains are 0 to 7.
+SCAN_SHIFT_FILES := tests/scan_shift/scan_shift_checker.sv
+SCAN_CHAIN_LENGTHS := python3 scripts/scan_chain_plusargs.py
+
+.PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-short-chain
+scan-shift: scan-shift-lane scan-shift-top
+
+scan-shift-lane: $(CELL_MODELS) $(LANE_NETLIST) scripts/scan_chain_plusargs.py
+	@mkdir -p $(SIM_CHECKS)/scan_shift
+	@$(SCAN_CHAIN_LENGTHS) --chains $(BUILD)/cgt_lane/scan_chains.txt --netlist $(LANE_NETLIST) \
+	  --output $(SIM_CHECKS)/scan_shift/cgt_lane.plusargs
+	$(call run_check_simulation,$(SIM_CHECKS)/scan_shift/cgt_lane.log,scan_shift_lane_tb,\
+	  $$(cat $(SIM_CHECKS)/scan_shift/cgt_lane.plusargs) $(CELL_MODELS) $(SRAM_MODELS) $(LANE_NETLIST) \
+	  $(SCAN_SHIFT_FILES) tests/scan_shift/scan_shift_lane_tb.sv)
+
+scan-shift-top: $(CELL_MODELS) $(TOP_NETLIST) $(LANE_NETLIST) scripts/scan_chain_plusargs.py
+	@mkdir -p $(SIM_CHECKS)/scan_shift
+	@$(SCAN_CHAIN_LENGTHS) --chains $(BUILD)/altair_cgt/scan_chains.txt --netlist $(TOP_NETLIST) \
+	  --lane-chains $(BUILD)/cgt_lane/scan_chains.txt --lane-netlist $(LANE_NETLIST) \
+	  --output $(SIM_CHECKS)/scan_shift/altair_cgt.plusargs
+	$(call run_check_simulation,$(SIM_CHECKS)/scan_shift/altair_cgt.log,scan_shift_top_tb,\
+	  $$(cat $(SIM_CHECKS)/scan_shift/altair_cgt.plusargs) $(CELL_MODELS) $(SRAM_MODELS) $(TOP_NETLIST) $(LANE_NETLIST) \
+	  $(SCAN_SHIFT_FILES) tests/scan_shift/scan_shift_top_tb.sv)
+
+# Bad input: the lane's chain list with one flop of chain 1 left out must fail the shift
+SCAN_SHIFT_CASE := tests/cases/scan_shift/lane_chain_one_short.awk
+SCAN_SHIFT_CASE_DIR := $(SIM_CHECKS)/scan_shift_short_chain
+
+scan-shift-short-chain: $(CELL_MODELS) $(LANE_NETLIST) scripts/scan_chain_plusargs.py
+	@mkdir -p $(SCAN_SHIFT_CASE_DIR)
+	@awk -f $(SCAN_SHIFT_CASE) $(BUILD)/cgt_lane/scan_chains.txt > $(SCAN_SHIFT_CASE_DIR)/scan_chains.txt
+	@$(SCAN_CHAIN_LENGTHS) --chains $(SCAN_SHIFT_CASE_DIR)/scan_chains.txt --netlist $(LANE_NETLIST) \
+	  --output $(SCAN_SHIFT_CASE_DIR)/cgt_lane.plusargs
+	$(call run_check_simulation_failing,$(SCAN_SHIFT_CASE_DIR)/cgt_lane.log,scan_shift_lane_tb,\
+	  $$(cat $(SCAN_SHIFT_CASE_DIR)/cgt_lane.plusargs) $(CELL_MODELS) $(SRAM_MODELS) $(LANE_NETLIST) \
+	  $(SCAN_SHIFT_FILES) tests/scan_shift/scan_shift_lane_tb.sv,chain 1: scan_out is)
+
 # Sign-off
 SIGNOFF := signoff run -j $(THREADS)
 
