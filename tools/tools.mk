@@ -40,11 +40,14 @@ define run_synthesis
 	@cat $(@D)/cells.txt
 endef
 
+# Router settings that the stages from the clock tree on source
+STAGE_HOOKS := tools/stage_hooks.tcl
+
 # Layout stage $(2) of level $(1)
 define run_stage
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "$(2) of $(1): $(BUILD)/$(1)/logs/$(2).log"
-	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_HOOKS=$(STAGE_HOOKS) $(PNR) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; echo "$(2) of $(1) failed"; exit 1; }
 endef
 
