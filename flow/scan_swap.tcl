@@ -189,14 +189,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
     }
   }
-  # A chain never ends on a synchronizer's first stage: that flop moves one place up
+  # The chain's last flop drives scan_out in every mode, so it must be cleared by reset and must not
+  # be a synchronizer's first stage: the nearest such flop from the end moves to the end
   set last [expr {[llength $ordered] - 1}]
-  if {$last > 0 && [string match $synchronizer_first_stage [[lindex $ordered $last] getName]]} {
-    set ordered [lreplace $ordered [expr {$last - 1}] $last [lindex $ordered $last] [lindex $ordered [expr {$last - 1}]]]
+  set position $last
+  while {$position >= 0} {
+    set name [[lindex $ordered $position] getName]
+    if {[$block findInst ${name}_reset_tie] eq "NULL" && ![string match $synchronizer_first_stage $name]} {
+      break
+    }
+    incr position -1
   }
-  if {[string match $synchronizer_first_stage [[lindex $ordered end] getName]]} {
-    error "chain $chain ends on a synchronizer's first stage"
+  if {$position < 0} {
+    error "chain $chain has no flop with a reset to end on"
   }
+  set ordered [concat [lreplace $ordered $position $position] [list [lindex $ordered $position]]]
   lappend chains $ordered
 }
 
