@@ -96,6 +96,7 @@ module altair_cgt_tb;
   int checked_status = 0;
   int checked_frames = 0;
   int phase_checks = 0;
+  int largest_step = 0;
   int clock_checks = 0;
 
   // resets and SYNC requested by the test
@@ -163,7 +164,6 @@ module altair_cgt_tb;
   int phase_subchannels[$];
   logic [23:0] phase_values[$];
   int phase_epochs[$];
-  int phase_steps_checked[$];
 
   // latency and throughput
   int latency_value = -1;
@@ -433,6 +433,7 @@ module altair_cgt_tb;
       last_release = cycle;
       if (offer_junk_after_reset) begin
         beat_t beats[4];
+        note($sformatf("beats offered from the first cycle after rst_n rises at edge %0d", cycle));
         chan_junk = 1'b1;
         junk_beats(beats);
         drive_pins(beats);
@@ -616,7 +617,9 @@ module altair_cgt_tb;
     if (last >= 0 && phase_frames[last] < index) begin
       step = phase_step(phase_frames[last], phase_values[last], index, value, lane, subchannel, chan_origin);
       phase_checks++;
-      phase_steps_checked.push_back(index);
+      if (step > largest_step || -step > largest_step) begin
+        largest_step = step < 0 ? -step : step;
+      end
       if (step > 1 || step < -1) begin
         fail($sformatf("carrier phase step of %0d LSB on lane %0d subchannel %0d from bank frame %0d to %0d (phase %06h to %06h)",
                        step, lane, subchannel, phase_frames[last], index, phase_values[last], value));
@@ -1477,7 +1480,40 @@ module altair_cgt_tb;
     join
     wait_output(target + 2);
     expect_phase_span(retune.lane, retune.subchannel, target - 2, target + 2, 1);
+    expect_correction(retune.lane, retune.subchannel, target, (retune.move & target & 1) != 0);
   endtask
+
+  // the phase step at the retune frame, less the old increment, is the half-cycle correction
+  function automatic void expect_correction(int lane, int subchannel, int target, bit half);
+    logic [23:0] earlier;
+    logic [23:0] later;
+    logic [23:0] correction;
+    int found;
+    found = 0;
+    foreach (phase_frames[i]) begin
+      if (phase_lanes[i] == lane && phase_subchannels[i] == subchannel && phase_epochs[i] == chan_epoch) begin
+        if (phase_frames[i] == target - 1) begin
+          earlier = phase_values[i];
+          found++;
+        end
+        if (phase_frames[i] == target) begin
+          later = phase_values[i];
+          found++;
+        end
+      end
+    end
+    if (found != 2) begin
+      fail($sformatf("probed phases of frames %0d and %0d are missing", target - 1, target));
+      return;
+    end
+    correction = later - earlier - truth_at(frame_edge(target - 1, 0)).frequency[lane][subchannel][23:0];
+    if (correction != (half ? 24'h80_0000 : 24'h0)) begin
+      fail($sformatf("correction %06h at the retune in frame %0d, expected %06h", correction, target,
+                     half ? 24'h80_0000 : 24'h0));
+    end else begin
+      note($sformatf("correction %06h at the retune in frame %0d", correction, target));
+    end
+  endfunction
 
   task automatic test_retune();
     cgt_map map;
@@ -1881,6 +1917,7 @@ module altair_cgt_tb;
     commit_map(1, target);
     wait_output(target + 2);
     expect_phase_span(lane, subchannel, target - 2, target + 2, 1);
+    expect_correction(lane, subchannel, target, 1);
     if (!status_numbers.exists(chan_origin) || status_numbers[chan_origin] != 0 ||
         !status_numbers.exists(chan_origin + FRAME_CYCLES) || status_numbers[chan_origin + FRAME_CYCLES] != 1) begin
       fail("status does not show frames 0 and 1 from the first sof after SYNC");
@@ -1953,8 +1990,12 @@ module altair_cgt_tb;
     end else begin
       note($sformatf("reset at edge %0d for 16 cycles, %0d cycles after a clk_d4 edge", fall, phase));
     end
-    wait_edge(fall + 16);
+    // the drive point of the release edge comes after the test wakes at that edge
+    wait_edge(fall + 17);
     offer_junk_after_reset = 1'b0;
+    if (!chan_junk) begin
+      fail("no beats were offered after the reset");
+    end
     wait_edge(fall + 16 + SYNC_AFTER_RELEASE_CYCLES - 14);
     statuses = status_count[0];
     request_sync(fall + 16 + SYNC_AFTER_RELEASE_CYCLES);
@@ -2065,6 +2106,9 @@ module altair_cgt_tb;
              test_name, seed, checked_frames, checked_beats, checked_status, phase_checks, error_count);
     if (latency_count > 0) begin
       $display("SUMMARY latency %0d cycles on %0d port frames", latency_value, latency_count);
+    end
+    if (phase_checks > 0) begin
+      $display("SUMMARY largest carrier phase step %0d LSB over %0d checks", largest_step, phase_checks);
     end
     if (test_name == "workload") begin
       least = 1.0e9;
