@@ -61,7 +61,7 @@
       "+test=frames",
       "+test=early_status",
       "+test=resets",
-      "+test=reset_random",
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
       "+test=sync"
     ]
   },

@@ -272,9 +272,10 @@ Where requests meet
    * - single port-0 ``sof`` at a new position
      - counted as a mismatch; timer unchanged
    * - port-0 ``sof`` at a new position, repeated a frame later
-     - timer moves at the repeat, frame number counts on, move counted
+     - timer moves at the repeat, frame number counts on, move counted; both ``sof`` beats are
+       counted as mismatches, because each is compared with the old position
    * - first port-0 ``sof`` after SYNC
-     - timer set at once, frame number 0
+     - timer set at once, frame number 0; counted as a mismatch if the position moved
 
 Lane ports
 ==========

@@ -155,8 +155,11 @@ The timer counts bins (0 to 255) and a 16-bit frame number. It locks to ``sof`` 
   position one frame later. The move starts a new frame at the repeated ``sof``, and the frame number
   then counts on from the last frame started. Each move is counted in status. A single corrupted
   ``sof`` therefore changes neither position nor count.
-- Each lane compares its own valid beats with the timer. A beat with ``sof`` at a beat other than
-  beat 0, or beat 0 without ``sof``, is a mismatch, counted per lane in status. Port 0 counts too.
+- Each lane compares its own valid beats with the timer's position as it stands when the beat
+  arrives. A beat with ``sof`` at a beat other than beat 0, or beat 0 without ``sof``, is a mismatch,
+  counted per lane in status. Port 0 counts too. The comparison is made before the beat can set or
+  move the timer, so the port-0 ``sof`` at which the timer moves, and the first one after a SYNC that
+  moves the frame, are counted as mismatches on every lane whose ``sof`` arrives with it.
 - The frame number wraps from 65535 to 0.
 
 A SYNC or a timer move during traffic may corrupt the frames in flight (at most two output frames).
