@@ -1887,8 +1887,11 @@ module altair_cgt_tb;
       fail($sformatf("status does not show frame %0d at the repeated sof", MOVE_FRAME + 2));
     end
     expect_phase_span(FRAMES_PROBE_LANE, FRAMES_PROBE_SUBCHANNEL, MOVE_FRAME + 3, MOVE_FRAME + 5, 1);
+    // Lanes 0 and 1 count their own sof corruption twice (beat 0 without sof, sof off beat 0).
+    // The moved sof and its repeat are both compared with the old position on every lane, and
+    // the old beat 0 between them comes without sof.
     read_counters(words);
-    expect_counters(words, 0, 0, 0, 0, -1, 0, 1, 4, 4, 2, 2);
+    expect_counters(words, 0, 0, 0, 0, -1, 0, 1, 5, 5, 3, 3);
 
     // SYNC in traffic 40 cycles into a frame, moving the divider by two cycles and the frame
     wait_idle();
@@ -1922,8 +1925,9 @@ module altair_cgt_tb;
         !status_numbers.exists(chan_origin + FRAME_CYCLES) || status_numbers[chan_origin + FRAME_CYCLES] != 1) begin
       fail("status does not show frames 0 and 1 from the first sof after SYNC");
     end
+    // the first sof after the SYNC lies off the old position on every lane
     read_counters(words);
-    expect_counters(words, 0, 0, 0, 0, -1, 0, 1, 4, 4, 2, 2);
+    expect_counters(words, 0, 0, 0, 0, -1, 0, 1, 6, 6, 4, 4);
   endtask
 
   task automatic test_early_status();

@@ -573,6 +573,12 @@ package cgt_model_pkg;
       if (candidate_valid && cycle > candidate_edge + FRAME_CYCLES) begin
         candidate_valid = 0;
       end
+
+      // sof comparison against the position before this beat can set or move the timer
+      if (locked && current != null) begin
+        compare_sof(cycle, beats);
+      end
+
       if (beats[0].valid && beats[0].sof) begin
         if (armed) begin
           armed = 0;
@@ -604,11 +610,6 @@ package cgt_model_pkg;
       offset = cycle - current.start;
       index = offset / 4;
       for (int lane = 0; lane < 4; lane++) begin
-        if (beats[lane].valid && offset % 4 == 0) begin
-          if ((beats[lane].sof && index != 0) || (!beats[lane].sof && index == 0)) begin
-            mismatches[lane].add(cycle);
-          end
-        end
         if (beats[lane].valid && !beats[lane].configuration && offset % 4 == 0) begin
           for (int part = 0; part < 4; part++) begin
             current.input_sample[lane][4 * index + part] = beats[lane].data[24 * part +: 24];
@@ -621,6 +622,26 @@ package cgt_model_pkg;
       for (int lane = 1; lane < 4; lane++) begin
         if (beats[lane].valid && beats[lane].configuration) begin
           dropped_ports.add(cycle);
+        end
+      end
+    endfunction
+
+    // A sof off the timer's frame start is a mismatch, and so is a beat at the frame start without
+    // one. A beat without sof that lands inside beat 0 but off the timer's beat grid (after a SYNC
+    // that moved the divider) has no rule, so the bench must not offer one.
+    function void compare_sof(int cycle, beat_t beats[4]);
+      int offset;
+      offset = cycle - current.start;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!beats[lane].valid) begin
+          continue;
+        end
+        if (beats[lane].sof && offset != 0) begin
+          mismatches[lane].add(cycle);
+        end else if (!beats[lane].sof && offset == 0) begin
+          mismatches[lane].add(cycle);
+        end else if (!beats[lane].sof && offset > 0 && offset < 4) begin
+          stimulus_error($sformatf("lane %0d beat at edge %0d lies in beat 0 off the timer's grid", lane, cycle));
         end
       end
     endfunction
