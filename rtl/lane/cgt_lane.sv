@@ -57,7 +57,6 @@ module cgt_lane #(
   logic        frame_page_frequency;
   logic        frame_page_slot;
   logic [7:0]  frame_tag;
-  logic [7:0]  number_sample;
   logic        run_sample;
   logic        fill_sample;
   logic        page_frequency_sample;
@@ -137,14 +136,14 @@ module cgt_lane #(
   always_ff @(posedge clk_smp or negedge reset_smp_n) begin
     if (!reset_smp_n) begin
       bin <= 8'd0;
-      number_sample <= 8'd0;
+      frame_tag <= 8'd0;
       run_sample <= 1'b0;
       fill_sample <= 1'b0;
       page_frequency_sample <= 1'b0;
       page_slot_sample <= 1'b0;
     end else begin
       bin <= frame_bin;
-      number_sample <= frame_number[7:0];
+      frame_tag <= frame_number[7:0];
       run_sample <= frame_run;
       fill_sample <= fill_done;
       page_frequency_sample <= page_frequency;
@@ -152,17 +151,18 @@ module cgt_lane #(
     end
   end
 
-  // Frame state as sampled at edge 0, held for the frame
+  // Frame state as sampled at edge 0, held for the frame. The frame tag comes from its
+  // port register instead, because a timer lock or move starts the frame at count 3 and
+  // this latch misses the first frame at the new position. The timer changes no page
+  // select and not frame_run at a lock or move, so these keep their latched values.
   always_ff @(posedge clk_smp or negedge reset_smp_n) begin
     if (!reset_smp_n) begin
       frame_page_frequency <= 1'b0;
       frame_page_slot <= 1'b0;
-      frame_tag <= 8'd0;
       frame_go <= 1'b0;
     end else if (bin == 8'd0) begin
       frame_page_frequency <= page_frequency_sample;
       frame_page_slot <= page_slot_sample;
-      frame_tag <= number_sample;
       frame_go <= run_sample & fill_sample;
     end
   end
