@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-# The lane's views for the top: one LEF, and a timing model for each corner written in a session of
-# its own, since with several corners loaded the fast model takes the slow clock-to-output
+# The lane's views for the top, from the routed lane: one LEF, and a timing model for each corner
+# written in a session of its own, since with several corners loaded the fast model takes the slow
+# clock-to-output
 set abstract_corners {slow typ fast}
 file mkdir $lane_abstract_dir
 
@@ -19,7 +20,7 @@ if {![info exists ::env(ABSTRACT_CORNER)]} {
   close $target
 
   read_libraries
-  read_db $build_dir/4_place.odb
+  read_db $build_dir/final.odb
   write_abstract_lef -bloat_occupied_layers $lane_abstract_dir/cgt_lane.lef
 
   foreach abstract_corner $abstract_corners {
@@ -32,11 +33,12 @@ if {![info exists ::env(ABSTRACT_CORNER)]} {
   exit
 }
 
-# One corner's timing model
+# One corner's timing model, on the routed lane's trees and extracted wires
 read_libraries
-read_db $build_dir/4_place.odb
+read_db $build_dir/final.odb
+set ::clock_tree_built 1
 read_sdc $model_sdc
-set_wire_values
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
 write_timing_model -library_name cgt_lane_$corner -cell_name cgt_lane $lane_abstract_dir/cgt_lane_$corner.lib
 puts "abstract: $lane_abstract_dir/cgt_lane_$corner.lib"

@@ -74,6 +74,29 @@ set synchronizer_first_stage {*first_stage*}
 # Placement
 set place_density 0.60
 
+# Clock tree
+# The cells' fanout limit of 8 holds on clock nets too, so leaf clusters take eight sinks at most.
+# The skew bound stops the builder from spending skew on data paths.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+
+# Repair after the tree, in both modes at both corners
+# Hold into the SRAMs keeps 0.1 ns in hand, by hold uncertainty on their clock pins in the repairs
+# alone (the constraints give 0.05 to every pin), and every other end 0.02. A wider margin
+# everywhere pads the outputs, which need 1 ns of hold in shift, past their functional setup budget.
+set repair_modes {func shift}
+set repair_corners {slow fast}
+set hold_margin 0.02
+set sram_hold_uncertainty 0.13
+set sram_clock_pins {A_CLK B_CLK}
+set mode_sdc [dict create func $func_sdc shift $repository/constraints/$level.shift.sdc]
+
+# Routing finish: fill cells only, because decap cells break Metal1 spacing (M1.b)
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 proc read_libraries {} {
   global tech_lef cell_lef cell_lib_dir kit sram_masters corner cell_corners sram_corners level lane_lef lane_lib
   read_lef $tech_lef
@@ -93,13 +116,68 @@ proc read_libraries {} {
   }
 }
 
-# Reads the constraints and stops on any object that they name and the design lacks
-proc read_constraints {} {
-  global func_sdc
-  if {![file exists $func_sdc]} {
-    error "constraints $func_sdc missing"
+# Reads the views of several corners into one session; each corner's Liberty files are kept for
+# the scenes that time it
+proc read_scene_libraries {corners} {
+  global tech_lef cell_lef cell_lib_dir kit sram_masters cell_corners sram_corners level lane_abstract_dir
+  global scene_libraries
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $sram_masters {
+    read_lef $kit/sg13g2_sram/lef/$master.lef
   }
-  tee -variable sdc_messages [list read_sdc $func_sdc]
+  if {$level eq "altair_cgt"} {
+    read_lef $lane_abstract_dir/cgt_lane.lef
+  }
+  set scene_libraries {}
+  foreach corner_name $corners {
+    set files [list $cell_lib_dir/sg13g2_stdcell_[dict get $cell_corners $corner_name].lib]
+    foreach master $sram_masters {
+      lappend files $kit/sg13g2_sram/lib/${master}_[dict get $sram_corners $corner_name].lib
+    }
+    if {$level eq "altair_cgt"} {
+      lappend files $lane_abstract_dir/cgt_lane_$corner_name.lib
+    }
+    foreach file $files {
+      read_liberty $file
+    }
+    dict set scene_libraries $corner_name $files
+  }
+}
+
+# One scene for each mode and corner, named MODE_CORNER. The scenes come before the constraints,
+# whose port delays are read against the clock arrival in each scene of their mode.
+proc define_mode_scenes {modes corners} {
+  global scene_libraries
+  foreach mode $modes {
+    set_mode $mode
+  }
+  foreach mode $modes {
+    foreach corner_name $corners {
+      define_scene ${mode}_$corner_name -mode $mode -liberty [dict get $scene_libraries $corner_name]
+    }
+  }
+}
+
+# Reads the constraints, the functional ones or those of the modes given, and stops on any object
+# that they name and the design lacks
+proc read_constraints {{modes {}}} {
+  global func_sdc mode_sdc
+  set sdc_messages ""
+  if {[llength $modes] == 0} {
+    if {![file exists $func_sdc]} {
+      error "constraints $func_sdc missing"
+    }
+    tee -variable sdc_messages [list read_sdc $func_sdc]
+  }
+  foreach mode $modes {
+    set file [dict get $mode_sdc $mode]
+    if {![file exists $file]} {
+      error "constraints $file missing"
+    }
+    tee -variable mode_messages [list read_sdc -mode $mode $file]
+    append sdc_messages $mode_messages
+  }
   set misses {}
   foreach line [split $sdc_messages "\n"] {
     if {[regexp {not found|matches nothing|does nothing|ERROR} $line]} {
@@ -128,15 +206,49 @@ proc set_routing_settings {} {
   }
 }
 
-# Opens the database of an earlier stage with its libraries and constraints
-proc load_stage {name} {
+# Opens the database of an earlier stage with its libraries and constraints, at the session's
+# corner, or in the modes and at the corners given
+proc load_stage {name {modes {}} {corners {}}} {
   global build_dir dont_use_cells
-  read_libraries
-  read_db $build_dir/$name.odb
-  read_constraints
+  if {[llength $modes] > 0} {
+    read_scene_libraries $corners
+    read_db $build_dir/$name.odb
+    define_mode_scenes $modes $corners
+    read_constraints $modes
+    set_mode [lindex $modes 0]
+  } else {
+    read_libraries
+    read_db $build_dir/$name.odb
+    read_constraints
+  }
   set_wire_values
   set_routing_settings
   set_dont_use $dont_use_cells
+}
+
+# Hold uncertainty on the SRAMs' clock pins in every mode, for the repairs
+proc set_sram_hold_margin {modes} {
+  global sram_masters sram_hold_uncertainty sram_clock_pins
+  set pins {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $sram_masters [[$instance getMaster] getName]] >= 0} {
+      foreach pin $sram_clock_pins {
+        lappend pins [$instance getName]/$pin
+      }
+    }
+  }
+  foreach mode $modes {
+    set_mode $mode
+    set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins $pins]
+  }
+  set_mode [lindex $modes 0]
+}
+
+# The tool layer's own settings for the repairs from the clock tree on, which the make flow names
+proc source_stage_hooks {} {
+  if {[info exists ::env(STAGE_HOOKS)] && $::env(STAGE_HOOKS) ne ""} {
+    uplevel #0 [list source $::env(STAGE_HOOKS)]
+  }
 }
 
 # Stops on endpoints that no constraint times; a port that a clock is defined on is a clock source
@@ -198,4 +310,134 @@ proc database_units {value} {
 # Rounds a length to a whole number of steps
 proc snap {value step} {
   return [format %.3f [expr {round($value / $step) * $step}]]
+}
+
+# Clock latency of each register clock pin of a clock at one corner, midway between early and
+# late; SRAM clock pins are left out
+proc register_clock_latencies {clock_name corner_name} {
+  set latencies {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock_name] -edge_triggered -clock_pins] {
+    set master [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene $corner_name -digits 4 $pin}
+    if {[regexp "\\($clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text match early late]} {
+      dict set latencies [get_full_name $pin] [expr {($early + $late) / 2}]
+    }
+  }
+  return $latencies
+}
+
+# Insertion delay and spread of every clock at every corner of a mode, and the skew between the
+# registers of two clocks that exchange data
+proc report_clock_figures {{mode ""}} {
+  set scenes [sta::scenes]
+  if {$mode ne ""} {
+    set_mode $mode
+    set scenes [get_scenes -modes $mode]
+  }
+  foreach scene $scenes {
+    set corner_name [$scene name]
+    set all_latencies {}
+    foreach clock [all_clocks] {
+      set clock_name [get_name $clock]
+      set latencies [register_clock_latencies $clock_name $corner_name]
+      if {[dict size $latencies] == 0} {
+        continue
+      }
+      set values [dict values $latencies]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      puts [format "clock %s %s: %d registers, insertion %.3f ns mean, %.3f to %.3f, spread %.3f" \
+        $clock_name $corner_name [llength $values] $mean $low $high [expr {$high - $low}]]
+      set all_latencies [dict merge $all_latencies $latencies]
+    }
+
+    # Launch and capture registers on paths between two clocks
+    foreach launch [all_clocks] {
+      foreach capture [all_clocks] {
+        if {$launch eq $capture} {
+          continue
+        }
+        set paths [find_timing_paths -from $launch -to $capture -path_delay min -scene $corner_name \
+          -group_path_count 100000 -endpoint_path_count 1]
+        set worst 0.0
+        set worst_pair {}
+        set count 0
+        foreach path $paths {
+          set start [get_property $path startpoint]
+          set end [get_property $path endpoint]
+          if {[get_property $start is_port] || [get_property $end is_port]} {
+            continue
+          }
+          set start_clock [get_full_name [get_cells -of_objects $start]]/CLK
+          set end_clock [get_full_name [get_cells -of_objects $end]]/CLK
+          if {![dict exists $all_latencies $start_clock] || ![dict exists $all_latencies $end_clock]} {
+            continue
+          }
+          incr count
+          set skew [expr {[dict get $all_latencies $end_clock] - [dict get $all_latencies $start_clock]}]
+          if {abs($skew) > abs($worst)} {
+            set worst $skew
+            set worst_pair [list $start_clock $end_clock]
+          }
+        }
+        if {$count > 0} {
+          puts [format "clock %s to %s %s: %d register pairs, worst skew %.3f ns (%s)" \
+            [get_name $launch] [get_name $capture] $corner_name $count $worst [join $worst_pair " to "]]
+        }
+      }
+    }
+  }
+}
+
+# Setup, hold and limits at every corner, and the area
+proc report_stage_timing {} {
+  foreach scene [sta::scenes] {
+    set corner_name [$scene name]
+    puts "timing at the $corner_name corner"
+    report_checks -path_delay max -scene $corner_name -format full_clock_expanded -digits 3
+    report_checks -path_delay min -scene $corner_name -format full_clock_expanded -digits 3
+    foreach {side check} {max setup min hold} {
+      set paths [find_timing_paths -path_delay $side -scene $corner_name -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0.0]
+      set total 0.0
+      foreach path $paths {
+        set total [expr {$total + [get_property $path slack]}]
+      }
+      set worst [find_timing_paths -path_delay $side -scene $corner_name -sort_by_slack -group_path_count 1]
+      puts [format "%s %s: worst slack %.3f ns, total negative %.3f ns, %d endpoints failing" \
+        $check $corner_name [get_property [lindex $worst 0] slack] $total [llength $paths]]
+    }
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_design_area
+  report_utilization
+}
+
+# Utilization counts cells and SRAMs over the core, less the lanes' footprints at the top; fill
+# cells are left out
+proc report_utilization {} {
+  global sram_masters utilization_target
+  set block [ord::get_db_block]
+  set cell_area 0.0
+  set sram_area 0.0
+  set lane_area 0.0
+  foreach instance [$block getInsts] {
+    set master [$instance getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[lsearch -exact $sram_masters [$master getName]] >= 0} {
+      set sram_area [expr {$sram_area + $area}]
+    } elseif {[$master isBlock]} {
+      set lane_area [expr {$lane_area + $area}]
+    } elseif {[$master isCore] && ![$master isFiller]} {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]] - $lane_area}]
+  puts [format "utilization: cells %.0f um2, SRAMs %.0f um2, core %.0f um2 without lanes, %.1f%% (target %s%%)" \
+    $cell_area $sram_area $core_area [expr {100.0 * ($cell_area + $sram_area) / $core_area}] $utilization_target]
 }

@@ -10,6 +10,7 @@ rm -rf "$work"
 mkdir -p "$work"
 export CHECKS_DIR=$work
 openroad_run="openroad -exit -no_splash -threads $threads"
+sta_run="sta -no_splash -exit -threads $threads"
 
 passed=0
 failed=0
@@ -42,6 +43,26 @@ show_good() {
   echo "case $check $log: ${line:-no line '$pattern' (exit $(cat "$work/$log.status"), log $work/$log.log)}"
 }
 
+damage() {
+  local script=$1 source=$2 target=$3
+  sed -f "$cases/$script" "$source" > "$target"
+  if cmp -s "$source" "$target"; then
+    echo "case $check: $script changed nothing in $source"
+    exit 1
+  fi
+}
+
+views() {
+  for level in cgt_lane altair_cgt; do
+    run views_$level LEVEL=$level $openroad_run scripts/level_views.tcl
+    if [ "$(cat "$work/views_$level.status")" -ne 0 ]; then
+      tail -n 5 "$work/views_$level.log"
+      echo "case $check: views of $level could not be written"
+      exit 1
+    fi
+  done
+}
+
 case $check in
   check-utilization)
     run good LEVEL=cgt_lane $openroad_run scripts/check_utilization.tcl
@@ -52,6 +73,18 @@ case $check in
     expect_failure loosened "^FAIL utilization cgt_lane: cannot run, UTILIZATION_TARGET"
     run missing LEVEL=cgt_lane DEF_FILE=$work/missing.def $openroad_run scripts/check_utilization.tcl
     expect_failure missing "^FAIL utilization: cannot run, .*missing.def missing"
+    ;;
+
+  flat-timing)
+    views
+    run good MODE=func CORNER=slow $sta_run scripts/flat_timing.tcl
+    show_good good "crossing u_lane0 clk_d4 to clk_smp setup func slow"
+    damage fast_sample_clock.sed constraints/altair_cgt.func.sdc "$work/fast_sample_clock.sdc"
+    run fast_clock MODE=func CORNER=slow SDC_FILE=$work/fast_sample_clock.sdc $sta_run scripts/flat_timing.tcl
+    expect_failure fast_clock "^FAIL crossing u_lane0 clk_d4 to clk_smp setup func slow"
+    rm "$work/views/cgt_lane/slow.spef"
+    run missing MODE=func CORNER=slow $sta_run scripts/flat_timing.tcl
+    expect_failure missing "^FAIL session: cannot run, .*cgt_lane/slow.spef missing"
     ;;
 
   *)

@@ -1,0 +1,145 @@
+# Flat timing across the hierarchy: worst slack per clock pair, one mode and corner a session
+source [file join [file dirname [file normalize [info script]]] flat_session.tcl]
+set table_file [file join $checks_dir flat_timing $mode.$corner.tsv]
+file mkdir [file dirname $table_file]
+file delete $table_file
+check_annotation "$mode $corner"
+
+proc nanoseconds {seconds} {
+  return [format %.3f [expr {$seconds * 1e9}]]
+}
+
+proc clock_name {clock} {
+  if {$clock eq "NULL" || $clock eq ""} {
+    return unclocked
+  }
+  return [get_name $clock]
+}
+
+# Kind of check of a path end
+proc check_kind {path_end} {
+  set role [$path_end check_role]
+  if {[$path_end is_path_delay]} {
+    return [expr {[$path_end min_max] eq "max" ? "max_delay" : "min_delay"}]
+  }
+  switch -- $role {
+    setup - "latch setup" - "output setup" - "gated clock setup" {
+      return setup
+    }
+    hold - "latch hold" - "output hold" - "gated clock hold" {
+      return hold
+    }
+    recovery - removal {
+      return $role
+    }
+  }
+  cannot_run "flat timing" "path end of unknown kind '$role' at [get_full_name [$path_end pin]]"
+}
+
+# Worst slack of each kind among path ends, as {kind {slack start end launch capture}}
+proc worst_of {path_ends} {
+  set worst {}
+  foreach path_end $path_ends {
+    set kind [check_kind $path_end]
+    set slack [$path_end slack]
+    if {![dict exists $worst $kind] || $slack < [lindex [dict get $worst $kind] 0]} {
+      dict set worst $kind [list $slack [get_full_name [get_property $path_end startpoint]] \
+        [get_full_name [get_property $path_end endpoint]] [clock_name [get_property $path_end startpoint_clock]] \
+        [clock_name [get_property $path_end endpoint_clock]]]
+    }
+  }
+  return $worst
+}
+
+set rows {}
+proc add_rows {section label worst} {
+  global rows
+  dict for {kind entry} $worst {
+    lassign $entry slack start end launch capture
+    if {$label ne ""} {
+      set launch [lindex $label 0]
+      set capture [lindex $label 1]
+    }
+    lappend rows [list $section $launch $capture $kind $slack $start $end]
+  }
+}
+
+# Lanes' crossing registers first: input register on clk_d4 to serializer capture on clk_smp
+if {$mode eq "func"} {
+  foreach instance $lane_instances {
+    set from [get_cells -quiet $instance/u_input_register*]
+    set to [get_pins -quiet $instance/u_serializer*/D]
+    if {[llength $from] == 0 || [llength $to] == 0} {
+      cannot_run "flat timing" "no input register or serializer registers in $instance"
+    }
+    set worst {}
+    foreach side {max min} {
+      set ends [find_timing_paths -from $from -to $to -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+      set worst [dict merge $worst [worst_of $ends]]
+    }
+    foreach kind {setup hold} {
+      if {![dict exists $worst $kind]} {
+        cannot_run "flat timing" "no $kind path from the input register to the serializer in $instance"
+      }
+    }
+    add_rows "crossing $instance" {clk_d4 clk_smp} $worst
+  }
+}
+
+# Every pair of clocks, with unclocked starts such as the asynchronous reset
+set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+set pairs {}
+foreach launch $clocks {
+  foreach capture $clocks {
+    set worst {}
+    foreach side {max min} {
+      set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $side \
+        -group_path_count 1 -endpoint_path_count 1]
+      set worst [dict merge $worst [worst_of $ends]]
+    }
+    dict set pairs "$launch $capture" $worst
+  }
+}
+
+# Whole design, so that no pair or unclocked start is missed
+foreach side {max min} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1]
+  foreach path_end $ends {
+    set kind [check_kind $path_end]
+    set key "[clock_name [get_property $path_end startpoint_clock]] [clock_name [get_property $path_end endpoint_clock]]"
+    set entry [dict get [worst_of [list $path_end]] $kind]
+    if {![dict exists $pairs $key $kind] || [lindex $entry 0] < [lindex [dict get $pairs $key $kind] 0]} {
+      dict set pairs $key $kind $entry
+    }
+  }
+}
+
+# Resets apart from data: recovery and removal, and the reset pin's bound
+dict for {key worst} $pairs {
+  set data {}
+  set resets {}
+  dict for {kind entry} $worst {
+    if {$kind in {recovery removal max_delay min_delay}} {
+      dict set resets $kind $entry
+    } else {
+      dict set data $kind $entry
+    }
+  }
+  add_rows pair $key $data
+  add_rows reset $key $resets
+}
+
+# Table for the crossing report, and a verdict on every slack
+set table [open $table_file w]
+puts $table "mode\tcorner\tstage\tsection\tlaunch\tcapture\tcheck\tslack_ns\tstartpoint\tendpoint"
+foreach row $rows {
+  lassign $row section launch capture kind slack start end
+  puts $table [join [list $mode $corner $stage $section $launch $capture $kind [nanoseconds $slack] $start $end] "\t"]
+  verdict "$section $launch to $capture $kind $mode $corner" [expr {$slack >= 0}] "[nanoseconds $slack] ns, $start to $end"
+}
+close $table
+if {[llength $rows] == 0} {
+  cannot_run "flat timing" "no timed path"
+}
+puts "note: table $table_file"
+finish_checks "flat timing $mode $corner"
