@@ -81,9 +81,9 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 synth-lane: $(BUILD)/cgt_lane/synth/netlist.v
 synth-top: $(BUILD)/altair_cgt/synth/netlist.v
 
-# Lane abstract for the top's floorplan, from the lane's placed database
+# Lane abstract for the top, from the lane's routed database (final.odb, written with final.def)
 ABSTRACT := $(addprefix $(BUILD)/cgt_lane/abstract/,cgt_lane.lef cgt_lane_slow.lib cgt_lane_typ.lib cgt_lane_fast.lib)
-$(BUILD)/cgt_lane/stamps/abstract.sha256: $(BUILD)/cgt_lane/4_place.odb $(SDC_cgt_lane) flow/abstract.tcl $(FLOW_SHARED) FORCE
+$(BUILD)/cgt_lane/stamps/abstract.sha256: $(BUILD)/cgt_lane/final.def $(SDC_cgt_lane) flow/abstract.tcl $(FLOW_SHARED) FORCE
 	$(call content_stamp,$(TOOL_VERSIONS) $(PNR))
 
 $(ABSTRACT) &: $(BUILD)/cgt_lane/stamps/abstract.sha256
@@ -97,7 +97,7 @@ LEVEL_INPUTS_cgt_lane :=
 LEVEL_INPUTS_altair_cgt := $(ABSTRACT)
 
 define stage_rules
-$(BUILD)/$(1)/stamps/$(2).sha256: $(3) $(SDC_$(1)) flow/$(2).tcl $(FLOW_SHARED) $(if $(filter floorplan,$(2)),$(LEVEL_INPUTS_$(1))) FORCE
+$(BUILD)/$(1)/stamps/$(2).sha256: $(3) $(SDC_$(1)) flow/$(2).tcl $(FLOW_SHARED) $(STAGE_HOOKS) $(if $(filter floorplan,$(2)),$(LEVEL_INPUTS_$(1))) FORCE
 	$$(call content_stamp,$(TOOL_VERSIONS) $(PNR))
 
 $(BUILD)/$(1)/$(call checkpoint,$(2)): $(BUILD)/$(1)/stamps/$(2).sha256
@@ -109,8 +109,25 @@ $(foreach level,$(LEVELS),$(foreach index,$(shell seq $(words $(stage_names))),\
 
 place-lane: $(BUILD)/cgt_lane/4_place.odb
 place-top: $(BUILD)/altair_cgt/4_place.odb
-route-lane: $(BUILD)/cgt_lane/final.def
-route-top: $(BUILD)/altair_cgt/final.def
+route-lane: $(BUILD)/cgt_lane/final.def $(BUILD)/cgt_lane/final.gds
+route-top: $(BUILD)/altair_cgt/final.def $(BUILD)/altair_cgt/final.gds
+
+# GDS of a routed level: its DEF with the layouts of the cells, SRAMs and lanes merged in by KLayout
+GDS_LEFS_cgt_lane := $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(KIT)/libs.ref/sg13g2_sram/lef/$(macro).lef)
+GDS_CELLS_cgt_lane := $(PLATFORM)/gds/sg13g2_stdcell.gds \
+  $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,$(KIT)/libs.ref/sg13g2_sram/gds/$(macro).gds)
+GDS_LEFS_altair_cgt := $(GDS_LEFS_cgt_lane) $(BUILD)/cgt_lane/abstract/cgt_lane.lef
+GDS_CELLS_altair_cgt := $(GDS_CELLS_cgt_lane) $(BUILD)/cgt_lane/final.gds
+
+define gds_rules
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def scripts/merge_gds.py $(GDS_LEFS_$(1)) $(GDS_CELLS_$(1))
+	@echo "GDS of $(1): $(BUILD)/$(1)/logs/gds.log"
+	@$(PYTHON_EXE) scripts/merge_gds.py --def $$< --map $(PLATFORM)/sg13g2.map $$(addprefix --lef ,$(GDS_LEFS_$(1))) \
+	  $$(addprefix --gds ,$(GDS_CELLS_$(1))) --out $$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -n 10 $(BUILD)/$(1)/logs/gds.log; echo "GDS of $(1) failed"; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
 # Floorplan and scan targets, on the placed layout
 check: $(BUILD)/cgt_lane/4_place.odb
