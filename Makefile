@@ -272,38 +272,6 @@ CHECK_STAGE ?= finish
 CHECKS_DIR ?= $(BUILD)/checks/$(CHECK_STAGE)
 CHECK_ENV = STAGE=$(CHECK_STAGE) CHECKS_DIR=$(CHECKS_DIR)
 CHECK_OPENROAD := openroad -exit -no_splash -threads $(THREADS)
-
-# Check $(2) logged to $(1), with the variables $(3); its verdict lines are shown and its exit status
-# kept beside the log, so that every part runs before the target fails. One shell line, so that a
-# foreach can string several together.
-run_own_check = mkdir -p $(dir $(1)); status=0; env $(CHECK_ENV) $(3) $(2) > $(1) 2>&1 || status=$$?; \
-  echo $$status > $(1).status; grep -h "^PASS\|^FAIL\|^note\|^figure" $(1) || true;
-
-# Fails unless every log in $(1) ended with exit status 0
-define judge_own_checks
-	@failed=; for log in $(1); do \
-	  [ "$$(cat $$log.status)" = 0 ] || { echo "$(2) failed: $$log"; failed=1; }; \
-	done; [ -z "$${failed:-}" ] && echo "$(2) passed"
-endef
-
-.PHONY: check-utilization check-utilization-case
-
-# Utilization of both levels, the placed figure beside the routed one
-check-utilization:
-	@$(foreach level,$(LEVELS),$(call run_own_check,$(CHECKS_DIR)/logs/utilization.$(level).log,$(CHECK_OPENROAD) scripts/check_utilization.tcl,LEVEL=$(level)))
-	$(call judge_own_checks,$(foreach level,$(LEVELS),$(CHECKS_DIR)/logs/utilization.$(level).log),utilization)
-
-# Bad inputs: each check must fail on a tightened limit, a damaged copy or a missing file
-check-utilization-case:
-	@STAGE=$(CHECK_STAGE) CASES_DIR=$(CHECKS_DIR)/cases THREADS=$(THREADS) bash tests/cases/own_checks/run.sh $(@:-case=)
-
-# Own checks of the targets that the sign-off command leaves out
-# They read the layouts of CHECK_STAGE as they stand, place before routing and finish after, and
-# build none of them. Each prints a PASS or FAIL line for every target; a check that cannot run fails.
-CHECK_STAGE ?= finish
-CHECKS_DIR ?= $(BUILD)/checks/$(CHECK_STAGE)
-CHECK_ENV = STAGE=$(CHECK_STAGE) CHECKS_DIR=$(CHECKS_DIR)
-CHECK_OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 CHECK_STA := sta -no_splash -exit -threads $(THREADS)
 CHECK_SESSIONS := func.slow func.fast shift.slow shift.fast
 
@@ -320,7 +288,8 @@ define judge_own_checks
 	done; [ -z "$${failed:-}" ] && echo "$(2) passed"
 endef
 
-.PHONY: own-views check-utilization flat-timing-sessions flat-timing check-utilization-case flat-timing-case
+.PHONY: own-views check-utilization flat-timing-sessions flat-timing check-clocks \
+  check-utilization-case check-clocks-case flat-timing-case
 
 # Utilization of both levels, the placed figure beside the routed one
 check-utilization:
@@ -343,8 +312,14 @@ flat-timing-sessions: own-views
 flat-timing: flat-timing-sessions
 	$(call judge_own_checks,$(foreach session,$(CHECK_SESSIONS),$(CHECKS_DIR)/logs/flat_timing.$(session).log),flat timing)
 
+# Clock insertion delay and skew, flat, each mode and corner in a session of its own
+check-clocks: own-views
+	@$(foreach session,$(CHECK_SESSIONS),$(call run_own_check,$(CHECKS_DIR)/logs/clocks.$(session).log,\
+	  $(CHECK_STA) scripts/check_clocks.tcl,MODE=$(basename $(session)) CORNER=$(subst .,,$(suffix $(session)))))
+	$(call judge_own_checks,$(foreach session,$(CHECK_SESSIONS),$(CHECKS_DIR)/logs/clocks.$(session).log),clocks)
+
 # Bad inputs: each check must fail on a tightened limit, a damaged copy or a missing file
-check-utilization-case flat-timing-case:
+check-utilization-case check-clocks-case flat-timing-case:
 	@STAGE=$(CHECK_STAGE) CASES_DIR=$(CHECKS_DIR)/cases THREADS=$(THREADS) bash tests/cases/own_checks/run.sh $(@:-case=)
 
 # Sign-off

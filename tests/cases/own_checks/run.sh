@@ -75,6 +75,19 @@ case $check in
     expect_failure missing "^FAIL utilization: cannot run, .*missing.def missing"
     ;;
 
+  check-clocks)
+    views
+    run good MODE=func CORNER=slow $sta_run scripts/check_clocks.tcl
+    show_good good "clocked registers func slow"
+    lane_netlist=$work/views/cgt_lane/netlist.v
+    [ "$STAGE" = finish ] && lane_netlist=build/cgt_lane/final.v
+    damage lane_clock_tied.sed "$lane_netlist" "$work/lane_clock_tied.v"
+    run tied MODE=func CORNER=slow NETLIST_cgt_lane=$work/lane_clock_tied.v $sta_run scripts/check_clocks.tcl
+    expect_failure tied "^FAIL clocked registers func slow:.*u_serializer.keep"
+    run loosened MODE=func CORNER=slow CLOCK_LIMITS="skew_domain 0.9" $sta_run scripts/check_clocks.tcl
+    expect_failure loosened "^FAIL clocks: cannot run, CLOCK_LIMITS sets skew_domain"
+    ;;
+
   flat-timing)
     views
     run good MODE=func CORNER=slow $sta_run scripts/flat_timing.tcl
