@@ -274,6 +274,8 @@ CHECK_ENV = STAGE=$(CHECK_STAGE) CHECKS_DIR=$(CHECKS_DIR)
 CHECK_OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 CHECK_STA := sta -no_splash -exit -threads $(THREADS)
 CHECK_SESSIONS := func.slow func.fast shift.slow shift.fast
+CHECK_SDC := constraints/altair_cgt.func.sdc constraints/altair_cgt.shift.sdc constraints/cgt_lane.func.sdc constraints/cgt_lane.shift.sdc
+CROSSING_REPORT := $(BUILD)/reports/crossing_report.rst
 
 # Check $(2) logged to $(1), with the variables $(3); its verdict lines are shown and its exit status
 # kept beside the log, so that every part runs before the target fails. One shell line, so that a
@@ -288,8 +290,9 @@ define judge_own_checks
 	done; [ -z "$${failed:-}" ] && echo "$(2) passed"
 endef
 
-.PHONY: own-views check-utilization flat-timing-sessions flat-timing check-clocks \
-  check-utilization-case check-clocks-case flat-timing-case
+.PHONY: own-checks own-views check-utilization flat-timing-sessions flat-timing check-clocks crossing-report \
+  own-checks-cases check-utilization-case check-clocks-case flat-timing-case crossing-report-case
+own-checks: check-utilization check-clocks flat-timing crossing-report
 
 # Utilization of both levels, the placed figure beside the routed one
 check-utilization:
@@ -301,7 +304,7 @@ own-views:
 	@$(foreach level,$(LEVELS),$(call run_own_check,$(CHECKS_DIR)/logs/views.$(level).log,$(CHECK_OPENROAD) scripts/level_views.tcl,LEVEL=$(level)))
 	$(call judge_own_checks,$(foreach level,$(LEVELS),$(CHECKS_DIR)/logs/views.$(level).log),views)
 
-# Flat timing, each mode and corner in a session of its own, each writing a table of its slacks
+# Flat timing, each mode and corner in a session of its own; the tables feed the crossing report
 flat-timing-sessions: own-views
 	@$(foreach session,$(CHECK_SESSIONS),$(call run_own_check,$(CHECKS_DIR)/logs/flat_timing.$(session).log,\
 	  $(CHECK_STA) scripts/flat_timing.tcl,MODE=$(basename $(session)) CORNER=$(subst .,,$(suffix $(session)))))
@@ -318,8 +321,16 @@ check-clocks: own-views
 	  $(CHECK_STA) scripts/check_clocks.tcl,MODE=$(basename $(session)) CORNER=$(subst .,,$(suffix $(session)))))
 	$(call judge_own_checks,$(foreach session,$(CHECK_SESSIONS),$(CHECKS_DIR)/logs/clocks.$(session).log),clocks)
 
+# Crossing report from the flat timing tables and the exceptions of every constraint file
+crossing-report: flat-timing-sessions
+	@$(call run_own_check,$(CHECKS_DIR)/logs/crossing_report.log,python3 scripts/crossing_report.py \
+	  --tables $(CHECKS_DIR)/flat_timing --sdc $(CHECK_SDC) --output $(CROSSING_REPORT))
+	$(call judge_own_checks,$(CHECKS_DIR)/logs/crossing_report.log,crossing report)
+
 # Bad inputs: each check must fail on a tightened limit, a damaged copy or a missing file
-check-utilization-case check-clocks-case flat-timing-case:
+own-checks-cases: check-utilization-case check-clocks-case flat-timing-case crossing-report-case
+
+check-utilization-case check-clocks-case flat-timing-case crossing-report-case:
 	@STAGE=$(CHECK_STAGE) CASES_DIR=$(CHECKS_DIR)/cases THREADS=$(THREADS) bash tests/cases/own_checks/run.sh $(@:-case=)
 
 # Sign-off

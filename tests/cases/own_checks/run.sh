@@ -100,6 +100,27 @@ case $check in
     expect_failure missing "^FAIL session: cannot run, .*cgt_lane/slow.spef missing"
     ;;
 
+  crossing-report)
+    views
+    for mode in func shift; do
+      for corner in slow fast; do
+        run flat_$mode.$corner MODE=$mode CORNER=$corner $sta_run scripts/flat_timing.tcl
+        [ -s "$work/flat_timing/$mode.$corner.tsv" ] || { echo "case $check: no flat timing table for $mode $corner"; exit 1; }
+      done
+    done
+    sdc_files="constraints/altair_cgt.func.sdc constraints/altair_cgt.shift.sdc constraints/cgt_lane.func.sdc constraints/cgt_lane.shift.sdc"
+    run good python3 scripts/crossing_report.py --tables "$work/flat_timing" --sdc $sdc_files --output "$work/good.rst"
+    show_good good "exception reasons"
+    damage reset_reason_removed.sed constraints/altair_cgt.func.sdc "$work/altair_cgt.func.sdc"
+    run no_reason python3 scripts/crossing_report.py --tables "$work/flat_timing" \
+      --sdc "$work/altair_cgt.func.sdc" constraints/altair_cgt.shift.sdc --output "$work/no_reason.rst"
+    expect_failure no_reason "^FAIL exception reasons:.*altair_cgt.func.sdc:5[0-9]"
+    mkdir -p "$work/three_tables"
+    cp "$work"/flat_timing/func.*.tsv "$work"/flat_timing/shift.slow.tsv "$work/three_tables"
+    run missing python3 scripts/crossing_report.py --tables "$work/three_tables" --sdc $sdc_files --output "$work/missing.rst"
+    expect_failure missing "^FAIL crossing report: cannot run, .*shift.fast.tsv missing"
+    ;;
+
   *)
     echo "unknown check '$check'"
     exit 1

@@ -1,0 +1,1 @@
+/^# Asynchronous reset$/,/^set_max_delay/{/^#/d}
