@@ -26,8 +26,9 @@ if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "signoff"} {
 # Parasitics
 # Before routing they are estimated from placement with the flow's signal wire values, the same at
 # both corners. No constraints are read, so that clock nets get an estimate too. A routed layout is
-# extracted with the platform's rules, scaled to maximum capacitance at slow and minimum at fast,
-# because the rules hold one nominal set and the kit's spread is about 11%.
+# extracted with the platform's rules, which hold one nominal set, and its capacitance is scaled to
+# the maximum at slow and the minimum at fast by the factors that the sign-off's own parasitics
+# files carry in their C_UNIT.
 if {$stage in {place cts}} {
   set_wire_rc -signal -layer Metal3
   estimate_parasitics -placement -spef_file $views_dir/estimated.spef
@@ -39,19 +40,16 @@ if {$stage in {place cts}} {
 } else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set spread {slow 1.11 fast 0.89}
-  set applied 1.0
+  set spread {nominal 1.0 slow 1.12 fast 0.88}
   set totals {}
-  foreach corner {slow fast} {
-    set factor [expr {[dict get $spread $corner] / $applied}]
-    adjust_rc -cc_factor $factor -gndc_factor $factor
-    set applied [dict get $spread $corner]
+  foreach corner {nominal slow fast} {
+    adjust_rc -cc_factor [dict get $spread $corner] -gndc_factor [dict get $spread $corner]
     write_spef $views_dir/$corner.spef
     if {![file exists $views_dir/$corner.spef] || [file size $views_dir/$corner.spef] == 0} {
       cannot_run views "no parasitics written for $level at $corner"
     }
 
-    # Total capacitance, to see the spread applied once
+    # Total capacitance, to see each corner's factor applied to the nominal values
     set total 0.0
     set spef [open $views_dir/$corner.spef]
     while {[gets $spef line] >= 0} {
@@ -62,11 +60,13 @@ if {$stage in {place cts}} {
     close $spef
     dict set totals $corner $total
   }
-  set ratio [expr {[dict get $totals slow] / max([dict get $totals fast], 1e-30)}]
-  set expected [expr {[dict get $spread slow] / [dict get $spread fast]}]
-  if {abs($ratio / $expected - 1.0) > 0.01} {
-    cannot_run views [format "total capacitance slow over fast is %.3f, not %.3f" $ratio $expected]
+  file delete $views_dir/nominal.spef
+  foreach corner {slow fast} {
+    set ratio [expr {[dict get $totals $corner] / max([dict get $totals nominal], 1e-30)}]
+    if {abs($ratio / [dict get $spread $corner] - 1.0) > 0.01} {
+      cannot_run views [format "total capacitance at %s is %.3f times the nominal, not %s" $corner $ratio [dict get $spread $corner]]
+    }
   }
-  puts [format "note: views %s %s, parasitics extracted, capacitance x%s at slow and x%s at fast (totals %.1f and %.1f pF)" \
-    $level $stage [dict get $spread slow] [dict get $spread fast] [dict get $totals slow] [dict get $totals fast]]
+  puts [format "note: views %s %s, parasitics extracted, capacitance x%s at slow and x%s at fast (totals %.1f, %.1f and %.1f pF nominal)" \
+    $level $stage [dict get $spread slow] [dict get $spread fast] [dict get $totals slow] [dict get $totals fast] [dict get $totals nominal]]
 }
