@@ -113,10 +113,12 @@ def read_exceptions(paths):
 def revision(root):
     try:
         commit = subprocess.run(["git", "-C", str(root), "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
-        dirty = subprocess.run(["git", "-C", str(root), "status", "--porcelain", "--", "constraints", "scripts"], capture_output=True, text=True, check=True).stdout.strip()
+        inputs = ["constraints", "scripts/checks_common.tcl", "scripts/level_views.tcl", "scripts/flat_session.tcl",
+                  "scripts/flat_timing.tcl", "scripts/crossing_report.py"]
+        dirty = subprocess.run(["git", "-C", str(root), "status", "--porcelain", "--", *inputs], capture_output=True, text=True, check=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError):
         raise CannotRun("no git revision of the repository")
-    return commit + (" with uncommitted changes to constraints or scripts" if dirty else "")
+    return commit + (" with uncommitted changes to the constraints or to the scripts of the report" if dirty else "")
 
 
 def list_table(header, rows, widths=None):
