@@ -62,7 +62,8 @@
       "+test=early_status",
       "+test=resets",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=sync"
+      "+test=sync",
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",

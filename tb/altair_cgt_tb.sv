@@ -1930,6 +1930,66 @@ module altair_cgt_tb;
     expect_counters(words, 0, 0, 0, 0, -1, 0, 1, 6, 6, 4, 4);
   endtask
 
+  // Every saturating counter is driven past its limit and must stop there
+  task automatic test_saturation();
+    cgt_map map;
+    logic [23:0] words[5];
+    sof_case_t corruption;
+    int id;
+    int capture;
+    int target;
+    int first;
+    start_up(20);
+
+    // table writes while the reset fill runs, and configuration beats on ports 1 to 3
+    for (int index = 0; index < SATURATION_EVENTS; index++) begin
+      id = send_bulk(0, config_beat(OPCODE_WRITE, index % 4, index % 2, index % 256, slot_word(0, 3, index)));
+    end
+    for (int index = 0; index < SATURATION_PORT_BEATS; index++) begin
+      for (int port = 1; port < 4; port++) begin
+        void'(send_bulk(port, config_beat(OPCODE_STATUS, 0, 0, 2, 32'd0)));
+      end
+    end
+    wait_sent(id, capture);
+    if (capture >= model.fill_end_min()) begin
+      fail("test: the writes meant for the reset fill arrived after it");
+    end
+    flush_config();
+
+    // lane 1 names port 0 in every slot: every slot collides, and port 1 is never written
+    map = bench_spare.copy();
+    for (int slot = 0; slot < 256; slot++) begin
+      map.slot[SATURATION_COLLISION_LANE][slot][9:8] = 2'd0;
+    end
+    wait_idle();
+    write_map(map);
+    commit_map(-1, target);
+
+    // bad beats and commits far beyond the accepted range, while that commit is pending and copied
+    for (int index = 0; index < SATURATION_EVENTS; index++) begin
+      void'(send_bulk(0, config_beat(OPCODE_WRITE, 0, TABLE_SLOT, index % 256, 32'd0) ^ 96'h1));
+      id = send_bulk(0, config_beat(OPCODE_COMMIT, 0, 0, 0,
+                                    (capture_frame(edge_count + 4) + SATURATION_REJECTED_OFFSET) & 16'hFFFF));
+    end
+    wait_sent(id, capture);
+    flush_config();
+
+    // two sof mismatches a lane in each of eight frames; port 0's sof moves to another beat in
+    // every frame, so no new position repeats and the timer stays where it is
+    first = capture_frame(edge_count + 4) + 2;
+    for (int index = 0; index < SATURATION_SOF_FRAMES; index++) begin
+      for (int port = 0; port < 4; port++) begin
+        corruption.port = port;
+        corruption.frame = first + index;
+        corruption.beat = 3 + 5 * index + port;
+        corruptions.push_back(corruption);
+      end
+    end
+    wait_output(first + SATURATION_SOF_FRAMES);
+    read_counters(words);
+    expect_counters(words, 255, 255, 255, 255, 255, 255, 0, 15, 15, 15, 15);
+  endtask
+
   task automatic test_early_status();
     cgt_map map;
     int read_number;
@@ -2200,6 +2260,7 @@ module altair_cgt_tb;
       "routes": test_routes();
       "frames": test_frames();
       "early_status": test_early_status();
+      "saturation": test_saturation();
       "resets": test_resets();
       "reset_random": test_reset_random();
       "sync": test_sync();

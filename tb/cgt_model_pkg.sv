@@ -680,9 +680,11 @@ package cgt_model_pkg;
         OPCODE_COMMIT: begin
           target = int'(word[15:0]);
           distance = (target - current.number) & 16'hFFFF;
-          if (busy < 0) begin
+          if (pending || distance < 2 || distance > 32767) begin
+            rejected_commits.add(cycle);
+          end else if (busy < 0) begin
             stimulus_error($sformatf("commit at edge %0d lies where busy is open", cycle));
-          end else if (pending || busy == 1 || distance < 2 || distance > 32767) begin
+          end else if (busy == 1) begin
             rejected_commits.add(cycle);
           end else begin
             pending = 1;

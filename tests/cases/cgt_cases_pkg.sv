@@ -128,4 +128,11 @@ package cgt_cases_pkg;
   localparam int REJECTED_OFFSETS[REJECTED_OFFSET_COUNT] = '{-1, 0, 1, 40000, 32768};
   localparam int LAST_ACCEPTED_OFFSET = 32767;
 
+  // saturation: a few events past each counter's limit (255, or 15 for a lane's sof mismatches)
+  localparam int SATURATION_EVENTS = 260;
+  localparam int SATURATION_PORT_BEATS = 88;
+  localparam int SATURATION_REJECTED_OFFSET = 40000;
+  localparam int SATURATION_COLLISION_LANE = 1;
+  localparam int SATURATION_SOF_FRAMES = 8;
+
 endpackage
