@@ -130,6 +130,7 @@ module altair_cgt_tb;
 
   config_item_t urgent_items[$];
   config_item_t bulk_items[$];
+  config_item_t last_items[$];
   int last_config_capture = -1;
   int next_item_id = 0;
   int item_capture[int];
@@ -299,8 +300,19 @@ module altair_cgt_tb;
     end
   endfunction
 
-  // Selects and commits go in beats 10 to 59, away from frame edges; table writes in any beat but 0
+  // Selects and commits go in beats 10 to 59, away from frame edges; table writes in any beat but 0;
+  // items meant for a frame's end in its last beat
   function automatic bit take_config(int port, int beat_index, int capture, output logic [95:0] data);
+    if (beat_index == 63) begin
+      foreach (last_items[i]) begin
+        if (last_items[i].port == port) begin
+          data = last_items[i].data;
+          item_capture[last_items[i].id] = capture;
+          last_items.delete(i);
+          return 1;
+        end
+      end
+    end
     if (beat_index >= 10 && beat_index <= 59) begin
       foreach (urgent_items[i]) begin
         if (urgent_items[i].port == port) begin
@@ -414,6 +426,7 @@ module altair_cgt_tb;
     phase_epochs.delete();
     urgent_items.delete();
     bulk_items.delete();
+    last_items.delete();
     rule_sync = -1;
     rule_from = -1;
   endfunction
@@ -851,7 +864,7 @@ module altair_cgt_tb;
   endtask
 
   task automatic flush_config();
-    while (urgent_items.size() > 0 || bulk_items.size() > 0) begin
+    while (urgent_items.size() > 0 || bulk_items.size() > 0 || last_items.size() > 0) begin
       @(posedge clk_smp);
     end
     // the last beat has been captured once its drive point has passed
@@ -875,6 +888,16 @@ module altair_cgt_tb;
     item.id = next_item_id;
     next_item_id++;
     bulk_items.push_back(item);
+    return item.id;
+  endfunction
+
+  function automatic int send_last(int port, logic [95:0] data);
+    config_item_t item;
+    item.port = port;
+    item.data = data;
+    item.id = next_item_id;
+    next_item_id++;
+    last_items.push_back(item);
     return item.id;
   endfunction
 
@@ -905,6 +928,44 @@ module altair_cgt_tb;
     probe_edges.push_back(capture);
     probe_lanes.push_back(lane);
     probe_subchannels.push_back(subchannel);
+  endtask
+
+  // A probe select in the last beat of a frame of the given parity; the status word of the next
+  // frame must already carry the new subchannel's phase, and the model checks its value
+  task automatic probe_at_frame_end(int lane, int subchannel, int parity);
+    int id;
+    int capture;
+    int frame_index;
+    int seen;
+    wait_slot(12, 50);
+    frame_index = capture_frame(edge_count + 4);
+    if ((frame_index & 1) != parity) begin
+      frame_index++;
+      wait_beat(frame_index, 12);
+    end
+    id = send_last(0, config_beat(OPCODE_PROBE, lane, 0, subchannel, 32'd0));
+    wait_sent(id, capture);
+    if (capture != frame_edge(frame_index, 63)) begin
+      fail($sformatf("test: the probe select was captured at edge %0d, not in beat 63 of frame %0d", capture,
+                     frame_index));
+    end
+    probe_edges.push_back(capture);
+    probe_lanes.push_back(lane);
+    probe_subchannels.push_back(subchannel);
+    wait_output(frame_index + 1);
+    seen = 0;
+    foreach (phase_frames[i]) begin
+      if (phase_frames[i] == frame_index + 1 && phase_lanes[i] == lane && phase_subchannels[i] == subchannel &&
+          phase_epochs[i] == chan_epoch) begin
+        seen++;
+      end
+    end
+    if (seen != 1) begin
+      fail($sformatf("the probe select in the last beat of frame %0d was not shown in frame %0d", frame_index,
+                     frame_index + 1));
+    end else begin
+      note($sformatf("probe select in the last beat of frame %0d shown from frame %0d", frame_index, frame_index + 1));
+    end
   endtask
 
   // table writes for every entry where TARGET differs from what the bench wrote before
@@ -1543,6 +1604,9 @@ module altair_cgt_tb;
       end
       retune_commit(index, target);
     end
+    // probe selects at the very end of an odd and of an even frame
+    probe_at_frame_end(retune_case(2).lane, retune_case(2).subchannel, 1);
+    probe_at_frame_end(retune_case(1).lane, retune_case(1).subchannel, 0);
     note($sformatf("%0d carrier phase steps checked, each at most one LSB", phase_checks));
   endtask
 
