@@ -794,7 +794,7 @@ module altair_cgt_tb;
   function automatic void sample_point();
     int next_edge;
     next_edge = edge_count + 1;
-    if (((next_edge - chan_phase) & 1) == 0 && next_edge > 4) begin
+    if (output_checks && ((next_edge - chan_phase) & 1) == 0 && next_edge > 4) begin
       check_outputs(next_edge - 2);
     end
   endfunction
