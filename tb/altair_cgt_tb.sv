@@ -181,6 +181,7 @@ module altair_cgt_tb;
   int rule_sync = -1;
   int rule_from = -1;
   bit clock_monitor = 1'b0;
+  bit output_checks = 1'b1;
   realtime reset_fall_time = -1.0;
 
   // ---------------------------------------------------------------------------------------------
@@ -2124,9 +2125,11 @@ module altair_cgt_tb;
     if (!chan_junk) begin
       fail("no beats were offered after the reset");
     end
-    wait_edge(fall + 16 + SYNC_AFTER_RELEASE_CYCLES - 14);
+    // SYNC one clk_d4 period later for each phase, so the frames after each reset start an odd or
+    // an even number of clk_d4 edges after it
+    wait_edge(fall + 16 + SYNC_AFTER_RELEASE_CYCLES + 4 * phase - 14);
     statuses = status_count[0];
-    request_sync(fall + 16 + SYNC_AFTER_RELEASE_CYCLES);
+    request_sync(fall + 16 + SYNC_AFTER_RELEASE_CYCLES + 4 * phase);
 
     // the first valid frame is frame 8 and still shows select 0
     map = route_map();
