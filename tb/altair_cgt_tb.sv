@@ -14,6 +14,7 @@ module altair_cgt_tb;
   localparam int SYNC_TO_SOF_CYCLES = 160;
   localparam int SYNC_AFTER_RELEASE_CYCLES = 40;
   localparam int ERROR_PRINT_LIMIT = 400;
+  localparam real SCAN_PERIOD_NS = 20.0;
 
   // pins
   logic clk_smp = 1'b0;
@@ -2214,6 +2215,31 @@ module altair_cgt_tb;
     if (clock_checks < 50) begin
       fail($sformatf("only %0d clk_d4 edges were checked against the SYNC rule", clock_checks));
     end
+    check_test_clocks();
+  endtask
+
+  // In test mode every clock root takes scan_clk, and clk_d2_out and clk_d4_out follow it. The
+  // functional outputs mean nothing from here on, so the run ends after this check.
+  task automatic check_test_clocks();
+    int followed;
+    output_checks = 1'b0;
+    clock_monitor = 1'b0;
+    rule_sync = -1;
+    followed = 0;
+    test_mode = 1'b1;
+    for (int index = 0; index < 16; index++) begin
+      scan_clk = index[0] ? 1'b0 : 1'b1;
+      #1.0;
+      if (clk_d2_out !== scan_clk || clk_d4_out !== scan_clk) begin
+        fail($sformatf("in test mode clk_d2_out %b and clk_d4_out %b do not follow scan_clk %b", clk_d2_out,
+                       clk_d4_out, scan_clk));
+      end else begin
+        followed++;
+      end
+      #(SCAN_PERIOD_NS / 2.0 - 1.0);
+    end
+    test_mode = 1'b0;
+    note($sformatf("clk_d2_out and clk_d4_out followed scan_clk in test mode at %0d of 16 phases", followed));
   endtask
 
   // ---------------------------------------------------------------------------------------------
