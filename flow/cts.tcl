@@ -3,6 +3,22 @@ source [file join [file dirname [info script]] settings.tcl]
 load_stage 4_place func $repair_corners
 source_stage_hooks
 set block [ord::get_db_block]
+
+# A net named like an instance is renamed, because SPEF readers take its NET:NODE names for an
+# instance's pins and drop the net's parasitics
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL" || [$block findInst $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "cts: $renamed nets renamed apart from instances of the same name"
 estimate_parasitics -placement
 
 # Clock trees
