@@ -5,13 +5,11 @@
 set lane_master [[ord::get_db] findMaster cgt_lane]
 set lane_width [microns [$lane_master getWidth]]
 set lane_height [microns [$lane_master getHeight]]
-set lane_channel [expr {floor(40.0 / $site_width) * $site_width}]
-set south_strip 40.0
-set aspect_ratio 2.4
+set lane_channel [expr {floor($lane_channel / $site_width) * $site_width}]
 set margin_x [expr {10 * $site_width}]
 set margin_y $row_height
 set die_width [expr {ceil((2 * $margin_x + 4 * ($lane_width + $lane_channel)) / $site_width) * $site_width}]
-set core_rows [expr {ceil(($die_width / $aspect_ratio - 2 * $margin_y) / $row_height)}]
+set core_rows [expr {ceil(($die_width / $die_aspect_ratio - 2 * $margin_y) / $row_height)}]
 set die_height [expr {$core_rows * $row_height + 2 * $margin_y}]
 make_outline [list 0 0 $die_width $die_height] \
   [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]

@@ -1,7 +1,6 @@
-# Outline: three 512x32 SRAMs and one 256x32 (548,200 um2) and about 250,000 um2 of cells need
-# 1,506,000 um2 at 53%, which 1.03 x 1.47 mm holds; the core keeps a row and ten sites from the edge
-set lane_width [snap 1030 $site_width]
-set lane_height [snap 1470 $row_height]
+# Outline from the settings; the core keeps a row and ten sites from the edge
+set lane_width [snap [lindex $lane_size 0] $site_width]
+set lane_height [snap [lindex $lane_size 1] $row_height]
 set margin_x [expr {10 * $site_width}]
 set margin_y $row_height
 make_outline [list 0 0 $lane_width $lane_height] \

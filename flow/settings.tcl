@@ -34,6 +34,13 @@ set lane_abstract_dir [file join [file dirname $build_dir] cgt_lane abstract]
 set lane_lef $lane_abstract_dir/cgt_lane.lef
 set lane_lib $lane_abstract_dir/cgt_lane_$corner.lib
 
+# Outline: the lane's size, from which the top's die follows, four lanes wide with their channels
+# and 2.4 times as wide as high
+set lane_size {1030 1470}
+set lane_channel 40.0
+set south_strip 40.0
+set die_aspect_ratio 2.4
+
 # Floorplan targets; utilization counts cells and macros over the core, at the top without the lanes
 set utilization_target [dict get {cgt_lane 53 altair_cgt 50} $level]
 set macro_channel_min 40.0
