@@ -58,7 +58,9 @@ set x [expr {40 * $track_pitch_x}]
 place_pin_row [ports_of {in_data in_sof in_valid in_type}] south $x $pin_pitch_south
 place_pin_row {clk_smp clk_d4} south [snap $middle $track_pitch_x] [expr {20 * $track_pitch_x}]
 
-# North pins, grouped by interface, west to east
+# North pins, grouped by interface, west to east, over the logic column west of the SRAMs. At the
+# top an output buffer as wide as the SRAM column covers the band over it, so pins there could reach
+# the band only through the channel under that buffer.
 set north_groups {
   {beat_data beat_sof beat_config beat_valid}
   {rst_smp_n rst_d4_n}
@@ -70,14 +72,19 @@ set north_groups {
   {table_write table_select table_page table_address table_data table_copy table_busy}
   {slot_data slot_bin slot_port slot_mute slot_tag slot_valid}
 }
-set pin_pitch_north [expr {7 * $track_pitch_x}]
-set group_gap [expr {30 * $track_pitch_x}]
+set pin_pitch_north [expr {2 * $track_pitch_x}]
+set group_gap [expr {6 * $track_pitch_x}]
 set north_count 0
 foreach group $north_groups {
   incr north_count [llength [ports_of $group]]
 }
 set north_span [expr {($north_count - 1) * $pin_pitch_north + ([llength $north_groups] - 1) * $group_gap}]
-set x [snap [expr {($lane_width - $north_span) / 2}] $track_pitch_x]
+set field_west [expr {$core_left + $group_gap}]
+set field_east [expr {[microns [[$slot_control getBBox] xMin]] - $group_gap}]
+if {$north_span > $field_east - $field_west} {
+  error "north pins need [format %.1f $north_span] um beside the SRAM column, which leaves [format %.1f [expr {$field_east - $field_west}]] um"
+}
+set x [snap [expr {($field_west + $field_east - $north_span) / 2}] $track_pitch_x]
 foreach group $north_groups {
   set x [place_pin_row [ports_of $group] north $x $pin_pitch_north]
   set x [expr {$x - $pin_pitch_north + $group_gap}]
