@@ -86,21 +86,37 @@ set clocking_reach 120.0
 make_region clocking {u_clocking*} [list [list \
   [expr {$clock_middle - $clocking_reach}] $core_bottom [expr {$clock_middle + $clocking_reach}] $lane_bottom]]
 
-# Parser, frame timer, space stage and status in the gap between output buffers 1 and 2
-set buffer_two_left [microns [[[find_unit u_output_stage2* $sram_masters] getBBox] xMin]]
-make_region shared {u_config_parser* u_frame_timer* u_space_stage* u_status*} [list [list \
-  [lindex $lane_right 1] $lane_top $buffer_two_left $core_top]]
-
-# Each packer and its output registers at the head of the channel east of its lane: in front of the
-# output buffer's pins and up the channel's top. Below the head the channel is kept for the beam
-# output's wires, because cells there draw wires into it that then overflow.
+# Each packer and its output registers at the head of the channel east of its lane: up the channel
+# from the lanes' top to the band's top, and along the next gap's west edge above the rows of the
+# output buffer's channel, whose wires all leave at that end. Port 3 has no next gap, so its packer
+# takes the rows under its buffer's east end, where the band carries no wires past. The channel below
+# the lanes' top is kept for the beam output's wires.
 set head_reach 100.0
-set head_depth 100.0
 for {set port 0} {$port < 4} {incr port} {
   set channel_left [lindex $lane_right $port]
   set channel_right [expr {$port < 3 ? [lindex $lane_left [expr {$port + 1}]] : $core_right}]
-  make_region packer$port [list u_packer$port*] [list \
-    [list [expr {$channel_left - $head_reach}] $lane_top $channel_right $buffer_bottom] \
-    [list $channel_left [expr {$lane_top - $head_depth}] $channel_right $core_top]]
-  create_blockage -soft -region [list $channel_left $lane_bottom $channel_right [expr {$lane_top - $head_depth}]]
+  set boxes [list [list $channel_left $lane_top $channel_right $core_top]]
+  if {$port < 3} {
+    lappend boxes [list $channel_right $buffer_bottom [expr {$channel_right + $head_reach}] $core_top]
+  } else {
+    lappend boxes [list [expr {$channel_left - $head_reach}] $lane_top $channel_left $buffer_bottom]
+  }
+  make_region packer$port [list u_packer$port*] $boxes
+  create_blockage -soft -region [list $channel_left $lane_bottom $channel_right $lane_top]
 }
+
+# Shared units in the gaps between output buffers, over the lanes' west ends where their pins are,
+# east of the packers. The band over an output buffer has Metal5 alone to carry wires east and west,
+# so each unit takes the gap that keeps the most wires off the middle buffer's span: the parser over
+# lane 0, the only lane whose beat it reads; the frame timer and status over lane 1, beside the
+# parser that commits and counts through them and the packer of port 0, which inserts the status
+# word; the space stage over lane 2, in the middle of the four lanes' slots.
+set buffer_left {}
+for {set port 0} {$port < 4} {incr port} {
+  lappend buffer_left [microns [[[find_unit u_output_stage$port* $sram_masters] getBBox] xMin]]
+}
+make_region parser {u_config_parser*} [list [list $core_left $lane_top [lindex $buffer_left 0] $core_top]]
+make_region control {u_frame_timer* u_status*} [list \
+  [list [expr {[lindex $lane_left 1] + $head_reach}] $lane_top [lindex $buffer_left 1] $core_top]]
+make_region switch {u_space_stage*} [list \
+  [list [expr {[lindex $lane_left 2] + $head_reach}] $lane_top [lindex $buffer_left 2] $core_top]]

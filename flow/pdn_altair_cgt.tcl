@@ -14,11 +14,12 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $die_strap_width -pitch $die_s
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# SRAM grid: Metal5 straps across each output buffer's upright Metal4 supply pins, joined up to TopMetal1;
-# they are sparser than the lane's, because the band's wires cross the buffers on Metal5
+# SRAM grid: Metal5 straps across each output buffer's upright Metal4 supply pins, joined up to
+# TopMetal1. Three straps over the array, above the periphery at the pin edge, because every Metal5
+# track over a buffer is one that the band's east-west wires need.
 set sram_strap_width 2.0
-set sram_strap_pitch 40.0
-set sram_strap_offset 5.0
+set sram_strap_pitch 60.0
+set sram_strap_offset 70.0
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_2P_.*} -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch -offset $sram_strap_offset
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

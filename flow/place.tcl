@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 load_stage 3_pdn
+source_stage_hooks
 set block [ord::get_db_block]
 require_constrained_endpoints
 
@@ -9,6 +10,11 @@ buffer_ports
 
 # Timing-driven global placement at the constraints' clocks
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+
+# Level's own steps on the global placement
+if {[file exists $flow_dir/place_$level.tcl]} {
+  source $flow_dir/place_$level.tcl
+}
 
 # Slew, capacitance and fanout repair
 estimate_parasitics -placement

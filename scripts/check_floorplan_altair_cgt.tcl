@@ -95,18 +95,47 @@ if {[llength $lanes] == 4} {
       [format "at x %.1f to %.1f, y %.1f; channel east of lane %d at %.1f, lanes end at %.1f" $x0 $x1 $y0 $port [lindex $boxes $port 2] $lane_top]
   }
 
-  # Units where the data flow puts them
+  # Units where the data flow puts them: each packer at the head of the channel east of its lane,
+  # the parser, timer with status and space stage in the gaps over lanes 0, 1 and 2
   set head_reach 150.0
   for {set port 0} {$port < 4} {incr port} {
     set channel_left [lindex $boxes $port 2]
     set channel_right [expr {$port < 3 ? [lindex $boxes [expr {$port + 1}] 0] : [lindex $core_box 2]}]
-    lassign [unit_inside [list u_packer$port*] [list [expr {$channel_left - $head_reach}] [expr {$lane_top - $head_reach}] $channel_right [lindex $core_box 3]]] total outside
+    lassign [unit_inside [list u_packer$port*] [list [expr {$channel_left - $head_reach}] $lane_top \
+      [expr {$channel_right + $head_reach}] [lindex $core_box 3]]] total outside
     verdict packer_$port [expr {$total > 0 && $outside == 0}] "$total cells, $outside away from the head of the channel east of lane $port"
   }
   if {[llength $buffers] == 4} {
-    set gap_box [list [lindex $boxes 1 2] $lane_top [lindex $buffers 2 0] [lindex $core_box 3]]
-    lassign [unit_inside {u_config_parser* u_frame_timer* u_space_stage* u_status*} $gap_box] total outside
-    verdict shared_units [expr {$total > 0 && $outside == 0}] "$total cells, $outside outside the gap between output buffers 1 and 2"
+    set gap_units {0 {u_config_parser*} 1 {u_frame_timer* u_status*} 2 {u_space_stage*}}
+    dict for {lane patterns} $gap_units {
+      set gap_left [expr {$lane == 0 ? [lindex $core_box 0] : [lindex $buffers [expr {$lane - 1}] 2]}]
+      set gap_box [list $gap_left $lane_top [lindex $buffers $lane 0] [lindex $core_box 3]]
+      lassign [unit_inside $patterns $gap_box] total outside
+      verdict gap_units_$lane [expr {$total > 0 && $outside == 0}] "$total cells of $patterns, $outside outside the gap over lane $lane"
+    }
+
+    # Lane pins that the band reaches: no north pin of a lane under an output buffer
+    set covered {}
+    for {set lane 0} {$lane < 4} {incr lane} {
+      set instance [lindex $lanes $lane]
+      foreach iterm [$instance getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set pin_box [box_microns [$iterm getBBox]]
+        if {[lindex $pin_box 3] < $lane_top - 1.0} {
+          continue
+        }
+        set x [expr {([lindex $pin_box 0] + [lindex $pin_box 2]) / 2}]
+        foreach buffer $buffers {
+          if {$x > [lindex $buffer 0] && $x < [lindex $buffer 2]} {
+            lappend covered [$instance getName]/[[$iterm getMTerm] getName]
+            break
+          }
+        }
+      }
+    }
+    verdict lane_pins_open [expr {[llength $covered] == 0}] "[llength $covered] lane north pins under an output buffer [lrange $covered 0 2]"
   }
   set clock_x [pin_x clk_smp]
   set clocking_reach 150.0
