@@ -397,7 +397,8 @@ edge in R0) facing a channel of at least 40 um that holds the registers and hold
 pins. The phase accumulator and frequency table sit at the south end near the NCO, the input buffer
 in the middle, and the slot control memory at the north end. The beam inputs and the two clock
 pins are on the south edge, the clocks at its middle. Every other port is on the north edge, grouped
-by interface.
+by interface, over the logic column west of the SRAMs. At the top an output buffer covers the band
+over the east end of each lane, so only pins west of it reach the band directly.
 
 The first outline comes from the first estimate of area:
 
@@ -427,8 +428,18 @@ them and a 40 um strip east of lane 3. A 40 um strip of top-level rows runs unde
 buffers and the clock trunk, and a band across the north holds the four output buffers and the top's
 logic. Each port's packer and output registers sit at the head of the channel east of its lane, so
 that port's wires run down that channel to its pins, and its output buffer sits in the band beside
-that channel. The parser, timer and space stage take the widest gap between buffers near the middle.
-The dividers and clock multiplexers sit by the clock pin in the middle of the south strip.
+that channel, over the east end of the lane. The dividers and clock multiplexers sit by the clock pin
+in the middle of the south strip.
+
+Over an output buffer only Metal5 runs east and west, and the buffer's own channel holds its
+registers, so the band's wires are counted at each buffer and the shared units are spread over the
+gaps between buffers to keep those counts low. The parser sits over lane 0, the only lane whose beat
+it reads. The frame timer and status sit over lane 1, beside the parser that commits and counts
+through them and beside port 0's packer, which inserts the status word. The space stage sits over
+lane 2, in the middle of the four lanes' slots. The band at output buffer 1 then carries about 400
+nets: the slots of lanes 0 and 1 (88), the probes of lanes 2 and 3 (48), the table, frame and page
+nets that run past every lane (about 80), the space stage's writes for ports 0 and 1, and output
+stage 1's own wires.
 
 .. list-table::
    :header-rows: 1
