@@ -44,3 +44,36 @@ this table.
      - -
      - 48.3%
      - 151,345
+   * - altair_cgt_place_1 (before)
+     - 7e70bc8
+     - altair_cgt
+     - placement, quick global route
+     - +1.175
+     - 0
+     - -
+     - 15,851 tracks, 3.9% of the die
+     - -
+     - 48.3%
+     - 151,345
+   * - altair_cgt_place_1
+     - ad0762d
+     - altair_cgt
+     - placement, quick global route
+     - +0.162
+     - 0
+     - -
+     - 830 tracks, 0.4% of the die
+     - -
+     - 48.1%
+     - 147,451
+   * - altair_cgt_place_1
+     - ad0762d
+     - cgt_lane
+     - placement, quick global route
+     - +1.130
+     - 0
+     - -
+     - 523 tracks, 0.0% of the die
+     - -
+     - 46.9%
+     - 151,372
