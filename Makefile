@@ -336,11 +336,10 @@ check-utilization-case check-clocks-case flat-timing-case crossing-report-case:
 # Sign-off
 SIGNOFF := signoff run -j $(THREADS)
 
-# Testbench runs on the RTL
-# Mutants join once every run of the testbench passes, as a second line:
-#	$(SIGNOFF) signoff/altair_cgt.toml --only mutants --out $(BUILD)/signoff/altair_cgt.mutants
+# Testbench runs on the RTL, then the mutants against them
 signoff-function:
 	$(SIGNOFF) signoff/altair_cgt.toml --only lock,design,bench --out $(BUILD)/signoff/altair_cgt.function
+	$(SIGNOFF) signoff/altair_cgt.toml --only mutants --out $(BUILD)/signoff/altair_cgt.mutants
 
 # Whole sign-off, the lane first, since the top's check of levels reads the lane's run
 signoff: route-lane route-top
