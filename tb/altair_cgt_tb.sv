@@ -2022,9 +2022,9 @@ module altair_cgt_tb;
     end
     flush_config();
 
-    // lane 1 names port 0 in every slot: every slot collides, and port 1 is never written
+    // lane 1 names port 0 in most slots: those collide, and their bins of port 1 are never written
     map = bench_spare.copy();
-    for (int slot = 0; slot < 256; slot++) begin
+    for (int slot = 0; slot < SATURATION_COLLISION_SLOTS; slot++) begin
       map.slot[SATURATION_COLLISION_LANE][slot][9:8] = 2'd0;
     end
     wait_idle();

@@ -132,7 +132,10 @@ package cgt_cases_pkg;
   localparam int SATURATION_EVENTS = 260;
   localparam int SATURATION_PORT_BEATS = 88;
   localparam int SATURATION_REJECTED_OFFSET = 40000;
+  // a collision in 200 slots a frame, not 256, so that a counter that wrapped would not read the
+  // same at every frame
   localparam int SATURATION_COLLISION_LANE = 1;
+  localparam int SATURATION_COLLISION_SLOTS = 200;
   localparam int SATURATION_SOF_FRAMES = 8;
 
 endpackage
