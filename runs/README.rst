@@ -77,3 +77,36 @@ this table.
      - -
      - 46.9%
      - 151,372
+   * - cgt_lane_route_1
+     - 92a09cb, stage scripts before ff3d0ed
+     - cgt_lane
+     - routed, extracted
+     - +0.157
+     - 0
+     - +0.108
+     - 991 tracks, 12 edges full
+     - 0
+     - 47.4%
+     - 159,292
+   * - cgt_lane_route_2
+     - 92a09cb, with the extraction rules
+     - cgt_lane
+     - routed, sign-off slack and electrical
+     - +1.063
+     - 0
+     - -0.796 (shift, sign-off)
+     - 1,254 tracks, 19 edges full
+     - 0
+     - 47.5%
+     - 160,723
+   * - cgt_lane_finish_1
+     - 57087fd
+     - cgt_lane
+     - GDS, whole sign-off PASS
+     - +0.018 (sign-off)
+     - 0
+     - +0.011 (shift, sign-off)
+     - 1,412 tracks, none full
+     - 0
+     - 48.5%
+     - 175,335
