@@ -1,6 +1,6 @@
-=======================================
+==========================================
 Lane, first full pass to the routed layout
-=======================================
+==========================================
 
 The lane went from its placement through the new clock tree, routing and finishing stages for the
 first time at commit 92a09cb, with the stage scripts as first written (they were committed later,

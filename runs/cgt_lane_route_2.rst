@@ -1,6 +1,6 @@
-===============================================
+==================================================
 Lane, shift-mode output hold and the output window
-===============================================
+==================================================
 
 With wires estimated from the extraction rules, the second pass (commit 92a09cb with the stage
 scripts of the first pass and the rules) came out at +1.063 ns setup slow and +0.073 ns hold fast,
