@@ -24,7 +24,8 @@ First review
        reset by the clk_smp synchronizer, so reset never ended.
      - high
      - The divider leaves reset first, then clk_smp logic, clk_d2, and the clk_d4 side last.
-     - ``test=resets``, ``test=reset_random``; four-state reset simulation. Not yet run.
+     - ``test=resets`` and ``test=reset_random`` pass (CI at f8a45a1); the four-state reset simulation
+       passes on the RTL (``make reset-xcheck-rtl``).
    * - R2
      - The beam ports are on clk_d4 and clk_d2 but only clk_smp left the block, so the timing model
        timed 396 input bits against 8.695 ns instead of 34.78 ns.
@@ -42,54 +43,56 @@ First review
        space stage, and the 4.28 mm outline had no channel east of lane 3 for out3.
      - medium
      - Packers at the channel heads, shared units in the widest gap, a 40 um strip east of lane 3.
-     - Floorplan check script and the committed layout picture. Not yet run.
+     - Floorplan check passes on the placed top (runs/trial_place.rst); picture committed.
    * - R5
      - The NCO zeroed accumulators while the frequency table was undefined, so phase became X and
        every output after the first commit was X in simulation.
      - high
      - The table ports fill a default map after reset; the NCO starts after the fill, taking every
        accumulator as zero in its first frame.
-     - Every bench run from reset with unknown SRAM contents, on RTL and both netlists. Not yet run.
+     - Every bench run starts from reset with unknown SRAM contents and passes on the RTL (CI at
+       f8a45a1). Netlist runs (gatesim) not yet run.
    * - R6
      - After a full load and commit, a retune that rewrote one entry switched all lanes to a
        never-written spare page, and later partial updates undid earlier ones.
      - high
      - After each flip the table port copies the page in use into the spare page, with writes held.
-     - ``test=versions``. Not yet run.
+     - ``test=versions`` passes (CI at f8a45a1).
    * - R7
      - A table write formed at a clk_d4 edge from the old page select landed in the page that port B
        reads, because the spare page becomes the page in use between F and F+1.
      - medium
      - Writes are dropped from a commit until the copy after the last flip ends, status shows busy,
        and the lane asserts that port A never writes a page in use.
-     - ``test=versions`` with the lane's assertion. Not yet run.
+     - ``test=versions`` with the lane's assertion passes (CI at f8a45a1).
    * - R8
      - A carrier moved from bin 40 to bin 41 left bin 40 repeating two old samples, and bins outside
        the first map showed power-up contents with valid high.
      - medium
      - Every version writes every output location once a frame; the frame tag zeroes and counts an
        unwritten location. An idle slot code was rejected because it relies on the tag alone.
-     - ``test=routes``. Not yet run.
+     - ``test=routes`` passes (CI at f8a45a1).
    * - R9
      - The NCO counted frame parity from an arbitrary sof, so a bank counting that frame as odd saw a
        half-cycle step (2^23 LSB against a limit of one). A corrupted sof could also shift the count.
      - high
      - The frame number is cleared at the first port-0 sof after SYNC; a new sof position takes
        effect only after it repeats, without changing the count.
-     - ``test=retune``, ``test=frames``. Not yet run.
+     - ``test=retune`` and ``test=frames`` pass (CI at f8a45a1).
    * - R10
      - Each level synchronized rst_n on its own, so lane 0's clk_d4 side could leave reset one edge
        before the top and forward a beat to a parser still in reset.
      - medium
      - rst_n is synchronized once a clock at the top; the lanes take timed resets registered once.
-     - ``test=resets``; recovery and removal in flat timing. Not yet run.
+     - ``test=resets`` passes (CI at f8a45a1); recovery and removal in flat timing not yet run on a
+       routed top.
    * - R11
      - With outputs invalid until the first commit, the controller could not read the frame number
        that the commit must name.
      - medium
      - Outputs are valid once the timer is locked and the fill has ended, with zero samples, and
        status carries the frame number.
-     - ``test=early_status``. Not yet run.
+     - ``test=early_status`` passes (CI at f8a45a1).
    * - R12
      - The divider registers sit at the root, about 2.7 ns ahead of leaf registers, and the
        serializer read them, missing the skew limit by 2 ns and needing 1.4 ns of hold delay.
@@ -131,40 +134,41 @@ stood, and the specification now settles it.
      - high
      - Rotate by the stored phase plus the half-cycle correction; write back that sum plus the
        current increment; the probe shows the rotator's phase.
-     - ``test=retune``. Not yet run.
+     - ``test=retune`` passes, largest step 0 LSB over 48 checks (CI at f8a45a1).
    * - S2
      - After rst_n alone the divider restarts at its own phase while the channelizer keeps its own, so
        inputs are sampled while changing and frame parity can be wrong.
      - high
      - A SYNC must follow every rst_n; until it arrives no beat is accepted, the timer stays
        unlocked and output valid stays low.
-     - ``test=sync``, ``test=resets``. Not yet run.
+     - ``test=sync`` and ``test=resets`` pass (CI at f8a45a1).
    * - S3
      - With the sof repeat rule applied to the first sof after a moving SYNC, the frame number ends
        one off the synthesis banks' and parity is inverted.
      - high
      - The first port-0 sof after SYNC sets position and frame 0 at once; the repeat rule applies
        only to later sof pulses.
-     - ``test=frames``. Not yet run.
+     - ``test=frames`` passes (CI at f8a45a1). It failed first, on a lane that took its frame tag
+       only at bin 0 and so lost the first frame at a new position; fixed in the lane.
    * - S4
      - SYNC, arriving 3.75 ns after the 5.1 ns leaf arrival, reached the root-level divider after the
        edge that should capture it, and at the fast corner one edge earlier.
      - high
      - SYNC is captured by a leaf register at the balanced arrival and passed to the divider as a
        timed path; the extra cycle is part of the divider's phase rule.
-     - ``test=sync``; sign-off setup and hold of the SYNC register and the path into the divider.
-       Not yet run.
+     - ``test=sync`` passes (CI at f8a45a1); setup and hold of the SYNC register and the path into
+       the divider pass in the early sign-off with ideal clocks; not yet timed on a routed top.
    * - S5
      - Table writes sent while the tables were busy had no defined outcome and nowhere to wait, and
        writes during the reset fill collided with it.
      - medium
      - Writes during the fill, a pending commit or the copy are dropped and counted; status shows
        busy.
-     - ``test=versions``, ``test=early_status``. Not yet run.
+     - ``test=versions`` and ``test=early_status`` pass (CI at f8a45a1).
    * - S6
      - Two lanes could address one output port in one slot with no defined winner, and an AND-OR
        crossbar could write a third bin with a valid tag.
      - medium
      - One write per port and slot: unmuted before muted, then the lowest lane; the loser is dropped
        whole and counted.
-     - ``test=routes``. Not yet run.
+     - ``test=routes`` passes (CI at f8a45a1).
