@@ -31,7 +31,13 @@ set inputs [delete_from_list $inputs [get_ports {clk_smp clk_d4 rst_smp_n rst_d4
 set_input_delay {*}$scan -max 8.5 $inputs
 set_input_delay {*}$scan -min 1.0 $inputs
 set_output_delay {*}$scan -max 8.5 [all_outputs]
-set_output_delay {*}$scan -min -1.0 [all_outputs]
+set_output_delay {*}$scan -min -1.0 [get_ports scan_out*]
+
+# The other outputs reach only the D side of the top's scan flops, which select their scan input in
+# shift, so none of them is captured there. They keep a hold check against the capturing edge itself
+# (0 ns) instead of the pins' 1 ns, which the functional budget of 3.2 ns at slow leaves no room for.
+set functional_outputs [delete_from_list [all_outputs] [get_ports scan_out*]]
+set_output_delay {*}$scan -min 0.0 $functional_outputs
 
 # Resets in shift
 # In test mode the top bypasses its reset synchronizers, so rst_n reaches the lane's reset ports

@@ -51,6 +51,13 @@ modes = ["func"]
 input_ns = [0.0, 3.48]
 output_ns = [0.0, 3.48]
 
+# scan shift: outputs other than scan_out reach only the D side of the top's scan flops, which take
+# their scan input in shift, so their hold counts from the capturing edge
+[[timing.port]]
+name = ["beat_*", "frame_mismatch", "slot_*", "probe_phase*", "table_busy"]
+modes = ["shift"]
+output_ns = [0.0, 8.5]
+
 # scan shift: the top's 40% of the 20 ns period plus 0.5 ns of top wiring
 [[timing.port]]
 name = "*"
