@@ -736,9 +736,13 @@ package cgt_model_pkg;
       end
       frame.version = in_use;
 
-      // first NCO frame: the fill must have ended and the frame must begin locked
+      // First NCO frame: the fill must have ended and the frame must begin locked. The lanes
+      // sample frame_run at the frame's edge 0, before the sof there locks the timer, so the
+      // frame that a lock starts is never the first.
       if (nco_started) begin
         frame.nco_run = 1;
+      end else if (lock_frame) begin
+        frame.nco_run = 0;
       end else begin
         fill_done = cycle >= fill_end_max();
         fill_open = cycle > fill_end_min() && !fill_done;
@@ -750,12 +754,12 @@ package cgt_model_pkg;
           end else begin
             stimulus_error($sformatf("the fill end is open over two frames at edge %0d", cycle));
           end
-        end else if (fill_done && !lock_frame) begin
+        end else if (fill_done) begin
           frame.nco_run = 1;
           nco_started = 1;
           first_seq.push_back(frame.seq);
           first_resolved = 1;
-        end else if ((fill_done && lock_frame) || fill_open) begin
+        end else if (fill_open) begin
           // either this frame or the next is the NCO's first
           frame.nco_run = 1;
           first_seq.push_back(frame.seq);
