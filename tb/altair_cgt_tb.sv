@@ -998,14 +998,18 @@ module altair_cgt_tb;
   endtask
 
   // a commit for frame TARGET sent now, which the bench expects accepted
-  task automatic send_commit(int target);
+  task automatic send_commit(int target, bit last = 1'b0);
     int arrival;
     int accepted;
     int id;
     int capture;
     arrival = capture_frame(edge_count + 4);
     accepted = model.accepted_commits;
-    id = send_urgent(0, config_beat(OPCODE_COMMIT, 0, 0, 0, target & 16'hFFFF));
+    if (last) begin
+      id = send_last(0, config_beat(OPCODE_COMMIT, 0, 0, 0, target & 16'hFFFF));
+    end else begin
+      id = send_urgent(0, config_beat(OPCODE_COMMIT, 0, 0, 0, target & 16'hFFFF));
+    end
     wait_sent(id, capture);
     if (capture_frame(capture) != arrival) begin
       fail("a commit left in another frame than planned");
@@ -1616,6 +1620,8 @@ module altair_cgt_tb;
     cgt_map map;
     logic [23:0] words[5];
     logic [23:0] status;
+    int id;
+    int capture;
     int arrival;
     int target;
     int rejected;
@@ -1654,10 +1660,25 @@ module altair_cgt_tb;
       note($sformatf("commit for frame %0d sent in frame %0d", (arrival + REJECTED_OFFSETS[index]) & 16'hFFFF, arrival));
     end
 
-    // a commit at the closest frame, then a second one while it is pending and a write while busy
+    // In a frame's last beat the next frame is still too close and the one after is accepted,
+    // although the parser decodes the beat after the frame number has counted on
+    wait_slot(12, 50);
+    arrival = capture_frame(edge_count + 4);
+    id = send_last(0, config_beat(OPCODE_COMMIT, 0, 0, 0, (arrival + 1) & 16'hFFFF));
+    wait_sent(id, capture);
+    if (capture != frame_edge(arrival, 63)) begin
+      fail("test: the commit meant for a frame's last beat went in another beat");
+    end
+    rejected++;
+    note($sformatf("commit for frame %0d sent in the last beat of frame %0d", arrival + 1, arrival));
+
+    // a commit at the closest frame from a last beat, then a second one while it is pending and a
+    // write while busy
     map = route_map();
     write_map(map);
-    commit_map(-1, target);
+    wait_slot(12, 50);
+    target = capture_frame(edge_count + 4) + 2;
+    send_commit(target, 1'b1);
     wait_slot(12, 50);
     arrival = capture_frame(edge_count + 4);
     void'(send_urgent(0, config_beat(OPCODE_COMMIT, 0, 0, 0, (arrival + 3) & 16'hFFFF)));
