@@ -934,10 +934,9 @@ module altair_cgt_tb;
 
   // A probe select in the last beat of a frame of the given parity; the status word of the next
   // frame must already carry the new subchannel's phase, and the model checks its value
-  task automatic probe_at_frame_end(int lane, int subchannel, int parity);
+  task automatic probe_at_frame_end(int lane, int subchannel, int parity, output int frame_index);
     int id;
     int capture;
-    int frame_index;
     int seen;
     wait_slot(12, 50);
     frame_index = capture_frame(edge_count + 4);
@@ -1596,6 +1595,9 @@ module altair_cgt_tb;
       set_increment(map, retune_partner(retune.lane, retune.subchannel, retune.move), retune.subchannel + retune.move,
                     noise() | 24'h1);
     end
+    for (int lane = 0; lane < 4; lane++) begin
+      set_increment(map, lane, RETUNE_LOW_SUBCHANNEL, noise() | 24'h1);
+    end
     start_up(20);
     wait_idle();
     write_map(map);
@@ -1610,9 +1612,15 @@ module altair_cgt_tb;
       end
       retune_commit(index, target);
     end
-    // probe selects at the very end of an odd and of an even frame
-    probe_at_frame_end(retune_case(2).lane, retune_case(2).subchannel, 1);
-    probe_at_frame_end(retune_case(1).lane, retune_case(1).subchannel, 0);
+    // Probe selects at the very end of an odd and of an even frame, then a low subchannel of
+    // every lane, whose next phase is computed before the probe word of a frame is launched
+    probe_at_frame_end(retune_case(2).lane, retune_case(2).subchannel, 1, target);
+    probe_at_frame_end(retune_case(1).lane, retune_case(1).subchannel, 0, target);
+    for (int lane = 0; lane < 4; lane++) begin
+      probe_at_frame_end(lane, RETUNE_LOW_SUBCHANNEL, lane % 2, target);
+      wait_output(target + 2);
+      expect_phase_span(lane, RETUNE_LOW_SUBCHANNEL, target + 1, target + 2, 1);
+    end
     note($sformatf("%0d carrier phase steps checked, each at most one LSB", phase_checks));
   endtask
 
@@ -2343,6 +2351,10 @@ module altair_cgt_tb;
       divided_rise_edge[index] = -1;
     end
     void'($value$plusargs("test=%s", test_name));
+    // the retune run probes for some forty frames after its four retunes
+    if (test_name == "retune") begin
+      watchdog_frames = 140;
+    end
     seed = BENCH_SEED;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));

@@ -24,6 +24,8 @@ package cgt_cases_pkg;
   } retune_case_t;
 
   localparam int RETUNE_CASE_COUNT = 4;
+  // a probed subchannel low enough that its next phase comes before the probe word's launch
+  localparam int RETUNE_LOW_SUBCHANNEL = 7;
 
   function automatic retune_case_t retune_case(int index);
     case (index)
