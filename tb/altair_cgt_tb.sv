@@ -104,6 +104,8 @@ module altair_cgt_tb;
   int reset_falls[$];
   int reset_rises[$];
   int sync_request = -1;
+  int sync_length = 1;
+  int sync_last = -1;
   int last_release = -1;
   int last_assert = 0;
   bit offer_junk_after_reset = 1'b0;
@@ -456,10 +458,12 @@ module altair_cgt_tb;
     end
   endfunction
 
+  // sync is sampled high at edges cycle + 1 to sync_last; only the first of them is a SYNC
   function automatic void apply_sync(int cycle);
-    sync = 1'b0;
+    sync = cycle + 1 <= sync_last;
     if (sync_request == cycle + 1) begin
       sync = 1'b1;
+      sync_last = cycle + sync_length;
       model.sync(cycle + 1);
       channelizer_sync(cycle + 1);
       if (rule_sync >= 0 && ((cycle + 1 - rule_sync) & 3) == 0) begin
@@ -1057,8 +1061,9 @@ module altair_cgt_tb;
     reset_rises.push_back(fall + length);
   endtask
 
-  // SYNC sampled at edge N; the channelizer stops its frames at once and restarts after SYNC
-  task automatic request_sync(int cycle);
+  // SYNC sampled at edge N, held high for LENGTH edges; the channelizer stops its frames at once
+  // and restarts after SYNC
+  task automatic request_sync(int cycle, int length = 1);
     if (cycle < edge_count + 12) begin
       fail("a SYNC was requested too late for the channelizer to stop its frames");
     end
@@ -1066,7 +1071,8 @@ module altair_cgt_tb;
     chan_in_frame = 1'b0;
     chan_junk = 1'b0;
     sync_request = cycle;
-    wait_edge(cycle + 1);
+    sync_length = length;
+    wait_edge(cycle + length);
   endtask
 
   // The power-on reset holds rst_n low from 1 ns until the drive point of edge CYCLES + 1, which is
@@ -2203,6 +2209,7 @@ module altair_cgt_tb;
     logic [23:0] words[5];
     int cycle;
     int shifts[5];
+    int lengths[5];
     // traffic, configuration and sof beats on a grid of its own, before any SYNC
     power_on(20);
     wait_edge(40);
@@ -2220,15 +2227,18 @@ module altair_cgt_tb;
     end
     wait_beat(10, 40);
     note("ten frames of traffic and configuration before the first SYNC");
-    // SYNC moving the divider by one, two and three cycles, one in its own phase, then one more
+    // SYNC moving the divider by one, two and three cycles, one in its own phase, then one more;
+    // two of them held high for several edges, where only the first edge counts
     shifts = '{1, 2, 3, 0, 2};
+    lengths = '{1, 3, 1, 1, 6};
     for (int index = 0; index < 5; index++) begin
       cycle = edge_count + 40;
       while (((cycle - divided_rise_edge[0]) & 3) != shifts[index]) begin
         cycle++;
       end
-      request_sync(cycle);
-      note($sformatf("SYNC at edge %0d, %0d cycles from the clk_d4 phase", cycle, shifts[index]));
+      request_sync(cycle, lengths[index]);
+      note($sformatf("SYNC at edge %0d for %0d edges, %0d cycles from the clk_d4 phase", cycle, lengths[index],
+                     shifts[index]));
     end
     wait_output(3);
     if (!status_numbers.exists(frame_edge(1, 0)) || status_numbers[frame_edge(1, 0)] != 1) begin
