@@ -171,8 +171,10 @@ Start-up
 1. After reset the table ports fill both pages of both tables in every lane (512 ``clk_d4`` cycles,
    about eight frames). Status shows busy meanwhile.
 2. After SYNC the timer locks at the next port-0 ``sof``.
-3. The NCO starts at the first frame that begins with the timer locked and the fill ended. In that
-   first frame it takes every accumulator as zero, serving the bin that the frequency table names.
+3. The NCO starts at the first frame that begins with the timer already locked and the fill ended.
+   The frame whose ``sof`` locks the timer is therefore never the first, so after a lock that follows
+   the fill the NCO starts at frame 1. In that first frame it takes every accumulator as zero,
+   serving the bin that the frequency table names.
 4. The output ports raise ``valid`` with ``sof`` on the output frame that carries that first input
    frame, and keep it high. Until a committed map routes traffic, the default map sends zero samples.
    The status word, including the frame number, is readable from the first valid output frame.
