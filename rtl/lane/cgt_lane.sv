@@ -374,15 +374,16 @@ module cgt_lane #(
     .b_read_data  (accumulator_read_data)
   );
 
-  // Port A of a table never writes the page that its clk_smp reader uses
+  // Port A of a table never writes the page that its clk_smp reader uses. The checks wait for the
+  // end of reset, since before it the registers may hold any state.
   frequency_page_check : assert property (
-    @(posedge clk_d4)
+    @(posedge clk_d4) disable iff (!reset_d4_n)
     !(frequency_a_enable && frequency_a_write && frequency_reading
       && frequency_a_address[8] == frequency_page_in_use)
   ) else $error("frequency table port A wrote page %0d while it is in use", frequency_a_address[8]);
 
   slot_control_page_check : assert property (
-    @(posedge clk_d4)
+    @(posedge clk_d4) disable iff (!reset_d4_n)
     !(control_a_enable && control_a_write && control_reading
       && control_a_address[8] == control_page_in_use)
   ) else $error("slot control port A wrote page %0d while it is in use", control_a_address[8]);
