@@ -61,3 +61,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[[coverage.exclude]]
+module = "cgt_config_parser"
+text = ["default: begin"]
+reason = "the commit state is a five-state code in three bits; reset sets the idle state and every transition names a state, so no input reaches an unused code"
