@@ -44,6 +44,7 @@ CLOCKS_altair_cgt := clk_smp scan_clk
 
 include tools/tools.mk
 
+.PHONY: check-case
 .PHONY: all sim synth-lane synth-top place-lane place-top route-lane route-top abstract-lane check check-top \
   picture equivalence-lane signoff early-lane early-top signoff-function ci clean-lane clean-top FORCE
 all: place-lane
@@ -352,8 +353,13 @@ early-lane: $(BUILD)/cgt_lane/4_place.odb
 early-top: $(BUILD)/altair_cgt/synth/netlist.v
 	$(SIGNOFF) signoff/altair_cgt.toml --early $(BUILD)/altair_cgt/synth/netlist.v
 
+# The floorplan check must fail a damaged copy of the placed lane
+check-case: $(BUILD)/cgt_lane/4_place.odb
+	BUILD_DIR=$(BUILD)/cgt_lane tests/cases/check_floorplan/run.sh
+
 # Continuous integration: each part runs, and any failure fails the whole
-CI_PARTS := signoff-function synth-lane place-lane check equivalence-lane early-lane synth-top early-top
+CI_PARTS := signoff-function synth-lane place-lane check check-case equivalence-lane early-lane synth-top \
+  early-top reset-xcheck-rtl reset-xcheck-unreset scan-shift-lane scan-shift-short-chain
 ci: $(CI_PARTS)
 
 clean-lane:
