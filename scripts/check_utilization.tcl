@@ -79,6 +79,9 @@ if {$stage ne "place" && [file exists [file join $build $level 4_place.def]]} {
   puts [format "figure utilization %s place: %.2f%%, %+.2f points to %s" $level $placed_percent [expr {$percent - $placed_percent}] $stage]
 }
 
-verdict "utilization $level $stage" [expr {$percent <= $target}] \
-  [format "%.2f%% over a core of %.0f um2, target at most %s%%" $percent $core_area $target]
+# The target is a density to reach, not only a ceiling: a core sized for far less logic wastes the
+# die, so the figure must lie within one point of it
+set tolerance 1.0
+verdict "utilization $level $stage" [expr {abs($percent - $target) <= $tolerance}] \
+  [format "%.2f%% over a core of %.0f um2, target %s%% within %.1f points" $percent $core_area $target $tolerance]
 finish_checks "utilization $level"
