@@ -70,8 +70,17 @@ set clock_middle [expr {([lindex $lane_right 1] + [lindex $lane_left 2]) / 2}]
 set x [snap [expr {$clock_middle - 2 * $pin_pitch}] $track_pitch_x]
 place_pin_row $clock_ports south $x $pin_pitch
 
-# Scan pins at the middle of the north edge
-set scan_ports [ports_of {scan_clk scan_en test_mode scan_in scan_out}]
+# Scan pins on the north edge: each lane's chains straight over the lane's own scan pins, the
+# clock, enables and the top's chains at the middle
+for {set lane 0} {$lane < 4} {incr lane} {
+  foreach bit {0 1} {
+    set chain [expr {2 * $lane + $bit}]
+    foreach direction {in out} {
+      place_port scan_${direction}\[$chain\] north [expr {[lindex $lane_left $lane] + [lane_pin_x scan_${direction}\[$bit\]]}]
+    }
+  }
+}
+set scan_ports [list scan_clk scan_en test_mode {scan_in[8]} {scan_in[9]} {scan_out[8]} {scan_out[9]}]
 set x [snap [expr {$die_width / 2 - [llength $scan_ports] * $pin_pitch / 2}] $track_pitch_x]
 place_pin_row $scan_ports north $x $pin_pitch
 
@@ -111,12 +120,19 @@ for {set port 0} {$port < 4} {incr port} {
 # lane 0, the only lane whose beat it reads; the frame timer and status over lane 1, beside the
 # parser that commits and counts through them and the packer of port 0, which inserts the status
 # word; the space stage over lane 2, in the middle of the four lanes' slots.
+set mouth 40.0
 set buffer_left {}
 for {set port 0} {$port < 4} {incr port} {
   lappend buffer_left [microns [[[find_unit u_output_stage$port* $sram_masters] getBBox] xMin]]
 }
-make_region parser {u_config_parser*} [list [list $core_left $lane_top [lindex $buffer_left 0] $core_top]]
+make_region parser {u_config_parser*} [list [list $core_left $lane_top [expr {[lindex $buffer_left 0] - $mouth}] $core_top]]
 make_region control {u_frame_timer* u_status*} [list \
-  [list [expr {[lindex $lane_left 1] + $head_reach}] $lane_top [lindex $buffer_left 1] $core_top]]
+  [list [expr {[lindex $lane_left 1] + $head_reach}] $lane_top [expr {[lindex $buffer_left 1] - $mouth}] $core_top]]
 make_region switch {u_space_stage*} [list \
-  [list [expr {[lindex $lane_left 2] + $head_reach}] $lane_top [lindex $buffer_left 2] $core_top]]
+  [list [expr {[lindex $lane_left 2] + $head_reach}] $lane_top [expr {[lindex $buffer_left 2] - $mouth}] $core_top]]
+
+# No cells at the west mouth of each output buffer's channel, where the wires of the lane's pins
+# beside it climb to Metal5 before they pass over the buffer
+for {set port 0} {$port < 4} {incr port} {
+  create_blockage -region [list [expr {[lindex $buffer_left $port] - $mouth}] $lane_top [lindex $buffer_left $port] $buffer_bottom]
+}
