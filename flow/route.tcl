@@ -8,6 +8,11 @@ set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# Level's own steps before global routing, such as diodes at a hardened block's pins
+if {[file exists $flow_dir/route_$level.tcl]} {
+  source $flow_dir/route_$level.tcl
+}
+
 # Global route
 # Overflow stops the stage: congestion is read from the report, not routed through.
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
