@@ -467,7 +467,8 @@ stage 1's own wires.
 
 All 596 data pins are on the south edge, from the west in0, out0, in1, out1, then the clock, SYNC and
 reset group with the forwarded clocks, then in2, out2, in3, out3. Each beam group keeps the
-channelizer's order. Scan pins are on the north edge.
+channelizer's order. Scan pins are on the north edge: each lane's two chains straight over that
+lane's scan pins, the scan clock, enables and the top's own chains at the middle.
 
 Clock trees
 ===========
@@ -477,8 +478,14 @@ the ``clk_smp``, ``clk_d2`` and ``clk_d4`` trees branch from there and share one
 south strip, which reaches each lane's clock pins at the middle of its south edge. Every clock
 reaches its registers 5.1 ns after its pin, within 0.25 ns, at both levels together. The chip
 balances its own tree to that figure, so the block's port timing counts from the mean arrival, and
-the roots are padded to reach it. ``scan_clk`` comes from the north edge and reaches its multiplexer
-later than ``clk_smp``, so the functional side of each multiplexer carries the padding.
+the roots are padded to reach it. Most of the padding stands ahead of the ``clk_smp`` multiplexer,
+where all three functional clocks share it, so that on-chip variation on it cancels on the paths
+between them. The divider registers are clocked from the ``clk_smp`` root ahead of its tree, and the
+divided roots get padding of their own behind the dividers until all three trees reach their
+registers together. ``scan_clk`` comes down from the north edge and reaches the multiplexers about
+2.5 ns before the padded functional clock, so it is padded as much, and its branches to the divided
+roots are later by the divider's clock-to-output and multiplexer delay, so that each tree is
+balanced in both modes.
 
 The divider registers drive only the roots of ``clk_d2`` and ``clk_d4`` and are left out of the
 skew groups, because they sit at the root, ahead of the tree, and exchange no data with a leaf
