@@ -110,3 +110,14 @@ this table.
      - 0
      - 48.5%
      - 175,335
+   * - altair_cgt_route_1
+     - 47a7f5e
+     - altair_cgt
+     - finish, GDS merged
+     - -0.533
+     - -2.265
+     - -0.013
+     - 1,365 tracks, 0.6% of the die (global route)
+     - 0
+     - 50.7%
+     - 188,857
