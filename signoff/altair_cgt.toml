@@ -29,12 +29,17 @@ sdc = ["constraints/altair_cgt.func.sdc"]
 name = "shift"
 sdc = ["constraints/altair_cgt.shift.sdc"]
 
-# Scan ports in functional mode, idle and held to a share of a clk_smp period
+# scan ports in functional mode, idle: scan_in keeps 40% of a clk_smp period outside; no chip
+# register captures scan_out then, so the top gives its path the whole period
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 3.48]
-output_ns = [0.0, 3.48]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
 
 # Asynchronous reset
 [[crossing]]

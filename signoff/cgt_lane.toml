@@ -44,12 +44,17 @@ name = ["beat_*", "frame_mismatch", "slot_*", "probe_phase*", "table_busy"]
 modes = ["func"]
 output_ns = [0.0, 5.22]
 
-# scan ports in functional mode, idle and held to a share of a clk_smp period
+# scan ports in functional mode, idle: scan_in keeps 40% of a clk_smp period outside; no chip
+# register captures scan_out then, so the top gives its path the whole period and the lane all but the top's 2.0 ns wire
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 3.48]
-output_ns = [0.0, 3.48]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 2.0]
 
 # scan shift: outputs other than scan_out reach only the D side of the top's scan flops, which take
 # their scan input in shift, so their hold counts from the capturing edge
