@@ -22,7 +22,7 @@ report_stage_timing
 
 # Repair on global routes, in both modes at both corners
 set_sram_hold_margin $repair_modes
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
