@@ -419,8 +419,63 @@ The first outline comes from the first estimate of area:
      - 1,506,000 um2
 
 A lane of 1.03 x 1.47 mm (1,514,100 um2) holds that at 52.7%, with 345 um beside the 685 um macro
-column for the NCO, rotator and serializer. The outline is derived again from the routed cell area
-of the first full pass, tree, repair and hold buffers included (review finding R13), and then frozen.
+column for the NCO, rotator and serializer. That first outline was used for the first full pass.
+
+Frozen outline
+--------------
+
+The outline is derived again from the routed cell area of the first full pass, tree, repair and
+hold buffers included (review finding R13), and frozen with the RTL. The lane's logic came out at
+about 60% of the first estimate, so the lane shrinks and the die with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - source
+     - value
+   * - lane cell area, routed
+     - lane at the derived outline, runs/outline_derivation.rst
+     - 158,257 um2
+   * - lane SRAM area
+     - three 512x32 and one 256x32
+     - 548,217 um2
+   * - top cell area, routed
+     - first routed top, runs/altair_cgt_route_1.rst
+     - 188,857 um2
+   * - top SRAM area
+     - four 512x32
+     - 602,601 um2
+   * - lane core at 53%
+     - (158,257 + 548,217) / 0.53
+     - 1,333,000 um2
+   * - top core without lanes at 50%
+     - (188,857 + 602,601) / 0.50
+     - 1,583,000 um2
+
+The lane's core is its outline less one row (3.78 um) at the top and bottom and ten sites (4.8 um)
+at each side, and the die is four lanes, three 39.84 um channels, the 39.84 um strip east of lane 3
+and the same margins, at 2.4:1. Lane widths on the 0.48 um site grid and heights on the 3.78 um row
+grid were tried until both levels lay nearest their targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - dimension
+     - value
+   * - lane outline
+     - 983.52 x 1375.92 um (2049 sites, 364 rows)
+   * - lane core
+     - 1,332,673 um2, 53.0% with the routed cells
+   * - die
+     - about 4103 x 1710 um (2.4:1)
+   * - north band
+     - about 294 um
+   * - top core without lanes
+     - about 1,554,000 um2, 50.9% with the first pass's routed cells
+
+The band grows from 268 um to about 294 um, which also eases the band's routing. The outline is set
+by ``lane_size`` in the flow settings, from which both floorplans derive every position.
 
 Top
 ---
@@ -446,7 +501,7 @@ stage 1's own wires.
 .. list-table::
    :header-rows: 1
 
-   * - dimension
+   * - dimension, first outline
      - derivation
      - value
    * - die width
@@ -530,3 +585,13 @@ TopMetal1 vertical straps, which are its supply pins. The top adds Metal5 and To
 its own rows and SRAMs, and a TopMetal2 grid over the whole die that joins the lanes' TopMetal1
 pins. Static IR drop is 3% a rail in all, shared as 1.5% inside a lane and 1.5% at the top, because
 the two drops add.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 7d71234, after the first full pass. The runs of that pass called for
+three RTL changes before it, each named with its reason in its commit: the lane takes its frame tag
+from its frame-number port (the bench's ``test=frames`` lost the first frame at a new timer
+position), the lane's page assertions wait for the end of reset (gate simulation from a random
+start), and ``COEF_WIDTH`` is 16. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, named in its commit, and coverage joins CI.

@@ -36,7 +36,7 @@ set lane_lib $lane_abstract_dir/cgt_lane_$corner.lib
 
 # Outline: the lane's size, from which the top's die follows, four lanes wide with their channels
 # and 2.4 times as wide as high
-set lane_size {1030 1470}
+set lane_size {983.52 1375.92}
 set lane_channel 40.0
 set south_strip 40.0
 set die_aspect_ratio 2.4
