@@ -337,9 +337,9 @@ check-utilization-case check-clocks-case flat-timing-case crossing-report-case:
 # Sign-off
 SIGNOFF := signoff run -j $(THREADS)
 
-# Testbench runs on the RTL, then the mutants against them
+# Testbench runs and coverage on the RTL, then the mutants against them
 signoff-function:
-	$(SIGNOFF) signoff/altair_cgt.toml --only lock,design,bench --out $(BUILD)/signoff/altair_cgt.function
+	$(SIGNOFF) signoff/altair_cgt.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/altair_cgt.function
 	$(SIGNOFF) signoff/altair_cgt.toml --only mutants --out $(BUILD)/signoff/altair_cgt.mutants
 
 # Whole sign-off, the lane first, since the top's check of levels reads the lane's run
