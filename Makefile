@@ -342,10 +342,16 @@ signoff-function:
 	$(SIGNOFF) signoff/altair_cgt.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/altair_cgt.function
 	$(SIGNOFF) signoff/altair_cgt.toml --only mutants --out $(BUILD)/signoff/altair_cgt.mutants
 
-# Whole sign-off, the lane first, since the top's check of levels reads the lane's run
+# Whole sign-off, the lane first, since the top's check of levels reads the lane's run, then the
+# project's own checks on the routed layouts and netlists; every part runs and any failure fails
 signoff: route-lane route-top
-	$(SIGNOFF) signoff/cgt_lane.toml
-	$(SIGNOFF) signoff/altair_cgt.toml
+	@status=0; \
+	$(SIGNOFF) signoff/cgt_lane.toml || status=1; \
+	$(SIGNOFF) signoff/altair_cgt.toml || status=1; \
+	$(MAKE) --no-print-directory -k own-checks CHECK_STAGE=finish || status=1; \
+	$(MAKE) --no-print-directory -k reset-xcheck-rtl reset-xcheck-synth scan-shift \
+	  LANE_NETLIST=$(BUILD)/cgt_lane/final.v TOP_NETLIST=$(BUILD)/altair_cgt/final.v || status=1; \
+	exit $$status
 
 early-lane: $(BUILD)/cgt_lane/4_place.odb
 	$(SIGNOFF) signoff/cgt_lane.toml --early $(BUILD)/cgt_lane/4_place.def
