@@ -1,5 +1,6 @@
 # GDS of a routed level: its DEF with the layouts of the cells and macros merged in
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -14,14 +15,15 @@ def main():
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
-    # DEF with every macro taken from the layouts, never drawn from its LEF
+    # DEF with every macro taken from the layouts, never drawn from its LEF. The reader takes LEF and
+    # layout paths from the DEF's folder, so relative ones are made absolute first.
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.dbu = 0.001
     config.map_file = arguments.map
-    config.lef_files = arguments.lef
+    config.lef_files = [os.path.abspath(path) for path in arguments.lef]
     config.read_lef_with_def = False
-    config.macro_layout_files = arguments.gds
+    config.macro_layout_files = [os.path.abspath(path) for path in arguments.gds]
     config.macro_resolution_mode = 2
     config.produce_cell_outlines = True
     layout = db.Layout()
