@@ -61,7 +61,7 @@ endef
 
 # Layout stages in order: name, checkpoint
 STAGES := floorplan:1_floorplan.odb scan_swap:2_scan.odb pdn:3_pdn.odb place:4_place.odb \
-  cts:5_cts.odb route:6_route.odb finish:final.def
+  cts:5_cts.odb route:6_route.odb eco:6_eco.odb finish:final.def
 stage_names := $(foreach stage,$(STAGES),$(word 1,$(subst :, ,$(stage))))
 checkpoint = $(word 2,$(subst :, ,$(filter $(1):%,$(STAGES))))
 

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 # The trees stand, so the port delays follow them
 set ::clock_tree_built 1
-load_stage 6_route $repair_modes $repair_corners
+load_stage 6_eco $repair_modes $repair_corners
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir

@@ -1,0 +1,477 @@
+# Clock roots evened out on the routed layout
+# The routed roots move by up to 0.2 ns against the tree stage's estimates, which that stage cannot
+# foresee (run record altair_cgt_route_1). Here each branch of the trees is measured on extracted
+# wires, and the padding of its root is changed until the branch's registers centre on the target
+# at the slow corner, in both modes. Only the pads and their nets change, and those nets are routed
+# again incrementally.
+set insertion_target 5.1
+set rounds 3
+set tolerance 0.03
+set step_master sg13g2_buf_4
+set pad_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set divider_patterns {u_clocking.divider_d2* u_clocking.divider_d4* u_clocking.hold_count*}
+
+# The extraction here is the rules' nominal one. The flat clock check takes 12% more capacitance at
+# slow, and on the same routed layout read the branches 0.01 to 0.05 ns later (run record
+# altair_cgt_route_2).
+set extraction_allowance 0.03
+
+set mux_smp [$block findInst u_clocking.u_mux_smp._1_]
+set mux_d2 [$block findInst u_clocking.u_mux_d2._1_]
+set mux_d4 [$block findInst u_clocking.u_mux_d4._1_]
+foreach mux [list $mux_smp $mux_d2 $mux_d4] {
+  if {$mux eq "NULL"} {
+    error "eco: a clock multiplexer of u_clocking is missing"
+  }
+}
+set lanes {}
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] getName] eq "cgt_lane"} {
+    lappend lanes $instance
+  }
+}
+
+# Parasitics of the routed wires in every scene
+proc extract_wires {} {
+  global platform report_dir
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $report_dir/eco.spef
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $report_dir/eco.spef
+  }
+}
+
+# Latest arrival of a clock's rising edge at a pin, midway between early and late
+proc arrival {pin clock_name scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+  set found ""
+  foreach {match early late} [regexp -all -inline "\\($clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text] {
+    set time [expr {($early + $late) / 2}]
+    if {$found eq "" || $time > $found} {
+      set found $time
+    }
+  }
+  if {$found eq ""} {
+    error "eco: no arrival of $clock_name at $pin in $scene"
+  }
+  return $found
+}
+
+# The lanes' registers behind their clock pins, as the lane's own finish stage reports them at the
+# slow corner. The clock tree arcs of the lane's model lie 0.1 to 0.15 ns below what the flat clock
+# check finds, and the lane's own figures within 0.03 ns of it.
+proc read_lane_insertion {} {
+  global build_dir
+  set log_file [file join [file dirname $build_dir] cgt_lane logs finish.log]
+  if {![file exists $log_file]} {
+    error "eco: the lane's finish report $log_file is missing"
+  }
+  set file [open $log_file]
+  set text [read $file]
+  close $file
+  set insertion {}
+  foreach port {clk_smp clk_d4} {
+    if {![regexp "clock $port func_slow: \[0-9\]+ registers, insertion \[0-9.\]+ ns mean, (\[0-9.\]+) to (\[0-9.\]+)" \
+      $text match low high]} {
+      error "eco: no $port insertion at slow in $log_file"
+    }
+    dict set insertion $port [list $low $high]
+  }
+  return $insertion
+}
+
+set lane_insertion [read_lane_insertion]
+puts "eco: lanes' registers behind their clock pins at slow: $lane_insertion"
+
+proc is_divider {name} {
+  global divider_patterns
+  foreach pattern $divider_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Earliest and latest register of each branch (smp, d2, d4) in a mode at the slow corner. A branch
+# is the tree behind one clock multiplexer. A lane's registers follow its clock pins by the lane's
+# own earliest and latest figure.
+set branch_of_clock {clk_smp smp clk_d2 d2 clk_d4 d4}
+proc branch_ranges {mode} {
+  global block lanes lane_insertion branch_of_clock register_branch
+  set scene ${mode}_slow
+  set_mode $mode
+  set ranges {}
+  if {$mode eq "func"} {
+    set register_branch {}
+    foreach {clock_name branch} $branch_of_clock {
+      dict for {pin time} [register_clock_latencies $clock_name $scene] {
+        if {![is_divider [lindex [split $pin /] 0]]} {
+          dict set register_branch $pin $branch
+          dict lappend ranges $branch $time $time
+        }
+      }
+    }
+  } else {
+    dict for {pin time} [register_clock_latencies scan_clk $scene] {
+      if {[dict exists $register_branch $pin]} {
+        dict lappend ranges [dict get $register_branch $pin] $time $time
+      }
+    }
+  }
+  foreach lane $lanes {
+    foreach {port branch} {clk_smp smp clk_d4 d4} {
+      set clock_name [expr {$mode eq "func" ? $port : "scan_clk"}]
+      set pin [$lane getName]/$port
+      set time [arrival $pin $clock_name $scene]
+      foreach inside [dict get $lane_insertion $port] {
+        dict lappend ranges $branch [expr {$time + $inside}]
+      }
+    }
+  }
+  set_mode func
+  set result {}
+  dict for {branch times} $ranges {
+    dict set result $branch [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+  return $result
+}
+
+# Offset of each branch's centre from the target, as the flat check would read it
+proc branch_offsets {mode} {
+  global insertion_target extraction_allowance
+  set offsets {}
+  dict for {branch range} [branch_ranges $mode] {
+    lassign $range low high
+    set low [expr {$low + $extraction_allowance}]
+    set high [expr {$high + $extraction_allowance}]
+    dict set offsets $branch [expr {($low + $high) / 2 - $insertion_target}]
+    puts [format "eco: %s %s registers %.3f to %.3f ns, centre %+.3f ns from the target" $mode $branch $low $high \
+      [expr {($low + $high) / 2 - $insertion_target}]]
+  }
+  return $offsets
+}
+
+proc driver_of {pin_name} {
+  global block
+  return [[[$block findITerm $pin_name] getNet] getFirstOutput]
+}
+
+proc input_term {instance} {
+  foreach iterm [$instance getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "eco: [$instance getName] has no input"
+}
+
+# Pad buffer taken out: its loads move to its input net
+proc remove_pad {instance} {
+  global touched_nets
+  set input_net [[input_term $instance] getNet]
+  set output_net [[$instance findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $instance} {
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input_net
+      $load setDoNotTouch $held
+    }
+  }
+  dict unset touched_nets [$output_net getName]
+  dict set touched_nets [$input_net getName] 1
+  odb::dbInst_destroy $instance
+  odb::dbNet_destroy $output_net
+}
+
+proc mark_nets {instance} {
+  global touched_nets
+  foreach iterm [$instance getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      dict set touched_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+
+# Last two pads of a chain sized to come nearest to the target arrival at the probe; returns the
+# error
+proc size_last_pads {name probe clock_name scene target} {
+  global pad_masters new_pads
+  set pads {}
+  set pin $probe
+  while {[llength $pads] < 2} {
+    set driver [[driver_of $pin] getInst]
+    if {![string match ${name}_pad* [$driver getName]]} {
+      break
+    }
+    lappend pads $driver
+    set pin [[input_term $driver] getName]
+  }
+  if {[llength $pads] == 0} {
+    return [expr {$target - [arrival $probe $clock_name $scene]}]
+  }
+  set old_masters [lmap pad $pads {[$pad getMaster] getName}]
+  foreach pad $pads {
+    $pad setDoNotTouch 0
+  }
+  set combinations [lmap master $pad_masters {list $master}]
+  if {[llength $pads] == 2} {
+    set combinations {}
+    foreach first $pad_masters {
+      foreach second $pad_masters {
+        lappend combinations [list $first $second]
+      }
+    }
+  }
+  set best {}
+  set best_error ""
+  foreach combination $combinations {
+    foreach pad $pads master $combination {
+      replace_cell [$pad getName] $master
+    }
+    set error [expr {$target - [arrival $probe $clock_name $scene]}]
+    if {$best_error eq "" || abs($error) < abs($best_error)} {
+      set best_error $error
+      set best $combination
+    }
+  }
+  foreach pad $pads master $best old_master $old_masters {
+    replace_cell [$pad getName] $master
+    $pad setDoNotTouch 1
+    if {$master ne $old_master || [dict exists $new_pads [$pad getName]]} {
+      dict set new_pads [$pad getName] 1
+      mark_nets $pad
+    }
+  }
+  return $best_error
+}
+
+proc add_pad {name load_pins master} {
+  global new_pads
+  set probe [lindex $load_pins 0]
+  lassign [[[driver_of $probe] getInst] getLocation] x y
+  insert_buffer -buffer_cell $master -load_pins $load_pins -location [list [microns $x] [microns $y]] \
+    -buffer_name ${name}_pad -net_name ${name}_pad
+  set buffer [[driver_of $probe] getInst]
+  dict set new_pads [$buffer getName] 1
+  mark_nets $buffer
+}
+
+# Pad chain NAME ahead of the load pins changed by delay at the first of them: buffers added or
+# taken out, the last two sized, and one buffer more or less tried where the sizes alone fall short
+proc retune {name load_pins clock_name scene delay} {
+  global step_master tolerance
+  if {abs($delay) < $tolerance} {
+    return
+  }
+  set probe [lindex $load_pins 0]
+  set start [arrival $probe $clock_name $scene]
+  set target [expr {$start + $delay}]
+  set step 0.13
+  for {set count 0} {$count < 30} {incr count} {
+    set error [expr {$target - [arrival $probe $clock_name $scene]}]
+    set driver [[driver_of $probe] getInst]
+    if {$error > $step / 2} {
+      set before [arrival $probe $clock_name $scene]
+      add_pad $name $load_pins $step_master
+      set step [expr {max(0.05, [arrival $probe $clock_name $scene] - $before)}]
+    } elseif {$error < -$step / 2 && [string match ${name}_pad* [$driver getName]]} {
+      $driver setDoNotTouch 0
+      remove_pad $driver
+    } else {
+      break
+    }
+  }
+  set error [size_last_pads $name $probe $clock_name $scene $target]
+
+  # One buffer more or less, kept only if it comes nearer
+  set driver [[driver_of $probe] getInst]
+  set kept_master [[$driver getMaster] getName]
+  if {$error > $tolerance} {
+    add_pad $name $load_pins $step_master
+    set other [size_last_pads $name $probe $clock_name $scene $target]
+    if {abs($other) < abs($error)} {
+      set error $other
+    } else {
+      remove_pad [[driver_of $probe] getInst]
+      size_last_pads $name $probe $clock_name $scene $target
+    }
+  } elseif {$error < -$tolerance && [string match ${name}_pad* [$driver getName]]} {
+    $driver setDoNotTouch 0
+    remove_pad $driver
+    set other [size_last_pads $name $probe $clock_name $scene $target]
+    if {abs($other) < abs($error)} {
+      set error $other
+    } else {
+      add_pad $name $load_pins $kept_master
+      set error [expr {$target - [arrival $probe $clock_name $scene]}]
+    }
+  }
+  puts [format "eco: %s changed by %+.3f ns, %+.3f asked" $name [expr {[arrival $probe $clock_name $scene] - $start}] $delay]
+}
+
+proc loads_of {net {except {}}} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $except [[$iterm getInst] getName]] < 0} {
+      lappend pins [$iterm getName]
+    }
+  }
+  return $pins
+}
+
+# Loads of the clk_smp root behind its padding: the net that the smp_root chain drives
+proc smp_tree_loads {} {
+  global block mux_smp
+  set net [[$mux_smp findITerm X] getNet]
+  set dividers {}
+  foreach iterm [$net getITerms] {
+    if {[is_divider [[$iterm getInst] getName]]} {
+      lappend dividers [[$iterm getInst] getName]
+    }
+  }
+  set loads [loads_of $net $dividers]
+  # Down the smp_root chain to the tree
+  while {[llength $loads] == 1} {
+    set instance [[$block findITerm [lindex $loads 0]] getInst]
+    if {![string match smp_root_pad* [$instance getName]]} {
+      break
+    }
+    set loads [loads_of [[$instance findITerm X] getNet]]
+  }
+  return $loads
+}
+
+# Rounds of measuring, changing and routing; the last round only measures
+set touched_nets {}
+set new_pads {}
+for {set round 1} {$round <= $rounds} {incr round} {
+  extract_wires
+  if {$round > 1} {
+    set func [branch_offsets func]
+    set shift [branch_offsets shift]
+    set worst 0.0
+    foreach offset [concat [dict values $func] [dict values $shift]] {
+      set worst [expr {max($worst, abs($offset))}]
+    }
+    if {$worst < $tolerance} {
+      puts [format "eco: round %d, every branch within %.3f ns of the target" $round $worst]
+      break
+    }
+    if {$round == $rounds} {
+      puts [format "eco: after %d rounds a branch is still %.3f ns off the target" [expr {$rounds - 1}] $worst]
+      break
+    }
+  }
+  global_route -start_incremental
+  remove_fillers
+
+  # Each lane's clk_d4 pin as near as its buffer's size brings it to its clk_smp pin
+  if {$round == 1} {
+    foreach lane $lanes {
+      set smp_pin [$lane getName]/clk_smp
+      set d4_pin [$lane getName]/clk_d4
+      set pad [[driver_of $d4_pin] getInst]
+      if {![string match lane_clk_d4_pad* [$pad getName]]} {
+        error "eco: [$lane getName]/clk_d4 is not driven by its pad"
+      }
+      $pad setDoNotTouch 0
+      set location [$pad getLocation]
+      set best_master ""
+      set best_error ""
+      foreach master $pad_masters {
+        replace_cell [$pad getName] $master
+        set error [expr {abs([arrival $d4_pin clk_d4 func_slow] - [arrival $smp_pin clk_smp func_slow])}]
+        if {$best_error eq "" || $error < $best_error} {
+          set best_error $error
+          set best_master $master
+        }
+      }
+
+      # Without the pad, if the sizes leave the pins more than half their limit apart
+      mark_nets $pad
+      if {$best_error > 0.1} {
+        remove_pad $pad
+        set error [expr {abs([arrival $d4_pin clk_d4 func_slow] - [arrival $smp_pin clk_smp func_slow])}]
+        if {$error < $best_error} {
+          set best_error $error
+          set best_master none
+        } else {
+          insert_buffer -buffer_cell $best_master -load_pins [list $d4_pin] \
+            -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] \
+            -buffer_name lane_clk_d4_pad -net_name lane_clk_d4_pad
+          set pad [[driver_of $d4_pin] getInst]
+        }
+      }
+      if {$best_master ne "none"} {
+        replace_cell [$pad getName] $best_master
+        $pad setDoNotTouch 1
+        dict set new_pads [$pad getName] 1
+        mark_nets $pad
+      }
+      puts [format "eco: %s clk_d4 pad %s, pins %.3f ns apart" [$lane getName] $best_master $best_error]
+    }
+    set func [branch_offsets func]
+    set shift [branch_offsets shift]
+  }
+
+  # The shared functional padding moves all three functional branches, the smp_root padding the
+  # clk_smp branch in both modes, and the divided roots' padding their branch in one mode. Shared
+  # padding takes the earliest move, so that the divided roots' padding is only added to.
+  set shared [tcl::mathfunc::min {*}[lmap branch {smp d2 d4} {expr {-[dict get $func $branch]}}]]
+  set smp_move [expr {-[dict get $func smp] - $shared}]
+  set scan_move [expr {-[dict get $shift smp] - $smp_move}]
+  retune clk_smp_functional [list [[$mux_smp findITerm A0] getName]] clk_smp func_slow $shared
+  retune smp_root [smp_tree_loads] clk_smp func_slow $smp_move
+  retune clk_d2_root [list [[$mux_d2 findITerm A0] getName]] clk_smp func_slow [expr {-[dict get $func d2] - $shared}]
+  retune clk_d4_root [list [[$mux_d4 findITerm A0] getName]] clk_smp func_slow [expr {-[dict get $func d4] - $shared}]
+  retune scan_clk [lmap mux [list $mux_smp $mux_d2 $mux_d4] {[$mux findITerm A1] getName}] scan_clk shift_slow $scan_move
+  retune scan_d2 [list [[$mux_d2 findITerm A1] getName]] scan_clk shift_slow [expr {-[dict get $shift d2] - $scan_move}]
+  retune scan_d4 [list [[$mux_d4 findITerm A1] getName]] scan_clk shift_slow [expr {-[dict get $shift d4] - $scan_move}]
+
+  # New and resized pads legalized, every other cell held where it is
+  set held {}
+  foreach instance [$block getInsts] {
+    if {![dict exists $new_pads [$instance getName]] && [$instance getPlacementStatus] eq "PLACED"} {
+      $instance setPlacementStatus LOCKED
+      lappend held $instance
+    }
+  }
+  detailed_placement
+  foreach instance $held {
+    $instance setPlacementStatus PLACED
+  }
+  foreach name [dict keys $new_pads] {
+    set instance [$block findInst $name]
+    if {$instance ne "NULL"} {
+      $instance setDoNotTouch 1
+      mark_nets $instance
+    }
+  }
+
+  # Touched nets routed again
+  foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: round $round, [dict size $new_pads] pads changed, [dict size $touched_nets] nets routed again"
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+  filler_placement $fill_cells
+  check_placement
+  global_connect
+  require_supply_connections
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer $signal_layer_max \
+    -output_drc $report_dir/eco_drc.rpt
+  set touched_nets {}
+  set new_pads {}
+}
+check_antennas -report_file $report_dir/eco_antenna.rpt
+
+# Figures on the last extraction
+report_clock_figures func
+report_stage_timing
