@@ -121,3 +121,14 @@ this table.
      - 0
      - 50.7%
      - 188,857
+   * - cgt_lane_signoff_2
+     - 35316d3
+     - cgt_lane
+     - sign-off, SIGNOFF PASS
+     - +1.024
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 53.0%
+     - 158,257
