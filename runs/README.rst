@@ -128,7 +128,7 @@ this table.
      - +1.024
      - 0
      - +0.044
-     - 0
+     - 570 tracks, none full
      - 0
      - 53.0%
      - 158,257
