@@ -826,7 +826,7 @@ module altair_cgt_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
-  // test helpers
+  // test procedures
 
   task automatic wait_edge(int cycle);
     while (edge_count < cycle) begin
