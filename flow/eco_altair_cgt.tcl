@@ -345,8 +345,130 @@ proc smp_tree_loads {} {
   return $loads
 }
 
-# Rounds of measuring, changing and routing; the last round only measures
+# Cells that changed since a snapshot of names, masters and places: their nets are routed again,
+# and they alone may move in legalization
+proc placement_snapshot {} {
+  global block
+  set snapshot {}
+  foreach instance [$block getInsts] {
+    dict set snapshot [$instance getName] [list [[$instance getMaster] getName] [$instance getLocation]]
+  }
+  return $snapshot
+}
+
+proc changed_since {snapshot} {
+  global block
+  set changed {}
+  foreach instance [$block getInsts] {
+    set name [$instance getName]
+    if {![dict exists $snapshot $name] ||
+        [dict get $snapshot $name] ne [list [[$instance getMaster] getName] [$instance getLocation]]} {
+      dict set changed $name 1
+    }
+  }
+  return $changed
+}
+
+# Legalizes the changed cells with every other cell held, and routes their nets again
+proc route_changes {changed} {
+  global block report_dir fill_cells signal_layer_max touched_nets
+  set held {}
+  foreach instance [$block getInsts] {
+    if {![dict exists $changed [$instance getName]] && [$instance getPlacementStatus] eq "PLACED"} {
+      $instance setPlacementStatus LOCKED
+      lappend held $instance
+    }
+  }
+  detailed_placement
+  foreach instance $held {
+    $instance setPlacementStatus PLACED
+  }
+  foreach name [dict keys $changed] {
+    set instance [$block findInst $name]
+    if {$instance ne "NULL"} {
+      mark_nets $instance
+    }
+  }
+  foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $changed] cells changed, [dict size $touched_nets] nets routed again"
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+  filler_placement $fill_cells
+  check_placement
+  global_connect
+  require_supply_connections
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer $signal_layer_max \
+    -output_drc $report_dir/eco_drc.rpt
+  set touched_nets {}
+}
+
+# Nets held by case analysis
+# test_mode is a constant in both modes, so no repair of the earlier stages saw its slew, and its
+# inverters of size 1 drove the lanes' test_mode pins 2 mm away at 2.8 ns against the limit of
+# 2.5 ns (sign-off run altair_cgt_signoff_1). The case analysis is lifted for one repair here.
 set touched_nets {}
+extract_wires
+global_route -start_incremental
+remove_fillers
+set snapshot [placement_snapshot]
+foreach mode $repair_modes {
+  set_mode $mode
+  unset_case_analysis [get_ports test_mode]
+}
+set_mode func
+repair_design -slew_margin 10 -cap_margin 10
+foreach mode $repair_modes value {0 1} {
+  set_mode $mode
+  set_case_analysis $value [get_ports test_mode]
+}
+set_mode func
+
+# Diodes at the lanes' inputs
+# The route stage puts a diode beside each lane input before its repairs, and a repair buffer can
+# then split the diode off the wire into the pin: the sign-off found Metal3 ratios of 377 and 926
+# at two lane pins (limit 200). Each lane input whose net has no diode gets one beside its pin.
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diodes 0
+foreach lane $lanes {
+  set lane_box [$lane getBBox]
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal] ||
+        [[$iterm getMTerm] getName] in {clk_smp clk_d4}} {
+      continue
+    }
+    set has_diode 0
+    foreach load [$net getITerms] {
+      if {[[$load getInst] getMaster] eq $diode_master} {
+        set has_diode 1
+      }
+    }
+    if {$has_diode} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    if {[$pin_box yMax] >= [$lane_box yMax]} {
+      set y [expr {[microns [$lane_box yMax]] + 2.0}]
+    } else {
+      set y [expr {[microns [$lane_box yMin]] - 2.0 - 3.78}]
+    }
+    set diode [odb::dbInst_create $block $diode_master eco_lane_pin_diode_$diodes]
+    [$diode findITerm A] connect $net
+    $diode setLocation [database_units $x] [database_units $y]
+    $diode setPlacementStatus PLACED
+    incr diodes
+  }
+}
+global_connect
+puts "eco: $diodes diodes added at lane inputs"
+route_changes [changed_since $snapshot]
+
+# Rounds of measuring, changing and routing; the last round only measures
 set new_pads {}
 for {set round 1} {$round <= $rounds} {incr round} {
   extract_wires
@@ -432,41 +554,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
   retune scan_d2 [list [[$mux_d2 findITerm A1] getName]] scan_clk shift_slow [expr {-[dict get $shift d2] - $scan_move}]
   retune scan_d4 [list [[$mux_d4 findITerm A1] getName]] scan_clk shift_slow [expr {-[dict get $shift d4] - $scan_move}]
 
-  # New and resized pads legalized, every other cell held where it is
-  set held {}
-  foreach instance [$block getInsts] {
-    if {![dict exists $new_pads [$instance getName]] && [$instance getPlacementStatus] eq "PLACED"} {
-      $instance setPlacementStatus LOCKED
-      lappend held $instance
-    }
-  }
-  detailed_placement
-  foreach instance $held {
-    $instance setPlacementStatus PLACED
-  }
+  # New and resized pads legalized and routed, every other cell held where it is
   foreach name [dict keys $new_pads] {
     set instance [$block findInst $name]
     if {$instance ne "NULL"} {
       $instance setDoNotTouch 1
-      mark_nets $instance
     }
   }
-
-  # Touched nets routed again
-  foreach name [dict keys $touched_nets] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: round $round, [dict size $new_pads] pads changed, [dict size $touched_nets] nets routed again"
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-  filler_placement $fill_cells
-  check_placement
-  global_connect
-  require_supply_connections
-  detailed_route -bottom_routing_layer Metal1 -top_routing_layer $signal_layer_max \
-    -output_drc $report_dir/eco_drc.rpt
+  puts "eco: round $round, [dict size $new_pads] pads changed"
+  route_changes $new_pads
   set touched_nets {}
   set new_pads {}
 }
