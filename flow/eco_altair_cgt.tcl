@@ -249,12 +249,24 @@ proc size_last_pads {name probe clock_name scene target} {
   return $best_error
 }
 
+# Pad added ahead of the load pins; loads that are pads themselves are freed for the change
 proc add_pad {name load_pins master} {
-  global new_pads
+  global block new_pads
   set probe [lindex $load_pins 0]
   lassign [[[driver_of $probe] getInst] getLocation] x y
+  set held {}
+  foreach pin $load_pins {
+    set load [[$block findITerm $pin] getInst]
+    if {[$load isDoNotTouch]} {
+      $load setDoNotTouch 0
+      lappend held $load
+    }
+  }
   insert_buffer -buffer_cell $master -load_pins $load_pins -location [list [microns $x] [microns $y]] \
     -buffer_name ${name}_pad -net_name ${name}_pad
+  foreach load $held {
+    $load setDoNotTouch 1
+  }
   set buffer [[driver_of $probe] getInst]
   dict set new_pads [$buffer getName] 1
   mark_nets $buffer
@@ -428,9 +440,89 @@ foreach mode $repair_modes value {0 1} {
 set_mode func
 
 # Diodes at the lanes' inputs
-# The route stage puts a diode beside each lane input before its repairs, and a repair buffer can
-# then split the diode off the wire into the pin: the sign-off found Metal3 ratios of 377 and 926
-# at two lane pins (limit 200). Each lane input whose net has no diode gets one beside its pin.
+# The route stage puts a diode beside each lane input before its repairs, but its legalization can
+# move the diode 100 um away, and a repair buffer can split it off the wire into the pin. The
+# sign-off then found Metal3 ratios of 377 and 926 at two lane pins (limit 200), whose diodes stood
+# 95 um away. Each lane input with no diode on its net within diode_reach of its pin gets one on the
+# nearest free site beyond the lane's halo, where the fill has just been taken out, so that the
+# legalizer leaves it there.
+set diode_reach 40.0
+
+# The legalizer keeps a cell of no region out of every region, and the units over the lanes stand
+# in regions, so a diode joins the region that its site lies in
+proc join_region {instance} {
+  global block
+  lassign [$instance getLocation] x y
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $instance
+        return
+      }
+    }
+  }
+}
+
+# Free site nearest to x in the four rows beyond the edge y, north or south of it, clear of every
+# placed cell; returns {x y} in um
+proc free_site {x y width direction} {
+  global block
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set low [microns [$box yMin]]
+    set high [microns [$box yMax]]
+    if {($direction eq "north" && $low >= $y - 0.01 && $low < $y + 4 * 3.78) ||
+        ($direction eq "south" && $high <= $y + 0.01 && $high > $y - 4 * 3.78)} {
+      lappend rows $row
+    }
+  }
+  set best ""
+  foreach row $rows {
+    set box [$row getBBox]
+    set site_width [microns [[$row getSite] getWidth]]
+    set row_x [microns [$box xMin]]
+    set row_y [microns [$box yMin]]
+    set taken {}
+    foreach instance [$block getInsts] {
+      set cell [$instance getBBox]
+      if {[$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin] &&
+          [microns [$cell xMax]] > $x - 150 && [microns [$cell xMin]] < $x + 150} {
+        lappend taken [list [microns [$cell xMin]] [microns [$cell xMax]]]
+      }
+    }
+    for {set step 0} {$step < 300} {incr step} {
+      foreach side {1 -1} {
+        set candidate [expr {$row_x + (round(($x - $row_x) / $site_width) + $side * $step) * $site_width}]
+        set clear [expr {$candidate >= $row_x && $candidate + $width <= [microns [$box xMax]]}]
+        foreach interval $taken {
+          if {$candidate < [lindex $interval 1] - 0.001 && $candidate + $width > [lindex $interval 0] + 0.001} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set distance [expr {abs($candidate - $x) + abs($row_y - $y)}]
+          if {$best eq "" || $distance < [lindex $best 2]} {
+            set best [list $candidate $row_y $distance]
+          }
+          break
+        }
+      }
+      if {$best ne "" && $step * $site_width > [lindex $best 2]} {
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no free site near ($x, $y)"
+  }
+  return [lrange $best 0 1]
+}
 set diode_master [[ord::get_db] findMaster $antenna_cell]
 set diodes 0
 foreach lane $lanes {
@@ -441,25 +533,31 @@ foreach lane $lanes {
         [[$iterm getMTerm] getName] in {clk_smp clk_d4}} {
       continue
     }
-    set has_diode 0
-    foreach load [$net getITerms] {
-      if {[[$load getInst] getMaster] eq $diode_master} {
-        set has_diode 1
-      }
-    }
-    if {$has_diode} {
-      continue
-    }
     set pin_box [$iterm getBBox]
     set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-    if {[$pin_box yMax] >= [$lane_box yMax]} {
-      set y [expr {[microns [$lane_box yMax]] + 2.0}]
-    } else {
-      set y [expr {[microns [$lane_box yMin]] - 2.0 - 3.78}]
+    set near 0
+    foreach load [$net getITerms] {
+      if {[[$load getInst] getMaster] eq $diode_master} {
+        set diode_box [$load getBBox]
+        set distance [expr {abs([microns [$diode_box xMin]] - $x) + abs([microns [$diode_box yMin]] - [microns [$pin_box yMin]])}]
+        if {$distance <= $diode_reach} {
+          set near 1
+        }
+      }
     }
+    if {$near} {
+      continue
+    }
+    if {[$pin_box yMax] >= [$lane_box yMax]} {
+      set site [free_site $x [expr {[microns [$lane_box yMax]] + [lindex $macro_halo 1]}] [microns [$diode_master getWidth]] north]
+    } else {
+      set site [free_site $x [expr {[microns [$lane_box yMin]] - [lindex $macro_halo 1]}] [microns [$diode_master getWidth]] south]
+    }
+    lassign $site x y
     set diode [odb::dbInst_create $block $diode_master eco_lane_pin_diode_$diodes]
     [$diode findITerm A] connect $net
     $diode setLocation [database_units $x] [database_units $y]
+    join_region $diode
     $diode setPlacementStatus PLACED
     incr diodes
   }
@@ -550,7 +648,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   retune smp_root [smp_tree_loads] clk_smp func_slow $smp_move
   retune clk_d2_root [list [[$mux_d2 findITerm A0] getName]] clk_smp func_slow [expr {-[dict get $func d2] - $shared}]
   retune clk_d4_root [list [[$mux_d4 findITerm A0] getName]] clk_smp func_slow [expr {-[dict get $func d4] - $shared}]
-  retune scan_clk [lmap mux [list $mux_smp $mux_d2 $mux_d4] {[$mux findITerm A1] getName}] scan_clk shift_slow $scan_move
+  retune scan_clk [loads_of [[$mux_smp findITerm A1] getNet]] scan_clk shift_slow $scan_move
   retune scan_d2 [list [[$mux_d2 findITerm A1] getName]] scan_clk shift_slow [expr {-[dict get $shift d2] - $scan_move}]
   retune scan_d4 [list [[$mux_d4 findITerm A1] getName]] scan_clk shift_slow [expr {-[dict get $shift d4] - $scan_move}]
 
