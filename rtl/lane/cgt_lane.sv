@@ -375,15 +375,16 @@ module cgt_lane #(
   );
 
   // Port A of a table never writes the page that its clk_smp reader uses. The checks wait for the
-  // end of reset, since before it the registers may hold any state.
+  // end of reset, since before it the registers may hold any state, and skip the edge that a random
+  // start state makes at time 0, before reset has even been asserted.
   frequency_page_check : assert property (
-    @(posedge clk_d4) disable iff (!reset_d4_n)
+    @(posedge clk_d4) disable iff (!reset_d4_n || $time == 0)
     !(frequency_a_enable && frequency_a_write && frequency_reading
       && frequency_a_address[8] == frequency_page_in_use)
   ) else $error("frequency table port A wrote page %0d while it is in use", frequency_a_address[8]);
 
   slot_control_page_check : assert property (
-    @(posedge clk_d4) disable iff (!reset_d4_n)
+    @(posedge clk_d4) disable iff (!reset_d4_n || $time == 0)
     !(control_a_enable && control_a_write && control_reading
       && control_a_address[8] == control_page_in_use)
   ) else $error("slot control port A wrote page %0d while it is in use", control_a_address[8]);
