@@ -51,6 +51,15 @@ define run_stage
 	  || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; echo "$(2) of $(1) failed"; exit 1; }
 endef
 
+# Views of routed level $(1) by flow script $(2), written into folder $(3) and logged there; the
+# level's own folder is only read
+define run_views
+	@mkdir -p $(3)
+	@echo "$(notdir $(basename $(2))) of $(1): $(3)/$(notdir $(basename $(2))).log"
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) ABSTRACT_DIR=$(3) $(PNR) $(2) > $(3)/$(notdir $(basename $(2))).log 2>&1 \
+	  || { tail -n 30 $(3)/$(notdir $(basename $(2))).log; echo "$(notdir $(basename $(2))) of $(1) failed"; exit 1; }
+endef
+
 # Script $(2) on level $(1), in the router's shell
 define run_script
 	@mkdir -p $(BUILD)/$(1)/logs
