@@ -46,7 +46,7 @@ include tools/tools.mk
 
 .PHONY: check-case
 .PHONY: all sim synth-lane synth-top place-lane place-top route-lane route-top abstract-lane check check-top \
-  picture equivalence-lane signoff early-lane early-top signoff-function ci clean-lane clean-top FORCE
+  picture equivalence-lane signoff early-lane early-top signoff-function ci clean-lane clean-top handoff FORCE
 all: place-lane
 
 # Content stamps
@@ -129,6 +129,49 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def scripts/merge_gds.py $(GDS_LEFS
 	  || { tail -n 10 $(BUILD)/$(1)/logs/gds.log; echo "GDS of $(1) failed"; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
+# Hand-off views for the chip
+# Taken from the routed levels as they stand: make handoff reads build/altair_cgt and build/cgt_lane
+# and builds neither (route both levels and the lane's abstract first). The top's LEF and timing
+# models are written as the lane's are, each corner in a session of its own.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_SPEF := $(foreach level,$(LEVELS),$(wildcard $(BUILD)/$(level)/final*.spef))
+HANDOFF_INPUTS := $(sort $(addprefix $(BUILD)/altair_cgt/,final.odb final.def final.v final.spef final.gds) \
+  $(BUILD)/cgt_lane/final.v $(BUILD)/cgt_lane/final.spef $(ABSTRACT) $(HANDOFF_SPEF))
+HANDOFF_ABSTRACT := $(addprefix $(HANDOFF)/,altair_cgt.lef altair_cgt_slow.lib altair_cgt_typ.lib altair_cgt_fast.lib)
+
+# Copies: hand-off name, source
+HANDOFF_COPIES := altair_cgt.gds:$(BUILD)/altair_cgt/final.gds altair_cgt.v:$(BUILD)/altair_cgt/final.v \
+  cgt_lane.v:$(BUILD)/cgt_lane/final.v altair_cgt.func.sdc:constraints/altair_cgt.func.sdc \
+  altair_cgt.shift.sdc:constraints/altair_cgt.shift.sdc \
+  $(foreach spef,$(HANDOFF_SPEF),$(patsubst final%,$(notdir $(patsubst %/,%,$(dir $(spef))))%,$(notdir $(spef))):$(spef))
+HANDOFF_VIEWS := $(HANDOFF_ABSTRACT) $(foreach copy,$(HANDOFF_COPIES),$(HANDOFF)/$(word 1,$(subst :, ,$(copy)))) \
+  $(HANDOFF)/pin_order.txt
+
+$(HANDOFF)/stamps/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@for file in $(HANDOFF_INPUTS); do \
+	  [ -s $$file ] || { echo "hand-off: $$file missing; route both levels and the lane's abstract first"; exit 1; }; \
+	done
+	@sha256sum $(HANDOFF_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "hand-off: inputs changed"; fi
+
+$(HANDOFF_ABSTRACT) &: $(HANDOFF)/stamps/inputs.sha256 flow/abstract.tcl flow/settings.tcl $(SDC_altair_cgt)
+	$(call run_views,altair_cgt,flow/abstract.tcl,$(HANDOFF)/abstract)
+	@cp $(addprefix $(HANDOFF)/abstract/,$(notdir $(HANDOFF_ABSTRACT))) $(HANDOFF)/
+
+define handoff_copy
+$(HANDOFF)/$(1): $(filter-out $(BUILD)/%,$(2)) $(HANDOFF)/stamps/inputs.sha256
+	@cp $(2) $$@
+endef
+$(foreach copy,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(word 1,$(subst :, ,$(copy))),$(word 2,$(subst :, ,$(copy))))))
+
+$(HANDOFF)/pin_order.txt: $(HANDOFF)/stamps/inputs.sha256 scripts/pin_order.py
+	@python3 scripts/pin_order.py --def $(BUILD)/altair_cgt/final.def --output $@
+
+handoff: $(HANDOFF_VIEWS)
+	@echo "hand-off views in $(HANDOFF):"
+	@cd $(HANDOFF) && ls -l $(notdir $(HANDOFF_VIEWS))
 
 # Floorplan and scan targets, on the placed layout
 check: $(BUILD)/cgt_lane/4_place.odb
