@@ -5,7 +5,9 @@ Lane sign-off on the frozen outline
 The lane was rebuilt on the frozen outline (983.52 x 1375.92 um) with ``make route-lane`` at
 35316d3 and signed off with ``signoff run signoff/cgt_lane.toml --record``. The verdict is SIGNOFF PASS,
 with 28 checks passed and frozen, rebuilt, levels, goals, faults and record not applicable. The
-excerpt is cgt_lane_signoff_2.txt, and the recorded figures are in signoff.csv.
+excerpt is cgt_lane_signoff_2.txt, and the recorded figures are in signoff.csv. The run was
+repeated at 959b984, after the lane's page assertions were changed to skip time 0 (no logic changed),
+with the same verdict and figures.
 
 .. list-table::
    :header-rows: 1
