@@ -42,8 +42,12 @@ First review
      - Output buffer 1 above the middle channel covered the space claimed by the parser, timer and
        space stage, and the 4.28 mm outline had no channel east of lane 3 for out3.
      - medium
-     - Packers at the channel heads, shared units in the widest gap, a 40 um strip east of lane 3.
-     - Floorplan check passes on the placed top (runs/trial_place.rst); picture committed.
+     - Packers at the channel heads, a 40 um strip east of lane 3. The first placed top then
+       overflowed at output buffer 1, so the shared units were spread over the gaps between buffers
+       (parser over lane 0, timer and status over lane 1, space stage over lane 2) and the lanes'
+       north pins moved out from under the buffers.
+     - Floorplan check passes on the placed top; the band's global route fell from 15,851 to 830
+       overflowed tracks (runs/altair_cgt_place_1.rst); pictures committed.
    * - R5
      - The NCO zeroed accumulators while the frequency table was undefined, so phase became X and
        every output after the first commit was X in simulation.
@@ -105,7 +109,8 @@ First review
        tree buffers and ends at about 54%.
      - medium
      - The outline is derived from the routed cell area of the first full pass.
-     - Utilization script on the routed lane. Not yet run.
+     - The outline was derived from the first full pass (runs/outline_derivation.rst); the routed lane
+       on it is at 53.0% in its whole sign-off (runs/cgt_lane_signoff_2.rst).
    * - R14
      - Four 1.04 mm lanes fix a die about 4.3 mm wide, and at 2.4:1 the area left to the top gives
        46%, not 50%.
