@@ -445,7 +445,9 @@ set_mode func
 # sign-off then found Metal3 ratios of 377 and 926 at two lane pins (limit 200), whose diodes stood
 # 95 um away. Each lane input with no diode on its net within diode_reach of its pin gets one on the
 # nearest free site beyond the lane's halo, where the fill has just been taken out, so that the
-# legalizer leaves it there.
+# legalizer leaves it there. The lanes' reset inputs are left as routed: rerouted with a diode, lane
+# 0's reset wire took the test-mode path from rst_n to the lane's clears 0.25 ns over its 8.695 ns
+# bound in the flat timing.
 set diode_reach 40.0
 
 # The legalizer keeps a cell of no region out of every region, and the units over the lanes stand
@@ -530,7 +532,7 @@ foreach lane $lanes {
   foreach iterm [$lane getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal] ||
-        [[$iterm getMTerm] getName] in {clk_smp clk_d4}} {
+        [[$iterm getMTerm] getName] in {clk_smp clk_d4 rst_smp_n rst_d4_n}} {
       continue
     }
     set pin_box [$iterm getBBox]
