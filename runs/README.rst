@@ -132,3 +132,36 @@ this table.
      - 0
      - 53.0%
      - 158,257
+   * - altair_cgt_route_2 (no eco)
+     - 214c105
+     - altair_cgt
+     - finish, GDS merged
+     - +1.176
+     - 0
+     - +0.068
+     - 393 tracks, 0.1% of the die (global route)
+     - 0
+     - 50.5%
+     - 187,420
+   * - altair_cgt_signoff_1
+     - 35316d3
+     - altair_cgt
+     - sign-off, SIGNOFF FAIL (gatesim, antenna, electrical, sdc)
+     - +1.173 (sign-off)
+     - 0
+     - +0.032 (sign-off)
+     - 393 tracks, 0.1% of the die (global route)
+     - 0
+     - 50.5%
+     - 187,553
+   * - altair_cgt_route_2
+     - 5bb1c8b
+     - altair_cgt
+     - eco stage, finish, GDS; sign-off antenna and electrical PASS
+     - +1.176
+     - 0
+     - +0.062
+     - 393 tracks, 0.1% of the die (global route)
+     - 0
+     - 50.6%
+     - 188,993
