@@ -113,8 +113,9 @@ is in ``altair_cgt_signoff_1.txt``. Setup +1.173 ns, hold +0.032 ns, 168.96 mW.
 - gatesim: all 22 items (each test on the synthesized and the final netlist) stop at time 0 with
   seed 2 on u_lane3's slot_control_page_check. With random start values the top's divider can give
   clk_d4 an edge at time 0 while the lane's reset_d4_n also starts high, so the assertion's
-  disable does not hold. Seeds 1, 3 and the all-ones start pass. A change of the lane's assertion
-  (commit 752f1dd) came in while this record was written, and the top's gatesim was not rerun on it.
+  disable does not hold. Seeds 1, 3 and the all-ones start pass. The lane's page assertions now
+  skip time 0 (commit d7eb277, lane signed off again in 752f1dd), and the final top build here
+  reads that lane, but the top's gatesim was not rerun on it.
 
 Rerun of the failing layout groups, ``--only antenna,electrical --out
 build/signoff/altair_cgt_eco_3`` at 5bb1c8b: antenna PASS, electrical PASS (19 of 19). An earlier
@@ -162,7 +163,7 @@ Open
 ====
 
 - sdc: the functional scan_out output delay of 0 ns, as above.
-- gatesim at seed 2, as above; not rerun after the lane's assertion change.
+- gatesim at seed 2: not rerun after the lane's assertion change (d7eb277).
 - The flat test-mode reset path to lane 0 has 2 ps to spare. The top's reset tree to the lanes needs
   stronger cells, or the lane a shift-mode timing view, so that the top's repairs see it.
 - The eco stage's second round leaves a branch up to 0.04 ns off centre, since a pad changes in
