@@ -60,11 +60,11 @@ set_false_path -hold -from [get_ports rst_n]
 # They are idle in functional mode, where scan_en holds every scan multiplexer on its functional
 # input, and are bounded only so that every port is constrained in every mode. Their real budget is in
 # the shift constraints. scan_in keeps 40% of a clk_smp period outside. No chip register captures
-# scan_out in functional mode, so its path keeps the whole period: the lanes' chains end deep in the
-# lanes and cross the die to the north edge.
+# scan_out in functional mode, so its path keeps nearly the whole period, 0.5 ns short of it: the
+# lanes' chains end deep in the lanes and cross the die to the north edge.
 set scan_ports [get_ports scan_in*]
 set_input_delay {*}[at_mean_arrival clk_smp] -max 3.48 $scan_ports
 set_input_delay {*}[at_mean_arrival clk_smp] -min 0.0 $scan_ports
 set scan_ports [get_ports scan_out*]
-set_output_delay {*}[at_mean_arrival clk_smp] -max 0.0 $scan_ports
+set_output_delay {*}[at_mean_arrival clk_smp] -max 0.5 $scan_ports
 set_output_delay {*}[at_mean_arrival clk_smp] -min 0.0 $scan_ports

@@ -72,9 +72,9 @@ set_input_delay {*}$d4 -min 0.0 [get_ports rst_d4_n]
 # Scan ports
 # They are idle in functional mode, where scan_en holds every scan multiplexer on its functional
 # input, and are bounded only so that every port is constrained in every mode. Their real budget is in
-# the shift constraints. scan_in keeps 40% of a clk_smp period outside. The top gives scan_out the
-# whole period in functional mode, and 2.0 ns of it go to the top's wire from the lane's north edge to
-# the scan pins on the die's north edge.
+# the shift constraints. scan_in keeps 40% of a clk_smp period outside. The top gives scan_out all but
+# 0.5 ns of the period in functional mode, and 2.0 ns of that go to the top's wire from the lane's
+# north edge to the scan pins on the die's north edge.
 set scan_ports [get_ports scan_in*]
 set_input_delay {*}[at_mean_arrival clk_smp] -max 3.48 $scan_ports
 set_input_delay {*}[at_mean_arrival clk_smp] -min 0.0 $scan_ports

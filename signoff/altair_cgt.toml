@@ -61,7 +61,7 @@ name = "shift"
 sdc = ["constraints/altair_cgt.shift.sdc"]
 
 # scan ports in functional mode, idle: scan_in keeps 40% of a clk_smp period outside; no chip
-# register captures scan_out then, so the top gives its path the whole period
+# register captures scan_out then, so the top gives its path all but 0.5 ns of the period
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
@@ -70,7 +70,7 @@ input_ns = [0.0, 3.48]
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.5]
 
 # Asynchronous reset
 [[crossing]]
