@@ -1,19 +1,19 @@
 name,figure,value
 altair_cgt,bench_latency_cycles,536
 altair_cgt,bench_samples_per_cycle,1
-altair_cgt,cell_area_um2,187553
+altair_cgt,cell_area_um2,188993
 altair_cgt,core_area_um2,6.97841e+06
 altair_cgt,die_area_um2,7.0258e+06
 altair_cgt,excepted_endpoints,606
 altair_cgt,exceptions,8
-altair_cgt,hold_slack_ns,0.031951
+altair_cgt,hold_slack_ns,0.026077
 altair_cgt,max_delays_ns,8.695
 altair_cgt,period_ns,8.695
-altair_cgt,power_mw,168.96
-altair_cgt,setup_slack_ns,1.1731
+altair_cgt,power_mw,168.99
+altair_cgt,setup_slack_ns,1.17296
 altair_cgt,synth_cells,4816
 altair_cgt,timed_endpoints,8842
-altair_cgt,wire_length_um,1.88727e+06
+altair_cgt,wire_length_um,1.88725e+06
 cgt_lane,bench_latency_cycles,536
 cgt_lane,bench_samples_per_cycle,1
 cgt_lane,cell_area_um2,158257
