@@ -1,7 +1,7 @@
 Crossing report
 ===============
 
-Written by scripts/crossing_report.py from the flat timing of the layouts at the flow's finish stage, at revision 5bb1c8b, and from the constraint files listed under Exceptions. Slack is in ns. The flat timing reads each lane's netlist and parasitics under the top, one mode and corner in each session, with the 5% on-chip variation of the constraints.
+Written by scripts/crossing_report.py from the flat timing of the layouts at the flow's finish stage, at revision 9ad31af, and from the constraint files listed under Exceptions. Slack is in ns. The flat timing reads each lane's netlist and parasitics under the top, one mode and corner in each session, with the 5% on-chip variation of the constraints.
 
 Lanes' crossing registers
 -------------------------
@@ -80,7 +80,7 @@ func mode, slow corner
    * - clk_d4
      -  
      - setup 19.211, hold 0.410
-     - setup 2.881, hold 0.256
+     - setup 2.381, hold 0.256
    * - clk_smp
      - setup 3.292, hold 0.405
      - setup 1.437, hold 0.496
@@ -103,7 +103,7 @@ func mode, fast corner
    * - clk_d4
      -  
      - setup 20.503, hold 0.139
-     - setup 6.310, hold 0.036
+     - setup 5.810, hold 0.036
    * - clk_smp
      - setup 3.708, hold 0.207
      - setup 3.737, hold 0.174
