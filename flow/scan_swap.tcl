@@ -150,6 +150,19 @@ foreach instance [$block getInsts] {
   }
 }
 
+proc has_functional_reset {instance} {
+  set net [[$instance findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Snake order: bands from the north edge down, alternately east and west
 set band_height 30.0
 proc snake_order {instances band_height} {
@@ -190,12 +203,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
   # The chain's last flop drives scan_out in every mode, so it must be cleared by reset and must not
-  # be a synchronizer's first stage: the nearest such flop from the end moves to the end
+  # be a synchronizer's first stage: the nearest such flop from the end moves to the end. A flop
+  # without a reset has its reset pin on a tie cell, from synthesis or from the swap above.
   set last [expr {[llength $ordered] - 1}]
   set position $last
   while {$position >= 0} {
-    set name [[lindex $ordered $position] getName]
-    if {[$block findInst ${name}_reset_tie] eq "NULL" && ![string match $synchronizer_first_stage $name]} {
+    set instance [lindex $ordered $position]
+    if {[has_functional_reset $instance] && ![string match $synchronizer_first_stage [$instance getName]]} {
       break
     }
     incr position -1
