@@ -165,3 +165,14 @@ this table.
      - 0
      - 50.6%
      - 188,993
+   * - altair_cgt_signoff_2
+     - 8edda6b
+     - altair_cgt
+     - sign-off, SIGNOFF PASS
+     - +1.173
+     - 0
+     - +0.026
+     - 393 tracks, 0.1%
+     - 0
+     - 50.6%
+     - 188,993
