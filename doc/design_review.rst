@@ -31,13 +31,15 @@ First review
        timed 396 input bits against 8.695 ns instead of 34.78 ns.
      - high
      - ``clk_d2_out`` and ``clk_d4_out`` leave the block, defined as generated clocks on those ports.
-     - Sign-off timing in both modes; integration notes' constraint example. Not yet run.
+     - Top sign-off timing in both modes passes (runs/altair_cgt_signoff_2.rst); the integration
+       notes' constraint example was read against the top's slow timing model.
    * - R3
      - With the insertion delay as a ceiling, a 3.5 ns tree in a chip balanced to 5.1 ns launches
        outputs 1.6 ns early, about -1.3 ns of hold on all 200 output bits at the chip.
      - medium
      - 5.1 ns within 0.25 ns on every clock, roots padded, port delays from the mean arrival.
-     - Insertion-delay script at both corners. Not yet run (needs the clock tree).
+     - ``make own-checks``: every clock 4.97 to 5.26 ns at slow after the eco stage re-pads the roots
+       (runs/altair_cgt_signoff_2.rst).
    * - R4
      - Output buffer 1 above the middle channel covered the space claimed by the parser, timer and
        space stage, and the 4.28 mm outline had no channel east of lane 3 for out3.
@@ -55,7 +57,8 @@ First review
      - The table ports fill a default map after reset; the NCO starts after the fill, taking every
        accumulator as zero in its first frame.
      - Every bench run starts from reset with unknown SRAM contents and passes on the RTL (CI at
-       f8a45a1). Netlist runs (gatesim) not yet run.
+       f8a45a1), and on both netlists from three random starts and from all ones in the top's
+       sign-off (runs/altair_cgt_signoff_2.rst).
    * - R6
      - After a full load and commit, a retune that rewrote one entry switched all lanes to a
        never-written spare page, and later partial updates undid earlier ones.
@@ -88,8 +91,8 @@ First review
        before the top and forward a beat to a parser still in reset.
      - medium
      - rst_n is synchronized once a clock at the top; the lanes take timed resets registered once.
-     - ``test=resets`` passes (CI at f8a45a1); recovery and removal in flat timing not yet run on a
-       routed top.
+     - ``test=resets`` passes (CI at f8a45a1); recovery and removal of every reset pass in the flat
+       timing of the routed levels (runs/crossing_report.rst).
    * - R11
      - With outputs invalid until the first commit, the controller could not read the frame number
        that the commit must name.
@@ -103,7 +106,8 @@ First review
      - high
      - All logic takes the beat phase from the frame timer; the divider drives only clock roots and
        is left out of skew groups.
-     - Skew script; flat timing report of the divider's fanout. Not yet run.
+     - ``make own-checks``: skew at most 0.28 ns within a domain and 0.24 ns between domains, and the
+       divider registers drive only clock roots (runs/altair_cgt_signoff_2.rst).
    * - R13
      - A lane sized at 52.9% from pre-layout area gains 14,000 to 19,000 um2 of hold, crossing and
        tree buffers and ends at about 54%.
@@ -116,7 +120,7 @@ First review
        46%, not 50%.
      - medium
      - Lane shape and die derived together (about 1.03 x 1.47 mm lanes, 4.28 x 1.78 mm die).
-     - Utilization script at both levels. Not yet run.
+     - ``make own-checks``: lane 53.01%, top 50.57% on a 2.40:1 die (runs/altair_cgt_signoff_2.rst).
 
 Second review
 =============
@@ -162,7 +166,7 @@ stood, and the specification now settles it.
      - SYNC is captured by a leaf register at the balanced arrival and passed to the divider as a
        timed path; the extra cycle is part of the divider's phase rule.
      - ``test=sync`` passes (CI at f8a45a1); setup and hold of the SYNC register and the path into
-       the divider pass in the early sign-off with ideal clocks; not yet timed on a routed top.
+       the divider pass in the top's sign-off at both corners (runs/altair_cgt_signoff_2.rst).
    * - S5
      - Table writes sent while the tables were busy had no defined outcome and nowhere to wait, and
        writes during the reset fill collided with it.
