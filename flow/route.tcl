@@ -22,9 +22,15 @@ report_stage_timing
 
 # Repair on global routes, in both modes at both corners
 set_sram_hold_margin $repair_modes
+if {$repair_max_slew ne ""} {
+  set_max_transition $repair_max_slew [current_design]
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# The timing repairs rebuffer after the design repair, so their new nets are checked again
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt

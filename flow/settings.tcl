@@ -100,6 +100,11 @@ set sram_hold_uncertainty 0.13
 set sram_clock_pins {A_CLK B_CLK}
 set mode_sdc [dict create func $func_sdc shift $repository/constraints/$level.shift.sdc]
 
+# Slew held by the repairs on global routes, below the cells' own limits. In the lane the router's
+# detours along the SRAMs' pin edges added more slew than the estimate saw: a frequency-table data pin
+# read 0.638 ns at sign-off against its 0.595 ns limit with the repairs at the Liberty limits.
+set repair_max_slew [dict get {cgt_lane 0.45 altair_cgt {}} $level]
+
 # Routing finish: fill cells only, because decap cells break Metal1 spacing (M1.b)
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
