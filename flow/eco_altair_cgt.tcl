@@ -183,6 +183,7 @@ proc remove_pad {instance} {
   }
   dict unset touched_nets [$output_net getName]
   dict set touched_nets [$input_net getName] 1
+  $instance setDoNotTouch 0
   odb::dbInst_destroy $instance
   odb::dbNet_destroy $output_net
 }
