@@ -141,8 +141,8 @@ if {[llength $left_out] > 0} {
 }
 
 # The divider registers drive clock pins, each other and the forwarded clock ports alone. Scan data
-# pins are shift paths. Their one input from leaf registers, the SYNC capture, is an ordinary clk_smp
-# path in the flat timing.
+# pins are shift paths, and an antenna diode on a clock net is no load that takes data. Their one
+# input from leaf registers, the SYNC capture, is an ordinary clk_smp path in the flat timing.
 if {$mode eq "func"} {
   set data_loads {}
   set leaf_sources {}
@@ -155,6 +155,9 @@ if {$mode eq "func"} {
         continue
       }
       if {[get_property $load is_register_clock] || [get_property $load lib_pin_name] in {SCD SCE}} {
+        continue
+      }
+      if {[string match sg13g2_antenna* [get_property [$load instance] ref_name]]} {
         continue
       }
       if {[get_full_name [$load instance]] ni $left_out} {
