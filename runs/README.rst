@@ -176,3 +176,25 @@ this table.
      - 0
      - 50.6%
      - 188,993
+   * - signoff_clean_3
+     - 8fcd60e
+     - cgt_lane
+     - clean rebuild, SIGNOFF PASS
+     - +1.066
+     - 0
+     - +0.028
+     - 639 tracks, none full
+     - 0
+     - 53.5%
+     - 164,885
+   * - signoff_clean_3
+     - 8fcd60e
+     - altair_cgt
+     - clean rebuild, SIGNOFF PASS
+     - +1.162
+     - 0
+     - +0.051
+     - 313 tracks, none full
+     - 0
+     - 50.4%
+     - 186,999

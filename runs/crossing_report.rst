@@ -1,7 +1,7 @@
 Crossing report
 ===============
 
-Written by scripts/crossing_report.py from the flat timing of the layouts at the flow's finish stage, at revision 9ad31af, and from the constraint files listed under Exceptions. Slack is in ns. The flat timing reads each lane's netlist and parasitics under the top, one mode and corner in each session, with the 5% on-chip variation of the constraints.
+Written by scripts/crossing_report.py from the flat timing of the layouts at the flow's finish stage, at revision 8fcd60e, and from the constraint files listed under Exceptions. Slack is in ns. The flat timing reads each lane's netlist and parasitics under the top, one mode and corner in each session, with the 5% on-chip variation of the constraints.
 
 Lanes' crossing registers
 -------------------------
@@ -19,44 +19,44 @@ The input register launches on clk_d4 and the serializer captures on the next cl
      - worst hold path
    * - u_lane0
      - slow
-     - 6.019
-     - 0.426
-     - ``u_lane0/u_input_register.beat_data[53]$_DFF_P_/Q`` to ``u_lane0/u_serializer.shift[53]$_DFF_P_/D``
+     - 6.620
+     - 0.467
+     - ``u_lane0/u_input_register.beat_data[41]$_DFF_P_/Q`` to ``u_lane0/u_serializer.shift[41]$_DFF_P_/D``
    * - u_lane1
      - slow
-     - 6.124
-     - 0.309
-     - ``u_lane1/u_input_register.beat_data[53]$_DFF_P_/Q`` to ``u_lane1/u_serializer.shift[53]$_DFF_P_/D``
+     - 6.725
+     - 0.364
+     - ``u_lane1/u_input_register.beat_data[41]$_DFF_P_/Q`` to ``u_lane1/u_serializer.shift[41]$_DFF_P_/D``
    * - u_lane2
      - slow
-     - 6.096
-     - 0.344
-     - ``u_lane2/u_input_register.beat_data[53]$_DFF_P_/Q`` to ``u_lane2/u_serializer.shift[53]$_DFF_P_/D``
+     - 6.738
+     - 0.349
+     - ``u_lane2/u_input_register.beat_data[41]$_DFF_P_/Q`` to ``u_lane2/u_serializer.shift[41]$_DFF_P_/D``
    * - u_lane3
      - slow
-     - 6.080
-     - 0.356
-     - ``u_lane3/u_input_register.beat_data[53]$_DFF_P_/Q`` to ``u_lane3/u_serializer.shift[53]$_DFF_P_/D``
+     - 6.649
+     - 0.438
+     - ``u_lane3/u_input_register.beat_data[41]$_DFF_P_/Q`` to ``u_lane3/u_serializer.shift[41]$_DFF_P_/D``
    * - u_lane0
      - fast
-     - 7.636
-     - 0.080
-     - ``u_lane0/u_input_register.beat_data[53]$_DFF_P_/Q`` to ``u_lane0/u_serializer.shift[53]$_DFF_P_/D``
+     - 7.759
+     - 0.146
+     - ``u_lane0/u_input_register.beat_data[41]$_DFF_P_/Q`` to ``u_lane0/u_serializer.shift[41]$_DFF_P_/D``
    * - u_lane1
      - fast
-     - 7.677
-     - 0.036
-     - ``u_lane1/u_input_register.beat_data[53]$_DFF_P_/Q`` to ``u_lane1/u_serializer.shift[53]$_DFF_P_/D``
+     - 7.807
+     - 0.100
+     - ``u_lane1/u_input_register.beat_data[41]$_DFF_P_/Q`` to ``u_lane1/u_serializer.shift[41]$_DFF_P_/D``
    * - u_lane2
      - fast
-     - 7.678
-     - 0.036
-     - ``u_lane2/u_input_register.beat_data[53]$_DFF_P_/Q`` to ``u_lane2/u_serializer.shift[53]$_DFF_P_/D``
+     - 7.820
+     - 0.087
+     - ``u_lane2/u_input_register.beat_data[41]$_DFF_P_/Q`` to ``u_lane2/u_serializer.shift[41]$_DFF_P_/D``
    * - u_lane3
      - fast
-     - 7.666
-     - 0.045
-     - ``u_lane3/u_input_register.beat_data[53]$_DFF_P_/Q`` to ``u_lane3/u_serializer.shift[53]$_DFF_P_/D``
+     - 7.769
+     - 0.135
+     - ``u_lane3/u_input_register.beat_data[41]$_DFF_P_/Q`` to ``u_lane3/u_serializer.shift[41]$_DFF_P_/D``
 
 Clock pairs
 -----------
@@ -74,17 +74,17 @@ func mode, slow corner
      - clk_d4
      - clk_smp
    * - clk_d2
-     - setup 3.479, hold 0.614
-     - setup 5.179, hold 0.604
+     - setup 3.415, hold 0.348
+     - setup 5.013, hold 0.643
      -  
    * - clk_d4
      -  
-     - setup 19.211, hold 0.410
-     - setup 2.381, hold 0.256
+     - setup 19.647, hold 0.394
+     - setup 2.610, hold 0.297
    * - clk_smp
-     - setup 3.292, hold 0.405
-     - setup 1.437, hold 0.496
-     - setup 1.024, hold 0.197
+     - setup 3.394, hold 0.270
+     - setup 1.759, hold 0.595
+     - setup 1.066, hold 0.256
 
 func mode, fast corner
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -97,17 +97,17 @@ func mode, fast corner
      - clk_d4
      - clk_smp
    * - clk_d2
-     - setup 7.107, hold 0.204
-     - setup 7.338, hold 0.177
+     - setup 7.185, hold 0.129
+     - setup 7.207, hold 0.197
      -  
    * - clk_d4
      -  
-     - setup 20.503, hold 0.139
-     - setup 5.810, hold 0.036
+     - setup 20.628, hold 0.112
+     - setup 5.806, hold 0.050
    * - clk_smp
-     - setup 3.708, hold 0.207
-     - setup 3.737, hold 0.174
-     - setup 3.249, hold 0.026
+     - setup 3.768, hold 0.104
+     - setup 3.772, hold 0.210
+     - setup 3.263, hold 0.051
 
 shift mode, slow corner
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -118,7 +118,7 @@ shift mode, slow corner
    * - launch / capture
      - scan_clk
    * - scan_clk
-     - setup 5.686, hold 0.197
+     - setup 5.454, hold 0.237
 
 shift mode, fast corner
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -129,7 +129,7 @@ shift mode, fast corner
    * - launch / capture
      - scan_clk
    * - scan_clk
-     - setup 8.777, hold 0.026
+     - setup 8.682, hold 0.051
 
 Resets
 ------
@@ -151,197 +151,197 @@ Recovery and removal at the registers' reset pins, and the bound on the asynchro
      - clk_d2
      - clk_d2
      - recovery
-     - 13.811
+     - 13.601
      - ``u_packer3.out_valid$_DFF_PN0_/RESET_B``
    * - func
      - slow
      - clk_d2
      - clk_d2
      - removal
-     - 1.970
+     - 1.997
      - ``u_packer1.out_valid$_DFF_PN0_/RESET_B``
    * - func
      - slow
      - clk_d4
      - clk_d4
      - recovery
-     - 29.459
+     - 29.899
      - ``u_lane0/u_reset_d4.reset_register_n$_DFF_PN0_/RESET_B``
    * - func
      - slow
      - clk_d4
      - clk_d4
      - removal
-     - 0.861
-     - ``u_lane1/u_probe.probe_select[0]$_DFF_PN0_/RESET_B``
+     - 0.962
+     - ``u_lane0/u_probe.probe_select[4]$_DFF_PN0_/RESET_B``
    * - func
      - slow
      - clk_d4
      - clk_smp
      - recovery
-     - 4.383
+     - 4.750
      - ``u_config_parser.config_beat$_DFFE_PN0P_/RESET_B``
    * - func
      - slow
      - clk_d4
      - clk_smp
      - removal
-     - 3.073
+     - 2.751
      - ``u_config_parser.config_beat$_DFFE_PN0P_/RESET_B``
    * - func
      - slow
      - clk_smp
      - clk_smp
      - recovery
-     - 2.454
-     - ``u_lane0/u_reset_smp.reset_register_n$_DFF_PN0_/RESET_B``
+     - 2.517
+     - ``u_lane3/u_reset_smp.reset_register_n$_DFF_PN0_/RESET_B``
    * - func
      - slow
      - clk_smp
      - clk_smp
      - removal
-     - 1.147
+     - 0.973
+     - ``u_lane2/u_input_time_stage.slot_port[0]$_DFF_PN0_/RESET_B``
+   * - func
+     - slow
+     - unclocked
+     - clk_d2
+     - max_delay
+     - 7.566
+     - ``u_clocking.u_reset_d2.second_stage$_DFF_PN0_/RESET_B``
+   * - func
+     - slow
+     - unclocked
+     - clk_d4
+     - max_delay
+     - 7.569
+     - ``u_clocking.u_reset_d4.first_stage$_DFF_PN0_/RESET_B``
+   * - func
+     - slow
+     - unclocked
+     - clk_smp
+     - max_delay
+     - 7.570
+     - ``u_clocking.u_reset_divider.second_stage$_DFF_PN0_/RESET_B``
+   * - func
+     - slow
+     - unclocked
+     - unclocked
+     - max_delay
+     - 7.889
+     - ``u_clocking.u_reset_divider._01_/A1``
+   * - func
+     - fast
+     - clk_d2
+     - clk_d2
+     - recovery
+     - 15.708
+     - ``u_packer3.out_valid$_DFF_PN0_/RESET_B``
+   * - func
+     - fast
+     - clk_d2
+     - clk_d2
+     - removal
+     - 0.797
+     - ``u_packer1.out_valid$_DFF_PN0_/RESET_B``
+   * - func
+     - fast
+     - clk_d4
+     - clk_d4
+     - recovery
+     - 32.716
+     - ``u_lane0/u_reset_d4.reset_register_n$_DFF_PN0_/RESET_B``
+   * - func
+     - fast
+     - clk_d4
+     - clk_d4
+     - removal
+     - 0.350
+     - ``u_lane1/u_table_port.request_address[6]$_DFFE_PN0P_/RESET_B``
+   * - func
+     - fast
+     - clk_d4
+     - clk_smp
+     - recovery
+     - 6.951
+     - ``u_config_parser.config_beat$_DFFE_PN0P_/RESET_B``
+   * - func
+     - fast
+     - clk_d4
+     - clk_smp
+     - removal
+     - 1.073
+     - ``u_config_parser.config_beat$_DFFE_PN0P_/RESET_B``
+   * - func
+     - fast
+     - clk_smp
+     - clk_smp
+     - recovery
+     - 6.270
+     - ``u_lane3/u_reset_smp.reset_register_n$_DFF_PN0_/RESET_B``
+   * - func
+     - fast
+     - clk_smp
+     - clk_smp
+     - removal
+     - 0.348
      - ``u_lane1/u_input_time_stage.slot_port[0]$_DFF_PN0_/RESET_B``
    * - func
-     - slow
+     - fast
      - unclocked
-     - clk_d4
+     - clk_d2
      - max_delay
-     - 7.603
-     - ``u_clocking.u_reset_d4.second_stage$_DFF_PN0_/RESET_B``
+     - 8.277
+     - ``u_clocking.u_reset_d2.second_stage$_DFF_PN0_/RESET_B``
    * - func
-     - slow
+     - fast
      - unclocked
      - clk_smp
      - max_delay
-     - 7.617
-     - ``u_clocking.u_reset_divider.first_stage$_DFF_PN0_/RESET_B``
+     - 8.277
+     - ``u_clocking.u_reset_divider.second_stage$_DFF_PN0_/RESET_B``
    * - func
-     - slow
+     - fast
+     - unclocked
+     - clk_d4
+     - max_delay
+     - 8.277
+     - ``u_clocking.u_reset_d4.first_stage$_DFF_PN0_/RESET_B``
+   * - func
+     - fast
      - unclocked
      - unclocked
      - max_delay
-     - 7.912
+     - 8.387
      - ``u_clocking.u_reset_divider._01_/A1``
-   * - func
-     - slow
-     - unclocked
-     - clk_d2
-     - max_delay
-     - 8.015
-     - ``u_clocking.u_reset_d2.first_stage$_DFF_PN0_/RESET_B``
-   * - func
-     - fast
-     - clk_d2
-     - clk_d2
-     - recovery
-     - 15.739
-     - ``u_packer3.out_valid$_DFF_PN0_/RESET_B``
-   * - func
-     - fast
-     - clk_d2
-     - clk_d2
-     - removal
-     - 0.848
-     - ``u_packer1.out_valid$_DFF_PN0_/RESET_B``
-   * - func
-     - fast
-     - clk_d4
-     - clk_d4
-     - recovery
-     - 32.592
-     - ``u_lane0/u_reset_d4.reset_register_n$_DFF_PN0_/RESET_B``
-   * - func
-     - fast
-     - clk_d4
-     - clk_d4
-     - removal
-     - 0.317
-     - ``u_lane2/u_probe.probe_select[0]$_DFF_PN0_/RESET_B``
-   * - func
-     - fast
-     - clk_d4
-     - clk_smp
-     - recovery
-     - 6.857
-     - ``u_config_parser.config_beat$_DFFE_PN0P_/RESET_B``
-   * - func
-     - fast
-     - clk_d4
-     - clk_smp
-     - removal
-     - 1.148
-     - ``u_config_parser.config_beat$_DFFE_PN0P_/RESET_B``
-   * - func
-     - fast
-     - clk_smp
-     - clk_smp
-     - recovery
-     - 6.264
-     - ``u_lane0/u_reset_smp.reset_register_n$_DFF_PN0_/RESET_B``
-   * - func
-     - fast
-     - clk_smp
-     - clk_smp
-     - removal
-     - 0.411
-     - ``u_lane2/u_input_time_stage.slot_data[10]$_DFF_PN0_/RESET_B``
-   * - func
-     - fast
-     - unclocked
-     - clk_d4
-     - max_delay
-     - 8.290
-     - ``u_clocking.u_reset_d4.second_stage$_DFF_PN0_/RESET_B``
-   * - func
-     - fast
-     - unclocked
-     - clk_smp
-     - max_delay
-     - 8.294
-     - ``u_clocking.u_reset_divider.first_stage$_DFF_PN0_/RESET_B``
-   * - func
-     - fast
-     - unclocked
-     - unclocked
-     - max_delay
-     - 8.398
-     - ``u_clocking.u_reset_divider._01_/A1``
-   * - func
-     - fast
-     - unclocked
-     - clk_d2
-     - max_delay
-     - 8.446
-     - ``u_clocking.u_reset_d2.first_stage$_DFF_PN0_/RESET_B``
    * - shift
      - slow
      - unclocked
      - scan_clk
      - max_delay
-     - 0.002
-     - ``u_lane0/u_nco.read_address[4]$_DFF_PN0_/RESET_B``
+     - 0.049
+     - ``u_lane3/u_nco.read_address[7]$_DFF_PN0_/RESET_B``
    * - shift
      - slow
      - unclocked
      - unclocked
      - max_delay
-     - 3.667
-     - ``lane_pin_diode_260/A``
+     - 3.447
+     - ``lane_pin_diode_1037/A``
    * - shift
      - fast
      - unclocked
      - scan_clk
      - max_delay
-     - 5.551
-     - ``u_lane0/u_nco.read_address[4]$_DFF_PN0_/RESET_B``
+     - 5.543
+     - ``u_lane3/u_nco.read_address[7]$_DFF_PN0_/RESET_B``
    * - shift
      - fast
      - unclocked
      - unclocked
      - max_delay
-     - 6.880
-     - ``lane_pin_diode_260/A``
+     - 6.790
+     - ``lane_pin_diode_1037/A``
 
 Exceptions
 ----------
