@@ -58,7 +58,7 @@ layouts (own_checks_3.txt).
 Own checks on the same layouts (own_checks_3.txt): insertion delay at slow 4.93 to 5.13 ns
 (clk_smp), 5.00 to 5.21 ns (clk_d2), 4.90 to 5.10 ns (clk_d4) and 4.97 to 5.27 ns (scan_clk); skew
 at most 0.21 ns within a domain and 0.20 ns between domains; every clock pair of the flat timing met
-at both corners, the lanes' serializer capture at +0.146 ns of hold at fast; the four-state reset
+at both corners, the lanes' serializer capture at +0.087 ns of hold at fast (worst lane); the four-state reset
 simulation on the RTL and the netlists; the scan shift through all ten chains. The crossing report
 is crossing_report.rst.
 
