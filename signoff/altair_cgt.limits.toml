@@ -86,3 +86,13 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 544
+
+# largest carrier phase step at a live retune, in accumulator LSBs, from the retune run's FIGURE phase_step_lsb
+[[goal]]
+figure = "bench_phase_step_lsb"
+max = 1
+
+# outline frozen with the RTL: 4103.04 x 1712.34 um (2.4:1), derived for 50% at the top and 53% in the lanes
+[[goal]]
+figure = "die_area_um2"
+max = 7026000

@@ -39,3 +39,8 @@ uncertainty_ns = [0.05, 0.25]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.25]
+
+# lane outline frozen with the RTL: 983.52 x 1375.92 um, derived for 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1353300
