@@ -10,7 +10,11 @@ import sys
 
 MODES = ["func", "shift"]
 CORNERS = ["slow", "fast"]
-COLUMNS = ["mode", "corner", "stage", "section", "launch", "capture", "check", "slack_ns", "startpoint", "endpoint"]
+COLUMNS = ["mode", "corner", "stage", "section", "launch", "capture", "check", "slack_ns", "startpoint", "endpoint", "relation_ns"]
+
+# Crossings among the functional clocks are timed at one clk_smp period at most
+FUNCTIONAL_CLOCKS = {"clk_smp", "clk_d2", "clk_d4"}
+CROSSING_RELATION_NS = 8.695
 CHECKS = {"setup", "hold", "recovery", "removal", "max_delay", "min_delay"}
 
 # SDC commands that take paths out of timing or bend it, and clocks made on inner pins
@@ -45,10 +49,24 @@ def read_table(path, mode, corner):
                 row["slack"] = float(row["slack_ns"])
             except ValueError:
                 raise CannotRun(f"{path}:{number}: slack '{row['slack_ns']}' is no number")
+            row["relation"] = None
+            if row["relation_ns"]:
+                try:
+                    row["relation"] = float(row["relation_ns"])
+                except ValueError:
+                    raise CannotRun(f"{path}:{number}: relation '{row['relation_ns']}' is no number")
+            if crossing_row(row) and row["relation"] is None:
+                raise CannotRun(f"{path}:{number}: no relation for {row['launch']} to {row['capture']} {row['check']}")
             rows.append(row)
     if not rows:
         raise CannotRun(f"{path}: no rows")
     return rows
+
+
+def crossing_row(row):
+    """A setup or max_delay row of data between two different functional clocks."""
+    return (row["section"] == "pair" and row["check"] in ("setup", "max_delay") and row["launch"] != row["capture"]
+            and row["launch"] in FUNCTIONAL_CLOCKS and row["capture"] in FUNCTIONAL_CLOCKS)
 
 
 def sdc_commands(path):
@@ -201,7 +219,10 @@ def main():
     # Clock pairs, a matrix per mode and corner
     lines += ["Clock pairs", "-----------", ""]
     lines.append("Each cell holds the worst setup and hold slack of the paths launched by the row's clock and captured "
-                 "by the column's, port delays included. An empty cell has no path.")
+                 "by the column's, port delays included. An empty cell has no path. Between two functional clocks "
+                 "the cell also gives the longest time from launching to capturing edge over the pair's paths "
+                 f"(timed at), which must be one clk_smp period ({CROSSING_RELATION_NS} ns) or less. A setup check "
+                 "bounded by a max_delay shows as max_delay.")
     lines.append("")
     for mode in MODES:
         for corner in CORNERS:
@@ -214,7 +235,11 @@ def main():
                 cells = [launch]
                 for capture in captures:
                     found = {row["check"]: row["slack"] for row in pairs if row["launch"] == launch and row["capture"] == capture}
-                    parts = [f"{check} {slack_cell(found[check])}" for check in ("setup", "hold") if check in found]
+                    relations = [row["relation"] for row in pairs if row["launch"] == launch and row["capture"] == capture
+                                 and crossing_row(row)]
+                    parts = [f"{check} {slack_cell(found[check])}" for check in ("setup", "max_delay", "hold") if check in found]
+                    if relations:
+                        parts.append(f"timed at {max(relations):.3f}")
                     cells.append(", ".join(parts))
                 matrix.append(cells)
             lines += list_table(["launch / capture"] + captures, matrix)
@@ -259,6 +284,13 @@ def main():
             verdict(f"slack {mode} {corner}", not negative,
                     f"{len(negative)} of {len(tables[(mode, corner)])} rows negative, worst {worst['slack']:.3f} ns "
                     f"({worst['check']} {worst['launch']} to {worst['capture']})")
+    for mode in MODES:
+        for corner in CORNERS:
+            crossings = [row for row in tables[(mode, corner)] if crossing_row(row)]
+            long = [row for row in crossings if row["relation"] > CROSSING_RELATION_NS + 0.0005]
+            verdict(f"crossing relation {mode} {corner}", not long,
+                    f"{len(crossings)} pairs of functional clocks, {len(long)} timed above {CROSSING_RELATION_NS} ns "
+                    + ", ".join(f"{row['launch']} to {row['capture']} at {row['relation']:.3f}" for row in long))
     verdict("exception reasons", not missing and bool(exceptions),
             f"{len(exceptions)} exceptions, {len(missing)} without a reason {missing[:3]}")
     if failures:

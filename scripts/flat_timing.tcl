@@ -36,6 +36,55 @@ proc check_kind {path_end} {
   cannot_run "flat timing" "path end of unknown kind '$role' at [get_full_name [$path_end pin]]"
 }
 
+# Time from the launching to the capturing clock edge of a setup or max_delay path end, in ns, as the
+# timer reports it: the bound of a max_delay, else the two clock edges' times
+sta::set_report_path_digits 3
+sta::set_report_path_format full
+proc setup_relation {path_end} {
+  sta::redirect_string_begin
+  sta::report_path_end $path_end
+  set text [sta::redirect_string_end]
+  set edges {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+max_delay\s*$} $line match bound]} {
+      return [format %.3f $bound]
+    }
+    if {[regexp {^\s*[-0-9.]+\s+([-0-9.]+)\s+clock \S+ \((rise|fall) edge\)\s*$} $line match time]} {
+      lappend edges $time
+    }
+  }
+  if {[llength $edges] != 2} {
+    cannot_run "flat timing" "no clock edges in the report of the path to [get_full_name [$path_end pin]]"
+  }
+  return [format %.3f [expr {[lindex $edges 1] - [lindex $edges 0]}]]
+}
+
+# Longest relation over the setup and max_delay path ends of a pair of clocks, one report for each
+# kind of launching and capturing edge and each kind of check
+proc longest_relation {launch capture} {
+  set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay max \
+    -group_path_count 100000 -endpoint_path_count 1]
+  set seen {}
+  set longest ""
+  foreach path_end $ends {
+    if {![$path_end is_check] && ![$path_end is_path_delay]} {
+      continue
+    }
+    set launch_edge [lindex [[[$path_end path] start_path] tag] 4]
+    set capture_edge [[$path_end target_clk_edge] transition]
+    set key "$launch_edge $capture_edge [$path_end is_path_delay] [$path_end check_role]"
+    if {[dict exists $seen $key]} {
+      continue
+    }
+    dict set seen $key 1
+    set relation [setup_relation $path_end]
+    if {$longest eq "" || $relation > $longest} {
+      set longest $relation
+    }
+  }
+  return $longest
+}
+
 # Worst slack of each kind among path ends, as {kind {slack start end launch capture}}
 proc worst_of {path_ends} {
   set worst {}
@@ -52,7 +101,7 @@ proc worst_of {path_ends} {
 }
 
 set rows {}
-proc add_rows {section label worst} {
+proc add_rows {section label worst {relation ""}} {
   global rows
   dict for {kind entry} $worst {
     lassign $entry slack start end launch capture
@@ -60,7 +109,8 @@ proc add_rows {section label worst} {
       set launch [lindex $label 0]
       set capture [lindex $label 1]
     }
-    lappend rows [list $section $launch $capture $kind $slack $start $end]
+    set row_relation [expr {$kind in {setup max_delay} ? $relation : ""}]
+    lappend rows [list $section $launch $capture $kind $slack $start $end $row_relation]
   }
 }
 
@@ -114,27 +164,34 @@ foreach side {max min} {
   }
 }
 
-# Resets apart from data: recovery and removal, and the reset pin's bound
+# Resets apart from data: recovery and removal, and the reset pin's bound, which starts on no clock.
+# Data between two functional clocks carries the longest relation that times it.
+set functional_clocks {clk_smp clk_d2 clk_d4}
 dict for {key worst} $pairs {
   set data {}
   set resets {}
   dict for {kind entry} $worst {
-    if {$kind in {recovery removal max_delay min_delay}} {
+    if {$kind in {recovery removal} || ($kind in {max_delay min_delay} && [lindex $key 0] eq "unclocked")} {
       dict set resets $kind $entry
     } else {
       dict set data $kind $entry
     }
   }
-  add_rows pair $key $data
+  lassign $key launch capture
+  set relation ""
+  if {$launch ne $capture && $launch in $functional_clocks && $capture in $functional_clocks && [dict size $data] > 0} {
+    set relation [longest_relation $launch $capture]
+  }
+  add_rows pair $key $data $relation
   add_rows reset $key $resets
 }
 
 # Table for the crossing report, and a verdict on every slack
 set table [open $table_file w]
-puts $table "mode\tcorner\tstage\tsection\tlaunch\tcapture\tcheck\tslack_ns\tstartpoint\tendpoint"
+puts $table "mode\tcorner\tstage\tsection\tlaunch\tcapture\tcheck\tslack_ns\tstartpoint\tendpoint\trelation_ns"
 foreach row $rows {
-  lassign $row section launch capture kind slack start end
-  puts $table [join [list $mode $corner $stage $section $launch $capture $kind [nanoseconds $slack] $start $end] "\t"]
+  lassign $row section launch capture kind slack start end relation
+  puts $table [join [list $mode $corner $stage $section $launch $capture $kind [nanoseconds $slack] $start $end $relation] "\t"]
   verdict "$section $launch to $capture $kind $mode $corner" [expr {$slack >= 0}] "[nanoseconds $slack] ns, $start to $end"
 }
 close $table

@@ -114,11 +114,15 @@ case $check in
     damage reset_reason_removed.sed constraints/altair_cgt.func.sdc "$work/altair_cgt.func.sdc"
     run no_reason python3 scripts/crossing_report.py --tables "$work/flat_timing" \
       --sdc "$work/altair_cgt.func.sdc" constraints/altair_cgt.shift.sdc --output "$work/no_reason.rst"
-    expect_failure no_reason "^FAIL exception reasons:.*altair_cgt.func.sdc:5[0-9]"
+    expect_failure no_reason "^FAIL exception reasons:.*altair_cgt.func.sdc:6[0-9]"
     mkdir -p "$work/three_tables"
     cp "$work"/flat_timing/func.*.tsv "$work"/flat_timing/shift.slow.tsv "$work/three_tables"
     run missing python3 scripts/crossing_report.py --tables "$work/three_tables" --sdc $sdc_files --output "$work/missing.rst"
     expect_failure missing "^FAIL crossing report: cannot run, .*shift.fast.tsv missing"
+    damage divided_bound_removed.sed constraints/altair_cgt.func.sdc "$work/divided_bound_removed.sdc"
+    run flat_unbounded MODE=func CORNER=slow SDC_FILE=$work/divided_bound_removed.sdc $sta_run scripts/flat_timing.tcl
+    run unbounded python3 scripts/crossing_report.py --tables "$work/flat_timing" --sdc $sdc_files --output "$work/unbounded.rst"
+    expect_failure unbounded "^FAIL crossing relation func slow:.*clk_d2 to clk_d4 at 17.390"
     ;;
 
   *)
