@@ -42,6 +42,7 @@ set_output_delay {*}$scan -min 0.0 $functional_outputs
 # Resets in shift
 # In test mode the top bypasses its reset synchronizers, so rst_n reaches the lane's reset ports
 # straight from its pin, asynchronously. It must reach every clear within one clk_smp period, and has
-# no hold check because it is held high throughout a shift.
-set_max_delay 8.695 -ignore_clock_latency -from $resets
+# no hold check because it is held high throughout a shift. Of that period the lane takes 4.0 ns from
+# its reset ports, and the top keeps 4.695 ns from rst_n to them.
+set_max_delay 4.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
