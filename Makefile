@@ -82,9 +82,15 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 synth-lane: $(BUILD)/cgt_lane/synth/netlist.v
 synth-top: $(BUILD)/altair_cgt/synth/netlist.v
 
-# Lane abstract for the top, from the lane's routed database (final.odb, written with final.def)
-ABSTRACT := $(addprefix $(BUILD)/cgt_lane/abstract/,cgt_lane.lef cgt_lane_slow.lib cgt_lane_typ.lib cgt_lane_fast.lib)
-$(BUILD)/cgt_lane/stamps/abstract.sha256: $(BUILD)/cgt_lane/final.def $(SDC_cgt_lane) flow/abstract.tcl $(FLOW_SHARED) FORCE
+# Lane abstract for the top: the LEF and a timing model for each mode and corner, from the lane's
+# routed database and each corner's parasitics. The finish stage writes those with final.def.
+finish_outputs = $(addprefix $(BUILD)/$(1)/,final.odb final.v final_slow.spef final_typ.spef final_fast.spef)
+$(foreach level,$(LEVELS),$(eval $(call finish_outputs,$(level)): $(BUILD)/$(level)/final.def ;))
+
+ABSTRACT := $(addprefix $(BUILD)/cgt_lane/abstract/,cgt_lane.lef \
+  $(foreach corner,slow typ fast,cgt_lane_$(corner).lib cgt_lane_shift_$(corner).lib))
+$(BUILD)/cgt_lane/stamps/abstract.sha256: $(call finish_outputs,cgt_lane) constraints/cgt_lane.func.sdc \
+  constraints/cgt_lane.shift.sdc flow/abstract.tcl $(FLOW_SHARED) FORCE
 	$(call content_stamp,$(TOOL_VERSIONS) $(PNR))
 
 $(ABSTRACT) &: $(BUILD)/cgt_lane/stamps/abstract.sha256
@@ -135,10 +141,11 @@ $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 # and builds neither (route both levels and the lane's abstract first). The top's LEF and timing
 # models are written as the lane's are, each corner in a session of its own.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_SPEF := $(foreach level,$(LEVELS),$(wildcard $(BUILD)/$(level)/final*.spef))
-HANDOFF_INPUTS := $(sort $(addprefix $(BUILD)/altair_cgt/,final.odb final.def final.v final.spef final.gds) \
-  $(BUILD)/cgt_lane/final.v $(BUILD)/cgt_lane/final.spef $(ABSTRACT) $(HANDOFF_SPEF))
-HANDOFF_ABSTRACT := $(addprefix $(HANDOFF)/,altair_cgt.lef altair_cgt_slow.lib altair_cgt_typ.lib altair_cgt_fast.lib)
+HANDOFF_SPEF := $(foreach level,$(LEVELS),$(wildcard $(BUILD)/$(level)/final_*.spef))
+HANDOFF_INPUTS := $(sort $(addprefix $(BUILD)/altair_cgt/,final.odb final.def final.v final.gds) $(BUILD)/cgt_lane/final.v \
+  $(foreach level,$(LEVELS),$(foreach corner,slow typ fast,$(BUILD)/$(level)/final_$(corner).spef)) $(ABSTRACT) $(HANDOFF_SPEF))
+HANDOFF_ABSTRACT := $(addprefix $(HANDOFF)/,altair_cgt.lef \
+  $(foreach corner,slow typ fast,altair_cgt_$(corner).lib altair_cgt_shift_$(corner).lib))
 
 # Copies: hand-off name, source
 HANDOFF_COPIES := altair_cgt.gds:$(BUILD)/altair_cgt/final.gds altair_cgt.v:$(BUILD)/altair_cgt/final.v \
@@ -156,7 +163,8 @@ $(HANDOFF)/stamps/inputs.sha256: FORCE
 	@sha256sum $(HANDOFF_INPUTS) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "hand-off: inputs changed"; fi
 
-$(HANDOFF_ABSTRACT) &: $(HANDOFF)/stamps/inputs.sha256 flow/abstract.tcl flow/settings.tcl $(SDC_altair_cgt)
+$(HANDOFF_ABSTRACT) &: $(HANDOFF)/stamps/inputs.sha256 flow/abstract.tcl flow/settings.tcl $(SDC_altair_cgt) \
+  constraints/altair_cgt.shift.sdc
 	$(call run_views,altair_cgt,flow/abstract.tcl,$(HANDOFF)/abstract)
 	@cp $(addprefix $(HANDOFF)/abstract/,$(notdir $(HANDOFF_ABSTRACT))) $(HANDOFF)/
 

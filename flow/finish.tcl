@@ -26,11 +26,35 @@ write_db $build_dir/final.odb
 write_verilog $build_dir/final.v
 write_def $build_dir/final.def
 
-# Timing on extracted wires at both corners
+# Parasitics at each corner
+# The extraction holds one nominal set, and the router has no adjust_rc. Each corner's file is that
+# set with its capacitance unit scaled as the sign-off scales it (1.12 at slow, 0.88 at fast).
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/final.spef
+file delete $build_dir/final.spef
+write_spef $build_dir/final_typ.spef
+foreach {spef_corner factor} {slow 1.12 fast 0.88} {
+  set source [open $build_dir/final_typ.spef]
+  set target [open $build_dir/final_$spef_corner.spef w]
+  set scaled 0
+  while {!$scaled && [gets $source line] >= 0} {
+    if {[regexp {^\*C_UNIT ([0-9.]+) (\w+)$} $line match value unit]} {
+      set line "*C_UNIT [expr {$value * $factor}] $unit"
+      set scaled 1
+    }
+    puts $target $line
+  }
+  fcopy $source $target
+  close $source
+  close $target
+  if {!$scaled} {
+    error "no C_UNIT line in $build_dir/final_typ.spef"
+  }
+}
+
+# Timing on extracted wires, each scene with its corner's set
 foreach scene [sta::scenes] {
-  read_spef -corner [$scene name] $build_dir/final.spef
+  set scene_corner [lindex [split [$scene name] _] end]
+  read_spef -corner [$scene name] $build_dir/final_$scene_corner.spef
 }
 report_clock_figures func
 report_stage_timing
