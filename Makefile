@@ -137,47 +137,89 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
 # Hand-off views for the chip
-# Taken from the routed levels as they stand: make handoff reads build/altair_cgt and build/cgt_lane
-# and builds neither (route both levels and the lane's abstract first). The top's LEF and timing
-# models are written as the lane's are, each corner in a session of its own.
+# make handoff routes both levels and the lane's abstract first where their inputs changed, and makes
+# each view again when the content of what it is made from changes. The top's LEF and timing models
+# are written as the lane's are. Parasitics are extracted as the sign-off extracts them, and the
+# constraints are the repository's, read on the routed top and written back by the timer with every
+# figure resolved, one file for each mode and corner. HANDOFF_SDC_DIR and HANDOFF_LANE_MODELS point
+# a trial at other constraints and at the lane models that a sign-off run read.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_SPEF := $(foreach level,$(LEVELS),$(wildcard $(BUILD)/$(level)/final_*.spef))
-HANDOFF_INPUTS := $(sort $(addprefix $(BUILD)/altair_cgt/,final.odb final.def final.v final.gds) $(BUILD)/cgt_lane/final.v \
-  $(foreach level,$(LEVELS),$(foreach corner,slow typ fast,$(BUILD)/$(level)/final_$(corner).spef)) $(ABSTRACT) $(HANDOFF_SPEF))
-HANDOFF_ABSTRACT := $(addprefix $(HANDOFF)/,altair_cgt.lef \
-  $(foreach corner,slow typ fast,altair_cgt_$(corner).lib altair_cgt_shift_$(corner).lib))
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_SDC_DIR ?= constraints
+HANDOFF_LANE_MODELS ?= $(BUILD)/cgt_lane/abstract
+HANDOFF_TOOLS = $(shell openroad -version 2>&1 | head -n 1) $(shell sta -version 2>&1 | head -n 1)
+handoff_log = $(HANDOFF)/logs/$(1).log
+handoff_run = $(2) > $(call handoff_log,$(1)) 2>&1 || { tail -n 20 $(call handoff_log,$(1)); echo "hand-off $(1) failed"; exit 1; }
 
-# Copies: hand-off name, source
+HANDOFF_ABSTRACT := $(addprefix $(HANDOFF)/,altair_cgt.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),altair_cgt_$(corner).lib altair_cgt_shift_$(corner).lib))
+HANDOFF_SPEF := $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef))
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/altair_cgt.$(mode).$(corner).sdc))
 HANDOFF_COPIES := altair_cgt.gds:$(BUILD)/altair_cgt/final.gds altair_cgt.v:$(BUILD)/altair_cgt/final.v \
-  cgt_lane.v:$(BUILD)/cgt_lane/final.v altair_cgt.func.sdc:constraints/altair_cgt.func.sdc \
-  altair_cgt.shift.sdc:constraints/altair_cgt.shift.sdc \
-  $(foreach spef,$(HANDOFF_SPEF),$(patsubst final%,$(notdir $(patsubst %/,%,$(dir $(spef))))%,$(notdir $(spef))):$(spef))
-HANDOFF_VIEWS := $(HANDOFF_ABSTRACT) $(foreach copy,$(HANDOFF_COPIES),$(HANDOFF)/$(word 1,$(subst :, ,$(copy)))) \
+  cgt_lane.v:$(BUILD)/cgt_lane/final.v
+HANDOFF_VIEWS := $(HANDOFF_ABSTRACT) $(HANDOFF_SPEF) $(HANDOFF_SDC) \
+  $(foreach copy,$(HANDOFF_COPIES),$(HANDOFF)/$(word 1,$(subst :, ,$(copy)))) \
   $(HANDOFF)/pin_order.txt
 
-$(HANDOFF)/stamps/inputs.sha256: FORCE
-	@mkdir -p $(@D)
-	@for file in $(HANDOFF_INPUTS); do \
-	  [ -s $$file ] || { echo "hand-off: $$file missing; route both levels and the lane's abstract first"; exit 1; }; \
-	done
-	@sha256sum $(HANDOFF_INPUTS) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "hand-off: inputs changed"; fi
+# Top's LEF and timing models
+$(HANDOFF)/stamps/abstract.sha256: $(call finish_outputs,altair_cgt) $(ABSTRACT) constraints/altair_cgt.func.sdc \
+  constraints/altair_cgt.shift.sdc flow/abstract.tcl $(FLOW_SHARED) FORCE
+	$(call content_stamp,$(TOOL_VERSIONS) $(PNR))
 
-$(HANDOFF_ABSTRACT) &: $(HANDOFF)/stamps/inputs.sha256 flow/abstract.tcl flow/settings.tcl $(SDC_altair_cgt) \
-  constraints/altair_cgt.shift.sdc
+$(HANDOFF_ABSTRACT) &: $(HANDOFF)/stamps/abstract.sha256
 	$(call run_views,altair_cgt,flow/abstract.tcl,$(HANDOFF)/abstract)
 	@cp $(addprefix $(HANDOFF)/abstract/,$(notdir $(HANDOFF_ABSTRACT))) $(HANDOFF)/
 
+# Parasitics of each level at each corner
+HANDOFF_LANE_LEF_altair_cgt := $(BUILD)/cgt_lane/abstract/cgt_lane.lef
+define handoff_parasitics_rules
+$(HANDOFF)/stamps/parasitics.$(1).sha256: $(BUILD)/$(1)/final.def $(HANDOFF_LANE_LEF_$(1)) scripts/handoff_parasitics.tcl FORCE
+	$$(call content_stamp,$$(HANDOFF_TOOLS))
+
+$(filter $(HANDOFF)/$(1)_%,$(HANDOFF_SPEF)) &: $(HANDOFF)/stamps/parasitics.$(1).sha256
+	@mkdir -p $(HANDOFF)/logs
+	@echo "hand-off parasitics of $(1): $$(call handoff_log,parasitics.$(1))"
+	@$$(call handoff_run,parasitics.$(1),LEVEL=$(1) DEF=$(BUILD)/$(1)/final.def OUTPUT_DIR=$(HANDOFF) \
+	  $(if $(HANDOFF_LANE_LEF_$(1)),LANE_LEF=$(HANDOFF_LANE_LEF_$(1))) $$(CHECK_OPENROAD) scripts/handoff_parasitics.tcl)
+	@tail -n 1 $$(call handoff_log,parasitics.$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_parasitics_rules,$(level))))
+
+# Constraints of each mode at each corner, written back by the timer on the routed top
+define handoff_constraints_rules
+$(HANDOFF)/stamps/constraints.$(1).$(2).sha256: $(BUILD)/altair_cgt/final.def $(HANDOFF)/altair_cgt_$(2).spef \
+  $(HANDOFF_SDC_DIR)/altair_cgt.$(1).sdc $(SIGNOFF_SDC_DIR)/sdc.tcl $(HANDOFF_LANE_MODELS)/cgt_lane_$(2).lib \
+  $(BUILD)/cgt_lane/abstract/cgt_lane.lef scripts/handoff_constraints.tcl FORCE
+	$$(call content_stamp,$$(HANDOFF_TOOLS))
+
+$(HANDOFF)/altair_cgt.$(1).$(2).sdc: $(HANDOFF)/stamps/constraints.$(1).$(2).sha256
+	@mkdir -p $(HANDOFF)/logs
+	@$$(call handoff_run,constraints.$(1).$(2),MODE=$(1) CORNER=$(2) SDC=$(HANDOFF_SDC_DIR)/altair_cgt.$(1).sdc OUTPUT=$$@ \
+	  DEF=$(BUILD)/altair_cgt/final.def SPEF=$(HANDOFF)/altair_cgt_$(2).spef LANE_LIB=$(HANDOFF_LANE_MODELS)/cgt_lane_$(2).lib \
+	  LANE_LEF=$(BUILD)/cgt_lane/abstract/cgt_lane.lef $$(CHECK_OPENROAD) scripts/handoff_constraints.tcl)
+	@tail -n 1 $$(call handoff_log,constraints.$(1).$(2))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_constraints_rules,$(mode),$(corner)))))
+
+# Copies
+$(HANDOFF)/stamps/copies.sha256: $(foreach copy,$(HANDOFF_COPIES),$(word 2,$(subst :, ,$(copy)))) FORCE
+	$(call content_stamp,)
+
 define handoff_copy
-$(HANDOFF)/$(1): $(filter-out $(BUILD)/%,$(2)) $(HANDOFF)/stamps/inputs.sha256
+$(HANDOFF)/$(1): $(HANDOFF)/stamps/copies.sha256
 	@cp $(2) $$@
 endef
 $(foreach copy,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(word 1,$(subst :, ,$(copy))),$(word 2,$(subst :, ,$(copy))))))
 
-$(HANDOFF)/pin_order.txt: $(HANDOFF)/stamps/inputs.sha256 scripts/pin_order.py
+# Pin order
+$(HANDOFF)/stamps/pin_order.sha256: $(BUILD)/altair_cgt/final.def scripts/pin_order.py FORCE
+	$(call content_stamp,)
+
+$(HANDOFF)/pin_order.txt: $(HANDOFF)/stamps/pin_order.sha256
 	@python3 scripts/pin_order.py --def $(BUILD)/altair_cgt/final.def --output $@
 
-handoff: $(HANDOFF_VIEWS)
+handoff: route-lane route-top abstract-lane $(HANDOFF_VIEWS)
 	@echo "hand-off views in $(HANDOFF):"
 	@cd $(HANDOFF) && ls -l $(notdir $(HANDOFF_VIEWS))
 
