@@ -160,7 +160,7 @@ HANDOFF_COPIES := altair_cgt.gds:$(BUILD)/altair_cgt/final.gds altair_cgt.v:$(BU
   cgt_lane.v:$(BUILD)/cgt_lane/final.v
 HANDOFF_VIEWS := $(HANDOFF_ABSTRACT) $(HANDOFF_SPEF) $(HANDOFF_SDC) \
   $(foreach copy,$(HANDOFF_COPIES),$(HANDOFF)/$(word 1,$(subst :, ,$(copy)))) \
-  $(HANDOFF)/pin_order.txt
+  $(addprefix $(HANDOFF)/,pin_order.txt forwarded_clocks.txt)
 
 # Top's LEF and timing models
 $(HANDOFF)/stamps/abstract.sha256: $(call finish_outputs,altair_cgt) $(ABSTRACT) constraints/altair_cgt.func.sdc \
@@ -218,6 +218,18 @@ $(HANDOFF)/stamps/pin_order.sha256: $(BUILD)/altair_cgt/final.def scripts/pin_or
 
 $(HANDOFF)/pin_order.txt: $(HANDOFF)/stamps/pin_order.sha256
 	@python3 scripts/pin_order.py --def $(BUILD)/altair_cgt/final.def --output $@
+
+# Latency of the forwarded clocks and the registers' clocks in each mode at each corner
+HANDOFF_CLOCK_INPUTS := $(HANDOFF)/altair_cgt.v $(filter $(HANDOFF)/altair_cgt_%,$(HANDOFF_SPEF)) $(HANDOFF_SDC) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_MODELS)/cgt_lane_$(corner).lib)
+$(HANDOFF)/stamps/forwarded_clocks.sha256: $(HANDOFF_CLOCK_INPUTS) scripts/forwarded_clocks.tcl FORCE
+	$(call content_stamp,$(HANDOFF_TOOLS))
+
+$(HANDOFF)/forwarded_clocks.txt: $(HANDOFF)/stamps/forwarded_clocks.sha256
+	@mkdir -p $(HANDOFF)/logs
+	@$(call handoff_run,forwarded_clocks,HANDOFF_DIR=$(HANDOFF) LANE_MODELS=$(HANDOFF_LANE_MODELS) OUTPUT=$@ \
+	  $(CHECK_STA) scripts/forwarded_clocks.tcl)
+	@grep -v "^#" $@
 
 handoff: route-lane route-top abstract-lane $(HANDOFF_VIEWS)
 	@echo "hand-off views in $(HANDOFF):"
