@@ -160,7 +160,7 @@ HANDOFF_COPIES := altair_cgt.gds:$(BUILD)/altair_cgt/final.gds altair_cgt.v:$(BU
   cgt_lane.v:$(BUILD)/cgt_lane/final.v
 HANDOFF_VIEWS := $(HANDOFF_ABSTRACT) $(HANDOFF_SPEF) $(HANDOFF_SDC) \
   $(foreach copy,$(HANDOFF_COPIES),$(HANDOFF)/$(word 1,$(subst :, ,$(copy)))) \
-  $(addprefix $(HANDOFF)/,pin_order.txt forwarded_clocks.txt)
+  $(addprefix $(HANDOFF)/,pin_order.txt lef_check.txt forwarded_clocks.txt)
 
 # Top's LEF and timing models
 $(HANDOFF)/stamps/abstract.sha256: $(call finish_outputs,altair_cgt) $(ABSTRACT) constraints/altair_cgt.func.sdc \
@@ -212,12 +212,22 @@ $(HANDOFF)/$(1): $(HANDOFF)/stamps/copies.sha256
 endef
 $(foreach copy,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(word 1,$(subst :, ,$(copy))),$(word 2,$(subst :, ,$(copy))))))
 
-# Pin order
+# Pin order against the specification, and the LEF against the routed DEF and that order
 $(HANDOFF)/stamps/pin_order.sha256: $(BUILD)/altair_cgt/final.def scripts/pin_order.py FORCE
 	$(call content_stamp,)
 
 $(HANDOFF)/pin_order.txt: $(HANDOFF)/stamps/pin_order.sha256
 	@python3 scripts/pin_order.py --def $(BUILD)/altair_cgt/final.def --output $@
+
+$(HANDOFF)/stamps/lef_check.sha256: $(HANDOFF)/altair_cgt.lef $(BUILD)/altair_cgt/final.def $(HANDOFF)/pin_order.txt \
+  scripts/check_handoff_lef.py FORCE
+	$(call content_stamp,)
+
+$(HANDOFF)/lef_check.txt: $(HANDOFF)/stamps/lef_check.sha256
+	@mkdir -p $(HANDOFF)/logs
+	@$(call handoff_run,lef_check,python3 scripts/check_handoff_lef.py --lef $(HANDOFF)/altair_cgt.lef \
+	  --def $(BUILD)/altair_cgt/final.def --pin-order $(HANDOFF)/pin_order.txt --output $@)
+	@grep -h "^PASS\|^FAIL" $(call handoff_log,lef_check)
 
 # Latency of the forwarded clocks and the registers' clocks in each mode at each corner
 HANDOFF_CLOCK_INPUTS := $(HANDOFF)/altair_cgt.v $(filter $(HANDOFF)/altair_cgt_%,$(HANDOFF_SPEF)) $(HANDOFF_SDC) \
@@ -231,9 +241,35 @@ $(HANDOFF)/forwarded_clocks.txt: $(HANDOFF)/stamps/forwarded_clocks.sha256
 	  $(CHECK_STA) scripts/forwarded_clocks.tcl)
 	@grep -v "^#" $@
 
+.PHONY: handoff-cases pin-order-case lef-check-case
 handoff: route-lane route-top abstract-lane $(HANDOFF_VIEWS)
 	@echo "hand-off views in $(HANDOFF):"
 	@cd $(HANDOFF) && ls -l $(notdir $(HANDOFF_VIEWS))
+
+# Bad inputs: each hand-off check must fail on a damaged copy, with the message that names the damage
+HANDOFF_CASES := $(HANDOFF)/cases
+handoff-cases: pin-order-case lef-check-case
+
+define expect_failure
+	@mkdir -p $(HANDOFF_CASES)
+	@if $(2) > $(HANDOFF_CASES)/$(1).log 2>&1; then cat $(HANDOFF_CASES)/$(1).log; echo "$(1): passed on a bad input"; exit 1; fi
+	@grep -q -e '$(3)' $(HANDOFF_CASES)/$(1).log || { tail -n 20 $(HANDOFF_CASES)/$(1).log; echo "$(1): failed without '$(3)'"; exit 1; }
+	@grep -m 3 -e '$(3)' $(HANDOFF_CASES)/$(1).log
+	@echo "$(1): failed on the bad input, as it must"
+endef
+
+pin-order-case: $(BUILD)/altair_cgt/final.def
+	@mkdir -p $(HANDOFF_CASES)
+	@python3 tests/cases/handoff/swap_pins.py --def $< --output $(HANDOFF_CASES)/swapped_pins.def --pins 'in1_data[7]' 'in1_data[8]'
+	$(call expect_failure,pin-order-case,python3 scripts/pin_order.py --def $(HANDOFF_CASES)/swapped_pins.def \
+	  --output $(HANDOFF_CASES)/pin_order.txt,stands where the specification puts)
+
+lef-check-case: $(HANDOFF)/altair_cgt.lef $(HANDOFF)/pin_order.txt
+	@mkdir -p $(HANDOFF_CASES)
+	@sed -f tests/cases/handoff/lef_pin_on_metal3.sed $(HANDOFF)/altair_cgt.lef > $(HANDOFF_CASES)/pin_on_metal3.lef
+	@! cmp -s $(HANDOFF)/altair_cgt.lef $(HANDOFF_CASES)/pin_on_metal3.lef || { echo "lef-check-case: the damage changed nothing"; exit 1; }
+	$(call expect_failure,lef-check-case,python3 scripts/check_handoff_lef.py --lef $(HANDOFF_CASES)/pin_on_metal3.lef \
+	  --def $(BUILD)/altair_cgt/final.def --pin-order $(HANDOFF)/pin_order.txt --output $(HANDOFF_CASES)/lef_check.txt,FAIL pin shapes)
 
 # Floorplan and scan targets, on the placed layout
 check: $(BUILD)/cgt_lane/4_place.odb

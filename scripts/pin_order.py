@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pin order of a routed level, from its DEF: each south and north pin from the west."""
+"""Pin order of the routed top, from its DEF, against the specified order."""
 
 import argparse
 import re
@@ -20,6 +20,43 @@ ORIENTATIONS = {
 def fail(message):
     print(f"pin order: {message}", file=sys.stderr)
     sys.exit(1)
+
+
+# Order from the west that the Altair-CGT specification (Floorplan, Top) and the interface
+# specification give: beam 0 at the west, each beam's input group and then its output group in the
+# channelizer's bit order, the clock, SYNC and reset group between beams 1 and 2; on the north edge
+# each lane's two chains over that lane, and the scan clock, enables and the top's chains between
+# lanes 1 and 2
+def specified_order():
+    def beam(number):
+        return ([f"in{number}_data[{bit}]" for bit in range(96)] + [f"in{number}_sof", f"in{number}_valid", f"in{number}_type"]
+                + [f"out{number}_data[{bit}]" for bit in range(48)] + [f"out{number}_sof", f"out{number}_valid"])
+
+    def lane(number):
+        return [f"scan_in[{2 * number}]", f"scan_in[{2 * number + 1}]", f"scan_out[{2 * number}]", f"scan_out[{2 * number + 1}]"]
+
+    clock_group = ["clk_smp", "sync", "rst_n", "clk_d2_out", "clk_d4_out"]
+    scan_group = ["scan_clk", "scan_en", "test_mode", "scan_in[8]", "scan_in[9]", "scan_out[8]", "scan_out[9]"]
+    return {
+        "south": beam(0) + beam(1) + clock_group + beam(2) + beam(3),
+        "north": lane(0) + lane(1) + scan_group + lane(2) + lane(3),
+    }
+
+
+# Every difference between the layout's order and the specified one, as lines
+def order_differences(edges):
+    differences = []
+    for edge, expected in specified_order().items():
+        found = [entry[2] for entry in edges[edge]]
+        for name in sorted(set(expected) - set(found)):
+            differences.append(f"{edge}: {name} is not on this edge")
+        for name in sorted(set(found) - set(expected)):
+            differences.append(f"{edge}: {name} does not belong on this edge")
+        if set(found) == set(expected):
+            for index, (want, have) in enumerate(zip(expected, found)):
+                if want != have:
+                    differences.append(f"{edge} {index}: {have} stands where the specification puts {want}")
+    return differences
 
 
 def read_pins(path):
@@ -98,21 +135,30 @@ def main():
         ))
 
     # Order from the west; two pins at one place would be a fault of the layout
+    for edge, entries in edges.items():
+        entries.sort()
+        for index in range(1, len(entries)):
+            if abs(entries[index][0] - entries[index - 1][0]) < 1e-6:
+                fail(f"pins {entries[index - 1][2]} and {entries[index][2]} stand at one x ({entries[index][0]} um) on the {edge} edge")
+
+    differences = order_differences(edges)
+    if differences:
+        for line in differences[:20]:
+            print(f"pin order: {line}", file=sys.stderr)
+        fail(f"{len(differences)} differences from the specified order in {arguments.def_file}")
+
     lines = [
         f"# Pin order of the routed layout {arguments.def_file}, written by scripts/pin_order.py",
         f"# die {(die_right - die_left) / scale:.3f} x {(die_top - die_bottom) / scale:.3f} um; positions are pin centres in um",
         "# edge index pin direction layer x y",
     ]
     for edge, entries in edges.items():
-        entries.sort()
         for index, (x, y, name, direction, layer) in enumerate(entries):
-            if index > 0 and abs(x - entries[index - 1][0]) < 1e-6:
-                fail(f"pins {entries[index - 1][2]} and {name} stand at one x ({x} um) on the {edge} edge")
             lines.append(f"{edge} {index} {name} {direction} {layer} {x:.3f} {y:.3f}")
 
     with open(arguments.output, "w") as file:
         file.write("\n".join(lines) + "\n")
-    print(f"pin order: {len(edges['south'])} south and {len(edges['north'])} north pins in {arguments.output}")
+    print(f"pin order: {len(edges['south'])} south and {len(edges['north'])} north pins in {arguments.output}, in the specified order")
 
 
 if __name__ == "__main__":
