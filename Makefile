@@ -241,14 +241,25 @@ $(HANDOFF)/forwarded_clocks.txt: $(HANDOFF)/stamps/forwarded_clocks.sha256
 	  $(CHECK_STA) scripts/forwarded_clocks.tcl)
 	@grep -v "^#" $@
 
-.PHONY: handoff-cases pin-order-case lef-check-case
+.PHONY: handoff-check handoff-cases pin-order-case lef-check-case handoff-check-case
 handoff: route-lane route-top abstract-lane $(HANDOFF_VIEWS)
 	@echo "hand-off views in $(HANDOFF):"
 	@cd $(HANDOFF) && ls -l $(notdir $(HANDOFF_VIEWS))
 
+# Hand-off constraints read as a chip would read them, each mode and corner in a fresh session: the
+# top with its lanes by the models that the sign-off read, whose worst slacks must be the sign-off
+# run's within 5 ps, and both levels flat. The sign-off run must be of the same layout, lane models
+# and constraints; HANDOFF_SIGNOFF_REPORT names another run.
+HANDOFF_SIGNOFF_REPORT ?= $(BUILD)/signoff/altair_cgt/report.json
+HANDOFF_CHECK = python3 scripts/handoff_check.py --sta "$(CHECK_STA)" --handoff $(HANDOFF) \
+  --lane-models $(HANDOFF_LANE_MODELS) --def $(BUILD)/altair_cgt/final.def --report $(HANDOFF_SIGNOFF_REPORT)
+
+handoff-check: $(HANDOFF_VIEWS)
+	@$(HANDOFF_CHECK) --logs $(HANDOFF)/logs/check --output $(HANDOFF)/handoff_check.txt
+
 # Bad inputs: each hand-off check must fail on a damaged copy, with the message that names the damage
 HANDOFF_CASES := $(HANDOFF)/cases
-handoff-cases: pin-order-case lef-check-case
+handoff-cases: pin-order-case lef-check-case handoff-check-case
 
 define expect_failure
 	@mkdir -p $(HANDOFF_CASES)
@@ -270,6 +281,13 @@ lef-check-case: $(HANDOFF)/altair_cgt.lef $(HANDOFF)/pin_order.txt
 	@! cmp -s $(HANDOFF)/altair_cgt.lef $(HANDOFF_CASES)/pin_on_metal3.lef || { echo "lef-check-case: the damage changed nothing"; exit 1; }
 	$(call expect_failure,lef-check-case,python3 scripts/check_handoff_lef.py --lef $(HANDOFF_CASES)/pin_on_metal3.lef \
 	  --def $(BUILD)/altair_cgt/final.def --pin-order $(HANDOFF)/pin_order.txt --output $(HANDOFF_CASES)/lef_check.txt,FAIL pin shapes)
+
+handoff-check-case: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_CASES)
+	@sed -f tests/cases/handoff/port_renamed.sed $(HANDOFF)/altair_cgt.func.slow.sdc > $(HANDOFF_CASES)/port_renamed.sdc
+	@! cmp -s $(HANDOFF)/altair_cgt.func.slow.sdc $(HANDOFF_CASES)/port_renamed.sdc || { echo "handoff-check-case: the damage changed nothing"; exit 1; }
+	$(call expect_failure,handoff-check-case,$(HANDOFF_CHECK) --logs $(HANDOFF_CASES)/check --modes func --corners slow \
+	  --views signoff --sdc func.slow=$(HANDOFF_CASES)/port_renamed.sdc,not found)
 
 # Floorplan and scan targets, on the placed layout
 check: $(BUILD)/cgt_lane/4_place.odb
