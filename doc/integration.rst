@@ -10,34 +10,67 @@ behaviour are specified in the Altair-CGT interface specification, and the rules
 Altair-CGT specification. These notes give what the chip needs to place, time, test and feed the
 block.
 
+Every figure below names the run that made it. Where the release run has not been made yet, the
+figure comes from the clean rebuild at 8fcd60e: the hand-off views were written by this version's
+``make handoff`` from that rebuild's routed layouts, with the lane models and constraints that its
+sign-off run read, and ``make handoff-check`` compared them with that sign-off run. Such figures are
+marked *(8fcd60e, to be renewed)* and will be renewed from the release run.
+
 Views
 =====
 
-``make handoff`` writes the views into ``build/handoff/``. It takes them from the routed levels in
-``build/altair_cgt`` and ``build/cgt_lane`` as they stand and rebuilds neither, so both levels and
-the lane's abstract must be routed first (``make route-lane abstract-lane route-top``).
+``make handoff`` writes the views into ``build/handoff/``. It first routes both levels and writes the
+lane's abstract where their inputs changed (the ``route-lane``, ``abstract-lane`` and ``route-top``
+targets), and it writes a view again only when the content of what the view is made from changes.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
+     - corner
+     - mode
    * - ``altair_cgt.gds``
      - the final layout, with the cells', SRAMs' and lanes' layouts merged in
+     -
+     -
    * - ``altair_cgt.lef``
      - the abstract: signal pins, supply pins (the TopMetal2 straps) and an obstruction over the
        whole die on every layer from Metal1 to TopMetal2
+     -
+     -
    * - ``altair_cgt_slow.lib``, ``altair_cgt_typ.lib``, ``altair_cgt_fast.lib``
-     - the timing model at each corner, each written in a session of its own on the routed clock
-       trees and extracted wires, from the functional constraints without their driving cells
+     - the timing model (library ``altair_cgt_<corner>``, cell ``altair_cgt``)
+     - each its own
+     - ``func``
+   * - ``altair_cgt_shift_slow.lib``, ``altair_cgt_shift_typ.lib``, ``altair_cgt_shift_fast.lib``
+     - the timing model (library ``altair_cgt_shift_<corner>``, cell ``altair_cgt``)
+     - each its own
+     - ``shift``
    * - ``altair_cgt.v``, ``cgt_lane.v``
      - the final netlists; the top holds the lanes as ``u_lane0`` to ``u_lane3``
-   * - ``altair_cgt.spef``, ``cgt_lane.spef``
-     - the parasitics of each level as the flow extracts them
-   * - ``altair_cgt.func.sdc``, ``altair_cgt.shift.sdc``
-     - the block's constraints for the two modes
+     -
+     -
+   * - ``altair_cgt_<corner>.spef``, ``cgt_lane_<corner>.spef``
+     - the parasitics of each level
+     - slow, typ, fast
+     -
+   * - ``altair_cgt.<mode>.<corner>.sdc``
+     - stand-alone constraints, every figure resolved
+     - slow, typ, fast
+     - ``func``, ``shift``
    * - ``pin_order.txt``
      - every south and north pin from the west, with its layer and position
+     -
+     -
+   * - ``forwarded_clocks.txt``
+     - latency of the forwarded clocks and of the registers' clocks
+     - slow, typ, fast
+     - ``func``, ``shift``
+   * - ``lef_check.txt``
+     - the record of the abstract's check (see Pin order)
+     -
+     -
 
 The corners are those of the kit's libraries:
 
@@ -47,24 +80,163 @@ The corners are those of the kit's libraries:
    * - corner
      - cells
      - SRAMs
+     - wire capacitance
    * - slow
      - 1.08 V, 125 C
      - 1.08 V, 125 C
+     - 1.12 x nominal
    * - typ
      - 1.20 V, 25 C
      - 1.20 V, 25 C
+     - nominal
    * - fast
      - 1.32 V, -40 C
      - 1.32 V, -55 C
+     - 0.88 x nominal
 
-The flow extracts one set of parasitics for each level with the platform's nominal rules and reads
-it at every corner, and the hand-off carries every SPEF file that the flow writes, renamed after its
-level. For flat timing of the whole block, read ``cgt_lane.spef`` once for each lane instance
-(``read_spef -path u_lane0``, and so on) beside ``altair_cgt.spef``.
+Timing models
+-------------
 
-The constraints take their port delays from the mean clock arrival at the block's registers, which
-they find with the sign-off command's SDC helper (``at_mean_arrival``). A tool that reads them needs
-that helper, or the figures in Clocks below.
+Each model is written in a session of its own, with one corner loaded, on the routed clock trees and
+that corner's extracted wires, from one mode's constraints without their driving cells. At the top,
+the lanes inside are read by their model of the same mode. The functional model knows only
+``clk_smp``. It carries the tree as its clock tree path, relates the beam ports' checks and delays to
+``clk_smp``, and has no arc to ``clk_d2_out`` or ``clk_d4_out``. The model writer was tried without
+the forwarded clocks' definitions and with an output delay on those ports, and wrote no arc either
+way, because the divided clocks start at the divider registers. Their latency is therefore given as a
+table (see Clocks). The shift model has combinational arcs from ``scan_clk`` to both forwarded clock
+ports, since in ``shift`` the test multiplexers pass ``scan_clk`` straight through.
+
+The models are written from the flow's own parasitics, which the router extracts. The router's
+extraction differs net by net from the sign-off's (2.2% more capacitance in all at the top, 4% more
+on the median net), so the models have not been compared with the sign-off's timing.
+
+Parasitics
+----------
+
+The hand-off's parasitics are extracted as the sign-off extracts them: OpenROAD's extractor with the
+platform's rules and the technology's via resistances, one nominal set, whose capacitance is scaled
+to 1.12 at slow and 0.88 at fast, with resistance kept. The flow's own files
+(``final_<corner>.spef`` of each level) serve the flow's timing and the models. Read with the
+hand-off constraints, the router's extraction moved the top's worst slack by up to 14 ps from the
+sign-off's (slow setup 1.152 against 1.162 ns, hold 0.271 against 0.256 ns, 8fcd60e), and OpenROAD's
+extraction gives the sign-off's figures exactly. The totals equal the sign-off's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - slow
+     - typ
+     - fast
+   * - ``altair_cgt``
+     - 344.90 pF
+     - 307.95 pF
+     - 270.99 pF
+   * - ``cgt_lane``, each
+     - 136.56 pF
+     - 121.93 pF
+     - 107.30 pF
+
+*(8fcd60e, to be renewed)*
+
+For flat timing of the whole block, read ``altair_cgt_<corner>.spef`` and then ``cgt_lane_<corner>.spef``
+once for each lane instance (``read_spef -path u_lane0``, and so on).
+
+Constraints
+-----------
+
+The repository's constraints take their port delays from the mean clock arrival at the block's
+registers, which they find with the sign-off command's SDC helper, so they don't stand alone. The
+hand-off constraints are those files read on the routed top, with the lanes by their models as the
+sign-off reads them, and written back by the timer for each mode and corner. Each port delay is
+written as a plain number with ``-clock`` and ``-reference_pin``, where the reference pin is the clock
+pin of the register nearest the clock's mean arrival at that corner. The budget therefore counts from
+the mean arrival, within a few picoseconds. For example, at slow the beam inputs count from
+``u_config_parser.table_address[3]$_DFFE_PP_/CLK``, whose ``clk_d4`` arrival is 5.073 ns against a
+mean of 5.074 ns *(8fcd60e, to be renewed)*. The register differs from corner to corner, so there is
+one file for each corner. The files also set the clocks propagated, the loads, driving cells, derates,
+case analysis and exceptions, and they source nothing. Each names in its header the constraints it
+was written from, with their SHA-256.
+
+``make handoff-check`` opens each file as a chip engineer would, in a fresh OpenSTA session with one
+corner's libraries, and fails on any error, any warning (an unmatched name is a warning), a driver
+with loads but no parasitics, or a slack that differs by more than 5 ps from the sign-off run. It
+opens each mode and corner twice:
+
+- with the top's netlist, its parasitics and the lanes by the models that the sign-off read. This is
+  how the sign-off times the top, so its worst setup and hold slack (every check, as the sign-off's
+  figures count them) and its worst output-port setup and hold are compared with the sign-off run.
+- flat, with both netlists and both levels' parasitics. This view has no sign-off figure, so its
+  slacks are recorded only.
+
+The check first makes sure that the sign-off run read the same layout, lane models and constraints,
+by the hashes in its report, and refuses to compare otherwise. On the clean rebuild at 8fcd60e every
+session read clean, and every compared slack was within 0.05 ps of the sign-off (in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+     - output setup
+     - output hold
+     - flat setup
+     - flat hold
+   * - ``func`` slow
+     - 1.1624
+     - 0.2564
+     - 2.6983
+     - 3.5057
+     - 1.0659
+     - 0.2564
+   * - ``func`` typ
+     - 2.8396
+     - 0.1129
+     - 4.6691
+     - 1.8101
+     - 2.8396
+     - 0.1129
+   * - ``func`` fast
+     - 3.2631
+     - 0.0507
+     - 5.7473
+     - 0.8730
+     - 3.2631
+     - 0.0501
+   * - ``shift`` slow
+     - 2.9312
+     - 0.2370
+     - 5.5033
+     - 3.0556
+     - 0.0491
+     - 0.2370
+   * - ``shift`` typ
+     - 5.2678
+     - 0.1128
+     - 7.9839
+     - 1.4861
+     - 3.5512
+     - 0.1128
+   * - ``shift`` fast
+     - 6.6035
+     - 0.0507
+     - 9.2966
+     - 0.6410
+     - 5.5426
+     - 0.0507
+
+*(8fcd60e, to be renewed)*
+
+The flat figures include the lanes' own paths. The flat ``func`` slow setup of 1.0659 ns is a path
+inside a lane, the lane sign-off's own worst. The flat ``shift`` slow setup of 0.049 ns is the
+test-mode reset from ``rst_n`` through the top into lane 3's clears (recovery of
+``u_lane3/u_nco.read_address[7]``), which must arrive within one ``clk_smp`` period. The top's
+sign-off sees only its share of that path, and the lane's sign-off only the lane's.
+
+``make handoff-cases`` shows each hand-off check failing on a damaged copy: the constraints with a
+port renamed, the DEF with two pins swapped and the LEF with a pin on Metal3.
 
 Pin order
 =========
@@ -90,14 +262,33 @@ between beams 1 and 2.
      - 298
 
 Each input group sits under its own lane, and each output group in the channel east of it. The north
-edge carries the scan ports: lane l's chains (``scan_in[2l]``, ``scan_in[2l+1]``, ``scan_out[2l]``,
-``scan_out[2l+1]``) straight over lane l, and ``scan_clk``, ``scan_en``, ``test_mode`` and the top's
-chains 8 and 9 at the middle. That makes 601 pins on the south edge and 23 on the north edge.
+edge carries the scan ports, from the west:
 
-``pin_order.txt`` gives the coordinates. It is written by ``scripts/pin_order.py`` from the routed
-DEF, one line a pin (edge, index from the west, name, direction, layer, x and y of the pin's centre
-in um), and the script fails on a signal pin that is unplaced or on the east or west edge. In the
-first routed pass every signal pin is on Metal2.
+.. list-table::
+   :header-rows: 1
+
+   * - north edge, from the west
+     - pins
+   * - ``scan_in[0]``, ``scan_in[1]``, ``scan_out[0]``, ``scan_out[1]``, over lane 0
+     - 4
+   * - ``scan_in[2]``, ``scan_in[3]``, ``scan_out[2]``, ``scan_out[3]``, over lane 1
+     - 4
+   * - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[8]``, ``scan_in[9]``, ``scan_out[8]``,
+       ``scan_out[9]``, at the middle
+     - 7
+   * - lane 2's and lane 3's chains, as lane 0's
+     - 8
+
+That makes 601 pins on the south edge and 23 on the north edge. ``pin_order.txt`` gives the
+coordinates, one line a pin (edge, index from the west, name, direction, layer, x and y of the pin's
+centre in um). ``scripts/pin_order.py`` writes it from the routed DEF and fails on a signal pin that is
+unplaced or on the east or west edge, on two pins at one place, and on any difference from the order
+in the two tables above. ``scripts/check_handoff_lef.py`` then checks the abstract against the routed
+DEF and writes ``lef_check.txt``. The outline must equal the die, and every signal pin must be one
+Metal2 rectangle at its DEF place on the south or north edge, in the order of ``pin_order.txt``.
+Every supply pin shape must lie on a TopMetal2 strap of its net, with every strap among them, and the
+obstructions must cover the core on every layer from Metal1 to TopMetal2. On the clean rebuild at
+8fcd60e all 624 signal pins are on Metal2 in this order, and the die is 4103.04 x 1712.34 um.
 
 Clocks
 ======
@@ -126,10 +317,10 @@ Clocks
      - 20 ns
      - every register in scan shift
 
-The block's registers are clocked 5.1 ns after the ``clk_smp`` pin, within 0.25 ns, on every clock
-and in both modes (a design value at the slow corner). The chip balances its own tree to that
-figure, so that a chip register and the block's registers see the same edge together. The port
-budgets count from that mean arrival, as in this table.
+The block's registers are clocked about 5.1 ns after the ``clk_smp`` pin at the slow corner, on every
+clock and in both modes. The chip balances its own tree to that figure, so that a chip register and
+the block's registers see the same edge together. The port budgets count from that mean arrival, as
+in this table.
 
 .. list-table::
    :header-rows: 1
@@ -150,29 +341,73 @@ budgets count from that mean arrival, as in this table.
 The dividers run on ``clk_smp``, and every ``clk_d4`` edge is also a ``clk_d2`` and a ``clk_smp``
 edge. The divided clocks leave the block on ``clk_d2_out`` and ``clk_d4_out``, taken after the test
 multiplexers, so the block's constraints define them as generated clocks on those ports. The chip
-times the beam ports against them. Their delay from the ``clk_smp`` pin was measured on the first
-routed pass of the top (first outline), with 5% on-chip variation:
+times the beam ports against them. ``scripts/forwarded_clocks.tcl`` measures their latency from the
+clock pin and the registers' mean arrival on the hand-off views, one mode and corner in a session of
+its own, and writes ``forwarded_clocks.txt``. A port's early and late times carry the 5% on-chip
+variation and the 20 fF load of the constraints. The registers' figure is the mean, over the clock's
+rising-edge registers outside the lanes and SRAMs, of each register's middle between early and late,
+which is how the sign-off counts its mean arrival. All times are in ns from the clock pin's rising
+edge *(8fcd60e, to be renewed)*:
 
 .. list-table::
    :header-rows: 1
 
-   * - port, rising edge
+   * - mode
+     - port or clock
      - slow
+     - typ
      - fast
-   * - ``clk_d2_out``
-     - 5.25 to 5.80 ns
-     - 2.30 to 2.54 ns
-   * - ``clk_d4_out``
-     - 5.42 to 5.99 ns
-     - 2.31 to 2.55 ns
+   * - ``func``
+     - ``clk_d2_out``
+     - 5.445 to 6.023
+     - 3.356 to 3.712
+     - 2.200 to 2.434
+   * - ``func``
+     - ``clk_d4_out``
+     - 5.335 to 5.901
+     - 3.309 to 3.660
+     - 2.183 to 2.414
+   * - ``func``
+     - ``clk_smp`` registers, mean
+     - 5.058
+     - 3.161
+     - 2.118
+   * - ``func``
+     - ``clk_d2`` registers, mean
+     - 5.075
+     - 3.150
+     - 2.094
+   * - ``func``
+     - ``clk_d4`` registers, mean
+     - 5.074
+     - 3.166
+     - 2.110
+   * - ``shift``
+     - ``clk_d2_out``
+     - 5.508 to 6.088
+     - 3.412 to 3.772
+     - 2.260 to 2.498
+   * - ``shift``
+     - ``clk_d4_out``
+     - 5.404 to 5.973
+     - 3.373 to 3.728
+     - 2.241 to 2.477
+   * - ``shift``
+     - ``scan_clk`` registers, mean
+     - 5.120
+     - 3.213
+     - 2.157
 
-The timing model knows only ``clk_smp``. It carries the tree as its clock tree path, relates the
-beam ports' checks and delays to ``clk_smp`` and has no arc to the forwarded clock ports. In a chip
-that reads the model, the forwarded clocks therefore get their latency from the table above, and
-multicycle paths give back the windows of the divided clocks. An input is launched on a ``clk_d4``
-edge and captured on the next one, four ``clk_smp`` periods later, and an output is launched on a
-``clk_d2`` edge, two periods before the edge that captures it. With the block as ``u_cgt`` and the
-chip's clock port ``chip_clk``, at the slow corner:
+A forwarded clock's middle thus leaves the block 0.5 to 0.7 ns after the block's registers see the
+same edge at slow, and about 0.2 ns after at fast. The mean of ``clk_smp`` includes the divider and
+its hold counter, which are clocked ahead of the tree at 2.3 to 2.5 ns at slow, as the sign-off's
+mean does.
+
+In a chip that reads the functional model, the forwarded clocks get their latency from the table
+above, and multicycle paths give back the windows of the divided clocks. An input is launched on a
+``clk_d4`` edge and captured on the next one, four ``clk_smp`` periods later, and an output is
+launched on a ``clk_d2`` edge, two periods before the edge that captures it. With the block as
+``u_cgt`` and the chip's clock port ``chip_clk``, at the slow corner:
 
 ::
 
@@ -183,10 +418,10 @@ chip's clock port ``chip_clk``, at the slow corner:
   # figures below assume the chip's arrival is zero.
   create_generated_clock -name cgt_d4 -source [get_ports chip_clk] -divide_by 4 [get_pins u_cgt/clk_d4_out]
   create_generated_clock -name cgt_d2 -source [get_ports chip_clk] -divide_by 2 [get_pins u_cgt/clk_d2_out]
-  set_clock_latency -source -max 5.99 [get_clocks cgt_d4]
-  set_clock_latency -source -min 5.42 [get_clocks cgt_d4]
-  set_clock_latency -source -max 5.80 [get_clocks cgt_d2]
-  set_clock_latency -source -min 5.25 [get_clocks cgt_d2]
+  set_clock_latency -source -max 5.901 [get_clocks cgt_d4]
+  set_clock_latency -source -min 5.335 [get_clocks cgt_d4]
+  set_clock_latency -source -max 6.023 [get_clocks cgt_d2]
+  set_clock_latency -source -min 5.445 [get_clocks cgt_d2]
 
   # Beam inputs, captured on the next clk_d4 edge
   set_multicycle_path -setup -end 4 -to [get_pins u_cgt/in*]
@@ -196,12 +431,13 @@ chip's clock port ``chip_clk``, at the slow corner:
   set_multicycle_path -setup -start 2 -through [get_pins u_cgt/out*]
   set_multicycle_path -hold -start 1 -through [get_pins u_cgt/out*]
 
-This was read against the slow model of the first routed pass, in a small netlist with one chip
-register on ``clk_d4_out`` driving ``in0_data[0]`` and one on ``clk_d2_out`` taking ``out0_data[0]``.
-The input was timed over 34.78 ns with its hold on the launching edge, and the output over 17.39 ns
-with its hold on the edge that launched it. Without the multicycle paths both were timed over one
-``clk_smp`` period, and the output failed by 1.65 ns. A chip that times the block flat, from the
-netlists and parasitics with ``altair_cgt.func.sdc``, gets the divided clocks from the block's own
+This was read in OpenSTA against the slow functional model of the clean rebuild at 8fcd60e, in a
+small netlist with one chip register on ``clk_d4_out`` driving ``in0_data[0]`` and one on
+``clk_d2_out`` taking ``out0_data[0]``. With the multicycle paths the input was timed over 34.78 ns
+with its hold on the launching edge (setup slack 30.12 ns, hold 6.29 ns), and the output over
+17.39 ns with its hold on the edge that launched it (setup 18.10 ns, hold 1.36 ns). Without them both
+setups were timed over one ``clk_smp`` period (4.03 and 9.40 ns). A chip that times the block flat,
+from the netlists, parasitics and hand-off constraints, gets the divided clocks from the block's own
 definitions and needs neither the latencies nor the multicycle paths.
 
 SYNC and reset
@@ -254,44 +490,53 @@ Modes and scan
      - ``scan_en``
      - clocks
      - constraints
+     - timing models
    * - ``func``
      - 0
      - 0
      - ``clk_smp``, with the divided clocks
-     - ``altair_cgt.func.sdc``
+     - ``altair_cgt.func.<corner>.sdc``
+     - ``altair_cgt_<corner>.lib``
    * - ``shift``
      - 1
      - 1
      - ``scan_clk`` on all three roots
-     - ``altair_cgt.shift.sdc``
+     - ``altair_cgt.shift.<corner>.sdc``
+     - ``altair_cgt_shift_<corner>.lib``
 
 Scan is full scan with mux-D flops. In ``shift`` every register shifts on ``scan_clk`` (50 MHz), the
 reset synchronizers are bypassed, and ``rst_n`` must be held high. ``clk_d2_out`` and ``clk_d4_out``
 carry ``scan_clk`` then. Every scan port keeps 40% of the 20 ns period outside the block (inputs
 change 1.0 to 8.0 ns after the mean ``scan_clk`` arrival at the registers, outputs are taken up to
-8.0 ns before the next edge). There are ten chains. Chains 2l and 2l+1 are lane l's, and 8 and 9 are
-the top's. The lengths below are taken from the flow's chain lists (``scan_chains.txt`` of each level)
-of the routed top and lane on the frozen outline. A chain that passes from one clock tree to another
-has a lockup latch, which adds no shift cycle.
+8.0 ns before the next edge). In ``func`` the scan ports are idle. There are ten chains. Chains 2l and
+2l+1 are lane l's, and 8 and 9 are the top's. The flow writes each level's chains, in shift order
+from ``scan_in``, into ``scan_chains.txt`` of that level. Each chain runs through one clock tree after
+another, with a lockup latch at each change, which adds no shift cycle. The figures below are from
+those lists *(8fcd60e, to be renewed)*.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - ports
-     - flops each
+     - flops
+     - order from ``scan_in``
    * - 0, 2, 4, 6
      - ``scan_in[2l]`` to ``scan_out[2l]``
      - 599
+     - 535 on ``clk_smp``, lockup latch, 64 on ``clk_d4``
    * - 1, 3, 5, 7
      - ``scan_in[2l+1]`` to ``scan_out[2l+1]``
      - 598
+     - 499 on ``clk_smp``, lockup latch, 99 on ``clk_d4``
    * - 8
      - ``scan_in[8]`` to ``scan_out[8]``
      - 757
+     - 562 on ``clk_smp``, lockup latch, 118 on ``clk_d2``, lockup latch, 77 on ``clk_d4``
    * - 9
      - ``scan_in[9]`` to ``scan_out[9]``
      - 756
+     - 616 on ``clk_smp``, lockup latch, 84 on ``clk_d2``, lockup latch, 56 on ``clk_d4``
 
 A pattern therefore needs 757 shift cycles. ``make scan-shift`` shifts a pattern through every chain
 and checks each length against these lists.
@@ -332,10 +577,15 @@ wherever they cross.
      -
      - rails along every row
 
-The abstract blocks every layer over the die, so the chip joins the block only on these straps. It
-feeds them at a staggered array of points, not along every strap. These points are the chip grid's
-connections to the block (bumps or the chip's own straps), and the block's sign-off takes them as
-its power sources. On the frozen outline (die 4103.04 x 1712.34 um):
+On the frozen outline (die 4103.04 x 1712.34 um) there are 19 TopMetal2 straps of each net, VDD at
+y = 68.78 + 90 j um and VSS at y = 23.78 + 90 j um, j = 0 to 18. VDD also has a 5 um TopMetal2 strap
+at y = 10 um, from x = 4.8 to 4066.8 um, which reaches neither edge. The abstract carries all of them
+as pin shapes, and it blocks every layer over the die, so the chip joins the block only on these
+straps.
+
+The chip feeds the straps at a staggered array of points, not along every strap. These points are
+the chip grid's connections to the block (bumps or the chip's own straps), and the block's sign-off
+takes them as its power sources (the top's sign-off configuration, ``[power]``):
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +604,38 @@ its power sources. On the frozen outline (die 4103.04 x 1712.34 um):
      - 90
 
 Each VSS point lies midway between two VDD points along x, so points of different nets are at least
-210 um apart. These are design values, and the static drop with them has not been run yet. The
-specification's limit is 3% a rail, shared as 1.5% in the top and 1.5% in each lane, because the two
-drops add. The lane's own sign-off feeds it over its TopMetal1 pins, which each net's TopMetal2 straps
-cross every 90 um.
+210 um apart. The specification's limit on static drop is 3% a rail, shared as 1.5% in the top and
+1.5% in each lane, because the two drops add. The lane's own sign-off feeds it over its TopMetal1
+pins, which each net's TopMetal2 straps cross every 90 um. The sign-off runs of the clean rebuild at
+8fcd60e gave these static drops *(8fcd60e, to be renewed)*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - VDD
+     - VSS
+     - share
+   * - ``altair_cgt``, from the feed points
+     - 0.152% (1.82 mV, at output buffer 1)
+     - 0.085% (1.02 mV, at output buffer 2)
+     - 1.5%
+   * - ``cgt_lane``, from its TopMetal1 pins
+     - 0.053% (0.64 mV)
+     - 0.058% (0.70 mV)
+     - 1.5%
+
+Together that is at most 0.21% of VDD against the 3% limit.
+
+What was not checked
+====================
+
+- The timing models were not compared with the netlists' timing, and they come from the router's
+  extraction, not the sign-off's (see Timing models). The shift models have not been read at the top.
+- The flat view of the hand-off check has no sign-off figure to meet. Its slacks are recorded only.
+- The chip example under Clocks was read at the slow corner only, with one register on each side.
+- The forwarded clocks' latency is measured with the 20 fF load of the constraints. A chip whose load
+  on ``clk_d2_out`` or ``clk_d4_out`` differs must time them flat or measure again.
+- The abstract's antenna figures were not checked against the layout, and the GDS was not checked
+  again after the copy. The sign-off's own design rule, layout and antenna checks cover the layout.
+- The static drops hold for the sign-off's activity and feed points only. No dynamic drop was run.
