@@ -425,6 +425,46 @@ scan-shift-short-chain: $(CELL_MODELS) $(LANE_NETLIST) scripts/scan_chain_plusar
 	  $$(cat $(SCAN_SHIFT_CASE_DIR)/cgt_lane.plusargs) $(CELL_MODELS) $(SRAM_MODELS) $(LANE_NETLIST) \
 	  $(SCAN_SHIFT_FILES) tests/scan_shift/scan_shift_lane_tb.sv,chain 1: scan_out is)
 
+# Copy $(2) of RTL file $(1), changed by sed script $(3); a script that changes nothing fails
+define sed_copy
+	@mkdir -p $(dir $(2))
+	@sed -f $(3) $(1) > $(2)
+	@! cmp -s $(1) $(2) || { echo "$(3) changed nothing in $(1)"; exit 1; }
+endef
+
+# Fails unless simulation log $(1) holds the PASS line of bench $(2)
+define expect_pass_line
+	@grep -q '^PASS $(2)$$' $(1) || { echo "$(2) ended without its PASS line: $(1)"; exit 1; }
+endef
+
+# Frame-number wrap
+# The frame timer runs alone from SYNC across the wrap from 65535 to 0 twice, the second time by a
+# moved sof, and the configuration parser runs alone with its frame number driven across the wrap
+# by the bench. Each bench must fail on a copy of its unit with one line changed.
+WRAP_BENCH_DIR := $(SIM_CHECKS)/wrap_benches
+WRAP_CASES := tests/cases/wrap_benches
+
+.PHONY: wrap-benches wrap-bench-timer wrap-bench-parser wrap-benches-case
+wrap-benches: wrap-bench-timer wrap-bench-parser
+
+wrap-bench-timer:
+	$(call run_check_simulation,$(WRAP_BENCH_DIR)/frame_timer.log,frame_timer_wrap_tb,\
+	  rtl/top/cgt_frame_timer.sv tb/frame_timer_wrap_tb.sv)
+	$(call expect_pass_line,$(WRAP_BENCH_DIR)/frame_timer.log,frame_timer_wrap_tb)
+
+wrap-bench-parser:
+	$(call run_check_simulation,$(WRAP_BENCH_DIR)/config_parser.log,config_parser_wrap_tb,\
+	  rtl/top/cgt_config_parser.sv tb/cgt_model_pkg.sv tb/config_parser_wrap_tb.sv)
+	$(call expect_pass_line,$(WRAP_BENCH_DIR)/config_parser.log,config_parser_wrap_tb)
+
+wrap-benches-case:
+	$(call sed_copy,rtl/top/cgt_frame_timer.sv,$(WRAP_BENCH_DIR)/cases/cgt_frame_timer.sv,$(WRAP_CASES)/timer_saturating_frame.sed)
+	$(call run_check_simulation_failing,$(WRAP_BENCH_DIR)/cases/frame_timer.log,frame_timer_wrap_tb,\
+	  $(WRAP_BENCH_DIR)/cases/cgt_frame_timer.sv tb/frame_timer_wrap_tb.sv,FAIL frame_timer_wrap_tb)
+	$(call sed_copy,rtl/top/cgt_config_parser.sv,$(WRAP_BENCH_DIR)/cases/cgt_config_parser.sv,$(WRAP_CASES)/parser_plain_comparison.sed)
+	$(call run_check_simulation_failing,$(WRAP_BENCH_DIR)/cases/config_parser.log,config_parser_wrap_tb,\
+	  $(WRAP_BENCH_DIR)/cases/cgt_config_parser.sv tb/cgt_model_pkg.sv tb/config_parser_wrap_tb.sv,FAIL config_parser_wrap_tb)
+
 # Own checks of the targets that the sign-off command leaves out
 # They read the layouts of CHECK_STAGE as they stand, place before routing and finish after, and
 # build none of them. Each prints a PASS or FAIL line for every target; a check that cannot run fails.
@@ -508,7 +548,7 @@ signoff: route-lane route-top
 	$(SIGNOFF) signoff/cgt_lane.toml || status=1; \
 	$(SIGNOFF) signoff/altair_cgt.toml || status=1; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_STAGE=finish || status=1; \
-	$(MAKE) --no-print-directory -k reset-xcheck-rtl reset-xcheck-synth scan-shift \
+	$(MAKE) --no-print-directory -k reset-xcheck-rtl reset-xcheck-synth scan-shift wrap-benches \
 	  LANE_NETLIST=$(BUILD)/cgt_lane/final.v TOP_NETLIST=$(BUILD)/altair_cgt/final.v || status=1; \
 	exit $$status
 
@@ -524,7 +564,7 @@ check-case: $(BUILD)/cgt_lane/4_place.odb
 
 # Continuous integration: each part runs, and any failure fails the whole
 CI_PARTS := signoff-function synth-lane place-lane check check-case equivalence-lane early-lane synth-top \
-  early-top reset-xcheck-rtl reset-xcheck-unreset scan-shift-lane scan-shift-short-chain
+  early-top reset-xcheck-rtl reset-xcheck-unreset scan-shift-lane scan-shift-short-chain wrap-benches wrap-benches-case
 ci: $(CI_PARTS)
 
 clean-lane:
