@@ -1,6 +1,4 @@
-# Latency of the forwarded clocks and of the registers' clocks, from the clock pin, on the routed
-# top's hand-off views; each mode and corner in a session of its own, since with several corners
-# loaded a generated clock's latency mixes them
+# Forwarded clocks' and registers' clock latency on the routed top's hand-off views
 set handoff_dir $::env(HANDOFF_DIR)
 set lane_models $::env(LANE_MODELS)
 set output $::env(OUTPUT)
@@ -13,6 +11,8 @@ set rows {
   shift {scan_clk - scan_clk clk_d2_out scan_clk clk_d4_out}
 }
 
+# Each mode and corner in a session of its own, since with several corners loaded a generated clock's
+# latency mixes them
 if {![info exists ::env(CORNER)]} {
   foreach mode $modes {
     foreach corner $corners {

@@ -1,8 +1,9 @@
-# One timing session on the hand-off views, as a chip would open them: one mode and one corner.
-# VIEW signoff takes the top's netlist with the lanes by their models, as the sign-off does; VIEW flat
-# takes both netlists and both levels' parasitics.
+# One timing session on the hand-off views, one mode and one corner
 set mode $::env(MODE)
 set corner $::env(CORNER)
+
+# View: signoff takes the top's netlist with the lanes by their models, as the sign-off does, and flat
+# takes both netlists and both levels' parasitics
 set view $::env(VIEW)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
