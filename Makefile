@@ -465,6 +465,84 @@ wrap-benches-case:
 	$(call run_check_simulation_failing,$(WRAP_BENCH_DIR)/cases/config_parser.log,config_parser_wrap_tb,\
 	  $(WRAP_BENCH_DIR)/cases/cgt_config_parser.sv tb/cgt_model_pkg.sv tb/config_parser_wrap_tb.sv,FAIL config_parser_wrap_tb)
 
+# Survivors of the sign-off's mutant draw that no port can show
+# Each mutant is made again from the committed RTL by a sed script. Open tools read the top with and
+# without it, keep the cone of the compared signals, make the listed free signals inputs that may
+# take any value, and prove by induction from a start of zeros that every signal of one name in both
+# agrees, the mutated registers aside. Functional mode holds test_mode at 0. Each proof must also
+# fail, by a trace from that start, on a mutant of the same unit that does change its outputs.
+MUTANT_PROOF_DIR := $(BUILD)/mutant_proofs
+MUTANT_PROOF_BOXES := $(MUTANT_PROOF_DIR)/sram_boxes.v
+MUTANT_PROOF_STEPS := 40
+
+# read_first without its reset, in lane 2's NCO, whose outputs are compared
+PROOF_RTL_read_first := rtl/lane/cgt_nco.sv
+PROOF_MUTANT_read_first := tests/mutant_proofs/read_first_unreset.sed
+PROOF_CASE_read_first := tests/cases/mutant_proofs/read_first_inverted.sed
+PROOF_FREE_read_first := $(addprefix u_lane2.u_nco.,bin frame_page frame_go frame_odd frequency_read_data \
+  accumulator_read_data)
+PROOF_COMPARED_read_first := $(addprefix u_lane2.u_nco.,page_in_use reading frequency_read_enable \
+  frequency_read_address accumulator_read_enable accumulator_read_address accumulator_write_enable \
+  accumulator_write_address accumulator_write_data phase sine_magnitude cosine_magnitude sine_negative \
+  cosine_negative destination)
+PROOF_UNMATCHED_read_first := u_lane2.u_nco.read_first
+PROOF_CASE_UNMATCHED_read_first := u_lane2.u_nco.read_first
+
+# held_phase[2] inverted in lane 2's probe, whose output is compared; its bin comes from the frame
+# timer through the lane's bin register, and the timer's sof is free
+PROOF_RTL_held_phase := rtl/lane/cgt_probe.sv
+PROOF_MUTANT_held_phase := tests/mutant_proofs/held_phase_inverted.sed
+PROOF_CASE_held_phase := tests/cases/mutant_proofs/captured_phase_inverted.sed
+PROOF_FREE_held_phase := $(addprefix u_lane2.u_probe.,phase phase_subchannel phase_valid probe_select) \
+  u_frame_timer.beat_sof
+PROOF_COMPARED_held_phase := u_lane2.u_probe.probe_phase
+PROOF_UNMATCHED_held_phase := u_lane2.u_probe.held_phase
+PROOF_CASE_UNMATCHED_held_phase := u_lane2.u_probe.captured_phase u_lane2.u_probe.held_phase
+
+MUTANT_PROOFS := read_first held_phase
+
+$(MUTANT_PROOF_BOXES): tests/mutant_proofs/sram_box.awk
+	@mkdir -p $(@D)
+	@rm -f $@.new
+	@$(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
+	  awk -f $< $(KIT)/libs.ref/sg13g2_sram/verilog/$(macro).v >> $@.new;)
+	@[ "$$(grep -c '^endmodule' $@.new)" -eq 2 ] || { rm -f $@.new; echo "SRAM ports not found in the kit's models"; exit 1; }
+	@mv $@.new $@
+
+# Proof $(1) in folder $(2) on the copy that sed script $(3) makes, with registers $(4) unmatched.
+# $(5) is the verdict that passes: proven, or refuted by a trace from the start.
+define run_mutant_proof
+	$(call sed_copy,$(PROOF_RTL_$(1)),$(2)/$(notdir $(PROOF_RTL_$(1))),$(3))
+	@echo "proof $(1) with $(3): $(2)/proof.log"
+	@status=0; PROOF_DIR=$(2) PROOF_BOXES=$(MUTANT_PROOF_BOXES) PROOF_FILES="$(FILES_altair_cgt)" \
+	  PROOF_ORIGINAL=$(PROOF_RTL_$(1)) PROOF_COPY=$(2)/$(notdir $(PROOF_RTL_$(1))) PROOF_FREE="$(PROOF_FREE_$(1))" \
+	  PROOF_COMPARED="$(PROOF_COMPARED_$(1))" PROOF_UNMATCHED="$(4)" PROOF_HELD="test_mode=1'b0" \
+	  PROOF_STEPS=$(MUTANT_PROOF_STEPS) yosys -c tests/mutant_proofs/unseen_mutant.tcl > $(2)/proof.log 2>&1 || status=$$$$?; \
+	if [ $(5) = proven ]; then \
+	  [ $$$$status -eq 0 ] && grep -h "Trying induction with length" $(2)/proof.log | tail -n 1 && \
+	    grep -h "Induction step proven" $(2)/proof.log || { \
+	    grep -h "ERROR\|failed\|model found" $(2)/proof.log | tail -n 5; echo "proof $(1) failed: $(2)/proof.log"; exit 1; }; \
+	else \
+	  [ $$$$status -ne 0 ] && grep -h "model found for base case" $(2)/proof.log || { \
+	    tail -n 5 $(2)/proof.log; echo "proof $(1) did not fail on a mutant that changes its outputs: $(2)/proof.log"; exit 1; }; \
+	  echo "proof $(1) failed on the bad input, as it must"; \
+	fi
+endef
+
+define mutant_proof_rules
+.PHONY: mutant-proof-$(1) mutant-proof-$(1)-case
+mutant-proof-$(1): $(MUTANT_PROOF_BOXES)
+	$(call run_mutant_proof,$(1),$(MUTANT_PROOF_DIR)/$(1),$(PROOF_MUTANT_$(1)),$(PROOF_UNMATCHED_$(1)),proven)
+
+mutant-proof-$(1)-case: $(MUTANT_PROOF_BOXES)
+	$(call run_mutant_proof,$(1),$(MUTANT_PROOF_DIR)/$(1)_case,$(PROOF_CASE_$(1)),$(PROOF_CASE_UNMATCHED_$(1)),refuted)
+endef
+$(foreach proof,$(MUTANT_PROOFS),$(eval $(call mutant_proof_rules,$(proof))))
+
+.PHONY: mutant-proofs mutant-proofs-case
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+mutant-proofs-case: $(addsuffix -case,$(addprefix mutant-proof-,$(MUTANT_PROOFS)))
+
 # Own checks of the targets that the sign-off command leaves out
 # They read the layouts of CHECK_STAGE as they stand, place before routing and finish after, and
 # build none of them. Each prints a PASS or FAIL line for every target; a check that cannot run fails.
@@ -548,7 +626,7 @@ signoff: route-lane route-top
 	$(SIGNOFF) signoff/cgt_lane.toml || status=1; \
 	$(SIGNOFF) signoff/altair_cgt.toml || status=1; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_STAGE=finish || status=1; \
-	$(MAKE) --no-print-directory -k reset-xcheck-rtl reset-xcheck-synth scan-shift wrap-benches \
+	$(MAKE) --no-print-directory -k reset-xcheck-rtl reset-xcheck-synth scan-shift wrap-benches mutant-proofs \
 	  LANE_NETLIST=$(BUILD)/cgt_lane/final.v TOP_NETLIST=$(BUILD)/altair_cgt/final.v || status=1; \
 	exit $$status
 
@@ -564,7 +642,8 @@ check-case: $(BUILD)/cgt_lane/4_place.odb
 
 # Continuous integration: each part runs, and any failure fails the whole
 CI_PARTS := signoff-function synth-lane place-lane check check-case equivalence-lane early-lane synth-top \
-  early-top reset-xcheck-rtl reset-xcheck-unreset scan-shift-lane scan-shift-short-chain wrap-benches wrap-benches-case
+  early-top reset-xcheck-rtl reset-xcheck-unreset scan-shift-lane scan-shift-short-chain wrap-benches wrap-benches-case \
+  mutant-proofs mutant-proofs-case
 ci: $(CI_PARTS)
 
 clean-lane:

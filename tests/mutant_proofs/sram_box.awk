@@ -1,0 +1,11 @@
+# Port list of a kit SRAM model, as an empty module for a black box
+/^module /{
+  inside = 1
+}
+inside && /^`ifdef/{
+  print "endmodule"
+  exit
+}
+inside {
+  print
+}
