@@ -98,6 +98,8 @@ module altair_cgt_tb;
   int checked_frames = 0;
   int phase_checks = 0;
   int largest_step = 0;
+  int retune_steps = 0;
+  int retune_largest_step = -1;
   int clock_checks = 0;
 
   // resets and SYNC requested by the test
@@ -1524,25 +1526,38 @@ module altair_cgt_tb;
     end
   endfunction
 
-  // One retune at a planned frame, its subchannel probed on every frame across it
-  task automatic retune_commit(int index, int target);
+  // One retune at a planned frame. The subchannel moves MOVE bins and its partner takes the bin
+  // it left; the return puts both back. A commit retunes two subchannels and the probe shows one,
+  // so the first commit of a case is probed on the subchannel and the return on its partner.
+  task automatic retune_commit(int index, int target, bit back);
     cgt_map map;
     retune_case_t retune;
     int partner;
+    int probed_lane;
+    int probed_subchannel;
     retune = retune_case(index);
     partner = retune_partner(retune.lane, retune.subchannel, retune.move);
     map = bench_spare.copy();
-    set_destination(map, retune.lane, retune.subchannel, retune.subchannel + retune.move);
-    set_destination(map, partner, retune.subchannel + retune.move, retune.subchannel);
+    set_destination(map, retune.lane, retune.subchannel, back ? retune.subchannel : retune.subchannel + retune.move);
+    set_destination(map, partner, retune.subchannel + retune.move, back ? retune.subchannel + retune.move :
+                    retune.subchannel);
     set_increment(map, retune.lane, retune.subchannel, noise() | 24'h1);
     set_increment(map, partner, retune.subchannel + retune.move, noise() | 24'h1);
-    note($sformatf("retune at frame %0d: lane %0d subchannel %0d from bin %0d to %0d of port %0d, lane %0d subchannel %0d the other way",
-                   target, retune.lane, retune.subchannel, retune.subchannel, retune.subchannel + retune.move,
-                   (retune.lane + route_rotation(retune.subchannel)) % 4, partner, retune.subchannel + retune.move));
+    probed_lane = back ? partner : retune.lane;
+    probed_subchannel = back ? retune.subchannel + retune.move : retune.subchannel;
+    if (back) begin
+      note($sformatf("return at frame %0d: lane %0d subchannel %0d back to bin %0d, lane %0d subchannel %0d back to bin %0d",
+                     target, retune.lane, retune.subchannel, retune.subchannel, partner, retune.subchannel + retune.move,
+                     retune.subchannel + retune.move));
+    end else begin
+      note($sformatf("retune at frame %0d: lane %0d subchannel %0d from bin %0d to %0d of port %0d, lane %0d subchannel %0d the other way",
+                     target, retune.lane, retune.subchannel, retune.subchannel, retune.subchannel + retune.move,
+                     (retune.lane + route_rotation(retune.subchannel)) % 4, partner, retune.subchannel + retune.move));
+    end
     fork
       begin
         wait_beat(target - 3, 12);
-        set_probe(retune.lane, retune.subchannel);
+        set_probe(probed_lane, probed_subchannel);
       end
       begin
         wait_idle();
@@ -1551,9 +1566,48 @@ module altair_cgt_tb;
       end
     join
     wait_output(target + 2);
-    expect_phase_span(retune.lane, retune.subchannel, target - 2, target + 2, 1);
-    expect_correction(retune.lane, retune.subchannel, target, (retune.move & target & 1) != 0);
+    expect_phase_span(probed_lane, probed_subchannel, target - 2, target + 2, 1);
+    expect_correction(probed_lane, probed_subchannel, target, (retune.move & target & 1) != 0);
+    measure_retune(probed_lane, probed_subchannel, target);
   endtask
+
+  // Carrier phase steps into and out of the retune frame, for the retune figure
+  function automatic void measure_retune(int lane, int subchannel, int target);
+    logic [23:0] values[3];
+    bit found[3];
+    int step;
+    int largest;
+    for (int offset = 0; offset < 3; offset++) begin
+      found[offset] = 1'b0;
+    end
+    foreach (phase_frames[i]) begin
+      if (phase_lanes[i] == lane && phase_subchannels[i] == subchannel && phase_epochs[i] == chan_epoch &&
+          phase_frames[i] >= target - 1 && phase_frames[i] <= target + 1) begin
+        values[phase_frames[i] - target + 1] = phase_values[i];
+        found[phase_frames[i] - target + 1] = 1'b1;
+      end
+    end
+    if (!found[0] || !found[1] || !found[2]) begin
+      fail($sformatf("the carrier phase step across the retune of lane %0d subchannel %0d in frame %0d was not measured",
+                     lane, subchannel, target));
+      return;
+    end
+    largest = 0;
+    for (int offset = 0; offset < 2; offset++) begin
+      step = phase_step(target - 1 + offset, values[offset], target + offset, values[offset + 1], lane, subchannel,
+                        chan_origin);
+      step = step < 0 ? -step : step;
+      if (step > largest) begin
+        largest = step;
+      end
+    end
+    retune_steps++;
+    if (largest > retune_largest_step) begin
+      retune_largest_step = largest;
+    end
+    note($sformatf("carrier phase steps of lane %0d subchannel %0d into and out of frame %0d: at most %0d LSB", lane,
+                   subchannel, target, largest));
+  endfunction
 
   // the phase step at the retune frame, less the old increment, is the half-cycle correction
   function automatic void expect_correction(int lane, int subchannel, int target, bit half);
@@ -1610,13 +1664,16 @@ module altair_cgt_tb;
     commit_map(-1, target);
     set_probe(retune_case(0).lane, retune_case(0).subchannel);
     set_select(1, capture);
-    // the copy after each commit ends ten frames after it, so a commit fits every thirteen frames
+    // The copy after each commit ends ten frames after it, so a commit fits every thirteen frames.
+    // The return lands on the other frame parity.
     for (int index = 0; index < RETUNE_CASE_COUNT; index++) begin
-      target = target + 13;
-      if ((target & 1) != retune_case(index).frame_parity) begin
-        target++;
+      for (int back = 0; back < 2; back++) begin
+        target = target + 13;
+        if ((target & 1) != (retune_case(index).frame_parity ^ back)) begin
+          target++;
+        end
+        retune_commit(index, target, back[0]);
       end
-      retune_commit(index, target);
     end
     // Probe selects at the very end of an odd and of an even frame, then a low subchannel of
     // every lane, whose next phase is computed before the probe word of a frame is launched
@@ -2306,6 +2363,16 @@ module altair_cgt_tb;
     if (phase_checks > 0) begin
       $display("SUMMARY largest carrier phase step %0d LSB over %0d checks", largest_step, phase_checks);
     end
+    // the largest carrier phase step across the retunes, each probed subchannel into and out of its
+    // retune frame
+    if (test_name == "retune") begin
+      if (retune_steps != 2 * RETUNE_CASE_COUNT || retune_largest_step < 0) begin
+        fail($sformatf("the carrier phase step was measured across %0d of %0d retunes", retune_steps,
+                       2 * RETUNE_CASE_COUNT));
+      end else begin
+        $display("FIGURE phase_step_lsb %0d", retune_largest_step);
+      end
+    end
     if (test_name == "workload") begin
       least = 1.0e9;
       for (int port = 0; port < 4; port++) begin
@@ -2361,9 +2428,10 @@ module altair_cgt_tb;
       divided_rise_edge[index] = -1;
     end
     void'($value$plusargs("test=%s", test_name));
-    // the retune run probes for some forty frames after its four retunes
+    // the retune run makes eight commits, thirteen frames or more apart, then probes for some forty
+    // frames
     if (test_name == "retune") begin
-      watchdog_frames = 140;
+      watchdog_frames = 200;
     end
     seed = BENCH_SEED;
     void'($value$plusargs("seed=%d", seed));

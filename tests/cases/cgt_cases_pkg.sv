@@ -14,8 +14,9 @@ package cgt_cases_pkg;
   localparam int WORKLOAD_SWAPS_PER_LANE = 16;
   localparam int WORKLOAD_OUTPUT_FRAMES = 12;
 
-  // Retunes, one commit each: the subchannel's source slot moves by MOVE bins on its port, and the
-  // subchannel that held the new bin takes the old one. FRAME_PARITY is that of the commit's frame.
+  // Retunes, two commits each: the subchannel's source slot moves by MOVE bins on its port and the
+  // subchannel that held the new bin takes the old one, then both move back. FRAME_PARITY is that
+  // of the first commit's frame; the return lands on the other parity.
   typedef struct {
     int frame_parity;
     int lane;
