@@ -181,3 +181,55 @@ stood, and the specification now settles it.
      - One write per port and slot: unmuted before muted, then the lowest lane; the loser is dropped
        whole and counted.
      - ``test=routes`` passes (CI at f8a45a1).
+
+Verification
+============
+
+These cases were found while the benches and the sign-off's mutant check ran on the frozen RTL.
+None needs a change to the specification. Each row says how the case is covered instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, state
+   * - V1
+     - The commit rule across the frame-number wrap (65535 to 0) was never simulated. The frame
+       number restarts at every SYNC and a wrap takes 65,536 frames (146 ms), far beyond the time
+       of the top-level runs, so a comparison of F with N that was not modular would pass them all.
+     - medium
+     - The frame timer and the configuration parser are simulated alone across the wrap. The timer
+       counts from SYNC through two wraps, the second by a moved sof in frame 65535. The parser
+       takes 22 commits from frame 65530 on, with its frame number driven by the bench.
+     - ``make wrap-benches`` passes: 33,556,093 timer edges checked, 22 commits with 12 rejected and
+       every flip and copy in its frame. ``make wrap-benches-case`` sees each bench fail on a copy of
+       its unit with one line changed (a frame number that stops at 65535, a plain comparison of F
+       with N + 1). Both are in CI (run at 1549437).
+   * - V2
+     - The mutant "read_first without its reset" in lane 2's NCO survived every run of the top's
+       mutant check. read_first feeds only word_first, which the same clear holds, and every clear
+       of the NCO lasts across a clk_smp edge, so no input can show it.
+     - low
+     - No design change. The mutant is made again from the RTL by a sed script and proved to change
+       none of the NCO's outputs.
+     - ``make mutant-proofs`` proves it by induction from a start of zeros (length 2), on the top cut
+       down to lane 2's NCO with its other inputs free and test_mode at 0. ``make
+       mutant-proofs-case`` sees the proof fail by a trace when read_first is inverted instead. Both
+       are in CI (run at ad84859).
+   * - V3
+     - The mutant "held_phase[2] inverted" in lane 2's probe survived every run. The inverted bit
+       also feeds its own hold path, so it toggles on every edge, and the launch at bin 31 comes an
+       even 24 edges after the hold at bin 7, when it reads true again. The timer's bin only counts
+       on by one, restarts at 0 or jumps to 3, so that distance never changes.
+     - low
+     - No design change. The mutant is made again by a sed script and proved to change nothing at
+       the probe's output.
+     - ``make mutant-proofs`` proves it by induction (length 27) on the top cut down to the frame
+       timer, lane 2's bin register and its probe, with the probe's phase inputs and select and the
+       timer's sof free. ``make mutant-proofs-case`` sees the proof fail by a trace of 38 cycles when
+       captured_phase[2] is inverted the same way, because its hold comes an odd or even number of
+       edges after the capture. Both are in CI (run at ad84859).

@@ -595,3 +595,21 @@ from its frame-number port (the bench's ``test=frames`` lost the first frame at 
 position), the lane's page assertions wait for the end of reset (gate simulation from a random
 start), and ``COEF_WIDTH`` is 16. From the freeze on, an RTL change needs a reason from a report, a
 review or a failing test, named in its commit, and coverage joins CI.
+
+Verification
+============
+
+The top-level testbench checks every port against a reference model of this document, in the runs
+that the sign-off command makes. A frame-number wrap takes 65,536 frames, far beyond the time those
+runs may take, so the wrap has benches of its own (``make wrap-benches``). The frame timer runs
+alone from SYNC across the wrap twice, once by counting and once by a moved ``sof`` in frame 65535,
+and its bin, frame number, parity and page selects are checked on every edge. The configuration
+parser runs alone while the bench drives its frame number across the wrap, and each commit named
+before, at or after the wrap must be accepted or rejected as the modular rule of Versions and
+commits says, with the flip and the copy in the frames that the rule gives.
+
+The retune run (``test=retune``) probes every subchannel that it retunes across one of its
+retunes, at odd and even moves, odd and even frames and in every lane, and prints the largest
+carrier phase step that it measured as ``FIGURE phase_step_lsb``. The limit is one LSB, and the run
+fails when a step could not be measured. Two mutants of the sign-off's draw change no output at
+all, and ``make mutant-proofs`` proves that instead of a test.
