@@ -129,10 +129,11 @@ proc read_libraries {} {
 }
 
 # Reads the views of several corners into one session; each corner's Liberty files are kept for
-# the scenes that time it
+# the scenes that time it. The top's shift scenes take the lane's shift-mode model, whose scan and
+# reset arcs the functional one lacks.
 proc read_scene_libraries {corners} {
   global tech_lef cell_lef cell_lib_dir kit sram_masters cell_corners sram_corners level lane_abstract_dir
-  global scene_libraries
+  global scene_libraries lane_libraries
   read_lef $tech_lef
   read_lef $cell_lef
   foreach master $sram_masters {
@@ -147,26 +148,34 @@ proc read_scene_libraries {corners} {
     foreach master $sram_masters {
       lappend files $kit/sg13g2_sram/lib/${master}_[dict get $sram_corners $corner_name].lib
     }
-    if {$level eq "altair_cgt"} {
-      lappend files $lane_abstract_dir/cgt_lane_$corner_name.lib
-    }
     foreach file $files {
       read_liberty $file
     }
     dict set scene_libraries $corner_name $files
+    if {$level eq "altair_cgt"} {
+      foreach {mode_name prefix} {func cgt_lane shift cgt_lane_shift} {
+        set file $lane_abstract_dir/${prefix}_$corner_name.lib
+        read_liberty $file
+        dict set lane_libraries $mode_name $corner_name $file
+      }
+    }
   }
 }
 
 # One scene for each mode and corner, named MODE_CORNER. The scenes come before the constraints,
 # whose port delays are read against the clock arrival in each scene of their mode.
 proc define_mode_scenes {modes corners} {
-  global scene_libraries
+  global scene_libraries lane_libraries level
   foreach mode $modes {
     set_mode $mode
   }
   foreach mode $modes {
     foreach corner_name $corners {
-      define_scene ${mode}_$corner_name -mode $mode -liberty [dict get $scene_libraries $corner_name]
+      set libraries [dict get $scene_libraries $corner_name]
+      if {$level eq "altair_cgt"} {
+        lappend libraries [dict get $lane_libraries $mode $corner_name]
+      }
+      define_scene ${mode}_$corner_name -mode $mode -liberty $libraries
     }
   }
 }
@@ -341,6 +350,35 @@ proc register_clock_latencies {clock_name corner_name} {
   return $latencies
 }
 
+# Mean clock arrival at the cells on the net of a clock's source port, midway between early and
+# late; empty for a clock that is not defined on a port of this level
+proc port_load_latency {clock_name corner_name} {
+  set times {}
+  foreach source [get_property [get_clocks $clock_name] sources] {
+    if {![get_property $source is_port]} {
+      continue
+    }
+    set net [[ord::get_db_block] findNet [get_full_name $source]]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      with_output_to_variable text {report_arrival -scene $corner_name -digits 4 $pin}
+      if {[regexp "\\($clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text match early late]} {
+        lappend times [expr {($early + $late) / 2}]
+      }
+    }
+  }
+  if {[llength $times] == 0} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
 # Insertion delay and spread of every clock at every corner of a mode, and the skew between the
 # registers of two clocks that exchange data
 proc report_clock_figures {{mode ""}} {
@@ -364,6 +402,15 @@ proc report_clock_figures {{mode ""}} {
       set high [tcl::mathfunc::max {*}$values]
       puts [format "clock %s %s: %d registers, insertion %.3f ns mean, %.3f to %.3f, spread %.3f" \
         $clock_name $corner_name [llength $values] $mean $low $high [expr {$high - $low}]]
+
+      # A clock that enters at a port of a block is also measured from the cells on that port's
+      # net, whose arrival includes the driving cell of the constraints. Behind them the registers
+      # lie as they will in the level above.
+      set port_loads [port_load_latency $clock_name $corner_name]
+      if {$port_loads ne ""} {
+        puts [format "clock %s %s: registers %.3f to %.3f ns behind the port's loads at %.3f ns" $clock_name \
+          $corner_name [expr {$low - $port_loads}] [expr {$high - $port_loads}] $port_loads]
+      }
       set all_latencies [dict merge $all_latencies $latencies]
     }
 
