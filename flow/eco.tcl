@@ -8,11 +8,132 @@ set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Level's own changes on the routed layout; a level without them passes through unchanged
+# Parasitics of the routed wires in every scene
+# The rules hold one nominal set. For the timing repairs each corner takes it with the capacitance
+# that the sign-off gives that corner, 1.12 times the nominal at slow and 0.88 times at fast, written
+# as the capacitance unit of the file. The clock roots are balanced on the nominal set at every
+# corner, the set that their allowance was measured against.
+set wire_spread {slow 1.12 fast 0.88}
+proc extract_wires {{spread corners}} {
+  global platform report_dir wire_spread
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $report_dir/eco_nominal.spef
+  set file [open $report_dir/eco_nominal.spef]
+  set nominal [read $file]
+  close $file
+  dict for {corner_name factor} $wire_spread {
+    if {[regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $factor PF" scaled] != 1} {
+      error "eco: no capacitance unit of 1 PF in $report_dir/eco_nominal.spef"
+    }
+    set file [open $report_dir/eco_$corner_name.spef w]
+    puts -nonewline $file $scaled
+    close $file
+  }
+  foreach scene [sta::scenes] {
+    set corner_name [lindex [split [$scene name] _] end]
+    if {$spread eq "nominal"} {
+      set corner_name nominal
+    }
+    read_spef -corner [$scene name] $report_dir/eco_$corner_name.spef
+  }
+}
+
+# Nets of a cell, to be routed again
+set touched_nets {}
+proc mark_nets {instance} {
+  global touched_nets
+  foreach iterm [$instance getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      dict set touched_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+
+# Cells that changed since a snapshot of names, masters and places: their nets are routed again,
+# and they alone may move in legalization
+proc placement_snapshot {} {
+  global block
+  set snapshot {}
+  foreach instance [$block getInsts] {
+    dict set snapshot [$instance getName] [list [[$instance getMaster] getName] [$instance getLocation]]
+  }
+  return $snapshot
+}
+
+proc changed_since {snapshot} {
+  global block
+  set changed {}
+  foreach instance [$block getInsts] {
+    set name [$instance getName]
+    if {![dict exists $snapshot $name] ||
+        [dict get $snapshot $name] ne [list [[$instance getMaster] getName] [$instance getLocation]]} {
+      dict set changed $name 1
+    }
+  }
+  return $changed
+}
+
+# Legalizes the changed cells with every other cell held, and routes their nets again
+proc route_changes {changed} {
+  global block report_dir fill_cells signal_layer_max touched_nets
+  set held {}
+  foreach instance [$block getInsts] {
+    if {![dict exists $changed [$instance getName]] && [$instance getPlacementStatus] eq "PLACED"} {
+      $instance setPlacementStatus LOCKED
+      lappend held $instance
+    }
+  }
+  detailed_placement
+  foreach instance $held {
+    $instance setPlacementStatus PLACED
+  }
+  foreach name [dict keys $changed] {
+    set instance [$block findInst $name]
+    if {$instance ne "NULL"} {
+      mark_nets $instance
+    }
+  }
+  foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $changed] cells changed, [dict size $touched_nets] nets routed again"
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+  filler_placement $fill_cells
+  check_placement
+  global_connect
+  require_supply_connections
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer $signal_layer_max \
+    -output_drc $report_dir/eco_drc.rpt
+  set touched_nets {}
+}
+
+# Level's own changes on the routed layout
 if {[file exists $flow_dir/eco_$level.tcl]} {
   source $flow_dir/eco_$level.tcl
 } else {
-  puts "eco: no changes for $level"
+  puts "eco: no changes of the level's own for $level"
 }
+
+# Last violations
+# The route stage repairs on global routes and the flow's wire values. Once routed and extracted as
+# the sign-off extracts them, a clean rebuild's top missed hold by 0.053 ns at fast on a scan input
+# in functional mode (flat timing). Setup and hold are repaired once more here, in both modes at
+# both corners, and only the changed cells move and have their nets routed again.
+extract_wires
+global_route -start_incremental
+remove_fillers
+set snapshot [placement_snapshot]
+set_sram_hold_margin $repair_modes
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+route_changes [changed_since $snapshot]
+check_antennas -report_file $report_dir/eco_antenna.rpt
+
+# Figures on the last extraction
+extract_wires
+report_stage_timing
 
 write_db $build_dir/6_eco.odb

@@ -5,15 +5,15 @@
 # at the slow corner, in both modes. Only the pads and their nets change, and those nets are routed
 # again incrementally.
 set insertion_target 5.1
-set rounds 3
+set rounds 4
 set tolerance 0.03
 set step_master sg13g2_buf_4
 set pad_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set divider_patterns {u_clocking.divider_d2* u_clocking.divider_d4* u_clocking.hold_count*}
 
-# The extraction here is the rules' nominal one. The flat clock check takes 12% more capacitance at
-# slow, and on the same routed layout read the branches 0.01 to 0.05 ns later (run record
-# altair_cgt_route_2).
+# The roots are balanced on the rules' nominal extraction. The flat clock check takes 12% more
+# capacitance at slow, and on the same routed layout read the branches 0.01 to 0.05 ns later (run
+# record altair_cgt_route_2).
 set extraction_allowance 0.03
 
 set mux_smp [$block findInst u_clocking.u_mux_smp._1_]
@@ -28,16 +28,6 @@ set lanes {}
 foreach instance [$block getInsts] {
   if {[[$instance getMaster] getName] eq "cgt_lane"} {
     lappend lanes $instance
-  }
-}
-
-# Parasitics of the routed wires in every scene
-proc extract_wires {} {
-  global platform report_dir
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $report_dir/eco.spef
-  foreach scene [sta::scenes] {
-    read_spef -corner [$scene name] $report_dir/eco.spef
   }
 }
 
@@ -57,9 +47,10 @@ proc arrival {pin clock_name scene} {
   return $found
 }
 
-# The lanes' registers behind their clock pins, as the lane's own finish stage reports them at the
-# slow corner. The clock tree arcs of the lane's model lie 0.1 to 0.15 ns below what the flat clock
-# check finds, and the lane's own figures within 0.03 ns of it.
+# The lanes' registers behind the cells on their clock pins' nets, as the lane's own finish stage
+# reports them at the slow corner. Counted from the pins themselves, the lane's figures include the
+# driving cell of its constraints, and a rebuilt lane read its clk_d4 registers about 0.2 ns later
+# than the flat clock check, which left the top's clk_d4 registers 0.1 ns early.
 proc read_lane_insertion {} {
   global build_dir
   set log_file [file join [file dirname $build_dir] cgt_lane logs finish.log]
@@ -71,7 +62,7 @@ proc read_lane_insertion {} {
   close $file
   set insertion {}
   foreach port {clk_smp clk_d4} {
-    if {![regexp "clock $port func_slow: \[0-9\]+ registers, insertion \[0-9.\]+ ns mean, (\[0-9.\]+) to (\[0-9.\]+)" \
+    if {![regexp "clock $port func_slow: registers (\[0-9.\]+) to (\[0-9.\]+) ns behind the port's loads" \
       $text match low high]} {
       error "eco: no $port insertion at slow in $log_file"
     }
@@ -186,15 +177,6 @@ proc remove_pad {instance} {
   $instance setDoNotTouch 0
   odb::dbInst_destroy $instance
   odb::dbNet_destroy $output_net
-}
-
-proc mark_nets {instance} {
-  global touched_nets
-  foreach iterm [$instance getITerms] {
-    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
-      dict set touched_nets [[$iterm getNet] getName] 1
-    }
-  }
 }
 
 # Last two pads of a chain sized to come nearest to the target arrival at the probe; returns the
@@ -358,73 +340,12 @@ proc smp_tree_loads {} {
   return $loads
 }
 
-# Cells that changed since a snapshot of names, masters and places: their nets are routed again,
-# and they alone may move in legalization
-proc placement_snapshot {} {
-  global block
-  set snapshot {}
-  foreach instance [$block getInsts] {
-    dict set snapshot [$instance getName] [list [[$instance getMaster] getName] [$instance getLocation]]
-  }
-  return $snapshot
-}
-
-proc changed_since {snapshot} {
-  global block
-  set changed {}
-  foreach instance [$block getInsts] {
-    set name [$instance getName]
-    if {![dict exists $snapshot $name] ||
-        [dict get $snapshot $name] ne [list [[$instance getMaster] getName] [$instance getLocation]]} {
-      dict set changed $name 1
-    }
-  }
-  return $changed
-}
-
-# Legalizes the changed cells with every other cell held, and routes their nets again
-proc route_changes {changed} {
-  global block report_dir fill_cells signal_layer_max touched_nets
-  set held {}
-  foreach instance [$block getInsts] {
-    if {![dict exists $changed [$instance getName]] && [$instance getPlacementStatus] eq "PLACED"} {
-      $instance setPlacementStatus LOCKED
-      lappend held $instance
-    }
-  }
-  detailed_placement
-  foreach instance $held {
-    $instance setPlacementStatus PLACED
-  }
-  foreach name [dict keys $changed] {
-    set instance [$block findInst $name]
-    if {$instance ne "NULL"} {
-      mark_nets $instance
-    }
-  }
-  foreach name [dict keys $touched_nets] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [dict size $changed] cells changed, [dict size $touched_nets] nets routed again"
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-  filler_placement $fill_cells
-  check_placement
-  global_connect
-  require_supply_connections
-  detailed_route -bottom_routing_layer Metal1 -top_routing_layer $signal_layer_max \
-    -output_drc $report_dir/eco_drc.rpt
-  set touched_nets {}
-}
-
 # Nets held by case analysis
 # test_mode is a constant in both modes, so no repair of the earlier stages saw its slew, and its
 # inverters of size 1 drove the lanes' test_mode pins 2 mm away at 2.8 ns against the limit of
 # 2.5 ns (sign-off run altair_cgt_signoff_1). The case analysis is lifted for one repair here.
 set touched_nets {}
-extract_wires
+extract_wires nominal
 global_route -start_incremental
 remove_fillers
 set snapshot [placement_snapshot]
@@ -572,10 +493,10 @@ route_changes [changed_since $snapshot]
 # Rounds of measuring, changing and routing; the last round only measures
 set new_pads {}
 for {set round 1} {$round <= $rounds} {incr round} {
-  extract_wires
+  extract_wires nominal
+  set func [branch_offsets func]
+  set shift [branch_offsets shift]
   if {$round > 1} {
-    set func [branch_offsets func]
-    set shift [branch_offsets shift]
     set worst 0.0
     foreach offset [concat [dict values $func] [dict values $shift]] {
       set worst [expr {max($worst, abs($offset))}]
@@ -592,55 +513,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
   remove_fillers
 
-  # Each lane's clk_d4 pin as near as its buffer's size brings it to its clk_smp pin
-  if {$round == 1} {
-    foreach lane $lanes {
-      set smp_pin [$lane getName]/clk_smp
-      set d4_pin [$lane getName]/clk_d4
-      set pad [[driver_of $d4_pin] getInst]
-      if {![string match lane_clk_d4_pad* [$pad getName]]} {
-        error "eco: [$lane getName]/clk_d4 is not driven by its pad"
-      }
-      $pad setDoNotTouch 0
-      set location [$pad getLocation]
-      set best_master ""
-      set best_error ""
-      foreach master $pad_masters {
-        replace_cell [$pad getName] $master
-        set error [expr {abs([arrival $d4_pin clk_d4 func_slow] - [arrival $smp_pin clk_smp func_slow])}]
-        if {$best_error eq "" || $error < $best_error} {
-          set best_error $error
-          set best_master $master
-        }
-      }
-
-      # Without the pad, if the sizes leave the pins more than half their limit apart
-      mark_nets $pad
-      if {$best_error > 0.1} {
-        remove_pad $pad
-        set error [expr {abs([arrival $d4_pin clk_d4 func_slow] - [arrival $smp_pin clk_smp func_slow])}]
-        if {$error < $best_error} {
-          set best_error $error
-          set best_master none
-        } else {
-          insert_buffer -buffer_cell $best_master -load_pins [list $d4_pin] \
-            -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] \
-            -buffer_name lane_clk_d4_pad -net_name lane_clk_d4_pad
-          set pad [[driver_of $d4_pin] getInst]
-        }
-      }
-      if {$best_master ne "none"} {
-        replace_cell [$pad getName] $best_master
-        $pad setDoNotTouch 1
-        dict set new_pads [$pad getName] 1
-        mark_nets $pad
-      }
-      puts [format "eco: %s clk_d4 pad %s, pins %.3f ns apart" [$lane getName] $best_master $best_error]
-    }
-    set func [branch_offsets func]
-    set shift [branch_offsets shift]
-  }
-
   # The shared functional padding moves all three functional branches, the smp_root padding the
   # clk_smp branch in both modes, and the divided roots' padding their branch in one mode. Shared
   # padding takes the earliest move, so that the divided roots' padding is only added to.
@@ -655,6 +527,57 @@ for {set round 1} {$round <= $rounds} {incr round} {
   retune scan_d2 [list [[$mux_d2 findITerm A1] getName]] scan_clk shift_slow [expr {-[dict get $shift d2] - $scan_move}]
   retune scan_d4 [list [[$mux_d4 findITerm A1] getName]] scan_clk shift_slow [expr {-[dict get $shift d4] - $scan_move}]
 
+  # Each lane's clk_d4 pin as near as its buffer's size brings it to its clk_smp pin, once the
+  # roots have moved, since the clk_smp padding moves the lanes' clk_smp pins alone
+  foreach lane $lanes {
+    set smp_pin [$lane getName]/clk_smp
+    set d4_pin [$lane getName]/clk_d4
+    set pad [[driver_of $d4_pin] getInst]
+
+    # A pad taken out in an earlier round comes back beside the tree buffer that fed it
+    if {![string match lane_clk_d4_pad* [$pad getName]]} {
+      set feeder [lmap value [$pad getLocation] {microns $value}]
+      insert_buffer -buffer_cell $step_master -load_pins [list $d4_pin] -location $feeder \
+        -buffer_name lane_clk_d4_pad -net_name lane_clk_d4_pad
+      set pad [[driver_of $d4_pin] getInst]
+    }
+    $pad setDoNotTouch 0
+    set location [$pad getLocation]
+    set best_master ""
+    set best_error ""
+    foreach master $pad_masters {
+      replace_cell [$pad getName] $master
+      set error [expr {abs([arrival $d4_pin clk_d4 func_slow] - [arrival $smp_pin clk_smp func_slow])}]
+      if {$best_error eq "" || $error < $best_error} {
+        set best_error $error
+        set best_master $master
+      }
+    }
+
+    # Without the pad, if the sizes leave the pins more than half their limit apart
+    mark_nets $pad
+    if {$best_error > 0.1} {
+      remove_pad $pad
+      set error [expr {abs([arrival $d4_pin clk_d4 func_slow] - [arrival $smp_pin clk_smp func_slow])}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best_master none
+      } else {
+        insert_buffer -buffer_cell $best_master -load_pins [list $d4_pin] \
+          -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]] \
+          -buffer_name lane_clk_d4_pad -net_name lane_clk_d4_pad
+        set pad [[driver_of $d4_pin] getInst]
+      }
+    }
+    if {$best_master ne "none"} {
+      replace_cell [$pad getName] $best_master
+      $pad setDoNotTouch 1
+      dict set new_pads [$pad getName] 1
+      mark_nets $pad
+    }
+    puts [format "eco: %s clk_d4 pad %s, pins %.3f ns apart" [$lane getName] $best_master $best_error]
+  }
+
   # New and resized pads legalized and routed, every other cell held where it is
   foreach name [dict keys $new_pads] {
     set instance [$block findInst $name]
@@ -667,8 +590,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set touched_nets {}
   set new_pads {}
 }
-check_antennas -report_file $report_dir/eco_antenna.rpt
 
-# Figures on the last extraction
+# Figures of the trees on the last extraction
 report_clock_figures func
-report_stage_timing
