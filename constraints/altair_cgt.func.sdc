@@ -19,11 +19,15 @@ create_generated_clock -name clk_d4_out -source $mux_d4 -master_clock clk_d4 -di
 # Divided-clock crossing
 # clk_d2 and clk_d4 rise together, so by default a clk_d2 launch at 17.39 ns is captured by the clk_d4
 # edge at 34.78 ns, a whole clk_d2 period later. Every crossing among the functional clocks is timed
-# at one clk_smp period, so this pair is bounded at 8.695 ns, clock latencies included, and keeps its
-# default hold check on the common edge. No path runs from clk_d4 to clk_d2, where the default
-# relation is also 17.39 ns, so no bound is written for that direction, since one that matches no
-# path is refused; the crossing report fails on any pair of functional clocks timed above 8.695 ns.
-set_max_delay 8.695 -from [get_clocks clk_d2] -to [get_clocks clk_d4]
+# at one clk_smp period. The one such path is the reset release from the clk_d2 synchronizer into
+# the clk_d4 one, bounded here at 8.695 ns, clock latencies included, with its hold check left on the
+# common edge. The other paths from clk_d2 to clk_d4 start on scan lockup latches that open on the
+# falling edge and are already timed at 8.695 ns. No path runs from clk_d4 to clk_d2. A bound between
+# the two clocks themselves would make the crossing check take them as unrelated, and the crossing
+# report fails on any pair of functional clocks timed above 8.695 ns.
+set reset_release [get_cells -hierarchical *u_reset_d2*second_stage*]
+set reset_capture [get_cells -hierarchical *u_reset_d4*first_stage*]
+set_max_delay 8.695 -from $reset_release -to $reset_capture
 
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

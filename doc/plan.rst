@@ -113,6 +113,17 @@ The crossings are the lanes' input register to the serializer, the forwarded bea
 the frame timer, the timer's page selects and frame number into the table ports and parser, the
 probe select into the lanes, and the packers into the output registers.
 
+``clk_d2`` and ``clk_d4`` rise together, so by default a ``clk_d2`` launch is captured by the next
+``clk_d4`` edge a whole ``clk_d2`` period (17.39 ns) later. The paths from ``clk_d2`` to ``clk_d4``
+are the release of the ``clk_d2`` reset synchronizer into the ``clk_d4`` one and two scan paths
+from ``clk_d2`` lockup latches into parser registers, which are idle in functional mode. The
+latches open on the falling edge, so their paths are timed at 8.695 ns already. The functional
+constraints bound the reset release with ``set_max_delay 8.695`` between its two registers, clock
+latencies included, and its hold check stays on the common edge. A bound between the clocks
+themselves would have the sign-off's crossing check take them as unrelated. No path runs from
+``clk_d4`` to ``clk_d2``. The crossing report gives the longest launch-to-capture time of every pair
+of functional clocks and fails on one above 8.695 ns.
+
 Resets
 ======
 
@@ -128,7 +139,9 @@ leaves reset in this order:
 All domains have left reset within 40 ``clk_smp`` cycles of ``rst_n`` rising. The top synchronizes
 ``rst_n`` once for each clock and gives each lane ``rst_smp_n`` and ``rst_d4_n``. A lane registers
 each once, with asynchronous assertion, so all four lanes leave reset on the same edge. In test
-mode every reset synchronizer is bypassed and ``rst_n`` drives the registers directly.
+mode every reset synchronizer is bypassed and ``rst_n`` drives the registers directly. It must then
+reach every clear within one ``clk_smp`` period (8.695 ns). The lane takes 4.0 ns of that from its
+reset ports and the top keeps 4.695 ns up to them, over a tree of its own for each lane reset.
 
 The minimum length of ``rst_n`` low is 16 ``clk_smp`` cycles. Assertion is asynchronous, so the
 length only has to cover the registers' reset pulse width and the divider's stop, and 16 cycles
