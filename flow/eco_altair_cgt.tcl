@@ -16,6 +16,11 @@ set divider_patterns {u_clocking.divider_d2* u_clocking.divider_d4* u_clocking.h
 # record altair_cgt_route_2).
 set extraction_allowance 0.03
 
+# In shift mode the flat clock check read the latest registers 0.09 ns later than these estimates in
+# two rebuilds (trial at d1c1dab and clean at 587c316: 5.30 against 5.21, and 5.37 against 5.28 ns),
+# with the earliest within 0.01 ns, so the shift branches take that much more at their late end.
+set shift_late_allowance 0.09
+
 set mux_smp [$block findInst u_clocking.u_mux_smp._1_]
 set mux_d2 [$block findInst u_clocking.u_mux_d2._1_]
 set mux_d4 [$block findInst u_clocking.u_mux_d4._1_]
@@ -130,12 +135,15 @@ proc branch_ranges {mode} {
 
 # Offset of each branch's centre from the target, as the flat check would read it
 proc branch_offsets {mode} {
-  global insertion_target extraction_allowance
+  global insertion_target extraction_allowance shift_late_allowance
   set offsets {}
   dict for {branch range} [branch_ranges $mode] {
     lassign $range low high
     set low [expr {$low + $extraction_allowance}]
     set high [expr {$high + $extraction_allowance}]
+    if {$mode eq "shift"} {
+      set high [expr {$high + $shift_late_allowance}]
+    }
     dict set offsets $branch [expr {($low + $high) / 2 - $insertion_target}]
     puts [format "eco: %s %s registers %.3f to %.3f ns, centre %+.3f ns from the target" $mode $branch $low $high \
       [expr {($low + $high) / 2 - $insertion_target}]]
