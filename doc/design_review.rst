@@ -233,3 +233,41 @@ None needs a change to the specification. Each row says how the case is covered 
        timer's sof free. ``make mutant-proofs-case`` sees the proof fail by a trace of 38 cycles when
        captured_phase[2] is inverted the same way, because its hold comes an odd or even number of
        edges after the capture. Both are in CI (run at ad84859).
+
+Closure
+=======
+
+These cases were found by reading the signed-off state of the frozen design at 8fcd60e. They
+change no RTL and no rule of the specification, only the constraints and the layout flow. The
+record is runs/closure_1.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, state
+   * - C1
+     - ``clk_d2`` and ``clk_d4`` rise together, so the reset release from the ``clk_d2``
+       synchronizer into the ``clk_d4`` one was timed at 17.39 ns, a whole ``clk_d2`` period,
+       against the one ``clk_smp`` period that every functional crossing must meet.
+     - medium
+     - The functional constraints bound that path at 8.695 ns between its two registers, clock
+       latencies included. A bound between the two clocks made the sign-off's crossing check take
+       them as unrelated (11,693 unlisted crossings). The other two paths start on lockup latches
+       that open on the falling edge and are timed at 8.695 ns already.
+     - The crossing report gives every functional pair's longest relation and fails above 8.695 ns;
+       ``make crossing-report-case`` sees it fail at 17.39 ns with the bound removed. At b11de44
+       the path has +6.941 ns at slow and +7.787 ns at fast (runs/closure_1.rst).
+   * - C2
+     - In test mode ``rst_n`` reached lane 3's clears with 0.049 ns of its 8.695 ns at slow (flat
+       timing), over a chain of the smallest buffers across the die that no repair saw, since the
+       top timed the lanes by their functional model.
+     - medium
+     - Each lane reset net has its own tree of strong repeaters at the top, the lane takes 4.0 ns of
+       the bound from its reset ports, and the top's shift scenes read the lane's shift-mode model.
+     - Flat timing at b11de44: +3.425 ns at slow and +6.489 ns at fast to the lanes' clears,
+       +3.394 ns to any clear (runs/closure_1.rst).
