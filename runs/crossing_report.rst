@@ -1,7 +1,7 @@
 Crossing report
 ===============
 
-Written by scripts/crossing_report.py from the flat timing of the layouts at the flow's finish stage, at revision 8fcd60e, and from the constraint files listed under Exceptions. Slack is in ns. The flat timing reads each lane's netlist and parasitics under the top, one mode and corner in each session, with the 5% on-chip variation of the constraints.
+Written by scripts/crossing_report.py from the flat timing of the layouts at the flow's finish stage, at revision b11de44, and from the constraint files listed under Exceptions. Slack is in ns. The flat timing reads each lane's netlist and parasitics under the top, one mode and corner in each session, with the 5% on-chip variation of the constraints.
 
 Lanes' crossing registers
 -------------------------
@@ -19,49 +19,49 @@ The input register launches on clk_d4 and the serializer captures on the next cl
      - worst hold path
    * - u_lane0
      - slow
-     - 6.620
-     - 0.467
-     - ``u_lane0/u_input_register.beat_data[41]$_DFF_P_/Q`` to ``u_lane0/u_serializer.shift[41]$_DFF_P_/D``
+     - 6.546
+     - 0.595
+     - ``u_lane0/u_input_register.beat_data[3]$_DFF_P_/Q`` to ``u_lane0/u_serializer.shift[3]$_DFF_P_/D``
    * - u_lane1
      - slow
-     - 6.725
-     - 0.364
-     - ``u_lane1/u_input_register.beat_data[41]$_DFF_P_/Q`` to ``u_lane1/u_serializer.shift[41]$_DFF_P_/D``
+     - 6.636
+     - 0.506
+     - ``u_lane1/u_input_register.beat_data[3]$_DFF_P_/Q`` to ``u_lane1/u_serializer.shift[3]$_DFF_P_/D``
    * - u_lane2
      - slow
-     - 6.738
-     - 0.349
-     - ``u_lane2/u_input_register.beat_data[41]$_DFF_P_/Q`` to ``u_lane2/u_serializer.shift[41]$_DFF_P_/D``
+     - 6.645
+     - 0.493
+     - ``u_lane2/u_input_register.beat_data[3]$_DFF_P_/Q`` to ``u_lane2/u_serializer.shift[3]$_DFF_P_/D``
    * - u_lane3
      - slow
-     - 6.649
-     - 0.438
-     - ``u_lane3/u_input_register.beat_data[41]$_DFF_P_/Q`` to ``u_lane3/u_serializer.shift[41]$_DFF_P_/D``
+     - 6.632
+     - 0.512
+     - ``u_lane3/u_input_register.beat_data[3]$_DFF_P_/Q`` to ``u_lane3/u_serializer.shift[3]$_DFF_P_/D``
    * - u_lane0
      - fast
-     - 7.759
-     - 0.146
-     - ``u_lane0/u_input_register.beat_data[41]$_DFF_P_/Q`` to ``u_lane0/u_serializer.shift[41]$_DFF_P_/D``
+     - 7.678
+     - 0.242
+     - ``u_lane0/u_input_register.beat_data[3]$_DFF_P_/Q`` to ``u_lane0/u_serializer.shift[3]$_DFF_P_/D``
    * - u_lane1
      - fast
-     - 7.807
-     - 0.100
-     - ``u_lane1/u_input_register.beat_data[41]$_DFF_P_/Q`` to ``u_lane1/u_serializer.shift[41]$_DFF_P_/D``
+     - 7.734
+     - 0.193
+     - ``u_lane1/u_input_register.beat_data[3]$_DFF_P_/Q`` to ``u_lane1/u_serializer.shift[3]$_DFF_P_/D``
    * - u_lane2
      - fast
-     - 7.820
-     - 0.087
-     - ``u_lane2/u_input_register.beat_data[41]$_DFF_P_/Q`` to ``u_lane2/u_serializer.shift[41]$_DFF_P_/D``
+     - 7.740
+     - 0.185
+     - ``u_lane2/u_input_register.beat_data[3]$_DFF_P_/Q`` to ``u_lane2/u_serializer.shift[3]$_DFF_P_/D``
    * - u_lane3
      - fast
-     - 7.769
-     - 0.135
-     - ``u_lane3/u_input_register.beat_data[41]$_DFF_P_/Q`` to ``u_lane3/u_serializer.shift[41]$_DFF_P_/D``
+     - 7.720
+     - 0.206
+     - ``u_lane3/u_input_register.beat_data[3]$_DFF_P_/Q`` to ``u_lane3/u_serializer.shift[3]$_DFF_P_/D``
 
 Clock pairs
 -----------
 
-Each cell holds the worst setup and hold slack of the paths launched by the row's clock and captured by the column's, port delays included. An empty cell has no path.
+Each cell holds the worst setup and hold slack of the paths launched by the row's clock and captured by the column's, port delays included. An empty cell has no path. Between two functional clocks the cell also gives the longest time from launching to capturing edge over the pair's paths (timed at), which must be one clk_smp period (8.695 ns) or less. A setup check bounded by a max_delay shows as max_delay.
 
 func mode, slow corner
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -74,17 +74,17 @@ func mode, slow corner
      - clk_d4
      - clk_smp
    * - clk_d2
-     - setup 3.415, hold 0.348
-     - setup 5.013, hold 0.643
+     - setup 3.303, hold 0.512
+     - setup 4.522, max_delay 6.941, hold 0.739, timed at 8.695
      -  
    * - clk_d4
      -  
-     - setup 19.647, hold 0.394
-     - setup 2.610, hold 0.297
+     - setup 19.599, hold 0.333
+     - setup 2.401, hold 0.446, timed at 8.695
    * - clk_smp
-     - setup 3.394, hold 0.270
-     - setup 1.759, hold 0.595
-     - setup 1.066, hold 0.256
+     - setup 3.407, hold 0.332, timed at 8.695
+     - setup 1.374, hold 0.573, timed at 8.695
+     - setup 1.037, hold 0.296
 
 func mode, fast corner
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -97,17 +97,17 @@ func mode, fast corner
      - clk_d4
      - clk_smp
    * - clk_d2
-     - setup 7.185, hold 0.129
-     - setup 7.207, hold 0.197
+     - setup 7.079, hold 0.179
+     - setup 7.151, max_delay 7.787, hold 0.315, timed at 8.695
      -  
    * - clk_d4
      -  
-     - setup 20.628, hold 0.112
-     - setup 5.806, hold 0.050
+     - setup 20.621, hold 0.141
+     - setup 5.698, hold 0.163, timed at 8.695
    * - clk_smp
-     - setup 3.768, hold 0.104
-     - setup 3.772, hold 0.210
-     - setup 3.263, hold 0.051
+     - setup 3.820, hold 0.080, timed at 8.695
+     - setup 3.886, hold 0.111, timed at 8.695
+     - setup 3.415, hold 0.016
 
 shift mode, slow corner
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -118,7 +118,7 @@ shift mode, slow corner
    * - launch / capture
      - scan_clk
    * - scan_clk
-     - setup 5.454, hold 0.237
+     - setup 5.380, hold 0.307
 
 shift mode, fast corner
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -129,7 +129,7 @@ shift mode, fast corner
    * - launch / capture
      - scan_clk
    * - scan_clk
-     - setup 8.682, hold 0.051
+     - setup 8.592, hold 0.047
 
 Resets
 ------
@@ -151,197 +151,183 @@ Recovery and removal at the registers' reset pins, and the bound on the asynchro
      - clk_d2
      - clk_d2
      - recovery
-     - 13.601
-     - ``u_packer3.out_valid$_DFF_PN0_/RESET_B``
+     - 13.534
+     - ``u_packer3.out_sof$_DFF_PN0_/RESET_B``
    * - func
      - slow
      - clk_d2
      - clk_d2
      - removal
-     - 1.997
+     - 2.137
      - ``u_packer1.out_valid$_DFF_PN0_/RESET_B``
    * - func
      - slow
      - clk_d4
      - clk_d4
      - recovery
-     - 29.899
-     - ``u_lane0/u_reset_d4.reset_register_n$_DFF_PN0_/RESET_B``
+     - 30.546
+     - ``u_config_parser.probe_request_subchannel[3]$_DFFE_PN0P_/RESET_B``
    * - func
      - slow
      - clk_d4
      - clk_d4
      - removal
-     - 0.962
-     - ``u_lane0/u_probe.probe_select[4]$_DFF_PN0_/RESET_B``
+     - 0.877
+     - ``u_lane3/u_table_port.count[7]$_DFFE_PN0P_/RESET_B``
    * - func
      - slow
      - clk_d4
      - clk_smp
      - recovery
-     - 4.750
+     - 4.561
      - ``u_config_parser.config_beat$_DFFE_PN0P_/RESET_B``
    * - func
      - slow
      - clk_d4
      - clk_smp
      - removal
-     - 2.751
+     - 2.924
      - ``u_config_parser.config_beat$_DFFE_PN0P_/RESET_B``
    * - func
      - slow
      - clk_smp
      - clk_smp
      - recovery
-     - 2.517
-     - ``u_lane3/u_reset_smp.reset_register_n$_DFF_PN0_/RESET_B``
+     - 3.724
+     - ``u_frame_timer.check_valid$_DFFE_PN0P_/RESET_B``
    * - func
      - slow
      - clk_smp
      - clk_smp
      - removal
-     - 0.973
-     - ``u_lane2/u_input_time_stage.slot_port[0]$_DFF_PN0_/RESET_B``
-   * - func
-     - slow
-     - unclocked
-     - clk_d2
-     - max_delay
-     - 7.566
-     - ``u_clocking.u_reset_d2.second_stage$_DFF_PN0_/RESET_B``
+     - 0.790
+     - ``u_lane0/u_probe.captured_phase[0]$_DFFE_PN0P_/RESET_B``
    * - func
      - slow
      - unclocked
      - clk_d4
      - max_delay
-     - 7.569
-     - ``u_clocking.u_reset_d4.first_stage$_DFF_PN0_/RESET_B``
+     - 7.462
+     - ``u_clocking.u_reset_d4.second_stage$_DFF_PN0_/RESET_B``
    * - func
      - slow
      - unclocked
      - clk_smp
      - max_delay
-     - 7.570
-     - ``u_clocking.u_reset_divider.second_stage$_DFF_PN0_/RESET_B``
+     - 7.465
+     - ``u_clocking.u_reset_smp.second_stage$_DFF_PN0_/RESET_B``
+   * - func
+     - slow
+     - unclocked
+     - clk_d2
+     - max_delay
+     - 7.480
+     - ``u_clocking.u_reset_d2.first_stage$_DFF_PN0_/RESET_B``
    * - func
      - slow
      - unclocked
      - unclocked
      - max_delay
-     - 7.889
-     - ``u_clocking.u_reset_divider._01_/A1``
+     - 7.778
+     - ``u_clocking.u_reset_smp._01_/A1``
    * - func
      - fast
      - clk_d2
      - clk_d2
      - recovery
-     - 15.708
-     - ``u_packer3.out_valid$_DFF_PN0_/RESET_B``
+     - 15.671
+     - ``u_packer3.out_sof$_DFF_PN0_/RESET_B``
    * - func
      - fast
      - clk_d2
      - clk_d2
      - removal
-     - 0.797
+     - 0.860
      - ``u_packer1.out_valid$_DFF_PN0_/RESET_B``
    * - func
      - fast
      - clk_d4
      - clk_d4
      - recovery
-     - 32.716
-     - ``u_lane0/u_reset_d4.reset_register_n$_DFF_PN0_/RESET_B``
+     - 33.097
+     - ``u_config_parser.probe_request_subchannel[3]$_DFFE_PN0P_/RESET_B``
    * - func
      - fast
      - clk_d4
      - clk_d4
      - removal
-     - 0.350
+     - 0.319
      - ``u_lane1/u_table_port.request_address[6]$_DFFE_PN0P_/RESET_B``
    * - func
      - fast
      - clk_d4
      - clk_smp
      - recovery
-     - 6.951
+     - 6.966
      - ``u_config_parser.config_beat$_DFFE_PN0P_/RESET_B``
    * - func
      - fast
      - clk_d4
      - clk_smp
      - removal
-     - 1.073
+     - 1.061
      - ``u_config_parser.config_beat$_DFFE_PN0P_/RESET_B``
    * - func
      - fast
      - clk_smp
      - clk_smp
      - recovery
-     - 6.270
-     - ``u_lane3/u_reset_smp.reset_register_n$_DFF_PN0_/RESET_B``
+     - 6.791
+     - ``u_frame_timer.check_valid$_DFFE_PN0P_/RESET_B``
    * - func
      - fast
      - clk_smp
      - clk_smp
      - removal
-     - 0.348
-     - ``u_lane1/u_input_time_stage.slot_port[0]$_DFF_PN0_/RESET_B``
-   * - func
-     - fast
-     - unclocked
-     - clk_d2
-     - max_delay
-     - 8.277
-     - ``u_clocking.u_reset_d2.second_stage$_DFF_PN0_/RESET_B``
-   * - func
-     - fast
-     - unclocked
-     - clk_smp
-     - max_delay
-     - 8.277
-     - ``u_clocking.u_reset_divider.second_stage$_DFF_PN0_/RESET_B``
+     - 0.291
+     - ``u_lane1/u_probe.captured_phase[0]$_DFFE_PN0P_/RESET_B``
    * - func
      - fast
      - unclocked
      - clk_d4
      - max_delay
-     - 8.277
-     - ``u_clocking.u_reset_d4.first_stage$_DFF_PN0_/RESET_B``
+     - 8.237
+     - ``u_clocking.u_reset_d4.second_stage$_DFF_PN0_/RESET_B``
+   * - func
+     - fast
+     - unclocked
+     - clk_smp
+     - max_delay
+     - 8.237
+     - ``u_clocking.u_reset_smp.second_stage$_DFF_PN0_/RESET_B``
+   * - func
+     - fast
+     - unclocked
+     - clk_d2
+     - max_delay
+     - 8.243
+     - ``u_clocking.u_reset_d2.first_stage$_DFF_PN0_/RESET_B``
    * - func
      - fast
      - unclocked
      - unclocked
      - max_delay
-     - 8.387
-     - ``u_clocking.u_reset_divider._01_/A1``
+     - 8.345
+     - ``u_clocking.u_reset_smp._01_/A1``
    * - shift
      - slow
      - unclocked
      - scan_clk
      - max_delay
-     - 0.049
-     - ``u_lane3/u_nco.read_address[7]$_DFF_PN0_/RESET_B``
-   * - shift
-     - slow
-     - unclocked
-     - unclocked
-     - max_delay
-     - 3.447
-     - ``lane_pin_diode_1037/A``
+     - 3.394
+     - ``u_frame_timer.frame_run$_DFFE_PN0P_/RESET_B``
    * - shift
      - fast
      - unclocked
      - scan_clk
      - max_delay
-     - 5.543
-     - ``u_lane3/u_nco.read_address[7]$_DFF_PN0_/RESET_B``
-   * - shift
-     - fast
-     - unclocked
-     - unclocked
-     - max_delay
-     - 6.790
-     - ``lane_pin_diode_1037/A``
+     - 6.710
+     - ``u_lane0/u_nco.word_odd$_DFF_PN0_/RESET_B``
 
 Exceptions
 ----------
@@ -361,16 +347,19 @@ Every exception, case analysis and clock made on an inner pin in the constraint 
    * - constraints/altair_cgt.func.sdc:12
      - ``create_generated_clock -name clk_d4 -source [get_ports clk_smp] -master_clock clk_smp -divide_by 4 $mux_d4``
      - Divided clocks. Generated on the output of the test multiplexer after each divider register, where the clock roots begin. The divider registers themselves sit ahead of the roots and clock nothing but them.
-   * - constraints/altair_cgt.func.sdc:23
+   * - constraints/altair_cgt.func.sdc:30
+     - ``set_max_delay 8.695 -from $reset_release -to $reset_capture``
+     - Divided-clock crossing. clk_d2 and clk_d4 rise together, so by default a clk_d2 launch at 17.39 ns is captured by the clk_d4 edge at 34.78 ns, a whole clk_d2 period later. Every crossing among the functional clocks is timed at one clk_smp period. The one such path is the reset release from the clk_d2 synchronizer into the clk_d4 one, bounded here at 8.695 ns, clock latencies included, with its hold check left on the common edge. The other paths from clk_d2 to clk_d4 start on scan lockup latches that open on the falling edge and are already timed at 8.695 ns. No path runs from clk_d4 to clk_d2. A bound between the two clocks themselves would make the crossing check take them as unrelated, and the crossing report fails on any pair of functional clocks timed above 8.695 ns.
+   * - constraints/altair_cgt.func.sdc:36
      - ``set_case_analysis 0 [get_ports test_mode]``
      - Scan off: test_mode and scan_en are 0 in functional mode
-   * - constraints/altair_cgt.func.sdc:24
+   * - constraints/altair_cgt.func.sdc:37
      - ``set_case_analysis 0 [get_ports scan_en]``
      - Scan off: test_mode and scan_en are 0 in functional mode
-   * - constraints/altair_cgt.func.sdc:56
+   * - constraints/altair_cgt.func.sdc:69
      - ``set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]``
      - Asynchronous reset. rst_n has no clock. It must reach the reset synchronizers' clears within one clk_smp period, and the synchronizers, not a hold check, keep its release clean.
-   * - constraints/altair_cgt.func.sdc:57
+   * - constraints/altair_cgt.func.sdc:70
      - ``set_false_path -hold -from [get_ports rst_n]``
      - Asynchronous reset. rst_n has no clock. It must reach the reset synchronizers' clears within one clk_smp period, and the synchronizers, not a hold check, keep its release clean.
    * - constraints/altair_cgt.shift.sdc:17
@@ -397,9 +386,9 @@ Every exception, case analysis and clock made on an inner pin in the constraint 
    * - constraints/cgt_lane.shift.sdc:11
      - ``set_case_analysis 1 [get_ports scan_en]``
      - Scan shift: test_mode and scan_en are 1
-   * - constraints/cgt_lane.shift.sdc:46
-     - ``set_max_delay 8.695 -ignore_clock_latency -from $resets``
-     - Resets in shift. In test mode the top bypasses its reset synchronizers, so rst_n reaches the lane's reset ports straight from its pin, asynchronously. It must reach every clear within one clk_smp period, and has no hold check because it is held high throughout a shift.
    * - constraints/cgt_lane.shift.sdc:47
+     - ``set_max_delay 4.0 -ignore_clock_latency -from $resets``
+     - Resets in shift. In test mode the top bypasses its reset synchronizers, so rst_n reaches the lane's reset ports straight from its pin, asynchronously. It must reach every clear within one clk_smp period, and has no hold check because it is held high throughout a shift. Of that period the lane takes 4.0 ns from its reset ports, and the top keeps 4.695 ns from rst_n to them.
+   * - constraints/cgt_lane.shift.sdc:48
      - ``set_false_path -hold -from $resets``
-     - Resets in shift. In test mode the top bypasses its reset synchronizers, so rst_n reaches the lane's reset ports straight from its pin, asynchronously. It must reach every clear within one clk_smp period, and has no hold check because it is held high throughout a shift.
+     - Resets in shift. In test mode the top bypasses its reset synchronizers, so rst_n reaches the lane's reset ports straight from its pin, asynchronously. It must reach every clear within one clk_smp period, and has no hold check because it is held high throughout a shift. Of that period the lane takes 4.0 ns from its reset ports, and the top keeps 4.695 ns from rst_n to them.
