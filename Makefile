@@ -343,7 +343,7 @@ $(SIM_CHECKS)/cells/sg13g2_stdcell.v: $(KIT_CELL_MODELS)/sg13g2_stdcell.v
 	@mv $@.new $@
 
 # The top's placed netlist, from its DEF and the lane's abstract
-$(TOP_NETLIST): $(BUILD)/altair_cgt/4_place.odb $(ABSTRACT) scripts/netlist_from_def.tcl
+$(SIM_CHECKS)/altair_cgt/4_place.v: $(BUILD)/altair_cgt/4_place.odb $(ABSTRACT) scripts/netlist_from_def.tcl
 	@mkdir -p $(@D)
 	@NETLIST_LEFS="$(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_LEFS) $(BUILD)/cgt_lane/abstract/cgt_lane.lef" \
 	  NETLIST_DEF=$(BUILD)/altair_cgt/4_place.def NETLIST_OUT=$@ \
