@@ -257,6 +257,18 @@ HANDOFF_CHECK = python3 scripts/handoff_check.py --sta "$(CHECK_STA)" --handoff 
 handoff-check: $(HANDOFF_VIEWS)
 	@$(HANDOFF_CHECK) --logs $(HANDOFF)/logs/check --output $(HANDOFF)/handoff_check.txt
 
+# The integration notes' chip constraints read against the hand-off's functional model at slow and fast
+.PHONY: handoff-example
+handoff-example: $(HANDOFF_VIEWS)
+	@rm -f $(HANDOFF)/chip_example.txt
+	@for corner in slow fast; do \
+	  HANDOFF_DIR=$(HANDOFF) CORNER=$$corner WORK_DIR=$(HANDOFF)/chip_example \
+	    $(CHECK_STA) scripts/chip_example.tcl > $(HANDOFF)/logs/chip_example.$$corner.log 2>&1 \
+	    || { tail -n 5 $(HANDOFF)/logs/chip_example.$$corner.log; echo "chip example at $$corner failed"; exit 1; }; \
+	  grep -h "^chip example" $(HANDOFF)/logs/chip_example.$$corner.log | sed "s/^/$$corner: /" >> $(HANDOFF)/chip_example.txt; \
+	done
+	@cat $(HANDOFF)/chip_example.txt
+
 # Bad inputs: each hand-off check must fail on a damaged copy, with the message that names the damage
 HANDOFF_CASES := $(HANDOFF)/cases
 handoff-cases: pin-order-case lef-check-case handoff-check-case
