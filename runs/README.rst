@@ -198,3 +198,70 @@ this table.
      - 0
      - 50.4%
      - 186,999
+   * - closure_1, first rebuild
+     - 364cb7f
+     - altair_cgt
+     - clean rebuild, sign-off FAIL (crossings: clk_d2 and clk_d4 taken as unrelated)
+     - +0.863
+     - 0
+     - +0.028
+     - -
+     - 0
+     - 50.4%
+     - 186,910
+   * - closure_1, second rebuild
+     - 587c316
+     - altair_cgt
+     - clean rebuild, sign-off open on record only; own clock check FAIL (scan_clk to 5.369 ns)
+     - +1.109
+     - 0
+     - +0.049
+     - -
+     - 0
+     - 50.6%
+     - 190,170
+   * - closure_1, third rebuild
+     - b11de44
+     - cgt_lane
+     - clean rebuild, sign-off open on record only
+     - +1.037
+     - 0
+     - +0.047
+     - 765 tracks, none full
+     - 0
+     - 53.5%
+     - 165,060
+   * - closure_1, third rebuild
+     - b11de44
+     - altair_cgt
+     - clean rebuild, sign-off open on record and levels only, own checks passed (the scan shift on
+       the placed netlist, which had been written over the final one)
+     - +1.108
+     - 0
+     - +0.047
+     - 199 tracks, none full
+     - 0
+     - 50.6%
+     - 190,190
+   * - closure_1, fourth rebuild
+     - 3f7b424
+     - cgt_lane
+     - clean rebuild, sign-off PASS after ``--record``, release run
+     - +1.037
+     - 0
+     - +0.047
+     - 765 tracks, none full
+     - 0
+     - 53.5%
+     - 165,060
+   * - closure_1, fourth rebuild
+     - 3f7b424
+     - altair_cgt
+     - clean rebuild, sign-off PASS after ``--record``, own checks passed, release run
+     - +1.108
+     - 0
+     - +0.047
+     - 199 tracks, none full
+     - 0
+     - 50.6%
+     - 190,190

@@ -2,9 +2,9 @@
 Closure on the frozen design: crossings and test-mode reset
 ===========================================================
 
-Three clean rebuilds, each ``make signoff`` in a fresh clone with an empty build folder, took the
-frozen design from 8fcd60e to b11de44. The RTL did not change. The changes were to the constraints,
-the top's placement and eco stages and the project's own checks.
+Four clean rebuilds, each ``make signoff`` in a fresh clone with an empty build folder, took the
+frozen design from 8fcd60e to b11de44 and 3f7b424. The RTL did not change. The changes were to the
+constraints, the top's placement and eco stages, the project's own checks and the Makefile.
 
 Divided-clock crossing
 ======================
@@ -115,7 +115,7 @@ Flat timing, each lane's netlist and parasitics under the top (own check), at 8f
      - +0.296
      - +0.016
 
-Sign-off of the same layouts (b11de44), before ``--record``: ``cgt_lane`` setup +1.037 ns, hold
+Sign-off of the same layouts (b11de44, and 3f7b424 alike), before ``--record``: ``cgt_lane`` setup +1.037 ns, hold
 +0.047 ns; ``altair_cgt`` setup +1.108 ns, hold +0.047 ns. Every check passed except ``record``
 (new figures such as ``bench_phase_step_lsb`` and the lane's 4.0 ns reset bound) and, at the top,
 ``levels``, which reads the lane's verdict. Own checks on the same layouts: utilization 53.52% and
@@ -124,6 +124,19 @@ Sign-off of the same layouts (b11de44), before ``--record``: ``cgt_lane`` setup 
 0.22 ns between domains, lanes' clock pins within 0.12 ns, all ten scan chains shifted, the reset
 simulation, the wrap benches and the mutant proofs passed. Excerpts are in
 closure_signoff_lane.txt, closure_signoff_top.txt and closure_own_checks.txt.
+
+Final netlist written over
+==========================
+
+In the third rebuild (b11de44) the rule that writes the top's placed netlist for the simulations was
+keyed on ``TOP_NETLIST``. ``make signoff`` sets that to the finish stage's ``final.v`` for the scan
+shift, and since the hand-off rules had given ``final.v`` the DEF as a prerequisite, make ran the
+placed-netlist recipe and wrote a netlist without clock trees over ``final.v``. The scan shift then
+passed on that netlist, and the hand-off's forwarded-clock table read latencies of 22 to 25 ns from
+it. The sign-off itself reads the DEF and was not touched. The rule now names its own file
+(3f7b424). The fourth rebuild at 3f7b424 gave the same layouts, the same sign-off figures and the
+same own-check lines as the third, and its scan shift ran through the final netlists of both levels
+(ten chains, 0 mismatches).
 
 Open
 ====

@@ -1,7 +1,7 @@
 Crossing report
 ===============
 
-Written by scripts/crossing_report.py from the flat timing of the layouts at the flow's finish stage, at revision b11de44, and from the constraint files listed under Exceptions. Slack is in ns. The flat timing reads each lane's netlist and parasitics under the top, one mode and corner in each session, with the 5% on-chip variation of the constraints.
+Written by scripts/crossing_report.py from the flat timing of the layouts at the flow's finish stage, at revision 3f7b424, and from the constraint files listed under Exceptions. Slack is in ns. The flat timing reads each lane's netlist and parasitics under the top, one mode and corner in each session, with the 5% on-chip variation of the constraints.
 
 Lanes' crossing registers
 -------------------------
