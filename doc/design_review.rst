@@ -260,7 +260,7 @@ record is runs/closure_1.rst.
        them as unrelated (11,693 unlisted crossings). The other two paths start on lockup latches
        that open on the falling edge and are timed at 8.695 ns already.
      - The crossing report gives every functional pair's longest relation and fails above 8.695 ns;
-       ``make crossing-report-case`` sees it fail at 17.39 ns with the bound removed. At b11de44
+       ``make crossing-report-case`` sees it fail at 17.39 ns with the bound removed. At 3f7b424
        the path has +6.941 ns at slow and +7.787 ns at fast (runs/closure_1.rst).
    * - C2
      - In test mode ``rst_n`` reached lane 3's clears with 0.049 ns of its 8.695 ns at slow (flat
@@ -269,5 +269,5 @@ record is runs/closure_1.rst.
      - medium
      - Each lane reset net has its own tree of strong repeaters at the top, the lane takes 4.0 ns of
        the bound from its reset ports, and the top's shift scenes read the lane's shift-mode model.
-     - Flat timing at b11de44: +3.425 ns at slow and +6.489 ns at fast to the lanes' clears,
+     - Flat timing at 3f7b424: +3.425 ns at slow and +6.489 ns at fast to the lanes' clears,
        +3.394 ns to any clear (runs/closure_1.rst).
