@@ -10,11 +10,12 @@ behaviour are specified in the Altair-CGT interface specification, and the rules
 Altair-CGT specification. These notes give what the chip needs to place, time, test and feed the
 block.
 
-Every figure below names the run that made it. Where the release run has not been made yet, the
-figure comes from the clean rebuild at 8fcd60e: the hand-off views were written by this version's
-``make handoff`` from that rebuild's routed layouts, with the lane models and constraints that its
-sign-off run read, and ``make handoff-check`` compared them with that sign-off run. Such figures are
-marked *(8fcd60e, to be renewed)* and will be renewed from the release run.
+Every figure below names the run that made it. The figures come from the clean rebuild at 3f7b424
+of release 1.0, whose run records are the closure record (Closure on the frozen design: crossings and
+test-mode reset) and the release 1.0 record, and from the hand-off views that its ``make handoff``
+wrote. These views were written from that rebuild's routed layouts, with the lane models and
+constraints that its sign-off run read, and ``make handoff-check`` compared them with that sign-off
+run.
 
 Views
 =====
@@ -108,8 +109,8 @@ table (see Clocks). The shift model has combinational arcs from ``scan_clk`` to 
 ports, since in ``shift`` the test multiplexers pass ``scan_clk`` straight through.
 
 The models are written from the flow's own parasitics, which the router extracts. The router's
-extraction differs net by net from the sign-off's (2.2% more capacitance in all at the top, 4% more
-on the median net), so the models have not been compared with the sign-off's timing.
+extraction differs net by net from the sign-off's, so the models have not been compared with the
+sign-off's timing. How large that difference is was not measured on the clean rebuild at 3f7b424.
 
 Parasitics
 ----------
@@ -117,10 +118,10 @@ Parasitics
 The hand-off's parasitics are extracted as the sign-off extracts them: OpenROAD's extractor with the
 platform's rules and the technology's via resistances, one nominal set, whose capacitance is scaled
 to 1.12 at slow and 0.88 at fast, with resistance kept. The flow's own files
-(``final_<corner>.spef`` of each level) serve the flow's timing and the models. Read with the
-hand-off constraints, the router's extraction moved the top's worst slack by up to 14 ps from the
-sign-off's (slow setup 1.152 against 1.162 ns, hold 0.271 against 0.256 ns, 8fcd60e), and OpenROAD's
-extraction gives the sign-off's figures exactly. The totals equal the sign-off's own:
+(``final_<corner>.spef`` of each level) serve the flow's timing and the models. OpenROAD's
+extraction gives the sign-off's slacks to within 0.05 ps (see Constraints). How far the router's
+extraction would move the top's worst slack, read with the hand-off constraints, was not measured on
+the clean rebuild at 3f7b424. On that rebuild the totals equal the sign-off's own:
 
 .. list-table::
    :header-rows: 1
@@ -130,15 +131,13 @@ extraction gives the sign-off's figures exactly. The totals equal the sign-off's
      - typ
      - fast
    * - ``altair_cgt``
-     - 344.90 pF
-     - 307.95 pF
-     - 270.99 pF
+     - 346.78 pF
+     - 309.63 pF
+     - 272.47 pF
    * - ``cgt_lane``, each
-     - 136.56 pF
-     - 121.93 pF
-     - 107.30 pF
-
-*(8fcd60e, to be renewed)*
+     - 137.28 pF
+     - 122.57 pF
+     - 107.86 pF
 
 For flat timing of the whole block, read ``altair_cgt_<corner>.spef`` and then ``cgt_lane_<corner>.spef``
 once for each lane instance (``read_spef -path u_lane0``, and so on).
@@ -152,12 +151,14 @@ hand-off constraints are those files read on the routed top, with the lanes by t
 sign-off reads them, and written back by the timer for each mode and corner. Each port delay is
 written as a plain number with ``-clock`` and ``-reference_pin``, where the reference pin is the clock
 pin of the register nearest the clock's mean arrival at that corner. The budget therefore counts from
-the mean arrival, within a few picoseconds. For example, at slow the beam inputs count from
-``u_config_parser.table_address[3]$_DFFE_PP_/CLK``, whose ``clk_d4`` arrival is 5.073 ns against a
-mean of 5.074 ns *(8fcd60e, to be renewed)*. The register differs from corner to corner, so there is
-one file for each corner. The files also set the clocks propagated, the loads, driving cells, derates,
-case analysis and exceptions, and they source nothing. Each names in its header the constraints it
-was written from, with their SHA-256.
+the mean arrival, within a few picoseconds. For example, on the clean rebuild at 3f7b424 the beam
+inputs count at slow from ``u_config_parser.status_select[2]$_DFFE_PN0P_/CLK``, whose ``clk_d4``
+arrival is 5.187 ns against a mean of 5.187 ns, and the beam outputs from
+``u_packer1.out_data[37]$_DFF_P_/CLK``, whose ``clk_d2`` arrival is 5.111 ns against a mean of
+5.112 ns. The register differs from corner to corner, so there is one file for each corner. The files
+also set the clocks propagated, the loads, driving cells, derates, case analysis and exceptions, and
+they source nothing. Each names in its header the constraints it was written from, with their
+SHA-256.
 
 ``make handoff-check`` opens each file as a chip engineer would, in a fresh OpenSTA session with one
 corner's libraries, and fails on any error, any warning (an unmatched name is a warning), a driver
@@ -171,7 +172,7 @@ opens each mode and corner twice:
   slacks are recorded only.
 
 The check first makes sure that the sign-off run read the same layout, lane models and constraints,
-by the hashes in its report, and refuses to compare otherwise. On the clean rebuild at 8fcd60e every
+by the hashes in its report, and refuses to compare otherwise. On the clean rebuild at 3f7b424 every
 session read clean, and every compared slack was within 0.05 ps of the sign-off (in ns):
 
 .. list-table::
@@ -185,55 +186,57 @@ session read clean, and every compared slack was within 0.05 ps of the sign-off 
      - flat setup
      - flat hold
    * - ``func`` slow
-     - 1.1624
-     - 0.2564
-     - 2.6983
-     - 3.5057
-     - 1.0659
-     - 0.2564
+     - 1.1083
+     - 0.3318
+     - 2.5387
+     - 3.6068
+     - 1.0373
+     - 0.3318
    * - ``func`` typ
-     - 2.8396
-     - 0.1129
-     - 4.6691
-     - 1.8101
-     - 2.8396
-     - 0.1129
+     - 3.0038
+     - 0.1660
+     - 4.6376
+     - 1.9070
+     - 3.0038
+     - 0.1660
    * - ``func`` fast
-     - 3.2631
-     - 0.0507
-     - 5.7473
-     - 0.8730
-     - 3.2631
-     - 0.0501
+     - 3.4151
+     - 0.0728
+     - 5.7480
+     - 0.9759
+     - 3.4151
+     - 0.0728
    * - ``shift`` slow
-     - 2.9312
-     - 0.2370
-     - 5.5033
-     - 3.0556
-     - 0.0491
-     - 0.2370
+     - 3.3936
+     - 0.3073
+     - 5.4977
+     - 3.2628
+     - 3.3936
+     - 0.3073
    * - ``shift`` typ
-     - 5.2678
-     - 0.1128
-     - 7.9839
-     - 1.4861
-     - 3.5512
-     - 0.1128
+     - 5.5911
+     - 0.1471
+     - 7.9172
+     - 1.6305
+     - 5.5911
+     - 0.1471
    * - ``shift`` fast
-     - 6.6035
-     - 0.0507
-     - 9.2966
-     - 0.6410
-     - 5.5426
-     - 0.0507
+     - 6.7986
+     - 0.0473
+     - 9.1925
+     - 0.7396
+     - 6.7096
+     - 0.0473
 
-*(8fcd60e, to be renewed)*
-
-The flat figures include the lanes' own paths. The flat ``func`` slow setup of 1.0659 ns is a path
-inside a lane, the lane sign-off's own worst. The flat ``shift`` slow setup of 0.049 ns is the
-test-mode reset from ``rst_n`` through the top into lane 3's clears (recovery of
-``u_lane3/u_nco.read_address[7]``), which must arrive within one ``clk_smp`` period. The top's
-sign-off sees only its share of that path, and the lane's sign-off only the lane's.
+The flat figures include the lanes' own paths. The flat ``func`` slow setup of 1.0373 ns is a path
+inside a lane, the lane sign-off's own worst. In ``shift`` the test-mode reset from ``rst_n`` runs
+through the top into every clear, the top's own and the lanes', and must arrive within one
+``clk_smp`` period. The top's sign-off sees only its share of the path into the lanes, and the
+lane's sign-off only the lane's, so only the flat view times the whole path. The top gives each lane
+reset net its own tree of strong repeaters, and the lane's shift constraints give the lane 4.0 ns of
+the bound from its reset ports (the closure record, section Test-mode reset into the lanes). The flat
+``shift`` slow setup of 3.3936 ns therefore equals the top's own figure, the reset's recovery at
+``u_frame_timer.frame_run$_DFFE_PN0P_``, and no lane clear is closer to the bound.
 
 ``make handoff-cases`` shows each hand-off check failing on a damaged copy: the constraints with a
 port renamed, the DEF with two pins swapped and the LEF with a pin on Metal3.
@@ -288,7 +291,7 @@ DEF and writes ``lef_check.txt``. The outline must equal the die, and every sign
 Metal2 rectangle at its DEF place on the south or north edge, in the order of ``pin_order.txt``.
 Every supply pin shape must lie on a TopMetal2 strap of its net, with every strap among them, and the
 obstructions must cover the core on every layer from Metal1 to TopMetal2. On the clean rebuild at
-8fcd60e all 624 signal pins are on Metal2 in this order, and the die is 4103.04 x 1712.34 um.
+3f7b424 all 624 signal pins are on Metal2 in this order, and the die is 4103.04 x 1712.34 um.
 
 Clocks
 ======
@@ -317,7 +320,7 @@ Clocks
      - 20 ns
      - every register in scan shift
 
-The block's registers are clocked about 5.1 ns after the ``clk_smp`` pin at the slow corner, on every
+The block's registers are clocked 5.1 to 5.2 ns after the ``clk_smp`` pin at the slow corner, on every
 clock and in both modes. The chip balances its own tree to that figure, so that a chip register and
 the block's registers see the same edge together. The port budgets count from that mean arrival, as
 in this table.
@@ -347,7 +350,7 @@ its own, and writes ``forwarded_clocks.txt``. A port's early and late times carr
 variation and the 20 fF load of the constraints. The registers' figure is the mean, over the clock's
 rising-edge registers outside the lanes and SRAMs, of each register's middle between early and late,
 which is how the sign-off counts its mean arrival. All times are in ns from the clock pin's rising
-edge *(8fcd60e, to be renewed)*:
+edge, on the clean rebuild at 3f7b424:
 
 .. list-table::
    :header-rows: 1
@@ -359,49 +362,49 @@ edge *(8fcd60e, to be renewed)*:
      - fast
    * - ``func``
      - ``clk_d2_out``
-     - 5.445 to 6.023
-     - 3.356 to 3.712
-     - 2.200 to 2.434
+     - 5.433 to 6.007
+     - 3.403 to 3.763
+     - 2.271 to 2.511
    * - ``func``
      - ``clk_d4_out``
-     - 5.335 to 5.901
-     - 3.309 to 3.660
-     - 2.183 to 2.414
+     - 5.256 to 5.812
+     - 3.246 to 3.589
+     - 2.142 to 2.369
    * - ``func``
      - ``clk_smp`` registers, mean
-     - 5.058
-     - 3.161
-     - 2.118
+     - 5.207
+     - 3.246
+     - 2.172
    * - ``func``
      - ``clk_d2`` registers, mean
-     - 5.075
-     - 3.150
-     - 2.094
+     - 5.112
+     - 3.209
+     - 2.155
    * - ``func``
      - ``clk_d4`` registers, mean
-     - 5.074
-     - 3.166
-     - 2.110
+     - 5.187
+     - 3.293
+     - 2.238
    * - ``shift``
      - ``clk_d2_out``
-     - 5.508 to 6.088
-     - 3.412 to 3.772
-     - 2.260 to 2.498
+     - 5.409 to 5.979
+     - 3.402 to 3.760
+     - 2.294 to 2.536
    * - ``shift``
      - ``clk_d4_out``
-     - 5.404 to 5.973
-     - 3.373 to 3.728
-     - 2.241 to 2.477
+     - 5.251 to 5.804
+     - 3.254 to 3.597
+     - 2.169 to 2.397
    * - ``shift``
      - ``scan_clk`` registers, mean
-     - 5.120
-     - 3.213
-     - 2.157
+     - 5.167
+     - 3.240
+     - 2.182
 
-A forwarded clock's middle thus leaves the block 0.5 to 0.7 ns after the block's registers see the
-same edge at slow, and about 0.2 ns after at fast. The mean of ``clk_smp`` includes the divider and
-its hold counter, which are clocked ahead of the tree at 2.3 to 2.5 ns at slow, as the sign-off's
-mean does.
+A forwarded clock's middle thus leaves the block 0.35 to 0.61 ns after the block's registers see the
+same edge at slow, and 0.02 to 0.24 ns after at fast. The mean of ``clk_smp`` includes the divider
+and its hold counter, which are clocked ahead of the tree (the earliest ``clk_smp`` register at
+2.459 ns at slow), as the sign-off's mean does.
 
 In a chip that reads the functional model, the forwarded clocks get their latency from the table
 above, and multicycle paths give back the windows of the divided clocks. An input is launched on a
@@ -418,10 +421,10 @@ launched on a ``clk_d2`` edge, two periods before the edge that captures it. Wit
   # figures below assume the chip's arrival is zero.
   create_generated_clock -name cgt_d4 -source [get_ports chip_clk] -divide_by 4 [get_pins u_cgt/clk_d4_out]
   create_generated_clock -name cgt_d2 -source [get_ports chip_clk] -divide_by 2 [get_pins u_cgt/clk_d2_out]
-  set_clock_latency -source -max 5.901 [get_clocks cgt_d4]
-  set_clock_latency -source -min 5.335 [get_clocks cgt_d4]
-  set_clock_latency -source -max 6.023 [get_clocks cgt_d2]
-  set_clock_latency -source -min 5.445 [get_clocks cgt_d2]
+  set_clock_latency -source -max 5.812 [get_clocks cgt_d4]
+  set_clock_latency -source -min 5.256 [get_clocks cgt_d4]
+  set_clock_latency -source -max 6.007 [get_clocks cgt_d2]
+  set_clock_latency -source -min 5.433 [get_clocks cgt_d2]
 
   # Beam inputs, captured on the next clk_d4 edge
   set_multicycle_path -setup -end 4 -to [get_pins u_cgt/in*]
@@ -431,14 +434,43 @@ launched on a ``clk_d2`` edge, two periods before the edge that captures it. Wit
   set_multicycle_path -setup -start 2 -through [get_pins u_cgt/out*]
   set_multicycle_path -hold -start 1 -through [get_pins u_cgt/out*]
 
-This was read in OpenSTA against the slow functional model of the clean rebuild at 8fcd60e, in a
-small netlist with one chip register on ``clk_d4_out`` driving ``in0_data[0]`` and one on
-``clk_d2_out`` taking ``out0_data[0]``. With the multicycle paths the input was timed over 34.78 ns
-with its hold on the launching edge (setup slack 30.12 ns, hold 6.29 ns), and the output over
-17.39 ns with its hold on the edge that launched it (setup 18.10 ns, hold 1.36 ns). Without them both
-setups were timed over one ``clk_smp`` period (4.03 and 9.40 ns). A chip that times the block flat,
-from the netlists, parasitics and hand-off constraints, gets the divided clocks from the block's own
-definitions and needs neither the latencies nor the multicycle paths.
+``make handoff-example`` runs this example in OpenSTA against the functional model at the slow and
+the fast corner (``scripts/chip_example.tcl``). Its small netlist has one chip register on
+``clk_d4_out`` driving ``in0_data[0]`` and one on ``clk_d2_out`` taking ``out0_data[0]``, and the
+forwarded clocks' latencies of each corner are taken from ``forwarded_clocks.txt``. With the
+multicycle paths the input is timed over 34.78 ns with its hold on the launching edge, and the output
+over 17.39 ns with its hold on the edge that launched it. Without them both setups are timed over one
+``clk_smp`` period, and the holds are the same. On the hand-off of the clean rebuild at 3f7b424 the
+slacks were (in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slow
+     - fast
+   * - input setup
+     - 30.271
+     - 33.039
+   * - input hold
+     - 6.173
+     - 2.459
+   * - output setup
+     - 17.880
+     - 17.656
+   * - output hold
+     - 1.698
+     - 0.653
+   * - input setup, without the multicycle paths
+     - 4.186
+     - 6.955
+   * - output setup, without the multicycle paths
+     - 9.185
+     - 8.961
+
+A chip that times the block flat, from the netlists, parasitics and hand-off constraints, gets the
+divided clocks from the block's own definitions and needs neither the latencies nor the multicycle
+paths.
 
 SYNC and reset
 ==============
@@ -512,7 +544,7 @@ change 1.0 to 8.0 ns after the mean ``scan_clk`` arrival at the registers, outpu
 2l+1 are lane l's, and 8 and 9 are the top's. The flow writes each level's chains, in shift order
 from ``scan_in``, into ``scan_chains.txt`` of that level. Each chain runs through one clock tree after
 another, with a lockup latch at each change, which adds no shift cycle. The figures below are from
-those lists *(8fcd60e, to be renewed)*.
+those lists on the clean rebuild at 3f7b424.
 
 .. list-table::
    :header-rows: 1
@@ -607,7 +639,7 @@ Each VSS point lies midway between two VDD points along x, so points of differen
 210 um apart. The specification's limit on static drop is 3% a rail, shared as 1.5% in the top and
 1.5% in each lane, because the two drops add. The lane's own sign-off feeds it over its TopMetal1
 pins, which each net's TopMetal2 straps cross every 90 um. The sign-off runs of the clean rebuild at
-8fcd60e gave these static drops *(8fcd60e, to be renewed)*:
+3f7b424 gave these static drops:
 
 .. list-table::
    :header-rows: 1
@@ -617,12 +649,12 @@ pins, which each net's TopMetal2 straps cross every 90 um. The sign-off runs of 
      - VSS
      - share
    * - ``altair_cgt``, from the feed points
-     - 0.152% (1.82 mV, at output buffer 1)
-     - 0.085% (1.02 mV, at output buffer 2)
+     - 0.152% (1.83 mV, at output buffer 1)
+     - 0.069% (0.83 mV, at a clock buffer by the east edge)
      - 1.5%
    * - ``cgt_lane``, from its TopMetal1 pins
-     - 0.053% (0.64 mV)
-     - 0.058% (0.70 mV)
+     - 0.053% (0.63 mV)
+     - 0.056% (0.67 mV)
      - 1.5%
 
 Together that is at most 0.21% of VDD against the 3% limit.
@@ -633,7 +665,8 @@ What was not checked
 - The timing models were not compared with the netlists' timing, and they come from the router's
   extraction, not the sign-off's (see Timing models). The shift models have not been read at the top.
 - The flat view of the hand-off check has no sign-off figure to meet. Its slacks are recorded only.
-- The chip example under Clocks was read at the slow corner only, with one register on each side.
+- The chip example under Clocks was read at the slow and fast corners only, with one register on each
+  side.
 - The forwarded clocks' latency is measured with the 20 fF load of the constraints. A chip whose load
   on ``clk_d2_out`` or ``clk_d4_out`` differs must time them flat or measure again.
 - The abstract's antenna figures were not checked against the layout, and the GDS was not checked
