@@ -19,12 +19,13 @@ tools-check:
 	done
 	@echo "tools: $(TOOL_VERSIONS)"
 
-# Synthesis of level $(1) into the folder of the target
+# Synthesis of level $(1) into the folder of the target; TOP_$(1) names the top module where it is
+# not the level's name (an ECO of a level)
 define run_synthesis
 	@rm -rf $(@D)/stages $(@D)/netlist.v
 	@mkdir -p $(@D)
 	@echo "synthesis of $(1): $(@D)/synth.log"
-	@SYNTH_TOP=$(1) \
+	@SYNTH_TOP=$(or $(TOP_$(1)),$(1)) \
 	SYNTH_DIR=$(@D) \
 	SYNTH_THREADS=$(THREADS) \
 	SYNTH_FILES="$(FILES_$(1))" \
@@ -43,20 +44,22 @@ endef
 # Router settings that the stages from the clock tree on source
 STAGE_HOOKS := tools/stage_hooks.tcl
 
-# Layout stage $(2) of level $(1)
+# Layout stage $(2) of level $(1), by flow/$(2).tcl in $(BUILD)/$(1). An ECO of the level gives its own
+# folder in $(3), its own script in $(4) and more variables for the script in $(5).
 define run_stage
-	@mkdir -p $(BUILD)/$(1)/logs
-	@echo "$(2) of $(1): $(BUILD)/$(1)/logs/$(2).log"
-	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_HOOKS=$(STAGE_HOOKS) $(PNR) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
-	  || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; echo "$(2) of $(1) failed"; exit 1; }
+	@mkdir -p $(or $(3),$(BUILD)/$(1))/logs
+	@echo "$(2) of $(1): $(or $(3),$(BUILD)/$(1))/logs/$(2).log"
+	@LEVEL=$(1) BUILD_DIR=$(or $(3),$(BUILD)/$(1)) $(5) STAGE_HOOKS=$(STAGE_HOOKS) $(PNR) $(or $(4),flow/$(2).tcl) \
+	  > $(or $(3),$(BUILD)/$(1))/logs/$(2).log 2>&1 \
+	  || { tail -n 30 $(or $(3),$(BUILD)/$(1))/logs/$(2).log; echo "$(2) of $(1) failed"; exit 1; }
 endef
 
 # Views of routed level $(1) by flow script $(2), written into folder $(3) and logged there; the
-# level's own folder is only read
+# level's own folder, or an ECO's folder $(4), is only read
 define run_views
 	@mkdir -p $(3)
 	@echo "$(notdir $(basename $(2))) of $(1): $(3)/$(notdir $(basename $(2))).log"
-	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) ABSTRACT_DIR=$(3) $(PNR) $(2) > $(3)/$(notdir $(basename $(2))).log 2>&1 \
+	@LEVEL=$(1) BUILD_DIR=$(or $(4),$(BUILD)/$(1)) ABSTRACT_DIR=$(3) $(PNR) $(2) > $(3)/$(notdir $(basename $(2))).log 2>&1 \
 	  || { tail -n 30 $(3)/$(notdir $(basename $(2))).log; echo "$(notdir $(basename $(2))) of $(1) failed"; exit 1; }
 endef
 
