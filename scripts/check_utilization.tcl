@@ -71,12 +71,14 @@ if {[info exists ::env(UTILIZATION_FIGURE_ONLY)]} {
   puts [format "utilization figure %.2f" $percent]
   exit 0
 }
-if {$stage ne "place" && [file exists [file join $build $level 4_place.def]]} {
+if {$stage ne "place" && [file exists [file join [level_dir $level] 4_place.def]]} {
   set placed [exec env STAGE=place UTILIZATION_FIGURE_ONLY=1 [info nameofexecutable] -exit -no_splash [info script] 2>@1]
   if {![regexp {utilization figure ([0-9.]+)} $placed match placed_percent]} {
     cannot_run "utilization $level" "no figure from the placed layout"
   }
   puts [format "figure utilization %s place: %.2f%%, %+.2f points to %s" $level $placed_percent [expr {$percent - $placed_percent}] $stage]
+} elseif {$stage ne "place"} {
+  puts "note: utilization $level: no placed layout in [level_dir $level], so the growth from placement is not given"
 }
 
 # The target is a density to reach, not only a ceiling: a core sized for far less logic wastes the

@@ -66,32 +66,43 @@ proc finish_checks {name} {
   puts "$name: every target met"
 }
 
+# Folder of a level's layouts; TOP_DIR points the top's checks at another build of it, such as an ECO's
+proc level_dir {level} {
+  global build
+  if {$level eq "altair_cgt" && [info exists ::env(TOP_DIR)]} {
+    return [file normalize $::env(TOP_DIR)]
+  }
+  return [file join $build $level]
+}
+
 # Layout of a level at this stage, as DEF
 proc level_def {level} {
-  global build stage_file
-  return [file join $build $level $stage_file.def]
+  global stage_file
+  return [file join [level_dir $level] $stage_file.def]
 }
 
 # Netlist of a level: the flow's final netlist once routed, else one written from the DEF;
 # NETLIST_<level> points a test at a damaged copy
 proc level_netlist {level} {
-  global build stage stage_file checks_dir
+  global stage checks_dir
   if {[info exists ::env(NETLIST_$level)]} {
     return $::env(NETLIST_$level)
   }
   if {$stage eq "finish"} {
-    return [file join $build $level final.v]
+    return [file join [level_dir $level] final.v]
   }
   return [file join $checks_dir views $level netlist.v]
 }
 
-# Parasitics of a level at a corner: signoff's extraction when PARASITICS=signoff, else our own
+# Parasitics of a level at a corner: signoff's extraction when PARASITICS=signoff, else our own. The
+# sign-off run of a level's layouts is named after their folder.
 proc level_spef {level corner} {
   global build checks_dir
   if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "signoff"} {
-    set found [glob -nocomplain [file join $build signoff $level parasitics $corner*.spef]]
+    set pattern [file join $build signoff [file tail [level_dir $level]] parasitics $corner*.spef]
+    set found [glob -nocomplain $pattern]
     if {[llength $found] != 1} {
-      cannot_run parasitics "[llength $found] files match [file join $build signoff $level parasitics $corner*.spef]"
+      cannot_run parasitics "[llength $found] files match $pattern"
     }
     return [lindex $found 0]
   }

@@ -63,6 +63,8 @@ def main():
     parser.add_argument("--handoff", required=True, help="hand-off folder")
     parser.add_argument("--lane-models", required=True, help="folder of the lane models that the sign-off read")
     parser.add_argument("--def", dest="def_file", required=True, help="the top's routed DEF that the hand-off comes from")
+    parser.add_argument("--def-input", default="build/altair_cgt/final.def",
+                        help="the DEF's name among the inputs that the sign-off report records")
     parser.add_argument("--report", required=True, help="the top's sign-off report")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
@@ -103,7 +105,7 @@ def main():
             sdc_files[mode, corner] = replaced.get(f"{mode}.{corner}", os.path.join(handoff, f"altair_cgt.{mode}.{corner}.sdc"))
 
     # The hand-off must stand for the layout, lane models and constraints that the sign-off read
-    layout_same = recorded_input("build/altair_cgt/final.def") == sha256(arguments.def_file)
+    layout_same = recorded_input(arguments.def_input) == sha256(arguments.def_file)
     verdict("sign-off inputs layout", layout_same,
             f"{arguments.def_file} {'is' if layout_same else 'is not'} the layout of {arguments.report}")
     for corner in arguments.corners:

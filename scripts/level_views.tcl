@@ -11,7 +11,7 @@ read_def [require_file views [level_def $level]]
 
 # Netlist, written from the layout until the flow writes its final one
 if {$stage eq "finish"} {
-  set netlist [require_file views [file join $build $level final.v]]
+  set netlist [require_file views [file join [level_dir $level] final.v]]
 } else {
   set netlist [file join $views_dir netlist.v]
   write_verilog $netlist
