@@ -19,7 +19,9 @@ SRAM_SLOW_LIBS := $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_
 SIGNOFF_SDC_DIR := /opt/signoff
 
 # Sources, as the design descriptions list them
-design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+DESIGN_cgt_lane := designs/cgt_lane.json
+DESIGN_altair_cgt := designs/altair_cgt.json
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_$(1)))
 FILES_cgt_lane := $(call design_files,cgt_lane)
 FILES_altair_cgt := $(call design_files,altair_cgt)
 
@@ -42,11 +44,25 @@ SDC_altair_cgt := constraints/altair_cgt.func.sdc
 CLOCKS_cgt_lane := clk_smp clk_d4
 CLOCKS_altair_cgt := clk_smp scan_clk
 
+# Release 1.1 counter clear, a functional ECO on the routed release top
+# Its RTL and bench are patched copies of the frozen sources, and its design description names
+# them under build/, which here is $(BUILD).
+ECO := eco/clear_counters
+ECO_SOURCE := $(BUILD)/eco/clear_counters/source
+ECO_BUILD := $(BUILD)/altair_cgt_eco
+DESIGN_altair_cgt_eco := $(ECO)/altair_cgt.json
+FILES_altair_cgt_eco := $(patsubst build/%,$(BUILD)/%,$(call design_files,altair_cgt_eco))
+TOP_altair_cgt_eco := altair_cgt
+BLACKBOXES_altair_cgt_eco := $(BLACKBOXES_altair_cgt)
+PARAMETERS_altair_cgt_eco := $(PARAMETERS_altair_cgt)
+SDC_altair_cgt_eco := $(SDC_altair_cgt)
+
 include tools/tools.mk
 
 .PHONY: check-case
 .PHONY: all sim synth-lane synth-top place-lane place-top route-lane route-top abstract-lane check check-top \
-  picture equivalence-lane signoff early-lane early-top signoff-function ci clean-lane clean-top handoff FORCE
+  picture equivalence-lane signoff early-lane early-top signoff-function ci clean-lane clean-top handoff FORCE \
+  eco-source synth-eco eco-top signoff-eco-function clean-eco
 all: place-lane
 
 # Content stamps
@@ -66,21 +82,28 @@ stage_names := $(foreach stage,$(STAGES),$(word 1,$(subst :, ,$(stage))))
 checkpoint = $(word 2,$(subst :, ,$(filter $(1):%,$(STAGES))))
 
 # Flow files that are not a stage's own script count for every stage
-FLOW_SHARED := $(filter-out $(foreach name,$(stage_names) abstract,flow/$(name).tcl),$(shell find flow -type f 2>/dev/null | sort))
+# The release flow is frozen, so the list is written out and a file that joins flow/ stops make: it
+# would otherwise enter every stage's stamp and rebuild the release.
+FLOW_SHARED := flow/cts_altair_cgt.tcl flow/cts_cgt_lane.tcl flow/eco_altair_cgt.tcl flow/floorplan_altair_cgt.tcl \
+  flow/floorplan_cgt_lane.tcl flow/pdn_altair_cgt.tcl flow/pdn_cgt_lane.tcl flow/place_altair_cgt.tcl \
+  flow/route_altair_cgt.tcl flow/settings.tcl
+FLOW_UNLISTED := $(filter-out $(FLOW_SHARED) $(foreach name,$(stage_names) abstract,flow/$(name).tcl),$(shell find flow -type f | sort))
+$(if $(FLOW_UNLISTED),$(error flow/ is frozen with release 1.0 and holds files that no stage lists: $(FLOW_UNLISTED)))
 
 # Synthesis
 define synthesis_rules
-$(BUILD)/$(1)/stamps/synth.sha256: $(FILES_$(1)) designs/$(1).json $(SDC_$(1)) tools/synth.tcl $(STDCELL_SLOW_LIB) \
+$(BUILD)/$(1)/stamps/synth.sha256: $(FILES_$(1)) $(DESIGN_$(1)) $(SDC_$(1)) tools/synth.tcl $(STDCELL_SLOW_LIB) \
   $(SRAM_SLOW_LIBS) $(TECH_LEF) FORCE
 	$$(call content_stamp,$(TOOL_VERSIONS) $(SYNTH) $(FILES_$(1)) $(BLACKBOXES_$(1)) $(PARAMETERS_$(1)) $(THREADS))
 
 $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/stamps/synth.sha256
 	$$(call run_synthesis,$(1))
 endef
-$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+$(foreach level,$(LEVELS) altair_cgt_eco,$(eval $(call synthesis_rules,$(level))))
 
 synth-lane: $(BUILD)/cgt_lane/synth/netlist.v
 synth-top: $(BUILD)/altair_cgt/synth/netlist.v
+synth-eco: $(ECO_BUILD)/synth/netlist.v
 
 # Lane abstract for the top: the LEF and a timing model for each mode and corner, from the lane's
 # routed database and each corner's parasitics. The finish stage writes those with final.def.
@@ -136,6 +159,60 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def scripts/merge_gds.py $(GDS_LEFS
 endef
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
+# Counter clear ECO
+# The patched sources are copies of the frozen RTL and testbench with the ECO's patches applied, made
+# again when the content of a patch or an original changes. A patch must apply exactly, with no fuzz.
+ECO_PATCHES := $(ECO)/rtl.patch $(ECO)/bench.patch
+ECO_ORIGINALS := $(sort $(shell find rtl tb -type f) $(filter tests/%,$(BENCH_FILES)))
+ECO_COPIES := $(addprefix $(ECO_SOURCE)/,$(ECO_ORIGINALS))
+
+$(BUILD)/eco/clear_counters/stamps/source.sha256: $(ECO_ORIGINALS) $(ECO_PATCHES) FORCE
+	$(call content_stamp,)
+
+$(ECO_COPIES) &: $(BUILD)/eco/clear_counters/stamps/source.sha256
+	@rm -rf $(ECO_SOURCE)
+	@mkdir -p $(ECO_SOURCE)
+	@cp --parents $(ECO_ORIGINALS) $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	  grep -q '^@@ ' $$patch || echo "note: $$patch holds no change"; \
+	  echo "applying $$patch"; \
+	  (cd $(ECO_SOURCE) && patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -i $(CURDIR)/$$patch) \
+	    || { rm -f $<; echo "$$patch does not apply to the frozen sources"; exit 1; }; \
+	done
+	@touch $(ECO_COPIES)
+
+eco-source: $(ECO_COPIES)
+
+# Layout: the ECO's script edits the release's routed database with the netlist of the patched RTL,
+# and the release's finish stage and GDS merge follow in the ECO's folder. The script also reads the
+# release's netlist, DEF and scan chains, and runs the ECO's helper scripts.
+ECO_SDC := constraints/altair_cgt.func.sdc constraints/altair_cgt.shift.sdc
+ECO_SCRIPTS := $(ECO)/layout.tcl $(sort $(wildcard $(ECO)/*.py))
+ECO_RELEASE := $(addprefix $(BUILD)/altair_cgt/,final.odb final.v final.def scan_chains.txt)
+ECO_LAYOUT := $(ECO_BUILD)/6_eco.odb $(ECO_BUILD)/scan_chains.txt
+
+$(ECO_BUILD)/stamps/eco.sha256: $(ECO_RELEASE) $(ECO_BUILD)/synth/netlist.v $(ECO_SCRIPTS) flow/settings.tcl flow/eco.tcl \
+  $(ECO_SDC) $(STAGE_HOOKS) FORCE
+	$(call content_stamp,$(TOOL_VERSIONS) $(PNR))
+
+ECO_LAYOUT_VARIABLES := RELEASE_DIR=$(BUILD)/altair_cgt ECO_NETLIST=$(ECO_BUILD)/synth/netlist.v
+$(ECO_LAYOUT) &: $(ECO_BUILD)/stamps/eco.sha256
+	$(call run_stage,altair_cgt,eco,$(ECO_BUILD),$(ECO)/layout.tcl,$(ECO_LAYOUT_VARIABLES))
+
+$(ECO_BUILD)/stamps/finish.sha256: $(ECO_BUILD)/6_eco.odb $(SDC_altair_cgt) flow/finish.tcl $(FLOW_SHARED) $(STAGE_HOOKS) FORCE
+	$(call content_stamp,$(TOOL_VERSIONS) $(PNR))
+
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/stamps/finish.sha256
+	$(call run_stage,altair_cgt,finish,$(ECO_BUILD))
+
+$(call finish_outputs,altair_cgt_eco): $(ECO_BUILD)/final.def ;
+
+GDS_LEFS_altair_cgt_eco := $(GDS_LEFS_altair_cgt)
+GDS_CELLS_altair_cgt_eco := $(GDS_CELLS_altair_cgt)
+$(eval $(call gds_rules,altair_cgt_eco))
+
+eco-top: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
+
 # Hand-off views for the chip
 # make handoff routes both levels and the lane's abstract first where their inputs changed, and makes
 # each view again when the content of what it is made from changes. The top's LEF and timing models
@@ -143,6 +220,14 @@ $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 # constraints are the repository's, read on the routed top and written back by the timer with every
 # figure resolved, one file for each mode and corner. HANDOFF_SDC_DIR and HANDOFF_LANE_MODELS point
 # a trial at other constraints and at the lane models that a sign-off run read.
+# The top handed off is the counter clear ECO (HANDOFF_TOP=altair_cgt_eco), with its own sign-off
+# run. HANDOFF_TOP=altair_cgt hands off release 1.0's top, against that top's sign-off run.
+HANDOFF_TOP ?= altair_cgt_eco
+$(if $(filter-out altair_cgt altair_cgt_eco,$(HANDOFF_TOP)),$(error HANDOFF_TOP is altair_cgt or altair_cgt_eco, not $(HANDOFF_TOP)))
+HANDOFF_TOP_DIR := $(BUILD)/$(HANDOFF_TOP)
+HANDOFF_ROUTE := $(if $(filter altair_cgt_eco,$(HANDOFF_TOP)),eco-top,route-top)
+HANDOFF_DIR_cgt_lane := $(BUILD)/cgt_lane
+HANDOFF_DIR_altair_cgt := $(HANDOFF_TOP_DIR)
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
@@ -156,31 +241,31 @@ HANDOFF_ABSTRACT := $(addprefix $(HANDOFF)/,altair_cgt.lef \
   $(foreach corner,$(HANDOFF_CORNERS),altair_cgt_$(corner).lib altair_cgt_shift_$(corner).lib))
 HANDOFF_SPEF := $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef))
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/altair_cgt.$(mode).$(corner).sdc))
-HANDOFF_COPIES := altair_cgt.gds:$(BUILD)/altair_cgt/final.gds altair_cgt.v:$(BUILD)/altair_cgt/final.v \
+HANDOFF_COPIES := altair_cgt.gds:$(HANDOFF_TOP_DIR)/final.gds altair_cgt.v:$(HANDOFF_TOP_DIR)/final.v \
   cgt_lane.v:$(BUILD)/cgt_lane/final.v
 HANDOFF_VIEWS := $(HANDOFF_ABSTRACT) $(HANDOFF_SPEF) $(HANDOFF_SDC) \
   $(foreach copy,$(HANDOFF_COPIES),$(HANDOFF)/$(word 1,$(subst :, ,$(copy)))) \
   $(addprefix $(HANDOFF)/,pin_order.txt lef_check.txt forwarded_clocks.txt)
 
 # Top's LEF and timing models
-$(HANDOFF)/stamps/abstract.sha256: $(call finish_outputs,altair_cgt) $(ABSTRACT) constraints/altair_cgt.func.sdc \
+$(HANDOFF)/stamps/abstract.sha256: $(call finish_outputs,$(HANDOFF_TOP)) $(ABSTRACT) constraints/altair_cgt.func.sdc \
   constraints/altair_cgt.shift.sdc flow/abstract.tcl $(FLOW_SHARED) FORCE
 	$(call content_stamp,$(TOOL_VERSIONS) $(PNR))
 
 $(HANDOFF_ABSTRACT) &: $(HANDOFF)/stamps/abstract.sha256
-	$(call run_views,altair_cgt,flow/abstract.tcl,$(HANDOFF)/abstract)
+	$(call run_views,altair_cgt,flow/abstract.tcl,$(HANDOFF)/abstract,$(HANDOFF_TOP_DIR))
 	@cp $(addprefix $(HANDOFF)/abstract/,$(notdir $(HANDOFF_ABSTRACT))) $(HANDOFF)/
 
 # Parasitics of each level at each corner
 HANDOFF_LANE_LEF_altair_cgt := $(BUILD)/cgt_lane/abstract/cgt_lane.lef
 define handoff_parasitics_rules
-$(HANDOFF)/stamps/parasitics.$(1).sha256: $(BUILD)/$(1)/final.def $(HANDOFF_LANE_LEF_$(1)) scripts/handoff_parasitics.tcl FORCE
+$(HANDOFF)/stamps/parasitics.$(1).sha256: $(HANDOFF_DIR_$(1))/final.def $(HANDOFF_LANE_LEF_$(1)) scripts/handoff_parasitics.tcl FORCE
 	$$(call content_stamp,$$(HANDOFF_TOOLS))
 
 $(filter $(HANDOFF)/$(1)_%,$(HANDOFF_SPEF)) &: $(HANDOFF)/stamps/parasitics.$(1).sha256
 	@mkdir -p $(HANDOFF)/logs
 	@echo "hand-off parasitics of $(1): $$(call handoff_log,parasitics.$(1))"
-	@$$(call handoff_run,parasitics.$(1),LEVEL=$(1) DEF=$(BUILD)/$(1)/final.def OUTPUT_DIR=$(HANDOFF) \
+	@$$(call handoff_run,parasitics.$(1),LEVEL=$(1) DEF=$(HANDOFF_DIR_$(1))/final.def OUTPUT_DIR=$(HANDOFF) \
 	  $(if $(HANDOFF_LANE_LEF_$(1)),LANE_LEF=$(HANDOFF_LANE_LEF_$(1))) $$(CHECK_OPENROAD) scripts/handoff_parasitics.tcl)
 	@tail -n 1 $$(call handoff_log,parasitics.$(1))
 endef
@@ -188,7 +273,7 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_parasitics_rules,$(level))))
 
 # Constraints of each mode at each corner, written back by the timer on the routed top
 define handoff_constraints_rules
-$(HANDOFF)/stamps/constraints.$(1).$(2).sha256: $(BUILD)/altair_cgt/final.def $(HANDOFF)/altair_cgt_$(2).spef \
+$(HANDOFF)/stamps/constraints.$(1).$(2).sha256: $(HANDOFF_TOP_DIR)/final.def $(HANDOFF)/altair_cgt_$(2).spef \
   $(HANDOFF_SDC_DIR)/altair_cgt.$(1).sdc $(SIGNOFF_SDC_DIR)/sdc.tcl $(HANDOFF_LANE_MODELS)/cgt_lane_$(2).lib \
   $(BUILD)/cgt_lane/abstract/cgt_lane.lef scripts/handoff_constraints.tcl FORCE
 	$$(call content_stamp,$$(HANDOFF_TOOLS))
@@ -196,7 +281,7 @@ $(HANDOFF)/stamps/constraints.$(1).$(2).sha256: $(BUILD)/altair_cgt/final.def $(
 $(HANDOFF)/altair_cgt.$(1).$(2).sdc: $(HANDOFF)/stamps/constraints.$(1).$(2).sha256
 	@mkdir -p $(HANDOFF)/logs
 	@$$(call handoff_run,constraints.$(1).$(2),MODE=$(1) CORNER=$(2) SDC=$(HANDOFF_SDC_DIR)/altair_cgt.$(1).sdc OUTPUT=$$@ \
-	  DEF=$(BUILD)/altair_cgt/final.def SPEF=$(HANDOFF)/altair_cgt_$(2).spef LANE_LIB=$(HANDOFF_LANE_MODELS)/cgt_lane_$(2).lib \
+	  DEF=$(HANDOFF_TOP_DIR)/final.def SPEF=$(HANDOFF)/altair_cgt_$(2).spef LANE_LIB=$(HANDOFF_LANE_MODELS)/cgt_lane_$(2).lib \
 	  LANE_LEF=$(BUILD)/cgt_lane/abstract/cgt_lane.lef $$(CHECK_OPENROAD) scripts/handoff_constraints.tcl)
 	@tail -n 1 $$(call handoff_log,constraints.$(1).$(2))
 endef
@@ -213,20 +298,20 @@ endef
 $(foreach copy,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(word 1,$(subst :, ,$(copy))),$(word 2,$(subst :, ,$(copy))))))
 
 # Pin order against the specification, and the LEF against the routed DEF and that order
-$(HANDOFF)/stamps/pin_order.sha256: $(BUILD)/altair_cgt/final.def scripts/pin_order.py FORCE
+$(HANDOFF)/stamps/pin_order.sha256: $(HANDOFF_TOP_DIR)/final.def scripts/pin_order.py FORCE
 	$(call content_stamp,)
 
 $(HANDOFF)/pin_order.txt: $(HANDOFF)/stamps/pin_order.sha256
-	@python3 scripts/pin_order.py --def $(BUILD)/altair_cgt/final.def --output $@
+	@python3 scripts/pin_order.py --def $(HANDOFF_TOP_DIR)/final.def --output $@
 
-$(HANDOFF)/stamps/lef_check.sha256: $(HANDOFF)/altair_cgt.lef $(BUILD)/altair_cgt/final.def $(HANDOFF)/pin_order.txt \
+$(HANDOFF)/stamps/lef_check.sha256: $(HANDOFF)/altair_cgt.lef $(HANDOFF_TOP_DIR)/final.def $(HANDOFF)/pin_order.txt \
   scripts/check_handoff_lef.py FORCE
 	$(call content_stamp,)
 
 $(HANDOFF)/lef_check.txt: $(HANDOFF)/stamps/lef_check.sha256
 	@mkdir -p $(HANDOFF)/logs
 	@$(call handoff_run,lef_check,python3 scripts/check_handoff_lef.py --lef $(HANDOFF)/altair_cgt.lef \
-	  --def $(BUILD)/altair_cgt/final.def --pin-order $(HANDOFF)/pin_order.txt --output $@)
+	  --def $(HANDOFF_TOP_DIR)/final.def --pin-order $(HANDOFF)/pin_order.txt --output $@)
 	@grep -h "^PASS\|^FAIL" $(call handoff_log,lef_check)
 
 # Latency of the forwarded clocks and the registers' clocks in each mode at each corner
@@ -242,7 +327,7 @@ $(HANDOFF)/forwarded_clocks.txt: $(HANDOFF)/stamps/forwarded_clocks.sha256
 	@grep -v "^#" $@
 
 .PHONY: handoff-check handoff-cases pin-order-case lef-check-case handoff-check-case
-handoff: route-lane route-top abstract-lane $(HANDOFF_VIEWS)
+handoff: route-lane $(HANDOFF_ROUTE) abstract-lane $(HANDOFF_VIEWS)
 	@echo "hand-off views in $(HANDOFF):"
 	@cd $(HANDOFF) && ls -l $(notdir $(HANDOFF_VIEWS))
 
@@ -250,9 +335,10 @@ handoff: route-lane route-top abstract-lane $(HANDOFF_VIEWS)
 # top with its lanes by the models that the sign-off read, whose worst slacks must be the sign-off
 # run's within 5 ps, and both levels flat. The sign-off run must be of the same layout, lane models
 # and constraints; HANDOFF_SIGNOFF_REPORT names another run.
-HANDOFF_SIGNOFF_REPORT ?= $(BUILD)/signoff/altair_cgt/report.json
+HANDOFF_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(HANDOFF_TOP)/report.json
 HANDOFF_CHECK = python3 scripts/handoff_check.py --sta "$(CHECK_STA)" --handoff $(HANDOFF) \
-  --lane-models $(HANDOFF_LANE_MODELS) --def $(BUILD)/altair_cgt/final.def --report $(HANDOFF_SIGNOFF_REPORT)
+  --lane-models $(HANDOFF_LANE_MODELS) --def $(HANDOFF_TOP_DIR)/final.def --def-input build/$(HANDOFF_TOP)/final.def \
+  --report $(HANDOFF_SIGNOFF_REPORT)
 
 handoff-check: $(HANDOFF_VIEWS)
 	@$(HANDOFF_CHECK) --logs $(HANDOFF)/logs/check --output $(HANDOFF)/handoff_check.txt
@@ -281,7 +367,7 @@ define expect_failure
 	@echo "$(1): failed on the bad input, as it must"
 endef
 
-pin-order-case: $(BUILD)/altair_cgt/final.def
+pin-order-case: $(HANDOFF_TOP_DIR)/final.def
 	@mkdir -p $(HANDOFF_CASES)
 	@python3 tests/cases/handoff/swap_pins.py --def $< --output $(HANDOFF_CASES)/swapped_pins.def --pins 'in1_data[7]' 'in1_data[8]'
 	$(call expect_failure,pin-order-case,python3 scripts/pin_order.py --def $(HANDOFF_CASES)/swapped_pins.def \
@@ -292,7 +378,7 @@ lef-check-case: $(HANDOFF)/altair_cgt.lef $(HANDOFF)/pin_order.txt
 	@sed -f tests/cases/handoff/lef_pin_on_metal3.sed $(HANDOFF)/altair_cgt.lef > $(HANDOFF_CASES)/pin_on_metal3.lef
 	@! cmp -s $(HANDOFF)/altair_cgt.lef $(HANDOFF_CASES)/pin_on_metal3.lef || { echo "lef-check-case: the damage changed nothing"; exit 1; }
 	$(call expect_failure,lef-check-case,python3 scripts/check_handoff_lef.py --lef $(HANDOFF_CASES)/pin_on_metal3.lef \
-	  --def $(BUILD)/altair_cgt/final.def --pin-order $(HANDOFF)/pin_order.txt --output $(HANDOFF_CASES)/lef_check.txt,FAIL pin shapes)
+	  --def $(HANDOFF_TOP_DIR)/final.def --pin-order $(HANDOFF)/pin_order.txt --output $(HANDOFF_CASES)/lef_check.txt,FAIL pin shapes)
 
 handoff-check-case: $(HANDOFF_VIEWS)
 	@mkdir -p $(HANDOFF_CASES)
@@ -334,17 +420,28 @@ TEST ?= workload
 sim:
 	$(call run_simulation,altair_cgt,$(TEST))
 
+# Top that the own checks read
+# CHECK_TOP=altair_cgt_eco points the simulations, proofs and layout checks below at the counter clear
+# ECO: its patched sources, its netlists and layouts, with the results in its own folder. The lane
+# stays the release's.
+CHECK_TOP ?= altair_cgt
+$(if $(filter-out altair_cgt altair_cgt_eco,$(CHECK_TOP)),$(error CHECK_TOP is altair_cgt or altair_cgt_eco, not $(CHECK_TOP)))
+TOP_DIR := $(BUILD)/$(CHECK_TOP)
+TOP_FILES := $(FILES_$(CHECK_TOP))
+TOP_SOURCE := $(if $(filter altair_cgt_eco,$(CHECK_TOP)),$(ECO_SOURCE)/)
+CHECK_RESULTS := $(if $(filter altair_cgt_eco,$(CHECK_TOP)),$(ECO_BUILD),$(BUILD))
+
 # Gate-level simulation inputs
 # A run-time copy of the kit's cell models puts 100 ps on every register and latch output. In a
 # zero-delay netlist a register behind more clock buffers than the one that feeds it would
 # otherwise take the new value on the same edge.
-SIM_CHECKS := $(BUILD)/sim_checks
+SIM_CHECKS := $(CHECK_RESULTS)/sim_checks
 KIT_CELL_MODELS := $(KIT)/libs.ref/sg13g2_stdcell/verilog
 CELL_MODELS := $(KIT_CELL_MODELS)/sg13g2_udp.v $(SIM_CHECKS)/cells/sg13g2_stdcell.v
 SRAM_LEFS := $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
   $(KIT)/libs.ref/sg13g2_sram/lef/$(macro).lef)
 LANE_NETLIST := $(BUILD)/cgt_lane/4_place.v
-TOP_NETLIST := $(SIM_CHECKS)/altair_cgt/4_place.v
+TOP_NETLIST := $(if $(filter altair_cgt_eco,$(CHECK_TOP)),$(ECO_BUILD)/final.v,$(SIM_CHECKS)/altair_cgt/4_place.v)
 
 $(SIM_CHECKS)/cells/sg13g2_stdcell.v: $(KIT_CELL_MODELS)/sg13g2_stdcell.v
 	@mkdir -p $(@D)
@@ -372,13 +469,13 @@ RESET_XCHECK_BENCH := tests/reset_xcheck/reset_xcheck_tb.sv
 .PHONY: reset-xcheck reset-xcheck-rtl reset-xcheck-synth reset-xcheck-place reset-xcheck-unreset
 reset-xcheck: reset-xcheck-rtl reset-xcheck-synth reset-xcheck-place
 
-reset-xcheck-rtl:
+reset-xcheck-rtl: $(TOP_FILES)
 	$(call run_check_simulation,$(SIM_CHECKS)/reset_xcheck/rtl.log,reset_xcheck_tb,\
-	  $(SRAM_MODELS) $(FILES_altair_cgt) $(RESET_XCHECK_BENCH))
+	  $(SRAM_MODELS) $(TOP_FILES) $(RESET_XCHECK_BENCH))
 
-reset-xcheck-synth: $(CELL_MODELS) $(BUILD)/altair_cgt/synth/netlist.v $(LANE_NETLIST)
+reset-xcheck-synth: $(CELL_MODELS) $(TOP_DIR)/synth/netlist.v $(LANE_NETLIST)
 	$(call run_check_simulation,$(SIM_CHECKS)/reset_xcheck/synth.log,reset_xcheck_tb,\
-	  $(CELL_MODELS) $(SRAM_MODELS) $(BUILD)/altair_cgt/synth/netlist.v $(LANE_NETLIST) $(RESET_XCHECK_BENCH))
+	  $(CELL_MODELS) $(SRAM_MODELS) $(TOP_DIR)/synth/netlist.v $(LANE_NETLIST) $(RESET_XCHECK_BENCH))
 
 reset-xcheck-place: $(CELL_MODELS) $(TOP_NETLIST) $(LANE_NETLIST)
 	$(call run_check_simulation,$(SIM_CHECKS)/reset_xcheck/place.log,reset_xcheck_tb,\
@@ -417,7 +514,7 @@ scan-shift-lane: $(CELL_MODELS) $(LANE_NETLIST) scripts/scan_chain_plusargs.py
 
 scan-shift-top: $(CELL_MODELS) $(TOP_NETLIST) $(LANE_NETLIST) scripts/scan_chain_plusargs.py
 	@mkdir -p $(SIM_CHECKS)/scan_shift
-	@$(SCAN_CHAIN_LENGTHS) --chains $(BUILD)/altair_cgt/scan_chains.txt --netlist $(TOP_NETLIST) \
+	@$(SCAN_CHAIN_LENGTHS) --chains $(TOP_DIR)/scan_chains.txt --netlist $(TOP_NETLIST) \
 	  --lane-chains $(BUILD)/cgt_lane/scan_chains.txt --lane-netlist $(LANE_NETLIST) \
 	  --output $(SIM_CHECKS)/scan_shift/altair_cgt.plusargs
 	$(call run_check_simulation,$(SIM_CHECKS)/scan_shift/altair_cgt.log,scan_shift_top_tb,\
@@ -459,14 +556,15 @@ WRAP_CASES := tests/cases/wrap_benches
 .PHONY: wrap-benches wrap-bench-timer wrap-bench-parser wrap-benches-case
 wrap-benches: wrap-bench-timer wrap-bench-parser
 
-wrap-bench-timer:
-	$(call run_check_simulation,$(WRAP_BENCH_DIR)/frame_timer.log,frame_timer_wrap_tb,\
-	  rtl/top/cgt_frame_timer.sv tb/frame_timer_wrap_tb.sv)
+WRAP_TIMER_FILES := $(addprefix $(TOP_SOURCE),rtl/top/cgt_frame_timer.sv tb/frame_timer_wrap_tb.sv)
+WRAP_PARSER_FILES := $(addprefix $(TOP_SOURCE),rtl/top/cgt_config_parser.sv tb/cgt_model_pkg.sv tb/config_parser_wrap_tb.sv)
+
+wrap-bench-timer: $(WRAP_TIMER_FILES)
+	$(call run_check_simulation,$(WRAP_BENCH_DIR)/frame_timer.log,frame_timer_wrap_tb,$(WRAP_TIMER_FILES))
 	$(call expect_pass_line,$(WRAP_BENCH_DIR)/frame_timer.log,frame_timer_wrap_tb)
 
-wrap-bench-parser:
-	$(call run_check_simulation,$(WRAP_BENCH_DIR)/config_parser.log,config_parser_wrap_tb,\
-	  rtl/top/cgt_config_parser.sv tb/cgt_model_pkg.sv tb/config_parser_wrap_tb.sv)
+wrap-bench-parser: $(WRAP_PARSER_FILES)
+	$(call run_check_simulation,$(WRAP_BENCH_DIR)/config_parser.log,config_parser_wrap_tb,$(WRAP_PARSER_FILES))
 	$(call expect_pass_line,$(WRAP_BENCH_DIR)/config_parser.log,config_parser_wrap_tb)
 
 wrap-benches-case:
@@ -483,12 +581,12 @@ wrap-benches-case:
 # take any value, and prove by induction from a start of zeros that every signal of one name in both
 # agrees, the mutated registers aside. Functional mode holds test_mode at 0. Each proof must also
 # fail, by a trace from that start, on a mutant of the same unit that does change its outputs.
-MUTANT_PROOF_DIR := $(BUILD)/mutant_proofs
+MUTANT_PROOF_DIR := $(CHECK_RESULTS)/mutant_proofs
 MUTANT_PROOF_BOXES := $(MUTANT_PROOF_DIR)/sram_boxes.v
 MUTANT_PROOF_STEPS := 40
 
 # read_first without its reset, in lane 2's NCO, whose outputs are compared
-PROOF_RTL_read_first := rtl/lane/cgt_nco.sv
+PROOF_RTL_read_first := $(TOP_SOURCE)rtl/lane/cgt_nco.sv
 PROOF_MUTANT_read_first := tests/mutant_proofs/read_first_unreset.sed
 PROOF_CASE_read_first := tests/cases/mutant_proofs/read_first_inverted.sed
 PROOF_FREE_read_first := $(addprefix u_lane2.u_nco.,bin frame_page frame_go frame_odd frequency_read_data \
@@ -502,7 +600,7 @@ PROOF_CASE_UNMATCHED_read_first := u_lane2.u_nco.read_first
 
 # held_phase[2] inverted in lane 2's probe, whose output is compared; its bin comes from the frame
 # timer through the lane's bin register, and the timer's sof is free
-PROOF_RTL_held_phase := rtl/lane/cgt_probe.sv
+PROOF_RTL_held_phase := $(TOP_SOURCE)rtl/lane/cgt_probe.sv
 PROOF_MUTANT_held_phase := tests/mutant_proofs/held_phase_inverted.sed
 PROOF_CASE_held_phase := tests/cases/mutant_proofs/captured_phase_inverted.sed
 PROOF_FREE_held_phase := $(addprefix u_lane2.u_probe.,phase phase_subchannel phase_valid probe_select) \
@@ -526,7 +624,7 @@ $(MUTANT_PROOF_BOXES): tests/mutant_proofs/sram_box.awk
 define run_mutant_proof
 	$(call sed_copy,$(PROOF_RTL_$(1)),$(2)/$(notdir $(PROOF_RTL_$(1))),$(3))
 	@echo "proof $(1) with $(3): $(2)/proof.log"
-	@status=0; PROOF_DIR=$(2) PROOF_BOXES=$(MUTANT_PROOF_BOXES) PROOF_FILES="$(FILES_altair_cgt)" \
+	@status=0; PROOF_DIR=$(2) PROOF_BOXES=$(MUTANT_PROOF_BOXES) PROOF_FILES="$(TOP_FILES)" \
 	  PROOF_ORIGINAL=$(PROOF_RTL_$(1)) PROOF_COPY=$(2)/$(notdir $(PROOF_RTL_$(1))) PROOF_FREE="$(PROOF_FREE_$(1))" \
 	  PROOF_COMPARED="$(PROOF_COMPARED_$(1))" PROOF_UNMATCHED="$(4)" PROOF_HELD="test_mode=1'b0" \
 	  PROOF_STEPS=$(MUTANT_PROOF_STEPS) yosys -c tests/mutant_proofs/unseen_mutant.tcl > $(2)/proof.log 2>&1 || status=$$$$?; \
@@ -543,10 +641,10 @@ endef
 
 define mutant_proof_rules
 .PHONY: mutant-proof-$(1) mutant-proof-$(1)-case
-mutant-proof-$(1): $(MUTANT_PROOF_BOXES)
+mutant-proof-$(1): $(MUTANT_PROOF_BOXES) $(TOP_FILES)
 	$(call run_mutant_proof,$(1),$(MUTANT_PROOF_DIR)/$(1),$(PROOF_MUTANT_$(1)),$(PROOF_UNMATCHED_$(1)),proven)
 
-mutant-proof-$(1)-case: $(MUTANT_PROOF_BOXES)
+mutant-proof-$(1)-case: $(MUTANT_PROOF_BOXES) $(TOP_FILES)
 	$(call run_mutant_proof,$(1),$(MUTANT_PROOF_DIR)/$(1)_case,$(PROOF_CASE_$(1)),$(PROOF_CASE_UNMATCHED_$(1)),refuted)
 endef
 $(foreach proof,$(MUTANT_PROOFS),$(eval $(call mutant_proof_rules,$(proof))))
@@ -559,13 +657,13 @@ mutant-proofs-case: $(addsuffix -case,$(addprefix mutant-proof-,$(MUTANT_PROOFS)
 # They read the layouts of CHECK_STAGE as they stand, place before routing and finish after, and
 # build none of them. Each prints a PASS or FAIL line for every target; a check that cannot run fails.
 CHECK_STAGE ?= finish
-CHECKS_DIR ?= $(BUILD)/checks/$(CHECK_STAGE)
-CHECK_ENV = STAGE=$(CHECK_STAGE) CHECKS_DIR=$(CHECKS_DIR)
+CHECKS_DIR ?= $(CHECK_RESULTS)/checks/$(CHECK_STAGE)
+CHECK_ENV = STAGE=$(CHECK_STAGE) CHECKS_DIR=$(CHECKS_DIR) TOP_DIR=$(TOP_DIR)
 CHECK_OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 CHECK_STA := sta -no_splash -exit -threads $(THREADS)
 CHECK_SESSIONS := func.slow func.fast shift.slow shift.fast
 CHECK_SDC := constraints/altair_cgt.func.sdc constraints/altair_cgt.shift.sdc constraints/cgt_lane.func.sdc constraints/cgt_lane.shift.sdc
-CROSSING_REPORT := $(BUILD)/reports/crossing_report.rst
+CROSSING_REPORT := $(CHECK_RESULTS)/reports/crossing_report.rst
 
 # Check $(2) logged to $(1), with the variables $(3); its verdict lines are shown and its exit status
 # kept beside the log, so that every part runs before the target fails. One shell line, so that a
@@ -631,8 +729,16 @@ signoff-function:
 	$(SIGNOFF) signoff/altair_cgt.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/altair_cgt.function
 	$(SIGNOFF) signoff/altair_cgt.toml --only mutants --out $(BUILD)/signoff/altair_cgt.mutants
 
+# The same on the counter clear ECO's patched RTL and testbench
+signoff-eco-function: $(ECO_COPIES)
+	$(SIGNOFF) signoff/altair_cgt_eco.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/altair_cgt_eco.function
+	$(SIGNOFF) signoff/altair_cgt_eco.toml --only mutants --out $(BUILD)/signoff/altair_cgt_eco.mutants
+
 # Whole sign-off, the lane first, since the top's check of levels reads the lane's run, then the
-# project's own checks on the routed layouts and netlists; every part runs and any failure fails
+# project's own checks on the routed layouts and netlists, first of the release top and then of the
+# counter clear ECO; every part runs and any failure fails
+ECO_CHECKS := own-checks reset-xcheck-rtl reset-xcheck-synth scan-shift-top wrap-benches mutant-proofs
+
 signoff: route-lane route-top
 	@status=0; \
 	$(SIGNOFF) signoff/cgt_lane.toml || status=1; \
@@ -640,6 +746,10 @@ signoff: route-lane route-top
 	$(MAKE) --no-print-directory -k own-checks CHECK_STAGE=finish || status=1; \
 	$(MAKE) --no-print-directory -k reset-xcheck-rtl reset-xcheck-synth scan-shift wrap-benches mutant-proofs \
 	  LANE_NETLIST=$(BUILD)/cgt_lane/final.v TOP_NETLIST=$(BUILD)/altair_cgt/final.v || status=1; \
+	$(MAKE) --no-print-directory eco-top || status=1; \
+	$(SIGNOFF) signoff/altair_cgt_eco.toml || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO_CHECKS) CHECK_TOP=altair_cgt_eco CHECK_STAGE=finish \
+	  LANE_NETLIST=$(BUILD)/cgt_lane/final.v TOP_NETLIST=$(ECO_BUILD)/final.v || status=1; \
 	exit $$status
 
 early-lane: $(BUILD)/cgt_lane/4_place.odb
@@ -653,7 +763,7 @@ check-case: $(BUILD)/cgt_lane/4_place.odb
 	BUILD_DIR=$(BUILD)/cgt_lane tests/cases/check_floorplan/run.sh
 
 # Continuous integration: each part runs, and any failure fails the whole
-CI_PARTS := signoff-function synth-lane place-lane check check-case equivalence-lane early-lane synth-top \
+CI_PARTS := signoff-function signoff-eco-function synth-lane place-lane check check-case equivalence-lane early-lane synth-top \
   early-top reset-xcheck-rtl reset-xcheck-unreset scan-shift-lane scan-shift-short-chain wrap-benches wrap-benches-case \
   mutant-proofs mutant-proofs-case
 ci: $(CI_PARTS)
@@ -663,5 +773,8 @@ clean-lane:
 
 clean-top:
 	rm -rf $(BUILD)/altair_cgt
+
+clean-eco:
+	rm -rf $(ECO_BUILD) $(BUILD)/eco
 
 FORCE:
