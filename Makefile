@@ -213,6 +213,16 @@ $(eval $(call gds_rules,altair_cgt_eco))
 
 eco-top: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
 
+# Pictures of the ECO top with its cells and nets highlighted, into PICTURE_DIR
+PICTURE_DIR ?= $(ECO_BUILD)
+.PHONY: picture-eco
+picture-eco: $(ECO_BUILD)/final.def
+	@mkdir -p $(PICTURE_DIR)
+	@BUILD_DIR=$(ECO_BUILD) PICTURE_DIR=$(PICTURE_DIR) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash $(ECO)/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
+	  || { tail -n 10 $(ECO_BUILD)/picture.log; echo "picture of the ECO top failed"; exit 1; }
+	@grep "^picture" $(ECO_BUILD)/picture.log
+
 # Hand-off views for the chip
 # make handoff routes both levels and the lane's abstract first where their inputs changed, and makes
 # each view again when the content of what it is made from changes. The top's LEF and timing models

@@ -216,6 +216,27 @@ def main():
                          literal(found["hold"]["startpoint"]) + " to " + literal(found["hold"]["endpoint"])])
     lines += list_table(["lane", "corner", "setup", "hold", "worst hold path"], rows, [10, 8, 10, 10, 62])
 
+    # Counter clear, on a layout that has it
+    clear = [row for corner in CORNERS for row in tables[("func", corner)] if row["section"] == "clear"]
+    if clear:
+        lines += ["Counter clear", "-------------", ""]
+        lines.append("The parser's clear register launches on clk_d4 and the status counters on clk_smp capture on "
+                     f"the next clk_smp edge, timed at one clk_smp period ({CROSSING_RELATION_NS} ns) with no "
+                     "exception.")
+        lines.append("")
+        rows = []
+        for corner in CORNERS:
+            found = {row["check"]: row for row in tables[("func", corner)] if row["section"] == "clear"}
+            if "setup" not in found or "hold" not in found or found["setup"]["relation"] is None:
+                print(f"FAIL crossing report: cannot run, the clear register lacks setup, hold or relation at {corner}")
+                return 1
+            relation = found["setup"]["relation"]
+            verdict(f"counter clear timed at one clk_smp period at {corner}", relation <= CROSSING_RELATION_NS + 1e-6,
+                    f"{relation:.3f} ns")
+            rows.append([corner, f"{relation:.3f}", slack_cell(found["setup"]["slack"]), slack_cell(found["hold"]["slack"]),
+                         literal(found["setup"]["startpoint"]) + " to " + literal(found["setup"]["endpoint"])])
+        lines += list_table(["corner", "timed at", "setup", "hold", "worst setup path"], rows, [8, 10, 10, 10, 62])
+
     # Clock pairs, a matrix per mode and corner
     lines += ["Clock pairs", "-----------", ""]
     lines.append("Each cell holds the worst setup and hold slack of the paths launched by the row's clock and captured "

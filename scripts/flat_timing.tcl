@@ -136,6 +136,26 @@ if {$mode eq "func"} {
   }
 }
 
+# Counter clear of release 1.1, where the layout has it: the parser's clear register on clk_d4 to
+# the status counters on clk_smp, one clk_smp period with no exception
+set clear_register [get_cells -quiet u_config_parser.clear_counters*]
+if {$mode eq "func" && [llength $clear_register] > 0} {
+  set worst {}
+  set relation ""
+  foreach side {max min} {
+    set ends [find_timing_paths -from $clear_register -to [get_clocks clk_smp] -path_delay $side \
+      -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      cannot_run "flat timing" "no $side path from the clear register to a clk_smp register"
+    }
+    if {$side eq "max"} {
+      set relation [setup_relation [lindex $ends 0]]
+    }
+    set worst [dict merge $worst [worst_of $ends]]
+  }
+  add_rows clear {clk_d4 clk_smp} $worst $relation
+}
+
 # Every pair of clocks, with unclocked starts such as the asynchronous reset
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 set pairs {}

@@ -25,15 +25,23 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# Placeholders: cells_added and nets_rerouted take their bounds from the first ECO run, and until
-# then the report only records them
-# [[goal]]
-# figure = "cells_added"
-# max = bound from the first ECO run
-#
-# [[goal]]
-# figure = "nets_rerouted"
-# max = bound from the first ECO run
+# Cells added: the change itself, as the ECO record derives it. One clear register, four decode
+# cells (two opcode terms, and the decode twice, since it feeds the register and eight hold
+# multiplexers), a clear gate ahead of each of the 72 counter registers, a hold multiplexer ahead
+# of each of the eight bad-beat registers, nine leaf buffers of eight loads at most and four trunk
+# buffers 400 um apart at most: 98.
+[[goal]]
+figure = "cells_added"
+max = 98
+
+# Nets rerouted: the 98 nets that the new cells drive, the 90 nets of the release whose pins
+# change (the 72 counters' former data nets, the eight bad-beat outputs, six decode inputs, the
+# clk_d4 leaf, reset and scan-enable nets of the clear register and the chain 9 net that it now
+# takes), and the three neighbours that the router moved in the first ECO run with cells kept off
+# wired sites: 191.
+[[goal]]
+figure = "nets_rerouted"
+max = 191
 
 # Memories, the lane's too
 [[macro]]
