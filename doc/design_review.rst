@@ -271,3 +271,87 @@ record is runs/closure_1.rst.
        the bound from its reset ports, and the top's shift scenes read the lane's shift-mode model.
      - Flat timing at 3f7b424: +3.425 ns at slow and +6.489 ns at fast to the lanes' clears,
        +3.394 ns to any clear (runs/closure_1.rst).
+
+Counter clear (release 1.1)
+===========================
+
+The plan of the counter clear, an ECO on the routed release top, was reviewed against the released
+design by working its cases through it. E1 to E6 are the review's findings, and E7 to E9 are
+further hazards of the design. Bench runs are those of
+``signoff run signoff/altair_cgt_eco.toml --only bench``, on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, state
+   * - E1
+     - A bench run for each clear case would take the bench from eleven runs to eighteen, over the
+       sign-off's limit of twelve.
+     - serious
+     - One run, ``test=clear``, works through every case in turn.
+     - The ECO configuration's bench check: twelve runs, ``test=clear`` about 0.8 s of the 9 s that
+       the twelve take.
+   * - E2
+     - The routed database is full of fill, so no site is free beside the counters, and the
+       legalizer keeps a cell without a region out of every region.
+     - serious
+     - The ECO script takes out only the fill under the span that each new cell needs, puts the cell
+       in the region of the cells it serves, legalizes with every other cell locked, and refills.
+     - The frozen check (placement, cells_moved and cells_removed of 0) and the ECO record.
+   * - E3
+     - Bounds on rerouted nets and added cells taken from the RTL alone cannot hold, because the
+       router moves neighbours and the clear net spans the north band.
+     - serious
+     - Repeaters are planned from the placement, new cells keep off spans that release wires cross
+       on Metal1 and Metal2, and the bounds come from the change and the first ECO run.
+     - The frozen goals cells_added <= 98 and nets_rerouted <= 191, derived in the sign-off
+       configuration.
+   * - E4
+     - A clear in the first cycle after reset with counters nonzero cannot happen, because the
+       counters reset to zero and beats are ignored until the timer locks.
+     - minor
+     - The cases are a clear before configuration is accepted (ignored) and in the first beat
+       accepted.
+     - ``test=clear``; both cases. A good clear before the lock meets counters that are zero
+       anyway, so only its not being counted is seen.
+   * - E5
+     - A new register on chain 8 would lengthen every scan pattern from 757 to 758 cycles.
+     - minor
+     - The register joins chain 9's ``clk_d4`` section (756 flops before, 757 after), and the ECO
+       writes its own chain list.
+     - ``make scan-shift-top CHECK_TOP=altair_cgt_eco`` on the ECO netlist, in ``make signoff``.
+   * - E6
+     - A status word is loaded one ``clk_smp`` edge after a ``clk_d4`` edge, so a clear that reaches
+       the parser's counters before the ``clk_smp`` counters would show a half-cleared select 3 word.
+     - serious
+     - The ``clk_smp`` counters clear on the four edges that the clear register is high, which end
+       at the parser's clear edge, so no load edge falls between the two.
+     - ``test=clear`` checks the select 2, 3 and 4 words before and after clears in beats 2 and 3
+       exactly. A copy of the RTL that clears the ``clk_smp`` counters from the decode, one
+       ``clk_d4`` cycle early, fails it with a half-cleared select 3 word.
+   * - E7
+     - The clear register's path to the ``clk_smp`` counters crosses from ``clk_d4`` to ``clk_smp``
+       over about 2 mm of the north band.
+     - medium
+     - It is a synchronous crossing timed at one ``clk_smp`` period with no exception, with
+       repeaters at most 400 um apart.
+     - Flat timing and the crossing report on the ECO layout, in ``make signoff`` (figures in the
+       ECO record).
+   * - E8
+     - An event in the clear's cycle could be counted by one counter and lost by another, or counted
+       twice, and the clear beat itself was a bad beat in release 1.0.
+     - medium
+     - Every counter is zero after the clear edge; an event taken at or before it is lost and one
+       taken after it counts. The interface specification lists the events of each counter.
+     - ``test=clear``: an event of every counter at the clear edge and right after it, and a clear
+       in beat 3 read under select 2 (a copy that still counts opcode 5 as bad fails it).
+   * - E9
+     - A saturated counter must clear like the others and count again.
+     - minor
+     - The clear takes precedence over saturation in every counter.
+     - ``test=clear``: a clear with every counter nonzero and bad beats at 255.
