@@ -729,7 +729,8 @@ crossing-report: flat-timing-sessions
 own-checks-cases: check-utilization-case check-clocks-case flat-timing-case crossing-report-case
 
 check-utilization-case check-clocks-case flat-timing-case crossing-report-case:
-	@STAGE=$(CHECK_STAGE) CASES_DIR=$(CHECKS_DIR)/cases THREADS=$(THREADS) bash tests/cases/own_checks/run.sh $(@:-case=)
+	@STAGE=$(CHECK_STAGE) CASES_DIR=$(CHECKS_DIR)/cases THREADS=$(THREADS) TOP_DIR=$(TOP_DIR) \
+	  bash tests/cases/own_checks/run.sh $(@:-case=)
 
 # Sign-off
 SIGNOFF := signoff run -j $(THREADS)

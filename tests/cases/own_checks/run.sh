@@ -123,6 +123,15 @@ case $check in
     run flat_unbounded MODE=func CORNER=slow SDC_FILE=$work/divided_bound_removed.sdc $sta_run scripts/flat_timing.tcl
     run unbounded python3 scripts/crossing_report.py --tables "$work/flat_timing" --sdc $sdc_files --output "$work/unbounded.rst"
     expect_failure unbounded "^FAIL crossing relation func slow:.*clk_d2 to clk_d4 at 17.390"
+    if grep -q "	clear	" "$work/flat_timing/func.slow.tsv"; then
+      damage clear_two_cycles.sed constraints/altair_cgt.func.sdc "$work/clear_two_cycles.sdc"
+      run flat_clear MODE=func CORNER=slow SDC_FILE=$work/clear_two_cycles.sdc $sta_run scripts/flat_timing.tcl
+      run clear_two_cycles python3 scripts/crossing_report.py --tables "$work/flat_timing" --sdc $sdc_files \
+        --output "$work/clear_two_cycles.rst"
+      expect_failure clear_two_cycles "^FAIL counter clear timed at one clk_smp period at slow: 17.390"
+    else
+      echo "case $check clear_two_cycles: not run, this layout has no counter clear (release 1.0)"
+    fi
     ;;
 
   *)
