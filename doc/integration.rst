@@ -17,12 +17,37 @@ wrote. These views were written from that rebuild's routed layouts, with the lan
 constraints that its sign-off run read, and ``make handoff-check`` compared them with that sign-off
 run.
 
+Release 1.1
+===========
+
+Release 1.1 adds configuration opcode 5, which clears every status counter (interface
+specification, section Counter clear). It was made as an ECO on the routed top of release 1.0, and
+the lanes did not change.
+
+- No port, pin, pin shape, pin order, outline or supply strap changed. The sign-off's frozen check
+  compares the 1.1 layout with the 1.0 layout and found none, and the hand-off's LEF and pin order
+  checks passed on the 1.1 views.
+- The netlist, GDS, timing models, parasitics and constraints of the top are renewed from the 1.1
+  layout, which ``make handoff`` now hands off (``HANDOFF_TOP=altair_cgt`` hands off release 1.0).
+  The lane's views are those of 1.0.
+- The forwarded clocks' latencies are unchanged. The ``clk_d4`` registers' mean arrival rose by
+  0.001 to 0.003 ns, and the chip example's slacks moved by 0.006 ns at most. Both tables under
+  Clocks give the 1.1 figures. The worst functional setup slack at slow is +1.053 ns, against
+  +1.108 ns in 1.0 (runs/eco_1_1.rst).
+- Scan chain 9 holds one more flop, the clear register ``u_config_parser.clear_counters``, in its
+  ``clk_d4`` section, and has 757 flops, as chain 8 has. A pattern still needs 757 shift cycles. The
+  table under Modes and scan gives the 1.1 chains.
+
+The figures in the rest of these notes come from release 1.0 unless marked, since the views that
+they describe are unchanged.
+
 Views
 =====
 
 ``make handoff`` writes the views into ``build/handoff/``. It first routes both levels and writes the
 lane's abstract where their inputs changed (the ``route-lane``, ``abstract-lane`` and ``route-top``
-targets), and it writes a view again only when the content of what the view is made from changes.
+targets, and ``eco-top`` for release 1.1), and it writes a view again only when the content of what
+the view is made from changes.
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +375,8 @@ its own, and writes ``forwarded_clocks.txt``. A port's early and late times carr
 variation and the 20 fF load of the constraints. The registers' figure is the mean, over the clock's
 rising-edge registers outside the lanes and SRAMs, of each register's middle between early and late,
 which is how the sign-off counts its mean arrival. All times are in ns from the clock pin's rising
-edge, on the clean rebuild at 3f7b424:
+edge, on the hand-off of release 1.1 from the clean rebuild at 553a823 (release 1.0's differ only
+in the ``clk_d4`` registers' mean, 5.187, 3.293 and 2.238 ns):
 
 .. list-table::
    :header-rows: 1
@@ -382,9 +408,9 @@ edge, on the clean rebuild at 3f7b424:
      - 2.155
    * - ``func``
      - ``clk_d4`` registers, mean
-     - 5.187
-     - 3.293
-     - 2.238
+     - 5.190
+     - 3.295
+     - 2.239
    * - ``shift``
      - ``clk_d2_out``
      - 5.409 to 5.979
@@ -440,8 +466,8 @@ the fast corner (``scripts/chip_example.tcl``). Its small netlist has one chip r
 forwarded clocks' latencies of each corner are taken from ``forwarded_clocks.txt``. With the
 multicycle paths the input is timed over 34.78 ns with its hold on the launching edge, and the output
 over 17.39 ns with its hold on the edge that launched it. Without them both setups are timed over one
-``clk_smp`` period, and the holds are the same. On the hand-off of the clean rebuild at 3f7b424 the
-slacks were (in ns):
+``clk_smp`` period, and the holds are the same. On the hand-off of release 1.1 from the clean
+rebuild at 553a823 the slacks were (in ns):
 
 .. list-table::
    :header-rows: 1
@@ -450,23 +476,23 @@ slacks were (in ns):
      - slow
      - fast
    * - input setup
-     - 30.271
-     - 33.039
+     - 30.272
+     - 33.040
    * - input hold
-     - 6.173
-     - 2.459
+     - 6.172
+     - 2.465
    * - output setup
      - 17.880
-     - 17.656
+     - 17.662
    * - output hold
      - 1.698
      - 0.653
    * - input setup, without the multicycle paths
-     - 4.186
+     - 4.187
      - 6.955
    * - output setup, without the multicycle paths
      - 9.185
-     - 8.961
+     - 8.967
 
 A chip that times the block flat, from the netlists, parasitics and hand-off constraints, gets the
 divided clocks from the block's own definitions and needs neither the latencies nor the multicycle
@@ -544,7 +570,8 @@ change 1.0 to 8.0 ns after the mean ``scan_clk`` arrival at the registers, outpu
 2l+1 are lane l's, and 8 and 9 are the top's. The flow writes each level's chains, in shift order
 from ``scan_in``, into ``scan_chains.txt`` of that level. Each chain runs through one clock tree after
 another, with a lockup latch at each change, which adds no shift cycle. The figures below are from
-those lists on the clean rebuild at 3f7b424.
+those lists on the clean rebuild at 3f7b424, and chain 9's of release 1.1 from the ECO's list on the
+clean rebuild at 553a823.
 
 .. list-table::
    :header-rows: 1
@@ -567,8 +594,9 @@ those lists on the clean rebuild at 3f7b424.
      - 562 on ``clk_smp``, lockup latch, 118 on ``clk_d2``, lockup latch, 77 on ``clk_d4``
    * - 9
      - ``scan_in[9]`` to ``scan_out[9]``
-     - 756
-     - 616 on ``clk_smp``, lockup latch, 84 on ``clk_d2``, lockup latch, 56 on ``clk_d4``
+     - 757 (756 in 1.0)
+     - 616 on ``clk_smp``, lockup latch, 84 on ``clk_d2``, lockup latch, 57 on ``clk_d4`` (56 in 1.0,
+       without the clear register)
 
 A pattern therefore needs 757 shift cycles. ``make scan-shift`` shifts a pattern through every chain
 and checks each length against these lists.
