@@ -265,3 +265,26 @@ this table.
      - 0
      - 50.6%
      - 190,190
+   * - eco_1_1, release 1.0 rebuilt
+     - 553a823
+     - altair_cgt
+     - clean rebuild with the ECO's commits, sign-off PASS, own checks passed, DEF and netlist equal
+       to 3f7b424's
+     - +1.108
+     - 0
+     - +0.047
+     - 199 tracks, none full
+     - 0
+     - 50.6%
+     - 190,193
+   * - eco_1_1
+     - 553a823
+     - altair_cgt_eco
+     - ECO on the routed release top, sign-off passed but ``record`` (first run), own checks passed
+     - +1.053
+     - 0
+     - +0.047
+     - -
+     - 0
+     - 50.7%
+     - 191,234
