@@ -180,7 +180,8 @@ Status words
 ============
 
 Shown in bin 255 of port 0, as the 24-bit sample (I in [23:12], Q in [11:0]). Each describes the
-input frame f that the output frame carries. Counters saturate and clear on reset.
+input frame f that the output frame carries. Counters saturate and clear on reset, and in release
+1.1 also on a clear beat (Counter clear, below).
 
 .. list-table::
    :header-rows: 1

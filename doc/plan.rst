@@ -298,7 +298,7 @@ the status word replaces bin 255. The status select (default 0 after reset) choo
 words are listed in the Altair-CGT interface specification. Each word describes the input frame f that
 the output frame carries: select 0 carries f itself, and select 1 carries the phase phi that the NCO
 applied to the probed subchannel in frame f. Counters are eight bits (four per lane for ``sof``
-mismatches), saturate, and clear only on reset.
+mismatches), saturate, and clear on reset and, from release 1.1, on a clear beat.
 
 Configuration
 =============
