@@ -92,7 +92,9 @@ development, on the same release database with the same change, differed only in
 
 The release's wires over fill are legal, and a new cell under them makes the router move them to
 reach its pins. Keeping off wired spans left three neighbours (``_0066_``, ``u_config_parser._0346_``,
-``u_config_parser._0714_``), which the router moved to reach the pins of cells beside them. The
+``u_config_parser._0714_``). Each lost one short Metal2 jog (1 to 2 um) for a Metal3 one beside a
+new net, and the rest of each wire is as released. A wider keep-off of two sites on each side moved
+four nets and cost 0.14 ns more of setup, so it was not kept. The
 finish stage's setup figure fell because some gates stand farther from their registers; the
 sign-off's own figure is given below. The router was also asked to keep every other net's wires by
 marking them dont_touch, which moved the same nets, so the script does not do it. The way that
@@ -239,8 +241,9 @@ two ``clk_smp`` periods (17.390 ns).
 Not done or open
 ================
 
-- Three nets of the release moved, named above. Holding every other net by special wiring was not
-  tried.
+- Three nets of the release moved by one short jog each, named above. Holding every other net by
+  special wiring was not tried, because it needs the ECO's wiring spliced back from a scratch
+  session and the three jogs did not justify that risk in this release.
 - The finish stage's own setup figure at slow fell from +1.073 ns to +0.932 ns between the second
   and third runs above, while the sign-off reads +1.053 ns; the two extract and time differently,
   and the sign-off's figure is the one that counts.
