@@ -94,7 +94,7 @@ The release's wires over fill are legal, and a new cell under them makes the rou
 reach its pins. Keeping off wired spans left three neighbours (``_0066_``, ``u_config_parser._0346_``,
 ``u_config_parser._0714_``). Each lost one short Metal2 jog (1 to 2 um) for a Metal3 one beside a
 new net, and the rest of each wire is as released. A wider keep-off of two sites on each side moved
-four nets and cost 0.14 ns more of setup, so it was not kept. The
+four nets and took 0.14 ns more from the finish stage's setup figure, so it was not kept. The
 finish stage's setup figure fell because some gates stand farther from their registers; the
 sign-off's own figure is given below. The router was also asked to keep every other net's wires by
 marking them dont_touch, which moved the same nets, so the script does not do it. The way that
