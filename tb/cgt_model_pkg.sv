@@ -20,10 +20,24 @@ package cgt_model_pkg;
   localparam int STATUS_WINDOW_BEFORE = 256;
   localparam int STATUS_WINDOW_AFTER = 792;
 
+  // Edges at which the counters take their events: after a beat's capture, after a moved frame's
+  // start, and after edge t or k of the frame that counts slot t or output location k
+  localparam int PORT0_COUNT_EDGE = 4;
+  localparam int FOREIGN_COUNT_EDGE = 8;
+  localparam int MISMATCH_COUNT_EDGE = 3;
+  localparam int MOVE_COUNT_EDGE = 2;
+  localparam int COLLISION_COUNT_EDGE = 18;
+  localparam int TAG_COUNT_EDGE = 22;
+
+  // clear edge after the capture of a clear beat, and the status load edge of a frame
+  localparam int CLEAR_EDGE = 8;
+  localparam int STATUS_LOAD_EDGE = 16;
+
   localparam int OPCODE_WRITE = 1;
   localparam int OPCODE_COMMIT = 2;
   localparam int OPCODE_PROBE = 3;
   localparam int OPCODE_STATUS = 4;
+  localparam int OPCODE_CLEAR = 5;
 
   localparam int TABLE_SLOT = 0;
   localparam int TABLE_FREQUENCY = 1;
@@ -172,7 +186,9 @@ package cgt_model_pkg;
     int base;
     int base_edge;
     int events[$];
+    int clears[$];
     int unknown_from;
+    int known_from;
 
     function new(string counter_name, int counter_limit);
       name = counter_name;
@@ -184,7 +200,47 @@ package cgt_model_pkg;
       base = 0;
       base_edge = cycle;
       events.delete();
+      clears.delete();
       unknown_from = -1;
+      known_from = -1;
+    endfunction
+
+    // a clear beat: zero after the clear edge, and the events up to it are lost
+    function void clear_at(int cycle);
+      clears.push_back(cycle);
+    endfunction
+
+    // the last clear at or before the edge, else -1
+    function int last_clear(int cycle);
+      int found;
+      found = -1;
+      foreach (clears[i]) begin
+        if (clears[i] <= cycle && clears[i] > base_edge && clears[i] > found) begin
+          found = clears[i];
+        end
+      end
+      return found;
+    endfunction
+
+    function bit cleared_in(int window_start, int window_end);
+      foreach (clears[i]) begin
+        if (clears[i] > window_start && clears[i] <= window_end) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // events taken after one edge and up to another
+    function int taken(int after, int cycle);
+      int count;
+      count = 0;
+      foreach (events[i]) begin
+        if (events[i] > after && events[i] <= cycle) begin
+          count++;
+        end
+      end
+      return count;
     endfunction
 
     function void add(int cycle);
@@ -198,12 +254,18 @@ package cgt_model_pkg;
 
     function int value_at(int cycle);
       int count;
-      if (unknown_from >= 0 && cycle >= unknown_from) begin
+      int start;
+      if (unknown_at(cycle)) begin
         return -1;
       end
       count = base;
+      start = base_edge;
+      if (last_clear(cycle) >= 0) begin
+        count = 0;
+        start = last_clear(cycle);
+      end
       foreach (events[i]) begin
-        if (events[i] > base_edge && events[i] <= cycle) begin
+        if (events[i] > start && events[i] <= cycle) begin
           count++;
         end
       end
@@ -230,9 +292,21 @@ package cgt_model_pkg;
     endfunction
 
     function void set_unknown(int cycle);
-      if (unknown_from < 0) begin
+      if (unknown_from < 0 || (known_from >= 0 && cycle >= known_from)) begin
         unknown_from = cycle;
+        known_from = -1;
       end
+    endfunction
+
+    // a clear from which every event is known again
+    function void known_again(int cycle);
+      if (unknown_from >= 0 && cycle > unknown_from) begin
+        known_from = cycle;
+      end
+    endfunction
+
+    function bit unknown_at(int cycle);
+      return unknown_from >= 0 && cycle >= unknown_from && (known_from < 0 || cycle < known_from);
     endfunction
 
     function void rebase(int value, int cycle);
@@ -246,6 +320,7 @@ package cgt_model_pkg;
       base = value;
       base_edge = cycle;
       unknown_from = -1;
+      known_from = -1;
     endfunction
   endclass
 
@@ -593,7 +668,7 @@ package cgt_model_pkg;
         end else if (locked && cycle != current.start) begin
           if (candidate_valid && cycle == candidate_edge + FRAME_CYCLES) begin
             candidate_valid = 0;
-            moves.add(cycle);
+            moves.add(cycle + MOVE_COUNT_EDGE);
             skip_from.push_back(cycle);
             skip_to.push_back(cycle + LATENCY_CYCLES);
             tag_errors.set_unknown(cycle);
@@ -621,7 +696,7 @@ package cgt_model_pkg;
       end
       for (int lane = 1; lane < 4; lane++) begin
         if (beats[lane].valid && beats[lane].configuration) begin
-          dropped_ports.add(cycle);
+          dropped_ports.add(cycle + FOREIGN_COUNT_EDGE);
         end
       end
     endfunction
@@ -637,12 +712,31 @@ package cgt_model_pkg;
           continue;
         end
         if (beats[lane].sof && offset != 0) begin
-          mismatches[lane].add(cycle);
+          mismatches[lane].add(cycle + MISMATCH_COUNT_EDGE);
         end else if (!beats[lane].sof && offset == 0) begin
-          mismatches[lane].add(cycle);
+          mismatches[lane].add(cycle + MISMATCH_COUNT_EDGE);
         end else if (!beats[lane].sof && offset > 0 && offset < 4) begin
           stimulus_error($sformatf("lane %0d beat at edge %0d lies in beat 0 off the timer's grid", lane, cycle));
         end
+      end
+    endfunction
+
+    // Every status counter is zero after the clear edge. The tag errors that a SYNC or a move
+    // left unknown are known again once the clear edge lies a frame past every skip window,
+    // because every tag error counted after it then comes from a frame that the model computed.
+    function void clear_counters(int cycle);
+      bad_beats.clear_at(cycle);
+      dropped_ports.clear_at(cycle);
+      rejected_commits.clear_at(cycle);
+      dropped_writes.clear_at(cycle);
+      tag_errors.clear_at(cycle);
+      collisions.clear_at(cycle);
+      moves.clear_at(cycle);
+      for (int lane = 0; lane < 4; lane++) begin
+        mismatches[lane].clear_at(cycle);
+      end
+      if (tag_errors.unknown_from >= 0 && skip_closed(cycle - FRAME_CYCLES)) begin
+        tag_errors.known_again(cycle);
       end
     endfunction
 
@@ -661,7 +755,7 @@ package cgt_model_pkg;
       address = int'(data[87:80]);
       word = data[79:48];
       if (crc16(data[95:16], 80) != data[15:0]) begin
-        bad_beats.add(cycle);
+        bad_beats.add(cycle + PORT0_COUNT_EDGE);
         return;
       end
       busy = busy_flag.value_at(cycle);
@@ -670,7 +764,7 @@ package cgt_model_pkg;
           if (busy < 0) begin
             stimulus_error($sformatf("table write at edge %0d lies where busy is open", cycle));
           end else if (busy == 1) begin
-            dropped_writes.add(cycle);
+            dropped_writes.add(cycle + PORT0_COUNT_EDGE);
           end else if (table_select == TABLE_FREQUENCY) begin
             spare.frequency[lane][address] = word;
           end else begin
@@ -681,11 +775,11 @@ package cgt_model_pkg;
           target = int'(word[15:0]);
           distance = (target - current.number) & 16'hFFFF;
           if (pending || distance < 2 || distance > 32767) begin
-            rejected_commits.add(cycle);
+            rejected_commits.add(cycle + PORT0_COUNT_EDGE);
           end else if (busy < 0) begin
             stimulus_error($sformatf("commit at edge %0d lies where busy is open", cycle));
           end else if (busy == 1) begin
-            rejected_commits.add(cycle);
+            rejected_commits.add(cycle + PORT0_COUNT_EDGE);
           end else begin
             pending = 1;
             pending_frame = target;
@@ -704,8 +798,11 @@ package cgt_model_pkg;
           select_edges.push_back(cycle);
           select_values.push_back(address % 8);
         end
+        OPCODE_CLEAR: begin
+          clear_counters(cycle + CLEAR_EDGE);
+        end
         default: begin
-          bad_beats.add(cycle);
+          bad_beats.add(cycle + PORT0_COUNT_EDGE);
         end
       endcase
     endfunction
@@ -887,7 +984,7 @@ package cgt_model_pkg;
         end
         for (int port = 0; port < 4; port++) begin
           if (claims[port] > 1) begin
-            collisions.add(frame.start + FRAME_CYCLES + slot + 16);
+            collisions.add(frame.start + FRAME_CYCLES + slot + COLLISION_COUNT_EDGE);
           end
           if (winner[port] >= 0) begin
             lane = winner[port];
@@ -926,7 +1023,7 @@ package cgt_model_pkg;
               stimulus_error($sformatf("frame %0d leaves port 0 bin 255 unwritten", frame.number));
             end
             if (!is_first(frame) || first_resolved) begin
-              tag_errors.add(frame.start + 2 * FRAME_CYCLES + bin);
+              tag_errors.add(frame.start + 2 * FRAME_CYCLES + bin + TAG_COUNT_EDGE);
             end else begin
               stimulus_error("a tag error in a frame that may not be the NCO's first");
             end
@@ -1149,10 +1246,21 @@ package cgt_model_pkg;
       return frame.phase[lane][subchannel];
     endfunction
 
+    // the word of an output frame is loaded at edge 16 of the input frame three after it
+    function int load_edge(cgt_frame frame);
+      cgt_frame later;
+      later = frame_by_seq(frame.seq + 3);
+      if (later != null) begin
+        return later.start + STATUS_LOAD_EDGE;
+      end
+      return frame.start + 3 * FRAME_CYCLES + STATUS_LOAD_EDGE;
+    endfunction
+
     // checks a status word; returns an empty string when it is allowed
     function string check_status(cgt_frame frame, logic [23:0] observed, output int select);
       int window_start;
       int window_end;
+      int load;
       int lane;
       int subchannel;
       bit any;
@@ -1166,6 +1274,7 @@ package cgt_model_pkg;
       select = select_for(frame.output_start());
       window_start = frame.start - STATUS_WINDOW_BEFORE;
       window_end = frame.start + STATUS_WINDOW_AFTER;
+      load = load_edge(frame);
       case (select)
         0: begin
           if (observed[15:0] != frame.number[15:0]) begin
@@ -1195,23 +1304,23 @@ package cgt_model_pkg;
           end
         end
         2: begin
-          problems = {problems, counter_problem(bad_beats, observed[23:16], window_start, window_end)};
-          problems = {problems, counter_problem(dropped_ports, observed[15:8], window_start, window_end)};
-          problems = {problems, counter_problem(rejected_commits, observed[7:0], window_start, window_end)};
+          problems = {problems, counter_problem(bad_beats, observed[23:16], window_start, window_end, load)};
+          problems = {problems, counter_problem(dropped_ports, observed[15:8], window_start, window_end, load)};
+          problems = {problems, counter_problem(rejected_commits, observed[7:0], window_start, window_end, load)};
         end
         3: begin
-          if (tag_errors.unknown_from >= 0 && skip_closed(frame.start)) begin
-            tag_errors.rebase(int'(observed[15:8]), frame.start + STATUS_WINDOW_AFTER);
+          if (tag_errors.unknown_at(load) && skip_closed(frame.start)) begin
+            tag_errors.rebase(int'(observed[15:8]), load);
           end
-          problems = {problems, counter_problem(dropped_writes, observed[23:16], window_start, window_end)};
-          problems = {problems, counter_problem(tag_errors, observed[15:8], window_start, window_end)};
-          problems = {problems, counter_problem(collisions, observed[7:0], window_start, window_end)};
+          problems = {problems, counter_problem(dropped_writes, observed[23:16], window_start, window_end, load)};
+          problems = {problems, counter_problem(tag_errors, observed[15:8], window_start, window_end, load)};
+          problems = {problems, counter_problem(collisions, observed[7:0], window_start, window_end, load)};
         end
         4: begin
-          problems = {problems, counter_problem(moves, observed[23:16], window_start, window_end)};
+          problems = {problems, counter_problem(moves, observed[23:16], window_start, window_end, load)};
           for (int index = 0; index < 4; index++) begin
             problems = {problems, counter_problem(mismatches[index], observed[4 * index +: 4],
-                                                  window_start, window_end)};
+                                                  window_start, window_end, load)};
           end
         end
         default: begin
@@ -1233,7 +1342,17 @@ package cgt_model_pkg;
       return 1;
     endfunction
 
-    function string counter_problem(cgt_counter counter, int observed, int window_start, int window_end);
+    // Around a clear the word is exact: it holds the events after the clear edge up to the load
+    function string counter_problem(cgt_counter counter, int observed, int window_start, int window_end, int load);
+      int exact;
+      if (counter.cleared_in(window_start, window_end)) begin
+        exact = counter.value_at(load);
+        if (exact < 0 || observed == exact) begin
+          return "";
+        end
+        return $sformatf(" %s %0d, expected %0d (loaded at edge %0d, last clear at edge %0d);", counter.name, observed,
+                         exact, load, counter.last_clear(load));
+      end
       if (counter.allows(observed, window_start, window_end)) begin
         return "";
       end
