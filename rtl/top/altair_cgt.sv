@@ -94,6 +94,7 @@ module altair_cgt (
   logic             select_strobe;
   logic             probe_strobe;
   logic [7:0]       moves;
+  logic             clear_counters;
   logic [15:0]      mismatches;
 
   logic [3:0]       table_write;
@@ -318,6 +319,7 @@ module altair_cgt (
     .aligned        (aligned),
     .beat_sof       (beat_sof[0]),
     .frame_mismatch (frame_mismatch),
+    .clear_counters (clear_counters),
     .commit_pending (commit_pending),
     .commit_frame   (commit_frame),
     .stream_valid   (stream_valid),
@@ -373,7 +375,8 @@ module altair_cgt (
     .bad_beats        (bad_beats),
     .dropped_beats    (dropped_beats),
     .rejected_commits (rejected_commits),
-    .dropped_writes   (dropped_writes)
+    .dropped_writes   (dropped_writes),
+    .clear_counters   (clear_counters)
   );
 
   // Space stage
@@ -386,6 +389,7 @@ module altair_cgt (
     .slot_mute     (slot_mute),
     .slot_tag      (slot_tag),
     .slot_valid    (slot_valid),
+    .clear_counters (clear_counters),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data),
@@ -542,6 +546,7 @@ module altair_cgt (
     .moves            (moves),
     .mismatches       (mismatches),
     .tag_error        (tag_error),
+    .clear_counters   (clear_counters),
     .status_word      (status_word)
   );
 

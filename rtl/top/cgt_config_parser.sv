@@ -4,7 +4,9 @@
 // pending until the timer flips the frequency page, and from the first beat of frame F+2 the
 // lanes copy the page in use into the spare page. Table writes are dropped from the commit
 // until that copy ends. A probe select reaches the lanes at the first clk_d4 edge of the
-// next frame, so every frame is probed on one subchannel.
+// next frame, so every frame is probed on one subchannel. A clear beat sets
+// clear_counters for one clk_d4 cycle, and every status counter of the top is zero after
+// the next clk_d4 edge.
 module cgt_config_parser (
   input  logic        clk,
   input  logic        rst_n,
@@ -33,13 +35,15 @@ module cgt_config_parser (
   output logic [7:0]  bad_beats,
   output logic [7:0]  dropped_beats,
   output logic [7:0]  rejected_commits,
-  output logic [7:0]  dropped_writes
+  output logic [7:0]  dropped_writes,
+  output logic        clear_counters
 );
 
   localparam logic [3:0] OPCODE_WRITE = 4'd1;
   localparam logic [3:0] OPCODE_COMMIT = 4'd2;
   localparam logic [3:0] OPCODE_PROBE = 4'd3;
   localparam logic [3:0] OPCODE_STATUS = 4'd4;
+  localparam logic [3:0] OPCODE_CLEAR = 4'd5;
 
   typedef enum logic [2:0] {
     COMMIT_IDLE,
@@ -62,6 +66,7 @@ module cgt_config_parser (
   logic        is_commit;
   logic        is_probe;
   logic        is_status;
+  logic        is_clear;
   logic        bad_beat;
   logic        write_dropped;
   logic [15:0] commit_distance;
@@ -147,7 +152,8 @@ module cgt_config_parser (
   assign is_commit = beat_good & (opcode == OPCODE_COMMIT);
   assign is_probe = beat_good & (opcode == OPCODE_PROBE);
   assign is_status = beat_good & (opcode == OPCODE_STATUS);
-  assign bad_beat = config_beat & ~(is_write | is_commit | is_probe | is_status);
+  assign is_clear = beat_good & (opcode == OPCODE_CLEAR);
+  assign bad_beat = config_beat & ~(is_write | is_commit | is_probe | is_status | is_clear);
 
   assign busy = (|busy_lanes) | (commit_state != COMMIT_IDLE);
 
@@ -281,11 +287,26 @@ module cgt_config_parser (
 
   assign commit_pending = commit_state == COMMIT_PENDING;
 
+  // Counter clear. The clk_smp counters see it on the four clk_smp edges up to the clk_d4
+  // edge where these counters clear, so a status word never shows half of them cleared.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_counters <= 1'b0;
+    end else begin
+      clear_counters <= config_beat & is_clear;
+    end
+  end
+
   // Saturating event counters
   assign foreign_count = {1'b0, foreign_config[0]} + {1'b0, foreign_config[1]} + {1'b0, foreign_config[2]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      bad_beats <= 8'd0;
+      dropped_beats <= 8'd0;
+      rejected_commits <= 8'd0;
+      dropped_writes <= 8'd0;
+    end else if (clear_counters) begin
       bad_beats <= 8'd0;
       dropped_beats <= 8'd0;
       rejected_commits <= 8'd0;

@@ -10,6 +10,7 @@ module cgt_frame_timer (
   input  logic        aligned,
   input  logic        beat_sof,
   input  logic [3:0]  frame_mismatch,
+  input  logic        clear_counters,
   input  logic        commit_pending,
   input  logic [15:0] commit_frame,
   input  logic        stream_valid,
@@ -233,6 +234,8 @@ module cgt_frame_timer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       moves <= 8'd0;
+    end else if (clear_counters) begin
+      moves <= 8'd0;
     end else if (move & (moves != 8'hFF)) begin
       moves <= moves + 8'd1;
     end
@@ -250,6 +253,8 @@ module cgt_frame_timer (
   for (genvar lane = 0; lane < 4; lane++) begin : g_mismatch
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        mismatches[4*lane+3:4*lane] <= 4'd0;
+      end else if (clear_counters) begin
         mismatches[4*lane+3:4*lane] <= 4'd0;
       end else if (mismatch_captured[lane] & (mismatches[4*lane+3:4*lane] != 4'hF)) begin
         mismatches[4*lane+3:4*lane] <= mismatches[4*lane+3:4*lane] + 4'd1;

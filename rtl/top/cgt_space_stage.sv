@@ -14,6 +14,7 @@ module cgt_space_stage (
   output logic [3:0]       write_enable,
   output logic [3:0][8:0]  write_address,
   output logic [3:0][31:0] write_data,
+  input  logic             clear_counters,
   output logic [7:0]       collisions,
   output logic             stream_valid
 );
@@ -82,6 +83,8 @@ module cgt_space_stage (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      collisions <= 8'd0;
+    end else if (clear_counters) begin
       collisions <= 8'd0;
     end else if (collision_sum[8]) begin
       collisions <= 8'hFF;

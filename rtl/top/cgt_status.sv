@@ -25,6 +25,7 @@ module cgt_status (
   input  logic [7:0]       moves,
   input  logic [15:0]      mismatches,
   input  logic [3:0]       tag_error,
+  input  logic             clear_counters,
   output logic [23:0]      status_word
 );
 
@@ -68,6 +69,8 @@ module cgt_status (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      tag_errors <= 8'd0;
+    end else if (clear_counters) begin
       tag_errors <= 8'd0;
     end else if (tag_error_sum[8]) begin
       tag_errors <= 8'hFF;
