@@ -44,25 +44,25 @@ SDC_altair_cgt := constraints/altair_cgt.func.sdc
 CLOCKS_cgt_lane := clk_smp clk_d4
 CLOCKS_altair_cgt := clk_smp scan_clk
 
-# Release 1.1 counter clear, a functional ECO on the routed release top
-# Its RTL and bench are patched copies of the frozen sources, and its design description names
-# them under build/, which here is $(BUILD).
-ECO := eco/clear_counters
-ECO_SOURCE := $(BUILD)/eco/clear_counters/source
-ECO_BUILD := $(BUILD)/altair_cgt_eco
-DESIGN_altair_cgt_eco := $(ECO)/altair_cgt.json
-FILES_altair_cgt_eco := $(patsubst build/%,$(BUILD)/%,$(call design_files,altair_cgt_eco))
-TOP_altair_cgt_eco := altair_cgt
-BLACKBOXES_altair_cgt_eco := $(BLACKBOXES_altair_cgt)
-PARAMETERS_altair_cgt_eco := $(PARAMETERS_altair_cgt)
-SDC_altair_cgt_eco := $(SDC_altair_cgt)
+# Speed grades
+# Both levels are laid out at the 125 MHz grade, and sign off at 125 and 115 MHz on those layouts.
+# constraints/grades.tcl holds each grade's periods and bounds, and every session that reads the
+# constraints names its grade by GRADE.
+GRADES := 125 115
+LAYOUT_GRADE := 125
+GRADE_FILE := constraints/grades.tcl
+grade_period = $(shell printf 'source $(GRADE_FILE)\nputs $$smp_period\n' | GRADE=$(1) tclsh)
+
+# Sign-off configurations, lanes ahead of tops, since a top's check of levels reads its lane's run
+SIGNOFF_LANES := cgt_lane_125 cgt_lane
+SIGNOFF_TOPS := altair_cgt_125 altair_cgt
+SIGNOFF_CONFIGS := $(SIGNOFF_LANES) $(SIGNOFF_TOPS)
 
 include tools/tools.mk
 
 .PHONY: check-case
 .PHONY: all sim synth-lane synth-top place-lane place-top route-lane route-top abstract-lane check check-top \
-  picture equivalence-lane signoff early-lane early-top signoff-function ci clean-lane clean-top handoff FORCE \
-  eco-source synth-eco eco-top signoff-eco-function clean-eco
+  picture equivalence-lane signoff early-lane early-top signoff-function ci clean-lane clean-top handoff FORCE
 all: place-lane
 
 # Content stamps
@@ -82,28 +82,21 @@ stage_names := $(foreach stage,$(STAGES),$(word 1,$(subst :, ,$(stage))))
 checkpoint = $(word 2,$(subst :, ,$(filter $(1):%,$(STAGES))))
 
 # Flow files that are not a stage's own script count for every stage
-# The release flow is frozen, so the list is written out and a file that joins flow/ stops make: it
-# would otherwise enter every stage's stamp and rebuild the release.
-FLOW_SHARED := flow/cts_altair_cgt.tcl flow/cts_cgt_lane.tcl flow/eco_altair_cgt.tcl flow/floorplan_altair_cgt.tcl \
-  flow/floorplan_cgt_lane.tcl flow/pdn_altair_cgt.tcl flow/pdn_cgt_lane.tcl flow/place_altair_cgt.tcl \
-  flow/route_altair_cgt.tcl flow/settings.tcl
-FLOW_UNLISTED := $(filter-out $(FLOW_SHARED) $(foreach name,$(stage_names) abstract,flow/$(name).tcl),$(shell find flow -type f | sort))
-$(if $(FLOW_UNLISTED),$(error flow/ is frozen with release 1.0 and holds files that no stage lists: $(FLOW_UNLISTED)))
+FLOW_SHARED := $(filter-out $(foreach name,$(stage_names) abstract,flow/$(name).tcl),$(sort $(shell find flow -type f)))
 
 # Synthesis
 define synthesis_rules
-$(BUILD)/$(1)/stamps/synth.sha256: $(FILES_$(1)) $(DESIGN_$(1)) $(SDC_$(1)) tools/synth.tcl $(STDCELL_SLOW_LIB) \
+$(BUILD)/$(1)/stamps/synth.sha256: $(FILES_$(1)) $(DESIGN_$(1)) $(SDC_$(1)) $(GRADE_FILE) tools/synth.tcl $(STDCELL_SLOW_LIB) \
   $(SRAM_SLOW_LIBS) $(TECH_LEF) FORCE
-	$$(call content_stamp,$(TOOL_VERSIONS) $(SYNTH) $(FILES_$(1)) $(BLACKBOXES_$(1)) $(PARAMETERS_$(1)) $(THREADS))
+	$$(call content_stamp,$(TOOL_VERSIONS) $(SYNTH) $(FILES_$(1)) $(BLACKBOXES_$(1)) $(PARAMETERS_$(1)) $(THREADS) $(LAYOUT_GRADE))
 
 $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/stamps/synth.sha256
 	$$(call run_synthesis,$(1))
 endef
-$(foreach level,$(LEVELS) altair_cgt_eco,$(eval $(call synthesis_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 
 synth-lane: $(BUILD)/cgt_lane/synth/netlist.v
 synth-top: $(BUILD)/altair_cgt/synth/netlist.v
-synth-eco: $(ECO_BUILD)/synth/netlist.v
 
 # Lane abstract for the top: the LEF and a timing model for each mode and corner, from the lane's
 # routed database and each corner's parasitics. The finish stage writes those with final.def.
@@ -113,8 +106,8 @@ $(foreach level,$(LEVELS),$(eval $(call finish_outputs,$(level)): $(BUILD)/$(lev
 ABSTRACT := $(addprefix $(BUILD)/cgt_lane/abstract/,cgt_lane.lef \
   $(foreach corner,slow typ fast,cgt_lane_$(corner).lib cgt_lane_shift_$(corner).lib))
 $(BUILD)/cgt_lane/stamps/abstract.sha256: $(call finish_outputs,cgt_lane) constraints/cgt_lane.func.sdc \
-  constraints/cgt_lane.shift.sdc flow/abstract.tcl $(FLOW_SHARED) FORCE
-	$(call content_stamp,$(TOOL_VERSIONS) $(PNR))
+  constraints/cgt_lane.shift.sdc $(GRADE_FILE) flow/abstract.tcl $(FLOW_SHARED) FORCE
+	$(call content_stamp,$(TOOL_VERSIONS) $(PNR) $(LAYOUT_GRADE))
 
 $(ABSTRACT) &: $(BUILD)/cgt_lane/stamps/abstract.sha256
 	$(call run_stage,cgt_lane,abstract)
@@ -127,8 +120,8 @@ LEVEL_INPUTS_cgt_lane :=
 LEVEL_INPUTS_altair_cgt := $(ABSTRACT)
 
 define stage_rules
-$(BUILD)/$(1)/stamps/$(2).sha256: $(3) $(SDC_$(1)) flow/$(2).tcl $(FLOW_SHARED) $(STAGE_HOOKS) $(if $(filter floorplan,$(2)),$(LEVEL_INPUTS_$(1))) FORCE
-	$$(call content_stamp,$(TOOL_VERSIONS) $(PNR))
+$(BUILD)/$(1)/stamps/$(2).sha256: $(3) $(SDC_$(1)) $(GRADE_FILE) flow/$(2).tcl $(FLOW_SHARED) $(STAGE_HOOKS) $(if $(filter floorplan,$(2)),$(LEVEL_INPUTS_$(1))) FORCE
+	$$(call content_stamp,$(TOOL_VERSIONS) $(PNR) $(LAYOUT_GRADE))
 
 $(BUILD)/$(1)/$(call checkpoint,$(2)): $(BUILD)/$(1)/stamps/$(2).sha256
 	$$(call run_stage,$(1),$(2))
@@ -159,70 +152,6 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def scripts/merge_gds.py $(GDS_LEFS
 endef
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
-# Counter clear ECO
-# The patched sources are copies of the frozen RTL and testbench with the ECO's patches applied, made
-# again when the content of a patch or an original changes. A patch must apply exactly, with no fuzz.
-ECO_PATCHES := $(ECO)/rtl.patch $(ECO)/bench.patch
-ECO_ORIGINALS := $(sort $(shell find rtl tb -type f) $(filter tests/%,$(BENCH_FILES)))
-ECO_COPIES := $(addprefix $(ECO_SOURCE)/,$(ECO_ORIGINALS))
-
-$(BUILD)/eco/clear_counters/stamps/source.sha256: $(ECO_ORIGINALS) $(ECO_PATCHES) FORCE
-	$(call content_stamp,)
-
-$(ECO_COPIES) &: $(BUILD)/eco/clear_counters/stamps/source.sha256
-	@rm -rf $(ECO_SOURCE)
-	@mkdir -p $(ECO_SOURCE)
-	@cp --parents $(ECO_ORIGINALS) $(ECO_SOURCE)/
-	@for patch in $(ECO_PATCHES); do \
-	  grep -q '^@@ ' $$patch || echo "note: $$patch holds no change"; \
-	  echo "applying $$patch"; \
-	  (cd $(ECO_SOURCE) && patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -i $(CURDIR)/$$patch) \
-	    || { rm -f $<; echo "$$patch does not apply to the frozen sources"; exit 1; }; \
-	done
-	@touch $(ECO_COPIES)
-
-eco-source: $(ECO_COPIES)
-
-# Layout: the ECO's script edits the release's routed database with the netlist of the patched RTL,
-# and the release's finish stage and GDS merge follow in the ECO's folder. The script also reads the
-# release's netlist, DEF and scan chains, and runs the ECO's helper scripts.
-ECO_SDC := constraints/altair_cgt.func.sdc constraints/altair_cgt.shift.sdc
-ECO_SCRIPTS := $(ECO)/layout.tcl $(sort $(wildcard $(ECO)/*.py))
-ECO_RELEASE := $(addprefix $(BUILD)/altair_cgt/,final.odb final.v final.def scan_chains.txt)
-ECO_LAYOUT := $(ECO_BUILD)/6_eco.odb $(ECO_BUILD)/scan_chains.txt
-
-$(ECO_BUILD)/stamps/eco.sha256: $(ECO_RELEASE) $(ECO_BUILD)/synth/netlist.v $(ECO_SCRIPTS) flow/settings.tcl flow/eco.tcl \
-  $(ECO_SDC) $(STAGE_HOOKS) FORCE
-	$(call content_stamp,$(TOOL_VERSIONS) $(PNR))
-
-ECO_LAYOUT_VARIABLES := RELEASE_DIR=$(BUILD)/altair_cgt ECO_NETLIST=$(ECO_BUILD)/synth/netlist.v
-$(ECO_LAYOUT) &: $(ECO_BUILD)/stamps/eco.sha256
-	$(call run_stage,altair_cgt,eco,$(ECO_BUILD),$(ECO)/layout.tcl,$(ECO_LAYOUT_VARIABLES))
-
-$(ECO_BUILD)/stamps/finish.sha256: $(ECO_BUILD)/6_eco.odb $(SDC_altair_cgt) flow/finish.tcl $(FLOW_SHARED) $(STAGE_HOOKS) FORCE
-	$(call content_stamp,$(TOOL_VERSIONS) $(PNR))
-
-$(ECO_BUILD)/final.def: $(ECO_BUILD)/stamps/finish.sha256
-	$(call run_stage,altair_cgt,finish,$(ECO_BUILD))
-
-$(call finish_outputs,altair_cgt_eco): $(ECO_BUILD)/final.def ;
-
-GDS_LEFS_altair_cgt_eco := $(GDS_LEFS_altair_cgt)
-GDS_CELLS_altair_cgt_eco := $(GDS_CELLS_altair_cgt)
-$(eval $(call gds_rules,altair_cgt_eco))
-
-eco-top: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
-
-# Pictures of the ECO top with its cells and nets highlighted, into PICTURE_DIR
-PICTURE_DIR ?= $(ECO_BUILD)
-.PHONY: picture-eco
-picture-eco: $(ECO_BUILD)/final.def
-	@mkdir -p $(PICTURE_DIR)
-	@BUILD_DIR=$(ECO_BUILD) PICTURE_DIR=$(PICTURE_DIR) QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_splash $(ECO)/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
-	  || { tail -n 10 $(ECO_BUILD)/picture.log; echo "picture of the ECO top failed"; exit 1; }
-	@grep "^picture" $(ECO_BUILD)/picture.log
-
 # Hand-off views for the chip
 # make handoff routes both levels and the lane's abstract first where their inputs changed, and makes
 # each view again when the content of what it is made from changes. The top's LEF and timing models
@@ -230,12 +159,9 @@ picture-eco: $(ECO_BUILD)/final.def
 # constraints are the repository's, read on the routed top and written back by the timer with every
 # figure resolved, one file for each mode and corner. HANDOFF_SDC_DIR and HANDOFF_LANE_MODELS point
 # a trial at other constraints and at the lane models that a sign-off run read.
-# The top handed off is the counter clear ECO (HANDOFF_TOP=altair_cgt_eco), with its own sign-off
-# run. HANDOFF_TOP=altair_cgt hands off release 1.0's top, against that top's sign-off run.
-HANDOFF_TOP ?= altair_cgt_eco
-$(if $(filter-out altair_cgt altair_cgt_eco,$(HANDOFF_TOP)),$(error HANDOFF_TOP is altair_cgt or altair_cgt_eco, not $(HANDOFF_TOP)))
+HANDOFF_TOP := altair_cgt
 HANDOFF_TOP_DIR := $(BUILD)/$(HANDOFF_TOP)
-HANDOFF_ROUTE := $(if $(filter altair_cgt_eco,$(HANDOFF_TOP)),eco-top,route-top)
+HANDOFF_ROUTE := route-top
 HANDOFF_DIR_cgt_lane := $(BUILD)/cgt_lane
 HANDOFF_DIR_altair_cgt := $(HANDOFF_TOP_DIR)
 HANDOFF := $(BUILD)/handoff
@@ -425,21 +351,17 @@ $(BUILD)/cgt_lane/equivalence/passed: $(EQUIVALENCE_NETLIST_cgt_lane) tools/equi
 
 equivalence-lane: $(BUILD)/cgt_lane/equivalence/passed
 
-# One testbench run on the RTL, by name (make sim TEST=retune)
+# One testbench run on the RTL, by name and grade (make sim TEST=retune SIM_GRADE=115)
 TEST ?= workload
+SIM_GRADE ?= $(LAYOUT_GRADE)
 sim:
 	$(call run_simulation,altair_cgt,$(TEST))
 
 # Top that the own checks read
-# CHECK_TOP=altair_cgt_eco points the simulations, proofs and layout checks below at the counter clear
-# ECO: its patched sources, its netlists and layouts, with the results in its own folder. The lane
-# stays the release's.
-CHECK_TOP ?= altair_cgt
-$(if $(filter-out altair_cgt altair_cgt_eco,$(CHECK_TOP)),$(error CHECK_TOP is altair_cgt or altair_cgt_eco, not $(CHECK_TOP)))
-TOP_DIR := $(BUILD)/$(CHECK_TOP)
-TOP_FILES := $(FILES_$(CHECK_TOP))
-TOP_SOURCE := $(if $(filter altair_cgt_eco,$(CHECK_TOP)),$(ECO_SOURCE)/)
-CHECK_RESULTS := $(if $(filter altair_cgt_eco,$(CHECK_TOP)),$(ECO_BUILD),$(BUILD))
+TOP_DIR := $(BUILD)/altair_cgt
+TOP_FILES := $(FILES_altair_cgt)
+TOP_SOURCE :=
+CHECK_RESULTS := $(BUILD)
 
 # Gate-level simulation inputs
 # A run-time copy of the kit's cell models puts 100 ps on every register and latch output. In a
@@ -451,7 +373,7 @@ CELL_MODELS := $(KIT_CELL_MODELS)/sg13g2_udp.v $(SIM_CHECKS)/cells/sg13g2_stdcel
 SRAM_LEFS := $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
   $(KIT)/libs.ref/sg13g2_sram/lef/$(macro).lef)
 LANE_NETLIST := $(BUILD)/cgt_lane/4_place.v
-TOP_NETLIST := $(if $(filter altair_cgt_eco,$(CHECK_TOP)),$(ECO_BUILD)/final.v,$(SIM_CHECKS)/altair_cgt/4_place.v)
+TOP_NETLIST := $(SIM_CHECKS)/altair_cgt/4_place.v
 
 $(SIM_CHECKS)/cells/sg13g2_stdcell.v: $(KIT_CELL_MODELS)/sg13g2_stdcell.v
 	@mkdir -p $(@D)
@@ -666,14 +588,17 @@ mutant-proofs-case: $(addsuffix -case,$(addprefix mutant-proof-,$(MUTANT_PROOFS)
 # Own checks of the targets that the sign-off command leaves out
 # They read the layouts of CHECK_STAGE as they stand, place before routing and finish after, and
 # build none of them. Each prints a PASS or FAIL line for every target; a check that cannot run fails.
+# CHECK_GRADE names the speed grade of the constraints that the timing checks read.
 CHECK_STAGE ?= finish
-CHECKS_DIR ?= $(CHECK_RESULTS)/checks/$(CHECK_STAGE)
-CHECK_ENV = STAGE=$(CHECK_STAGE) CHECKS_DIR=$(CHECKS_DIR) TOP_DIR=$(TOP_DIR)
+CHECK_GRADE ?= $(LAYOUT_GRADE)
+$(if $(filter-out $(GRADES),$(CHECK_GRADE)),$(error CHECK_GRADE is one of $(GRADES), not $(CHECK_GRADE)))
+CHECKS_DIR ?= $(CHECK_RESULTS)/checks/$(CHECK_STAGE)_$(CHECK_GRADE)
+CHECK_ENV = STAGE=$(CHECK_STAGE) CHECKS_DIR=$(CHECKS_DIR) TOP_DIR=$(TOP_DIR) GRADE=$(CHECK_GRADE)
 CHECK_OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 CHECK_STA := sta -no_splash -exit -threads $(THREADS)
 CHECK_SESSIONS := func.slow func.fast shift.slow shift.fast
 CHECK_SDC := constraints/altair_cgt.func.sdc constraints/altair_cgt.shift.sdc constraints/cgt_lane.func.sdc constraints/cgt_lane.shift.sdc
-CROSSING_REPORT := $(CHECK_RESULTS)/reports/crossing_report.rst
+CROSSING_REPORT := $(CHECK_RESULTS)/reports/crossing_report_$(CHECK_GRADE).rst
 
 # Check $(2) logged to $(1), with the variables $(3); its verdict lines are shown and its exit status
 # kept beside the log, so that every part runs before the target fails. One shell line, so that a
@@ -735,46 +660,43 @@ check-utilization-case check-clocks-case flat-timing-case crossing-report-case:
 # Sign-off
 SIGNOFF := signoff run -j $(THREADS)
 
-# Testbench runs and coverage on the RTL, then the mutants against them
-signoff-function:
-	$(SIGNOFF) signoff/altair_cgt.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/altair_cgt.function
-	$(SIGNOFF) signoff/altair_cgt.toml --only mutants --out $(BUILD)/signoff/altair_cgt.mutants
+# Testbench runs and coverage on the RTL at each grade's period, then the mutants against them
+.PHONY: $(addprefix signoff-function-,$(SIGNOFF_TOPS))
+signoff-function: $(addprefix signoff-function-,$(SIGNOFF_TOPS))
+$(addprefix signoff-function-,$(SIGNOFF_TOPS)): signoff-function-%:
+	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/$*.function
+	$(SIGNOFF) signoff/$*.toml --only mutants --out $(BUILD)/signoff/$*.mutants
 
-# The same on the counter clear ECO's patched RTL and testbench
-signoff-eco-function: $(ECO_COPIES)
-	$(SIGNOFF) signoff/altair_cgt_eco.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/altair_cgt_eco.function
-	$(SIGNOFF) signoff/altair_cgt_eco.toml --only mutants --out $(BUILD)/signoff/altair_cgt_eco.mutants
-
-# Whole sign-off, the lane first, since the top's check of levels reads the lane's run, then the
-# project's own checks on the routed layouts and netlists, first of the release top and then of the
-# counter clear ECO; every part runs and any failure fails
-ECO_CHECKS := own-checks reset-xcheck-rtl reset-xcheck-synth scan-shift-top wrap-benches mutant-proofs
-
+# Whole sign-off of both levels at both grades, then the project's own checks on the routed layouts
+# and netlists, at each grade where the clock period enters; every part runs and any failure fails
 signoff: route-lane route-top
 	@status=0; \
-	$(SIGNOFF) signoff/cgt_lane.toml || status=1; \
-	$(SIGNOFF) signoff/altair_cgt.toml || status=1; \
-	$(MAKE) --no-print-directory -k own-checks CHECK_STAGE=finish || status=1; \
-	$(MAKE) --no-print-directory -k reset-xcheck-rtl reset-xcheck-synth scan-shift wrap-benches mutant-proofs \
+	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) signoff/$$config.toml || status=1; done; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory -k own-checks reset-xcheck-rtl reset-xcheck-synth CHECK_STAGE=finish CHECK_GRADE=$$grade \
+	    LANE_NETLIST=$(BUILD)/cgt_lane/final.v || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k scan-shift wrap-benches mutant-proofs \
 	  LANE_NETLIST=$(BUILD)/cgt_lane/final.v TOP_NETLIST=$(BUILD)/altair_cgt/final.v || status=1; \
-	$(MAKE) --no-print-directory eco-top || status=1; \
-	$(SIGNOFF) signoff/altair_cgt_eco.toml || status=1; \
-	$(MAKE) --no-print-directory -k $(ECO_CHECKS) CHECK_TOP=altair_cgt_eco CHECK_STAGE=finish \
-	  LANE_NETLIST=$(BUILD)/cgt_lane/final.v TOP_NETLIST=$(ECO_BUILD)/final.v || status=1; \
 	exit $$status
 
+# Early sign-off of every configuration: the lane's on its placed DEF, the top's on its netlist
 early-lane: $(BUILD)/cgt_lane/4_place.odb
-	$(SIGNOFF) signoff/cgt_lane.toml --early $(BUILD)/cgt_lane/4_place.def
+	@status=0; for config in $(SIGNOFF_LANES); do \
+	  $(SIGNOFF) signoff/$$config.toml --early $(BUILD)/cgt_lane/4_place.def --out $(BUILD)/signoff/$$config.early || status=1; \
+	done; exit $$status
 
 early-top: $(BUILD)/altair_cgt/synth/netlist.v
-	$(SIGNOFF) signoff/altair_cgt.toml --early $(BUILD)/altair_cgt/synth/netlist.v
+	@status=0; for config in $(SIGNOFF_TOPS); do \
+	  $(SIGNOFF) signoff/$$config.toml --early $(BUILD)/altair_cgt/synth/netlist.v --out $(BUILD)/signoff/$$config.early || status=1; \
+	done; exit $$status
 
 # The floorplan check must fail a damaged copy of the placed lane
 check-case: $(BUILD)/cgt_lane/4_place.odb
 	BUILD_DIR=$(BUILD)/cgt_lane tests/cases/check_floorplan/run.sh
 
 # Continuous integration: each part runs, and any failure fails the whole
-CI_PARTS := signoff-function signoff-eco-function synth-lane place-lane check check-case equivalence-lane early-lane synth-top \
+CI_PARTS := signoff-function synth-lane place-lane check check-case equivalence-lane early-lane synth-top \
   early-top reset-xcheck-rtl reset-xcheck-unreset scan-shift-lane scan-shift-short-chain wrap-benches wrap-benches-case \
   mutant-proofs mutant-proofs-case
 ci: $(CI_PARTS)
@@ -784,8 +706,5 @@ clean-lane:
 
 clean-top:
 	rm -rf $(BUILD)/altair_cgt
-
-clean-eco:
-	rm -rf $(ECO_BUILD) $(BUILD)/eco
 
 FORCE:

@@ -1,7 +1,10 @@
 # altair_cgt, functional mode
 
+# Speed grade
+source [file join [file dirname [info script]] grades.tcl]
+
 # Sample clock
-create_clock -name clk_smp -period 8.695 [get_ports clk_smp]
+create_clock -name clk_smp -period $smp_period [get_ports clk_smp]
 
 # Divided clocks
 # Generated on the output of the test multiplexer after each divider register, where the clock roots
@@ -17,17 +20,18 @@ create_generated_clock -name clk_d2_out -source $mux_d2 -master_clock clk_d2 -di
 create_generated_clock -name clk_d4_out -source $mux_d4 -master_clock clk_d4 -divide_by 1 [get_ports clk_d4_out]
 
 # Divided-clock crossing
-# clk_d2 and clk_d4 rise together, so by default a clk_d2 launch at 17.39 ns is captured by the clk_d4
-# edge at 34.78 ns, a whole clk_d2 period later. Every crossing among the functional clocks is timed
-# at one clk_smp period. The one such path is the reset release from the clk_d2 synchronizer into
-# the clk_d4 one, bounded here at 8.695 ns, clock latencies included, with its hold check left on the
-# common edge. The other paths from clk_d2 to clk_d4 start on scan lockup latches that open on the
-# falling edge and are already timed at 8.695 ns. No path runs from clk_d4 to clk_d2. A bound between
-# the two clocks themselves would make the crossing check take them as unrelated, and the crossing
-# report fails on any pair of functional clocks timed above 8.695 ns.
+# clk_d2 and clk_d4 rise together, so by default a clk_d2 launch half a clk_d4 period in is captured
+# by the next clk_d4 edge, a whole clk_d2 period later. Every crossing among the functional clocks is
+# timed at one clk_smp period. The one such path is the reset release from the clk_d2 synchronizer
+# into the clk_d4 one, bounded here at one clk_smp period, clock latencies included, with its hold
+# check left on the common edge. The other paths from clk_d2 to clk_d4 start on scan lockup latches
+# that open on the falling edge and are already timed at one clk_smp period. No path runs from clk_d4
+# to clk_d2. A bound between the two clocks themselves would make the crossing check take them as
+# unrelated, and the crossing report fails on any pair of functional clocks timed above one clk_smp
+# period.
 set reset_release [get_cells -hierarchical *u_reset_d2*second_stage*]
 set reset_capture [get_cells -hierarchical *u_reset_d4*first_stage*]
-set_max_delay 8.695 -from $reset_release -to $reset_capture
+set_max_delay $crossing_bound -from $reset_release -to $reset_capture
 
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -66,7 +70,7 @@ set_input_delay {*}[at_mean_arrival clk_smp] -min 0.0 [get_ports sync]
 # Asynchronous reset
 # rst_n has no clock. It must reach the reset synchronizers' clears within one clk_smp period, and
 # the synchronizers, not a hold check, keep its release clean.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Scan ports
@@ -76,7 +80,7 @@ set_false_path -hold -from [get_ports rst_n]
 # scan_out in functional mode, so its path keeps nearly the whole period, 0.5 ns short of it: the
 # lanes' chains end deep in the lanes and cross the die to the north edge.
 set scan_ports [get_ports scan_in*]
-set_input_delay {*}[at_mean_arrival clk_smp] -max 3.48 $scan_ports
+set_input_delay {*}[at_mean_arrival clk_smp] -max $scan_in_outside $scan_ports
 set_input_delay {*}[at_mean_arrival clk_smp] -min 0.0 $scan_ports
 set scan_ports [get_ports scan_out*]
 set_output_delay {*}[at_mean_arrival clk_smp] -max 0.5 $scan_ports

@@ -1,5 +1,8 @@
 # altair_cgt, scan shift mode
 
+# Speed grade
+source [file join [file dirname [info script]] grades.tcl]
+
 # Clock
 # In test mode the multiplexers put scan_clk on all three clock roots.
 create_clock -name scan_clk -period 20.0 [get_ports scan_clk]
@@ -42,5 +45,5 @@ set_output_delay {*}$scan -min -1.0 $outputs
 # Asynchronous reset
 # In test mode the synchronizers are bypassed and rst_n reaches the clears straight from its pin. It
 # must arrive within one clk_smp period, and is held high throughout a shift, so it has no hold check.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

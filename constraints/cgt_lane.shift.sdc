@@ -43,6 +43,7 @@ set_output_delay {*}$scan -min 0.0 $functional_outputs
 # In test mode the top bypasses its reset synchronizers, so rst_n reaches the lane's reset ports
 # straight from its pin, asynchronously. It must reach every clear within one clk_smp period, and has
 # no hold check because it is held high throughout a shift. Of that period the lane takes 4.0 ns from
-# its reset ports, and the top keeps 4.695 ns from rst_n to them.
+# its reset ports at both grades, and the top keeps the rest from rst_n to them (4.695 ns at 115 MHz,
+# 4.0 ns at 125 MHz).
 set_max_delay 4.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -61,16 +61,18 @@
     "data": [],
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload",
-      "+test=retune",
-      "+test=config_errors",
-      "+test=versions",
-      "+test=routes",
-      "+test=frames",
-      "+test=early_status",
-      "+test=resets",
-      "+test=reset_random",
-      "+test=sync"
+      "+test=workload +period_ns=8.695",
+      "+test=retune +period_ns=8.695",
+      "+test=config_errors +period_ns=8.695",
+      "+test=versions +period_ns=8.695",
+      "+test=routes +period_ns=8.695",
+      "+test=frames +period_ns=8.695",
+      "+test=early_status +period_ns=8.695",
+      "+test=resets +period_ns=8.695",
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7 +period_ns=8.695",
+      "+test=sync +period_ns=8.695",
+      "+test=saturation +period_ns=8.695",
+      "+test=clear +period_ns=8.695"
     ]
   },
   "spec": "doc/plan.rst",

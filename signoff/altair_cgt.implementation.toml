@@ -1,47 +1,9 @@
-include = "signoff/altair_cgt.limits.toml"
-design = "eco/clear_counters/altair_cgt.json"
+# altair_cgt: layout, memories, feed points and exceptions, the same at both speed grades
 
 [files]
-synth = "build/altair_cgt_eco/synth/netlist.v"
-def = "build/altair_cgt_eco/final.def"
-gds = "build/altair_cgt_eco/final.gds"
-
-# Release database, against which the ECO is judged
-# Fill cells need no entry under except: the check leaves them out of placement and of its figures,
-# and an entry that matches no change fails. A trial on a copy of the release DEF with fill taken
-# out, moved and resized showed 0 changes, and one logic register moved by one site failed placement.
-[frozen]
-start = "build/altair_cgt/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_config_parser.clear_counters*"]
-reason = "u_config_parser.clear_counters is the one register that the counter clear adds (interface specification, section Counter clear), a new sink of the clk_d4 tree"
-
-# Cells of the release that the ECO moved or removed, fill aside
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-# Cells added: the change itself, as the ECO record derives it. One clear register, four decode
-# cells (two opcode terms, and the decode twice, since it feeds the register and eight hold
-# multiplexers), a clear gate ahead of each of the 72 counter registers, a hold multiplexer ahead
-# of each of the eight bad-beat registers, nine leaf buffers of eight loads at most and four trunk
-# buffers 400 um apart at most: 98.
-[[goal]]
-figure = "cells_added"
-max = 98
-
-# Nets rerouted: the 98 nets that the new cells drive, the 90 nets of the release whose pins
-# change (the 72 counters' former data nets, the eight bad-beat outputs, six decode inputs, the
-# clk_d4 leaf, reset and scan-enable nets of the clear register and the chain 9 net that it now
-# takes), and the three neighbours that the router moved in the first ECO run with cells kept off
-# wired sites: 191.
-[[goal]]
-figure = "nets_rerouted"
-max = 191
+synth = "build/altair_cgt/synth/netlist.v"
+def = "build/altair_cgt/final.def"
+gds = "build/altair_cgt/final.gds"
 
 # Memories, the lane's too
 [[macro]]
@@ -49,13 +11,6 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# Lane partition, four copies of one layout
-[[macro]]
-name = "cgt_lane"
-lef = "build/cgt_lane/abstract/cgt_lane.lef"
-gds = "build/cgt_lane/final.gds"
-lib = { slow = "build/cgt_lane/abstract/cgt_lane_slow.lib", typical = "build/cgt_lane/abstract/cgt_lane_typ.lib", fast = "build/cgt_lane/abstract/cgt_lane_fast.lib" }
 
 # Feed points, where the chip's grid joins the TopMetal2 straps (integration notes, Power): a
 # staggered array on every other strap of each net, VDD at ten points 410.304 um apart from half a
@@ -87,27 +42,6 @@ sources.VSS = [
   ["TopMetal2", 410.304, 1463.78], ["TopMetal2", 820.608, 1463.78], ["TopMetal2", 1230.912, 1463.78], ["TopMetal2", 1641.216, 1463.78], ["TopMetal2", 2051.520, 1463.78], ["TopMetal2", 2461.824, 1463.78], ["TopMetal2", 2872.128, 1463.78], ["TopMetal2", 3282.432, 1463.78], ["TopMetal2", 3692.736, 1463.78],
   ["TopMetal2", 410.304, 1643.78], ["TopMetal2", 820.608, 1643.78], ["TopMetal2", 1230.912, 1643.78], ["TopMetal2", 1641.216, 1643.78], ["TopMetal2", 2051.520, 1643.78], ["TopMetal2", 2461.824, 1643.78], ["TopMetal2", 2872.128, 1643.78], ["TopMetal2", 3282.432, 1643.78], ["TopMetal2", 3692.736, 1643.78],
 ]
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/altair_cgt.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/altair_cgt.shift.sdc"]
-
-# scan ports in functional mode, idle: scan_in keeps 40% of a clk_smp period outside; no chip
-# register captures scan_out then, so the top gives its path all but 0.5 ns of the period
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 3.48]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 0.5]
 
 # Asynchronous reset
 [[crossing]]
