@@ -25,7 +25,8 @@ define run_synthesis
 	@rm -rf $(@D)/stages $(@D)/netlist.v
 	@mkdir -p $(@D)
 	@echo "synthesis of $(1): $(@D)/synth.log"
-	@SYNTH_TOP=$(or $(TOP_$(1)),$(1)) \
+	@GRADE=$(LAYOUT_GRADE) \
+	SYNTH_TOP=$(or $(TOP_$(1)),$(1)) \
 	SYNTH_DIR=$(@D) \
 	SYNTH_THREADS=$(THREADS) \
 	SYNTH_FILES="$(FILES_$(1))" \
@@ -49,7 +50,7 @@ STAGE_HOOKS := tools/stage_hooks.tcl
 define run_stage
 	@mkdir -p $(or $(3),$(BUILD)/$(1))/logs
 	@echo "$(2) of $(1): $(or $(3),$(BUILD)/$(1))/logs/$(2).log"
-	@LEVEL=$(1) BUILD_DIR=$(or $(3),$(BUILD)/$(1)) $(5) STAGE_HOOKS=$(STAGE_HOOKS) $(PNR) $(or $(4),flow/$(2).tcl) \
+	@GRADE=$(LAYOUT_GRADE) LEVEL=$(1) BUILD_DIR=$(or $(3),$(BUILD)/$(1)) $(5) STAGE_HOOKS=$(STAGE_HOOKS) $(PNR) $(or $(4),flow/$(2).tcl) \
 	  > $(or $(3),$(BUILD)/$(1))/logs/$(2).log 2>&1 \
 	  || { tail -n 30 $(or $(3),$(BUILD)/$(1))/logs/$(2).log; echo "$(2) of $(1) failed"; exit 1; }
 endef
@@ -59,7 +60,7 @@ endef
 define run_views
 	@mkdir -p $(3)
 	@echo "$(notdir $(basename $(2))) of $(1): $(3)/$(notdir $(basename $(2))).log"
-	@LEVEL=$(1) BUILD_DIR=$(or $(4),$(BUILD)/$(1)) ABSTRACT_DIR=$(3) $(PNR) $(2) > $(3)/$(notdir $(basename $(2))).log 2>&1 \
+	@GRADE=$(LAYOUT_GRADE) LEVEL=$(1) BUILD_DIR=$(or $(4),$(BUILD)/$(1)) ABSTRACT_DIR=$(3) $(PNR) $(2) > $(3)/$(notdir $(basename $(2))).log 2>&1 \
 	  || { tail -n 30 $(3)/$(notdir $(basename $(2))).log; echo "$(notdir $(basename $(2))) of $(1) failed"; exit 1; }
 endef
 
@@ -67,7 +68,7 @@ endef
 define run_script
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "$(2) on $(1): $(BUILD)/$(1)/logs/$(notdir $(basename $(2))).log"
-	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) $(2) > $(BUILD)/$(1)/logs/$(notdir $(basename $(2))).log 2>&1 \
+	@GRADE=$(LAYOUT_GRADE) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(PNR) $(2) > $(BUILD)/$(1)/logs/$(notdir $(basename $(2))).log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/logs/$(notdir $(basename $(2))).log; echo "$(2) on $(1) failed"; exit 1; }
 endef
 
@@ -100,12 +101,13 @@ define run_equivalence
 	@touch $@
 endef
 
-# Testbench run $(2) of level $(1)'s design on its RTL, four-state, with the kit's SRAM models
+# Testbench run $(2) of level $(1)'s design on its RTL, four-state, with the kit's SRAM models, at the
+# clk_smp period of grade SIM_GRADE
 define run_simulation
 	@mkdir -p $(BUILD)/simulation
 	@echo "simulation +test=$(2): $(BUILD)/simulation/$(2).log"
 	@$(SIM) -D FUNCTIONAL --threads $(THREADS) --top $(BENCH_TOP) $(SRAM_MODELS) $(FILES_$(1)) $(BENCH_FILES) \
-	  +test=$(2) +period_ns=8.695 > $(BUILD)/simulation/$(2).log 2>&1 \
+	  +test=$(2) +period_ns=$(call grade_period,$(SIM_GRADE)) > $(BUILD)/simulation/$(2).log 2>&1 \
 	  || { tail -n 20 $(BUILD)/simulation/$(2).log; echo "simulation +test=$(2) failed"; exit 1; }
 	@tail -n 3 $(BUILD)/simulation/$(2).log
 endef
