@@ -20,7 +20,8 @@ proc model_name {model_level mode corner} {
   return ${model_level}_${mode}_$corner
 }
 
-# Constraints for the models, without the driving cells, which name the slow library
+# Constraints for the models, without the driving cells, which name the slow library; the grades
+# file goes beside them, where they source it
 if {![info exists ::env(ABSTRACT_CORNER)]} {
   foreach abstract_mode $abstract_modes {
     set source [open [dict get $mode_sdc $abstract_mode]]
@@ -33,6 +34,7 @@ if {![info exists ::env(ABSTRACT_CORNER)]} {
     close $source
     close $target
   }
+  file copy -force $repository/constraints/grades.tcl $abstract_dir/grades.tcl
   file delete $abstract_dir/model.sdc
 
   read_libraries
