@@ -26,7 +26,7 @@ if {$repair_max_slew ne ""} {
   set_max_transition $repair_max_slew [current_design]
 }
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # The timing repairs rebuffer after the design repair, so their new nets are checked again

@@ -96,6 +96,10 @@ set cts_root_buffer sg13g2_buf_16
 set repair_modes {func shift}
 set repair_corners {slow fast}
 set hold_margin 0.02
+
+# Setup keeps 0.15 ns in hand at every repair. At 125 MHz the lane's rotator and SRAM reads end within
+# 0.3 ns of the period, and a repair that stops at zero on the flow's estimates leaves them there.
+set setup_margin 0.15
 set sram_hold_uncertainty 0.13
 set sram_clock_pins {A_CLK B_CLK}
 set mode_sdc [dict create func $func_sdc shift $repository/constraints/$level.shift.sdc]
