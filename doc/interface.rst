@@ -56,7 +56,7 @@ Top-level ports
      - 1
      - in
      -
-     - 115 MHz sample clock
+     - sample clock, 115 or 125 MHz by grade
    * - ``sync``
      - 1
      - in
@@ -88,9 +88,33 @@ Top-level ports
      - ``scan_clk``
      - chains 2l and 2l+1 are lane l's, 8 and 9 the top's
 
-Inputs change 1.5 to 13.3 ns after the ``clk_d4`` edge, outputs 0.8 to 9.89 ns after the ``clk_d2``
-edge (7.5 ns before the next), measured at the mean clock arrival at the registers, which is 5.1 ns
-after the clock pin. ``sync`` changes up to 3.75 ns after that arrival.
+The block comes in two speed grades built from one layout. They differ only in their clock periods,
+and the function is the same cycle for cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - 115 MHz grade
+     - 125 MHz grade
+   * - ``clk_smp``
+     - 8.695 ns
+     - 8.000 ns
+   * - ``clk_d2``
+     - 17.39 ns
+     - 16.000 ns
+   * - ``clk_d4``
+     - 34.78 ns
+     - 32.000 ns
+   * - ``scan_clk``
+     - 20 ns
+     - 20 ns
+
+Inputs change 1.5 to 13.3 ns after the ``clk_d4`` edge. Outputs change from 0.8 ns after the
+``clk_d2`` edge until 7.5 ns before the next one, that is up to 9.89 ns after it at 115 MHz and
+8.5 ns at 125 MHz. ``sync`` changes up to 3.75 ns after the ``clk_smp`` edge. Every edge here is the
+mean clock arrival at the registers, which is 5.1 ns after the clock pin. These delays are the same
+in ns at both grades, because the chip's own delays do not scale with the block's clock.
 
 Output frames
 =============
@@ -112,7 +136,7 @@ A beat on ``in0`` with ``valid`` and ``type`` high. Its four bins become zero sa
      - values
    * - [95:92]
      - opcode
-     - 1 table write, 2 commit, 3 probe select, 4 status select, 5 clear counters (release 1.1)
+     - 1 table write, 2 commit, 3 probe select, 4 status select, 5 clear counters
    * - [91:90]
      - lane
      - 0 to 3 (table write, probe select)
@@ -180,8 +204,8 @@ Status words
 ============
 
 Shown in bin 255 of port 0, as the 24-bit sample (I in [23:12], Q in [11:0]). Each describes the
-input frame f that the output frame carries. Counters saturate and clear on reset, and in release
-1.1 also on a clear beat (Counter clear, below).
+input frame f that the output frame carries. Counters saturate, and clear on reset and on a clear
+beat (see Counter clear).
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +261,94 @@ input frame f that the output frame carries. Counters saturate and clear on rese
 
 The flags of select 0 are sampled while the output frame is read, so they may lag an event by up to
 three frames. The frame number and the probe phase are exact.
+
+Counter clear
+=============
+
+Opcode 5 clears every status counter. Its other fields are reserved, so only the opcode and the CRC
+matter. The opcode first came with release 1.1, and in release 1.0 the same beat is an unknown
+opcode and counts as a bad beat.
+
+A clear is decoded like any configuration beat. Beat j of input frame g on port 0 is decoded at
+edge 4j + 4 of frame g, and the clear register is set for the one ``clk_d4`` cycle that follows.
+Every status counter is zero after edge 4j + 8 (the next ``clk_d4`` edge), and that is the clear
+edge. The counters are the bad beats, the beats dropped on ports 1 to 3 and the rejected commits
+(select 2), the dropped table writes, the tag errors and the collisions (select 3), and the timer
+moves and the four ``sof`` mismatch counts (select 4). An event that a counter takes at or before
+the clear edge is not in the new count, and one that it takes after the clear edge is counted from
+zero. A saturated counter clears like any other and counts again from zero.
+
+The clear register is a ``clk_d4`` register in the parser. The four parser counters run on
+``clk_d4`` and clear at the clear edge. The other counters run on ``clk_smp`` and read the
+register at each of the four ``clk_smp`` edges 4j + 5 to 4j + 8, so they are zero after the same
+edge. Because ``clk_d4`` is divided from ``clk_smp``, the path from the clear register to the
+``clk_smp`` counters is an ordinary synchronous path timed at one ``clk_smp`` period, with no
+exception.
+
+Clears in the status word
+-------------------------
+
+The status word is loaded at edge 17 of each frame h, from the counters as they are after edge 16,
+and it is shown in the output frame that carries input frame h - 3. A clear in beat j of frame g
+therefore shows first in the output frame that carries input frame g - 3 when j is 0, 1 or 2, and
+in the one that carries g - 2 when j is 3 or more. Earlier output frames show the counts from
+before the clear, and later ones count from zero after the clear edge. Every status word shows all
+of its counters cleared or none of them: the ``clk_smp`` counters clear no earlier than edge
+4j + 5 and the parser's no later than 4j + 8, and no status word is loaded between those edges.
+In particular the select 3 word, which holds a ``clk_d4`` counter beside two ``clk_smp`` ones, is
+never half cleared.
+
+The edge at which each counter takes an event, in the numbering of the frame g that holds the
+clear, decides whether the event is counted. The table gives, for each counter, the events around
+the clear that it loses. All others are counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - event and the edge at which it is counted
+     - not in the new count
+   * - bad beats, rejected commits, dropped table writes
+     - port-0 beat j' of frame g, at edge 4j' + 4
+     - beats up to j + 1; beat j + 1, right after the clear, is not counted
+   * - beats dropped on ports 1 to 3
+     - configuration beat j' on port 1, 2 or 3, at edge 4j' + 8
+     - beats up to slot j, including those beside the clear
+   * - ``sof`` mismatches of lane l
+     - lane l's beat j' of frame g, at edge 4j' + 3
+     - beats up to j + 1
+   * - timer moves
+     - a move, at edge 2 of the moved frame
+     - moves whose edge 2 falls at or before 4j + 8
+   * - collisions
+     - slot t of input frame g - 1, at edge t + 18
+     - slots t up to 4j - 10
+   * - tag errors
+     - output location (port, k) of input frame g - 2, at edge k + 22
+     - locations k up to 4j - 14
+
+Where clears meet other requests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - clear with a bad CRC
+     - a bad beat: counted in bad beats, clears nothing
+   * - clear on port 1, 2 or 3
+     - dropped and counted in the beats dropped on ports 1 to 3, clears nothing
+   * - clears in beats j and j + 1
+     - both act; the counters are zero after edge 4j + 12 and count from there
+   * - clear while a commit is pending or the tables are busy
+     - counters cleared; the commit, the fill or copy and the busy flags are unaffected, and the
+       clear is neither rejected nor counted as a dropped write
+   * - clear before the block accepts configuration (before the timer locks after SYNC)
+     - ignored and not counted, as every configuration beat then
+   * - clear in the first beat that the block accepts
+     - acts; the counters are still zero, and beat j + 1 is not counted, as after any clear
+   * - status select or probe select
+     - unchanged by a clear
 
 Where requests meet
 ===================
@@ -411,91 +523,3 @@ the receiving register captures the value at ``clk_smp`` edge e of input frame f
 
 ``slot_valid`` is low for every slot until the NCO's first frame has been read out of the input
 buffer. The lane leaves ``probe_phase`` at zero until its first frame.
-
-Counter clear (release 1.1)
-===========================
-
-Release 1.1 adds opcode 5, clear counters. Its other fields are reserved, so only the opcode and
-the CRC matter. In release 1.0 the same beat is an unknown opcode and counts as a bad beat.
-
-A clear is decoded like any configuration beat. Beat j of input frame g on port 0 is decoded at
-edge 4j + 4 of frame g, and the clear register is set for the one ``clk_d4`` cycle that follows.
-Every status counter is zero after edge 4j + 8 (the next ``clk_d4`` edge), and that is the clear
-edge. The counters are the bad beats, the beats dropped on ports 1 to 3 and the rejected commits
-(select 2), the dropped table writes, the tag errors and the collisions (select 3), and the timer
-moves and the four ``sof`` mismatch counts (select 4). An event that a counter takes at or before
-the clear edge is not in the new count, and one that it takes after the clear edge is counted from
-zero. A saturated counter clears like any other and counts again from zero.
-
-The clear register is a ``clk_d4`` register in the parser. The four parser counters run on
-``clk_d4`` and clear at the clear edge. The other counters run on ``clk_smp`` and read the
-register at each of the four ``clk_smp`` edges 4j + 5 to 4j + 8, so they are zero after the same
-edge. Because ``clk_d4`` is divided from ``clk_smp``, the path from the clear register to the
-``clk_smp`` counters is an ordinary synchronous path timed at one ``clk_smp`` period, with no
-exception.
-
-Status words
-------------
-
-The status word is loaded at edge 17 of each frame h, from the counters as they are after edge 16,
-and it is shown in the output frame that carries input frame h - 3. A clear in beat j of frame g
-therefore shows first in the output frame that carries input frame g - 3 when j is 0, 1 or 2, and
-in the one that carries g - 2 when j is 3 or more. Earlier output frames show the counts from
-before the clear, and later ones count from zero after the clear edge. Every status word shows all
-of its counters cleared or none of them: the ``clk_smp`` counters clear no earlier than edge
-4j + 5 and the parser's no later than 4j + 8, and no status word is loaded between those edges.
-In particular the select 3 word, which holds a ``clk_d4`` counter beside two ``clk_smp`` ones, is
-never half cleared.
-
-The edge at which each counter takes an event, in the numbering of the frame g that holds the
-clear, decides whether the event is counted. The table gives, for each counter, the events around
-the clear that it loses. All others are counted.
-
-.. list-table::
-   :header-rows: 1
-
-   * - counter
-     - event and the edge at which it is counted
-     - not in the new count
-   * - bad beats, rejected commits, dropped table writes
-     - port-0 beat j' of frame g, at edge 4j' + 4
-     - beats up to j + 1; beat j + 1, right after the clear, is not counted
-   * - beats dropped on ports 1 to 3
-     - configuration beat j' on port 1, 2 or 3, at edge 4j' + 8
-     - beats up to slot j, including those beside the clear
-   * - ``sof`` mismatches of lane l
-     - lane l's beat j' of frame g, at edge 4j' + 3
-     - beats up to j + 1
-   * - timer moves
-     - a move, at edge 2 of the moved frame
-     - moves whose edge 2 falls at or before 4j + 8
-   * - collisions
-     - slot t of input frame g - 1, at edge t + 18
-     - slots t up to 4j - 10
-   * - tag errors
-     - output location (port, k) of input frame g - 2, at edge k + 22
-     - locations k up to 4j - 14
-
-Where clears meet other requests:
-
-.. list-table::
-   :header-rows: 1
-
-   * - case
-     - outcome
-   * - clear with a bad CRC
-     - a bad beat: counted in bad beats, clears nothing
-   * - clear on port 1, 2 or 3
-     - dropped and counted in the beats dropped on ports 1 to 3, clears nothing
-   * - clears in beats j and j + 1
-     - both act; the counters are zero after edge 4j + 12 and count from there
-   * - clear while a commit is pending or the tables are busy
-     - counters cleared; the commit, the fill or copy and the busy flags are unaffected, and the
-       clear is neither rejected nor counted as a dropped write
-   * - clear before the block accepts configuration (before the timer locks after SYNC)
-     - ignored and not counted, as every configuration beat then
-   * - clear in the first beat that the block accepts
-     - acts; the counters are still zero, and beat j + 1 is not counted, as after any clear
-   * - status select or probe select
-     - unchanged by a clear
-
