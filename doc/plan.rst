@@ -298,7 +298,7 @@ the status word replaces bin 255. The status select (default 0 after reset) choo
 words are listed in the Altair-CGT interface specification. Each word describes the input frame f that
 the output frame carries: select 0 carries f itself, and select 1 carries the phase phi that the NCO
 applied to the probed subchannel in frame f. Counters are eight bits (four per lane for ``sof``
-mismatches), saturate, and clear on reset and, from release 1.1, on a clear beat.
+mismatches), saturate, and clear on reset and on a clear beat (see Counter clear).
 
 Configuration
 =============
@@ -311,7 +311,7 @@ Configuration is in-band on input port 0. A valid configuration beat carries 96 
    * - bits
      - field
    * - [95:92]
-     - opcode: 1 table write, 2 commit, 3 probe select, 4 status select
+     - opcode: 1 table write, 2 commit, 3 probe select, 4 status select, 5 clear counters
    * - [91:90]
      - lane
    * - [89]
@@ -371,6 +371,25 @@ After reset each table port writes both pages of both tables with the default ma
 source t and sends it, muted, to the lane's own port (``lane_index``); source s keeps bin s with a
 zero increment. The slot control word is ``{mute = 1, dest_port = lane_index, src_bin = t}`` and the
 frequency word is ``{dest_bin = s, increment = 0}``. Page 0 is in use after reset.
+
+Counter clear
+-------------
+
+Opcode 5 clears every status counter. The edges at which each counter keeps or loses an event are
+given in the Altair-CGT interface specification, section Counter clear.
+
+The parser decodes the clear like any other beat and sets one ``clk_d4`` register,
+``clear_counters``, for one ``clk_d4`` cycle. The parser's four counters clear at the next ``clk_d4``
+edge. The timer's moves and mismatches, the status unit's tag errors and the space stage's
+collisions run on ``clk_smp``, and each clears on every ``clk_smp`` edge at which the register is
+high, which ends at the same ``clk_d4`` edge. A status word is loaded one ``clk_smp`` edge after a
+``clk_d4`` edge, so no word can see the parser's counters cleared and the others not.
+
+Because ``clk_d4`` is divided from ``clk_smp``, the register's path to the ``clk_smp`` counters is a
+synchronous crossing timed at one ``clk_smp`` period, with no exception, and the crossing report
+lists it. The clear net runs from the parser over lane 0 to the timer and status over lane 1 and the
+space stage over lane 2, about 2 mm across the north band, so it needs repeaters like any long net
+of the band.
 
 Scan and modes
 ==============
@@ -609,35 +628,17 @@ position), the lane's page assertions wait for the end of reset (gate simulation
 start), and ``COEF_WIDTH`` is 16. From the freeze on, an RTL change needs a reason from a report, a
 review or a failing test, named in its commit, and coverage joins CI.
 
-Release 1.1: counter clear
-==========================
+Release history
+===============
 
-Release 1.0 is frozen, and release 1.1 adds one configuration opcode, 5, which clears every status
-counter. Its behaviour at the ports is given in the Altair-CGT interface specification, section
-Counter clear. It is made as a functional ECO on the routed release top, so the release's RTL,
-bench, constraints and flow stay as they are and still build release 1.0. The RTL and bench
-changes are patches in ``eco/clear_counters``, applied by make to a copy, and the layout change is a
-script on the release database in the same folder. The lanes do not change.
-
-The parser decodes the clear like any other beat and sets one ``clk_d4`` register,
-``clear_counters``, for one ``clk_d4`` cycle. The parser's four counters clear at the next ``clk_d4``
-edge. The timer's moves and mismatches, the status unit's tag errors and the space stage's
-collisions run on ``clk_smp``, and each clears on every ``clk_smp`` edge at which the register is
-high, which ends at the same ``clk_d4`` edge. A status word is loaded one ``clk_smp`` edge after a
-``clk_d4`` edge, so no word can see the parser's counters cleared and the others not. Because
-``clk_d4`` is divided from ``clk_smp``, the register's path to the ``clk_smp`` counters is a
-synchronous crossing timed at one ``clk_smp`` period, with no exception, and the crossing report
-lists it.
-
-In the layout the clear register hangs on a ``clk_d4`` leaf of the parser's counters that has a free
-load, and joins chain 9 in its ``clk_d4`` section, which at 757 flops is no longer than chain 8, so
-a scan pattern keeps its length. Each counter register gets a gate ahead of its data pin in its own
-region. The clear net runs from the parser, over lane 0, to the timer and status over lane 1 and
-the space stage over lane 2, about 2 mm. Its repeaters are planned from the placement: a leaf buffer
-for each group of eight gates at the group's centre, and trunk buffers at most 400 um apart in the
-channel between the lanes' top edge and the output buffers, since the band has no rows under those
-SRAMs. New cells take freed fill spans that no Metal1 or Metal2 wire crosses, so that the router
-need not move the release's wires to reach their pins.
+Release 1.0 is the design at 3f7b424. Release 1.1, at 553a823, added the counter clear (opcode 5) as
+a functional ECO on the routed top of release 1.0. Its RTL and bench changes were patches applied
+to a copy of the frozen sources, and a script placed and routed the new cells on the release
+database, so that release 1.0 still built from the same commits and the lanes did not change.
+Revision 2 carries the clear in the RTL and the bench, with the same function, and lays it out
+with the rest of the top, so the ECO's patches, script and sign-off configuration are no longer
+part of the design. Both releases are rebuilt from their own commits, as the README shows in its
+section Building older releases.
 
 Verification
 ============
@@ -657,11 +658,10 @@ carrier phase step that it measured as ``FIGURE phase_step_lsb``. The limit is o
 fails when a step could not be measured. Two mutants of the sign-off's draw change no output at
 all, and ``make mutant-proofs`` proves that instead of a test.
 
-Release 1.1 adds the run ``test=clear``, in the patched bench, which works through every case of
-the counter clear in turn: clears before the timer locks and in the first beat accepted, clears in
-beats 2 and 3 of a frame under status selects 2, 3 and 4 with the words before and after checked
-exactly, an event of every counter at the clear edge and right after it, a clear with every counter
-nonzero and bad beats saturated, a clear with a bad CRC, clears on ports 1 to 3, two clears in a
-row, and clears while a commit is pending and during the page copy. The reference model takes each
-counter's events at the edges that the interface specification gives and checks exactly every
-status word whose window holds a clear.
+The run ``test=clear`` works through every case of the counter clear in turn: clears before the
+timer locks and in the first beat accepted, clears in beats 2 and 3 of a frame under status selects
+2, 3 and 4 with the words before and after checked exactly, an event of every counter at the clear
+edge and right after it, a clear with every counter nonzero and bad beats saturated, a clear with a
+bad CRC, clears on ports 1 to 3, two clears in a row, and clears while a commit is pending and
+during the page copy. The reference model takes each counter's events at the edges that the
+interface specification gives and checks exactly every status word whose window holds a clear.
