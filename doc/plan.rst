@@ -4,9 +4,9 @@ Altair-CGT specification
 
 Altair-CGT is the channel-group translator of a four-beam transparent payload processor. Each beam
 arrives from its analysis bank as a frame of 256 complex subchannel samples every 256 cycles of
-``clk_smp`` (115 MHz). Every input subchannel gets its own residual frequency correction from an NCO,
-and a time-space-time (TST) switch then places it in any bin of any output beam. Output beams leave
-two bins per ``clk_d2`` beat toward the synthesis banks.
+``clk_smp`` (115 MHz, or 125 MHz in the faster speed grade). Every input subchannel gets its own
+residual frequency correction from an NCO, and a time-space-time (TST) switch then places it in any
+bin of any output beam. Output beams leave two bins per ``clk_d2`` beat toward the synthesis banks.
 
 The block is built in IHP SG13G2 as four copies of one hardened lane partition, ``cgt_lane``
 (instances ``u_lane0`` to ``u_lane3``), under the top level ``altair_cgt``. The top holds the
@@ -70,27 +70,36 @@ on every port.
 Clocks and dividers
 ===================
 
+The block has two speed grades, 115 MHz and 125 MHz, which differ only in the periods of the
+functional clocks (see Release 2.0: the 125 MHz grade). The constraints take each grade's periods
+and bounds from one file, ``constraints/grades.tcl``, and every session names its grade.
+
 .. list-table::
    :header-rows: 1
 
    * - clock
      - source
-     - period
+     - period at 115 MHz
+     - period at 125 MHz
      - use
    * - ``clk_smp``
      - port
      - 8.695 ns
+     - 8.000 ns
      - sample path, frame timer
    * - ``clk_d2``
      - divider at the top
      - 17.39 ns
+     - 16.000 ns
      - packers and output registers
    * - ``clk_d4``
      - divider at the top
      - 34.78 ns
+     - 32.000 ns
      - lanes' input registers, configuration parser, table ports
    * - ``scan_clk``
      - port
+     - 20 ns
      - 20 ns
      - every register in ``shift``
 
@@ -114,15 +123,16 @@ the frame timer, the timer's page selects and frame number into the table ports 
 probe select into the lanes, and the packers into the output registers.
 
 ``clk_d2`` and ``clk_d4`` rise together, so by default a ``clk_d2`` launch is captured by the next
-``clk_d4`` edge a whole ``clk_d2`` period (17.39 ns) later. The paths from ``clk_d2`` to ``clk_d4``
-are the release of the ``clk_d2`` reset synchronizer into the ``clk_d4`` one and two scan paths
-from ``clk_d2`` lockup latches into parser registers, which are idle in functional mode. The
-latches open on the falling edge, so their paths are timed at 8.695 ns already. The functional
-constraints bound the reset release with ``set_max_delay 8.695`` between its two registers, clock
-latencies included, and its hold check stays on the common edge. A bound between the clocks
-themselves would have the sign-off's crossing check take them as unrelated. No path runs from
-``clk_d4`` to ``clk_d2``. The crossing report gives the longest launch-to-capture time of every pair
-of functional clocks and fails on one above 8.695 ns.
+``clk_d4`` edge a whole ``clk_d2`` period later. The paths from ``clk_d2`` to ``clk_d4`` are the
+release of the ``clk_d2`` reset synchronizer into the ``clk_d4`` one and two scan paths from
+``clk_d2`` lockup latches into parser registers, which are idle in functional mode. The latches open
+on the falling edge, so their paths are timed at one ``clk_smp`` period already. The functional
+constraints bound the reset release with a ``set_max_delay`` of one ``clk_smp`` period between its
+two registers, clock latencies included, and its hold check stays on the common edge. A bound
+between the clocks themselves would have the sign-off's crossing check take them as unrelated. No
+path runs from ``clk_d4`` to ``clk_d2``. The crossing report gives the longest launch-to-capture
+time of every pair of functional clocks and fails on one above one ``clk_smp`` period of the grade
+that it reads.
 
 Resets
 ======
@@ -140,8 +150,9 @@ All domains have left reset within 40 ``clk_smp`` cycles of ``rst_n`` rising. Th
 ``rst_n`` once for each clock and gives each lane ``rst_smp_n`` and ``rst_d4_n``. A lane registers
 each once, with asynchronous assertion, so all four lanes leave reset on the same edge. In test
 mode every reset synchronizer is bypassed and ``rst_n`` drives the registers directly. It must then
-reach every clear within one ``clk_smp`` period (8.695 ns). The lane takes 4.0 ns of that from its
-reset ports and the top keeps 4.695 ns up to them, over a tree of its own for each lane reset.
+reach every clear within one ``clk_smp`` period. The lane takes 4.0 ns of that from its reset ports
+at both grades, and the top keeps the rest up to them (4.695 ns at 115 MHz, 4.000 ns at 125 MHz),
+over a tree of its own for each lane reset.
 
 The minimum length of ``rst_n`` low is 16 ``clk_smp`` cycles. Assertion is asynchronous, so the
 length only has to cover the registers' reset pulse width and the divider's stop, and 16 cycles
@@ -587,27 +598,82 @@ at those registers and the flat timing report lists that pair first.
 Timing budgets
 ==============
 
+Every budget is taken at the slow corner with the constraints' 0.25 ns setup uncertainty and 5% late
+derate, which are the same at both grades. What a path has left is its period T less the
+uncertainty and any fixed delay: T - 0.25 - 1.05 x (clock to DOUT) for an SRAM read, and
+T - 0.25 - (outside delay) for a port. The outside delays stay in ns at both grades, because the
+chip's own delays do not scale with the block's clock. Figures are rounded to 10 ps.
+
 .. list-table::
    :header-rows: 1
 
    * - path
-     - budget at the slow corner
+     - budget
+     - 115 MHz
+     - 125 MHz
+   * - ``clk_smp`` period T
+     -
+     - 8.695 ns
+     - 8.000 ns
    * - 512x32 read, clock to DOUT
-     - 6.56 ns (6.9 ns derated) of 8.695 ns; DOUT goes straight into a register beside the macro
+     - 6.78 ns, 7.12 ns derated; left for wire, skew and setup at the DOUT register
+     - 1.33 ns
+     - 0.63 ns
    * - 256x32 read, clock to DOUT
-     - 5.25 ns
+     - 5.25 ns, 5.51 ns derated; left for wire, skew and setup
+     - 2.93 ns
+     - 2.24 ns
    * - SRAM data-input hold
-     - 1.0 ns slow, 0.4 ns fast; hold buffers in front of the macro pins
-   * - beam inputs
-     - 1.5 to 13.3 ns after the mean ``clk_d4`` arrival
-   * - beam outputs
-     - 7.5 ns setup and 0.8 ns hold against the mean ``clk_d2`` arrival
-   * - ``sync``
-     - 3.75 ns after the mean ``clk_smp`` arrival, into a leaf register
-   * - ``rst_n``
-     - at most one ``clk_smp`` period to the synchronizers' reset pins
+     - 1.0 ns at slow, 0.4 ns at fast; hold buffers in front of the macro pins
+     - same
+     - same
    * - lane ports to and from the top
-     - registered at both ends, one ``clk_smp`` period shared between the two levels
+     - registered at both ends, one T in all; the top's share (60%) / the lane's (40%)
+     - 5.22 / 3.48 ns
+     - 4.80 / 3.20 ns
+   * - ``sync`` into a leaf register
+     - 3.75 ns after the mean ``clk_smp`` arrival; left T - 3.75 - 0.25
+     - 4.695 ns
+     - 4.000 ns
+   * - beam inputs on ``clk_d4``
+     - 1.5 to 13.3 ns after the mean ``clk_d4`` arrival; left (4 x T) - 13.3 - 0.25
+     - 21.23 ns
+     - 18.45 ns
+   * - beam outputs on ``clk_d2``
+     - 7.5 ns setup and 0.8 ns hold against the mean ``clk_d2`` arrival; left (2 x T) - 7.5 - 0.25
+     - 9.64 ns
+     - 8.25 ns
+   * - crossings among the functional clocks
+     - launch to the next ``clk_smp`` edge, one T
+     - 8.695 ns
+     - 8.000 ns
+   * - ``clk_d2`` to ``clk_d4`` reset release
+     - ``set_max_delay`` of one T, clock latencies included
+     - 8.695 ns
+     - 8.000 ns
+   * - ``rst_n``
+     - ``set_max_delay`` of one T to the synchronizers, and in test mode to every clear
+     - 8.695 ns
+     - 8.000 ns
+   * - ``rst_n`` in test mode, top / lane
+     - the lane takes 4.0 ns from its reset ports, the top the rest
+     - 4.695 / 4.0 ns
+     - 4.000 / 4.0 ns
+
+The lane's period is set by the 512x32 read. The macro's clock to DOUT at slow runs from 6.56 ns to
+6.78 ns over its table of load and input slew, and the budget takes the slow end (review finding
+G1). At 125 MHz that leaves 8.000 - 0.25 - 7.12 = 0.63 ns, so a DOUT register given 0.70 ns for
+wire, skew and setup would pass a budget drawn from the fast end and fail by 0.07 ns, and the 0.7 ns
+skew allowed within a domain could take all of the margin by itself. Every DOUT register therefore
+sits at its macro's pins with no logic between, and its clock may arrive at most 0.1 ns before the
+clock pin of its macro. The clock check of the own checks reports that figure for every macro at
+both grades. Where the flow gives a capture register useful skew, the skew is measured against the
+path that the register then launches and is written down with its reason.
+
+A lane port is registered at both ends and gets one ``clk_smp`` period in all, also where it starts
+or ends on ``clk_d4``, because a ``clk_d4`` edge can meet a ``clk_smp`` register one ``clk_smp``
+period later. The top takes 60% for its wiring across the switch and the lane 40% for the register
+beside its pin. ``constraints/grades.tcl`` computes both shares from the grade's period.
 
 Power grid
 ==========
@@ -632,25 +698,117 @@ Release history
 ===============
 
 Release 1.0 is the design at 3f7b424. Release 1.1, at 553a823, added the counter clear (opcode 5) as
-a functional ECO on the routed top of release 1.0. Its RTL and bench changes were patches applied
-to a copy of the frozen sources, and a script placed and routed the new cells on the release
-database, so that release 1.0 still built from the same commits and the lanes did not change.
-Revision 2 carries the clear in the RTL and the bench, with the same function, and lays it out
-with the rest of the top, so the ECO's patches, script and sign-off configuration are no longer
-part of the design. Both releases are rebuilt from their own commits, as the README shows in its
-section Building older releases.
+a functional ECO on the routed top of release 1.0. Its RTL and bench changes were patches applied to
+a copy of the frozen sources, and a script placed and routed the new cells on the release database,
+so that release 1.0 still built from the same commits and the lanes did not change. Revision 2
+carries the clear in the RTL and the bench, with the same function, and lays it out with the rest of
+the top, so the ECO's patches, script and sign-off configuration are no longer part of the design.
+Release 2.0 is revision 2 with the 125 MHz grade (see Release 2.0: the 125 MHz grade). Releases 1.0
+and 1.1 are rebuilt from their own commits, as the README shows in its section Building older
+releases.
+
+Release 2.0: the 125 MHz grade
+==============================
+
+Release 2.0 adds a faster speed grade of the same block for a 500 Msps converter: ``clk_smp`` at
+125 MHz, ``clk_d2`` at 62.5 MHz and ``clk_d4`` at 31.25 MHz, with ``scan_clk`` at 50 MHz as before.
+The function is revision 2's, which is release 1.1's cycle for cycle, so the latency of 536 cycles,
+the throughput and every checked output stay as they are. Ports, pin order, outline, floorplan,
+memories and power grid stay too, and the grade is a drop-in for the chip.
+
+One layout per level is built with the 125 MHz constraints and signed off at both grades. Every
+target other than the periods holds at both as this document gives it: the uncertainties, derates
+and port delays of Timing budgets, the insertion delay and skew of Clock trees, the utilization
+targets, the 40 um channels and the IR drop of Power grid. The levels ``cgt_lane`` and
+``altair_cgt`` keep the limits at 115 MHz, and the grade adds ``cgt_lane_125`` and
+``altair_cgt_125``, configurations on the same layouts with the grade's limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - configuration
+     - limits
+     - grade
+   * - ``cgt_lane``
+     - ``signoff/cgt_lane.toml``
+     - ``signoff/cgt_lane.limits.toml``
+     - 115 MHz
+   * - ``altair_cgt``
+     - ``signoff/altair_cgt.toml``
+     - ``signoff/altair_cgt.limits.toml``
+     - 115 MHz
+   * - ``cgt_lane_125``
+     - ``signoff/cgt_lane_125.toml``
+     - ``signoff/cgt_lane_125.limits.toml``
+     - 125 MHz
+   * - ``altair_cgt_125``
+     - ``signoff/altair_cgt_125.toml``
+     - ``signoff/altair_cgt_125.limits.toml``
+     - 125 MHz
+
+Each configuration sets the grade for the constraints that it reads, and the 125 MHz top takes the
+lane's 125 MHz run as its macro's report. The bench runs at each grade's ``clk_smp`` period (plusarg
+``period_ns``). The hand-off views are one set (GDS, LEF, netlists, parasitics and timing models),
+since timing arcs do not depend on the period, with constraints for both modes at each grade.
+
+Margins at 125 MHz
+------------------
+
+The margins below are projections from the layouts of releases 1.0 and 1.1 at 115 MHz, to be
+confirmed by the sign-off runs of release 2.0. A path timed over one ``clk_smp`` period loses 0.695
+ns at the faster grade. In the lane the 512x32 reads come first. At the top the configuration
+compare path comes first (review finding G3): the CRC check and the commit's frame comparison in the
+parser, which the crossing report times from ``clk_smp`` to ``clk_d4`` over one ``clk_smp`` period.
+The output buffers' read follows it, and then the 256x32 read and the lane ports. Hold is checked on
+a common edge, which the shorter period does not move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 115 MHz, measured
+     - run
+     - 125 MHz, projected
+   * - lane, worst setup slack
+     - +1.037 ns
+     - release 1.0, the lane of both releases, runs/release_1_0.rst
+     - about +0.34 ns
+   * - top, configuration compare path
+     - +1.053 ns
+     - release 1.1, runs/crossing_report_1_1.rst
+     - about +0.36 ns
+   * - top, output buffers' read
+     - +1.108 ns
+     - release 1.0, runs/release_1_0.rst
+     - about +0.41 ns
+   * - top, power at the workload
+     - 169.1 mW
+     - release 1.1, runs/release_1_1.rst
+     - about 184 mW
+   * - static IR drop, lane / top
+     - 0.056% / 0.152%
+     - runs/release_1_0.rst, runs/release_1_1.rst
+     - about 0.061% / 0.165%
+
+The setup projections hold only for paths timed over one ``clk_smp`` period (review finding G4). A
+path timed over a divided clock's period loses the whole change of that period, 1.39 ns on
+``clk_d2`` and 2.78 ns on ``clk_d4``. The beam ports lose as much, because their outside delays stay
+in ns, as the port rows of Timing budgets show. Power rises about in proportion to the clock, by
+125/115, and the IR drop with it.
 
 Verification
 ============
 
-The top-level testbench checks every port against a reference model of this document, in the runs
-that the sign-off command makes. A frame-number wrap takes 65,536 frames, far beyond the time those
-runs may take, so the wrap has benches of its own (``make wrap-benches``). The frame timer runs
-alone from SYNC across the wrap twice, once by counting and once by a moved ``sof`` in frame 65535,
-and its bin, frame number, parity and page selects are checked on every edge. The configuration
-parser runs alone while the bench drives its frame number across the wrap, and each commit named
-before, at or after the wrap must be accepted or rejected as the modular rule of Versions and
-commits says, with the flip and the copy in the frames that the rule gives.
+The top-level testbench checks every port against a reference model of this document, in the twelve
+runs that the sign-off command makes at each grade's ``clk_smp`` period. A frame-number wrap takes
+65,536 frames, far beyond the time those runs may take, so the wrap has benches of its own (``make
+wrap-benches``). The frame timer runs alone from SYNC across the wrap twice, once by counting and
+once by a moved ``sof`` in frame 65535, and its bin, frame number, parity and page selects are
+checked on every edge. The configuration parser runs alone while the bench drives its frame number
+across the wrap, and each commit named before, at or after the wrap must be accepted or rejected as
+the modular rule of Versions and commits says, with the flip and the copy in the frames that the
+rule gives.
 
 The retune run (``test=retune``) probes every subchannel that it retunes across one of its
 retunes, at odd and even moves, odd and even frames and in every lane, and prints the largest
