@@ -277,8 +277,10 @@ Counter clear (release 1.1)
 
 The plan of the counter clear, an ECO on the routed release top, was reviewed against the released
 design by working its cases through it. E1 to E6 are the review's findings, and E7 to E9 are
-further hazards of the design. Bench runs are those of
-``signoff run signoff/altair_cgt_eco.toml --only bench``, on the patched RTL.
+further hazards of the design. The rows give the state of release 1.1 at 553a823, whose bench runs
+were those of ``signoff run signoff/altair_cgt_eco.toml --only bench`` on the patched RTL. Revision
+2 carries the clear in the RTL, so ``test=clear`` is one of the bench runs of every sign-off
+configuration, and the ECO's own rows (E2, E3, E5) apply only to the release 1.1 layout.
 
 .. list-table::
    :header-rows: 1
@@ -355,3 +357,58 @@ further hazards of the design. Bench runs are those of
      - minor
      - The clear takes precedence over saturation in every counter.
      - ``test=clear``: a clear with every counter nonzero and bad beats at 255.
+
+125 MHz grade (release 2.0)
+===========================
+
+The plan of the 125 MHz grade, one layout per level built at 125 MHz and signed off at 125 and
+115 MHz, was reviewed against the grade's limits by working its cases through it. G1 to G4 are the
+review's findings. The other cases held as planned: the serializer crossing, the reset release, the
+test-mode reset, SYNC, the scan shift, power and IR drop, and the limits files against the plan.
+G2 is settled in the specification itself. The runs that cover G1, G3 and G4 had not been made
+when these rows were written, so their state is still to be entered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, state
+   * - G1
+     - The 512x32 read was budgeted from the fast end of the macro's table (6.56 ns, 6.9 ns derated),
+       which left 0.85 ns for wire, skew and setup at 125 MHz. The slow end is 6.78 ns, 7.12 ns
+       derated, and leaves 0.63 ns, so a DOUT register given 0.70 ns passed the budget and failed by
+       0.07 ns, and the 0.7 ns skew within a domain could take the whole margin.
+     - serious
+     - The read is budgeted at 7.12 ns derated (0.63 ns left at 125 MHz, 1.33 ns at 115 MHz). Every
+       DOUT register sits at its macro's pins with no logic between, and its clock arrives at most
+       0.1 ns before its macro's clock pin.
+     - The clock check's DOUT report for every macro at both grades (``make check-clocks
+       CHECK_GRADE=125`` and ``CHECK_GRADE=115``), and the lane's sign-off setup slack at 8.000 ns
+       (``signoff run signoff/cgt_lane_125.toml``). Not yet entered.
+   * - G2
+     - The 115 MHz read budget stood as 1.3 ns in one section of the plan and 1.55 ns in another.
+     - minor
+     - The figure is given once, 1.33 ns.
+     - The specification's budget table (section Timing budgets), the only place that gives it.
+       Holds in this revision.
+   * - G3
+     - "The grade is set by the 512x32 read" holds in the lane only. At the top the configuration
+       compare path comes first (+1.053 ns at 115 MHz in release 1.1, about +0.36 ns projected at
+       125 MHz), ahead of the output buffers' read (about +0.41 ns projected).
+     - minor
+     - The specification names the compare path as the top's first path and the 512x32 reads as the
+       lane's.
+     - The trial timing of release 1.1's layouts at 125 MHz (runs/grade_125.rst). Not yet entered.
+   * - G4
+     - The projected +0.34 and +0.36 ns hold only for paths timed over one ``clk_smp`` period.
+       Paths over a divided clock's period lose 1.39 ns (``clk_d2``) or 2.78 ns (``clk_d4``), and the
+       beam ports, whose outside delays stay in ns, keep 8.25 ns (outputs) and 18.45 ns (inputs)
+       against 9.64 ns and 21.23 ns at 115 MHz.
+     - minor
+     - The specification says which paths the projections cover, and derives the port paths at both
+       grades from the period, the outside delay and the setup uncertainty.
+     - The trial table by class in runs/grade_125.rst. Not yet entered.
