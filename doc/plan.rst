@@ -4,9 +4,9 @@ Altair-CGT specification
 
 Altair-CGT is the channel-group translator of a four-beam transparent payload processor. Each beam
 arrives from its analysis bank as a frame of 256 complex subchannel samples every 256 cycles of
-``clk_smp`` (115 MHz). Every input subchannel gets its own residual frequency correction from an NCO,
-and a time-space-time (TST) switch then places it in any bin of any output beam. Output beams leave
-two bins per ``clk_d2`` beat toward the synthesis banks.
+``clk_smp`` (115 MHz, or 125 MHz in the faster speed grade). Every input subchannel gets its own
+residual frequency correction from an NCO, and a time-space-time (TST) switch then places it in any
+bin of any output beam. Output beams leave two bins per ``clk_d2`` beat toward the synthesis banks.
 
 The block is built in IHP SG13G2 as four copies of one hardened lane partition, ``cgt_lane``
 (instances ``u_lane0`` to ``u_lane3``), under the top level ``altair_cgt``. The top holds the
@@ -70,27 +70,36 @@ on every port.
 Clocks and dividers
 ===================
 
+The block has two speed grades, 115 MHz and 125 MHz, which differ only in the periods of the
+functional clocks (see Release 2.0: the 125 MHz grade). The constraints take each grade's periods
+and bounds from one file, ``constraints/grades.tcl``, and every session names its grade.
+
 .. list-table::
    :header-rows: 1
 
    * - clock
      - source
-     - period
+     - period at 115 MHz
+     - period at 125 MHz
      - use
    * - ``clk_smp``
      - port
      - 8.695 ns
+     - 8.000 ns
      - sample path, frame timer
    * - ``clk_d2``
      - divider at the top
      - 17.39 ns
+     - 16.000 ns
      - packers and output registers
    * - ``clk_d4``
      - divider at the top
      - 34.78 ns
+     - 32.000 ns
      - lanes' input registers, configuration parser, table ports
    * - ``scan_clk``
      - port
+     - 20 ns
      - 20 ns
      - every register in ``shift``
 
@@ -114,15 +123,16 @@ the frame timer, the timer's page selects and frame number into the table ports 
 probe select into the lanes, and the packers into the output registers.
 
 ``clk_d2`` and ``clk_d4`` rise together, so by default a ``clk_d2`` launch is captured by the next
-``clk_d4`` edge a whole ``clk_d2`` period (17.39 ns) later. The paths from ``clk_d2`` to ``clk_d4``
-are the release of the ``clk_d2`` reset synchronizer into the ``clk_d4`` one and two scan paths
-from ``clk_d2`` lockup latches into parser registers, which are idle in functional mode. The
-latches open on the falling edge, so their paths are timed at 8.695 ns already. The functional
-constraints bound the reset release with ``set_max_delay 8.695`` between its two registers, clock
-latencies included, and its hold check stays on the common edge. A bound between the clocks
-themselves would have the sign-off's crossing check take them as unrelated. No path runs from
-``clk_d4`` to ``clk_d2``. The crossing report gives the longest launch-to-capture time of every pair
-of functional clocks and fails on one above 8.695 ns.
+``clk_d4`` edge a whole ``clk_d2`` period later. The paths from ``clk_d2`` to ``clk_d4`` are the
+release of the ``clk_d2`` reset synchronizer into the ``clk_d4`` one and two scan paths from
+``clk_d2`` lockup latches into parser registers, which are idle in functional mode. The latches open
+on the falling edge, so their paths are timed at one ``clk_smp`` period already. The functional
+constraints bound the reset release with a ``set_max_delay`` of one ``clk_smp`` period between its
+two registers, clock latencies included, and its hold check stays on the common edge. A bound
+between the clocks themselves would have the sign-off's crossing check take them as unrelated. No
+path runs from ``clk_d4`` to ``clk_d2``. The crossing report gives the longest launch-to-capture
+time of every pair of functional clocks and fails on one above one ``clk_smp`` period of the grade
+that it reads.
 
 Resets
 ======
@@ -140,8 +150,9 @@ All domains have left reset within 40 ``clk_smp`` cycles of ``rst_n`` rising. Th
 ``rst_n`` once for each clock and gives each lane ``rst_smp_n`` and ``rst_d4_n``. A lane registers
 each once, with asynchronous assertion, so all four lanes leave reset on the same edge. In test
 mode every reset synchronizer is bypassed and ``rst_n`` drives the registers directly. It must then
-reach every clear within one ``clk_smp`` period (8.695 ns). The lane takes 4.0 ns of that from its
-reset ports and the top keeps 4.695 ns up to them, over a tree of its own for each lane reset.
+reach every clear within one ``clk_smp`` period. The lane takes 4.0 ns of that from its reset ports
+at both grades, and the top keeps the rest up to them (4.695 ns at 115 MHz, 4.000 ns at 125 MHz),
+over a tree of its own for each lane reset.
 
 The minimum length of ``rst_n`` low is 16 ``clk_smp`` cycles. Assertion is asynchronous, so the
 length only has to cover the registers' reset pulse width and the divider's stop, and 16 cycles
@@ -298,7 +309,7 @@ the status word replaces bin 255. The status select (default 0 after reset) choo
 words are listed in the Altair-CGT interface specification. Each word describes the input frame f that
 the output frame carries: select 0 carries f itself, and select 1 carries the phase phi that the NCO
 applied to the probed subchannel in frame f. Counters are eight bits (four per lane for ``sof``
-mismatches), saturate, and clear on reset and, from release 1.1, on a clear beat.
+mismatches), saturate, and clear on reset and on a clear beat (see Counter clear).
 
 Configuration
 =============
@@ -311,7 +322,7 @@ Configuration is in-band on input port 0. A valid configuration beat carries 96 
    * - bits
      - field
    * - [95:92]
-     - opcode: 1 table write, 2 commit, 3 probe select, 4 status select
+     - opcode: 1 table write, 2 commit, 3 probe select, 4 status select, 5 clear counters
    * - [91:90]
      - lane
    * - [89]
@@ -371,6 +382,25 @@ After reset each table port writes both pages of both tables with the default ma
 source t and sends it, muted, to the lane's own port (``lane_index``); source s keeps bin s with a
 zero increment. The slot control word is ``{mute = 1, dest_port = lane_index, src_bin = t}`` and the
 frequency word is ``{dest_bin = s, increment = 0}``. Page 0 is in use after reset.
+
+Counter clear
+-------------
+
+Opcode 5 clears every status counter. The edges at which each counter keeps or loses an event are
+given in the Altair-CGT interface specification, section Counter clear.
+
+The parser decodes the clear like any other beat and sets one ``clk_d4`` register,
+``clear_counters``, for one ``clk_d4`` cycle. The parser's four counters clear at the next ``clk_d4``
+edge. The timer's moves and mismatches, the status unit's tag errors and the space stage's
+collisions run on ``clk_smp``, and each clears on every ``clk_smp`` edge at which the register is
+high, which ends at the same ``clk_d4`` edge. A status word is loaded one ``clk_smp`` edge after a
+``clk_d4`` edge, so no word can see the parser's counters cleared and the others not.
+
+Because ``clk_d4`` is divided from ``clk_smp``, the register's path to the ``clk_smp`` counters is a
+synchronous crossing timed at one ``clk_smp`` period, with no exception, and the crossing report
+lists it. The clear net runs from the parser over lane 0 to the timer and status over lane 1 and the
+space stage over lane 2, about 2 mm across the north band, so it needs repeaters like any long net
+of the band.
 
 Scan and modes
 ==============
@@ -568,27 +598,82 @@ at those registers and the flat timing report lists that pair first.
 Timing budgets
 ==============
 
+Every budget is taken at the slow corner with the constraints' 0.25 ns setup uncertainty and 5% late
+derate, which are the same at both grades. What a path has left is its period T less the
+uncertainty and any fixed delay: T - 0.25 - 1.05 x (clock to DOUT) for an SRAM read, and
+T - 0.25 - (outside delay) for a port. The outside delays stay in ns at both grades, because the
+chip's own delays do not scale with the block's clock. Figures are rounded to 10 ps.
+
 .. list-table::
    :header-rows: 1
 
    * - path
-     - budget at the slow corner
+     - budget
+     - 115 MHz
+     - 125 MHz
+   * - ``clk_smp`` period T
+     -
+     - 8.695 ns
+     - 8.000 ns
    * - 512x32 read, clock to DOUT
-     - 6.56 ns (6.9 ns derated) of 8.695 ns; DOUT goes straight into a register beside the macro
+     - 6.78 ns, 7.12 ns derated; left for wire, skew and setup at the DOUT register
+     - 1.33 ns
+     - 0.63 ns
    * - 256x32 read, clock to DOUT
-     - 5.25 ns
+     - 5.25 ns, 5.51 ns derated; left for wire, skew and setup
+     - 2.93 ns
+     - 2.24 ns
    * - SRAM data-input hold
-     - 1.0 ns slow, 0.4 ns fast; hold buffers in front of the macro pins
-   * - beam inputs
-     - 1.5 to 13.3 ns after the mean ``clk_d4`` arrival
-   * - beam outputs
-     - 7.5 ns setup and 0.8 ns hold against the mean ``clk_d2`` arrival
-   * - ``sync``
-     - 3.75 ns after the mean ``clk_smp`` arrival, into a leaf register
-   * - ``rst_n``
-     - at most one ``clk_smp`` period to the synchronizers' reset pins
+     - 1.0 ns at slow, 0.4 ns at fast; hold buffers in front of the macro pins
+     - same
+     - same
    * - lane ports to and from the top
-     - registered at both ends, one ``clk_smp`` period shared between the two levels
+     - registered at both ends, one T in all; the top's share (60%) / the lane's (40%)
+     - 5.22 / 3.48 ns
+     - 4.80 / 3.20 ns
+   * - ``sync`` into a leaf register
+     - 3.75 ns after the mean ``clk_smp`` arrival; left T - 3.75 - 0.25
+     - 4.695 ns
+     - 4.000 ns
+   * - beam inputs on ``clk_d4``
+     - 1.5 to 13.3 ns after the mean ``clk_d4`` arrival; left (4 x T) - 13.3 - 0.25
+     - 21.23 ns
+     - 18.45 ns
+   * - beam outputs on ``clk_d2``
+     - 7.5 ns setup and 0.8 ns hold against the mean ``clk_d2`` arrival; left (2 x T) - 7.5 - 0.25
+     - 9.64 ns
+     - 8.25 ns
+   * - crossings among the functional clocks
+     - launch to the next ``clk_smp`` edge, one T
+     - 8.695 ns
+     - 8.000 ns
+   * - ``clk_d2`` to ``clk_d4`` reset release
+     - ``set_max_delay`` of one T, clock latencies included
+     - 8.695 ns
+     - 8.000 ns
+   * - ``rst_n``
+     - ``set_max_delay`` of one T to the synchronizers, and in test mode to every clear
+     - 8.695 ns
+     - 8.000 ns
+   * - ``rst_n`` in test mode, top / lane
+     - the lane takes 4.0 ns from its reset ports, the top the rest
+     - 4.695 / 4.0 ns
+     - 4.000 / 4.0 ns
+
+The lane's period is set by the 512x32 read. The macro's clock to DOUT at slow runs from 6.56 ns to
+6.78 ns over its table of load and input slew, and the budget takes the slow end (review finding
+G1). At 125 MHz that leaves 8.000 - 0.25 - 7.12 = 0.63 ns, so a DOUT register given 0.70 ns for
+wire, skew and setup would pass a budget drawn from the fast end and fail by 0.07 ns, and the 0.7 ns
+skew allowed within a domain could take all of the margin by itself. Every DOUT register therefore
+sits at its macro's pins with no logic between, and its clock may arrive at most 0.1 ns before the
+clock pin of its macro. The clock check of the own checks reports that figure for every macro at
+both grades. Where the flow gives a capture register useful skew, the skew is measured against the
+path that the register then launches and is written down with its reason.
+
+A lane port is registered at both ends and gets one ``clk_smp`` period in all, also where it starts
+or ends on ``clk_d4``, because a ``clk_d4`` edge can meet a ``clk_smp`` register one ``clk_smp``
+period later. The top takes 60% for its wiring across the switch and the lane 40% for the register
+beside its pin. ``constraints/grades.tcl`` computes both shares from the grade's period.
 
 Power grid
 ==========
@@ -609,47 +694,121 @@ position), the lane's page assertions wait for the end of reset (gate simulation
 start), and ``COEF_WIDTH`` is 16. From the freeze on, an RTL change needs a reason from a report, a
 review or a failing test, named in its commit, and coverage joins CI.
 
-Release 1.1: counter clear
-==========================
+Release history
+===============
 
-Release 1.0 is frozen, and release 1.1 adds one configuration opcode, 5, which clears every status
-counter. Its behaviour at the ports is given in the Altair-CGT interface specification, section
-Counter clear. It is made as a functional ECO on the routed release top, so the release's RTL,
-bench, constraints and flow stay as they are and still build release 1.0. The RTL and bench
-changes are patches in ``eco/clear_counters``, applied by make to a copy, and the layout change is a
-script on the release database in the same folder. The lanes do not change.
+Release 1.0 is the design at 3f7b424. Release 1.1, at 553a823, added the counter clear (opcode 5) as
+a functional ECO on the routed top of release 1.0. Its RTL and bench changes were patches applied to
+a copy of the frozen sources, and a script placed and routed the new cells on the release database,
+so that release 1.0 still built from the same commits and the lanes did not change. Revision 2
+carries the clear in the RTL and the bench, with the same function, and lays it out with the rest of
+the top, so the ECO's patches, script and sign-off configuration are no longer part of the design.
+Release 2.0 is revision 2 with the 125 MHz grade (see Release 2.0: the 125 MHz grade). Releases 1.0
+and 1.1 are rebuilt from their own commits, as the README shows in its section Building older
+releases.
 
-The parser decodes the clear like any other beat and sets one ``clk_d4`` register,
-``clear_counters``, for one ``clk_d4`` cycle. The parser's four counters clear at the next ``clk_d4``
-edge. The timer's moves and mismatches, the status unit's tag errors and the space stage's
-collisions run on ``clk_smp``, and each clears on every ``clk_smp`` edge at which the register is
-high, which ends at the same ``clk_d4`` edge. A status word is loaded one ``clk_smp`` edge after a
-``clk_d4`` edge, so no word can see the parser's counters cleared and the others not. Because
-``clk_d4`` is divided from ``clk_smp``, the register's path to the ``clk_smp`` counters is a
-synchronous crossing timed at one ``clk_smp`` period, with no exception, and the crossing report
-lists it.
+Release 2.0: the 125 MHz grade
+==============================
 
-In the layout the clear register hangs on a ``clk_d4`` leaf of the parser's counters that has a free
-load, and joins chain 9 in its ``clk_d4`` section, which at 757 flops is no longer than chain 8, so
-a scan pattern keeps its length. Each counter register gets a gate ahead of its data pin in its own
-region. The clear net runs from the parser, over lane 0, to the timer and status over lane 1 and
-the space stage over lane 2, about 2 mm. Its repeaters are planned from the placement: a leaf buffer
-for each group of eight gates at the group's centre, and trunk buffers at most 400 um apart in the
-channel between the lanes' top edge and the output buffers, since the band has no rows under those
-SRAMs. New cells take freed fill spans that no Metal1 or Metal2 wire crosses, so that the router
-need not move the release's wires to reach their pins.
+Release 2.0 adds a faster speed grade of the same block for a 500 Msps converter: ``clk_smp`` at
+125 MHz, ``clk_d2`` at 62.5 MHz and ``clk_d4`` at 31.25 MHz, with ``scan_clk`` at 50 MHz as before.
+The function is revision 2's, which is release 1.1's cycle for cycle, so the latency of 536 cycles,
+the throughput and every checked output stay as they are. Ports, pin order, outline, floorplan,
+memories and power grid stay too, and the grade is a drop-in for the chip.
+
+One layout per level is built with the 125 MHz constraints and signed off at both grades. Every
+target other than the periods holds at both as this document gives it: the uncertainties, derates
+and port delays of Timing budgets, the insertion delay and skew of Clock trees, the utilization
+targets, the 40 um channels and the IR drop of Power grid. The levels ``cgt_lane`` and
+``altair_cgt`` keep the limits at 115 MHz, and the grade adds ``cgt_lane_125`` and
+``altair_cgt_125``, configurations on the same layouts with the grade's limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - configuration
+     - limits
+     - grade
+   * - ``cgt_lane``
+     - ``signoff/cgt_lane.toml``
+     - ``signoff/cgt_lane.limits.toml``
+     - 115 MHz
+   * - ``altair_cgt``
+     - ``signoff/altair_cgt.toml``
+     - ``signoff/altair_cgt.limits.toml``
+     - 115 MHz
+   * - ``cgt_lane_125``
+     - ``signoff/cgt_lane_125.toml``
+     - ``signoff/cgt_lane_125.limits.toml``
+     - 125 MHz
+   * - ``altair_cgt_125``
+     - ``signoff/altair_cgt_125.toml``
+     - ``signoff/altair_cgt_125.limits.toml``
+     - 125 MHz
+
+Each configuration sets the grade for the constraints that it reads, and the 125 MHz top takes the
+lane's 125 MHz run as its macro's report. The bench runs at each grade's ``clk_smp`` period (plusarg
+``period_ns``). The hand-off views are one set (GDS, LEF, netlists, parasitics and timing models),
+since timing arcs do not depend on the period, with constraints for both modes at each grade.
+
+Margins at 125 MHz
+------------------
+
+The margins below are projections from the layouts of releases 1.0 and 1.1 at 115 MHz, to be
+confirmed by the sign-off runs of release 2.0. A path timed over one ``clk_smp`` period loses 0.695
+ns at the faster grade. In the lane the 512x32 reads come first. At the top the configuration
+compare path comes first (review finding G3): the CRC check and the commit's frame comparison in the
+parser, which the crossing report times from ``clk_smp`` to ``clk_d4`` over one ``clk_smp`` period.
+The output buffers' read follows it, and then the 256x32 read and the lane ports. Hold is checked on
+a common edge, which the shorter period does not move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 115 MHz, measured
+     - run
+     - 125 MHz, projected
+   * - lane, worst setup slack
+     - +1.037 ns
+     - release 1.0, the lane of both releases, runs/release_1_0.rst
+     - about +0.34 ns
+   * - top, configuration compare path
+     - +1.053 ns
+     - release 1.1, runs/crossing_report_1_1.rst
+     - about +0.36 ns
+   * - top, output buffers' read
+     - +1.108 ns
+     - release 1.0, runs/release_1_0.rst
+     - about +0.41 ns
+   * - top, power at the workload
+     - 169.1 mW
+     - release 1.1, runs/release_1_1.rst
+     - about 184 mW
+   * - static IR drop, lane / top
+     - 0.056% / 0.152%
+     - runs/release_1_0.rst, runs/release_1_1.rst
+     - about 0.061% / 0.165%
+
+The setup projections hold only for paths timed over one ``clk_smp`` period (review finding G4). A
+path timed over a divided clock's period loses the whole change of that period, 1.39 ns on
+``clk_d2`` and 2.78 ns on ``clk_d4``. The beam ports lose as much, because their outside delays stay
+in ns, as the port rows of Timing budgets show. Power rises about in proportion to the clock, by
+125/115, and the IR drop with it.
 
 Verification
 ============
 
-The top-level testbench checks every port against a reference model of this document, in the runs
-that the sign-off command makes. A frame-number wrap takes 65,536 frames, far beyond the time those
-runs may take, so the wrap has benches of its own (``make wrap-benches``). The frame timer runs
-alone from SYNC across the wrap twice, once by counting and once by a moved ``sof`` in frame 65535,
-and its bin, frame number, parity and page selects are checked on every edge. The configuration
-parser runs alone while the bench drives its frame number across the wrap, and each commit named
-before, at or after the wrap must be accepted or rejected as the modular rule of Versions and
-commits says, with the flip and the copy in the frames that the rule gives.
+The top-level testbench checks every port against a reference model of this document, in the twelve
+runs that the sign-off command makes at each grade's ``clk_smp`` period. A frame-number wrap takes
+65,536 frames, far beyond the time those runs may take, so the wrap has benches of its own (``make
+wrap-benches``). The frame timer runs alone from SYNC across the wrap twice, once by counting and
+once by a moved ``sof`` in frame 65535, and its bin, frame number, parity and page selects are
+checked on every edge. The configuration parser runs alone while the bench drives its frame number
+across the wrap, and each commit named before, at or after the wrap must be accepted or rejected as
+the modular rule of Versions and commits says, with the flip and the copy in the frames that the
+rule gives.
 
 The retune run (``test=retune``) probes every subchannel that it retunes across one of its
 retunes, at odd and even moves, odd and even frames and in every lane, and prints the largest
@@ -657,11 +816,10 @@ carrier phase step that it measured as ``FIGURE phase_step_lsb``. The limit is o
 fails when a step could not be measured. Two mutants of the sign-off's draw change no output at
 all, and ``make mutant-proofs`` proves that instead of a test.
 
-Release 1.1 adds the run ``test=clear``, in the patched bench, which works through every case of
-the counter clear in turn: clears before the timer locks and in the first beat accepted, clears in
-beats 2 and 3 of a frame under status selects 2, 3 and 4 with the words before and after checked
-exactly, an event of every counter at the clear edge and right after it, a clear with every counter
-nonzero and bad beats saturated, a clear with a bad CRC, clears on ports 1 to 3, two clears in a
-row, and clears while a commit is pending and during the page copy. The reference model takes each
-counter's events at the edges that the interface specification gives and checks exactly every
-status word whose window holds a clear.
+The run ``test=clear`` works through every case of the counter clear in turn: clears before the
+timer locks and in the first beat accepted, clears in beats 2 and 3 of a frame under status selects
+2, 3 and 4 with the words before and after checked exactly, an event of every counter at the clear
+edge and right after it, a clear with every counter nonzero and bad beats saturated, a clear with a
+bad CRC, clears on ports 1 to 3, two clears in a row, and clears while a commit is pending and
+during the page copy. The reference model takes each counter's events at the edges that the
+interface specification gives and checks exactly every status word whose window holds a clear.
