@@ -132,8 +132,36 @@ $(foreach level,$(LEVELS),$(foreach index,$(shell seq $(words $(stage_names))),\
 
 place-lane: $(BUILD)/cgt_lane/4_place.odb
 place-top: $(BUILD)/altair_cgt/4_place.odb
-route-lane: $(BUILD)/cgt_lane/final.def $(BUILD)/cgt_lane/final.gds
-route-top: $(BUILD)/altair_cgt/final.def $(BUILD)/altair_cgt/final.gds
+route-lane: $(BUILD)/cgt_lane/final.def $(BUILD)/cgt_lane/final.gds $(BUILD)/cgt_lane/reports/antennas.passed
+route-top: $(BUILD)/altair_cgt/final.def $(BUILD)/altair_cgt/final.gds $(BUILD)/altair_cgt/reports/antennas.passed
+
+# Antennas of a routed level as the sign-off judges them, by OpenROAD in a session of its own
+define antenna_rules
+$(BUILD)/$(1)/stamps/antennas.sha256: $(BUILD)/$(1)/final.def flow/antennas.tcl flow/settings.tcl $(LEVEL_INPUTS_$(1)) FORCE
+	$$(call content_stamp,$(shell openroad -version 2>&1 | head -n 1))
+
+$(BUILD)/$(1)/reports/antennas.passed: $(BUILD)/$(1)/stamps/antennas.sha256
+	@mkdir -p $(BUILD)/$(1)/logs $$(@D)
+	@echo "antennas of $(1): $(BUILD)/$(1)/logs/antennas.log"
+	@GRADE=$(LAYOUT_GRADE) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) openroad -exit -no_splash -threads $(THREADS) flow/antennas.tcl \
+	  > $(BUILD)/$(1)/logs/antennas.log 2>&1 || { grep -h "^antennas" $(BUILD)/$(1)/logs/antennas.log; echo "antennas of $(1) failed"; exit 1; }
+	@grep -h "^antennas" $(BUILD)/$(1)/logs/antennas.log
+	@touch $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call antenna_rules,$(level))))
+
+# Bad input: the routed top with the diodes at the lanes' pins cut off must fail
+.PHONY: antennas-case
+antennas-case: $(BUILD)/altair_cgt/final.def
+	@rm -rf $(BUILD)/cases/antennas && mkdir -p $(BUILD)/cases/antennas/altair_cgt
+	@ln -sfn $(CURDIR)/$(BUILD)/cgt_lane $(BUILD)/cases/antennas/cgt_lane
+	@sed -f tests/cases/antennas/lane_pin_diodes_cut.sed $< > $(BUILD)/cases/antennas/altair_cgt/final.def
+	@! cmp -s $< $(BUILD)/cases/antennas/altair_cgt/final.def || { echo "antennas-case: the damage changed nothing"; exit 1; }
+	@if GRADE=$(LAYOUT_GRADE) LEVEL=altair_cgt BUILD_DIR=$(BUILD)/cases/antennas/altair_cgt openroad -exit -no_splash \
+	  -threads $(THREADS) flow/antennas.tcl > $(BUILD)/cases/antennas/antennas.log 2>&1; then \
+	  echo "antennas-case: passed on a bad input"; exit 1; fi
+	@grep -m 1 "nets break a rule" $(BUILD)/cases/antennas/antennas.log
+	@echo "antennas-case: failed on the bad input, as it must"
 
 # GDS of a routed level: its DEF with the layouts of the cells, SRAMs and lanes merged in by KLayout
 GDS_LEFS_cgt_lane := $(TECH_LEF) $(PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -676,7 +704,7 @@ signoff: route-lane route-top
 	  $(MAKE) --no-print-directory -k own-checks reset-xcheck-rtl reset-xcheck-synth CHECK_STAGE=finish CHECK_GRADE=$$grade \
 	    LANE_NETLIST=$(BUILD)/cgt_lane/final.v || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k scan-shift wrap-benches mutant-proofs \
+	$(MAKE) --no-print-directory -k scan-shift wrap-benches mutant-proofs antennas-case \
 	  LANE_NETLIST=$(BUILD)/cgt_lane/final.v TOP_NETLIST=$(BUILD)/altair_cgt/final.v || status=1; \
 	exit $$status
 
