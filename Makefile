@@ -154,14 +154,15 @@ $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
 # Hand-off views for the chip
 # make handoff routes both levels and the lane's abstract first where their inputs changed, and makes
-# each view again when the content of what it is made from changes. The top's LEF and timing models
-# are written as the lane's are. Parasitics are extracted as the sign-off extracts them, and the
-# constraints are the repository's, read on the routed top and written back by the timer with every
-# figure resolved, one file for each mode and corner. HANDOFF_SDC_DIR and HANDOFF_LANE_MODELS point
-# a trial at other constraints and at the lane models that a sign-off run read.
-HANDOFF_TOP := altair_cgt
-HANDOFF_TOP_DIR := $(BUILD)/$(HANDOFF_TOP)
-HANDOFF_ROUTE := route-top
+# each view again when the content of what it is made from changes. One set of views serves both speed
+# grades, since the layout, its parasitics and its timing arcs do not depend on the clock period: the
+# top's LEF and timing models are written as the lane's are, at the layout grade, and the parasitics
+# are extracted as the sign-off extracts them. The constraints are the repository's, read on the routed
+# top with each grade in turn and written back by the timer with every figure resolved, one file for
+# each grade, mode and corner, named after the grade's sign-off level (altair_cgt_125.func.slow.sdc,
+# altair_cgt.func.slow.sdc). HANDOFF_SDC_DIR and HANDOFF_LANE_MODELS point a trial at other
+# constraints and at the lane models that a sign-off run read.
+HANDOFF_TOP_DIR := $(BUILD)/altair_cgt
 HANDOFF_DIR_cgt_lane := $(BUILD)/cgt_lane
 HANDOFF_DIR_altair_cgt := $(HANDOFF_TOP_DIR)
 HANDOFF := $(BUILD)/handoff
@@ -173,20 +174,32 @@ HANDOFF_TOOLS = $(shell openroad -version 2>&1 | head -n 1) $(shell sta -version
 handoff_log = $(HANDOFF)/logs/$(1).log
 handoff_run = $(2) > $(call handoff_log,$(1)) 2>&1 || { tail -n 20 $(call handoff_log,$(1)); echo "hand-off $(1) failed"; exit 1; }
 
+# Sign-off level of each grade, which names the grade's constraints; HANDOFF_GRADES picks the grades
+# that handoff-check and handoff-example read (make handoff-check HANDOFF_GRADES=125)
+HANDOFF_LEVEL_125 := altair_cgt_125
+HANDOFF_LEVEL_115 := altair_cgt
+HANDOFF_GRADES ?= $(GRADES)
+$(foreach grade,$(GRADES),$(if $(HANDOFF_LEVEL_$(grade)),,$(error no hand-off level for the $(grade) MHz grade)))
+$(if $(filter-out $(GRADES),$(HANDOFF_GRADES)),$(error HANDOFF_GRADES takes grades of $(GRADES), not $(HANDOFF_GRADES)))
+
 HANDOFF_ABSTRACT := $(addprefix $(HANDOFF)/,altair_cgt.lef \
   $(foreach corner,$(HANDOFF_CORNERS),altair_cgt_$(corner).lib altair_cgt_shift_$(corner).lib))
 HANDOFF_SPEF := $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef))
-HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/altair_cgt.$(mode).$(corner).sdc))
+handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(HANDOFF_LEVEL_$(1)).$(mode).$(corner).sdc))
+HANDOFF_SDC := $(foreach grade,$(GRADES),$(call handoff_sdc,$(grade)))
+HANDOFF_CLOCK_TABLES := $(foreach grade,$(GRADES),$(HANDOFF)/forwarded_clocks_$(grade).txt)
 HANDOFF_COPIES := altair_cgt.gds:$(HANDOFF_TOP_DIR)/final.gds altair_cgt.v:$(HANDOFF_TOP_DIR)/final.v \
   cgt_lane.v:$(BUILD)/cgt_lane/final.v
-HANDOFF_VIEWS := $(HANDOFF_ABSTRACT) $(HANDOFF_SPEF) $(HANDOFF_SDC) \
+HANDOFF_VIEWS := $(HANDOFF_ABSTRACT) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_CLOCK_TABLES) \
   $(foreach copy,$(HANDOFF_COPIES),$(HANDOFF)/$(word 1,$(subst :, ,$(copy)))) \
-  $(addprefix $(HANDOFF)/,pin_order.txt lef_check.txt forwarded_clocks.txt)
+  $(addprefix $(HANDOFF)/,pin_order.txt lef_check.txt)
 
 # Top's LEF and timing models
-$(HANDOFF)/stamps/abstract.sha256: $(call finish_outputs,$(HANDOFF_TOP)) $(ABSTRACT) constraints/altair_cgt.func.sdc \
-  constraints/altair_cgt.shift.sdc flow/abstract.tcl $(FLOW_SHARED) FORCE
-	$(call content_stamp,$(TOOL_VERSIONS) $(PNR))
+# Written at the layout grade. A trial at both grades gave the same LEF and models but for one
+# minimum pulse width entry, 0.01 ps apart.
+$(HANDOFF)/stamps/abstract.sha256: $(call finish_outputs,altair_cgt) $(ABSTRACT) constraints/altair_cgt.func.sdc \
+  constraints/altair_cgt.shift.sdc $(GRADE_FILE) flow/abstract.tcl $(FLOW_SHARED) FORCE
+	$(call content_stamp,$(TOOL_VERSIONS) $(PNR) $(LAYOUT_GRADE))
 
 $(HANDOFF_ABSTRACT) &: $(HANDOFF)/stamps/abstract.sha256
 	$(call run_views,altair_cgt,flow/abstract.tcl,$(HANDOFF)/abstract,$(HANDOFF_TOP_DIR))
@@ -207,21 +220,23 @@ $(filter $(HANDOFF)/$(1)_%,$(HANDOFF_SPEF)) &: $(HANDOFF)/stamps/parasitics.$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_parasitics_rules,$(level))))
 
-# Constraints of each mode at each corner, written back by the timer on the routed top
+# Constraints of each grade, mode and corner, written back by the timer on the routed top
 define handoff_constraints_rules
-$(HANDOFF)/stamps/constraints.$(1).$(2).sha256: $(HANDOFF_TOP_DIR)/final.def $(HANDOFF)/altair_cgt_$(2).spef \
-  $(HANDOFF_SDC_DIR)/altair_cgt.$(1).sdc $(SIGNOFF_SDC_DIR)/sdc.tcl $(HANDOFF_LANE_MODELS)/cgt_lane_$(2).lib \
-  $(BUILD)/cgt_lane/abstract/cgt_lane.lef scripts/handoff_constraints.tcl FORCE
-	$$(call content_stamp,$$(HANDOFF_TOOLS))
+$(HANDOFF)/stamps/constraints.$(1).$(2).$(3).sha256: $(HANDOFF_TOP_DIR)/final.def $(HANDOFF)/altair_cgt_$(3).spef \
+  $(HANDOFF_SDC_DIR)/altair_cgt.$(2).sdc $(HANDOFF_SDC_DIR)/grades.tcl $(SIGNOFF_SDC_DIR)/sdc.tcl \
+  $(HANDOFF_LANE_MODELS)/cgt_lane_$(3).lib $(BUILD)/cgt_lane/abstract/cgt_lane.lef scripts/handoff_constraints.tcl FORCE
+	$$(call content_stamp,$$(HANDOFF_TOOLS) $(1))
 
-$(HANDOFF)/altair_cgt.$(1).$(2).sdc: $(HANDOFF)/stamps/constraints.$(1).$(2).sha256
+$(HANDOFF)/$(HANDOFF_LEVEL_$(1)).$(2).$(3).sdc: $(HANDOFF)/stamps/constraints.$(1).$(2).$(3).sha256
 	@mkdir -p $(HANDOFF)/logs
-	@$$(call handoff_run,constraints.$(1).$(2),MODE=$(1) CORNER=$(2) SDC=$(HANDOFF_SDC_DIR)/altair_cgt.$(1).sdc OUTPUT=$$@ \
-	  DEF=$(HANDOFF_TOP_DIR)/final.def SPEF=$(HANDOFF)/altair_cgt_$(2).spef LANE_LIB=$(HANDOFF_LANE_MODELS)/cgt_lane_$(2).lib \
+	@$$(call handoff_run,constraints.$(1).$(2).$(3),GRADE=$(1) MODE=$(2) CORNER=$(3) \
+	  SDC=$(HANDOFF_SDC_DIR)/altair_cgt.$(2).sdc OUTPUT=$$@ DEF=$(HANDOFF_TOP_DIR)/final.def \
+	  SPEF=$(HANDOFF)/altair_cgt_$(3).spef LANE_LIB=$(HANDOFF_LANE_MODELS)/cgt_lane_$(3).lib \
 	  LANE_LEF=$(BUILD)/cgt_lane/abstract/cgt_lane.lef $$(CHECK_OPENROAD) scripts/handoff_constraints.tcl)
-	@tail -n 1 $$(call handoff_log,constraints.$(1).$(2))
+	@tail -n 1 $$(call handoff_log,constraints.$(1).$(2).$(3))
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_constraints_rules,$(mode),$(corner)))))
+$(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_constraints_rules,$(grade),$(mode),$(corner))))))
 
 # Copies
 $(HANDOFF)/stamps/copies.sha256: $(foreach copy,$(HANDOFF_COPIES),$(word 2,$(subst :, ,$(copy)))) FORCE
@@ -250,50 +265,61 @@ $(HANDOFF)/lef_check.txt: $(HANDOFF)/stamps/lef_check.sha256
 	  --def $(HANDOFF_TOP_DIR)/final.def --pin-order $(HANDOFF)/pin_order.txt --output $@)
 	@grep -h "^PASS\|^FAIL" $(call handoff_log,lef_check)
 
-# Latency of the forwarded clocks and the registers' clocks in each mode at each corner
-HANDOFF_CLOCK_INPUTS := $(HANDOFF)/altair_cgt.v $(filter $(HANDOFF)/altair_cgt_%,$(HANDOFF_SPEF)) $(HANDOFF_SDC) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_MODELS)/cgt_lane_$(corner).lib)
-$(HANDOFF)/stamps/forwarded_clocks.sha256: $(HANDOFF_CLOCK_INPUTS) scripts/forwarded_clocks.tcl FORCE
-	$(call content_stamp,$(HANDOFF_TOOLS))
+# Latency of the forwarded clocks and the registers' clocks at each grade, mode and corner
+define handoff_clock_rules
+$(HANDOFF)/stamps/forwarded_clocks_$(1).sha256: $(HANDOFF)/altair_cgt.v $(filter $(HANDOFF)/altair_cgt_%,$(HANDOFF_SPEF)) \
+  $(call handoff_sdc,$(1)) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_MODELS)/cgt_lane_$(corner).lib) \
+  scripts/forwarded_clocks.tcl FORCE
+	$$(call content_stamp,$$(HANDOFF_TOOLS) $(1))
 
-$(HANDOFF)/forwarded_clocks.txt: $(HANDOFF)/stamps/forwarded_clocks.sha256
+$(HANDOFF)/forwarded_clocks_$(1).txt: $(HANDOFF)/stamps/forwarded_clocks_$(1).sha256
 	@mkdir -p $(HANDOFF)/logs
-	@$(call handoff_run,forwarded_clocks,HANDOFF_DIR=$(HANDOFF) LANE_MODELS=$(HANDOFF_LANE_MODELS) OUTPUT=$@ \
-	  $(CHECK_STA) scripts/forwarded_clocks.tcl)
-	@grep -v "^#" $@
+	@$$(call handoff_run,forwarded_clocks_$(1),GRADE=$(1) CONSTRAINTS=$(HANDOFF_LEVEL_$(1)) HANDOFF_DIR=$(HANDOFF) \
+	  LANE_MODELS=$(HANDOFF_LANE_MODELS) OUTPUT=$$@ $$(CHECK_STA) scripts/forwarded_clocks.tcl)
+	@grep -v "^#" $$@ | sed "s/^/$(1) MHz: /"
+endef
+$(foreach grade,$(GRADES),$(eval $(call handoff_clock_rules,$(grade))))
 
-.PHONY: handoff-check handoff-cases pin-order-case lef-check-case handoff-check-case
-handoff: route-lane $(HANDOFF_ROUTE) abstract-lane $(HANDOFF_VIEWS)
+.PHONY: handoff-check handoff-cases pin-order-case lef-check-case handoff-check-case handoff-grade-case
+handoff: route-lane route-top abstract-lane $(HANDOFF_VIEWS)
 	@echo "hand-off views in $(HANDOFF):"
 	@cd $(HANDOFF) && ls -l $(notdir $(HANDOFF_VIEWS))
 
-# Hand-off constraints read as a chip would read them, each mode and corner in a fresh session: the
-# top with its lanes by the models that the sign-off read, whose worst slacks must be the sign-off
-# run's within 5 ps, and both levels flat. The sign-off run must be of the same layout, lane models
-# and constraints; HANDOFF_SIGNOFF_REPORT names another run.
-HANDOFF_SIGNOFF_REPORT ?= $(BUILD)/signoff/$(HANDOFF_TOP)/report.json
-HANDOFF_CHECK = python3 scripts/handoff_check.py --sta "$(CHECK_STA)" --handoff $(HANDOFF) \
-  --lane-models $(HANDOFF_LANE_MODELS) --def $(HANDOFF_TOP_DIR)/final.def --def-input build/$(HANDOFF_TOP)/final.def \
-  --report $(HANDOFF_SIGNOFF_REPORT)
+# Hand-off constraints read as a chip would read them, each grade, mode and corner in a fresh session:
+# the top with its lanes by the models that the sign-off read, whose worst slacks must be the sign-off
+# run's within 5 ps, and both levels flat. Each grade is compared with its own sign-off run, which
+# must be of the same layout, lane models and constraints, and of that grade's clk_smp period;
+# HANDOFF_SIGNOFF_REPORT_<grade> names another run. Every grade is checked before the target fails.
+handoff_report = $(or $(HANDOFF_SIGNOFF_REPORT_$(1)),$(BUILD)/signoff/$(HANDOFF_LEVEL_$(1))/report.json)
+handoff_check = python3 scripts/handoff_check.py --sta "$(CHECK_STA)" --handoff $(HANDOFF) \
+  --constraints $(HANDOFF_LEVEL_$(1)) --grade $(1) --period $(call grade_period,$(1)) --lane-models $(HANDOFF_LANE_MODELS) \
+  --def $(HANDOFF_TOP_DIR)/final.def --def-input build/altair_cgt/final.def --report $(2)
 
 handoff-check: $(HANDOFF_VIEWS)
-	@$(HANDOFF_CHECK) --logs $(HANDOFF)/logs/check --output $(HANDOFF)/handoff_check.txt
+	@status=0; \
+	$(foreach grade,$(HANDOFF_GRADES),echo "hand-off check at the $(grade) MHz grade against $(call handoff_report,$(grade))"; \
+	  $(call handoff_check,$(grade),$(call handoff_report,$(grade))) --logs $(HANDOFF)/logs/check_$(grade) \
+	  --output $(HANDOFF)/handoff_check_$(grade).txt || status=1;) \
+	exit $$status
 
-# The integration notes' chip constraints read against the hand-off's functional model at slow and fast
+# The integration notes' chip constraints read against the hand-off's functional model at slow and
+# fast, at the grade's clk_smp period with the grade's forwarded-clock latencies
 .PHONY: handoff-example
 handoff-example: $(HANDOFF_VIEWS)
-	@rm -f $(HANDOFF)/chip_example.txt
-	@for corner in slow fast; do \
-	  HANDOFF_DIR=$(HANDOFF) CORNER=$$corner WORK_DIR=$(HANDOFF)/chip_example \
-	    $(CHECK_STA) scripts/chip_example.tcl > $(HANDOFF)/logs/chip_example.$$corner.log 2>&1 \
-	    || { tail -n 5 $(HANDOFF)/logs/chip_example.$$corner.log; echo "chip example at $$corner failed"; exit 1; }; \
-	  grep -h "^chip example" $(HANDOFF)/logs/chip_example.$$corner.log | sed "s/^/$$corner: /" >> $(HANDOFF)/chip_example.txt; \
-	done
-	@cat $(HANDOFF)/chip_example.txt
+	@$(foreach grade,$(HANDOFF_GRADES),rm -f $(HANDOFF)/chip_example_$(grade).txt; \
+	for corner in slow fast; do \
+	  GRADE=$(grade) GRADE_FILE=$(GRADE_FILE) CLOCK_TABLE=$(HANDOFF)/forwarded_clocks_$(grade).txt HANDOFF_DIR=$(HANDOFF) \
+	    CORNER=$$corner WORK_DIR=$(HANDOFF)/chip_example_$(grade) $(CHECK_STA) scripts/chip_example.tcl \
+	    > $(HANDOFF)/logs/chip_example_$(grade).$$corner.log 2>&1 \
+	    || { tail -n 5 $(HANDOFF)/logs/chip_example_$(grade).$$corner.log; echo "chip example at $(grade) MHz, $$corner failed"; exit 1; }; \
+	  grep -h "^chip example" $(HANDOFF)/logs/chip_example_$(grade).$$corner.log | sed "s/^/$(grade) MHz $$corner: /" \
+	    >> $(HANDOFF)/chip_example_$(grade).txt; \
+	done; \
+	cat $(HANDOFF)/chip_example_$(grade).txt;)
 
 # Bad inputs: each hand-off check must fail on a damaged copy, with the message that names the damage
 HANDOFF_CASES := $(HANDOFF)/cases
-handoff-cases: pin-order-case lef-check-case handoff-check-case
+handoff-cases: pin-order-case lef-check-case handoff-check-case handoff-grade-case
 
 define expect_failure
 	@mkdir -p $(HANDOFF_CASES)
@@ -316,12 +342,20 @@ lef-check-case: $(HANDOFF)/altair_cgt.lef $(HANDOFF)/pin_order.txt
 	$(call expect_failure,lef-check-case,python3 scripts/check_handoff_lef.py --lef $(HANDOFF_CASES)/pin_on_metal3.lef \
 	  --def $(HANDOFF_TOP_DIR)/final.def --pin-order $(HANDOFF)/pin_order.txt --output $(HANDOFF_CASES)/lef_check.txt,FAIL pin shapes)
 
+# A port renamed in a copy of the layout grade's functional constraints at slow
+HANDOFF_CASE_SDC := $(HANDOFF)/$(HANDOFF_LEVEL_$(LAYOUT_GRADE)).func.slow.sdc
 handoff-check-case: $(HANDOFF_VIEWS)
 	@mkdir -p $(HANDOFF_CASES)
-	@sed -f tests/cases/handoff/port_renamed.sed $(HANDOFF)/altair_cgt.func.slow.sdc > $(HANDOFF_CASES)/port_renamed.sdc
-	@! cmp -s $(HANDOFF)/altair_cgt.func.slow.sdc $(HANDOFF_CASES)/port_renamed.sdc || { echo "handoff-check-case: the damage changed nothing"; exit 1; }
-	$(call expect_failure,handoff-check-case,$(HANDOFF_CHECK) --logs $(HANDOFF_CASES)/check --modes func --corners slow \
-	  --views signoff --sdc func.slow=$(HANDOFF_CASES)/port_renamed.sdc,not found)
+	@sed -f tests/cases/handoff/port_renamed.sed $(HANDOFF_CASE_SDC) > $(HANDOFF_CASES)/port_renamed.sdc
+	@! cmp -s $(HANDOFF_CASE_SDC) $(HANDOFF_CASES)/port_renamed.sdc || { echo "handoff-check-case: the damage changed nothing"; exit 1; }
+	$(call expect_failure,handoff-check-case,$(call handoff_check,$(LAYOUT_GRADE),$(call handoff_report,$(LAYOUT_GRADE))) \
+	  --logs $(HANDOFF_CASES)/check --modes func --corners slow --views signoff --sdc func.slow=$(HANDOFF_CASES)/port_renamed.sdc,not found)
+
+# The 115 MHz grade's constraints compared with the 125 MHz sign-off run, as a wrong
+# HANDOFF_SIGNOFF_REPORT_115 would compare them
+handoff-grade-case: $(HANDOFF_VIEWS)
+	$(call expect_failure,handoff-grade-case,$(call handoff_check,115,$(call handoff_report,125)) \
+	  --logs $(HANDOFF_CASES)/grade_check --modes func --corners slow --views signoff,FAIL sign-off grade)
 
 # Floorplan and scan targets, on the placed layout
 check: $(BUILD)/cgt_lane/4_place.odb

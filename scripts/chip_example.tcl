@@ -1,5 +1,7 @@
-# The integration notes' chip constraints, read against the hand-off's functional model at one corner
+# The integration notes' chip constraints, read against the hand-off's functional model at one grade
+# and corner
 set handoff_dir $::env(HANDOFF_DIR)
+set clock_table $::env(CLOCK_TABLE)
 set corner $::env(CORNER)
 set work_dir $::env(WORK_DIR)
 file mkdir $work_dir
@@ -11,9 +13,12 @@ proc fail {reason} {
   exit 1
 }
 
-# Forwarded clocks' early and late latency at this corner, from the hand-off's table
+# The grade's clk_smp period, from the grades file that the constraints source
+source $::env(GRADE_FILE)
+
+# Forwarded clocks' early and late latency at this corner, from the grade's table in the hand-off
 set latencies {}
-set table [open $handoff_dir/forwarded_clocks.txt]
+set table [open $clock_table]
 foreach line [split [read $table] "\n"] {
   if {[regexp {^func\s+(\S+)\s+\S+\s+(clk_d[24]_out)\s+([0-9.]+)\s+([0-9.]+)} $line match row_corner port early late] &&
       $row_corner eq $corner} {
@@ -23,7 +28,7 @@ foreach line [split [read $table] "\n"] {
 close $table
 foreach port {clk_d2_out clk_d4_out} {
   if {![dict exists $latencies $port]} {
-    fail "no $corner latency of $port in $handoff_dir/forwarded_clocks.txt"
+    fail "no $corner latency of $port in $clock_table"
   }
 }
 
@@ -49,7 +54,7 @@ read_verilog $netlist
 link_design chip_example
 
 # The notes' constraints, with the chip's own arrival at u_cgt/clk_smp taken as zero
-create_clock -name clk_smp -period 8.695 [get_ports chip_clk]
+create_clock -name clk_smp -period $smp_period [get_ports chip_clk]
 create_generated_clock -name cgt_d4 -source [get_ports chip_clk] -divide_by 4 [get_pins u_cgt/clk_d4_out]
 create_generated_clock -name cgt_d2 -source [get_ports chip_clk] -divide_by 2 [get_pins u_cgt/clk_d2_out]
 lassign [dict get $latencies clk_d4_out] early late
@@ -74,6 +79,7 @@ proc report_paths {label} {
   set output_hold [slack_of min [get_pins u_cgt/clk_smp] [get_pins u_capture/D]]
   puts "chip example $label: input setup $input_setup ns, hold $input_hold ns; output setup $output_setup ns, hold $output_hold ns"
 }
+puts "chip example: clk_smp period $smp_period ns at the $grade MHz grade, latencies from [file tail $clock_table]"
 report_paths "without multicycle paths"
 
 set_multicycle_path -setup -end 4 -to [get_pins u_cgt/in*]

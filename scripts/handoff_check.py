@@ -44,6 +44,20 @@ def source_hash(path):
     return match.group(1), match.group(2)
 
 
+# Grade that a hand-off constraints file was written at: the GRADE in its header, its clk_smp period
+# (none in shift) and every set_max_delay bound, each of which is one clk_smp period
+def written_grade(path):
+    with open(path) as file:
+        text = file.read()
+    header = re.search(r"^# with GRADE=([0-9]+) ", text, re.M)
+    if not header:
+        cannot_run(f"{path} names no grade in its header")
+    joined = re.sub(r"\\\n\s*", " ", text)
+    period = re.search(r"^create_clock -name clk_smp -period ([0-9.]+) ", joined, re.M)
+    bounds = [float(value) for value in re.findall(r"^set_max_delay\b.*\s([0-9.]+)$", joined, re.M)]
+    return int(header.group(1)), float(period.group(1)) if period else None, bounds
+
+
 def run_session(command, script, environment, log_path):
     with open(log_path, "w") as log:
         try:
@@ -61,6 +75,9 @@ def main():
     parser.add_argument("--sta", required=True, help="timer command, without the script")
     parser.add_argument("--session", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_session.tcl"))
     parser.add_argument("--handoff", required=True, help="hand-off folder")
+    parser.add_argument("--constraints", default="altair_cgt", help="name of the grade's constraints, as in NAME.func.slow.sdc")
+    parser.add_argument("--grade", type=int, required=True, help="speed grade of the constraints, in MHz")
+    parser.add_argument("--period", type=float, required=True, help="the grade's clk_smp period in ns")
     parser.add_argument("--lane-models", required=True, help="folder of the lane models that the sign-off read")
     parser.add_argument("--def", dest="def_file", required=True, help="the top's routed DEF that the hand-off comes from")
     parser.add_argument("--def-input", default="build/altair_cgt/final.def",
@@ -102,7 +119,8 @@ def main():
     sdc_files = {}
     for mode in arguments.modes:
         for corner in arguments.corners:
-            sdc_files[mode, corner] = replaced.get(f"{mode}.{corner}", os.path.join(handoff, f"altair_cgt.{mode}.{corner}.sdc"))
+            sdc_files[mode, corner] = replaced.get(f"{mode}.{corner}",
+                                                   os.path.join(handoff, f"{arguments.constraints}.{mode}.{corner}.sdc"))
 
     # The hand-off must stand for the layout, lane models and constraints that the sign-off read
     layout_same = recorded_input(arguments.def_input) == sha256(arguments.def_file)
@@ -120,8 +138,31 @@ def main():
                 f"{os.path.basename(path)} was written from "
                 + (f"constraints/{source} as the sign-off read it" if constraints_same
                    else f"another constraints/{source} than the sign-off read"))
+
+    # The sign-off run and every file must be of the grade's clk_smp period
+    if "period_clk_smp_ns" not in figures:
+        cannot_run(f"{arguments.report} has no figure period_clk_smp_ns")
+    signed_period = figures["period_clk_smp_ns"]
+    same_period = abs(signed_period - arguments.period) < 1e-6
+    verdict("sign-off grade run", same_period,
+            f"{arguments.report} timed clk_smp at {signed_period:g} ns, the {arguments.grade} MHz grade "
+            f"at {arguments.period:g} ns")
+    for (mode, corner), path in sdc_files.items():
+        grade, period, bounds = written_grade(path)
+        problems = []
+        if grade != arguments.grade:
+            problems.append(f"written at the {grade} MHz grade")
+        if period is not None and abs(period - arguments.period) > 1e-6:
+            problems.append(f"clk_smp at {period:g} ns")
+        if not bounds:
+            problems.append("no set_max_delay")
+        problems += [f"a set_max_delay of {bound:g} ns" for bound in bounds if abs(bound - arguments.period) > 1e-6]
+        found = [f"GRADE={grade}"] + ([f"clk_smp at {period:g} ns"] if period is not None else []) \
+            + [f"{len(bounds)} set_max_delay at {arguments.period:g} ns"]
+        verdict(f"sign-off grade {mode} {corner}", not problems,
+                f"{os.path.basename(path)}: " + ", ".join(problems if problems else found))
     if failures:
-        cannot_run("the sign-off run is of other inputs than the hand-off; renew one of them")
+        cannot_run("the sign-off run is of other inputs or another grade than the hand-off; renew one of them")
 
     # Each file stands alone
     for (mode, corner), path in sdc_files.items():
@@ -189,7 +230,8 @@ def main():
     if arguments.output:
         with open(arguments.output, "w") as file:
             file.write(f"# Hand-off constraints read in fresh timing sessions, written by scripts/handoff_check.py\n")
-            file.write(f"# sign-off run {arguments.report}; worst slack in ns; view signoff: top netlist with the lanes by\n")
+            file.write(f"# {arguments.grade} MHz grade, {arguments.constraints}.<mode>.<corner>.sdc against the sign-off run\n")
+            file.write(f"# {arguments.report}; worst slack in ns; view signoff: top netlist with the lanes by\n")
             file.write("# the models that the sign-off read, view flat: both netlists and both levels' parasitics\n")
             file.write("view mode corner setup hold output_setup output_hold signoff_setup signoff_hold "
                        "signoff_output_setup signoff_output_hold\n")
