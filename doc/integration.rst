@@ -8,46 +8,156 @@ over the whole die. Every signal pin is on the south or the north edge. The chip
 (``clk_smp``), two forwarded clocks, SYNC, one reset and the scan ports. The ports and their
 behaviour are specified in the Altair-CGT interface specification, and the rules behind them in the
 Altair-CGT specification. These notes give what the chip needs to place, time, test and feed the
-block.
+block at either of its two speed grades.
 
-Every figure below names the run that made it. The figures come from the clean rebuild at 3f7b424
-of release 1.0, whose run records are the closure record (Closure on the frozen design: crossings and
-test-mode reset) and the release 1.0 record, and from the hand-off views that its ``make handoff``
-wrote. These views were written from that rebuild's routed layouts, with the lane models and
-constraints that its sign-off run read, and ``make handoff-check`` compared them with that sign-off
-run.
+Every figure below names the run that made it. Unless marked otherwise, the figures come from the
+build at b74e154, in which both levels were laid out with the 125 MHz constraints (``make route-lane
+route-top abstract-lane``), from the hand-off views that its ``make handoff`` wrote, and from the
+sign-off runs ``signoff run signoff/<level>.toml --only timing`` of ``altair_cgt_125``,
+``altair_cgt``, ``cgt_lane_125`` and ``cgt_lane`` on those layouts. The static drops come from
+``--only power,ir`` runs of ``altair_cgt_125`` and ``cgt_lane_125`` on the same layouts. The paths
+named beside the slacks were found with ``report_checks`` in timing sessions opened on the hand-off
+views as ``make handoff-check`` opens them. Releases
+1.0 and 1.1 are built from their release commits (3f7b424 and 553a823), and their views are written
+by ``make handoff`` in those builds.
 
-Release 1.1
-===========
+Speed grades
+============
 
-Release 1.1 adds configuration opcode 5, which clears every status counter (interface
-specification, section Counter clear). It was made as an ECO on the routed top of release 1.0, and
-the lanes did not change.
+The block comes in two speed grades, 125 MHz and 115 MHz, from one layout. Both levels are laid out
+with the 125 MHz constraints and signed off at each grade on that layout, so the 115 MHz grade is the
+same block timed at a longer clock period. Ports, pin order, outline, supply straps, function and
+latency are the same at both grades.
 
-- No port, pin, pin shape, pin order, outline or supply strap changed. The sign-off's frozen check
-  compares the 1.1 layout with the 1.0 layout and found none, and the hand-off's LEF and pin order
-  checks passed on the 1.1 views.
-- The netlist, GDS, timing models, parasitics and constraints of the top are renewed from the 1.1
-  layout, which ``make handoff`` now hands off (``HANDOFF_TOP=altair_cgt`` hands off release 1.0).
-  The lane's views are those of 1.0.
-- The forwarded clocks' latencies are unchanged. The ``clk_d4`` registers' mean arrival rose by
-  0.001 to 0.003 ns, and the chip example's slacks moved by 0.006 ns at most. Both tables under
-  Clocks give the 1.1 figures. The worst functional setup slack at slow is +1.053 ns, against
-  +1.108 ns in 1.0 (runs/eco_1_1.rst).
-- Scan chain 9 holds one more flop, the clear register ``u_config_parser.clear_counters``, in its
-  ``clk_d4`` section, and has 757 flops, as chain 8 has. A pattern still needs 757 shift cycles. The
-  table under Modes and scan gives the 1.1 chains.
+.. list-table::
+   :header-rows: 1
 
-The figures in the rest of these notes come from release 1.0 unless marked, since the views that
-they describe are unchanged.
+   * -
+     - 125 MHz grade
+     - 115 MHz grade
+   * - sign-off level
+     - ``altair_cgt_125``
+     - ``altair_cgt``
+   * - ``clk_smp`` period
+     - 8.000 ns
+     - 8.695 ns
+   * - ``clk_d2`` period
+     - 16.000 ns
+     - 17.39 ns
+   * - ``clk_d4`` period
+     - 32.000 ns
+     - 34.78 ns
+   * - ``scan_clk`` period
+     - 20 ns
+     - 20 ns
+   * - beam inputs ``in*``, on ``clk_d4``
+     - change 1.5 to 13.3 ns after the edge
+     - change 1.5 to 13.3 ns after the edge
+   * - beam outputs ``out*``, on ``clk_d2``
+     - change 0.8 to 8.5 ns after the edge
+     - change 0.8 to 9.89 ns after the edge
+   * - ``sync``, on ``clk_smp``
+     - change up to 3.75 ns after the edge
+     - change up to 3.75 ns after the edge
+   * - ``scan_in`` in ``func``, on ``clk_smp``
+     - change up to 3.20 ns after the edge
+     - change up to 3.48 ns after the edge
+   * - ``rst_n`` to every clear, and every crossing among the functional clocks
+     - within 8.000 ns
+     - within 8.695 ns
+   * - constraints
+     - ``altair_cgt_125.<mode>.<corner>.sdc``
+     - ``altair_cgt.<mode>.<corner>.sdc``
+   * - forwarded clocks' latency
+     - ``forwarded_clocks_125.txt``
+     - ``forwarded_clocks_115.txt``
+
+The port budgets count from the mean clock arrival at the block's registers (see Clocks). The
+neighbours' delays do not scale with the clock, so the outputs are taken 7.5 ns before the next
+``clk_d2`` edge and held 0.8 ns at both grades, and the input window stays where it is in a shorter
+``clk_d4`` period. ``scan_in`` keeps 40% of a ``clk_smp`` period outside the block in ``func``, where
+it is idle. The periods come from ``constraints/grades.tcl``, which every constraints file of the
+repository sources, with the grade named by the environment variable ``GRADE``.
+
+Only the constraints differ between the grades. The GDS, LEF, netlists, parasitics and timing models
+are one set, because the layout is the same and a timing arc does not depend on the clock period.
+The timing models are written at the 125 MHz grade. As a trial, the top's models were also written
+from the 115 MHz constraints on the same layout, and the two sets differed in one value, a minimum
+pulse width of ``clk_smp`` at the fast corner, by 0.01 ps. The constraints differ in the clock
+periods, in the ``set_max_delay`` bounds, which are one ``clk_smp`` period, and in the functional
+input delay of ``scan_in``. The forwarded clocks' latency is measured with each grade's constraints,
+and both tables give the same figures (see Clocks).
+
+The worst slacks of the top at each grade, read from the hand-off constraints with the lanes by their
+models as ``make handoff-check`` reads them, were (in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, 125 MHz
+     - setup, 115 MHz
+     - hold
+     - output setup, 125 MHz
+     - output setup, 115 MHz
+     - output hold
+   * - ``func`` slow
+     - 0.3824
+     - 1.0774
+     - 0.3438
+     - 1.6473
+     - 2.3423
+     - 3.5414
+   * - ``func`` typ
+     - 2.6409
+     - 2.9884
+     - 0.2041
+     - 3.8460
+     - 4.5410
+     - 1.8033
+   * - ``func`` fast
+     - 3.0328
+     - 3.3803
+     - 0.0928
+     - 5.0167
+     - 5.7117
+     - 0.8659
+   * - ``shift`` slow
+     - 1.2917
+     - 1.9867
+     - 0.3063
+     - 5.7596
+     - 5.7596
+     - 3.3536
+   * - ``shift`` typ
+     - 4.0611
+     - 4.7561
+     - 0.1760
+     - 8.1173
+     - 8.1173
+     - 1.6135
+   * - ``shift`` fast
+     - 5.6202
+     - 6.3152
+     - 0.0763
+     - 9.3325
+     - 9.3325
+     - 0.6854
+
+Each figure is the sign-off run's of its grade within 0.05 ps. Hold does not depend on the period and
+is the same at both grades. At 115 MHz the worst setup slack is larger by the 0.695 ns between the
+periods in ``shift`` and in ``func`` at slow. In ``func`` at typ and fast the worst setup ends at a
+scan lockup latch, which is timed over half a period, and gains half of that. The worst ``shift``
+setup is the test-mode reset, whose bound is one ``clk_smp`` period, while the ``shift`` outputs are
+timed on ``scan_clk`` and do not move. At 125 MHz the top's worst functional setup at slow is the
+output buffers' read into ``u_output_stage1.read_data_captured`` (+0.382 ns).
 
 Views
 =====
 
 ``make handoff`` writes the views into ``build/handoff/``. It first routes both levels and writes the
 lane's abstract where their inputs changed (the ``route-lane``, ``abstract-lane`` and ``route-top``
-targets, and ``eco-top`` for release 1.1), and it writes a view again only when the content of what
-the view is made from changes.
+targets), and it writes a view again only when the content of what the view is made from changes.
 
 .. list-table::
    :header-rows: 1
@@ -81,16 +191,20 @@ the view is made from changes.
      - the parasitics of each level
      - slow, typ, fast
      -
+   * - ``altair_cgt_125.<mode>.<corner>.sdc``
+     - stand-alone constraints of the 125 MHz grade, every figure resolved
+     - slow, typ, fast
+     - ``func``, ``shift``
    * - ``altair_cgt.<mode>.<corner>.sdc``
-     - stand-alone constraints, every figure resolved
+     - stand-alone constraints of the 115 MHz grade, every figure resolved
      - slow, typ, fast
      - ``func``, ``shift``
    * - ``pin_order.txt``
      - every south and north pin from the west, with its layer and position
      -
      -
-   * - ``forwarded_clocks.txt``
-     - latency of the forwarded clocks and of the registers' clocks
+   * - ``forwarded_clocks_125.txt``, ``forwarded_clocks_115.txt``
+     - latency of the forwarded clocks and of the registers' clocks, with each grade's constraints
      - slow, typ, fast
      - ``func``, ``shift``
    * - ``lef_check.txt``
@@ -135,7 +249,7 @@ ports, since in ``shift`` the test multiplexers pass ``scan_clk`` straight throu
 
 The models are written from the flow's own parasitics, which the router extracts. The router's
 extraction differs net by net from the sign-off's, so the models have not been compared with the
-sign-off's timing. How large that difference is was not measured on the clean rebuild at 3f7b424.
+sign-off's timing. How large that difference is was not measured on this build.
 
 Parasitics
 ----------
@@ -145,8 +259,8 @@ platform's rules and the technology's via resistances, one nominal set, whose ca
 to 1.12 at slow and 0.88 at fast, with resistance kept. The flow's own files
 (``final_<corner>.spef`` of each level) serve the flow's timing and the models. OpenROAD's
 extraction gives the sign-off's slacks to within 0.05 ps (see Constraints). How far the router's
-extraction would move the top's worst slack, read with the hand-off constraints, was not measured on
-the clean rebuild at 3f7b424. On that rebuild the totals equal the sign-off's own:
+extraction would move the top's worst slack, read with the hand-off constraints, was not measured.
+The totals equal the wire capacitance that the sign-off runs report:
 
 .. list-table::
    :header-rows: 1
@@ -156,13 +270,13 @@ the clean rebuild at 3f7b424. On that rebuild the totals equal the sign-off's ow
      - typ
      - fast
    * - ``altair_cgt``
-     - 346.78 pF
-     - 309.63 pF
-     - 272.47 pF
+     - 342.67 pF
+     - 305.95 pF
+     - 269.24 pF
    * - ``cgt_lane``, each
-     - 137.28 pF
-     - 122.57 pF
-     - 107.86 pF
+     - 136.86 pF
+     - 122.19 pF
+     - 107.53 pF
 
 For flat timing of the whole block, read ``altair_cgt_<corner>.spef`` and then ``cgt_lane_<corner>.spef``
 once for each lane instance (``read_spef -path u_lane0``, and so on).
@@ -172,99 +286,84 @@ Constraints
 
 The repository's constraints take their port delays from the mean clock arrival at the block's
 registers, which they find with the sign-off command's SDC helper, so they don't stand alone. The
-hand-off constraints are those files read on the routed top, with the lanes by their models as the
-sign-off reads them, and written back by the timer for each mode and corner. Each port delay is
-written as a plain number with ``-clock`` and ``-reference_pin``, where the reference pin is the clock
-pin of the register nearest the clock's mean arrival at that corner. The budget therefore counts from
-the mean arrival, within a few picoseconds. For example, on the clean rebuild at 3f7b424 the beam
-inputs count at slow from ``u_config_parser.status_select[2]$_DFFE_PN0P_/CLK``, whose ``clk_d4``
-arrival is 5.187 ns against a mean of 5.187 ns, and the beam outputs from
-``u_packer1.out_data[37]$_DFF_P_/CLK``, whose ``clk_d2`` arrival is 5.111 ns against a mean of
-5.112 ns. The register differs from corner to corner, so there is one file for each corner. The files
-also set the clocks propagated, the loads, driving cells, derates, case analysis and exceptions, and
-they source nothing. Each names in its header the constraints it was written from, with their
-SHA-256.
+hand-off constraints are those files read on the routed top with each grade in turn, with the lanes
+by their models as the sign-off reads them, and written back by the timer for each mode and corner.
+Each port delay is written as a plain number with ``-clock`` and ``-reference_pin``, where the
+reference pin is the clock pin of the register nearest the clock's mean arrival at that corner. The
+budget therefore counts from the mean arrival, within a few picoseconds. For example, at slow the
+beam inputs count from ``u_config_parser.bad_beats[3]$_DFFE_PN0P_/CLK``, whose ``clk_d4`` arrival is
+5.140 ns against a mean of 5.140 ns, and the beam outputs from
+``u_clocking.u_reset_d2.second_stage$_DFF_PN0_/CLK``, whose ``clk_d2`` arrival is 5.129 ns against a
+mean of 5.132 ns. Both grades name the same registers. The register differs from corner to corner,
+so there is one file for each corner. The files also set the clocks propagated, the loads, driving
+cells, derates, case analysis and exceptions, and they source nothing. Each names in its header the
+constraints it was written from and the grades file, with their SHA-256, and the grade.
 
 ``make handoff-check`` opens each file as a chip engineer would, in a fresh OpenSTA session with one
 corner's libraries, and fails on any error, any warning (an unmatched name is a warning), a driver
-with loads but no parasitics, or a slack that differs by more than 5 ps from the sign-off run. It
-opens each mode and corner twice:
+with loads but no parasitics, or a slack that differs by more than 5 ps from the sign-off run of the
+file's grade (``build/signoff/altair_cgt_125/report.json`` and ``build/signoff/altair_cgt/report.json``;
+``HANDOFF_GRADES=125`` checks one grade). It opens each mode and corner twice:
 
 - with the top's netlist, its parasitics and the lanes by the models that the sign-off read. This is
   how the sign-off times the top, so its worst setup and hold slack (every check, as the sign-off's
   figures count them) and its worst output-port setup and hold are compared with the sign-off run.
+  These are the figures under Speed grades.
 - flat, with both netlists and both levels' parasitics. This view has no sign-off figure, so its
   slacks are recorded only.
 
 The check first makes sure that the sign-off run read the same layout, lane models and constraints,
-by the hashes in its report, and refuses to compare otherwise. On the clean rebuild at 3f7b424 every
-session read clean, and every compared slack was within 0.05 ps of the sign-off (in ns):
+by the hashes in its report, and that the run and every file are of the grade's ``clk_smp`` period
+(the run's period figure, each file's clock, every ``set_max_delay`` bound and the grade in its
+header). It refuses to compare otherwise. On this build every session of both grades read clean, and
+every compared slack was within 0.05 ps of its sign-off run. The flat view gave (in ns):
 
 .. list-table::
    :header-rows: 1
 
    * - mode, corner
-     - setup
+     - setup, 125 MHz
+     - setup, 115 MHz
      - hold
-     - output setup
-     - output hold
-     - flat setup
-     - flat hold
    * - ``func`` slow
-     - 1.1083
-     - 0.3318
-     - 2.5387
-     - 3.6068
-     - 1.0373
-     - 0.3318
+     - 0.2568
+     - 0.9518
+     - 0.3348
    * - ``func`` typ
-     - 3.0038
-     - 0.1660
-     - 4.6376
-     - 1.9070
-     - 3.0038
-     - 0.1660
+     - 2.6409
+     - 2.9884
+     - 0.1326
    * - ``func`` fast
-     - 3.4151
-     - 0.0728
-     - 5.7480
-     - 0.9759
-     - 3.4151
-     - 0.0728
+     - 3.0328
+     - 3.3803
+     - 0.0326
    * - ``shift`` slow
-     - 3.3936
-     - 0.3073
-     - 5.4977
-     - 3.2628
-     - 3.3936
-     - 0.3073
+     - 1.2917
+     - 1.9867
+     - 0.2774
    * - ``shift`` typ
-     - 5.5911
-     - 0.1471
-     - 7.9172
-     - 1.6305
-     - 5.5911
-     - 0.1471
+     - 4.0611
+     - 4.7561
+     - 0.1053
    * - ``shift`` fast
-     - 6.7986
-     - 0.0473
-     - 9.1925
-     - 0.7396
-     - 6.7096
-     - 0.0473
+     - 5.6202
+     - 6.3152
+     - 0.0262
 
-The flat figures include the lanes' own paths. The flat ``func`` slow setup of 1.0373 ns is a path
-inside a lane, the lane sign-off's own worst. In ``shift`` the test-mode reset from ``rst_n`` runs
-through the top into every clear, the top's own and the lanes', and must arrive within one
-``clk_smp`` period. The top's sign-off sees only its share of the path into the lanes, and the
-lane's sign-off only the lane's, so only the flat view times the whole path. The top gives each lane
-reset net its own tree of strong repeaters, and the lane's shift constraints give the lane 4.0 ns of
-the bound from its reset ports (the closure record, section Test-mode reset into the lanes). The flat
-``shift`` slow setup of 3.3936 ns therefore equals the top's own figure, the reset's recovery at
-``u_frame_timer.frame_run$_DFFE_PN0P_``, and no lane clear is closer to the bound.
+The flat figures include the lanes' own paths. The flat ``func`` slow setup is a path inside a lane
+(into ``u_rotator.i_low_cosine[21]`` at 125 MHz), and equals the lane's sign-off figure at each grade. The flat
+``func`` fast hold of +0.0326 ns is the lane's crossing from ``clk_d4`` to ``clk_smp``, from
+``u_table_port.fill_done`` into ``fill_sample`` in lane 2. The lane's own sign-off gives +0.0706 ns as
+its worst fast hold, and timed flat the path also carries the top's trees up to the lane's clock pins.
+In ``shift`` the test-mode reset from ``rst_n`` runs through the top into every clear, the top's own
+and the lanes', and must arrive within one ``clk_smp`` period. The top's sign-off sees only its share
+of the path into the lanes, and the lane's sign-off only the lane's, so only the flat view times the
+whole path. The flat ``shift`` slow setup equals the top's own figure, the reset's recovery at
+``u_packer3.pair_valid``, and no lane clear is closer to the bound.
 
 ``make handoff-cases`` shows each hand-off check failing on a damaged copy: the constraints with a
-port renamed, the DEF with two pins swapped and the LEF with a pin on Metal3.
+port renamed, the 115 MHz constraints compared with the 125 MHz sign-off run, the DEF with two pins
+swapped and the LEF with a pin on Metal3.
 
 Pin order
 =========
@@ -315,8 +414,8 @@ in the two tables above. ``scripts/check_handoff_lef.py`` then checks the abstra
 DEF and writes ``lef_check.txt``. The outline must equal the die, and every signal pin must be one
 Metal2 rectangle at its DEF place on the south or north edge, in the order of ``pin_order.txt``.
 Every supply pin shape must lie on a TopMetal2 strap of its net, with every strap among them, and the
-obstructions must cover the core on every layer from Metal1 to TopMetal2. On the clean rebuild at
-3f7b424 all 624 signal pins are on Metal2 in this order, and the die is 4103.04 x 1712.34 um.
+obstructions must cover the core on every layer from Metal1 to TopMetal2. On this build all 624
+signal pins are on Metal2 in this order, and the die is 4103.04 x 1712.34 um.
 
 Clocks
 ======
@@ -326,57 +425,41 @@ Clocks
 
    * - clock
      - port
-     - period
+     - from ``clk_smp``
      - use
    * - ``clk_smp``
      - input
-     - 8.695 ns
+     -
      - every functional register, directly or through the dividers
    * - ``clk_d2``
      - ``clk_d2_out``
-     - 17.39 ns
+     - divided by 2
      - beam outputs
    * - ``clk_d4``
      - ``clk_d4_out``
-     - 34.78 ns
+     - divided by 4
      - beam inputs
    * - ``scan_clk``
      - input
-     - 20 ns
+     -
      - every register in scan shift
 
-The block's registers are clocked 5.1 to 5.2 ns after the ``clk_smp`` pin at the slow corner, on every
-clock and in both modes. The chip balances its own tree to that figure, so that a chip register and
-the block's registers see the same edge together. The port budgets count from that mean arrival, as
-in this table.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - clock
-     - budget from the mean arrival at the block's registers
-   * - ``in*``
-     - ``clk_d4``
-     - change 1.5 to 13.3 ns after the edge
-   * - ``out*``
-     - ``clk_d2``
-     - change 0.8 to 9.89 ns after the edge (7.5 ns before the next)
-   * - ``sync``
-     - ``clk_smp``
-     - change up to 3.75 ns after the edge
+The periods of each grade are in the table under Speed grades. The block's registers are clocked 5.1
+to 5.2 ns after the ``clk_smp`` pin at the slow corner, on every clock and in both modes. The chip
+balances its own tree to that figure, so that a chip register and the block's registers see the same
+edge together. The port budgets count from that mean arrival.
 
 The dividers run on ``clk_smp``, and every ``clk_d4`` edge is also a ``clk_d2`` and a ``clk_smp``
 edge. The divided clocks leave the block on ``clk_d2_out`` and ``clk_d4_out``, taken after the test
 multiplexers, so the block's constraints define them as generated clocks on those ports. The chip
 times the beam ports against them. ``scripts/forwarded_clocks.tcl`` measures their latency from the
 clock pin and the registers' mean arrival on the hand-off views, one mode and corner in a session of
-its own, and writes ``forwarded_clocks.txt``. A port's early and late times carry the 5% on-chip
-variation and the 20 fF load of the constraints. The registers' figure is the mean, over the clock's
-rising-edge registers outside the lanes and SRAMs, of each register's middle between early and late,
-which is how the sign-off counts its mean arrival. All times are in ns from the clock pin's rising
-edge, on the hand-off of release 1.1 from the clean rebuild at 553a823 (release 1.0's differ only
-in the ``clk_d4`` registers' mean, 5.187, 3.293 and 2.238 ns):
+its own, and writes ``forwarded_clocks_<grade>.txt`` from that grade's constraints. A port's early
+and late times carry the 5% on-chip variation and the 20 fF load of the constraints. The registers'
+figure is the mean, over the clock's rising-edge registers outside the lanes and SRAMs, of each
+register's middle between early and late, which is how the sign-off counts its mean arrival. Latency
+does not depend on the period, and the tables of both grades agree to the last digit. All times are
+in ns from the clock pin's rising edge:
 
 .. list-table::
    :header-rows: 1
@@ -388,69 +471,69 @@ in the ``clk_d4`` registers' mean, 5.187, 3.293 and 2.238 ns):
      - fast
    * - ``func``
      - ``clk_d2_out``
-     - 5.433 to 6.007
-     - 3.403 to 3.763
-     - 2.271 to 2.511
+     - 5.402 to 5.976
+     - 3.355 to 3.711
+     - 2.218 to 2.454
    * - ``func``
      - ``clk_d4_out``
-     - 5.256 to 5.812
-     - 3.246 to 3.589
-     - 2.142 to 2.369
+     - 5.337 to 5.904
+     - 3.294 to 3.643
+     - 2.167 to 2.397
    * - ``func``
      - ``clk_smp`` registers, mean
-     - 5.207
-     - 3.246
-     - 2.172
+     - 5.131
+     - 3.206
+     - 2.141
    * - ``func``
      - ``clk_d2`` registers, mean
-     - 5.112
-     - 3.209
-     - 2.155
+     - 5.133
+     - 3.208
+     - 2.142
    * - ``func``
      - ``clk_d4`` registers, mean
-     - 5.190
-     - 3.295
-     - 2.239
+     - 5.140
+     - 3.212
+     - 2.151
    * - ``shift``
      - ``clk_d2_out``
-     - 5.409 to 5.979
-     - 3.402 to 3.760
-     - 2.294 to 2.536
+     - 5.438 to 6.011
+     - 3.393 to 3.750
+     - 2.257 to 2.495
    * - ``shift``
      - ``clk_d4_out``
-     - 5.251 to 5.804
-     - 3.254 to 3.597
-     - 2.169 to 2.397
+     - 5.330 to 5.892
+     - 3.308 to 3.657
+     - 2.187 to 2.417
    * - ``shift``
      - ``scan_clk`` registers, mean
-     - 5.167
-     - 3.240
-     - 2.182
+     - 5.155
+     - 3.234
+     - 2.162
 
-A forwarded clock's middle thus leaves the block 0.35 to 0.61 ns after the block's registers see the
-same edge at slow, and 0.02 to 0.24 ns after at fast. The mean of ``clk_smp`` includes the divider
+A forwarded clock's middle thus leaves the block 0.48 to 0.56 ns after the block's registers see the
+same edge at slow, and 0.13 to 0.19 ns after at fast. The mean of ``clk_smp`` includes the divider
 and its hold counter, which are clocked ahead of the tree (the earliest ``clk_smp`` register at
-2.459 ns at slow), as the sign-off's mean does.
+2.092 ns at slow), as the sign-off's mean does.
 
 In a chip that reads the functional model, the forwarded clocks get their latency from the table
 above, and multicycle paths give back the windows of the divided clocks. An input is launched on a
 ``clk_d4`` edge and captured on the next one, four ``clk_smp`` periods later, and an output is
 launched on a ``clk_d2`` edge, two periods before the edge that captures it. With the block as
-``u_cgt`` and the chip's clock port ``chip_clk``, at the slow corner:
+``u_cgt`` and the chip's clock port ``chip_clk``, at the slow corner of the 125 MHz grade:
 
 ::
 
-  create_clock -name clk_smp -period 8.695 [get_ports chip_clk]
+  create_clock -name clk_smp -period 8.000 [get_ports chip_clk]
 
   # Forwarded clocks
   # Their latency is the chip's own arrival at u_cgt/clk_smp plus the block's figure; the
   # figures below assume the chip's arrival is zero.
   create_generated_clock -name cgt_d4 -source [get_ports chip_clk] -divide_by 4 [get_pins u_cgt/clk_d4_out]
   create_generated_clock -name cgt_d2 -source [get_ports chip_clk] -divide_by 2 [get_pins u_cgt/clk_d2_out]
-  set_clock_latency -source -max 5.812 [get_clocks cgt_d4]
-  set_clock_latency -source -min 5.256 [get_clocks cgt_d4]
-  set_clock_latency -source -max 6.007 [get_clocks cgt_d2]
-  set_clock_latency -source -min 5.433 [get_clocks cgt_d2]
+  set_clock_latency -source -max 5.904 [get_clocks cgt_d4]
+  set_clock_latency -source -min 5.337 [get_clocks cgt_d4]
+  set_clock_latency -source -max 5.976 [get_clocks cgt_d2]
+  set_clock_latency -source -min 5.402 [get_clocks cgt_d2]
 
   # Beam inputs, captured on the next clk_d4 edge
   set_multicycle_path -setup -end 4 -to [get_pins u_cgt/in*]
@@ -460,43 +543,58 @@ launched on a ``clk_d2`` edge, two periods before the edge that captures it. Wit
   set_multicycle_path -setup -start 2 -through [get_pins u_cgt/out*]
   set_multicycle_path -hold -start 1 -through [get_pins u_cgt/out*]
 
-``make handoff-example`` runs this example in OpenSTA against the functional model at the slow and
-the fast corner (``scripts/chip_example.tcl``). Its small netlist has one chip register on
-``clk_d4_out`` driving ``in0_data[0]`` and one on ``clk_d2_out`` taking ``out0_data[0]``, and the
-forwarded clocks' latencies of each corner are taken from ``forwarded_clocks.txt``. With the
-multicycle paths the input is timed over 34.78 ns with its hold on the launching edge, and the output
-over 17.39 ns with its hold on the edge that launched it. Without them both setups are timed over one
-``clk_smp`` period, and the holds are the same. On the hand-off of release 1.1 from the clean
-rebuild at 553a823 the slacks were (in ns):
+At the 115 MHz grade only the period changes, to 8.695 ns. ``make handoff-example`` runs this example
+in OpenSTA against the functional model at the slow and the fast corner of each grade
+(``scripts/chip_example.tcl``). It takes the grade's ``clk_smp`` period from
+``constraints/grades.tcl`` and the forwarded clocks' latencies of each corner from
+``forwarded_clocks_<grade>.txt``. Its small netlist has one chip register on ``clk_d4_out`` driving
+``in0_data[0]`` and one on ``clk_d2_out`` taking ``out0_data[0]``. With the multicycle paths the
+input is timed over a ``clk_d4`` period with its hold on the launching edge, and the output over a
+``clk_d2`` period with its hold on the edge that launched it. Without them both setups are timed over
+one ``clk_smp`` period, and the holds are the same. The slacks were (in ns):
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - slow
-     - fast
+     - 125 MHz, slow
+     - 125 MHz, fast
+     - 115 MHz, slow
+     - 115 MHz, fast
    * - input setup
-     - 30.272
-     - 33.040
+     - 27.765
+     - 30.343
+     - 30.545
+     - 33.123
    * - input hold
-     - 6.172
-     - 2.465
+     - 6.230
+     - 2.499
+     - 6.230
+     - 2.499
    * - output setup
-     - 17.880
-     - 17.662
+     - 16.407
+     - 16.198
+     - 17.797
+     - 17.588
    * - output hold
-     - 1.698
-     - 0.653
+     - 2.040
+     - 0.857
+     - 2.040
+     - 0.857
    * - input setup, without the multicycle paths
-     - 4.187
-     - 6.955
+     - 3.765
+     - 6.343
+     - 4.460
+     - 7.038
    * - output setup, without the multicycle paths
-     - 9.185
-     - 8.967
+     - 8.407
+     - 8.198
+     - 9.102
+     - 8.893
 
-A chip that times the block flat, from the netlists, parasitics and hand-off constraints, gets the
-divided clocks from the block's own definitions and needs neither the latencies nor the multicycle
-paths.
+A chip that times the block flat, from the netlists, parasitics and hand-off constraints of its grade,
+gets the divided clocks from the block's own definitions and needs neither the latencies nor the
+multicycle paths.
 
 SYNC and reset
 ==============
@@ -553,25 +651,24 @@ Modes and scan
      - 0
      - 0
      - ``clk_smp``, with the divided clocks
-     - ``altair_cgt.func.<corner>.sdc``
+     - ``altair_cgt_125.func.<corner>.sdc``, ``altair_cgt.func.<corner>.sdc``
      - ``altair_cgt_<corner>.lib``
    * - ``shift``
      - 1
      - 1
      - ``scan_clk`` on all three roots
-     - ``altair_cgt.shift.<corner>.sdc``
+     - ``altair_cgt_125.shift.<corner>.sdc``, ``altair_cgt.shift.<corner>.sdc``
      - ``altair_cgt_shift_<corner>.lib``
 
-Scan is full scan with mux-D flops. In ``shift`` every register shifts on ``scan_clk`` (50 MHz), the
-reset synchronizers are bypassed, and ``rst_n`` must be held high. ``clk_d2_out`` and ``clk_d4_out``
-carry ``scan_clk`` then. Every scan port keeps 40% of the 20 ns period outside the block (inputs
-change 1.0 to 8.0 ns after the mean ``scan_clk`` arrival at the registers, outputs are taken up to
-8.0 ns before the next edge). In ``func`` the scan ports are idle. There are ten chains. Chains 2l and
-2l+1 are lane l's, and 8 and 9 are the top's. The flow writes each level's chains, in shift order
-from ``scan_in``, into ``scan_chains.txt`` of that level. Each chain runs through one clock tree after
-another, with a lockup latch at each change, which adds no shift cycle. The figures below are from
-those lists on the clean rebuild at 3f7b424, and chain 9's of release 1.1 from the ECO's list on the
-clean rebuild at 553a823.
+Scan is full scan with mux-D flops. In ``shift`` every register shifts on ``scan_clk`` (50 MHz at
+both grades), the reset synchronizers are bypassed, and ``rst_n`` must be held high. ``clk_d2_out``
+and ``clk_d4_out`` carry ``scan_clk`` then. Every scan port keeps 40% of the 20 ns period outside the
+block (inputs change 1.0 to 8.0 ns after the mean ``scan_clk`` arrival at the registers, outputs are
+taken up to 8.0 ns before the next edge). In ``func`` the scan ports are idle. There are ten chains.
+Chains 2l and 2l+1 are lane l's, and 8 and 9 are the top's. The flow writes each level's chains, in
+shift order from ``scan_in``, into ``scan_chains.txt`` of that level. Each chain runs through one
+clock tree after another, with a lockup latch at each change, which adds no shift cycle. On this
+build the lists give:
 
 .. list-table::
    :header-rows: 1
@@ -591,12 +688,11 @@ clean rebuild at 553a823.
    * - 8
      - ``scan_in[8]`` to ``scan_out[8]``
      - 757
-     - 562 on ``clk_smp``, lockup latch, 118 on ``clk_d2``, lockup latch, 77 on ``clk_d4``
+     - 564 on ``clk_smp``, lockup latch, 120 on ``clk_d2``, lockup latch, 73 on ``clk_d4``
    * - 9
      - ``scan_in[9]`` to ``scan_out[9]``
-     - 757 (756 in 1.0)
-     - 616 on ``clk_smp``, lockup latch, 84 on ``clk_d2``, lockup latch, 57 on ``clk_d4`` (56 in 1.0,
-       without the clear register)
+     - 757
+     - 614 on ``clk_smp``, lockup latch, 82 on ``clk_d2``, lockup latch, 61 on ``clk_d4``
 
 A pattern therefore needs 757 shift cycles. ``make scan-shift`` shifts a pattern through every chain
 and checks each length against these lists.
@@ -666,8 +762,8 @@ takes them as its power sources (the top's sign-off configuration, ``[power]``):
 Each VSS point lies midway between two VDD points along x, so points of different nets are at least
 210 um apart. The specification's limit on static drop is 3% a rail, shared as 1.5% in the top and
 1.5% in each lane, because the two drops add. The lane's own sign-off feeds it over its TopMetal1
-pins, which each net's TopMetal2 straps cross every 90 um. The sign-off runs of the clean rebuild at
-3f7b424 gave these static drops:
+pins, which each net's TopMetal2 straps cross every 90 um. The sign-off's power and drop checks at
+125 MHz, which draws the more power of the two grades, gave these static drops on the workload:
 
 .. list-table::
    :header-rows: 1
@@ -677,26 +773,31 @@ pins, which each net's TopMetal2 straps cross every 90 um. The sign-off runs of 
      - VSS
      - share
    * - ``altair_cgt``, from the feed points
-     - 0.152% (1.83 mV, at output buffer 1)
-     - 0.069% (0.83 mV, at a clock buffer by the east edge)
+     - 0.165% (1.98 mV, at output buffer 1)
+     - 0.078% (0.94 mV, at a clock buffer)
      - 1.5%
    * - ``cgt_lane``, from its TopMetal1 pins
-     - 0.053% (0.63 mV)
-     - 0.056% (0.67 mV)
+     - 0.090% (1.08 mV)
+     - 0.041% (0.49 mV)
      - 1.5%
 
-Together that is at most 0.21% of VDD against the 3% limit.
+Together that is at most 0.26% of VDD against the 3% limit. The top's run counts the lanes' power
+only as far as their timing models state it, so its drop is an estimate. The 115 MHz grade's drops
+were not run.
 
 What was not checked
 ====================
 
 - The timing models were not compared with the netlists' timing, and they come from the router's
   extraction, not the sign-off's (see Timing models). The shift models have not been read at the top.
+- The timing models are written at the 125 MHz grade only. The trial at 115 MHz was run on the top's
+  models, not the lane's.
 - The flat view of the hand-off check has no sign-off figure to meet. Its slacks are recorded only.
 - The chip example under Clocks was read at the slow and fast corners only, with one register on each
   side.
 - The forwarded clocks' latency is measured with the 20 fF load of the constraints. A chip whose load
   on ``clk_d2_out`` or ``clk_d4_out`` differs must time them flat or measure again.
-- The abstract's antenna figures were not checked against the layout, and the GDS was not checked
-  again after the copy. The sign-off's own design rule, layout and antenna checks cover the layout.
+- The sign-off runs of this build covered timing at both grades, and power and static drop at
+  125 MHz. The sign-off's design rule, layout, antenna and other checks were not run on it, and the
+  abstract's antenna figures were not checked against the layout.
 - The static drops hold for the sign-off's activity and feed points only. No dynamic drop was run.
