@@ -45,12 +45,16 @@ endef
 # Router settings that the stages from the clock tree on source
 STAGE_HOOKS := tools/stage_hooks.tcl
 
+# Extractor and timer of the sign-off, which the finish stage runs for the routed parasitics and the
+# final timing: laypnr's own extraction and timer read the same wires differently (see README.rst)
+SIGNOFF_SESSION := openroad -exit -no_splash -threads $(THREADS)
+
 # Layout stage $(2) of level $(1), by flow/$(2).tcl in $(BUILD)/$(1). An ECO of the level gives its own
 # folder in $(3), its own script in $(4) and more variables for the script in $(5).
 define run_stage
 	@mkdir -p $(or $(3),$(BUILD)/$(1))/logs
 	@echo "$(2) of $(1): $(or $(3),$(BUILD)/$(1))/logs/$(2).log"
-	@GRADE=$(LAYOUT_GRADE) LEVEL=$(1) BUILD_DIR=$(or $(3),$(BUILD)/$(1)) $(5) STAGE_HOOKS=$(STAGE_HOOKS) $(PNR) $(or $(4),flow/$(2).tcl) \
+	@GRADE=$(LAYOUT_GRADE) LEVEL=$(1) BUILD_DIR=$(or $(3),$(BUILD)/$(1)) $(5) STAGE_HOOKS=$(STAGE_HOOKS) SIGNOFF_SESSION="$(SIGNOFF_SESSION)" $(PNR) $(or $(4),flow/$(2).tcl) \
 	  > $(or $(3),$(BUILD)/$(1))/logs/$(2).log 2>&1 \
 	  || { tail -n 30 $(or $(3),$(BUILD)/$(1))/logs/$(2).log; echo "$(2) of $(1) failed"; exit 1; }
 endef
