@@ -21,40 +21,52 @@ close $drc_report
 puts "finish: $antenna_count antenna violations, $marker_count routing rule markers"
 report_wire_length -summary
 
-# Outputs, written before extraction, which drops the router's patches
+# Outputs; the extraction reads the DEF
 write_db $build_dir/final.odb
 write_verilog $build_dir/final.v
 write_def $build_dir/final.def
 
-# Parasitics at each corner
-# The extraction holds one nominal set, and the router has no adjust_rc. Each corner's file is that
-# set with its capacitance unit scaled as the sign-off scales it (1.12 at slow, 0.88 at fast).
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Parasitics at each corner, from the DEF
 file delete $build_dir/final.spef
-write_spef $build_dir/final_typ.spef
-foreach {spef_corner factor} {slow 1.12 fast 0.88} {
-  set source [open $build_dir/final_typ.spef]
-  set target [open $build_dir/final_$spef_corner.spef w]
-  set scaled 0
-  while {!$scaled && [gets $source line] >= 0} {
-    if {[regexp {^\*C_UNIT ([0-9.]+) (\w+)$} $line match value unit]} {
-      set line "*C_UNIT [expr {$value * $factor}] $unit"
-      set scaled 1
-    }
-    puts $target $line
-  }
-  fcopy $source $target
-  close $source
-  close $target
-  if {!$scaled} {
-    error "no C_UNIT line in $build_dir/final_typ.spef"
-  }
-}
+extract_routed $build_dir/final.def $build_dir/final
 
-# Timing on extracted wires, each scene with its corner's set
+# Repair view on those parasitics: both modes at both corners in this session, as the repairs saw
+# them, with the clock figures that the top's clock balancing reads from the lane's log
 foreach scene [sta::scenes] {
   set scene_corner [lindex [split [$scene name] _] end]
   read_spef -corner [$scene name] $build_dir/final_$scene_corner.spef
 }
 report_clock_figures func
 report_stage_timing
+
+# Final timing, each mode and corner in a session of its own, as the sign-off times them
+set final_rows {}
+foreach final_mode $final_modes {
+  foreach final_corner $final_corners {
+    set text [run_signoff_session $flow_dir/final_timing.tcl $build_dir/logs/final_timing_${final_mode}_$final_corner.log \
+      [list MODE $final_mode CORNER $final_corner]]
+    set row [list $final_mode [dict get $cell_corners $final_corner]]
+    foreach check {setup hold} {
+      if {![regexp -line "^final timing $final_mode $final_corner $check (\\S+) (\\S+)\$" $text match slack endpoint]} {
+        error "no $check figure in $build_dir/logs/final_timing_${final_mode}_$final_corner.log"
+      }
+      lappend row $slack $endpoint
+    }
+    lappend final_rows $row
+  }
+}
+
+# Table for the log and the reports, in the sign-off's names of the corners
+set table_lines [list [format "%-6s %-16s %9s %9s  %s" mode corner setup_ns hold_ns "worst setup end, worst hold end"]]
+foreach row $final_rows {
+  lassign $row final_mode corner_name setup setup_end hold hold_end
+  lappend table_lines [format "%-6s %-16s %9.3f %9.3f  %s, %s" $final_mode $corner_name $setup $hold $setup_end $hold_end]
+}
+set heading "final timing of $level at grade $::env(GRADE): worst slack in ns, one mode and corner a session on parasitics extracted as the sign-off extracts them"
+puts $heading
+puts [join $table_lines "\n"]
+set file [open $report_dir/final_timing.txt w]
+puts $file "# $heading"
+puts $file "# written by flow/finish.tcl; the sign-off's report.json gives setup_slack_MODE_CORNER_ns and hold_slack_MODE_CORNER_ns"
+puts $file [join $table_lines "\n"]
+close $file

@@ -109,6 +109,17 @@ set repair_max_slew [dict get {cgt_lane 0.45 altair_cgt {}} $level]
 set antenna_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Routed parasitics and final timing
+# A routed layout is extracted and timed in sessions of the sign-off's own extractor and timer, whose
+# command the make flow gives in SIGNOFF_SESSION. On the same lane wires the router's extraction
+# read 2.6% more capacitance, and its timer counts a port delay's reference register at the other
+# end of its on-chip variation (run record flow_correlation_2_0). The rules hold one nominal set,
+# model 0, and each corner's copy scales its capacitance as the sign-off's files do.
+set extraction_rules $platform/rcx_patterns.rules
+set spef_spread {typ 1.0 slow 1.12 fast 0.88}
+set final_modes {func shift}
+set final_corners {slow typ fast}
+
 proc read_libraries {} {
   global tech_lef cell_lef cell_lib_dir kit sram_masters corner cell_corners sram_corners level lane_lef lane_lib
   read_lef $tech_lef
@@ -263,6 +274,44 @@ proc set_sram_hold_margin {modes} {
     set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins $pins]
   }
   set_mode [lindex $modes 0]
+}
+
+# Runs a flow script in a session of the sign-off's extractor and timer, with the environment
+# variables given, and returns its log; a failed session stops the stage
+proc run_signoff_session {script log_file variables} {
+  if {![info exists ::env(SIGNOFF_SESSION)] || $::env(SIGNOFF_SESSION) eq ""} {
+    error "SIGNOFF_SESSION gives no command for [file tail $script]"
+  }
+  set saved {}
+  foreach {name value} $variables {
+    if {[info exists ::env($name)]} {
+      dict set saved $name $::env($name)
+    }
+    set ::env($name) $value
+  }
+  set failed [catch {exec {*}$::env(SIGNOFF_SESSION) $script > $log_file 2>@1} message]
+  foreach {name value} $variables {
+    unset ::env($name)
+  }
+  dict for {name value} $saved {
+    set ::env($name) $value
+  }
+  set file [open $log_file]
+  set text [read $file]
+  close $file
+  if {$failed || ![regexp -line {^session finished$} $text]} {
+    error "[file tail $script] failed, see $log_file: [lindex [split [string trim $message] "\n"] end]"
+  }
+  return $text
+}
+
+# Parasitics of a routed DEF at every corner, PREFIX_CORNER.spef
+proc extract_routed {def_file prefix} {
+  global flow_dir build_dir
+  file mkdir $build_dir/logs
+  set text [run_signoff_session $flow_dir/parasitics.tcl $build_dir/logs/[file tail $prefix]_extraction.log \
+    [list PARASITICS_DEF $def_file PARASITICS_PREFIX $prefix]]
+  puts [lindex [regexp -all -inline -line {^parasitics: .*$} $text] end]
 }
 
 # The tool layer's own settings for the repairs from the clock tree on, which the make flow names
