@@ -117,12 +117,26 @@ if {[file exists $flow_dir/eco_$level.tcl]} {
   puts "eco: no changes of the level's own for $level"
 }
 
+# Routed wires extracted as the sign-off extracts them, in every scene
+proc read_routed_parasitics {} {
+  global report_dir
+  write_def $report_dir/eco_routed.def
+  extract_routed $report_dir/eco_routed.def $report_dir/eco_routed
+  file delete $report_dir/eco_routed.def
+  foreach scene [sta::scenes] {
+    set corner_name [lindex [split [$scene name] _] end]
+    read_spef -corner [$scene name] $report_dir/eco_routed_$corner_name.spef
+  }
+}
+
 # Last violations
 # The route stage repairs on global routes and the flow's wire values. Once routed and extracted as
 # the sign-off extracts them, a clean rebuild's top missed hold by 0.053 ns at fast on a scan input
 # in functional mode (flat timing). Setup and hold are repaired once more here, in both modes at
-# both corners, and only the changed cells move and have their nets routed again.
-extract_wires
+# both corners, and only the changed cells move and have their nets routed again. The repairs see
+# the sign-off's own extraction: on the router's, a lane lost 0.12 ns of setup at slow and the top
+# gained 0.04 ns of hold (run record flow_correlation_2_0).
+read_routed_parasitics
 global_route -start_incremental
 remove_fillers
 set snapshot [placement_snapshot]
@@ -133,7 +147,7 @@ route_changes [changed_since $snapshot]
 check_antennas -report_file $report_dir/eco_antenna.rpt
 
 # Figures on the last extraction
-extract_wires
+read_routed_parasitics
 report_stage_timing
 
 write_db $build_dir/6_eco.odb
