@@ -395,23 +395,25 @@ $(SIM_CHECKS)/altair_cgt/4_place.v: $(BUILD)/altair_cgt/4_place.odb $(ABSTRACT) 
 # From unknown registers and SRAM contents: rst_n at its minimum length, SYNC, traffic, the first
 # valid frames and a commit that must take effect, then a second reset in traffic. Control outputs
 # must stay known from the first reset on, and data while valid is high. The RTL runs, and the
-# synthesized and the placed top, each with the placed lane.
+# synthesized and the placed top, each with the placed lane. clk_smp runs at the period of grade
+# CHECK_GRADE, and each grade logs apart.
 RESET_XCHECK_BENCH := tests/reset_xcheck/reset_xcheck_tb.sv
+RESET_XCHECK_PERIOD = +period_ns=$(call grade_period,$(CHECK_GRADE))
 
 .PHONY: reset-xcheck reset-xcheck-rtl reset-xcheck-synth reset-xcheck-place reset-xcheck-unreset
 reset-xcheck: reset-xcheck-rtl reset-xcheck-synth reset-xcheck-place
 
 reset-xcheck-rtl: $(TOP_FILES)
-	$(call run_check_simulation,$(SIM_CHECKS)/reset_xcheck/rtl.log,reset_xcheck_tb,\
-	  $(SRAM_MODELS) $(TOP_FILES) $(RESET_XCHECK_BENCH))
+	$(call run_check_simulation,$(SIM_CHECKS)/reset_xcheck/rtl_$(CHECK_GRADE).log,reset_xcheck_tb,\
+	  $(SRAM_MODELS) $(TOP_FILES) $(RESET_XCHECK_BENCH) $(RESET_XCHECK_PERIOD))
 
 reset-xcheck-synth: $(CELL_MODELS) $(TOP_DIR)/synth/netlist.v $(LANE_NETLIST)
-	$(call run_check_simulation,$(SIM_CHECKS)/reset_xcheck/synth.log,reset_xcheck_tb,\
-	  $(CELL_MODELS) $(SRAM_MODELS) $(TOP_DIR)/synth/netlist.v $(LANE_NETLIST) $(RESET_XCHECK_BENCH))
+	$(call run_check_simulation,$(SIM_CHECKS)/reset_xcheck/synth_$(CHECK_GRADE).log,reset_xcheck_tb,\
+	  $(CELL_MODELS) $(SRAM_MODELS) $(TOP_DIR)/synth/netlist.v $(LANE_NETLIST) $(RESET_XCHECK_BENCH) $(RESET_XCHECK_PERIOD))
 
 reset-xcheck-place: $(CELL_MODELS) $(TOP_NETLIST) $(LANE_NETLIST)
-	$(call run_check_simulation,$(SIM_CHECKS)/reset_xcheck/place.log,reset_xcheck_tb,\
-	  $(CELL_MODELS) $(SRAM_MODELS) $(TOP_NETLIST) $(LANE_NETLIST) $(RESET_XCHECK_BENCH))
+	$(call run_check_simulation,$(SIM_CHECKS)/reset_xcheck/place_$(CHECK_GRADE).log,reset_xcheck_tb,\
+	  $(CELL_MODELS) $(SRAM_MODELS) $(TOP_NETLIST) $(LANE_NETLIST) $(RESET_XCHECK_BENCH) $(RESET_XCHECK_PERIOD))
 
 # Bad input: a run-time copy of the packer whose pair_valid has no reset must fail the check
 RESET_XCHECK_CASE := tests/cases/reset_xcheck/unreset_pair_valid.sed
@@ -422,8 +424,9 @@ reset-xcheck-unreset:
 	@mkdir -p $(dir $(RESET_XCHECK_CASE_COPY))
 	@sed -f $(RESET_XCHECK_CASE) $(RESET_XCHECK_CASE_RTL) > $(RESET_XCHECK_CASE_COPY)
 	@! cmp -s $(RESET_XCHECK_CASE_RTL) $(RESET_XCHECK_CASE_COPY) || { echo "$(RESET_XCHECK_CASE) changed nothing"; exit 1; }
-	$(call run_check_simulation_failing,$(SIM_CHECKS)/reset_xcheck_unreset/rtl.log,reset_xcheck_tb,\
-	  $(SRAM_MODELS) $(filter-out $(RESET_XCHECK_CASE_RTL),$(FILES_altair_cgt)) $(RESET_XCHECK_CASE_COPY) $(RESET_XCHECK_BENCH),\
+	$(call run_check_simulation_failing,$(SIM_CHECKS)/reset_xcheck_unreset/rtl_$(CHECK_GRADE).log,reset_xcheck_tb,\
+	  $(SRAM_MODELS) $(filter-out $(RESET_XCHECK_CASE_RTL),$(FILES_altair_cgt)) $(RESET_XCHECK_CASE_COPY) $(RESET_XCHECK_BENCH) \
+	  $(RESET_XCHECK_PERIOD),\
 	  UNKNOWN out[0-3]_valid)
 
 # Scan shift through every chain

@@ -4,7 +4,6 @@ module reset_xcheck_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real PERIOD_NS = 8.695;
   localparam int RESET_CYCLES = 16;
   localparam int RELEASE_CYCLES = 40;
   localparam real DRIVE_DELAY_NS = 3.0;
@@ -94,8 +93,29 @@ module reset_xcheck_tb;
     end
   endfunction
 
-  // clk_smp
-  always #(PERIOD_NS / 2.0) clk_smp = ~clk_smp;
+  // clk_smp, at the period that +period_ns gives (the 115 MHz grade's without it), and the watchdog
+  real period_ns = 8.695;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (period_ns < 8.0 || period_ns > 20.0) begin
+      $display("RESET XCHECK FAIL: clk_smp period of %0.3f ns is outside 8 to 20 ns", period_ns);
+      $fatal(1, "reset_xcheck period out of range");
+    end
+    $display("reset_xcheck: clk_smp period %0.3f ns", period_ns);
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk_smp = ~clk_smp;
+      end
+      begin
+        #(2 * START_UP_FRAMES * FRAME_CYCLES * period_ns);
+        summary();
+        $display("RESET XCHECK FAIL: watchdog after %0d frames in %s", 2 * START_UP_FRAMES, phase_name);
+        $fatal(1, "reset_xcheck timed out");
+      end
+    join_none
+  end
 
   // Unknown values, summed up per output
   localparam int WATCHED = 24;
@@ -159,7 +179,7 @@ module reset_xcheck_tb;
   end
 
   always @(posedge clk_smp) begin
-    #(PERIOD_NS / 4.0);
+    #(period_ns / 4.0);
     if (checking) begin
       check_control("a quarter period after the rising clk_smp edge");
     end
@@ -311,7 +331,7 @@ module reset_xcheck_tb;
     in_reset = 1'b1;
     #(0.1);
     checking = 1'b1;
-    #(RESET_CYCLES * PERIOD_NS - 0.1);
+    #(RESET_CYCLES * period_ns - 0.1);
     rst_n = 1'b1;
     in_reset = 1'b0;
     if (!traffic) begin
@@ -398,14 +418,6 @@ module reset_xcheck_tb;
     end
     $display("RESET XCHECK PASS");
     $finish;
-  end
-
-  // watchdog
-  initial begin
-    #(2 * START_UP_FRAMES * FRAME_CYCLES * PERIOD_NS);
-    summary();
-    $display("RESET XCHECK FAIL: watchdog after %0d frames in %s", 2 * START_UP_FRAMES, phase_name);
-    $fatal(1, "reset_xcheck timed out");
   end
 
 endmodule
