@@ -13,6 +13,13 @@ if {$corner ni {slow fast}} {
   cannot_run session "unknown corner '$corner'"
 }
 set sdc_file [file join $repository constraints altair_cgt.$mode.sdc]
+
+# Speed grade
+# The constraints take their periods and bounds from the grade that GRADE names. It is read here
+# first, so that a session without one stops before any netlist is loaded.
+if {[catch {source [file join $repository constraints grades.tcl]} message]} {
+  cannot_run session $message
+}
 if {[info exists ::env(SDC_FILE)]} {
   set sdc_file $::env(SDC_FILE)
 }
@@ -67,7 +74,7 @@ if {[regexp -line {^(Warning|Error).*$} $sdc_messages first]} {
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
-puts "note: session $mode mode, $corner corner, $stage stage, clocks [expr {$tree_built ? "propagated" : "ideal (no tree yet)"}]"
+puts "note: session $mode mode, $corner corner, $stage stage, $grade MHz grade (clk_smp [format %.3f $smp_period] ns), clocks [expr {$tree_built ? "propagated" : "ideal (no tree yet)"}]"
 
 # Loads of a driver across the hierarchy, from the timing graph's wires
 proc wire_loads {pin} {
