@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import os
 import pathlib
 import re
 import subprocess
@@ -10,11 +11,10 @@ import sys
 
 MODES = ["func", "shift"]
 CORNERS = ["slow", "fast"]
-COLUMNS = ["mode", "corner", "stage", "section", "launch", "capture", "check", "slack_ns", "startpoint", "endpoint", "relation_ns"]
+COLUMNS = ["grade", "mode", "corner", "stage", "section", "launch", "capture", "check", "slack_ns", "startpoint", "endpoint", "relation_ns"]
 
-# Crossings among the functional clocks are timed at one clk_smp period at most
+# Crossings among the functional clocks are timed at one clk_smp period of the grade at most
 FUNCTIONAL_CLOCKS = {"clk_smp", "clk_d2", "clk_d4"}
-CROSSING_RELATION_NS = 8.695
 CHECKS = {"setup", "hold", "recovery", "removal", "max_delay", "min_delay"}
 
 # SDC commands that take paths out of timing or bend it, and clocks made on inner pins
@@ -30,7 +30,29 @@ class CannotRun(Exception):
     pass
 
 
-def read_table(path, mode, corner):
+def read_grade(root):
+    """Grade named by GRADE, with its clk_smp period and crossing bound in ns, as constraints/grades.tcl gives them."""
+    if "GRADE" not in os.environ:
+        raise CannotRun("GRADE is not set, so the grade of the report is unknown")
+    grades_file = root / "constraints" / "grades.tcl"
+    if not grades_file.exists():
+        raise CannotRun(f"{grades_file} missing")
+    script = f"source {{{grades_file}}}\nputs [list $grade $smp_period $crossing_bound]\n"
+    try:
+        result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise CannotRun(f"tclsh could not read {grades_file}: {error}")
+    fields = result.stdout.split()
+    if result.returncode != 0 or len(fields) != 3:
+        message = (result.stderr.strip().split("\n") or [""])[0]
+        raise CannotRun(f"{grades_file} gives no grade for GRADE={os.environ['GRADE']}: {message}")
+    try:
+        return fields[0], float(fields[1]), float(fields[2])
+    except ValueError:
+        raise CannotRun(f"{grades_file} gives '{result.stdout.strip()}', not a grade, a period and a bound")
+
+
+def read_table(path, grade, mode, corner):
     if not path.exists():
         raise CannotRun(f"{path} missing (run the flat timing first)")
     rows = []
@@ -43,6 +65,8 @@ def read_table(path, mode, corner):
             if len(fields) != len(COLUMNS):
                 raise CannotRun(f"{path}:{number}: {len(fields)} fields, {len(COLUMNS)} expected")
             row = dict(zip(COLUMNS, fields))
+            if row["grade"] != grade:
+                raise CannotRun(f"{path}:{number}: a table of the {row['grade']} MHz grade in a report of the {grade} MHz grade")
             if row["mode"] != mode or row["corner"] != corner or row["check"] not in CHECKS:
                 raise CannotRun(f"{path}:{number}: unexpected mode, corner or check in {fields[:7]}")
             try:
@@ -177,7 +201,8 @@ def main():
             failures += 1
 
     try:
-        tables = {(mode, corner): read_table(arguments.tables / f"{mode}.{corner}.tsv", mode, corner) for mode in MODES for corner in CORNERS}
+        grade, period, bound = read_grade(root)
+        tables = {(mode, corner): read_table(arguments.tables / f"{mode}.{corner}.tsv", grade, mode, corner) for mode in MODES for corner in CORNERS}
         stages = {row["stage"] for rows in tables.values() for row in rows}
         if len(stages) != 1:
             raise CannotRun(f"the tables come from different stages {sorted(stages)}")
@@ -188,11 +213,13 @@ def main():
         print(f"FAIL crossing report: cannot run, {reason}")
         return 1
 
-    lines = ["Crossing report", "===============", ""]
+    title = f"Crossing report, {grade} MHz grade"
+    lines = [title, "=" * len(title), ""]
     lines.append(f"Written by scripts/crossing_report.py from the flat timing of the layouts at the flow's {stage} stage, at revision {commit}, "
                  "and from the constraint files listed under Exceptions. Slack is in ns. The flat timing reads each lane's "
                  "netlist and parasitics under the top, one mode and corner in each session, with the 5% on-chip variation "
-                 "of the constraints.")
+                 f"of the constraints. The constraints are those of the {grade} MHz grade (clk_smp {period:.3f} ns), "
+                 f"whose crossing bound of one clk_smp period, {bound:.3f} ns, constraints/grades.tcl gives.")
     lines.append("")
 
     # Lanes' crossing registers
@@ -216,33 +243,35 @@ def main():
                          literal(found["hold"]["startpoint"]) + " to " + literal(found["hold"]["endpoint"])])
     lines += list_table(["lane", "corner", "setup", "hold", "worst hold path"], rows, [10, 8, 10, 10, 62])
 
-    # Counter clear, on a layout that has it
+    # Counter clear
     clear = [row for corner in CORNERS for row in tables[("func", corner)] if row["section"] == "clear"]
-    if clear:
-        lines += ["Counter clear", "-------------", ""]
-        lines.append("The parser's clear register launches on clk_d4 and the status counters on clk_smp capture on "
-                     f"the next clk_smp edge, timed at one clk_smp period ({CROSSING_RELATION_NS} ns) with no "
-                     "exception.")
-        lines.append("")
-        rows = []
-        for corner in CORNERS:
-            found = {row["check"]: row for row in tables[("func", corner)] if row["section"] == "clear"}
-            if "setup" not in found or "hold" not in found or found["setup"]["relation"] is None:
-                print(f"FAIL crossing report: cannot run, the clear register lacks setup, hold or relation at {corner}")
-                return 1
-            relation = found["setup"]["relation"]
-            verdict(f"counter clear timed at one clk_smp period at {corner}", relation <= CROSSING_RELATION_NS + 1e-6,
-                    f"{relation:.3f} ns")
-            rows.append([corner, f"{relation:.3f}", slack_cell(found["setup"]["slack"]), slack_cell(found["hold"]["slack"]),
-                         literal(found["setup"]["startpoint"]) + " to " + literal(found["setup"]["endpoint"])])
-        lines += list_table(["corner", "timed at", "setup", "hold", "worst setup path"], rows, [8, 10, 10, 10, 62])
+    if not clear:
+        print("FAIL crossing report: cannot run, the functional tables have no counter clear rows")
+        return 1
+    lines += ["Counter clear", "-------------", ""]
+    lines.append("The parser's clear register launches on clk_d4 and the status counters on clk_smp capture on "
+                 f"the next clk_smp edge, timed at one clk_smp period ({bound:.3f} ns) with no "
+                 "exception.")
+    lines.append("")
+    rows = []
+    for corner in CORNERS:
+        found = {row["check"]: row for row in tables[("func", corner)] if row["section"] == "clear"}
+        if "setup" not in found or "hold" not in found or found["setup"]["relation"] is None:
+            print(f"FAIL crossing report: cannot run, the clear register lacks setup, hold or relation at {corner}")
+            return 1
+        relation = found["setup"]["relation"]
+        verdict(f"counter clear timed at one clk_smp period at {corner}", relation <= bound + 0.0005,
+                f"{relation:.3f} ns, bound {bound:.3f} ns at the {grade} MHz grade")
+        rows.append([corner, f"{relation:.3f}", slack_cell(found["setup"]["slack"]), slack_cell(found["hold"]["slack"]),
+                     literal(found["setup"]["startpoint"]) + " to " + literal(found["setup"]["endpoint"])])
+    lines += list_table(["corner", "timed at", "setup", "hold", "worst setup path"], rows, [8, 10, 10, 10, 62])
 
     # Clock pairs, a matrix per mode and corner
     lines += ["Clock pairs", "-----------", ""]
     lines.append("Each cell holds the worst setup and hold slack of the paths launched by the row's clock and captured "
                  "by the column's, port delays included. An empty cell has no path. Between two functional clocks "
                  "the cell also gives the longest time from launching to capturing edge over the pair's paths "
-                 f"(timed at), which must be one clk_smp period ({CROSSING_RELATION_NS} ns) or less. A setup check "
+                 f"(timed at), which must be one clk_smp period ({bound:.3f} ns) or less. A setup check "
                  "bounded by a max_delay shows as max_delay.")
     lines.append("")
     for mode in MODES:
@@ -308,9 +337,9 @@ def main():
     for mode in MODES:
         for corner in CORNERS:
             crossings = [row for row in tables[(mode, corner)] if crossing_row(row)]
-            long = [row for row in crossings if row["relation"] > CROSSING_RELATION_NS + 0.0005]
+            long = [row for row in crossings if row["relation"] > bound + 0.0005]
             verdict(f"crossing relation {mode} {corner}", not long,
-                    f"{len(crossings)} pairs of functional clocks, {len(long)} timed above {CROSSING_RELATION_NS} ns "
+                    f"{len(crossings)} pairs of functional clocks, {len(long)} timed above {bound:.3f} ns "
                     + ", ".join(f"{row['launch']} to {row['capture']} at {row['relation']:.3f}" for row in long))
     verdict("exception reasons", not missing and bool(exceptions),
             f"{len(exceptions)} exceptions, {len(missing)} without a reason {missing[:3]}")

@@ -136,10 +136,13 @@ if {$mode eq "func"} {
   }
 }
 
-# Counter clear of release 1.1, where the layout has it: the parser's clear register on clk_d4 to
-# the status counters on clk_smp, one clk_smp period with no exception
+# Counter clear: the parser's clear register on clk_d4 to the status counters on clk_smp, one
+# clk_smp period with no exception
 set clear_register [get_cells -quiet u_config_parser.clear_counters*]
-if {$mode eq "func" && [llength $clear_register] > 0} {
+if {$mode eq "func" && [llength $clear_register] == 0} {
+  cannot_run "flat timing" "no counter clear register u_config_parser.clear_counters in the top"
+}
+if {$mode eq "func"} {
   set worst {}
   set relation ""
   foreach side {max min} {
@@ -208,10 +211,10 @@ dict for {key worst} $pairs {
 
 # Table for the crossing report, and a verdict on every slack
 set table [open $table_file w]
-puts $table "mode\tcorner\tstage\tsection\tlaunch\tcapture\tcheck\tslack_ns\tstartpoint\tendpoint\trelation_ns"
+puts $table "grade\tmode\tcorner\tstage\tsection\tlaunch\tcapture\tcheck\tslack_ns\tstartpoint\tendpoint\trelation_ns"
 foreach row $rows {
   lassign $row section launch capture kind slack start end relation
-  puts $table [join [list $mode $corner $stage $section $launch $capture $kind [nanoseconds $slack] $start $end $relation] "\t"]
+  puts $table [join [list $grade $mode $corner $stage $section $launch $capture $kind [nanoseconds $slack] $start $end $relation] "\t"]
   verdict "$section $launch to $capture $kind $mode $corner" [expr {$slack >= 0}] "[nanoseconds $slack] ns, $start to $end"
 }
 close $table
