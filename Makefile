@@ -641,7 +641,8 @@ flat-timing-sessions: own-views
 flat-timing: flat-timing-sessions
 	$(call judge_own_checks,$(foreach session,$(CHECK_SESSIONS),$(CHECKS_DIR)/logs/flat_timing.$(session).log),flat timing)
 
-# Clock insertion delay and skew, flat, each mode and corner in a session of its own
+# Clock insertion delay, skew and the SRAM read data registers, flat, each mode and corner in a
+# session of its own
 check-clocks: own-views
 	@$(foreach session,$(CHECK_SESSIONS),$(call run_own_check,$(CHECKS_DIR)/logs/clocks.$(session).log,\
 	  $(CHECK_STA) scripts/check_clocks.tcl,MODE=$(basename $(session)) CORNER=$(subst .,,$(suffix $(session)))))

@@ -9,6 +9,7 @@ set limits {
   skew_between 0.5
   skew_between_in_lane 0.3
   skew_lane_ports 0.2
+  dout_early 0.1
 }
 if {[info exists ::env(CLOCK_LIMITS)]} {
   foreach {name value} $::env(CLOCK_LIMITS) {
@@ -213,7 +214,207 @@ foreach clock $clocks {
 # SRAM clock pins, reported beside the registers
 dict for {clock times} $sram_latencies {
   lassign [summary $times] least mean most
-  puts [format "figure SRAM clock pins on %s %s: %d, %.3f to %.3f ns (no registers, so outside the targets)" $clock $corner [llength $times] $least $most]
+  puts [format "figure SRAM clock pins on %s %s: %d, %.3f to %.3f ns (outside the skew targets, and held to their read data registers below)" $clock $corner [llength $times] $least $most]
+}
+
+# Registers on the SRAMs' read data
+# The 512x32 read at slow leaves 0.63 ns for wire, skew and setup at the 125 MHz grade, so a DOUT
+# register's clock may arrive at most dout_early before the clock pin of its macro's read port, and
+# its D pin must sit on the DOUT net itself. Any cell between, a hold buffer included, fails. A read
+# port whose DOUT reaches no register (the table ports' page copy, which writes the word back through
+# the same port) is reported with the cells on its way and its endpoints.
+proc wire_load_pins {pin} {
+  set loads {}
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] eq "wire"} {
+        lappend loads [[$edge to] pin]
+      }
+    }
+    $edges finish
+  }
+  return $loads
+}
+
+proc tally {names} {
+  set counts {}
+  foreach name $names {
+    dict incr counts $name
+  }
+  return [join [lmap {name count} $counts {format "%d %s" $count $name}] ", "]
+}
+
+# Functional data pin of a register; an SRAM's data input is an endpoint but no register
+proc is_register_data {pin} {
+  global register_data_pins
+  if {[string match RM_IHPSG13_* [get_property [$pin instance] ref_name]]} {
+    return 0
+  }
+  return [expr {[dict exists $register_data_pins [get_full_name $pin]] && [get_property $pin lib_pin_name] ni {SCD SCE}}]
+}
+
+set dout_table [file join $checks_dir clocks dout.$mode.$corner.tsv]
+if {$mode eq "func"} {
+  set register_data_pins {}
+  foreach pin [all_registers -edge_triggered -data_pins] {
+    dict set register_data_pins [get_full_name $pin] 1
+  }
+  set macros [get_cells -hierarchical -quiet -filter "ref_name =~ RM_IHPSG13_*"]
+  if {[llength $macros] == 0} {
+    cannot_run clocks "no SRAM macro in the flat design"
+  }
+  file mkdir [file dirname $dout_table]
+  set table [open $dout_table w]
+  puts $table "mode\tcorner\tmacro\tport\tclock\tclock_pin_ns\tregisters\tearliest_ns\tlatest_ns\tworst_early_ns\tthrough_logic\tcells_between\tother_endpoints"
+  set dout_worst ""
+  set dout_worst_macro ""
+  set dout_ports 0
+  set dout_registers 0
+  foreach macro $macros {
+    set macro_name [get_full_name $macro]
+    set unused {}
+    set macro_registers 0
+    foreach port {A B} {
+      set dout_pins {}
+      foreach pin [get_pins -quiet -of_objects $macro -filter "direction == output"] {
+        if {[string match ${port}_DOUT* [get_property $pin lib_pin_name]]} {
+          lappend dout_pins $pin
+        }
+      }
+      if {[llength $dout_pins] == 0} {
+        cannot_run clocks "$macro_name has no ${port}_DOUT pins"
+      }
+
+      # Loads on each DOUT net
+      set registers {}
+      set pins_with_cells {}
+      set loaded_pins 0
+      foreach pin $dout_pins {
+        set loads [wire_load_pins $pin]
+        set counted 0
+        foreach load $loads {
+          if {[string match sg13g2_antenna* [get_property [$load instance] ref_name]]} {
+            continue
+          }
+          set counted 1
+          if {[is_register_data $load]} {
+            dict set registers [get_full_name [$load instance]] 1
+          } else {
+            lappend pins_with_cells $pin
+          }
+        }
+        incr loaded_pins $counted
+      }
+      if {$loaded_pins == 0} {
+        lappend unused $port
+        continue
+      }
+      incr dout_ports
+
+      # What the pins with a cell on their net reach beyond it
+      set through_logic {}
+      set other_endpoints {}
+      set cells_between {}
+      foreach pin [lsort -unique $pins_with_cells] {
+        foreach end [get_fanout -from $pin -endpoints_only -flat] {
+          if {[get_property $end is_port]} {
+            dict set other_endpoints [get_full_name $end] 1
+          } elseif {[is_register_data $end]} {
+            dict set through_logic [get_full_name [$end instance]] 1
+          } else {
+            dict set other_endpoints [get_full_name $end] 1
+          }
+        }
+        foreach cell [get_fanout -from $pin -only_cells -flat] {
+          if {[get_full_name $cell] ne $macro_name && ![dict exists $register_clock [get_full_name $cell]]} {
+            dict set cells_between [get_full_name $cell] [get_property $cell ref_name]
+          }
+        }
+      }
+      set cell_kinds [tally [lsort [dict values $cells_between]]]
+
+      # Clock arrivals, the read port's clock pin against each register's
+      set clock_pin [get_pins $macro_name/${port}_CLK]
+      set found [arrivals $clock_pin]
+      if {[dict size $found] != 1 || ![dict exists $found [lindex [dict keys $found] 0] rise]} {
+        cannot_run clocks "$macro_name/${port}_CLK has [dict size $found] functional clocks rising on it, one expected"
+      }
+      set clock [lindex [dict keys $found] 0]
+      set pin_time [dict get $found $clock rise]
+      set other_clock {}
+      set offsets {}
+      foreach register [dict keys $registers] {
+        if {![dict exists $register_clock $register]} {
+          cannot_run clocks "DOUT register $register of $macro_name has no clock"
+        }
+        lassign [dict get $register_clock $register] register_clock_name register_clock_pin
+        if {$register_clock_name ne $clock} {
+          lappend other_clock $register
+          continue
+        }
+        lappend offsets [expr {[dict get $latencies $clock $register_clock_pin] - $pin_time}]
+      }
+      set count [dict size $registers]
+      incr macro_registers $count
+      incr dout_registers $count
+      set earliest ""
+      set latest ""
+      set early ""
+      if {$count > 0} {
+        set detail [format "%d registers on %s, %s_CLK at %.3f ns" $count $clock $port $pin_time]
+      } else {
+        set detail [format "no register on %s (%s_CLK at %.3f ns)" $clock $port $pin_time]
+      }
+      if {[llength $offsets] > 0} {
+        lassign [summary $offsets] earliest mean latest
+        set early [expr {-$earliest}]
+        append detail [format ", registers %+.3f to %+.3f ns from it, worst early arrival %.3f ns (limit %.3f ns)" \
+          $earliest $latest $early [dict get $limits dout_early]]
+        if {$dout_worst eq "" || $early > $dout_worst} {
+          set dout_worst $early
+          set dout_worst_macro "$macro_name $port"
+        }
+      }
+      if {[llength $other_clock] > 0} {
+        append detail ", [llength $other_clock] on another clock [lrange $other_clock 0 2]"
+      }
+      if {[dict size $cells_between] == 0} {
+        append detail ", no cell between"
+      } else {
+        set delay_cells [llength [lsearch -all -glob [dict values $cells_between] sg13g2_dlygate*]]
+        append detail ", [dict size $through_logic] registers through logic"
+        if {[dict size $through_logic] > 0} {
+          append detail " [lrange [lsort [dict keys $through_logic]] 0 2]"
+        }
+        append detail ", [dict size $other_endpoints] endpoints that are no registers"
+        if {[dict size $other_endpoints] > 0} {
+          append detail " [lrange [lsort [dict keys $other_endpoints]] 0 1]"
+        }
+        append detail ", [dict size $cells_between] cells on the way, $delay_cells of them hold delay cells"
+      }
+      set ok [expr {[dict size $through_logic] == 0 && [llength $other_clock] == 0 && ($early eq "" || $early <= [dict get $limits dout_early] + 1e-9)}]
+      verdict "dout $macro_name $port $corner" $ok $detail
+      puts $table [join [list $mode $corner $macro_name $port $clock [format %.3f $pin_time] $count \
+        [expr {$earliest eq "" ? "" : [format %.3f $earliest]}] [expr {$latest eq "" ? "" : [format %.3f $latest]}] \
+        [expr {$early eq "" ? "" : [format %.3f $early]}] [dict size $through_logic] $cell_kinds [dict size $other_endpoints]] "\t"]
+    }
+    if {[llength $unused] > 0} {
+      puts "note: dout $macro_name: port [join $unused { and }] read data drives nothing"
+    }
+    if {$macro_registers == 0} {
+      verdict "dout $macro_name registers $corner" 0 "no read port of the macro drives a register"
+    }
+  }
+  close $table
+  if {$dout_worst eq ""} {
+    cannot_run clocks "no SRAM read data reaches a register"
+  }
+  puts [format "figure dout %s: %d macros, %d read ports, %d registers, worst early arrival %.3f ns at %s, table %s" \
+    $corner [llength $macros] $dout_ports $dout_registers $dout_worst $dout_worst_macro $dout_table]
+} else {
+  puts "note: dout: checked in functional mode, where the read data is captured"
 }
 
 # Arrival at each lane's clock ports: mean over the pins inside the lane on the port's net
