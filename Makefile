@@ -658,7 +658,7 @@ crossing-report: flat-timing-sessions
 own-checks-cases: check-utilization-case check-clocks-case flat-timing-case crossing-report-case
 
 check-utilization-case check-clocks-case flat-timing-case crossing-report-case:
-	@STAGE=$(CHECK_STAGE) CASES_DIR=$(CHECKS_DIR)/cases THREADS=$(THREADS) TOP_DIR=$(TOP_DIR) \
+	@STAGE=$(CHECK_STAGE) CASES_DIR=$(CHECKS_DIR)/cases THREADS=$(THREADS) TOP_DIR=$(TOP_DIR) GRADE=$(CHECK_GRADE) \
 	  bash tests/cases/own_checks/run.sh $(@:-case=)
 
 # Sign-off

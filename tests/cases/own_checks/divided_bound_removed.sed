@@ -1,1 +1,1 @@
-/^set_max_delay 8\.695 -from \$reset_release -to \$reset_capture$/d
+/^set_max_delay \$crossing_bound -from \$reset_release -to \$reset_capture$/d

@@ -1,1 +1,1 @@
-s/^create_clock -name clk_smp -period 8\.695 /create_clock -name clk_smp -period 1.0 /
+s/^create_clock -name clk_smp -period \$smp_period /create_clock -name clk_smp -period 1.0 /
