@@ -265,6 +265,19 @@ if {$mode eq "func"} {
   if {[llength $macros] == 0} {
     cannot_run clocks "no SRAM macro in the flat design"
   }
+
+  # Four macros in every lane and the four output buffers at the top
+  set places {}
+  foreach macro $macros {
+    set place [lindex [split [get_full_name $macro] /] 0]
+    dict incr places [expr {$place in $lane_instances ? $place : "top"}]
+  }
+  set expected [dict create top 4]
+  foreach instance $lane_instances {
+    dict set expected $instance 4
+  }
+  verdict "dout macros $corner" [expr {[lsort -stride 2 $places] eq [lsort -stride 2 $expected]}] \
+    "[llength $macros] SRAM macros ([join [lmap {place count} [lsort -stride 2 $places] {format "%s %d" $place $count}] {, }]), 4 in every lane and 4 at the top expected"
   file mkdir [file dirname $dout_table]
   set table [open $dout_table w]
   puts $table "mode\tcorner\tmacro\tport\tclock\tclock_pin_ns\tregisters\tearliest_ns\tlatest_ns\tworst_early_ns\tthrough_logic\tcells_between\tother_endpoints"
