@@ -734,10 +734,12 @@ $(addprefix signoff-function-,$(SIGNOFF_TOPS)): signoff-function-%:
 	$(SIGNOFF) signoff/$*.toml --only mutants --out $(BUILD)/signoff/$*.mutants
 
 # Whole sign-off of both levels at both grades, then the project's own checks on the routed layouts
-# and netlists, at each grade where the clock period enters; every part runs and any failure fails
+# and netlists, at each grade where the clock period enters; every part runs and any failure fails.
+# SIGNOFF_FLAGS goes to every sign-off run (--record renews runs/signoff.csv from the runs).
+SIGNOFF_FLAGS ?=
 signoff: route-lane route-top
 	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) signoff/$$config.toml || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; done; \
 	for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory -k own-checks reset-xcheck-rtl reset-xcheck-synth CHECK_STAGE=finish CHECK_GRADE=$$grade \
 	    LANE_NETLIST=$(BUILD)/cgt_lane/final.v || status=1; \
