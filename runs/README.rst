@@ -288,3 +288,124 @@ this table.
      - 0
      - 50.7%
      - 191,234
+   * - grade_125, trial
+     - 5469718
+     - cgt_lane
+     - release 1.1's routed lane timed by the sign-off at 125 MHz (``--only timing``)
+     - +0.342
+     - 0
+     - +0.047
+     - -
+     - -
+     - 53.5%
+     - 165,061
+   * - grade_125, trial
+     - 5469718
+     - altair_cgt
+     - release 1.1's routed ECO top timed by the sign-off at 125 MHz (``--only timing``)
+     - +0.358
+     - 0
+     - +0.047
+     - -
+     - -
+     - 50.7%
+     - 191,234
+   * - grade_125, first build
+     - 4ed3f12
+     - cgt_lane
+     - routed at 125 MHz, sign-off timing only; the flow read +0.132 ns
+     - +0.257
+     - 0
+     - +0.071
+     - -
+     - 0
+     - 53.5%
+     - 164,334
+   * - grade_125, first build
+     - 4ed3f12
+     - altair_cgt
+     - routed at 125 MHz, sign-off timing only
+     - +0.382
+     - 0
+     - +0.076
+     - -
+     - 0
+     - -
+     - -
+   * - grade_125, clean rebuild
+     - 4ed3f12
+     - altair_cgt
+     - make signoff: lanes and 115 MHz top passed but record; 125 MHz top failed antenna (``u_lane1/probe_subchannel[5]``, Metal3 ratio 597 against 200)
+     - +0.382
+     - 0
+     - +0.076
+     - -
+     - 0
+     - -
+     - 187,950
+   * - grade_125, setup margin
+     - 15aeea9
+     - cgt_lane
+     - routed, repairs keep 0.15 ns of setup, sign-off timing only
+     - +0.283
+     - 0
+     - +0.074
+     - -
+     - 0
+     - 53.5%
+     - 164,120
+   * - grade_125, setup margin
+     - 15aeea9
+     - altair_cgt
+     - routed, sign-off timing only (antenna passed)
+     - +0.457
+     - 0
+     - +0.076
+     - -
+     - 0
+     - -
+     - -
+   * - flow_correlation_2_0
+     - d351814
+     - cgt_lane
+     - routed; finish stage on the sign-off's extraction equals the sign-off at every mode and corner
+     - +0.257
+     - 0
+     - +0.070
+     - -
+     - 0
+     - -
+     - -
+   * - flow_correlation_2_0
+     - d351814
+     - altair_cgt
+     - routed on the new lane models; flow equals sign-off
+     - +0.348
+     - 0
+     - +0.067
+     - -
+     - 0
+     - -
+     - -
+   * - grade_125, release build
+     - bb4824c
+     - cgt_lane
+     - clean make signoff with --record: cgt_lane_125 and cgt_lane SIGNOFF PASS, own checks passed at both grades; release runs
+     - +0.249 (115 MHz: +0.944)
+     - 0
+     - +0.066
+     - 105 tracks, 0.0% of the die above capacity
+     - 0
+     - 53.5%
+     - 165,145
+   * - grade_125, release build
+     - bb4824c
+     - altair_cgt
+     - clean make signoff with --record: altair_cgt_125 and altair_cgt SIGNOFF PASS, own checks passed at both grades; release runs
+     - +0.456 (115 MHz: +1.151)
+     - 0
+     - +0.064
+     - 158 tracks, 0.0% of the die above capacity
+     - 0
+     - 50.5%
+     - 187,286
