@@ -365,8 +365,7 @@ The plan of the 125 MHz grade, one layout per level built at 125 MHz and signed 
 115 MHz, was reviewed against the grade's limits by working its cases through it. G1 to G4 are the
 review's findings. The other cases held as planned: the serializer crossing, the reset release, the
 test-mode reset, SYNC, the scan shift, power and IR drop, and the limits files against the plan.
-G2 is settled in the specification itself. The runs that cover G1, G3 and G4 had not been made
-when these rows were written, so their state is still to be entered.
+G2 is settled in the specification itself, and the release 2.0 runs cover G1, G3 and G4.
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +387,10 @@ when these rows were written, so their state is still to be entered.
        0.1 ns before its macro's clock pin.
      - The clock check's DOUT report for every macro at both grades (``make check-clocks
        CHECK_GRADE=125`` and ``CHECK_GRADE=115``), and the lane's sign-off setup slack at 8.000 ns
-       (``signoff run signoff/cgt_lane_125.toml``). Not yet entered.
+       (``signoff run signoff/cgt_lane_125.toml``). Holds on the release build at bb4824c: every DOUT
+       pin drives its register with no cell between, the worst register clock arrives 0.017 ns
+       before its macro's at fast and after it at slow, and the lane's reads end at +0.466 ns at
+       8.000 ns (runs/grade_125.rst).
    * - G2
      - The 115 MHz read budget stood as 1.3 ns in one section of the plan and 1.55 ns in another.
      - minor
@@ -402,7 +404,9 @@ when these rows were written, so their state is still to be entered.
      - minor
      - The specification names the compare path as the top's first path and the 512x32 reads as the
        lane's.
-     - The trial timing of release 1.1's layouts at 125 MHz (runs/grade_125.rst). Not yet entered.
+     - The trial timing of release 1.1's layouts at 125 MHz (runs/grade_125.rst). Holds at the top:
+       compare path +0.358 ns, output buffer reads +0.413 ns. In the lane the rotator's product
+       adder (+0.342 ns) came ahead of the 512x32 reads (+0.504 ns), and the specification says so.
    * - G4
      - The projected +0.34 and +0.36 ns hold only for paths timed over one ``clk_smp`` period.
        Paths over a divided clock's period lose 1.39 ns (``clk_d2``) or 2.78 ns (``clk_d4``), and the
@@ -411,4 +415,6 @@ when these rows were written, so their state is still to be entered.
      - minor
      - The specification says which paths the projections cover, and derives the port paths at both
        grades from the period, the outside delay and the setup uncertainty.
-     - The trial table by class in runs/grade_125.rst. Not yet entered.
+     - The trial table by class in runs/grade_125.rst. Holds: the beam ports kept several ns at the
+       release (inputs +16.098 ns, outputs +2.133 ns at slow), and the close paths are all over one
+       ``clk_smp`` period.

@@ -660,7 +660,7 @@ chip's own delays do not scale with the block's clock. Figures are rounded to 10
      - 4.695 / 4.0 ns
      - 4.000 / 4.0 ns
 
-The lane's period is set by the 512x32 read. The macro's clock to DOUT at slow runs from 6.56 ns to
+The 512x32 read has the tightest budget in the lane. The macro's clock to DOUT at slow runs from 6.56 ns to
 6.78 ns over its table of load and input slew, and the budget takes the slow end (review finding
 G1). At 125 MHz that leaves 8.000 - 0.25 - 7.12 = 0.63 ns, so a DOUT register given 0.70 ns for
 wire, skew and setup would pass a budget drawn from the fast end and fail by 0.07 ns, and the 0.7 ns
@@ -668,7 +668,9 @@ skew allowed within a domain could take all of the margin by itself. Every DOUT 
 sits at its macro's pins with no logic between, and its clock may arrive at most 0.1 ns before the
 clock pin of its macro. The clock check of the own checks reports that figure for every macro at
 both grades. Where the flow gives a capture register useful skew, the skew is measured against the
-path that the register then launches and is written down with its reason.
+path that the register then launches and is written down with its reason. No register has any at
+the release. In the layouts the lane's first path at 125 MHz is the rotator's product adder, about
+0.2 ns ahead of the reads, because the reads' registers sit at the macros' pins (runs/grade_125.rst).
 
 A lane port is registered at both ends and gets one ``clk_smp`` period in all, also where it starts
 or ends on ``clk_d4``, because a ``clk_d4`` edge can meet a ``clk_smp`` register one ``clk_smp``
@@ -755,9 +757,10 @@ since timing arcs do not depend on the period, with constraints for both modes a
 Margins at 125 MHz
 ------------------
 
-The margins below are projections from the layouts of releases 1.0 and 1.1 at 115 MHz, to be
-confirmed by the sign-off runs of release 2.0. A path timed over one ``clk_smp`` period loses 0.695
-ns at the faster grade. In the lane the 512x32 reads come first. At the top the configuration
+The margins below were projected from the layouts of releases 1.0 and 1.1 at 115 MHz, and the last
+column gives what the release 2.0 layouts measured (runs/grade_125.rst). A path timed over one
+``clk_smp`` period loses 0.695 ns at the faster grade. In the lane the 512x32 reads were expected
+first, and the rotator's product adder came first in the layouts. At the top the configuration
 compare path comes first (review finding G3): the CRC check and the commit's frame comparison in the
 parser, which the crossing report times from ``clk_smp`` to ``clk_d4`` over one ``clk_smp`` period.
 The output buffers' read follows it, and then the 256x32 read and the lane ports. Hold is checked on
@@ -770,26 +773,32 @@ a common edge, which the shorter period does not move.
      - 115 MHz, measured
      - run
      - 125 MHz, projected
+     - 125 MHz, release 2.0
    * - lane, worst setup slack
      - +1.037 ns
      - release 1.0, the lane of both releases, runs/release_1_0.rst
      - about +0.34 ns
+     - +0.249 ns (rotator), reads +0.466 ns
    * - top, configuration compare path
      - +1.053 ns
      - release 1.1, runs/crossing_report_1_1.rst
      - about +0.36 ns
+     - +0.629 ns
    * - top, output buffers' read
      - +1.108 ns
      - release 1.0, runs/release_1_0.rst
      - about +0.41 ns
+     - +0.456 ns
    * - top, power at the workload
      - 169.1 mW
      - release 1.1, runs/release_1_1.rst
      - about 184 mW
+     - 184.1 mW
    * - static IR drop, lane / top
      - 0.056% / 0.152%
      - runs/release_1_0.rst, runs/release_1_1.rst
      - about 0.061% / 0.165%
+     - 0.112% / 0.166%
 
 The setup projections hold only for paths timed over one ``clk_smp`` period (review finding G4). A
 path timed over a divided clock's period loses the whole change of that period, 1.39 ns on
