@@ -11,15 +11,17 @@ Altair-CGT specification. These notes give what the chip needs to place, time, t
 block at either of its two speed grades.
 
 Every figure below names the run that made it. Unless marked otherwise, the figures come from the
-build at b74e154, in which both levels were laid out with the 125 MHz constraints (``make route-lane
-route-top abstract-lane``), from the hand-off views that its ``make handoff`` wrote, and from the
-sign-off runs ``signoff run signoff/<level>.toml --only timing`` of ``altair_cgt_125``,
-``altair_cgt``, ``cgt_lane_125`` and ``cgt_lane`` on those layouts. The static drops come from
-``--only power,ir`` runs of ``altair_cgt_125`` and ``cgt_lane_125`` on the same layouts. The paths
-named beside the slacks were found with ``report_checks`` in timing sessions opened on the hand-off
-views as ``make handoff-check`` opens them. Releases
-1.0 and 1.1 are built from their release commits (3f7b424 and 553a823), and their views are written
-by ``make handoff`` in those builds.
+release build at aeea5c6, a clean clone built with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``.
+That run laid out both levels with the 125 MHz constraints, recorded the sign-off runs of
+``cgt_lane_125``, ``cgt_lane``, ``altair_cgt_125`` and ``altair_cgt`` (each SIGNOFF PASS) and passed
+the project's own checks at both grades. The slacks, clock arrivals, power and static drops are those
+of its four sign-off reports (``build/signoff/<configuration>/report.json``), and the paths named
+beside the sign-off slacks are the ones that these reports name. In the same build, ``make handoff``
+wrote the hand-off views, and ``make handoff-check``, ``make handoff-cases`` and ``make
+handoff-example`` read them and passed. The paths beside the flat slacks and the reference registers'
+clock arrivals were found with ``report_checks`` and ``report_arrival`` in timing sessions opened on
+those views as ``make handoff-check`` opens them. Releases 1.0 and 1.1 are built from their release
+commits (3f7b424 and 553a823), and their views are written by ``make handoff`` in those builds.
 
 Speed grades
 ============
@@ -81,12 +83,13 @@ repository sources, with the grade named by the environment variable ``GRADE``.
 
 Only the constraints differ between the grades. The GDS, LEF, netlists, parasitics and timing models
 are one set, because the layout is the same and a timing arc does not depend on the clock period.
-The timing models are written at the 125 MHz grade. As a trial, the top's models were also written
-from the 115 MHz constraints on the same layout, and the two sets differed in one value, a minimum
-pulse width of ``clk_smp`` at the fast corner, by 0.01 ps. The constraints differ in the clock
-periods, in the ``set_max_delay`` bounds, which are one ``clk_smp`` period, and in the functional
-input delay of ``scan_in``. The forwarded clocks' latency is measured with each grade's constraints,
-and both tables give the same figures (see Clocks).
+The timing models are written at the 125 MHz grade. As a trial on the release build, the top's LEF
+and models were also written from the 115 MHz constraints on the same layout (``flow/abstract.tcl``
+with ``GRADE=115``). The LEF and four of the six models came out identical, and the functional models
+at slow and at fast each differed in one value, a minimum pulse width of ``clk_smp``, by 0.01 ps.
+The constraints differ in the clock periods, in the ``set_max_delay`` bounds, which are one
+``clk_smp`` period, and in the functional input delay of ``scan_in``. The forwarded clocks' latency
+is measured with each grade's constraints, and both tables give the same figures (see Clocks).
 
 The worst slacks of the top at each grade, read from the hand-off constraints with the lanes by their
 models as ``make handoff-check`` reads them, were (in ns):
@@ -102,47 +105,47 @@ models as ``make handoff-check`` reads them, were (in ns):
      - output setup, 115 MHz
      - output hold
    * - ``func`` slow
-     - 0.3824
-     - 1.0774
-     - 0.3438
-     - 1.6473
-     - 2.3423
-     - 3.5414
+     - 0.4564
+     - 1.1514
+     - 0.3376
+     - 1.4550
+     - 2.1500
+     - 3.7318
    * - ``func`` typ
-     - 2.6409
-     - 2.9884
-     - 0.2041
-     - 3.8460
-     - 4.5410
-     - 1.8033
+     - 2.3039
+     - 2.6514
+     - 0.1828
+     - 3.7879
+     - 4.4829
+     - 1.9812
    * - ``func`` fast
-     - 3.0328
-     - 3.3803
-     - 0.0928
-     - 5.0167
-     - 5.7117
-     - 0.8659
+     - 2.7385
+     - 3.0860
+     - 0.0753
+     - 5.0635
+     - 5.7585
+     - 1.0146
    * - ``shift`` slow
-     - 1.2917
-     - 1.9867
-     - 0.3063
-     - 5.7596
-     - 5.7596
-     - 3.3536
+     - 1.6022
+     - 2.2972
+     - 0.3439
+     - 5.7328
+     - 5.7328
+     - 3.3061
    * - ``shift`` typ
-     - 4.0611
-     - 4.7561
-     - 0.1760
-     - 8.1173
-     - 8.1173
-     - 1.6135
+     - 4.1897
+     - 4.8847
+     - 0.1875
+     - 8.1114
+     - 8.1114
+     - 1.6745
    * - ``shift`` fast
-     - 5.6202
-     - 6.3152
-     - 0.0763
-     - 9.3325
-     - 9.3325
-     - 0.6854
+     - 5.6435
+     - 6.3385
+     - 0.0639
+     - 9.4096
+     - 9.4096
+     - 0.7808
 
 Each figure is the sign-off run's of its grade within 0.05 ps. Hold does not depend on the period and
 is the same at both grades. At 115 MHz the worst setup slack is larger by the 0.695 ns between the
@@ -150,7 +153,7 @@ periods in ``shift`` and in ``func`` at slow. In ``func`` at typ and fast the wo
 scan lockup latch, which is timed over half a period, and gains half of that. The worst ``shift``
 setup is the test-mode reset, whose bound is one ``clk_smp`` period, while the ``shift`` outputs are
 timed on ``scan_clk`` and do not move. At 125 MHz the top's worst functional setup at slow is the
-output buffers' read into ``u_output_stage1.read_data_captured`` (+0.382 ns).
+read of output buffer 3 into ``u_output_stage3.read_data_captured[31]`` (+0.456 ns).
 
 Views
 =====
@@ -158,6 +161,9 @@ Views
 ``make handoff`` writes the views into ``build/handoff/``. It first routes both levels and writes the
 lane's abstract where their inputs changed (the ``route-lane``, ``abstract-lane`` and ``route-top``
 targets), and it writes a view again only when the content of what the view is made from changes.
+The thread count is one of those inputs, so the hand-off targets must be run with the ``THREADS``
+that the layout was built with. With any other count, make synthesizes and lays out both levels
+again. The release build was made with ``THREADS=8``, and its hand-off targets were run with it too.
 
 .. list-table::
    :header-rows: 1
@@ -247,20 +253,25 @@ way, because the divided clocks start at the divider registers. Their latency is
 table (see Clocks). The shift model has combinational arcs from ``scan_clk`` to both forwarded clock
 ports, since in ``shift`` the test multiplexers pass ``scan_clk`` straight through.
 
-The models are written from the flow's own parasitics, which the router extracts. The router's
-extraction differs net by net from the sign-off's, so the models have not been compared with the
-sign-off's timing. How large that difference is was not measured on this build.
+The models are written on the finish stage's parasitics, which the finish stage extracts with the
+sign-off's extractor, so they see the same wires as the sign-off and as the hand-off's parasitics
+(see Parasitics). The lane's models, which the sign-off and ``make handoff-check`` read at the top,
+are written the same way. The router's own extraction, which gave the lane 2.6% more capacitance,
+no longer enters them (run record Flow correlation 2.0: the flow's final timing and sign-off). The
+models have not been compared with the netlists' timing.
 
 Parasitics
 ----------
 
 The hand-off's parasitics are extracted as the sign-off extracts them: OpenROAD's extractor with the
 platform's rules and the technology's via resistances, one nominal set, whose capacitance is scaled
-to 1.12 at slow and 0.88 at fast, with resistance kept. The flow's own files
-(``final_<corner>.spef`` of each level) serve the flow's timing and the models. OpenROAD's
-extraction gives the sign-off's slacks to within 0.05 ps (see Constraints). How far the router's
-extraction would move the top's worst slack, read with the hand-off constraints, was not measured.
-The totals equal the wire capacitance that the sign-off runs report:
+to 1.12 at slow and 0.88 at fast, with resistance kept. The finish stage extracts the flow's own
+files (``final_<corner>.spef`` of each level) in the same way, and they serve the flow's final timing
+and the timing models. On the release build the two sets hold the same wires. The typical files are
+equal but for the date in the header. At slow and fast the hand-off's files carry the corner's factor
+in every value, where the flow's carry it in the capacitance unit, and the values agree to 0.001%.
+OpenROAD's extraction gives the sign-off's slacks to within 0.05 ps (see Constraints). The totals
+equal the wire capacitance that the sign-off runs report:
 
 .. list-table::
    :header-rows: 1
@@ -270,13 +281,13 @@ The totals equal the wire capacitance that the sign-off runs report:
      - typ
      - fast
    * - ``altair_cgt``
-     - 342.67 pF
-     - 305.95 pF
-     - 269.24 pF
+     - 325.78 pF
+     - 290.88 pF
+     - 255.97 pF
    * - ``cgt_lane``, each
-     - 136.86 pF
-     - 122.19 pF
-     - 107.53 pF
+     - 136.70 pF
+     - 122.06 pF
+     - 107.41 pF
 
 For flat timing of the whole block, read ``altair_cgt_<corner>.spef`` and then ``cgt_lane_<corner>.spef``
 once for each lane instance (``read_spef -path u_lane0``, and so on).
@@ -285,19 +296,19 @@ Constraints
 -----------
 
 The repository's constraints take their port delays from the mean clock arrival at the block's
-registers, which they find with the sign-off command's SDC helper, so they don't stand alone. The
+registers, which they find with the sign-off command's SDC procedures, so they don't stand alone. The
 hand-off constraints are those files read on the routed top with each grade in turn, with the lanes
 by their models as the sign-off reads them, and written back by the timer for each mode and corner.
 Each port delay is written as a plain number with ``-clock`` and ``-reference_pin``, where the
 reference pin is the clock pin of the register nearest the clock's mean arrival at that corner. The
 budget therefore counts from the mean arrival, within a few picoseconds. For example, at slow the
-beam inputs count from ``u_config_parser.bad_beats[3]$_DFFE_PN0P_/CLK``, whose ``clk_d4`` arrival is
-5.140 ns against a mean of 5.140 ns, and the beam outputs from
-``u_clocking.u_reset_d2.second_stage$_DFF_PN0_/CLK``, whose ``clk_d2`` arrival is 5.129 ns against a
-mean of 5.132 ns. Both grades name the same registers. The register differs from corner to corner,
-so there is one file for each corner. The files also set the clocks propagated, the loads, driving
-cells, derates, case analysis and exceptions, and they source nothing. Each names in its header the
-constraints it was written from and the grades file, with their SHA-256, and the grade.
+beam inputs count from ``u_config_parser.table_data[13]$_DFFE_PP_/CLK``, whose ``clk_d4`` arrival is
+5.229 ns against a mean of 5.229 ns, and the beam outputs from ``u_packer3.out_data[8]$_DFF_P_/CLK``,
+whose ``clk_d2`` arrival is 5.065 ns against a mean of 5.066 ns. Both grades name the same registers
+at every corner. The register differs from corner to corner, so there is one file for each corner.
+The files also set the clocks propagated, the loads, driving cells, derates, case analysis and
+exceptions, and they source nothing. Each names in its header the constraints it was written from and
+the grades file, with their SHA-256, and the grade.
 
 ``make handoff-check`` opens each file as a chip engineer would, in a fresh OpenSTA session with one
 corner's libraries, and fails on any error, any warning (an unmatched name is a warning), a driver
@@ -315,8 +326,9 @@ file's grade (``build/signoff/altair_cgt_125/report.json`` and ``build/signoff/a
 The check first makes sure that the sign-off run read the same layout, lane models and constraints,
 by the hashes in its report, and that the run and every file are of the grade's ``clk_smp`` period
 (the run's period figure, each file's clock, every ``set_max_delay`` bound and the grade in its
-header). It refuses to compare otherwise. On this build every session of both grades read clean, and
-every compared slack was within 0.05 ps of its sign-off run. The flat view gave (in ns):
+header). It refuses to compare otherwise. On the release build every session of both grades read
+clean, and all 48 compared slacks were within 0.05 ps of their sign-off runs. The flat view gave (in
+ns):
 
 .. list-table::
    :header-rows: 1
@@ -326,44 +338,47 @@ every compared slack was within 0.05 ps of its sign-off run. The flat view gave 
      - setup, 115 MHz
      - hold
    * - ``func`` slow
-     - 0.2568
-     - 0.9518
-     - 0.3348
+     - 0.2491
+     - 0.9441
+     - 0.3342
    * - ``func`` typ
-     - 2.6409
-     - 2.9884
-     - 0.1326
+     - 2.3039
+     - 2.6514
+     - 0.1666
    * - ``func`` fast
-     - 3.0328
-     - 3.3803
-     - 0.0326
+     - 2.7385
+     - 3.0860
+     - 0.0414
    * - ``shift`` slow
-     - 1.2917
-     - 1.9867
-     - 0.2774
+     - 1.6022
+     - 2.2972
+     - 0.3342
    * - ``shift`` typ
-     - 4.0611
-     - 4.7561
-     - 0.1053
+     - 4.1897
+     - 4.8847
+     - 0.1344
    * - ``shift`` fast
-     - 5.6202
-     - 6.3152
-     - 0.0262
+     - 5.6435
+     - 6.3385
+     - 0.0395
 
 The flat figures include the lanes' own paths. The flat ``func`` slow setup is a path inside a lane
-(into ``u_rotator.i_low_cosine[21]`` at 125 MHz), and equals the lane's sign-off figure at each grade. The flat
-``func`` fast hold of +0.0326 ns is the lane's crossing from ``clk_d4`` to ``clk_smp``, from
-``u_table_port.fill_done`` into ``fill_sample`` in lane 2. The lane's own sign-off gives +0.0706 ns as
-its worst fast hold, and timed flat the path also carries the top's trees up to the lane's clock pins.
-In ``shift`` the test-mode reset from ``rst_n`` runs through the top into every clear, the top's own
-and the lanes', and must arrive within one ``clk_smp`` period. The top's sign-off sees only its share
-of the path into the lanes, and the lane's sign-off only the lane's, so only the flat view times the
-whole path. The flat ``shift`` slow setup equals the top's own figure, the reset's recovery at
-``u_packer3.pair_valid``, and no lane clear is closer to the bound.
+(into ``u_rotator.q_low_cosine[22]``), and equals the lane's sign-off figure at each grade. The flat
+``func`` fast hold of +0.0414 ns is the lane's crossing from ``clk_d4`` to ``clk_smp``, from
+``u_input_register.beat_data[27]`` into ``u_serializer.shift[27]`` in lane 1, and the same pair of
+registers on ``scan_clk`` gives the flat ``shift`` fast hold. The lane's own sign-off gives +0.0657 ns
+as its worst fast hold, and timed flat the path also carries the top's trees up to the lane's clock
+pins. In ``shift`` the test-mode reset from ``rst_n`` runs through the top into every clear, the top's
+own and the lanes', and must arrive within one ``clk_smp`` period. The top's sign-off sees only its
+share of the path into the lanes, and the lane's sign-off only the lane's, so only the flat view times
+the whole path. The flat ``shift`` slow setup equals the top's own figure, the reset's recovery at
+``u_frame_timer.arrival_frame[13]``, and no lane clear is closer to the bound (the closest, in lane 2,
+has +2.370 ns at 125 MHz).
 
 ``make handoff-cases`` shows each hand-off check failing on a damaged copy: the constraints with a
 port renamed, the 115 MHz constraints compared with the 125 MHz sign-off run, the DEF with two pins
-swapped and the LEF with a pin on Metal3.
+swapped and the LEF with a pin on Metal3. On the release build all four failed with the expected
+message.
 
 Pin order
 =========
@@ -414,8 +429,8 @@ in the two tables above. ``scripts/check_handoff_lef.py`` then checks the abstra
 DEF and writes ``lef_check.txt``. The outline must equal the die, and every signal pin must be one
 Metal2 rectangle at its DEF place on the south or north edge, in the order of ``pin_order.txt``.
 Every supply pin shape must lie on a TopMetal2 strap of its net, with every strap among them, and the
-obstructions must cover the core on every layer from Metal1 to TopMetal2. On this build all 624
-signal pins are on Metal2 in this order, and the die is 4103.04 x 1712.34 um.
+obstructions must cover the core on every layer from Metal1 to TopMetal2. On the release build all
+624 signal pins are on Metal2 in this order, and the die is 4103.04 x 1712.34 um.
 
 Clocks
 ======
@@ -444,10 +459,10 @@ Clocks
      -
      - every register in scan shift
 
-The periods of each grade are in the table under Speed grades. The block's registers are clocked 5.1
-to 5.2 ns after the ``clk_smp`` pin at the slow corner, on every clock and in both modes. The chip
-balances its own tree to that figure, so that a chip register and the block's registers see the same
-edge together. The port budgets count from that mean arrival.
+The periods of each grade are in the table under Speed grades. At the slow corner the mean clock
+arrival at the block's registers is 5.07 to 5.23 ns after the ``clk_smp`` pin, depending on the clock
+and mode (see the table below). The chip balances its own tree to that figure, so that a chip register
+and the block's registers see the same edge together. The port budgets count from that mean arrival.
 
 The dividers run on ``clk_smp``, and every ``clk_d4`` edge is also a ``clk_d2`` and a ``clk_smp``
 edge. The divided clocks leave the block on ``clk_d2_out`` and ``clk_d4_out``, taken after the test
@@ -471,49 +486,49 @@ in ns from the clock pin's rising edge:
      - fast
    * - ``func``
      - ``clk_d2_out``
-     - 5.402 to 5.976
-     - 3.355 to 3.711
-     - 2.218 to 2.454
+     - 5.502 to 6.083
+     - 3.406 to 3.767
+     - 2.247 to 2.484
    * - ``func``
      - ``clk_d4_out``
-     - 5.337 to 5.904
-     - 3.294 to 3.643
-     - 2.167 to 2.397
+     - 5.526 to 6.110
+     - 3.381 to 3.739
+     - 2.193 to 2.425
    * - ``func``
      - ``clk_smp`` registers, mean
-     - 5.131
-     - 3.206
-     - 2.141
+     - 5.145
+     - 3.208
+     - 2.152
    * - ``func``
      - ``clk_d2`` registers, mean
-     - 5.133
-     - 3.208
-     - 2.142
+     - 5.066
+     - 3.154
+     - 2.107
    * - ``func``
      - ``clk_d4`` registers, mean
-     - 5.140
-     - 3.212
-     - 2.151
+     - 5.229
+     - 3.229
+     - 2.129
    * - ``shift``
      - ``clk_d2_out``
-     - 5.438 to 6.011
-     - 3.393 to 3.750
-     - 2.257 to 2.495
+     - 5.487 to 6.065
+     - 3.421 to 3.782
+     - 2.279 to 2.519
    * - ``shift``
      - ``clk_d4_out``
-     - 5.330 to 5.892
-     - 3.308 to 3.657
-     - 2.187 to 2.417
+     - 5.500 to 6.079
+     - 3.386 to 3.743
+     - 2.217 to 2.451
    * - ``shift``
      - ``scan_clk`` registers, mean
-     - 5.155
-     - 3.234
-     - 2.162
+     - 5.146
+     - 3.224
+     - 2.164
 
-A forwarded clock's middle thus leaves the block 0.48 to 0.56 ns after the block's registers see the
-same edge at slow, and 0.13 to 0.19 ns after at fast. The mean of ``clk_smp`` includes the divider
-and its hold counter, which are clocked ahead of the tree (the earliest ``clk_smp`` register at
-2.092 ns at slow), as the sign-off's mean does.
+In ``func`` a forwarded clock's middle thus leaves the block 0.59 to 0.73 ns after the block's
+registers on that clock see the same edge at slow, and 0.18 to 0.26 ns after at fast. The mean of
+``clk_smp`` includes the divider and its hold counter, which are clocked ahead of the tree (the
+earliest ``clk_smp`` register at 2.029 ns at slow), as the sign-off's mean does.
 
 In a chip that reads the functional model, the forwarded clocks get their latency from the table
 above, and multicycle paths give back the windows of the divided clocks. An input is launched on a
@@ -530,10 +545,10 @@ launched on a ``clk_d2`` edge, two periods before the edge that captures it. Wit
   # figures below assume the chip's arrival is zero.
   create_generated_clock -name cgt_d4 -source [get_ports chip_clk] -divide_by 4 [get_pins u_cgt/clk_d4_out]
   create_generated_clock -name cgt_d2 -source [get_ports chip_clk] -divide_by 2 [get_pins u_cgt/clk_d2_out]
-  set_clock_latency -source -max 5.904 [get_clocks cgt_d4]
-  set_clock_latency -source -min 5.337 [get_clocks cgt_d4]
-  set_clock_latency -source -max 5.976 [get_clocks cgt_d2]
-  set_clock_latency -source -min 5.402 [get_clocks cgt_d2]
+  set_clock_latency -source -max 6.110 [get_clocks cgt_d4]
+  set_clock_latency -source -min 5.526 [get_clocks cgt_d4]
+  set_clock_latency -source -max 6.083 [get_clocks cgt_d2]
+  set_clock_latency -source -min 5.502 [get_clocks cgt_d2]
 
   # Beam inputs, captured on the next clk_d4 edge
   set_multicycle_path -setup -end 4 -to [get_pins u_cgt/in*]
@@ -562,35 +577,35 @@ one ``clk_smp`` period, and the holds are the same. The slacks were (in ns):
      - 115 MHz, slow
      - 115 MHz, fast
    * - input setup
-     - 27.765
-     - 30.343
-     - 30.545
-     - 33.123
+     - 27.573
+     - 30.306
+     - 30.353
+     - 33.086
    * - input hold
-     - 6.230
-     - 2.499
-     - 6.230
-     - 2.499
+     - 6.427
+     - 2.557
+     - 6.427
+     - 2.557
    * - output setup
-     - 16.407
-     - 16.198
-     - 17.797
-     - 17.588
+     - 16.352
+     - 16.211
+     - 17.742
+     - 17.601
    * - output hold
-     - 2.040
-     - 0.857
-     - 2.040
-     - 0.857
+     - 2.168
+     - 0.869
+     - 2.168
+     - 0.869
    * - input setup, without the multicycle paths
-     - 3.765
-     - 6.343
-     - 4.460
-     - 7.038
+     - 3.573
+     - 6.306
+     - 4.268
+     - 7.001
    * - output setup, without the multicycle paths
-     - 8.407
-     - 8.198
-     - 9.102
-     - 8.893
+     - 8.352
+     - 8.211
+     - 9.047
+     - 8.906
 
 A chip that times the block flat, from the netlists, parasitics and hand-off constraints of its grade,
 gets the divided clocks from the block's own definitions and needs neither the latencies nor the
@@ -667,8 +682,8 @@ block (inputs change 1.0 to 8.0 ns after the mean ``scan_clk`` arrival at the re
 taken up to 8.0 ns before the next edge). In ``func`` the scan ports are idle. There are ten chains.
 Chains 2l and 2l+1 are lane l's, and 8 and 9 are the top's. The flow writes each level's chains, in
 shift order from ``scan_in``, into ``scan_chains.txt`` of that level. Each chain runs through one
-clock tree after another, with a lockup latch at each change, which adds no shift cycle. On this
-build the lists give:
+clock tree after another, with a lockup latch at each change, which adds no shift cycle. On the
+release build the lists give:
 
 .. list-table::
    :header-rows: 1
@@ -695,7 +710,8 @@ build the lists give:
      - 614 on ``clk_smp``, lockup latch, 82 on ``clk_d2``, lockup latch, 61 on ``clk_d4``
 
 A pattern therefore needs 757 shift cycles. ``make scan-shift`` shifts a pattern through every chain
-and checks each length against these lists.
+and checks each length against these lists. In the release build's ``make signoff`` it passed on all
+ten chains with no mismatch.
 
 Power
 =====
@@ -762,34 +778,50 @@ takes them as its power sources (the top's sign-off configuration, ``[power]``):
 Each VSS point lies midway between two VDD points along x, so points of different nets are at least
 210 um apart. The specification's limit on static drop is 3% a rail, shared as 1.5% in the top and
 1.5% in each lane, because the two drops add. The lane's own sign-off feeds it over its TopMetal1
-pins, which each net's TopMetal2 straps cross every 90 um. The sign-off's power and drop checks at
-125 MHz, which draws the more power of the two grades, gave these static drops on the workload:
+pins, which each net's TopMetal2 straps cross every 90 um. The sign-off's power and drop checks of
+each grade gave these figures on the workload bench run at the grade's period (``func``, typical
+corner). The top's power includes its four lanes, each counted with the power of the lane's own run
+at the same grade.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - VDD
-     - VSS
-     - share
+     - grade
+     - power
+     - VDD drop
+     - VSS drop
    * - ``altair_cgt``, from the feed points
-     - 0.165% (1.98 mV, at output buffer 1)
-     - 0.078% (0.94 mV, at a clock buffer)
-     - 1.5%
+     - 125 MHz
+     - 184.1 mW
+     - 0.166% (1.99 mV, at output buffer 1)
+     - 0.077% (0.92 mV, at a register of output stage 1)
+   * - ``altair_cgt``, from the feed points
+     - 115 MHz
+     - 169.3 mW
+     - 0.152% (1.83 mV, at output buffer 1)
+     - 0.071% (0.85 mV, at the same register)
    * - ``cgt_lane``, from its TopMetal1 pins
-     - 0.090% (1.08 mV)
-     - 0.041% (0.49 mV)
-     - 1.5%
+     - 125 MHz
+     - 33.77 mW
+     - 0.112% (1.35 mV, at an input buffer)
+     - 0.038% (0.46 mV, at a clock buffer)
+   * - ``cgt_lane``, from its TopMetal1 pins
+     - 115 MHz
+     - 31.08 mW
+     - 0.103% (1.24 mV, at the same input buffer)
+     - 0.035% (0.42 mV, at the same clock buffer)
 
-Together that is at most 0.26% of VDD against the 3% limit. The top's run counts the lanes' power
-only as far as their timing models state it, so its drop is an estimate. The 115 MHz grade's drops
-were not run.
+Power scales with the clock. The workload takes the same energy at both grades (21.85 uJ for the top,
+4.01 uJ for a lane) and runs 8.7% longer at 115 MHz, and the drops scale with the power. Added, the
+top's and a lane's drops come to at most 0.28% of the supply, at 125 MHz on VDD, against the 3% limit. Of the top's 184.1 mW at 125 MHz,
+135.1 mW are drawn by the four lanes and 35.5 mW by the top's own SRAMs.
 
 What was not checked
 ====================
 
-- The timing models were not compared with the netlists' timing, and they come from the router's
-  extraction, not the sign-off's (see Timing models). The shift models have not been read at the top.
+- The timing models were not compared with the netlists' timing. The shift models have not been read
+  at the top.
 - The timing models are written at the 125 MHz grade only. The trial at 115 MHz was run on the top's
   models, not the lane's.
 - The flat view of the hand-off check has no sign-off figure to meet. Its slacks are recorded only.
@@ -797,7 +829,9 @@ What was not checked
   side.
 - The forwarded clocks' latency is measured with the 20 fF load of the constraints. A chip whose load
   on ``clk_d2_out`` or ``clk_d4_out`` differs must time them flat or measure again.
-- The sign-off runs of this build covered timing at both grades, and power and static drop at
-  125 MHz. The sign-off's design rule, layout, antenna and other checks were not run on it, and the
-  abstract's antenna figures were not checked against the layout.
+- The four sign-off runs of the release build left no check unrun, but their notes name what the
+  checks leave out, for example the density rules in the design rule check and the inside of the
+  kit's SRAM macros. The antenna figures of the hand-off LEF were not checked against the layout.
+- The power figures leave out glitch power, because the workload's activity comes from a simulation
+  without cell delays.
 - The static drops hold for the sign-off's activity and feed points only. No dynamic drop was run.
