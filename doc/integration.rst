@@ -814,8 +814,9 @@ at the same grade.
 
 Power scales with the clock. The workload takes the same energy at both grades (21.85 uJ for the top,
 4.01 uJ for a lane) and runs 8.7% longer at 115 MHz, and the drops scale with the power. Added, the
-top's and a lane's drops come to at most 0.28% of the supply, at 125 MHz on VDD, against the 3% limit. Of the top's 184.1 mW at 125 MHz,
-135.1 mW are drawn by the four lanes and 35.5 mW by the top's own SRAMs.
+top's and a lane's drops come to at most 0.28% of the supply, at 125 MHz on VDD, against the 3%
+limit. Of the top's 184.1 mW at 125 MHz, 135.1 mW are drawn by the four lanes and 35.5 mW by the
+top's own SRAMs.
 
 What was not checked
 ====================
