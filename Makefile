@@ -572,6 +572,37 @@ wrap-benches-case:
 	$(call run_check_simulation_failing,$(WRAP_BENCH_DIR)/cases/config_parser.log,config_parser_wrap_tb,\
 	  $(WRAP_BENCH_DIR)/cases/cgt_config_parser.sv tb/cgt_model_pkg.sv tb/config_parser_wrap_tb.sv,FAIL config_parser_wrap_tb)
 
+# Lane benches
+# The lane runs alone with its SRAM models, one directed run each, for survivors of the lane's mutant
+# draw that change its ports but that the top's runs do not see. Each run must fail on the mutant,
+# made again from the committed RTL by a sed script.
+LANE_BENCH_DIR := $(SIM_CHECKS)/lane_benches
+LANE_BENCH := tests/lane_bench/lane_tb.sv
+LANE_BENCH_CASES := tests/cases/lane_benches
+
+# Run name, the RTL file that its mutant changes, and the sed script that makes the mutant
+LANE_RUNS := reset_release
+LANE_CASE_RTL_reset_release := rtl/lane/cgt_lane.sv
+LANE_CASE_reset_release := $(LANE_BENCH_CASES)/d4_reset_bypassed.sed
+
+.PHONY: lane-benches lane-benches-case
+lane-benches: $(addprefix lane-bench-,$(LANE_RUNS))
+lane-benches-case: $(addsuffix -case,$(addprefix lane-bench-,$(LANE_RUNS)))
+
+define lane_bench_rules
+.PHONY: lane-bench-$(1) lane-bench-$(1)-case
+lane-bench-$(1): $(FILES_cgt_lane) $(LANE_BENCH)
+	$$(call run_check_simulation,$(LANE_BENCH_DIR)/$(1).log,lane_tb,$(SRAM_MODELS) $(FILES_cgt_lane) $(LANE_BENCH) +test=$(1))
+	$$(call expect_pass_line,$(LANE_BENCH_DIR)/$(1).log,lane_tb)
+
+lane-bench-$(1)-case: $(FILES_cgt_lane) $(LANE_BENCH) $(LANE_CASE_$(1))
+	$$(call sed_copy,$(LANE_CASE_RTL_$(1)),$(LANE_BENCH_DIR)/cases/$(1)/$(notdir $(LANE_CASE_RTL_$(1))),$(LANE_CASE_$(1)))
+	$$(call run_check_simulation_failing,$(LANE_BENCH_DIR)/cases/$(1).log,lane_tb,$(SRAM_MODELS) \
+	  $(filter-out $(LANE_CASE_RTL_$(1)),$(FILES_cgt_lane)) $(LANE_BENCH_DIR)/cases/$(1)/$(notdir $(LANE_CASE_RTL_$(1))) \
+	  $(LANE_BENCH) +test=$(1),FAIL lane_tb)
+endef
+$(foreach run,$(LANE_RUNS),$(eval $(call lane_bench_rules,$(run))))
+
 # Survivors of the sign-off's mutant draw that no port can show
 # Each mutant is made again from the committed RTL by a sed script. Open tools read the top with and
 # without it, keep the cone of the compared signals, make the listed free signals inputs that may
@@ -744,7 +775,7 @@ signoff: route-lane route-top
 	  $(MAKE) --no-print-directory -k own-checks reset-xcheck-rtl reset-xcheck-synth CHECK_STAGE=finish CHECK_GRADE=$$grade \
 	    LANE_NETLIST=$(BUILD)/cgt_lane/final.v || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k scan-shift wrap-benches mutant-proofs antennas-case \
+	$(MAKE) --no-print-directory -k scan-shift wrap-benches lane-benches mutant-proofs antennas-case \
 	  LANE_NETLIST=$(BUILD)/cgt_lane/final.v TOP_NETLIST=$(BUILD)/altair_cgt/final.v || status=1; \
 	exit $$status
 
@@ -766,7 +797,7 @@ check-case: $(BUILD)/cgt_lane/4_place.odb
 # Continuous integration: each part runs, and any failure fails the whole
 CI_PARTS := signoff-function synth-lane place-lane check check-case equivalence-lane early-lane synth-top \
   early-top reset-xcheck-rtl reset-xcheck-unreset scan-shift-lane scan-shift-short-chain wrap-benches wrap-benches-case \
-  mutant-proofs mutant-proofs-case
+  lane-benches lane-benches-case mutant-proofs mutant-proofs-case
 ci: $(CI_PARTS)
 
 clean-lane:
