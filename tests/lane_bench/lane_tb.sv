@@ -132,6 +132,70 @@ module lane_tb;
     release_edge = d4_edges;
   endtask
 
+  // Frame timer: the bin counts on every clk_smp edge and the frame number at each wrap
+  always @(negedge clk_smp) begin
+    frame_bin <= frame_bin + 8'd1;
+    if (frame_bin == 8'd255) begin
+      frame_number <= frame_number + 16'd1;
+    end
+  end
+
+  // Runs n frames from the next bin 0, with frame_run and the slot page as given
+  task automatic run_frames(int count, logic run, logic slot_page);
+    while (frame_bin != 8'd255) begin
+      @(negedge clk_smp);
+    end
+    frame_run = run;
+    page_slot = slot_page;
+    repeat (count * 256) @(negedge clk_smp);
+  endtask
+
+  // Slot outputs. A valid slot carries the expected mute and port, and a muted one a zero sample.
+  // A slot of a frame that did not run is muted and cleared, whatever the slot control page holds.
+  logic       slot_checking = 1'b0;
+  logic       valid_mute;
+  logic [1:0] valid_port;
+  int         valid_slots = 0;
+
+  always @(negedge clk_smp) begin
+    if (slot_checking) begin
+      checks++;
+      if (slot_valid === 1'b1) begin
+        valid_slots++;
+        if (slot_mute !== valid_mute || slot_port !== valid_port) begin
+          fail($sformatf("valid slot with mute %b, port %0d, expected mute %b, port %0d", slot_mute, slot_port,
+                         valid_mute, valid_port));
+        end
+        if (slot_mute === 1'b1 && slot_data !== 24'd0) begin
+          fail($sformatf("muted slot with data %06h", slot_data));
+        end
+      end else if (slot_valid === 1'b0) begin
+        if (slot_mute !== 1'b1 || slot_port !== 2'd0 || slot_data !== 24'd0 || slot_bin !== 8'd0) begin
+          fail($sformatf("slot of a frame that did not run: mute %b, port %0d, data %06h, bin %0d", slot_mute,
+                         slot_port, slot_data, slot_bin));
+        end
+      end else begin
+        fail($sformatf("slot_valid %b", slot_valid));
+      end
+    end
+  end
+
+  // Both resets released, slot checks on
+  task automatic leave_reset();
+    int release_edge;
+    repeat (3) @(negedge clk_d4);
+    rst_smp_n = 1'b1;
+    release_d4_reset(release_edge);
+    @(negedge clk_smp);
+    slot_checking = 1'b1;
+  endtask
+
+  task automatic wait_idle();
+    while (table_busy !== 1'b0) begin
+      @(negedge clk_d4);
+    end
+  endtask
+
   // Reset release: beat_valid follows in_valid from the second clk_d4 edge after rst_d4_n rises,
   // and table_busy falls at the end of a fill that starts there. Both a first reset and one that
   // lands in traffic, asserted between edges.
@@ -172,6 +236,68 @@ module lane_tb;
     check_d4_release("second reset");
   endtask
 
+  // Writes while the tables are busy are dropped: one held through the whole fill, then one held
+  // through a copy into the spare page. Each names the control word of one slot, unmuted, and every
+  // slot of both pages must keep the default map.
+  localparam logic [7:0] BUSY_WRITE_SLOT = 8'd37;
+  localparam logic [31:0] BUSY_WRITE_WORD = {21'd0, 1'b0, 2'd3, 8'd200};
+
+  logic write_while_busy = 1'b0;
+  int   busy_writes = 0;
+
+  always @(negedge clk_d4) begin
+    if (write_while_busy) begin
+      table_write = (table_busy === 1'b1);
+      if (table_write) begin
+        busy_writes++;
+      end
+    end
+  end
+
+  task automatic busy_write_phase();
+    int held;
+    held = busy_writes;
+    table_select = 1'b0;
+    table_address = BUSY_WRITE_SLOT;
+    table_data = BUSY_WRITE_WORD;
+    write_while_busy = 1'b1;
+    @(negedge clk_d4);
+    wait_idle();
+    @(negedge clk_d4);
+    write_while_busy = 1'b0;
+    table_write = 1'b0;
+    if (busy_writes - held < FILL_CYCLES - 2) begin
+      fail($sformatf("write held for %0d busy cycles only", busy_writes - held));
+    end
+  endtask
+
+  task automatic test_busy_writes();
+    valid_mute = 1'b1;
+    valid_port = LANE_INDEX;
+    table_page = 1'b0;
+    fork
+      leave_reset();
+      busy_write_phase();
+    join
+    run_frames(3, 1'b1, 1'b0);
+
+    // Copy of page 0 into page 1 while page 0 is read
+    @(negedge clk_d4);
+    table_copy = 1'b1;
+    table_page = 1'b1;
+    @(negedge clk_d4);
+    table_copy = 1'b0;
+    @(negedge clk_d4);
+    if (table_busy !== 1'b1) begin
+      fail("copy not started");
+    end
+    busy_write_phase();
+    run_frames(3, 1'b1, 1'b1);
+    if (valid_slots < 5 * 256) begin
+      fail($sformatf("%0d valid slots seen", valid_slots));
+    end
+  endtask
+
   initial begin
     string test_name;
     fork
@@ -183,6 +309,7 @@ module lane_tb;
     end
     case (test_name)
       "reset_release": test_reset_release();
+      "busy_writes": test_busy_writes();
       default: fail($sformatf("no test %s", test_name));
     endcase
 
