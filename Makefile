@@ -581,11 +581,13 @@ LANE_BENCH := tests/lane_bench/lane_tb.sv
 LANE_BENCH_CASES := tests/cases/lane_benches
 
 # Run name, the RTL file that its mutant changes, and the sed script that makes the mutant
-LANE_RUNS := reset_release busy_writes
+LANE_RUNS := reset_release busy_writes idle_mute
 LANE_CASE_RTL_reset_release := rtl/lane/cgt_lane.sv
 LANE_CASE_reset_release := $(LANE_BENCH_CASES)/d4_reset_bypassed.sed
 LANE_CASE_RTL_busy_writes := rtl/lane/cgt_table_port.sv
 LANE_CASE_busy_writes := $(LANE_BENCH_CASES)/accept_while_busy.sed
+LANE_CASE_RTL_idle_mute := rtl/lane/cgt_input_time_stage.sv
+LANE_CASE_idle_mute := $(LANE_BENCH_CASES)/idle_slot_unmuted.sed
 
 .PHONY: lane-benches lane-benches-case
 lane-benches: $(addprefix lane-bench-,$(LANE_RUNS))

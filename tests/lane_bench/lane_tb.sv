@@ -156,6 +156,7 @@ module lane_tb;
   logic       valid_mute;
   logic [1:0] valid_port;
   int         valid_slots = 0;
+  int         idle_slots_after_valid = 0;
 
   always @(negedge clk_smp) begin
     if (slot_checking) begin
@@ -170,6 +171,9 @@ module lane_tb;
           fail($sformatf("muted slot with data %06h", slot_data));
         end
       end else if (slot_valid === 1'b0) begin
+        if (valid_slots > 0) begin
+          idle_slots_after_valid++;
+        end
         if (slot_mute !== 1'b1 || slot_port !== 2'd0 || slot_data !== 24'd0 || slot_bin !== 8'd0) begin
           fail($sformatf("slot of a frame that did not run: mute %b, port %0d, data %06h, bin %0d", slot_mute,
                          slot_port, slot_data, slot_bin));
@@ -298,6 +302,31 @@ module lane_tb;
     end
   endtask
 
+  // Slots of frames that do not run are muted. Every slot of page 0 is written unmuted to port 3,
+  // three frames run and four do not; the slot control word read last stays unmuted at the
+  // memory's output meanwhile.
+  task automatic test_idle_mute();
+    valid_mute = 1'b0;
+    valid_port = 2'd3;
+    leave_reset();
+    wait_idle();
+    table_select = 1'b0;
+    table_page = 1'b0;
+    for (int slot = 0; slot < 256; slot++) begin
+      table_write = 1'b1;
+      table_address = slot[7:0];
+      table_data = {21'd0, 1'b0, 2'd3, slot[7:0]};
+      @(negedge clk_d4);
+    end
+    table_write = 1'b0;
+    run_frames(1, 1'b0, 1'b0);
+    run_frames(3, 1'b1, 1'b0);
+    run_frames(4, 1'b0, 1'b0);
+    if (valid_slots < 2 * 256 || idle_slots_after_valid < 2 * 256) begin
+      fail($sformatf("%0d valid slots and %0d idle ones after them", valid_slots, idle_slots_after_valid));
+    end
+  endtask
+
   initial begin
     string test_name;
     fork
@@ -310,6 +339,7 @@ module lane_tb;
     case (test_name)
       "reset_release": test_reset_release();
       "busy_writes": test_busy_writes();
+      "idle_mute": test_idle_mute();
       default: fail($sformatf("no test %s", test_name));
     endcase
 
