@@ -608,10 +608,10 @@ endef
 $(foreach run,$(LANE_RUNS),$(eval $(call lane_bench_rules,$(run))))
 
 # Survivors of the sign-off's mutant draw that no port can show
-# Each mutant is made again from the committed RTL by a sed script. Open tools read the top with and
-# without it, keep the cone of the compared signals, make the listed free signals inputs that may
-# take any value, and prove by induction from a start of zeros that every signal of one name in both
-# agrees, the mutated registers aside. Functional mode holds test_mode at 0. Each proof must also
+# Each mutant is made again from the committed RTL by a sed script. Open tools read the top, or the
+# lane for a survivor of the lane's draw, with and without it, keep the cone of the compared signals,
+# make the listed free signals inputs that may take any value, and prove by induction from a start of
+# zeros that every signal of one name in both agrees, the mutated registers aside. Functional mode holds test_mode at 0. Each proof must also
 # fail, by a trace from that start, on a mutant of the same unit that does change its outputs.
 MUTANT_PROOF_DIR := $(CHECK_RESULTS)/mutant_proofs
 MUTANT_PROOF_BOXES := $(MUTANT_PROOF_DIR)/sram_boxes.v
@@ -641,7 +641,24 @@ PROOF_COMPARED_held_phase := u_lane2.u_probe.probe_phase
 PROOF_UNMATCHED_held_phase := u_lane2.u_probe.held_phase
 PROOF_CASE_UNMATCHED_held_phase := u_lane2.u_probe.captured_phase u_lane2.u_probe.held_phase
 
-MUTANT_PROOFS := read_first held_phase
+# launch_port without its reset, in the lane's input time stage, whose outputs are compared. The
+# SRAM read data and the rotated samples are free, and fill_done too, which crosses from clk_d4.
+PROOF_TOP_launch_port := cgt_lane
+PROOF_RTL_launch_port := rtl/lane/cgt_input_time_stage.sv
+PROOF_MUTANT_launch_port := tests/mutant_proofs/launch_port_unreset.sed
+PROOF_CASE_launch_port := tests/cases/mutant_proofs/launch_port_unreset_uncleared.sed
+PROOF_FREE_launch_port := buffer_read_data control_b_read_data rotated rotated_destination fill_done
+PROOF_COMPARED_launch_port := slot_data slot_bin slot_port slot_mute slot_tag slot_valid control_page_in_use \
+  control_reading buffer_write_enable buffer_write_address buffer_write_data buffer_read_enable buffer_read_address \
+  control_b_enable control_b_address
+PROOF_UNMATCHED_launch_port := u_input_time_stage.launch_port
+PROOF_CASE_UNMATCHED_launch_port := u_input_time_stage.launch_port
+
+MUTANT_PROOFS := read_first held_phase launch_port
+
+# Level and sources of proof $(1)
+proof_top = $(or $(PROOF_TOP_$(1)),altair_cgt)
+proof_files = $(FILES_$(call proof_top,$(1)))
 
 $(MUTANT_PROOF_BOXES): tests/mutant_proofs/sram_box.awk
 	@mkdir -p $(@D)
@@ -656,7 +673,8 @@ $(MUTANT_PROOF_BOXES): tests/mutant_proofs/sram_box.awk
 define run_mutant_proof
 	$(call sed_copy,$(PROOF_RTL_$(1)),$(2)/$(notdir $(PROOF_RTL_$(1))),$(3))
 	@echo "proof $(1) with $(3): $(2)/proof.log"
-	@status=0; PROOF_DIR=$(2) PROOF_BOXES=$(MUTANT_PROOF_BOXES) PROOF_FILES="$(TOP_FILES)" \
+	@status=0; PROOF_DIR=$(2) PROOF_BOXES=$(MUTANT_PROOF_BOXES) PROOF_TOP=$(call proof_top,$(1)) \
+	  PROOF_FILES="$(call proof_files,$(1))" \
 	  PROOF_ORIGINAL=$(PROOF_RTL_$(1)) PROOF_COPY=$(2)/$(notdir $(PROOF_RTL_$(1))) PROOF_FREE="$(PROOF_FREE_$(1))" \
 	  PROOF_COMPARED="$(PROOF_COMPARED_$(1))" PROOF_UNMATCHED="$(4)" PROOF_HELD="test_mode=1'b0" \
 	  PROOF_STEPS=$(MUTANT_PROOF_STEPS) yosys -c tests/mutant_proofs/unseen_mutant.tcl > $(2)/proof.log 2>&1 || status=$$$$?; \
@@ -673,10 +691,10 @@ endef
 
 define mutant_proof_rules
 .PHONY: mutant-proof-$(1) mutant-proof-$(1)-case
-mutant-proof-$(1): $(MUTANT_PROOF_BOXES) $(TOP_FILES)
+mutant-proof-$(1): $(MUTANT_PROOF_BOXES) $(call proof_files,$(1))
 	$(call run_mutant_proof,$(1),$(MUTANT_PROOF_DIR)/$(1),$(PROOF_MUTANT_$(1)),$(PROOF_UNMATCHED_$(1)),proven)
 
-mutant-proof-$(1)-case: $(MUTANT_PROOF_BOXES) $(TOP_FILES)
+mutant-proof-$(1)-case: $(MUTANT_PROOF_BOXES) $(call proof_files,$(1))
 	$(call run_mutant_proof,$(1),$(MUTANT_PROOF_DIR)/$(1)_case,$(PROOF_CASE_$(1)),$(PROOF_CASE_UNMATCHED_$(1)),refuted)
 endef
 $(foreach proof,$(MUTANT_PROOFS),$(eval $(call mutant_proof_rules,$(proof))))

@@ -1,7 +1,8 @@
-# Proof that a mutated copy of one RTL file changes none of the compared signals of the top
+# Proof that a mutated copy of one RTL file changes none of the compared signals of a level
 yosys -import
 
 set out $env(PROOF_DIR)
+set top $env(PROOF_TOP)
 set boxes $env(PROOF_BOXES)
 set files $env(PROOF_FILES)
 set original $env(PROOF_ORIGINAL)
@@ -12,14 +13,14 @@ set held $env(PROOF_HELD)
 set unmatched $env(PROOF_UNMATCHED)
 set steps $env(PROOF_STEPS)
 
-# One version of the top, cut down to the cone of the compared signals. A free signal becomes an
+# One version of the level, cut down to the cone of the compared signals. A free signal becomes an
 # input that may take any value in every cycle, so the proof covers whatever drives it.
 proc load_version {name files} {
-  global out boxes free compared held unmatched
+  global out top boxes free compared held unmatched
   yosys design -reset
   yosys read_verilog -sv -lib $boxes
-  yosys read_slang --top altair_cgt --single-unit --ignore-timing --ignore-assertions {*}$files
-  yosys hierarchy -top altair_cgt
+  yosys read_slang --top $top --single-unit --ignore-timing --ignore-assertions {*}$files
+  yosys hierarchy -top $top
   yosys proc
   yosys flatten
 
@@ -53,7 +54,7 @@ proc load_version {name files} {
   # Clears act at clock steps. Each one here comes from a reset synchronizer or the lane's reset
   # register, which hold it across a clk_smp edge and release it at one.
   yosys async2sync
-  yosys rename altair_cgt $name
+  yosys rename $top $name
   yosys design -save $name
 }
 
