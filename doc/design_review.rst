@@ -188,6 +188,11 @@ Verification
 These cases were found while the benches and the sign-off's mutant check ran on the frozen RTL.
 None needs a change to the specification. Each row says how the case is covered instead.
 
+The lane's mutant check at the 125 MHz grade runs the top's testbench with the lane at ``u_lane0``
+and left four survivors (V4 to V7). Three of them change the lane's ports in ways that the top's
+runs did not show, so the lane now has a testbench of its own (``make lane-benches``) with one
+directed run for each. The fourth changes no port and is proved like V2.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22
@@ -233,6 +238,46 @@ None needs a change to the specification. Each row says how the case is covered 
        timer's sof free. ``make mutant-proofs-case`` sees the proof fail by a trace of 38 cycles when
        captured_phase[2] is inverted the same way, because its hold comes an odd or even number of
        edges after the capture. Both are in CI (run at ad84859).
+   * - V4
+     - The mutant "launch_port without its reset" in the lane's input time stage survived. go_word is
+       held at 0 during every reset and the lane's reset register keeps each reset across a
+       ``clk_smp`` edge, so that edge clears the unreset register before any slot leaves.
+     - low
+     - No design change. The mutant is made again by a sed script and proved to change none of the
+       time stage's outputs.
+     - ``make mutant-proofs`` proves it by induction (length 2) on the lane cut down to the time
+       stage, its reset register and the timer input registers, with the SRAM read data, the rotated
+       samples and ``fill_done`` free. ``make mutant-proofs-case`` sees the proof fail by a trace when
+       the unreset launch_port also loses its clear by go_word. Both are in CI (run at c4919ff).
+   * - V5
+     - The mutant "test_mode stuck at 1 in u_reset_d4" bypasses the lane's ``clk_d4`` reset register
+       in functional mode, so the ``clk_d4`` logic leaves reset one edge early. The top's runs did
+       not catch that edge.
+     - low
+     - No design change. The lane bench releases ``rst_d4_n`` just after a ``clk_d4`` edge, as the
+       top's synchronizer does, at a first reset and at one in traffic.
+     - ``make lane-benches`` (``test=reset_release``) passes, with beat_valid following in_valid from
+       the second edge after the release and table_busy falling 513 edges after it. The mutant fails
+       both checks (``make lane-benches-case``). Both are in CI (run at c4919ff).
+   * - V6
+     - The mutant "~table_busy stuck at 1 in accept" lets the table port take requests while busy.
+       The top's parser drops writes while the lanes show busy (S5), so the top's runs did not
+       show it.
+     - low
+     - No design change. The lane bench holds a table write through the whole reset fill and
+       another through a copy into the spare page, and checks that both are dropped.
+     - ``make lane-benches`` (``test=busy_writes``) passes, with every valid slot over six frames on
+       the default map on both pages. The mutant writes the slot at the fill's last cycle and
+       disturbs the copy, so it fails (``make lane-benches-case``). Both are in CI (run at c4919ff).
+   * - V7
+     - The mutant "go_word stuck at 1 in launch_mute" sends slots of frames that did not run with the
+       mute bit of the last slot control word read. The top's space stage writes only valid slots.
+     - low
+     - No design change. The lane bench writes every slot unmuted, runs three frames and then four
+       that do not run, and checks that every slot that is not valid leaves muted and cleared.
+     - ``make lane-benches`` (``test=idle_mute``) passes. The mutant sends unmuted slots in the
+       idle frames, and unknown ones before the first read, so it fails (``make lane-benches-case``).
+       Both are in CI (run at c4919ff).
 
 Closure
 =======
