@@ -572,11 +572,46 @@ wrap-benches-case:
 	$(call run_check_simulation_failing,$(WRAP_BENCH_DIR)/cases/config_parser.log,config_parser_wrap_tb,\
 	  $(WRAP_BENCH_DIR)/cases/cgt_config_parser.sv tb/cgt_model_pkg.sv tb/config_parser_wrap_tb.sv,FAIL config_parser_wrap_tb)
 
+# Lane benches
+# The lane runs alone with its SRAM models, one directed run each, for survivors of the lane's mutant
+# draw that change its ports but that the top's runs do not see. Each run must fail on the mutant,
+# made again from the committed RTL by a sed script.
+LANE_BENCH_DIR := $(SIM_CHECKS)/lane_benches
+LANE_BENCH := tests/lane_bench/lane_tb.sv
+LANE_BENCH_CASES := tests/cases/lane_benches
+
+# Run name, the RTL file that its mutant changes, and the sed script that makes the mutant
+LANE_RUNS := reset_release busy_writes idle_mute
+LANE_CASE_RTL_reset_release := rtl/lane/cgt_lane.sv
+LANE_CASE_reset_release := $(LANE_BENCH_CASES)/d4_reset_bypassed.sed
+LANE_CASE_RTL_busy_writes := rtl/lane/cgt_table_port.sv
+LANE_CASE_busy_writes := $(LANE_BENCH_CASES)/accept_while_busy.sed
+LANE_CASE_RTL_idle_mute := rtl/lane/cgt_input_time_stage.sv
+LANE_CASE_idle_mute := $(LANE_BENCH_CASES)/idle_slot_unmuted.sed
+
+.PHONY: lane-benches lane-benches-case
+lane-benches: $(addprefix lane-bench-,$(LANE_RUNS))
+lane-benches-case: $(addsuffix -case,$(addprefix lane-bench-,$(LANE_RUNS)))
+
+define lane_bench_rules
+.PHONY: lane-bench-$(1) lane-bench-$(1)-case
+lane-bench-$(1): $(FILES_cgt_lane) $(LANE_BENCH)
+	$$(call run_check_simulation,$(LANE_BENCH_DIR)/$(1).log,lane_tb,$(SRAM_MODELS) $(FILES_cgt_lane) $(LANE_BENCH) +test=$(1))
+	$$(call expect_pass_line,$(LANE_BENCH_DIR)/$(1).log,lane_tb)
+
+lane-bench-$(1)-case: $(FILES_cgt_lane) $(LANE_BENCH) $(LANE_CASE_$(1))
+	$$(call sed_copy,$(LANE_CASE_RTL_$(1)),$(LANE_BENCH_DIR)/cases/$(1)/$(notdir $(LANE_CASE_RTL_$(1))),$(LANE_CASE_$(1)))
+	$$(call run_check_simulation_failing,$(LANE_BENCH_DIR)/cases/$(1).log,lane_tb,$(SRAM_MODELS) \
+	  $(filter-out $(LANE_CASE_RTL_$(1)),$(FILES_cgt_lane)) $(LANE_BENCH_DIR)/cases/$(1)/$(notdir $(LANE_CASE_RTL_$(1))) \
+	  $(LANE_BENCH) +test=$(1),FAIL lane_tb)
+endef
+$(foreach run,$(LANE_RUNS),$(eval $(call lane_bench_rules,$(run))))
+
 # Survivors of the sign-off's mutant draw that no port can show
-# Each mutant is made again from the committed RTL by a sed script. Open tools read the top with and
-# without it, keep the cone of the compared signals, make the listed free signals inputs that may
-# take any value, and prove by induction from a start of zeros that every signal of one name in both
-# agrees, the mutated registers aside. Functional mode holds test_mode at 0. Each proof must also
+# Each mutant is made again from the committed RTL by a sed script. Open tools read the top, or the
+# lane for a survivor of the lane's draw, with and without it, keep the cone of the compared signals,
+# make the listed free signals inputs that may take any value, and prove by induction from a start of
+# zeros that every signal of one name in both agrees, the mutated registers aside. Functional mode holds test_mode at 0. Each proof must also
 # fail, by a trace from that start, on a mutant of the same unit that does change its outputs.
 MUTANT_PROOF_DIR := $(CHECK_RESULTS)/mutant_proofs
 MUTANT_PROOF_BOXES := $(MUTANT_PROOF_DIR)/sram_boxes.v
@@ -606,7 +641,24 @@ PROOF_COMPARED_held_phase := u_lane2.u_probe.probe_phase
 PROOF_UNMATCHED_held_phase := u_lane2.u_probe.held_phase
 PROOF_CASE_UNMATCHED_held_phase := u_lane2.u_probe.captured_phase u_lane2.u_probe.held_phase
 
-MUTANT_PROOFS := read_first held_phase
+# launch_port without its reset, in the lane's input time stage, whose outputs are compared. The
+# SRAM read data and the rotated samples are free, and fill_done too, which crosses from clk_d4.
+PROOF_TOP_launch_port := cgt_lane
+PROOF_RTL_launch_port := rtl/lane/cgt_input_time_stage.sv
+PROOF_MUTANT_launch_port := tests/mutant_proofs/launch_port_unreset.sed
+PROOF_CASE_launch_port := tests/cases/mutant_proofs/launch_port_unreset_uncleared.sed
+PROOF_FREE_launch_port := buffer_read_data control_b_read_data rotated rotated_destination fill_done
+PROOF_COMPARED_launch_port := slot_data slot_bin slot_port slot_mute slot_tag slot_valid control_page_in_use \
+  control_reading buffer_write_enable buffer_write_address buffer_write_data buffer_read_enable buffer_read_address \
+  control_b_enable control_b_address
+PROOF_UNMATCHED_launch_port := u_input_time_stage.launch_port
+PROOF_CASE_UNMATCHED_launch_port := u_input_time_stage.launch_port
+
+MUTANT_PROOFS := read_first held_phase launch_port
+
+# Level and sources of proof $(1)
+proof_top = $(or $(PROOF_TOP_$(1)),altair_cgt)
+proof_files = $(FILES_$(call proof_top,$(1)))
 
 $(MUTANT_PROOF_BOXES): tests/mutant_proofs/sram_box.awk
 	@mkdir -p $(@D)
@@ -621,7 +673,8 @@ $(MUTANT_PROOF_BOXES): tests/mutant_proofs/sram_box.awk
 define run_mutant_proof
 	$(call sed_copy,$(PROOF_RTL_$(1)),$(2)/$(notdir $(PROOF_RTL_$(1))),$(3))
 	@echo "proof $(1) with $(3): $(2)/proof.log"
-	@status=0; PROOF_DIR=$(2) PROOF_BOXES=$(MUTANT_PROOF_BOXES) PROOF_FILES="$(TOP_FILES)" \
+	@status=0; PROOF_DIR=$(2) PROOF_BOXES=$(MUTANT_PROOF_BOXES) PROOF_TOP=$(call proof_top,$(1)) \
+	  PROOF_FILES="$(call proof_files,$(1))" \
 	  PROOF_ORIGINAL=$(PROOF_RTL_$(1)) PROOF_COPY=$(2)/$(notdir $(PROOF_RTL_$(1))) PROOF_FREE="$(PROOF_FREE_$(1))" \
 	  PROOF_COMPARED="$(PROOF_COMPARED_$(1))" PROOF_UNMATCHED="$(4)" PROOF_HELD="test_mode=1'b0" \
 	  PROOF_STEPS=$(MUTANT_PROOF_STEPS) yosys -c tests/mutant_proofs/unseen_mutant.tcl > $(2)/proof.log 2>&1 || status=$$$$?; \
@@ -638,10 +691,10 @@ endef
 
 define mutant_proof_rules
 .PHONY: mutant-proof-$(1) mutant-proof-$(1)-case
-mutant-proof-$(1): $(MUTANT_PROOF_BOXES) $(TOP_FILES)
+mutant-proof-$(1): $(MUTANT_PROOF_BOXES) $(call proof_files,$(1))
 	$(call run_mutant_proof,$(1),$(MUTANT_PROOF_DIR)/$(1),$(PROOF_MUTANT_$(1)),$(PROOF_UNMATCHED_$(1)),proven)
 
-mutant-proof-$(1)-case: $(MUTANT_PROOF_BOXES) $(TOP_FILES)
+mutant-proof-$(1)-case: $(MUTANT_PROOF_BOXES) $(call proof_files,$(1))
 	$(call run_mutant_proof,$(1),$(MUTANT_PROOF_DIR)/$(1)_case,$(PROOF_CASE_$(1)),$(PROOF_CASE_UNMATCHED_$(1)),refuted)
 endef
 $(foreach proof,$(MUTANT_PROOFS),$(eval $(call mutant_proof_rules,$(proof))))
@@ -744,7 +797,7 @@ signoff: route-lane route-top
 	  $(MAKE) --no-print-directory -k own-checks reset-xcheck-rtl reset-xcheck-synth CHECK_STAGE=finish CHECK_GRADE=$$grade \
 	    LANE_NETLIST=$(BUILD)/cgt_lane/final.v || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k scan-shift wrap-benches mutant-proofs antennas-case \
+	$(MAKE) --no-print-directory -k scan-shift wrap-benches lane-benches mutant-proofs antennas-case \
 	  LANE_NETLIST=$(BUILD)/cgt_lane/final.v TOP_NETLIST=$(BUILD)/altair_cgt/final.v || status=1; \
 	exit $$status
 
@@ -766,7 +819,7 @@ check-case: $(BUILD)/cgt_lane/4_place.odb
 # Continuous integration: each part runs, and any failure fails the whole
 CI_PARTS := signoff-function synth-lane place-lane check check-case equivalence-lane early-lane synth-top \
   early-top reset-xcheck-rtl reset-xcheck-unreset scan-shift-lane scan-shift-short-chain wrap-benches wrap-benches-case \
-  mutant-proofs mutant-proofs-case
+  lane-benches lane-benches-case mutant-proofs mutant-proofs-case
 ci: $(CI_PARTS)
 
 clean-lane:

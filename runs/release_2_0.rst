@@ -85,7 +85,10 @@ Figures of the release runs:
 
 The lane's mutant draw passes its bars with survivors that the sign-off names (one of the "all"
 draw and three of the "control" draw, in the input time stage, the table port and the lane's
-reset). They stood in release 1.1's draw too. Work on them is recorded in the design review record.
+reset). They stood in release 1.1's draw too. After the release build, one was proved to change no
+output (``make mutant-proof-launch_port``) and the other three got directed lane runs that fail on
+them (``make lane-benches lane-benches-case``); the design review record gives each (V4 to V7).
+Neither is part of the make signoff run above, and both run in CI.
 
 CI (``.ci/run`` in a clean clone at bb4824c, the function checks at both grades and the early
 sign-off of all four configurations) passed in 650 s.
