@@ -90,5 +90,6 @@ output (``make mutant-proof-launch_port``) and the other three got directed lane
 them (``make lane-benches lane-benches-case``); the design review record gives each (V4 to V7).
 Neither is part of the make signoff run above, and both run in CI.
 
-CI (``.ci/run`` in a clean clone at bb4824c, the function checks at both grades and the early
-sign-off of all four configurations) passed in 650 s.
+CI (``.ci/run`` in a clean clone, with the function checks at both grades and the early sign-off
+of all four configurations) passed in 650 s at bb4824c and in 529 s at e923f60, with the lane's
+directed runs and the third proof.
