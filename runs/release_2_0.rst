@@ -41,6 +41,11 @@ mutant proofs and the antenna check's bad-input case. The record runs name no ``
 their count, since they wrote the figures instead of comparing them; the release runs compared them
 with the committed file and passed.
 
+A second clean ``make signoff THREADS=8``, without ``--record``, in another fresh clone at b4f128e
+(35 minutes) compared every configuration with the committed record and gave SIGNOFF PASS for all
+four (30, 30, 31 and 31 checks), with every own check passed at both grades. Its final DEFs of both
+levels are byte for byte those of the release build.
+
 ``make handoff``, ``make handoff-check``, ``make handoff-cases`` and ``make handoff-example`` ran on
 the same layouts with ``THREADS=8`` (the stages' content stamps hold the thread count, so another
 count would have rebuilt the layouts) and passed. Every slack of the hand-off constraints at both
