@@ -159,10 +159,10 @@ puts "roots: $joined tree buffers joined the regions of their registers"
 # Measured on legal places, since the pads spread out from the multiplexers as they are legalized
 detailed_placement
 
-# Divider registers on the clk_smp root
+# Divider registers on the clk_smp root, and the spare flops kept for a fix to them
 set dividers {}
 foreach instance [$block getInsts] {
-  foreach pattern {u_clocking.divider_d2* u_clocking.divider_d4* u_clocking.hold_count*} {
+  foreach pattern $root_register_patterns {
     if {[string match $pattern [$instance getName]]} {
       lappend dividers [$instance getName]
     }
@@ -171,6 +171,12 @@ foreach instance [$block getInsts] {
 if {[llength $dividers] != 4} {
   error "roots: expected four divider registers, found [llength $dividers]"
 }
+foreach instance [$block getInsts] {
+  if {[string match spare_*_flop_root [$instance getName]]} {
+    lappend dividers [$instance getName]
+  }
+}
+puts "roots: [llength $dividers] registers on the clk_smp root: $dividers"
 set smp_root [output_net $mux_smp]
 foreach name $dividers {
   set clock_pin [[$block findInst $name] findITerm CLK]

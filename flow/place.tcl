@@ -16,6 +16,10 @@ if {[file exists $flow_dir/place_$level.tcl]} {
   source $flow_dir/place_$level.tcl
 }
 
+# Spare groups, tied and in the chains, planned on legal places and legalized again after the repairs
+detailed_placement
+source $flow_dir/spares.tcl
+
 # Slew, capacitance and fanout repair
 estimate_parasitics -placement
 repair_design
@@ -23,6 +27,14 @@ repair_design
 # Legal placement, with the new cells on the supply nets
 detailed_placement
 check_placement
+
+# Spare cells stay where they are from here on, so that the later stages' legalization keeps them
+# in reach and out of the keep-outs
+foreach instance [$block getInsts] {
+  if {[string match spare_* [$instance getName]]} {
+    $instance setPlacementStatus FIRM
+  }
+}
 global_connect
 require_supply_connections
 foreach net {VDD VSS} {

@@ -225,7 +225,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # changes, the last Q through a buffer to scan_out
 set lockup [master_of $lockup_master]
 set buffer [master_of $scan_buffer_master]
-set chain_file [open $scan_chain_file w]
+set chain_file [open $stitched_chain_file w]
 set lockups 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lassign [lindex $scan_chain_ports $chain] scan_in scan_out

@@ -74,12 +74,34 @@ set scan_chain_ports [dict get {
   cgt_lane {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
   altair_cgt {{scan_in[8] scan_out[8]} {scan_in[9] scan_out[9]}}
 } $level]
+# The scan stage writes the chains as stitched, and placement the final list with the spare flops
+set stitched_chain_file $build_dir/scan_chains_stitched.txt
 set scan_chain_file $build_dir/scan_chains.txt
 # First register of every reset synchronizer, which no chain may end on
 set synchronizer_first_stage {*first_stage*}
 
 # Placement
 set place_density 0.60
+
+# Spare cells for metal-only changes, placed in groups after global placement. A group's gates and
+# ties are listed by name and master; its flops follow the clocks near it. A register counts as
+# reached when the far corner of a group's rows lies within spare_reach of it, 20 um inside the
+# specification's 250 um for the moves of registers in the later stages.
+set spare_gates {
+  nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1 nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1
+  inv_0 sg13g2_inv_1 inv_1 sg13g2_inv_1 a22oi sg13g2_a22oi_1 xnor2 sg13g2_xnor2_1
+  a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1 buf2 sg13g2_buf_2
+}
+set spare_ties {tielo_0 sg13g2_tielo tielo_1 sg13g2_tielo tiehi_0 sg13g2_tiehi tiehi_1 sg13g2_tiehi}
+set spare_diode_master sg13g2_antennanp
+set spare_flop_master sg13g2_sdfrbpq_1
+set spare_tie_fanout 8
+set spare_reach 230.0
+set spare_lattice {20.0 5}
+set spare_row_width 34.0
+
+# Divider registers, clocked at the clk_smp root ahead of the trees, and so a tree of their own
+set root_register_patterns {u_clocking.divider_d2* u_clocking.divider_d4* u_clocking.hold_count*}
 
 # Clock tree
 # The cells' fanout limit of 8 holds on clock nets too, so leaf clusters take eight sinks at most.
@@ -102,6 +124,7 @@ set hold_margin 0.02
 set setup_margin 0.15
 set sram_hold_uncertainty 0.13
 set sram_clock_pins {A_CLK B_CLK}
+
 set mode_sdc [dict create func $func_sdc shift $repository/constraints/$level.shift.sdc]
 
 # Slew held by the repairs on global routes, below the cells' own limits. In the lane the router's
