@@ -8,33 +8,15 @@ set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Parasitics of the routed wires in every scene
-# The rules hold one nominal set. For the timing repairs each corner takes it with the capacitance
-# that the sign-off gives that corner, 1.12 times the nominal at slow and 0.88 times at fast, written
-# as the capacitance unit of the file. The clock roots are balanced on the nominal set at every
-# corner, the set that their allowance was measured against.
-set wire_spread {slow 1.12 fast 0.88}
-proc extract_wires {{spread corners}} {
-  global platform report_dir wire_spread
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $report_dir/eco_nominal.spef
-  set file [open $report_dir/eco_nominal.spef]
-  set nominal [read $file]
-  close $file
-  dict for {corner_name factor} $wire_spread {
-    if {[regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $factor PF" scaled] != 1} {
-      error "eco: no capacitance unit of 1 PF in $report_dir/eco_nominal.spef"
-    }
-    set file [open $report_dir/eco_$corner_name.spef w]
-    puts -nonewline $file $scaled
-    close $file
-  }
+# Routed wires extracted as the sign-off extracts them, in every scene
+proc read_routed_parasitics {} {
+  global report_dir
+  write_def $report_dir/eco_routed.def
+  extract_routed $report_dir/eco_routed.def $report_dir/eco_routed
+  file delete $report_dir/eco_routed.def
   foreach scene [sta::scenes] {
     set corner_name [lindex [split [$scene name] _] end]
-    if {$spread eq "nominal"} {
-      set corner_name nominal
-    }
-    read_spef -corner [$scene name] $report_dir/eco_$corner_name.spef
+    read_spef -corner [$scene name] $report_dir/eco_routed_$corner_name.spef
   }
 }
 
@@ -115,18 +97,6 @@ if {[file exists $flow_dir/eco_$level.tcl]} {
   source $flow_dir/eco_$level.tcl
 } else {
   puts "eco: no changes of the level's own for $level"
-}
-
-# Routed wires extracted as the sign-off extracts them, in every scene
-proc read_routed_parasitics {} {
-  global report_dir
-  write_def $report_dir/eco_routed.def
-  extract_routed $report_dir/eco_routed.def $report_dir/eco_routed
-  file delete $report_dir/eco_routed.def
-  foreach scene [sta::scenes] {
-    set corner_name [lindex [split [$scene name] _] end]
-    read_spef -corner [$scene name] $report_dir/eco_routed_$corner_name.spef
-  }
 }
 
 # Last violations

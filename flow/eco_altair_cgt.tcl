@@ -9,13 +9,11 @@ set rounds 4
 set tolerance 0.03
 set step_master sg13g2_buf_4
 set pad_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set divider_patterns {u_clocking.divider_d2* u_clocking.divider_d4* u_clocking.hold_count*}
+set divider_patterns [concat $root_register_patterns spare_*_flop_root]
 
-# The roots are balanced on the rules' nominal extraction. The flat clock check takes 12% more
-# capacitance at slow, and on the same routed layout read the branches 0.01 to 0.05 ns later (run
-# record altair_cgt_route_2).
-set extraction_allowance 0.03
-
+# The roots are balanced on the sign-off's own extraction at the slow corner, which the flat clock
+# check reads too. On the router's extraction the top's mean clk_smp register read 0.115 ns later
+# than the sign-off's (run record flow_correlation_2_0).
 # In shift mode the flat clock check read the latest registers 0.09 ns later than these estimates in
 # two rebuilds (trial at d1c1dab and clean at 587c316: 5.30 against 5.21, and 5.37 against 5.28 ns),
 # with the earliest within 0.01 ns, so the shift branches take that much more at their late end.
@@ -135,12 +133,10 @@ proc branch_ranges {mode} {
 
 # Offset of each branch's centre from the target, as the flat check would read it
 proc branch_offsets {mode} {
-  global insertion_target extraction_allowance shift_late_allowance
+  global insertion_target shift_late_allowance
   set offsets {}
   dict for {branch range} [branch_ranges $mode] {
     lassign $range low high
-    set low [expr {$low + $extraction_allowance}]
-    set high [expr {$high + $extraction_allowance}]
     if {$mode eq "shift"} {
       set high [expr {$high + $shift_late_allowance}]
     }
@@ -353,7 +349,7 @@ proc smp_tree_loads {} {
 # inverters of size 1 drove the lanes' test_mode pins 2 mm away at 2.8 ns against the limit of
 # 2.5 ns (sign-off run altair_cgt_signoff_1). The case analysis is lifted for one repair here.
 set touched_nets {}
-extract_wires nominal
+read_routed_parasitics
 global_route -start_incremental
 remove_fillers
 set snapshot [placement_snapshot]
@@ -501,7 +497,7 @@ route_changes [changed_since $snapshot]
 # Rounds of measuring, changing and routing; the last round only measures
 set new_pads {}
 for {set round 1} {$round <= $rounds} {incr round} {
-  extract_wires nominal
+  read_routed_parasitics
   set func [branch_offsets func]
   set shift [branch_offsets shift]
   if {$round > 1} {

@@ -125,6 +125,12 @@ set setup_margin 0.15
 set sram_hold_uncertainty 0.13
 set sram_clock_pins {A_CLK B_CLK}
 
+# The lane's reset registers take rst_smp_n and rst_d4_n at a minimum delay of 0 from the mean clock
+# arrival, which the timer reads at a register of its own choice near the mean. The sign-off's choice
+# can differ from the flow's by much of the tree's spread: on the first build with spare flops it
+# timed the rst_d4_n removal at fast 0.045 ns later than the flow (-0.008 ns against +0.037 ns). The
+# registers behind those ports keep 0.1 ns in hand like the SRAMs.
+set reset_port_names {rst_smp_n rst_d4_n}
 set mode_sdc [dict create func $func_sdc shift $repository/constraints/$level.shift.sdc]
 
 # Slew held by the repairs on global routes, below the cells' own limits. In the lane the router's
@@ -285,14 +291,39 @@ proc load_stage {name {modes {}} {corners {}}} {
   set_dont_use $dont_use_cells
 }
 
-# Hold uncertainty on the SRAMs' clock pins in every mode, for the repairs
+# Hold uncertainty on the SRAMs' clock pins in every mode, for the repairs, and on the clock pins of
+# the registers behind the reset ports
 proc set_sram_hold_margin {modes} {
-  global sram_masters sram_hold_uncertainty sram_clock_pins
+  global sram_masters sram_hold_uncertainty sram_clock_pins reset_port_names
+  set block [ord::get_db_block]
   set pins {}
-  foreach instance [[ord::get_db_block] getInsts] {
+  foreach instance [$block getInsts] {
     if {[lsearch -exact $sram_masters [[$instance getMaster] getName]] >= 0} {
       foreach pin $sram_clock_pins {
         lappend pins [$instance getName]/$pin
+      }
+    }
+  }
+  foreach port $reset_port_names {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set instance [$iterm getInst]
+        set master [$instance getMaster]
+        if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+          lappend nets [[$instance getFirstOutput] getNet]
+        } elseif {[$master findMTerm CLK] ne "NULL"} {
+          lappend pins [$instance getName]/CLK
+        }
       }
     }
   }

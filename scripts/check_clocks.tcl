@@ -25,8 +25,9 @@ if {[info exists ::env(CLOCK_LIMITS)]} {
 set clocks [dict get {func {clk_smp clk_d2 clk_d4} shift {scan_clk}} $mode]
 
 # The divider registers count on clk_smp at the root, ahead of the clk_d2 and clk_d4 trees, and
-# drive only those roots, so they are no leaves of any tree.
-set divider_patterns {u_clocking.divider_d2* u_clocking.divider_d4* u_clocking.hold_count*}
+# drive only those roots, so they are no leaves of any tree. The spare flop clocked beside them at
+# the root, for a later fix to the dividers, is left out with them.
+set divider_patterns {u_clocking.divider_d2* u_clocking.divider_d4* u_clocking.hold_count* spare_*_flop_root}
 
 # Clocks propagated through the tree, without the derates: the figures are the tree's own, and the
 # 5% on-chip variation belongs to the flat timing
@@ -138,7 +139,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 set left_out [lsort -unique $left_out]
 if {[llength $left_out] > 0} {
-  puts "note: left out $left_out, because the divider registers sit at the clock root ahead of the divided trees and drive only their roots"
+  puts "note: left out $left_out, because the divider registers and the root spare flop sit at the clock root ahead of the divided trees"
 }
 
 # The divider registers drive clock pins, each other and the forwarded clock ports alone. Scan data
