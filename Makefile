@@ -392,6 +392,35 @@ check: $(BUILD)/cgt_lane/4_place.odb
 check-top: $(BUILD)/altair_cgt/4_place.odb
 	$(call run_script,altair_cgt,scripts/check_floorplan.tcl)
 
+# The same on both routed levels, the spare cells included
+.PHONY: check-final
+check-final: $(BUILD)/cgt_lane/final.def $(BUILD)/altair_cgt/final.def
+	@$(foreach level,$(LEVELS),$(call run_own_check,$(BUILD)/checks/floorplan.$(level).log,$(CHECK_OPENROAD) scripts/check_floorplan.tcl,\
+	  LEVEL=$(level) BUILD_DIR=$(BUILD)/$(level) DEF_FILE=$(BUILD)/$(level)/final.def FLOORPLAN_STAGE=finish))
+	@grep -h "check: spare\|FAIL" $(foreach level,$(LEVELS),$(BUILD)/checks/floorplan.$(level).log) || true
+	$(call judge_own_checks,$(foreach level,$(LEVELS),$(BUILD)/checks/floorplan.$(level).log),floorplan on the routed levels)
+
+# Spare cell and chain tables of the integration notes, from both routed levels; SPARE_TABLE_SOURCE
+# names the build in the generated file
+SPARE_TABLE_SOURCE ?= the build in $(BUILD)
+.PHONY: spare-table
+spare-table: $(BUILD)/cgt_lane/final.def $(BUILD)/altair_cgt/final.def
+	python3 scripts/spare_table.py --lane-def $(BUILD)/cgt_lane/final.def --lane-chains $(BUILD)/cgt_lane/scan_chains.txt \
+	  --top-def $(BUILD)/altair_cgt/final.def --top-chains $(BUILD)/altair_cgt/scan_chains.txt \
+	  --source "$(SPARE_TABLE_SOURCE)" --output doc/spare_table.rst
+
+# Pictures of both routed levels with their spare cells highlighted, in the viewer's GUI mode
+PICTURE_WIDTH_cgt_lane := 900
+PICTURE_WIDTH_altair_cgt := 1600
+.PHONY: picture-spares
+picture-spares: $(BUILD)/cgt_lane/final.def $(BUILD)/altair_cgt/final.def
+	@mkdir -p $(BUILD)/pictures
+	@$(foreach level,$(LEVELS),LEVEL=$(level) BUILD_DIR=$(BUILD)/$(level) DEF_FILE=$(BUILD)/$(level)/final.def \
+	  PICTURE=$(BUILD)/pictures/$(level)_spares.png PICTURE_WIDTH=$(PICTURE_WIDTH_$(level)) HIGHLIGHT='spare_*' \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl \
+	  > $(BUILD)/pictures/$(level)_spares.log 2>&1 || { tail -n 10 $(BUILD)/pictures/$(level)_spares.log; exit 1; }; \
+	  tail -n 2 $(BUILD)/pictures/$(level)_spares.log;)
+
 # Layout picture, drawn from the DEF by OpenROAD's viewer
 PICTURE_LEVEL ?= altair_cgt
 picture: $(BUILD)/$(PICTURE_LEVEL)/4_place.odb
@@ -797,7 +826,7 @@ signoff: route-lane route-top
 	  $(MAKE) --no-print-directory -k own-checks reset-xcheck-rtl reset-xcheck-synth CHECK_STAGE=finish CHECK_GRADE=$$grade \
 	    LANE_NETLIST=$(BUILD)/cgt_lane/final.v || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k scan-shift wrap-benches lane-benches mutant-proofs antennas-case \
+	$(MAKE) --no-print-directory -k scan-shift wrap-benches lane-benches mutant-proofs antennas-case check-final \
 	  LANE_NETLIST=$(BUILD)/cgt_lane/final.v TOP_NETLIST=$(BUILD)/altair_cgt/final.v || status=1; \
 	exit $$status
 

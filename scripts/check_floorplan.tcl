@@ -8,6 +8,11 @@ if {[info exists ::env(DEF_FILE)]} {
 if {[info exists ::env(CHAIN_FILE)]} {
   set scan_chain_file $::env(CHAIN_FILE)
 }
+# On the routed layout the utilization check judges the area, against its band
+set check_stage place
+if {[info exists ::env(FLOORPLAN_STAGE)]} {
+  set check_stage $::env(FLOORPLAN_STAGE)
+}
 
 # Design
 read_libraries
@@ -68,7 +73,7 @@ foreach instance [$block getInsts] {
     lappend srams $instance
   } elseif {[$master isBlock]} {
     lappend blocks $instance
-  } elseif {[$master isCore]} {
+  } elseif {[$master isCore] && ![$master isFiller]} {
     lappend cells $instance
   }
 }
@@ -100,8 +105,13 @@ foreach instance $blocks {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]] - $block_area}]
 set utilization [expr {100.0 * ($cell_area + $sram_area) / $core_area}]
-verdict utilization [expr {$utilization <= [dict get $targets_utilization $level]}] \
-  [format "%.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2), target %s%%" $utilization $cell_area $sram_area $core_area [dict get $targets_utilization $level]]
+set utilization_detail [format "%.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2), target %s%%" $utilization $cell_area \
+  $sram_area $core_area [dict get $targets_utilization $level]]
+if {$check_stage eq "place"} {
+  verdict utilization [expr {$utilization <= [dict get $targets_utilization $level]}] $utilization_detail
+} else {
+  puts "note: utilization $utilization_detail on the $check_stage layout, judged by the utilization check"
+}
 
 # Keep-outs: no cell within the halo of a macro or block
 set intruders 0
@@ -343,7 +353,7 @@ if {![file exists $scan_chain_file]} {
       dict set chains $index [dict create scan_in $scan_in scan_out $scan_out length $length elements {}]
     } elseif {[regexp {^(flop|lockup) (\S+) (\S+)$} $line match kind name clock_name]} {
       dict with chains $current {
-        lappend elements [list $kind $name]
+        lappend elements [list $kind $name $clock_name]
       }
     } elseif {[regexp {^end ([0-9]+)$} $line match index]} {
       set current ""
@@ -429,7 +439,7 @@ if {![file exists $scan_chain_file]} {
   }
   verdict scan_coverage [expr {[llength $loose] == 0}] "[dict size $chained] flops chained, [llength $loose] outside [lrange $loose 0 2]"
 
-  # scan_en reaches its loads through a tree within the fanout limit
+  # scan_en reaches its loads through a tree within the fanout limit; antenna diodes are no loads
   set wide {}
   set pending [list [[$block findBTerm scan_en] getNet]]
   while {[llength $pending] > 0} {
@@ -437,7 +447,7 @@ if {![file exists $scan_chain_file]} {
     set pending [lrange $pending 1 end]
     set loads 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
         incr loads
         set instance [$iterm getInst]
         if {[is_buffer $instance] || [is_inverter $instance]} {
@@ -451,6 +461,320 @@ if {![file exists $scan_chain_file]} {
   }
   verdict scan_enable_tree [expr {[llength $wide] == 0}] "[llength $wide] nets over a fanout of $fanout_limit [lrange $wide 0 2]"
 }
+
+# Spare cells
+# A group is the cells named spare_AREA_N_KIND. Its gates, ties and diode follow the mix, with one
+# flop or more; every tied input hangs on one of the group's ties with at most the fanout limit of
+# loads, and the gate outputs are open. Every register has a whole group within the reach and a
+# spare flop of its own tree within the reach, the divider registers at the clk_smp root counting
+# as a tree of their own. Each spare flop hangs on its tree and sits in a chain between two
+# registers of that tree.
+set spare_reach_limit 250.0
+set spare_mix {
+  nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1 nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1
+  inv_0 sg13g2_inv_1 inv_1 sg13g2_inv_1 a22oi sg13g2_a22oi_1 xnor2 sg13g2_xnor2_1
+  a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1 buf2 sg13g2_buf_2
+  tielo_0 sg13g2_tielo tielo_1 sg13g2_tielo tiehi_0 sg13g2_tiehi tiehi_1 sg13g2_tiehi diode sg13g2_antennanp
+}
+set spare_flop_kind sg13g2_sdfrbpq_1
+set multiplexer_reach 30.0
+
+proc origin {instance} {
+  lassign [$instance getLocation] x y
+  return [list [microns $x] [microns $y]]
+}
+proc is_register {instance} {
+  set master [$instance getMaster]
+  return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL"}]
+}
+proc is_root_register {name} {
+  global root_register_patterns
+  foreach pattern $root_register_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set spare_groups {}
+set spare_flops {}
+set spare_area 0.0
+foreach instance $cells {
+  if {[regexp {^(spare_[a-z0-9]+_[0-9]+)_(.+)$} [$instance getName] match group kind]} {
+    dict lappend spare_groups $group [list $kind $instance]
+    set master [$instance getMaster]
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[string match flop_* $kind]} {
+      lappend spare_flops $instance
+    }
+  }
+}
+verdict spare_groups [expr {[dict size $spare_groups] > 0}] \
+  [format "%d groups, %d cells with %d flops, %.0f um2" [dict size $spare_groups] \
+  [tcl::mathop::+ 0 {*}[lmap {group members} $spare_groups {llength $members}]] [llength $spare_flops] $spare_area]
+
+# Whole groups, ties and open outputs
+set incomplete {}
+set tie_faults {}
+set open_faults {}
+set flop_faults {}
+dict for {group members} $spare_groups {
+  set kinds {}
+  foreach member $members {
+    lassign $member kind instance
+    dict set kinds $kind [[$instance getMaster] getName]
+  }
+  foreach {kind master} $spare_mix {
+    if {![dict exists $kinds $kind] || [dict get $kinds $kind] ne $master} {
+      lappend incomplete "$group:$kind"
+    }
+  }
+  set flops 0
+  dict for {kind master} $kinds {
+    if {[string match flop_* $kind]} {
+      incr flops
+      if {$master ne $spare_flop_kind} {
+        lappend incomplete "$group:$kind:$master"
+      }
+    } elseif {![dict exists $spare_mix $kind]} {
+      lappend incomplete "$group:$kind extra"
+    }
+  }
+  if {$flops == 0} {
+    lappend incomplete "$group:no flop"
+  }
+  foreach member $members {
+    lassign $member kind instance
+    if {[string match tie* $kind] || $kind eq "diode"} {
+      continue
+    }
+    foreach iterm [$instance getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[lsearch -exact {POWER GROUND} [$iterm getSigType]] >= 0} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {[string match flop_* $kind]} {
+          continue
+        }
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend open_faults "[$instance getName]/$pin"
+        }
+        continue
+      }
+      if {[string match flop_* $kind] && [lsearch -exact {CLK SCD SCE} $pin] >= 0} {
+        continue
+      }
+      set wanted [expr {[string match flop_* $kind] ? ($pin eq "RESET_B" ? "tiehi" : "tielo") : "tie"}]
+      set tie NULL
+      set loads 0
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set tie [$other getInst]
+          } elseif {[$other isInputSignal]} {
+            incr loads
+          }
+        }
+      }
+      if {$tie eq "NULL" || ![string match ${group}_$wanted* [$tie getName]]} {
+        lappend tie_faults "[$instance getName]/$pin not on a $wanted cell of its group"
+      } elseif {$loads > $fanout_limit} {
+        lappend tie_faults "[$tie getName] with $loads loads"
+      }
+    }
+  }
+}
+verdict spare_complete [expr {[llength $incomplete] == 0}] "[llength $incomplete] cells missing or out of the mix [lrange $incomplete 0 3]"
+verdict spare_ties [expr {[llength $tie_faults] == 0}] \
+  "every gate input, flop D and reset on a tie of its group with at most $fanout_limit loads; [llength [lsort -unique $tie_faults]] faults [lrange [lsort -unique $tie_faults] 0 3]"
+verdict spare_outputs_open [expr {[llength $open_faults] == 0}] "[llength $open_faults] gate outputs drive a net [lrange $open_faults 0 3]"
+
+# Trees: the clock root of each register, and the divider registers apart
+proc tree_of {instance} {
+  set root [clock_root [$instance findITerm CLK]]
+  if {[is_root_register [$instance getName]] || [string match spare_*_flop_root [$instance getName]]} {
+    return "root of $root"
+  }
+  return $root
+}
+set spare_names {}
+foreach flop $spare_flops {
+  dict set spare_names [$flop getName] [tree_of $flop]
+}
+set registers {}
+foreach instance $cells {
+  if {[is_register $instance] && ![dict exists $spare_names [$instance getName]]} {
+    lappend registers [list [$instance getName] [tree_of $instance] {*}[origin $instance]]
+  }
+}
+
+# Reach: every cell of some group, and a spare flop of the register's tree
+set group_cells {}
+dict for {group members} $spare_groups {
+  dict set group_cells $group [lmap member $members {origin [lindex $member 1]}]
+}
+set no_group {}
+set no_flop {}
+set worst_group 0.0
+set worst_flop 0.0
+foreach register $registers {
+  lassign $register name tree x y
+  set nearest ""
+  dict for {group origins} $group_cells {
+    set far 0.0
+    foreach place $origins {
+      set far [expr {max($far, abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y))}]
+    }
+    if {$nearest eq "" || $far < $nearest} {
+      set nearest $far
+    }
+  }
+  set worst_group [expr {max($worst_group, $nearest)}]
+  if {$nearest eq "" || $nearest > $spare_reach_limit} {
+    lappend no_group $name
+  }
+  set nearest ""
+  foreach flop $spare_flops {
+    if {[dict get $spare_names [$flop getName]] ne $tree} {
+      continue
+    }
+    lassign [origin $flop] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest eq "" || $nearest > $spare_reach_limit} {
+    lappend no_flop "$name ($tree)"
+  } else {
+    set worst_flop [expr {max($worst_flop, $nearest)}]
+  }
+}
+verdict spare_reach [expr {[llength $no_group] == 0}] [format "%d registers, %d without a whole group within %.0f um, farthest group %.1f um %s" \
+  [llength $registers] [llength $no_group] $spare_reach_limit $worst_group [lrange $no_group 0 2]]
+verdict spare_flop_reach [expr {[llength $no_flop] == 0}] [format "%d registers without a spare flop of their tree within %.0f um, farthest %.1f um %s" \
+  [llength $no_flop] $spare_reach_limit $worst_flop [lrange $no_flop 0 2]]
+
+# Spare flops on their trees and between two registers of the same tree in a chain
+set chain_neighbours {}
+if {[info exists chains]} {
+  dict for {index chain} $chains {
+    set elements [dict get $chain elements]
+    for {set position 0} {$position < [llength $elements]} {incr position} {
+      lassign [lindex $elements $position] kind name clock_name
+      if {[dict exists $spare_names $name]} {
+        dict set chain_neighbours $name [list [lindex $elements [expr {$position - 1}]] [lindex $elements [expr {$position + 1}]] $clock_name]
+      }
+    }
+  }
+}
+set clock_roots {}
+foreach register $registers {
+  set instance [$block findInst [lindex $register 0]]
+  dict lappend clock_roots [lindex $register 1] [lindex $register 0]
+}
+foreach flop $spare_flops {
+  set name [$flop getName]
+  set tree [dict get $spare_names $name]
+  regexp {_flop_(.+)$} $name match clock_name
+  if {![dict exists $clock_roots $tree]} {
+    lappend flop_faults "$name on $tree, which clocks no register"
+  }
+  if {![dict exists $chain_neighbours $name]} {
+    lappend flop_faults "$name in no chain"
+    continue
+  }
+  lassign [dict get $chain_neighbours $name] before after chain_clock
+  if {$clock_name ne "root" && $chain_clock ne $clock_name} {
+    lappend flop_faults "$name listed on $chain_clock"
+  }
+  foreach neighbour [list $before $after] {
+    lassign $neighbour kind other
+    if {$kind ne "flop" || [dict exists $spare_names $other]} {
+      lappend flop_faults "$name next to [expr {$other eq "" ? "a chain end" : "$kind $other"}]"
+      continue
+    }
+    set other_root [clock_root [[$block findInst $other] findITerm CLK]]
+    if {$other_root ne [clock_root [$flop findITerm CLK]]} {
+      lappend flop_faults "$name on [clock_root [$flop findITerm CLK]] next to $other on $other_root"
+    }
+  }
+}
+verdict spare_flops [expr {[llength $flop_faults] == 0}] \
+  "[llength $spare_flops] spare flops on their trees between registers of the same tree [lrange $flop_faults 0 2]"
+
+# Keep-outs: the span of each SRAM DOUT pin and its register, the lanes' port buffer rows, and the
+# clock multiplexers with 30 um around them
+set spare_keep_outs {}
+foreach sram $srams {
+  foreach iterm [$sram getITerms] {
+    if {![string match *_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [box_microns [$iterm getBBox]] x0 y0 x1 y1
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [is_register [$load getInst]]} {
+        lassign [box_microns [[$load getInst] getBBox]] a0 b0 a1 b1
+        lappend spare_keep_outs [list "DOUT [$sram getName]" [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] \
+          [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]]
+      }
+    }
+  }
+}
+if {$level eq "cgt_lane"} {
+  set row_step [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set port_rows {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [lsearch -exact {POWER GROUND} [$net getSigType]] >= 0} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set instance [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$instance getMaster] getName]]} {
+        continue
+      }
+      lassign [box_microns [$instance getBBox]] x0 y0 x1 y1
+      set row [expr {round(($y0 - [microns [$core yMin]]) / $row_step)}]
+      if {[dict exists $port_rows $row]} {
+        lassign [dict get $port_rows $row] a0 a1 count
+        dict set port_rows $row [list [expr {min($a0, $x0)}] [expr {max($a1, $x1)}] [expr {$count + 1}]]
+      } else {
+        dict set port_rows $row [list $x0 $x1 1]
+      }
+    }
+  }
+  dict for {row span} $port_rows {
+    lassign $span x0 x1 count
+    if {$count >= 4} {
+      set y0 [expr {[microns [$core yMin]] + $row * $row_step}]
+      lappend spare_keep_outs [list "port buffer row $row" [list $x0 $y0 $x1 [expr {$y0 + $row_step}]]]
+    }
+  }
+}
+foreach instance $cells {
+  if {[string match u_clocking.u_mux_* [$instance getName]]} {
+    lassign [box_microns [$instance getBBox]] x0 y0 x1 y1
+    lappend spare_keep_outs [list "clock multiplexer [$instance getName]" [list [expr {$x0 - $multiplexer_reach}] \
+      [expr {$y0 - $multiplexer_reach}] [expr {$x1 + $multiplexer_reach}] [expr {$y1 + $multiplexer_reach}]]]
+  }
+}
+set spare_intruders {}
+dict for {group members} $spare_groups {
+  foreach member $members {
+    set box [box_microns [[lindex $member 1] getBBox]]
+    foreach entry $spare_keep_outs {
+      if {[overlaps $box [lindex $entry 1]]} {
+        lappend spare_intruders "[[lindex $member 1] getName] in [lindex $entry 0]"
+      }
+    }
+  }
+}
+verdict spare_keep_outs [expr {[llength $spare_intruders] == 0}] \
+  "[llength $spare_intruders] spare cells in [llength $spare_keep_outs] keep-outs [lrange $spare_intruders 0 2]"
 
 puts "check: $failures failures"
 if {$failures > 0} {

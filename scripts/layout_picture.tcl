@@ -1,4 +1,5 @@
-# Picture of a layout from its DEF; run with QT_QPA_PLATFORM=offscreen
+# Picture of a layout from its DEF; run with QT_QPA_PLATFORM=offscreen, in the viewer's GUI mode
+# when HIGHLIGHT is given, since selections need it
 set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 set def_file $build_dir/4_place.def
@@ -27,6 +28,23 @@ if {$level eq "altair_cgt"} {
 }
 read_def $def_file
 
-# Supply wires left out, so that the cells show
-save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
+# Cells matching HIGHLIGHT in the first highlight colour, such as the spare cells (spare_*), with
+# the signal wires left out
+if {[info exists ::env(HIGHLIGHT)]} {
+  set cells [select -type Inst -name $::env(HIGHLIGHT) -highlight 0]
+  if {$cells == 0} {
+    error "picture: no cell matches $::env(HIGHLIGHT)"
+  }
+  puts "picture: $cells cells highlighted"
+}
+
+# Supply wires left out, so that the cells show; in GUI mode the viewer draws only an area it is given
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
+if {[info exists ::env(HIGHLIGHT)]} {
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+}
+save_image -area $area -width $width {*}$options $picture
 puts "picture: $picture"

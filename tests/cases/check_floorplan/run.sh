@@ -30,5 +30,8 @@ expect bad "check: pin_sides FAIL"
 expect bad "check: pin_order_beam FAIL"
 expect bad "check: keep_outs FAIL"
 expect bad "check: scan_chain_0 FAIL"
+expect bad "check: spare_reach FAIL"
+expect bad "check: spare_ties FAIL"
+expect bad "check: spare_flops FAIL"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
