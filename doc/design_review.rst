@@ -463,3 +463,72 @@ G2 is settled in the specification itself, and the release 2.0 runs cover G1, G3
      - The trial table by class in runs/grade_125.rst. Holds: the beam ports kept several ns at the
        release (inputs +16.098 ns, outputs +2.133 ns at slow), and the close paths are all over one
        ``clk_smp`` period.
+
+Spare cells (release 2.1)
+=========================
+
+The plan to add spare cells to the base of both levels, for later metal-only fixes, was reviewed
+with the requirements by working its cases through it. S1 to S5 below are that review's findings,
+numbered apart from the second review's rows above. The other cases held: a group of about 180 to
+200 um2, 15 groups in a lane and 18 at the top against the 250 um reach, and utilization inside both
+levels' bands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, state
+   * - S1
+     - Two tie cells cannot carry a group's tied inputs. The gates have 22 inputs and the flop adds D
+       and its reset, so one tie drives at least 12 loads, against the kit's fanout limit of 8 that
+       the sign-off holds on every net. Buffering the tie nets would put buffers between the spares
+       and the cut that a metal change makes.
+     - serious
+     - Two tie-low and two tie-high cells a group, each input on the less loaded tie of its level, at
+       most eight loads each, ties and tie nets dont_touch.
+     - The floorplan check's ``spare_ties`` rule on the placed lane (``make check``, CI) and on both
+       routed levels (``make check-final``), and the sign-off's electrical check of every
+       configuration. ``make check-case`` sees the rule fail on a tie given 14 loads.
+   * - S2
+     - Two groups per clock domain leave minority clocks without a spare flop in reach. Near port 2's
+       packer the ``clk_smp`` registers outnumber its ``clk_d2`` output registers, so that group
+       takes ``clk_smp``, the packers stand about 1,000 um apart, and a fix to out2's sof or valid
+       register finds no ``clk_d2`` flop within 250 um. Moving a spare to another tree would break a
+       frozen clock tree.
+     - serious
+     - Every register has a spare flop of its own tree within 250 um, and a group where clocks mix
+       carries a second flop or more; ``scan_clk`` needs none.
+     - The floorplan check's ``spare_flop_reach`` rule on the placed lane and both routed levels.
+       ``make check-case`` sees it fail with a group moved 600 um away.
+   * - S3
+     - The group by the dividers could not serve them. The divider registers are clocked at the
+       root, more than 1 ns ahead of the balanced leaves, so a fix from a divider register into a
+       leaf-clocked spare fails hold, and the group's place beside the dividers met the keep-out at
+       the clock multiplexers.
+     - minor
+     - The dividers count as a tree of their own, and the south strip group carries a flop clocked
+       at the root like them, left out of the skew targets with the dividers, clear of the
+       multiplexers by 30 um.
+     - The floorplan check (``spare_flop_reach`` with the root as a tree, ``spare_keep_outs``) and
+       the clock check, which leaves the root flop out with the dividers (``make check-clocks``).
+   * - S4
+     - "The scan chain of its domain" does not exist, since every chain mixes trees, and a spare
+       stitched by place between registers of another tree adds two lockup latches that nothing
+       counts. The plan also called the flop's scan, clock and Q pins tied or open.
+     - minor
+     - Each spare flop is stitched between two registers of its own tree that follow each other in a
+       chain, the chains stay within one flop of each other, and the specification says which pins
+       are tied.
+     - The floorplan check's ``spare_flops`` rule and chain trace, ``make scan-shift`` through all
+       ten chains, and the chain table of the integration notes. ``make check-case`` sees the rule
+       fail on a ``clk_d4`` spare flop moved to ``clk_smp``.
+   * - S5
+     - A metal-only fix cannot add an antenna diode, and a fix net of about 250 um on one layer
+       reaches the antenna ratio of a spare gate input.
+     - minor
+     - One antenna diode a group.
+     - The floorplan check's ``spare_complete`` rule; the antenna check of the later fix.

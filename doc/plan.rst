@@ -705,9 +705,10 @@ a copy of the frozen sources, and a script placed and routed the new cells on th
 so that release 1.0 still built from the same commits and the lanes did not change. Revision 2
 carries the clear in the RTL and the bench, with the same function, and lays it out with the rest of
 the top, so the ECO's patches, script and sign-off configuration are no longer part of the design.
-Release 2.0 is revision 2 with the 125 MHz grade (see Release 2.0: the 125 MHz grade). Releases 1.0
-and 1.1 are rebuilt from their own commits, as the README shows in its section Building older
-releases.
+Release 2.0 is revision 2 with the 125 MHz grade (see Release 2.0: the 125 MHz grade). Release 2.1
+adds spare cells to the base of both levels, with the same RTL and function (see Release 2.1: spare
+cells for metal-only changes). Releases 1.0, 1.1 and 2.0 are rebuilt from their own commits, as the
+README shows in its section Building older releases.
 
 Release 2.0: the 125 MHz grade
 ==============================
@@ -805,6 +806,183 @@ path timed over a divided clock's period loses the whole change of that period, 
 ``clk_d2`` and 2.78 ns on ``clk_d4``. The beam ports lose as much, because their outside delays stay
 in ns, as the port rows of Timing budgets show. Power rises about in proportion to the clock, by
 125/115, and the IR drop with it.
+
+Release 2.1: spare cells for metal-only changes
+===============================================
+
+Release 2.0 has no spare cells, so any fix after the base masks are made would need a new base.
+Release 2.1 puts spare cells into the base of both levels, so that a later functional fix can be
+made by changing metal alone. The function is release 2.0's, cycle for cycle. The RTL stays at
+revision 2 and the bench stays, and the ports, pin order, outline, floorplan, memories, power grid
+and clocking stay too. The flow adds the spares after global placement, and both levels are built
+again and signed off at both grades under the same four configurations.
+
+Spare groups
+------------
+
+A spare group is a small set of cells placed together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs
+     - output
+   * - ``sg13g2_sdfrbpq_1``, scan flop with reset
+     - 1 or more
+     - D on a tie-low, ``RESET_B`` on a tie-high, ``CLK`` on its clock tree, ``SCD`` and ``SCE`` in
+       a scan chain
+     - ``Q`` to the next flop's ``SCD``
+   * - ``sg13g2_nand2_1``
+     - 2
+     - tie-high
+     - open
+   * - ``sg13g2_nor2_1``
+     - 2
+     - tie-low
+     - open
+   * - ``sg13g2_inv_1``
+     - 2
+     - tie-low
+     - open
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - ``A1`` and ``B1`` tie-high, ``A2`` and ``B2`` tie-low
+     - open
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - tie-low
+     - open
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - tie-high
+     - open
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - tie-high
+     - open
+   * - ``sg13g2_buf_2``
+     - 1
+     - tie-low
+     - open
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 2 each
+     - none
+     - the group's tied inputs
+   * - ``sg13g2_antennanp``
+     - 1
+     - open
+     - none
+
+With one flop a group has 17 cells and 190.5 um2. The mix follows the gates that the synthesized
+netlists use most. We started from a MUX2 and an XOR2 and changed both by the cell counts of the
+synthesized netlists (lane / top): ``a22oi`` 907 / 850 against ``mux2`` 2 / 10, since synthesis builds
+its multiplexers from A22OI and inverters, and ``xnor2`` 386 / 269 against ``xor2`` 265 / 118. A
+two-input multiplexer is the A22OI with one of the group's inverters on its select.
+
+The gates have 23 inputs, 11 tied low and 12 tied high, and each flop adds its D (low) and its
+reset (high). Each tie drives at most eight of them, the kit's fanout limit, which the sign-off holds on
+every net, so a group has two tie-low and two tie-high cells and takes up to four flops. An input is
+given to the less loaded tie of its level. Every tied input is a short wire that a metal change can
+cut. The gate outputs are left open. The spare gates, the ties, their nets and the diode are set
+dont_touch, so that repair and buffering leave them alone. The diode is there because a metal-only
+fix cannot add one, and a fix net of about 250 um on one layer reaches the antenna ratio of a spare
+gate's input.
+
+The spare flop is not dont_touch, because the tree builder stops on a dont_touch flop. It hangs on
+its clock tree from the first tree on, so a fix that uses it adds no sink to a frozen tree. Its scan
+pins are stitched between two registers of the same tree that follow each other in a chain, so it
+adds no lockup latch, and a fix that uses it stays inside full scan. Its ``Q`` drives only the next
+flop's ``SCD`` until a fix takes it.
+
+Reach
+-----
+
+Every standard-cell register of a level must have a whole group within 250 um (Manhattan distance
+between cell origins, every cell of the group), and a spare flop of its own clock tree within
+250 um. The trees are ``clk_smp`` and ``clk_d4`` in a lane, and ``clk_smp``, ``clk_d2`` and
+``clk_d4`` at the top. ``scan_clk`` has no functional registers and needs no flop. The divider
+registers are clocked at the ``clk_smp`` root, ahead of the balanced leaves by more than 1 ns, so a
+fix from a divider register into a leaf-clocked spare would fail hold. They count as a tree of their
+own, and the group by the dividers carries a flop clocked at the root like them. That flop is left
+out of the skew targets as the dividers are, for the same reason (Clock trees). A group where
+clocks mix carries a second flop or more.
+
+The groups are placed after global placement and a first legalization, on the registers' legal
+places. Candidate points lie on a lattice of 20 um by five rows over the core. At each point a
+group's rows must clear every macro with its halo, every placement blockage and the keep-outs
+below, by a row and two sites. The rows are 34 um wide and up to three rows high, or as narrow as a
+flop where that does not fit (the 40 um strip east of lane 3). A register counts as reached from a
+point when the far corner of the group's rows lies within 230 um of it, which leaves 20 um for the
+moves of the later stages. The points are taken in turn, each time the one that reaches the most
+registers still without a group, and of equal ones the nearest to them, until every register has a
+group. Each group then takes a flop of the tree that most of its registers use, and a second flop
+goes to the group that serves most of a tree's registers that still have none in reach. A group is
+named by the floorplan area that its point falls in, ``spare_AREA_N``. A group in a region joins the
+region, since the legalizer keeps other cells out of it. After the placement's repairs and
+legalization the spare cells are fixed, so the later stages cannot move them out of reach or into a
+keep-out.
+
+No spare cell may stand in these keep-outs:
+
+* between an SRAM's DOUT pin and its register: the box that spans each pin and its register, since
+  the read data must run straight to the register (Timing budgets),
+* in a lane's port buffer rows: each row that holds at least four buffers of the lane's ports, from
+  the first to the last of them,
+* beside the clock multiplexers: within 30 um of each of them, where the roots and their padding
+  stand. The flow keeps 40 um, because the multiplexers move as the padding is legalized.
+
+The release build placed these groups (place logs of each level):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - top
+   * - registers
+     - 1,197 (1,034 ``clk_smp``, 163 ``clk_d4``)
+     - 1,514 on the three trees, 4 of them the divider registers at the root
+   * - groups
+     - 15: 4 along the logic column, 3 in the south strip, 3 in the NCO channel, 2 in the middle
+       gap, 3 in the slot channel
+     - 19: 10 in the channels under the output buffers, one at each packer, 2 in the parser's gap,
+       one each by the frame timer and status and by the space stage, one in the south strip
+   * - flops
+     - 20 (15 ``clk_smp``, 5 ``clk_d4``)
+     - 31 (19 ``clk_smp``, 9 ``clk_d2``, 2 ``clk_d4``, 1 at the root)
+   * - cells
+     - 260
+     - 335
+   * - area
+     - 3,175 um2, 0.24 points of utilization
+     - 4,382 um2, 0.28 points
+   * - scan chains
+     - 609 and 608 (599 and 598 before)
+     - 772 and 773 (757 and 757 before)
+
+The plan before placement counted about 15 groups in a lane and 18 at the top, and the placed
+registers gave 15 and 19. The south strip group at the top carries four flops, one on each tree and
+one at the root, because the dividers, the reset synchronizers of all three clocks and the SYNC
+capture stand there within a few tens of microns. A pattern now takes 773 shift cycles.
+
+Using the spares
+----------------
+
+A fix made in metal alone may use any spare gate, flop and diode of a group in reach. It cuts the
+tie wires of the inputs it uses and connects them on Metal1 to Metal5 in a lane and up to TopMetal1
+at the top. A spare flop keeps its clock and its place in its chain, and its D and ``RESET_B`` are
+cut from their ties and connected to the fix. An output that drives a long net gets the group's
+diode beside its load. The fix moves and adds no cell and leaves every base layer, the ports, pins,
+pin order, outline and clock trees as they are, which the next change's sign-off configuration
+checks with a ``[frozen]`` table.
+
+The floorplan and scan check holds the placed lane and both routed levels to these rules (``make
+check``, ``make check-final``): every group complete, every tied input on a tie of its group with at
+most eight loads, the gate outputs open, the reach of groups and of each tree's spare flops from
+every register, each spare flop on its tree between two registers of that tree, and no spare cell in
+a keep-out.
 
 Verification
 ============
