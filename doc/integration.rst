@@ -682,36 +682,31 @@ block (inputs change 1.0 to 8.0 ns after the mean ``scan_clk`` arrival at the re
 taken up to 8.0 ns before the next edge). In ``func`` the scan ports are idle. There are ten chains.
 Chains 2l and 2l+1 are lane l's, and 8 and 9 are the top's. The flow writes each level's chains, in
 shift order from ``scan_in``, into ``scan_chains.txt`` of that level. Each chain runs through one
-clock tree after another, with a lockup latch at each change, which adds no shift cycle. On the
-release build the lists give:
+clock tree after another, with a lockup latch at each change, which adds no shift cycle, and each
+holds the spare flops stitched into it (Spare cells). The last table of Spare cells gives the chains
+of the release build: 609 and 608 flops in each lane, 772 and 772 at the top, so a pattern needs
+772 shift cycles. ``make scan-shift`` shifts a pattern through every chain and checks each length
+against these lists. In the release build's ``make signoff`` it passed on all ten chains with no
+mismatch.
 
-.. list-table::
-   :header-rows: 1
+Spare cells
+===========
 
-   * - chains
-     - ports
-     - flops
-     - order from ``scan_in``
-   * - 0, 2, 4, 6
-     - ``scan_in[2l]`` to ``scan_out[2l]``
-     - 599
-     - 535 on ``clk_smp``, lockup latch, 64 on ``clk_d4``
-   * - 1, 3, 5, 7
-     - ``scan_in[2l+1]`` to ``scan_out[2l+1]``
-     - 598
-     - 499 on ``clk_smp``, lockup latch, 99 on ``clk_d4``
-   * - 8
-     - ``scan_in[8]`` to ``scan_out[8]``
-     - 757
-     - 564 on ``clk_smp``, lockup latch, 120 on ``clk_d2``, lockup latch, 73 on ``clk_d4``
-   * - 9
-     - ``scan_in[9]`` to ``scan_out[9]``
-     - 757
-     - 614 on ``clk_smp``, lockup latch, 82 on ``clk_d2``, lockup latch, 61 on ``clk_d4``
+Both levels carry spare cells in their base layers, so that a later functional fix can be made by
+changing metal alone (the Altair-CGT specification, section Release 2.1: spare cells for metal-only
+changes). A group holds a scan flop with reset, two NAND2, two NOR2, two inverters, an A22OI, an
+XNOR2, an A21OI, an O21AI, a BUF2, two tie-low and two tie-high cells and an antenna diode. Every
+gate input, each flop's D and its reset sit on the group's own ties, at most eight to a tie, and the
+gate outputs are open. Each spare flop hangs on its clock tree and sits in a scan chain between two
+registers of the same tree, so its ``Q`` reaches the next flop's ``SCD``. Every register has a whole
+group and a spare flop of its own tree within 250 um. The spares are named ``spare_AREA_N_KIND``,
+where the area is the part of the floorplan that the group stands in. They are no part of the
+function, so the cell counts of the sign-off and of the README name them apart from the logic cells.
 
-A pattern therefore needs 757 shift cycles. ``make scan-shift`` shifts a pattern through every chain
-and checks each length against these lists. In the release build's ``make signoff`` it passed on all
-ten chains with no mismatch.
+The tables below serve the chip team's ECO planning. They are written from the routed DEFs and chain
+lists of the release build by ``make spare-table``.
+
+.. include:: spare_table.rst
 
 Power
 =====

@@ -933,7 +933,7 @@ No spare cell may stand in these keep-outs:
 * beside the clock multiplexers: within 30 um of each of them, where the roots and their padding
   stand. The flow keeps 40 um, because the multiplexers move as the padding is legalized.
 
-The release build placed these groups (place logs of each level):
+The release build of d0279ab placed these groups (place logs of each level):
 
 .. list-table::
    :header-rows: 1
@@ -947,25 +947,27 @@ The release build placed these groups (place logs of each level):
    * - groups
      - 15: 4 along the logic column, 3 in the south strip, 3 in the NCO channel, 2 in the middle
        gap, 3 in the slot channel
-     - 19: 10 in the channels under the output buffers, one at each packer, 2 in the parser's gap,
+     - 19: 8 in the channels under the output buffers, 5 at the packers, 3 in the parser's gap,
        one each by the frame timer and status and by the space stage, one in the south strip
    * - flops
      - 20 (15 ``clk_smp``, 5 ``clk_d4``)
-     - 31 (19 ``clk_smp``, 9 ``clk_d2``, 2 ``clk_d4``, 1 at the root)
+     - 30 (18 ``clk_smp``, 8 ``clk_d2``, 3 ``clk_d4``, 1 at the root)
    * - cells
      - 260
-     - 335
+     - 334
    * - area
      - 3,175 um2, 0.24 points of utilization
-     - 4,382 um2, 0.28 points
+     - 4,318 um2, 0.28 points
    * - scan chains
      - 609 and 608 (599 and 598 before)
-     - 772 and 773 (757 and 757 before)
+     - 772 and 772 (757 and 757 before)
 
 The plan before placement counted about 15 groups in a lane and 18 at the top, and the placed
 registers gave 15 and 19. The south strip group at the top carries four flops, one on each tree and
 one at the root, because the dividers, the reset synchronizers of all three clocks and the SYNC
-capture stand there within a few tens of microns. A pattern now takes 773 shift cycles.
+capture stand there within a few tens of microns. A pattern now takes 772 shift cycles. On the
+routed levels the farthest register from its nearest whole group is 222.7 um in the lane and
+225.1 um at the top, and from its nearest spare flop of its own tree 218.0 and 225.1 um.
 
 Using the spares
 ----------------
