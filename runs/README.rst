@@ -409,3 +409,69 @@ this table.
      - 0
      - 50.5%
      - 187,286
+   * - spares_2_1, first full build
+     - uncommitted, before fcb5766
+     - cgt_lane, altair_cgt
+     - routed; own checks failed: utilization 51.13%, spare reach 250.1 um, spare cells by the clock multiplexers, scan_en fanout counted with diodes
+     - +0.457 (lane)
+     - 0
+     - +0.059 (lane)
+     - -
+     - 0
+     - top 51.1%
+     - 197,813 (top)
+   * - spares_2_1, second build
+     - uncommitted, before 3c2724f
+     - cgt_lane
+     - sign-off failed: removal at fast -0.008 ns on rst_d4_n; flat clock check: clk_d4 insertion 5.377 ns, lane skew 0.313 ns
+     - +0.280
+     - 0
+     - -0.008 (removal)
+     - -
+     - 0
+     - 53.8%
+     - 168,616
+   * - release_2_1, release build
+     - d0279ab
+     - cgt_lane
+     - clean make signoff with --record: cgt_lane_125 and cgt_lane SIGNOFF PASS, own checks and spare rules passed at both grades; release runs
+     - +0.280 (115 MHz: +0.975)
+     - 0
+     - +0.071
+     - 322 tracks, all edges with free tracks
+     - 0
+     - 53.8%
+     - 168,616
+   * - release_2_1, release build
+     - d0279ab
+     - altair_cgt
+     - clean make signoff with --record: altair_cgt_125 and altair_cgt SIGNOFF PASS, own checks and spare rules passed at both grades; release runs
+     - +0.372 (115 MHz: +1.067)
+     - 0
+     - +0.110
+     - 69 tracks, all edges with free tracks
+     - 0
+     - 50.7%
+     - 190,233
+   * - rebuilds, release 1.1
+     - 553a823
+     - cgt_lane, altair_cgt, altair_cgt_eco
+     - make signoff in a fresh clone: only lock, levels and record failed; own checks passed; every recorded figure equal
+     - +1.037 / +1.108 / +1.053
+     - 0
+     - +0.047
+     - -
+     - 0
+     - 53.5% / 50.6%
+     - 165,061 / 190,193 / 191,234
+   * - rebuilds, release 2.0
+     - bb4824c
+     - cgt_lane, altair_cgt
+     - make signoff in a fresh clone: only record and levels failed (record committed at aeea5c6); own checks passed; every recorded figure equal
+     - +0.249 / +0.456
+     - 0
+     - +0.066 / +0.064
+     - 105 / 158 tracks
+     - 0
+     - 53.5% / 50.5%
+     - 165,145 / 187,286
