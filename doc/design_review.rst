@@ -492,7 +492,9 @@ levels' bands.
        most eight loads each, ties and tie nets dont_touch.
      - The floorplan check's ``spare_ties`` rule on the placed lane (``make check``, CI) and on both
        routed levels (``make check-final``), and the sign-off's electrical check of every
-       configuration. ``make check-case`` sees the rule fail on a tie given 14 loads.
+       configuration. ``make check-case`` sees the rule fail on a tie given 14 loads. Holds on the
+       release build of d0279ab: every tie at most eight loads at both levels, electrical check
+       passed in all four configurations; the case failed as it must (CI at d0279ab).
    * - S2
      - Two groups per clock domain leave minority clocks without a spare flop in reach. Near port 2's
        packer the ``clk_smp`` registers outnumber its ``clk_d2`` output registers, so that group
@@ -503,7 +505,9 @@ levels' bands.
      - Every register has a spare flop of its own tree within 250 um, and a group where clocks mix
        carries a second flop or more; ``scan_clk`` needs none.
      - The floorplan check's ``spare_flop_reach`` rule on the placed lane and both routed levels.
-       ``make check-case`` sees it fail with a group moved 600 um away.
+       ``make check-case`` sees it fail with a group moved 600 um away. Holds on the release build:
+       farthest spare flop of a register's tree 218.0 um (lane) and 225.1 um (top), the packers'
+       groups carrying ``clk_d2`` flops.
    * - S3
      - The group by the dividers could not serve them. The divider registers are clocked at the
        root, more than 1 ns ahead of the balanced leaves, so a fix from a divider register into a
@@ -515,6 +519,8 @@ levels' bands.
        multiplexers by 30 um.
      - The floorplan check (``spare_flop_reach`` with the root as a tree, ``spare_keep_outs``) and
        the clock check, which leaves the root flop out with the dividers (``make check-clocks``).
+       Holds on the release build: the clocking group's root flop reaches every divider register,
+       no spare cell in the multiplexers' keep-out, clock check passed at both grades.
    * - S4
      - "The scan chain of its domain" does not exist, since every chain mixes trees, and a spare
        stitched by place between registers of another tree adds two lockup latches that nothing
@@ -525,10 +531,13 @@ levels' bands.
        are tied.
      - The floorplan check's ``spare_flops`` rule and chain trace, ``make scan-shift`` through all
        ten chains, and the chain table of the integration notes. ``make check-case`` sees the rule
-       fail on a ``clk_d4`` spare flop moved to ``clk_smp``.
+       fail on a ``clk_d4`` spare flop moved to ``clk_smp``. Holds on the release build: 20 and 30
+       spare flops, each between two registers of its tree, no lockup latch added, scan shift
+       passed on all ten chains.
    * - S5
      - A metal-only fix cannot add an antenna diode, and a fix net of about 250 um on one layer
        reaches the antenna ratio of a spare gate input.
      - minor
      - One antenna diode a group.
-     - The floorplan check's ``spare_complete`` rule; the antenna check of the later fix.
+     - The floorplan check's ``spare_complete`` rule, which held on the release build. The antenna
+       check of a fix that uses the diode waits for that fix.
