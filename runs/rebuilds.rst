@@ -1,6 +1,6 @@
-===============================
+================================
 Rebuilds of releases 1.1 and 2.0
-===============================
+================================
 
 Release 1.1
 ===========
