@@ -10,18 +10,35 @@ behaviour are specified in the Altair-CGT interface specification, and the rules
 Altair-CGT specification. These notes give what the chip needs to place, time, test and feed the
 block at either of its two speed grades.
 
-Every figure below names the run that made it. Unless marked otherwise, the figures come from the
-release build at aeea5c6, a clean clone built with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``.
-That run laid out both levels with the 125 MHz constraints, recorded the sign-off runs of
-``cgt_lane_125``, ``cgt_lane``, ``altair_cgt_125`` and ``altair_cgt`` (each SIGNOFF PASS) and passed
-the project's own checks at both grades. The slacks, clock arrivals, power and static drops are those
-of its four sign-off reports (``build/signoff/<configuration>/report.json``), and the paths named
-beside the sign-off slacks are the ones that these reports name. In the same build, ``make handoff``
-wrote the hand-off views, and ``make handoff-check``, ``make handoff-cases`` and ``make
+This is release 2.1. It adds spare cells to both levels for later metal-only fixes and changes
+nothing that the chip sees at the ports. Every figure below names the run that made it. Unless marked
+otherwise, the figures come from the release 2.1 build, a clean clone at d0279ab built with ``make
+signoff THREADS=8 SIGNOFF_FLAGS=--record``. That run laid out both levels with the 125 MHz
+constraints, recorded the sign-off runs of ``cgt_lane_125``, ``cgt_lane``, ``altair_cgt_125`` and
+``altair_cgt`` (each SIGNOFF PASS) and passed the project's own checks at both grades. The release
+runs (``signoff run --release``) were then made on the same layouts at 741aaf8, which adds only the
+sign-off record, and each again gave SIGNOFF PASS. The slacks, clock arrivals, power and static drops
+are those of these four release runs' reports (``build/signoff/<configuration>/report.json``), and
+the paths named beside the sign-off slacks are the ones that these reports name. At 741aaf8, ``make
+handoff`` wrote the hand-off views, and ``make handoff-check``, ``make handoff-cases`` and ``make
 handoff-example`` read them and passed. The paths beside the flat slacks and the reference registers'
 clock arrivals were found with ``report_checks`` and ``report_arrival`` in timing sessions opened on
 those views as ``make handoff-check`` opens them. Releases 1.0 and 1.1 are built from their release
 commits (3f7b424 and 553a823), and their views are written by ``make handoff`` in those builds.
+
+Release 2.1 keeps the RTL, ports, pins, outline, floorplan, memories and constraints of release 2.0.
+The lane now holds 7,301 logic cells and 260 spare cells, and the top 4,400 logic cells of its own
+and 334 spare cells (logic cells as the sign-off's size check counts them, buffers and ties aside,
+and spare cells from the routed DEFs). The spares take room in the rows and join the clock trees and
+scan chains, so both layouts changed a little, and the chip must take every view of 2.1 anew: the
+netlists, the GDS, the LEF, the timing models, the parasitics and the hand-off constraints, whose
+reference registers moved (see Constraints). The pins did not move. The routed top's pin section is
+byte-identical to release 2.0's, and ``lef_check.txt`` confirms the new abstract against it. The
+top's LEF itself was not compared with release 2.0's, because no hand-off views of the 2.0 build were
+kept. The lane's abstract, which the chip does not read, differs from 2.0's only in its antenna
+figures. The spare flops sit in the scan chains, so each lane's chains grew from 599 and 598 flops to
+609 and 608, and the top's from 757 and 757 to 772 and 772. A pattern now needs 772 shift cycles
+instead of 757.
 
 Speed grades
 ============
@@ -82,14 +99,15 @@ it is idle. The periods come from ``constraints/grades.tcl``, which every constr
 repository sources, with the grade named by the environment variable ``GRADE``.
 
 Only the constraints differ between the grades. The GDS, LEF, netlists, parasitics and timing models
-are one set, because the layout is the same and a timing arc does not depend on the clock period.
-The timing models are written at the 125 MHz grade. As a trial on the release build, the top's LEF
+are one set, because the layout is the same and a timing arc does not depend on the clock period. The
+timing models are written at the 125 MHz grade. As a trial on the release 2.0 build, the top's LEF
 and models were also written from the 115 MHz constraints on the same layout (``flow/abstract.tcl``
 with ``GRADE=115``). The LEF and four of the six models came out identical, and the functional models
-at slow and at fast each differed in one value, a minimum pulse width of ``clk_smp``, by 0.01 ps.
-The constraints differ in the clock periods, in the ``set_max_delay`` bounds, which are one
-``clk_smp`` period, and in the functional input delay of ``scan_in``. The forwarded clocks' latency
-is measured with each grade's constraints, and both tables give the same figures (see Clocks).
+at slow and at fast each differed in one value, a minimum pulse width of ``clk_smp``, by 0.01 ps. The
+trial was not repeated on the release 2.1 build. The constraints differ in the clock periods, in the
+``set_max_delay`` bounds, which are one ``clk_smp`` period, and in the functional input delay of
+``scan_in``. The forwarded clocks' latency is measured with each grade's constraints, and both tables
+give the same figures (see Clocks).
 
 The worst slacks of the top at each grade, read from the hand-off constraints with the lanes by their
 models as ``make handoff-check`` reads them, were (in ns):
@@ -105,55 +123,58 @@ models as ``make handoff-check`` reads them, were (in ns):
      - output setup, 115 MHz
      - output hold
    * - ``func`` slow
-     - 0.4564
-     - 1.1514
-     - 0.3376
-     - 1.4550
-     - 2.1500
-     - 3.7318
+     - 0.3721
+     - 1.0671
+     - 0.3484
+     - 1.5508
+     - 2.2458
+     - 3.3451
    * - ``func`` typ
-     - 2.3039
-     - 2.6514
-     - 0.1828
-     - 3.7879
-     - 4.4829
-     - 1.9812
+     - 2.6336
+     - 2.9811
+     - 0.2075
+     - 3.8417
+     - 4.5367
+     - 1.7360
    * - ``func`` fast
-     - 2.7385
-     - 3.0860
-     - 0.0753
-     - 5.0635
-     - 5.7585
-     - 1.0146
+     - 2.9928
+     - 3.3403
+     - 0.1119
+     - 5.0219
+     - 5.7169
+     - 0.8249
    * - ``shift`` slow
-     - 1.6022
-     - 2.2972
-     - 0.3439
-     - 5.7328
-     - 5.7328
-     - 3.3061
+     - 1.5078
+     - 2.2028
+     - 0.3484
+     - 6.0498
+     - 6.0498
+     - 3.1026
    * - ``shift`` typ
-     - 4.1897
-     - 4.8847
-     - 0.1875
-     - 8.1114
-     - 8.1114
-     - 1.6745
+     - 4.1570
+     - 4.8520
+     - 0.2074
+     - 8.3354
+     - 8.3354
+     - 1.5176
    * - ``shift`` fast
-     - 5.6435
-     - 6.3385
-     - 0.0639
-     - 9.4096
-     - 9.4096
-     - 0.7808
+     - 5.6380
+     - 6.3330
+     - 0.1098
+     - 9.4939
+     - 9.4939
+     - 0.6220
 
 Each figure is the sign-off run's of its grade within 0.05 ps. Hold does not depend on the period and
 is the same at both grades. At 115 MHz the worst setup slack is larger by the 0.695 ns between the
 periods in ``shift`` and in ``func`` at slow. In ``func`` at typ and fast the worst setup ends at a
 scan lockup latch, which is timed over half a period, and gains half of that. The worst ``shift``
 setup is the test-mode reset, whose bound is one ``clk_smp`` period, while the ``shift`` outputs are
-timed on ``scan_clk`` and do not move. At 125 MHz the top's worst functional setup at slow is the
-read of output buffer 3 into ``u_output_stage3.read_data_captured[31]`` (+0.456 ns).
+timed on ``scan_clk`` and do not move. At 125 MHz the top's worst functional setup at slow is a
+crossing from ``clk_smp`` into ``clk_d4``, timed over one ``clk_smp`` period, from
+``u_frame_timer.arrival_frame[1]`` into ``u_config_parser.rejected_commits[6]`` (+0.372 ns). In
+release 2.0 it was the read of output buffer 3. The worst ``clk_smp`` path is now the read of output
+buffer 2 into ``u_output_stage2.read_data_captured[11]`` (+0.399 ns).
 
 Views
 =====
@@ -267,9 +288,10 @@ The hand-off's parasitics are extracted as the sign-off extracts them: OpenROAD'
 platform's rules and the technology's via resistances, one nominal set, whose capacitance is scaled
 to 1.12 at slow and 0.88 at fast, with resistance kept. The finish stage extracts the flow's own
 files (``final_<corner>.spef`` of each level) in the same way, and they serve the flow's final timing
-and the timing models. On the release build the two sets hold the same wires. The typical files are
-equal but for the date in the header. At slow and fast the hand-off's files carry the corner's factor
-in every value, where the flow's carry it in the capacitance unit, and the values agree to 0.001%.
+and the timing models. On the release 2.1 build the two sets hold the same wires. The typical files
+are equal but for the date in the header. At slow and fast the hand-off's files carry the corner's
+factor in every value, where the flow's carry it in the capacitance unit, and every net's total
+capacitance agrees to 0.001%.
 OpenROAD's extraction gives the sign-off's slacks to within 0.05 ps (see Constraints). The totals
 equal the wire capacitance that the sign-off runs report:
 
@@ -281,13 +303,13 @@ equal the wire capacitance that the sign-off runs report:
      - typ
      - fast
    * - ``altair_cgt``
-     - 325.78 pF
-     - 290.88 pF
-     - 255.97 pF
+     - 330.35 pF
+     - 294.95 pF
+     - 259.56 pF
    * - ``cgt_lane``, each
-     - 136.70 pF
-     - 122.06 pF
-     - 107.41 pF
+     - 136.97 pF
+     - 122.29 pF
+     - 107.62 pF
 
 For flat timing of the whole block, read ``altair_cgt_<corner>.spef`` and then ``cgt_lane_<corner>.spef``
 once for each lane instance (``read_spef -path u_lane0``, and so on).
@@ -302,19 +324,23 @@ by their models as the sign-off reads them, and written back by the timer for ea
 Each port delay is written as a plain number with ``-clock`` and ``-reference_pin``, where the
 reference pin is the clock pin of the register nearest the clock's mean arrival at that corner. The
 budget therefore counts from the mean arrival, within a few picoseconds. For example, at slow the
-beam inputs count from ``u_config_parser.table_data[13]$_DFFE_PP_/CLK``, whose ``clk_d4`` arrival is
-5.229 ns against a mean of 5.229 ns, and the beam outputs from ``u_packer3.out_data[8]$_DFF_P_/CLK``,
-whose ``clk_d2`` arrival is 5.065 ns against a mean of 5.066 ns. Both grades name the same registers
-at every corner. The register differs from corner to corner, so there is one file for each corner.
-The files also set the clocks propagated, the loads, driving cells, derates, case analysis and
-exceptions, and they source nothing. Each names in its header the constraints it was written from and
-the grades file, with their SHA-256, and the grade.
+beam inputs count from ``u_config_parser.commit_frame[9]$_DFFE_PP_/CLK``, whose ``clk_d4`` arrival is
+5.060 ns against the sign-off's mean of 5.060 ns, and the beam outputs from the ``GATE_N`` pin of the
+lockup latch ``scan_lockup_0_1``, which stands on the ``clk_d2`` tree and sees ``clk_d2`` at 4.999 ns
+against a mean of 4.999 ns. The arrivals are the middle of early and late from ``report_arrival``.
+Both grades name the same registers at every corner. Note that at fast the ``sync`` and ``scan_in``
+delays count from a spare flop (``spare_channel3_1_flop_clk_smp/CLK``), which keeps its clock and
+place through a metal-only fix. The register differs from corner to corner, so there is one file for
+each corner. The files also set the clocks propagated, the loads, driving cells, derates, case
+analysis and exceptions, and they source nothing. Each names in its header the constraints it was
+written from and the grades file, with their SHA-256, and the grade.
 
 ``make handoff-check`` opens each file as a chip engineer would, in a fresh OpenSTA session with one
 corner's libraries, and fails on any error, any warning (an unmatched name is a warning), a driver
 with loads but no parasitics, or a slack that differs by more than 5 ps from the sign-off run of the
-file's grade (``build/signoff/altair_cgt_125/report.json`` and ``build/signoff/altair_cgt/report.json``;
-``HANDOFF_GRADES=125`` checks one grade). It opens each mode and corner twice:
+file's grade (``build/signoff/altair_cgt_125/report.json`` and
+``build/signoff/altair_cgt/report.json``; ``HANDOFF_GRADES=125`` checks one grade). It opens each
+mode and corner twice:
 
 - with the top's netlist, its parasitics and the lanes by the models that the sign-off read. This is
   how the sign-off times the top, so its worst setup and hold slack (every check, as the sign-off's
@@ -326,7 +352,7 @@ file's grade (``build/signoff/altair_cgt_125/report.json`` and ``build/signoff/a
 The check first makes sure that the sign-off run read the same layout, lane models and constraints,
 by the hashes in its report, and that the run and every file are of the grade's ``clk_smp`` period
 (the run's period figure, each file's clock, every ``set_max_delay`` bound and the grade in its
-header). It refuses to compare otherwise. On the release build every session of both grades read
+header). It refuses to compare otherwise. On the release 2.1 build every session of both grades read
 clean, and all 48 compared slacks were within 0.05 ps of their sign-off runs. The flat view gave (in
 ns):
 
@@ -338,46 +364,47 @@ ns):
      - setup, 115 MHz
      - hold
    * - ``func`` slow
-     - 0.2491
-     - 0.9441
-     - 0.3342
+     - 0.2805
+     - 0.9755
+     - 0.3484
    * - ``func`` typ
-     - 2.3039
-     - 2.6514
-     - 0.1666
+     - 2.6336
+     - 2.9811
+     - 0.1783
    * - ``func`` fast
-     - 2.7385
-     - 3.0860
-     - 0.0414
+     - 2.9928
+     - 3.3403
+     - 0.0439
    * - ``shift`` slow
-     - 1.6022
-     - 2.2972
-     - 0.3342
+     - 1.5078
+     - 2.2028
+     - 0.3484
    * - ``shift`` typ
-     - 4.1897
-     - 4.8847
-     - 0.1344
+     - 4.1570
+     - 4.8520
+     - 0.1607
    * - ``shift`` fast
-     - 5.6435
-     - 6.3385
-     - 0.0395
+     - 5.6380
+     - 6.3330
+     - 0.0538
 
 The flat figures include the lanes' own paths. The flat ``func`` slow setup is a path inside a lane
-(into ``u_rotator.q_low_cosine[22]``), and equals the lane's sign-off figure at each grade. The flat
-``func`` fast hold of +0.0414 ns is the lane's crossing from ``clk_d4`` to ``clk_smp``, from
-``u_input_register.beat_data[27]`` into ``u_serializer.shift[27]`` in lane 1, and the same pair of
-registers on ``scan_clk`` gives the flat ``shift`` fast hold. The lane's own sign-off gives +0.0657 ns
-as its worst fast hold, and timed flat the path also carries the top's trees up to the lane's clock
-pins. In ``shift`` the test-mode reset from ``rst_n`` runs through the top into every clear, the top's
-own and the lanes', and must arrive within one ``clk_smp`` period. The top's sign-off sees only its
-share of the path into the lanes, and the lane's sign-off only the lane's, so only the flat view times
-the whole path. The flat ``shift`` slow setup equals the top's own figure, the reset's recovery at
-``u_frame_timer.arrival_frame[13]``, and no lane clear is closer to the bound (the closest, in lane 2,
-has +2.370 ns at 125 MHz).
+(from ``u_rotator.operand[19]`` into ``u_rotator.i_high_cosine[20]``, in lane 2 at 125 MHz), and
+equals the lane's sign-off figure at each grade. The flat ``func`` fast hold of +0.0439 ns is the
+lane's crossing from ``clk_d4`` to ``clk_smp``, from ``u_table_port.fill_done`` into ``fill_sample``
+in lane 0, and the same pair of registers on ``scan_clk`` gives the flat ``shift`` fast hold (+0.0538
+ns). The lane's own sign-off gives +0.0714 ns as its worst fast hold, on another path, and timed flat
+the path also carries the top's trees up to the lane's clock pins. In ``shift`` the test-mode reset
+from ``rst_n`` runs through the top into every clear, the top's own and the lanes', and must arrive
+within one ``clk_smp`` period. The top's sign-off sees only its share of the path into the lanes, and
+the lane's sign-off only the lane's, so only the flat view times the whole path. The flat ``shift``
+slow setup equals the top's own figure, the reset's recovery at ``u_frame_timer.arrival_frame[1]``,
+and no lane clear is closer to the bound (the closest, ``u_nco.read_address[1]`` in lane 2, has
++2.113 ns at 125 MHz).
 
 ``make handoff-cases`` shows each hand-off check failing on a damaged copy: the constraints with a
 port renamed, the 115 MHz constraints compared with the 125 MHz sign-off run, the DEF with two pins
-swapped and the LEF with a pin on Metal3. On the release build all four failed with the expected
+swapped and the LEF with a pin on Metal3. On the release 2.1 build all four failed with the expected
 message.
 
 Pin order
@@ -423,14 +450,14 @@ edge carries the scan ports, from the west:
 
 That makes 601 pins on the south edge and 23 on the north edge. ``pin_order.txt`` gives the
 coordinates, one line a pin (edge, index from the west, name, direction, layer, x and y of the pin's
-centre in um). ``scripts/pin_order.py`` writes it from the routed DEF and fails on a signal pin that is
-unplaced or on the east or west edge, on two pins at one place, and on any difference from the order
-in the two tables above. ``scripts/check_handoff_lef.py`` then checks the abstract against the routed
-DEF and writes ``lef_check.txt``. The outline must equal the die, and every signal pin must be one
-Metal2 rectangle at its DEF place on the south or north edge, in the order of ``pin_order.txt``.
+centre in um). ``scripts/pin_order.py`` writes it from the routed DEF and fails on a signal pin that
+is unplaced or on the east or west edge, on two pins at one place, and on any difference from the
+order in the two tables above. ``scripts/check_handoff_lef.py`` then checks the abstract against the
+routed DEF and writes ``lef_check.txt``. The outline must equal the die, and every signal pin must be
+one Metal2 rectangle at its DEF place on the south or north edge, in the order of ``pin_order.txt``.
 Every supply pin shape must lie on a TopMetal2 strap of its net, with every strap among them, and the
-obstructions must cover the core on every layer from Metal1 to TopMetal2. On the release build all
-624 signal pins are on Metal2 in this order, and the die is 4103.04 x 1712.34 um.
+obstructions must cover the core on every layer from Metal1 to TopMetal2. On the release 2.1 build
+all 624 signal pins are on Metal2 in this order, and the die is 4103.04 x 1712.34 um.
 
 Clocks
 ======
@@ -460,9 +487,10 @@ Clocks
      - every register in scan shift
 
 The periods of each grade are in the table under Speed grades. At the slow corner the mean clock
-arrival at the block's registers is 5.07 to 5.23 ns after the ``clk_smp`` pin, depending on the clock
-and mode (see the table below). The chip balances its own tree to that figure, so that a chip register
-and the block's registers see the same edge together. The port budgets count from that mean arrival.
+arrival at the block's registers is 5.00 to 5.07 ns after the ``clk_smp`` pin, depending on the clock
+and mode (see the table below). The chip balances its own tree to that figure, so that a chip
+register and the block's registers see the same edge together. The port budgets count from that mean
+arrival.
 
 The dividers run on ``clk_smp``, and every ``clk_d4`` edge is also a ``clk_d2`` and a ``clk_smp``
 edge. The divided clocks leave the block on ``clk_d2_out`` and ``clk_d4_out``, taken after the test
@@ -486,49 +514,49 @@ in ns from the clock pin's rising edge:
      - fast
    * - ``func``
      - ``clk_d2_out``
-     - 5.502 to 6.083
-     - 3.406 to 3.767
-     - 2.247 to 2.484
+     - 5.363 to 5.931
+     - 3.314 to 3.665
+     - 2.182 to 2.413
    * - ``func``
      - ``clk_d4_out``
-     - 5.526 to 6.110
-     - 3.381 to 3.739
-     - 2.193 to 2.425
+     - 5.457 to 6.035
+     - 3.342 to 3.696
+     - 2.158 to 2.387
    * - ``func``
      - ``clk_smp`` registers, mean
-     - 5.145
-     - 3.208
-     - 2.152
+     - 5.074
+     - 3.166
+     - 2.121
    * - ``func``
      - ``clk_d2`` registers, mean
-     - 5.066
-     - 3.154
-     - 2.107
+     - 5.000
+     - 3.117
+     - 2.082
    * - ``func``
      - ``clk_d4`` registers, mean
-     - 5.229
-     - 3.229
-     - 2.129
+     - 5.060
+     - 3.128
+     - 2.054
    * - ``shift``
      - ``clk_d2_out``
-     - 5.487 to 6.065
-     - 3.421 to 3.782
-     - 2.279 to 2.519
+     - 5.363 to 5.930
+     - 3.333 to 3.686
+     - 2.211 to 2.445
    * - ``shift``
      - ``clk_d4_out``
-     - 5.500 to 6.079
-     - 3.386 to 3.743
-     - 2.217 to 2.451
+     - 5.430 to 6.004
+     - 3.339 to 3.692
+     - 2.180 to 2.411
    * - ``shift``
      - ``scan_clk`` registers, mean
-     - 5.146
-     - 3.224
-     - 2.164
+     - 5.043
+     - 3.156
+     - 2.117
 
-In ``func`` a forwarded clock's middle thus leaves the block 0.59 to 0.73 ns after the block's
-registers on that clock see the same edge at slow, and 0.18 to 0.26 ns after at fast. The mean of
+In ``func`` a forwarded clock's middle thus leaves the block 0.65 to 0.69 ns after the block's
+registers on that clock see the same edge at slow, and 0.22 ns after at fast. The mean of
 ``clk_smp`` includes the divider and its hold counter, which are clocked ahead of the tree (the
-earliest ``clk_smp`` register at 2.029 ns at slow), as the sign-off's mean does.
+earliest ``clk_smp`` register at 2.017 ns at slow), as the sign-off's mean does.
 
 In a chip that reads the functional model, the forwarded clocks get their latency from the table
 above, and multicycle paths give back the windows of the divided clocks. An input is launched on a
@@ -545,10 +573,10 @@ launched on a ``clk_d2`` edge, two periods before the edge that captures it. Wit
   # figures below assume the chip's arrival is zero.
   create_generated_clock -name cgt_d4 -source [get_ports chip_clk] -divide_by 4 [get_pins u_cgt/clk_d4_out]
   create_generated_clock -name cgt_d2 -source [get_ports chip_clk] -divide_by 2 [get_pins u_cgt/clk_d2_out]
-  set_clock_latency -source -max 6.110 [get_clocks cgt_d4]
-  set_clock_latency -source -min 5.526 [get_clocks cgt_d4]
-  set_clock_latency -source -max 6.083 [get_clocks cgt_d2]
-  set_clock_latency -source -min 5.502 [get_clocks cgt_d2]
+  set_clock_latency -source -max 6.035 [get_clocks cgt_d4]
+  set_clock_latency -source -min 5.457 [get_clocks cgt_d4]
+  set_clock_latency -source -max 5.931 [get_clocks cgt_d2]
+  set_clock_latency -source -min 5.363 [get_clocks cgt_d2]
 
   # Beam inputs, captured on the next clk_d4 edge
   set_multicycle_path -setup -end 4 -to [get_pins u_cgt/in*]
@@ -577,35 +605,35 @@ one ``clk_smp`` period, and the holds are the same. The slacks were (in ns):
      - 115 MHz, slow
      - 115 MHz, fast
    * - input setup
-     - 27.573
-     - 30.306
-     - 30.353
-     - 33.086
+     - 27.540
+     - 30.303
+     - 30.320
+     - 33.083
    * - input hold
-     - 6.427
-     - 2.557
-     - 6.427
-     - 2.557
+     - 6.434
+     - 2.564
+     - 6.434
+     - 2.564
    * - output setup
-     - 16.352
-     - 16.211
-     - 17.742
-     - 17.601
+     - 16.881
+     - 16.452
+     - 18.271
+     - 17.842
    * - output hold
-     - 2.168
-     - 0.869
-     - 2.168
-     - 0.869
+     - 1.626
+     - 0.638
+     - 1.626
+     - 0.638
    * - input setup, without the multicycle paths
-     - 3.573
-     - 6.306
-     - 4.268
-     - 7.001
+     - 3.540
+     - 6.303
+     - 4.235
+     - 6.998
    * - output setup, without the multicycle paths
-     - 8.352
-     - 8.211
-     - 9.047
-     - 8.906
+     - 8.881
+     - 8.452
+     - 9.576
+     - 9.147
 
 A chip that times the block flat, from the netlists, parasitics and hand-off constraints of its grade,
 gets the divided clocks from the block's own definitions and needs neither the latencies nor the
@@ -788,30 +816,32 @@ at the same grade.
      - VSS drop
    * - ``altair_cgt``, from the feed points
      - 125 MHz
-     - 184.1 mW
+     - 184.2 mW
      - 0.166% (1.99 mV, at output buffer 1)
-     - 0.077% (0.92 mV, at a register of output stage 1)
+     - 0.077% (0.93 mV, at a clock buffer near the east edge)
    * - ``altair_cgt``, from the feed points
      - 115 MHz
-     - 169.3 mW
+     - 169.5 mW
      - 0.152% (1.83 mV, at output buffer 1)
-     - 0.071% (0.85 mV, at the same register)
+     - 0.071% (0.85 mV, at the same clock buffer)
    * - ``cgt_lane``, from its TopMetal1 pins
      - 125 MHz
-     - 33.77 mW
-     - 0.112% (1.35 mV, at an input buffer)
-     - 0.038% (0.46 mV, at a clock buffer)
+     - 33.81 mW
+     - 0.059% (0.71 mV, at a leaf clock buffer)
+     - 0.033% (0.40 mV, at another leaf clock buffer)
    * - ``cgt_lane``, from its TopMetal1 pins
      - 115 MHz
-     - 31.08 mW
-     - 0.103% (1.24 mV, at the same input buffer)
-     - 0.035% (0.42 mV, at the same clock buffer)
+     - 31.11 mW
+     - 0.054% (0.65 mV, at the same leaf clock buffer)
+     - 0.031% (0.37 mV, at the same leaf clock buffer)
 
-Power scales with the clock. The workload takes the same energy at both grades (21.85 uJ for the top,
+Power scales with the clock. The workload takes the same energy at both grades (21.87 uJ for the top,
 4.01 uJ for a lane) and runs 8.7% longer at 115 MHz, and the drops scale with the power. Added, the
-top's and a lane's drops come to at most 0.28% of the supply, at 125 MHz on VDD, against the 3%
-limit. Of the top's 184.1 mW at 125 MHz, 135.1 mW are drawn by the four lanes and 35.5 mW by the
-top's own SRAMs.
+top's and a lane's drops come to at most 0.23% of the supply, at 125 MHz on VDD, against the 3%
+limit. Of the top's 184.2 mW at 125 MHz, 135.2 mW are drawn by the four lanes and 35.5 mW by the
+top's own SRAMs. Against release 2.0, the power at 125 MHz rose by 0.2 mW at the top and by 0.03 mW
+in a lane. The lane's drops are about half of release 2.0's (0.112% on VDD at 125 MHz, at an input
+buffer), and its worst points are now two leaf clock buffers.
 
 What was not checked
 ====================
@@ -819,7 +849,9 @@ What was not checked
 - The timing models were not compared with the netlists' timing. The shift models have not been read
   at the top.
 - The timing models are written at the 125 MHz grade only. The trial at 115 MHz was run on the top's
-  models, not the lane's.
+  models, not the lane's, and on the release 2.0 build only.
+- The top's LEF of release 2.1 was not compared with release 2.0's, since the 2.0 hand-off views were
+  not kept. Only the routed DEFs' pin sections were compared.
 - The flat view of the hand-off check has no sign-off figure to meet. Its slacks are recorded only.
 - The chip example under Clocks was read at the slow and fast corners only, with one register on each
   side.
