@@ -45,4 +45,9 @@ the chip example at both grades and corners. The spare cell and chain tables of 
 notes were written from these layouts by ``make spare-table``, and the pictures by ``make
 picture-spares``.
 
-CI (``.ci/run`` in a clean clone) passed in 580 s at d0279ab.
+A second clean ``make signoff THREADS=8``, without ``--record``, ran in another fresh clone at
+5ebe7e9, so that the ``record`` check compared each run with the committed record: SIGNOFF PASS for
+all four configurations (30, 30, 31 and 31 checks) and every own check passed, and both final DEFs
+are byte for byte those of the release build.
+
+CI (``.ci/run`` in a clean clone) passed in 580 s at d0279ab and in 650 s at 8c194f9.
