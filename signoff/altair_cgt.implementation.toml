@@ -1,9 +1,4 @@
-# altair_cgt: layout, memories, feed points and exceptions, the same at both speed grades
-
-[files]
-synth = "build/altair_cgt/synth/netlist.v"
-def = "build/altair_cgt/final.def"
-gds = "build/altair_cgt/final.gds"
+# altair_cgt: memories, feed points and exceptions, the same at both speed grades and on both steppings
 
 # Memories, the lane's too
 [[macro]]

@@ -1,6 +1,12 @@
 include = ["signoff/altair_cgt.limits.toml", "signoff/altair_cgt.implementation.toml"]
 design = "designs/altair_cgt.json"
 
+# Base layout (A0)
+[files]
+synth = "build/altair_cgt/synth/netlist.v"
+def = "build/altair_cgt/final.def"
+gds = "build/altair_cgt/final.gds"
+
 # Lane partition, four copies of one layout
 [[macro]]
 name = "cgt_lane"

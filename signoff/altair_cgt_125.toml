@@ -1,6 +1,12 @@
 include = ["signoff/altair_cgt_125.limits.toml", "signoff/altair_cgt.implementation.toml"]
 design = "designs/altair_cgt_125.json"
 
+# Base layout (A0)
+[files]
+synth = "build/altair_cgt/synth/netlist.v"
+def = "build/altair_cgt/final.def"
+gds = "build/altair_cgt/final.gds"
+
 # Lane partition, four copies of one layout, judged by its own run at this grade
 [[macro]]
 name = "cgt_lane"
