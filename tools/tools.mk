@@ -138,11 +138,38 @@ endef
 # The same on a bad input: passes only when the run fails and its log holds $(4)
 define run_check_simulation_failing
 	@mkdir -p $(dir $(1))
-	@echo "simulation $(2) on a bad input: $(1)"
+	@echo "simulation $(2), which must fail: $(1)"
 	@if $(SIM) -D FUNCTIONAL -nospecify --threads $(THREADS) --top $(2) $(3) > $(1) 2>&1; then \
-	  echo "simulation $(2) passed on a bad input: $(1)"; exit 1; \
+	  echo "simulation $(2) passed where it must fail: $(1)"; exit 1; \
 	fi
 	@grep -q -e '$(strip $(4))' $(1) || { grep -v ': warning: ' $(1) | tail -n 20; echo "simulation $(2) failed without '$(strip $(4))': $(1)"; exit 1; }
 	@grep -m 4 -e '$(strip $(4))' $(1)
-	@echo "simulation $(2) failed on the bad input, as it must"
+	@echo "simulation $(2) failed, as it must"
+endef
+
+# Run of the top's testbench on files and options $(3), logged in $(1) and called $(2) in messages.
+# The testbench prints its verdict and ends without an error status, so its verdict line decides:
+# the run passes on BENCH PASS with no BENCH FAIL.
+define run_bench
+	@mkdir -p $(dir $(1))
+	@echo "simulation $(2): $(1)"
+	@$(SIM) -D FUNCTIONAL -nospecify --threads $(THREADS) --top $(BENCH_TOP) $(3) > $(1) 2>&1 \
+	  || { grep -v ': warning: ' $(1) | tail -n 30; echo "simulation $(2) could not run: $(1)"; exit 1; }
+	@{ grep -q '^BENCH PASS$$' $(1) && ! grep -q '^BENCH FAIL' $(1); } \
+	  || { grep -h '^ERROR\|^BENCH' $(1) | head -n 20; echo "simulation $(2) failed: $(1)"; exit 1; }
+	@grep -h '^SUMMARY\|^BENCH' $(1)
+endef
+
+# The same on a bad input: passes only when the run ends in BENCH FAIL and an error line holds $(4)
+define run_bench_failing
+	@mkdir -p $(dir $(1))
+	@echo "simulation $(2), which must fail: $(1)"
+	@$(SIM) -D FUNCTIONAL -nospecify --threads $(THREADS) --top $(BENCH_TOP) $(3) > $(1) 2>&1 \
+	  || { grep -v ': warning: ' $(1) | tail -n 30; echo "simulation $(2) could not run: $(1)"; exit 1; }
+	@! grep -q '^BENCH PASS' $(1) || { echo "simulation $(2) passed where it must fail: $(1)"; exit 1; }
+	@grep -q '^BENCH FAIL' $(1) || { grep -v ': warning: ' $(1) | tail -n 20; echo "simulation $(2) ended without a verdict: $(1)"; exit 1; }
+	@grep -q -e '^ERROR.*$(strip $(4))' $(1) \
+	  || { grep -h '^ERROR' $(1) | head -n 10; echo "simulation $(2) failed without '$(strip $(4))': $(1)"; exit 1; }
+	@grep -h -m 3 -e '^ERROR.*$(strip $(4))' $(1)
+	@echo "simulation $(2) failed, as it must"
 endef
