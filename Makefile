@@ -59,6 +59,7 @@ SIGNOFF_TOPS := altair_cgt_125 altair_cgt
 SIGNOFF_CONFIGS := $(SIGNOFF_LANES) $(SIGNOFF_TOPS)
 
 include tools/tools.mk
+include eco/count_after_clear/source.mk
 
 .PHONY: check-case
 .PHONY: all sim synth-lane synth-top place-lane place-top route-lane route-top abstract-lane check check-top \
@@ -93,7 +94,7 @@ $(BUILD)/$(1)/stamps/synth.sha256: $(FILES_$(1)) $(DESIGN_$(1)) $(SDC_$(1)) $(GR
 $(BUILD)/$(1)/synth/netlist.v: $(BUILD)/$(1)/stamps/synth.sha256
 	$$(call run_synthesis,$(1))
 endef
-$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+$(foreach level,$(LEVELS) $(ECO_LEVELS),$(eval $(call synthesis_rules,$(level))))
 
 synth-lane: $(BUILD)/cgt_lane/synth/netlist.v
 synth-top: $(BUILD)/altair_cgt/synth/netlist.v
@@ -848,7 +849,7 @@ check-case: $(BUILD)/cgt_lane/4_place.odb
 # Continuous integration: each part runs, and any failure fails the whole
 CI_PARTS := signoff-function synth-lane place-lane check check-case equivalence-lane early-lane synth-top \
   early-top reset-xcheck-rtl reset-xcheck-unreset scan-shift-lane scan-shift-short-chain wrap-benches wrap-benches-case \
-  lane-benches lane-benches-case mutant-proofs mutant-proofs-case
+  lane-benches lane-benches-case mutant-proofs mutant-proofs-case synth-a1 a1-bench-cases
 ci: $(CI_PARTS)
 
 clean-lane:
