@@ -271,19 +271,52 @@ opcode and counts as a bad beat.
 
 A clear is decoded like any configuration beat. Beat j of input frame g on port 0 is decoded at
 edge 4j + 4 of frame g, and the clear register is set for the one ``clk_d4`` cycle that follows.
-Every status counter is zero after edge 4j + 8 (the next ``clk_d4`` edge), and that is the clear
-edge. The counters are the bad beats, the beats dropped on ports 1 to 3 and the rejected commits
-(select 2), the dropped table writes, the tag errors and the collisions (select 3), and the timer
-moves and the four ``sof`` mismatch counts (select 4). An event that a counter takes at or before
-the clear edge is not in the new count, and one that it takes after the clear edge is counted from
-zero. A saturated counter clears like any other and counts again from zero.
+The counters start again at edge 4j + 8 (the next ``clk_d4`` edge), which is the clear edge. The
+counters are the bad beats, the beats dropped on ports 1 to 3 and the rejected commits (select 2),
+the dropped table writes, the tag errors and the collisions (select 3), and the timer moves and the
+four ``sof`` mismatch counts (select 4). An event that a counter takes before the clear edge is not
+in the new count, and one that it takes after the clear edge is. A saturated counter starts again
+like any other.
 
-The clear register is a ``clk_d4`` register in the parser. The four parser counters run on
-``clk_d4`` and clear at the clear edge. The other counters run on ``clk_smp`` and read the
-register at each of the four ``clk_smp`` edges 4j + 5 to 4j + 8, so they are zero after the same
-edge. Because ``clk_d4`` is divided from ``clk_smp``, the path from the clear register to the
+The clear register is a ``clk_d4`` register in the parser. The four parser counters (bad beats,
+port beats, rejected commits, dropped writes) run on ``clk_d4`` and start again at the clear edge.
+The other counters run on ``clk_smp`` and read the register at each of the four ``clk_smp`` edges
+4j + 5 to 4j + 8, so they are zero after the clear edge and lose the events of those four edges.
+Because ``clk_d4`` is divided from ``clk_smp``, the path from the clear register to the
 ``clk_smp`` counters is an ordinary synchronous path timed at one ``clk_smp`` period, with no
 exception.
+
+Revisions A0 and A1
+-------------------
+
+The release 2.1 top is revision A0, and the release 2.2 top, a change in metal alone, is A1. They
+differ only in what the four parser counters load at the clear edge. That edge is also where the
+outcome of beat j + 1 on port 0 is counted, and where the configuration beats that ports 1 to 3
+sent in slot j are counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - parser counters at the clear edge
+     - ``clk_smp`` counters
+   * - A0
+     - load zero, so the events of the clear edge are lost
+     - zero after the clear edge
+   * - A1
+     - load the event of the clear edge: 1 for a bad beat, a rejected commit or a dropped write,
+       and the number of port beats (0 to 3) for the beats dropped on ports 1 to 3
+     - as on A0
+
+Software on the ground usually clears the counters, sends its table writes and commit in the beats
+that follow and then reads select 2 and 3 to confirm them. On A0 a commit that is rejected in the
+beat right after the clear looks accepted, because its rejection is counted at the clear edge. On A1
+rejected commits read 1. The clear edge, the load edge of the status word, the all-or-none rule
+below and saturation are the same on both revisions.
+
+The top has no revision register, so software tells A1 from A0 by behaviour. It sends a clear in
+beat j and a beat with a bad CRC in beat j + 1 on port 0, then reads select 2 in the first status
+word that shows the clear. Bad beats read 1 on A1 and 0 on A0.
 
 Clears in the status word
 -------------------------
@@ -292,10 +325,10 @@ The status word is loaded at edge 17 of each frame h, from the counters as they 
 and it is shown in the output frame that carries input frame h - 3. A clear in beat j of frame g
 therefore shows first in the output frame that carries input frame g - 3 when j is 0, 1 or 2, and
 in the one that carries g - 2 when j is 3 or more. Earlier output frames show the counts from
-before the clear, and later ones count from zero after the clear edge. Every status word shows all
-of its counters cleared or none of them: the ``clk_smp`` counters clear no earlier than edge
-4j + 5 and the parser's no later than 4j + 8, and no status word is loaded between those edges.
-In particular the select 3 word, which holds a ``clk_d4`` counter beside two ``clk_smp`` ones, is
+before the clear, and later ones the new counts. Every status word shows all of its counters
+started again or none of them: the ``clk_smp`` counters clear no earlier than edge 4j + 5 and the
+parser's start again no later than 4j + 8, and no status word is loaded between those edges. In
+particular the select 3 word, which holds a ``clk_d4`` counter beside two ``clk_smp`` ones, is
 never half cleared.
 
 The edge at which each counter takes an event, in the numbering of the frame g that holds the
@@ -307,25 +340,36 @@ the clear that it loses. All others are counted.
 
    * - counter
      - event and the edge at which it is counted
-     - not in the new count
+     - not in the new count on A0
+     - not in the new count on A1
    * - bad beats, rejected commits, dropped table writes
      - port-0 beat j' of frame g, at edge 4j' + 4
      - beats up to j + 1; beat j + 1, right after the clear, is not counted
+     - beats up to j, so beat j + 1 is the first of the new count
    * - beats dropped on ports 1 to 3
      - configuration beat j' on port 1, 2 or 3, at edge 4j' + 8
      - beats up to slot j, including those beside the clear
+     - beats up to slot j - 1, so those beside the clear are the first of the new count
    * - ``sof`` mismatches of lane l
      - lane l's beat j' of frame g, at edge 4j' + 3
      - beats up to j + 1
+     - as on A0
    * - timer moves
      - a move, at edge 2 of the moved frame
      - moves whose edge 2 falls at or before 4j + 8
+     - as on A0
    * - collisions
      - slot t of input frame g - 1, at edge t + 18
      - slots t up to 4j - 10
+     - as on A0
    * - tag errors
      - output location (port, k) of input frame g - 2, at edge k + 22
      - locations k up to 4j - 14
+     - as on A0
+
+For example, a clear in beat 5 has its clear edge at 28. On both revisions the collision of slot
+10 (edge 28) is lost and that of slot 11 (edge 29) counts. A bad beat in beat 6 is counted at edge
+28, so it is lost on A0 and is the new count of 1 on A1.
 
 Where clears meet other requests:
 
@@ -333,22 +377,40 @@ Where clears meet other requests:
    :header-rows: 1
 
    * - case
-     - outcome
-   * - clear with a bad CRC
-     - a bad beat: counted in bad beats, clears nothing
-   * - clear on port 1, 2 or 3
-     - dropped and counted in the beats dropped on ports 1 to 3, clears nothing
+     - outcome on A0
+     - outcome on A1
+   * - bad beat, rejected commit or dropped table write in beat j + 1
+     - not counted, and the counter reads 0
+     - counted, and the counter reads 1
+   * - configuration beats on ports 1 to 3 in slot j, beside the clear
+     - not counted, and the counter reads 0
+     - counted, and the counter reads their number, 1 to 3
+   * - counter at 255, with an event at the clear edge
+     - reads 0
+     - reads the event, 1 (1 to 3 for the port beats)
    * - clears in beats j and j + 1
      - both act; the counters are zero after edge 4j + 12 and count from there
+     - both act, the events of edge 4j + 8 are lost, and the parser counters start again at edge
+       4j + 12 with the events of that edge (beat j + 2 and the port beats of slot j + 1)
+   * - clear with a bad CRC
+     - a bad beat: counted in bad beats, clears nothing
+     - as on A0
+   * - clear on port 1, 2 or 3
+     - dropped and counted in the beats dropped on ports 1 to 3, clears nothing
+     - as on A0
    * - clear while a commit is pending or the tables are busy
      - counters cleared; the commit, the fill or copy and the busy flags are unaffected, and the
        clear is neither rejected nor counted as a dropped write
+     - as on A0
    * - clear before the block accepts configuration (before the timer locks after SYNC)
      - ignored and not counted, as every configuration beat then
+     - as on A0
    * - clear in the first beat that the block accepts
      - acts; the counters are still zero, and beat j + 1 is not counted, as after any clear
+     - acts, and beat j + 1 is counted, as after any clear
    * - status select or probe select
      - unchanged by a clear
+     - as on A0
 
 Where requests meet
 ===================
