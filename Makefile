@@ -849,7 +849,7 @@ check-case: $(BUILD)/cgt_lane/4_place.odb
 # Continuous integration: each part runs, and any failure fails the whole
 CI_PARTS := signoff-function synth-lane place-lane check check-case equivalence-lane early-lane synth-top \
   early-top reset-xcheck-rtl reset-xcheck-unreset scan-shift-lane scan-shift-short-chain wrap-benches wrap-benches-case \
-  lane-benches lane-benches-case mutant-proofs mutant-proofs-case synth-a1 a1-bench-cases
+  lane-benches lane-benches-case mutant-proofs mutant-proofs-case synth-a1 a1-bench-cases a1-mutant-proofs
 ci: $(CI_PARTS)
 
 clean-lane:

@@ -90,3 +90,12 @@ a1-bench-case-$(A1_SMP_CASE): $(A1_COPIES) $(FILES_altair_cgt) $(A1_CASES)/colli
 a1-bench-locked-clear: $(FILES_altair_cgt) $(BENCH_FILES)
 	$(call run_bench,$(A1_CASE_DIR)/locked_clear.a0.log,locked clear run on A0,\
 	  $(SRAM_MODELS) $(FILES_altair_cgt) $(BENCH_FILES) $(A1_BENCH_SETTINGS))
+
+# Mutant proofs on the patched copy
+# The survivors of A1's mutant draw are the base's two in lane 2 (read_first without its reset,
+# held_phase[2] inverted), whose units A1 does not change. Their proofs run again on the patched
+# copy, each with its bad input.
+.PHONY: a1-mutant-proofs
+a1-mutant-proofs: $(A1_COPIES)
+	@$(MAKE) --no-print-directory $(foreach proof,read_first held_phase,mutant-proof-$(proof) mutant-proof-$(proof)-case) \
+	  TOP_SOURCE=$(A1_SOURCE)/ FILES_altair_cgt="$(FILES_altair_cgt_a1)" MUTANT_PROOF_DIR=$(BUILD)/eco/count_after_clear/mutant_proofs
