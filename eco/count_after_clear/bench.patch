@@ -459,8 +459,8 @@
 +    clear_case_ended(name);
 +  endtask
 +
-+  // The ground's test: a bad beat in the beat right after a clear reads 1, where A0 loses it.
-+  // The bad beat of beat 2 makes the count before the clear above zero.
++  // How software tells the revisions apart: a bad beat in the beat right after a clear reads 1 on
++  // A1, where A0 loses it. The bad beat of beat 2 makes the count before the clear above zero.
 +  task automatic clear_bad_beat_after_clear();
 +    string name = "bad_beat_after_clear";
 +    int frame_index;
