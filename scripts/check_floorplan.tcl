@@ -479,6 +479,18 @@ set spare_mix {
 set spare_flop_kind sg13g2_sdfrbpq_1
 set multiplexer_reach 30.0
 
+# On a layout with a metal-only fix (SPARE_RULES=fix) a used spare gate follows its own rules:
+# every input driven by logic or a tie, each tie within the fanout limit, its output loaded. The
+# whole-group reach then reports what remains for the next fix.
+set spare_rules base
+if {[info exists ::env(SPARE_RULES)]} {
+  set spare_rules $::env(SPARE_RULES)
+}
+if {$spare_rules ni {base fix}} {
+  puts "check: spare_rules FAIL: SPARE_RULES is base or fix, not $spare_rules"
+  exit 1
+}
+
 proc origin {instance} {
   lassign [$instance getLocation] x y
   return [list [microns $x] [microns $y]]
@@ -515,6 +527,34 @@ verdict spare_groups [expr {[dict size $spare_groups] > 0}] \
   [tcl::mathop::+ 0 {*}[lmap {group members} $spare_groups {llength $members}]] [llength $spare_flops] $spare_area]
 
 # Whole groups, ties and open outputs
+# A spare gate is used once an input leaves its group's ties or its output drives a net
+proc spare_used {instance group} {
+  foreach iterm [$instance getITerms] {
+    if {[lsearch -exact {POWER GROUND} [$iterm getSigType]] >= 0 || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        return 1
+      }
+      continue
+    }
+    set tie 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match ${group}_tie* [[$other getInst] getName]]} {
+        set tie 1
+      }
+    }
+    if {!$tie} {
+      return 1
+    }
+  }
+  return 0
+}
+set used_groups {}
+set used_gates {}
+set used_faults {}
 set incomplete {}
 set tie_faults {}
 set open_faults {}
@@ -547,6 +587,42 @@ dict for {group members} $spare_groups {
   foreach member $members {
     lassign $member kind instance
     if {[string match tie* $kind] || $kind eq "diode"} {
+      continue
+    }
+    if {$spare_rules eq "fix" && ![string match flop_* $kind] && [spare_used $instance $group]} {
+      dict set used_groups $group 1
+      lappend used_gates [$instance getName]
+      foreach iterm [$instance getITerms] {
+        if {[lsearch -exact {POWER GROUND} [$iterm getSigType]] >= 0} {
+          continue
+        }
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL"} {
+          lappend used_faults "[$instance getName]/$pin open"
+          continue
+        }
+        set drivers 0
+        set loads 0
+        set tie ""
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            incr drivers
+            if {[[[$other getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+              set tie [[$other getInst] getName]
+            }
+          } elseif {[$other isInputSignal]} {
+            incr loads
+          }
+        }
+        if {[$iterm isOutputSignal] && $loads == 0} {
+          lappend used_faults "[$instance getName]/$pin drives nothing"
+        } elseif {[$iterm isInputSignal] && $drivers != 1} {
+          lappend used_faults "[$instance getName]/$pin has $drivers drivers"
+        } elseif {$tie ne "" && $loads > $fanout_limit} {
+          lappend used_faults "$tie with $loads loads"
+        }
+      }
       continue
     }
     foreach iterm [$instance getITerms] {
@@ -591,6 +667,10 @@ verdict spare_complete [expr {[llength $incomplete] == 0}] "[llength $incomplete
 verdict spare_ties [expr {[llength $tie_faults] == 0}] \
   "every gate input, flop D and reset on a tie of its group with at most $fanout_limit loads; [llength [lsort -unique $tie_faults]] faults [lrange [lsort -unique $tie_faults] 0 3]"
 verdict spare_outputs_open [expr {[llength $open_faults] == 0}] "[llength $open_faults] gate outputs drive a net [lrange $open_faults 0 3]"
+if {$spare_rules eq "fix"} {
+  verdict spare_used [expr {[llength $used_gates] > 0 && [llength $used_faults] == 0}] \
+    "[llength $used_gates] used gates in [dict size $used_groups] groups, each input driven once and each tie within $fanout_limit loads; [llength $used_faults] faults [lrange $used_faults 0 3]"
+}
 
 # Trees: the clock root of each register, and the divider registers apart
 proc tree_of {instance} {
@@ -614,7 +694,9 @@ foreach instance $cells {
 # Reach: every cell of some group, and a spare flop of the register's tree
 set group_cells {}
 dict for {group members} $spare_groups {
-  dict set group_cells $group [lmap member $members {origin [lindex $member 1]}]
+  if {![dict exists $used_groups $group]} {
+    dict set group_cells $group [lmap member $members {origin [lindex $member 1]}]
+  }
 }
 set no_group {}
 set no_flop {}
@@ -653,8 +735,13 @@ foreach register $registers {
     set worst_flop [expr {max($worst_flop, $nearest)}]
   }
 }
-verdict spare_reach [expr {[llength $no_group] == 0}] [format "%d registers, %d without a whole group within %.0f um, farthest group %.1f um %s" \
+set reach_text [format "%d registers, %d without a whole group within %.0f um, farthest group %.1f um %s" \
   [llength $registers] [llength $no_group] $spare_reach_limit $worst_group [lrange $no_group 0 2]]
+if {$spare_rules eq "fix"} {
+  puts "note: spare reach that remains with the [dict size $used_groups] used groups left out: $reach_text"
+} else {
+  verdict spare_reach [expr {[llength $no_group] == 0}] $reach_text
+}
 verdict spare_flop_reach [expr {[llength $no_flop] == 0}] [format "%d registers without a spare flop of their tree within %.0f um, farthest %.1f um %s" \
   [llength $no_flop] $spare_reach_limit $worst_flop [lrange $no_flop 0 2]]
 

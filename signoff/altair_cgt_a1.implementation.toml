@@ -5,3 +5,28 @@
 synth = "build/altair_cgt_a1/synth/netlist.v"
 def = "build/altair_cgt_a1/final.def"
 gds = "build/altair_cgt_a1/final.gds"
+
+# Base masks: A1 is judged against the 2.1 top's routed layout (A0), in metal alone. Every cell, its
+# place and master, the clock tree and the pins stay, and the six layers from Via4 up are held, so
+# only Metal1 to Metal4 and Via1 to Via3 may differ.
+[frozen]
+start = "build/altair_cgt/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "A1 is a metal-only fix of the 2.1 top (specification, section Release 2.2: metal-only fix of the configuration counts at a clear)"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0

@@ -1,0 +1,87 @@
+# A1 layout: the fix in metal alone on the routed base top (A0)
+# The fix stage edits the base's final DEF, routes only the changed nets in a scratch session and
+# writes their wiring beside the patched DEF; the splice puts that wiring into the patched DEF, and
+# the base's finish stage and GDS merge follow in the A1 folder. Scan chains, trees and cells are the
+# base's, so the base's chain list serves A1.
+A1_BUILD := $(BUILD)/altair_cgt_a1
+A1_BASE := $(addprefix $(BUILD)/altair_cgt/,final.def scan_chains.txt)
+A1_FIX_OUTPUTS := $(addprefix $(A1_BUILD)/fix/,patched.def routed.def changed_nets.txt released_nets.txt routed_nets.txt gate_map.txt)
+
+# The fix stage runs in OpenROAD (tools/README.rst says why), at a pinned thread count
+A1_FIX_SESSION := FIX_THREADS=$(THREADS) openroad -exit -no_splash -threads $(THREADS)
+$(A1_BUILD)/stamps/fix.sha256: $(A1_BASE) $(ABSTRACT) $(A1)/fix.tcl $(A1)/route.tcl flow/settings.tcl FORCE
+	$(call content_stamp,$(shell openroad -version 2>&1 | head -n 1) $(A1_FIX_SESSION) $(LAYOUT_GRADE))
+
+$(A1_FIX_OUTPUTS) &: $(A1_BUILD)/stamps/fix.sha256
+	@mkdir -p $(A1_BUILD)/logs
+	@echo "fix of altair_cgt_a1: $(A1_BUILD)/logs/fix.log"
+	@GRADE=$(LAYOUT_GRADE) LEVEL=altair_cgt BUILD_DIR=$(A1_BUILD) BASE_DIR=$(BUILD)/altair_cgt $(A1_FIX_SESSION) $(A1)/fix.tcl \
+	  > $(A1_BUILD)/logs/fix.log 2>&1 || { tail -n 30 $(A1_BUILD)/logs/fix.log; echo "fix of altair_cgt_a1 failed"; exit 1; }
+	@grep -h "^fix:" $(A1_BUILD)/logs/fix.log
+
+$(A1_BUILD)/6_eco.def: $(A1_FIX_OUTPUTS) $(A1)/splice.py
+	@python3 $(A1)/splice.py --patched $(A1_BUILD)/fix/patched.def --routed $(A1_BUILD)/fix/routed.def \
+	  --nets $(A1_BUILD)/fix/routed_nets.txt --output $@
+
+$(A1_BUILD)/scan_chains.txt: $(BUILD)/altair_cgt/scan_chains.txt
+	@cp $< $@
+
+$(A1_BUILD)/stamps/database.sha256: $(A1_BUILD)/6_eco.def $(ABSTRACT) $(A1)/database.tcl flow/settings.tcl FORCE
+	$(call content_stamp,$(TOOL_VERSIONS) $(PNR) $(LAYOUT_GRADE))
+
+$(A1_BUILD)/6_eco.odb: $(A1_BUILD)/stamps/database.sha256
+	$(call run_stage,altair_cgt,database,$(A1_BUILD),$(A1)/database.tcl)
+
+$(A1_BUILD)/stamps/finish.sha256: $(A1_BUILD)/6_eco.odb $(SDC_altair_cgt) $(GRADE_FILE) flow/finish.tcl $(FLOW_SHARED) \
+  $(STAGE_HOOKS) FORCE
+	$(call content_stamp,$(TOOL_VERSIONS) $(PNR) $(LAYOUT_GRADE))
+
+$(A1_BUILD)/final.def: $(A1_BUILD)/stamps/finish.sha256
+	$(call run_stage,altair_cgt,finish,$(A1_BUILD))
+
+$(call finish_outputs,altair_cgt_a1): $(A1_BUILD)/final.def ;
+
+GDS_LEFS_altair_cgt_a1 := $(GDS_LEFS_altair_cgt)
+GDS_CELLS_altair_cgt_a1 := $(GDS_CELLS_altair_cgt)
+$(eval $(call gds_rules,altair_cgt_a1))
+LEVEL_INPUTS_altair_cgt_a1 := $(LEVEL_INPUTS_altair_cgt)
+
+# Antennas of the A1 layout as the sign-off judges them
+$(A1_BUILD)/stamps/antennas.sha256: $(A1_BUILD)/final.def flow/antennas.tcl flow/settings.tcl $(ABSTRACT) FORCE
+	$(call content_stamp,$(shell openroad -version 2>&1 | head -n 1))
+
+$(A1_BUILD)/reports/antennas.passed: $(A1_BUILD)/stamps/antennas.sha256
+	@mkdir -p $(A1_BUILD)/logs $(@D)
+	@echo "antennas of altair_cgt_a1: $(A1_BUILD)/logs/antennas.log"
+	@GRADE=$(LAYOUT_GRADE) LEVEL=altair_cgt BUILD_DIR=$(A1_BUILD) openroad -exit -no_splash -threads $(THREADS) flow/antennas.tcl \
+	  > $(A1_BUILD)/logs/antennas.log 2>&1 || { grep -h "^antennas" $(A1_BUILD)/logs/antennas.log; echo "antennas of altair_cgt_a1 failed"; exit 1; }
+	@grep -h "^antennas" $(A1_BUILD)/logs/antennas.log
+	@touch $@
+
+.PHONY: route-a1
+route-a1: $(A1_BUILD)/final.def $(A1_BUILD)/final.gds $(A1_BUILD)/reports/antennas.passed $(A1_BUILD)/scan_chains.txt
+
+# Own checks on A1
+# The same targets as on the base, pointed at the A1 top, its patched sources and netlists, with
+# their results in the A1 folder. The lanes are the base's.
+A1_CHECK_VARIABLES = TOP_DIR=$(A1_BUILD) TOP_FILES="$(FILES_altair_cgt_a1)" TOP_SOURCE=$(A1_SOURCE)/ \
+  CHECK_RESULTS=$(A1_BUILD) TOP_NETLIST=$(A1_BUILD)/final.v LANE_NETLIST=$(BUILD)/cgt_lane/final.v
+
+# Floorplan and scan targets of the routed A1 top, with the rules of used spares
+.PHONY: check-final-a1
+check-final-a1: $(A1_BUILD)/final.def $(A1_BUILD)/scan_chains.txt
+	@$(call run_own_check,$(A1_BUILD)/checks/floorplan.altair_cgt.log,$(CHECK_OPENROAD) scripts/check_floorplan.tcl,\
+	  LEVEL=altair_cgt BUILD_DIR=$(A1_BUILD) DEF_FILE=$(A1_BUILD)/final.def FLOORPLAN_STAGE=finish SPARE_RULES=fix)
+	@grep -h "check: spare\|FAIL\|note: spare" $(A1_BUILD)/checks/floorplan.altair_cgt.log || true
+	$(call judge_own_checks,$(A1_BUILD)/checks/floorplan.altair_cgt.log,floorplan of the A1 top)
+
+# Every own check of A1 at both grades; each part runs and any failure fails
+.PHONY: a1-own-checks
+a1-own-checks: route-a1 $(BUILD)/altair_cgt_a1/synth/netlist.v $(A1_COPIES)
+	@status=0; \
+	for grade in $(GRADES); do \
+	  $(MAKE) --no-print-directory -k own-checks reset-xcheck-rtl reset-xcheck-synth CHECK_STAGE=finish CHECK_GRADE=$$grade \
+	    $(A1_CHECK_VARIABLES) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k scan-shift-top wrap-bench-parser check-final-a1 $(A1_CHECK_VARIABLES) || status=1; \
+	exit $$status
