@@ -319,10 +319,12 @@ handoff: route-lane route-top abstract-lane $(HANDOFF_VIEWS)
 # run's within 5 ps, and both levels flat. Each grade is compared with its own sign-off run, which
 # must be of the same layout, lane models and constraints, and of that grade's clk_smp period;
 # HANDOFF_SIGNOFF_REPORT_<grade> names another run. Every grade is checked before the target fails.
+# Name under which the sign-off records the top's layout
+HANDOFF_DEF_INPUT ?= build/altair_cgt/final.def
 handoff_report = $(or $(HANDOFF_SIGNOFF_REPORT_$(1)),$(BUILD)/signoff/$(HANDOFF_LEVEL_$(1))/report.json)
 handoff_check = python3 scripts/handoff_check.py --sta "$(CHECK_STA)" --handoff $(HANDOFF) \
   --constraints $(HANDOFF_LEVEL_$(1)) --grade $(1) --period $(call grade_period,$(1)) --lane-models $(HANDOFF_LANE_MODELS) \
-  --def $(HANDOFF_TOP_DIR)/final.def --def-input build/altair_cgt/final.def --report $(2)
+  --def $(HANDOFF_TOP_DIR)/final.def --def-input $(HANDOFF_DEF_INPUT) --report $(2)
 
 handoff-check: $(HANDOFF_VIEWS)
 	@status=0; \

@@ -30,3 +30,13 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Nets rerouted: the 33 nets whose pins the change moves (20 of the base: two clear leaves, the
+# inverted clear tap, the two count bits, the event and not-full nets of rejected_commits[0] and
+# dropped_writes[0], the inverted Q of bad_beats[0], the two dropped_beats D nets and the eight tie
+# nets of the two groups; and the 13 outputs of the spare gates), and the six held neighbours
+# that the fix stage's routing rounds release where the router's pin access meets their wiring
+# (released_nets.txt beside the fix's DEFs): 39.
+[[goal]]
+figure = "nets_rerouted"
+max = 39

@@ -85,3 +85,47 @@ a1-own-checks: route-a1 $(BUILD)/altair_cgt_a1/synth/netlist.v $(A1_COPIES)
 	done; \
 	$(MAKE) --no-print-directory -k scan-shift-top wrap-bench-parser check-final-a1 $(A1_CHECK_VARIABLES) || status=1; \
 	exit $$status
+
+# A1 hand-off
+# The same views as the base's, made from the A1 top into their own folder and checked against the
+# A1 sign-off runs. The LEF and the pin order must equal the base's, since A1 changes no port, pin or
+# outline.
+A1_HANDOFF := $(BUILD)/handoff_a1
+A1_HANDOFF_VARIABLES := HANDOFF_TOP_DIR=$(A1_BUILD) HANDOFF=$(A1_HANDOFF) HANDOFF_LEVEL_125=altair_cgt_a1_125 \
+  HANDOFF_LEVEL_115=altair_cgt_a1 HANDOFF_DEF_INPUT=build/altair_cgt_a1/final.def
+
+.PHONY: handoff-a1
+handoff-a1: route-a1
+	@$(MAKE) --no-print-directory handoff handoff-check handoff-example $(A1_HANDOFF_VARIABLES)
+	@$(MAKE) --no-print-directory $(BUILD)/handoff/altair_cgt.lef $(BUILD)/handoff/pin_order.txt
+	@for view in altair_cgt.lef pin_order.txt; do \
+	  cmp $(A1_HANDOFF)/$$view $(BUILD)/handoff/$$view && echo "PASS hand-off $$view of A1 equals the base's" \
+	    || { echo "FAIL hand-off $$view of A1 differs from the base's"; exit 1; }; \
+	done
+
+# Mask list: the A0 and A1 layouts compared layer by layer, which may differ only on the fix's layers
+A1_MASK_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
+.PHONY: mask-list-a1
+mask-list-a1: $(A1_BUILD)/final.gds $(BUILD)/altair_cgt/final.gds
+	$(PYTHON_EXE) $(A1)/mask_list.py --before $(BUILD)/altair_cgt/final.gds --after $(A1_BUILD)/final.gds \
+	  --map $(PLATFORM)/sg13g2.map --allowed $(A1_MASK_LAYERS) --output $(A1_BUILD)/reports/mask_list.txt
+
+# Tables of the A1 record: the parser's clocks and changed paths on both tops at both corners and
+# grades, then the before-and-after tables against the base
+A1_RECORD := $(A1_BUILD)/record
+.PHONY: a1-record
+a1-record: $(A1_BUILD)/final.def $(BUILD)/altair_cgt/final.def
+	@mkdir -p $(A1_RECORD)
+	@for top in altair_cgt altair_cgt_a1; do for grade in $(GRADES); do for corner in slow fast; do \
+	  GRADE=$$grade CORNER=$$corner TOP_DIR=$(BUILD)/$$top LANE_MODELS=$(BUILD)/cgt_lane/abstract \
+	    CLOCKS_OUTPUT=$(A1_RECORD)/$$top.clocks.$$corner.tsv PATHS_OUTPUT=$(A1_RECORD)/$$top.paths.$$grade.$$corner.tsv \
+	    $(CHECK_STA) $(A1)/parser_timing.tcl > $(A1_RECORD)/$$top.$$grade.$$corner.log 2>&1 \
+	    || { tail -n 5 $(A1_RECORD)/$$top.$$grade.$$corner.log; exit 1; }; \
+	done; done; \
+	  tail -q -n +2 $(A1_RECORD)/$$top.paths.*.tsv | sort > $(A1_RECORD)/$$top.paths.body; \
+	  { head -n 1 $(A1_RECORD)/$$top.paths.125.slow.tsv; cat $(A1_RECORD)/$$top.paths.body; } > $(A1_RECORD)/$$top.paths.tsv; done
+	python3 $(A1)/compare.py --signoff $(BUILD)/signoff --base-checks $(BUILD)/checks --fix-checks $(A1_BUILD)/checks \
+	  --bits $(A1_RECORD)/altair_cgt.paths.tsv $(A1_RECORD)/altair_cgt_a1.paths.tsv \
+	  --clocks $(foreach corner,slow fast,$(corner):$(A1_RECORD)/altair_cgt.clocks.$(corner).tsv:$(A1_RECORD)/altair_cgt_a1.clocks.$(corner).tsv) \
+	  --source "$(A1_RECORD_SOURCE)" --output runs/fix_a1_compare.rst
+A1_RECORD_SOURCE ?= the build in $(BUILD)

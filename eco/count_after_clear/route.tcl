@@ -57,7 +57,34 @@ foreach name [routed_nets] {
 set path_iterator [odb::new_dbWirePathItr]
 set path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
+# Patches (RECT in the DEF) are not among a wire's path shapes, so they are read from the DEF
+set tech [[ord::get_db] getTech]
+set net_patches {}
+set file [open $fix_dir/patched.def]
+set in_nets 0
+while {[gets $file line] >= 0} {
+  if {[string match "NETS *" $line]} {
+    set in_nets 1
+  } elseif {[string match "END NETS*" $line]} {
+    break
+  } elseif {$in_nets} {
+    if {[regexp {^\s+- (\S+)} $line match name]} {
+      set net_name $name
+    }
+    if {[regexp {(\S+)(?: TAPER| TAPERRULE \S+| STYLE \d+| MASK \d+)* \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
+      $line match layer x y x0 y0 x1 y1]} {
+      if {[$tech findLayer $layer] eq "NULL"} {
+        error "fix: patch on an unknown layer in $fix_dir/patched.def: $line"
+      }
+      dict lappend net_patches $net_name $layer $x $y $x0 $y0 $x1 $y1
+    } elseif {[string match "* RECT *" $line]} {
+      error "fix: unread patch in $fix_dir/patched.def: $line"
+    }
+  }
+}
+close $file
 set held 0
+set patches 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $changed [$net getName]] || [dict exists $released [$net getName]]} {
     continue
@@ -82,12 +109,19 @@ foreach net [$block getNets] {
         }
       }
     }
+    if {[dict exists $net_patches [$net getName]]} {
+      foreach {layer x y x0 y0 x1 y1} [dict get $net_patches [$net getName]] {
+        odb::dbSBox_create $special_wire [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] \
+          [expr {$x + $x1}] [expr {$y + $y1}] NONE
+        incr patches
+      }
+    }
     odb::dbWire_destroy $wire
   }
   $net setSpecial
   incr held
 }
-puts "fix: $held nets held as special wiring"
+puts "fix: $held nets held as special wiring, $patches patches among their shapes"
 
 # Route the changed nets on the fix's layers
 # The router takes a pin's access from the cell alone, so held wiring beside a changed pin can shut
@@ -211,9 +245,10 @@ if {[llength $markers] / 5 != [regexp -all {violation type} $text]} {
 }
 puts "fix: round $round, [expr {[llength $markers] / 5}] routing rule markers"
 if {[llength $markers] > 0} {
-  # A spacing marker covers the gap between two shapes, so it is widened by more than the spacing
+  # A spacing marker covers the gap between two shapes or the corner beside them, so it is widened
+  # by 0.1 um to reach both
   set boxes {}
-  set margin [expr {round(0.3 * $dbu)}]
+  set margin [expr {round(0.1 * $dbu)}]
   foreach {match x0 y0 x1 y1} $markers {
     lappend boxes [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
       [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]

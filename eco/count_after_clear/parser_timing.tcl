@@ -1,6 +1,7 @@
-# Clock arrival at every register of the configuration parser, for comparing A1 with its base: the
-# top of TOP_DIR with the lanes' models, its parasitics at CORNER and the functional constraints of
-# GRADE, one line a register into OUTPUT
+# The parser's timing for comparing A1 with its base: the top of TOP_DIR with the lanes' models, its
+# parasitics at CORNER and the functional constraints of GRADE. The clock arrival at every register
+# of the parser goes into CLOCKS_OUTPUT, and the worst setup and hold path into each register that
+# the fix changes, the clear register and the first path's endpoint into PATHS_OUTPUT.
 set repository [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 set corner $::env(CORNER)
 set top_dir $::env(TOP_DIR)
@@ -41,7 +42,7 @@ proc arrival {pin} {
   return $latest
 }
 
-set file [open $::env(OUTPUT) w]
+set file [open $::env(CLOCKS_OUTPUT) w]
 puts $file "register\tclock\tarrival_ns"
 set count 0
 foreach pin [get_pins -hierarchical u_config_parser.*/CLK] {
@@ -54,4 +55,29 @@ foreach pin [get_pins -hierarchical u_config_parser.*/CLK] {
   incr count
 }
 close $file
-puts "parser clocks: $count registers at the $corner corner in $::env(OUTPUT)"
+puts "parser timing: clock arrival at $count registers at the $corner corner in $::env(CLOCKS_OUTPUT)"
+
+# Worst paths into the changed registers
+set registers {bad_beats[0] rejected_commits[0] dropped_writes[0] dropped_beats[0] dropped_beats[1]
+  clear_counters rejected_commits[6]}
+set file [open $::env(PATHS_OUTPUT) w]
+puts $file "register\tgrade\tcorner\tcheck\tslack_ns\tstartpoint"
+foreach register $registers {
+  set pins [get_pins -hierarchical -quiet "u_config_parser.${register}\$*/D"]
+  if {[llength $pins] != 1} {
+    puts "parser timing: [llength $pins] D pins for $register"
+    exit 1
+  }
+  foreach {check side} {setup max hold min} {
+    set ends [find_timing_paths -to $pins -path_delay $side]
+    if {[llength $ends] != 1} {
+      puts "parser timing: no $check path into $register"
+      exit 1
+    }
+    set end [lindex $ends 0]
+    puts $file [format "%s\t%s\t%s\t%s\t%.4f\t%s" $register $::env(GRADE) $corner $check [get_property $end slack] \
+      [get_full_name [get_property $end startpoint]]]
+  }
+}
+close $file
+puts "parser timing: paths into [llength $registers] registers in $::env(PATHS_OUTPUT)"
