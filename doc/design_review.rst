@@ -541,3 +541,65 @@ levels' bands.
      - One antenna diode a group.
      - The floorplan check's ``spare_complete`` rule, which held on the release build. The antenna
        check of a fix that uses the diode waits for that fix.
+
+Metal-only fix A1 (release 2.2)
+===============================
+
+The plan for the first metal-only change on the 2.1 base, the configuration counters loading the
+clear edge's event in place of zero, was reviewed with the requirements by working its cases through
+it. M1 to M5 are that review's findings. The other cases held: the counts after a clear, saturation
+at 255, back-to-back clears, the test that tells A1 from A0, about 15 of the parser groups' 33 gates,
+seven masks against the held layers, the ``[frozen]`` keys, the scan shift unchanged, and fast-corner
+hold only helped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, state
+   * - M1
+     - An OR after the old logic of ``rejected_commits[0]`` puts two gates and a detour of up to
+       250 um each way on the commit rejection term, which lies on the top's first path (+0.372 ns
+       at 125 MHz), and no driver may be sized.
+     - serious
+     - The bit takes its new gates on early inputs, so the term reaches D through the A0 gates and
+       gains one pin. Forcing the bit's own Q low was ruled out because the Q net runs on held
+       Metal5, so the not-full pin and the clear pin of the D gate take the new gates.
+     - The A1 sign-off at 125 MHz and the run record's table. Holds with a named loss: the term's
+       one new pin is about 130 um of wire on its NOR2_2, and the first path keeps +0.178 ns at
+       125 MHz (0.194 ns less than A0) and +0.873 ns at 115 MHz.
+   * - M2
+     - Holding only Via4 and above leaves neighbours and the ``clk_d4`` leaves on Metal1 to Metal4
+       open to the router, which moves them, and a splice into a DEF whose neighbours moved shorts.
+     - serious
+     - Every net but the changed ones, clock nets included, is special wiring with its shapes and
+       patches in a scratch session, only the changed nets are routed, and only their wiring is
+       spliced.
+     - The ``nets_rerouted`` goal and the frozen check. Holds in part: the router's pin access
+       ignores held wiring, so six parser signal nets beside changed pins were released and routed
+       with the 33 changed nets (39 in all, named in the fix stage's list); no clock net and no net
+       on a held layer moved, and every parser register's clock arrival equals A0's (run record).
+   * - M3
+     - The clear also reaches the ``clk_smp`` counters over paths of one ``clk_smp`` period, so a tap
+       on a shared leaf loads those crossings.
+     - minor
+     - The fix taps an inverted leaf whose loads are all parser counters, which the stage checks.
+     - The crossing report and flat timing on A1. Holds: the tap is the inverted leaf ``_0680_``
+       (two loads before, seven after), the ``clk_smp`` branch is untouched.
+   * - M4
+     - The plan's 2.1 section listed a MUX2 and an XOR2 a group, the 2.2 section A22OI and XNOR2.
+     - minor
+     - The 2.1 section records the mix as built, and the fix reads the inventory from the 2.1 DEF.
+     - The fix stage's inventory and the spare table of the A1 record. Holds.
+   * - M5
+     - One group may take six new nets of up to 250 um, and one diode a group cannot cover them.
+     - minor
+     - Each new net meets a spare input after a layer change near the gate, and the group's diode
+       serves what remains.
+     - The sign-off's antenna check and the project's antenna check on A1. Holds: no antenna
+       violation in either, so no diode was connected.
+

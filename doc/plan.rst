@@ -707,7 +707,8 @@ carries the clear in the RTL and the bench, with the same function, and lays it 
 the top, so the ECO's patches, script and sign-off configuration are no longer part of the design.
 Release 2.0 is revision 2 with the 125 MHz grade (see Release 2.0: the 125 MHz grade). Release 2.1
 adds spare cells to the base of both levels, with the same RTL and function (see Release 2.1: spare
-cells for metal-only changes). Releases 1.0, 1.1 and 2.0 are rebuilt from their own commits, as the
+cells for metal-only changes). Release 2.2 is A1, a fix of the top in metal alone on the 2.1 base
+(see Release 2.2: metal-only fix A1). Releases 1.0, 1.1 and 2.0 are rebuilt from their own commits, as the
 README shows in its section Building older releases.
 
 Release 2.0: the 125 MHz grade
@@ -985,6 +986,120 @@ check``, ``make check-final``): every group complete, every tied input on a tie 
 most eight loads, the gate outputs open, the reach of groups and of each tree's spare flops from
 every register, each spare flop on its tree between two registers of that tree, and no spare cell in
 a keep-out.
+
+Release 2.2: metal-only fix A1
+==============================
+
+Release 2.2 is the first change made on the 2.1 base in metal alone. The 2.1 base masks are A0 and
+the fixed top is A1. On A0 the four configuration counters of the parser load zero at the clear
+edge 4j + 8, which is also the edge at which the outcome of beat j + 1 and the beats of ports 1 to 3
+in slot j are counted, so those events are lost and a commit rejected right after a clear looks
+accepted. On A1 each of these counters loads the event of the clear edge in place of zero (Interface
+specification, section Counter clear). The clear edge, the status word, saturation and the
+``clk_smp`` counters stay as they are. The lanes do not change.
+
+The RTL stays at revision 2 in ``rtl/`` and the locked testbench in ``tb/``, so make still builds A0.
+The RTL, model and testbench changes are patches in ``eco/count_after_clear/`` that make applies to
+a copy, and A1 is a scripted stage on the routed A0 database (``make route-a1``).
+
+Gate change
+-----------
+
+Five register bits change. At the clear edge each bit's old next state is 0, and its new one is the
+old one OR (clear AND event). The synthesized patched netlist shows the same cells as A0 for every
+other bit. The routed A0 netlist gives each bit's gates, which the fix stage checks before it
+changes anything:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - A0 gates at D
+     - A1 form
+     - spare gates
+   * - ``bad_beats[0]``
+     - A221OI with the inverted Q on B2 and on the saturation NOR2, the clear on C1
+     - early inputs: the inverted Q is forced high during a clear and C1 is tied low, so D takes
+       ``bad_beat`` through the A0 gates
+     - NOR2, inverter
+   * - ``rejected_commits[0]``, ``dropped_writes[0]``
+     - NOR2 of the clear and an O21AI of Q, the event and a NAND3 of the event, Q and the upper
+       bits' not-full term
+     - early inputs: the not-full pin is forced low during a clear, and the NOR2's clear pin takes
+       clear AND NOT event, so D takes the event through the A0 gates
+     - NAND2, inverter, NOR2 each
+   * - ``dropped_beats[1:0]``
+     - A21OI of the saturating adder with the clear on B1
+     - after the base gate: D = old OR (clear AND count bit), from the count bits of the adder
+     - A21OI and inverter each
+
+The inverted clear is tapped from a leaf of the clear register whose loads are all parser counters
+(two loads before, seven after). The trunk also carries the clear to the ``clk_smp`` counters over
+paths of one ``clk_smp`` period, and those stay as they are. A spare inverter makes a true clear
+for the ``bad_beats`` and ``dropped_beats`` gates. The count bits of ports 1 to 3 exist as nets in the
+adder, so the fix finds them by their function of the three ``foreign_config`` registers and needs
+no gates to rebuild them. That makes 13 gates, from the two parser groups near the counters
+(``spare_parser_1`` and ``spare_parser_2``), and no spare flop. An inverter may also be a NAND2 with
+one input on its tie-high, or a NOR2 or XNOR2 with one input on its tie-low. One tie-low takes the
+``bad_beats[0]`` clear pin. The inventory is read from the A0 DEF: a gate is free while its inputs sit
+on its group's ties and its output is open.
+
+The Q nets of these counters run on Metal5 to the status block, and Metal5 is held, so no form may
+add or remove a load on them. That rules out forcing Q itself low for ``rejected_commits[0]`` and
+``dropped_writes[0]``, and their early inputs are the not-full and clear pins instead.
+
+Timing
+------
+
+The commit rejection term of ``rejected_commits[0]`` lies on the top's first path, from the frame
+timer's ``arrival_frame``: the path into bit 6 (+0.372 ns at 125 MHz, slow, on A0) runs through the
+term's NOR2 and bit 0's carry NAND3. On A0 bit 0's own worst path has +1.226 ns. The term keeps its
+A0 gates to D and gains one pin, the spare NOR2 about 100 um away, which also gives it a second path
+to D through that NOR2 and the D gate's clear pin. A metal-only change cannot size the term's
+driver, so the new pin's wire loads the first path itself. We derived about 25 fF of wire and pin
+on the NOR2_2 that drives the term, about 0.2 ns at slow, which leaves the first path near +0.18 ns
+at 125 MHz and +0.87 ns at 115 MHz. Forcing bit 0's own Q low instead would have kept the term
+unloaded, but that needs a new load on the Q net, which is held on Metal5. The decode paths of ``bad_beats[0]`` (+2.566 ns)
+and ``dropped_writes[0]`` (+2.279 ns) keep their gates, and ``dropped_beats`` is a ``clk_d4`` path
+with 27 ns to spare. The fix's other paths start at the clear register or the counters on ``clk_d4``
+and have a whole ``clk_d4`` period. Every new path is longer than the one it sits beside, so hold
+only gains. The run record gives each bit's slack before and after.
+
+Routing and masks
+-----------------
+
+Only the changed nets are routed, on Metal1 to Metal4. In a scratch session every other net, clock
+nets included, becomes special wiring with its routed shapes and patches, the changed nets are
+routed, and their wiring alone is spliced into the patched DEF. The router takes a pin's access
+points from the cell alone, so where held wiring beside a changed pin leaves a routing rule marker,
+the neighbour there is released and routed again with the changed nets in the next round. A
+neighbour on a held layer or on a clock is never released. The spliced layout is checked against
+the routing rules before the finish stage takes it. The fix changes Metal1 to Metal4 and Via1 to
+Via3, seven masks, and holds Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - limits
+     - layout
+   * - ``altair_cgt_a1`` (``signoff/altair_cgt_a1.toml``)
+     - ``signoff/altair_cgt.limits.toml``
+     - A1 top
+   * - ``altair_cgt_a1_125`` (``signoff/altair_cgt_a1_125.toml``)
+     - ``signoff/altair_cgt_125.limits.toml``
+     - A1 top
+
+Both take their design from the patched copy and keep the base's memories, feed points and
+exceptions. Their ``[frozen]`` table compares the A1 layout with the A0 top's final DEF and keeps
+ports, pins, pin order, outline, placement, base layers and clock tree, with the six held layers.
+No cell may be added, removed, moved or resized, and the rerouted nets are bounded by the changed
+nets and the released neighbours (run record). The own checks run on A1 at both grades, and the
+floorplan check applies the rules of used spares (every input driven once, every tie within eight
+loads, the output loaded) and reports the reach that the unused groups leave.
 
 Verification
 ============
