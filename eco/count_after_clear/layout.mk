@@ -129,3 +129,12 @@ a1-record: $(A1_BUILD)/final.def $(BUILD)/altair_cgt/final.def
 	  --clocks $(foreach corner,slow fast,$(corner):$(A1_RECORD)/altair_cgt.clocks.$(corner).tsv:$(A1_RECORD)/altair_cgt_a1.clocks.$(corner).tsv) \
 	  --source "$(A1_RECORD_SOURCE)" --output runs/fix_a1_compare.rst
 A1_RECORD_SOURCE ?= the build in $(BUILD)
+
+# Picture of the parser's region with the fix's nets, the released neighbours and the used spares
+.PHONY: picture-a1
+picture-a1: $(A1_BUILD)/final.def
+	@mkdir -p $(BUILD)/pictures
+	@BUILD_DIR=$(A1_BUILD) PICTURE=$(BUILD)/pictures/altair_cgt_a1_fix.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -no_splash -threads $(THREADS) $(A1)/picture.tcl > $(BUILD)/pictures/altair_cgt_a1_fix.log 2>&1 \
+	  || { tail -n 10 $(BUILD)/pictures/altair_cgt_a1_fix.log; exit 1; }
+	@tail -n 1 $(BUILD)/pictures/altair_cgt_a1_fix.log
