@@ -110,6 +110,14 @@ mask-list-a1: $(A1_BUILD)/final.gds $(BUILD)/altair_cgt/final.gds
 	$(PYTHON_EXE) $(A1)/mask_list.py --before $(BUILD)/altair_cgt/final.gds --after $(A1_BUILD)/final.gds \
 	  --map $(PLATFORM)/sg13g2.map --allowed $(A1_MASK_LAYERS) --output $(A1_BUILD)/reports/mask_list.txt
 
+# Spare cell and chain tables of the integration notes with the spares that A1 uses and the reach
+# that the free groups leave; the same file as make spare-table writes
+.PHONY: spare-table-a1
+spare-table-a1: $(BUILD)/cgt_lane/final.def $(BUILD)/altair_cgt/final.def $(A1_BUILD)/final.def
+	python3 scripts/spare_table.py --lane-def $(BUILD)/cgt_lane/final.def --lane-chains $(BUILD)/cgt_lane/scan_chains.txt \
+	  --top-def $(BUILD)/altair_cgt/final.def --top-chains $(BUILD)/altair_cgt/scan_chains.txt \
+	  --fix-def $(A1_BUILD)/final.def --source "$(SPARE_TABLE_SOURCE)" --output doc/spare_table.rst
+
 # Tables of the A1 record: the parser's clocks and changed paths on both tops at both corners and
 # grades, then the before-and-after tables against the base
 A1_RECORD := $(A1_BUILD)/record
