@@ -832,7 +832,7 @@ signoff: route-lane route-top route-a1 synth-a1 a1-source
 	done; \
 	$(MAKE) --no-print-directory -k scan-shift wrap-benches lane-benches mutant-proofs antennas-case check-final \
 	  LANE_NETLIST=$(BUILD)/cgt_lane/final.v TOP_NETLIST=$(BUILD)/altair_cgt/final.v || status=1; \
-	$(MAKE) --no-print-directory -k a1-own-checks a1-bench-cases a1-mutant-proofs || status=1; \
+	$(MAKE) --no-print-directory -k a1-own-checks a1-bench-cases a1-mutant-proofs mask-list-a1 mask-list-a1-case || status=1; \
 	exit $$status
 
 # Early sign-off of every configuration: the lane's on its placed DEF, the top's on its netlist

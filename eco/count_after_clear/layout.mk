@@ -146,3 +146,14 @@ picture-a1: $(A1_BUILD)/final.def
 	  openroad -gui -exit -no_splash -threads $(THREADS) $(A1)/picture.tcl > $(BUILD)/pictures/altair_cgt_a1_fix.log 2>&1 \
 	  || { tail -n 10 $(BUILD)/pictures/altair_cgt_a1_fix.log; exit 1; }
 	@tail -n 1 $(BUILD)/pictures/altair_cgt_a1_fix.log
+
+# Bad input: A1's layout with one Metal5 box added must fail the mask list
+.PHONY: mask-list-a1-case
+mask-list-a1-case: $(A1_BUILD)/final.gds $(BUILD)/altair_cgt/final.gds
+	@mkdir -p $(A1_BUILD)/cases
+	@$(PYTHON_EXE) tests/cases/count_after_clear/metal5_box.py $(A1_BUILD)/final.gds $(A1_BUILD)/cases/metal5_box.gds
+	@if $(PYTHON_EXE) $(A1)/mask_list.py --before $(BUILD)/altair_cgt/final.gds --after $(A1_BUILD)/cases/metal5_box.gds \
+	  --map $(PLATFORM)/sg13g2.map --allowed $(A1_MASK_LAYERS) --output $(A1_BUILD)/cases/mask_list.txt \
+	  > $(A1_BUILD)/cases/mask_list.log 2>&1; then echo "mask-list-a1-case: passed on a bad input"; exit 1; fi
+	@grep -m 1 "FAIL mask list: Metal5" $(A1_BUILD)/cases/mask_list.log
+	@echo "mask-list-a1-case: failed on the bad input, as it must"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Mask list of a metal-only change: two layouts compared layer by layer, every cell on its own
-shapes and its placements of other cells, with each differing GDS layer named by the kit's map."""
+shapes with the vias that it places, and on its placements of other cells, with each differing GDS
+layer named by the kit's map."""
 
 import argparse
 import sys
@@ -19,11 +20,42 @@ def layer_names(map_file):
     return names
 
 
-def placements(cell, layout):
+WIRING = {8, 19, 10, 29, 30, 49, 50, 66, 67, 125, 126, 133, 134}
+
+
+def via_cells(layout):
+    """Cells that the DEF reader makes of vias: no instances, shapes on wiring layers only."""
+    found = set()
+    for cell in layout.each_cell():
+        if cell.child_instances() > 0:
+            continue
+        layers = {layout.get_info(index).layer for index in layout.layer_indexes() if not cell.shapes(index).is_empty()}
+        if layers and layers <= WIRING:
+            found.add(cell.cell_index())
+    return found
+
+
+def placements(cell, layout, vias):
     found = []
     for instance in cell.each_inst():
-        found.append((layout.cell(instance.cell_index).name, str(instance.cplx_trans), instance.size()))
+        if instance.cell_index not in vias:
+            found.append((layout.cell(instance.cell_index).name, str(instance.cplx_trans), instance.size()))
     return sorted(found)
+
+
+def wiring(layout, cell, index, vias):
+    """A cell's own shapes on one layer with those of the vias that it places."""
+    region = db.Region(cell.shapes(index))
+    placed = [instance.cell_index for instance in cell.each_inst() if instance.cell_index in vias]
+    if placed:
+        iterator = db.RecursiveShapeIterator(layout, cell, index)
+        iterator.max_depth = 1
+        iterator.unselect_all_cells()
+        iterator.select_cells(list(set(placed)))
+        iterator.shape_flags = db.Shapes.SAll
+        nested = db.Region(iterator)
+        region += nested - db.Region(cell.shapes(index))
+    return region
 
 
 def main():
@@ -49,14 +81,15 @@ def main():
 
     layers = sorted({(info.layer, info.datatype) for layout in (before, after) for info in layout.layer_infos()})
     differing = {}
+    vias = {id(before): via_cells(before), id(after): via_cells(after)}
     for name in sorted(set(before_cells) & set(after_cells)):
-        if placements(before_cells[name], before) != placements(after_cells[name], after):
-            failures.append(f"cell {name} places other cells differently")
+        if placements(before_cells[name], before, vias[id(before)]) != placements(after_cells[name], after, vias[id(after)]):
+            failures.append(f"cell {name} places other cells than vias differently")
         for layer, datatype in layers:
             regions = []
             for layout, cell in ((before, before_cells[name]), (after, after_cells[name])):
                 index = layout.find_layer(layer, datatype)
-                regions.append(db.Region(cell.shapes(index)) if index is not None else db.Region())
+                regions.append(wiring(layout, cell, index, vias[id(layout)]) if index is not None else db.Region())
             difference = regions[0] ^ regions[1]
             if not difference.is_empty():
                 key = (layer, datatype)
