@@ -31,6 +31,38 @@ altair_cgt_125,setup_slack_ns,0.372148
 altair_cgt_125,synth_cells,4885
 altair_cgt_125,timed_endpoints,8908
 altair_cgt_125,wire_length_um,1.90186e+06
+altair_cgt_a1,bench_latency_cycles,536
+altair_cgt_a1,bench_phase_step_lsb,0
+altair_cgt_a1,bench_samples_per_cycle,1
+altair_cgt_a1,cell_area_um2,190233
+altair_cgt_a1,core_area_um2,6.97841e+06
+altair_cgt_a1,die_area_um2,7.0258e+06
+altair_cgt_a1,excepted_endpoints,609
+altair_cgt_a1,exceptions,9
+altair_cgt_a1,hold_slack_ns,0.109834
+altair_cgt_a1,max_delays_ns,8.695
+altair_cgt_a1,period_ns,8.695
+altair_cgt_a1,power_mw,169.499
+altair_cgt_a1,setup_slack_ns,0.872729
+altair_cgt_a1,synth_cells,4880
+altair_cgt_a1,timed_endpoints,8908
+altair_cgt_a1,wire_length_um,1.9041e+06
+altair_cgt_a1_125,bench_latency_cycles,536
+altair_cgt_a1_125,bench_phase_step_lsb,0
+altair_cgt_a1_125,bench_samples_per_cycle,1
+altair_cgt_a1_125,cell_area_um2,190233
+altair_cgt_a1_125,core_area_um2,6.97841e+06
+altair_cgt_a1_125,die_area_um2,7.0258e+06
+altair_cgt_a1_125,excepted_endpoints,609
+altair_cgt_a1_125,exceptions,9
+altair_cgt_a1_125,hold_slack_ns,0.109834
+altair_cgt_a1_125,max_delays_ns,8
+altair_cgt_a1_125,period_ns,8
+altair_cgt_a1_125,power_mw,184.223
+altair_cgt_a1_125,setup_slack_ns,0.17773
+altair_cgt_a1_125,synth_cells,4880
+altair_cgt_a1_125,timed_endpoints,8908
+altair_cgt_a1_125,wire_length_um,1.9041e+06
 cgt_lane,bench_latency_cycles,536
 cgt_lane,bench_phase_step_lsb,0
 cgt_lane,bench_samples_per_cycle,1
