@@ -89,7 +89,8 @@ a1-own-checks: route-a1 $(BUILD)/altair_cgt_a1/synth/netlist.v $(A1_COPIES)
 # A1 hand-off
 # The same views as the base's, made from the A1 top into their own folder and checked against the
 # A1 sign-off runs. The LEF and the pin order must equal the base's, since A1 changes no port, pin or
-# outline.
+# outline. The LEF writer orders the supply pins after the nets of the database, so the PIN blocks are
+# compared in any order.
 A1_HANDOFF := $(BUILD)/handoff_a1
 A1_HANDOFF_VARIABLES := HANDOFF_TOP_DIR=$(A1_BUILD) HANDOFF=$(A1_HANDOFF) HANDOFF_LEVEL_125=altair_cgt_a1_125 \
   HANDOFF_LEVEL_115=altair_cgt_a1 HANDOFF_DEF_INPUT=build/altair_cgt_a1/final.def
@@ -98,10 +99,20 @@ A1_HANDOFF_VARIABLES := HANDOFF_TOP_DIR=$(A1_BUILD) HANDOFF=$(A1_HANDOFF) HANDOF
 handoff-a1: route-a1
 	@$(MAKE) --no-print-directory handoff handoff-check handoff-example $(A1_HANDOFF_VARIABLES)
 	@$(MAKE) --no-print-directory $(BUILD)/handoff/altair_cgt.lef $(BUILD)/handoff/pin_order.txt
-	@for view in altair_cgt.lef pin_order.txt; do \
-	  cmp $(A1_HANDOFF)/$$view $(BUILD)/handoff/$$view && echo "PASS hand-off $$view of A1 equals the base's" \
-	    || { echo "FAIL hand-off $$view of A1 differs from the base's"; exit 1; }; \
-	done
+	@python3 $(A1)/same_views.py --lef $(BUILD)/handoff/altair_cgt.lef $(A1_HANDOFF)/altair_cgt.lef \
+	  --pin-order $(BUILD)/handoff/pin_order.txt $(A1_HANDOFF)/pin_order.txt
+
+# Bad input: the A1 LEF with one pin's shape moved must fail the comparison
+.PHONY: handoff-a1-case
+handoff-a1-case:
+	@mkdir -p $(A1_HANDOFF)/cases
+	@sed -f tests/cases/handoff/lef_pin_on_metal3.sed $(A1_HANDOFF)/altair_cgt.lef > $(A1_HANDOFF)/cases/pin_on_metal3.lef
+	@! cmp -s $(A1_HANDOFF)/altair_cgt.lef $(A1_HANDOFF)/cases/pin_on_metal3.lef || { echo "handoff-a1-case: the damage changed nothing"; exit 1; }
+	@if python3 $(A1)/same_views.py --lef $(BUILD)/handoff/altair_cgt.lef $(A1_HANDOFF)/cases/pin_on_metal3.lef \
+	  --pin-order $(BUILD)/handoff/pin_order.txt $(A1_HANDOFF)/pin_order.txt > $(A1_HANDOFF)/cases/same_views.log; then \
+	  echo "handoff-a1-case: passed on a bad input"; exit 1; fi
+	@grep "FAIL same views LEF" $(A1_HANDOFF)/cases/same_views.log
+	@echo "handoff-a1-case: failed on the bad input, as it must"
 
 # Mask list: the A0 and A1 layouts compared layer by layer, which may differ only on the fix's layers
 A1_MASK_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
