@@ -569,9 +569,9 @@ hold only helped.
      - The bit takes its new gates on early inputs, so the term reaches D through the A0 gates and
        gains one pin. Forcing the bit's own Q low was ruled out because the Q net runs on held
        Metal5, so the not-full pin and the clear pin of the D gate take the new gates.
-     - The A1 sign-off at 125 MHz and the run record's table. Holds with a named loss: the term's
-       one new pin is about 130 um of wire on its NOR2_2, and the first path keeps +0.178 ns at
-       125 MHz (0.194 ns less than A0) and +0.873 ns at 115 MHz.
+     - The A1 sign-off at both grades and the run record's table. Holds with a named loss: the
+       term's one new pin puts 33 fF in place of 7 fF on its NOR2_2, and the first path keeps
+       +0.178 ns at 125 MHz (0.194 ns less than A0) and +0.873 ns at 115 MHz.
    * - M2
      - Holding only Via4 and above leaves neighbours and the ``clk_d4`` leaves on Metal1 to Metal4
        open to the router, which moves them, and a splice into a DEF whose neighbours moved shorts.
@@ -581,20 +581,23 @@ hold only helped.
        spliced.
      - The ``nets_rerouted`` goal and the frozen check. Holds in part: the router's pin access
        ignores held wiring, so six parser signal nets beside changed pins were released and routed
-       with the 33 changed nets (39 in all, named in the fix stage's list); no clock net and no net
-       on a held layer moved, and every parser register's clock arrival equals A0's (run record).
+       with the 33 changed nets (39 in all, named in the fix stage's list, and the goal is 39); no
+       clock net and no net on a held layer moved, and the clock arrival at the parser's 229
+       registers moved by at most 4.3 ps (runs/fix_a1.rst).
    * - M3
      - The clear also reaches the ``clk_smp`` counters over paths of one ``clk_smp`` period, so a tap
        on a shared leaf loads those crossings.
      - minor
      - The fix taps an inverted leaf whose loads are all parser counters, which the stage checks.
      - The crossing report and flat timing on A1. Holds: the tap is the inverted leaf ``_0680_``
-       (two loads before, seven after), the ``clk_smp`` branch is untouched.
+       (two loads before, seven after), the ``clk_smp`` branch is untouched, and the counter clear's
+       crossing stays timed at one ``clk_smp`` period at both corners.
    * - M4
      - The plan's 2.1 section listed a MUX2 and an XOR2 a group, the 2.2 section A22OI and XNOR2.
      - minor
      - The 2.1 section records the mix as built, and the fix reads the inventory from the 2.1 DEF.
-     - The fix stage's inventory and the spare table of the A1 record. Holds.
+     - The fix stage's inventory (72 free gates of the top's groups read from the DEF) and the
+       spare table with A1's used spares. Holds.
    * - M5
      - One group may take six new nets of up to 250 um, and one diode a group cannot cover them.
      - minor

@@ -741,9 +741,9 @@ group and a spare flop of its own tree within 250 um. The spares are named ``spa
 where the area is the part of the floorplan that the group stands in. They are no part of the
 function, so the cell counts of the sign-off and of the README name them apart from the logic cells.
 
-The tables below serve the chip team's ECO planning. ``make spare-table-a1`` wrote them on the A1
-build of 607d162 in build8, from the routed DEFs and chain lists of both levels and from the A1 top's
-final DEF. The tables of the base came out the same as those that ``make spare-table`` wrote on the
+The tables below serve the chip team's ECO planning. ``make spare-table-a1`` wrote them on the
+release 2.2 build (a clean ``make signoff`` of 607d162), from the routed DEFs and chain lists of both
+levels and from the A1 top's final DEF. The tables of the base came out the same as those that ``make spare-table`` wrote on the
 release 2.1 build. The last three tables give the spares that A1 uses and the reach that the free
 groups leave (see A1).
 
@@ -795,8 +795,11 @@ sign-off runs, and then compares the LEF and the pin order with the base's.
    * - ``cgt_lane.v``, ``cgt_lane_<corner>.spef``
      - release 2.1's, since the lanes do not change
 
-``make handoff-a1`` has not been run on the A1 build yet, so neither the A1 views nor the comparison
-of the LEF and pin order have a result in these notes.
+On the release build (a clean ``make signoff`` of 607d162, hand-off made at 86298a3) the A1 views
+read at each grade gave every sign-off slack exactly (worst setup +0.178 ns at 125 MHz and +0.873 ns
+at 115 MHz, worst hold +0.110 ns), the chip example ran at both grades with the same figures as on
+A0, and the LEF and the pin order equal release 2.1's pin by pin. The LEF file lists the supply pins
+in another order, since its writer follows the database's nets.
 
 Masks
 -----
@@ -805,8 +808,8 @@ A1 keeps every cell with its place and master, the clock trees and the pins of A
 layers stay. Only Metal1 to Metal4 and Via1 to Via3 may differ, which makes seven masks. Via4,
 Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are held. ``make mask-list-a1`` compares the A0 and
 A1 GDS layer by layer, writes the layers that differ into ``build/altair_cgt_a1/reports/mask_list.txt``
-and fails on a difference on any other layer. It has not been run yet, so the list of masks that
-actually differ is still to come from that run.
+and fails on a difference on any other layer. On the release build it named exactly the seven:
+Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4, all in the top cell.
 
 Used spares and the reach that remains
 --------------------------------------
@@ -823,8 +826,7 @@ free group. The farthest is ``u_config_parser.dropped_beats[4]``, 424.7 um from 
 With every group counted, as on A0, the farthest register is 225.1 um from its group, and 168
 registers now have their nearest whole group farther away. A second fix in the parser must therefore
 make do with the 9 free gates of the two parser groups or reach farther than the base provides for.
-These figures come from ``make spare-table-a1`` on the A1 build of 607d162 in build8, by cell
-origins as the floorplan check measures them.
+These figures come from ``make spare-table-a1`` on the release build, by cell origins as the floorplan check measures them.
 
 A1 sign-off
 -----------
@@ -849,8 +851,11 @@ Both read the patched design and keep the base's memories, feed points and excep
 check compares the A1 layout with the A0 top's final DEF, so that no cell, pin, clock tree or held
 layer may change. The lanes keep their own configurations, ``cgt_lane_125`` and ``cgt_lane``. The
 fix adds a load to the commit rejection term on the top's first path, whose loss the Altair-CGT
-specification derives in section Release 2.2: metal-only fix A1. When these notes were written the
-A1 runs of the A1 build had not finished, so no A1 sign-off figure is given here.
+specification derives in section Release 2.2: metal-only fix A1. On the release build both gave
+SIGNOFF PASS. Against A0 only the setup at slow in functional mode changed, by -0.194 ns at both
+grades (+0.178 ns at 125 MHz, +0.873 ns at 115 MHz, on the compare path into
+``rejected_commits[6]``); every hold slack, the power (184.2 and 169.5 mW), the drops and the chip example are A0's to the digits given in these notes, and the
+registers' clock latencies in the forwarded-clock tables differ by at most 1 ps.
 
 Power
 =====
@@ -979,7 +984,5 @@ What was not checked
 - The power figures leave out glitch power, because the workload's activity comes from a simulation
   without cell delays.
 - The static drops hold for the sign-off's activity and feed points only. No dynamic drop was run.
-- A1 has no sign-off figure, hand-off view or mask list in these notes. Its sign-off runs had not
-  finished, and ``make handoff-a1`` and ``make mask-list-a1`` had not been run on the A1 build. Its
-  timing, power and forwarded clocks were therefore not measured for these notes, and the equality
-  of its LEF and pin order with release 2.1's is not yet shown.
+- A1's timing models were written at the 125 MHz grade only, as A0's are, and were not compared
+  with its netlist's timing.
