@@ -453,6 +453,28 @@ this table.
      - 0
      - 50.7%
      - 190,233
+   * - fix_a1, development rounds
+     - uncommitted, before 79ef4a7
+     - altair_cgt_a1
+     - fix stage: the router stopped with no access point at three changed pins (DRT-0073); OpenROAD's router then left 6 markers, and with held wiring lacking its DEF patches the finish stage found 3 markers on the spliced layout
+     - +0.178
+     - 0
+     - +0.110
+     - -
+     - 3
+     - 50.7%
+     - 190,233
+   * - fix_a1, release build
+     - 607d162
+     - cgt_lane, altair_cgt, altair_cgt_a1
+     - clean make signoff with --record: six configurations SIGNOFF PASS, own checks passed on A0 and A1 at both grades; fix stage clean in round 3 with 6 neighbours released, 39 nets rerouted; mask list seven layers; release runs at 86298a3
+     - +0.178 (A1; 115 MHz: +0.873)
+     - 0
+     - +0.110
+     - -
+     - 0
+     - 50.7%
+     - 190,233
    * - rebuilds, release 1.1
      - 553a823
      - cgt_lane, altair_cgt, altair_cgt_eco
