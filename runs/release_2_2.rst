@@ -59,6 +59,6 @@ chip example at both grades, and found the LEF and the pin order equal to the ba
 CI: ``.ci/run`` in a clean clone passed in 1,352 s at 4409282 and in 1,338 s at abc5b0d.
 
 Not run for this release: the base's hand-off (its views are release 2.1's, from the same layouts),
-the trial of timing models written with the 115 MHz constraints, and a second clean build of A1 to
-show that it repeats byte for byte; the fix stage's gate map and 6_eco.def did repeat between the
-development build and the release build.
+the trial of timing models written with the 115 MHz constraints, and a second clean build from an empty folder. The A1 stage ran three times on the same base (twice
+in a development build, once in the release build) and gave the same gate map and the same
+spliced and final DEFs byte for byte each time.
