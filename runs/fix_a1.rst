@@ -151,7 +151,7 @@ is 39, and review row M2 holds only in part.
 
 How we got there:
 
-* The router (laypnr) stopped before routing with no access point at three changed pins
+* The flow's router stopped before routing with no access point at three changed pins
   (``_1671_/Y``, the D gates' B pins of two counters), which held wiring shuts in. Releasing the
   neighbours around them round by round did not clear it, since two run on Metal5. OpenROAD's router
   takes its access points from the cell alone and routed them, so the fix stage routes in OpenROAD
