@@ -96,3 +96,13 @@ max = 1
 [[goal]]
 figure = "die_area_um2"
 max = 7026000
+
+# power at the workload, 125 MHz, the lane run of this grade counted four times: release 3.0's ceiling, 2.1's 184.2 mW less the lanes' and the top's recovery
+[[goal]]
+figure = "power_mw"
+max = 175.0
+
+# power judged in functional mode at the typical corner, as on release 2.1
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"

@@ -44,3 +44,13 @@ uncertainty_ns = [0.05, 0.25]
 [[goal]]
 figure = "die_area_um2"
 max = 1353300
+
+# power at the workload, 125 MHz: release 3.0's ceiling, 2.1's 33.8 mW less the packed slot control reads and the clock gates
+[[goal]]
+figure = "power_mw"
+max = 31.5
+
+# power judged in functional mode at the typical corner, as on release 2.1
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"

@@ -189,6 +189,8 @@ package cgt_model_pkg;
     int clears[$];
     int unknown_from;
     int known_from;
+    // counts the event of its clear edge in the new count (the parser's counters)
+    bit keeps_clear_event;
 
     function new(string counter_name, int counter_limit);
       name = counter_name;
@@ -205,7 +207,7 @@ package cgt_model_pkg;
       known_from = -1;
     endfunction
 
-    // a clear beat: zero after the clear edge, and the events up to it are lost
+    // a clear beat: the count starts again at the clear edge, and the events before it are lost
     function void clear_at(int cycle);
       clears.push_back(cycle);
     endfunction
@@ -220,6 +222,14 @@ package cgt_model_pkg;
         end
       end
       return found;
+    endfunction
+
+    // the edge after which the events in the count at an edge were taken
+    function int count_start(int cycle);
+      if (last_clear(cycle) < 0) begin
+        return base_edge;
+      end
+      return keeps_clear_event ? last_clear(cycle) - 1 : last_clear(cycle);
     endfunction
 
     function bit cleared_in(int window_start, int window_end);
@@ -258,12 +268,8 @@ package cgt_model_pkg;
       if (unknown_at(cycle)) begin
         return -1;
       end
-      count = base;
-      start = base_edge;
-      if (last_clear(cycle) >= 0) begin
-        count = 0;
-        start = last_clear(cycle);
-      end
+      count = last_clear(cycle) >= 0 ? 0 : base;
+      start = count_start(cycle);
       foreach (events[i]) begin
         if (events[i] > start && events[i] <= cycle) begin
           count++;
@@ -527,6 +533,10 @@ package cgt_model_pkg;
       dropped_ports = new("configuration beats dropped on ports 1 to 3", 255);
       rejected_commits = new("commits rejected", 255);
       dropped_writes = new("table writes dropped", 255);
+      bad_beats.keeps_clear_event = 1;
+      dropped_ports.keeps_clear_event = 1;
+      rejected_commits.keeps_clear_event = 1;
+      dropped_writes.keeps_clear_event = 1;
       tag_errors = new("tag errors", 255);
       collisions = new("collisions", 255);
       moves = new("timer moves", 255);
@@ -721,7 +731,8 @@ package cgt_model_pkg;
       end
     endfunction
 
-    // Every status counter is zero after the clear edge. The tag errors that a SYNC or a move
+    // Every status counter starts again at the clear edge. The parser's four hold the events of
+    // that edge, and the clk_smp counters hold zero after it. The tag errors that a SYNC or a move
     // left unknown are known again once the clear edge lies a frame past every skip window,
     // because every tag error counted after it then comes from a frame that the model computed.
     function void clear_counters(int cycle);
