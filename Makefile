@@ -31,6 +31,9 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 SRAM_MODELS := $(foreach model,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,\
   $(KIT)/libs.ref/sg13g2_sram/verilog/$(model).v)
 
+# RTL simulations take the clock gate cell from a model of its own; netlists take the kit's cell models
+RTL_CELL_MODELS := tb/cells/sg13g2_slgcp_1.v
+
 # The top is built with the lane as a black box
 BLACKBOXES_altair_cgt := cgt_lane
 
@@ -499,7 +502,7 @@ reset-xcheck: reset-xcheck-rtl reset-xcheck-synth reset-xcheck-place
 
 reset-xcheck-rtl: $(TOP_FILES)
 	$(call run_check_simulation,$(SIM_CHECKS)/reset_xcheck/rtl_$(CHECK_GRADE).log,reset_xcheck_tb,\
-	  $(SRAM_MODELS) $(TOP_FILES) $(RESET_XCHECK_BENCH) $(RESET_XCHECK_PERIOD))
+	  $(SRAM_MODELS) $(RTL_CELL_MODELS) $(TOP_FILES) $(RESET_XCHECK_BENCH) $(RESET_XCHECK_PERIOD))
 
 reset-xcheck-synth: $(CELL_MODELS) $(TOP_DIR)/synth/netlist.v $(LANE_NETLIST)
 	$(call run_check_simulation,$(SIM_CHECKS)/reset_xcheck/synth_$(CHECK_GRADE).log,reset_xcheck_tb,\
@@ -519,7 +522,7 @@ reset-xcheck-unreset:
 	@sed -f $(RESET_XCHECK_CASE) $(RESET_XCHECK_CASE_RTL) > $(RESET_XCHECK_CASE_COPY)
 	@! cmp -s $(RESET_XCHECK_CASE_RTL) $(RESET_XCHECK_CASE_COPY) || { echo "$(RESET_XCHECK_CASE) changed nothing"; exit 1; }
 	$(call run_check_simulation_failing,$(SIM_CHECKS)/reset_xcheck_unreset/rtl_$(CHECK_GRADE).log,reset_xcheck_tb,\
-	  $(SRAM_MODELS) $(filter-out $(RESET_XCHECK_CASE_RTL),$(FILES_altair_cgt)) $(RESET_XCHECK_CASE_COPY) $(RESET_XCHECK_BENCH) \
+	  $(SRAM_MODELS) $(RTL_CELL_MODELS) $(filter-out $(RESET_XCHECK_CASE_RTL),$(FILES_altair_cgt)) $(RESET_XCHECK_CASE_COPY) $(RESET_XCHECK_BENCH) \
 	  $(RESET_XCHECK_PERIOD),\
 	  UNKNOWN out[0-3]_valid)
 
@@ -628,12 +631,12 @@ lane-benches-case: $(addsuffix -case,$(addprefix lane-bench-,$(LANE_RUNS)))
 define lane_bench_rules
 .PHONY: lane-bench-$(1) lane-bench-$(1)-case
 lane-bench-$(1): $(FILES_cgt_lane) $(LANE_BENCH)
-	$$(call run_check_simulation,$(LANE_BENCH_DIR)/$(1).log,lane_tb,$(SRAM_MODELS) $(FILES_cgt_lane) $(LANE_BENCH) +test=$(1))
+	$$(call run_check_simulation,$(LANE_BENCH_DIR)/$(1).log,lane_tb,$(SRAM_MODELS) $(RTL_CELL_MODELS) $(FILES_cgt_lane) $(LANE_BENCH) +test=$(1))
 	$$(call expect_pass_line,$(LANE_BENCH_DIR)/$(1).log,lane_tb)
 
 lane-bench-$(1)-case: $(FILES_cgt_lane) $(LANE_BENCH) $(LANE_CASE_$(1))
 	$$(call sed_copy,$(LANE_CASE_RTL_$(1)),$(LANE_BENCH_DIR)/cases/$(1)/$(notdir $(LANE_CASE_RTL_$(1))),$(LANE_CASE_$(1)))
-	$$(call run_check_simulation_failing,$(LANE_BENCH_DIR)/cases/$(1).log,lane_tb,$(SRAM_MODELS) \
+	$$(call run_check_simulation_failing,$(LANE_BENCH_DIR)/cases/$(1).log,lane_tb,$(SRAM_MODELS) $(RTL_CELL_MODELS) \
 	  $(filter-out $(LANE_CASE_RTL_$(1)),$(FILES_cgt_lane)) $(LANE_BENCH_DIR)/cases/$(1)/$(notdir $(LANE_CASE_RTL_$(1))) \
 	  $(LANE_BENCH) +test=$(1),FAIL lane_tb)
 endef

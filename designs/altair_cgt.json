@@ -2,6 +2,7 @@
   "top": "altair_cgt",
   "files": [
     "rtl/common/cgt_clock_mux.sv",
+    "rtl/common/cgt_clock_gate.sv",
     "rtl/common/cgt_reset_sync.sv",
     "rtl/common/cgt_sram_2p_256x32.sv",
     "rtl/common/cgt_sram_2p_512x32.sv",

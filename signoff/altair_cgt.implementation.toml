@@ -68,3 +68,7 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 module = "cgt_config_parser"
 text = ["default: begin"]
 reason = "the commit state is a five-state code in three bits; reset sets the idle state and every transition names a state, so no input reaches an unused code"
+
+# The clock gate cell runs in the bench from a model of its own, since the kit's model is a primitive table
+[sim]
+models = ["tb/cells/sg13g2_slgcp_1.v"]

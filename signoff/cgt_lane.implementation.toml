@@ -42,3 +42,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# The clock gate cell runs in the bench from a model of its own, since the kit's model is a primitive table
+[sim]
+models = ["tb/cells/sg13g2_slgcp_1.v"]
