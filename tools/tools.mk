@@ -110,7 +110,7 @@ endef
 define run_simulation
 	@mkdir -p $(BUILD)/simulation
 	@echo "simulation +test=$(2): $(BUILD)/simulation/$(2).log"
-	@$(SIM) -D FUNCTIONAL --threads $(THREADS) --top $(BENCH_TOP) $(SRAM_MODELS) $(FILES_$(1)) $(BENCH_FILES) \
+	@$(SIM) -D FUNCTIONAL --threads $(THREADS) --top $(BENCH_TOP) $(SRAM_MODELS) $(RTL_CELL_MODELS) $(FILES_$(1)) $(BENCH_FILES) \
 	  +test=$(2) +period_ns=$(call grade_period,$(SIM_GRADE)) > $(BUILD)/simulation/$(2).log 2>&1 \
 	  || { tail -n 20 $(BUILD)/simulation/$(2).log; echo "simulation +test=$(2) failed"; exit 1; }
 	@tail -n 3 $(BUILD)/simulation/$(2).log
