@@ -62,7 +62,6 @@ SIGNOFF_TOPS := altair_cgt_125 altair_cgt
 SIGNOFF_CONFIGS := $(SIGNOFF_LANES) $(SIGNOFF_TOPS)
 
 include tools/tools.mk
-include eco/count_after_clear/source.mk
 
 .PHONY: check-case
 .PHONY: all sim synth-lane synth-top place-lane place-top route-lane route-top abstract-lane check check-top \
@@ -821,21 +820,19 @@ $(addprefix signoff-function-,$(SIGNOFF_TOPS)): signoff-function-%:
 	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/$*.function
 	$(SIGNOFF) signoff/$*.toml --only mutants --out $(BUILD)/signoff/$*.mutants
 
-# Whole sign-off of both levels and of the A1 top at both grades, then the project's own checks on the
-# routed layouts and netlists, at each grade where the clock period enters, on A0 and on A1; every
-# part runs and any failure fails.
+# Whole sign-off of both levels at both grades, then the project's own checks on the routed layouts
+# and netlists, at each grade where the clock period enters; every part runs and any failure fails.
 # SIGNOFF_FLAGS goes to every sign-off run (--record renews runs/signoff.csv from the runs).
 SIGNOFF_FLAGS ?=
-signoff: route-lane route-top route-a1 synth-a1 a1-source
+signoff: route-lane route-top
 	@status=0; \
-	for config in $(SIGNOFF_CONFIGS) $(SIGNOFF_A1); do $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; done; \
 	for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory -k own-checks reset-xcheck-rtl reset-xcheck-synth CHECK_STAGE=finish CHECK_GRADE=$$grade \
 	    LANE_NETLIST=$(BUILD)/cgt_lane/final.v || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k scan-shift wrap-benches lane-benches mutant-proofs antennas-case check-final \
 	  LANE_NETLIST=$(BUILD)/cgt_lane/final.v TOP_NETLIST=$(BUILD)/altair_cgt/final.v || status=1; \
-	$(MAKE) --no-print-directory -k a1-own-checks a1-bench-cases a1-mutant-proofs mask-list-a1 mask-list-a1-case || status=1; \
 	exit $$status
 
 # Early sign-off of every configuration: the lane's on its placed DEF, the top's on its netlist
@@ -856,7 +853,7 @@ check-case: $(BUILD)/cgt_lane/4_place.odb
 # Continuous integration: each part runs, and any failure fails the whole
 CI_PARTS := signoff-function synth-lane place-lane check check-case equivalence-lane early-lane synth-top \
   early-top reset-xcheck-rtl reset-xcheck-unreset scan-shift-lane scan-shift-short-chain wrap-benches wrap-benches-case \
-  lane-benches lane-benches-case mutant-proofs mutant-proofs-case synth-a1 a1-bench-cases a1-mutant-proofs
+  lane-benches lane-benches-case mutant-proofs mutant-proofs-case
 ci: $(CI_PARTS)
 
 clean-lane:
@@ -864,8 +861,5 @@ clean-lane:
 
 clean-top:
 	rm -rf $(BUILD)/altair_cgt
-
-# A1 layout, after the rules that it takes from the base
-include eco/count_after_clear/layout.mk
 
 FORCE:
