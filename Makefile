@@ -405,6 +405,11 @@ check-final: $(BUILD)/cgt_lane/final.def $(BUILD)/altair_cgt/final.def
 	@grep -h "check: spare\|FAIL" $(foreach level,$(LEVELS),$(BUILD)/checks/floorplan.$(level).log) || true
 	$(call judge_own_checks,$(foreach level,$(LEVELS),$(BUILD)/checks/floorplan.$(level).log),floorplan on the routed levels)
 
+# The second group rule of the parser must fail a copy of the routed top with the parser's groups moved
+.PHONY: check-final-case
+check-final-case: $(BUILD)/altair_cgt/final.def $(ABSTRACT)
+	BUILD_DIR=$(BUILD)/altair_cgt LANE_LEF=$(BUILD)/cgt_lane/abstract/cgt_lane.lef tests/cases/check_floorplan/run_top.sh
+
 # Spare cell and chain tables of the integration notes, from both routed levels; SPARE_TABLE_SOURCE
 # names the build in the generated file
 SPARE_TABLE_SOURCE ?= the build in $(BUILD)
@@ -831,7 +836,7 @@ signoff: route-lane route-top
 	  $(MAKE) --no-print-directory -k own-checks reset-xcheck-rtl reset-xcheck-synth CHECK_STAGE=finish CHECK_GRADE=$$grade \
 	    LANE_NETLIST=$(BUILD)/cgt_lane/final.v || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k scan-shift wrap-benches lane-benches mutant-proofs antennas-case check-final \
+	$(MAKE) --no-print-directory -k scan-shift wrap-benches lane-benches mutant-proofs antennas-case check-final check-final-case \
 	  LANE_NETLIST=$(BUILD)/cgt_lane/final.v TOP_NETLIST=$(BUILD)/altair_cgt/final.v || status=1; \
 	exit $$status
 

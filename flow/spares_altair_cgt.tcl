@@ -37,3 +37,7 @@ foreach instance [$block getInsts] {
 if {[llength [lsearch -all -glob [lmap entry $keep_outs {lindex $entry 0}] "clock multiplexer*"]] != 3} {
   error "spares: three clock multiplexers expected"
 }
+
+# Both metal-only fixes so far changed the configuration parser, and the second used both of its
+# near groups, so each parser register gets two whole groups in reach
+set spare_double_patterns {u_config_parser.*}

@@ -698,25 +698,48 @@ dict for {group members} $spare_groups {
     dict set group_cells $group [lmap member $members {origin [lindex $member 1]}]
   }
 }
+# A register named by the level's spare_double_patterns needs a second whole group within the reach.
+if {![info exists spare_double_patterns]} {
+  set spare_double_patterns {}
+}
 set no_group {}
+set no_second_group {}
+set double_count 0
 set no_flop {}
 set worst_group 0.0
+set worst_second_group 0.0
 set worst_flop 0.0
 foreach register $registers {
   lassign $register name tree x y
-  set nearest ""
+  set distances {}
   dict for {group origins} $group_cells {
     set far 0.0
     foreach place $origins {
       set far [expr {max($far, abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y))}]
     }
-    if {$nearest eq "" || $far < $nearest} {
-      set nearest $far
-    }
+    lappend distances $far
   }
+  set distances [lsort -real $distances]
+  set nearest [lindex $distances 0]
   set worst_group [expr {max($worst_group, $nearest)}]
   if {$nearest eq "" || $nearest > $spare_reach_limit} {
     lappend no_group $name
+  }
+  set double 0
+  foreach pattern $spare_double_patterns {
+    if {[string match $pattern $name]} {
+      set double 1
+    }
+  }
+  if {$double} {
+    incr double_count
+    set second [lindex $distances 1]
+    if {$second eq "" || $second > $spare_reach_limit} {
+      lappend no_second_group $name
+    }
+    if {$second ne ""} {
+      set worst_second_group [expr {max($worst_second_group, $second)}]
+    }
   }
   set nearest ""
   foreach flop $spare_flops {
@@ -741,6 +764,14 @@ if {$spare_rules eq "fix"} {
   puts "note: spare reach that remains with the [dict size $used_groups] used groups left out: $reach_text"
 } else {
   verdict spare_reach [expr {[llength $no_group] == 0}] $reach_text
+}
+if {[llength $spare_double_patterns] > 0} {
+  if {$double_count == 0} {
+    verdict spare_second_reach 0 "no register matches $spare_double_patterns"
+  } else {
+    verdict spare_second_reach [expr {[llength $no_second_group] == 0}] [format "%d registers of %s, %d without a second whole group within %.0f um, farthest second group %.1f um %s" \
+      $double_count $spare_double_patterns [llength $no_second_group] $spare_reach_limit $worst_second_group [lrange $no_second_group 0 2]]
+  }
 }
 verdict spare_flop_reach [expr {[llength $no_flop] == 0}] [format "%d registers without a spare flop of their tree within %.0f um, farthest %.1f um %s" \
   [llength $no_flop] $spare_reach_limit $worst_flop [lrange $no_flop 0 2]]

@@ -142,3 +142,6 @@ if {[llength $lanes] == 4} {
   lassign [unit_inside {u_clocking*} [list [expr {$clock_x - $clocking_reach}] [lindex $core_box 1] [expr {$clock_x + $clocking_reach}] [lindex $boxes 0 1]]] total outside
   verdict clocking [expr {$total > 0 && $outside == 0}] "$total cells, $outside away from the clock pin in the south strip"
 }
+
+# Parser registers, where both metal-only fixes so far landed, need two whole spare groups in reach
+set spare_double_patterns {u_config_parser.*}
