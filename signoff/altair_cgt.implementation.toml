@@ -72,3 +72,25 @@ reason = "the commit state is a five-state code in three bits; reset sets the id
 # The clock gate cell runs in the bench from a model of its own, since the kit's model is a primitive table
 [sim]
 models = ["tb/cells/sg13g2_slgcp_1.v"]
+
+# Power by kind at the workload, recorded beside the total that the limits bound
+[[goal]]
+figure = "internal_power_mw"
+
+[[goal]]
+figure = "switching_power_mw"
+
+[[goal]]
+figure = "leakage_power_mw"
+
+[[goal]]
+figure = "clock_power_mw"
+
+[[goal]]
+figure = "sequential_power_mw"
+
+[[goal]]
+figure = "combinational_power_mw"
+
+[[goal]]
+figure = "macro_power_mw"
