@@ -1,16 +1,18 @@
-// Two-port 512x32 SRAM, both ports read/write, one-cycle read latency
+// Two-port 512x32 SRAM, both ports read/write with a bit mask, one-cycle read latency
 module cgt_sram_2p_512x32 (
   input  logic        a_clk,
   input  logic        a_enable,
   input  logic        a_write,
   input  logic [8:0]  a_address,
   input  logic [31:0] a_write_data,
+  input  logic [31:0] a_bit_mask,
   output logic [31:0] a_read_data,
   input  logic        b_clk,
   input  logic        b_enable,
   input  logic        b_write,
   input  logic [8:0]  b_address,
   input  logic [31:0] b_write_data,
+  input  logic [31:0] b_bit_mask,
   output logic [31:0] b_read_data
 );
 
@@ -24,7 +26,7 @@ module cgt_sram_2p_512x32 (
     .A_DIN       (a_write_data),
     .A_DLY       (1'b1),
     .A_DOUT      (a_read_data),
-    .A_BM        ({32{1'b1}}),
+    .A_BM        (a_bit_mask),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
     .A_BIST_MEN  (1'b0),
@@ -41,7 +43,7 @@ module cgt_sram_2p_512x32 (
     .B_DIN       (b_write_data),
     .B_DLY       (1'b1),
     .B_DOUT      (b_read_data),
-    .B_BM        ({32{1'b1}}),
+    .B_BM        (b_bit_mask),
     .B_BIST_CLK  (1'b0),
     .B_BIST_EN   (1'b0),
     .B_BIST_MEN  (1'b0),

@@ -320,12 +320,14 @@ module cgt_lane #(
     .a_write      (1'b1),
     .a_address    (buffer_write_address),
     .a_write_data (buffer_write_data),
+    .a_bit_mask   ({32{1'b1}}),
     .a_read_data  (buffer_a_read_data),
     .b_clk        (clk_smp),
     .b_enable     (buffer_read_enable),
     .b_write      (1'b0),
     .b_address    (buffer_read_address),
     .b_write_data (32'd0),
+    .b_bit_mask   ({32{1'b1}}),
     .b_read_data  (buffer_read_data)
   );
 
@@ -335,12 +337,14 @@ module cgt_lane #(
     .a_write      (control_a_write),
     .a_address    (control_a_address),
     .a_write_data (control_a_write_data),
+    .a_bit_mask   ({32{1'b1}}),
     .a_read_data  (control_a_read_data),
     .b_clk        (clk_smp),
     .b_enable     (control_b_enable),
     .b_write      (1'b0),
     .b_address    (control_b_address),
     .b_write_data (32'd0),
+    .b_bit_mask   ({32{1'b1}}),
     .b_read_data  (control_b_read_data)
   );
 
@@ -350,12 +354,14 @@ module cgt_lane #(
     .a_write      (frequency_a_write),
     .a_address    (frequency_a_address),
     .a_write_data (frequency_a_write_data),
+    .a_bit_mask   ({32{1'b1}}),
     .a_read_data  (frequency_a_read_data),
     .b_clk        (clk_smp),
     .b_enable     (frequency_b_enable),
     .b_write      (1'b0),
     .b_address    (frequency_b_address),
     .b_write_data (32'd0),
+    .b_bit_mask   ({32{1'b1}}),
     .b_read_data  (frequency_b_read_data)
   );
 

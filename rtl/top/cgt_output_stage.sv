@@ -48,12 +48,14 @@ module cgt_output_stage (
     .a_write      (1'b1),
     .a_address    (write_address_captured),
     .a_write_data (write_data_captured),
+    .a_bit_mask   ({32{1'b1}}),
     .a_read_data  (write_port_read_data),
     .b_clk        (clk),
     .b_enable     (read_enable),
     .b_write      (1'b0),
     .b_address    (read_address),
     .b_write_data (32'd0),
+    .b_bit_mask   ({32{1'b1}}),
     .b_read_data  (read_data)
   );
 
