@@ -1,7 +1,8 @@
 // Input time stage on clk_smp. Rotated samples are written in bin order into the
 // input buffer page of their frame, with the destination bin beside them. One frame
-// later the slot control page in use is read in slot order, each slot reads its
-// source bin from that page, and the slot leaves 16 cycles after its timer count.
+// later the slot control page in use is read in slot order, one word for each pair of
+// slots, each slot reads its source bin from that page, and the slot leaves 16 cycles
+// after its timer count.
 module cgt_input_time_stage (
   input  logic        clk,
   input  logic        reset_n,
@@ -21,7 +22,8 @@ module cgt_input_time_stage (
   input  logic [31:0] buffer_read_data,
   output logic        control_read_enable,
   output logic [8:0]  control_read_address,
-  input  logic [10:0] control_read_data,
+  input  logic [10:0] control_read_even,
+  input  logic [10:0] control_read_odd,
   output logic [23:0] slot_data,
   output logic [7:0]  slot_bin,
   output logic [1:0]  slot_port,
@@ -45,7 +47,12 @@ module cgt_input_time_stage (
   logic        control_go;
   logic        control_go_read;
   logic        buffer_page_read;
+  logic        read_done;
+  logic        address_odd;
+  logic        word_odd;
   logic [10:0] control_word;
+  logic [10:0] odd_entry;
+  logic [10:0] slot_entry;
   logic        control_go_word;
   logic        buffer_page_word;
   logic        mute_read;
@@ -100,21 +107,37 @@ module cgt_input_time_stage (
   end
 
   assign reading = control_go;
-  assign control_read_enable = control_go;
-  assign control_read_address = {page_in_use, control_address};
 
-  // Slot control word
+  // Slots 2k and 2k+1 of page p share the word at {p, 1'b0, k}, in bits [10:0] and [26:16], and
+  // the word is read with the even slot. A frame starts at slot 0, so a pair never spans a page
+  // flip. An odd slot must follow its even one: the timer's jump to count 3 lands on slot 250.
+  assign control_read_enable = control_go & ~control_address[0];
+  assign control_read_address = {page_in_use, 1'b0, control_address[7:1]};
+
+  // Read data straight into registers, because it arrives late in the cycle. The odd entry is
+  // held for one cycle and then takes the even entry's place.
   always_ff @(posedge clk) begin
-    control_word <= control_read_data;
+    control_word <= control_read_even;
+    if (read_done) begin
+      odd_entry <= control_read_odd;
+    end
   end
+
+  assign slot_entry = word_odd ? odd_entry : control_word;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      read_done <= 1'b0;
+      address_odd <= 1'b0;
+      word_odd <= 1'b0;
       control_go_read <= 1'b0;
       buffer_page_read <= 1'b0;
       control_go_word <= 1'b0;
       buffer_page_word <= 1'b0;
     end else begin
+      read_done <= control_read_enable;
+      address_odd <= control_address[0];
+      word_odd <= address_odd;
       control_go_read <= control_go;
       buffer_page_read <= control_tag[0];
       control_go_word <= control_go_read;
@@ -124,7 +147,7 @@ module cgt_input_time_stage (
 
   // Buffer read at the source bin
   assign buffer_read_enable = control_go_word;
-  assign buffer_read_address = {buffer_page_word, control_word[7:0]};
+  assign buffer_read_address = {buffer_page_word, slot_entry[7:0]};
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -135,8 +158,8 @@ module cgt_input_time_stage (
       port_word <= 2'd0;
       go_word <= 1'b0;
     end else begin
-      mute_read <= control_word[10];
-      port_read <= control_word[9:8];
+      mute_read <= slot_entry[10];
+      port_read <= slot_entry[9:8];
       go_read <= control_go_word;
       mute_word <= mute_read;
       port_word <= port_read;

@@ -88,6 +88,7 @@ module cgt_lane #(
   logic        control_a_write;
   logic [8:0]  control_a_address;
   logic [31:0] control_a_write_data;
+  logic [31:0] control_a_bit_mask;
   logic [31:0] control_a_read_data;
   logic        control_b_enable;
   logic [8:0]  control_b_address;
@@ -105,8 +106,8 @@ module cgt_lane #(
   logic        accumulator_read_enable;
   logic [7:0]  accumulator_read_address;
 
-  // Read ports that are never used, and stored bits that are never read: bits [31:11]
-  // of a slot control word and last_bin[7:1] of an accumulator word
+  // Read ports that are never used, and stored bits that are never read: bits [31:27] and
+  // [15:11] of a slot control word and last_bin[7:1] of an accumulator word
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] buffer_a_read_data;
   logic [31:0] accumulator_a_read_data;
@@ -279,7 +280,8 @@ module cgt_lane #(
     .buffer_read_data     (buffer_read_data),
     .control_read_enable  (control_b_enable),
     .control_read_address (control_b_address),
-    .control_read_data    (control_b_read_data[10:0]),
+    .control_read_even    (control_b_read_data[10:0]),
+    .control_read_odd     (control_b_read_data[26:16]),
     .slot_data            (slot_data),
     .slot_bin             (slot_bin),
     .slot_port            (slot_port),
@@ -305,6 +307,7 @@ module cgt_lane #(
     .control_write        (control_a_write),
     .control_address      (control_a_address),
     .control_write_data   (control_a_write_data),
+    .control_bit_mask     (control_a_bit_mask),
     .control_read_data    (control_a_read_data),
     .frequency_enable     (frequency_a_enable),
     .frequency_write      (frequency_a_write),
@@ -337,7 +340,7 @@ module cgt_lane #(
     .a_write      (control_a_write),
     .a_address    (control_a_address),
     .a_write_data (control_a_write_data),
-    .a_bit_mask   ({32{1'b1}}),
+    .a_bit_mask   (control_a_bit_mask),
     .a_read_data  (control_a_read_data),
     .b_clk        (clk_smp),
     .b_enable     (control_b_enable),

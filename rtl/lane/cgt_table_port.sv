@@ -1,7 +1,8 @@
 // Table port on clk_d4, port A of the slot control memory and the frequency table.
 // After reset it writes the default map into both pages of both tables. A copy
 // request then reads each word of the other page and writes it into the named page
-// on the next cycle, for both tables at once. Both take 512 cycles, with busy high.
+// on the next cycle, for both tables at once. Both take 512 cycles, with busy high,
+// and the slot control memory, with two slots a word, is accessed in 256 of them.
 module cgt_table_port (
   input  logic        clk,
   input  logic        reset_n,
@@ -18,6 +19,7 @@ module cgt_table_port (
   output logic        control_write,
   output logic [8:0]  control_address,
   output logic [31:0] control_write_data,
+  output logic [31:0] control_bit_mask,
   input  logic [31:0] control_read_data,
   output logic        frequency_enable,
   output logic        frequency_write,
@@ -25,6 +27,10 @@ module cgt_table_port (
   output logic [31:0] frequency_write_data,
   input  logic [31:0] frequency_read_data
 );
+
+  localparam logic [31:0] PAIR_MASK = 32'h07ff_07ff;
+  localparam logic [31:0] EVEN_MASK = 32'h0000_07ff;
+  localparam logic [31:0] ODD_MASK = 32'h07ff_0000;
 
   logic        accept;
   logic        write_request;
@@ -40,6 +46,8 @@ module cgt_table_port (
   logic [8:0]  address;
   logic        write_control;
   logic        write_frequency;
+  logic        control_busy_access;
+  logic        control_page;
 
   // Requests, taken only while idle
   assign accept = ~table_busy & ~copy_request;
@@ -104,18 +112,42 @@ module cgt_table_port (
   assign write_control = write_request & ~request_select;
   assign write_frequency = write_request & request_select;
 
-  // Slot control: default is muted, own port, source equal to the slot
-  assign control_enable = table_busy | write_control;
+  // Slot control: slots 2k and 2k+1 of page p share the word at {p, 1'b0, k}, in bits [10:0] and
+  // [26:16]. The fill writes a word on every even count. The copy takes the first 256 counts, with
+  // the same read and write order as the frequency table's.
+  assign control_busy_access = filling ? ~count[0] : ~count[8];
+  assign control_page = filling ? count[8] : request_page ^ ~count[0];
+
+  assign control_enable = (table_busy & control_busy_access) | write_control;
   assign control_write = filling | copy_write | write_control;
-  assign control_address = address;
 
   always_comb begin
+    if (table_busy) begin
+      control_address = {control_page, 1'b0, count[7:1]};
+    end else begin
+      control_address = {request_page, 1'b0, request_address[7:1]};
+    end
+  end
+
+  // Default is muted, own port, source equal to the slot. A table write carries its entry in both
+  // halves, and the mask stores the slot's own half, so bits [31:11] of the request are dropped.
+  always_comb begin
     if (filling) begin
-      control_write_data = {21'd0, 1'b1, lane_index, count[7:0]};
+      control_write_data = {5'd0, 1'b1, lane_index, count[7:1], 1'b1, 5'd0, 1'b1, lane_index, count[7:1], 1'b0};
     end else if (copying) begin
       control_write_data = control_read_data;
     end else begin
-      control_write_data = request_data;
+      control_write_data = {5'd0, request_data[10:0], 5'd0, request_data[10:0]};
+    end
+  end
+
+  always_comb begin
+    if (table_busy) begin
+      control_bit_mask = PAIR_MASK;
+    end else if (request_address[0]) begin
+      control_bit_mask = ODD_MASK;
+    end else begin
+      control_bit_mask = EVEN_MASK;
     end
   end
 
