@@ -42,9 +42,9 @@ module cgt_lane #(
   input  logic [7:0]  probe_subchannel,
   output logic [23:0] probe_phase,
   input  logic [1:0]  lane_index,
+  input  logic        scan_en,
   // Scan chains are stitched after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        scan_en,
   input  logic [1:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        test_mode,
@@ -257,6 +257,7 @@ module cgt_lane #(
     .phase            (phase),
     .phase_subchannel (accumulator_write_address),
     .phase_valid      (accumulator_write_enable),
+    .scan_en          (scan_en),
     .probe_phase      (probe_phase)
   );
 
@@ -301,6 +302,7 @@ module cgt_lane #(
     .table_address        (table_address),
     .table_data           (table_data),
     .table_copy           (table_copy),
+    .scan_en              (scan_en),
     .table_busy           (table_busy),
     .fill_done            (fill_done),
     .control_enable       (control_a_enable),

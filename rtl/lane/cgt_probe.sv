@@ -9,6 +9,7 @@ module cgt_probe (
   input  logic [23:0] phase,
   input  logic [7:0]  phase_subchannel,
   input  logic        phase_valid,
+  input  logic        scan_en,
   output logic [23:0] probe_phase
 );
 
@@ -20,6 +21,8 @@ module cgt_probe (
   logic [7:0]  probe_select;
   logic [23:0] captured_phase;
   logic [23:0] held_phase;
+  logic        hold_clk;
+  logic        launch_clk;
 
   always_ff @(posedge clk_d4 or negedge reset_d4_n) begin
     if (!reset_d4_n) begin
@@ -30,22 +33,45 @@ module cgt_probe (
   end
 
   // Capture, hold for the frame, launch. The hold stage is needed because the next
-  // frame's capture of a low subchannel comes before this frame's launch.
+  // frame's capture of a low subchannel comes before this frame's launch. The capture
+  // stays on the free clock, because its condition reads probe_select from clk_d4 and a
+  // crossing capture takes no gate.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       captured_phase <= 24'd0;
+    end else if (phase_valid && phase_subchannel == probe_select) begin
+      captured_phase <= phase;
+    end
+  end
+
+  // Hold and launch on gated clocks, one pulse a frame each
+  cgt_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (bin == HOLD_LEAD),
+    .test_enable (scan_en),
+    .clk_gated   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge reset_n) begin
+    if (!reset_n) begin
       held_phase <= 24'd0;
+    end else begin
+      held_phase <= captured_phase;
+    end
+  end
+
+  cgt_clock_gate u_launch_gate (
+    .clk         (clk),
+    .enable      (bin == LAUNCH_LEAD),
+    .test_enable (scan_en),
+    .clk_gated   (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk or negedge reset_n) begin
+    if (!reset_n) begin
       probe_phase <= 24'd0;
     end else begin
-      if (phase_valid && phase_subchannel == probe_select) begin
-        captured_phase <= phase;
-      end
-      if (bin == HOLD_LEAD) begin
-        held_phase <= captured_phase;
-      end
-      if (bin == LAUNCH_LEAD) begin
-        probe_phase <= held_phase;
-      end
+      probe_phase <= held_phase;
     end
   end
 

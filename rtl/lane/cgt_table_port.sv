@@ -13,6 +13,7 @@ module cgt_table_port (
   input  logic [7:0]  table_address,
   input  logic [31:0] table_data,
   input  logic        table_copy,
+  input  logic        scan_en,
   output logic        table_busy,
   output logic        fill_done,
   output logic        control_enable,
@@ -33,6 +34,10 @@ module cgt_table_port (
   localparam logic [31:0] ODD_MASK = 32'h07ff_0000;
 
   logic        accept;
+  logic        take_request;
+  logic        take_write;
+  logic        request_clk;
+  logic        data_clk;
   logic        write_request;
   logic        copy_request;
   logic        request_select;
@@ -52,28 +57,50 @@ module cgt_table_port (
   // Requests, taken only while idle
   assign accept = ~table_busy & ~copy_request;
 
+  assign take_request = (table_write | table_copy) & accept;
+  assign take_write = table_write & accept;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       write_request <= 1'b0;
       copy_request <= 1'b0;
-      request_select <= 1'b0;
       request_page <= 1'b0;
-      request_address <= 8'd0;
     end else begin
-      write_request <= table_write & accept;
+      write_request <= take_write;
       copy_request <= table_copy & accept;
-      if ((table_write | table_copy) & accept) begin
-        request_select <= table_select;
+      if (take_request) begin
         request_page <= table_page;
-        request_address <= table_address;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (table_write & accept) begin
-      request_data <= table_data;
+  // Request registers on gated clocks, which pulse only when a request is taken
+  cgt_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (take_request),
+    .test_enable (scan_en),
+    .clk_gated   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      request_select <= 1'b0;
+      request_address <= 8'd0;
+    end else begin
+      request_select <= table_select;
+      request_address <= table_address;
     end
+  end
+
+  cgt_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (take_write),
+    .test_enable (scan_en),
+    .clk_gated   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    request_data <= table_data;
   end
 
   // Fill and copy sequence
