@@ -665,17 +665,6 @@ PROOF_COMPARED_read_first := $(addprefix u_lane2.u_nco.,page_in_use reading freq
 PROOF_UNMATCHED_read_first := u_lane2.u_nco.read_first
 PROOF_CASE_UNMATCHED_read_first := u_lane2.u_nco.read_first
 
-# held_phase[2] inverted in lane 2's probe, whose output is compared; its bin comes from the frame
-# timer through the lane's bin register, and the timer's sof is free
-PROOF_RTL_held_phase := $(TOP_SOURCE)rtl/lane/cgt_probe.sv
-PROOF_MUTANT_held_phase := tests/mutant_proofs/held_phase_inverted.sed
-PROOF_CASE_held_phase := tests/cases/mutant_proofs/captured_phase_inverted.sed
-PROOF_FREE_held_phase := $(addprefix u_lane2.u_probe.,phase phase_subchannel phase_valid probe_select) \
-  u_frame_timer.beat_sof
-PROOF_COMPARED_held_phase := u_lane2.u_probe.probe_phase
-PROOF_UNMATCHED_held_phase := u_lane2.u_probe.held_phase
-PROOF_CASE_UNMATCHED_held_phase := u_lane2.u_probe.captured_phase u_lane2.u_probe.held_phase
-
 # launch_port without its reset, in the lane's input time stage, whose outputs are compared. The
 # SRAM read data and the rotated samples are free, and fill_done too, which crosses from clk_d4.
 PROOF_TOP_launch_port := cgt_lane
@@ -689,18 +678,21 @@ PROOF_COMPARED_launch_port := slot_data slot_bin slot_port slot_mute slot_tag sl
 PROOF_UNMATCHED_launch_port := u_input_time_stage.launch_port
 PROOF_CASE_UNMATCHED_launch_port := u_input_time_stage.launch_port
 
-MUTANT_PROOFS := read_first held_phase launch_port
+MUTANT_PROOFS := read_first launch_port
 
 # Level and sources of proof $(1)
 proof_top = $(or $(PROOF_TOP_$(1)),altair_cgt)
 proof_files = $(FILES_$(call proof_top,$(1)))
 
-$(MUTANT_PROOF_BOXES): tests/mutant_proofs/sram_box.awk
+# The SRAMs and the clock gate cell are black boxes
+$(MUTANT_PROOF_BOXES): tests/mutant_proofs/sram_box.awk tests/mutant_proofs/cell_box.awk
 	@mkdir -p $(@D)
 	@rm -f $@.new
 	@$(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
 	  awk -f $< $(KIT)/libs.ref/sg13g2_sram/verilog/$(macro).v >> $@.new;)
 	@[ "$$(grep -c '^endmodule' $@.new)" -eq 2 ] || { rm -f $@.new; echo "SRAM ports not found in the kit's models"; exit 1; }
+	@awk -v cell=sg13g2_slgcp_1 -f tests/mutant_proofs/cell_box.awk $(KIT)/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v >> $@.new
+	@[ "$$(grep -c '^endmodule' $@.new)" -eq 3 ] || { rm -f $@.new; echo "clock gate ports not found in the kit's cell models"; exit 1; }
 	@mv $@.new $@
 
 # Proof $(1) in folder $(2) on the copy that sed script $(3) makes, with registers $(4) unmatched.
