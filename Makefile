@@ -616,13 +616,21 @@ LANE_BENCH := tests/lane_bench/lane_tb.sv
 LANE_BENCH_CASES := tests/cases/lane_benches
 
 # Run name, the RTL file that its mutant changes, and the sed script that makes the mutant
-LANE_RUNS := reset_release busy_writes idle_mute
+LANE_RUNS := reset_release busy_writes idle_mute control_reads control_writes frequency_writes gate_pulses
 LANE_CASE_RTL_reset_release := rtl/lane/cgt_lane.sv
 LANE_CASE_reset_release := $(LANE_BENCH_CASES)/d4_reset_bypassed.sed
 LANE_CASE_RTL_busy_writes := rtl/lane/cgt_table_port.sv
 LANE_CASE_busy_writes := $(LANE_BENCH_CASES)/accept_while_busy.sed
 LANE_CASE_RTL_idle_mute := rtl/lane/cgt_input_time_stage.sv
 LANE_CASE_idle_mute := $(LANE_BENCH_CASES)/idle_slot_unmuted.sed
+LANE_CASE_RTL_control_reads := rtl/lane/cgt_input_time_stage.sv
+LANE_CASE_control_reads := $(LANE_BENCH_CASES)/control_read_every_slot.sed
+LANE_CASE_RTL_control_writes := rtl/lane/cgt_table_port.sv
+LANE_CASE_control_writes := $(LANE_BENCH_CASES)/control_busy_every_cycle.sed
+LANE_CASE_RTL_frequency_writes := rtl/lane/cgt_table_port.sv
+LANE_CASE_frequency_writes := $(LANE_BENCH_CASES)/frequency_enable_while_idle.sed
+LANE_CASE_RTL_gate_pulses := rtl/lane/cgt_probe.sv
+LANE_CASE_gate_pulses := $(LANE_BENCH_CASES)/hold_gate_open.sed
 
 .PHONY: lane-benches lane-benches-case
 lane-benches: $(addprefix lane-bench-,$(LANE_RUNS))

@@ -327,6 +327,515 @@ module lane_tb;
     end
   endtask
 
+  // Slot control accesses
+  // Words are watched at the memory wrapper's pins, in the middle of each cycle of the port's clock.
+  // A word of page p holds slots 2k and 2k+1 at address {p, 1'b0, k}, in bits [10:0] and [26:16].
+  localparam int PAIRS = 128;
+  localparam logic [31:0] PAIR_MASK = 32'h07ff_07ff;
+  localparam logic [31:0] EVEN_MASK = 32'h0000_07ff;
+  localparam logic [31:0] ODD_MASK = 32'h07ff_0000;
+
+  function automatic logic [10:0] default_entry(logic [7:0] slot);
+    return {1'b1, LANE_INDEX, slot};
+  endfunction
+
+  // Test map: every fifth slot muted, ports in turn, sources a different permutation on each page
+  function automatic logic [10:0] map_entry(logic page, logic [7:0] slot);
+    logic [7:0] source;
+    source = slot * 8'd7 + 8'd3 + (page ? 8'd64 : 8'd0);
+    return {slot % 5 == 0, slot[1:0] + {1'b0, page}, source};
+  endfunction
+
+  function automatic logic [31:0] pair_word(logic [10:0] odd, logic [10:0] even);
+    return {5'd0, odd, 5'd0, even};
+  endfunction
+
+  // One table write of a slot entry, with bits [31:11] set to a pattern that must not be stored
+  task automatic write_slot(logic page, logic [7:0] slot, logic [10:0] entry);
+    table_select = 1'b0;
+    table_page = page;
+    table_address = slot;
+    table_data = {21'h15_a5a5 ^ {13'd0, slot}, entry};
+    table_write = 1'b1;
+    @(negedge clk_d4);
+    table_write = 1'b0;
+  endtask
+
+  // Port B: once a frame while the stage runs, each word of the page in use is read once, in order,
+  // one read every two cycles. The input buffer is read at each slot's source two and three cycles
+  // after the word's read, and the slots leave in the same order.
+  logic        reads_checking = 1'b0;
+  logic        read_group_open = 1'b0;
+  logic        read_group_page;
+  int          read_group_pair;
+  int          read_group_cycle;
+  int          read_groups[2] = '{0, 0};
+  int          control_reads = 0;
+  logic [7:0]  buffer_expected[int];
+  logic [10:0] slot_expected[$];
+  int          mapped_slots = 0;
+  int          smp_cycle = 0;
+
+  always @(negedge clk_smp) begin
+    logic [8:0] address;
+    int pair;
+    smp_cycle++;
+    if (reads_checking) begin
+      checks++;
+      address = dut.u_slot_control.b_address;
+      pair = address[6:0];
+      if (dut.u_slot_control.b_enable === 1'b1) begin
+        control_reads++;
+        if (address[7] !== 1'b0) begin
+          fail($sformatf("port B read unused word %03h", address));
+        end else if (!read_group_open) begin
+          if (pair != 0) begin
+            fail($sformatf("port B began a frame at pair %0d", pair));
+          end
+          if (address[8] !== page_slot) begin
+            fail($sformatf("port B read page %b while page %b is in use", address[8], page_slot));
+          end
+          read_group_open = 1'b1;
+          read_group_page = address[8];
+        end else if (pair != read_group_pair + 1 || address[8] !== read_group_page
+                     || smp_cycle != read_group_cycle + 2) begin
+          fail($sformatf("port B read %03h %0d cycles after pair %0d of page %b", address,
+                         smp_cycle - read_group_cycle, read_group_pair, read_group_page));
+        end
+        read_group_pair = pair;
+        read_group_cycle = smp_cycle;
+        buffer_expected[smp_cycle + 2] = map_entry(address[8], {pair[6:0], 1'b0})[7:0];
+        buffer_expected[smp_cycle + 3] = map_entry(address[8], {pair[6:0], 1'b1})[7:0];
+        slot_expected.push_back(map_entry(address[8], {pair[6:0], 1'b0}));
+        slot_expected.push_back(map_entry(address[8], {pair[6:0], 1'b1}));
+        if (read_group_open && pair == PAIRS - 1) begin
+          read_group_open = 1'b0;
+          read_groups[read_group_page]++;
+        end
+      end else if (dut.u_slot_control.b_enable !== 1'b0) begin
+        fail($sformatf("port B enable %b", dut.u_slot_control.b_enable));
+      end else if (read_group_open && smp_cycle > read_group_cycle + 1) begin
+        fail($sformatf("port B skipped pair %0d of page %b", read_group_pair + 1, read_group_page));
+        read_group_open = 1'b0;
+      end
+
+      if (buffer_expected.exists(smp_cycle)) begin
+        if (dut.u_input_buffer.b_enable !== 1'b1 || dut.u_input_buffer.b_address[7:0] !== buffer_expected[smp_cycle]) begin
+          fail($sformatf("input buffer read enable %b, source %0d, expected source %0d", dut.u_input_buffer.b_enable,
+                         dut.u_input_buffer.b_address[7:0], buffer_expected[smp_cycle]));
+        end
+        buffer_expected.delete(smp_cycle);
+      end else if (dut.u_input_buffer.b_enable !== 1'b0) begin
+        fail($sformatf("input buffer read enable %b with no slot read", dut.u_input_buffer.b_enable));
+      end
+
+      if (slot_valid === 1'b1) begin
+        if (slot_expected.size() == 0) begin
+          fail("a valid slot with no slot control read");
+        end else begin
+          logic [10:0] entry;
+          entry = slot_expected.pop_front();
+          mapped_slots++;
+          if (slot_mute !== entry[10] || slot_port !== entry[9:8] || slot_bin !== entry[7:0]
+              || (entry[10] && slot_data !== 24'd0)) begin
+            fail($sformatf("slot with mute %b, port %0d, bin %0d, data %06h, expected mute %b, port %0d, bin %0d",
+                           slot_mute, slot_port, slot_bin, slot_data, entry[10], entry[9:8], entry[7:0]));
+          end
+        end
+      end else if (slot_valid !== 1'b0 || slot_mute !== 1'b1 || slot_port !== 2'd0 || slot_data !== 24'd0
+                   || slot_bin !== 8'd0) begin
+        fail($sformatf("idle slot: valid %b, mute %b, port %0d, data %06h, bin %0d", slot_valid, slot_mute, slot_port,
+                       slot_data, slot_bin));
+      end
+    end
+  end
+
+  // The memory's output is made unknown from one cycle after each read, so that a slot that takes
+  // its entry later than that fails
+  logic output_scrambled = 1'b0;
+
+  always @(posedge clk_smp) begin
+    logic read_at_edge;
+    read_at_edge = dut.u_slot_control.b_enable;
+    if (output_scrambled) begin
+      #1;
+      if (read_at_edge === 1'b1) begin
+        release dut.control_b_read_data;
+      end else begin
+        force dut.control_b_read_data = 32'hxxxx_xxxx;
+      end
+    end
+  end
+
+  task automatic test_control_reads();
+    leave_reset();
+    slot_checking = 1'b0;
+    wait_idle();
+    for (int slot = 0; slot < 256; slot++) begin
+      write_slot(1'b0, slot[7:0], map_entry(1'b0, slot[7:0]));
+    end
+    for (int slot = 0; slot < 256; slot++) begin
+      write_slot(1'b1, slot[7:0], map_entry(1'b1, slot[7:0]));
+    end
+    output_scrambled = 1'b1;
+    reads_checking = 1'b1;
+    run_frames(1, 1'b0, 1'b0);
+    if (control_reads != 0) begin
+      fail($sformatf("%0d port B reads in a frame that did not run", control_reads));
+    end
+    run_frames(3, 1'b1, 1'b0);
+    run_frames(3, 1'b1, 1'b1);
+    run_frames(3, 1'b0, 1'b1);
+    reads_checking = 1'b0;
+    output_scrambled = 1'b0;
+    release dut.control_b_read_data;
+    // The frame read after the last one to run uses the new page
+    if (read_groups[0] != 2 || read_groups[1] != 4 || control_reads != 6 * PAIRS) begin
+      fail($sformatf("%0d port B reads, %0d whole frames of page 0 and %0d of page 1, expected 6 frames: 2 and 4",
+                     control_reads, read_groups[0], read_groups[1]));
+    end
+    if (mapped_slots != 6 * 256 || slot_expected.size() != 0 || buffer_expected.size() != 0) begin
+      fail($sformatf("%0d valid slots, %0d slots and %0d buffer reads still expected", mapped_slots,
+                     slot_expected.size(), buffer_expected.size()));
+    end
+  endtask
+
+  // Port A: the fill writes every word of both pages once and the copy reads every word of the page
+  // in use once and writes it into the spare page on the next cycle, 256 accesses each. A table
+  // write takes one access with its slot's half in the mask. No other cycle enables port A once the
+  // lane's clk_d4 reset register has released. In reset port A writes the fill's first word, as
+  // revision 2 did; those accesses are counted apart.
+  typedef struct {
+    logic       page;
+    logic [7:0] slot;
+    logic [10:0] entry;
+  } slot_write_t;
+
+  logic          port_a_checking = 1'b0;
+  logic          copy_expected = 1'b0;
+  logic          copy_page;
+  int            fill_accesses = 0;
+  int            copy_accesses = 0;
+  int            write_accesses = 0;
+  int            port_b_reads = 0;
+  int            reset_accesses = 0;
+  int            fill_words[int];
+  int            copy_reads[int];
+  int            copy_writes[int];
+  int            copy_last_read = -1;
+  slot_write_t   writes_expected[$];
+
+  always @(negedge clk_d4) begin
+    logic [8:0]  address;
+    logic [31:0] mask;
+    logic [31:0] data;
+    int pair;
+    if (port_a_checking) begin
+      checks++;
+      address = dut.u_slot_control.a_address;
+      mask = dut.u_slot_control.a_bit_mask;
+      data = dut.u_slot_control.a_write_data;
+      pair = address[6:0];
+      if (dut.reset_d4_n !== 1'b1) begin
+        reset_accesses += dut.u_slot_control.a_enable === 1'b1;
+      end else if (dut.u_slot_control.a_enable === 1'b1) begin
+        if (address[7] !== 1'b0) begin
+          fail($sformatf("port A accessed unused word %03h", address));
+        end
+        if (table_busy === 1'b1 && !copy_expected) begin
+          fill_accesses++;
+          fill_words[address]++;
+          if (dut.u_slot_control.a_write !== 1'b1 || mask !== PAIR_MASK
+              || (data & mask) !== pair_word(default_entry({pair[6:0], 1'b1}), default_entry({pair[6:0], 1'b0}))) begin
+            fail($sformatf("fill wrote %08h with mask %08h at %03h", data, mask, address));
+          end
+        end else if (table_busy === 1'b1) begin
+          copy_accesses++;
+          if (dut.u_slot_control.a_write === 1'b0) begin
+            copy_reads[address]++;
+            copy_last_read = address;
+            if (address[8] !== ~copy_page) begin
+              fail($sformatf("copy read %03h of the spare page", address));
+            end
+          end else begin
+            copy_writes[address]++;
+            if (address[8] !== copy_page || copy_last_read != {~copy_page, address[7:0]}) begin
+              fail($sformatf("copy wrote %03h after reading %03h", address, copy_last_read));
+            end
+            if (mask !== PAIR_MASK || (data & mask) !== (dut.u_slot_control.a_read_data & mask)) begin
+              fail($sformatf("copy wrote %08h with mask %08h, read %08h", data, mask, dut.u_slot_control.a_read_data));
+            end
+            copy_last_read = -1;
+          end
+        end else if (writes_expected.size() == 0) begin
+          fail($sformatf("port A enabled at %03h while idle", address));
+        end else begin
+          slot_write_t expected;
+          expected = writes_expected.pop_front();
+          write_accesses++;
+          if (dut.u_slot_control.a_write !== 1'b1 || address !== {expected.page, 1'b0, expected.slot[7:1]}
+              || mask !== (expected.slot[0] ? ODD_MASK : EVEN_MASK)
+              || (data & mask) !== (pair_word(expected.entry, expected.entry) & mask)) begin
+            fail($sformatf("table write of slot %0d, page %b: %08h with mask %08h at %03h", expected.slot,
+                           expected.page, data, mask, address));
+          end
+        end
+      end else if (dut.u_slot_control.a_enable !== 1'b0) begin
+        fail($sformatf("port A enable %b", dut.u_slot_control.a_enable));
+      end
+    end
+  end
+
+  always @(negedge clk_smp) begin
+    if (port_a_checking && dut.u_slot_control.b_enable !== 1'b0) begin
+      port_b_reads++;
+    end
+  end
+
+  // Frequency table port A, whose schedule is unchanged: every busy cycle, and one access for each
+  // frequency write taken
+  logic frequency_checking = 1'b0;
+  int   frequency_busy_accesses = 0;
+  int   frequency_write_accesses = 0;
+  int   frequency_reset_accesses = 0;
+
+  always @(negedge clk_d4) begin
+    if (frequency_checking) begin
+      checks++;
+      if (dut.reset_d4_n !== 1'b1) begin
+        frequency_reset_accesses += dut.u_frequency_table.a_enable === 1'b1;
+      end else if (table_busy === 1'b1) begin
+        if (dut.u_frequency_table.a_enable !== 1'b1) begin
+          fail("frequency table port A idle in a busy cycle");
+        end
+        frequency_busy_accesses++;
+      end else if (dut.u_frequency_table.a_enable === 1'b1) begin
+        if (frequency_expected.size() == 0) begin
+          fail($sformatf("frequency table port A enabled at %03h while idle", dut.u_frequency_table.a_address));
+        end else begin
+          frequency_write_t expected;
+          expected = frequency_expected.pop_front();
+          frequency_write_accesses++;
+          if (dut.u_frequency_table.a_write !== 1'b1 || dut.u_frequency_table.a_address !== {expected.page, expected.subchannel}
+              || dut.u_frequency_table.a_write_data !== expected.word) begin
+            fail($sformatf("frequency write %08h at %03h, expected %08h at %03h", dut.u_frequency_table.a_write_data,
+                           dut.u_frequency_table.a_address, expected.word, {expected.page, expected.subchannel}));
+          end
+        end
+      end else if (dut.u_frequency_table.a_enable !== 1'b0) begin
+        fail($sformatf("frequency table port A enable %b", dut.u_frequency_table.a_enable));
+      end
+    end
+  end
+
+  task automatic test_frequency_writes();
+    frequency_checking = 1'b1;
+    table_traffic();
+    frequency_checking = 1'b0;
+    $display("frequency table port A: %0d busy, %0d write accesses, %0d in reset", frequency_busy_accesses,
+             frequency_write_accesses, frequency_reset_accesses);
+    if (frequency_busy_accesses != 4 * 2 * PAIRS || frequency_write_accesses != 2 * FREQUENCY_WRITES
+        || frequency_expected.size() != 0) begin
+      fail($sformatf("%0d busy and %0d write accesses, expected %0d and %0d", frequency_busy_accesses,
+                     frequency_write_accesses, 4 * 2 * PAIRS, 2 * FREQUENCY_WRITES));
+    end
+  endtask
+
+  // Table traffic for the access and clock gate runs: a write held through the fill, writes while
+  // idle, a copy with a write held through it, more writes, and idle cycles between them
+  localparam int IDLE_CYCLES = 40;
+  localparam int IDLE_WRITES = 6;
+  localparam logic [7:0] WRITE_SLOTS[IDLE_WRITES] = '{8'd0, 8'd1, 8'd2, 8'd77, 8'd254, 8'd255};
+  localparam int FREQUENCY_WRITES = 2;
+  localparam logic [7:0] FREQUENCY_SUBCHANNELS[FREQUENCY_WRITES] = '{8'd5, 8'd200};
+
+  typedef struct {
+    logic        page;
+    logic [7:0]  subchannel;
+    logic [31:0] word;
+  } frequency_write_t;
+
+  int idle_writes_taken = 0;
+  int copies_taken = 0;
+  frequency_write_t frequency_expected[$];
+
+  task automatic idle_writes(logic page);
+    for (int index = 0; index < IDLE_WRITES; index++) begin
+      slot_write_t expected;
+      expected.page = page;
+      expected.slot = WRITE_SLOTS[index];
+      expected.entry = map_entry(page, WRITE_SLOTS[index]);
+      writes_expected.push_back(expected);
+      write_slot(page, WRITE_SLOTS[index], expected.entry);
+      idle_writes_taken++;
+      repeat (index) @(negedge clk_d4);
+    end
+    for (int index = 0; index < FREQUENCY_WRITES; index++) begin
+      frequency_write_t expected;
+      expected.page = page;
+      expected.subchannel = FREQUENCY_SUBCHANNELS[index];
+      expected.word = {FREQUENCY_SUBCHANNELS[index] + 8'd1, 24'(24'h01_2345 * (index + 1))};
+      frequency_expected.push_back(expected);
+      table_select = 1'b1;
+      table_page = page;
+      table_address = expected.subchannel;
+      table_data = expected.word;
+      table_write = 1'b1;
+      @(negedge clk_d4);
+      table_write = 1'b0;
+      idle_writes_taken++;
+    end
+  endtask
+
+  task automatic table_traffic();
+    valid_mute = 1'b1;
+    valid_port = LANE_INDEX;
+    table_page = 1'b0;
+    fork
+      leave_reset();
+      busy_write_phase();
+    join
+    repeat (IDLE_CYCLES) @(negedge clk_d4);
+    idle_writes(1'b1);
+    repeat (IDLE_CYCLES) @(negedge clk_d4);
+
+    // Copy of page 0 into page 1
+    copy_page = 1'b1;
+    copy_expected = 1'b1;
+    table_copy = 1'b1;
+    table_page = 1'b1;
+    @(negedge clk_d4);
+    table_copy = 1'b0;
+    copies_taken++;
+    @(negedge clk_d4);
+    busy_write_phase();
+    repeat (IDLE_CYCLES) @(negedge clk_d4);
+    copy_expected = 1'b0;
+    idle_writes(1'b0);
+    repeat (IDLE_CYCLES) @(negedge clk_d4);
+  endtask
+
+  task automatic test_control_writes();
+    port_a_checking = 1'b1;
+    table_traffic();
+    port_a_checking = 1'b0;
+    $display("port A: %0d fill, %0d copy, %0d table write accesses, %0d in reset", fill_accesses, copy_accesses,
+             write_accesses, reset_accesses);
+    if (fill_accesses != 2 * PAIRS || fill_words.size() != 2 * PAIRS) begin
+      fail($sformatf("fill: %0d port A accesses to %0d words, expected %0d to %0d", fill_accesses, fill_words.size(),
+                     2 * PAIRS, 2 * PAIRS));
+    end
+    foreach (fill_words[address]) begin
+      if (fill_words[address] != 1) begin
+        fail($sformatf("fill wrote %03h %0d times", address, fill_words[address]));
+      end
+    end
+    if (copy_accesses != 2 * PAIRS || copy_reads.size() != PAIRS || copy_writes.size() != PAIRS) begin
+      fail($sformatf("copy: %0d port A accesses, %0d words read and %0d written, expected %0d, %0d and %0d",
+                     copy_accesses, copy_reads.size(), copy_writes.size(), 2 * PAIRS, PAIRS, PAIRS));
+    end
+    foreach (copy_reads[address]) begin
+      if (copy_reads[address] != 1) begin
+        fail($sformatf("copy read %03h %0d times", address, copy_reads[address]));
+      end
+    end
+    foreach (copy_writes[address]) begin
+      if (copy_writes[address] != 1) begin
+        fail($sformatf("copy wrote %03h %0d times", address, copy_writes[address]));
+      end
+    end
+    if (write_accesses != 2 * IDLE_WRITES || writes_expected.size() != 0) begin
+      fail($sformatf("%0d table write accesses, %0d writes not seen", write_accesses, writes_expected.size()));
+    end
+    if (port_b_reads != 0) begin
+      fail($sformatf("%0d port B reads while no frame ran", port_b_reads));
+    end
+  endtask
+
+  // Clock pulses at the gated banks: the probe's hold and launch registers take one edge a frame, at
+  // bins 7 and 31 of the lane's bin register, and the table port's request registers one edge for
+  // each request taken, the data register for each write taken
+  localparam logic [7:0] HOLD_BIN = 8'd7;
+  localparam logic [7:0] LAUNCH_BIN = 8'd31;
+
+  logic       pulses_checking = 1'b0;
+  logic [7:0] lane_bin = 8'd0;
+  int         hold_pulses = 0;
+  int         launch_pulses = 0;
+  int         hold_edges = 0;
+  int         launch_edges = 0;
+  int         request_pulses = 0;
+  int         data_pulses = 0;
+
+  always @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      lane_bin <= 8'd0;
+    end else begin
+      lane_bin <= frame_bin;
+      if (pulses_checking) begin
+        hold_edges += lane_bin == HOLD_BIN;
+        launch_edges += lane_bin == LAUNCH_BIN;
+      end
+    end
+  end
+
+  always @(posedge dut.u_probe.u_hold_gate.clk_gated) begin
+    if (pulses_checking) begin
+      hold_pulses++;
+      if (clk_smp !== 1'b1 || lane_bin !== HOLD_BIN) begin
+        fail($sformatf("hold gate pulse at bin %0d", lane_bin));
+      end
+    end
+  end
+
+  always @(posedge dut.u_probe.u_launch_gate.clk_gated) begin
+    if (pulses_checking) begin
+      launch_pulses++;
+      if (clk_smp !== 1'b1 || lane_bin !== LAUNCH_BIN) begin
+        fail($sformatf("launch gate pulse at bin %0d", lane_bin));
+      end
+    end
+  end
+
+  always @(posedge dut.u_table_port.u_request_gate.clk_gated) begin
+    if (pulses_checking) begin
+      request_pulses++;
+      if (clk_d4 !== 1'b1 || !(table_write === 1'b1 || table_copy === 1'b1) || table_busy !== 1'b0) begin
+        fail($sformatf("request gate pulse with write %b, copy %b, busy %b", table_write, table_copy, table_busy));
+      end
+    end
+  end
+
+  always @(posedge dut.u_table_port.u_data_gate.clk_gated) begin
+    if (pulses_checking) begin
+      data_pulses++;
+      if (clk_d4 !== 1'b1 || table_write !== 1'b1 || table_busy !== 1'b0) begin
+        fail($sformatf("data gate pulse with write %b, busy %b", table_write, table_busy));
+      end
+    end
+  end
+
+  // The model of the lane's bin register runs from the second edge after the clk_smp reset
+  task automatic test_gate_pulses();
+    fork
+      table_traffic();
+      begin
+        wait (rst_smp_n === 1'b1);
+        repeat (2) @(negedge clk_smp);
+        pulses_checking = 1'b1;
+      end
+    join
+    pulses_checking = 1'b0;
+    if (hold_edges < 16 || hold_pulses != hold_edges || launch_pulses != launch_edges) begin
+      fail($sformatf("%0d hold and %0d launch pulses, expected %0d and %0d", hold_pulses, launch_pulses, hold_edges,
+                     launch_edges));
+    end
+    if (request_pulses != idle_writes_taken + copies_taken || data_pulses != idle_writes_taken) begin
+      fail($sformatf("%0d request and %0d data pulses, expected %0d and %0d", request_pulses, data_pulses,
+                     idle_writes_taken + copies_taken, idle_writes_taken));
+    end
+  endtask
+
   initial begin
     string test_name;
     fork
@@ -340,6 +849,10 @@ module lane_tb;
       "reset_release": test_reset_release();
       "busy_writes": test_busy_writes();
       "idle_mute": test_idle_mute();
+      "control_reads": test_control_reads();
+      "control_writes": test_control_writes();
+      "frequency_writes": test_frequency_writes();
+      "gate_pulses": test_gate_pulses();
       default: fail($sformatf("no test %s", test_name));
     endcase
 
