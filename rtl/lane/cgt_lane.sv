@@ -42,9 +42,9 @@ module cgt_lane #(
   input  logic [7:0]  probe_subchannel,
   output logic [23:0] probe_phase,
   input  logic [1:0]  lane_index,
+  input  logic        scan_en,
   // Scan chains are stitched after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        scan_en,
   input  logic [1:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        test_mode,
@@ -88,6 +88,7 @@ module cgt_lane #(
   logic        control_a_write;
   logic [8:0]  control_a_address;
   logic [31:0] control_a_write_data;
+  logic [31:0] control_a_bit_mask;
   logic [31:0] control_a_read_data;
   logic        control_b_enable;
   logic [8:0]  control_b_address;
@@ -105,8 +106,8 @@ module cgt_lane #(
   logic        accumulator_read_enable;
   logic [7:0]  accumulator_read_address;
 
-  // Read ports that are never used, and stored bits that are never read: bits [31:11]
-  // of a slot control word and last_bin[7:1] of an accumulator word
+  // Read ports that are never used, and stored bits that are never read: bits [31:27] and
+  // [15:11] of a slot control word and last_bin[7:1] of an accumulator word
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] buffer_a_read_data;
   logic [31:0] accumulator_a_read_data;
@@ -256,6 +257,7 @@ module cgt_lane #(
     .phase            (phase),
     .phase_subchannel (accumulator_write_address),
     .phase_valid      (accumulator_write_enable),
+    .scan_en          (scan_en),
     .probe_phase      (probe_phase)
   );
 
@@ -279,7 +281,8 @@ module cgt_lane #(
     .buffer_read_data     (buffer_read_data),
     .control_read_enable  (control_b_enable),
     .control_read_address (control_b_address),
-    .control_read_data    (control_b_read_data[10:0]),
+    .control_read_even    (control_b_read_data[10:0]),
+    .control_read_odd     (control_b_read_data[26:16]),
     .slot_data            (slot_data),
     .slot_bin             (slot_bin),
     .slot_port            (slot_port),
@@ -299,12 +302,14 @@ module cgt_lane #(
     .table_address        (table_address),
     .table_data           (table_data),
     .table_copy           (table_copy),
+    .scan_en              (scan_en),
     .table_busy           (table_busy),
     .fill_done            (fill_done),
     .control_enable       (control_a_enable),
     .control_write        (control_a_write),
     .control_address      (control_a_address),
     .control_write_data   (control_a_write_data),
+    .control_bit_mask     (control_a_bit_mask),
     .control_read_data    (control_a_read_data),
     .frequency_enable     (frequency_a_enable),
     .frequency_write      (frequency_a_write),
@@ -320,12 +325,14 @@ module cgt_lane #(
     .a_write      (1'b1),
     .a_address    (buffer_write_address),
     .a_write_data (buffer_write_data),
+    .a_bit_mask   ({32{1'b1}}),
     .a_read_data  (buffer_a_read_data),
     .b_clk        (clk_smp),
     .b_enable     (buffer_read_enable),
     .b_write      (1'b0),
     .b_address    (buffer_read_address),
     .b_write_data (32'd0),
+    .b_bit_mask   ({32{1'b1}}),
     .b_read_data  (buffer_read_data)
   );
 
@@ -335,12 +342,14 @@ module cgt_lane #(
     .a_write      (control_a_write),
     .a_address    (control_a_address),
     .a_write_data (control_a_write_data),
+    .a_bit_mask   (control_a_bit_mask),
     .a_read_data  (control_a_read_data),
     .b_clk        (clk_smp),
     .b_enable     (control_b_enable),
     .b_write      (1'b0),
     .b_address    (control_b_address),
     .b_write_data (32'd0),
+    .b_bit_mask   ({32{1'b1}}),
     .b_read_data  (control_b_read_data)
   );
 
@@ -350,12 +359,14 @@ module cgt_lane #(
     .a_write      (frequency_a_write),
     .a_address    (frequency_a_address),
     .a_write_data (frequency_a_write_data),
+    .a_bit_mask   ({32{1'b1}}),
     .a_read_data  (frequency_a_read_data),
     .b_clk        (clk_smp),
     .b_enable     (frequency_b_enable),
     .b_write      (1'b0),
     .b_address    (frequency_b_address),
     .b_write_data (32'd0),
+    .b_bit_mask   ({32{1'b1}}),
     .b_read_data  (frequency_b_read_data)
   );
 
