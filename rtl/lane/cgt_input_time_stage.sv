@@ -6,6 +6,7 @@
 module cgt_input_time_stage (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic [7:0]  bin,
   input  logic        frame_page_slot,
   input  logic        frame_go,
@@ -39,6 +40,9 @@ module cgt_input_time_stage (
   localparam logic [7:0] LAUNCH_LEAD = 8'd15;
 
   logic [7:0]  write_address;
+  logic        write_clk;
+  logic        control_clk;
+  logic        tag_clk;
   logic        write_page;
   logic        write_go;
   logic [7:0]  write_tag;
@@ -68,20 +72,32 @@ module cgt_input_time_stage (
   logic [1:0]  launch_port;
   logic        launch_go;
 
-  // Buffer write, page and enable latched as bin 0 is addressed
+  // Buffer write address
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       write_address <= 8'd0;
+    end else begin
+      write_address <= bin - WRITE_LEAD;
+    end
+  end
+
+  // Write page, enable and tag latched as bin 0 is addressed, on a clock gated to that edge
+  cgt_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (bin == WRITE_LEAD),
+    .test_enable (scan_en),
+    .clk_gated   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge reset_n) begin
+    if (!reset_n) begin
       write_page <= 1'b0;
       write_go <= 1'b0;
       write_tag <= 8'd0;
     end else begin
-      write_address <= bin - WRITE_LEAD;
-      if (bin == WRITE_LEAD) begin
-        write_page <= frame_tag[0];
-        write_go <= frame_go;
-        write_tag <= frame_tag;
-      end
+      write_page <= frame_tag[0];
+      write_go <= frame_go;
+      write_tag <= frame_tag;
     end
   end
 
@@ -89,20 +105,32 @@ module cgt_input_time_stage (
   assign buffer_write_address = {write_page, write_address};
   assign buffer_write_data = {rotated_destination, rotated};
 
-  // Slot control read, state of the frame being read latched as slot 0 is addressed
+  // Slot control read address
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       control_address <= 8'd0;
+    end else begin
+      control_address <= bin - CONTROL_LEAD;
+    end
+  end
+
+  // State of the frame being read, latched as slot 0 is addressed, on a clock gated to that edge
+  cgt_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (bin == CONTROL_LEAD),
+    .test_enable (scan_en),
+    .clk_gated   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge reset_n) begin
+    if (!reset_n) begin
       page_in_use <= 1'b0;
       control_go <= 1'b0;
       control_tag <= 8'd0;
     end else begin
-      control_address <= bin - CONTROL_LEAD;
-      if (bin == CONTROL_LEAD) begin
-        page_in_use <= frame_page_slot;
-        control_go <= write_go;
-        control_tag <= write_tag;
-      end
+      page_in_use <= frame_page_slot;
+      control_go <= write_go;
+      control_tag <= write_tag;
     end
   end
 
@@ -196,7 +224,6 @@ module cgt_input_time_stage (
       slot_bin <= 8'd0;
       slot_port <= 2'd0;
       slot_mute <= 1'b1;
-      slot_tag <= 8'd0;
       slot_valid <= 1'b0;
     end else begin
       slot_data <= launch_data;
@@ -204,9 +231,22 @@ module cgt_input_time_stage (
       slot_port <= launch_port;
       slot_mute <= launch_mute;
       slot_valid <= launch_go;
-      if (bin == LAUNCH_LEAD) begin
-        slot_tag <= control_tag;
-      end
+    end
+  end
+
+  // Slot tag, taken once a frame on a clock gated to its edge
+  cgt_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (bin == LAUNCH_LEAD),
+    .test_enable (scan_en),
+    .clk_gated   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      slot_tag <= 8'd0;
+    end else begin
+      slot_tag <= control_tag;
     end
   end
 

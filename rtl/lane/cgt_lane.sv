@@ -265,6 +265,7 @@ module cgt_lane #(
   cgt_input_time_stage u_input_time_stage (
     .clk                  (clk_smp),
     .reset_n              (reset_smp_n),
+    .scan_en              (scan_en),
     .bin                  (bin),
     .frame_page_slot      (frame_page_slot),
     .frame_go             (frame_go),

@@ -757,6 +757,11 @@ module lane_tb;
   // each request taken, the data register for each write taken
   localparam logic [7:0] HOLD_BIN = 8'd7;
   localparam logic [7:0] LAUNCH_BIN = 8'd31;
+  // Input time stage: the write state is taken as bin 0 is written (edge 13), the read state as slot
+  // 0 is addressed (edge 10) and the slot tag as slot 0 leaves (edge 16), each one edge after its count
+  localparam logic [7:0] WRITE_STATE_BIN = 8'd11;
+  localparam logic [7:0] READ_STATE_BIN = 8'd9;
+  localparam logic [7:0] TAG_BIN = 8'd15;
 
   logic       pulses_checking = 1'b0;
   logic [7:0] lane_bin = 8'd0;
@@ -765,6 +770,12 @@ module lane_tb;
   int         hold_edges = 0;
   int         launch_edges = 0;
   int         request_pulses = 0;
+  int         write_state_pulses = 0;
+  int         read_state_pulses = 0;
+  int         tag_pulses = 0;
+  int         write_state_edges = 0;
+  int         read_state_edges = 0;
+  int         tag_edges = 0;
   int         data_pulses = 0;
 
   always @(posedge clk_smp or negedge rst_smp_n) begin
@@ -775,6 +786,9 @@ module lane_tb;
       if (pulses_checking) begin
         hold_edges += lane_bin == HOLD_BIN;
         launch_edges += lane_bin == LAUNCH_BIN;
+        write_state_edges += lane_bin == WRITE_STATE_BIN;
+        read_state_edges += lane_bin == READ_STATE_BIN;
+        tag_edges += lane_bin == TAG_BIN;
       end
     end
   end
@@ -793,6 +807,33 @@ module lane_tb;
       launch_pulses++;
       if (clk_smp !== 1'b1 || lane_bin !== LAUNCH_BIN) begin
         fail($sformatf("launch gate pulse at bin %0d", lane_bin));
+      end
+    end
+  end
+
+  always @(posedge dut.u_input_time_stage.u_write_gate.clk_gated) begin
+    if (pulses_checking) begin
+      write_state_pulses++;
+      if (clk_smp !== 1'b1 || lane_bin !== WRITE_STATE_BIN) begin
+        fail($sformatf("write state gate pulse at bin %0d", lane_bin));
+      end
+    end
+  end
+
+  always @(posedge dut.u_input_time_stage.u_control_gate.clk_gated) begin
+    if (pulses_checking) begin
+      read_state_pulses++;
+      if (clk_smp !== 1'b1 || lane_bin !== READ_STATE_BIN) begin
+        fail($sformatf("read state gate pulse at bin %0d", lane_bin));
+      end
+    end
+  end
+
+  always @(posedge dut.u_input_time_stage.u_tag_gate.clk_gated) begin
+    if (pulses_checking) begin
+      tag_pulses++;
+      if (clk_smp !== 1'b1 || lane_bin !== TAG_BIN) begin
+        fail($sformatf("slot tag gate pulse at bin %0d", lane_bin));
       end
     end
   end
@@ -830,6 +871,10 @@ module lane_tb;
       fail($sformatf("%0d hold and %0d launch pulses, expected %0d and %0d", hold_pulses, launch_pulses, hold_edges,
                      launch_edges));
     end
+    if (write_state_pulses != write_state_edges || read_state_pulses != read_state_edges || tag_pulses != tag_edges) begin
+      fail($sformatf("%0d write state, %0d read state and %0d slot tag pulses, expected %0d, %0d and %0d",
+                     write_state_pulses, read_state_pulses, tag_pulses, write_state_edges, read_state_edges, tag_edges));
+    end
     if (request_pulses != idle_writes_taken + copies_taken || data_pulses != idle_writes_taken) begin
       fail($sformatf("%0d request and %0d data pulses, expected %0d and %0d", request_pulses, data_pulses,
                      idle_writes_taken + copies_taken, idle_writes_taken));
@@ -853,6 +898,7 @@ module lane_tb;
       "control_writes": test_control_writes();
       "frequency_writes": test_frequency_writes();
       "gate_pulses": test_gate_pulses();
+      "stage_gate_pulses": test_gate_pulses();
       default: fail($sformatf("no test %s", test_name));
     endcase
 
