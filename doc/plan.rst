@@ -278,10 +278,49 @@ Input time stage
 
 Each lane writes its rotated samples in bin order into the input buffer at {f mod 2, s}, with the
 sample's ``dest_bin`` in bits [31:24]. During frame f+1 it reads the slot control page in use in slot
-order. Slot t holds ``mute`` (bit 10), ``dest_port`` (bits [9:8]) and ``src_bin`` (bits [7:0]). It
-reads the input buffer at {f mod 2, src_bin} and sends the sample, its ``dest_bin``, ``dest_port``,
-``mute`` and the frame tag f[7:0] to the top. A muted slot sends a zero sample, so every slot writes
-its destination in every frame. One source bin may feed several slots.
+order. The entry of slot t holds ``mute`` (bit 10), ``dest_port`` (bits [9:8]) and ``src_bin`` (bits
+[7:0]). The stage reads the input buffer at {f mod 2, src_bin} and sends the sample, its
+``dest_bin``, ``dest_port``, ``mute`` and the frame tag f[7:0] to the top. A muted slot sends a zero
+sample, so every slot writes its destination in every frame. One source bin may feed several slots.
+
+From release 3.0 on, the entries of slots 2k and 2k+1 share one word of the slot control memory, so
+a page takes 128 words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word bits
+     - contents
+   * - [31:27]
+     - not stored
+   * - [26:16]
+     - entry of slot 2k+1
+   * - [15:11]
+     - not stored
+   * - [10:0]
+     - entry of slot 2k
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - contents
+   * - 0 to 127
+     - page 0, word k at address k
+   * - 128 to 255
+     - unused
+   * - 256 to 383
+     - page 1, word k at address 256 + k
+   * - 384 to 511
+     - unused
+
+The word address is {page, 0, k}. The unused words and the bits marked not stored are never written
+or read. Port B reads the word once every two cycles, with the even slot, and registers both entries
+at the macro's pins. The odd slot's entry waits one cycle in its register and then takes the even
+entry's place, so every slot addresses the input buffer at the same edge as before and leaves the
+lane at edge 256 + t + 16. A frame starts at slot 0, so a pair never spans a page flip. A timer lock
+or move restarts the count so that the reads go on at slot 250, which is even, so an odd slot always
+follows its own even slot.
 
 Space stage
 -----------
@@ -380,8 +419,24 @@ Table fill and page copy
 
 After reset each table port writes both pages of both tables with the default map: slot t reads
 source t and sends it, muted, to the lane's own port (``lane_index``); source s keeps bin s with a
-zero increment. The slot control word is ``{mute = 1, dest_port = lane_index, src_bin = t}`` and the
+zero increment. The slot control entry is ``{mute = 1, dest_port = lane_index, src_bin = t}`` and the
 frequency word is ``{dest_bin = s, increment = 0}``. Page 0 is in use after reset.
+
+The fill and the copy each run for 512 ``clk_d4`` cycles with busy high throughout, and the
+frequency table sets that length. It takes a word in every cycle, page 0 first in the fill, and in
+the copy it reads a word of the page in use and writes it into the spare page on the next cycle.
+Since release 3.0 the slot control memory needs only 256 of those cycles. The fill writes one word,
+both entries of a pair, on every even cycle. The copy makes its 128 reads and 128 writes in the same
+order as the frequency table's, in the first 256 cycles, and port A then stays idle. Fill and copy
+writes use the mask of both entries, bits [26:16] and [10:0].
+
+A table write of slot t goes to word {page, 0, t div 2} of the named page. The table port puts the
+entry, bits [10:0] of the write's data, into both halves of the word and writes it through the
+macro's bit mask, enabled for bits [10:0] when t is even and [26:16] when t is odd. The other
+slot's entry in that word stays as it was, so no read-modify-write is needed, and bits [31:11] of
+the write's data are not stored. A write still takes one port A access at the same edge as before.
+The busy sequence keeps its length, so the NCO's start after the fill, busy in status and the
+outcome of every table write (written, or dropped while busy) are the same as in revision 2.
 
 Counter clear
 -------------
