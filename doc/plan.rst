@@ -444,12 +444,21 @@ Counter clear
 Opcode 5 clears every status counter. The edges at which each counter keeps or loses an event are
 given in the Altair-CGT interface specification, section Counter clear.
 
-The parser decodes the clear like any other beat and sets one ``clk_d4`` register,
-``clear_counters``, for one ``clk_d4`` cycle. The parser's four counters clear at the next ``clk_d4``
-edge. The timer's moves and mismatches, the status unit's tag errors and the space stage's
-collisions run on ``clk_smp``, and each clears on every ``clk_smp`` edge at which the register is
-high, which ends at the same ``clk_d4`` edge. A status word is loaded one ``clk_smp`` edge after a
-``clk_d4`` edge, so no word can see the parser's counters cleared and the others not.
+The parser decodes the clear like any other beat. A clear in beat j is decoded at edge 4j + 4 and
+sets one ``clk_d4`` register, ``clear_counters``, for one ``clk_d4`` cycle, up to the clear edge
+4j + 8. At the clear edge each of the parser's four counters takes zero as its old count, is never
+taken as saturated, and adds that edge's event as at any other edge. After the clear edge a counter
+therefore holds the event of that edge alone: 1 for a bad beat, a rejected commit or a dropped
+write, and 0 to 3 for the configuration beats of ports 1 to 3. This is fix A1's behaviour (see
+Release 2.2: metal-only fix A1), which revision 3 carries in the RTL. Up to release 2.1 these
+counters loaded zero at the clear edge and lost its event.
+
+The timer's moves and mismatches, the status unit's tag errors and the space stage's collisions run
+on ``clk_smp``, and each clears on every ``clk_smp`` edge at which the register is high, 4j + 5 to
+4j + 8. They lose the events of those four edges. Release 3.0 keeps that loss, because its function
+is release 2.2's cycle for cycle, and counting those edges would take a flop for each counter. A
+status word is loaded one ``clk_smp`` edge after a ``clk_d4`` edge, so no word can see the parser's
+counters started again and the others not.
 
 Because ``clk_d4`` is divided from ``clk_smp``, the register's path to the ``clk_smp`` counters is a
 synchronous crossing timed at one ``clk_smp`` period, with no exception, and the crossing report
