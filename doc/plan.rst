@@ -772,8 +772,11 @@ the top, so the ECO's patches, script and sign-off configuration are no longer p
 Release 2.0 is revision 2 with the 125 MHz grade (see Release 2.0: the 125 MHz grade). Release 2.1
 adds spare cells to the base of both levels, with the same RTL and function (see Release 2.1: spare
 cells for metal-only changes). Release 2.2 is A1, a fix of the top in metal alone on the 2.1 base
-(see Release 2.2: metal-only fix A1). Releases 1.0, 1.1 and 2.0 are rebuilt from their own commits, as the
-README shows in its section Building older releases.
+(see Release 2.2: metal-only fix A1). Its fix stage, patches and sign-off configurations have left
+main, and release 2.2 is built from its own commit like every earlier release. Release 3.0 is RTL
+revision 3 on a new mask set, B0: revision 2 with A1's counts in the RTL, packed slot control reads
+and clock gates (see Release 3.0: power recovery on a new mask set). Releases 1.0 to 2.2 are rebuilt
+from their own commits, which the document Rebuilding older releases lists with their commands.
 
 Release 2.0: the 125 MHz grade
 ==============================
@@ -1054,6 +1057,10 @@ a keep-out.
 Release 2.2: metal-only fix A1
 ==============================
 
+This section records release 2.2 as it was built. The A1 stage, its patches and its two sign-off
+configurations are no longer on main, release 2.2 is rebuilt from its own commit, and revision 3
+carries A1's counts in the RTL (see Release 3.0: power recovery on a new mask set).
+
 Release 2.2 is the first change made on the 2.1 base in metal alone. The 2.1 base masks are A0 and
 the fixed top is A1. On A0 the four configuration counters of the parser load zero at the clear
 edge 4j + 8, which is also the edge at which the outcome of beat j + 1 and the beats of ports 1 to 3
@@ -1062,9 +1069,9 @@ accepted. On A1 each of these counters loads the event of the clear edge in plac
 specification, section Counter clear). The clear edge, the status word, saturation and the
 ``clk_smp`` counters stay as they are. The lanes do not change.
 
-The RTL stays at revision 2 in ``rtl/`` and the locked testbench in ``tb/``, so make still builds A0.
-The RTL, model and testbench changes are patches in ``eco/count_after_clear/`` that make applies to
-a copy, and A1 is a scripted stage on the routed A0 database (``make route-a1``).
+At release 2.2 the RTL stayed at revision 2 in ``rtl/`` and the locked testbench in ``tb/``, so make
+still built A0. The RTL, model and testbench changes were patches in ``eco/count_after_clear/`` that
+make applied to a copy, and A1 was a scripted stage on the routed A0 database (``make route-a1``).
 
 Gate change
 -----------
