@@ -1172,6 +1172,428 @@ nets and the released neighbours (run record). The own checks run on A1 at both 
 floorplan check applies the rules of used spares (every input driven once, every tie within eight
 loads, the output loaded) and reports the reach that the unused groups leave.
 
+Release 3.0: power recovery on a new mask set
+=============================================
+
+Release 3.0 takes power out where the block spends it. It is built on a new full mask set, which we
+call B0, and it takes fix A1 into the RTL, so B0 has A1's counts from its first masks. RTL revision 3
+is revision 2 with A1's parser change, packed slot control reads and clock gates on register banks
+that hold for most cycles.
+
+The ports, the pin order, the outline, the floorplan, the memories (every macro as the requirements
+list them), the clocks, the modes and both speed grades stay as in release 2.1. The function is A1's
+cycle for cycle, so the latency of 536 cycles and the throughput stay too, and so does the base of
+spare cells. The locked testbench is release 2.2's, with A1's clear cases. B0 is therefore a drop-in
+for the chip with new GDS, netlists and timing models, and both levels are laid out again from the
+new netlists.
+
+Where the power goes
+--------------------
+
+We measured where release 2.1 spends its power before choosing any logic change. Release 2.1's lane
+and top were rebuilt at 2c408e8 (``make route-lane route-top THREADS=8``), and the sign-off's power
+check ran alone on each at 125 MHz, in ``func`` at the typical corner, over the whole workload run.
+The lane took 33.808 mW and the top's own cells and macros 48.991 mW. The split below is from that
+run, and the split table of the release's run record (runs/power_3_0.rst) holds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - lane, mW
+     - top's own, mW
+   * - macros
+     - 22.95
+     - 35.46
+   * - sequential
+     - 6.52
+     - 7.74
+   * - clock
+     - 2.37
+     - 3.74
+   * - combinational
+     - 1.97
+     - 2.06
+
+In the lane the macros split as the input buffer 8.30 mW, the phase accumulator 6.37 mW, the
+frequency table 4.18 mW and the slot control memory 4.10 mW. At the top each of the four output
+buffers takes 8.86 mW. Of the lane's total, 30.76 mW is internal power, 3.05 mW switching and
+0.003 mW leakage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane unit
+     - flops
+     - mW
+   * - rotator
+     - 464
+     - 3.59
+   * - NCO
+     - 181
+     - 1.35
+   * - input time stage
+     - 171
+     - 1.03
+   * - serializer
+     - 121
+     - 0.83
+   * - probe
+     - 80
+     - 0.36
+   * - input register
+     - 99
+     - 0.19
+   * - table port
+     - 55
+     - 0.08
+   * - lane level (clock tree, hold and port buffers)
+     -
+     - 3.42
+   * - the four macros
+     -
+     - 22.95
+
+.. list-table::
+   :header-rows: 1
+
+   * - top unit
+     - mW
+   * - output stage, with its buffer, each of four
+     - 9.47 to 9.49
+   * - top level (clock tree, hold and port buffers)
+     - 5.31
+   * - space stage
+     - 1.32
+   * - parser
+     - 0.78
+   * - frame timer
+     - 0.70
+   * - packer, each of four
+     - 0.64 to 0.65
+   * - status
+     - 0.33
+   * - clocking
+     - 0.10
+
+The first derivation of this release took every port that the data flow uses as accessed in every
+``clk_smp`` cycle. At the kit's typical access energies that is 209.7 pJ a cycle in a lane (26.2 mW
+at 125 MHz) and 313 pJ at the top (39.2 mW). The measured macros take 22.95 mW and 35.46 mW, because
+the workload run includes the reset fill and the pipeline's first two frames, when the memories are
+idle. Each macro's duty over the run is 0.85 to 0.93:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - every cycle, mW
+     - measured, mW
+   * - input buffer
+     - 9.79
+     - 8.30
+   * - phase accumulator
+     - 7.43
+     - 6.37
+   * - frequency table
+     - 4.50
+     - 4.18
+   * - slot control
+     - 4.50
+     - 4.10
+   * - output buffer
+     - 9.79
+     - 8.86
+
+Logic, clock trees included, is therefore about 10.9 mW a lane and 13.5 mW at the top, not the
+7.6 mW and 9.8 mW first derived. Halving the slot control reads saves half of that macro's 4.10 mW,
+about 2.05 mW a lane rather than 2.2 mW. The packed reads alone then leave a lane at about 31.76 mW,
+above its goal of 31.5 mW, so the clock gates must give at least 0.26 mW a lane.
+
+A flop that holds its value still draws power in its clock pin. At 125 MHz that is about 4.4 uW a
+flop on ``clk_smp`` (the probe and the input time stage's frame registers show it) and about 1.3 uW
+on ``clk_d4``. These banks hold for most cycles at the workload and were the candidates for a gate:
+
+* the probe's three 24-bit phase registers (72 flops, about 0.35 mW),
+* the input time stage's frame registers, which are the write page, write go, write tag, control
+  page, control go, control tag and slot tag (28 flops, about 0.12 mW),
+* the table port's request registers on ``clk_d4`` (about 0.06 mW),
+* at the top, the status block's registers, the frame timer's frame number and the registers loaded
+  from it once a frame, and the parser's configuration and select registers.
+
+Gating an SRAM enable saves nothing, because every cycle in which an enable is high at the workload
+is an access. The hold buffers in front of the SRAM inputs stay, since the macros' input hold needs
+them.
+
+Packed slot control reads
+-------------------------
+
+The slot control memory is the only one whose words are mostly empty. The input buffer, frequency
+table, phase accumulator and output buffer use all 32 bits, and the kit's two-port macros are no
+wider. A slot control entry holds 11 bits, so B0 keeps the 512x32 macro that the requirements name and puts the entries of
+slots 2k and 2k+1 into one word. Input time stage gives the word's layout and the address map, and
+Table fill and page copy gives the writes.
+
+The input time stage reads the memory once every two cycles, 128 reads a frame, which saves 18.0 pJ
+a cycle at full duty and about 2.05 mW a lane at the measured one. A table write lands in its half of
+the word through the macro's bit mask, so it needs no read-modify-write and the table port's other
+traffic is unchanged. Fill and copy need 256 of the 512 ``clk_d4`` cycles of the busy sequence,
+whose length stays, so the NCO's start, busy in status and the outcome of every table write stay
+where they were. For software only one thing changes. Bits [31:11] of a slot control write's data
+are no longer stored, and they were never read back.
+
+The packed read adds 14 flops to the input time stage: the odd entry's 11-bit register and three
+flops that follow the read. Their clock pins take back about 0.06 mW of the saving.
+
+Clock gates
+-----------
+
+A bank that holds for most cycles takes a clock gate through the gate wrapper ``cgt_clock_gate``,
+which holds the kit's latch gate ``sg13g2_slgcp_1`` with ``scan_en`` on its test input. In ``shift``
+every gate is open, and the gated registers shift on ``scan_clk`` in their chains like any other. A
+gate changes the clock tree and moves its enable's timing, so four rules hold:
+
+1. The tree is balanced at the registers through the gates. Each gate counts as a tree cell, not as
+   a sink, so a gated register's arrival meets the insertion delay, skew and crossing targets like
+   any other register's, and the clock check measures it at the registers.
+2. Each gate is placed beside its bank.
+3. No crossing capture register is gated, because the fast-corner hold of those registers is the
+   block's thinnest margin (+0.044 ns in flat timing on release 2.1).
+4. No bank is gated whose enable has less than 0.5 ns of setup margin at 125 MHz. The enable is
+   captured by the gate's latch, one gate latency ahead of the registers, so a tight enable path
+   would lose that latency.
+
+The sign-off's slack check times the gating check at every gate, and flat timing reports the slack
+of every enable.
+
+These are the gates in revision 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - flops
+     - clock
+     - enable
+     - expected saving
+   * - lane probe, hold register
+     - 24
+     - ``clk_smp``
+     - the lane's bin at the hold point, once a frame
+     - 0.11 mW
+   * - lane probe, launch register
+     - 24
+     - ``clk_smp``
+     - the lane's bin at the launch point, once a frame
+     - 0.11 mW
+   * - lane table port, request select and address
+     - 9
+     - ``clk_d4``
+     - a write or copy request taken
+     - 0.01 mW
+   * - lane table port, request data
+     - 32
+     - ``clk_d4``
+     - a write request taken
+     - 0.04 mW
+   * - top frame timer, frame number
+     - 16
+     - ``clk_smp``
+     - lock, move or the frame's last bin
+     - 0.07 mW
+   * - top status, probe capture
+     - 24
+     - ``clk_smp``
+     - the status strobe, once a frame
+     - 0.11 mW
+
+The expected saving is the bank's flops times the clock pin figure above, before the gate cell's own
+power. The frame number keeps its load conditions in its own logic, so its count does not depend on
+the gate, and the other banks load on every pulse of their gated clock. In a lane the gates add up
+to about 0.26 mW, the least that the goal needs, and the packed read's new flops take about 0.06 mW
+of it back. On these estimates a lane ends near 31.56 mW, just above its goal, so the input time
+stage's frame registers (28 flops, about 0.12 mW) are the next bank to gate if the release build
+confirms it. The measured savings come from the B0 layouts (measured in the release build) and go
+into the B0 table of runs/power_3_0.rst.
+
+These banks stay on the free clock:
+
+* Crossing capture registers: the serializer's beat register, the table port's page select
+  registers, the frame timer's beat and ``sof`` inputs and the packers. The probe's capture register
+  and the status word belong here too. The first loads on a condition that reads the ``clk_d4``
+  probe select, and the second samples the parser's ``clk_d4`` registers.
+* The parser counters, whose enables lie on the configuration compare path and the clear path.
+* The data pipelines (NCO, rotator, serializer and the buffer words), which load every cycle at the
+  workload.
+* The input register, which takes a beat in every ``clk_d4`` cycle.
+* The spare flops, which must stay on their trees so that a fix that uses one adds no sink to a
+  frozen tree.
+
+The frame timer's arrival and read frame registers and the parser's configuration and select
+registers also qualify, and revision 3 leaves them ungated.
+
+A later change to an SRAM enable must open each writer one frame before its reader. Otherwise an
+output buffer's reader can run in the frame that its writer starts, and the tag check counts false
+tag errors.
+
+Fix A1 in the RTL
+-----------------
+
+Revision 3 gives A1's counts at a clear, as Counter clear describes. A1 loaded the event in the clear
+branch of the counter block. In the A1 layout that put a new pin on the commit rejection term, which
+lies on the top's first path, and left that path at +0.178 ns at 125 MHz.
+
+Revision 3 reaches the same counts in another form. The clear is decoded at edge 4j + 4 and the load
+is at 4j + 8, so the clear register is set one ``clk_d4`` cycle before the load. During that cycle
+it acts only on each count's operand, which it takes as zero, and on its saturation term, which it
+holds off. Every event term then enters the adder as in the normal branch, and no gate is added on
+the late input of the commit rejection term. The configuration compare path is held to release
+2.1's +0.372 ns at 125 MHz, not A1's +0.178 ns.
+
+The ``clk_smp`` counters keep A1's behaviour and go on losing the events of edges 4j + 5 to 4j + 8
+after a clear in beat j, with the reason given in Counter clear. The locked testbench's clear run
+passes on A1's counts and fails on revision 2.
+
+Spare groups
+------------
+
+The spare groups of release 2.1 stay, and the reach rule gains one case. Both fixes so far landed
+in the parser, and A1 used both of its near groups, which left 92 parser registers without a whole
+free group within 250 um. In B0 every parser register must have two whole groups within 250 um. The
+spare stage covers those registers twice, and the floorplan check holds the routed top to it as the
+rule ``spare_second_reach``. Release 2.1's top already met the rule, with the farthest second group
+at 229.6 um on the rebuild at 2c408e8.
+
+Timing
+------
+
+Every sign-off slack stays at or above zero at both grades. Release 2.1's margins at 125 MHz must be
+kept within 20 ps, or the run record names the path that lost and why:
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin at 125 MHz
+     - release 2.1
+   * - setup, lane
+     - +0.280 ns
+   * - setup, top
+     - +0.372 ns
+   * - hold, lane
+     - +0.071 ns
+   * - hold, top
+     - +0.110 ns
+   * - hold at fast, flat timing
+     - +0.044 ns
+
+Both entries of a slot control word are registered at the macro's pins in the cycle after the read,
+so the read keeps the single-cycle budget of Timing budgets. The odd entry's extra cycle lies after
+its register, between two registers of one clock.
+
+Power goals
+-----------
+
+The locked limits take goals on ``power_mw`` at the workload, judged in ``func`` at the typical
+corner over the whole workload run, as on release 2.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - goal at 125 MHz
+     - goal at 115 MHz
+     - release 2.1 at 125 / 115 MHz
+     - B0
+   * - lane
+     - 31.5 mW
+     - 29.0 mW
+     - 33.8 / 31.1 mW
+     - (measured in the release build)
+   * - top, lanes included
+     - 175.0 mW
+     - 161.1 mW
+     - 184.2 / 169.5 mW
+     - (measured in the release build)
+
+The top's figure adds its grade's lane run four times to its own. With four lanes at their goal the
+top's own share at 125 MHz is 175.0 - 4 x 31.5 = 49.0 mW, against 48.99 mW measured on release 2.1,
+so the top's own gates are its only margin unless the lanes end below their goal. The release 2.1
+figures are from the release build of 607d162 (runs/release_2_2.rst). A goal that is missed after
+three different, well-founded attempts stays pending with its best figure and cause.
+
+Sign-off
+--------
+
+The four configurations keep their names, their layouts and their locked limits, which gain the
+power goals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - configuration
+     - limits
+     - new goal
+   * - ``cgt_lane``
+     - ``signoff/cgt_lane.toml``
+     - ``signoff/cgt_lane.limits.toml``
+     - ``power_mw`` at most 29.0
+   * - ``cgt_lane_125``
+     - ``signoff/cgt_lane_125.toml``
+     - ``signoff/cgt_lane_125.limits.toml``
+     - ``power_mw`` at most 31.5
+   * - ``altair_cgt``
+     - ``signoff/altair_cgt.toml``
+     - ``signoff/altair_cgt.limits.toml``
+     - ``power_mw`` at most 161.1
+   * - ``altair_cgt_125``
+     - ``signoff/altair_cgt_125.toml``
+     - ``signoff/altair_cgt_125.limits.toml``
+     - ``power_mw`` at most 175.0
+
+An older release is rebuilt from its own commit with that commit's limits, and only the lock
+comparison and the checks that follow from it fail there. Rebuilding older releases lists the
+commits.
+
+Logic that serves only power changes no port, so the locked testbench cannot catch a mutant of it
+(a gate enable or an SRAM enable held high, or a stored and ignored bit). Each such piece of logic
+has a directed run outside the locked testbench, and each run must fail on a copy of the RTL that
+carries the mutant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+     - mutant that it must fail on
+   * - ``make lane-bench-control_reads``
+     - slot control port B: one read every two cycles, each word of the page in use once and in
+       order, 128 reads a frame, the input buffer read at each slot's source and the slot sent
+     - read enable held high while the stage runs
+   * - ``make lane-bench-control_writes``
+     - slot control port A: 256 accesses for the fill and 256 for a copy, one access with its
+       slot's half in the mask for each table write, none on an unused word, none while idle
+     - port A enabled in every busy cycle
+   * - ``make lane-bench-frequency_writes``
+     - frequency table port A: every busy cycle and one access for each write taken
+     - port A enabled in every cycle
+   * - ``make lane-bench-gate_pulses``
+     - one pulse a frame at the probe's hold and launch gates, at their bins, and one pulse at the
+       table port's gates for each request or write taken
+     - hold gate enable held at 1
+   * - ``make gate-pulses``
+     - the top's workload run with one pulse a frame at the frame number's gate and at the probe
+       capture's gate, in every whole frame after the lock
+     - each gate's enable held at 1
+
+``make lane-benches-case`` and ``make gate-pulses-case`` run the mutants. The floorplan check's
+``spare_second_reach`` rule must fail on a copy of the routed top with the parser's groups moved
+(``make check-final-case``).
+
+The hand-off is a new set of views at both grades (GDS, netlists, parasitics and timing models per
+mode and corner). The LEF and pins must equal release 2.1's, and the hand-off compares them. The
+spare table and a table of B0 against release 2.1 (power by unit and by kind, slacks, IR drop, area
+and scan chains) complete the set.
+
 Verification
 ============
 
