@@ -162,7 +162,7 @@ A beat on ``in0`` with ``valid`` and ``type`` high. Its four bins become zero sa
 Tables
 ======
 
-Each lane has two tables, each with two pages of 256 words. A table write goes to the spare page.
+Each lane has two tables, each with two pages of 256 entries. A table write goes to the spare page.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,13 @@ Each lane has two tables, each with two pages of 256 words. A table write goes t
      - increment, 2^-24 cycle a frame
      - 0
 
-Bits [31:11] of a slot control word are stored and ignored.
+A slot control table write stores bits [10:0] of its data, the entry above. Bits [31:11] are not
+stored, and no table is ever read back, so software never sees them. The lane keeps the entries of
+slots 2k and 2k+1 in one memory word of each page. A write of slot t is one access of that word in
+the spare page, one ``clk_d4`` cycle after the lane takes the request, like a frequency write. It
+changes the entry of slot t alone, and the entry of the slot that shares the word stays as it was.
+Up to release 2.2 the lane stored the whole 32-bit word and ignored bits [31:11], which no port
+could tell apart.
 
 Status words
 ============
@@ -546,7 +552,8 @@ the receiving register captures the value at ``clk_smp`` edge e of input frame f
      - 1, 1, 8, 32
      - in
      - ``clk_d4``
-     - with ``table_write``: 0 slot control or 1 frequency, page, address, word
+     - with ``table_write``: 0 slot control or 1 frequency, page, address, word (a slot control
+       write stores only [10:0])
    * - ``table_copy``
      - 1
      - in
