@@ -272,8 +272,7 @@ Counter clear
 =============
 
 Opcode 5 clears every status counter. Its other fields are reserved, so only the opcode and the CRC
-matter. The opcode first came with release 1.1, and in release 1.0 the same beat is an unknown
-opcode and counts as a bad beat.
+matter.
 
 A clear is decoded like any configuration beat. Beat j of input frame g on port 0 is decoded at
 edge 4j + 4 of frame g, and the clear register is set for the one ``clk_d4`` cycle that follows.
@@ -284,45 +283,38 @@ four ``sof`` mismatch counts (select 4). An event that a counter takes before th
 in the new count, and one that it takes after the clear edge is. A saturated counter starts again
 like any other.
 
-The clear register is a ``clk_d4`` register in the parser. The four parser counters (bad beats,
-port beats, rejected commits, dropped writes) run on ``clk_d4`` and start again at the clear edge.
-The other counters run on ``clk_smp`` and read the register at each of the four ``clk_smp`` edges
-4j + 5 to 4j + 8, so they are zero after the clear edge and lose the events of those four edges.
-Because ``clk_d4`` is divided from ``clk_smp``, the path from the clear register to the
-``clk_smp`` counters is an ordinary synchronous path timed at one ``clk_smp`` period, with no
-exception.
+The four parser counters (bad beats, port beats, rejected commits, dropped writes) run on
+``clk_d4``. At the clear edge each starts again from zero and takes that edge's own event, so after
+it a counter holds 1 for a bad beat, a rejected commit or a dropped write, and the number of
+configuration beats on ports 1 to 3 (0 to 3) for the beats dropped. The clear edge is also where the
+outcome of beat j + 1 on port 0 is counted, and where the configuration beats that ports 1 to 3 sent
+in slot j are counted, so those are the first events of the new count.
 
-Revisions A0 and A1
--------------------
-
-The release 2.1 top is revision A0, and the release 2.2 top, a change in metal alone, is A1. They
-differ only in what the four parser counters load at the clear edge. That edge is also where the
-outcome of beat j + 1 on port 0 is counted, and where the configuration beats that ports 1 to 3
-sent in slot j are counted.
-
-.. list-table::
-   :header-rows: 1
-
-   * - revision
-     - parser counters at the clear edge
-     - ``clk_smp`` counters
-   * - A0
-     - load zero, so the events of the clear edge are lost
-     - zero after the clear edge
-   * - A1
-     - load the event of the clear edge: 1 for a bad beat, a rejected commit or a dropped write,
-       and the number of port beats (0 to 3) for the beats dropped on ports 1 to 3
-     - as on A0
+The other counters run on ``clk_smp`` and read the clear register at each of the four ``clk_smp``
+edges 4j + 5 to 4j + 8. They are zero after the clear edge and lose the events of those four edges.
+Release 3.0 keeps this window, because its function is release 2.2's cycle for cycle, and closing
+the window would take a flop for each counter, which a release made to save power does not add.
+Because ``clk_d4`` is divided from ``clk_smp``, the path from the clear register to the ``clk_smp``
+counters is an ordinary synchronous path timed at one ``clk_smp`` period, with no exception.
 
 Software on the ground usually clears the counters, sends its table writes and commit in the beats
-that follow and then reads select 2 and 3 to confirm them. On A0 a commit that is rejected in the
-beat right after the clear looks accepted, because its rejection is counted at the clear edge. On A1
-rejected commits read 1. The clear edge, the load edge of the status word, the all-or-none rule
-below and saturation are the same on both revisions.
+that follow and then reads select 2 and 3 to confirm them. A commit rejected in the beat right after
+the clear reads 1 in rejected commits.
 
-The top has no revision register, so software tells A1 from A0 by behaviour. It sends a clear in
-beat j and a beat with a bad CRC in beat j + 1 on port 0, then reads select 2 in the first status
-word that shows the clear. Bad beats read 1 on A1 and 0 on A0.
+Older parts
+-----------
+
+Opcode 5 first came with release 1.1. In release 1.0 the same beat is an unknown opcode and counts as
+a bad beat. In releases 1.1 to 2.1, and on the release 2.2 base top (A0), the four parser counters
+load zero at the clear edge, so the events of that edge are lost too. Those are the outcome of beat
+j + 1 on port 0 and the configuration beats of ports 1 to 3 in slot j, and a commit rejected right
+after a clear then looks accepted. Release 2.2's fixed top (A1) and release 3.0 count as this section
+describes. The clear edge, the status word's load edge, the all-or-none rule, saturation and the
+``clk_smp`` counters are the same on every part from release 1.1 on.
+
+No part has a revision register, so software tells them apart by behaviour. It sends a clear in beat
+j and a beat with a bad CRC in beat j + 1 on port 0, then reads select 2 in the first status word
+that shows the clear. Bad beats read 1 on A1 and release 3.0, and 0 on earlier parts.
 
 Clears in the status word
 -------------------------
@@ -346,36 +338,29 @@ the clear that it loses. All others are counted.
 
    * - counter
      - event and the edge at which it is counted
-     - not in the new count on A0
-     - not in the new count on A1
+     - not in the new count
    * - bad beats, rejected commits, dropped table writes
      - port-0 beat j' of frame g, at edge 4j' + 4
-     - beats up to j + 1; beat j + 1, right after the clear, is not counted
      - beats up to j, so beat j + 1 is the first of the new count
    * - beats dropped on ports 1 to 3
      - configuration beat j' on port 1, 2 or 3, at edge 4j' + 8
-     - beats up to slot j, including those beside the clear
      - beats up to slot j - 1, so those beside the clear are the first of the new count
    * - ``sof`` mismatches of lane l
      - lane l's beat j' of frame g, at edge 4j' + 3
      - beats up to j + 1
-     - as on A0
    * - timer moves
      - a move, at edge 2 of the moved frame
      - moves whose edge 2 falls at or before 4j + 8
-     - as on A0
    * - collisions
      - slot t of input frame g - 1, at edge t + 18
      - slots t up to 4j - 10
-     - as on A0
    * - tag errors
      - output location (port, k) of input frame g - 2, at edge k + 22
      - locations k up to 4j - 14
-     - as on A0
 
-For example, a clear in beat 5 has its clear edge at 28. On both revisions the collision of slot
-10 (edge 28) is lost and that of slot 11 (edge 29) counts. A bad beat in beat 6 is counted at edge
-28, so it is lost on A0 and is the new count of 1 on A1.
+For example, a clear in beat 5 has its clear edge at 28. The collision of slot 10 (edge 28) is lost
+and that of slot 11 (edge 29) counts. A bad beat in beat 6 is counted at edge 28 and is the new
+count of 1.
 
 Where clears meet other requests:
 
@@ -383,40 +368,29 @@ Where clears meet other requests:
    :header-rows: 1
 
    * - case
-     - outcome on A0
-     - outcome on A1
+     - outcome
    * - bad beat, rejected commit or dropped table write in beat j + 1
-     - not counted, and the counter reads 0
      - counted, and the counter reads 1
    * - configuration beats on ports 1 to 3 in slot j, beside the clear
-     - not counted, and the counter reads 0
      - counted, and the counter reads their number, 1 to 3
    * - counter at 255, with an event at the clear edge
-     - reads 0
      - reads the event, 1 (1 to 3 for the port beats)
    * - clears in beats j and j + 1
-     - both act; the counters are zero after edge 4j + 12 and count from there
      - both act, the events of edge 4j + 8 are lost, and the parser counters start again at edge
        4j + 12 with the events of that edge (beat j + 2 and the port beats of slot j + 1)
    * - clear with a bad CRC
      - a bad beat: counted in bad beats, clears nothing
-     - as on A0
    * - clear on port 1, 2 or 3
      - dropped and counted in the beats dropped on ports 1 to 3, clears nothing
-     - as on A0
    * - clear while a commit is pending or the tables are busy
      - counters cleared; the commit, the fill or copy and the busy flags are unaffected, and the
        clear is neither rejected nor counted as a dropped write
-     - as on A0
    * - clear before the block accepts configuration (before the timer locks after SYNC)
      - ignored and not counted, as every configuration beat then
-     - as on A0
    * - clear in the first beat that the block accepts
-     - acts; the counters are still zero, and beat j + 1 is not counted, as after any clear
      - acts, and beat j + 1 is counted, as after any clear
    * - status select or probe select
      - unchanged by a clear
-     - as on A0
 
 Where requests meet
 ===================
