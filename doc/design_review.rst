@@ -606,3 +606,130 @@ hold only helped.
      - The sign-off's antenna check and the project's antenna check on A1. Holds: no antenna
        violation in either, so no diode was connected.
 
+
+Power recovery B0 (release 3.0)
+===============================
+
+The first draft of release 3.0 moved the slot control memory to a 512x16 macro, shrank both outlines
+and locked power goals on a split that it derived rather than measured. It was reviewed with the
+requirements by working its cases through it, and P1 to P10 are that review's findings. The cases
+that held: the SRAM access energies from the kit's typical Liberty, 209.7 pJ a cycle in a lane and
+313 pJ at the top, the 512x16 macro's size, energy and read time, and the draft's outline, which
+came to 53.05% and 50.29% with a 4.48 um core margin on each side. The directed runs below were run
+at the RTL commits named in their rows. The layout, timing and power rows wait for the B0 release
+build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, state
+   * - P1
+     - The requirements list a 512x32 slot control memory in each lane, so a 512x16 macro misses
+       them, however little of the word is used. The interface specification also said that bits
+       [31:11] were stored, and the draft dropped [31:16].
+     - serious
+     - Keep the 512x32 macro and put slots 2k and 2k+1 into one word, in bits [10:0] and [26:16],
+       written through the bit mask and read once every two cycles. That saves 18.0 pJ a cycle, a
+       little more than the draft's 16.4 pJ. The interface specification now says that bits [31:11]
+       of a write are not stored. The outline stays frozen and the area recovery is dropped.
+     - The locked testbench, the access counts at the SRAM wrappers (``make
+       lane-bench-control_reads``, ``make lane-bench-control_writes``) and the power goals. Both
+       runs pass at c8c76fa (128 port B reads a frame, 256 port A accesses for the fill and for a
+       copy, one masked access a write), and each fails on its mutant (``make
+       lane-benches-case``). The locked testbench and the goals are not yet run on revision 3.
+   * - P2
+     - Clock gates land on the block's two tightest paths. A gate on the parser counters puts the
+       configuration compare path (+0.372 ns at 125 MHz) on a gate enable, which is captured
+       earlier by the gate's latency, and about 0.3 ns of latency with the A1 term makes the slack
+       negative. A gate balanced as a sink makes its registers late by its own delay, 0.14 to
+       0.18 ns at fast, which breaks the insertion and skew targets at the gated registers and the
+       ``clk_smp`` to ``clk_d4`` hold at the table ports' page selects (+0.044 ns in flat timing).
+     - serious
+     - The tree is balanced at the registers through the gates, with each gate beside its bank. No
+       crossing capture register is gated, and no gate goes on a bank whose enable has less than
+       0.5 ns of margin at 125 MHz, so the parser counters, the table port's page select and the
+       probe's capture stay on the free clock. The A1 term takes the clear decoded one ``clk_d4``
+       cycle early and acts on the counts' operands and saturation only, so the compare path is
+       held to +0.372 ns.
+     - The clock check at the gated registers (``make check-clocks`` at both grades), the sign-off's
+       gating slack in its slack check, flat timing and the crossing report. Open until the B0
+       layouts are built.
+   * - P3
+     - The draft's goals needed 0.55 mW a lane from logic, and the levers it named could not be
+       shown to give it. Gating SRAM enables saves nothing, because every enabled cycle at the
+       workload is an access and port A is enabled only for writes and copies. The hold buffers
+       must stay, and the banks that can be gated give about 0.2 mW.
+     - serious
+     - The goals rest on what the packed reads give plus 0.1 mW from the gates: 31.5 and 29.0 mW a
+       lane, 175.0 and 161.1 mW at the top. The split is measured on release 2.1 before any logic
+       change. That measurement found the macros at duties of 0.85 to 0.93 over the workload run,
+       so the packed reads save about 2.05 mW, not 2.2 mW, and the gates must give at least
+       0.26 mW a lane. The specification carries the corrected derivation.
+     - The split table in runs/power_3_0.rst (release 2.1 rebuilt at 2c408e8, the sign-off's power
+       check alone: lane 33.808 mW, top's own 48.991 mW) and the power goals of the four
+       configurations. The gates of revision 3 are expected to give about 0.26 mW a lane, which
+       leaves no margin. The goals are open until the release build.
+   * - P4
+     - The locked testbench cannot catch a mutant of logic that serves only power, such as a gate
+       enable or an SRAM enable held high, or a stored and ignored bit. Such a survivor could never
+       get a better test.
+     - serious
+     - Each such survivor gets a directed run outside the locked testbench, such as access counts
+       at the SRAM wrappers against the schedule or clock pulses counted at a gated bank, or a
+       proof that it changes no output.
+     - ``make lane-bench-control_reads``, ``lane-bench-control_writes``,
+       ``lane-bench-frequency_writes`` and ``lane-bench-gate_pulses`` pass at c8c76fa and fail on
+       their mutants (``make lane-benches-case``). ``make gate-pulses`` passes at 22fc8e1 (one
+       pulse a frame at both of the top's gates over 56 whole frames, beside a passing workload
+       run), and ``make gate-pulses-case`` fails on each gate with its enable held at 1. The
+       sign-off's mutant check is not yet run on revision 3.
+   * - P5
+     - The power corner was not pinned. At slow the energies fall by about a fifth, which would move
+       the basis of every goal.
+     - minor
+     - The locked limits pin power to ``func`` at the typical corner, as on release 2.1.
+     - The ``[power]`` table of the four locked limits files (mode ``func``, corner
+       ``typ_1p20V_25C``), read for this record. Holds.
+   * - P6
+     - The draft kept the four configuration names with tighter goals, so an older release rebuilt
+       against today's lock would fail.
+     - minor
+     - No change. An older release is rebuilt from its own commit with that commit's limits, where
+       only the lock comparison and the checks that follow from it fail.
+     - Rebuilding older releases, which lists each release's commit and what fails in a rebuild.
+       The rebuilds of releases 1.1 and 2.0 were run (runs/rebuilds.rst). Those of 1.0 and 2.2
+       were not.
+   * - P7
+     - B0 keeps A1's ``clk_smp`` counters, which lose the events of edges 4j + 5 to 4j + 8 after a
+       clear. A full mask set could fix that for about four flops.
+     - minor
+     - No change. The locked testbench fixes A1's function for a release made to save power, and
+       the interface specification gives the loss with its reason (section Counter clear).
+     - The locked testbench's ``test=clear``, whose model checks every status word around a clear.
+       Not yet run on revision 3.
+   * - P8
+     - Gating SRAM enables in the frames before the pipeline runs could open an output buffer's
+       writer in the same frame as its reader, which would count false tag errors.
+     - minor
+     - No change is needed, because that lever is dropped. The specification says that a later
+       change to an SRAM enable must open each writer one frame before its reader.
+     - No output stage enable changes in revision 3. The locked testbench checks the tag error
+       count in status against its model. Not yet run on revision 3.
+   * - P9
+     - The draft quoted the 512x16 and 512x32 read times on different bases (first slew row against
+       the whole table).
+     - minor
+     - No change is needed, because the 512x16 macro is not used.
+     - The 512x32 read budget of the specification (section Timing budgets), unchanged.
+   * - P10
+     - The draft's outline used a north band 16 um taller where about 12 um keeps release 2.1's top
+       figure.
+     - minor
+     - No change is needed, because the outline stays frozen.
+     - The sign-off's outline goals and the hand-off's comparison of the LEF and pins with release
+       2.1's. Open until the release build.
