@@ -203,8 +203,8 @@ stored, and no table is ever read back, so software never sees them. The lane ke
 slots 2k and 2k+1 in one memory word of each page. A write of slot t is one access of that word in
 the spare page, one ``clk_d4`` cycle after the lane takes the request, like a frequency write. It
 changes the entry of slot t alone, and the entry of the slot that shares the word stays as it was.
-Up to release 2.2 the lane stored the whole 32-bit word and ignored bits [31:11], which no port
-could tell apart.
+Up to release 2.2 the lane stored the whole 32-bit word and ignored bits [31:11], and no port shows
+the difference.
 
 Status words
 ============
@@ -306,9 +306,9 @@ Older parts
 
 Opcode 5 first came with release 1.1. In release 1.0 the same beat is an unknown opcode and counts as
 a bad beat. In releases 1.1 to 2.1, and on the release 2.2 base top (A0), the four parser counters
-load zero at the clear edge, so the events of that edge are lost too. Those are the outcome of beat
-j + 1 on port 0 and the configuration beats of ports 1 to 3 in slot j, and a commit rejected right
-after a clear then looks accepted. Release 2.2's fixed top (A1) and release 3.0 count as this section
+load zero at the clear edge and lose the events of that edge. Those are the outcome of beat j + 1 on
+port 0 and the configuration beats of ports 1 to 3 in slot j, so a commit rejected right after a
+clear looks accepted there. Release 2.2's fixed top (A1) and release 3.0 count as this section
 describes. The clear edge, the status word's load edge, the all-or-none rule, saturation and the
 ``clk_smp`` counters are the same on every part from release 1.1 on.
 
