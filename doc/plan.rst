@@ -1374,16 +1374,16 @@ These are the gates in revision 3:
      - flops
      - clock
      - enable
-     - expected saving
+     - expected saving at 125 MHz
    * - lane probe, hold register
      - 24
      - ``clk_smp``
-     - the lane's bin at the hold point, once a frame
+     - the lane's bin count at 7, once a frame
      - 0.11 mW
    * - lane probe, launch register
      - 24
      - ``clk_smp``
-     - the lane's bin at the launch point, once a frame
+     - the lane's bin count at 31, once a frame
      - 0.11 mW
    * - lane table port, request select and address
      - 9
