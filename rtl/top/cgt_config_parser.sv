@@ -6,7 +6,8 @@
 // until that copy ends. A probe select reaches the lanes at the first clk_d4 edge of the
 // next frame, so every frame is probed on one subchannel. A clear beat sets
 // clear_counters for one clk_d4 cycle. At the next clk_d4 edge the parser's four counters
-// load that edge's own event, and every other status counter of the top is zero after it.
+// count that edge's own event from zero, and every other status counter of the top is zero
+// after it.
 module cgt_config_parser (
   input  logic        clk,
   input  logic        rst_n,
@@ -86,6 +87,14 @@ module cgt_config_parser (
   logic [7:0]  probe_request_subchannel;
   logic [1:0]  probe_request_lane;
   logic        probe_request_selected;
+  logic [7:0]  bad_beats_operand;
+  logic [7:0]  dropped_beats_operand;
+  logic [7:0]  rejected_commits_operand;
+  logic [7:0]  dropped_writes_operand;
+  logic        bad_beats_saturated;
+  logic        rejected_commits_saturated;
+  logic        dropped_writes_saturated;
+  logic [8:0]  dropped_beats_sum;
 
   // CRC-16/CCITT over bits [95:16], MSB first. Each CRC bit is the parity of a fixed set of
   // beat bits and of the initial value, worked out here once at elaboration, so that it maps
@@ -298,7 +307,21 @@ module cgt_config_parser (
   end
 
   // Saturating event counters
+  // During a clear each count is taken as zero and never as saturated, and the edge's event
+  // adds to it as on any other edge. The clear register is set one clk_d4 edge early, so it
+  // reaches only these operands, and the event terms (the late commit rejection among them)
+  // pass no clear gate.
   assign foreign_count = {1'b0, foreign_config[0]} + {1'b0, foreign_config[1]} + {1'b0, foreign_config[2]};
+
+  assign bad_beats_operand = clear_counters ? 8'd0 : bad_beats;
+  assign dropped_beats_operand = clear_counters ? 8'd0 : dropped_beats;
+  assign rejected_commits_operand = clear_counters ? 8'd0 : rejected_commits;
+  assign dropped_writes_operand = clear_counters ? 8'd0 : dropped_writes;
+
+  assign bad_beats_saturated = ~clear_counters & (bad_beats == 8'hFF);
+  assign rejected_commits_saturated = ~clear_counters & (rejected_commits == 8'hFF);
+  assign dropped_writes_saturated = ~clear_counters & (dropped_writes == 8'hFF);
+  assign dropped_beats_sum = {1'b0, dropped_beats_operand} + {7'd0, foreign_count};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -306,27 +329,26 @@ module cgt_config_parser (
       dropped_beats <= 8'd0;
       rejected_commits <= 8'd0;
       dropped_writes <= 8'd0;
-    end else if (clear_counters) begin
-      // The clear edge is also the one that counts the next beat and the port beats beside the
-      // clear, so those events load in place of zero instead of being lost.
-      bad_beats <= {7'd0, bad_beat};
-      dropped_beats <= {6'd0, foreign_count};
-      rejected_commits <= {7'd0, commit_reject};
-      dropped_writes <= {7'd0, write_dropped};
     end else begin
-      if (bad_beat & (bad_beats != 8'hFF)) begin
-        bad_beats <= bad_beats + 8'd1;
+      if (bad_beat & ~bad_beats_saturated) begin
+        bad_beats <= bad_beats_operand + 8'd1;
+      end else begin
+        bad_beats <= bad_beats_operand;
       end
-      if ({1'b0, dropped_beats} + {7'd0, foreign_count} > 9'd255) begin
+      if (dropped_beats_sum[8]) begin
         dropped_beats <= 8'hFF;
       end else begin
-        dropped_beats <= dropped_beats + {6'd0, foreign_count};
+        dropped_beats <= dropped_beats_sum[7:0];
       end
-      if (commit_reject & (rejected_commits != 8'hFF)) begin
-        rejected_commits <= rejected_commits + 8'd1;
+      if (commit_reject & ~rejected_commits_saturated) begin
+        rejected_commits <= rejected_commits_operand + 8'd1;
+      end else begin
+        rejected_commits <= rejected_commits_operand;
       end
-      if (write_dropped & (dropped_writes != 8'hFF)) begin
-        dropped_writes <= dropped_writes + 8'd1;
+      if (write_dropped & ~dropped_writes_saturated) begin
+        dropped_writes <= dropped_writes_operand + 8'd1;
+      end else begin
+        dropped_writes <= dropped_writes_operand;
       end
     end
   end
