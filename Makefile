@@ -588,7 +588,8 @@ WRAP_CASES := tests/cases/wrap_benches
 .PHONY: wrap-benches wrap-bench-timer wrap-bench-parser wrap-benches-case
 wrap-benches: wrap-bench-timer wrap-bench-parser
 
-WRAP_TIMER_FILES := $(addprefix $(TOP_SOURCE),rtl/top/cgt_frame_timer.sv tb/frame_timer_wrap_tb.sv)
+WRAP_TIMER_FILES := $(RTL_CELL_MODELS) \
+  $(addprefix $(TOP_SOURCE),rtl/common/cgt_clock_gate.sv rtl/top/cgt_frame_timer.sv tb/frame_timer_wrap_tb.sv)
 WRAP_PARSER_FILES := $(addprefix $(TOP_SOURCE),rtl/top/cgt_config_parser.sv tb/cgt_model_pkg.sv tb/config_parser_wrap_tb.sv)
 
 wrap-bench-timer: $(WRAP_TIMER_FILES)
@@ -602,7 +603,8 @@ wrap-bench-parser: $(WRAP_PARSER_FILES)
 wrap-benches-case:
 	$(call sed_copy,rtl/top/cgt_frame_timer.sv,$(WRAP_BENCH_DIR)/cases/cgt_frame_timer.sv,$(WRAP_CASES)/timer_saturating_frame.sed)
 	$(call run_check_simulation_failing,$(WRAP_BENCH_DIR)/cases/frame_timer.log,frame_timer_wrap_tb,\
-	  $(WRAP_BENCH_DIR)/cases/cgt_frame_timer.sv tb/frame_timer_wrap_tb.sv,FAIL frame_timer_wrap_tb)
+	  $(RTL_CELL_MODELS) rtl/common/cgt_clock_gate.sv $(WRAP_BENCH_DIR)/cases/cgt_frame_timer.sv tb/frame_timer_wrap_tb.sv,\
+	  FAIL frame_timer_wrap_tb)
 	$(call sed_copy,rtl/top/cgt_config_parser.sv,$(WRAP_BENCH_DIR)/cases/cgt_config_parser.sv,$(WRAP_CASES)/parser_plain_comparison.sed)
 	$(call run_check_simulation_failing,$(WRAP_BENCH_DIR)/cases/config_parser.log,config_parser_wrap_tb,\
 	  $(WRAP_BENCH_DIR)/cases/cgt_config_parser.sv tb/cgt_model_pkg.sv tb/config_parser_wrap_tb.sv,FAIL config_parser_wrap_tb)

@@ -323,6 +323,7 @@ module altair_cgt (
     .commit_pending (commit_pending),
     .commit_frame   (commit_frame),
     .stream_valid   (stream_valid),
+    .scan_en        (scan_en),
     .frame_bin      (frame_bin),
     .frame_number   (frame_number),
     .frame_run      (frame_run),
@@ -547,6 +548,7 @@ module altair_cgt (
     .mismatches       (mismatches),
     .tag_error        (tag_error),
     .clear_counters   (clear_counters),
+    .scan_en          (scan_en),
     .status_word      (status_word)
   );
 

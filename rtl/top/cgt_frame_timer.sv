@@ -14,6 +14,7 @@ module cgt_frame_timer (
   input  logic        commit_pending,
   input  logic [15:0] commit_frame,
   input  logic        stream_valid,
+  input  logic        scan_en,
   output logic [7:0]  frame_bin,
   output logic [15:0] frame_number,
   output logic        frame_run,
@@ -53,6 +54,8 @@ module cgt_frame_timer (
   logic [15:0] move_frame_number;
   logic [7:0]  count_next;
   logic        frame_wrap;
+  logic        frame_number_load;
+  logic        frame_number_clock;
   logic        flip_armed;
   logic        slot_flip_armed;
   logic [7:0]  read_bin;
@@ -136,18 +139,35 @@ module cgt_frame_timer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_bin <= 8'd0;
-      frame_number <= 16'd0;
       frame_run <= 1'b0;
     end else begin
       frame_bin <= count_next;
-      if (lock_load) begin
-        frame_number <= 16'd0;
-      end else if (move) begin
-        frame_number <= move_frame_number;
-      end else if (frame_wrap) begin
-        frame_number <= next_frame_number;
+      if (frame_wrap & ~lock_load & ~move) begin
         frame_run <= locked;
       end
+    end
+  end
+
+  // Frame number clock, once a frame. The load condition also stays in the register's own
+  // logic, so the count does not depend on the gate.
+  assign frame_number_load = lock_load | move | frame_wrap;
+
+  cgt_clock_gate u_frame_number_gate (
+    .clk         (clk),
+    .enable      (frame_number_load),
+    .test_enable (scan_en),
+    .clk_gated   (frame_number_clock)
+  );
+
+  always_ff @(posedge frame_number_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_number <= 16'd0;
+    end else if (lock_load) begin
+      frame_number <= 16'd0;
+    end else if (move) begin
+      frame_number <= move_frame_number;
+    end else if (frame_wrap) begin
+      frame_number <= next_frame_number;
     end
   end
 

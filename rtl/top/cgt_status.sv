@@ -26,12 +26,14 @@ module cgt_status (
   input  logic [15:0]      mismatches,
   input  logic [3:0]       tag_error,
   input  logic             clear_counters,
+  input  logic             scan_en,
   output logic [23:0]      status_word
 );
 
   logic [2:0]  applied_select;
   logic [2:0][2:0] probe_frames;
   logic [23:0] probe_captured;
+  logic        probe_capture_clock;
   logic [7:0]  tag_errors;
   logic [2:0]  tag_error_count;
   logic [8:0]  tag_error_sum;
@@ -57,7 +59,17 @@ module cgt_status (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Probe capture clock, once a frame. The status word loads at the same edge but stays on
+  // the free clock, because it samples the parser's clk_d4 registers and a gate is kept off
+  // every register that captures from another clock.
+  cgt_clock_gate u_probe_capture_gate (
+    .clk         (clk),
+    .enable      (status_strobe),
+    .test_enable (scan_en),
+    .clk_gated   (probe_capture_clock)
+  );
+
+  always_ff @(posedge probe_capture_clock) begin
     if (status_strobe) begin
       probe_captured <= probe_frames[2][2] ? probe_phase[probe_frames[2][1:0]] : 24'd0;
     end
