@@ -734,9 +734,10 @@ PROOF_CASE_UNMATCHED_launch_port := u_input_time_stage.launch_port
 
 MUTANT_PROOFS := read_first held_phase launch_port
 
-# Level and sources of proof $(1)
+# Level and sources of proof $(1); a level with clock gates takes the gate cell's model
+PROOF_CELL_MODELS_altair_cgt := $(RTL_CELL_MODELS)
 proof_top = $(or $(PROOF_TOP_$(1)),altair_cgt)
-proof_files = $(FILES_$(call proof_top,$(1)))
+proof_files = $(PROOF_CELL_MODELS_$(call proof_top,$(1))) $(FILES_$(call proof_top,$(1)))
 
 $(MUTANT_PROOF_BOXES): tests/mutant_proofs/sram_box.awk
 	@mkdir -p $(@D)
