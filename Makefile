@@ -646,20 +646,22 @@ $(foreach run,$(LANE_RUNS),$(eval $(call lane_bench_rules,$(run))))
 
 # Clock pulses of the top's gated banks
 # The top's testbench runs its workload with a counter beside each gate of the top, which must see
-# exactly the pulses that the bank's schedule gives in every whole input frame after the lock. A
-# gate's enable changes no port, so each run must also fail on a copy of the RTL whose enable is held
-# at 1, made again from the committed RTL by a sed script.
+# exactly the pulses that the bank's schedule gives in every whole input frame after the lock, each
+# rising with the gate's source clock. A gate changes no port, so the run must also fail on each
+# mutant of a gate below, made again from the committed RTL by a sed script.
 GATE_PULSE_DIR := $(SIM_CHECKS)/gate_pulses
 GATE_PULSE_BENCH := tests/gate_pulses/gate_pulse_count.sv tests/gate_pulses/gate_pulse_tb.sv
 GATE_PULSE_SETTINGS = +test=workload +period_ns=$(call grade_period,$(LAYOUT_GRADE))
 GATE_PULSE_CASES := tests/cases/gate_pulses
 
-# Gated bank, the RTL file that its mutant changes, and the sed script that makes the mutant
-GATE_BANKS := frame_number probe_capture
-GATE_CASE_RTL_frame_number := rtl/top/cgt_frame_timer.sv
-GATE_CASE_frame_number := $(GATE_PULSE_CASES)/frame_number_enable_held.sed
-GATE_CASE_RTL_probe_capture := rtl/top/cgt_status.sv
-GATE_CASE_probe_capture := $(GATE_PULSE_CASES)/probe_capture_enable_held.sed
+# Mutant, the RTL file that it changes and the bank whose counter must fail on it
+GATE_MUTANTS := frame_number_enable_held probe_capture_enable_held frame_number_clock_inverted
+GATE_CASE_RTL_frame_number_enable_held := rtl/top/cgt_frame_timer.sv
+GATE_CASE_BANK_frame_number_enable_held := frame_number
+GATE_CASE_RTL_probe_capture_enable_held := rtl/top/cgt_status.sv
+GATE_CASE_BANK_probe_capture_enable_held := probe_capture
+GATE_CASE_RTL_frame_number_clock_inverted := rtl/top/cgt_frame_timer.sv
+GATE_CASE_BANK_frame_number_clock_inverted := frame_number
 
 # The run passes on its own PASS line, and only beside a passing testbench
 define expect_bench_pass
@@ -673,17 +675,17 @@ gate-pulses: $(FILES_altair_cgt) $(BENCH_FILES) $(GATE_PULSE_BENCH)
 	$(call expect_pass_line,$(GATE_PULSE_DIR)/workload.log,gate_pulse_tb)
 	$(call expect_bench_pass,$(GATE_PULSE_DIR)/workload.log)
 
-gate-pulses-case: $(addprefix gate-pulses-case-,$(GATE_BANKS))
+gate-pulses-case: $(addprefix gate-pulses-case-,$(GATE_MUTANTS))
 
 define gate_pulse_case_rules
 .PHONY: gate-pulses-case-$(1)
-gate-pulses-case-$(1): $(FILES_altair_cgt) $(BENCH_FILES) $(GATE_PULSE_BENCH) $(GATE_CASE_$(1))
-	$$(call sed_copy,$(GATE_CASE_RTL_$(1)),$(GATE_PULSE_DIR)/cases/$(1)/$(notdir $(GATE_CASE_RTL_$(1))),$(GATE_CASE_$(1)))
+gate-pulses-case-$(1): $(FILES_altair_cgt) $(BENCH_FILES) $(GATE_PULSE_BENCH) $(GATE_PULSE_CASES)/$(1).sed
+	$$(call sed_copy,$(GATE_CASE_RTL_$(1)),$(GATE_PULSE_DIR)/cases/$(1)/$(notdir $(GATE_CASE_RTL_$(1))),$(GATE_PULSE_CASES)/$(1).sed)
 	$$(call run_check_simulation_failing,$(GATE_PULSE_DIR)/cases/$(1).log,gate_pulse_tb,$(SRAM_MODELS) $(RTL_CELL_MODELS) \
 	  $(filter-out $(GATE_CASE_RTL_$(1)),$(FILES_altair_cgt)) $(GATE_PULSE_DIR)/cases/$(1)/$(notdir $(GATE_CASE_RTL_$(1))) \
-	  $(BENCH_FILES) $(GATE_PULSE_BENCH) $(GATE_PULSE_SETTINGS),ERROR gate $(1):)
+	  $(BENCH_FILES) $(GATE_PULSE_BENCH) $(GATE_PULSE_SETTINGS),ERROR gate $(GATE_CASE_BANK_$(1)):)
 endef
-$(foreach bank,$(GATE_BANKS),$(eval $(call gate_pulse_case_rules,$(bank))))
+$(foreach mutant,$(GATE_MUTANTS),$(eval $(call gate_pulse_case_rules,$(mutant))))
 
 # Survivors of the sign-off's mutant draw that no port can show
 # Each mutant is made again from the committed RTL by a sed script. Open tools read the top, or the

@@ -20,8 +20,16 @@ module gate_pulse_count #(
   bit window_open = 1'b0;
   bit start_seen = 1'b0;
 
+  // A gated pulse must rise with its source clock. The gate's output follows its input, so the
+  // source has already risen when the pulse rises.
   always @(posedge clk_gated) begin
     pulses++;
+    if (clk !== 1'b1) begin
+      errors++;
+      if (errors <= 5) begin
+        $display("ERROR gate %s: pulse rises at %0t while its source clock is %b", BANK, $realtime, clk);
+      end
+    end
   end
 
   always @(posedge clk) begin
@@ -56,7 +64,7 @@ module gate_pulse_count #(
   end
 
   function automatic bit passed();
-    $display("gate %s: %0d pulses in %0d clk_smp edges, %0d whole frames after the lock checked, %0d wrong",
+    $display("gate %s: %0d pulses in %0d clk_smp edges, %0d whole frames after the lock checked, %0d errors",
              BANK, pulses, edges, frames, errors);
     if (frames < FRAMES_MIN) begin
       $display("ERROR gate %s: only %0d frames checked, at least %0d expected", BANK, frames, FRAMES_MIN);
