@@ -879,7 +879,7 @@ signoff: route-lane route-top route-a1 synth-a1 a1-source
 	  $(MAKE) --no-print-directory -k own-checks reset-xcheck-rtl reset-xcheck-synth CHECK_STAGE=finish CHECK_GRADE=$$grade \
 	    LANE_NETLIST=$(BUILD)/cgt_lane/final.v || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k scan-shift wrap-benches lane-benches mutant-proofs antennas-case check-final \
+	$(MAKE) --no-print-directory -k scan-shift wrap-benches lane-benches gate-pulses mutant-proofs antennas-case check-final \
 	  LANE_NETLIST=$(BUILD)/cgt_lane/final.v TOP_NETLIST=$(BUILD)/altair_cgt/final.v || status=1; \
 	$(MAKE) --no-print-directory -k a1-own-checks a1-bench-cases a1-mutant-proofs mask-list-a1 mask-list-a1-case || status=1; \
 	exit $$status
@@ -902,7 +902,8 @@ check-case: $(BUILD)/cgt_lane/4_place.odb
 # Continuous integration: each part runs, and any failure fails the whole
 CI_PARTS := signoff-function synth-lane place-lane check check-case equivalence-lane early-lane synth-top \
   early-top reset-xcheck-rtl reset-xcheck-unreset scan-shift-lane scan-shift-short-chain wrap-benches wrap-benches-case \
-  lane-benches lane-benches-case mutant-proofs mutant-proofs-case synth-a1 a1-bench-cases a1-mutant-proofs
+  lane-benches lane-benches-case gate-pulses gate-pulses-case mutant-proofs mutant-proofs-case synth-a1 a1-bench-cases \
+  a1-mutant-proofs
 ci: $(CI_PARTS)
 
 clean-lane:
