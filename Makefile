@@ -592,7 +592,8 @@ WRAP_CASES := tests/cases/wrap_benches
 .PHONY: wrap-benches wrap-bench-timer wrap-bench-parser wrap-benches-case
 wrap-benches: wrap-bench-timer wrap-bench-parser
 
-WRAP_TIMER_FILES := $(addprefix $(TOP_SOURCE),rtl/top/cgt_frame_timer.sv tb/frame_timer_wrap_tb.sv)
+WRAP_TIMER_FILES := $(RTL_CELL_MODELS) \
+  $(addprefix $(TOP_SOURCE),rtl/common/cgt_clock_gate.sv rtl/top/cgt_frame_timer.sv tb/frame_timer_wrap_tb.sv)
 WRAP_PARSER_FILES := $(addprefix $(TOP_SOURCE),rtl/top/cgt_config_parser.sv tb/cgt_model_pkg.sv tb/config_parser_wrap_tb.sv)
 
 wrap-bench-timer: $(WRAP_TIMER_FILES)
@@ -606,7 +607,8 @@ wrap-bench-parser: $(WRAP_PARSER_FILES)
 wrap-benches-case:
 	$(call sed_copy,rtl/top/cgt_frame_timer.sv,$(WRAP_BENCH_DIR)/cases/cgt_frame_timer.sv,$(WRAP_CASES)/timer_saturating_frame.sed)
 	$(call run_check_simulation_failing,$(WRAP_BENCH_DIR)/cases/frame_timer.log,frame_timer_wrap_tb,\
-	  $(WRAP_BENCH_DIR)/cases/cgt_frame_timer.sv tb/frame_timer_wrap_tb.sv,FAIL frame_timer_wrap_tb)
+	  $(RTL_CELL_MODELS) rtl/common/cgt_clock_gate.sv $(WRAP_BENCH_DIR)/cases/cgt_frame_timer.sv tb/frame_timer_wrap_tb.sv,\
+	  FAIL frame_timer_wrap_tb)
 	$(call sed_copy,rtl/top/cgt_config_parser.sv,$(WRAP_BENCH_DIR)/cases/cgt_config_parser.sv,$(WRAP_CASES)/parser_plain_comparison.sed)
 	$(call run_check_simulation_failing,$(WRAP_BENCH_DIR)/cases/config_parser.log,config_parser_wrap_tb,\
 	  $(WRAP_BENCH_DIR)/cases/cgt_config_parser.sv tb/cgt_model_pkg.sv tb/config_parser_wrap_tb.sv,FAIL config_parser_wrap_tb)
@@ -657,6 +659,49 @@ lane-bench-$(1)-case: $(FILES_cgt_lane) $(LANE_BENCH) $(LANE_CASE_$(1))
 endef
 $(foreach run,$(LANE_RUNS),$(eval $(call lane_bench_rules,$(run))))
 
+# Clock pulses of the top's gated banks
+# The top's testbench runs its workload with a counter beside each gate of the top, which must see
+# exactly the pulses that the bank's schedule gives in every whole input frame after the lock, each
+# rising with the gate's source clock. A gate changes no port, so the run must also fail on each
+# mutant of a gate below, made again from the committed RTL by a sed script.
+GATE_PULSE_DIR := $(SIM_CHECKS)/gate_pulses
+GATE_PULSE_BENCH := tests/gate_pulses/gate_pulse_count.sv tests/gate_pulses/gate_pulse_tb.sv
+GATE_PULSE_SETTINGS = +test=workload +period_ns=$(call grade_period,$(LAYOUT_GRADE))
+GATE_PULSE_CASES := tests/cases/gate_pulses
+
+# Mutant, the RTL file that it changes and the bank whose counter must fail on it
+GATE_MUTANTS := frame_number_enable_held probe_capture_enable_held frame_number_clock_inverted
+GATE_CASE_RTL_frame_number_enable_held := rtl/top/cgt_frame_timer.sv
+GATE_CASE_BANK_frame_number_enable_held := frame_number
+GATE_CASE_RTL_probe_capture_enable_held := rtl/top/cgt_status.sv
+GATE_CASE_BANK_probe_capture_enable_held := probe_capture
+GATE_CASE_RTL_frame_number_clock_inverted := rtl/top/cgt_frame_timer.sv
+GATE_CASE_BANK_frame_number_clock_inverted := frame_number
+
+# The run passes on its own PASS line, and only beside a passing testbench
+define expect_bench_pass
+	@grep -q '^BENCH PASS$$' $(1) || { grep -h '^ERROR\|^BENCH' $(1) | head -n 10; echo "the testbench failed beside the pulse counts: $(1)"; exit 1; }
+endef
+
+.PHONY: gate-pulses gate-pulses-case
+gate-pulses: $(FILES_altair_cgt) $(BENCH_FILES) $(GATE_PULSE_BENCH)
+	$(call run_check_simulation,$(GATE_PULSE_DIR)/workload.log,gate_pulse_tb,$(SRAM_MODELS) $(RTL_CELL_MODELS) \
+	  $(FILES_altair_cgt) $(BENCH_FILES) $(GATE_PULSE_BENCH) $(GATE_PULSE_SETTINGS))
+	$(call expect_pass_line,$(GATE_PULSE_DIR)/workload.log,gate_pulse_tb)
+	$(call expect_bench_pass,$(GATE_PULSE_DIR)/workload.log)
+
+gate-pulses-case: $(addprefix gate-pulses-case-,$(GATE_MUTANTS))
+
+define gate_pulse_case_rules
+.PHONY: gate-pulses-case-$(1)
+gate-pulses-case-$(1): $(FILES_altair_cgt) $(BENCH_FILES) $(GATE_PULSE_BENCH) $(GATE_PULSE_CASES)/$(1).sed
+	$$(call sed_copy,$(GATE_CASE_RTL_$(1)),$(GATE_PULSE_DIR)/cases/$(1)/$(notdir $(GATE_CASE_RTL_$(1))),$(GATE_PULSE_CASES)/$(1).sed)
+	$$(call run_check_simulation_failing,$(GATE_PULSE_DIR)/cases/$(1).log,gate_pulse_tb,$(SRAM_MODELS) $(RTL_CELL_MODELS) \
+	  $(filter-out $(GATE_CASE_RTL_$(1)),$(FILES_altair_cgt)) $(GATE_PULSE_DIR)/cases/$(1)/$(notdir $(GATE_CASE_RTL_$(1))) \
+	  $(BENCH_FILES) $(GATE_PULSE_BENCH) $(GATE_PULSE_SETTINGS),ERROR gate $(GATE_CASE_BANK_$(1)):)
+endef
+$(foreach mutant,$(GATE_MUTANTS),$(eval $(call gate_pulse_case_rules,$(mutant))))
+
 # Survivors of the sign-off's mutant draw that no port can show
 # Each mutant is made again from the committed RTL by a sed script. Open tools read the top, or the
 # lane for a survivor of the lane's draw, with and without it, keep the cone of the compared signals,
@@ -695,9 +740,10 @@ PROOF_CASE_UNMATCHED_launch_port := u_input_time_stage.launch_port
 
 MUTANT_PROOFS := read_first launch_port
 
-# Level and sources of proof $(1)
+# Level and sources of proof $(1); a level with clock gates takes the gate cell's model
+PROOF_CELL_MODELS_altair_cgt := $(RTL_CELL_MODELS)
 proof_top = $(or $(PROOF_TOP_$(1)),altair_cgt)
-proof_files = $(FILES_$(call proof_top,$(1)))
+proof_files = $(PROOF_CELL_MODELS_$(call proof_top,$(1))) $(FILES_$(call proof_top,$(1)))
 
 # The SRAMs and the clock gate cell are black boxes
 $(MUTANT_PROOF_BOXES): tests/mutant_proofs/sram_box.awk tests/mutant_proofs/cell_box.awk
@@ -839,7 +885,8 @@ signoff: route-lane route-top
 	  $(MAKE) --no-print-directory -k own-checks reset-xcheck-rtl reset-xcheck-synth CHECK_STAGE=finish CHECK_GRADE=$$grade \
 	    LANE_NETLIST=$(BUILD)/cgt_lane/final.v || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k scan-shift wrap-benches lane-benches mutant-proofs antennas-case check-final check-final-case \
+	$(MAKE) --no-print-directory -k scan-shift wrap-benches lane-benches gate-pulses mutant-proofs antennas-case check-final \
+	  check-final-case \
 	  LANE_NETLIST=$(BUILD)/cgt_lane/final.v TOP_NETLIST=$(BUILD)/altair_cgt/final.v || status=1; \
 	exit $$status
 
@@ -861,7 +908,7 @@ check-case: $(BUILD)/cgt_lane/4_place.odb
 # Continuous integration: each part runs, and any failure fails the whole
 CI_PARTS := signoff-function synth-lane place-lane check check-case equivalence-lane early-lane synth-top \
   early-top reset-xcheck-rtl reset-xcheck-unreset scan-shift-lane scan-shift-short-chain wrap-benches wrap-benches-case \
-  lane-benches lane-benches-case mutant-proofs mutant-proofs-case
+  lane-benches lane-benches-case gate-pulses gate-pulses-case mutant-proofs mutant-proofs-case
 ci: $(CI_PARTS)
 
 clean-lane:
