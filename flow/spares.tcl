@@ -245,6 +245,107 @@ while {[dict size $open_registers] > 0} {
   }]
 }
 
+# Flops: first the tree that most registers in reach use, then a second flop in the group that
+# serves most of a tree's registers without one
+proc tree_count {group tree} {
+  global registers
+  set count 0
+  foreach name [dict get $group reached] {
+    if {[lindex [dict get $registers $name] 0] eq $tree} {
+      incr count
+    }
+  }
+  return $count
+}
+for {set index 0} {$index < [llength $groups]} {incr index} {
+  set group [lindex $groups $index]
+  set best_tree ""
+  set best_count -1
+  foreach tree $trees {
+    set count [tree_count $group $tree]
+    if {$count > $best_count} {
+      set best_tree $tree
+      set best_count $count
+    }
+  }
+  dict set group flops [list $best_tree]
+  lset groups $index $group
+}
+foreach tree $trees {
+  while 1 {
+    set open {}
+    foreach name $register_names {
+      lassign [dict get $registers $name] register_tree rx ry
+      if {$register_tree ne $tree} {
+        continue
+      }
+      set served 0
+      foreach group $groups {
+        if {[lsearch -exact [dict get $group flops] $tree] >= 0 && [lsearch -exact [dict get $group reached] $name] >= 0} {
+          set served 1
+          break
+        }
+      }
+      if {!$served} {
+        lappend open $name
+      }
+    }
+    if {[llength $open] == 0} {
+      break
+    }
+    set best_index -1
+    set best_count 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set group [lindex $groups $index]
+      if {[lsearch -exact [dict get $group flops] $tree] >= 0} {
+        continue
+      }
+      set count 0
+      foreach name $open {
+        if {[lsearch -exact [dict get $group reached] $name] >= 0} {
+          incr count
+        }
+      }
+      if {$count > $best_count} {
+        set best_index $index
+        set best_count $count
+      }
+    }
+    if {$best_index < 0} {
+      error "spares: [llength $open] registers of $tree have no group in reach: [lrange $open 0 4]"
+    }
+    set group [lindex $groups $best_index]
+    dict lappend group flops $tree
+    lset groups $best_index $group
+  }
+}
+
+# Names: spare_AREA_N, numbered in each area from the south-west
+proc area_of {x y} {
+  global spare_areas
+  foreach {name box} $spare_areas {
+    if {[inside $x $y $box]} {
+      return $name
+    }
+  }
+  return core
+}
+set named {}
+foreach group [lsort -command {apply {{a b} {
+  set order [expr {[dict get $a y] < [dict get $b y] - 1e-6 ? -1 : ([dict get $a y] > [dict get $b y] + 1e-6 ? 1 : 0)}]
+  if {$order == 0} {
+    set order [expr {[dict get $a x] < [dict get $b x] ? -1 : 1}]
+  }
+  return $order
+}}} $groups] {
+  set area [area_of [dict get $group x] [dict get $group y]]
+  set number [llength [lsearch -all -exact [lmap item $named {dict get $item area}] $area]]
+  dict set group area $area
+  dict set group name spare_${area}_$number
+  lappend named $group
+}
+set groups $named
+
 # Clock net of each tree, from one of its registers
 set tree_clock_nets {}
 foreach name $register_names {
