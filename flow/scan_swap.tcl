@@ -202,6 +202,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
     }
   }
+  # Registers at the clock root run together, the dividers first: a divider's Q is a clock net that
+  # hold repair leaves alone, so it must feed only another root register's scan input
+  set root_flops {}
+  set first_root -1
+  foreach pattern $root_register_patterns {
+    for {set position 0} {$position < [llength $ordered]} {incr position} {
+      set instance [lindex $ordered $position]
+      if {[string match $pattern [$instance getName]] && [lsearch -exact $root_flops $instance] < 0} {
+        lappend root_flops $instance
+        if {$first_root < 0 || $position < $first_root} {
+          set first_root $position
+        }
+      }
+    }
+  }
+  if {[llength $root_flops] > 0} {
+    set others [lmap instance $ordered {expr {[lsearch -exact $root_flops $instance] < 0 ? $instance : [continue]}}]
+    set first_root [llength [lmap instance [lrange $ordered 0 [expr {$first_root - 1}]] {expr {[lsearch -exact $root_flops $instance] < 0 ? $instance : [continue]}}]]
+    set ordered [linsert $others $first_root {*}$root_flops]
+  }
+
   # The chain's last flop drives scan_out in every mode, so it must be cleared by reset and must not
   # be a synchronizer's first stage: the nearest such flop from the end moves to the end. A flop
   # without a reset has its reset pin on a tie cell, from synthesis or from the swap above.
