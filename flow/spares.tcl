@@ -498,7 +498,7 @@ set spare_names [lmap item $spare_flops {lindex $item 0}]
 
 # Nearest free place for a spare flop in each chain with room: chain, distance and position
 proc nearest_places {item} {
-  global chains chain_limit spare_names block
+  global chains chain_limit spare_names block registers
   lassign $item flop_name tree x0 y0
   set chain_clock [expr {$tree eq "root" ? "clk_smp" : $tree}]
   set places {}
@@ -515,6 +515,11 @@ proc nearest_places {item} {
         continue
       }
       if {[lsearch -exact $spare_names $element_name] >= 0 || [lsearch -exact $spare_names $next_name] >= 0} {
+        continue
+      }
+      # Root registers are a tree of their own within clk_smp's chain runs
+      if {![dict exists $registers $element_name] || ![dict exists $registers $next_name]
+          || [lindex [dict get $registers $element_name] 0] ne $tree || [lindex [dict get $registers $next_name] 0] ne $tree} {
         continue
       }
       lassign [origin_of [$block findInst $element_name]] ex ey
