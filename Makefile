@@ -311,6 +311,25 @@ $(HANDOFF)/forwarded_clocks_$(1).txt: $(HANDOFF)/stamps/forwarded_clocks_$(1).sh
 endef
 $(foreach grade,$(GRADES),$(eval $(call handoff_clock_rules,$(grade))))
 
+.PHONY: handoff-pins handoff-pins-case
+# The hand-off LEF's pins and the pin order, pin by pin against release 2.1's (tables generated from
+# that release's top, committed under tests/cases/handoff), and the comparison failing on a moved pin
+PINS_REFERENCE := tests/cases/handoff/release_2_1_pins.txt
+PIN_ORDER_REFERENCE := tests/cases/handoff/release_2_1_pin_order.txt
+handoff-pins: $(HANDOFF)/altair_cgt.lef $(HANDOFF)/pin_order.txt $(PINS_REFERENCE) $(PIN_ORDER_REFERENCE)
+	python3 scripts/lef_pins.py --lef $(HANDOFF)/altair_cgt.lef --reference $(PINS_REFERENCE)
+	@diff <(grep -v '^#' $(PIN_ORDER_REFERENCE)) <(grep -v '^#' $(HANDOFF)/pin_order.txt) > /dev/null \
+	  && echo "PASS pin order: the same $$(grep -vc '^#' $(PIN_ORDER_REFERENCE)) pins in the same places as release 2.1's" \
+	  || { echo "FAIL pin order: differs from release 2.1's"; exit 1; }
+
+handoff-pins-case: $(HANDOFF)/altair_cgt.lef
+	@mkdir -p $(HANDOFF_CASES)
+	@sed -f tests/cases/handoff/lef_pin_moved.sed $(HANDOFF)/altair_cgt.lef > $(HANDOFF_CASES)/pin_moved.lef
+	@! cmp -s $(HANDOFF)/altair_cgt.lef $(HANDOFF_CASES)/pin_moved.lef || { echo "handoff-pins-case: the damage changed nothing"; exit 1; }
+	@! python3 scripts/lef_pins.py --lef $(HANDOFF_CASES)/pin_moved.lef --reference $(PINS_REFERENCE) \
+	  || { echo "handoff-pins-case: a moved pin passed the comparison"; exit 1; }
+	@echo "handoff-pins-case: a moved pin fails the comparison, as it must"
+
 .PHONY: handoff-check handoff-cases pin-order-case lef-check-case handoff-check-case handoff-grade-case
 handoff: route-lane route-top abstract-lane $(HANDOFF_VIEWS)
 	@echo "hand-off views in $(HANDOFF):"
