@@ -632,6 +632,26 @@ wrap-benches-case:
 	$(call run_check_simulation_failing,$(WRAP_BENCH_DIR)/cases/config_parser.log,config_parser_wrap_tb,\
 	  $(WRAP_BENCH_DIR)/cases/cgt_config_parser.sv tb/cgt_model_pkg.sv tb/config_parser_wrap_tb.sv,FAIL config_parser_wrap_tb)
 
+# Clear cases
+# The locked bench's clear run must fail on the parser counters of revision 2, which load zero at a
+# clear, and on a collision counter that keeps the clear edge's count as the parser's counters do.
+CLEAR_CASE_DIR := $(SIM_CHECKS)/clear_cases
+CLEAR_CASE_SETTINGS = +test=clear +period_ns=$(call grade_period,$(LAYOUT_GRADE))
+CLEAR_CASES := revision_2_clear:rtl/top/cgt_config_parser.sv collisions_keep_clear_edge:rtl/top/cgt_space_stage.sv
+
+.PHONY: clear-cases
+clear-cases: $(FILES_altair_cgt) $(BENCH_FILES) $(foreach case,$(CLEAR_CASES),tests/cases/clear/$(word 1,$(subst :, ,$(case))).sed)
+	@$(foreach case,$(CLEAR_CASES),$(call clear_case,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case)))))
+
+# Case $(1), a sed script on RTL file $(2)
+define clear_case
+	$(call sed_copy,$(2),$(CLEAR_CASE_DIR)/$(1)/$(notdir $(2)),tests/cases/clear/$(1).sed)
+	$(call run_bench_failing,$(CLEAR_CASE_DIR)/$(1).log,clear run with $(1),\
+	  $(SRAM_MODELS) $(RTL_CELL_MODELS) $(filter-out $(2),$(FILES_altair_cgt)) $(CLEAR_CASE_DIR)/$(1)/$(notdir $(2)) \
+	  $(BENCH_FILES) $(CLEAR_CASE_SETTINGS),)
+
+endef
+
 # Lane benches
 # The lane runs alone with its SRAM models, one directed run each, for survivors of the lane's mutant
 # draw that change its ports but that the top's runs do not see. Each run must fail on the mutant,
@@ -929,7 +949,7 @@ check-case: $(BUILD)/cgt_lane/4_place.odb
 # Continuous integration: each part runs, and any failure fails the whole
 CI_PARTS := signoff-function synth-lane place-lane check check-case equivalence-lane early-lane synth-top \
   early-top reset-xcheck-rtl reset-xcheck-unreset scan-shift-lane scan-shift-short-chain wrap-benches wrap-benches-case \
-  lane-benches lane-benches-case gate-pulses gate-pulses-case mutant-proofs mutant-proofs-case
+  lane-benches lane-benches-case gate-pulses gate-pulses-case clear-cases mutant-proofs mutant-proofs-case
 ci: $(CI_PARTS)
 
 clean-lane:

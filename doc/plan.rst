@@ -1395,6 +1395,26 @@ These are the gates in revision 3:
      - ``clk_d4``
      - a write request taken
      - 0.04 mW
+   * - lane input time stage, write page, write go and write tag
+     - 10
+     - ``clk_smp``
+     - the lane's bin count at 11, once a frame
+     - 0.04 mW
+   * - lane input time stage, read page, read go and read tag
+     - 10
+     - ``clk_smp``
+     - the lane's bin count at 9, once a frame
+     - 0.04 mW
+   * - lane input time stage, slot tag
+     - 8
+     - ``clk_smp``
+     - the lane's bin count at 15, once a frame
+     - 0.04 mW
+   * - lane input time stage, slot control word and odd entry
+     - 22
+     - ``clk_smp``
+     - the edge after each port B read, every other cycle
+     - 0.05 mW
    * - top frame timer, frame number
      - 16
      - ``clk_smp``
@@ -1408,12 +1428,18 @@ These are the gates in revision 3:
 
 The expected saving is the bank's flops times the clock pin figure above, before the gate cell's own
 power. The frame number keeps its load conditions in its own logic, so its count does not depend on
-the gate, and the other banks load on every pulse of their gated clock. In a lane the gates add up
-to about 0.26 mW, the least that the goal needs, and the packed read's new flops take about 0.06 mW
-of it back. On these estimates a lane ends near 31.56 mW, just above its goal, so the input time
-stage's frame registers (28 flops, about 0.12 mW) are the next bank to gate if the release build
-confirms it. The measured savings come from the B0 layouts (measured in the release build) and go
-into the B0 table of runs/power_3_0.rst.
+the gate, and the other banks load on every pulse of their gated clock. The slot control word and
+odd entry registers only held a late read's data, so their gate also takes the hold multiplexer off
+the read path. In a lane the gates add up to about 0.4 mW, and the packed read's new flops take
+about 0.06 mW of it back.
+
+A gate also changes the tree around it. With the full list of tree buffers, the first B0 lane's tree
+took 32 ``sg13g2_buf_16`` and 85 ``sg13g2_buf_8`` to balance the gated branches, and the clock power
+rose from 2.37 to 2.83 mW, more than the gates saved. The lane's tree is therefore built from
+``sg13g2_buf_2`` and ``sg13g2_buf_4`` alone, with ``sg13g2_buf_2`` at every leaf cluster, which
+brought the lane from 32.01 to 31.05 mW in the trial runs (runs/power_3_0.rst). The top keeps the
+full list, since its trunks span the die. The measured savings of the release build are in the B0
+table of runs/power_3_0.rst.
 
 These banks stay on the free clock:
 

@@ -1,0 +1,82 @@
+========================
+Building and the checks
+========================
+
+Everything is built by make from a checkout, with ``build/`` as the only folder written. Stages redo
+when the content of their inputs changes, the thread count included (``THREADS``), so a build that
+is to repeat keeps the same ``THREADS``. Synthesis, place and route, simulation and the equivalence
+check run on the tools that ``tools/README.rst`` lists with the step that each runs.
+
+Continuous integration
+======================
+
+The test command is ``make ci``, which ``.ci/run`` calls in a clean clone. Every part runs, and any
+failure fails the whole:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - what it does
+   * - ``signoff-function``
+     - the sign-off command's lock, design, bench and coverage checks on the RTL of ``altair_cgt_125``
+       and ``altair_cgt`` (the bench at each grade's period), then its mutant check on each
+   * - ``synth-lane``, ``place-lane``, ``check``, ``check-case``
+     - synthesis and placement of the lane with its floorplan and scan check, and that check failing
+       on a damaged copy of the placed lane
+   * - ``equivalence-lane``
+     - the placed lane's netlist proved equal to its RTL
+   * - ``early-lane``, ``synth-top``, ``early-top``
+     - the sign-off's early check of all four configurations, on the placed lane and on the top's
+       netlist
+   * - ``reset-xcheck-rtl``, ``reset-xcheck-unreset``
+     - the four-state reset simulation of the RTL, and its failure on a copy with a register left
+       without reset
+   * - ``scan-shift-lane``, ``scan-shift-short-chain``
+     - a shift through both of the placed lane's chains, and its failure on a chain cut short
+   * - ``wrap-benches``, ``wrap-benches-case``
+     - the frame timer's and the parser's own benches, and their failures on two mutants
+   * - ``lane-benches``, ``lane-benches-case``
+     - the lane alone in directed runs: reset release, writes while busy, idle slots muted, the
+       slot control memory's port B reads and port A accesses against the schedule, the frequency
+       table's port A accesses, and clock pulses at every gated bank of the lane; each run fails on
+       a mutant of its own
+   * - ``gate-pulses``, ``gate-pulses-case``
+     - clock pulses at the top's two gated banks against the schedule, beside the workload run, and
+       their failures on mutants
+   * - ``clear-cases``
+     - the locked bench's clear run failing on the parser of revision 2 and on a collision counter
+       that keeps the clear edge's count
+   * - ``mutant-proofs``, ``mutant-proofs-case``
+     - the proofs that two survivors of the mutant draw change no output, each failing on a mutant
+       that does
+
+Sign-off build
+==============
+
+``make signoff`` rebuilds both levels to GDS with the 125 MHz constraints and stops on any antenna
+violation as the sign-off judges antennas. It runs the sign-off command on the four configurations,
+lanes first, since each top reads its grade's lane run. It then runs the project's own checks at
+both grades: utilization, clocks (insertion delay, skew at the registers, gated ones included, and
+the SRAM read data registers), flat timing, the crossing report and the reset simulation. Last come
+the scan shift through every chain of both levels, the wrap benches, the lane runs, the gate pulse
+runs, the mutant proofs, the antenna check's bad-input case and the floorplan check with the spare
+rules on both routed levels (``make check-final``, with its bad-input case on the parser's second
+group, ``make check-final-case``). ``SIGNOFF_FLAGS=--record`` renews runs/signoff.csv from the same
+runs.
+
+Each grade's periods and bounds are set once, in ``constraints/grades.tcl``, and every session that
+reads the constraints names its grade by ``GRADE``. ``CHECK_GRADE`` and ``SIM_GRADE`` choose the
+grade of an own check or a simulation (``make sim TEST=retune SIM_GRADE=115``).
+
+Hand-off
+========
+
+``make handoff`` writes one set of views for chip integration and the constraints of each mode,
+corner and grade (the integration notes list them). ``make handoff-check`` reads the hand-off
+constraints as a chip would and compares them with each grade's sign-off run, ``make
+handoff-cases`` shows the hand-off checks failing on damaged copies, and ``make handoff-example``
+reads the notes' chip constraints against the block's model at each grade. ``make handoff-pins``
+compares the LEF's pins and the pin order with release 2.1's, pin by pin, and ``make
+handoff-pins-case`` shows that comparison failing on a moved pin. ``make spare-table`` writes the
+integration notes' spare and chain tables.
