@@ -85,6 +85,7 @@ module cgt_input_time_stage (
   // Write page, enable and tag latched as bin 0 is addressed, on a clock gated to that edge
   cgt_clock_gate u_write_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (bin == WRITE_LEAD),
     .test_enable (scan_en),
     .clk_gated   (write_clk)
@@ -118,6 +119,7 @@ module cgt_input_time_stage (
   // State of the frame being read, latched as slot 0 is addressed, on a clock gated to that edge
   cgt_clock_gate u_control_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (bin == CONTROL_LEAD),
     .test_enable (scan_en),
     .clk_gated   (control_clk)
@@ -148,6 +150,7 @@ module cgt_input_time_stage (
   // place.
   cgt_clock_gate u_word_gate (
     .clk         (clk),
+    .reset_n     (1'b1),
     .enable      (read_done),
     .test_enable (scan_en),
     .clk_gated   (word_clk)
@@ -244,6 +247,7 @@ module cgt_input_time_stage (
   // Slot tag, taken once a frame on a clock gated to its edge
   cgt_clock_gate u_tag_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (bin == LAUNCH_LEAD),
     .test_enable (scan_en),
     .clk_gated   (tag_clk)

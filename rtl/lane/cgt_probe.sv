@@ -47,6 +47,7 @@ module cgt_probe (
   // Hold and launch on gated clocks, one pulse a frame each
   cgt_clock_gate u_hold_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (bin == HOLD_LEAD),
     .test_enable (scan_en),
     .clk_gated   (hold_clk)
@@ -62,6 +63,7 @@ module cgt_probe (
 
   cgt_clock_gate u_launch_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (bin == LAUNCH_LEAD),
     .test_enable (scan_en),
     .clk_gated   (launch_clk)

@@ -77,6 +77,7 @@ module cgt_table_port (
   // Request registers on gated clocks, which pulse only when a request is taken
   cgt_clock_gate u_request_gate (
     .clk         (clk),
+    .reset_n     (reset_n),
     .enable      (take_request),
     .test_enable (scan_en),
     .clk_gated   (request_clk)
@@ -94,6 +95,7 @@ module cgt_table_port (
 
   cgt_clock_gate u_data_gate (
     .clk         (clk),
+    .reset_n     (1'b1),
     .enable      (take_write),
     .test_enable (scan_en),
     .clk_gated   (data_clk)

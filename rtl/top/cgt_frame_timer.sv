@@ -154,6 +154,7 @@ module cgt_frame_timer (
 
   cgt_clock_gate u_frame_number_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (frame_number_load),
     .test_enable (scan_en),
     .clk_gated   (frame_number_clock)

@@ -64,6 +64,7 @@ module cgt_status (
   // every register that captures from another clock.
   cgt_clock_gate u_probe_capture_gate (
     .clk         (clk),
+    .reset_n     (1'b1),
     .enable      (status_strobe),
     .test_enable (scan_en),
     .clk_gated   (probe_capture_clock)

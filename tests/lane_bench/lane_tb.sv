@@ -861,8 +861,16 @@ module lane_tb;
     end
   end
 
+  // The request gate is open while the lane's clk_d4 reset register holds reset, one edge after
+  // rst_d4_n, so pulses count from the edge after that register has released
+  logic lane_d4_released = 1'b0;
+
+  always @(posedge clk_d4) begin
+    lane_d4_released <= rst_d4_n;
+  end
+
   always @(posedge dut.u_table_port.u_request_gate.clk_gated) begin
-    if (pulses_checking) begin
+    if (pulses_checking && lane_d4_released) begin
       request_pulses++;
       if (clk_d4 !== 1'b1 || !(table_write === 1'b1 || table_copy === 1'b1) || table_busy !== 1'b0) begin
         fail($sformatf("request gate pulse with write %b, copy %b, busy %b", table_write, table_copy, table_busy));
