@@ -450,6 +450,16 @@ picture-spares: $(BUILD)/cgt_lane/final.def $(BUILD)/altair_cgt/final.def
 	  > $(BUILD)/pictures/$(level)_spares.log 2>&1 || { tail -n 10 $(BUILD)/pictures/$(level)_spares.log; exit 1; }; \
 	  tail -n 2 $(BUILD)/pictures/$(level)_spares.log;)
 
+# Pictures of both routed levels with their clock gates and the gated banks highlighted
+.PHONY: picture-gates
+picture-gates: $(BUILD)/cgt_lane/final.def $(BUILD)/altair_cgt/final.def
+	@mkdir -p $(BUILD)/pictures
+	@$(foreach level,$(LEVELS),LEVEL=$(level) BUILD_DIR=$(BUILD)/$(level) DEF_FILE=$(BUILD)/$(level)/final.def \
+	  PICTURE=$(BUILD)/pictures/$(level)_gates.png PICTURE_WIDTH=$(PICTURE_WIDTH_$(level)) HIGHLIGHT_GATES=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl \
+	  > $(BUILD)/pictures/$(level)_gates.log 2>&1 || { tail -n 10 $(BUILD)/pictures/$(level)_gates.log; exit 1; }; \
+	  tail -n 2 $(BUILD)/pictures/$(level)_gates.log;)
+
 # Layout picture, drawn from the DEF by OpenROAD's viewer
 PICTURE_LEVEL ?= altair_cgt
 picture: $(BUILD)/$(PICTURE_LEVEL)/4_place.odb

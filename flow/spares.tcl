@@ -176,8 +176,7 @@ puts "spares: [llength $candidates] candidate points reach a register"
 
 # Groups taken in turn: the point that reaches the most registers still short of groups, and of
 # equal ones the point nearest to them. A register named by spare_double_patterns needs two whole
-# groups in reach, since fixes have landed in its unit before. A point whose rows would overlap a
-# chosen group's is dropped.
+# groups in reach, since fixes have landed in its unit before. A chosen point is not taken again.
 if {![info exists spare_double_patterns]} {
   set spare_double_patterns {}
 }
@@ -235,14 +234,7 @@ while {[dict size $open_registers] > 0} {
     }
   }
   lappend groups [dict create x $x y $y reached $reached flops {} shape $shape]
-  set chosen [footprint $x $y $shape]
-  set candidates [lmap candidate $candidates {
-    lassign $candidate cx cy creached cshape
-    if {[overlaps [footprint $cx $cy $cshape] $chosen]} {
-      continue
-    }
-    set candidate
-  }]
+  set candidates [lsearch -all -inline -not -exact $candidates $best]
 }
 
 # Flops: first the tree that most registers in reach use, then a second flop in the group that

@@ -38,12 +38,52 @@ if {[info exists ::env(HIGHLIGHT)]} {
   puts "picture: $cells cells highlighted"
 }
 
+# Clock gates and every cell behind them (tree buffers and the gated registers), in the first
+# highlight colour, when HIGHLIGHT_GATES is set
+if {[info exists ::env(HIGHLIGHT_GATES)]} {
+  set gated {}
+  set pending {}
+  foreach instance [[ord::get_db_block] getInsts] {
+    if {[[$instance getMaster] getName] eq "sg13g2_slgcp_1"} {
+      lappend pending $instance
+    }
+  }
+  set gates [llength $pending]
+  while {[llength $pending] > 0} {
+    set instance [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend gated [$instance getName]
+    foreach iterm [$instance getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [lsearch -exact $gated [[$load getInst] getName]] < 0} {
+          set master [[$load getInst] getMaster]
+          if {[string match sg13g2_buf* [$master getName]] || [string match sg13g2_inv* [$master getName]]} {
+            lappend pending [$load getInst]
+          } else {
+            lappend gated [[$load getInst] getName]
+          }
+        }
+      }
+    }
+  }
+  if {$gates == 0} {
+    error "picture: no clock gate found"
+  }
+  foreach name [lsort -unique $gated] {
+    select -type Inst -name $name -highlight 0
+  }
+  puts "picture: $gates clock gates and [expr {[llength [lsort -unique $gated]] - $gates}] cells behind them highlighted"
+}
+
 # Supply wires left out, so that the cells show; in GUI mode the viewer draws only an area it is given
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
 set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
-if {[info exists ::env(HIGHLIGHT)]} {
+if {[info exists ::env(HIGHLIGHT)] || [info exists ::env(HIGHLIGHT_GATES)]} {
   lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
 }
 save_image -area $area -width $width {*}$options $picture
