@@ -1410,11 +1410,6 @@ These are the gates in revision 3:
      - ``clk_smp``
      - the lane's bin count at 15, once a frame
      - 0.04 mW
-   * - lane input time stage, slot control word and odd entry
-     - 22
-     - ``clk_smp``
-     - the edge after each port B read, every other cycle
-     - 0.05 mW
    * - top frame timer, frame number
      - 16
      - ``clk_smp``
@@ -1428,10 +1423,11 @@ These are the gates in revision 3:
 
 The expected saving is the bank's flops times the clock pin figure above, before the gate cell's own
 power. The frame number keeps its load conditions in its own logic, so its count does not depend on
-the gate, and the other banks load on every pulse of their gated clock. The slot control word and
-odd entry registers only held a late read's data, so their gate also takes the hold multiplexer off
-the read path. In a lane the gates add up to about 0.4 mW, and the packed read's new flops take
-about 0.06 mW of it back.
+the gate, and the other banks load on every pulse of their gated clock. In a lane the gates add up
+to about 0.35 mW, and the packed read's new flops take about 0.06 mW of it back. A gate on the slot
+control word and odd entry registers (22 flops at half duty) was tried and dropped: it saved nothing
+measurable (31.05 mW either way), and with their clock behind a gate the placer pulled those read
+data registers away from the macro's pins, which the read path and the spare keep-outs need them at.
 
 A gate also changes the tree around it. With the full list of tree buffers, the first B0 lane's tree
 took 32 ``sg13g2_buf_16`` and 85 ``sg13g2_buf_8`` to balance the gated branches, and the clock power

@@ -43,7 +43,6 @@ module cgt_input_time_stage (
   logic        write_clk;
   logic        control_clk;
   logic        tag_clk;
-  logic        word_clk;
   logic        write_page;
   logic        write_go;
   logic [7:0]  write_tag;
@@ -145,20 +144,13 @@ module cgt_input_time_stage (
   assign control_read_enable = control_go & ~control_address[0];
   assign control_read_address = {page_in_use, 1'b0, control_address[7:1]};
 
-  // Read data straight into registers, because it arrives late in the cycle, on a clock gated to
-  // the edge after each read. The odd entry is held for one cycle and then takes the even entry's
-  // place.
-  cgt_clock_gate u_word_gate (
-    .clk         (clk),
-    .reset_n     (1'b1),
-    .enable      (read_done),
-    .test_enable (scan_en),
-    .clk_gated   (word_clk)
-  );
-
-  always_ff @(posedge word_clk) begin
+  // Read data straight into registers, because it arrives late in the cycle. The odd entry is
+  // held for one cycle and then takes the even entry's place.
+  always_ff @(posedge clk) begin
     control_word <= control_read_even;
-    odd_entry <= control_read_odd;
+    if (read_done) begin
+      odd_entry <= control_read_odd;
+    end
   end
 
   assign slot_entry = word_odd ? odd_entry : control_word;

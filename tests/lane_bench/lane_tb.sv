@@ -365,9 +365,6 @@ module lane_tb;
   // one read every two cycles. The input buffer is read at each slot's source two and three cycles
   // after the word's read, and the slots leave in the same order.
   logic        reads_checking = 1'b0;
-  int          word_pulses = 0;
-  int          word_reads = 0;
-  logic        read_before = 1'b0;
   logic        read_group_open = 1'b0;
   logic        read_group_page;
   int          read_group_pair;
@@ -492,9 +489,6 @@ module lane_tb;
     reads_checking = 1'b0;
     output_scrambled = 1'b0;
     release dut.control_b_read_data;
-    if (word_pulses < 128 || word_pulses < word_reads - 1 || word_pulses > word_reads) begin
-      fail($sformatf("%0d slot control word pulses for %0d port B reads", word_pulses, word_reads));
-    end
     // The frame read after the last one to run uses the new page
     if (read_groups[0] != 2 || read_groups[1] != 4 || control_reads != 6 * PAIRS) begin
       fail($sformatf("%0d port B reads, %0d whole frames of page 0 and %0d of page 1, expected 6 frames: 2 and 4",
@@ -844,23 +838,6 @@ module lane_tb;
     end
   end
 
-  // The slot control word registers take the edge after each port B read, and no other
-  always @(posedge clk_smp) begin
-    read_before <= dut.u_slot_control.b_enable === 1'b1;
-    if (reads_checking && dut.u_slot_control.b_enable === 1'b1) begin
-      word_reads++;
-    end
-  end
-
-  always @(posedge dut.u_input_time_stage.u_word_gate.clk_gated) begin
-    if (reads_checking) begin
-      word_pulses++;
-      if (clk_smp !== 1'b1 || read_before !== 1'b1) begin
-        fail("slot control word gate pulse with no port B read on the edge before");
-      end
-    end
-  end
-
   // The request gate is open while the lane's clk_d4 reset register holds reset, one edge after
   // rst_d4_n, so pulses count from the edge after that register has released
   logic lane_d4_released = 1'b0;
@@ -930,7 +907,6 @@ module lane_tb;
       "frequency_writes": test_frequency_writes();
       "gate_pulses": test_gate_pulses();
       "stage_gate_pulses": test_gate_pulses();
-      "word_gate_pulses": test_control_reads();
       default: fail($sformatf("no test %s", test_name));
     endcase
 
