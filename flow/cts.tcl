@@ -22,8 +22,12 @@ puts "cts: $renamed nets renamed apart from instances of the same name"
 estimate_parasitics -placement
 
 # Clock trees
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
-  -buf_list $cts_buffers -root_buf $cts_root_buffer
+set tree_options [list -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -buf_list $cts_buffers \
+  -root_buf $cts_root_buffer]
+if {$cts_leaf_buffer ne ""} {
+  lappend tree_options -sink_clustering_buffer $cts_leaf_buffer
+}
+clock_tree_synthesis {*}$tree_options
 report_cts
 
 # Level's own steps on the trees, such as padding of roots

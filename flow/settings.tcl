@@ -108,8 +108,17 @@ set root_register_patterns {u_clocking.divider_d2* u_clocking.divider_d4* u_cloc
 # The skew bound stops the builder from spending skew on data paths.
 set cts_cluster_size 8
 set cts_max_skew 0.15
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+
+# The lane's tree takes only the two smallest buffers, with sg13g2_buf_2 at every leaf cluster. With
+# the clock gates' branches to balance, the full list gave 32 sg13g2_buf_16 and 85 sg13g2_buf_8 in the
+# lane's tree, and the tree's power rose from 2.37 to 2.83 mW at the workload; the two small buffers
+# with buf_2 leaves gave the lane 31.05 mW in place of 32.01 mW (run record power_3_0).
+set cts_buffers [dict get {
+  cgt_lane {sg13g2_buf_2 sg13g2_buf_4}
+  altair_cgt {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+} $level]
+set cts_leaf_buffer [dict get {cgt_lane sg13g2_buf_2 altair_cgt {}} $level]
 
 # Repair after the tree, in both modes at both corners
 # Hold into the SRAMs keeps 0.1 ns in hand, by hold uncertainty on their clock pins in the repairs
