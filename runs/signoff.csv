@@ -2,19 +2,19 @@ name,figure,value
 altair_cgt,bench_latency_cycles,536
 altair_cgt,bench_phase_step_lsb,0
 altair_cgt,bench_samples_per_cycle,1
-altair_cgt,cell_area_um2,190233
+altair_cgt,cell_area_um2,195531
 altair_cgt,core_area_um2,6.97841e+06
 altair_cgt,die_area_um2,7.0258e+06
-altair_cgt,excepted_endpoints,609
+altair_cgt,excepted_endpoints,611
 altair_cgt,exceptions,9
-altair_cgt,hold_slack_ns,0.109834
+altair_cgt,hold_slack_ns,0.08701
 altair_cgt,max_delays_ns,8.695
 altair_cgt,period_ns,8.695
-altair_cgt,power_mw,169.498
-altair_cgt,setup_slack_ns,1.06715
-altair_cgt,synth_cells,4885
-altair_cgt,timed_endpoints,8908
-altair_cgt,wire_length_um,1.90186e+06
+altair_cgt,power_mw,159.089
+altair_cgt,setup_slack_ns,1.14669
+altair_cgt,synth_cells,4884
+altair_cgt,timed_endpoints,8918
+altair_cgt,wire_length_um,1.93656e+06
 altair_cgt_125,bench_latency_cycles,536
 altair_cgt_125,bench_phase_step_lsb,0
 altair_cgt_125,bench_samples_per_cycle,1
