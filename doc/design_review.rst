@@ -616,8 +616,9 @@ requirements by working its cases through it, and P1 to P10 are that review's fi
 that held: the SRAM access energies from the kit's typical Liberty, 209.7 pJ a cycle in a lane and
 313 pJ at the top, the 512x16 macro's size, energy and read time, and the draft's outline, which
 came to 53.05% and 50.29% with a 4.48 um core margin on each side. The directed runs below were run
-at the RTL commits named in their rows. The layout, timing and power rows wait for the B0 release
-build.
+at the RTL commits named in their rows, and the layout, timing and power rows on the release 3.0
+build (a clean clone of a3a10ea, ``make signoff``, and ``signoff run --release`` of the four
+configurations; runs/power_3_0.rst).
 
 .. list-table::
    :header-rows: 1
@@ -641,7 +642,8 @@ build.
        lane-bench-control_reads``, ``make lane-bench-control_writes``) and the power goals. Both
        runs pass at c8c76fa (128 port B reads a frame, 256 port A accesses for the fill and for a
        copy, one masked access a write), and each fails on its mutant (``make
-       lane-benches-case``). The locked testbench and the goals are not yet run on revision 3.
+       lane-benches-case``). The locked testbench passed on revision 3 in every sign-off run of the
+       release build, and the power goals are met (lane 30.95 mW, top 172.91 mW at 125 MHz).
    * - P2
      - Clock gates land on the block's two tightest paths. A gate on the parser counters puts the
        configuration compare path (+0.372 ns at 125 MHz) on a gate enable, which is captured
@@ -657,8 +659,11 @@ build.
        cycle early and acts on the counts' operands and saturation only, so the compare path is
        held to +0.372 ns.
      - The clock check at the gated registers (``make check-clocks`` at both grades), the sign-off's
-       gating slack in its slack check, flat timing and the crossing report. Open until the B0
-       layouts are built.
+       gating slack in its slack check, flat timing and the crossing report. Release build: worst
+       enable slack +4.54 ns (lane) and +1.83 ns (top), compare path +0.540 ns, flat fast hold
+       +0.038 ns, every crossing met. The clock check misses ``scan_clk`` insertion at 12 registers
+       by 9 ps and two read data rules (signoff/pending); the gated registers meet their
+       functional clocks' insertion and skew targets.
    * - P3
      - The draft's goals needed 0.55 mW a lane from logic, and the levers it named could not be
        shown to give it. Gating SRAM enables saves nothing, because every enabled cycle at the
@@ -672,8 +677,9 @@ build.
        0.26 mW a lane. The specification carries the corrected derivation.
      - The split table in runs/power_3_0.rst (release 2.1 rebuilt at 2c408e8, the sign-off's power
        check alone: lane 33.808 mW, top's own 48.991 mW) and the power goals of the four
-       configurations. The gates of revision 3 are expected to give about 0.26 mW a lane, which
-       leaves no margin. The goals are open until the release build.
+       configurations. Release build: lane 30.95 mW (31.5 goal) and 28.48 mW (29.0), top 172.91 mW
+       (175.0) and 159.09 mW (161.1). The gates gave about 0.28 mW a lane, and a lane tree of small
+       buffers 0.53 mW more, which the gated branches had first cost.
    * - P4
      - The locked testbench cannot catch a mutant of logic that serves only power, such as a gate
        enable or an SRAM enable held high, or a stored and ignored bit. Such a survivor could never
@@ -687,7 +693,9 @@ build.
        their mutants (``make lane-benches-case``). ``make gate-pulses`` passes at 22fc8e1 (one
        pulse a frame at both of the top's gates over 56 whole frames, beside a passing workload
        run), and ``make gate-pulses-case`` fails on each gate with its enable held at 1. The
-       sign-off's mutant check is not yet run on revision 3.
+       input time stage's gates have their own run (``make lane-bench-stage_gate_pulses``). The
+       sign-off's mutant check passed on revision 3 in the release build, with no survivor in
+       power-only logic; the survivors are release 2.1's.
    * - P5
      - The power corner was not pinned. At slow the energies fall by about a fifth, which would move
        the basis of every goal.
@@ -711,7 +719,8 @@ build.
      - No change. The locked testbench fixes A1's function for a release made to save power, and
        the interface specification gives the loss with its reason (section Counter clear).
      - The locked testbench's ``test=clear``, whose model checks every status word around a clear.
-       Not yet run on revision 3.
+       Passed on revision 3 in the release build; ``make clear-cases`` shows it failing on revision
+       2's parser and on a collision counter that keeps the clear edge's count.
    * - P8
      - Gating SRAM enables in the frames before the pipeline runs could open an output buffer's
        writer in the same frame as its reader, which would count false tag errors.
@@ -719,7 +728,7 @@ build.
      - No change is needed, because that lever is dropped. The specification says that a later
        change to an SRAM enable must open each writer one frame before its reader.
      - No output stage enable changes in revision 3. The locked testbench checks the tag error
-       count in status against its model. Not yet run on revision 3.
+       count in status against its model. Passed on revision 3 in the release build.
    * - P9
      - The draft quoted the 512x16 and 512x32 read times on different bases (first slew row against
        the whole table).
@@ -732,4 +741,4 @@ build.
      - minor
      - No change is needed, because the outline stays frozen.
      - The sign-off's outline goals and the hand-off's comparison of the LEF and pins with release
-       2.1's. Open until the release build.
+       2.1's (``make handoff-pins``). Both pass on the release build.

@@ -10,11 +10,13 @@ behaviour are specified in the Altair-CGT interface specification, and the rules
 Altair-CGT specification. These notes give what the chip needs to place, time, test and feed the
 block at either of its two speed grades.
 
-These notes are at release 2.2, whose top is the 2.1 top changed in metal alone (see A1). Release
-2.1 adds spare cells to both levels for later metal-only fixes and changes nothing that the chip
-sees at the ports. Every figure below names the run that made it. Unless marked otherwise, the
-figures come from the release 2.1 build, a clean clone at d0279ab built with ``make
-signoff THREADS=8 SIGNOFF_FLAGS=--record``. That run laid out both levels with the 125 MHz
+These notes are at release 3.0 (B0), a new full mask set of both levels with the function of release
+2.2's fix A1 (see Release 3.0). B0's views, power, sign-off slacks and spare tables come from the
+release 3.0 build, a clean clone of a3a10ea built with ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record``, and are marked as B0's. Where a section gives paths, reference registers,
+clock arrivals or other detailed figures without that mark, they are release 2.1's and were not
+measured again on B0. Release 2.1's figures come from its release build, a clean clone of d0279ab
+built with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``. That run laid out both levels with the 125 MHz
 constraints, recorded the sign-off runs of ``cgt_lane_125``, ``cgt_lane``, ``altair_cgt_125`` and
 ``altair_cgt`` (each SIGNOFF PASS) and passed the project's own checks at both grades. The release
 runs (``signoff run --release``) were then made on the same layouts at 741aaf8, which adds only the
@@ -41,14 +43,8 @@ figures. The spare flops sit in the scan chains, so each lane's chains grew from
 609 and 608, and the top's from 757 and 757 to 772 and 772. A pattern now needs 772 shift cycles
 instead of 757.
 
-Release 2.2 is revision A1 of the top, a functional fix made in metal alone on the 2.1 base, whose
-top is revision A0. The parser's four configuration counters now load the event of the clear edge
-in place of zero, so the events of that edge are counted. The fix uses 13 spare gates and a tie-low
-of the top's two parser groups, may change Metal1 to Metal4 and Via1 to Via3, and keeps every cell,
-pin and clock tree of A0. Nothing changes at the ports, and the lanes do not change. The chip takes
-the top's GDS, netlist, parasitics and timing models anew and keeps the LEF and pin order of 2.1.
-The figures in the other sections are release 2.1's, measured on A0. Section A1 gives what is known
-of A1 so far.
+Release 2.2 was revision A1 of the 2.1 top, a fix made in metal alone, and is built from its own
+commit. Release 3.0 takes A1's function into the RTL on new masks of both levels.
 
 Speed grades
 ============
@@ -723,7 +719,7 @@ shift order from ``scan_in``, into ``scan_chains.txt`` of that level. Each chain
 clock tree after another, with a lockup latch at each change, which adds no shift cycle, and each
 holds the spare flops stitched into it (Spare cells). The chain table of Spare cells gives the chains
 of the release build: 609 and 608 flops in each lane, 772 and 772 at the top, so a pattern needs
-772 shift cycles. A1 keeps them. ``make scan-shift`` shifts a pattern through every chain and checks
+772 shift cycles on release 2.1 (B0's lengths are in Release 3.0). ``make scan-shift`` shifts a pattern through every chain and checks
 each length against these lists. In the release build's ``make signoff`` it passed on all ten chains
 with no mismatch.
 
@@ -741,121 +737,51 @@ group and a spare flop of its own tree within 250 um. The spares are named ``spa
 where the area is the part of the floorplan that the group stands in. They are no part of the
 function, so the cell counts of the sign-off and of the README name them apart from the logic cells.
 
-The tables below serve the chip team's ECO planning. ``make spare-table-a1`` wrote them on the
-release 2.2 build (a clean ``make signoff`` of 607d162), from the routed DEFs and chain lists of both
-levels and from the A1 top's final DEF. The tables of the base came out the same as those that ``make spare-table`` wrote on the
-release 2.1 build. The last three tables give the spares that A1 uses and the reach that the free
-groups leave (see A1).
+The tables below serve the chip team's ECO planning. ``make spare-table`` wrote them on the release
+3.0 build from the routed DEFs and chain lists of both levels (B0). Every register of the parser
+has two whole groups within 250 um on B0.
 
 .. include:: spare_table.rst
 
-A1
-==
+Release 3.0
+===========
 
-Release 2.2 changes the top alone, and only in metal (the Altair-CGT specification, section Release
-2.2: metal-only fix A1). The 2.1 top is revision A0 and the fixed top is A1. On A0 the parser's four
-configuration counters (bad beats, beats dropped on ports 1 to 3, rejected commits and dropped table
-writes) load zero at the clear edge. That edge is also where the outcome of the beat right after the
-clear and the port beats beside the clear are counted, so these events are lost, and a commit that
-is rejected right after a clear looks accepted. On A1 each of the four counters loads the event of
-the clear edge instead. The Altair-CGT interface specification gives both revisions in section
-Counter clear. The clear edge, the status word, saturation and the ``clk_smp`` counters are the same
-on both.
+B0 changes nothing at the ports: the pins, pin order, outline, supply straps, clocks, modes and
+latency are those of release 2.1, and ``make handoff-pins`` compares the hand-off LEF's pins and the
+pin order with release 2.1's pin by pin. The chip takes every other view anew: GDS, netlists of
+both levels, parasitics, timing models per mode and corner, and the hand-off constraints. The scan
+chains are longer (each lane's 618 and 617 flops, the top's 773 and 774, so a pattern needs 774
+shift cycles), since B0 has more spare flops.
 
-For the chip nothing changes at the ports. The pins, pin order, outline, supply straps, clocks,
-modes, scan chains and latency are those of release 2.1, and the lanes do not change. The top has no
-revision register, so software tells A1 from A0 by behaviour. It sends a clear in beat j on port 0
-and a beat with a bad CRC in beat j + 1, then reads select 2 in the first status word that shows the
-clear. Bad beats read 1 on A1 and 0 on A0.
-
-A1 views
---------
-
-``make handoff-a1`` writes the A1 top's views into ``build/handoff_a1/`` as ``make handoff`` does
-for the base, reads them with ``make handoff-check`` and ``make handoff-example`` against the A1
-sign-off runs, and then compares the LEF and the pin order with the base's.
+A status counter clear counts the events of its own edge in the parser's four configuration
+counters, as on A1 (the Altair-CGT interface specification, section Counter clear). Software that
+must tell B0 or A1 from releases up to 2.1 sends a clear and then a beat with a bad CRC: bad beats
+read 1 on A1 and B0, and 0 before.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - on A1
-   * - ``altair_cgt.gds``
-     - new
-   * - ``altair_cgt.v``
-     - new, with the used spare cells in the parser's logic
-   * - ``altair_cgt_<corner>.spef``
-     - new
-   * - ``altair_cgt_<corner>.lib``, ``altair_cgt_shift_<corner>.lib``
-     - new, for each mode and corner
-   * - ``altair_cgt_125.<mode>.<corner>.sdc``, ``altair_cgt.<mode>.<corner>.sdc``
-     - written again from the A1 layout, for each mode, corner and grade
-   * - ``altair_cgt.lef``, ``pin_order.txt``
-     - release 2.1's, which ``make handoff-a1`` requires of A1's byte for byte
-   * - ``cgt_lane.v``, ``cgt_lane_<corner>.spef``
-     - release 2.1's, since the lanes do not change
+   * - figure (B0, release build)
+     - 125 MHz grade
+     - 115 MHz grade
+   * - power at the workload, typical corner
+     - 172.91 mW (lanes 30.95 mW each)
+     - 159.09 mW (lanes 28.48 mW each)
+   * - setup slack at slow
+     - +0.452 ns (output buffer read)
+     - +1.147 ns
+   * - hold slack at fast
+     - +0.087 ns (``scan_in[2]`` into lane 1, ``func``)
+     - the same
+   * - static drop
+     - 0.165%
+     - 0.152%
 
-On the release build (a clean ``make signoff`` of 607d162, hand-off made at 86298a3) the A1 views
-read at each grade gave every sign-off slack exactly (worst setup +0.178 ns at 125 MHz and +0.873 ns
-at 115 MHz, worst hold +0.110 ns), the chip example ran at both grades with the same figures as on
-A0, and the LEF and the pin order equal release 2.1's pin by pin. The LEF file lists the supply pins
-in another order, since its writer follows the database's nets.
-
-Masks
------
-
-A1 keeps every cell with its place and master, the clock trees and the pins of A0, so the base
-layers stay. Only Metal1 to Metal4 and Via1 to Via3 may differ, which makes seven masks. Via4,
-Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are held. ``make mask-list-a1`` compares the A0 and
-A1 GDS layer by layer, writes the layers that differ into ``build/altair_cgt_a1/reports/mask_list.txt``
-and fails on a difference on any other layer. On the release build it named exactly the seven:
-Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4, all in the top cell.
-
-Used spares and the reach that remains
---------------------------------------
-
-A1 takes 13 gates from the two spare groups of the parser, 5 from ``spare_parser_1`` and 8 from
-``spare_parser_2``, and no spare flop or diode. It also takes one tie-low of ``spare_parser_1``,
-which now drives the clear pin of the ``bad_beats[0]`` gate beside its spare inputs.
-``spare_parser_1`` keeps 6 free gates and ``spare_parser_2`` keeps 3. The tables under Spare cells
-list every group with its used and free gates, and every used cell with the net that it drives.
-
-A later fix can count on a whole group only where none of its cells is used. With the two parser
-groups left out, 92 registers, all in the configuration parser, are farther than 250 um from a whole
-free group. The farthest is ``u_config_parser.dropped_beats[4]``, 424.7 um from ``spare_parser_0``.
-With every group counted, as on A0, the farthest register is 225.1 um from its group, and 168
-registers now have their nearest whole group farther away. A second fix in the parser must therefore
-make do with the 9 free gates of the two parser groups or reach farther than the base provides for.
-These figures come from ``make spare-table-a1`` on the release build, by cell origins as the floorplan check measures them.
-
-A1 sign-off
------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - configuration
-     - grade
-     - limits as
-     - layout
-   * - ``altair_cgt_a1_125``
-     - 125 MHz
-     - ``altair_cgt_125``
-     - A1 top
-   * - ``altair_cgt_a1``
-     - 115 MHz
-     - ``altair_cgt``
-     - A1 top
-
-Both read the patched design and keep the base's memories, feed points and exceptions. Their frozen
-check compares the A1 layout with the A0 top's final DEF, so that no cell, pin, clock tree or held
-layer may change. The lanes keep their own configurations, ``cgt_lane_125`` and ``cgt_lane``. The
-fix adds a load to the commit rejection term on the top's first path, whose loss the Altair-CGT
-specification derives in section Release 2.2: metal-only fix A1. On the release build both gave
-SIGNOFF PASS. Against A0 only the setup at slow in functional mode changed, by -0.194 ns at both
-grades (+0.178 ns at 125 MHz, +0.873 ns at 115 MHz, on the compare path into
-``rejected_commits[6]``); every hold slack, the power (184.2 and 169.5 mW), the drops and the chip example are A0's to the digits given in these notes, and the
-registers' clock latencies in the forwarded-clock tables differ by at most 1 ps.
+The comparison of B0 with release 2.1 (slacks by mode and corner, flat timing, clocks, utilization,
+area, power by kind and unit, drop, cells and chains) is generated in runs/release_3_0_compare.rst
+and runs/power_3_0_split.rst. ``make handoff``, ``make handoff-check``, ``make handoff-cases``, ``make
+handoff-example`` and ``make handoff-pins`` ran on the release build's layouts (runs/release_3_0.rst).
+The own checks that missed on B0 are listed in signoff/pending.
 
 Power
 =====
@@ -984,5 +910,5 @@ What was not checked
 - The power figures leave out glitch power, because the workload's activity comes from a simulation
   without cell delays.
 - The static drops hold for the sign-off's activity and feed points only. No dynamic drop was run.
-- A1's timing models were written at the 125 MHz grade only, as A0's are, and were not compared
-  with its netlist's timing.
+- B0's detailed path figures in these notes (reference registers, forwarded-clock latencies, the
+  chip example) were not renewed where they are not marked as B0's.
