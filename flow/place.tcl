@@ -20,6 +20,23 @@ if {[file exists $flow_dir/place_$level.tcl]} {
 detailed_placement
 source $flow_dir/spares.tcl
 
+# SRAM read data nets of port B, which feed registers, take no buffer in any repair, since each DOUT pin must reach its register
+# with no cell between (a setup repair of the first release 3.0 build put one on a lane's phase
+# accumulator)
+set read_data_nets 0
+foreach instance [$block getInsts] {
+  if {[lsearch -exact $sram_masters [[$instance getMaster] getName]] < 0} {
+    continue
+  }
+  foreach iterm [$instance getITerms] {
+    if {[string match B_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      set_dont_touch [[$iterm getNet] getName]
+      incr read_data_nets
+    }
+  }
+}
+puts "place: $read_data_nets SRAM read data nets held from repair"
+
 # Slew, capacitance and fanout repair
 estimate_parasitics -placement
 repair_design

@@ -69,7 +69,10 @@ puts "spares: [dict size $registers] registers on the trees $trees"
 
 # Keep-outs
 # The read data of an SRAM runs straight from each DOUT pin to its register, so the box that spans a
-# pin and its register holds no spare cell.
+# pin and its register holds no spare cell. The registers still move in the repairs' legalization
+# after this stage, so each box is planned with a margin of two rows around it: in the first release
+# 3.0 build a lane register moved onto a spare tie that had cleared its box.
+set dout_margin [expr {2 * $row_height}]
 set keep_outs {}
 foreach instance [$block getInsts] {
   if {[lsearch -exact $sram_masters [[$instance getMaster] getName]] < 0} {
@@ -84,8 +87,8 @@ foreach instance [$block getInsts] {
     foreach load [[$iterm getNet] getITerms] {
       if {[$load isInputSignal] && [dict exists $registers [[$load getInst] getName]]} {
         lassign [box_of [$load getInst]] a0 b0 a1 b1
-        lappend keep_outs [list "DOUT [$instance getName]" [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] \
-          [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]]
+        lappend keep_outs [list "DOUT [$instance getName]" [grow [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] \
+          [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]] $dout_margin $dout_margin]]
         incr boxes
       }
     }
