@@ -617,8 +617,8 @@ that held: the SRAM access energies from the kit's typical Liberty, 209.7 pJ a c
 313 pJ at the top, the 512x16 macro's size, energy and read time, and the draft's outline, which
 came to 53.05% and 50.29% with a 4.48 um core margin on each side. The directed runs below were run
 at the RTL commits named in their rows, and the layout, timing and power rows on the release 3.0
-build (a clean clone of a3a10ea, ``make signoff``, and ``signoff run --release`` of the four
-configurations; runs/power_3_0.rst).
+build (a clean clone of 00af490, ``make signoff`` with the release runs of the four configurations;
+runs/power_3_0.rst).
 
 .. list-table::
    :header-rows: 1
@@ -643,7 +643,7 @@ configurations; runs/power_3_0.rst).
        runs pass at c8c76fa (128 port B reads a frame, 256 port A accesses for the fill and for a
        copy, one masked access a write), and each fails on its mutant (``make
        lane-benches-case``). The locked testbench passed on revision 3 in every sign-off run of the
-       release build, and the power goals are met (lane 30.95 mW, top 172.91 mW at 125 MHz).
+       release build, and the power goals are met (lane 30.90 mW, top 172.92 mW at 125 MHz).
    * - P2
      - Clock gates land on the block's two tightest paths. A gate on the parser counters puts the
        configuration compare path (+0.372 ns at 125 MHz) on a gate enable, which is captured
@@ -660,10 +660,9 @@ configurations; runs/power_3_0.rst).
        held to +0.372 ns.
      - The clock check at the gated registers (``make check-clocks`` at both grades), the sign-off's
        gating slack in its slack check, flat timing and the crossing report. Release build: worst
-       enable slack +4.54 ns (lane) and +1.83 ns (top), compare path +0.540 ns, flat fast hold
-       +0.038 ns, every crossing met. The clock check misses ``scan_clk`` insertion at 12 registers
-       by 9 ps and two read data rules (signoff/pending); the gated registers meet their
-       functional clocks' insertion and skew targets.
+       enable slack +4.50 ns (lane) and +2.82 ns (top), compare path +0.782 ns, flat fast hold
+       +0.053 ns, every crossing met. The clock check misses the slot control's read data rule
+       (signoff/pending); the gated registers meet their clocks' insertion and skew targets.
    * - P3
      - The draft's goals needed 0.55 mW a lane from logic, and the levers it named could not be
        shown to give it. Gating SRAM enables saves nothing, because every enabled cycle at the
@@ -677,9 +676,9 @@ configurations; runs/power_3_0.rst).
        0.26 mW a lane. The specification carries the corrected derivation.
      - The split table in runs/power_3_0.rst (release 2.1 rebuilt at 2c408e8, the sign-off's power
        check alone: lane 33.808 mW, top's own 48.991 mW) and the power goals of the four
-       configurations. Release build: lane 30.95 mW (31.5 goal) and 28.48 mW (29.0), top 172.91 mW
-       (175.0) and 159.09 mW (161.1). The gates gave about 0.28 mW a lane, and a lane tree of small
-       buffers 0.53 mW more, which the gated branches had first cost.
+       configurations. Release build: lane 30.90 mW (31.5 goal) and 28.43 mW (29.0), top 172.92 mW
+       (175.0) and 159.10 mW (161.1). The gates gave about 0.28 mW a lane, and a lane tree of small
+       buffers 0.58 mW more, which the gated branches had first cost.
    * - P4
      - The locked testbench cannot catch a mutant of logic that serves only power, such as a gate
        enable or an SRAM enable held high, or a stored and ignored bit. Such a survivor could never

@@ -12,8 +12,8 @@ block at either of its two speed grades.
 
 These notes are at release 3.0 (B0), a new full mask set of both levels with the function of release
 2.2's fix A1 (see Release 3.0). B0's views, power, sign-off slacks and spare tables come from the
-release 3.0 build, a clean clone of a3a10ea built with ``make signoff THREADS=8
-SIGNOFF_FLAGS=--record``, and are marked as B0's. Where a section gives paths, reference registers,
+release 3.0 build, a clean clone of 00af490 built with ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release``, and are marked as B0's. Where a section gives paths, reference registers,
 clock arrivals or other detailed figures without that mark, they are release 2.1's and were not
 measured again on B0. Release 2.1's figures come from its release build, a clean clone of d0279ab
 built with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``. That run laid out both levels with the 125 MHz
@@ -750,7 +750,7 @@ B0 changes nothing at the ports: the pins, pin order, outline, supply straps, cl
 latency are those of release 2.1, and ``make handoff-pins`` compares the hand-off LEF's pins and the
 pin order with release 2.1's pin by pin. The chip takes every other view anew: GDS, netlists of
 both levels, parasitics, timing models per mode and corner, and the hand-off constraints. The scan
-chains are longer (each lane's 618 and 617 flops, the top's 773 and 774, so a pattern needs 774
+chains are longer (each lane's 617 and 616 flops, the top's 774 and 775, so a pattern needs 775
 shift cycles), since B0 has more spare flops.
 
 A status counter clear counts the events of its own edge in the parser's four configuration
@@ -765,13 +765,13 @@ read 1 on A1 and B0, and 0 before.
      - 125 MHz grade
      - 115 MHz grade
    * - power at the workload, typical corner
-     - 172.91 mW (lanes 30.95 mW each)
-     - 159.09 mW (lanes 28.48 mW each)
+     - 172.92 mW (lanes 30.90 mW each)
+     - 159.10 mW (lanes 28.43 mW each)
    * - setup slack at slow
-     - +0.452 ns (output buffer read)
-     - +1.147 ns
+     - +0.489 ns (output buffer read)
+     - +1.184 ns
    * - hold slack at fast
-     - +0.087 ns (``scan_in[2]`` into lane 1, ``func``)
+     - +0.078 ns (``scan_in[2]`` into lane 1, ``func``)
      - the same
    * - static drop
      - 0.165%

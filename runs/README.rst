@@ -497,3 +497,69 @@ this table.
      - 0
      - 53.5% / 50.5%
      - 165,145 / 187,286
+   * - power split, release 2.1
+     - 2c408e8
+     - cgt_lane, altair_cgt
+     - make route-lane route-top in a fresh worktree, the four sign-off runs: all SIGNOFF PASS, figures equal to 2.1's record; power check alone 33.808 / 48.991 mW (top's own)
+     - +0.280 / +0.372
+     - 0
+     - +0.071 / +0.110
+     - -
+     - 0
+     - 53.79% / 50.65%
+     - 168,616 / 190,233
+   * - first B0 lane (power_3_0)
+     - a631954
+     - cgt_lane
+     - route and power check: 32.011 mW, tree 2.828 mW with 32 buf_16 and 85 buf_8
+     - +0.408 (flow)
+     - 0
+     - +0.069 (flow)
+     - -
+     - 0
+     - -
+     - -
+   * - lane tree trials (power_3_0)
+     - a631954 + settings
+     - cgt_lane
+     - route and power check: no buf_16 31.608 mW; buf_2 and buf_4 31.422 mW; with buf_2 leaves 31.052 mW (kept); cell sizing for power 31.422 / 31.420 mW (dropped)
+     - +0.304 / +0.263 / +0.234 (flow)
+     - 0
+     - +0.058 / +0.093 / +0.071 (flow)
+     - -
+     - 0
+     - -
+     - -
+   * - first B0 top (power_3_0)
+     - d07232e
+     - altair_cgt
+     - route: hold -2.368 ns at slow, divider_d4 chained into a tree register (scan stitch fixed)
+     - +0.339 (flow)
+     - 0
+     - -2.368 (flow, slow)
+     - -
+     - 0
+     - -
+     - -
+   * - first B0 build
+     - a3a10ea
+     - cgt_lane, altair_cgt
+     - make signoff in a clean clone: SIGNOFF PASS for all four, power 30.954 / 172.908 mW; own checks: four misses (signoff/pending); --release PASS for all four at a3936a6 / 8539ba6
+     - +0.279 / +0.452
+     - 0
+     - +0.044 / +0.087
+     - -
+     - 0
+     - 53.69% / 50.98%
+     - 167,308 / 195,531
+   * - release 3.0 build
+     - 00af490
+     - cgt_lane, altair_cgt
+     - make signoff with --release in a clean clone: SIGNOFF PASS for all four, power 30.900 / 172.923 mW; own checks: three misses (signoff/pending); CI passed in 1204 s
+     - +0.183 / +0.489
+     - 0
+     - +0.060 / +0.078
+     - -
+     - 0
+     - 53.66% / 51.05%
+     - 166,920 / 196,570

@@ -41,7 +41,7 @@ runs/power_3_0_split.rst).
      - 1.977 mW a lane (slot control macro 4.103 to 2.126 mW)
      - yes
    * - lane clock tree of ``sg13g2_buf_2`` and ``sg13g2_buf_4`` only, ``sg13g2_buf_2`` leaves
-     - 0.527 mW a lane (tree 2.366 to 1.839 mW)
+     - 0.582 mW a lane (tree 2.366 to 1.784 mW)
      - yes
    * - probe hold and launch registers on gated clocks (48 flops)
      - 0.227 mW a lane
@@ -51,7 +51,7 @@ runs/power_3_0_split.rst).
      - yes
    * - input time stage frame state registers on gated clocks (28 flops), with the packed read's
        14 new flops
-     - 0.020 mW a lane, net
+     - 0.022 mW a lane, net
      - yes
    * - status probe capture and frame number on gated clocks (40 flops)
      - 0.151 mW at the top
@@ -63,10 +63,11 @@ runs/power_3_0_split.rst).
      - none (31.422 and 31.420 against 31.422 mW)
      - no
 
-The lane went from 33.808 to 30.954 mW (goal 31.5 mW) and from 31.106 to 28.480 mW at 115 MHz (goal
-29.0 mW). The top went from 184.222 to 172.908 mW (goal 175.0 mW) and from 169.498 to 159.092 mW at
-115 MHz (goal 161.1 mW). The top's own power rose by 0.10 mW: its tree grew by 0.26 mW against the
-0.15 mW that its two gates saved.
+The lane went from 33.808 to 30.900 mW (goal 31.5 mW) and from 31.106 to 28.431 mW at 115 MHz (goal
+29.0 mW). The top went from 184.222 to 172.923 mW (goal 175.0 mW) and from 169.498 to 159.103 mW at
+115 MHz (goal 161.1 mW). The top's own power rose by 0.33 mW: its tree grew by 0.24 mW and its
+repair and hold buffers by 0.45 mW, against the 0.15 mW that its two gates saved. These figures are
+the release build's; the first B0 build gave 30.954 and 172.908 mW.
 
 Runs that decided the layout
 ============================
@@ -97,17 +98,40 @@ registers away from the macro's pins; their read-data keep-outs then covered the
 and the spare stage found no point in reach of 46 of them. The gate saved nothing measurable and was
 dropped (efe7350).
 
+First B0 build
+==============
+
+A clean clone of a3a10ea, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``. The four configurations
+gave SIGNOFF PASS with their goals met (lane 30.954 mW, top 172.908 mW at 125 MHz), and ``signoff
+run --release`` passed all four on those layouts (lanes at a3936a6, tops at 8539ba6, which add the
+record). The project's own checks missed four targets:
+
+* each lane's slot control odd entry registers take B_DOUT[26:16] through their hold multiplexer
+  (clock check: no cell between a read data pin and its register);
+* a setup repair put one buffer between the phase accumulator's B_DOUT[22] and its register;
+* ``scan_clk`` reached 12 registers at 4.841 ns at slow, 9 ps under the insertion band;
+* one lane spare tie lay in a read data keep-out, which failed the placed lane's floorplan check in
+  CI too.
+
+The mutant proof ``launch_port`` also stopped on the gated clocks in its cone. The fixes: the proof
+takes the gated frame state as free signals (2a5ae88); port B read data nets are held from every
+repair, and the spare stage plans read data keep-outs with two rows of margin (4a19bd2). A plain
+register on the slot control's odd half (4a19bd2 too) was withdrawn at 00af490: with it, CI's mutant
+check failed before any mutant, on ``test=reset_random`` as the harness builds the RTL from a random
+start (output port 3 valid high at launch edges 4 to 18 after reset). That was not traced, and the
+first B0 build, with the hold multiplexer, passed the same check.
+
 Release build
 =============
 
-A clean clone of a3a10ea, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``. The four configurations
-gave SIGNOFF PASS with their goals met, and ``signoff run --release`` passed all four (lanes at
-a3936a6, tops at 8539ba6). The sign-off's gating checks give the worst enable slack at slow at
-125 MHz: +4.539 ns in the lane (``u_input_time_stage.u_control_gate``, from the lane's bin register)
-and +1.825 ns at the top (``u_frame_timer.u_frame_number_gate``, from the ``clk_smp`` reset
-register, which holds the gate open in reset). The configuration compare path into
-``rejected_commits[7]`` has +0.540 ns at slow, 0.168 ns more than release 2.1's +0.372 ns; the top's
-first path is now the output buffer read, +0.452 ns.
+A clean clone of 00af490, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``: the sign-off runs of
+the clean build are the release runs, and each figure lies within the record that the first B0
+build wrote. All four configurations gave SIGNOFF PASS with their goals met (runs/release_3_0.rst).
+The sign-off's gating checks give the worst enable slack at slow at 125 MHz: +4.501 ns in the lane
+(``u_input_time_stage.u_control_gate``, from the lane's bin register) and +2.824 ns at the top
+(``u_frame_timer.u_frame_number_gate``, from the ``clk_smp`` reset register, which holds the gate
+open in reset). The configuration compare path into ``rejected_commits[7]`` has +0.782 ns at slow,
+0.410 ns more than release 2.1's +0.372 ns; the top's first path is the output buffer read, +0.489 ns.
 
 .. image:: cgt_lane_3_0_gates.png
    :width: 480
@@ -115,40 +139,41 @@ first path is now the output buffer read, +0.452 ns.
 .. image:: altair_cgt_3_0_gates.png
    :width: 640
 
-The pictures (``make picture-gates``) show each level with its clock gates and every cell behind them
-highlighted: seven gates in each lane, beside the probe, the table port and the input time stage,
-and two at the top, by the frame timer and status.
+The pictures (``make picture-gates``) show each level of the release build with its clock gates and
+every cell behind them highlighted: seven gates in each lane, beside the probe, the table port and
+the input time stage, and two at the top, by the frame timer and status.
 
 From the ``cgt_lane_125`` run:
 
 ::
 
     PASS  goals        2 of 2 items passed
-    figures: ... power_mw=30.954 period_ns=8 setup_slack_ns=0.27882 hold_slack_ns=0.044309 ...
+    figures: ... power_mw=30.9 period_ns=8 setup_slack_ns=0.18326 hold_slack_ns=0.059667 ...
 
 From the ``altair_cgt_125`` run:
 
 ::
 
     PASS  goals        5 of 5 items passed
-    figures: ... power_mw=172.91 period_ns=8 setup_slack_ns=0.45169 hold_slack_ns=0.08701 ...
+    figures: ... power_mw=172.92 period_ns=8 setup_slack_ns=0.4894 hold_slack_ns=0.078413 ...
 
-Margins against release 2.1 at 125 MHz (runs/release_3_0_compare.rst): lane setup +0.279 ns
-(-0.001), top setup +0.452 ns (+0.080), flat fast hold +0.038 ns (-0.006). Two hold margins lost more
-than 20 ps, both on port paths timed against the mean clock arrival: the lane's worst hold is the
-timer's ``frame_run`` port into ``run_sample``, +0.044 ns (-0.027 ns), and the top's is ``scan_in[2]``
-into lane 1 in ``func``, +0.087 ns (-0.023 ns). The lane's tree of small buffers spreads its leaf
-arrivals wider (211.9 ps of skew at the tree, 155.5 ps on release 2.1), and ``run_sample`` sits at a
-late leaf, so the zero minimum input delay from the mean arrival leaves less hold.
+Margins against release 2.1 at 125 MHz (runs/release_3_0_compare.rst): top setup +0.489 ns (+0.117),
+lane hold +0.060 ns (-0.011), flat fast hold +0.053 ns (+0.009). Two margins lost more than 20 ps.
+The lane's setup is +0.183 ns (-0.097 ns) on the rotator's product adder, ``operand[23]`` into
+``i_high_sine[20]``: both registers hang on the lane's tree of small buffers, whose ``sg13g2_buf_2``
+leaves give slower clock edges and so a longer clock-to-output and setup at the registers (the same
+path read +0.234 ns in the tree trial and +0.279 ns in the first B0 build, so placement moves it by
+as much again). The top's hold is +0.078 ns (-0.032 ns) on ``scan_in[2]`` into lane 1 in ``func``, a
+port path measured against the mean clock arrival, which the lane's wider tree moves.
 
 What failed or was not run
 ==========================
 
-The project's own checks on the release build missed four targets, listed in ``signoff/pending``
+The project's own checks on the release build missed three targets, listed in ``signoff/pending``
 (excerpt runs/release_3_0_own_checks.txt): the slot control odd entry registers behind their hold
-multiplexer and one repair buffer at the phase accumulator's read data (clock check, no cell between
-a read data pin and its register), ``scan_clk`` at 12 registers 9 ps under the insertion band, and
-one spare tie in a read data keep-out of the lane. The mutant proof ``launch_port`` stopped in that
-build on the gated clocks in its cone; the proof now takes the gated frame state as free signals
-(2a5ae88) and passes, with its bad input refuted, in CI. No second clean build was run, and the
-fixes of the four misses are not built.
+multiplexer (clock check), the top's utilization at 51.05%, 0.05 points over its band (24 spare
+groups where the first build placed 22), and one output buffer register of the top whose nearest
+whole spare group lies at 280.1 um (floorplan check; the read data keep-outs' margin took the points
+beside it). The phase accumulator's read data, the ``scan_clk`` insertion and the lane's keep-outs
+meet their targets on the release build. The reset fault seen with the plain odd-half register was
+not traced. No further build was run.
