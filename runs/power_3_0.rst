@@ -140,7 +140,7 @@ open in reset). The configuration compare path into ``rejected_commits[7]`` has 
    :width: 640
 
 The pictures (``make picture-gates``) show each level of the release build with its clock gates and
-every cell behind them highlighted: seven gates in each lane, beside the probe, the table port and
+every cell behind them highlighted (147 cells in the lane, 47 at the top): seven gates in each lane, beside the probe, the table port and
 the input time stage, and two at the top, by the frame timer and status.
 
 From the ``cgt_lane_125`` run:
