@@ -136,3 +136,53 @@ make_region switch {u_space_stage*} [list \
 for {set port 0} {$port < 4} {incr port} {
   create_blockage -region [list [expr {[lindex $buffer_left $port] - $mouth}] $lane_top [lindex $buffer_left $port] $buffer_bottom]
 }
+
+# Read data registers under a region's rows
+# The legalizer keeps every cell of no region out of the regions. Packer 3's rows under its buffer's
+# east end lie below the last six read data pins, so in the first release 3.0 builds their registers
+# were pushed as far as 230 um south into the channel east of lane 3. A cell on a DOUT pin over a
+# region's box joins that region, with the tie cells that hold its other inputs.
+set joined 0
+for {set port 0} {$port < 4} {incr port} {
+  set buffer [find_unit u_output_stage$port* $sram_masters]
+  foreach iterm [$buffer getITerms] {
+    if {![string match *_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [$pin yMin]
+    set group NULL
+    foreach region [$block getRegions] {
+      foreach boundary [$region getBoundaries] {
+        if {$pin_x >= [$boundary xMin] && $pin_x <= [$boundary xMax] && $pin_y >= [$boundary yMin] && $pin_y <= [$boundary yMax]} {
+          set group [$block findGroup [$region getName]]
+        }
+      }
+    }
+    if {$group eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set instance [$load getInst]
+      if {![$load isInputSignal] || ![[$instance getMaster] isCore] || [$instance getGroup] ne "NULL"} {
+        continue
+      }
+      $group addInst $instance
+      incr joined
+      foreach input [$instance getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+          continue
+        }
+        foreach driver [[$input getNet] getITerms] {
+          set tie [$driver getInst]
+          if {[$driver isOutputSignal] && [string match *tie* [[$tie getMaster] getName]] && [$tie getGroup] eq "NULL"} {
+            $group addInst $tie
+          }
+        }
+      }
+      puts "floorplan: [$instance getName] joins region [$group getName] under its read data pin"
+    }
+  }
+}
+puts "floorplan: $joined read data registers joined the regions over their pins"
