@@ -131,6 +131,11 @@ set hold_margin 0.02
 # Setup keeps 0.15 ns in hand at every repair. At 125 MHz the lane's rotator and SRAM reads end within
 # 0.3 ns of the period, and a repair that stops at zero on the flow's estimates leaves them there.
 set setup_margin 0.15
+
+# The top's setup closes by sizing after the tree. In the release 2.1 build its buffering step was
+# taken back; in the first release 3.0 builds it swapped 496 buffers for 944 (3,700 um2, a quarter
+# of a point of utilization) over one end that stood 1 ps short of the margin.
+set cts_setup_options [dict get {cgt_lane {} altair_cgt {-skip_buffering}} $level]
 set sram_hold_uncertainty 0.13
 set sram_clock_pins {A_CLK B_CLK}
 
