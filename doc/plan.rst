@@ -592,8 +592,11 @@ them and a 40 um strip east of lane 3. A 40 um strip of top-level rows runs unde
 buffers and the clock trunk, and a band across the north holds the four output buffers and the top's
 logic. Each port's packer and output registers sit at the head of the channel east of its lane, so
 that port's wires run down that channel to its pins, and its output buffer sits in the band beside
-that channel, over the east end of the lane. The dividers and clock multiplexers sit by the clock pin
-in the middle of the south strip.
+that channel, over the east end of the lane. Port 3 has no channel beyond it, so its packer also
+takes the rows under its buffer's east end. Those rows lie under the buffer's last six read data
+pins, and since the legalizer keeps every cell of no region out of a region, the registers on those
+pins join packer 3's region, so that they stay under their pins. The dividers and clock multiplexers
+sit by the clock pin in the middle of the south strip.
 
 Over an output buffer only Metal5 runs east and west, and the buffer's own channel holds its
 registers, so the band's wires are counted at each buffer and the shared units are spread over the
@@ -985,7 +988,8 @@ flop where that does not fit (the 40 um strip east of lane 3). A register counts
 point when the far corner of the group's rows lies within 230 um of it, which leaves 20 um for the
 moves of the later stages. The points are taken in turn, each time the one that reaches the most
 registers still without a group, and of equal ones the nearest to them, until every register has a
-group. Each group then takes a flop of the tree that most of its registers use, and a second flop
+group. A group whose registers all keep enough groups in reach without it is then taken out again,
+the last chosen first. Each group then takes a flop of the tree that most of its registers use, and a second flop
 goes to the group that serves most of a tree's registers that still have none in reach. A group is
 named by the floorplan area that its point falls in, ``spare_AREA_N``. A group in a region joins the
 region, since the legalizer keeps other cells out of it. After the placement's repairs and
