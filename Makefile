@@ -672,7 +672,7 @@ LANE_BENCH_CASES := tests/cases/lane_benches
 
 # Run name, the RTL file that its mutant changes, and the sed script that makes the mutant
 LANE_RUNS := reset_release busy_writes idle_mute control_reads control_writes frequency_writes gate_pulses \
-  stage_gate_pulses
+  stage_gate_pulses fill_frame
 LANE_CASE_RTL_reset_release := rtl/lane/cgt_lane.sv
 LANE_CASE_reset_release := $(LANE_BENCH_CASES)/d4_reset_bypassed.sed
 LANE_CASE_RTL_busy_writes := rtl/lane/cgt_table_port.sv
@@ -689,6 +689,8 @@ LANE_CASE_RTL_gate_pulses := rtl/lane/cgt_probe.sv
 LANE_CASE_gate_pulses := $(LANE_BENCH_CASES)/hold_gate_open.sed
 LANE_CASE_RTL_stage_gate_pulses := rtl/lane/cgt_input_time_stage.sv
 LANE_CASE_stage_gate_pulses := $(LANE_BENCH_CASES)/tag_gate_open.sed
+LANE_CASE_RTL_fill_frame := rtl/lane/cgt_lane.sv
+LANE_CASE_fill_frame := $(LANE_BENCH_CASES)/frame_state_every_edge.sed
 
 .PHONY: lane-benches lane-benches-case
 lane-benches: $(addprefix lane-bench-,$(LANE_RUNS))

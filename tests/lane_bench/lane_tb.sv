@@ -889,6 +889,111 @@ module lane_tb;
     end
   endtask
 
+  // Reset fill ending early in a running frame. A frame runs only when the fill had ended at its
+  // edge 0, so the frame in which the fill ends sends no valid slot and the next one is the first.
+  // The fill ends at the 513th clk_d4 edge after the release edge, 2052 clk_smp edges on, and the
+  // release goes at the bin that puts the end at FILL_END_BIN. From an end at bins 1 to 9 fill_done
+  // reaches frame_go by edge 11, before the write state takes frame_go at edge 12, so a frame_go that
+  // loaded on every edge instead of at edge 0 would run that frame.
+  localparam logic [7:0] FILL_END_BIN = 8'd4;
+  localparam logic [7:0] FILL_END_FIRST = 8'd1;
+  localparam logic [7:0] FILL_END_LAST = 8'd9;
+  localparam logic [7:0] RELEASE_BIN = FILL_END_BIN - 8'(4 * (FIRST_D4_EDGE + FILL_CYCLES - 1));
+  localparam int SLOT_LEAVE_EDGE = 16;
+  localparam int FILL_FRAME_RUNS = 4;
+
+  logic fill_frame_checking = 1'b0;
+  int   first_run_frame;
+  int   first_valid_frame = -1;
+  int   first_valid_slot = -1;
+  int   valid_by_frame[int];
+
+  // Slot t of frame f leaves at edge 256 * (f + 1) + t + 16, and the timer does not wrap in this run
+  always @(negedge clk_smp) begin
+    int leave_edge;
+    int slot_frame;
+    int slot;
+    if (fill_frame_checking) begin
+      checks++;
+      leave_edge = 256 * frame_number + frame_bin - 256 - SLOT_LEAVE_EDGE;
+      slot_frame = leave_edge / 256;
+      slot = leave_edge % 256;
+      if (slot_valid === 1'b1) begin
+        if (!valid_by_frame.exists(slot_frame)) begin
+          valid_by_frame[slot_frame] = 0;
+        end
+        valid_by_frame[slot_frame]++;
+        if (first_valid_frame < 0) begin
+          first_valid_frame = slot_frame;
+          first_valid_slot = slot;
+        end
+      end
+      if (slot_valid !== (slot_frame >= first_run_frame)) begin
+        fail($sformatf("slot %0d of frame %0d with slot_valid %b, where frame %0d is the first to run", slot,
+                       slot_frame, slot_valid, first_run_frame));
+      end
+    end
+  end
+
+  task automatic test_fill_frame();
+    logic [7:0]  fill_end_bin;
+    logic [15:0] fill_end_frame;
+    int          run_valid_slots = 0;
+    valid_mute = 1'b1;
+    valid_port = LANE_INDEX;
+    frame_run = 1'b1;
+
+    // clk_smp side released two clk_d4 edges before the clk_d4 side
+    @(posedge clk_d4);
+    while (frame_bin != RELEASE_BIN - 8'd8) begin
+      @(posedge clk_d4);
+    end
+    rst_smp_n <= 1'b1;
+    repeat (2) @(posedge clk_d4);
+    rst_d4_n <= 1'b1;
+    @(negedge clk_smp);
+    slot_checking = 1'b1;
+
+    wait (table_busy === 1'b0);
+    fill_end_bin = frame_bin;
+    fill_end_frame = frame_number;
+    if (fill_end_bin < FILL_END_FIRST || fill_end_bin > FILL_END_LAST) begin
+      fail($sformatf("fill ended at bin %0d, outside bins %0d to %0d", fill_end_bin, FILL_END_FIRST, FILL_END_LAST));
+    end
+    first_run_frame = fill_end_frame + 1;
+    fill_frame_checking = 1'b1;
+
+    // Until the last slot of the last frame checked has left
+    while (frame_number != first_run_frame + FILL_FRAME_RUNS + 1 || frame_bin != 8'(SLOT_LEAVE_EDGE - 1)) begin
+      @(negedge clk_smp);
+    end
+    @(negedge clk_smp);
+    fill_frame_checking = 1'b0;
+
+    foreach (valid_by_frame[frame]) begin
+      if (frame >= first_run_frame) begin
+        run_valid_slots += valid_by_frame[frame];
+      end
+    end
+    $display("fill ended at bin %0d of frame %0d; first valid slot %0d of frame %0d", fill_end_bin, fill_end_frame,
+             first_valid_slot, first_valid_frame);
+    $display("%0d valid slots, %0d of them in frames %0d to %0d", valid_slots, run_valid_slots, first_run_frame,
+             first_run_frame + FILL_FRAME_RUNS - 1);
+    if (first_valid_frame != first_run_frame || first_valid_slot != 0) begin
+      fail($sformatf("first valid slot %0d of frame %0d, expected slot 0 of frame %0d", first_valid_slot,
+                     first_valid_frame, first_run_frame));
+    end
+    for (int frame = first_run_frame; frame < first_run_frame + FILL_FRAME_RUNS; frame++) begin
+      if (!valid_by_frame.exists(frame) || valid_by_frame[frame] != 256) begin
+        fail($sformatf("frame %0d sent %0d valid slots", frame,
+                       valid_by_frame.exists(frame) ? valid_by_frame[frame] : 0));
+      end
+    end
+    if (valid_slots != 256 * FILL_FRAME_RUNS) begin
+      fail($sformatf("%0d valid slots in all, expected %0d", valid_slots, 256 * FILL_FRAME_RUNS));
+    end
+  endtask
+
   initial begin
     string test_name;
     fork
@@ -907,6 +1012,7 @@ module lane_tb;
       "frequency_writes": test_frequency_writes();
       "gate_pulses": test_gate_pulses();
       "stage_gate_pulses": test_gate_pulses();
+      "fill_frame": test_fill_frame();
       default: fail($sformatf("no test %s", test_name));
     endcase
 
