@@ -792,7 +792,22 @@ PROOF_COMPARED_launch_port := slot_data slot_bin slot_port slot_mute slot_valid 
 PROOF_UNMATCHED_launch_port := u_input_time_stage.launch_port
 PROOF_CASE_UNMATCHED_launch_port := u_input_time_stage.launch_port
 
-MUTANT_PROOFS := read_first launch_port
+# go_word without its reset, in the lane's input time stage, on the same cut as launch_port. The
+# unreset go_word keeps go_read's last value until the first edge of a reset, so launch_bin, which it
+# clears, is unmatched too: slot_bin is still held at the next edge, which clears launch_bin again.
+# That needs rst_smp_n low at one clk_smp edge at least, as the top's synchronizer drives it, and the
+# solver samples it only at edges. The lane alone, given a pulse between two edges, sends one idle
+# slot with a nonzero slot_bin.
+PROOF_TOP_go_word := cgt_lane
+PROOF_RTL_go_word := rtl/lane/cgt_input_time_stage.sv
+PROOF_MUTANT_go_word := tests/mutant_proofs/go_word_unreset.sed
+PROOF_CASE_go_word := tests/cases/mutant_proofs/go_word_unreset_early.sed
+PROOF_FREE_go_word := $(PROOF_FREE_launch_port)
+PROOF_COMPARED_go_word := $(PROOF_COMPARED_launch_port)
+PROOF_UNMATCHED_go_word := $(addprefix u_input_time_stage.,go_word launch_bin)
+PROOF_CASE_UNMATCHED_go_word := $(PROOF_UNMATCHED_go_word)
+
+MUTANT_PROOFS := read_first launch_port go_word
 
 # Level and sources of proof $(1); a level with clock gates takes the gate cell's model
 PROOF_CELL_MODELS_altair_cgt := $(RTL_CELL_MODELS)
