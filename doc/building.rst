@@ -39,8 +39,8 @@ failure fails the whole:
    * - ``lane-benches``, ``lane-benches-case``
      - the lane alone in directed runs: reset release, writes while busy, idle slots muted, the
        slot control memory's port B reads and port A accesses against the schedule, the frequency
-       table's port A accesses, and clock pulses at every gated bank of the lane; each run fails on
-       a mutant of its own
+       table's port A accesses, clock pulses at every gated bank of the lane, and the first valid
+       frame after a fill that ends early in a running frame; each run fails on a mutant of its own
    * - ``gate-pulses``, ``gate-pulses-case``
      - clock pulses at the top's two gated banks against the schedule, beside the workload run, and
        their failures on mutants
@@ -48,8 +48,8 @@ failure fails the whole:
      - the locked bench's clear run failing on the parser of revision 2 and on a collision counter
        that keeps the clear edge's count
    * - ``mutant-proofs``, ``mutant-proofs-case``
-     - the proofs that two survivors of the mutant draw change no output, each failing on a mutant
-       that does
+     - the proofs that three survivors of the mutant draws change no output, each failing on a
+       mutant that does
 
 Sign-off build
 ==============

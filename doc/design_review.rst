@@ -191,7 +191,9 @@ None needs a change to the specification. Each row says how the case is covered 
 The lane's mutant check at the 125 MHz grade runs the top's testbench with the lane at ``u_lane0``
 and left four survivors (V4 to V7). Three of them change the lane's ports in ways that the top's
 runs did not show, so the lane now has a testbench of its own (``make lane-benches``) with one
-directed run for each. The fourth changes no port and is proved like V2.
+directed run for each. The fourth changes no port and is proved like V2. Two more survivors of the
+lane's draw had no run (V8 and V9). The first changes a port and has a directed run, and the second
+is proved like V4.
 
 .. list-table::
    :header-rows: 1
@@ -278,6 +280,33 @@ directed run for each. The fourth changes no port and is proved like V2.
      - ``make lane-benches`` (``test=idle_mute``) passes. The mutant sends unmuted slots in the
        idle frames, and unknown ones before the first read, so it fails (``make lane-benches-case``).
        Both are in CI (run at c4919ff).
+   * - V8
+     - The mutant "bin == 8'd0 stuck at 1" in the lane's frame state latch loads frame_go on every
+       ``clk_smp`` edge instead of at edge 0. When the reset fill ends early in a frame that has
+       ``frame_run`` high, before the write state is taken at edge 12, the mutant runs that frame,
+       and its slots leave valid one frame before the first frame that began after the fill. No run
+       ended the fill in that window.
+     - low
+     - No design change. The lane bench releases ``rst_d4_n`` at the bin that makes the fill end at
+       bin 4, with ``frame_run`` high throughout, and fails if the fill ends outside bins 1 to 9.
+     - ``make lane-benches`` (``test=fill_frame``) passes. The fill ends at bin 4 of frame 9, no
+       slot of frame 9 leaves valid and all 1024 slots of frames 10 to 13 do. The mutant sends the
+       256 slots of frame 9 valid, so it fails (``make lane-benches-case``). Both are in CI (run at
+       379d0d1).
+   * - V9
+     - The mutant "go_word without its reset" in the lane's input time stage survived. go_read is
+       held at 0 through every reset, so the first edge of a reset clears the unreset go_word while
+       the launch registers and slot outputs are still held.
+     - low
+     - No design change. The mutant is made again by a sed script and proved to change none of the
+       time stage's outputs.
+     - ``make mutant-proofs`` proves it by induction (length 3) on V4's cut, with launch_bin unmatched
+       as well, because at that first edge it takes a bin that the held slot_bin never shows. ``make
+       mutant-proofs-case`` sees the proof fail by a trace of six cycles when the unreset go_word
+       takes control_go_word, one stage early. Both are in CI (run at 379d0d1). The proof takes
+       ``rst_smp_n`` as low at one ``clk_smp`` edge at least, as the top's synchronizer drives it. A
+       probe of the lane bench, not among its runs, pulsed ``rst_smp_n`` for 2 ns between two edges,
+       and the mutant then sent one idle slot with slot_bin 85 where the RTL sends 0.
 
 Closure
 =======

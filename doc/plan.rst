@@ -1633,10 +1633,11 @@ The retune run (``test=retune``) probes every subchannel that it retunes across 
 retunes, at odd and even moves, odd and even frames and in every lane, and prints the largest
 carrier phase step that it measured as ``FIGURE phase_step_lsb``. The limit is one LSB, and the run
 fails when a step could not be measured. Three mutants of the sign-off's draws change no output at
-all, and ``make mutant-proofs`` proves that instead of a test. Three more survive the bench because
-no run reaches their case (a table write through the reset fill or a page copy, a lane reset released
-one ``clk_d4`` edge early, an idle slot launched unmuted), and the lane's directed runs (``make
-lane-benches``) each catch one.
+all (read_first, launch_port and go_word left out of their resets), and ``make mutant-proofs``
+proves that instead of a test. Four more survive the bench because no run reaches their case (a
+table write through the reset fill or a page copy, a lane reset released one ``clk_d4`` edge early,
+an idle slot launched unmuted, a reset fill that ends early in a running frame), and the lane's
+directed runs (``make lane-benches``) each catch one.
 
 The run ``test=clear`` works through every case of the counter clear in turn: clears before the
 timer locks and in the first beat accepted, clears in beats 2 and 3 of a frame under status selects
