@@ -239,7 +239,10 @@ is proved like V4.
        timer, lane 2's bin register and its probe, with the probe's phase inputs and select and the
        timer's sof free. ``make mutant-proofs-case`` sees the proof fail by a trace of 38 cycles when
        captured_phase[2] is inverted the same way, because its hold comes an odd or even number of
-       edges after the capture. Both are in CI (run at ad84859).
+       edges after the capture. Both were in CI from ad84859 until revision 3. In revision 3
+       held_phase loads on its gated clock and has no hold path of its own, so the inverted bit
+       reaches probe_phase and the locked retune run fails on it. The proof was retired at
+       cbde72c, and the case is now covered by the retune run.
    * - V4
      - The mutant "launch_port without its reset" in the lane's input time stage survived. go_word is
        held at 0 during every reset and the lane's reset register keeps each reset across a
