@@ -988,8 +988,7 @@ flop where that does not fit (the 40 um strip east of lane 3). A register counts
 point when the far corner of the group's rows lies within 230 um of it, which leaves 20 um for the
 moves of the later stages. The points are taken in turn, each time the one that reaches the most
 registers still without a group, and of equal ones the nearest to them, until every register has a
-group. A group whose registers all keep enough groups in reach without it is then taken out again,
-the last chosen first. Each group then takes a flop of the tree that most of its registers use, and a second flop
+group. Each group then takes a flop of the tree that most of its registers use, and a second flop
 goes to the group that serves most of a tree's registers that still have none in reach. A group is
 named by the floorplan area that its point falls in, ``spare_AREA_N``. A group in a region joins the
 region, since the legalizer keeps other cells out of it. After the placement's repairs and

@@ -197,7 +197,6 @@ foreach name $register_names {
   }
   dict set open_registers $name $needed
 }
-set register_needs $open_registers
 puts "spares: $double_count registers need two groups in reach"
 set groups {}
 while {[dict size $open_registers] > 0} {
@@ -240,34 +239,6 @@ while {[dict size $open_registers] > 0} {
   lappend groups [dict create x $x y $y reached $reached flops {} shape $shape]
   set candidates [lsearch -all -inline -not -exact $candidates $best]
 }
-
-# The greedy choice can leave a group whose registers all keep enough groups in reach without it.
-# Such groups are taken out again, the last chosen first, since those reached the fewest open registers.
-set coverage {}
-foreach group $groups {
-  foreach name [dict get $group reached] {
-    dict incr coverage $name
-  }
-}
-set taken_out 0
-for {set index [expr {[llength $groups] - 1}]} {$index >= 0} {incr index -1} {
-  set reached [dict get [lindex $groups $index] reached]
-  set spare 1
-  foreach name $reached {
-    if {[dict get $coverage $name] <= [dict get $register_needs $name]} {
-      set spare 0
-      break
-    }
-  }
-  if {$spare} {
-    foreach name $reached {
-      dict incr coverage $name -1
-    }
-    set groups [lreplace $groups $index $index]
-    incr taken_out
-  }
-}
-puts "spares: [llength $groups] groups cover every register, $taken_out more taken out again"
 
 # Flops: first the tree that most registers in reach use, then a second flop in the group that
 # serves most of a tree's registers without one
