@@ -186,7 +186,7 @@ Verification
 ============
 
 These cases were found while the benches and the sign-off's mutant check ran on the frozen RTL.
-None needs a change to the specification. Each row says how the case is covered instead.
+Up to V9 none needs a change to the specification, and each row says how the case is covered instead. V10, found on revision 3, changed the reset of four registers.
 
 The lane's mutant check at the 125 MHz grade runs the top's testbench with the lane at ``u_lane0``
 and left four survivors (V4 to V7). Three of them change the lane's ports in ways that the top's
@@ -310,6 +310,21 @@ is proved like V4.
        ``rst_smp_n`` as low at one ``clk_smp`` edge at least, as the top's synchronizer drives it. A
        probe of the lane bench, not among its runs, pulsed ``rst_smp_n`` for 2 ns between two edges,
        and the mutant then sent one idle slot with slot_bin 85 where the RTL sends 0.
+   * - V10
+     - The sign-off's mutant check runs ``test=reset_random`` on the RTL as its synthesis front end
+       reads it, from random register values. On release 3.0's first RTL it failed at 5 of 48 draws
+       of that start (output port 3 valid high through the power-on reset), and a slot control
+       change that added registers moved the check's own draw onto such a case. The dividers stop
+       in reset, so the packers' ``clk_d2`` output registers see no clock edge, and where the
+       ``clk_d2`` synchronizer's output starts low it never falls, so a two-state simulation never
+       clears them. In silicon and in a four-state simulation the clear acts on the level.
+     - low
+     - The four output valid registers clear on ``rst_n`` itself (the specification, section
+       Resets), with a crossing entry that gives the reason. Their release needs no synchronizer,
+       because ``clk_d2`` has no edge then and their input stays low.
+     - The same run at all 48 draws passes on the changed RTL, each run from the mutant check's
+       own build of it (not a run of the project's). The sign-off's mutant check and
+       ``test=reset_random`` pass on it in the release build.
 
 Closure
 =======

@@ -120,7 +120,8 @@ Output frames
 =============
 
 ``valid`` rises with ``sof`` on the output frame that carries the NCO's first input frame and then
-stays high. Beat 0 of an output frame is launched 536 cycles after the input beat with ``sof``. On
+stays high. From the assertion of ``rst_n`` until the ``clk_d2`` logic leaves reset, ``valid`` is
+low on every port, whatever its register holds. Beat 0 of an output frame is launched 536 cycles after the input beat with ``sof``. On
 port 0, bin 255 (``out0_data[47:24]`` of beat 127) carries the status word.
 
 Configuration beat

@@ -146,6 +146,14 @@ leaves reset in this order:
 3. the ``clk_d2`` logic, at the second ``clk_d2`` edge after that,
 4. the ``clk_d4`` side, including the lanes' input registers, at the second ``clk_d4`` edge after that.
 
+The divider stops in reset, so the ``clk_d2`` and ``clk_d4`` registers see no clock edge until it
+leaves reset, and their clears act on the reset's assertion alone. The four output ``valid``
+registers therefore clear on ``rst_n`` itself and not on the ``clk_d2`` synchronizer. A two-state
+simulation from a random start needs that, since there a clear acts only on a falling edge of its
+reset, and the synchronizer's output can start low and never fall. Their release needs no
+synchronizer, because ``clk_d2`` has no edge until two ``clk_smp`` edges after ``rst_n`` rises, and
+their input stays low until the first valid frame.
+
 All domains have left reset within 40 ``clk_smp`` cycles of ``rst_n`` rising. The top synchronizes
 ``rst_n`` once for each clock and gives each lane ``rst_smp_n`` and ``rst_d4_n``. A lane registers
 each once, with asynchronous assertion, so all four lanes leave reset on the same edge. In test
@@ -1344,8 +1352,11 @@ whose length stays, so the NCO's start, busy in status and the outcome of every 
 where they were. For software only one thing changes. Bits [31:11] of a slot control write's data
 are no longer stored, and they were never read back.
 
-The packed read adds 14 flops to the input time stage: the odd entry's 11-bit register and three
-flops that follow the read. Their clock pins take back about 0.06 mW of the saving.
+The packed read adds 24 flops to the input time stage: an 11-bit read data register for the odd
+half, the odd entry's 11-bit register behind it, and two flops that follow the read. Their clock
+pins take back about 0.1 mW of the saving. The odd half first lands in a plain register at the
+macro's pins, because no cell may stand between a read data pin and its register, and moves into
+the odd entry register on the next edge.
 
 Clock gates
 -----------
@@ -1510,9 +1521,9 @@ kept within 20 ps, or the run record names the path that lost and why:
    * - hold at fast, flat timing
      - +0.044 ns
 
-Both entries of a slot control word are registered at the macro's pins in the cycle after the read,
+Both halves of a slot control word are registered at the macro's pins in the cycle after the read,
 so the read keeps the single-cycle budget of Timing budgets. The odd entry's extra cycle lies after
-its register, between two registers of one clock.
+its read data register, between two registers of one clock.
 
 Power goals
 -----------

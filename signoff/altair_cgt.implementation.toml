@@ -39,6 +39,15 @@ sources.VSS = [
 ]
 
 # Asynchronous reset
+# The beam output valids clear on rst_n itself, so that they are low through every reset; clk_d2 is
+# stopped with the dividers until after rst_n rises, so their release meets no clock edge
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_packer*.out_valid*"]
+modes = ["func"]
+reason = "the output valid registers take rst_n's clear directly; their release meets no clk_d2 edge, since the divider leaves reset two clk_smp edges after rst_n rises, and their input stays low until the first valid frame"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

@@ -7,6 +7,7 @@ module cgt_packer (
   input  logic        clk_d2,
   input  logic        rst_smp_n,
   input  logic        rst_d2_n,
+  input  logic        rst_n,
   input  logic [23:0] checked,
   input  logic        pair_strobe,
   input  logic        sof_strobe,
@@ -55,9 +56,19 @@ module cgt_packer (
   always_ff @(posedge clk_d2 or negedge rst_d2_n) begin
     if (!rst_d2_n) begin
       out_sof <= 1'b0;
-      out_valid <= 1'b0;
     end else begin
       out_sof <= pair_sof;
+    end
+  end
+
+  // Valid clears on rst_n itself. The dividers stop in reset, so clk_d2 runs again only after the
+  // release, and a register on the synchronized reset could keep a random valid through the reset
+  // in a two-state simulation, where its clear needs a falling edge. The release needs no
+  // synchronizer: clk_d2 has no edge then, and pair_valid stays low until the first valid frame.
+  always_ff @(posedge clk_d2 or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
       out_valid <= pair_valid;
     end
   end
