@@ -51,10 +51,10 @@ module cgt_input_time_stage (
   logic        control_go;
   logic        control_go_read;
   logic        buffer_page_read;
-  logic        read_done;
   logic        address_odd;
   logic        word_odd;
   logic [10:0] control_word;
+  logic [10:0] odd_read;
   logic [10:0] odd_entry;
   logic [10:0] slot_entry;
   logic        control_go_word;
@@ -144,20 +144,19 @@ module cgt_input_time_stage (
   assign control_read_enable = control_go & ~control_address[0];
   assign control_read_address = {page_in_use, 1'b0, control_address[7:1]};
 
-  // Read data straight into registers, because it arrives late in the cycle. The odd entry is
-  // held for one cycle and then takes the even entry's place.
+  // Read data straight into registers, because it arrives late in the cycle and no cell may stand
+  // between a read data pin and its register. The odd half moves on one cycle later, so the odd
+  // entry takes the even entry's place after it.
   always_ff @(posedge clk) begin
     control_word <= control_read_even;
-    if (read_done) begin
-      odd_entry <= control_read_odd;
-    end
+    odd_read <= control_read_odd;
+    odd_entry <= odd_read;
   end
 
   assign slot_entry = word_odd ? odd_entry : control_word;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      read_done <= 1'b0;
       address_odd <= 1'b0;
       word_odd <= 1'b0;
       control_go_read <= 1'b0;
@@ -165,7 +164,6 @@ module cgt_input_time_stage (
       control_go_word <= 1'b0;
       buffer_page_word <= 1'b0;
     end else begin
-      read_done <= control_read_enable;
       address_odd <= control_address[0];
       word_odd <= address_odd;
       control_go_read <= control_go;
