@@ -1010,7 +1010,8 @@ No spare cell may stand in these keep-outs:
 * in a lane's port buffer rows: each row that holds at least four buffers of the lane's ports, from
   the first to the last of them,
 * beside the clock multiplexers: within 30 um of each of them, where the roots and their padding
-  stand. The flow keeps 40 um, because the multiplexers move as the padding is legalized.
+  stand. The flow keeps 60 um, because the multiplexers move as the padding is legalized (29 um in a
+  trial of revision 3).
 
 The release build of d0279ab placed these groups (place logs of each level):
 

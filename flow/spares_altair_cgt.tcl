@@ -27,8 +27,9 @@ lappend spare_areas band [list $core_x0 $lane_top $core_x1 $core_y1]
 lappend spare_areas south [list $core_x0 $core_y0 $core_x1 $lane_bottom]
 
 # Clock multiplexers: no spare cell within 30 um of them, where the clock roots and their padding
-# stand; the plan keeps 10 um more, since the multiplexers move as the padding is legalized
-set multiplexer_reach 40.0
+# stand. The multiplexers move as the padding is legalized, by 29 um in a trial of revision 3 with
+# the plain odd half register, so the plan keeps 30 um more.
+set multiplexer_reach 60.0
 foreach instance [$block getInsts] {
   if {[string match u_clocking.u_mux_* [$instance getName]]} {
     lappend keep_outs [list "clock multiplexer [$instance getName]" [grow [box_of $instance] $multiplexer_reach $multiplexer_reach]]
