@@ -358,7 +358,10 @@ foreach mode $repair_modes {
   unset_case_analysis [get_ports test_mode]
 }
 set_mode func
-repair_design -slew_margin 10 -cap_margin 10
+# Capacitance keeps 15% in hand: with 10% a packer output register ended at 302.6 fF against its
+# limit of 300 fF at slow in a candidate build of 0c0a6d5, 12% over what this repair allowed, as the
+# sign-off's slow extraction scales capacitance by 1.12
+repair_design -slew_margin 10 -cap_margin 15
 foreach mode $repair_modes value {0 1} {
   set_mode $mode
   set_case_analysis $value [get_ports test_mode]
