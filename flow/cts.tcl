@@ -47,7 +47,7 @@ report_clock_figures func
 # Timing repair in both modes at both corners
 set_sram_hold_margin $repair_modes
 repair_timing -setup -setup_margin $setup_margin {*}$cts_setup_options
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [repair_hold_margin]
 detailed_placement
 check_placement
 global_connect

@@ -112,7 +112,7 @@ remove_fillers
 set snapshot [placement_snapshot]
 set_sram_hold_margin $repair_modes
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [repair_hold_margin]
 route_changes [changed_since $snapshot]
 check_antennas -report_file $report_dir/eco_antenna.rpt
 

@@ -27,7 +27,7 @@ if {$repair_max_slew ne ""} {
 }
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [repair_hold_margin]
 
 # The timing repairs rebuffer after the design repair, so their new nets are checked again
 repair_design -slew_margin 10 -cap_margin 10

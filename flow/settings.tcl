@@ -128,6 +128,19 @@ set repair_modes {func shift}
 set repair_corners {slow fast}
 set hold_margin 0.02
 
+# Hold in hand as uncertainty at the top
+# With a margin of zero or more the router also pads every end that meets hold narrowly, for coupling
+# and variation still to come. At the top's ECO stage that was 886 buffers (0.6 points of
+# utilization) where 28 ends missed, on the sign-off's own extraction. The top's repairs keep the
+# same margins as hold uncertainty instead (0.05 ns of the constraints and the margin, SRAM clock
+# pins as below) and aim just under zero, which asks for no padding.
+set constraint_hold_uncertainty 0.05
+set hold_in_uncertainty [dict get {cgt_lane 0 altair_cgt 1} $level]
+proc repair_hold_margin {} {
+  global hold_in_uncertainty hold_margin
+  return [expr {$hold_in_uncertainty ? -0.001 : $hold_margin}]
+}
+
 # Setup keeps 0.15 ns in hand at every repair. At 125 MHz the lane's rotator and SRAM reads end within
 # 0.3 ns of the period, and a repair that stops at zero on the flow's estimates leaves them there.
 set setup_margin 0.15
@@ -308,7 +321,8 @@ proc load_stage {name {modes {}} {corners {}}} {
 # Hold uncertainty on the SRAMs' clock pins in every mode, for the repairs, and on the clock pins of
 # the registers behind the reset ports
 proc set_sram_hold_margin {modes} {
-  global sram_masters sram_hold_uncertainty sram_clock_pins reset_port_names
+  global sram_masters sram_hold_uncertainty sram_clock_pins reset_port_names hold_in_uncertainty hold_margin
+  global constraint_hold_uncertainty
   set block [ord::get_db_block]
   set pins {}
   foreach instance [$block getInsts] {
@@ -341,9 +355,16 @@ proc set_sram_hold_margin {modes} {
       }
     }
   }
+  set extra 0.0
+  if {$hold_in_uncertainty} {
+    set extra [expr {$hold_margin - [repair_hold_margin]}]
+  }
   foreach mode $modes {
     set_mode $mode
-    set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins $pins]
+    if {$hold_in_uncertainty} {
+      set_clock_uncertainty -hold [expr {$constraint_hold_uncertainty + $extra}] [all_clocks]
+    }
+    set_clock_uncertainty -hold [expr {$sram_hold_uncertainty + $extra}] [get_pins $pins]
   }
   set_mode [lindex $modes 0]
 }
