@@ -7,11 +7,12 @@ synth = "build/altair_cgt/synth/netlist.v"
 def = "build/altair_cgt/final.def"
 gds = "build/altair_cgt/final.gds"
 
-# Lane partition, four copies of one layout
+# Lane partition, four copies of one layout, judged by its own run at this grade
 [[macro]]
 name = "cgt_lane"
 lef = "build/cgt_lane/abstract/cgt_lane.lef"
 gds = "build/cgt_lane/final.gds"
+report = "build/signoff/cgt_lane/report.json"
 lib = { slow = "build/cgt_lane/abstract/cgt_lane_slow.lib", typical = "build/cgt_lane/abstract/cgt_lane_typ.lib", fast = "build/cgt_lane/abstract/cgt_lane_fast.lib" }
 
 # Modes
