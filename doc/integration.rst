@@ -12,8 +12,9 @@ block at either of its two speed grades.
 
 These notes are at release 3.0 (B0), a new full mask set of both levels with the function of release
 2.2's fix A1 (see Release 3.0). B0's views, power, sign-off slacks and spare tables come from the
-release 3.0 build, a clean clone of 00af490 built with ``make signoff THREADS=8
-SIGNOFF_FLAGS=--release``, and are marked as B0's. Where a section gives paths, reference registers,
+release 3.0 build, a clean clone of e56693d built with ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` and then signed off with ``signoff run --release`` on the same layouts, and
+are marked as B0's. Where a section gives paths, reference registers,
 clock arrivals or other detailed figures without that mark, they are release 2.1's and were not
 measured again on B0. Release 2.1's figures come from its release build, a clean clone of d0279ab
 built with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``. That run laid out both levels with the 125 MHz
@@ -493,8 +494,8 @@ Clocks
      - every register in scan shift
 
 The periods of each grade are in the table under Speed grades. At the slow corner the mean clock
-arrival at the block's registers is 5.00 to 5.07 ns after the ``clk_smp`` pin, depending on the clock
-and mode (see the table below). The chip balances its own tree to that figure, so that a chip
+arrival at the block's registers is 5.10 to 5.19 ns after the ``clk_smp`` pin on B0, depending on the
+clock and mode (see the table below, which is B0's, from the release build's hand-off views). The chip balances its own tree to that figure, so that a chip
 register and the block's registers see the same edge together. The port budgets count from that mean
 arrival.
 
@@ -520,49 +521,49 @@ in ns from the clock pin's rising edge:
      - fast
    * - ``func``
      - ``clk_d2_out``
-     - 5.363 to 5.931
-     - 3.314 to 3.665
-     - 2.182 to 2.413
+     - 5.456 to 6.033
+     - 3.341 to 3.694
+     - 2.177 to 2.408
    * - ``func``
      - ``clk_d4_out``
-     - 5.457 to 6.035
-     - 3.342 to 3.696
-     - 2.158 to 2.387
+     - 5.536 to 6.121
+     - 3.408 to 3.769
+     - 2.220 to 2.455
    * - ``func``
      - ``clk_smp`` registers, mean
-     - 5.074
-     - 3.166
-     - 2.121
+     - 5.158
+     - 3.223
+     - 2.155
    * - ``func``
      - ``clk_d2`` registers, mean
-     - 5.000
-     - 3.117
-     - 2.082
+     - 5.099
+     - 3.161
+     - 2.094
    * - ``func``
      - ``clk_d4`` registers, mean
-     - 5.060
-     - 3.128
-     - 2.054
+     - 5.188
+     - 3.220
+     - 2.126
    * - ``shift``
      - ``clk_d2_out``
-     - 5.363 to 5.930
-     - 3.333 to 3.686
-     - 2.211 to 2.445
+     - 5.471 to 6.047
+     - 3.373 to 3.729
+     - 2.226 to 2.460
    * - ``shift``
      - ``clk_d4_out``
-     - 5.430 to 6.004
-     - 3.339 to 3.692
-     - 2.180 to 2.411
+     - 5.538 to 6.122
+     - 3.431 to 3.792
+     - 2.254 to 2.491
    * - ``shift``
      - ``scan_clk`` registers, mean
-     - 5.043
-     - 3.156
-     - 2.117
+     - 5.155
+     - 3.232
+     - 2.164
 
-In ``func`` a forwarded clock's middle thus leaves the block 0.65 to 0.69 ns after the block's
-registers on that clock see the same edge at slow, and 0.22 ns after at fast. The mean of
+In ``func`` a forwarded clock's middle thus leaves the block 0.64 to 0.65 ns after the block's
+registers on that clock see the same edge at slow, and 0.20 to 0.21 ns after at fast. The mean of
 ``clk_smp`` includes the divider and its hold counter, which are clocked ahead of the tree (the
-earliest ``clk_smp`` register at 2.017 ns at slow), as the sign-off's mean does.
+earliest ``clk_smp`` register at 1.581 ns at slow), as the sign-off's mean does.
 
 In a chip that reads the functional model, the forwarded clocks get their latency from the table
 above, and multicycle paths give back the windows of the divided clocks. An input is launched on a
@@ -750,13 +751,19 @@ B0 changes nothing at the ports: the pins, pin order, outline, supply straps, cl
 latency are those of release 2.1, and ``make handoff-pins`` compares the hand-off LEF's pins and the
 pin order with release 2.1's pin by pin. The chip takes every other view anew: GDS, netlists of
 both levels, parasitics, timing models per mode and corner, and the hand-off constraints. The scan
-chains are longer (each lane's 617 and 616 flops, the top's 774 and 775, so a pattern needs 775
-shift cycles), since B0 has more spare flops.
+chains are longer (each lane's 623 and 622 flops, the top's 775 and 775, so a pattern needs 775
+shift cycles), since B0 has more spare flops and, in each lane, the slot control's odd half read
+data register.
 
 A status counter clear counts the events of its own edge in the parser's four configuration
 counters, as on A1 (the Altair-CGT interface specification, section Counter clear). Software that
 must tell B0 or A1 from releases up to 2.1 sends a clear and then a beat with a bad CRC: bad beats
 read 1 on A1 and B0, and 0 before.
+
+On B0 the four ``out*_valid`` registers clear on ``rst_n`` itself rather than on the block's
+``clk_d2`` reset synchronizer, so ``valid`` falls with the assertion of ``rst_n`` on every port and
+stays low until the first valid frame, as before. A chip simulation that starts its registers at
+random values no longer sees a random ``valid`` while ``rst_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -765,13 +772,13 @@ read 1 on A1 and B0, and 0 before.
      - 125 MHz grade
      - 115 MHz grade
    * - power at the workload, typical corner
-     - 172.92 mW (lanes 30.90 mW each)
-     - 159.10 mW (lanes 28.43 mW each)
+     - 173.73 mW (lanes 31.13 mW each)
+     - 159.84 mW (lanes 28.64 mW each)
    * - setup slack at slow
-     - +0.489 ns (output buffer read)
-     - +1.184 ns
+     - +0.484 ns (output buffer read)
+     - +1.179 ns
    * - hold slack at fast
-     - +0.078 ns (``scan_in[2]`` into lane 1, ``func``)
+     - +0.034 ns (``scan_in[8]`` into its chain's first flop, ``func``; -0.030 ns in flat timing)
      - the same
    * - static drop
      - 0.165%
@@ -781,7 +788,8 @@ The comparison of B0 with release 2.1 (slacks by mode and corner, flat timing, c
 area, power by kind and unit, drop, cells and chains) is generated in runs/release_3_0_compare.rst
 and runs/power_3_0_split.rst. ``make handoff``, ``make handoff-check``, ``make handoff-cases``, ``make
 handoff-example`` and ``make handoff-pins`` ran on the release build's layouts (runs/release_3_0.rst).
-The own checks that missed on B0 are listed in signoff/pending.
+The own checks that missed on B0 are listed in signoff/pending. The chip should note the flat hold
+of ``scan_in[8]`` in ``func``: the port is idle there, and its shift budget is met.
 
 Power
 =====
