@@ -664,8 +664,8 @@ that held: the SRAM access energies from the kit's typical Liberty, 209.7 pJ a c
 313 pJ at the top, the 512x16 macro's size, energy and read time, and the draft's outline, which
 came to 53.05% and 50.29% with a 4.48 um core margin on each side. The directed runs below were run
 at the RTL commits named in their rows, and the layout, timing and power rows on the release 3.0
-build (a clean clone of 00af490, ``make signoff`` with the release runs of the four configurations;
-runs/power_3_0.rst).
+build (a clean clone of e56693d, ``make signoff`` with the record, then the release runs of the four
+configurations; runs/release_3_0.rst, runs/power_3_0.rst).
 
 .. list-table::
    :header-rows: 1
@@ -690,7 +690,7 @@ runs/power_3_0.rst).
        runs pass at c8c76fa (128 port B reads a frame, 256 port A accesses for the fill and for a
        copy, one masked access a write), and each fails on its mutant (``make
        lane-benches-case``). The locked testbench passed on revision 3 in every sign-off run of the
-       release build, and the power goals are met (lane 30.90 mW, top 172.92 mW at 125 MHz).
+       release build, and the power goals are met (lane 31.13 mW, top 173.73 mW at 125 MHz).
    * - P2
      - Clock gates land on the block's two tightest paths. A gate on the parser counters puts the
        configuration compare path (+0.372 ns at 125 MHz) on a gate enable, which is captured
@@ -707,9 +707,11 @@ runs/power_3_0.rst).
        held to +0.372 ns.
      - The clock check at the gated registers (``make check-clocks`` at both grades), the sign-off's
        gating slack in its slack check, flat timing and the crossing report. Release build: worst
-       enable slack +4.50 ns (lane) and +2.82 ns (top), compare path +0.782 ns, flat fast hold
-       +0.053 ns, every crossing met. The clock check misses the slot control's read data rule
-       (signoff/pending); the gated registers meet their clocks' insertion and skew targets.
+       enable slack +4.54 ns (lane) and +3.24 ns (top), compare path +0.540 ns, every crossing
+       met at the registers, and the gated registers meet their clocks' insertion and skew
+       targets. Flat timing misses hold on one scan port path, ``scan_in[8]`` in ``func``
+       (-0.030 ns), and the clock check the clock pins of lanes 1 and 3 by up to 16 ps
+       (signoff/pending); neither lies on a gated bank.
    * - P3
      - The draft's goals needed 0.55 mW a lane from logic, and the levers it named could not be
        shown to give it. Gating SRAM enables saves nothing, because every enabled cycle at the
@@ -723,9 +725,10 @@ runs/power_3_0.rst).
        0.26 mW a lane. The specification carries the corrected derivation.
      - The split table in runs/power_3_0.rst (release 2.1 rebuilt at 2c408e8, the sign-off's power
        check alone: lane 33.808 mW, top's own 48.991 mW) and the power goals of the four
-       configurations. Release build: lane 30.90 mW (31.5 goal) and 28.43 mW (29.0), top 172.92 mW
-       (175.0) and 159.10 mW (161.1). The gates gave about 0.28 mW a lane, and a lane tree of small
-       buffers 0.58 mW more, which the gated branches had first cost.
+       configurations. Release build: lane 31.13 mW (31.5 goal) and 28.64 mW (29.0), top 173.73 mW
+       (175.0) and 159.84 mW (161.1). In the first release build the gates gave about 0.28 mW a
+       lane, and a lane tree of small buffers 0.58 mW more, which the gated branches had first
+       cost.
    * - P4
      - The locked testbench cannot catch a mutant of logic that serves only power, such as a gate
        enable or an SRAM enable held high, or a stored and ignored bit. Such a survivor could never
@@ -741,7 +744,7 @@ runs/power_3_0.rst).
        run), and ``make gate-pulses-case`` fails on each gate with its enable held at 1. The
        input time stage's gates have their own run (``make lane-bench-stage_gate_pulses``). The
        sign-off's mutant check passed on revision 3 in the release build, with no survivor in
-       power-only logic; the survivors are release 2.1's.
+       power-only logic; each survivor has a run or a proof (V4 to V9).
    * - P5
      - The power corner was not pinned. At slow the energies fall by about a fifth, which would move
        the basis of every goal.
@@ -787,4 +790,5 @@ runs/power_3_0.rst).
      - minor
      - No change is needed, because the outline stays frozen.
      - The sign-off's outline goals and the hand-off's comparison of the LEF and pins with release
-       2.1's (``make handoff-pins``). Both pass on the release build.
+       2.1's (``make handoff-pins``). The outline goals pass in the release build's record runs;
+       ``make handoff-pins`` passed on the first release build (00af490) and was not run on this one.

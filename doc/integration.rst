@@ -786,8 +786,10 @@ random values no longer sees a random ``valid`` while ``rst_n`` is low.
 
 The comparison of B0 with release 2.1 (slacks by mode and corner, flat timing, clocks, utilization,
 area, power by kind and unit, drop, cells and chains) is generated in runs/release_3_0_compare.rst
-and runs/power_3_0_split.rst. ``make handoff``, ``make handoff-check``, ``make handoff-cases``, ``make
-handoff-example`` and ``make handoff-pins`` ran on the release build's layouts (runs/release_3_0.rst).
+and runs/power_3_0_split.rst from the first release build (00af490). ``make handoff`` wrote the views
+of the release build; ``make handoff-check``, ``make handoff-cases``, ``make handoff-example`` and
+``make handoff-pins`` need the tops' sign-off reports and ran on the first release build only
+(runs/release_3_0.rst).
 The own checks that missed on B0 are listed in signoff/pending. The chip should note the flat hold
 of ``scan_in[8]`` in ``func``: the port is idle there, and its shift budget is met.
 

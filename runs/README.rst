@@ -552,10 +552,10 @@ this table.
      - 0
      - 53.69% / 50.98%
      - 167,308 / 195,531
-   * - release 3.0 build
+   * - first release 3.0 build
      - 00af490
      - cgt_lane, altair_cgt
-     - make signoff with --release in a clean clone: SIGNOFF PASS for all four, power 30.900 / 172.923 mW; own checks: three misses (signoff/pending); CI passed in 1204 s
+     - make signoff with --release in a clean clone: SIGNOFF PASS for all four, power 30.900 / 172.923 mW; own checks: three misses, then in signoff/pending; CI passed in 1204 s
      - +0.183 / +0.489
      - 0
      - +0.060 / +0.078
@@ -563,3 +563,47 @@ this table.
      - 0
      - 53.66% / 51.05%
      - 166,920 / 196,570
+   * - trial: region rule, tree repair without buffers (power_3_0)
+     - b33e4db to 108ff3d
+     - cgt_lane, altair_cgt
+     - route and sign-off slack, clock and power checks: top's farthest spare group 220.4 um; lane with the spare pass that was reverted
+     - +0.231 / +0.303
+     - 0
+     - +0.038 / +0.077
+     - -
+     - 0
+     - 53.64% / 50.82%
+     - 166,673 / 192,954
+   * - candidate build (power_3_0)
+     - 0c0a6d5
+     - cgt_lane, altair_cgt
+     - make signoff with --release in a clean clone: lanes SIGNOFF PASS; tops FAIL (u_packer3.out_data[41] at 302.6 fF against 300 fF, wire length 2.4% under the record); stopped in the own checks
+     - +0.183 / +0.376
+     - 0
+     - +0.060 / +0.085
+     - -
+     - 0
+     - 53.66% / 50.79%
+     - 166,919 / 192,437
+   * - trials: revision 3, second form (power_3_0)
+     - 8fe1a80 to e56693d
+     - altair_cgt
+     - route and sign-off checks: 51.20% with a multiplexer keep-out miss; keep-out 60 um, route padding left to ECO 51.08%; hold margin as uncertainty 50.48%
+     - +0.452 / +0.484 (last)
+     - 0
+     - +0.062 / +0.034 (last)
+     - -
+     - 0
+     - - / 50.48% (last)
+     - -
+   * - release 3.0 build
+     - e56693d
+     - cgt_lane, altair_cgt
+     - make signoff with --record in a clean clone: SIGNOFF PASS for all four, power 31.129 / 173.729 mW; --release PASS for both lanes (aaa6f0d), the tops' not validly run (dfc0db8: levels, LVS and record after the lane's GDS was written again); own checks: two misses (signoff/pending); CI passed in 1358 s
+     - +0.396 / +0.484
+     - 0
+     - +0.053 / +0.034
+     - -
+     - 0
+     - 53.81% / 50.48%
+     - 168,883 / 187,596

@@ -28,8 +28,9 @@ runs/power_3_0_split.rst. Three findings corrected the plan before any logic cha
 Changes and their savings
 =========================
 
-Each figure is the change of the unit or kind in the release build against release 2.1 (tables in
-runs/power_3_0_split.rst).
+Each figure is the change of the unit or kind in the first release build (00af490) against release
+2.1. The tables in runs/power_3_0_split.rst are generated from the release build, whose second form
+of revision 3 adds 11 read data registers to each lane and changes the top's hold repair.
 
 .. list-table::
    :header-rows: 1
@@ -63,11 +64,12 @@ runs/power_3_0_split.rst).
      - none (31.422 and 31.420 against 31.422 mW)
      - no
 
-The lane went from 33.808 to 30.900 mW (goal 31.5 mW) and from 31.106 to 28.431 mW at 115 MHz (goal
-29.0 mW). The top went from 184.222 to 172.923 mW (goal 175.0 mW) and from 169.498 to 159.103 mW at
-115 MHz (goal 161.1 mW). The top's own power rose by 0.33 mW: its tree grew by 0.24 mW and its
-repair and hold buffers by 0.45 mW, against the 0.15 mW that its two gates saved. These figures are
-the release build's; the first B0 build gave 30.954 and 172.908 mW.
+In the release build the lane went from 33.808 to 31.129 mW (goal 31.5 mW) and from 31.106 to
+28.641 mW at 115 MHz (goal 29.0 mW), and the top from 184.222 to 173.729 mW (goal 175.0 mW) and from
+169.498 to 159.844 mW at 115 MHz (goal 161.1 mW). The first release build gave 30.900 and
+172.923 mW, and the first B0 build 30.954 and 172.908 mW. In the first release build the top's own
+power rose by 0.33 mW: its tree grew by 0.24 mW and its repair and hold buffers by 0.45 mW, against
+the 0.15 mW that its two gates saved.
 
 Runs that decided the layout
 ============================
@@ -121,17 +123,129 @@ check failed before any mutant, on ``test=reset_random`` as the harness builds t
 start (output port 3 valid high at launch edges 4 to 18 after reset). That was not traced, and the
 first B0 build, with the hold multiplexer, passed the same check.
 
+First release build
+===================
+
+A clean clone of 00af490, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``: the sign-off runs of
+the clean build were release runs, and each figure lay within the record that the first B0 build
+wrote. All four configurations gave SIGNOFF PASS with their goals met (lane 30.900 mW, top
+172.923 mW at 125 MHz; setup +0.183 and +0.489 ns, hold +0.060 and +0.078 ns), and three of the
+project's own checks missed: the slot control read data rule, the top's utilization (51.05%) and
+one output buffer register's spare reach (280.1 um).
+
+Fixes after the first release build
+===================================
+
+The three misses of the first release build were worked in trials on the release build's netlists
+and then on revision 3's second form, each from the stage that changed (``make route-top
+THREADS=8`` in a scratch worktree), judged by the own checks and by the sign-off's slack, clock,
+electrical and crossing checks alone. Figures at 125 MHz.
+
+**Output buffer register out of spare reach.** Packer 3's region takes the rows under output
+buffer 3's east end, which lie under that buffer's last six read data pins. The legalizer keeps
+every cell of no region out of a region, so the registers on those pins were pushed south into the
+channel east of lane 3: ``read_data_captured[30]`` stood at 1394.8 um after placement, 106 um lower
+after the tree stage and 230 um below its pin in the end, 280.1 um from its nearest whole spare
+group. The floorplan stage now puts a cell on a DOUT pin that lies over a region's box into that
+region (b33e4db). In the first trial the top's farthest register lay 220.4 um from its nearest group.
+
+**Top utilization.** The first release build's top came out at 51.05%. Its post-tree setup repair
+had sized its way to one end 1 ps short of the margin and then swapped 496 buffers for 944 (3,700
+um2). The tree stage's setup repair at the top now adds no buffers (cdf4aca). That trial gave
+50.82%, with setup +0.303 ns and hold +0.077 ns at sign-off, the setup on output buffer 1's read,
+whose SRAM clock pin came 0.25 ns later on the new tree. A pass that takes out spare groups that
+others cover removed none at the top and one of 18 in the lane, whose new placement lost 22 ps of
+hold at fast, so it was reverted (0c0a6d5). Revision 3's second form then came out at 51.20% and
+51.08% in two trials: the router pads every end that meets hold narrowly when the margin is zero or
+more, and at the top's ECO stage that was 886 buffers where 28 ends missed on the sign-off's own
+extraction. Leaving the route stage's padding to the ECO stage gained nothing for that reason. The
+top's hold repairs now keep their 0.02 ns margin, and the SRAM pins' 0.1 ns, as hold uncertainty and
+aim just under zero, which asks the router for no padding (e56693d): 50.48%, with sign-off hold at
+fast +0.034 ns on ``scan_in[8]`` into ``u_packer3.pair_data[11]`` in ``func``.
+
+**Slot control read data rule.** The sign-off's mutant check runs ``test=reset_random`` on the RTL
+as its synthesis front end reads it, from random register values. With the plain odd half register
+of 4a19bd2 it failed before any mutant (port 3 valid high through the power-on reset). Run by hand
+at 48 draws of that random start (``+verilator+seed+1`` to ``48`` on the check's own build), the
+first release build's RTL failed at 5 of them in the same way, so the change had only moved the
+check's draw onto such a case. The cause is in the clocking: the dividers stop in reset, so the
+packers' ``clk_d2`` output registers see no clock edge, and where the ``clk_d2`` synchronizer's
+output starts low it never falls, so a two-state simulation never clears them. A mask of the valid
+by the ``clk_d2`` reset at the port made synthesis put two inverters behind the ``clk_d2``
+multiplexer, where the constraints define the generated clock, so it was not taken. The output valid
+registers now clear on ``rst_n`` itself, whose release meets no ``clk_d2`` edge (ddb71cf, review row
+V10), and the plain odd half register is back (8fe1a80). The 48 draws pass, and the sign-off's
+mutant check passes at both levels.
+
+**Candidate build of 0c0a6d5.** A clean build with the first two fixes and the old RTL gave SIGNOFF
+FAIL at both tops: ``u_packer3.out_data[41]`` drove 302.6 fF against 300 fF at slow (electrical),
+and the top's wire length fell 2.4% below the record. The top's ECO design repair had kept 10% of
+capacitance in hand on its extraction, and the sign-off's slow corner scales capacitance by 1.12;
+it now keeps 15% (be425e8). The record is renewed by the release build below. In the trial of
+revision 3 the clk_d4 clock multiplexer also moved 29 um toward the clocking group as the root
+padding was legalized, which put seven spare cells into the floorplan check's 30 um keep-out; the
+spare plan now keeps 60 um from the multiplexers (8bccea1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (125 MHz)
+     - lane setup / hold
+     - top setup / hold
+     - top utilization
+     - own check misses
+   * - first release build (00af490)
+     - +0.183 / +0.060 ns
+     - +0.489 / +0.078 ns
+     - 51.05%
+     - read data rule, utilization, spare reach 280.1 um
+   * - trial: region rule, tree repair without buffers
+     - +0.231 / +0.038 ns (spare pass on)
+     - +0.303 / +0.077 ns
+     - 50.82%
+     - read data rule
+   * - candidate build of 0c0a6d5
+     - +0.183 / +0.060 ns
+     - +0.376 / +0.085 ns, electrical and record fail
+     - 50.79%
+     - read data rule (the rest not reached)
+   * - trial: revision 3, second form
+     - +0.396 / +0.053 ns
+     - +0.452 / +0.062 ns
+     - 51.20%
+     - utilization, multiplexer keep-out
+   * - trial: keep-out 60 um, route padding left to ECO
+     - the same
+     - not judged
+     - 51.08%
+     - utilization
+   * - trial: hold margin as uncertainty
+     - the same
+     - +0.484 / +0.034 ns
+     - 50.48%
+     - none
+
 Release build
 =============
 
-A clean clone of 00af490, ``make signoff THREADS=8 SIGNOFF_FLAGS=--release``: the sign-off runs of
-the clean build are the release runs, and each figure lies within the record that the first B0
-build wrote. All four configurations gave SIGNOFF PASS with their goals met (runs/release_3_0.rst).
-The sign-off's gating checks give the worst enable slack at slow at 125 MHz: +4.501 ns in the lane
-(``u_input_time_stage.u_control_gate``, from the lane's bin register) and +2.824 ns at the top
-(``u_frame_timer.u_frame_number_gate``, from the ``clk_smp`` reset register, which holds the gate
-open in reset). The configuration compare path into ``rejected_commits[7]`` has +0.782 ns at slow,
-0.410 ns more than release 2.1's +0.372 ns; the top's first path is the output buffer read, +0.489 ns.
+A clean clone of e56693d, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, which renewed the record
+(aaa6f0d): all four configurations gave SIGNOFF PASS with their goals met. Then ``signoff run
+--release`` on the same layouts passed on both lanes (aaa6f0d); the tops' did not pass validly
+(runs/release_3_0.rst). A first release run of the 115 MHz top, made after the 125 MHz lane's, counted the lanes
+at 31.129 mW and failed its goal: that configuration named no lane report and took the newest, and
+it now names its own (dfc0db8). While the first top release runs were going, a ``make`` call with
+another thread count rebuilt both levels under them, so those runs were discarded. The layouts were
+built again with ``THREADS=8``, and the final DEFs of both levels are byte for byte those of the
+trials with the same inputs, which the sign-off record runs had read. The repeated top release
+runs failed the levels, LVS and record checks: the lane's GDS, written again with its layout, was no
+longer the one that the lanes' runs had judged, so the lanes were not counted. They were not run a
+third time in this release.
+
+The sign-off's gating checks give the worst enable slack at slow at 125 MHz: +4.536 ns in the lane
+(``u_input_time_stage.u_tag_gate``, from the lane's bin register) and +3.243 ns at the top
+(``u_frame_timer.u_frame_number_gate``). The configuration compare path into
+``rejected_commits[7]`` has +0.540 ns at slow, 0.168 ns more than release 2.1's +0.372 ns; the top's
+first path is output buffer 0's read, +0.484 ns.
 
 .. image:: cgt_lane_3_0_gates.png
    :width: 480
@@ -140,40 +254,46 @@ open in reset). The configuration compare path into ``rejected_commits[7]`` has 
    :width: 640
 
 The pictures (``make picture-gates``) show each level of the release build with its clock gates and
-every cell behind them highlighted (147 cells in the lane, 47 at the top): seven gates in each lane, beside the probe, the table port and
-the input time stage, and two at the top, by the frame timer and status.
+every cell behind them highlighted (153 cells in the lane, 48 at the top): seven gates in each lane,
+beside the probe, the table port and the input time stage, and two at the top, by the frame timer
+and status.
 
 From the ``cgt_lane_125`` run:
 
 ::
 
     PASS  goals        2 of 2 items passed
-    figures: ... power_mw=30.9 period_ns=8 setup_slack_ns=0.18326 hold_slack_ns=0.059667 ...
+    figures: ... power_mw=31.129 period_ns=8 setup_slack_ns=0.39605 hold_slack_ns=0.053396 ...
 
 From the ``altair_cgt_125`` run:
 
 ::
 
     PASS  goals        5 of 5 items passed
-    figures: ... power_mw=172.92 period_ns=8 setup_slack_ns=0.4894 hold_slack_ns=0.078413 ...
+    figures: ... power_mw=173.73 period_ns=8 setup_slack_ns=0.48448 hold_slack_ns=0.034044 ...
 
-Margins against release 2.1 at 125 MHz (runs/release_3_0_compare.rst): top setup +0.489 ns (+0.117),
-lane hold +0.060 ns (-0.011), flat fast hold +0.053 ns (+0.009). Two margins lost more than 20 ps.
-The lane's setup is +0.183 ns (-0.097 ns) on the rotator's product adder, ``operand[23]`` into
-``i_high_sine[20]``: both registers hang on the lane's tree of small buffers, whose ``sg13g2_buf_2``
-leaves give slower clock edges and so a longer clock-to-output and setup at the registers (the same
-path read +0.234 ns in the tree trial and +0.279 ns in the first B0 build, so placement moves it by
-as much again). The top's hold is +0.078 ns (-0.032 ns) on ``scan_in[2]`` into lane 1 in ``func``, a
-port path measured against the mean clock arrival, which the lane's wider tree moves.
+Margins against release 2.1 at 125 MHz, from the record runs: lane setup +0.396 ns
+(+0.116), top setup +0.484 ns (+0.112), lane hold +0.053 ns (-0.018). The top's hold lost more than
+20 ps: +0.034 ns (-0.076 ns) on ``scan_in[8]`` into ``u_packer3.pair_data[11]`` in ``func``, a
+scan port path measured against the mean clock arrival, since the top's repairs now keep 0.02 ns of
+hold without the router's padding. The lane's power rose 0.229 mW against the first release build,
+with the 11 odd half read data registers of each lane and a new placement.
 
 What failed or was not run
 ==========================
 
-The project's own checks on the release build missed three targets, listed in ``signoff/pending``
-(excerpt runs/release_3_0_own_checks.txt): the slot control odd entry registers behind their hold
-multiplexer (clock check), the top's utilization at 51.05%, 0.05 points over its band (24 spare
-groups where the first build placed 22), and one output buffer register of the top whose nearest
-whole spare group lies at 280.1 um (floorplan check; the read data keep-outs' margin took the points
-beside it). The phase accumulator's read data, the ``scan_clk`` insertion and the lane's keep-outs
-meet their targets on the release build. The reset fault seen with the plain odd-half register was
-not traced. No further build was run.
+The project's own checks on the release build missed two targets, listed in ``signoff/pending``
+(excerpt runs/release_3_0_own_checks.txt). Flat timing, and with it the crossing report, reads the
+hold of ``scan_in[8]`` into its chain's first flop at -0.030 ns at fast in ``func``, at both grades:
+flat timing counts the port's input delay from the mean arrival over every register, the lanes'
+included, 0.064 ns below the top's own timing, where the repairs keep 0.02 ns. A delay cell at each
+scan input in the top's ECO stage would clear it; it was not built in this release. The clock
+check finds the ``clk_smp`` and ``clk_d4`` pins of lanes 1 and 3 0.216 and 0.203 ns apart at slow,
+over the 0.20 ns share of the budget between domains: in its last round the ECO stage found every
+lane's ``clk_d4`` pin already later than its ``clk_smp`` pin, and its pads only add delay. Every
+other own check passed: the read data rule at all 20 macros, utilization (lane 53.81%, top 50.48%),
+the spare rules (farthest group 215.8 um in the lane and 225.5 um at the top, second parser group
+200.8 um), insertion and skew, the scan shift through all ten chains, the reset simulations, the
+wrap, lane and gate pulse benches, the mutant proofs with their bad inputs and the floorplan cases.
+The trials were judged by the sign-off's slack, clock, electrical and crossing checks alone, not by
+whole runs.
