@@ -974,11 +974,20 @@ early-top: $(BUILD)/altair_cgt/synth/netlist.v
 check-case: $(BUILD)/cgt_lane/4_place.odb
 	BUILD_DIR=$(BUILD)/cgt_lane tests/cases/check_floorplan/run.sh
 
-# Continuous integration: each part runs, and any failure fails the whole
-CI_PARTS := signoff-function synth-lane place-lane check check-case equivalence-lane early-lane synth-top \
+# Continuous integration: each part runs, and any failure fails the whole. The sign-off's function
+# checks of the two tops read only the RTL and write only their own folders, so they run beside each
+# other and beside the other parts, which run in order; each part's output is printed as one block.
+CI_PARTS := synth-lane place-lane check check-case equivalence-lane early-lane synth-top \
   early-top reset-xcheck-rtl reset-xcheck-unreset scan-shift-lane scan-shift-short-chain wrap-benches wrap-benches-case \
   lane-benches lane-benches-case gate-pulses gate-pulses-case clear-cases mutant-proofs mutant-proofs-case
-ci: $(CI_PARTS)
+.PHONY: ci-parts ci-serial
+ci:
+	@$(MAKE) --no-print-directory -k -j 3 --output-sync=target ci-parts
+
+ci-parts: $(addprefix signoff-function-,$(SIGNOFF_TOPS)) ci-serial
+
+ci-serial:
+	@$(MAKE) --no-print-directory -k -j 1 $(CI_PARTS)
 
 clean-lane:
 	rm -rf $(BUILD)/cgt_lane

@@ -11,7 +11,9 @@ Continuous integration
 ======================
 
 The test command is ``make ci``, which ``.ci/run`` calls in a clean clone. Every part runs, and any
-failure fails the whole:
+failure fails the whole. The two ``signoff-function`` runs read only the RTL and write only their own
+folders, so they run beside each other and beside the other parts, which run one after another;
+each part's output is printed as one block when it ends.
 
 .. list-table::
    :header-rows: 1
