@@ -84,8 +84,11 @@ STAGES := floorplan:1_floorplan.odb scan_swap:2_scan.odb pdn:3_pdn.odb place:4_p
 stage_names := $(foreach stage,$(STAGES),$(word 1,$(subst :, ,$(stage))))
 checkpoint = $(word 2,$(subst :, ,$(filter $(1):%,$(STAGES))))
 
-# Flow files that are not a stage's own script count for every stage
+# Flow files that are not a stage's own script count for every stage of a level, except the other
+# level's own files (flow/STAGE_LEVEL.tcl), which only that level sources
 FLOW_SHARED := $(filter-out $(foreach name,$(stage_names) abstract,flow/$(name).tcl),$(sort $(shell find flow -type f)))
+FLOW_SHARED_cgt_lane := $(filter-out %_altair_cgt.tcl,$(FLOW_SHARED))
+FLOW_SHARED_altair_cgt := $(filter-out %_cgt_lane.tcl,$(FLOW_SHARED))
 
 # Synthesis
 define synthesis_rules
@@ -109,7 +112,7 @@ $(foreach level,$(LEVELS),$(eval $(call finish_outputs,$(level)): $(BUILD)/$(lev
 ABSTRACT := $(addprefix $(BUILD)/cgt_lane/abstract/,cgt_lane.lef \
   $(foreach corner,slow typ fast,cgt_lane_$(corner).lib cgt_lane_shift_$(corner).lib))
 $(BUILD)/cgt_lane/stamps/abstract.sha256: $(call finish_outputs,cgt_lane) constraints/cgt_lane.func.sdc \
-  constraints/cgt_lane.shift.sdc $(GRADE_FILE) flow/abstract.tcl $(FLOW_SHARED) FORCE
+  constraints/cgt_lane.shift.sdc $(GRADE_FILE) flow/abstract.tcl $(FLOW_SHARED_cgt_lane) FORCE
 	$(call content_stamp,$(TOOL_VERSIONS) $(PNR) $(LAYOUT_GRADE))
 
 $(ABSTRACT) &: $(BUILD)/cgt_lane/stamps/abstract.sha256
@@ -123,7 +126,7 @@ LEVEL_INPUTS_cgt_lane :=
 LEVEL_INPUTS_altair_cgt := $(ABSTRACT)
 
 define stage_rules
-$(BUILD)/$(1)/stamps/$(2).sha256: $(3) $(SDC_$(1)) $(GRADE_FILE) flow/$(2).tcl $(FLOW_SHARED) $(STAGE_HOOKS) $(if $(filter floorplan,$(2)),$(LEVEL_INPUTS_$(1))) FORCE
+$(BUILD)/$(1)/stamps/$(2).sha256: $(3) $(SDC_$(1)) $(GRADE_FILE) flow/$(2).tcl $(FLOW_SHARED_$(1)) $(STAGE_HOOKS) $(if $(filter floorplan,$(2)),$(LEVEL_INPUTS_$(1))) FORCE
 	$$(call content_stamp,$(TOOL_VERSIONS) $(PNR) $(LAYOUT_GRADE))
 
 $(BUILD)/$(1)/$(call checkpoint,$(2)): $(BUILD)/$(1)/stamps/$(2).sha256
@@ -229,7 +232,7 @@ HANDOFF_VIEWS := $(HANDOFF_ABSTRACT) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_CL
 # Written at the layout grade. A trial at both grades gave the same LEF and models but for one
 # minimum pulse width entry, 0.01 ps apart.
 $(HANDOFF)/stamps/abstract.sha256: $(call finish_outputs,altair_cgt) $(ABSTRACT) constraints/altair_cgt.func.sdc \
-  constraints/altair_cgt.shift.sdc $(GRADE_FILE) flow/abstract.tcl $(FLOW_SHARED) FORCE
+  constraints/altair_cgt.shift.sdc $(GRADE_FILE) flow/abstract.tcl $(FLOW_SHARED_altair_cgt) FORCE
 	$(call content_stamp,$(TOOL_VERSIONS) $(PNR) $(LAYOUT_GRADE))
 
 $(HANDOFF_ABSTRACT) &: $(HANDOFF)/stamps/abstract.sha256
