@@ -113,6 +113,56 @@ set snapshot [placement_snapshot]
 set_sram_hold_margin $repair_modes
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin [repair_hold_margin]
+
+# Registers behind the scan inputs, through buffers and delay cells: their clock pins
+proc scan_input_registers {} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set instance [$iterm getInst]
+        set master [$instance getMaster]
+        if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+          lappend nets [[$instance getFirstOutput] getNet]
+        } elseif {[$master findMTerm CLK] ne "NULL"} {
+          lappend pins [$instance getName]/CLK
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Scan inputs with the flat timing's allowance
+# Flat timing counts a scan input's minimum delay from the mean clk_smp arrival over every register,
+# the lanes' own among them, and the top's session, with the lanes as models, from the mean over the
+# top's registers. In the release 3.0 build at e56693d flat timing read scan_in[8] into its chain's
+# first register at -0.030 ns at fast in functional mode, where the top's sign-off read +0.034 ns.
+# Those registers' hold is repaired once more with the allowance added to their hold uncertainty in
+# functional mode; the constraints themselves are unchanged.
+if {$scan_input_hold_allowance > 0} {
+  set pins [scan_input_registers]
+  if {[llength $pins] == 0} {
+    error "eco: no register behind the scan inputs"
+  }
+  set extra [expr {$hold_in_uncertainty ? $hold_margin - [repair_hold_margin] : 0.0}]
+  set_mode func
+  set_clock_uncertainty -hold [expr {$constraint_hold_uncertainty + $extra + $scan_input_hold_allowance}] [get_pins $pins]
+  puts [format "eco: %d registers behind the scan inputs keep %.3f ns more hold in functional mode" \
+    [llength $pins] $scan_input_hold_allowance]
+  repair_timing -hold -hold_margin [repair_hold_margin]
+  set_mode [lindex $repair_modes 0]
+}
 route_changes [changed_since $snapshot]
 check_antennas -report_file $report_dir/eco_antenna.rpt
 

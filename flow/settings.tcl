@@ -150,6 +150,9 @@ set setup_margin 0.15
 # of a point of utilization) over one end that stood 1 ps short of the margin.
 set cts_setup_options [dict get {cgt_lane {} altair_cgt {-skip_buffering}} $level]
 set sram_hold_uncertainty 0.13
+
+# Hold kept in hand at the registers behind the top's scan inputs, for the flat timing (flow/eco.tcl)
+set scan_input_hold_allowance [dict get {cgt_lane 0.0 altair_cgt 0.09} $level]
 set sram_clock_pins {A_CLK B_CLK}
 
 # The lane's reset registers take rst_smp_n and rst_d4_n at a minimum delay of 0 from the mean clock
