@@ -5,7 +5,9 @@
 # at the slow corner, in both modes. Only the pads and their nets change, and those nets are routed
 # again incrementally.
 set insertion_target 5.1
-set rounds 4
+# Five rounds, the last of which only measures: the lanes' clk_smp pads below can come in the third,
+# after the roots' last large moves, and the roots then get one round more to centre on them
+set rounds 5
 set tolerance 0.03
 set step_master sg13g2_buf_4
 set pad_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -18,6 +20,10 @@ set divider_patterns [concat $root_register_patterns spare_*_flop_root]
 # two rebuilds (trial at d1c1dab and clean at 587c316: 5.30 against 5.21, and 5.37 against 5.28 ns),
 # with the earliest within 0.01 ns, so the shift branches take that much more at their late end.
 set shift_late_allowance 0.09
+
+# A lane's clk_smp and clk_d4 pins are padded to within half their 0.20 ns limit where a pad brings
+# them nearer
+set lane_pin_tolerance 0.1
 
 set mux_smp [$block findInst u_clocking.u_mux_smp._1_]
 set mux_d2 [$block findInst u_clocking.u_mux_d2._1_]
@@ -508,12 +514,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
     foreach offset [concat [dict values $func] [dict values $shift]] {
       set worst [expr {max($worst, abs($offset))}]
     }
-    if {$worst < $tolerance} {
-      puts [format "eco: round %d, every branch within %.3f ns of the target" $round $worst]
-      break
-    }
-    if {$round == $rounds} {
-      puts [format "eco: after %d rounds a branch is still %.3f ns off the target" [expr {$rounds - 1}] $worst]
+    if {$worst < $tolerance || $round == $rounds} {
+      if {$worst < $tolerance} {
+        puts [format "eco: round %d, every branch within %.3f ns of the target" $round $worst]
+      } else {
+        puts [format "eco: after %d rounds a branch is still %.3f ns off the target" [expr {$rounds - 1}] $worst]
+      }
+      foreach lane $lanes {
+        set smp_time [arrival [$lane getName]/clk_smp clk_smp func_slow]
+        set d4_time [arrival [$lane getName]/clk_d4 clk_d4 func_slow]
+        puts [format "eco: %s clock pins at slow: clk_smp %.3f ns, clk_d4 %.3f ns, apart %.3f ns" [$lane getName] \
+          $smp_time $d4_time [expr {abs($d4_time - $smp_time)}]]
+      }
       break
     }
   }
@@ -539,6 +551,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
   foreach lane $lanes {
     set smp_pin [$lane getName]/clk_smp
     set d4_pin [$lane getName]/clk_d4
+
+    # A clk_smp pad of an earlier round comes out first, and is added again below where it is
+    # still needed
+    set smp_pad [[driver_of $smp_pin] getInst]
+    if {[string match lane_clk_smp_pad* [$smp_pad getName]]} {
+      mark_nets $smp_pad
+      remove_pad $smp_pad
+    }
     set pad [[driver_of $d4_pin] getInst]
 
     # A pad taken out in an earlier round comes back beside the tree buffer that fed it
@@ -583,6 +603,65 @@ for {set round 1} {$round <= $rounds} {incr round} {
       mark_nets $pad
     }
     puts [format "eco: %s clk_d4 pad %s, pins %.3f ns apart" [$lane getName] $best_master $best_error]
+
+    # The clk_smp pin padded where the clk_d4 pin still comes more than half the limit later, since a
+    # pad on clk_d4 only adds delay. In the release 3.0 build at e56693d the clk_d4 root's last
+    # retune left every lane's clk_d4 pin later than its clk_smp pin, and lanes 1 and 3 ended 0.216
+    # and 0.203 ns apart at slow in the flat clock check, against 0.20 ns. The pad stands on the free
+    # site nearest the pin beyond the lane's halo, so that the tree buffer drives the long wire as
+    # before: in a trial with the pad beside that buffer, its own long wire slowed the lane's trees
+    # and the flat check read the lane's in-lane skew 0.343 ns against 0.30 ns. Of the sizes that
+    # bring the pins within the tolerance, the one of least delay is kept, since each ps on clk_smp
+    # comes off the hold of the lane's clk_d4 to clk_smp crossing and moves the lane's clk_smp
+    # registers towards the end of the insertion window (the same trial, with the pins brought
+    # within 0.03 ns: crossing hold at fast 0.151 to 0.035 ns, latest clk_smp register 5.375 ns).
+    set late [expr {[arrival $d4_pin clk_d4 func_slow] - [arrival $smp_pin clk_smp func_slow]}]
+    if {$late > $lane_pin_tolerance} {
+      set smp_iterm [$block findITerm $smp_pin]
+      set pin_box [$smp_iterm getBBox]
+      set lane_box [$lane getBBox]
+      set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+      set width [microns [[[ord::get_db] findMaster [lindex $pad_masters end]] getWidth]]
+      if {[$pin_box yMax] >= [$lane_box yMax]} {
+        set site [free_site $x [expr {[microns [$lane_box yMax]] + [lindex $macro_halo 1]}] $width north]
+      } else {
+        set site [free_site $x [expr {[microns [$lane_box yMin]] - [lindex $macro_halo 1]}] $width south]
+      }
+      insert_buffer -buffer_cell $step_master -load_pins [list $smp_pin] -location $site \
+        -buffer_name lane_clk_smp_pad -net_name lane_clk_smp_pad
+      set smp_pad [[driver_of $smp_pin] getInst]
+      join_region $smp_pad
+      set within {}
+      set nearest {}
+      foreach master $pad_masters {
+        replace_cell [$smp_pad getName] $master
+        set smp_time [arrival $smp_pin clk_smp func_slow]
+        set error [expr {abs([arrival $d4_pin clk_d4 func_slow] - $smp_time)}]
+        if {$error <= $lane_pin_tolerance && ($within eq "" || $smp_time < [lindex $within 2])} {
+          set within [list $master $error $smp_time]
+        }
+        if {$nearest eq "" || $error < [lindex $nearest 1]} {
+          set nearest [list $master $error $smp_time]
+        }
+      }
+      if {$within ne ""} {
+        lassign $within best_master best_error
+      } else {
+        lassign $nearest best_master best_error
+      }
+      mark_nets $smp_pad
+      if {$best_error < $late} {
+        replace_cell [$smp_pad getName] $best_master
+        $smp_pad setDoNotTouch 1
+        dict set new_pads [$smp_pad getName] 1
+        mark_nets $smp_pad
+      } else {
+        remove_pad $smp_pad
+        set best_master none
+        set best_error $late
+      }
+      puts [format "eco: %s clk_smp pad %s, pins %.3f ns apart" [$lane getName] $best_master $best_error]
+    }
   }
 
   # New and resized pads legalized and routed, every other cell held where it is
