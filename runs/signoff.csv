@@ -2,35 +2,35 @@ name,figure,value
 altair_cgt,bench_latency_cycles,536
 altair_cgt,bench_phase_step_lsb,0
 altair_cgt,bench_samples_per_cycle,1
-altair_cgt,cell_area_um2,187596
+altair_cgt,cell_area_um2,187747
 altair_cgt,core_area_um2,6.97841e+06
 altair_cgt,die_area_um2,7.0258e+06
 altair_cgt,excepted_endpoints,619
 altair_cgt,exceptions,9
-altair_cgt,hold_slack_ns,0.034044
+altair_cgt,hold_slack_ns,0.040938
 altair_cgt,max_delays_ns,8.695
 altair_cgt,period_ns,8.695
-altair_cgt,power_mw,159.844
-altair_cgt,setup_slack_ns,1.17948
+altair_cgt,power_mw,159.883
+altair_cgt,setup_slack_ns,1.17947
 altair_cgt,synth_cells,4877
 altair_cgt,timed_endpoints,8924
-altair_cgt,wire_length_um,1.91828e+06
+altair_cgt,wire_length_um,1.91829e+06
 altair_cgt_125,bench_latency_cycles,536
 altair_cgt_125,bench_phase_step_lsb,0
 altair_cgt_125,bench_samples_per_cycle,1
-altair_cgt_125,cell_area_um2,187596
+altair_cgt_125,cell_area_um2,187747
 altair_cgt_125,core_area_um2,6.97841e+06
 altair_cgt_125,die_area_um2,7.0258e+06
 altair_cgt_125,excepted_endpoints,619
 altair_cgt_125,exceptions,9
-altair_cgt_125,hold_slack_ns,0.034044
+altair_cgt_125,hold_slack_ns,0.040938
 altair_cgt_125,max_delays_ns,8
 altair_cgt_125,period_ns,8
-altair_cgt_125,power_mw,173.729
-altair_cgt_125,setup_slack_ns,0.484483
+altair_cgt_125,power_mw,173.772
+altair_cgt_125,setup_slack_ns,0.484473
 altair_cgt_125,synth_cells,4877
 altair_cgt_125,timed_endpoints,8924
-altair_cgt_125,wire_length_um,1.91828e+06
+altair_cgt_125,wire_length_um,1.91829e+06
 cgt_lane,bench_latency_cycles,536
 cgt_lane,bench_phase_step_lsb,0
 cgt_lane,bench_samples_per_cycle,1
