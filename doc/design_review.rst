@@ -690,7 +690,7 @@ configurations; runs/release_3_0.rst, runs/power_3_0.rst).
        runs pass at c8c76fa (128 port B reads a frame, 256 port A accesses for the fill and for a
        copy, one masked access a write), and each fails on its mutant (``make
        lane-benches-case``). The locked testbench passed on revision 3 in every sign-off run of the
-       release build, and the power goals are met (lane 31.13 mW, top 173.73 mW at 125 MHz).
+       release build, and the power goals are met (lane 31.13 mW, top 173.77 mW at 125 MHz).
    * - P2
      - Clock gates land on the block's two tightest paths. A gate on the parser counters puts the
        configuration compare path (+0.372 ns at 125 MHz) on a gate enable, which is captured
@@ -709,9 +709,10 @@ configurations; runs/release_3_0.rst, runs/power_3_0.rst).
        gating slack in its slack check, flat timing and the crossing report. Release build: worst
        enable slack +4.54 ns (lane) and +3.24 ns (top), compare path +0.540 ns, every crossing
        met at the registers, and the gated registers meet their clocks' insertion and skew
-       targets. Flat timing misses hold on one scan port path, ``scan_in[8]`` in ``func``
-       (-0.030 ns), and the clock check the clock pins of lanes 1 and 3 by up to 16 ps
-       (signoff/pending); neither lies on a gated bank.
+       targets. Flat timing holds at +0.041 ns at fast and the lanes' clock pins stand at most
+       0.126 ns apart; the second release build's misses there (``scan_in[8]`` at -0.030 ns in
+       ``func``, lanes 1 and 3 at 0.216 and 0.203 ns) lay on no gated bank and were cleared in the
+       top's ECO stage.
    * - P3
      - The draft's goals needed 0.55 mW a lane from logic, and the levers it named could not be
        shown to give it. Gating SRAM enables saves nothing, because every enabled cycle at the
@@ -725,8 +726,8 @@ configurations; runs/release_3_0.rst, runs/power_3_0.rst).
        0.26 mW a lane. The specification carries the corrected derivation.
      - The split table in runs/power_3_0.rst (release 2.1 rebuilt at 2c408e8, the sign-off's power
        check alone: lane 33.808 mW, top's own 48.991 mW) and the power goals of the four
-       configurations. Release build: lane 31.13 mW (31.5 goal) and 28.64 mW (29.0), top 173.73 mW
-       (175.0) and 159.84 mW (161.1). In the first release build the gates gave about 0.28 mW a
+       configurations. Release build: lane 31.13 mW (31.5 goal) and 28.64 mW (29.0), top 173.77 mW
+       (175.0) and 159.88 mW (161.1). In the first release build the gates gave about 0.28 mW a
        lane, and a lane tree of small buffers 0.58 mW more, which the gated branches had first
        cost.
    * - P4
@@ -790,5 +791,5 @@ configurations; runs/release_3_0.rst, runs/power_3_0.rst).
      - minor
      - No change is needed, because the outline stays frozen.
      - The sign-off's outline goals and the hand-off's comparison of the LEF and pins with release
-       2.1's (``make handoff-pins``). The outline goals pass in the release build's record runs;
-       ``make handoff-pins`` passed on the first release build (00af490) and was not run on this one.
+       2.1's (``make handoff-pins``). The outline goals pass in the release build's record and release runs,
+       and ``make handoff-pins`` passed on its hand-off (8ff077e).

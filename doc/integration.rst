@@ -494,7 +494,7 @@ Clocks
      - every register in scan shift
 
 The periods of each grade are in the table under Speed grades. At the slow corner the mean clock
-arrival at the block's registers is 5.10 to 5.19 ns after the ``clk_smp`` pin on B0, depending on the
+arrival at the block's registers is 5.09 to 5.22 ns after the ``clk_smp`` pin on B0, depending on the
 clock and mode (see the table below, which is B0's, from the release build's hand-off views). The chip balances its own tree to that figure, so that a chip
 register and the block's registers see the same edge together. The port budgets count from that mean
 arrival.
@@ -522,48 +522,48 @@ in ns from the clock pin's rising edge:
    * - ``func``
      - ``clk_d2_out``
      - 5.456 to 6.033
-     - 3.341 to 3.694
-     - 2.177 to 2.408
+     - 3.337 to 3.689
+     - 2.174 to 2.404
    * - ``func``
      - ``clk_d4_out``
-     - 5.536 to 6.121
-     - 3.408 to 3.769
-     - 2.220 to 2.455
+     - 5.565 to 6.153
+     - 3.425 to 3.787
+     - 2.232 to 2.469
    * - ``func``
      - ``clk_smp`` registers, mean
-     - 5.158
-     - 3.223
-     - 2.155
+     - 5.126
+     - 3.201
+     - 2.140
    * - ``func``
      - ``clk_d2`` registers, mean
-     - 5.099
-     - 3.161
-     - 2.094
+     - 5.098
+     - 3.156
+     - 2.091
    * - ``func``
      - ``clk_d4`` registers, mean
-     - 5.188
-     - 3.220
-     - 2.126
+     - 5.218
+     - 3.238
+     - 2.139
    * - ``shift``
      - ``clk_d2_out``
-     - 5.471 to 6.047
-     - 3.373 to 3.729
-     - 2.226 to 2.460
+     - 5.433 to 6.005
+     - 3.350 to 3.703
+     - 2.210 to 2.443
    * - ``shift``
      - ``clk_d4_out``
-     - 5.538 to 6.122
-     - 3.431 to 3.792
-     - 2.254 to 2.491
+     - 5.517 to 6.099
+     - 3.419 to 3.779
+     - 2.244 to 2.480
    * - ``shift``
      - ``scan_clk`` registers, mean
-     - 5.155
-     - 3.232
-     - 2.164
+     - 5.093
+     - 3.195
+     - 2.138
 
 In ``func`` a forwarded clock's middle thus leaves the block 0.64 to 0.65 ns after the block's
 registers on that clock see the same edge at slow, and 0.20 to 0.21 ns after at fast. The mean of
 ``clk_smp`` includes the divider and its hold counter, which are clocked ahead of the tree (the
-earliest ``clk_smp`` register at 1.581 ns at slow), as the sign-off's mean does.
+earliest ``clk_smp`` register at 1.549 ns at slow), as the sign-off's mean does.
 
 In a chip that reads the functional model, the forwarded clocks get their latency from the table
 above, and multicycle paths give back the windows of the divided clocks. An input is launched on a
@@ -772,13 +772,13 @@ random values no longer sees a random ``valid`` while ``rst_n`` is low.
      - 125 MHz grade
      - 115 MHz grade
    * - power at the workload, typical corner
-     - 173.73 mW (lanes 31.13 mW each)
-     - 159.84 mW (lanes 28.64 mW each)
+     - 173.77 mW (lanes 31.13 mW each)
+     - 159.88 mW (lanes 28.64 mW each)
    * - setup slack at slow
      - +0.484 ns (output buffer read)
      - +1.179 ns
    * - hold slack at fast
-     - +0.034 ns (``scan_in[8]`` into its chain's first flop, ``func``; -0.030 ns in flat timing)
+     - +0.041 ns (packer 2's output register, ``shift``; +0.041 ns in flat timing)
      - the same
    * - static drop
      - 0.165%
@@ -786,12 +786,10 @@ random values no longer sees a random ``valid`` while ``rst_n`` is low.
 
 The comparison of B0 with release 2.1 (slacks by mode and corner, flat timing, clocks, utilization,
 area, power by kind and unit, drop, cells and chains) is generated in runs/release_3_0_compare.rst
-and runs/power_3_0_split.rst from the first release build (00af490). ``make handoff`` wrote the views
-of the release build; ``make handoff-check``, ``make handoff-cases``, ``make handoff-example`` and
-``make handoff-pins`` need the tops' sign-off reports and ran on the first release build only
-(runs/release_3_0.rst).
-The own checks that missed on B0 are listed in signoff/pending. The chip should note the flat hold
-of ``scan_in[8]`` in ``func``: the port is idle there, and its shift budget is met.
+and runs/power_3_0_split.rst from the release build (8ff077e). ``make handoff`` wrote the views of
+the release build, and ``make handoff-check``, ``make handoff-cases``, ``make handoff-example`` and
+``make handoff-pins`` passed on them (runs/release_3_0.rst).
+Every own check passed on B0's release build.
 
 Power
 =====

@@ -596,7 +596,7 @@ this table.
      - 0
      - - / 50.48% (last)
      - -
-   * - release 3.0 build
+   * - second release 3.0 build
      - e56693d
      - cgt_lane, altair_cgt
      - make signoff with --record in a clean clone: SIGNOFF PASS for all four, power 31.129 / 173.729 mW; --release PASS for both lanes (aaa6f0d), the tops' not validly run (dfc0db8: levels, LVS and record after the lane's GDS was written again); own checks: two misses (signoff/pending); CI passed in 1358 s
@@ -607,3 +607,25 @@ this table.
      - 0
      - 53.81% / 50.48%
      - 168,883 / 187,596
+   * - trials: ECO scan input hold, lane clk_smp pads (power_3_0)
+     - 158d5a3, 8ff077e
+     - altair_cgt
+     - ECO and finish again on the second release build's routed top, own checks at 125 MHz: pad beside the tree buffer, in-lane skew 0.343 ns and latest clk_smp register 5.375 ns (fail); pad beside the pin, every own check passed
+     - +0.484
+     - 0
+     - +0.041
+     - -
+     - 0
+     - - / 50.49%
+     - -
+   * - release 3.0 build
+     - 8ff077e
+     - cgt_lane, altair_cgt
+     - make signoff with --record in a clean clone: SIGNOFF PASS for all four, power 31.129 / 173.77 mW at 125 MHz; every own check passed at both grades; --release PASS for all four (513fb2e)
+     - +0.396 / +0.484
+     - 0
+     - +0.053 / +0.041
+     - -
+     - 0
+     - 53.81% / 50.49%
+     - 168,883 / 187,747

@@ -225,8 +225,8 @@ spare plan now keeps 60 um from the multiplexers (8bccea1).
      - 50.48%
      - none
 
-Release build
-=============
+Second release build
+====================
 
 A clean clone of e56693d, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, which renewed the record
 (aaa6f0d): all four configurations gave SIGNOFF PASS with their goals met. Then ``signoff run
@@ -241,48 +241,14 @@ runs failed the levels, LVS and record checks: the lane's GDS, written again wit
 longer the one that the lanes' runs had judged, so the lanes were not counted. They were not run a
 third time in this release.
 
-The sign-off's gating checks give the worst enable slack at slow at 125 MHz: +4.536 ns in the lane
-(``u_input_time_stage.u_tag_gate``, from the lane's bin register) and +3.243 ns at the top
-(``u_frame_timer.u_frame_number_gate``). The configuration compare path into
-``rejected_commits[7]`` has +0.540 ns at slow, 0.168 ns more than release 2.1's +0.372 ns; the top's
-first path is output buffer 0's read, +0.484 ns.
+Its sign-off figures at 125 MHz: lane setup +0.396 ns and hold +0.053 ns, top setup +0.484 ns and
+hold +0.034 ns on ``scan_in[8]`` into ``u_packer3.pair_data[11]`` in ``func``, lane 31.129 mW and top
+173.729 mW.
 
-.. image:: cgt_lane_3_0_gates.png
-   :width: 480
+What the second release build missed
+====================================
 
-.. image:: altair_cgt_3_0_gates.png
-   :width: 640
-
-The pictures (``make picture-gates``) show each level of the release build with its clock gates and
-every cell behind them highlighted (153 cells in the lane, 48 at the top): seven gates in each lane,
-beside the probe, the table port and the input time stage, and two at the top, by the frame timer
-and status.
-
-From the ``cgt_lane_125`` run:
-
-::
-
-    PASS  goals        2 of 2 items passed
-    figures: ... power_mw=31.129 period_ns=8 setup_slack_ns=0.39605 hold_slack_ns=0.053396 ...
-
-From the ``altair_cgt_125`` run:
-
-::
-
-    PASS  goals        5 of 5 items passed
-    figures: ... power_mw=173.73 period_ns=8 setup_slack_ns=0.48448 hold_slack_ns=0.034044 ...
-
-Margins against release 2.1 at 125 MHz, from the record runs: lane setup +0.396 ns
-(+0.116), top setup +0.484 ns (+0.112), lane hold +0.053 ns (-0.018). The top's hold lost more than
-20 ps: +0.034 ns (-0.076 ns) on ``scan_in[8]`` into ``u_packer3.pair_data[11]`` in ``func``, a
-scan port path measured against the mean clock arrival, since the top's repairs now keep 0.02 ns of
-hold without the router's padding. The lane's power rose 0.229 mW against the first release build,
-with the 11 odd half read data registers of each lane and a new placement.
-
-What failed or was not run
-==========================
-
-The project's own checks on the release build missed two targets, listed in ``signoff/pending``
+The project's own checks on that build missed two targets, listed in ``signoff/pending``
 (excerpt runs/release_3_0_own_checks.txt). Flat timing, and with it the crossing report, reads the
 hold of ``scan_in[8]`` into its chain's first flop at -0.030 ns at fast in ``func``, at both grades:
 flat timing counts the port's input delay from the mean arrival over every register, the lanes'
@@ -297,3 +263,119 @@ the spare rules (farthest group 215.8 um in the lane and 225.5 um at the top, se
 wrap, lane and gate pulse benches, the mutant proofs with their bad inputs and the floorplan cases.
 The trials were judged by the sign-off's slack, clock, electrical and crossing checks alone, not by
 whole runs.
+
+Fixes after the second release build
+====================================
+
+Both misses were worked in the top's ECO stage alone, in a trial on a copy of the second release
+build's routed top (its ECO and finish stages run again with the changed scripts in a scratch
+worktree, ``THREADS=8``), judged by the own checks at 125 MHz and by the sign-off's structure,
+crossing, placement, macro, grid, parasitic, electrical, slack, corner, clock, power and routing
+checks on the trial's GDS (its DRC run was stopped unfinished; LVS reported the lane copied from the
+second build as unproven, which is a matter of the trial's folder).
+
+**Flat hold of the scan inputs.** Flat timing counts a scan input's minimum delay from the mean
+``clk_smp`` arrival over every register, the lanes' own among them, and the top's session, with the
+lanes as models, from the mean over the top's registers only. The ECO stage now repairs hold once
+more at the registers behind the scan inputs (two at the top; the other chains begin in the lanes)
+with 0.09 ns added to their hold uncertainty in functional mode (158d5a3). In the trial the flat
+hold of ``scan_in[8]`` into ``u_packer3.pair_data[11]`` at fast went from -0.030 to +0.072 ns.
+
+**Clock pins of the lanes.** The ECO's last root retune had left every lane's ``clk_d4`` pin later
+than its ``clk_smp`` pin, and a pad on ``clk_d4`` only adds delay. Where the ``clk_d4`` pin comes
+more than 0.1 ns later, the lane's ``clk_smp`` pin now gets a pad of its own, of the size of least
+delay that brings the pins within 0.1 ns, and the roots get a fifth round to centre on it
+(8ff077e). A first form put the pad beside the tree buffer that had fed the pin and brought the
+pins within 0.03 ns; its own long wire slowed the lane's trees, and the flat check read the in-lane
+skew at 0.343 ns against 0.30 ns and the latest ``clk_smp`` register at 5.375 ns against 5.35 ns,
+and the lanes' ``clk_d4`` to ``clk_smp`` crossing hold at fast fell to 0.035 ns (lane 1; 0.151 ns on
+the second release build). The pad
+now stands on the free site nearest the lane's pin, beyond its halo:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (125 MHz, slow unless named)
+     - lane pins apart
+     - ``clk_smp`` registers
+     - in-lane skew
+     - in-lane crossing hold, fast
+     - flat hold, fast
+   * - second release build (e56693d)
+     - 0.170 to 0.216 ns
+     - 4.871 to 5.294 ns
+     - 0.296 ns
+     - 0.102 to 0.151 ns
+     - -0.030 ns
+   * - trial: pad beside the tree buffer, pins within 0.03 ns
+     - 0.003 to 0.072 ns
+     - 4.972 to 5.375 ns
+     - 0.343 ns
+     - down to 0.035 ns
+     - +0.072 ns
+   * - trial: pad beside the pin, least delay, five rounds
+     - 0.098 to 0.126 ns
+     - 4.924 to 5.262 ns
+     - 0.283 ns
+     - 0.079 to 0.117 ns
+     - +0.052 ns
+
+The stages also stopped counting the other level's own flow files (2415670), so that a change to
+the top's ECO script lays out the top alone.
+
+Release build
+=============
+
+A clean clone of 8ff077e, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, which renewed the record
+(513fb2e): all four configurations gave SIGNOFF PASS with their goals met, and every own check
+passed at both grades. ``signoff run --release`` then passed on all four configurations on the same
+layouts, the lanes' first and the tops' after them, with nothing built in between
+(runs/release_3_0.rst). The lane's final DEF and netlist are byte for byte the second release
+build's, and the top's final DEF that of the trial above; the top gained the four ``clk_smp`` pads
+and two hold buffers behind ``scan_in[8]``, and its power rose 0.04 mW to 173.77 mW (159.88 mW at
+115 MHz).
+
+The sign-off's timing tables give the worst enable slack at slow at 125 MHz: +4.536 ns in the lane
+(``u_input_time_stage.u_tag_gate``, from the lane's bin register) and +3.251 ns at the top
+(``u_frame_timer.u_frame_number_gate``, from the ``clk_smp`` reset synchronizer). The configuration
+compare path into ``rejected_commits[7]`` has +0.600 ns at slow, 0.228 ns more than release 2.1's
++0.372 ns; the top's first path is output buffer 0's read, +0.484 ns.
+
+.. image:: cgt_lane_3_0_gates.png
+   :width: 480
+
+.. image:: altair_cgt_3_0_gates.png
+   :width: 640
+
+The pictures (``make picture-gates``) show each level of the release build with its clock gates and
+every cell behind them highlighted (153 cells in the lane, 48 at the top): seven gates in each lane,
+beside the probe, the table port and the input time stage, and two at the top, by the frame timer
+and status.
+
+From the ``cgt_lane_125`` release run:
+
+::
+
+    PASS  goals        2 of 2 items passed
+    figures: ... power_mw=31.129 period_ns=8 setup_slack_ns=0.39605 hold_slack_ns=0.053396 ...
+
+From the ``altair_cgt_125`` release run:
+
+::
+
+    PASS  goals        5 of 5 items passed
+    figures: ... power_mw=173.77 period_ns=8 setup_slack_ns=0.48447 hold_slack_ns=0.040938 ...
+
+Margins against release 2.1 at 125 MHz, from the record runs: lane setup +0.396 ns (+0.116), top
+setup +0.484 ns (+0.112), lane hold +0.053 ns (-0.018), flat hold at fast +0.041 ns (-0.003). The
+top's hold lost more than 20 ps: +0.041 ns (-0.069 ns), in ``shift`` at fast from
+``u_packer2.pair_data[2]`` into ``u_packer2.out_data[2]``, since the top's hold repairs keep 0.02 ns
+of hold without the router's padding, which brought the top's utilization within its band.
+
+What was not run
+================
+
+The trials after the second release build were judged by the own checks at 125 MHz and by the
+sign-off's checks named above, not by whole runs; the release build's whole runs then passed. The
+figures of the first release build in the sections above come from its own runs and were not
+repeated.
