@@ -62,4 +62,5 @@ handoff-pins-case`` passed with their bad inputs failing as they must: the hand-
 sign-off's within 0.04 ps at both grades, and the LEF's 626 pins and the pin order equal release
 2.1's. ``make picture-gates`` and ``make spare-table`` then wrote the pictures and the integration
 notes' spare tables. The GDS of both levels was checked unchanged (by checksum) after each of these
-steps. CI (``.ci/run`` in a clean clone) is recorded in the README.
+steps. CI (``.ci/run`` in a clean clone of bc64ccb, run after the release build on an otherwise idle
+machine) passed in 439 s; the same script at c61d533, run beside the trials, passed in 503 s.
