@@ -11,12 +11,12 @@ Altair-CGT specification. These notes give what the chip needs to place, time, t
 block at either of its two speed grades.
 
 These notes are at release 3.0 (B0), a new full mask set of both levels with the function of release
-2.2's fix A1 (see Release 3.0). B0's views, power, sign-off slacks and spare tables come from the
-release 3.0 build, a clean clone of e56693d built with ``make signoff THREADS=8
-SIGNOFF_FLAGS=--record`` and then signed off with ``signoff run --release`` on the same layouts, and
-are marked as B0's. Where a section gives paths, reference registers,
-clock arrivals or other detailed figures without that mark, they are release 2.1's and were not
-measured again on B0. Release 2.1's figures come from its release build, a clean clone of d0279ab
+2.2's fix A1 (see Release 3.0). B0's views, power, sign-off slacks, hand-off check figures,
+forwarded-clock latencies and spare tables come from the release 3.0 build, a clean clone of
+8ff077e built with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` and then signed off with
+``signoff run --release`` on the same layouts (513fb2e), and are marked as B0's. Where a section
+gives paths, reference registers, clock arrivals or other detailed figures without that mark, they
+are release 2.1's and were not measured again on B0. Release 2.1's figures come from its release build, a clean clone of d0279ab
 built with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``. That run laid out both levels with the 125 MHz
 constraints, recorded the sign-off runs of ``cgt_lane_125``, ``cgt_lane``, ``altair_cgt_125`` and
 ``altair_cgt`` (each SIGNOFF PASS) and passed the project's own checks at both grades. The release
@@ -116,8 +116,8 @@ trial was not repeated on the release 2.1 build. The constraints differ in the c
 ``scan_in``. The forwarded clocks' latency is measured with each grade's constraints, and both tables
 give the same figures (see Clocks).
 
-The worst slacks of the top at each grade, read from the hand-off constraints with the lanes by their
-models as ``make handoff-check`` reads them, were (in ns):
+The worst slacks of B0's top at each grade, read from the release build's hand-off constraints with
+the lanes by their models as ``make handoff-check`` reads them, were (in ns):
 
 .. list-table::
    :header-rows: 1
@@ -130,58 +130,60 @@ models as ``make handoff-check`` reads them, were (in ns):
      - output setup, 115 MHz
      - output hold
    * - ``func`` slow
-     - 0.3721
-     - 1.0671
-     - 0.3484
-     - 1.5508
-     - 2.2458
-     - 3.3451
+     - 0.4845
+     - 1.1795
+     - 0.2209
+     - 1.6369
+     - 2.3319
+     - 2.5081
    * - ``func`` typ
-     - 2.6336
-     - 2.9811
-     - 0.2075
-     - 3.8417
-     - 4.5367
-     - 1.7360
+     - 2.6643
+     - 3.0118
+     - 0.1525
+     - 3.8332
+     - 4.5282
+     - 1.2137
    * - ``func`` fast
-     - 2.9928
-     - 3.3403
-     - 0.1119
-     - 5.0219
-     - 5.7169
-     - 0.8249
+     - 3.0276
+     - 3.3751
+     - 0.0800
+     - 5.0240
+     - 5.7190
+     - 0.5048
    * - ``shift`` slow
-     - 1.5078
-     - 2.2028
-     - 0.3484
-     - 6.0498
-     - 6.0498
-     - 3.1026
+     - 1.7278
+     - 2.4228
+     - 0.1778
+     - 6.0802
+     - 6.0802
+     - 2.2869
    * - ``shift`` typ
-     - 4.1570
-     - 4.8520
-     - 0.2074
-     - 8.3354
-     - 8.3354
-     - 1.5176
+     - 4.3572
+     - 5.0522
+     - 0.1133
+     - 8.3347
+     - 8.3347
+     - 0.9605
    * - ``shift`` fast
-     - 5.6380
-     - 6.3330
-     - 0.1098
-     - 9.4939
-     - 9.4939
-     - 0.6220
+     - 5.7935
+     - 6.4885
+     - 0.0409
+     - 9.5095
+     - 9.5095
+     - 0.2199
 
 Each figure is the sign-off run's of its grade within 0.05 ps. Hold does not depend on the period and
 is the same at both grades. At 115 MHz the worst setup slack is larger by the 0.695 ns between the
 periods in ``shift`` and in ``func`` at slow. In ``func`` at typ and fast the worst setup ends at a
 scan lockup latch, which is timed over half a period, and gains half of that. The worst ``shift``
 setup is the test-mode reset, whose bound is one ``clk_smp`` period, while the ``shift`` outputs are
-timed on ``scan_clk`` and do not move. At 125 MHz the top's worst functional setup at slow is a
+timed on ``scan_clk`` and do not move. On B0 at 125 MHz the top's worst functional setup at slow is
+the read of output buffer 0 into ``u_output_stage0.read_data_captured[31]`` (+0.484 ns), and the
 crossing from ``clk_smp`` into ``clk_d4``, timed over one ``clk_smp`` period, from
-``u_frame_timer.arrival_frame[1]`` into ``u_config_parser.rejected_commits[6]`` (+0.372 ns). In
-release 2.0 it was the read of output buffer 3. The worst ``clk_smp`` path is now the read of output
-buffer 2 into ``u_output_stage2.read_data_captured[11]`` (+0.399 ns).
+``u_frame_timer.arrival_frame[1]`` into ``u_config_parser.rejected_commits[7]`` has +0.600 ns. In
+release 2.1 that crossing was the worst (+0.372 ns). B0's worst hold is in ``shift`` at fast, from
+``u_packer2.pair_data[2]`` into ``u_packer2.out_data[2]`` (+0.041 ns), and in ``func`` at fast
+``scan_in[8]`` into its chain's first flop (+0.080 ns).
 
 Views
 =====
@@ -359,8 +361,8 @@ mode and corner twice:
 The check first makes sure that the sign-off run read the same layout, lane models and constraints,
 by the hashes in its report, and that the run and every file are of the grade's ``clk_smp`` period
 (the run's period figure, each file's clock, every ``set_max_delay`` bound and the grade in its
-header). It refuses to compare otherwise. On the release 2.1 build every session of both grades read
-clean, and all 48 compared slacks were within 0.05 ps of their sign-off runs. The flat view gave (in
+header). It refuses to compare otherwise. On B0's release build every session of both grades read
+clean, and all 48 compared slacks were within 0.04 ps of their sign-off runs. B0's flat view gave (in
 ns):
 
 .. list-table::
@@ -371,47 +373,46 @@ ns):
      - setup, 115 MHz
      - hold
    * - ``func`` slow
-     - 0.2805
-     - 0.9755
-     - 0.3484
+     - 0.3961
+     - 1.0911
+     - 0.2209
    * - ``func`` typ
-     - 2.6336
-     - 2.9811
-     - 0.1783
+     - 2.6643
+     - 3.0118
+     - 0.1525
    * - ``func`` fast
-     - 2.9928
-     - 3.3403
-     - 0.0439
+     - 3.0276
+     - 3.3751
+     - 0.0790
    * - ``shift`` slow
-     - 1.5078
-     - 2.2028
-     - 0.3484
+     - 1.7278
+     - 2.4228
+     - 0.1778
    * - ``shift`` typ
-     - 4.1570
-     - 4.8520
-     - 0.1607
+     - 4.3572
+     - 5.0522
+     - 0.1133
    * - ``shift`` fast
-     - 5.6380
-     - 6.3330
-     - 0.0538
+     - 5.7935
+     - 6.4885
+     - 0.0409
 
-The flat figures include the lanes' own paths. The flat ``func`` slow setup is a path inside a lane
-(from ``u_rotator.operand[19]`` into ``u_rotator.i_high_cosine[20]``, in lane 2 at 125 MHz), and
-equals the lane's sign-off figure at each grade. The flat ``func`` fast hold of +0.0439 ns is the
-lane's crossing from ``clk_d4`` to ``clk_smp``, from ``u_table_port.fill_done`` into ``fill_sample``
-in lane 0, and the same pair of registers on ``scan_clk`` gives the flat ``shift`` fast hold (+0.0538
-ns). The lane's own sign-off gives +0.0714 ns as its worst fast hold, on another path, and timed flat
-the path also carries the top's trees up to the lane's clock pins. In ``shift`` the test-mode reset
-from ``rst_n`` runs through the top into every clear, the top's own and the lanes', and must arrive
-within one ``clk_smp`` period. The top's sign-off sees only its share of the path into the lanes, and
-the lane's sign-off only the lane's, so only the flat view times the whole path. The flat ``shift``
-slow setup equals the top's own figure, the reset's recovery at ``u_frame_timer.arrival_frame[1]``,
-and no lane clear is closer to the bound (the closest, ``u_nco.read_address[1]`` in lane 2, has
-+2.113 ns at 125 MHz).
+The flat figures include the lanes' own paths. On B0 the flat ``func`` slow setup is the lane's
+sign-off figure at each grade (+0.396 and +1.091 ns; in the lane's run the frequency table's read
+into ``u_nco.frequency_word[3]``), and the flat ``shift`` slow setup and fast hold are the top's own
+figures: the test-mode reset's recovery at ``u_packer3.pair_valid`` (+1.728 ns at 125 MHz) and packer
+2's output register (+0.041 ns). In ``shift`` the test-mode reset from ``rst_n`` runs through the
+top into every clear, the top's own and the lanes', and must arrive within one ``clk_smp`` period.
+The top's sign-off sees only its share of the path into the lanes, and the lane's sign-off only the
+lane's, so only the flat view times the whole path. The paths behind the other flat figures were
+traced on release 2.1 only: there the flat ``func`` fast hold was the lane's crossing from
+``clk_d4`` to ``clk_smp``, from ``u_table_port.fill_done`` into ``fill_sample`` in lane 0, and the
+lane clear closest to the reset's bound was ``u_nco.read_address[1]`` in lane 2 (+2.113 ns at
+125 MHz).
 
 ``make handoff-cases`` shows each hand-off check failing on a damaged copy: the constraints with a
 port renamed, the 115 MHz constraints compared with the 125 MHz sign-off run, the DEF with two pins
-swapped and the LEF with a pin on Metal3. On the release 2.1 build all four failed with the expected
+swapped and the LEF with a pin on Metal3. On B0's release build all four failed with the expected
 message.
 
 Pin order
@@ -463,8 +464,9 @@ order in the two tables above. ``scripts/check_handoff_lef.py`` then checks the 
 routed DEF and writes ``lef_check.txt``. The outline must equal the die, and every signal pin must be
 one Metal2 rectangle at its DEF place on the south or north edge, in the order of ``pin_order.txt``.
 Every supply pin shape must lie on a TopMetal2 strap of its net, with every strap among them, and the
-obstructions must cover the core on every layer from Metal1 to TopMetal2. On the release 2.1 build
-all 624 signal pins are on Metal2 in this order, and the die is 4103.04 x 1712.34 um.
+obstructions must cover the core on every layer from Metal1 to TopMetal2. On B0's release build, as
+on release 2.1's, all 624 signal pins are on Metal2 in this order, and the die is 4103.04 x
+1712.34 um.
 
 Clocks
 ======
@@ -580,10 +582,10 @@ launched on a ``clk_d2`` edge, two periods before the edge that captures it. Wit
   # figures below assume the chip's arrival is zero.
   create_generated_clock -name cgt_d4 -source [get_ports chip_clk] -divide_by 4 [get_pins u_cgt/clk_d4_out]
   create_generated_clock -name cgt_d2 -source [get_ports chip_clk] -divide_by 2 [get_pins u_cgt/clk_d2_out]
-  set_clock_latency -source -max 6.035 [get_clocks cgt_d4]
-  set_clock_latency -source -min 5.457 [get_clocks cgt_d4]
-  set_clock_latency -source -max 5.931 [get_clocks cgt_d2]
-  set_clock_latency -source -min 5.363 [get_clocks cgt_d2]
+  set_clock_latency -source -max 6.153 [get_clocks cgt_d4]
+  set_clock_latency -source -min 5.565 [get_clocks cgt_d4]
+  set_clock_latency -source -max 6.033 [get_clocks cgt_d2]
+  set_clock_latency -source -min 5.456 [get_clocks cgt_d2]
 
   # Beam inputs, captured on the next clk_d4 edge
   set_multicycle_path -setup -end 4 -to [get_pins u_cgt/in*]
@@ -601,7 +603,7 @@ in OpenSTA against the functional model at the slow and the fast corner of each 
 ``in0_data[0]`` and one on ``clk_d2_out`` taking ``out0_data[0]``. With the multicycle paths the
 input is timed over a ``clk_d4`` period with its hold on the launching edge, and the output over a
 ``clk_d2`` period with its hold on the edge that launched it. Without them both setups are timed over
-one ``clk_smp`` period, and the holds are the same. The slacks were (in ns):
+one ``clk_smp`` period, and the holds are the same. On B0's release build the slacks were (in ns):
 
 .. list-table::
    :header-rows: 1
@@ -612,35 +614,35 @@ one ``clk_smp`` period, and the holds are the same. The slacks were (in ns):
      - 115 MHz, slow
      - 115 MHz, fast
    * - input setup
-     - 27.540
-     - 30.303
-     - 30.320
-     - 33.083
+     - 28.067
+     - 30.485
+     - 30.847
+     - 33.265
    * - input hold
-     - 6.434
-     - 2.564
-     - 6.434
-     - 2.564
+     - 6.364
+     - 2.562
+     - 6.364
+     - 2.562
    * - output setup
-     - 16.881
-     - 16.452
-     - 18.271
-     - 17.842
+     - 16.705
+     - 16.463
+     - 18.095
+     - 17.853
    * - output hold
-     - 1.626
-     - 0.638
-     - 1.626
-     - 0.638
+     - 2.146
+     - 0.762
+     - 2.146
+     - 0.762
    * - input setup, without the multicycle paths
-     - 3.540
-     - 6.303
-     - 4.235
-     - 6.998
+     - 4.067
+     - 6.485
+     - 4.762
+     - 7.180
    * - output setup, without the multicycle paths
-     - 8.881
-     - 8.452
-     - 9.576
-     - 9.147
+     - 8.705
+     - 8.463
+     - 9.400
+     - 9.158
 
 A chip that times the block flat, from the netlists, parasitics and hand-off constraints of its grade,
 gets the divided clocks from the block's own definitions and needs neither the latencies nor the
