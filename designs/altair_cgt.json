@@ -6,6 +6,7 @@
     "rtl/common/cgt_reset_sync.sv",
     "rtl/common/cgt_sram_2p_256x32.sv",
     "rtl/common/cgt_sram_2p_512x32.sv",
+    "rtl/common/cgt_slot_control.sv",
     "rtl/lane/cgt_sine_rom.sv",
     "rtl/lane/cgt_nco.sv",
     "rtl/lane/cgt_rotator.sv",

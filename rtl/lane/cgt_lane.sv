@@ -337,7 +337,9 @@ module cgt_lane #(
     .b_read_data  (buffer_read_data)
   );
 
-  cgt_sram_2p_512x32 u_slot_control (
+  cgt_slot_control u_slot_control (
+    .a_reset_n    (reset_d4_n),
+    .b_reset_n    (reset_smp_n),
     .a_clk        (clk_d4),
     .a_enable     (control_a_enable),
     .a_write      (control_a_write),
