@@ -38,8 +38,12 @@ if {[info exists ::env(HIGHLIGHT)]} {
   puts "picture: $cells cells highlighted"
 }
 
-# Clock gates and every cell behind them (tree buffers and the gated registers), in the first
-# highlight colour, when HIGHLIGHT_GATES is set
+# Clock gates in a colour of their own (highlight group GATE_GROUP) and every cell behind them (tree
+# buffers and the gated registers) in the first highlight colour, when HIGHLIGHT_GATES is set
+set gate_group 3
+if {[info exists ::env(GATE_GROUP)]} {
+  set gate_group $::env(GATE_GROUP)
+}
 if {[info exists ::env(HIGHLIGHT_GATES)]} {
   set gated {}
   set pending {}
@@ -73,7 +77,12 @@ if {[info exists ::env(HIGHLIGHT_GATES)]} {
     error "picture: no clock gate found"
   }
   foreach name [lsort -unique $gated] {
-    select -type Inst -name $name -highlight 0
+    set instance [[ord::get_db_block] findInst $name]
+    if {[[$instance getMaster] getName] eq "sg13g2_slgcp_1"} {
+      select -type Inst -name $name -highlight $gate_group
+    } else {
+      select -type Inst -name $name -highlight 0
+    }
   }
   puts "picture: $gates clock gates and [expr {[llength [lsort -unique $gated]] - $gates}] cells behind them highlighted"
 }
