@@ -5,6 +5,8 @@ Altair-CGT interface specification
 This is what is seen at the ports of ``altair_cgt`` and ``cgt_lane``, and what software can set and
 read. The rules behind it are in the Altair-CGT specification. Cycle and edge numbers count
 ``clk_smp`` rising edges from edge 0 of an input frame, the ``clk_d4`` edge that captures its beat 0.
+Both products, B0 and Altair-CGT Compact, show exactly this at their ports, cycle for cycle. They
+differ only in the macro that holds the slot control memory (see Tables).
 
 Top-level ports
 ===============
@@ -206,6 +208,30 @@ the spare page, one ``clk_d4`` cycle after the lane takes the request, like a fr
 changes the entry of slot t alone, and the entry of the slot that shares the word stays as it was.
 Up to release 2.2 the lane stored the whole 32-bit word and ignored bits [31:11], and no port shows
 the difference.
+
+The two products keep the same words in different macros. B0 uses the lower half of each page of a
+512x32 memory, and Altair-CGT Compact holds the same 128 words of each page in a 256x32 memory. For
+example, slot 37 is the odd half of word 18, at address 256p + 18 in B0 and 128p + 18 in Compact for
+page p. No port shows which macro a lane has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - macro
+     - address of slots 2k and 2k+1 in page p
+     - slot 2k
+     - slot 2k+1
+   * - B0
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - {p, 0, k}, 256p + k; addresses 256p + 128 to 256p + 255 are never accessed
+     - bits [10:0]
+     - bits [26:16]
+   * - Compact
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - {p, k}, 128p + k
+     - bits [10:0]
+     - bits [26:16]
 
 Status words
 ============
