@@ -1,39 +1,8 @@
-include = ["signoff/altair_cgt_125.limits.toml", "signoff/altair_cgt.implementation.toml"]
+include = ["signoff/altair_cgt_125.limits.toml", "signoff/altair_cgt.implementation.toml", "signoff/altair_cgt.grade_125.toml",
+           "signoff/altair_cgt.feed_points.toml"]
 design = "designs/altair_cgt_125.json"
 
-# Base layout (A0)
-[files]
-synth = "build/altair_cgt/synth/netlist.v"
-def = "build/altair_cgt/final.def"
-gds = "build/altair_cgt/final.gds"
-
-# Lane partition, four copies of one layout, judged by its own run at this grade
-[[macro]]
-name = "cgt_lane"
-lef = "build/cgt_lane/abstract/cgt_lane.lef"
-gds = "build/cgt_lane/final.gds"
-report = "build/signoff/cgt_lane_125/report.json"
-lib = { slow = "build/cgt_lane/abstract/cgt_lane_slow.lib", typical = "build/cgt_lane/abstract/cgt_lane_typ.lib", fast = "build/cgt_lane/abstract/cgt_lane_fast.lib" }
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/altair_cgt.func.sdc"]
-vars = { GRADE = "125" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/altair_cgt.shift.sdc"]
-vars = { GRADE = "125" }
-
-# scan ports in functional mode, idle: scan_in keeps 40% of a clk_smp period outside; no chip
-# register captures scan_out then, so the top gives its path all but 0.5 ns of the period
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 3.2]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 0.5]
+# B0's layouts, and its lane's run at this grade
+[vars]
+build = "build"
+lane_run = "cgt_lane_125"

@@ -1,12 +1,12 @@
-# cgt_lane: layout, memories and exceptions, the same at both speed grades
+# cgt_lane: layout, memories and exceptions, the same at both speed grades and for both products
 
 # clk_d4 is clk_smp divided by four at the top, and enters the lane on its own port in fixed phase
 related_clocks = [["clk_smp", "clk_d4"]]
 
 [files]
-synth = "build/cgt_lane/synth/netlist.v"
-def = "build/cgt_lane/final.def"
-gds = "build/cgt_lane/final.gds"
+synth = "$build/cgt_lane/synth/netlist.v"
+def = "$build/cgt_lane/final.def"
+gds = "$build/cgt_lane/final.gds"
 
 # Memories
 [[macro]]
