@@ -6,7 +6,17 @@ SHELL := /bin/bash
 .SUFFIXES:
 MAKEFLAGS += --no-builtin-rules
 
-BUILD := build
+# Products
+# B0 is the design of record. Altair-CGT Compact is B0 with its slot control memory in a 256x32 SRAM
+# and the outline derived again. PRODUCT picks one: each reads its own design descriptions, builds in
+# a folder of its own and signs off under its own configuration names.
+PRODUCTS := b0 compact
+PRODUCT ?= b0
+$(if $(filter-out $(PRODUCTS),$(PRODUCT)),$(error PRODUCT is one of $(PRODUCTS), not $(PRODUCT)))
+export PRODUCT
+PRODUCT_SUFFIX := $(if $(filter compact,$(PRODUCT)),_compact)
+BUILD := build$(if $(filter compact,$(PRODUCT)),/compact)
+SIGNOFF_RUNS := build/signoff
 LEVELS := cgt_lane altair_cgt
 
 # Kit views
@@ -19,15 +29,15 @@ SRAM_SLOW_LIBS := $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_
 SIGNOFF_SDC_DIR := /opt/signoff
 
 # Sources, as the design descriptions list them
-DESIGN_cgt_lane := designs/cgt_lane.json
-DESIGN_altair_cgt := designs/altair_cgt.json
+DESIGN_cgt_lane := designs/cgt_lane$(PRODUCT_SUFFIX).json
+DESIGN_altair_cgt := designs/altair_cgt$(PRODUCT_SUFFIX).json
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_$(1)))
 FILES_cgt_lane := $(call design_files,cgt_lane)
 FILES_altair_cgt := $(call design_files,altair_cgt)
 
 # Testbench, as the top's design description lists it
-BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("designs/altair_cgt.json"))["bench"]["top"])')
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/altair_cgt.json"))["bench"]["files"]))')
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_altair_cgt)"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_altair_cgt)"))["bench"]["files"]))')
 SRAM_MODELS := $(foreach model,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,\
   $(KIT)/libs.ref/sg13g2_sram/verilog/$(model).v)
 
@@ -57,8 +67,8 @@ GRADE_FILE := constraints/grades.tcl
 grade_period = $(shell printf 'source $(GRADE_FILE)\nputs $$smp_period\n' | GRADE=$(1) tclsh)
 
 # Sign-off configurations, lanes ahead of tops, since a top's check of levels reads its lane's run
-SIGNOFF_LANES := cgt_lane_125 cgt_lane
-SIGNOFF_TOPS := altair_cgt_125 altair_cgt
+SIGNOFF_LANES := cgt_lane$(PRODUCT_SUFFIX)_125 cgt_lane$(PRODUCT_SUFFIX)
+SIGNOFF_TOPS := altair_cgt$(PRODUCT_SUFFIX)_125 altair_cgt$(PRODUCT_SUFFIX)
 SIGNOFF_CONFIGS := $(SIGNOFF_LANES) $(SIGNOFF_TOPS)
 
 include tools/tools.mk
@@ -210,8 +220,8 @@ handoff_run = $(2) > $(call handoff_log,$(1)) 2>&1 || { tail -n 20 $(call handof
 
 # Sign-off level of each grade, which names the grade's constraints; HANDOFF_GRADES picks the grades
 # that handoff-check and handoff-example read (make handoff-check HANDOFF_GRADES=125)
-HANDOFF_LEVEL_125 := altair_cgt_125
-HANDOFF_LEVEL_115 := altair_cgt
+HANDOFF_LEVEL_125 := altair_cgt$(PRODUCT_SUFFIX)_125
+HANDOFF_LEVEL_115 := altair_cgt$(PRODUCT_SUFFIX)
 HANDOFF_GRADES ?= $(GRADES)
 $(foreach grade,$(GRADES),$(if $(HANDOFF_LEVEL_$(grade)),,$(error no hand-off level for the $(grade) MHz grade)))
 $(if $(filter-out $(GRADES),$(HANDOFF_GRADES)),$(error HANDOFF_GRADES takes grades of $(GRADES), not $(HANDOFF_GRADES)))
@@ -315,15 +325,21 @@ endef
 $(foreach grade,$(GRADES),$(eval $(call handoff_clock_rules,$(grade))))
 
 .PHONY: handoff-pins handoff-pins-case
-# The hand-off LEF's pins and the pin order, pin by pin against release 2.1's (tables generated from
-# that release's top, committed under tests/cases/handoff), and the comparison failing on a moved pin
+# The hand-off LEF's pins and the pin order, pin by pin against release 2.1's, which B0 keeps (tables
+# generated from that release's top, committed under tests/cases/handoff), and the comparison failing
+# on a moved pin. Compact keeps every pin's name, direction, layer, edge and place in the order at
+# positions of its own, so its comparison leaves the positions aside.
 PINS_REFERENCE := tests/cases/handoff/release_2_1_pins.txt
 PIN_ORDER_REFERENCE := tests/cases/handoff/release_2_1_pin_order.txt
+PINS_COMPARED := $(if $(filter compact,$(PRODUCT)),--positions-aside)
+PIN_ORDER_COLUMNS := $(if $(filter compact,$(PRODUCT)),1-5,1-7)
+PIN_ORDER_SAME := $(if $(filter compact,$(PRODUCT)),in the same order and on the same edges as B0's,in the same places as release 2.1's)
 handoff-pins: $(HANDOFF)/altair_cgt.lef $(HANDOFF)/pin_order.txt $(PINS_REFERENCE) $(PIN_ORDER_REFERENCE)
-	python3 scripts/lef_pins.py --lef $(HANDOFF)/altair_cgt.lef --reference $(PINS_REFERENCE)
-	@diff <(grep -v '^#' $(PIN_ORDER_REFERENCE)) <(grep -v '^#' $(HANDOFF)/pin_order.txt) > /dev/null \
-	  && echo "PASS pin order: the same $$(grep -vc '^#' $(PIN_ORDER_REFERENCE)) pins in the same places as release 2.1's" \
-	  || { echo "FAIL pin order: differs from release 2.1's"; exit 1; }
+	python3 scripts/lef_pins.py --lef $(HANDOFF)/altair_cgt.lef --reference $(PINS_REFERENCE) $(PINS_COMPARED)
+	@diff <(grep -v '^#' $(PIN_ORDER_REFERENCE) | cut -d ' ' -f $(PIN_ORDER_COLUMNS)) \
+	  <(grep -v '^#' $(HANDOFF)/pin_order.txt | cut -d ' ' -f $(PIN_ORDER_COLUMNS)) > /dev/null \
+	  && echo "PASS pin order: the same $$(grep -vc '^#' $(PIN_ORDER_REFERENCE)) pins $(PIN_ORDER_SAME)" \
+	  || { echo "FAIL pin order: not $(PIN_ORDER_SAME)"; exit 1; }
 
 handoff-pins-case: $(HANDOFF)/altair_cgt.lef
 	@mkdir -p $(HANDOFF_CASES)
@@ -344,11 +360,11 @@ handoff: route-lane route-top abstract-lane $(HANDOFF_VIEWS)
 # must be of the same layout, lane models and constraints, and of that grade's clk_smp period;
 # HANDOFF_SIGNOFF_REPORT_<grade> names another run. Every grade is checked before the target fails.
 # Name under which the sign-off records the top's layout
-HANDOFF_DEF_INPUT ?= build/altair_cgt/final.def
-handoff_report = $(or $(HANDOFF_SIGNOFF_REPORT_$(1)),$(BUILD)/signoff/$(HANDOFF_LEVEL_$(1))/report.json)
+HANDOFF_DEF_INPUT ?= $(BUILD)/altair_cgt/final.def
+handoff_report = $(or $(HANDOFF_SIGNOFF_REPORT_$(1)),$(SIGNOFF_RUNS)/$(HANDOFF_LEVEL_$(1))/report.json)
 handoff_check = python3 scripts/handoff_check.py --sta "$(CHECK_STA)" --handoff $(HANDOFF) \
   --constraints $(HANDOFF_LEVEL_$(1)) --grade $(1) --period $(call grade_period,$(1)) --lane-models $(HANDOFF_LANE_MODELS) \
-  --def $(HANDOFF_TOP_DIR)/final.def --def-input $(HANDOFF_DEF_INPUT) --report $(2)
+  --def $(HANDOFF_TOP_DIR)/final.def --def-input $(HANDOFF_DEF_INPUT) --lane-models-input $(BUILD)/cgt_lane/abstract --report $(2)
 
 handoff-check: $(HANDOFF_VIEWS)
 	@status=0; \
@@ -411,6 +427,13 @@ handoff-check-case: $(HANDOFF_VIEWS)
 handoff-grade-case: $(HANDOFF_VIEWS)
 	$(call expect_failure,handoff-grade-case,$(call handoff_check,115,$(call handoff_report,125)) \
 	  --logs $(HANDOFF_CASES)/grade_check --modes func --corners slow --views signoff,FAIL sign-off grade)
+
+# Feed points of the top's grid, the sign-off's power sources, from the placed top's die
+PRODUCT_NAME := $(if $(filter compact,$(PRODUCT)),Compact,B0)
+.PHONY: feed-points
+feed-points: $(BUILD)/altair_cgt/4_place.odb
+	python3 scripts/feed_points.py --def $(BUILD)/altair_cgt/4_place.def --product $(PRODUCT_NAME) \
+	  --output signoff/altair_cgt$(PRODUCT_SUFFIX).feed_points.toml
 
 # Floorplan and scan targets, on the placed layout
 check: $(BUILD)/cgt_lane/4_place.odb
@@ -665,6 +688,21 @@ define clear_case
 
 endef
 
+# Compact's address map
+# The slot control wrapper is the one place where Compact's function can differ from B0's. The locked
+# bench's versions run must fail on a copy of Compact's wrapper that takes the page from address bit 7.
+COMPACT_WRAPPER := rtl/common/cgt_slot_control_compact.sv
+COMPACT_CASE_DIR := $(SIM_CHECKS)/compact_cases
+COMPACT_CASE_FILES := $(filter-out $(COMPACT_WRAPPER),$(FILES_altair_cgt)) $(COMPACT_CASE_DIR)/$(notdir $(COMPACT_WRAPPER))
+COMPACT_CASE_SETTINGS = +test=versions +period_ns=$(call grade_period,$(LAYOUT_GRADE))
+
+.PHONY: compact-wrapper-case
+compact-wrapper-case: $(FILES_altair_cgt) $(BENCH_FILES) tests/cases/compact/page_from_bit7.sed
+	@$(if $(filter $(COMPACT_WRAPPER),$(FILES_altair_cgt)),true,echo "compact-wrapper-case runs on Compact's design: make PRODUCT=compact"; exit 1)
+	$(call sed_copy,$(COMPACT_WRAPPER),$(COMPACT_CASE_DIR)/$(notdir $(COMPACT_WRAPPER)),tests/cases/compact/page_from_bit7.sed)
+	$(call run_bench_failing,$(COMPACT_CASE_DIR)/page_from_bit7.log,versions run with the page from bit 7,\
+	  $(SRAM_MODELS) $(RTL_CELL_MODELS) $(COMPACT_CASE_FILES) $(BENCH_FILES) $(COMPACT_CASE_SETTINGS),)
+
 # Lane benches
 # The lane runs alone with its SRAM models, one directed run each, for survivors of the lane's mutant
 # draw that change its ports but that the top's runs do not see. Each run must fail on the mutant,
@@ -871,7 +909,7 @@ CHECK_STAGE ?= finish
 CHECK_GRADE ?= $(LAYOUT_GRADE)
 $(if $(filter-out $(GRADES),$(CHECK_GRADE)),$(error CHECK_GRADE is one of $(GRADES), not $(CHECK_GRADE)))
 CHECKS_DIR ?= $(CHECK_RESULTS)/checks/$(CHECK_STAGE)_$(CHECK_GRADE)
-CHECK_ENV = STAGE=$(CHECK_STAGE) CHECKS_DIR=$(CHECKS_DIR) TOP_DIR=$(TOP_DIR) GRADE=$(CHECK_GRADE)
+CHECK_ENV = STAGE=$(CHECK_STAGE) CHECKS_DIR=$(CHECKS_DIR) TOP_DIR=$(TOP_DIR) GRADE=$(CHECK_GRADE) BUILD=$(BUILD)
 CHECK_OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 CHECK_STA := sta -no_splash -exit -threads $(THREADS)
 CHECK_SESSIONS := func.slow func.fast shift.slow shift.fast
@@ -933,7 +971,7 @@ crossing-report: flat-timing-sessions
 own-checks-cases: check-utilization-case check-clocks-case flat-timing-case crossing-report-case
 
 check-utilization-case check-clocks-case flat-timing-case crossing-report-case:
-	@STAGE=$(CHECK_STAGE) CASES_DIR=$(CHECKS_DIR)/cases THREADS=$(THREADS) TOP_DIR=$(TOP_DIR) GRADE=$(CHECK_GRADE) \
+	@STAGE=$(CHECK_STAGE) CASES_DIR=$(CHECKS_DIR)/cases THREADS=$(THREADS) TOP_DIR=$(TOP_DIR) GRADE=$(CHECK_GRADE) BUILD=$(BUILD) \
 	  bash tests/cases/own_checks/run.sh $(@:-case=)
 
 # Sign-off
@@ -943,16 +981,29 @@ SIGNOFF := signoff run -j $(THREADS)
 .PHONY: $(addprefix signoff-function-,$(SIGNOFF_TOPS))
 signoff-function: $(addprefix signoff-function-,$(SIGNOFF_TOPS))
 $(addprefix signoff-function-,$(SIGNOFF_TOPS)): signoff-function-%:
-	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/$*.function
-	$(SIGNOFF) signoff/$*.toml --only mutants --out $(BUILD)/signoff/$*.mutants
+	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,coverage --out $(SIGNOFF_RUNS)/$*.function
+	$(SIGNOFF) signoff/$*.toml --only mutants --out $(SIGNOFF_RUNS)/$*.mutants
 
 # Whole sign-off of both levels at both grades, then the project's own checks on the routed layouts
 # and netlists, at each grade where the clock period enters; every part runs and any failure fails.
-# SIGNOFF_FLAGS goes to every sign-off run (--record renews runs/signoff.csv from the runs).
+# SIGNOFF_FLAGS goes to every sign-off run and SIGNOFF_FLAGS_<product> to one product's (--record
+# renews runs/signoff.csv from the runs). Both products run side by side, each with THREADS threads,
+# and each line shows its product. A run that records holds a lock on the record for its whole
+# length, so that the two products never rewrite it at once.
 SIGNOFF_FLAGS ?=
-signoff: route-lane route-top
+SIGNOFF_RUN_FLAGS = $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$(PRODUCT))
+SIGNOFF_RECORD_LOCK := $(SIGNOFF_RUNS)/record.lock
+.PHONY: signoff-product $(addprefix signoff-,$(PRODUCTS))
+signoff:
+	@$(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-,$(PRODUCTS))
+
+$(addprefix signoff-,$(PRODUCTS)): signoff-%:
+	@$(MAKE) --no-print-directory -k PRODUCT=$* signoff-product 2>&1 | sed -u "s/^/$*: /"
+
+signoff-product: route-lane route-top
 	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; done; \
+	lock=; case " $(SIGNOFF_RUN_FLAGS) " in *" --record "*) mkdir -p $(SIGNOFF_RUNS); lock="flock $(SIGNOFF_RECORD_LOCK)";; esac; \
+	for config in $(SIGNOFF_CONFIGS); do $$lock $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_RUN_FLAGS) || status=1; done; \
 	for grade in $(GRADES); do \
 	  $(MAKE) --no-print-directory -k own-checks reset-xcheck-rtl reset-xcheck-synth CHECK_STAGE=finish CHECK_GRADE=$$grade \
 	    LANE_NETLIST=$(BUILD)/cgt_lane/final.v || status=1; \
@@ -965,12 +1016,12 @@ signoff: route-lane route-top
 # Early sign-off of every configuration: the lane's on its placed DEF, the top's on its netlist
 early-lane: $(BUILD)/cgt_lane/4_place.odb
 	@status=0; for config in $(SIGNOFF_LANES); do \
-	  $(SIGNOFF) signoff/$$config.toml --early $(BUILD)/cgt_lane/4_place.def --out $(BUILD)/signoff/$$config.early || status=1; \
+	  $(SIGNOFF) signoff/$$config.toml --early $(BUILD)/cgt_lane/4_place.def --out $(SIGNOFF_RUNS)/$$config.early || status=1; \
 	done; exit $$status
 
 early-top: $(BUILD)/altair_cgt/synth/netlist.v
 	@status=0; for config in $(SIGNOFF_TOPS); do \
-	  $(SIGNOFF) signoff/$$config.toml --early $(BUILD)/altair_cgt/synth/netlist.v --out $(BUILD)/signoff/$$config.early || status=1; \
+	  $(SIGNOFF) signoff/$$config.toml --early $(BUILD)/altair_cgt/synth/netlist.v --out $(SIGNOFF_RUNS)/$$config.early || status=1; \
 	done; exit $$status
 
 # The floorplan check must fail a damaged copy of the placed lane
@@ -978,19 +1029,27 @@ check-case: $(BUILD)/cgt_lane/4_place.odb
 	BUILD_DIR=$(BUILD)/cgt_lane tests/cases/check_floorplan/run.sh
 
 # Continuous integration: each part runs, and any failure fails the whole. The sign-off's function
-# checks of the two tops read only the RTL and write only their own folders, so they run beside each
-# other and beside the other parts, which run in order; each part's output is printed as one block.
+# checks of B0's two tops and of Compact's top at the layout grade read only the RTL and write only
+# their own folders, so they run beside each other and beside the other parts. Those run in order,
+# B0's and then Compact's, in a make of their own without the job server, since each stage reads the
+# one before; each part's output is printed as one block.
 CI_PARTS := synth-lane place-lane check check-case equivalence-lane early-lane synth-top \
   early-top reset-xcheck-rtl reset-xcheck-unreset scan-shift-lane scan-shift-short-chain wrap-benches wrap-benches-case \
   lane-benches lane-benches-case gate-pulses gate-pulses-case clear-cases mutant-proofs mutant-proofs-case
-.PHONY: ci-parts ci-serial
+CI_COMPACT_PARTS := synth-lane place-lane check equivalence-lane early-lane synth-top early-top compact-wrapper-case
+CI_MAKE = MAKEFLAGS= $(MAKE) --no-print-directory -k THREADS=$(THREADS)
+.PHONY: ci-parts ci-serial ci-function-compact
 ci:
-	@$(MAKE) --no-print-directory -k -j 3 --output-sync=target ci-parts
+	@$(MAKE) --no-print-directory -k -j 4 --output-sync=target ci-parts
 
-ci-parts: $(addprefix signoff-function-,$(SIGNOFF_TOPS)) ci-serial
+ci-parts: $(addprefix signoff-function-,$(SIGNOFF_TOPS)) ci-function-compact ci-serial
+
+ci-function-compact:
+	@$(CI_MAKE) PRODUCT=compact signoff-function-altair_cgt_compact_$(LAYOUT_GRADE)
 
 ci-serial:
-	@$(MAKE) --no-print-directory -k -j 1 $(CI_PARTS)
+	@status=0; $(CI_MAKE) PRODUCT=b0 $(CI_PARTS) || status=1; \
+	$(CI_MAKE) PRODUCT=compact $(CI_COMPACT_PARTS) || status=1; exit $$status
 
 clean-lane:
 	rm -rf $(BUILD)/cgt_lane

@@ -82,6 +82,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the top's routed DEF that the hand-off comes from")
     parser.add_argument("--def-input", default="build/altair_cgt/final.def",
                         help="the DEF's name among the inputs that the sign-off report records")
+    parser.add_argument("--lane-models-input", default="build/cgt_lane/abstract",
+                        help="the lane models' folder among the inputs that the sign-off report records")
     parser.add_argument("--report", required=True, help="the top's sign-off report")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
@@ -128,7 +130,7 @@ def main():
             f"{arguments.def_file} {'is' if layout_same else 'is not'} the layout of {arguments.report}")
     for corner in arguments.corners:
         model = os.path.join(arguments.lane_models, f"cgt_lane_{corner}.lib")
-        model_same = recorded_input(f"build/cgt_lane/abstract/cgt_lane_{corner}.lib") == sha256(model)
+        model_same = recorded_input(f"{arguments.lane_models_input}/cgt_lane_{corner}.lib") == sha256(model)
         verdict(f"sign-off inputs lane model {corner}", model_same,
                 f"{model} {'is' if model_same else 'is not'} the lane model that the sign-off read")
     for (mode, corner), path in sdc_files.items():

@@ -91,7 +91,7 @@ case $check in
     run good MODE=func CORNER=slow $sta_run scripts/check_clocks.tcl
     show_good good "clocked registers func slow"
     lane_netlist=$work/views/cgt_lane/netlist.v
-    [ "$STAGE" = finish ] && lane_netlist=build/cgt_lane/final.v
+    [ "$STAGE" = finish ] && lane_netlist=${BUILD:-build}/cgt_lane/final.v
     damage lane_clock_tied.sed "$lane_netlist" "$work/lane_clock_tied.v"
     run tied MODE=func CORNER=slow NETLIST_cgt_lane=$work/lane_clock_tied.v $sta_run scripts/check_clocks.tcl
     expect_failure tied "^FAIL clocked registers func slow:.*u_serializer.keep"
