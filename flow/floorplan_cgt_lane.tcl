@@ -21,10 +21,7 @@ set slot_control [find_unit u_slot_control* $sram_masters]
 # The column stands against the core's east edge. The phase accumulator (MX) and frequency table
 # (R0) face one channel that holds the NCO's registers, the input buffer (MX) and slot control (R0)
 # another that holds the input time stage.
-set south_strip 170.0
-set nco_channel 100.0
-set middle_gap 60.0
-set slot_channel 100.0
+lassign $lane_column_gaps south_strip nco_channel middle_gap slot_channel
 set column_east $core_right
 
 set y [snap [expr {$core_bottom + $south_strip}] $row_height]
@@ -51,16 +48,22 @@ set middle [expr {$lane_width / 2}]
 make_region crossing {u_input_register* u_serializer*} [list [list \
   $core_left $core_bottom [expr {$middle + $crossing_reach}] [expr {$core_bottom + $south_strip - [lindex $macro_halo 1]}]]]
 
-# South pins: the beam input from the west, in_data bit 0 first, then sof, valid and type, under
-# the top's own pins; both clocks at the middle of the edge
+# South pins: both clocks at the middle of the edge, and the beam input west of them, in_data bit 0
+# first, then sof, valid and type, ending five tracks short of clk_smp, under the top's own pins
 set pin_pitch_south 4.8
-set x [expr {40 * $track_pitch_x}]
-place_pin_row [ports_of {in_data in_sof in_valid in_type}] south $x $pin_pitch_south
-place_pin_row {clk_smp clk_d4} south [snap $middle $track_pitch_x] [expr {20 * $track_pitch_x}]
+set clock_x [snap $middle $track_pitch_x]
+set beam_ports [ports_of {in_data in_sof in_valid in_type}]
+set x [expr {$clock_x - 5 * $track_pitch_x - ([llength $beam_ports] - 1) * $pin_pitch_south}]
+if {$x < $margin_x} {
+  error "beam input pins start at [format %.2f $x] um, west of the core"
+}
+place_pin_row $beam_ports south $x $pin_pitch_south
+place_pin_row {clk_smp clk_d4} south $clock_x [expr {20 * $track_pitch_x}]
 
-# North pins, grouped by interface, west to east, over the logic column west of the SRAMs. At the
-# top an output buffer as wide as the SRAM column covers the band over it, so pins there could reach
-# the band only through the channel under that buffer.
+# North pins, grouped by interface, west to east, over the logic column west of the 512x32 SRAMs.
+# At the top an output buffer of that size covers the band over the lane's east end, so pins there
+# could reach the band only through the channel under that buffer. Groups stand six tracks apart,
+# or as far as the column allows: Compact's slot control memory is wider and its lane narrower.
 set north_groups {
   {beat_data beat_sof beat_config beat_valid}
   {rst_smp_n rst_d4_n}
@@ -73,18 +76,33 @@ set north_groups {
   {slot_data slot_bin slot_port slot_mute slot_tag slot_valid}
 }
 set pin_pitch_north [expr {2 * $track_pitch_x}]
-set group_gap [expr {6 * $track_pitch_x}]
+set field_gap [expr {6 * $track_pitch_x}]
 set north_count 0
 foreach group $north_groups {
   incr north_count [llength [ports_of $group]]
 }
-set north_span [expr {($north_count - 1) * $pin_pitch_north + ([llength $north_groups] - 1) * $group_gap}]
-set field_west [expr {$core_left + $group_gap}]
-set field_east [expr {[microns [[$slot_control getBBox] xMin]] - $group_gap}]
-if {$north_span > $field_east - $field_west} {
-  error "north pins need [format %.1f $north_span] um beside the SRAM column, which leaves [format %.1f [expr {$field_east - $field_west}]] um"
+set column_west $core_right
+foreach instance [list $phase_accumulator $frequency_table $input_buffer $slot_control] {
+  if {[[$instance getMaster] getName] eq "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+    set column_west [expr {min($column_west, [microns [[$instance getBBox] xMin]])}]
+  }
 }
-set x [snap [expr {($field_west + $field_east - $north_span) / 2}] $track_pitch_x]
+set field_west [expr {$core_left + $field_gap}]
+set field_east [expr {$column_west - $field_gap}]
+
+# A group follows the last pin of the one before by the gap alone
+set group_steps [expr {[llength $north_groups] - 1}]
+set pins_span [expr {($north_count - 1 - $group_steps) * $pin_pitch_north}]
+set group_gap $field_gap
+if {$pins_span + $group_steps * $group_gap > $field_east - $field_west} {
+  set group_gap [expr {floor(($field_east - $field_west - $pins_span) / $group_steps / $track_pitch_x) * $track_pitch_x}]
+  puts "floorplan: north pin groups [format %.2f $group_gap] um apart"
+}
+if {$group_gap < $pin_pitch_north} {
+  error "north pins need [format %.1f [expr {$pins_span + $group_steps * $pin_pitch_north}]] um beside the SRAM column, which leaves [format %.1f [expr {$field_east - $field_west}]] um"
+}
+set north_span [expr {($north_count - 1) * $pin_pitch_north + $group_steps * $group_gap}]
+set x [expr {max($field_west, [snap [expr {($field_west + $field_east - $north_span) / 2}] $track_pitch_x])}]
 foreach group $north_groups {
   set x [place_pin_row [ports_of $group] north $x $pin_pitch_north]
   set x [expr {$x - $pin_pitch_north + $group_gap}]

@@ -34,9 +34,26 @@ set lane_abstract_dir [file join [file dirname $build_dir] cgt_lane abstract]
 set lane_lef $lane_abstract_dir/cgt_lane.lef
 set lane_lib $lane_abstract_dir/cgt_lane_$corner.lib
 
+# Product: B0, the design of record, or Altair-CGT Compact, whose slot control memory is a 256x32
+# SRAM in place of B0's 512x32, with the outline derived again
+set product b0
+if {[info exists ::env(PRODUCT)] && $::env(PRODUCT) ne ""} {
+  set product $::env(PRODUCT)
+}
+if {[lsearch -exact {b0 compact} $product] < 0} {
+  error "product $product is neither b0 nor compact"
+}
+
 # Outline: the lane's size, from which the top's die follows, four lanes wide with their channels
 # and 2.4 times as wide as high
-set lane_size {983.52 1375.92}
+set lane_size [dict get {b0 {983.52 1375.92} compact {960.48 1323.00}} $product]
+
+# Heights in the lane's SRAM column from the south: the strip under it, the NCO's channel, the gap
+# under the input buffer and the input time stage's channel. Compact's column is 82.8 um shorter and
+# its lane 52.9 um, and its logic column is 23 um narrower, which put 115% of the router's capacity at
+# the west mouth of the NCO's channel in its first build; 20 um of the height that the shorter column
+# frees go to that channel.
+set lane_column_gaps [dict get {b0 {170.0 100.0 60.0 100.0} compact {170.0 120.0 60.0 100.0}} $product]
 set lane_channel 40.0
 set south_strip 40.0
 set die_aspect_ratio 2.4
