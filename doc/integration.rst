@@ -11,24 +11,22 @@ Altair-CGT specification. These notes give what the chip needs to place, time, t
 block at either of its two speed grades.
 
 These notes are at release 3.0 (B0), a new full mask set of both levels with the function of release
-2.2's fix A1 (see Release 3.0). B0's views, power, sign-off slacks, hand-off check figures,
-forwarded-clock latencies and spare tables come from the release 3.0 build, a clean clone of
+2.2's fix A1 (see Release 3.0). B0's figures come from the release 3.0 build, a clean clone of
 8ff077e built with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` and then signed off with
-``signoff run --release`` on the same layouts (513fb2e), and are marked as B0's. Where a section
-gives paths, reference registers, clock arrivals or other detailed figures without that mark, they
-are release 2.1's and were not measured again on B0. Release 2.1's figures come from its release build, a clean clone of d0279ab
-built with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``. That run laid out both levels with the 125 MHz
-constraints, recorded the sign-off runs of ``cgt_lane_125``, ``cgt_lane``, ``altair_cgt_125`` and
-``altair_cgt`` (each SIGNOFF PASS) and passed the project's own checks at both grades. The release
-runs (``signoff run --release``) were then made on the same layouts at 741aaf8, which adds only the
-sign-off record, and each again gave SIGNOFF PASS. The slacks, clock arrivals, power and static drops
-are those of these four release runs' reports (``build/signoff/<configuration>/report.json``), and
-the paths named beside the sign-off slacks are the ones that these reports name. At 741aaf8, ``make
-handoff`` wrote the hand-off views, and ``make handoff-check``, ``make handoff-cases`` and ``make
-handoff-example`` read them and passed. The paths beside the flat slacks and the reference registers'
-clock arrivals were found with ``report_checks`` and ``report_arrival`` in timing sessions opened on
-those views as ``make handoff-check`` opens them. Releases 1.0 and 1.1 are built from their release
-commits (3f7b424 and 553a823), and their views are written by ``make handoff`` in those builds.
+``signoff run --release`` on the same layouts (513fb2e), and are marked as B0's. The slacks, clock
+arrivals, power and static drops are those of the four release runs' reports
+(``build/signoff/<configuration>/report.json``), and the paths named beside the sign-off slacks are
+the ones that these reports name. ``make handoff`` wrote the hand-off views of that build, and ``make
+handoff-check``, ``make handoff-cases``, ``make handoff-example`` and ``make handoff-pins`` read them
+and passed. The paths beside the flat slacks, the reference registers and their clock arrivals were
+found with ``report_checks`` and ``report_arrival`` in timing sessions opened on those views as ``make
+handoff-check`` opens them.
+
+Release 2.1's figures, wherever these notes compare with 2.1, come from its release build, a clean clone of d0279ab built with ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record``, whose four sign-off runs each gave SIGNOFF PASS. Its release
+runs and hand-off views were made on the same layouts at 741aaf8, which adds only the sign-off
+record. Releases 1.0 and 1.1 are built from their release commits (3f7b424 and 553a823),
+and their views are written by ``make handoff`` in those builds.
 
 Release 2.1 keeps the RTL, ports, pins, outline, floorplan, memories and constraints of release 2.0.
 The lane now holds 7,301 logic cells and 260 spare cells, and the top 4,400 logic cells of its own
@@ -296,13 +294,17 @@ Parasitics
 The hand-off's parasitics are extracted as the sign-off extracts them: OpenROAD's extractor with the
 platform's rules and the technology's via resistances, one nominal set, whose capacitance is scaled
 to 1.12 at slow and 0.88 at fast, with resistance kept. The finish stage extracts the flow's own
-files (``final_<corner>.spef`` of each level) in the same way, and they serve the flow's final timing
-and the timing models. On the release 2.1 build the two sets hold the same wires. The typical files
-are equal but for the date in the header. At slow and fast the hand-off's files carry the corner's
-factor in every value, where the flow's carry it in the capacitance unit, and every net's total
-capacitance agrees to 0.001%.
-OpenROAD's extraction gives the sign-off's slacks to within 0.05 ps (see Constraints). The totals
-equal the wire capacitance that the sign-off runs report:
+files (``final_<corner>.spef`` of each level) in the same way, and they serve the flow's final
+timing and the timing models. We compared the two sets of B0's release build net by net. They hold
+the same wires: the same nets (11,193 in the lane, 10,374 at the top), connections, nodes,
+capacitors and resistors, with every resistance equal. The typical files are equal but for the date
+in the header. At slow and fast the flow's files keep the typical values and carry the corner's
+factor in the capacitance unit (``*C_UNIT 1.12 PF`` and ``0.88 PF``), while the hand-off's files
+carry it in every value with a unit of 1 pF. Every net's total capacitance agrees to 0.001% (at most
+0.00091%, within the rounding of values written to six digits). OpenROAD's extraction gives the
+sign-off's slacks to within 0.05 ps (see Constraints). The totals of B0's release build equal the
+wire capacitance that the sign-off runs of ``cgt_lane_125`` and ``altair_cgt_125`` report, and the
+115 MHz runs report the same:
 
 .. list-table::
    :header-rows: 1
@@ -312,13 +314,13 @@ equal the wire capacitance that the sign-off runs report:
      - typ
      - fast
    * - ``altair_cgt``
-     - 330.35 pF
-     - 294.95 pF
-     - 259.56 pF
+     - 347.04 pF
+     - 309.85 pF
+     - 272.67 pF
    * - ``cgt_lane``, each
-     - 136.97 pF
-     - 122.29 pF
-     - 107.62 pF
+     - 139.45 pF
+     - 124.51 pF
+     - 109.57 pF
 
 For flat timing of the whole block, read ``altair_cgt_<corner>.spef`` and then ``cgt_lane_<corner>.spef``
 once for each lane instance (``read_spef -path u_lane0``, and so on).
@@ -331,18 +333,106 @@ registers, which they find with the sign-off command's SDC procedures, so they d
 hand-off constraints are those files read on the routed top with each grade in turn, with the lanes
 by their models as the sign-off reads them, and written back by the timer for each mode and corner.
 Each port delay is written as a plain number with ``-clock`` and ``-reference_pin``, where the
-reference pin is the clock pin of the register nearest the clock's mean arrival at that corner. The
-budget therefore counts from the mean arrival, within a few picoseconds. For example, at slow the
-beam inputs count from ``u_config_parser.commit_frame[9]$_DFFE_PP_/CLK``, whose ``clk_d4`` arrival is
-5.060 ns against the sign-off's mean of 5.060 ns, and the beam outputs from the ``GATE_N`` pin of the
-lockup latch ``scan_lockup_0_1``, which stands on the ``clk_d2`` tree and sees ``clk_d2`` at 4.999 ns
-against a mean of 4.999 ns. The arrivals are the middle of early and late from ``report_arrival``.
-Both grades name the same registers at every corner. Note that at fast the ``sync`` and ``scan_in``
-delays count from a spare flop (``spare_channel3_1_flop_clk_smp/CLK``), which keeps its clock and
-place through a metal-only fix. The register differs from corner to corner, so there is one file for
-each corner. The files also set the clocks propagated, the loads, driving cells, derates, case
-analysis and exceptions, and they source nothing. Each names in its header the constraints it was
-written from and the grades file, with their SHA-256, and the grade.
+reference pin is the clock pin of the register nearest the clock's mean arrival at that corner, so
+the budget counts from the mean arrival within a few picoseconds. The register differs from corner
+to corner, so there is one file for each corner. Both grades name the same registers at every
+corner. In B0's files they are (arrival and mean in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - ports
+     - clock
+     - reference register
+     - arrival
+     - mean
+   * - ``func`` slow
+     - ``in*``
+     - ``clk_d4``
+     - ``u_config_parser.probe_request_subchannel[2]$_DFFE_PN0P_``
+     - 5.218
+     - 5.218
+   * - ``func`` slow
+     - ``out*``
+     - ``clk_d2``
+     - ``u_packer2.out_data[32]$_DFF_P_``
+     - 5.095
+     - 5.095
+   * - ``func`` slow
+     - ``sync``, ``scan_in``, ``scan_out``
+     - ``clk_smp``
+     - ``u_output_stage3.read_data_captured[7]$_DFF_P_``
+     - 5.126
+     - 5.126
+   * - ``func`` typ
+     - ``in*``
+     - ``clk_d4``
+     - ``u_config_parser.probe_request_subchannel[0]$_DFFE_PN0P_``
+     - 3.238
+     - 3.238
+   * - ``func`` typ
+     - ``out*``
+     - ``clk_d2``
+     - ``u_packer2.out_data[18]$_DFF_P_``
+     - 3.154
+     - 3.155
+   * - ``func`` typ
+     - ``sync``, ``scan_in``, ``scan_out``
+     - ``clk_smp``
+     - ``u_output_stage3.write_enable_captured$_DFF_PN0_``
+     - 3.201
+     - 3.201
+   * - ``func`` fast
+     - ``in*``
+     - ``clk_d4``
+     - ``u_config_parser.probe_request_lane[1]$_DFFE_PN0P_``
+     - 2.139
+     - 2.139
+   * - ``func`` fast
+     - ``out*``
+     - ``clk_d2``
+     - ``u_packer1.out_data[11]$_DFF_P_``
+     - 2.084
+     - 2.090
+   * - ``func`` fast
+     - ``sync``, ``scan_in``, ``scan_out``
+     - ``clk_smp``
+     - ``u_space_stage.data_captured[93]$_DFF_P_``
+     - 2.140
+     - 2.140
+   * - ``shift`` slow
+     - every port
+     - ``scan_clk``
+     - ``u_space_stage.data_captured[51]$_DFF_P_``
+     - 5.093
+     - 5.092
+   * - ``shift`` typ
+     - every port
+     - ``scan_clk``
+     - ``u_output_stage3.read_data_captured[10]$_DFF_P_``
+     - 3.194
+     - 3.194
+   * - ``shift`` fast
+     - every port
+     - ``scan_clk``
+     - ``u_output_stage2.checked[12]$_SDFF_PP0_``
+     - 2.137
+     - 2.137
+
+The arrival is the middle of early and late from ``report_arrival`` at the register's ``CLK`` pin, in
+ns from the clock pin's rising edge, measured on B0's hand-off views with the lanes by their models,
+one corner in a session, with the 125 MHz files (the 115 MHz files give the same). The mean is the
+sign-off's mean clock arrival, the ``clock_arrival`` figure of the release run's report of each grade
+(``altair_cgt_125`` and ``altair_cgt`` agree). Every reference is within 1 ps of the mean except
+the beam outputs' at fast, which is 5.5 ps early, because no ``clk_d2`` register of the top has its
+clock nearer the mean at that corner. Every reference on B0 is a functional flop. Release 2.1 took
+the beam outputs from a ``clk_d2`` lockup latch at slow and ``sync`` and ``scan_in`` from a spare
+flop at fast.
+
+The files also set the clocks propagated, the loads, driving cells, derates, case analysis and
+exceptions, and they source nothing. Each names in its header the constraints it was written from
+and the grades file, with their SHA-256, and the grade.
 
 ``make handoff-check`` opens each file as a chip engineer would, in a fresh OpenSTA session with one
 corner's libraries, and fails on any error, any warning (an unmatched name is a warning), a driver
@@ -404,11 +494,17 @@ figures: the test-mode reset's recovery at ``u_packer3.pair_valid`` (+1.728 ns a
 2's output register (+0.041 ns). In ``shift`` the test-mode reset from ``rst_n`` runs through the
 top into every clear, the top's own and the lanes', and must arrive within one ``clk_smp`` period.
 The top's sign-off sees only its share of the path into the lanes, and the lane's sign-off only the
-lane's, so only the flat view times the whole path. The paths behind the other flat figures were
-traced on release 2.1 only: there the flat ``func`` fast hold was the lane's crossing from
-``clk_d4`` to ``clk_smp``, from ``u_table_port.fill_done`` into ``fill_sample`` in lane 0, and the
-lane clear closest to the reset's bound was ``u_nco.read_address[1]`` in lane 2 (+2.113 ns at
-125 MHz).
+lane's, so only the flat view times the whole path. On B0 at 125 MHz the lane clear closest to that
+bound at slow is ``u_probe.captured_phase[6]`` in lane 0 (+2.993 ns), and the other lanes' worst
+are within 0.03 ns of it. In ``func``, ``rst_n`` reaches no lane clear. Each lane's reset
+synchronizers are cleared from the top's, and the closest to its recovery bound at slow is
+``u_reset_smp.reset_register_n`` in lane 2 (+3.538 ns). The flat ``func`` fast hold (+0.079 ns) is
+the lane's crossing from ``clk_d4`` to ``clk_smp``, from ``u_input_register.beat_valid`` into
+``u_serializer.keep`` in lane 3. The same path has +0.087 ns in lane 2 and +0.117 ns in lanes 0 and
+1, because the top's trees reach each lane at its own times. The top's own worst there is
+``scan_in[8]`` into its chain's first flop (+0.080 ns), as in the sign-off view. On release 2.1 the
+flat ``func`` fast hold was lane 0's crossing from ``u_table_port.fill_done`` into ``fill_sample``,
+and the lane clear closest to the reset's bound was ``u_nco.read_address[1]`` in lane 2 (+2.113 ns).
 
 ``make handoff-cases`` shows each hand-off check failing on a damaged copy: the constraints with a
 port renamed, the 115 MHz constraints compared with the 125 MHz sign-off run, the DEF with two pins
@@ -720,11 +816,10 @@ taken up to 8.0 ns before the next edge). In ``func`` the scan ports are idle. T
 Chains 2l and 2l+1 are lane l's, and 8 and 9 are the top's. The flow writes each level's chains, in
 shift order from ``scan_in``, into ``scan_chains.txt`` of that level. Each chain runs through one
 clock tree after another, with a lockup latch at each change, which adds no shift cycle, and each
-holds the spare flops stitched into it (Spare cells). The chain table of Spare cells gives the chains
-of the release build: 609 and 608 flops in each lane, 772 and 772 at the top, so a pattern needs
-772 shift cycles on release 2.1 (B0's lengths are in Release 3.0). ``make scan-shift`` shifts a pattern through every chain and checks
-each length against these lists. In the release build's ``make signoff`` it passed on all ten chains
-with no mismatch.
+holds the spare flops stitched into it (Spare cells). The chain table of Spare cells gives B0's
+chains: 623 and 622 flops in each lane, 775 and 775 at the top, so a pattern needs 775 shift cycles.
+``make scan-shift`` shifts a pattern through every chain and checks each length against these lists.
+In B0's release build (``make signoff``) it passed on all ten chains with no mismatch.
 
 Spare cells
 ===========
@@ -859,9 +954,9 @@ Each VSS point lies midway between two VDD points along x, so points of differen
 210 um apart. The specification's limit on static drop is 3% a rail, shared as 1.5% in the top and
 1.5% in each lane, because the two drops add. The lane's own sign-off feeds it over its TopMetal1
 pins, which each net's TopMetal2 straps cross every 90 um. The sign-off's power and drop checks of
-each grade gave these figures on the workload bench run at the grade's period (``func``, typical
-corner). The top's power includes its four lanes, each counted with the power of the lane's own run
-at the same grade.
+each grade gave these figures on B0's release build, on the workload bench run at the grade's period
+(``func``, typical corner). The top's power includes its four lanes, each counted with the power of
+the lane's own run at the same grade.
 
 .. list-table::
    :header-rows: 1
@@ -873,32 +968,31 @@ at the same grade.
      - VSS drop
    * - ``altair_cgt``, from the feed points
      - 125 MHz
-     - 184.2 mW
-     - 0.166% (1.99 mV, at output buffer 1)
-     - 0.077% (0.93 mV, at a clock buffer near the east edge)
+     - 173.77 mW
+     - 0.165% (1.98 mV, at output buffer 1)
+     - 0.073% (0.88 mV, at a clock buffer near the east edge)
    * - ``altair_cgt``, from the feed points
      - 115 MHz
-     - 169.5 mW
+     - 159.88 mW
      - 0.152% (1.83 mV, at output buffer 1)
-     - 0.071% (0.85 mV, at the same clock buffer)
+     - 0.067% (0.81 mV, at the same clock buffer)
    * - ``cgt_lane``, from its TopMetal1 pins
      - 125 MHz
-     - 33.81 mW
-     - 0.059% (0.71 mV, at a leaf clock buffer)
-     - 0.033% (0.40 mV, at another leaf clock buffer)
+     - 31.13 mW
+     - 0.049% (0.59 mV, at a leaf clock buffer)
+     - 0.035% (0.42 mV, at another leaf clock buffer)
    * - ``cgt_lane``, from its TopMetal1 pins
      - 115 MHz
-     - 31.11 mW
-     - 0.054% (0.65 mV, at the same leaf clock buffer)
-     - 0.031% (0.37 mV, at the same leaf clock buffer)
+     - 28.64 mW
+     - 0.045% (0.54 mV, at the same leaf clock buffer)
+     - 0.032% (0.39 mV, at the same leaf clock buffer)
 
-Power scales with the clock. The workload takes the same energy at both grades (21.87 uJ for the top,
-4.01 uJ for a lane) and runs 8.7% longer at 115 MHz, and the drops scale with the power. Added, the
-top's and a lane's drops come to at most 0.23% of the supply, at 125 MHz on VDD, against the 3%
-limit. Of the top's 184.2 mW at 125 MHz, 135.2 mW are drawn by the four lanes and 35.5 mW by the
-top's own SRAMs. Against release 2.0, the power at 125 MHz rose by 0.2 mW at the top and by 0.03 mW
-in a lane. The lane's drops are about half of release 2.0's (0.112% on VDD at 125 MHz, at an input
-buffer), and its worst points are now two leaf clock buffers.
+Power scales with the clock. The workload takes the same energy at both grades (20.63 uJ for the top,
+3.70 uJ for a lane) and runs 8.7% longer at 115 MHz, and the drops scale with the power. Added, the
+top's and a lane's drops come to at most 0.21% of the supply, at 125 MHz on VDD, against the 3%
+limit. Of the top's 173.77 mW at 125 MHz, 124.52 mW are drawn by the four lanes and 35.46 mW by the
+top's own SRAMs. Against release 2.1, the power at 125 MHz fell by 10.45 mW at the top and by 2.68 mW
+in a lane (Release 3.0).
 
 What was not checked
 ====================
@@ -920,5 +1014,5 @@ What was not checked
 - The power figures leave out glitch power, because the workload's activity comes from a simulation
   without cell delays.
 - The static drops hold for the sign-off's activity and feed points only. No dynamic drop was run.
-- B0's detailed path figures in these notes (reference registers, forwarded-clock latencies, the
-  chip example) were not renewed where they are not marked as B0's.
+- The reference registers and the paths behind the flat figures were traced at 125 MHz, and the
+  reset paths at the slow corner only.
