@@ -793,3 +793,81 @@ configurations; runs/release_3_0.rst, runs/power_3_0.rst).
      - The sign-off's outline goals and the hand-off's comparison of the LEF and pins with release
        2.1's (``make handoff-pins``). The outline goals pass in the release build's record and release runs,
        and ``make handoff-pins`` passed on its hand-off (8ff077e).
+
+Compact derivative (release 3.1)
+================================
+
+The plan for Altair-CGT Compact, B0 with its slot control memory in a 256x32 macro and the outline
+derived again, was reviewed with the requirements by working its cases through it, and D1 to D6 are
+that review's findings. The cases that held: the packed address map in both macros (slot 37 is the
+odd half of word 18, at 256p + 18 in B0 and 128p + 18 in Compact), the fill's 256 writes and the
+copy's 128 reads and 128 writes inside 512 ``clk_d4`` cycles, bit 7 zero on every address that the
+plan builds, the two macros' sizes, bottom-edge pins and 32-bit masks, their typical energies, the
+256x32 read at slow (5.25 to 5.39 ns, about 2.09 ns left at 125 MHz against 0.63 ns for the
+512x32), their equal setup and hold tables, the lane's core and die, a 4014 um die at 2.40:1 with the
+top at about 50.06%, the 873.5 um macro column in a 1322 um lane, and a south pin pitch that keeps
+each lane's input pins over that lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, state
+   * - D1
+     - Main would hold two designs, and Compact changes requirement 3 by the plan alone. A miss of
+       Compact's would leave ``make signoff`` short of SIGNOFF PASS at every level while B0 is
+       unchanged.
+     - serious
+     - In part. B0 is the design of record, meets every requirement as written, and the README
+       opens with it. Compact is a derivative that departs from requirement 3 in one memory by
+       design, and the specification says so at the top of its section. Each product has its own
+       configurations and verdict, and a miss of Compact's stays pending under its own names.
+       Compact stays in main, since it shares every unit but one wrapper with its base and its build
+       must follow the base's scripts.
+     - The release build's verdicts per product and the README.
+   * - D2
+     - CI checked none of Compact's RTL. A wrapper that took the page from address bit 7 would map
+       both pages onto one, so a table write would act at once instead of at its commit frame, and
+       B0's bench, placement and floorplan check would all still pass.
+     - serious
+     - CI runs the locked testbench with mutants on Compact's RTL at 125 MHz, the equivalence check
+       on Compact's placed lane, its floorplan check and the early sign-off of both its levels, and
+       the wrapper copy with the page taken from bit 7 must fail the versions run.
+     - ``make ci``, with ``make PRODUCT=compact compact-wrapper-case``. The case failed as it must at
+       4db3266 (three outputs from the wrong lane's subchannel 7 in frame 8, where muted slots were
+       expected).
+   * - D3
+     - The power goals did not agree between levels. Four lanes at 30.9 mW and the top's own
+       49.4 mW came to 173.0 mW, over the top's 172.8 mW, and the 115 MHz goal had no room. The
+       lane estimate also rested on a B0 figure that the plan did not give.
+     - minor
+     - The plan gives B0's measured 31.129 and 28.641 mW a lane and 49.25 and 45.32 mW for the
+       top's own part, and the top goals are four lanes at their goal plus the top's own figure
+       and about 0.3 mW, 173.2 and 159.6 mW.
+     - The power goals of the four Compact configurations.
+   * - D4
+     - The area goals did not agree. Four lanes at 1,280,000 um2 and the top's own core at 50% need
+       about 6,748,000 um2, over the top's 6,740,000 um2.
+     - minor
+     - The top's goal is 6,755,000 um2.
+     - The ``die_area_um2`` goals of the Compact configurations.
+   * - D5
+     - The north band was given as 350 um, which counts the 40 um south strip and the core margins.
+       A 350 um band would make the die 1721 um high and 2.33:1.
+     - minor
+     - About 301 um, which still holds an output buffer and its 40 um channel.
+     - The outline derivation (runs/outline_compact.rst) and the floorplan check. The derived band
+       is 302.4 um.
+   * - D6
+     - Selecting the wrapper by a define would change B0's source, against the claim that B0's RTL
+       is untouched.
+     - minor
+     - The plan no longer claims it. The design descriptions select the wrapper's file, B0's
+       elaborated design keeps its instance paths, and B0's netlists and final DEFs are compared
+       with release 3.0's.
+     - B0's rebuilt synthesized netlists and final DEFs of both levels are byte for byte release
+       3.0's (1735bdc and 2d9bbea, against the release 3.0 build).

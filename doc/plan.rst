@@ -1631,6 +1631,153 @@ mode and corner). The LEF and pins must equal release 2.1's, and the hand-off co
 spare table and a table of B0 against release 2.1 (power by unit and by kind, slacks, IR drop, area
 and scan chains) complete the set.
 
+Release 3.1: Altair-CGT Compact
+===============================
+
+Altair-CGT Compact departs from requirement 3 in one memory, by design: each lane holds its slot
+control memory in a 256x32 macro in place of the 512x32 that the requirements list. Since B0 packs
+two slot entries into each word, a slot control page takes 128 words, and B0's 512x32 macro uses 256
+of its 512 words and 22 of its 32 bits. Compact keeps the same words in the smaller macro and takes
+the area back with a smaller outline, for a chip that needs the same function in less area. Every
+other macro, port, pin order and side, clock, mode, speed grade, latency, throughput and function is
+B0's, cycle for cycle. B0 stays the design of record. It meets every requirement as written, and its
+netlists and layouts do not change. Each product has its own sign-off configurations and its own
+verdict, and a chip takes one product or the other, never both, since their cell names are the same.
+
+Slot control memory
+-------------------
+
+The 256x32 macro (``RM_IHPSG13_2P_256x32_c2_bm_bist``) is the phase accumulator's, so its read
+(5.25 to 5.39 ns at slow) is already timed at ``clk_smp`` in every lane, and it has the 32-bit bit
+mask that a table write of one entry needs. It takes 96,267 um2 against the 512x32's 150,650 um2,
+and its typical access energies are 26.0 pJ to read and 33.4 pJ to write against 36.0 and 42.3 pJ.
+
+The lane logic is B0's. The design descriptions name the slot control wrapper, ``cgt_slot_control``,
+in one of two files, and nothing else differs. B0's wrapper holds the 512x32 macro, and Compact's
+(``rtl/common/cgt_slot_control_compact.sv``) takes B0's 9-bit address {p, 0, k} and drives {p, k} on
+the 256x32 macro. Both keep the macro at ``u_slot_control.u_macro``, so B0's elaborated design keeps
+its instance paths and its synthesized netlists are those of release 3.0. Bit 7 of the address is
+zero on every enabled access by construction (Input time stage, Table fill and page copy), and a set
+bit would alias two words in the smaller macro, so both wrappers assert it on each port. The
+interface specification gives the word's place in each macro (Tables).
+
+Outline
+-------
+
+The outline is derived as the frozen outline was, from B0's routed cell areas (B0's release build,
+own utilization check): 168,883 um2 of cells in a lane and 187,747 um2 in the top's own core. The
+utilization targets, the 2.4:1 die, the 40 um channels and strips and the core margins are B0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivation
+     - value
+   * - lane SRAM area
+     - two 512x32 and two 256x32
+     - 493,834 um2
+   * - lane core at 53%
+     - (168,883 + 493,834) / 0.53
+     - 1,250,400 um2
+   * - top core without lanes at 50%
+     - (187,747 + 602,601) / 0.50
+     - 1,580,700 um2
+
+Lane widths on the 0.48 um site grid and heights on the 3.78 um row grid were tried until both levels
+lay nearest their targets, as for B0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - dimension
+     - Compact
+     - B0
+   * - lane outline
+     - 960.48 x 1323.00 um (2001 sites, 350 rows), 1,270,715 um2
+     - 983.52 x 1375.92 um, 1,353,245 um2
+   * - lane core
+     - 1,250,826 um2, 53.0% with B0's routed cells
+     - 1,332,673 um2
+   * - die
+     - 4010.88 x 1674.54 um (2.395:1), 6,716,379 um2
+     - 4103.04 x 1712.34 um, 7,025,800 um2
+   * - top core without lanes
+     - 1,587,194 um2, 49.8% with B0's routed cells
+     - 1,565,435 um2
+   * - north band
+     - 302.4 um
+     - 287.3 um
+
+The band holds an output buffer (219.77 um) and the 82.6 um channel under it. The first routed
+Compact build gave the same outline when derived again from its own routed cells (169,055 and
+187,012 um2 in the flow's counts), so the outline is frozen at these figures, which stand under
+``lane_size`` in the flow settings. Both are inside the locked area goals (1,280,000 um2 for a lane
+and 6,755,000 um2 for the top).
+
+Floorplan
+---------
+
+Compact's floorplan is B0's in a smaller box, and the scripts take the outline, the macros and the
+gaps from the settings and find every object by query. The lane's four macros keep their column on
+the east edge and their order from the south (phase accumulator, frequency table, input buffer,
+slot control memory), with each pin edge facing a channel of at least 40 um. The column is 82.8 um
+shorter than B0's and the lane 52.9 um, which leaves 30 um more height in the lane. In the first
+Compact build the logic column, 23 um narrower than B0's, put 115% of the router's capacity at the
+west mouth of the NCO's channel, so 20 um of that height go to the NCO's channel (120 um against
+B0's 100 um) and the rest stays in the north strip. The read data registers sit under the macro
+pins as in B0.
+
+Every pin keeps B0's order and edge. The lane's beam input pins keep their 4.8 um pitch and now end
+five tracks west of ``clk_smp``, which B0's positions already did, so they stay over the lane's own
+west half. The lane's north pins stand over the logic column west of the 512x32 macros, which is
+where the output buffer above the lane begins at the top. Compact's column leaves 259.2 um for them,
+so their groups close up from six tracks to five. At the top each beam's input pins stand under the
+lane's pins, the output groups end by the channel east of their lane, the clock, SYNC and reset
+group is mid-south and the scan pins north, as in B0. The feed points of the top's grid follow the
+same rule on Compact's die: ten VDD points on every other VDD strap at 401.088 um, half a pitch from
+the west edge, and nine VSS points between them, 90 of each net.
+
+Power
+-----
+
+B0's release build measured 31.129 mW a lane and 173.77 mW at the top at 125 MHz (28.641 and
+159.88 mW at 115 MHz), so the top's own logic and macros take 49.25 mW (45.32 mW). B0's slot control
+macro took 2.126 mW a lane at 125 MHz. At 26.0 against 36.0 pJ a read that becomes about 1.54 mW, so
+a Compact lane should take about 30.54 mW at 125 MHz and 28.10 mW at 115 MHz. The locked goals are
+30.9 and 28.5 mW for the lane and 173.2 and 159.6 mW for the top, four lanes at their goal plus the
+top's own figure and about 0.3 mW.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - limits
+     - goals
+   * - ``cgt_lane_compact``
+     - ``signoff/cgt_lane_compact.limits.toml``
+     - ``die_area_um2`` at most 1,280,000, ``power_mw`` at most 28.5
+   * - ``cgt_lane_compact_125``
+     - ``signoff/cgt_lane_compact_125.limits.toml``
+     - ``die_area_um2`` at most 1,280,000, ``power_mw`` at most 30.9
+   * - ``altair_cgt_compact``
+     - ``signoff/altair_cgt_compact.limits.toml``
+     - ``die_area_um2`` at most 6,755,000, ``power_mw`` at most 159.6, the bench goals
+   * - ``altair_cgt_compact_125``
+     - ``signoff/altair_cgt_compact_125.limits.toml``
+     - ``die_area_um2`` at most 6,755,000, ``power_mw`` at most 173.2, the bench goals
+
+Each Compact top counts its grade's Compact lane run four times. The modes, clocks, port budgets,
+exceptions and own checks are B0's, and every sign-off slack and own check must pass at both grades.
+The margins at 125 MHz should stay within 20 ps of B0's (setup +0.396 ns in the lane and +0.484 ns at
+the top, hold +0.053 and +0.041 ns, flat hold at fast +0.041 ns), or the run record names the path
+that lost and why. The wrapper's address map is the one place where Compact's function can differ
+from B0's, so CI runs the locked testbench on a copy of Compact's wrapper that takes the page from
+address bit 7, and the versions run must fail on it (``make PRODUCT=compact compact-wrapper-case``).
+
 Verification
 ============
 
