@@ -111,7 +111,7 @@ global_route -start_incremental
 remove_fillers
 set snapshot [placement_snapshot]
 set_sram_hold_margin $repair_modes
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin [repair_hold_margin]
 
 # Registers behind the scan inputs, through buffers and delay cells: their clock pins

@@ -162,6 +162,12 @@ proc repair_hold_margin {} {
 # 0.3 ns of the period, and a repair that stops at zero on the flow's estimates leaves them there.
 set setup_margin 0.15
 
+# The last setup repair, on the routed and extracted layout, keeps B0's margin in Compact. B0's
+# layouts are released and keep their settings. Compact's narrower logic column spreads the rotator
+# further from its operand registers, and in its first builds the extracted lane setup stood at
+# +0.196 and +0.269 ns against B0's +0.396 ns.
+set eco_setup_margin [dict get {b0 0.15 compact 0.40} $product]
+
 # The top's setup closes by sizing after the tree. In the release 2.1 build its buffering step was
 # taken back; in the first release 3.0 builds it swapped 496 buffers for 944 (3,700 um2, a quarter
 # of a point of utilization) over one end that stood 1 ps short of the margin.
