@@ -114,12 +114,22 @@ set_sram_hold_margin $repair_modes
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin [repair_hold_margin]
 
-# Registers behind the scan inputs, through buffers and delay cells: their clock pins
-proc scan_input_registers {} {
+# Registers behind the inputs that match the patterns, through buffers and delay cells: their clock
+# pins
+proc input_registers {patterns} {
   set block [ord::get_db_block]
   set pins {}
   foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
       continue
     }
     set nets [list [$bterm getNet]]
@@ -143,23 +153,23 @@ proc scan_input_registers {} {
   return $pins
 }
 
-# Scan inputs with the flat timing's allowance
-# Flat timing counts a scan input's minimum delay from the mean clk_smp arrival over every register,
-# the lanes' own among them, and the top's session, with the lanes as models, from the mean over the
+# Inputs with the flat timing's allowance
+# Flat timing counts an input's minimum delay from the mean clk_smp arrival over every register, the
+# lanes' own among them, and the top's session, with the lanes as models, from the mean over the
 # top's registers. In the release 3.0 build at e56693d flat timing read scan_in[8] into its chain's
 # first register at -0.030 ns at fast in functional mode, where the top's sign-off read +0.034 ns.
 # Those registers' hold is repaired once more with the allowance added to their hold uncertainty in
 # functional mode; the constraints themselves are unchanged.
-if {$scan_input_hold_allowance > 0} {
-  set pins [scan_input_registers]
+if {$flat_hold_allowance > 0} {
+  set pins [input_registers $flat_hold_inputs]
   if {[llength $pins] == 0} {
-    error "eco: no register behind the scan inputs"
+    error "eco: no register behind the inputs $flat_hold_inputs"
   }
   set extra [expr {$hold_in_uncertainty ? $hold_margin - [repair_hold_margin] : 0.0}]
   set_mode func
-  set_clock_uncertainty -hold [expr {$constraint_hold_uncertainty + $extra + $scan_input_hold_allowance}] [get_pins $pins]
-  puts [format "eco: %d registers behind the scan inputs keep %.3f ns more hold in functional mode" \
-    [llength $pins] $scan_input_hold_allowance]
+  set_clock_uncertainty -hold [expr {$constraint_hold_uncertainty + $extra + $flat_hold_allowance}] [get_pins $pins]
+  puts [format "eco: %d registers behind the inputs %s keep %.3f ns more hold in functional mode" \
+    [llength $pins] $flat_hold_inputs $flat_hold_allowance]
   repair_timing -hold -hold_margin [repair_hold_margin]
   set_mode [lindex $repair_modes 0]
 }

@@ -174,8 +174,12 @@ set eco_setup_margin [dict get {b0 0.15 compact 0.40} $product]
 set cts_setup_options [dict get {cgt_lane {} altair_cgt {-skip_buffering}} $level]
 set sram_hold_uncertainty 0.13
 
-# Hold kept in hand at the registers behind the top's scan inputs, for the flat timing (flow/eco.tcl)
-set scan_input_hold_allowance [dict get {cgt_lane 0.0 altair_cgt 0.09} $level]
+# Hold kept in hand at the registers behind some of the top's inputs, for the flat timing
+# (flow/eco.tcl), which counts their minimum delay from the mean clk_smp arrival over every register,
+# the lanes' among them. In Compact's first routed builds flat timing also read sync into
+# u_clocking.sync_sampled 0.062 ns below the top's own figure, at -0.000 ns.
+set flat_hold_allowance [dict get {cgt_lane 0.0 altair_cgt 0.09} $level]
+set flat_hold_inputs [dict get {b0 {scan_in*} compact {scan_in* sync}} $product]
 set sram_clock_pins {A_CLK B_CLK}
 
 # The lane's reset registers take rst_smp_n and rst_d4_n at a minimum delay of 0 from the mean clock
