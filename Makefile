@@ -455,14 +455,14 @@ check-final: $(BUILD)/cgt_lane/final.def $(BUILD)/altair_cgt/final.def
 check-final-case: $(BUILD)/altair_cgt/final.def $(ABSTRACT)
 	BUILD_DIR=$(BUILD)/altair_cgt LANE_LEF=$(BUILD)/cgt_lane/abstract/cgt_lane.lef tests/cases/check_floorplan/run_top.sh
 
-# Spare cell and chain tables of the integration notes, from both routed levels; SPARE_TABLE_SOURCE
-# names the build in the generated file
+# Spare cell and chain tables of the integration notes, one file a product, from both routed
+# levels; SPARE_TABLE_SOURCE names the build in the generated file
 SPARE_TABLE_SOURCE ?= the build in $(BUILD)
 .PHONY: spare-table
 spare-table: $(BUILD)/cgt_lane/final.def $(BUILD)/altair_cgt/final.def
 	python3 scripts/spare_table.py --lane-def $(BUILD)/cgt_lane/final.def --lane-chains $(BUILD)/cgt_lane/scan_chains.txt \
 	  --top-def $(BUILD)/altair_cgt/final.def --top-chains $(BUILD)/altair_cgt/scan_chains.txt \
-	  --source "$(SPARE_TABLE_SOURCE)" --output doc/spare_table.rst
+	  --source "$(SPARE_TABLE_SOURCE)" --output doc/spare_table$(PRODUCT_SUFFIX).rst
 
 # Pictures of both routed levels with their spare cells highlighted, in the viewer's GUI mode
 PICTURE_WIDTH_cgt_lane := 900
