@@ -1000,17 +1000,36 @@ signoff:
 $(addprefix signoff-,$(PRODUCTS)): signoff-%:
 	@$(MAKE) --no-print-directory -k PRODUCT=$* signoff-product 2>&1 | sed -u "s/^/$*: /"
 
+# The two grades' runs of a level go side by side, the lanes' before the tops', since a top's check of
+# levels reads its lane's run; each run's log is printed whole once both have ended. The own checks
+# read only the routed layouts and run meanwhile, their output printed at the end.
+SIGNOFF_LOGS = $(SIGNOFF_RUNS)/logs/$(PRODUCT)
 signoff-product: route-lane route-top
-	@status=0; \
-	lock=; case " $(SIGNOFF_RUN_FLAGS) " in *" --record "*) mkdir -p $(SIGNOFF_RUNS); lock="flock $(SIGNOFF_RECORD_LOCK)";; esac; \
-	for config in $(SIGNOFF_CONFIGS); do $$lock $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_RUN_FLAGS) || status=1; done; \
-	for grade in $(GRADES); do \
-	  $(MAKE) --no-print-directory -k own-checks reset-xcheck-rtl reset-xcheck-synth CHECK_STAGE=finish CHECK_GRADE=$$grade \
-	    LANE_NETLIST=$(BUILD)/cgt_lane/final.v || status=1; \
+	@status=0; mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.status; \
+	lock=; case " $(SIGNOFF_RUN_FLAGS) " in *" --record "*) lock="flock $(SIGNOFF_RECORD_LOCK)";; esac; \
+	{ own=0; \
+	  for grade in $(GRADES); do \
+	    $(MAKE) --no-print-directory -k own-checks reset-xcheck-rtl reset-xcheck-synth CHECK_STAGE=finish CHECK_GRADE=$$grade \
+	      LANE_NETLIST=$(BUILD)/cgt_lane/final.v || own=1; \
+	  done; \
+	  $(MAKE) --no-print-directory -k scan-shift wrap-benches lane-benches gate-pulses mutant-proofs antennas-case check-final \
+	    check-final-case LANE_NETLIST=$(BUILD)/cgt_lane/final.v TOP_NETLIST=$(BUILD)/altair_cgt/final.v || own=1; \
+	  echo $$own > $(SIGNOFF_LOGS)/own_checks.status; } > $(SIGNOFF_LOGS)/own_checks.log 2>&1 & \
+	own_checks=$$!; \
+	for configs in "$(SIGNOFF_LANES)" "$(SIGNOFF_TOPS)"; do \
+	  runs=; \
+	  for config in $$configs; do \
+	    { $$lock $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_RUN_FLAGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1; \
+	      echo $$? > $(SIGNOFF_LOGS)/$$config.status; } & \
+	    runs="$$runs $$!"; \
+	  done; \
+	  wait $$runs; \
 	done; \
-	$(MAKE) --no-print-directory -k scan-shift wrap-benches lane-benches gate-pulses mutant-proofs antennas-case check-final \
-	  check-final-case \
-	  LANE_NETLIST=$(BUILD)/cgt_lane/final.v TOP_NETLIST=$(BUILD)/altair_cgt/final.v || status=1; \
+	wait $$own_checks; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  cat $(SIGNOFF_LOGS)/$$config.log; [ "$$(cat $(SIGNOFF_LOGS)/$$config.status)" = 0 ] || status=1; \
+	done; \
+	cat $(SIGNOFF_LOGS)/own_checks.log; [ "$$(cat $(SIGNOFF_LOGS)/own_checks.status)" = 0 ] || status=1; \
 	exit $$status
 
 # Early sign-off of every configuration: the lane's on its placed DEF, the top's on its netlist
