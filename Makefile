@@ -1019,13 +1019,13 @@ signoff-product: route-lane route-top
 	for configs in "$(SIGNOFF_LANES)" "$(SIGNOFF_TOPS)"; do \
 	  runs=; \
 	  for config in $$configs; do \
-	    { $$lock $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_RUN_FLAGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1; \
-	      echo $$? > $(SIGNOFF_LOGS)/$$config.status; } & \
+	    { run=0; $$lock $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_RUN_FLAGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 || run=$$?; \
+	      echo $$run > $(SIGNOFF_LOGS)/$$config.status; } & \
 	    runs="$$runs $$!"; \
 	  done; \
-	  wait $$runs; \
+	  wait $$runs || true; \
 	done; \
-	wait $$own_checks; \
+	wait $$own_checks || true; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  cat $(SIGNOFF_LOGS)/$$config.log; [ "$$(cat $(SIGNOFF_LOGS)/$$config.status)" = 0 ] || status=1; \
 	done; \
