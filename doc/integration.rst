@@ -888,6 +888,76 @@ the release build, and ``make handoff-check``, ``make handoff-cases``, ``make ha
 ``make handoff-pins`` passed on them (runs/release_3_0.rst).
 Every own check passed on B0's release build.
 
+Altair-CGT Compact
+==================
+
+Release 3.1 adds Altair-CGT Compact beside B0. Compact holds each lane's slot control memory in a
+256x32 SRAM and has a smaller outline; everything that the chip sees at the ports is B0's: the ports
+and their order and edges, clocks, modes, both grades, the constraints, latency, throughput and
+function (the Altair-CGT specification, section Release 3.1: Altair-CGT Compact). A chip takes one
+product or the other, never both, because their cells and modules have the same names
+(``altair_cgt``, ``cgt_lane``). Compact's views are written by ``make PRODUCT=compact handoff`` into
+``build/compact/handoff/``, with the same file names as B0's and its constraints named after its
+sign-off levels (``altair_cgt_compact_125.func.slow.sdc``, ``altair_cgt_compact.func.slow.sdc``).
+The sections above hold for Compact as they stand, with these differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - Compact
+     - B0
+   * - die
+     - 4010.88 x 1674.54 um
+     - 4103.04 x 1712.34 um
+   * - lanes
+     - 960.48 x 1323.00 um, 40 um channels
+     - 983.52 x 1375.92 um
+   * - pins
+     - the same order, edges and layers; positions in ``pin_order.txt`` of Compact's hand-off (each
+       beam's input pins under its lane, its output group by the channel east of its lane)
+     - release 2.1's positions
+   * - TopMetal2 straps
+     - VDD at y = 68.78 + 90 j um and VSS at y = 23.78 + 90 j um, j = 0 to 17 (VSS to 18)
+     - j = 0 to 18
+   * - feed points
+     - VDD on y = 68.78 + 180 j um, j = 0 to 8, at x = 200.544 + 401.088 i um; VSS on
+       y = 23.78 + 180 j um, j = 0 to 9, at x = 401.088 i um; 90 of each net
+     - 100 VDD and 90 VSS points (Power)
+   * - scan chains
+     - 621 and 621 flops in each lane, 772 and 773 at the top; a pattern needs 773 shift cycles
+     - 623 and 622, 775
+   * - spare cells
+     - doc/spare_table_compact.rst
+     - doc/spare_table.rst
+
+Compact's figures, from its sign-off runs and own checks (runs/compact_3_1.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 125 MHz grade
+     - 115 MHz grade
+   * - power at the workload, typical corner
+     - 171.69 mW (lanes 30.70 mW each)
+     - 157.97 mW (lanes 28.25 mW each)
+   * - setup slack at slow, lane / top
+     - +0.354 / +0.498 ns
+     - +1.049 / +1.193 ns
+   * - hold slack at fast, lane / top / flat
+     - +0.067 / +0.068 / +0.047 ns
+     - the same
+   * - static drop, lane / top
+     - 0.051% / 0.187% (VDD, at output buffer 2)
+     - 0.047% / 0.172%
+
+One own check misses on Compact: in ``shift`` at slow, 64 ``scan_clk`` registers of lanes 1 and 3
+arrive 0 to 15 ps before the insertion window's 4.85 ns end. A chip that balances its ``scan_clk`` to
+the block's 5.1 ns sees those registers up to 0.265 ns early against 0.25 ns, which takes 15 ps from
+the hold of the scan paths into them and is inside the block's scan hold margins (``shift`` hold at
+fast +0.068 ns in the top's sign-off).
+
 Power
 =====
 

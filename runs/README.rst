@@ -629,3 +629,58 @@ this table.
      - 0
      - 53.81% / 50.49%
      - 168,883 / 187,747
+   * - first Compact build (compact_3_1)
+     - 2d9bbea's outline, B0's column gaps
+     - cgt_lane (Compact)
+     - routed; lane sign-off at 125 MHz passed all but the record (30.519 mW); top at +0.481 / +0.063 ns, 49.7%
+     - +0.196
+     - 0
+     - +0.082
+     - 2,208 tracks, 1.5% of the lane above 100%
+     - 0
+     - 53.0%
+     - 169,055
+   * - trial: NCO channel 120 um (compact_3_1)
+     - 2d9bbea
+     - cgt_lane (Compact)
+     - routed
+     - +0.269
+     - 0
+     - +0.067
+     - 795 tracks, 0.1% above 100%
+     - 0
+     - 53.0%
+     - 169,381
+   * - trial: last setup repair at 0.40 ns (compact_3_1)
+     - 2a6dac0
+     - cgt_lane, altair_cgt (Compact)
+     - routed; own checks: scan_clk insertion 4.835 ns at slow (64 registers) and flat hold of sync -0.000 ns
+     - +0.354 / +0.498
+     - 0
+     - +0.067 / +0.062
+     - 795 tracks, 0.1% above 100%
+     - 0
+     - 53.0% / 49.8%
+     - 169,420 / 187,937
+   * - trials: top clock balancing, three forms (compact_3_1)
+     - not committed
+     - altair_cgt (Compact)
+     - routed; flat clock check failed in each (clk_d4 at 4.838 and 4.844 ns, scan_clk to 5.358 ns; the third not checked), balancing unconverged; B0's kept
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - Compact records (compact_3_1)
+     - 0c42876
+     - cgt_lane, altair_cgt (Compact)
+     - sign-off with --record on the build of 65bccc5's flow: SIGNOFF PASS for all four, 30.703 / 171.69 mW at 125 MHz; own checks passed but scan_clk insertion (pending)
+     - +0.354 / +0.498
+     - 0
+     - +0.067 / +0.068
+     - -
+     - 0
+     - 53.03% / 49.81%
+     - 169,420 / 187,937
