@@ -1772,6 +1772,9 @@ Sign-off
 
 Each Compact top counts its grade's Compact lane run four times. The modes, clocks, port budgets,
 exceptions and own checks are B0's, and every sign-off slack and own check must pass at both grades.
+Two closure settings differ from B0's, whose released layouts keep theirs: the last setup repair on
+the routed and extracted layout keeps 0.40 ns in hand rather than 0.15 ns, and the top's ECO keeps the
+flat timing's hold allowance behind ``sync`` as well as behind the scan inputs (runs/compact_3_1.rst).
 The margins at 125 MHz should stay within 20 ps of B0's (setup +0.396 ns in the lane and +0.484 ns at
 the top, hold +0.053 and +0.041 ns, flat hold at fast +0.041 ns), or the run record names the path
 that lost and why. The wrapper's address map is the one place where Compact's function can differ
