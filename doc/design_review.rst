@@ -839,7 +839,7 @@ each lane's input pins over that lane.
        the wrapper copy with the page taken from bit 7 must fail the versions run.
      - ``make ci``, with ``make PRODUCT=compact compact-wrapper-case``. The case failed as it must at
        4db3266 (three outputs from the wrong lane's subchannel 7 in frame 8, where muted slots were
-       expected).
+       expected), and CI with Compact's parts passed in a clean clone of 238c8a5 in 508 s.
    * - D3
      - The power goals did not agree between levels. Four lanes at 30.9 mW and the top's own
        49.4 mW came to 173.0 mW, over the top's 172.8 mW, and the 115 MHz goal had no room. The
@@ -869,5 +869,6 @@ each lane's input pins over that lane.
      - The plan no longer claims it. The design descriptions select the wrapper's file, B0's
        elaborated design keeps its instance paths, and B0's netlists and final DEFs are compared
        with release 3.0's.
-     - B0's rebuilt synthesized netlists and final DEFs of both levels are byte for byte release
-       3.0's (1735bdc and 2d9bbea, against the release 3.0 build).
+     - B0's synthesized netlists and final DEFs of both levels in the release 3.1 build (a clean
+       clone of 0c42876) are byte for byte those of the release 3.0 build, so the equivalence of
+       netlists is trivial and B0's sign-off figures are the record's.
