@@ -33,6 +33,10 @@ checkout of its own with its own ``build/`` folder. A fresh clone serves as well
      - 607d162
      - 2c408e8
      - fix A1 in metal alone on the 2.1 top
+   * - 3.0
+     - 8ff077e
+     - a8bb5a8
+     - B0, power recovery on a new mask set; main builds the same B0 byte for byte
 
 Each rebuild is the same three commands, here for release 2.1:
 
@@ -69,7 +73,8 @@ What fails in a rebuild
 
 The sign-off's ``lock`` check compares a checkout with the limits and bench locked today, so it fails
 in every older checkout whose limits or bench differ from today's: at 3f7b424 and 553a823 (no 125
-MHz limits, no release 1.1 bench), and in every release before 3.0 (no power goals, no A1 bench).
+MHz limits, no release 1.1 bench), in every release before 3.0 (no power goals, no A1 bench), and at
+release 3.0's commits, which lack Compact's four limits files.
 With it fails ``levels`` at the top, which reads a lane run that did not pass. A rebuild at a design
 commit whose record was committed later also fails ``record``: at 553a823 the ECO top's row was
 recorded at 230b844, and at bb4824c the record was committed at aeea5c6.
