@@ -684,3 +684,14 @@ this table.
      - 0
      - 53.03% / 49.81%
      - 169,420 / 187,937
+   * - release 3.1 build (compact_3_1)
+     - 0c42876
+     - both products
+     - make signoff with --release in a clean clone, both products side by side, 2,725 s: SIGNOFF PASS for all eight; B0's DEFs byte for byte release 3.0's; own checks: B0 all passed, Compact all but scan_clk insertion (pending)
+     - B0 +0.396 / +0.484, Compact +0.354 / +0.498
+     - 0
+     - B0 +0.053 / +0.041, Compact +0.067 / +0.068
+     - -
+     - 0
+     - B0 53.81% / 50.49%, Compact 53.03% / 49.81%
+     - B0 168,883 / 187,747, Compact 169,420 / 187,937

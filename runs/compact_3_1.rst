@@ -184,3 +184,42 @@ Against B0 at 125 MHz
 
 Only the lane's setup loses more than the 20 ps that the specification allows without a named path,
 by 42 ps, on the path and for the cause above.
+
+In ``shift`` both Compact levels lose setup on their test-mode reset bounds, with room to spare.
+The lane's reset from ``rst_d4_n`` reaches ``u_table_port.count[1]`` through eight buffers and
+inverters of its fan-out tree in 2.618 ns against the lane's 4.0 ns share (+1.125 ns against B0's
++1.878 ns), since the table port stands further up Compact's taller logic column, and the top's
+recovery at ``u_frame_timer.frame_run`` is +1.342 ns against B0's +1.728 ns.
+
+Release build
+=============
+
+The release build is a clean clone of 0c42876 built with ``make signoff THREADS=8
+SIGNOFF_FLAGS=--release``, both products side by side, in 2,725 s (45 min) of wall time on this
+machine's 15 cores. All eight configurations gave SIGNOFF PASS under the release bars, each with the
+record met and its goals (runs/release_3_1_*.txt). B0's synthesized netlists and final DEFs are byte
+for byte those of the release 3.0 build, and Compact's final DEFs those of the recorded runs. Every
+own check passed on B0 at both grades; on Compact every one passed but the ``scan_clk`` insertion
+above, at both grades (runs/release_3_1_own_checks.txt). The generated tables of Compact against B0
+are runs/release_3_1_compare.rst and runs/power_3_1_split.rst.
+
+.. image:: cgt_lane_compact_gates.png
+   :width: 420
+
+.. image:: altair_cgt_compact_gates.png
+   :width: 640
+
+The pictures show Compact's routed lane and top, with the clock gates in magenta and the registers
+behind them in green. The lane's slot control macro is the short one at the north end, and the
+NCO's channel between the phase accumulator and the frequency table is the taller one.
+
+What was not run
+================
+
+* The Compact lane's setup was not brought back to B0's margin by a change to its clock tree; the
+  input buffer's read into ``buffer_word[14]`` stays 42 ps below B0's worst.
+* No fourth form of the top's clock balancing was tried for the ``scan_clk`` insertion miss, such as
+  pads on the lanes' ``clk_d4`` pins chosen for the branch's early end rather than for the pins'
+  distance.
+* The equivalence of B0's netlists with release 3.0's rests on their byte-for-byte equality; no
+  separate equivalence run compared them.
