@@ -341,13 +341,16 @@ handoff-pins: $(HANDOFF)/altair_cgt.lef $(HANDOFF)/pin_order.txt $(PINS_REFERENC
 	  && echo "PASS pin order: the same $$(grep -vc '^#' $(PIN_ORDER_REFERENCE)) pins $(PIN_ORDER_SAME)" \
 	  || { echo "FAIL pin order: not $(PIN_ORDER_SAME)"; exit 1; }
 
+# B0's comparison must fail on a moved pin, and Compact's, which leaves positions aside, on a pin
+# drawn on another layer
+PINS_CASE := $(if $(filter compact,$(PRODUCT)),lef_pin_on_metal3,lef_pin_moved)
 handoff-pins-case: $(HANDOFF)/altair_cgt.lef
 	@mkdir -p $(HANDOFF_CASES)
-	@sed -f tests/cases/handoff/lef_pin_moved.sed $(HANDOFF)/altair_cgt.lef > $(HANDOFF_CASES)/pin_moved.lef
-	@! cmp -s $(HANDOFF)/altair_cgt.lef $(HANDOFF_CASES)/pin_moved.lef || { echo "handoff-pins-case: the damage changed nothing"; exit 1; }
-	@! python3 scripts/lef_pins.py --lef $(HANDOFF_CASES)/pin_moved.lef --reference $(PINS_REFERENCE) \
-	  || { echo "handoff-pins-case: a moved pin passed the comparison"; exit 1; }
-	@echo "handoff-pins-case: a moved pin fails the comparison, as it must"
+	@sed -f tests/cases/handoff/$(PINS_CASE).sed $(HANDOFF)/altair_cgt.lef > $(HANDOFF_CASES)/$(PINS_CASE).lef
+	@! cmp -s $(HANDOFF)/altair_cgt.lef $(HANDOFF_CASES)/$(PINS_CASE).lef || { echo "handoff-pins-case: the damage changed nothing"; exit 1; }
+	@! python3 scripts/lef_pins.py --lef $(HANDOFF_CASES)/$(PINS_CASE).lef --reference $(PINS_REFERENCE) $(PINS_COMPARED) \
+	  || { echo "handoff-pins-case: $(PINS_CASE) passed the comparison"; exit 1; }
+	@echo "handoff-pins-case: $(PINS_CASE) fails the comparison, as it must"
 
 .PHONY: handoff-check handoff-cases pin-order-case lef-check-case handoff-check-case handoff-grade-case
 handoff: route-lane route-top abstract-lane $(HANDOFF_VIEWS)
