@@ -952,6 +952,10 @@ Compact's figures, from its sign-off runs and own checks (runs/compact_3_1.rst):
      - 0.051% / 0.187% (VDD, at output buffer 2)
      - 0.047% / 0.172%
 
+On Compact's release build (0c42876) ``make PRODUCT=compact handoff`` wrote these views, and its
+hand-off checks, cases, chip example and pin comparison passed, every compared slack within 5 ps of
+its sign-off run.
+
 One own check misses on Compact: in ``shift`` at slow, 64 ``scan_clk`` registers of lanes 1 and 3
 arrive 0 to 15 ps before the insertion window's 4.85 ns end. A chip that balances its ``scan_clk`` to
 the block's 5.1 ns sees those registers up to 0.265 ns early against 0.25 ns, which takes 15 ps from

@@ -203,6 +203,16 @@ own check passed on B0 at both grades; on Compact every one passed but the ``sca
 above, at both grades (runs/release_3_1_own_checks.txt). The generated tables of Compact against B0
 are runs/release_3_1_compare.rst and runs/power_3_1_split.rst.
 
+``make handoff`` then wrote both products' views in the same clone (``make PRODUCT=compact handoff``
+for Compact's), and ``handoff-check``, ``handoff-cases``, ``handoff-example``, ``handoff-pins`` and
+``handoff-pins-case`` passed for both. Every compared slack of the hand-off views was within 5 ps of
+its sign-off run at both grades. Compact's LEF has B0's 626 pins with their names, directions and
+layers, and its pin order file B0's 624 signal pins in B0's order and on B0's edges, at Compact's
+positions. Compact's pin case as first committed moved a pin, which its comparison leaves aside, and
+failed only because every position differs from B0's; it now damages a pin's layer (32f4b52), and
+that case, run again on the release build's LEF, failed as it must. The four GDS files were unchanged
+after every step.
+
 .. image:: cgt_lane_compact_gates.png
    :width: 420
 
