@@ -750,16 +750,22 @@ SYNC and reset
 ``sync`` is sampled by a ``clk_smp`` register at the balanced leaf arrival. Its rising edge counts,
 so a pulse may be longer than one cycle. If the register takes ``sync`` high at edge n, then from
 edge n+8 on ``clk_d4`` rises at edges n+4m and ``clk_d2`` at edges n+2m. In between, the dividers only
-lengthen a high or low phase, never shorten one, so ``clk_d2_out`` and ``clk_d4_out`` never carry a
-phase shorter than two ``clk_smp`` cycles. A SYNC that finds the dividers in that phase already
-changes nothing. The first valid port-0 beat with ``sof`` after a SYNC sets the frame number to 0,
-which is the frame origin that the synthesis banks count from.
+lengthen a high or low phase, never shorten one, so no ``clk_d4_out`` phase is shorter than two
+``clk_smp`` cycles, and no ``clk_d2_out`` phase shorter than one. A SYNC that finds the dividers in
+that phase already changes nothing. The first valid port-0 beat with ``sof`` after a SYNC sets the
+frame number to 0, which is the frame origin that the synthesis banks count from. A ``sof`` captured
+at the ``clk_d4`` edge at which SYNC is sampled high may or may not count as after it, so the
+channelizer's first ``sof`` after SYNC must come at a later ``clk_d4`` edge.
 
 ``rst_n`` is asynchronous and active low, and it resets the whole block. It must be held low for at
-least 16 ``clk_smp`` cycles with ``clk_smp`` running. Every domain has left reset within 40 cycles of
-``rst_n`` rising. Every ``rst_n`` must be followed by a SYNC before traffic, because the dividers and
-the frame number restart with ``rst_n`` while the channelizer and the synthesis banks keep their own
-phase. Until that SYNC, the block ignores every input beat and holds ``valid`` low on every output.
+least 16 ``clk_smp`` cycles with ``clk_smp`` running. Unlike SYNC, ``rst_n`` clears the dividers
+at once, so ``clk_d2_out`` and ``clk_d4_out`` fall as it is asserted, however little of their high
+phase has passed, and stay low until the dividers leave reset. Chip logic clocked by ``clk_d2_out``
+or ``clk_d4_out`` must therefore be held in reset with the block. Every domain has left reset
+within 40 cycles of ``rst_n`` rising. Every ``rst_n`` must be followed by a SYNC before traffic,
+because the dividers and the frame number restart with ``rst_n`` while the channelizer and the
+synthesis banks keep their own phase. Until that SYNC, the block ignores every input beat and holds
+``valid`` low on every output.
 
 .. list-table::
    :header-rows: 1

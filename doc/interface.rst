@@ -151,7 +151,8 @@ A beat on ``in0`` with ``valid`` and ``type`` high. Its four bins become zero sa
      -
    * - [87:80]
      - address
-     - slot or subchannel (table write, probe select); select in [2:0] (status select)
+     - slot or subchannel (table write, probe select); select in [2:0], bits [7:3] ignored
+       (status select)
    * - [79:48]
      - data
      - table word (table write); frame number F in [63:48] (commit)
@@ -449,13 +450,17 @@ Where requests meet
      - dropped, counted as a bad beat
    * - configuration beat before the timer is locked
      - ignored, not counted
+   * - configuration beat in the beat whose ``sof`` first locks the timer after reset
+     - ignored on port 0; dropped and counted on ports 1 to 3
    * - beat in the first cycle after reset, or before SYNC
      - ignored
    * - single port-0 ``sof`` at a new position
      - counted as a mismatch; timer unchanged
    * - port-0 ``sof`` at a new position, repeated a frame later
      - timer moves at the repeat, frame number counts on, move counted; both ``sof`` beats are
-       counted as mismatches, because each is compared with the old position
+       counted as mismatches, because each is compared with the old position; only the latest new
+       position waits for its repeat, so a ``sof`` at another new position in between starts the
+       wait again
    * - first port-0 ``sof`` after SYNC
      - timer set at once, frame number 0; counted as a mismatch if the position moved
 
@@ -564,7 +569,8 @@ the receiving register captures the value at ``clk_smp`` edge e of input frame f
      - 1
      - out
      - ``clk_d4``
-     - reset fill or copy in progress (1 in reset)
+     - reset fill or copy in progress (1 in reset); rises at the ``clk_d4`` edge after the one that
+       takes ``table_copy``, and stays high for 512 cycles
    * - ``probe_subchannel``
      - 8
      - in

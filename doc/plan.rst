@@ -112,8 +112,9 @@ SYNC is sampled by a ``clk_smp`` register clocked at the balanced leaf arrival, 
 port register, and reaches the divider one cycle later as an ordinary timed path. If that register
 samples ``sync`` high at edge n after it was low, then from edge n+8 on ``clk_d4`` rises exactly at
 edges n+4m and ``clk_d2`` at edges n+2m. Between n and n+8 the divider only lengthens a high or low
-phase, never shortens one, so no divided-clock phase is shorter than two ``clk_smp`` cycles. A SYNC
-that finds the divider already in that phase changes nothing.
+phase, never shortens one, so no ``clk_d4`` phase is shorter than two ``clk_smp`` cycles, and no
+``clk_d2`` phase shorter than one. A SYNC that finds the divider already in that phase changes
+nothing.
 
 The divided clocks are synchronous to ``clk_smp``. Every crossing between ``clk_smp``, ``clk_d2``
 and ``clk_d4`` is timed as an ordinary path of one ``clk_smp`` period: launch on one clock's edge,
@@ -182,16 +183,22 @@ The timer counts bins (0 to 255) and a 16-bit frame number. It locks to ``sof`` 
 
 - The first valid port-0 beat with ``sof`` after a SYNC sets the timer's position to that beat and
   its frame number to 0 at once. This is the frame origin that the synthesis banks count from, so
-  frame parity agrees with theirs. It applies to a SYNC during traffic too.
+  frame parity agrees with theirs. It applies to a SYNC during traffic too. After a SYNC during
+  traffic the timer stays locked at its old position, and configuration beats are processed, until
+  that ``sof``. A ``sof`` captured at the ``clk_d4`` edge at which SYNC is sampled high may or may
+  not count as after it, so the channelizer's first ``sof`` after SYNC must come at a later
+  ``clk_d4`` edge.
 - While locked, a port-0 ``sof`` at a new position moves the timer only when it repeats at the same
   position one frame later. The move starts a new frame at the repeated ``sof``, and the frame number
   then counts on from the last frame started. Each move is counted in status. A single corrupted
   ``sof`` therefore changes neither position nor count.
 - Each lane compares its own valid beats with the timer's position as it stands when the beat
-  arrives. A beat with ``sof`` at a beat other than beat 0, or beat 0 without ``sof``, is a mismatch,
-  counted per lane in status. Port 0 counts too. The comparison is made before the beat can set or
-  move the timer, so the port-0 ``sof`` at which the timer moves, and the first one after a SYNC that
-  moves the frame, are counted as mismatches on every lane whose ``sof`` arrives with it.
+  arrives. Beats are compared from the first frame that starts with the timer locked, so after a
+  reset the beats that follow the locking ``sof`` in its own frame are not compared. A beat with
+  ``sof`` at a beat other than beat 0, or beat 0 without ``sof``, is a mismatch, counted per lane in
+  status. Port 0 counts too. The comparison is made before the beat can set or move the timer, so
+  the port-0 ``sof`` at which the timer moves, and the first one after a SYNC that moves the frame,
+  are counted as mismatches on every lane whose ``sof`` arrives with it.
 - The frame number wraps from 65535 to 0.
 
 A SYNC or a timer move during traffic may corrupt the frames in flight (at most two output frames).
@@ -419,8 +426,9 @@ Probe and status select
 -----------------------
 
 A probe select names a lane and a subchannel. From the next frame on, the status word of select 1
-carries that subchannel's rotator phase. A status select sets the status word shown in bin 255 of
-port 0, from the output frame after the one in which it arrives.
+carries that subchannel's rotator phase. A status select in beat j of input frame g sets the status
+word shown in bin 255 of port 0 from the output frame that carries input frame g - 2 when j is 5 or
+less, and g - 1 otherwise.
 
 Table fill and page copy
 ------------------------
