@@ -90,7 +90,7 @@ module config_parser_wrap_tb;
   logic [95:0] beat_data = '0;
   logic [3:0]  beat_config = 4'd0;
   logic        locked = 1'b1;
-  logic [1:0]  frame_number_low = 2'd0;
+  logic        frame_toggle = 1'b0;
   logic [15:0] arrival_frame = 16'd0;
   logic        page_frequency = 1'b0;
   logic [3:0]  table_busy = 4'd0;
@@ -120,7 +120,7 @@ module config_parser_wrap_tb;
     .beat_data        (beat_data),
     .beat_config      (beat_config),
     .locked           (locked),
-    .frame_number_low (frame_number_low),
+    .frame_toggle     (frame_toggle),
     .arrival_frame    (arrival_frame),
     .page_frequency   (page_frequency),
     .table_busy       (table_busy),
@@ -313,8 +313,11 @@ module config_parser_wrap_tb;
   function automatic void drive(int edge_number);
     int index;
     commit_case_t item;
-    // The timer shows the frame number one edge before the frame's edge 0, and N from bin 3
-    frame_number_low = number_of(edge_number + 1) % 4;
+    // The timer toggles at each frame begin one edge before the frame's edge 0, and shows N from
+    // bin 3
+    if (number_of(edge_number + 1) != number_of(edge_number)) begin
+      frame_toggle = ~frame_toggle;
+    end
     arrival_frame = position_of(edge_number) >= 3 ? number_of(edge_number) : modulo(number_of(edge_number) - 1, WRAP);
     beat_strobe = d4_edge(edge_number);
     if (d4_edge(edge_number)) begin

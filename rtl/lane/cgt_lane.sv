@@ -54,8 +54,6 @@ module cgt_lane #(
   logic        reset_smp_n;
   logic        reset_d4_n;
   logic [7:0]  bin;
-  logic        frame_page_frequency;
-  logic        frame_page_slot;
   logic [7:0]  frame_tag;
   logic        run_sample;
   logic        fill_sample;
@@ -152,18 +150,14 @@ module cgt_lane #(
     end
   end
 
-  // Frame state as sampled at edge 0, held for the frame. The frame tag comes from its
-  // port register instead, because a timer lock or move starts the frame at count 3 and
-  // this latch misses the first frame at the new position. The timer changes no page
-  // select and not frame_run at a lock or move, so these keep their latched values.
+  // Run state as sampled at edge 0, held for the frame. The timer changes frame_run only
+  // where its count passes bin 0, never at a lock or move. The page selects and the frame
+  // tag are taken from their port registers where the stages latch them, at bin 3 or later,
+  // because a commit can flip a page where a lock or move starts the frame at count 3.
   always_ff @(posedge clk_smp or negedge reset_smp_n) begin
     if (!reset_smp_n) begin
-      frame_page_frequency <= 1'b0;
-      frame_page_slot <= 1'b0;
       frame_go <= 1'b0;
     end else if (bin == 8'd0) begin
-      frame_page_frequency <= page_frequency_sample;
-      frame_page_slot <= page_slot_sample;
       frame_go <= run_sample & fill_sample;
     end
   end
@@ -209,7 +203,7 @@ module cgt_lane #(
     .clk                       (clk_smp),
     .reset_n                   (reset_smp_n),
     .bin                       (bin),
-    .frame_page                (frame_page_frequency),
+    .frame_page                (page_frequency_sample),
     .frame_go                  (frame_go),
     .frame_odd                 (frame_tag[0]),
     .page_in_use               (frequency_page_in_use),
@@ -250,8 +244,6 @@ module cgt_lane #(
   cgt_probe u_probe (
     .clk              (clk_smp),
     .reset_n          (reset_smp_n),
-    .clk_d4           (clk_d4),
-    .reset_d4_n       (reset_d4_n),
     .probe_subchannel (probe_subchannel),
     .bin              (bin),
     .phase            (phase),
@@ -267,7 +259,7 @@ module cgt_lane #(
     .reset_n              (reset_smp_n),
     .scan_en              (scan_en),
     .bin                  (bin),
-    .frame_page_slot      (frame_page_slot),
+    .frame_page_slot      (page_slot_sample),
     .frame_go             (frame_go),
     .frame_tag            (frame_tag),
     .rotated              (rotated),

@@ -2,8 +2,6 @@
 module cgt_probe (
   input  logic        clk,
   input  logic        reset_n,
-  input  logic        clk_d4,
-  input  logic        reset_d4_n,
   input  logic [7:0]  probe_subchannel,
   input  logic [7:0]  bin,
   input  logic [23:0] phase,
@@ -14,7 +12,8 @@ module cgt_probe (
 );
 
   // Phase of bin s is held after edge s+7; the frame's last is taken at edge 264
-  // and launched at edge 288
+  // and launched at edge 288. The select changes between those of subchannels 255 and 0.
+  localparam logic [7:0] SELECT_LEAD = 8'd6;
   localparam logic [7:0] HOLD_LEAD = 8'd7;
   localparam logic [7:0] LAUNCH_LEAD = 8'd31;
 
@@ -24,18 +23,19 @@ module cgt_probe (
   logic        hold_clk;
   logic        launch_clk;
 
-  always_ff @(posedge clk_d4 or negedge reset_d4_n) begin
-    if (!reset_d4_n) begin
+  // Select of the frame, captured from the parser's clk_d4 register on the free clock, since a
+  // crossing capture takes no gate. The parser changes probe_subchannel at the first clk_d4
+  // edge of a frame, at least three edges before this load, and holds it for the frame.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
       probe_select <= 8'd0;
-    end else begin
+    end else if (bin == SELECT_LEAD) begin
       probe_select <= probe_subchannel;
     end
   end
 
   // Capture, hold for the frame, launch. The hold stage is needed because the next
-  // frame's capture of a low subchannel comes before this frame's launch. The capture
-  // stays on the free clock, because its condition reads probe_select from clk_d4 and a
-  // crossing capture takes no gate.
+  // frame's capture of a low subchannel comes before this frame's launch.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       captured_phase <= 24'd0;

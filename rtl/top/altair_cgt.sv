@@ -76,6 +76,7 @@ module altair_cgt (
 
   logic [7:0]       frame_bin;
   logic [15:0]      frame_number;
+  logic             frame_toggle;
   logic             frame_run;
   logic             page_frequency;
   logic             page_slot;
@@ -326,6 +327,7 @@ module altair_cgt (
     .scan_en        (scan_en),
     .frame_bin      (frame_bin),
     .frame_number   (frame_number),
+    .frame_toggle   (frame_toggle),
     .frame_run      (frame_run),
     .page_frequency (page_frequency),
     .page_slot      (page_slot),
@@ -356,7 +358,7 @@ module altair_cgt (
     .beat_data        (beat_data[0]),
     .beat_config      (beat_config),
     .locked           (locked),
-    .frame_number_low (frame_number[1:0]),
+    .frame_toggle     (frame_toggle),
     .arrival_frame    (arrival_frame),
     .page_frequency   (page_frequency),
     .table_busy       (table_busy),

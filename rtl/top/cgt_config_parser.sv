@@ -1,10 +1,10 @@
 // Configuration parser. Lane 0's configuration beat is captured on clk_smp one edge after
 // the lane's clk_d4 edge, checked against its CRC and decoded at the next clk_d4 edge into
 // table writes to the spare page, commits, probe selects and status selects. A commit stays
-// pending until the timer flips the frequency page, and from the first beat of frame F+2 the
-// lanes copy the page in use into the spare page. Table writes are dropped from the commit
-// until that copy ends. A probe select reaches the lanes at the first clk_d4 edge of the
-// next frame, so every frame is probed on one subchannel. A clear beat sets
+// pending until the timer flips the frequency page, and from the first beat of the second
+// frame begun after the flip the lanes copy the page in use into the spare page. Table writes
+// are dropped from the commit until that copy ends. A probe select reaches the lanes at the
+// first clk_d4 edge of the next frame, so every frame is probed on one subchannel. A clear beat sets
 // clear_counters for one clk_d4 cycle. At the next clk_d4 edge the parser's four counters
 // count that edge's own event from zero, and every other status counter of the top is zero
 // after it.
@@ -16,7 +16,7 @@ module cgt_config_parser (
   input  logic [95:0] beat_data,
   input  logic [3:0]  beat_config,
   input  logic        locked,
-  input  logic [1:0]  frame_number_low,
+  input  logic        frame_toggle,
   input  logic [15:0] arrival_frame,
   input  logic        page_frequency,
   input  logic [3:0]  table_busy,
@@ -50,6 +50,7 @@ module cgt_config_parser (
     COMMIT_IDLE,
     COMMIT_PENDING,
     COMMIT_FLIPPED,
+    COMMIT_NEXT_FRAME,
     COMMIT_COPY_WAIT,
     COMMIT_COPYING
   } commit_state_t;
@@ -76,7 +77,6 @@ module cgt_config_parser (
   logic        commit_reject;
   logic        page_in_use;
   logic        page_flipped;
-  logic        copy_frame;
   logic [1:0]  foreign_count;
   logic        frame_parity;
   logic        frame_start;
@@ -202,10 +202,10 @@ module cgt_config_parser (
     end
   end
 
-  // Probe select, held until the next frame starts. The frame number changes one clk_smp
-  // edge before a frame's first clk_d4 edge, and a select decoded at that same edge still
-  // makes it.
-  assign frame_start = frame_number_low[0] != frame_parity;
+  // Probe select, held until the next frame begins. The timer's frame toggle changes one clk_smp
+  // edge before a frame's first clk_d4 edge, or at a move or relock, and a select decoded at that
+  // same edge still makes it.
+  assign frame_start = frame_toggle != frame_parity;
   assign probe_arrives = config_beat & is_probe;
   assign probe_next_subchannel = probe_arrives ? beat[87:80] : probe_request_subchannel;
   assign probe_next_lane = probe_arrives ? beat[91:90] : probe_request_lane;
@@ -221,7 +221,7 @@ module cgt_config_parser (
       probe_lane <= 2'd0;
       probe_selected <= 1'b0;
     end else begin
-      frame_parity <= frame_number_low[0];
+      frame_parity <= frame_toggle;
       probe_request_subchannel <= probe_next_subchannel;
       probe_request_lane <= probe_next_lane;
       probe_request_selected <= probe_next_selected;
@@ -245,9 +245,6 @@ module cgt_config_parser (
   assign table_page = ~page_in_use;
   assign page_flipped = page_frequency != page_in_use;
 
-  // Frame F+2 from the low frame-number bits, counted from the flip in frame F
-  assign copy_frame = frame_number_low == (commit_frame[1:0] + 2'd2);
-
   always_ff @(posedge clk) begin
     if (commit_accept) begin
       commit_frame <= beat[63:48];
@@ -266,13 +263,20 @@ module cgt_config_parser (
             commit_state <= COMMIT_PENDING;
           end
         end
+        // Frames are counted as they begin, however the timer numbers them. The flip is seen at
+        // the first clk_d4 edge of its frame, or later in it where a restart of the frame flipped.
         COMMIT_PENDING: begin
           if (page_flipped) begin
             commit_state <= COMMIT_FLIPPED;
           end
         end
         COMMIT_FLIPPED: begin
-          if (copy_frame) begin
+          if (frame_start) begin
+            commit_state <= COMMIT_NEXT_FRAME;
+          end
+        end
+        COMMIT_NEXT_FRAME: begin
+          if (frame_start) begin
             commit_state <= COMMIT_COPY_WAIT;
             table_copy <= 1'b1;
           end

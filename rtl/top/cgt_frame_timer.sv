@@ -1,8 +1,9 @@
 // Frame timer: one bin count and frame number for every stage of the block.
 // The count register is the lanes' frame_bin, so it already holds n mod 256 one edge
 // before edge n. Lane 0's sof is captured one clk_smp edge after its clk_d4 edge and
-// acted on one edge later, so a lock loads the count with 3. Every other strobe below
-// is a decode of the count at a fixed offset from the frame's edge 0.
+// acted on one edge later, so a lock or move loads the count with 3. The output buffers
+// are read on a count of their own, which follows the frame count but lets the read of an
+// output frame finish when a lock or move restarts the frame count.
 module cgt_frame_timer (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,6 +18,7 @@ module cgt_frame_timer (
   input  logic        scan_en,
   output logic [7:0]  frame_bin,
   output logic [15:0] frame_number,
+  output logic        frame_toggle,
   output logic        frame_run,
   output logic        page_frequency,
   output logic        page_slot,
@@ -48,6 +50,15 @@ module cgt_frame_timer (
   logic        lock_load;
   logic        move;
   logic        new_candidate;
+  logic        restart;
+  logic        restart_early;
+  logic        wrap_start;
+  logic        frame_begins;
+  logic [15:0] restart_frame_number;
+  logic        restart_flip;
+  logic        wrap_flip;
+  logic        flip;
+  logic        flip_taken;
   logic        candidate_valid;
   logic [5:0]  candidate_age;
   logic [15:0] next_frame_number;
@@ -58,7 +69,12 @@ module cgt_frame_timer (
   logic        frame_number_clock;
   logic        flip_armed;
   logic        slot_flip_armed;
+  logic [15:0] previous_frame;
+  logic [15:0] earlier_frame;
   logic [7:0]  read_bin;
+  logic [7:0]  read_bin_next;
+  logic        read_start;
+  logic        read_aligned;
   logic        valid_pending;
   logic [3:0]  mismatch_captured;
 
@@ -130,11 +146,19 @@ module cgt_frame_timer (
   assign next_frame_number = frame_number + 16'd1;
   assign frame_wrap = frame_bin == 8'd255;
 
-  // A moved frame started at the sof's own edge, two edges back. If the old count
-  // wrapped in between, frame_number has already counted on.
-  assign move_frame_number = (frame_bin[7:1] == 7'd0) ? frame_number : next_frame_number;
+  // A moved or relocked frame started at the sof's own edge, two edges back. Where the count
+  // started a frame just before that edge, the lock or move restarts that frame instead of
+  // beginning another: a move keeps its number, and a relock renames it 0. The six edges cover
+  // a relock sof up to three edges either side of the old frame edge after a SYNC out of phase.
+  // A move by whole beats always comes later in the frame.
+  assign restart = lock_load | move;
+  assign restart_early = frame_bin < 8'd6;
+  assign move_frame_number = restart_early ? frame_number : next_frame_number;
+  assign restart_frame_number = lock_load ? 16'd0 : move_frame_number;
+  assign wrap_start = frame_wrap & ~restart;
+  assign frame_begins = wrap_start | (restart & ~restart_early);
 
-  assign count_next = (lock_load | move) ? 8'd3 : frame_bin + 8'd1;
+  assign count_next = restart ? 8'd3 : frame_bin + 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,15 +166,16 @@ module cgt_frame_timer (
       frame_run <= 1'b0;
     end else begin
       frame_bin <= count_next;
-      if (frame_wrap & ~lock_load & ~move) begin
+      if (wrap_start) begin
         frame_run <= locked;
       end
     end
   end
 
-  // Frame number clock, once a frame. The load condition also stays in the register's own
-  // logic, so the count does not depend on the gate.
-  assign frame_number_load = lock_load | move | frame_wrap;
+  // Frame number clock, once a frame. The load conditions also stay in the registers' own
+  // logic, so the count does not depend on the gate. The two frames begun before the current
+  // one keep their numbers for the read side.
+  assign frame_number_load = restart | frame_wrap;
 
   cgt_clock_gate u_frame_number_gate (
     .clk         (clk),
@@ -163,30 +188,66 @@ module cgt_frame_timer (
   always_ff @(posedge frame_number_clock or negedge rst_n) begin
     if (!rst_n) begin
       frame_number <= 16'd0;
-    end else if (lock_load) begin
-      frame_number <= 16'd0;
-    end else if (move) begin
-      frame_number <= move_frame_number;
+    end else if (restart) begin
+      frame_number <= restart_frame_number;
     end else if (frame_wrap) begin
       frame_number <= next_frame_number;
     end
   end
 
-  // Page flips. The commit is read at bin 253, one edge after a clk_d4 edge, and the
-  // frequency page flips for the next frame, the slot page one frame later.
+  always_ff @(posedge frame_number_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      previous_frame <= 16'd0;
+      earlier_frame <= 16'd0;
+    end else if (frame_begins) begin
+      previous_frame <= frame_number;
+      earlier_frame <= previous_frame;
+    end
+  end
+
+  // Frame begins, as a toggle for the parser's clk_d4 registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_toggle <= 1'b0;
+    end else if (frame_begins) begin
+      frame_toggle <= ~frame_toggle;
+    end
+  end
+
+  // Page flips. A commit flips the frequency page as the first frame numbered F starts,
+  // whether the count, a move or a relock starts it, and the slot page as the next frame
+  // begins. For the count the commit is compared at bin 253, one edge after a clk_d4 edge.
+  // A move or relock compares it at once. flip_taken keeps a restart of frame F from
+  // flipping again while the parser has not yet seen the flip.
+  assign wrap_flip = wrap_start & flip_armed & ~flip_taken;
+  assign restart_flip = restart & commit_pending & ~flip_taken & (commit_frame == restart_frame_number);
+  assign flip = wrap_flip | restart_flip;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flip_armed <= 1'b0;
+    end else if (frame_bin == 8'd253) begin
+      flip_armed <= commit_pending & (commit_frame == next_frame_number);
+    end else if (frame_wrap | restart) begin
+      flip_armed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flip_taken <= 1'b0;
       slot_flip_armed <= 1'b0;
       page_frequency <= 1'b0;
       page_slot <= 1'b0;
-    end else if (frame_bin == 8'd253) begin
-      flip_armed <= commit_pending & (commit_frame == next_frame_number);
-    end else if (frame_wrap & ~lock_load & ~move) begin
-      page_frequency <= page_frequency ^ flip_armed;
-      page_slot <= page_slot ^ slot_flip_armed;
-      slot_flip_armed <= flip_armed;
-      flip_armed <= 1'b0;
+    end else begin
+      flip_taken <= flip | (flip_taken & commit_pending);
+      page_frequency <= page_frequency ^ flip;
+      if (frame_begins) begin
+        page_slot <= page_slot ^ slot_flip_armed;
+        slot_flip_armed <= flip;
+      end else if (flip) begin
+        slot_flip_armed <= 1'b1;
+      end
     end
   end
 
@@ -200,15 +261,27 @@ module cgt_frame_timer (
     end
   end
 
-  // Output buffer read side: bin k of frame f is read at edge 512 + k + 19
+  // Output buffer read side. Bin k of frame f is read at edge 512 + k + 19, on the read count,
+  // which starts each read at bin 18 of the frame count and otherwise runs on. The frame read is
+  // the one begun two frames before. When a lock or move brings bin 18 while the read of an
+  // output frame has more than three bins to go, that read finishes and the next one, which
+  // carries a frame cut by the move, is cut at the following bin 18.
+  assign read_start = (frame_bin == 8'd18) & (~read_aligned | (read_bin >= 8'd252));
+  assign read_bin_next = read_start ? 8'd0 : read_bin + 8'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_bin <= 8'd0;
+      read_aligned <= 1'b0;
       read_frame <= 16'd0;
     end else begin
-      read_bin <= frame_bin - 8'd18;
-      if (frame_bin == 8'd18) begin
-        read_frame <= frame_number - 16'd2;
+      read_bin <= read_bin_next;
+      if (read_start) begin
+        read_aligned <= 1'b1;
+        read_frame <= earlier_frame;
+      end else if (read_bin == 8'd255) begin
+        read_aligned <= 1'b0;
+        read_frame <= earlier_frame;
       end
     end
   end
@@ -224,16 +297,16 @@ module cgt_frame_timer (
       check_tag <= 8'd0;
       check_valid <= 1'b0;
       valid_pending <= 1'b0;
-    end else if (frame_bin == 8'd20) begin
+    end else if (read_bin == 8'd1) begin
       check_tag <= read_frame[7:0];
       check_valid <= valid_pending;
       valid_pending <= stream_valid;
     end
   end
 
-  // Packer and status strobes. A pair loads at the edge after the count turns odd,
-  // one edge before a clk_d2 edge.
-  assign pair_strobe = frame_bin[0];
+  // Packer and status strobes, on the read count. A pair loads at the edge after the read
+  // count turns even, one edge before a clk_d2 edge.
+  assign pair_strobe = ~read_bin[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -243,10 +316,10 @@ module cgt_frame_timer (
       select_strobe <= 1'b0;
       probe_strobe <= 1'b0;
     end else begin
-      sof_strobe <= count_next == 8'd23;
-      last_strobe <= count_next == 8'd21;
-      status_strobe <= count_next == 8'd17;
-      select_strobe <= count_next == 8'd25;
+      sof_strobe <= read_bin_next == 8'd4;
+      last_strobe <= read_bin_next == 8'd2;
+      status_strobe <= read_bin_next == 8'd254;
+      select_strobe <= read_bin_next == 8'd6;
       probe_strobe <= count_next == 8'd5;
     end
   end
