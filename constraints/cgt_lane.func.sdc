@@ -43,9 +43,11 @@ set_input_delay {*}$d4 -max 13.8 $beam
 set_input_delay {*}$d4 -min 1.5 $beam
 
 # Forwarded beat to the parser and frame timer
+# The beat leaves a clk_d4 register, and the top captures it on clk_smp one clk_smp period later (the
+# parser's beat register and the timer's sof capture), so its budget counts against clk_smp.
 set beat [get_ports {beat_data* beat_sof beat_config beat_valid}]
-set_output_delay {*}$d4 -max $lane_port_outside $beat
-set_output_delay {*}$d4 -min 0.0 $beat
+set_output_delay {*}$smp -max $lane_port_outside $beat
+set_output_delay {*}$smp -min 0.0 $beat
 
 # Frame timer and page selects
 set timer [get_ports {frame_bin* frame_number* frame_run page_frequency page_slot}]
