@@ -263,10 +263,10 @@ module cgt_frame_timer (
 
   // Output buffer read side. Bin k of frame f is read at edge 512 + k + 19, on the read count,
   // which starts each read at bin 18 of the frame count and otherwise runs on. The frame read is
-  // the one begun two frames before. When a lock or move brings bin 18 while the read of an
+  // the one begun two frames before. When a lock or move brings bin 18 while the read of a valid
   // output frame has more than three bins to go, that read finishes and the next one, which
   // carries a frame cut by the move, is cut at the following bin 18.
-  assign read_start = (frame_bin == 8'd18) & (~read_aligned | (read_bin >= 8'd252));
+  assign read_start = (frame_bin == 8'd18) & (~read_aligned | ~check_valid | (read_bin >= 8'd252));
   assign read_bin_next = read_start ? 8'd0 : read_bin + 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
