@@ -706,6 +706,50 @@ compact-wrapper-case: $(FILES_altair_cgt) $(BENCH_FILES) tests/cases/compact/pag
 	$(call run_bench_failing,$(COMPACT_CASE_DIR)/page_from_bit7.log,versions run with the page from bit 7,\
 	  $(SRAM_MODELS) $(RTL_CELL_MODELS) $(COMPACT_CASE_FILES) $(BENCH_FILES) $(COMPACT_CASE_SETTINGS),)
 
+# Top benches
+# Directed runs beside the locked bench, each driving the top's ports: commits whose frame a move
+# or relock starts, the page copy after a relock, probe selects inside a frame (versions_tb), and the
+# output frames that a move or a SYNC during traffic corrupts (frames_tb). Every run goes at both
+# grades' periods. make top-benches-release-3-1 runs them on the RTL of release 3.1, taken from the
+# repository's history, where the runs of the mended faults must fail (outside CI).
+TOP_BENCH_DIR := $(SIM_CHECKS)/top_benches
+VERSIONS_RUNS := commit_move_20 commit_move_50 commit_move_63 commit_relock copy_relock copy_relock_43 copy_relock_45 \
+  probe_select
+FRAMES_RUNS := steady move_p1 move_p2 move_p3 move_p4 move_p5 move_p20 move_p63 sync_in_phase sync_out_of_phase \
+  sync_out_of_phase_2 sync_out_of_phase_3
+TOP_BENCH_RUNS := $(addprefix versions_tb:,$(VERSIONS_RUNS)) $(addprefix frames_tb:,$(FRAMES_RUNS))
+RELEASE_3_1 := 40d281b
+RELEASE_3_1_RTL := $(TOP_BENCH_DIR)/release_3_1
+
+.PHONY: top-benches top-benches-release-3-1
+top-benches: $(FILES_altair_cgt) tb/cgt_model_pkg.sv tests/top_bench/versions_tb.sv tests/top_bench/frames_tb.sv
+	@$(foreach grade,$(GRADES),$(foreach run,$(TOP_BENCH_RUNS),$(call top_bench_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$(grade),$(FILES_altair_cgt),$(TOP_BENCH_DIR))))
+
+top-benches-release-3-1:
+	@rm -rf $(RELEASE_3_1_RTL) && mkdir -p $(RELEASE_3_1_RTL)
+	@git archive $(RELEASE_3_1) rtl | tar -x -C $(RELEASE_3_1_RTL)
+	@$(foreach run,$(TOP_BENCH_RUNS),$(call top_bench_release_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run)))))
+
+# Run $(2) of bench $(1) at grade $(3) on the design files $(4), logged under $(5)
+define top_bench_run
+	$(call run_check_simulation,$(5)/$(3)/$(1).$(2).log,$(1),$(SRAM_MODELS) $(RTL_CELL_MODELS) $(4) tb/cgt_model_pkg.sv \
+	  tests/top_bench/$(1).sv +test=$(2) +period_ns=$(call grade_period,$(3)))
+	$(call expect_pass_line,$(5)/$(3)/$(1).$(2).log,$(1))
+
+endef
+
+# Run $(2) of bench $(1) on release 3.1's RTL: the runs of the mended faults must fail, the others pass
+TOP_BENCH_RELEASE_PASSING := versions_tb:commit_relock frames_tb:steady frames_tb:move_p5 frames_tb:move_p20 \
+  frames_tb:move_p63 frames_tb:sync_in_phase
+define top_bench_release_run
+	$(if $(filter $(1):$(2),$(TOP_BENCH_RELEASE_PASSING)),\
+	  $(call top_bench_run,$(1),$(2),$(LAYOUT_GRADE),$(addprefix $(RELEASE_3_1_RTL)/,$(FILES_altair_cgt)),$(RELEASE_3_1_RTL)),\
+	  $(call run_check_simulation_failing,$(RELEASE_3_1_RTL)/$(LAYOUT_GRADE)/$(1).$(2).log,$(1),$(SRAM_MODELS) $(RTL_CELL_MODELS) \
+	    $(addprefix $(RELEASE_3_1_RTL)/,$(FILES_altair_cgt)) tb/cgt_model_pkg.sv tests/top_bench/$(1).sv +test=$(2) \
+	    +period_ns=$(call grade_period,$(LAYOUT_GRADE)),FAIL $(1)))
+
+endef
+
 # Lane benches
 # The lane runs alone with its SRAM models, one directed run each, for survivors of the lane's mutant
 # draw that change its ports but that the top's runs do not see. Each run must fail on the mutant,
@@ -1057,7 +1101,7 @@ check-case: $(BUILD)/cgt_lane/4_place.odb
 # one before; each part's output is printed as one block.
 CI_PARTS := synth-lane place-lane check check-case equivalence-lane early-lane synth-top \
   early-top reset-xcheck-rtl reset-xcheck-unreset scan-shift-lane scan-shift-short-chain wrap-benches wrap-benches-case \
-  lane-benches lane-benches-case gate-pulses gate-pulses-case clear-cases mutant-proofs mutant-proofs-case
+  lane-benches lane-benches-case gate-pulses gate-pulses-case clear-cases mutant-proofs mutant-proofs-case top-benches
 CI_COMPACT_PARTS := synth-lane place-lane check equivalence-lane early-lane synth-top early-top compact-wrapper-case
 CI_MAKE = MAKEFLAGS= $(MAKE) --no-print-directory -k THREADS=$(THREADS)
 .PHONY: ci-parts ci-serial ci-function-compact

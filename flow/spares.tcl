@@ -223,6 +223,10 @@ while {[dict size $open_registers] > 0} {
     }
   }
   if {$best eq ""} {
+    foreach name [dict keys $open_registers] {
+      lassign [dict get $registers $name] tree rx ry
+      puts [format "spares: no group in reach of %s (%s) at %.1f %.1f" $name $tree $rx $ry]
+    }
     error "spares: [dict size $open_registers] registers have too few candidate points in reach: [lrange [dict keys $open_registers] 0 4]"
   }
   lassign $best x y reached shape

@@ -54,6 +54,7 @@ module altair_cgt (
   /* verilator lint_on SYNCASYNCNET */
   logic             rst_d4_n;
   logic             sync_start;
+  logic             clock_stall;
   logic             aligned;
 
   // Only lane 0's beat and sof feed the parser and timer, and the lanes' sof
@@ -141,6 +142,7 @@ module altair_cgt (
     .rst_d2_n    (rst_d2_n),
     .rst_d4_n    (rst_d4_n),
     .sync_start  (sync_start),
+    .clock_stall (clock_stall),
     .aligned     (aligned)
   );
 
@@ -317,6 +319,7 @@ module altair_cgt (
     .clk            (clk_smp_root),
     .rst_n          (rst_smp_n),
     .sync_start     (sync_start),
+    .clock_stall    (clock_stall),
     .aligned        (aligned),
     .beat_sof       (beat_sof[0]),
     .frame_mismatch (frame_mismatch),
@@ -408,6 +411,7 @@ module altair_cgt (
     .write_address (write_address[0]),
     .write_data    (write_data[0]),
     .read_enable   (read_enable),
+    .read_hold     (clock_stall),
     .read_address  (read_address),
     .check_tag     (check_tag),
     .check_valid   (check_valid),
@@ -422,6 +426,7 @@ module altair_cgt (
     .write_address (write_address[1]),
     .write_data    (write_data[1]),
     .read_enable   (read_enable),
+    .read_hold     (clock_stall),
     .read_address  (read_address),
     .check_tag     (check_tag),
     .check_valid   (check_valid),
@@ -436,6 +441,7 @@ module altair_cgt (
     .write_address (write_address[2]),
     .write_data    (write_data[2]),
     .read_enable   (read_enable),
+    .read_hold     (clock_stall),
     .read_address  (read_address),
     .check_tag     (check_tag),
     .check_valid   (check_valid),
@@ -450,6 +456,7 @@ module altair_cgt (
     .write_address (write_address[3]),
     .write_data    (write_data[3]),
     .read_enable   (read_enable),
+    .read_hold     (clock_stall),
     .read_address  (read_address),
     .check_tag     (check_tag),
     .check_valid   (check_valid),
@@ -465,6 +472,7 @@ module altair_cgt (
     .rst_d2_n      (rst_d2_n),
     .rst_n         (rst_n),
     .checked       (checked[0]),
+    .read_hold     (clock_stall),
     .pair_strobe   (pair_strobe),
     .sof_strobe    (sof_strobe),
     .last_strobe   (last_strobe),
@@ -483,6 +491,7 @@ module altair_cgt (
     .rst_d2_n      (rst_d2_n),
     .rst_n         (rst_n),
     .checked       (checked[1]),
+    .read_hold     (clock_stall),
     .pair_strobe   (pair_strobe),
     .sof_strobe    (sof_strobe),
     .last_strobe   (last_strobe),
@@ -501,6 +510,7 @@ module altair_cgt (
     .rst_d2_n      (rst_d2_n),
     .rst_n         (rst_n),
     .checked       (checked[2]),
+    .read_hold     (clock_stall),
     .pair_strobe   (pair_strobe),
     .sof_strobe    (sof_strobe),
     .last_strobe   (last_strobe),
@@ -519,6 +529,7 @@ module altair_cgt (
     .rst_d2_n      (rst_d2_n),
     .rst_n         (rst_n),
     .checked       (checked[3]),
+    .read_hold     (clock_stall),
     .pair_strobe   (pair_strobe),
     .sof_strobe    (sof_strobe),
     .last_strobe   (last_strobe),

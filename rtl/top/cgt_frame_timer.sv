@@ -3,11 +3,14 @@
 // before edge n. Lane 0's sof is captured one clk_smp edge after its clk_d4 edge and
 // acted on one edge later, so a lock or move loads the count with 3. The output buffers
 // are read on a count of their own, which follows the frame count but lets the read of an
-// output frame finish when a lock or move restarts the frame count.
+// output frame finish when a lock or move restarts the frame count. Both counts, and with the
+// read count the output buffers' read pipeline, hold on the edges where a SYNC stalls the
+// dividers, so they keep the divided clocks' phase.
 module cgt_frame_timer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        sync_start,
+  input  logic        clock_stall,
   input  logic        aligned,
   input  logic        beat_sof,
   input  logic [3:0]  frame_mismatch,
@@ -144,7 +147,7 @@ module cgt_frame_timer (
 
   // Bin count and frame number
   assign next_frame_number = frame_number + 16'd1;
-  assign frame_wrap = frame_bin == 8'd255;
+  assign frame_wrap = (frame_bin == 8'd255) & ~clock_stall;
 
   // A moved or relocked frame started at the sof's own edge, two edges back. Where the count
   // started a frame just before that edge, the lock or move restarts that frame instead of
@@ -158,7 +161,7 @@ module cgt_frame_timer (
   assign wrap_start = frame_wrap & ~restart;
   assign frame_begins = wrap_start | (restart & ~restart_early);
 
-  assign count_next = restart ? 8'd3 : frame_bin + 8'd1;
+  assign count_next = restart ? 8'd3 : clock_stall ? frame_bin : frame_bin + 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -266,8 +269,8 @@ module cgt_frame_timer (
   // the one begun two frames before. When a lock or move brings bin 18 while the read of a valid
   // output frame has more than three bins to go, that read finishes and the next one, which
   // carries a frame cut by the move, is cut at the following bin 18.
-  assign read_start = (frame_bin == 8'd18) & (~read_aligned | ~check_valid | (read_bin >= 8'd252));
-  assign read_bin_next = read_start ? 8'd0 : read_bin + 8'd1;
+  assign read_start = (frame_bin == 8'd18) & ~clock_stall & (~read_aligned | ~check_valid | (read_bin >= 8'd252));
+  assign read_bin_next = read_start ? 8'd0 : clock_stall ? read_bin : read_bin + 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -279,7 +282,7 @@ module cgt_frame_timer (
       if (read_start) begin
         read_aligned <= 1'b1;
         read_frame <= earlier_frame;
-      end else if (read_bin == 8'd255) begin
+      end else if ((read_bin == 8'd255) & ~clock_stall) begin
         read_aligned <= 1'b0;
         read_frame <= earlier_frame;
       end
@@ -287,7 +290,7 @@ module cgt_frame_timer (
   end
 
   assign read_address = {read_frame[0], read_bin};
-  assign read_enable = locked;
+  assign read_enable = locked & ~clock_stall;
 
   // Tag check values change with the first word of each read frame. Valid needs one
   // frame of delay, because the first valid slot is written two edges before the read
@@ -297,7 +300,7 @@ module cgt_frame_timer (
       check_tag <= 8'd0;
       check_valid <= 1'b0;
       valid_pending <= 1'b0;
-    end else if (read_bin == 8'd1) begin
+    end else if ((read_bin == 8'd1) & ~clock_stall) begin
       check_tag <= read_frame[7:0];
       check_valid <= valid_pending;
       valid_pending <= stream_valid;
@@ -305,22 +308,29 @@ module cgt_frame_timer (
   end
 
   // Packer and status strobes, on the read count. A pair loads at the edge after the read
-  // count turns even, one edge before a clk_d2 edge.
-  assign pair_strobe = ~read_bin[0];
+  // count turns even, one edge before a clk_d2 edge. While the dividers stall, the packers' own
+  // strobes hold with the read pipeline, and the status strobes wait.
+  assign pair_strobe = ~read_bin[0] & ~clock_stall;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sof_strobe <= 1'b0;
       last_strobe <= 1'b0;
+    end else if (!clock_stall) begin
+      sof_strobe <= read_bin_next == 8'd4;
+      last_strobe <= read_bin_next == 8'd2;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       status_strobe <= 1'b0;
       select_strobe <= 1'b0;
       probe_strobe <= 1'b0;
     end else begin
-      sof_strobe <= read_bin_next == 8'd4;
-      last_strobe <= read_bin_next == 8'd2;
-      status_strobe <= read_bin_next == 8'd254;
-      select_strobe <= read_bin_next == 8'd6;
-      probe_strobe <= count_next == 8'd5;
+      status_strobe <= (read_bin_next == 8'd254) & ~clock_stall;
+      select_strobe <= (read_bin_next == 8'd6) & ~clock_stall;
+      probe_strobe <= (count_next == 8'd5) & ~clock_stall;
     end
   end
 
