@@ -575,7 +575,9 @@ the receiving register captures the value at ``clk_smp`` edge e of input frame f
      - 8
      - in
      - ``clk_d4``
-     - subchannel to probe, changes only on a probe select
+     - subchannel to probe. The parser changes it at the first ``clk_d4`` edge of each frame
+       begun after a probe select. The lane takes it on ``clk_smp`` at edge 7 of the frame, between
+       its accumulator's writes of subchannel 255 of the frame before and subchannel 0
    * - ``probe_phase``
      - 24
      - out

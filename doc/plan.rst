@@ -114,7 +114,9 @@ samples ``sync`` high at edge n after it was low, then from edge n+8 on ``clk_d4
 edges n+4m and ``clk_d2`` at edges n+2m. Between n and n+8 the divider only lengthens a high or low
 phase, never shortens one, so no ``clk_d4`` phase is shorter than two ``clk_smp`` cycles, and no
 ``clk_d2`` phase shorter than one. A SYNC that finds the divider already in that phase changes
-nothing.
+nothing. On each edge where the divider holds, the frame timer holds its bin count and the output
+read count, and the output buffers' read pipeline and the packers hold with them, so every stage
+keeps the divided clocks' phase across a SYNC and no output pair is lost.
 
 The divided clocks are synchronous to ``clk_smp``. Every crossing between ``clk_smp``, ``clk_d2``
 and ``clk_d4`` is timed as an ordinary path of one ``clk_smp`` period: launch on one clock's edge,
@@ -199,10 +201,15 @@ The timer counts bins (0 to 255) and a 16-bit frame number. It locks to ``sof`` 
   status. Port 0 counts too. The comparison is made before the beat can set or move the timer, so
   the port-0 ``sof`` at which the timer moves, and the first one after a SYNC that moves the frame,
   are counted as mismatches on every lane whose ``sof`` arrives with it.
+- A relock whose ``sof`` comes from two ``clk_smp`` edges before to three edges after an edge 0 of
+  the count renames the frame of that edge 0 instead of starting another one, so a SYNC in phase, or
+  a few edges out of phase, begins no extra frame. A move always starts a new frame.
 - The frame number wraps from 65535 to 0.
 
 A SYNC or a timer move during traffic may corrupt the frames in flight (at most two output frames).
-Output ``valid`` stays high across it.
+Output ``valid`` stays high across it. The output frame on the wire when the timer moves or relocks
+is sent to its end, and each output frame carries the input frame begun two frames before the one in
+which its read starts, with that frame's number in its status word.
 
 Start-up
 ========
@@ -409,12 +416,17 @@ last one.
 - A commit names frame F. The NCO uses the new frequency page from input frame F, and the input time
   stage uses the new slot control page when it reads frame F (during frame F+1). The space and output
   stages follow the tags that the samples carry, so the whole map changes at input frame F.
+- The commit takes effect at the first frame that starts with number F in the count then in force,
+  whether the count, a move or a relock starts it. A commit pending across a SYNC therefore takes
+  effect at frame F of the new count.
 - With N the number of the frame in which the commit beat arrives, a commit is accepted when
   (F - N) mod 65536 is between 2 and 32767. Otherwise F has passed or is too close, and the commit is
   rejected and counted. The comparison is modular, so frame-number wrap needs no special case.
 - A commit while another is pending or while the tables are busy is rejected and counted.
-- From the first ``clk_d4`` beat of frame F+2 the table ports copy the page now in use into the spare
-  page, which takes 512 ``clk_d4`` cycles.
+- From the first ``clk_d4`` beat of the second frame begun after the flip the table ports copy the
+  page now in use into the spare page, which takes 512 ``clk_d4`` cycles. Frames are counted as they
+  begin, by the count, a move or a relock, however they are numbered, so in steady running the copy
+  starts with frame F+2.
 
 The tables are busy from reset until the fill ends, and from an accepted commit until its copy ends
 (about ten frames after F). A table write that arrives while the tables are busy is dropped and
