@@ -122,13 +122,16 @@ module cgt_nco #(
     accumulator_write_data <= {frequency_word[31:24], phase_next + frequency_word[23:0]};
   end
 
-  // Write-back control
+  // Write-back control. Where the timer holds its count at a SYNC, each subchannel is read and
+  // written back once more for every held edge. Only its first write-back is made, because after a
+  // three-edge hold the last read of a subchannel falls on the edge of its first write-back, and a
+  // read of the address being written returns no defined word.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       accumulator_write_enable <= 1'b0;
       accumulator_write_address <= 8'd0;
     end else begin
-      accumulator_write_enable <= word_go;
+      accumulator_write_enable <= word_go & ((bin - WRITE_LEAD) != accumulator_write_address);
       accumulator_write_address <= bin - WRITE_LEAD;
     end
   end

@@ -95,6 +95,8 @@ module altair_cgt (
   logic             status_strobe;
   logic             select_strobe;
   logic             probe_strobe;
+  logic             cut_active;
+  logic [7:0]       cut_tag;
   logic [7:0]       moves;
   logic             clear_counters;
   logic [15:0]      mismatches;
@@ -348,6 +350,8 @@ module altair_cgt (
     .status_strobe  (status_strobe),
     .select_strobe  (select_strobe),
     .probe_strobe   (probe_strobe),
+    .cut_active     (cut_active),
+    .cut_tag        (cut_tag),
     .moves          (moves),
     .mismatches     (mismatches)
   );
@@ -395,6 +399,8 @@ module altair_cgt (
     .slot_mute     (slot_mute),
     .slot_tag      (slot_tag),
     .slot_valid    (slot_valid),
+    .cut_active    (cut_active),
+    .cut_tag       (cut_tag),
     .clear_counters (clear_counters),
     .write_enable  (write_enable),
     .write_address (write_address),
@@ -411,7 +417,6 @@ module altair_cgt (
     .write_address (write_address[0]),
     .write_data    (write_data[0]),
     .read_enable   (read_enable),
-    .read_hold     (clock_stall),
     .read_address  (read_address),
     .check_tag     (check_tag),
     .check_valid   (check_valid),
@@ -426,7 +431,6 @@ module altair_cgt (
     .write_address (write_address[1]),
     .write_data    (write_data[1]),
     .read_enable   (read_enable),
-    .read_hold     (clock_stall),
     .read_address  (read_address),
     .check_tag     (check_tag),
     .check_valid   (check_valid),
@@ -441,7 +445,6 @@ module altair_cgt (
     .write_address (write_address[2]),
     .write_data    (write_data[2]),
     .read_enable   (read_enable),
-    .read_hold     (clock_stall),
     .read_address  (read_address),
     .check_tag     (check_tag),
     .check_valid   (check_valid),
@@ -456,7 +459,6 @@ module altair_cgt (
     .write_address (write_address[3]),
     .write_data    (write_data[3]),
     .read_enable   (read_enable),
-    .read_hold     (clock_stall),
     .read_address  (read_address),
     .check_tag     (check_tag),
     .check_valid   (check_valid),
@@ -472,7 +474,6 @@ module altair_cgt (
     .rst_d2_n      (rst_d2_n),
     .rst_n         (rst_n),
     .checked       (checked[0]),
-    .read_hold     (clock_stall),
     .pair_strobe   (pair_strobe),
     .sof_strobe    (sof_strobe),
     .last_strobe   (last_strobe),
@@ -491,7 +492,6 @@ module altair_cgt (
     .rst_d2_n      (rst_d2_n),
     .rst_n         (rst_n),
     .checked       (checked[1]),
-    .read_hold     (clock_stall),
     .pair_strobe   (pair_strobe),
     .sof_strobe    (sof_strobe),
     .last_strobe   (last_strobe),
@@ -510,7 +510,6 @@ module altair_cgt (
     .rst_d2_n      (rst_d2_n),
     .rst_n         (rst_n),
     .checked       (checked[2]),
-    .read_hold     (clock_stall),
     .pair_strobe   (pair_strobe),
     .sof_strobe    (sof_strobe),
     .last_strobe   (last_strobe),
@@ -529,7 +528,6 @@ module altair_cgt (
     .rst_d2_n      (rst_d2_n),
     .rst_n         (rst_n),
     .checked       (checked[3]),
-    .read_hold     (clock_stall),
     .pair_strobe   (pair_strobe),
     .sof_strobe    (sof_strobe),
     .last_strobe   (last_strobe),

@@ -3,9 +3,8 @@
 // before edge n. Lane 0's sof is captured one clk_smp edge after its clk_d4 edge and
 // acted on one edge later, so a lock or move loads the count with 3. The output buffers
 // are read on a count of their own, which follows the frame count but lets the read of an
-// output frame finish when a lock or move restarts the frame count. Both counts, and with the
-// read count the output buffers' read pipeline, hold on the edges where a SYNC stalls the
-// dividers, so they keep the divided clocks' phase.
+// output frame finish when a lock or move restarts the frame count. The bin count holds on the
+// edges where a SYNC stalls the dividers, so it keeps the divided clocks' phase.
 module cgt_frame_timer (
   input  logic        clk,
   input  logic        rst_n,
@@ -39,6 +38,8 @@ module cgt_frame_timer (
   output logic        status_strobe,
   output logic        select_strobe,
   output logic        probe_strobe,
+  output logic        cut_active,
+  output logic [7:0]  cut_tag,
   output logic [7:0]  moves,
   output logic [15:0] mismatches
 );
@@ -78,6 +79,8 @@ module cgt_frame_timer (
   logic [7:0]  read_bin_next;
   logic        read_start;
   logic        read_aligned;
+  logic        read_owed;
+  logic        cut_age;
   logic        valid_pending;
   logic [3:0]  mismatch_captured;
 
@@ -265,32 +268,61 @@ module cgt_frame_timer (
   end
 
   // Output buffer read side. Bin k of frame f is read at edge 512 + k + 19, on the read count,
-  // which starts each read at bin 18 of the frame count and otherwise runs on. The frame read is
-  // the one begun two frames before. When a lock or move brings bin 18 while the read of a valid
-  // output frame has more than three bins to go, that read finishes and the next one, which
-  // carries a frame cut by the move, is cut at the following bin 18.
+  // which starts each read at bin 18 of the frame count and otherwise runs on, one read after
+  // another. The frame read at bin 18 is the one begun two frames before, and a read that runs on
+  // takes the next frame in turn. When a lock or move brings bin 18 while the read of a valid output
+  // frame has more than three bins to go, that read finishes, and the following read, which carries
+  // a frame that the move cut, is cut at the next bin 18. A frame that a move cuts before its bin 18
+  // owes the read that its bin 18 would have started, and the read that runs on after the output
+  // frame on the wire pays it and finishes.
   assign read_start = (frame_bin == 8'd18) & ~clock_stall & (~read_aligned | ~check_valid | (read_bin >= 8'd252));
-  assign read_bin_next = read_start ? 8'd0 : clock_stall ? read_bin : read_bin + 8'd1;
+  assign read_bin_next = read_start ? 8'd0 : read_bin + 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_bin <= 8'd0;
       read_aligned <= 1'b0;
+      read_owed <= 1'b0;
       read_frame <= 16'd0;
     end else begin
       read_bin <= read_bin_next;
       if (read_start) begin
         read_aligned <= 1'b1;
         read_frame <= earlier_frame;
-      end else if ((read_bin == 8'd255) & ~clock_stall) begin
-        read_aligned <= 1'b0;
-        read_frame <= earlier_frame;
+      end else if (read_bin == 8'd255) begin
+        read_aligned <= read_owed;
+        read_frame <= read_frame + 16'd1;
+      end
+      if (restart & ~restart_early & (frame_bin < 8'd18)) begin
+        read_owed <= 1'b1;
+      end else if (read_start | (read_bin == 8'd255)) begin
+        read_owed <= 1'b0;
       end
     end
   end
 
   assign read_address = {read_frame[0], read_bin};
-  assign read_enable = locked & ~clock_stall;
+  assign read_enable = locked;
+
+  // Frame cut by a move or relock. Its slots, which the lanes send in the frame after it, would
+  // land in the output buffer page of the frame two before, which may still be on the wire, so the
+  // space stage drops them. That ends at bin 40 of the second frame begun after the cut, once its
+  // last slot has passed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_active <= 1'b0;
+      cut_age <= 1'b0;
+      cut_tag <= 8'd0;
+    end else if (restart & ~restart_early) begin
+      cut_active <= 1'b1;
+      cut_age <= 1'b0;
+      cut_tag <= frame_number[7:0];
+    end else if (frame_begins) begin
+      cut_age <= 1'b1;
+    end else if (cut_age & (frame_bin == 8'd40)) begin
+      cut_active <= 1'b0;
+    end
+  end
 
   // Tag check values change with the first word of each read frame. Valid needs one
   // frame of delay, because the first valid slot is written two edges before the read
@@ -300,7 +332,7 @@ module cgt_frame_timer (
       check_tag <= 8'd0;
       check_valid <= 1'b0;
       valid_pending <= 1'b0;
-    end else if ((read_bin == 8'd1) & ~clock_stall) begin
+    end else if (read_bin == 8'd1) begin
       check_tag <= read_frame[7:0];
       check_valid <= valid_pending;
       valid_pending <= stream_valid;
@@ -308,28 +340,21 @@ module cgt_frame_timer (
   end
 
   // Packer and status strobes, on the read count. A pair loads at the edge after the read
-  // count turns even, one edge before a clk_d2 edge. While the dividers stall, the packers' own
-  // strobes hold with the read pipeline, and the status strobes wait.
-  assign pair_strobe = ~read_bin[0] & ~clock_stall;
+  // count turns even, one edge before a clk_d2 edge.
+  assign pair_strobe = ~read_bin[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sof_strobe <= 1'b0;
       last_strobe <= 1'b0;
-    end else if (!clock_stall) begin
-      sof_strobe <= read_bin_next == 8'd4;
-      last_strobe <= read_bin_next == 8'd2;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       status_strobe <= 1'b0;
       select_strobe <= 1'b0;
       probe_strobe <= 1'b0;
     end else begin
-      status_strobe <= (read_bin_next == 8'd254) & ~clock_stall;
-      select_strobe <= (read_bin_next == 8'd6) & ~clock_stall;
+      sof_strobe <= read_bin_next == 8'd4;
+      last_strobe <= read_bin_next == 8'd2;
+      status_strobe <= read_bin_next == 8'd254;
+      select_strobe <= read_bin_next == 8'd6;
       probe_strobe <= (count_next == 8'd5) & ~clock_stall;
     end
   end

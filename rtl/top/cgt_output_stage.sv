@@ -9,7 +9,6 @@ module cgt_output_stage (
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,
   input  logic        read_enable,
-  input  logic        read_hold,
   input  logic [8:0]  read_address,
   input  logic [7:0]  check_tag,
   input  logic        check_valid,
@@ -60,29 +59,23 @@ module cgt_output_stage (
     .b_read_data  (read_data)
   );
 
-  // Read data straight into a register, because it arrives late in the cycle. The read
-  // pipeline holds on the edges where the dividers stall.
+  // Read data straight into a register, because it arrives late in the cycle
   always_ff @(posedge clk) begin
-    if (!read_hold) begin
-      read_data_captured <= read_data;
-    end
+    read_data_captured <= read_data;
   end
 
   // Tag check
   assign tag_match = read_data_captured[31:24] == check_tag;
 
   always_ff @(posedge clk) begin
-    if (!read_hold) begin
-      checked <= (check_valid & tag_match) ? read_data_captured[23:0] : 24'd0;
-    end
+    checked <= (check_valid & tag_match) ? read_data_captured[23:0] : 24'd0;
   end
 
-  // An error counts once, however long the pipeline holds
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_error <= 1'b0;
     end else begin
-      tag_error <= check_valid & ~tag_match & ~read_hold;
+      tag_error <= check_valid & ~tag_match;
     end
   end
 

@@ -9,7 +9,6 @@ module cgt_packer (
   input  logic        rst_d2_n,
   input  logic        rst_n,
   input  logic [23:0] checked,
-  input  logic        read_hold,
   input  logic        pair_strobe,
   input  logic        sof_strobe,
   input  logic        last_strobe,
@@ -27,11 +26,9 @@ module cgt_packer (
   logic        pair_valid;
   logic [23:0] upper;
 
-  // Bin pairing, held with the read pipeline while the dividers stall
+  // Bin pairing
   always_ff @(posedge clk_smp) begin
-    if (!read_hold) begin
-      delayed <= checked;
-    end
+    delayed <= checked;
   end
 
   assign upper = (status_insert & last_strobe) ? status_word : checked;

@@ -1,7 +1,8 @@
 // Space stage: the lanes' slots are registered here and each output port takes the
 // slot that names it. When several lanes name one port in one slot, an unmuted slot wins
 // over a muted one and then the lowest lane wins, and the port counts one collision.
-// Only slots marked valid by their lane are written.
+// Only slots marked valid by their lane are written, and none of a frame that a move or
+// relock cut, whose tag the timer names.
 module cgt_space_stage (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,6 +12,8 @@ module cgt_space_stage (
   input  logic [3:0]       slot_mute,
   input  logic [3:0][7:0]  slot_tag,
   input  logic [3:0]       slot_valid,
+  input  logic             cut_active,
+  input  logic [7:0]       cut_tag,
   output logic [3:0]       write_enable,
   output logic [3:0][8:0]  write_address,
   output logic [3:0][31:0] write_data,
@@ -25,6 +28,7 @@ module cgt_space_stage (
   logic [3:0]       mute_captured;
   logic [3:0][7:0]  tag_captured;
   logic [3:0]       valid_captured;
+  logic [3:0]       cut_captured;
   logic [3:0][3:0]  request;
   logic [3:0][3:0]  unmuted;
   logic [3:0][3:0]  candidates;
@@ -37,8 +41,12 @@ module cgt_space_stage (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_captured <= 4'd0;
+      cut_captured <= 4'd0;
     end else begin
       valid_captured <= slot_valid;
+      for (int lane = 0; lane < 4; lane++) begin
+        cut_captured[lane] <= cut_active & (slot_tag[lane] == cut_tag);
+      end
     end
   end
 
@@ -54,7 +62,7 @@ module cgt_space_stage (
   always_comb begin
     for (int port = 0; port < 4; port++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        request[port][lane] = valid_captured[lane] & (port_captured[lane] == port[1:0]);
+        request[port][lane] = valid_captured[lane] & ~cut_captured[lane] & (port_captured[lane] == port[1:0]);
         unmuted[port][lane] = request[port][lane] & ~mute_captured[lane];
       end
       candidates[port] = (|unmuted[port]) ? unmuted[port] : request[port];
