@@ -730,6 +730,23 @@ top-benches-release-3-1:
 	@git archive $(RELEASE_3_1) rtl | tar -x -C $(RELEASE_3_1_RTL)
 	@$(foreach run,$(TOP_BENCH_RUNS),$(call top_bench_release_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run)))))
 
+# Each bench must also fail a run on a copy of the RTL with one fault, made by a sed script: bench,
+# run, the RTL file and the script's name under tests/cases/top_benches
+TOP_BENCH_CASES := versions_tb:probe_select:rtl/lane/cgt_probe.sv:probe_select_every_edge \
+  frames_tb:sync_out_of_phase:rtl/top/cgt_frame_timer.sv:count_ignores_stall
+
+.PHONY: top-benches-case
+top-benches-case: $(FILES_altair_cgt) $(foreach case,$(TOP_BENCH_CASES),tests/cases/top_benches/$(word 4,$(subst :, ,$(case))).sed)
+	@$(foreach case,$(TOP_BENCH_CASES),$(call top_bench_case,$(subst :, ,$(case))))
+
+define top_bench_case
+	$(call sed_copy,$(word 3,$(1)),$(TOP_BENCH_DIR)/cases/$(word 4,$(1))/$(notdir $(word 3,$(1))),tests/cases/top_benches/$(word 4,$(1)).sed)
+	$(call run_check_simulation_failing,$(TOP_BENCH_DIR)/cases/$(word 4,$(1)).log,$(word 1,$(1)),$(SRAM_MODELS) $(RTL_CELL_MODELS) \
+	  $(filter-out $(word 3,$(1)),$(FILES_altair_cgt)) $(TOP_BENCH_DIR)/cases/$(word 4,$(1))/$(notdir $(word 3,$(1))) \
+	  tb/cgt_model_pkg.sv tests/top_bench/$(word 1,$(1)).sv +test=$(word 2,$(1)) +period_ns=$(call grade_period,$(LAYOUT_GRADE)),FAIL $(word 1,$(1)))
+
+endef
+
 # Run $(2) of bench $(1) at grade $(3) on the design files $(4), logged under $(5)
 define top_bench_run
 	$(call run_check_simulation,$(5)/$(3)/$(1).$(2).log,$(1),$(SRAM_MODELS) $(RTL_CELL_MODELS) $(4) tb/cgt_model_pkg.sv \
@@ -1101,7 +1118,7 @@ check-case: $(BUILD)/cgt_lane/4_place.odb
 # one before; each part's output is printed as one block.
 CI_PARTS := synth-lane place-lane check check-case equivalence-lane early-lane synth-top \
   early-top reset-xcheck-rtl reset-xcheck-unreset scan-shift-lane scan-shift-short-chain wrap-benches wrap-benches-case \
-  lane-benches lane-benches-case gate-pulses gate-pulses-case clear-cases mutant-proofs mutant-proofs-case top-benches
+  lane-benches lane-benches-case gate-pulses gate-pulses-case clear-cases mutant-proofs mutant-proofs-case top-benches top-benches-case
 CI_COMPACT_PARTS := synth-lane place-lane check equivalence-lane early-lane synth-top early-top compact-wrapper-case
 CI_MAKE = MAKEFLAGS= $(MAKE) --no-print-directory -k THREADS=$(THREADS)
 .PHONY: ci-parts ci-serial ci-function-compact
