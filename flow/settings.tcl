@@ -100,6 +100,14 @@ set synchronizer_first_stage {*first_stage*}
 # Placement
 set place_density 0.60
 
+# Repairs of nets that switching neighbours disturb, from placement on. The router has one switch for
+# resets, SRAM inputs and wires over hardened blocks together. The lane takes them. The top leaves
+# them off: in the trial of runs/repairs_3_2.rst its placement repairs added 1,481 buffers in place
+# of 838, its first global route around the output buffers went from 94 to 252 tracks over the
+# adjusted capacity, and its tree put the leaf buffer of a lane's clk_d4 pin in the channel beside the
+# lane, where that pin's Metal3 wire broke the antenna rule (ratio 311 against 200).
+set coupling_repairs [dict get {cgt_lane 1 altair_cgt 0} $level]
+
 # Spare cells for metal-only changes, placed in groups after global placement. A group's gates and
 # ties are listed by name and master; its flops follow the clocks near it. A register counts as
 # reached when the far corner of a group's rows lies within spare_reach of it, 20 um inside the
