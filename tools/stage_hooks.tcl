@@ -1,9 +1,8 @@
 # Router settings beyond OpenROAD's commands, sourced by the layout stages from placement on
 
-# Repairs leave nets against switching neighbours alone (resets, SRAM inputs, wires over macros):
-# no limit of the sign-off asks for those buffers. At the top's placement they were 1,100 of the
-# 1,700 repair buffers, and most stood in the rows under the output buffers, whose wires overflowed.
-set_signoff_parts -noise_cures 0
+# Repairs of nets against switching neighbours, by level as coupling_repairs in flow/settings.tcl
+# gives them. Off, they also end on resets, SRAM inputs and wires over hardened blocks.
+set_signoff_parts -noise_cures $coupling_repairs
 
 # Wire estimates from the platform's extraction rules, which the sign-off extracts with too. With the
 # LEF's layer values alone, the tree was built for wires that came out 0.2 ns slower once routed, and
