@@ -348,7 +348,9 @@ Clears in the status word
 -------------------------
 
 The status word is loaded at edge 17 of each frame h, from the counters as they are after edge 16,
-and it is shown in the output frame that carries input frame h - 3. A clear in beat j of frame g
+and it is shown in the output frame that carries input frame h - 3. The load follows the output
+read, at the edge that reads bin 254 of the output frame, so a move or relock that restarts the
+frame count leaves each status word in the output frame that it describes. A clear in beat j of frame g
 therefore shows first in the output frame that carries input frame g - 3 when j is 0, 1 or 2, and
 in the one that carries g - 2 when j is 3 or more. Earlier output frames show the counts from
 before the clear, and later ones the new counts. Every status word shows all of its counters
@@ -508,7 +510,8 @@ the receiving register captures the value at ``clk_smp`` edge e of input frame f
      - 8
      - in
      - ``clk_smp``
-     - sampled as n mod 256 at edge n
+     - sampled as n mod 256 at edge n. A lock or move restarts it at 3, and at a SYNC out of phase
+       it holds its value for one to three edges, with the dividers
    * - ``frame_number``
      - 16
      - in
@@ -523,12 +526,14 @@ the receiving register captures the value at ``clk_smp`` edge e of input frame f
      - 1
      - in
      - ``clk_smp``
-     - sampled at edge 0 of frame f: frequency page for input frame f
+     - frequency page for input frame f, taken at bin 3. The timer flips it where frame F starts,
+       by the count, a move or a relock
    * - ``page_slot``
      - 1
      - in
      - ``clk_smp``
-     - sampled at edge 0 of frame f: slot control page for reading input frame f-1
+     - slot control page for reading input frame f-1, taken at bin 9; it flips where the frame
+       after F starts
    * - ``frame_mismatch``
      - 1
      - out

@@ -114,9 +114,12 @@ samples ``sync`` high at edge n after it was low, then from edge n+8 on ``clk_d4
 edges n+4m and ``clk_d2`` at edges n+2m. Between n and n+8 the divider only lengthens a high or low
 phase, never shortens one, so no ``clk_d4`` phase is shorter than two ``clk_smp`` cycles, and no
 ``clk_d2`` phase shorter than one. A SYNC that finds the divider already in that phase changes
-nothing. On each edge where the divider holds, the frame timer holds its bin count and the output
-read count, and the output buffers' read pipeline and the packers hold with them, so every stage
-keeps the divided clocks' phase across a SYNC and no output pair is lost.
+nothing. On each edge where the divider holds, the frame timer holds its bin count too, so the
+lanes' beat phase follows ``clk_d4`` from the SYNC on and the relocking ``sof`` arrives in phase.
+The lanes read and write again at the held bin. Each such repeat lands on the same address with the
+same data, and the NCO writes each accumulator entry back only once (NCO and rotator). The output
+read count runs on through the hold and realigns at the next bin 18, so the output frame on the wire
+at a SYNC out of phase is corrupted with the frame being received.
 
 The divided clocks are synchronous to ``clk_smp``. Every crossing between ``clk_smp``, ``clk_d2``
 and ``clk_d4`` is timed as an ordinary path of one ``clk_smp`` period: launch on one clock's edge,
@@ -208,8 +211,14 @@ The timer counts bins (0 to 255) and a 16-bit frame number. It locks to ``sof`` 
 
 A SYNC or a timer move during traffic may corrupt the frames in flight (at most two output frames).
 Output ``valid`` stays high across it. The output frame on the wire when the timer moves or relocks
-is sent to its end, and each output frame carries the input frame begun two frames before the one in
-which its read starts, with that frame's number in its status word.
+is sent to its end, and a read that starts at bin 18 carries the input frame begun two frames
+before, with that frame's number in its status word. A read that runs on after another takes the
+next frame in turn. It is sent whole when a move cut the frame before its bin 18, which then left no
+read start, and otherwise it is cut at the next bin 18. The slots of a frame that a move or relock
+cuts are not written to the output buffers, since they would land in the page of the frame two
+before, which may still be on the wire. At a move by p beats the output frames of the two input
+frames before the cut frame are therefore the only ones that can be corrupted, and the output frame
+of the cut frame itself, whose input holds only p beats, carries no defined samples.
 
 Start-up
 ========
@@ -241,6 +250,11 @@ For subchannel s of input frame f, with f the timer's 16-bit frame number:
 3. The rotator phase is phi = (P + c) mod 2^24.
 4. Write back (dest_bin, (phi + inc) mod 2^24).
 5. Rotate the sample by phi.
+
+The read of a subchannel comes three edges before its write-back. Where the timer holds its count at
+a SYNC, every read is repeated once for each held edge, and after a three-edge hold the last repeat
+falls on the edge of the first write-back to the same address, which returns no defined word. Only
+the first write-back of each subchannel is made, so a hold changes no phase.
 
 The old increment thus applies up to the frame before the flip, and the new one from the flip on.
 A 2x-oversampled synthesis bank advances bin k by k half cycles a frame, so the carrier phase seen at
@@ -416,9 +430,10 @@ last one.
 - A commit names frame F. The NCO uses the new frequency page from input frame F, and the input time
   stage uses the new slot control page when it reads frame F (during frame F+1). The space and output
   stages follow the tags that the samples carry, so the whole map changes at input frame F.
-- The commit takes effect at the first frame that starts with number F in the count then in force,
-  whether the count, a move or a relock starts it. A commit pending across a SYNC therefore takes
-  effect at frame F of the new count.
+- The commit takes effect at the first frame that starts with number F, whether the count, a move or
+  a relock starts it, or that a relock renames F. A frame that started with number F keeps the new
+  pages when a relock renames it. A commit pending across a SYNC therefore takes effect at frame F
+  of the new count, unless the frame that the relock renames had already started with number F.
 - With N the number of the frame in which the commit beat arrives, a commit is accepted when
   (F - N) mod 65536 is between 2 and 32767. Otherwise F has passed or is too close, and the commit is
   rejected and counted. The comparison is modular, so frame-number wrap needs no special case.
@@ -438,7 +453,8 @@ Probe and status select
 -----------------------
 
 A probe select names a lane and a subchannel. From the next frame on, the status word of select 1
-carries that subchannel's rotator phase. A status select in beat j of input frame g sets the status
+carries that subchannel's rotator phase. A select in any beat of frame g, beat 63 included, applies
+from frame g+1. A status select in beat j of input frame g sets the status
 word shown in bin 255 of port 0 from the output frame that carries input frame g - 2 when j is 5 or
 less, and g - 1 otherwise.
 
