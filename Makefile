@@ -769,15 +769,16 @@ endef
 
 # Lane benches
 # The lane runs alone with its SRAM models, one directed run each, for survivors of the lane's mutant
-# draw that change its ports but that the top's runs do not see. Each run must fail on the mutant,
-# made again from the committed RTL by a sed script.
+# draw that change its ports but that the top's runs do not see, and for the accumulator's single
+# write-back across a held count, which changes only the accesses at its SRAM (held_count). Each run
+# must fail on its mutant, made again from the committed RTL by a sed script.
 LANE_BENCH_DIR := $(SIM_CHECKS)/lane_benches
 LANE_BENCH := tests/lane_bench/lane_tb.sv
 LANE_BENCH_CASES := tests/cases/lane_benches
 
 # Run name, the RTL file that its mutant changes, and the sed script that makes the mutant
 LANE_RUNS := reset_release busy_writes idle_mute control_reads control_writes frequency_writes gate_pulses \
-  stage_gate_pulses fill_frame
+  stage_gate_pulses fill_frame held_count
 LANE_CASE_RTL_reset_release := rtl/lane/cgt_lane.sv
 LANE_CASE_reset_release := $(LANE_BENCH_CASES)/d4_reset_bypassed.sed
 LANE_CASE_RTL_busy_writes := rtl/lane/cgt_table_port.sv
@@ -796,6 +797,8 @@ LANE_CASE_RTL_stage_gate_pulses := rtl/lane/cgt_input_time_stage.sv
 LANE_CASE_stage_gate_pulses := $(LANE_BENCH_CASES)/tag_gate_open.sed
 LANE_CASE_RTL_fill_frame := rtl/lane/cgt_lane.sv
 LANE_CASE_fill_frame := $(LANE_BENCH_CASES)/frame_state_every_edge.sed
+LANE_CASE_RTL_held_count := rtl/lane/cgt_nco.sv
+LANE_CASE_held_count := $(LANE_BENCH_CASES)/write_back_every_repeat.sed
 
 .PHONY: lane-benches lane-benches-case
 lane-benches: $(addprefix lane-bench-,$(LANE_RUNS))

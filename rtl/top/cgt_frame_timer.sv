@@ -59,6 +59,11 @@ module cgt_frame_timer (
   logic        wrap_start;
   logic        frame_begins;
   logic [15:0] restart_frame_number;
+  logic        commit_is_current;
+  logic        commit_is_next;
+  logic        commit_is_zero;
+  logic        number_wrapped;
+  logic        restart_match;
   logic        restart_flip;
   logic        wrap_flip;
   logic        flip;
@@ -223,10 +228,36 @@ module cgt_frame_timer (
   // Page flips. A commit flips the frequency page as the first frame numbered F starts,
   // whether the count, a move or a relock starts it, and the slot page as the next frame
   // begins. For the count the commit is compared at bin 253, one edge after a clk_d4 edge.
-  // A move or relock compares it at once. flip_taken keeps a restart of frame F from
-  // flipping again while the parser has not yet seen the flip.
+  // For a move or relock it is compared on every edge with the numbers that a restart can
+  // give, so that the restart takes a registered result. Just after a wrap the frame number is
+  // one on from the one compared, and a restart there keeps it. flip_taken keeps a restart of
+  // frame F from flipping again while the parser has not yet seen the flip.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_is_current <= 1'b0;
+      commit_is_next <= 1'b0;
+      commit_is_zero <= 1'b0;
+      number_wrapped <= 1'b0;
+    end else begin
+      commit_is_current <= commit_pending & (commit_frame == frame_number);
+      commit_is_next <= commit_pending & (commit_frame == next_frame_number);
+      commit_is_zero <= commit_pending & (commit_frame == 16'd0);
+      number_wrapped <= wrap_start;
+    end
+  end
+
+  always_comb begin
+    if (lock_load) begin
+      restart_match = commit_is_zero;
+    end else if (restart_early) begin
+      restart_match = number_wrapped ? commit_is_next : commit_is_current;
+    end else begin
+      restart_match = commit_is_next;
+    end
+  end
+
   assign wrap_flip = wrap_start & flip_armed & ~flip_taken;
-  assign restart_flip = restart & commit_pending & ~flip_taken & (commit_frame == restart_frame_number);
+  assign restart_flip = restart & commit_pending & ~flip_taken & restart_match;
   assign flip = wrap_flip | restart_flip;
 
   always_ff @(posedge clk or negedge rst_n) begin

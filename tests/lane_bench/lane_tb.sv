@@ -132,11 +132,18 @@ module lane_tb;
     release_edge = d4_edges;
   endtask
 
-  // Frame timer: the bin counts on every clk_smp edge and the frame number at each wrap
+  // Frame timer: the bin counts on every clk_smp edge and the frame number at each wrap. Both
+  // stand still for bin_hold edges, as the top's timer does where a SYNC stalls the dividers.
+  int bin_hold = 0;
+
   always @(negedge clk_smp) begin
-    frame_bin <= frame_bin + 8'd1;
-    if (frame_bin == 8'd255) begin
-      frame_number <= frame_number + 16'd1;
+    if (bin_hold > 0) begin
+      bin_hold--;
+    end else begin
+      frame_bin <= frame_bin + 8'd1;
+      if (frame_bin == 8'd255) begin
+        frame_number <= frame_number + 16'd1;
+      end
     end
   end
 
@@ -994,6 +1001,163 @@ module lane_tb;
     end
   endtask
 
+  // Phase accumulator write-back across held counts. Where the timer holds its count, the NCO
+  // reads a subchannel again on every held edge but writes it back only once. Port A is watched in
+  // the middle of each clk_smp cycle, and its writes are grouped into frames by the write-back
+  // address, which steps from 0 to 255 once a frame whether the frame runs or not.
+  localparam int HELD_RUN_FRAMES = 8;
+  localparam int HELD_IDLE_FRAMES = 2;
+  localparam int HOLDS = 8;
+
+  // Frame after the first to run, bin and held edges of each hold, in time order. Bin 5 holds
+  // write-back address 255 and bin 6 address 0, either side of the write-back frame's wrap.
+  localparam int HOLD_FRAMES[HOLDS] = '{1, 2, 3, 4, 4, 5, 6, 6};
+  localparam logic [7:0] HOLD_BINS[HOLDS] = '{8'd40, 8'd131, 8'd222, 8'd9, 8'd170, 8'd5, 8'd6, 8'd255};
+  localparam int HOLD_EDGES[HOLDS] = '{1, 2, 3, 3, 1, 2, 3, 2};
+
+  logic write_back_checking = 1'b0;
+  logic outputs_checking = 1'b0;
+  logic write_frame_open = 1'b0;
+  int   previous_write_address = -1;
+  int   last_written_address = -1;
+  int   frame_writes[256];
+  int   frame_repeats = 0;
+  int   written_frames = 0;
+  int   idle_frames_before = 0;
+  int   idle_frames_after = 0;
+  int   address_repeats = 0;
+  int   held_edges = 0;
+
+  function automatic void close_write_frame();
+    int total = 0;
+    int misses = 0;
+    foreach (frame_writes[address]) begin
+      total += frame_writes[address];
+      misses += frame_writes[address] != 1;
+    end
+    if (total == 0) begin
+      if (written_frames == 0) begin
+        idle_frames_before++;
+      end else begin
+        idle_frames_after++;
+      end
+    end else begin
+      written_frames++;
+      $display("write-back frame %0d: %0d writes, %0d held edges", written_frames, total, frame_repeats);
+      if (idle_frames_after > 0) begin
+        fail("write-back frame after an idle one");
+      end
+      foreach (frame_writes[address]) begin
+        if (frame_writes[address] != 1) begin
+          fail($sformatf("write-back frame %0d wrote subchannel %0d %0d times", written_frames, address,
+                         frame_writes[address]));
+        end
+      end
+    end
+    frame_writes = '{default: 0};
+    frame_repeats = 0;
+  endfunction
+
+  always @(negedge clk_smp) begin
+    int address;
+    if (write_back_checking) begin
+      checks++;
+      if ($isunknown({dut.u_phase_accumulator.a_enable, dut.u_phase_accumulator.a_address})) begin
+        fail($sformatf("phase accumulator port A enable %b, address %h", dut.u_phase_accumulator.a_enable,
+                       dut.u_phase_accumulator.a_address));
+      end else begin
+        address = dut.u_phase_accumulator.a_address;
+        if (address == previous_write_address) begin
+          address_repeats++;
+          frame_repeats++;
+        end else if (previous_write_address >= 0 && address != (previous_write_address + 1) % 256) begin
+          fail($sformatf("write-back address went from %0d to %0d", previous_write_address, address));
+        end
+        if (address == 0 && previous_write_address == 255) begin
+          if (write_frame_open) begin
+            close_write_frame();
+          end
+          write_frame_open = 1'b1;
+        end
+        if (dut.u_phase_accumulator.a_enable === 1'b1) begin
+          if (address == last_written_address) begin
+            fail($sformatf("subchannel %0d written back twice in a row", address));
+          end
+          last_written_address = address;
+          if (write_frame_open) begin
+            frame_writes[address]++;
+          end
+        end
+        previous_write_address = address;
+      end
+    end
+  end
+
+  // Lane outputs stay known
+  always @(negedge clk_smp) begin
+    if (outputs_checking) begin
+      checks++;
+      if ($isunknown({beat_data, beat_sof, beat_config, beat_valid, frame_mismatch, slot_data, slot_bin, slot_port,
+                      slot_mute, slot_tag, slot_valid, table_busy, probe_phase, scan_out})) begin
+        fail($sformatf("unknown output: slot valid %b, mute %b, port %b, bin %h, tag %h, data %h, probe %h, mismatch %b",
+                       slot_valid, slot_mute, slot_port, slot_bin, slot_tag, slot_data, probe_phase, frame_mismatch));
+      end
+    end
+  end
+
+  // The count is held at the rising edge that samples the bin, so the lane takes that bin on
+  // HOLD_EDGES more edges. Frames run from the timer's bin 0, and the write-back of the last idle
+  // frame ends at bin 6 of the frame after.
+  task automatic test_held_count();
+    int first_frame;
+    valid_mute = 1'b1;
+    valid_port = LANE_INDEX;
+    frame_writes = '{default: 0};
+    leave_reset();
+    outputs_checking = 1'b1;
+    wait_idle();
+    write_back_checking = 1'b1;
+    run_frames(1, 1'b0, 1'b0);
+
+    while (frame_bin != 8'd255) begin
+      @(negedge clk_smp);
+    end
+    frame_run = 1'b1;
+    first_frame = frame_number + 1;
+
+    for (int index = 0; index < HOLDS; index++) begin
+      @(posedge clk_smp);
+      while (frame_number != first_frame + HOLD_FRAMES[index] || frame_bin != HOLD_BINS[index]) begin
+        @(posedge clk_smp);
+      end
+      bin_hold = HOLD_EDGES[index];
+      held_edges += HOLD_EDGES[index];
+    end
+
+    while (frame_number != first_frame + HELD_RUN_FRAMES - 1 || frame_bin != 8'd255) begin
+      @(negedge clk_smp);
+    end
+    frame_run = 1'b0;
+    while (frame_number != first_frame + HELD_RUN_FRAMES + HELD_IDLE_FRAMES || frame_bin != 8'd10) begin
+      @(negedge clk_smp);
+    end
+    write_back_checking = 1'b0;
+    outputs_checking = 1'b0;
+
+    $display("%0d write-back frames, %0d idle before and %0d after; %0d held edges, %0d write-back address repeats",
+             written_frames, idle_frames_before, idle_frames_after, held_edges, address_repeats);
+    if (written_frames != HELD_RUN_FRAMES || idle_frames_before < 1 || idle_frames_after != HELD_IDLE_FRAMES) begin
+      fail($sformatf("%0d write-back frames, %0d idle after them, expected %0d and %0d", written_frames,
+                     idle_frames_after, HELD_RUN_FRAMES, HELD_IDLE_FRAMES));
+    end
+    if (address_repeats != held_edges) begin
+      fail($sformatf("write-back address repeated on %0d edges, %0d held", address_repeats, held_edges));
+    end
+    if (valid_slots < HELD_RUN_FRAMES * 256) begin
+      fail($sformatf("%0d valid slots seen", valid_slots));
+    end
+  endtask
+
   initial begin
     string test_name;
     fork
@@ -1013,6 +1177,7 @@ module lane_tb;
       "gate_pulses": test_gate_pulses();
       "stage_gate_pulses": test_gate_pulses();
       "fill_frame": test_fill_frame();
+      "held_count": test_held_count();
       default: fail($sformatf("no test %s", test_name));
     endcase
 
