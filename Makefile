@@ -711,12 +711,13 @@ compact-wrapper-case: $(FILES_altair_cgt) $(BENCH_FILES) tests/cases/compact/pag
 # or relock starts, the page copy after a relock, probe selects inside a frame (versions_tb), and the
 # output frames that a move or a SYNC during traffic corrupts (frames_tb). Every run goes at both
 # grades' periods. make top-benches-release-3-1 runs them on the RTL of release 3.1, taken from the
-# repository's history, where the runs of the mended faults must fail (outside CI).
+# repository's history, where every run of a mended fault must fail and the others pass (outside CI).
 TOP_BENCH_DIR := $(SIM_CHECKS)/top_benches
 VERSIONS_RUNS := commit_move_20 commit_move_50 commit_move_63 commit_relock copy_relock copy_relock_43 copy_relock_45 \
   probe_select
 FRAMES_RUNS := steady move_p1 move_p2 move_p3 move_p4 move_p5 move_p20 move_p63 sync_in_phase sync_out_of_phase \
-  sync_out_of_phase_2 sync_out_of_phase_3
+  sync_out_of_phase_2 sync_out_of_phase_3 rev_steady rev_move_p1 rev_move_p4 rev_move_p32 rev_move_p63 \
+  rev_sync_out_of_phase
 TOP_BENCH_RUNS := $(addprefix versions_tb:,$(VERSIONS_RUNS)) $(addprefix frames_tb:,$(FRAMES_RUNS))
 RELEASE_3_1 := 40d281b
 RELEASE_3_1_RTL := $(TOP_BENCH_DIR)/release_3_1
@@ -733,7 +734,8 @@ top-benches-release-3-1:
 # Each bench must also fail a run on a copy of the RTL with one fault, made by a sed script: bench,
 # run, the RTL file and the script's name under tests/cases/top_benches
 TOP_BENCH_CASES := versions_tb:probe_select:rtl/lane/cgt_probe.sv:probe_select_every_edge \
-  frames_tb:sync_out_of_phase:rtl/top/cgt_frame_timer.sv:count_ignores_stall
+  frames_tb:sync_out_of_phase:rtl/top/cgt_frame_timer.sv:count_ignores_stall \
+  frames_tb:rev_move_p32:rtl/top/cgt_space_stage.sv:cut_slots_written
 
 .PHONY: top-benches-case
 top-benches-case: $(FILES_altair_cgt) $(foreach case,$(TOP_BENCH_CASES),tests/cases/top_benches/$(word 4,$(subst :, ,$(case))).sed)
@@ -756,8 +758,7 @@ define top_bench_run
 endef
 
 # Run $(2) of bench $(1) on release 3.1's RTL: the runs of the mended faults must fail, the others pass
-TOP_BENCH_RELEASE_PASSING := versions_tb:commit_relock frames_tb:steady frames_tb:move_p5 frames_tb:move_p20 \
-  frames_tb:move_p63 frames_tb:sync_in_phase
+TOP_BENCH_RELEASE_PASSING := versions_tb:commit_relock frames_tb:steady frames_tb:sync_in_phase frames_tb:rev_steady
 define top_bench_release_run
 	$(if $(filter $(1):$(2),$(TOP_BENCH_RELEASE_PASSING)),\
 	  $(call top_bench_run,$(1),$(2),$(LAYOUT_GRADE),$(addprefix $(RELEASE_3_1_RTL)/,$(FILES_altair_cgt)),$(RELEASE_3_1_RTL)),\

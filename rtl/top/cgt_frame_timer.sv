@@ -59,11 +59,8 @@ module cgt_frame_timer (
   logic        wrap_start;
   logic        frame_begins;
   logic [15:0] restart_frame_number;
-  logic        commit_is_current;
   logic        commit_is_next;
   logic        commit_is_zero;
-  logic        number_wrapped;
-  logic        restart_match;
   logic        restart_flip;
   logic        wrap_flip;
   logic        flip;
@@ -78,8 +75,9 @@ module cgt_frame_timer (
   logic        frame_number_clock;
   logic        flip_armed;
   logic        slot_flip_armed;
-  logic [15:0] previous_frame;
-  logic [15:0] earlier_frame;
+  logic        relock_recent;
+  logic        relock_begun;
+  logic [15:0] relock_base;
   logic [7:0]  read_bin;
   logic [7:0]  read_bin_next;
   logic        read_start;
@@ -183,9 +181,8 @@ module cgt_frame_timer (
     end
   end
 
-  // Frame number clock, once a frame. The load conditions also stay in the registers' own
-  // logic, so the count does not depend on the gate. The two frames begun before the current
-  // one keep their numbers for the read side.
+  // Frame number clock, once a frame. The load condition also stays in the register's own
+  // logic, so the count does not depend on the gate.
   assign frame_number_load = restart | frame_wrap;
 
   cgt_clock_gate u_frame_number_gate (
@@ -206,16 +203,6 @@ module cgt_frame_timer (
     end
   end
 
-  always_ff @(posedge frame_number_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      previous_frame <= 16'd0;
-      earlier_frame <= 16'd0;
-    end else if (frame_begins) begin
-      previous_frame <= frame_number;
-      earlier_frame <= previous_frame;
-    end
-  end
-
   // Frame begins, as a toggle for the parser's clk_d4 registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -229,42 +216,29 @@ module cgt_frame_timer (
   // whether the count, a move or a relock starts it, and the slot page as the next frame
   // begins. For the count the commit is compared at bin 253, one edge after a clk_d4 edge.
   // For a move or relock it is compared on every edge with the numbers that a restart can
-  // give, so that the restart takes a registered result. Just after a wrap the frame number is
-  // one on from the one compared, and a restart there keeps it. flip_taken keeps a restart of
-  // frame F from flipping again while the parser has not yet seen the flip.
+  // give, so that the restart takes a registered result. A relock gives 0. A move gives the next
+  // number: it is decided at bin 4p + 2 of the frame it cuts, never in the first six edges.
+  // flip_taken keeps a restart of frame F from flipping again while the parser has not yet seen
+  // the flip.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      commit_is_current <= 1'b0;
       commit_is_next <= 1'b0;
       commit_is_zero <= 1'b0;
-      number_wrapped <= 1'b0;
     end else begin
-      commit_is_current <= commit_pending & (commit_frame == frame_number);
       commit_is_next <= commit_pending & (commit_frame == next_frame_number);
       commit_is_zero <= commit_pending & (commit_frame == 16'd0);
-      number_wrapped <= wrap_start;
-    end
-  end
-
-  always_comb begin
-    if (lock_load) begin
-      restart_match = commit_is_zero;
-    end else if (restart_early) begin
-      restart_match = number_wrapped ? commit_is_next : commit_is_current;
-    end else begin
-      restart_match = commit_is_next;
     end
   end
 
   assign wrap_flip = wrap_start & flip_armed & ~flip_taken;
-  assign restart_flip = restart & commit_pending & ~flip_taken & restart_match;
+  assign restart_flip = restart & commit_pending & ~flip_taken & (lock_load ? commit_is_zero : commit_is_next);
   assign flip = wrap_flip | restart_flip;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flip_armed <= 1'b0;
     end else if (frame_bin == 8'd253) begin
-      flip_armed <= commit_pending & (commit_frame == next_frame_number);
+      flip_armed <= commit_is_next;
     end else if (frame_wrap | restart) begin
       flip_armed <= 1'b0;
     end
@@ -301,7 +275,10 @@ module cgt_frame_timer (
   // Output buffer read side. Bin k of frame f is read at edge 512 + k + 19, on the read count,
   // which starts each read at bin 18 of the frame count and otherwise runs on, one read after
   // another. The frame read at bin 18 is the one begun two frames before, and a read that runs on
-  // takes the next frame in turn. When a lock or move brings bin 18 while the read of a valid output
+  // takes the next frame in turn. Frames that the count or a move begins are numbered in turn, so
+  // the one begun two frames before is frame_number - 2. Until the second frame begun after a
+  // relock, that frame still has its number from before the relock, counted from the number that
+  // the count would have given the relocked frame. When a lock or move brings bin 18 while the read of a valid output
   // frame has more than three bins to go, that read finishes, and the following read, which carries
   // a frame that the move cut, is cut at the next bin 18. A frame that a move cuts before its bin 18
   // owes the read that its bin 18 would have started, and the read that runs on after the output
@@ -319,7 +296,7 @@ module cgt_frame_timer (
       read_bin <= read_bin_next;
       if (read_start) begin
         read_aligned <= 1'b1;
-        read_frame <= earlier_frame;
+        read_frame <= (relock_recent ? relock_base + frame_number : frame_number) - 16'd2;
       end else if (read_bin == 8'd255) begin
         read_aligned <= read_owed;
         read_frame <= read_frame + 16'd1;
@@ -328,6 +305,23 @@ module cgt_frame_timer (
         read_owed <= 1'b1;
       end else if (read_start | (read_bin == 8'd255)) begin
         read_owed <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      relock_recent <= 1'b0;
+      relock_begun <= 1'b0;
+      relock_base <= 16'd0;
+    end else if (lock_load) begin
+      relock_recent <= 1'b1;
+      relock_begun <= 1'b0;
+      relock_base <= move_frame_number;
+    end else if (frame_begins) begin
+      relock_begun <= 1'b1;
+      if (relock_begun) begin
+        relock_recent <= 1'b0;
       end
     end
   end

@@ -91,6 +91,8 @@ module frames_tb;
   int move_beats = 0;
   int sync_offset = -1;
   int corrupt_limit = 2;
+  bit reverse_map = 1'b0;
+  int output_source[256];
 
   // results
   int error_count = 0;
@@ -182,6 +184,23 @@ module frames_tb;
     return {in_phase, quadrature};
   endfunction
 
+  // Slot t takes source bin t, or 255 - t in the rev_ runs. The frequency table keeps its default
+  // dest_bin, so each slot writes the output bin of its own source bin, and the reversed map writes
+  // bin 255 first and bin 0 last.
+  function automatic int slot_source(int slot);
+    return reverse_map ? 255 - slot : slot;
+  endfunction
+
+  // source bin written into each output bin, -1 where no slot writes
+  function automatic void build_output_source();
+    for (int bin = 0; bin < 256; bin++) begin
+      output_source[bin] = -1;
+    end
+    for (int slot = 0; slot < 256; slot++) begin
+      output_source[slot_source(slot)] = slot_source(slot);
+    end
+  endfunction
+
   // table writes unmute every slot of every lane, then one commit
   function automatic bit config_for(int seq, int beat, output logic [95:0] data);
     int index;
@@ -192,7 +211,7 @@ module frames_tb;
       index = 64 * (seq - WRITE_FRAME) + beat;
       lane = index / 256;
       slot = index % 256;
-      data = config_beat(OPCODE_WRITE, lane, TABLE_SLOT, slot, slot_word(0, lane, slot));
+      data = config_beat(OPCODE_WRITE, lane, TABLE_SLOT, slot, slot_word(0, lane, slot_source(slot)));
       return 1'b1;
     end
     if (seq == COMMIT_FRAME && beat == 2) begin
@@ -350,17 +369,19 @@ module frames_tb;
     return timer_start[frame] >= capture_edge[FIRST_JUDGED] && timer_start[frame] <= capture_edge[LAST_JUDGED];
   endfunction
 
-  // bin of an output frame as the identity map and zero phase make it
+  // bin of an output frame as the slot map and zero phase make it
   function automatic logic [23:0] expected_bin(int frame, int port, int bin);
     int index;
-    if (bin / 4 >= timer_beats[frame]) begin
+    int source;
+    source = output_source[bin];
+    if (bin / 4 >= timer_beats[frame] || source < 0 || source / 4 >= timer_beats[frame]) begin
       return 'x;
     end
-    index = timer_first_beat[frame] + bin / 4;
+    index = timer_first_beat[frame] + source / 4;
     if (beat_config[index]) begin
       return '0;
     end
-    return rotator.rotate(input_sample(beat_seq[index], port, 4 * beat_index[index] + bin % 4), 24'd0);
+    return rotator.rotate(input_sample(beat_seq[index], port, 4 * beat_index[index] + source % 4), 24'd0);
   endfunction
 
   // ---------------------------------------------------------------------------------------------
@@ -464,8 +485,9 @@ module frames_tb;
     return gap < 0 ? -gap : gap;
   endfunction
 
-  // Each output frame goes to the frame whose bins it carries in the main, else to the one that
-  // its status word names, else to the one due within a quarter frame of its launch.
+  // Each output frame goes to the frame that more than half of its bins match, else to the one
+  // that its status word names, else to the one due within a quarter frame of its launch. A frame
+  // split half and half between two inputs is not placed by its bins.
   function automatic void assign_segment(int segment);
     int best;
     int best_count;
@@ -485,7 +507,7 @@ module frames_tb;
         best_count = match_count;
       end
     end
-    if (best >= 0 && 2 * best_count >= received) begin
+    if (best >= 0 && 2 * best_count > received) begin
       segment_frame[segment] = best;
       segment_rule[segment] = "by its bins";
       return;
@@ -512,6 +534,58 @@ module frames_tb;
 
   // ---------------------------------------------------------------------------------------------
   // verdict
+
+  // At a move only the output frames of the two input frames ahead of the cut frame may be
+  // corrupted. The frames that judge_run leaves in flight are held to that here, and when the cut
+  // frame is 16 edges or longer the earlier of the two must be intact at the normal latency too.
+  function automatic void check_move_frames();
+    int cut;
+    int cut_length;
+    int segment;
+    int latency;
+    string role;
+
+    cut = -1;
+    for (int index = 0; index < timer_count; index++) begin
+      if (timer_end[index] == settle_edge && !timer_full(index)) begin
+        cut = index;
+      end
+    end
+    checks++;
+    if (cut < 2) begin
+      fail($sformatf("no cut frame ends at the sof that moves the timer, %s", edge_text(settle_edge)));
+      return;
+    end
+    cut_length = timer_end[cut] - timer_start[cut];
+    note($sformatf("cut frame %0d, %0d edges from %s", timer_number[cut], cut_length, edge_text(timer_start[cut])));
+
+    // frames after the cut frame start at the moving sof and are checked in judge_run
+    for (int index = 0; index < cut - 1; index++) begin
+      if (!timer_judged(index) || !timer_full(index) ||
+          timer_start[index] + LATENCY_CYCLES + FRAME_CYCLES <= event_edge) begin
+        continue;
+      end
+      if (index == cut - 2 && cut_length < 16) begin
+        continue;
+      end
+      role = index == cut - 2 ? $sformatf("two before cut frame %0d of %0d edges", timer_number[cut], cut_length) :
+                                "ahead of the move";
+      checks++;
+      segment = timer_segment[index];
+      if (segment < 0) begin
+        fail($sformatf("frame %0d, %s, is never sent", timer_number[index], role));
+        continue;
+      end
+      latency = segment_launch[segment] - timer_start[index];
+      if (!segment_intact[segment]) begin
+        fail($sformatf("frame %0d, %s, is not sent intact: %0d beats, %0d bins differ", timer_number[index], role,
+                       segment_beats[segment], differences(segment, index, 1'b0)));
+      end else if (latency != LATENCY_CYCLES) begin
+        fail($sformatf("frame %0d, %s, leaves %0d cycles after its sof, not %0d", timer_number[index], role, latency,
+                       LATENCY_CYCLES));
+      end
+    end
+  endfunction
 
   function automatic void judge_run();
     int corrupted;
@@ -552,6 +626,10 @@ module frames_tb;
         extra++;
         $display("  at %s: %s, status %06h, carries no frame due here: corrupted", edge_text(segment_launch[segment]), shape,
                  status);
+        if (move_beats > 0) begin
+          fail($sformatf("output frame at %s carries no frame due, which a move must not send",
+                         edge_text(segment_launch[segment])));
+        end
         continue;
       end
       timer_segment[frame] = segment;
@@ -624,6 +702,10 @@ module frames_tb;
         note($sformatf("frame %0d in flight is intact at latency %0d", timer_number[index],
                        segment_launch[timer_segment[index]] - timer_start[index]));
       end
+    end
+
+    if (move_beats > 0) begin
+      check_move_frames();
     end
 
     // setup: copy ended, commit done and timer locked
@@ -782,6 +864,7 @@ module frames_tb;
 
   initial begin
     string move_text;
+    string event_name;
     for (int seq = 0; seq < MAX_FRAMES; seq++) begin
       frame_length[seq] = 64;
       capture_edge[seq] = -1;
@@ -797,30 +880,38 @@ module frames_tb;
     period_ps = int'(period_ns * 1000.0);
     rotator = new(COEF_WIDTH);
 
+    // rev_ runs drive the same events with the reversed slot map
+    event_name = test_name;
+    if (test_name.len() > 4 && test_name.substr(0, 3) == "rev_") begin
+      reverse_map = 1'b1;
+      event_name = test_name.substr(4, test_name.len() - 1);
+    end
+
     // The channelizer cuts its frame at beat 0 of frame h-1 to p beats, so that its sof comes at
     // beat p of h-1 and again at beat p of h
-    if (test_name.len() > 6 && test_name.substr(0, 5) == "move_p") begin
-      move_text = test_name.substr(6, test_name.len() - 1);
+    if (event_name.len() > 6 && event_name.substr(0, 5) == "move_p") begin
+      move_text = event_name.substr(6, event_name.len() - 1);
       move_beats = move_text.atoi();
       if (move_beats < 1 || move_beats > 63) begin
         fail($sformatf("no test %s", test_name));
       end else begin
         frame_length[EVENT_FRAME - 1] = move_beats;
       end
-    end else if (test_name == "sync_in_phase") begin
+    end else if (event_name == "sync_in_phase") begin
       sync_offset = 0;
-    end else if (test_name == "sync_out_of_phase") begin
+    end else if (event_name == "sync_out_of_phase") begin
       sync_offset = 1;
-    end else if (test_name == "sync_out_of_phase_2") begin
+    end else if (event_name == "sync_out_of_phase_2") begin
       sync_offset = 2;
-    end else if (test_name == "sync_out_of_phase_3") begin
+    end else if (event_name == "sync_out_of_phase_3") begin
       sync_offset = 3;
-    end else if (test_name == "steady") begin
+    end else if (event_name == "steady") begin
       corrupt_limit = 0;
     end else begin
       fail($sformatf("no test %s", test_name));
     end
-    $display("frames_tb +test=%s, period %0d ps", test_name, period_ps);
+    build_output_source();
+    $display("frames_tb +test=%s, period %0d ps, %s slot map", test_name, period_ps, reverse_map ? "reversed" : "identity");
 
     if (error_count == 0) begin
       fork
