@@ -872,3 +872,88 @@ each lane's input pins over that lane.
      - B0's synthesized netlists and final DEFs of both levels in the release 3.1 build (a clean
        clone of 0c42876) are byte for byte those of the release 3.0 build, so the equivalence of
        netlists is trivial and B0's sign-off figures are the record's.
+
+Repairs (release 3.2)
+=====================
+
+The repairs of the frame timer and of version control, which change the commit rule at moves and
+relocks, the start of the page copy, the edge at which a lane takes a probe select and the output
+read across moves and SYNCs, were reviewed by one reviewer with the requirements and the
+specification as changed. F1 to F7 are the findings, and the fixes are in the specification and the
+RTL. The cases that held: the divider's realignment at a SYNC out of phase by one, two or three
+edges, the relock window, which with the count held in step with the dividers reduces to the case
+in phase, repeated input buffer writes and slot reads at a held bin, the latency across a hold (at
+most 539 cycles), commit acceptance at the frame-number wrap, a pending commit flipped at a moved
+frame F or at a relock that starts frame 0, the copy's start after a move or a rename, an odd frame
+renamed 0 in phase, probe selects in beats 0 to 62, table writes and commits during a hold, and
+``valid``, which stays high in every case. Runs of ``make top-benches`` are named as
+``bench.run``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, state
+   * - F1
+     - A move by one beat cuts frame f at edge 4, before its bin 18, so no read starts in it. The
+       next read, at bin 18 of frame f+1, carried f-1, and f-2, whole at the input, was never sent.
+     - serious
+     - A frame cut before its bin 18 owes its read. The read that runs on after the output frame on
+       the wire pays it with the next frame in turn (f-2) and finishes, and the one after it is cut
+       at the next bin 18.
+     - ``frames_tb.move_p1`` to ``move_p4`` and ``rev_move_p1``, ``rev_move_p4`` pass, with at most
+       two output frames corrupted and f-2 sent whole where the cut frame is 16 edges or longer. On
+       release 3.1's RTL the same runs count three.
+   * - F2
+     - With a reversed map, a move at 32 beats writes the cut frame's slots into the page of f-2,
+       which is still being read, and bins 192 to 255 of f-2 become zeros.
+     - serious
+     - The space stage drops the slots that carry the cut frame's tag until bin 40 of the second
+       frame begun after the cut.
+     - ``frames_tb.rev_move_p32`` and ``rev_move_p63`` pass; ``make top-benches-case`` runs
+       ``rev_move_p32`` on a space stage that writes the cut frame's slots, which fails with f-2's
+       bins 192 to 255 zero.
+   * - F3
+     - A commit for F = 0 accepted in frame 65534, then a SYNC in phase that renames frame 65535 to
+       0: that frame never starts with number 0, so the commit would wait 65,536 frames with the
+       tables busy. A commit for F = 7 with a rename of frame 7 takes effect at new frame 0, which the
+       sentence "at frame F of the new count" denies.
+     - serious
+     - A relock that renames a frame F flips a pending commit for F, and a frame that started with
+       number F keeps its flip when renamed. The specification says both.
+     - ``versions_tb.copy_relock`` (F = 42, renamed 0) and ``commit_relock``.
+   * - F4
+     - After a move at p = 8 edges the count's edge 17 of the cut frame never comes, and the status
+       word loaded for the frame before would go out with the frame on the wire.
+     - serious
+     - The status strobes follow the output read count, not the frame count, and the interface
+       specification says so.
+     - ``frames_tb.move_p*``: every intact output frame's status word carries its own frame number.
+   * - F5
+     - The lane table gave ``frame_bin`` as n at edge n and the page selects as sampled at edge 0,
+       which a move, a relock or a held count breaks. After a three-edge hold the last repeated
+       accumulator read meets the first write-back of the same entry on one edge.
+     - serious
+     - The lane table gives the restart at 3, the hold and the bins at which the lane takes the
+       page selects. The NCO writes each entry back only once across a hold.
+     - ``frames_tb.sync_out_of_phase_*``, and the lane's directed run ``held_count``, which counts
+       one write-back per entry and frame across holds of one to three edges and fails on an NCO
+       that writes back on every repeat.
+   * - F6
+     - Holding the output read pipeline at the divider's stall needs the SRAM read data register
+       to hold, but it must take DOUT with no cell between, so one bin is lost per held edge.
+     - minor
+     - The read pipeline no longer holds. The output read runs on through the stall and realigns at
+       the next bin 18, so the output frame on the wire at a SYNC out of phase is one of the two
+       corrupted frames.
+     - ``frames_tb.sync_out_of_phase_*``: two frames, the one on the wire and the one received.
+   * - F7
+     - A probe select in beat 63 is decoded at edge 0 of the next frame, and the text allowed it to
+       apply from that frame or the one after.
+     - minor
+     - A select in any beat of frame g, beat 63 included, applies from frame g+1.
+     - ``versions_tb.probe_select``, with selects in beat 63 of several frames.
