@@ -32,8 +32,6 @@ module cgt_clocking (
   logic [1:0] hold_count;
   logic [1:0] hold_count_next;
   logic divider_stall;
-  logic divider_d2_next;
-  logic divider_d4_next;
   logic [1:0] divider_phase_next;
   logic stall_next;
   logic sync_sampled;
@@ -112,9 +110,7 @@ module cgt_clocking (
   // The frame timer holds its count on the same edges. It takes them from a register, which is
   // worked out one edge ahead from SYNC at the port and the divider's next state, because the
   // combinational stall would reach the timer's count through the band too late.
-  assign divider_d2_next = divider_stall ? divider_d2 : ~divider_d2;
-  assign divider_d4_next = divider_stall ? divider_d4 : divider_d4 ^ ~divider_d2;
-  assign divider_phase_next = {~divider_d4_next, ~divider_d2_next};
+  assign divider_phase_next = divider_stall ? divider_phase : divider_phase + 2'd1;
   assign stall_next = (sync & ~sync_sampled) ? (divider_phase_next != 2'd0) : (hold_count_next != 2'd0);
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
