@@ -38,13 +38,6 @@ foreach parameter $env(SYNTH_PARAMETERS) {
 read_rtl {*}$options {*}$env(SYNTH_FILES)
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
-# Clock roots at the top's clock multiplexers take no buffers here: the clock tree builds them, and
-# the constraints and the tree script take each multiplexer's own output as the root. A build that
-# buffered clk_d2's 204 loads inside u_mux_d2 gave its root three cells.
-if {$top eq "altair_cgt"} {
-  set_dont_touch [get_nets {clk_smp_root clk_d2 clk_d4}]
-}
-
 # Build
 synthesize -stages $out/stages -removed $out/removed.txt
 report_results
