@@ -32,8 +32,6 @@ module cgt_clocking (
   logic [1:0] hold_count;
   logic [1:0] hold_count_next;
   logic divider_stall;
-  logic [1:0] divider_phase_next;
-  logic stall_next;
   logic sync_sampled;
   logic sync_previous;
 
@@ -107,24 +105,8 @@ module cgt_clocking (
     .clk_out        (clk_d4)
   );
 
-  // The frame timer holds its count on the same edges. It takes them from a register, which is
-  // worked out one edge ahead from SYNC at the port and the divider's next state, because the
-  // combinational stall would reach the timer's count through the band too late.
-  assign divider_phase_next = divider_stall ? divider_phase : divider_phase + 2'd1;
-  assign stall_next = (sync & ~sync_sampled) ? (divider_phase_next != 2'd0) : (hold_count_next != 2'd0);
-
-  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
-    if (!rst_smp_n) begin
-      clock_stall <= 1'b0;
-    end else begin
-      clock_stall <= stall_next;
-    end
-  end
-
-  stall_copy_check : assert property (
-    @(posedge clk_smp) disable iff (!rst_smp_n || $time == 0)
-    clock_stall == divider_stall
-  ) else $error("the timer's stall register differs from the divider's stall");
+  // The frame timer holds its counts on the same edges
+  assign clock_stall = divider_stall;
 
   assign clk_d2_out = clk_d2;
   assign clk_d4_out = clk_d4;

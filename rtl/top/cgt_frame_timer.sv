@@ -380,7 +380,7 @@ module cgt_frame_timer (
       last_strobe <= read_bin_next == 8'd2;
       status_strobe <= read_bin_next == 8'd254;
       select_strobe <= read_bin_next == 8'd6;
-      probe_strobe <= (count_next == 8'd5) & ~clock_stall;
+      probe_strobe <= (frame_bin == 8'd4) & ~restart & ~clock_stall;
     end
   end
 
