@@ -1096,3 +1096,11 @@ What was not checked
 - The static drops hold for the sign-off's activity and feed points only. No dynamic drop was run.
 - The reference registers and the paths behind the flat figures were traced at 125 MHz, and the
   reset paths at the slow corner only.
+- Crosstalk is neither repaired nor checked at the top: the router's coupling repairs are off
+  there, and no check of the sign-off or of the project measures coupling. This leaves open the
+  asynchronous clears (``rst_n`` to every clear in test mode, and the lanes' ``rst_smp_n`` and
+  ``rst_d4_n`` trees, up to 2 mm in the north band beside its east-west wires, where a coupled pulse
+  could reset logic in mission mode) and the output buffers' SRAM inputs. With the repairs on, the
+  top's tree broke an antenna rule at a lane's ``clk_d4`` pin and its overflow around the output
+  buffers grew from 94 to 252 tracks (runs/repairs_3_2.rst). Each lane takes the repairs, on its
+  resets and SRAM inputs among others, but its coupling is not measured either.

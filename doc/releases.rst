@@ -36,7 +36,11 @@ checkout of its own with its own ``build/`` folder. A fresh clone serves as well
    * - 3.0
      - 8ff077e
      - a8bb5a8
-     - B0, power recovery on a new mask set; main builds the same B0 byte for byte
+     - B0, power recovery on a new mask set
+   * - 3.1
+     - 0c42876
+     - 40d281b
+     - 3.0's B0 byte for byte, and the derivative Altair-CGT Compact
 
 Each rebuild is the same three commands, here for release 2.1:
 
