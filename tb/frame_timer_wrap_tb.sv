@@ -64,8 +64,6 @@ module frame_timer_wrap_tb;
     .clk            (clk),
     .rst_n          (rst_n),
     .sync_start     (sync_start),
-    // The bench's SYNC finds the dividers in phase, so they never stall
-    .clock_stall    (1'b0),
     .aligned        (aligned),
     .beat_sof       (beat_sof),
     .frame_mismatch (4'd0),

@@ -54,7 +54,6 @@ module altair_cgt (
   /* verilator lint_on SYNCASYNCNET */
   logic             rst_d4_n;
   logic             sync_start;
-  logic             clock_stall;
   logic             aligned;
 
   // Only lane 0's beat and sof feed the parser and timer, and the lanes' sof
@@ -144,7 +143,6 @@ module altair_cgt (
     .rst_d2_n    (rst_d2_n),
     .rst_d4_n    (rst_d4_n),
     .sync_start  (sync_start),
-    .clock_stall (clock_stall),
     .aligned     (aligned)
   );
 
@@ -321,7 +319,6 @@ module altair_cgt (
     .clk            (clk_smp_root),
     .rst_n          (rst_smp_n),
     .sync_start     (sync_start),
-    .clock_stall    (clock_stall),
     .aligned        (aligned),
     .beat_sof       (beat_sof[0]),
     .frame_mismatch (frame_mismatch),
@@ -566,5 +563,12 @@ module altair_cgt (
     .scan_en          (scan_en),
     .status_word      (status_word)
   );
+
+  // The frame timer works the divider's stall out from its own beat phase. The two agree on every
+  // edge once the first SYNC has aligned the beat phase with the divider.
+  timer_stall_check : assert property (
+    @(posedge clk_smp_root) disable iff (!rst_smp_n || $time == 0)
+    $past(aligned, 4) |-> (u_frame_timer.clock_stall == u_clocking.divider_stall)
+  ) else $error("the frame timer's stall differs from the divider's");
 
 endmodule

@@ -18,7 +18,6 @@ module cgt_clocking (
   output logic rst_d2_n,
   output logic rst_d4_n,
   output logic sync_start,
-  output logic clock_stall,
   output logic aligned
 );
 
@@ -104,9 +103,6 @@ module cgt_clocking (
     .test_mode      (test_mode),
     .clk_out        (clk_d4)
   );
-
-  // The frame timer holds its counts on the same edges
-  assign clock_stall = divider_stall;
 
   assign clk_d2_out = clk_d2;
   assign clk_d4_out = clk_d4;

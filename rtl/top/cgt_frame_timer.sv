@@ -4,12 +4,12 @@
 // acted on one edge later, so a lock or move loads the count with 3. The output buffers
 // are read on a count of their own, which follows the frame count but lets the read of an
 // output frame finish when a lock or move restarts the frame count. The bin count holds on the
-// edges where a SYNC stalls the dividers, so it keeps the divided clocks' phase.
+// edges where a SYNC stalls the dividers, which the timer works out from its own beat phase, so
+// it keeps the divided clocks' phase.
 module cgt_frame_timer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        sync_start,
-  input  logic        clock_stall,
   input  logic        aligned,
   input  logic        beat_sof,
   input  logic [3:0]  frame_mismatch,
@@ -45,6 +45,8 @@ module cgt_frame_timer (
 );
 
   logic [1:0]  beat_phase;
+  logic        clock_stall;
+  logic [1:0]  stall_count;
   logic        capture_enable;
   logic        beat_tick;
   logic        sof_captured;
@@ -99,6 +101,22 @@ module cgt_frame_timer (
   end
 
   assign capture_enable = aligned & (beat_phase == 2'd0);
+
+  // Divider stall. The beat phase counts as the divider's phase does, 0 in the cycle after a clk_d4
+  // edge, so at a SYNC the divider holds for as many edges as the beat phase is away from 0, and the
+  // count holds on the same edges. The timer works this out itself, because no logic may read the
+  // divider registers, which are clocked at the root ahead of every leaf.
+  assign clock_stall = sync_start ? (beat_phase != 2'd0) : (stall_count != 2'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stall_count <= 2'd0;
+    end else if (sync_start) begin
+      stall_count <= (beat_phase == 2'd0) ? 2'd0 : beat_phase - 2'd1;
+    end else if (stall_count != 2'd0) begin
+      stall_count <= stall_count - 2'd1;
+    end
+  end
   assign beat_strobe = capture_enable;
 
   // Lane 0 sof capture
