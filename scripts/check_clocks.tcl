@@ -200,6 +200,11 @@ foreach clock $clocks {
       }
     }
     verdict "insertion $clock $corner" [expr {$outside == 0}] [format "%s, %d outside %.2f to %.2f ns" $detail $outside $low $high]
+    if {$outside > 0} {
+      set ranked [lsort -real -stride 2 -index 1 [dict get $latencies $clock]]
+      puts "note: earliest $clock registers: [lrange $ranked 0 9]"
+      puts "note: latest $clock registers: [lrange $ranked end-9 end]"
+    }
   } else {
     puts "figure insertion $clock $corner: $detail (the target binds at slow)"
   }
