@@ -1055,12 +1055,11 @@ $(addprefix signoff-function-,$(SIGNOFF_TOPS)): signoff-function-%:
 # Whole sign-off of both levels at both grades, then the project's own checks on the routed layouts
 # and netlists, at each grade where the clock period enters; every part runs and any failure fails.
 # SIGNOFF_FLAGS goes to every sign-off run and SIGNOFF_FLAGS_<product> to one product's (--record
-# renews runs/signoff.csv from the runs). Both products run side by side, each with THREADS threads,
-# and each line shows its product. A run that records holds a lock on the record for its whole
-# length, so that the two products never rewrite it at once.
+# renews runs/signoff.csv from the runs; the sign-off locks the file while it rewrites its own rows,
+# so runs that record can go side by side). Both products run side by side, each with THREADS
+# threads, and each line shows its product.
 SIGNOFF_FLAGS ?=
 SIGNOFF_RUN_FLAGS = $(SIGNOFF_FLAGS) $(SIGNOFF_FLAGS_$(PRODUCT))
-SIGNOFF_RECORD_LOCK := $(SIGNOFF_RUNS)/record.lock
 .PHONY: signoff-product $(addprefix signoff-,$(PRODUCTS))
 signoff:
 	@$(MAKE) --no-print-directory -k -j 2 $(addprefix signoff-,$(PRODUCTS))
@@ -1074,7 +1073,6 @@ $(addprefix signoff-,$(PRODUCTS)): signoff-%:
 SIGNOFF_LOGS = $(SIGNOFF_RUNS)/logs/$(PRODUCT)
 signoff-product: route-lane route-top
 	@status=0; mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.status; \
-	lock=; case " $(SIGNOFF_RUN_FLAGS) " in *" --record "*) lock="flock $(SIGNOFF_RECORD_LOCK)";; esac; \
 	{ own=0; \
 	  for grade in $(GRADES); do \
 	    $(MAKE) --no-print-directory -k own-checks reset-xcheck-rtl reset-xcheck-synth CHECK_STAGE=finish CHECK_GRADE=$$grade \
@@ -1087,7 +1085,7 @@ signoff-product: route-lane route-top
 	for configs in "$(SIGNOFF_LANES)" "$(SIGNOFF_TOPS)"; do \
 	  runs=; \
 	  for config in $$configs; do \
-	    { run=0; $$lock $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_RUN_FLAGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 || run=$$?; \
+	    { run=0; $(SIGNOFF) signoff/$$config.toml $(SIGNOFF_RUN_FLAGS) > $(SIGNOFF_LOGS)/$$config.log 2>&1 || run=$$?; \
 	      echo $$run > $(SIGNOFF_LOGS)/$$config.status; } & \
 	    runs="$$runs $$!"; \
 	  done; \
