@@ -32,7 +32,7 @@ foreach instance [$block getInsts] {
   }
 }
 foreach instance [$block getInsts] {
-  if {[[$instance getMaster] getName] eq "sg13g2_inv_1"} {
+  if {[[$instance getMaster] getName] eq "sg13g2_inv_1" && [$instance getPlacementStatus] eq "PLACED"} {
     $instance setLocation [expr {[$box xMin] + 100 * $dbu}] [expr {[$box yMin] - 2 * $dbu}]
     break
   }
