@@ -374,35 +374,6 @@ foreach mode $repair_modes value {0 1} {
 }
 set_mode func
 
-# Clock leaves with long wires
-# The tree's smallest leaf buffers can reach sinks far apart. In Compact's first layout of release
-# 3.2 a clk_d2 leaf (sg13g2_buf_2) drove the clk_d2 reset synchronizer 240 um south of it and the
-# clk_d2_out port buffer 166 um north, and the sign-off read 151.6 ps of clock slew at the typical
-# corner against 150 ps. A leaf of size 1 or 2 whose sinks lie further than leaf_reach from it takes
-# the size-4 buffer.
-set leaf_reach 150.0
-set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
-set leaves 0
-foreach instance [$block getInsts] {
-  if {![string match clkbuf_* [$instance getName]] ||
-      [lsearch -exact {sg13g2_buf_1 sg13g2_buf_2} [[$instance getMaster] getName]] < 0} {
-    continue
-  }
-  lassign [$instance getLocation] x y
-  set farthest 0.0
-  foreach iterm [[[$instance findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] sink_x sink_y
-      set farthest [expr {max($farthest, [microns [expr {abs($sink_x - $x) + abs($sink_y - $y)}]])}]
-    }
-  }
-  if {$farthest > $leaf_reach} {
-    $instance swapMaster $leaf_master
-    incr leaves
-  }
-}
-puts "eco: $leaves clock leaves with sinks beyond $leaf_reach um take sg13g2_buf_4"
-
 # Diodes at the lanes' inputs
 # The route stage puts a diode beside each lane input before its repairs, but its legalization can
 # move the diode 100 um away, and a repair buffer can split it off the wire into the pin. The
