@@ -2,67 +2,67 @@ name,figure,value
 altair_cgt,bench_latency_cycles,536
 altair_cgt,bench_phase_step_lsb,0
 altair_cgt,bench_samples_per_cycle,1
-altair_cgt,cell_area_um2,193569
+altair_cgt,cell_area_um2,193473
 altair_cgt,core_area_um2,6.97841e+06
 altair_cgt,die_area_um2,7.0258e+06
 altair_cgt,excepted_endpoints,699
 altair_cgt,exceptions,9
-altair_cgt,hold_slack_ns,0.045823
+altair_cgt,hold_slack_ns,0.055803
 altair_cgt,max_delays_ns,8.695
 altair_cgt,period_ns,8.695
-altair_cgt,power_mw,160.033
-altair_cgt,setup_slack_ns,1.06249
+altair_cgt,power_mw,160.01
+altair_cgt,setup_slack_ns,1.13855
 altair_cgt,synth_cells,5239
 altair_cgt,timed_endpoints,9158
-altair_cgt,wire_length_um,1.93489e+06
+altair_cgt,wire_length_um,1.93454e+06
 altair_cgt_125,bench_latency_cycles,536
 altair_cgt_125,bench_phase_step_lsb,0
 altair_cgt_125,bench_samples_per_cycle,1
-altair_cgt_125,cell_area_um2,193569
+altair_cgt_125,cell_area_um2,193473
 altair_cgt_125,core_area_um2,6.97841e+06
 altair_cgt_125,die_area_um2,7.0258e+06
 altair_cgt_125,excepted_endpoints,699
 altair_cgt_125,exceptions,9
-altair_cgt_125,hold_slack_ns,0.045823
+altair_cgt_125,hold_slack_ns,0.055803
 altair_cgt_125,max_delays_ns,8
 altair_cgt_125,period_ns,8
-altair_cgt_125,power_mw,173.934
-altair_cgt_125,setup_slack_ns,0.367486
+altair_cgt_125,power_mw,173.909
+altair_cgt_125,setup_slack_ns,0.443554
 altair_cgt_125,synth_cells,5239
 altair_cgt_125,timed_endpoints,9158
-altair_cgt_125,wire_length_um,1.93489e+06
+altair_cgt_125,wire_length_um,1.93454e+06
 altair_cgt_compact,bench_latency_cycles,536
 altair_cgt_compact,bench_phase_step_lsb,0
 altair_cgt_compact,bench_samples_per_cycle,1
-altair_cgt_compact,cell_area_um2,199016
+altair_cgt_compact,cell_area_um2,198905
 altair_cgt_compact,core_area_um2,6.67005e+06
 altair_cgt_compact,die_area_um2,6.71638e+06
 altair_cgt_compact,excepted_endpoints,699
 altair_cgt_compact,exceptions,9
-altair_cgt_compact,hold_slack_ns,0.077618
+altair_cgt_compact,hold_slack_ns,0.073125
 altair_cgt_compact,max_delays_ns,8.695
 altair_cgt_compact,period_ns,8.695
-altair_cgt_compact,power_mw,158.115
-altair_cgt_compact,setup_slack_ns,1.12439
+altair_cgt_compact,power_mw,158.085
+altair_cgt_compact,setup_slack_ns,1.16654
 altair_cgt_compact,synth_cells,5239
 altair_cgt_compact,timed_endpoints,9156
-altair_cgt_compact,wire_length_um,1.89903e+06
+altair_cgt_compact,wire_length_um,1.89855e+06
 altair_cgt_compact_125,bench_latency_cycles,536
 altair_cgt_compact_125,bench_phase_step_lsb,0
 altair_cgt_compact_125,bench_samples_per_cycle,1
-altair_cgt_compact_125,cell_area_um2,199016
+altair_cgt_compact_125,cell_area_um2,198905
 altair_cgt_compact_125,core_area_um2,6.67005e+06
 altair_cgt_compact_125,die_area_um2,6.71638e+06
 altair_cgt_compact_125,excepted_endpoints,699
 altair_cgt_compact_125,exceptions,9
-altair_cgt_compact_125,hold_slack_ns,0.077618
+altair_cgt_compact_125,hold_slack_ns,0.073125
 altair_cgt_compact_125,max_delays_ns,8
 altair_cgt_compact_125,period_ns,8
-altair_cgt_compact_125,power_mw,171.85
-altair_cgt_compact_125,setup_slack_ns,0.429392
+altair_cgt_compact_125,power_mw,171.817
+altair_cgt_compact_125,setup_slack_ns,0.471543
 altair_cgt_compact_125,synth_cells,5239
 altair_cgt_compact_125,timed_endpoints,9156
-altair_cgt_compact_125,wire_length_um,1.89903e+06
+altair_cgt_compact_125,wire_length_um,1.89855e+06
 cgt_lane,bench_latency_cycles,536
 cgt_lane,bench_phase_step_lsb,0
 cgt_lane,bench_samples_per_cycle,1
