@@ -10,8 +10,21 @@ behaviour are specified in the Altair-CGT interface specification, and the rules
 Altair-CGT specification. These notes give what the chip needs to place, time, test and feed the
 block at either of its two speed grades.
 
-These notes are at release 3.0 (B0), a new full mask set of both levels with the function of release
-2.2's fix A1 (see Release 3.0). B0's figures come from the release 3.0 build, a clean clone of
+Release 3.2 repairs the frame timer, version control and the output read side (the Altair-CGT
+specification, sections Frame timer, Versions and commits, Probe and status select) and lays both
+levels out again. It changes no port, pin, pin order, outline, supply strap, clock or mode, so
+everything below about placing and feeding the block holds as written. The chip sees three changes
+of behaviour: a commit takes effect at the first frame that starts with its number however the timer
+starts it, a move or a SYNC during traffic corrupts at most two output frames, and a lane takes a new
+probe subchannel at edge 7 of the frame. The release 3.2 build (a clean clone of 2f26802, recorded at
+bddbdb0) gave B0 these figures at 125 MHz: setup +0.444 ns and hold +0.056 ns at the top, +0.340 ns
+and +0.051 ns in the lane, flat +0.340 ns and +0.046 ns, power 173.91 mW (160.01 mW at 115 MHz), and
+clock insertion 4.869 to 5.285 ns at slow over all clocks. The timing figures, reference registers,
+flat paths and power figures further on in these notes are release 3.0's, read on its hand-off views,
+and were not read again on release 3.2's (runs/repairs_3_2.rst says what was run).
+
+Before release 3.2 these notes were at release 3.0 (B0), a new full mask set of both levels with the
+function of release 2.2's fix A1 (see Release 3.0). B0's figures come from the release 3.0 build, a clean clone of
 8ff077e built with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` and then signed off with
 ``signoff run --release`` on the same layouts (513fb2e), and are marked as B0's. The slacks, clock
 arrivals, power and static drops are those of the four release runs' reports

@@ -695,3 +695,91 @@ this table.
      - 0
      - B0 53.81% / 50.49%, Compact 53.03% / 49.81%
      - B0 168,883 / 187,747, Compact 169,420 / 187,937
+   * - first lane with the beat budgeted against clk_smp (repairs_3_2)
+     - 9c3f237
+     - cgt_lane
+     - placement stopped in the spare stage: 7 registers with no group in reach, two input buffer read registers 75 um into the channel
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - read data registers beside their pins (repairs_3_2)
+     - 9c3f237
+     - cgt_lane
+     - routed
+     - +0.410
+     - 0
+     - +0.057
+     - -
+     - 0
+     - 53.8%
+     - 168,144
+   * - first tops of the repairs (repairs_3_2)
+     - 9c3f237, e144e1a, 6de7f39
+     - altair_cgt (B0, then both)
+     - routed: B0 +0.147 (read data register behind an enable), +0.171 (commit comparison), +0.265, at 51.6%, 51.1%, 51.1%; Compact +0.292 and +0.031 (stall into probe_strobe)
+     - see stage
+     - 0
+     - B0 +0.003, +0.042
+     - -
+     - 0
+     - B0 51.6% to 51.1%, Compact 50.5%
+     - B0 205,270 to 196,728
+   * - coupling repairs trial on release 3.1's RTL (repairs_3_2)
+     - not committed
+     - cgt_lane, altair_cgt (B0 and Compact)
+     - routed; lane on: clean; top on: one antenna violation at a lane's clk_d4 pin, 252 tracks over capacity around the output buffers; lane on and top off kept
+     - lane on +0.383, top on +0.377 / off +0.449
+     - 0
+     - lane on +0.045, top +0.091 / +0.043
+     - lane 704 tracks (on) against 337
+     - 0
+     - 53.76% / 50.91% (on), 50.44% (off)
+     - -
+   * - release build with --record and --release (repairs_3_2)
+     - 18ef631
+     - both products
+     - layouts routed, sign-off refused both flags together (SIGNOFF ERROR); own checks: divider fanout (67 data pins behind the divider registers) at both products, B0's clk_smp insertion to 5.373 ns and scan_clk from 4.825 ns
+     - B0 +0.355, Compact +0.233 (tops)
+     - 0
+     - B0 +0.023, Compact +0.037 (tops)
+     - -
+     - 0
+     - B0 51.0%, Compact 50.5% (tops)
+     - B0 195,463, Compact 198,187 (tops)
+   * - timer's own stall (repairs_3_2)
+     - 909d992
+     - altair_cgt (both)
+     - routed; flat clock check: B0 passed, Compact all but scan_clk insertion (8 registers at 4.839 ns)
+     - B0 +0.444, Compact +0.472
+     - 0
+     - B0 +0.056, Compact +0.073
+     - -
+     - 0
+     - B0 50.9%, Compact 50.5%
+     - -
+   * - long clock leaves upsized in the top's ECO (repairs_3_2)
+     - 9ccf854
+     - both products
+     - recorded: all eight SIGNOFF PASS; own clock check failed both (B0 clk_d4 from 4.844 ns, Compact clk_smp to 5.356 ns and scan_clk from 4.801 ns); taken back
+     - B0 +0.367, Compact +0.429 (tops)
+     - 0
+     - B0 +0.046, Compact +0.078 (tops)
+     - -
+     - 0
+     - B0 50.9%, Compact 50.5% (tops)
+     - B0 193,569 (top)
+   * - release 3.2 build (repairs_3_2)
+     - 2f26802, record bddbdb0
+     - both products
+     - routed and recorded: B0 SIGNOFF PASS at all four configurations, every own check passed; Compact lanes PASS, tops FAIL on clock slew at typical (151.63 ps), own checks all but scan_clk insertion (both pending)
+     - B0 +0.340 / +0.444, Compact +0.359 / +0.472
+     - 0
+     - B0 +0.051 / +0.056, Compact +0.006 / +0.073
+     - -
+     - 0
+     - B0 53.82% / 50.85%, Compact 53.02% / 50.50%
+     - B0 168,975 / 193,473, Compact 169,371 / 198,905
