@@ -775,7 +775,7 @@ this table.
    * - release 3.2 build (repairs_3_2)
      - 2f26802, record bddbdb0
      - both products
-     - routed and recorded: B0 SIGNOFF PASS at all four configurations, every own check passed; Compact lanes PASS, tops FAIL on clock slew at typical (151.63 ps), own checks all but scan_clk insertion (both pending)
+     - routed, recorded, then make signoff with --release on the same layouts: B0 SIGNOFF PASS at all four configurations, every own check passed; Compact lanes PASS, tops FAIL on clock slew at typical (151.63 ps), own checks all but scan_clk insertion (both pending)
      - B0 +0.340 / +0.444, Compact +0.359 / +0.472
      - 0
      - B0 +0.051 / +0.056, Compact +0.006 / +0.073

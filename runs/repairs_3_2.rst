@@ -248,7 +248,21 @@ so that change was taken back (2f26802). The layouts of 2f26802 were then record
    SIGNOFF FAIL altair_cgt_compact_125 (not signed off): 28 passed; failed: clocks
            fail slew/func/typ_1p20V_25C: 151.63 ps (at most 150), u_clocking.u_reset_d2.first_stage$_DFF_PN0_/CLK; 1 of 1590 pins over
 
-Every own check passed on B0 at both grades. On Compact every own check passed but the ``scan_clk``
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` then ran every check again on the same layouts
+at bddbdb0, with nothing built in between, in 22 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS cgt_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS cgt_lane_125: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS altair_cgt: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS altair_cgt_125: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS cgt_lane_compact: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS cgt_lane_compact_125: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL altair_cgt_compact (not signed off): 29 passed; failed: clocks
+   SIGNOFF FAIL altair_cgt_compact_125 (not signed off): 29 passed; failed: clocks
+
+Every own check passed on B0 at both grades in both runs. On Compact every own check passed but the ``scan_clk``
 insertion delay (8 registers at 4.839 ns, under the window's 4.85 ns end). Both Compact misses stand
 in signoff/pending.
 
@@ -297,6 +311,11 @@ The trial with the coupling repairs on lost 13 ps on release 3.1's RTL, and the 
 lane's new RTL and the beat's budget against ``clk_smp``; the path was not traced further. The top's
 cell area grew by 5,726 um2 (3.0%), and its utilization stays inside the band by 0.15 points. Compact's lane hold is
 +0.006 ns at fast, on ``u_table_port.request_data[5]`` from the table port's input.
+
+On B0's layouts ``make handoff`` wrote the views, and ``make handoff-check``, ``handoff-cases``,
+``handoff-example``, ``handoff-pins`` and ``handoff-pins-case`` passed: every compared slack was
+within 0.1 ps of its sign-off run, the LEF's 626 pins and the pin order are release 2.1's, and each
+damaged copy failed as it must.
 
 Not run on this build: the hand-off views of Compact, a netlist equivalence of the hand-off
 netlists beyond the sign-off's own, and any check of coupling at the top.
