@@ -708,34 +708,52 @@ compact-wrapper-case: $(FILES_altair_cgt) $(BENCH_FILES) tests/cases/compact/pag
 
 # Top benches
 # Directed runs beside the locked bench, each driving the top's ports: commits whose frame a move
-# or relock starts, the page copy after a relock, probe selects inside a frame (versions_tb), and the
-# output frames that a move or a SYNC during traffic corrupts (frames_tb). Every run goes at both
-# grades' periods. make top-benches-release-3-1 runs them on the RTL of release 3.1, taken from the
-# repository's history, where every run of a mended fault must fail and the others pass (outside CI).
+# or relock starts, the page copy after a relock, probe selects inside a frame (versions_tb), the
+# output frames that a move or a SYNC during traffic corrupts (frames_tb), and the phase accumulator
+# entries after a held count, a move or a relock at a new position (phases_tb). Every run goes at
+# both grades' periods. make top-benches-release-3-1 runs them on the RTL of release 3.1, taken from
+# the repository's history, where every run of a mended fault must fail and the others pass (outside
+# CI).
 TOP_BENCH_DIR := $(SIM_CHECKS)/top_benches
 VERSIONS_RUNS := commit_move_20 commit_move_50 commit_move_63 commit_relock copy_relock copy_relock_43 copy_relock_45 \
   probe_select
 FRAMES_RUNS := steady move_p1 move_p2 move_p3 move_p4 move_p5 move_p20 move_p63 sync_in_phase sync_out_of_phase \
   sync_out_of_phase_2 sync_out_of_phase_3 rev_steady rev_move_p1 rev_move_p4 rev_move_p32 rev_move_p63 \
   rev_sync_out_of_phase
-TOP_BENCH_RUNS := $(addprefix versions_tb:,$(VERSIONS_RUNS)) $(addprefix frames_tb:,$(FRAMES_RUNS))
+PHASES_RUNS := hold1_bin2_odd hold1_bin2_even hold2_bin3_even hold2_bin255_odd hold3_bin0_odd hold3_bin0_even \
+  hold1_bin130_even hold2_bin131_odd hold3_bin128_odd move_p39 move_p1 relock_p25
+TOP_BENCH_RUNS := $(addprefix versions_tb:,$(VERSIONS_RUNS)) $(addprefix frames_tb:,$(FRAMES_RUNS)) \
+  $(addprefix phases_tb:,$(PHASES_RUNS))
 RELEASE_3_1 := 40d281b
 RELEASE_3_1_RTL := $(TOP_BENCH_DIR)/release_3_1
 
-.PHONY: top-benches top-benches-release-3-1
-top-benches: $(FILES_altair_cgt) tb/cgt_model_pkg.sv tests/top_bench/versions_tb.sv tests/top_bench/frames_tb.sv
-	@$(foreach grade,$(GRADES),$(foreach run,$(TOP_BENCH_RUNS),$(call top_bench_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$(grade),$(FILES_altair_cgt),$(TOP_BENCH_DIR))))
+TOP_BENCHES := versions_tb frames_tb phases_tb
 
-top-benches-release-3-1:
+.PHONY: top-benches $(addprefix top-benches-,$(GRADES)) top-benches-release-3-1 release-3-1-rtl \
+  $(addprefix top-benches-release-3-1-,$(TOP_BENCHES))
+top-benches: $(addprefix top-benches-,$(GRADES))
+
+# One grade's runs a target, and on release 3.1 one bench's runs, because a recipe of every run
+# passes the longest command that the shell takes
+$(addprefix top-benches-,$(GRADES)): top-benches-%: $(FILES_altair_cgt) tb/cgt_model_pkg.sv \
+  $(addprefix tests/top_bench/,$(addsuffix .sv,$(TOP_BENCHES)))
+	@$(foreach run,$(TOP_BENCH_RUNS),$(call top_bench_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$*,$(FILES_altair_cgt),$(TOP_BENCH_DIR)))
+
+top-benches-release-3-1: $(addprefix top-benches-release-3-1-,$(TOP_BENCHES))
+
+release-3-1-rtl:
 	@rm -rf $(RELEASE_3_1_RTL) && mkdir -p $(RELEASE_3_1_RTL)
 	@git archive $(RELEASE_3_1) rtl | tar -x -C $(RELEASE_3_1_RTL)
-	@$(foreach run,$(TOP_BENCH_RUNS),$(call top_bench_release_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run)))))
+
+$(addprefix top-benches-release-3-1-,$(TOP_BENCHES)): top-benches-release-3-1-%: release-3-1-rtl
+	@$(foreach run,$(filter $*:%,$(TOP_BENCH_RUNS)),$(call top_bench_release_run,$*,$(word 2,$(subst :, ,$(run)))))
 
 # Each bench must also fail a run on a copy of the RTL with one fault, made by a sed script: bench,
 # run, the RTL file and the script's name under tests/cases/top_benches
 TOP_BENCH_CASES := versions_tb:probe_select:rtl/lane/cgt_probe.sv:probe_select_every_edge \
   frames_tb:sync_out_of_phase:rtl/top/cgt_frame_timer.sv:count_ignores_stall \
-  frames_tb:rev_move_p32:rtl/top/cgt_space_stage.sv:cut_slots_written
+  frames_tb:rev_move_p32:rtl/top/cgt_space_stage.sv:cut_slots_written \
+  phases_tb:hold1_bin2_odd:rtl/lane/cgt_nco.sv:write_back_address_from_count
 
 .PHONY: top-benches-case
 top-benches-case: $(FILES_altair_cgt) $(foreach case,$(TOP_BENCH_CASES),tests/cases/top_benches/$(word 4,$(subst :, ,$(case))).sed)
@@ -886,7 +904,8 @@ PROOF_UNMATCHED_read_first := u_lane2.u_nco.read_first
 PROOF_CASE_UNMATCHED_read_first := u_lane2.u_nco.read_first
 
 # launch_port without its reset, in the lane's input time stage, whose outputs are compared. The
-# SRAM read data and the rotated samples are free, and fill_done too, which crosses from clk_d4.
+# SRAM read data and the rotated samples with their labels are free, and fill_done too, which
+# crosses from clk_d4.
 PROOF_TOP_launch_port := cgt_lane
 PROOF_RTL_launch_port := rtl/lane/cgt_input_time_stage.sv
 PROOF_MUTANT_launch_port := tests/mutant_proofs/launch_port_unreset.sed
@@ -894,8 +913,8 @@ PROOF_CASE_launch_port := tests/cases/mutant_proofs/launch_port_unreset_uncleare
 # The frame state registers of the input time stage sit on gated clocks, which the solver's one
 # clock cannot step, so their outputs are free too, and the outputs that they drive alone
 # (slot_tag, control_page_in_use, control_reading) leave the compared list.
-PROOF_FREE_launch_port := buffer_read_data control_b_read_data rotated rotated_destination fill_done \
-  $(addprefix u_input_time_stage.,write_page write_go write_tag page_in_use control_go control_tag slot_tag)
+PROOF_FREE_launch_port := buffer_read_data control_b_read_data rotated rotated_destination rotated_bin rotated_go \
+  rotated_odd fill_done $(addprefix u_input_time_stage.,write_go write_tag page_in_use control_go control_tag slot_tag)
 PROOF_COMPARED_launch_port := slot_data slot_bin slot_port slot_mute slot_valid buffer_write_enable \
   buffer_write_address buffer_write_data buffer_read_enable buffer_read_address control_b_enable control_b_address
 PROOF_UNMATCHED_launch_port := u_input_time_stage.launch_port

@@ -581,8 +581,9 @@ the receiving register captures the value at ``clk_smp`` edge e of input frame f
      - in
      - ``clk_d4``
      - subchannel to probe. The parser changes it at the first ``clk_d4`` edge of each frame
-       begun after a probe select. The lane takes it on ``clk_smp`` at edge 7 of the frame, between
-       its accumulator's writes of subchannel 255 of the frame before and subchannel 0
+       begun after a probe select. The lane takes it on ``clk_smp`` between its accumulator's
+       write-backs of subchannel 255 of the frame before and subchannel 0, at edge 7 of the frame
+       where the count neither held nor restarted since edge 3
    * - ``probe_phase``
      - 24
      - out

@@ -116,8 +116,9 @@ phase, never shortens one, so no ``clk_d4`` phase is shorter than two ``clk_smp`
 ``clk_d2`` phase shorter than one. A SYNC that finds the divider already in that phase changes
 nothing. On each edge where the divider holds, the frame timer holds its bin count too, so the
 lanes' beat phase follows ``clk_d4`` from the SYNC on and the relocking ``sof`` arrives in phase.
-The lanes read and write again at the held bin. Each such repeat lands on the same address with the
-same data, and the NCO writes each accumulator entry back only once (NCO and rotator). The output
+The lanes read again at the held bin. Every write in a lane takes its address from the read that
+fetched its data, carried down the pipeline beside it, so each repeat lands on the same address with
+the same data, and the NCO writes each accumulator entry back only once (NCO and rotator). The output
 read count runs on through the hold and realigns at the next bin 18, so the output frame on the wire
 at a SYNC out of phase is corrupted with the frame being received.
 
@@ -251,10 +252,15 @@ For subchannel s of input frame f, with f the timer's 16-bit frame number:
 4. Write back (dest_bin, (phi + inc) mod 2^24).
 5. Rotate the sample by phi.
 
-The read of a subchannel comes three edges before its write-back. Where the timer holds its count at
-a SYNC, every read is repeated once for each held edge, and after a three-edge hold the last repeat
-falls on the edge of the first write-back to the same address, which returns no defined word. Only
-the first write-back of each subchannel is made, so a hold changes no phase.
+The read of a subchannel comes three edges before its write-back, and the write-back goes to the
+address of that read, which travels down the pipeline with the words. An address worked out from the
+count at the write would name another subchannel wherever the count held or restarted in between.
+Where the timer holds its count at a SYNC, every read is repeated once for each held edge, and after
+a three-edge hold the last repeat falls on the edge of the first write-back to the same address,
+which returns no defined word. Only the first write-back of each subchannel is made, so a hold
+changes no phase. A move or relock that cuts a frame leaves the subchannels that the frame did not
+reach with their phase from the last frame that read them, so a subchannel advances by its increment
+once for each frame that reads it.
 
 The old increment thus applies up to the frame before the flip, and the new one from the flip on.
 A 2x-oversampled synthesis bank advances bin k by k half cycles a frame, so the carrier phase seen at
@@ -313,7 +319,8 @@ Input time stage
 ----------------
 
 Each lane writes its rotated samples in bin order into the input buffer at {f mod 2, s}, with the
-sample's ``dest_bin`` in bits [31:24]. During frame f+1 it reads the slot control page in use in slot
+sample's ``dest_bin`` in bits [31:24]. The bin s and the parity of f come with the sample from the
+NCO's read. During frame f+1 it reads the slot control page in use in slot
 order. The entry of slot t holds ``mute`` (bit 10), ``dest_port`` (bits [9:8]) and ``src_bin`` (bits
 [7:0]). The stage reads the input buffer at {f mod 2, src_bin} and sends the sample, its
 ``dest_bin``, ``dest_port``, ``mute`` and the frame tag f[7:0] to the top. A muted slot sends a zero
@@ -1429,7 +1436,7 @@ These are the gates in revision 3:
    * - lane probe, hold register
      - 24
      - ``clk_smp``
-     - the lane's bin count at 7, once a frame
+     - one edge after the NCO's write-back address comes to 0, once a frame
      - 0.11 mW
    * - lane probe, launch register
      - 24

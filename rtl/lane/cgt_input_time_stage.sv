@@ -1,5 +1,5 @@
-// Input time stage on clk_smp. Rotated samples are written in bin order into the
-// input buffer page of their frame, with the destination bin beside them. One frame
+// Input time stage on clk_smp. Rotated samples are written into the input buffer page
+// of their frame at the bin that came with them, with the destination bin beside them. One frame
 // later the slot control page in use is read in slot order, one word for each pair of
 // slots, each slot reads its source bin from that page, and the slot leaves 16 cycles
 // after its timer count.
@@ -13,6 +13,9 @@ module cgt_input_time_stage (
   input  logic [7:0]  frame_tag,
   input  logic [23:0] rotated,
   input  logic [7:0]  rotated_destination,
+  input  logic [7:0]  rotated_bin,
+  input  logic        rotated_go,
+  input  logic        rotated_odd,
   output logic        page_in_use,
   output logic        reading,
   output logic        buffer_write_enable,
@@ -34,16 +37,14 @@ module cgt_input_time_stage (
 );
 
   // Bin s is written at edge s+13, slot t is addressed at edge 256+t+10 and leaves
-  // at edge 256+t+16
+  // at edge 256+t+16. The frame written is latched for the reads at the count's bin 11.
   localparam logic [7:0] WRITE_LEAD = 8'd11;
   localparam logic [7:0] CONTROL_LEAD = 8'd9;
   localparam logic [7:0] LAUNCH_LEAD = 8'd15;
 
-  logic [7:0]  write_address;
   logic        write_clk;
   logic        control_clk;
   logic        tag_clk;
-  logic        write_page;
   logic        write_go;
   logic [7:0]  write_tag;
   logic [7:0]  control_address;
@@ -72,16 +73,13 @@ module cgt_input_time_stage (
   logic [1:0]  launch_port;
   logic        launch_go;
 
-  // Buffer write address
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      write_address <= 8'd0;
-    end else begin
-      write_address <= bin - WRITE_LEAD;
-    end
-  end
+  // Buffer write. Address, page and enable come with the sample, since a held or restarted count
+  // no longer names the bin in flight.
+  assign buffer_write_enable = rotated_go;
+  assign buffer_write_address = {rotated_odd, rotated_bin};
+  assign buffer_write_data = {rotated_destination, rotated};
 
-  // Write page, enable and tag latched as bin 0 is addressed, on a clock gated to that edge
+  // Run flag and tag of the frame written, on a clock gated to the count's bin 11
   cgt_clock_gate u_write_gate (
     .clk         (clk),
     .reset_n     (reset_n),
@@ -92,19 +90,13 @@ module cgt_input_time_stage (
 
   always_ff @(posedge write_clk or negedge reset_n) begin
     if (!reset_n) begin
-      write_page <= 1'b0;
       write_go <= 1'b0;
       write_tag <= 8'd0;
     end else begin
-      write_page <= frame_tag[0];
       write_go <= frame_go;
       write_tag <= frame_tag;
     end
   end
-
-  assign buffer_write_enable = write_go;
-  assign buffer_write_address = {write_page, write_address};
-  assign buffer_write_data = {rotated_destination, rotated};
 
   // Slot control read address
   always_ff @(posedge clk or negedge reset_n) begin

@@ -70,8 +70,15 @@ module cgt_lane #(
   logic                  sine_negative;
   logic                  cosine_negative;
   logic [7:0]            destination;
+  logic [7:0]            sample_bin;
+  logic                  sample_go;
+  logic                  sample_odd;
+  logic                  phase_frame_start;
   logic [23:0] rotated;
   logic [7:0]  rotated_destination;
+  logic [7:0]  rotated_bin;
+  logic        rotated_go;
+  logic        rotated_odd;
   logic        control_page_in_use;
   logic        control_reading;
 
@@ -217,12 +224,16 @@ module cgt_lane #(
     .accumulator_write_enable  (accumulator_write_enable),
     .accumulator_write_address (accumulator_write_address),
     .accumulator_write_data    (accumulator_write_data),
+    .write_frame_start         (phase_frame_start),
     .phase                     (phase),
     .sine_magnitude            (sine_magnitude),
     .cosine_magnitude          (cosine_magnitude),
     .sine_negative             (sine_negative),
     .cosine_negative           (cosine_negative),
-    .destination               (destination)
+    .destination               (destination),
+    .sample_bin                (sample_bin),
+    .sample_go                 (sample_go),
+    .sample_odd                (sample_odd)
   );
 
   // The sample leaves the serializer at edge s+2 and meets its coefficients at s+9
@@ -231,26 +242,34 @@ module cgt_lane #(
     .SAMPLE_DELAY (6)
   ) u_rotator (
     .clk                 (clk_smp),
+    .reset_n             (reset_smp_n),
     .sample              (sample),
     .sine_magnitude      (sine_magnitude),
     .cosine_magnitude    (cosine_magnitude),
     .sine_negative       (sine_negative),
     .cosine_negative     (cosine_negative),
     .destination         (destination),
+    .sample_bin          (sample_bin),
+    .sample_go           (sample_go),
+    .sample_odd          (sample_odd),
     .rotated             (rotated),
-    .rotated_destination (rotated_destination)
+    .rotated_destination (rotated_destination),
+    .rotated_bin         (rotated_bin),
+    .rotated_go          (rotated_go),
+    .rotated_odd         (rotated_odd)
   );
 
   cgt_probe u_probe (
-    .clk              (clk_smp),
-    .reset_n          (reset_smp_n),
-    .probe_subchannel (probe_subchannel),
-    .bin              (bin),
-    .phase            (phase),
-    .phase_subchannel (accumulator_write_address),
-    .phase_valid      (accumulator_write_enable),
-    .scan_en          (scan_en),
-    .probe_phase      (probe_phase)
+    .clk               (clk_smp),
+    .reset_n           (reset_smp_n),
+    .probe_subchannel  (probe_subchannel),
+    .bin               (bin),
+    .phase             (phase),
+    .phase_subchannel  (accumulator_write_address),
+    .phase_valid       (accumulator_write_enable),
+    .phase_frame_start (phase_frame_start),
+    .scan_en           (scan_en),
+    .probe_phase       (probe_phase)
   );
 
   // Switch input side
@@ -264,6 +283,9 @@ module cgt_lane #(
     .frame_tag            (frame_tag),
     .rotated              (rotated),
     .rotated_destination  (rotated_destination),
+    .rotated_bin          (rotated_bin),
+    .rotated_go           (rotated_go),
+    .rotated_odd          (rotated_odd),
     .page_in_use          (control_page_in_use),
     .reading              (control_reading),
     .buffer_write_enable  (buffer_write_enable),

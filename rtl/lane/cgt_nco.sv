@@ -1,7 +1,8 @@
 // Per-subchannel NCO on clk_smp. Bin s reads its frequency word and phase
 // accumulator entry five cycles after the timer shows it, forms the rotator phase
-// with the retune correction and writes the advanced phase back. The phase then
-// addresses the quarter-wave table, which returns sine and cosine magnitudes.
+// with the retune correction and writes the advanced phase back. The read address
+// travels with the words to the write-back, because a held or restarted count no longer
+// names the subchannel in flight. The phase then addresses the quarter-wave table.
 module cgt_nco #(
   parameter int COEF_WIDTH = 14
 ) (
@@ -22,17 +23,20 @@ module cgt_nco #(
   output logic                  accumulator_write_enable,
   output logic [7:0]            accumulator_write_address,
   output logic [31:0]           accumulator_write_data,
+  output logic                  write_frame_start,
   output logic [23:0]           phase,
   output logic [COEF_WIDTH-2:0] sine_magnitude,
   output logic [COEF_WIDTH-2:0] cosine_magnitude,
   output logic                  sine_negative,
   output logic                  cosine_negative,
-  output logic [7:0]            destination
+  output logic [7:0]            destination,
+  output logic [7:0]            sample_bin,
+  output logic                  sample_go,
+  output logic                  sample_odd
 );
 
   // The read address of bin s is loaded at edge s+4 and its write-back at edge s+7
   localparam logic [7:0] ADDRESS_LEAD = 8'd3;
-  localparam logic [7:0] WRITE_LEAD = 8'd6;
 
   logic [7:0]  read_address;
   logic        started;
@@ -44,6 +48,10 @@ module cgt_nco #(
   logic        word_go;
   logic        word_first;
   logic        word_odd;
+  logic [7:0]  fetch_address;
+  logic [7:0]  word_address;
+  logic        write_go;
+  logic        write_odd;
   logic [31:0] frequency_word;
   logic [24:0] accumulator_word;
   logic        correction;
@@ -80,22 +88,26 @@ module cgt_nco #(
   assign accumulator_read_enable = reading;
   assign accumulator_read_address = read_address;
 
-  // Frame state per bin, alongside the reads
+  // Address and frame state per bin, alongside the reads
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       read_go <= 1'b0;
       read_first <= 1'b0;
       read_odd <= 1'b0;
+      fetch_address <= 8'd0;
       word_go <= 1'b0;
       word_first <= 1'b0;
       word_odd <= 1'b0;
+      word_address <= 8'd0;
     end else begin
       read_go <= reading;
       read_first <= frame_first;
       read_odd <= frame_parity;
+      fetch_address <= read_address;
       word_go <= read_go;
       word_first <= read_first;
       word_odd <= read_odd;
+      word_address <= fetch_address;
     end
   end
 
@@ -130,11 +142,18 @@ module cgt_nco #(
     if (!reset_n) begin
       accumulator_write_enable <= 1'b0;
       accumulator_write_address <= 8'd0;
+      write_go <= 1'b0;
+      write_odd <= 1'b0;
     end else begin
-      accumulator_write_enable <= word_go & ((bin - WRITE_LEAD) != accumulator_write_address);
-      accumulator_write_address <= bin - WRITE_LEAD;
+      accumulator_write_enable <= word_go & (word_address != accumulator_write_address);
+      accumulator_write_address <= word_address;
+      write_go <= word_go;
+      write_odd <= word_odd;
     end
   end
+
+  // The frame's write-backs begin where the carried address comes to 0
+  assign write_frame_start = (word_address == 8'd0) & (accumulator_write_address != 8'd0);
 
   // Quarter-wave lookup at the octant angle
   assign octant_index = phase[20:12] ^ {9{phase[21]}};
@@ -154,6 +173,19 @@ module cgt_nco #(
     sine_negative <= phase[23];
     cosine_negative <= phase[23] ^ phase[22];
     destination <= accumulator_write_data[31:24];
+  end
+
+  // Bin and frame state of the sample that meets this phase
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      sample_bin <= 8'd0;
+      sample_go <= 1'b0;
+      sample_odd <= 1'b0;
+    end else begin
+      sample_bin <= accumulator_write_address;
+      sample_go <= write_go;
+      sample_odd <= write_odd;
+    end
   end
 
 endmodule

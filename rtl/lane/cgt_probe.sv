@@ -7,30 +7,36 @@ module cgt_probe (
   input  logic [23:0] phase,
   input  logic [7:0]  phase_subchannel,
   input  logic        phase_valid,
+  input  logic        phase_frame_start,
   input  logic        scan_en,
   output logic [23:0] probe_phase
 );
 
   // Phase of bin s is held after edge s+7; the frame's last is taken at edge 264
-  // and launched at edge 288. The select changes between those of subchannels 255 and 0.
-  localparam logic [7:0] SELECT_LEAD = 8'd6;
-  localparam logic [7:0] HOLD_LEAD = 8'd7;
+  // and launched at edge 288
   localparam logic [7:0] LAUNCH_LEAD = 8'd31;
 
   logic [7:0]  probe_select;
   logic [23:0] captured_phase;
   logic [23:0] held_phase;
+  logic        hold_due;
   logic        hold_clk;
   logic        launch_clk;
 
   // Select of the frame, captured from the parser's clk_d4 register on the free clock, since a
-  // crossing capture takes no gate. The parser changes probe_subchannel at the first clk_d4
-  // edge of a frame, at least three edges before this load, and holds it for the frame.
+  // crossing capture takes no gate. It changes between the write-backs of subchannels 255 and 0,
+  // which the NCO marks, because a held or restarted count no longer tells where they fall. The
+  // parser changes probe_subchannel at the first clk_d4 edge of a frame, at least three edges
+  // before this load, and holds it for the frame.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       probe_select <= 8'd0;
-    end else if (bin == SELECT_LEAD) begin
-      probe_select <= probe_subchannel;
+      hold_due <= 1'b0;
+    end else begin
+      if (phase_frame_start) begin
+        probe_select <= probe_subchannel;
+      end
+      hold_due <= phase_frame_start;
     end
   end
 
@@ -48,7 +54,7 @@ module cgt_probe (
   cgt_clock_gate u_hold_gate (
     .clk         (clk),
     .reset_n     (reset_n),
-    .enable      (bin == HOLD_LEAD),
+    .enable      (hold_due),
     .test_enable (scan_en),
     .clk_gated   (hold_clk)
   );

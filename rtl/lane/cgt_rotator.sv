@@ -2,26 +2,36 @@
 // cosine arrive. The first multiplier stage forms each product of a coefficient with the
 // upper or lower six bits of a sample component, and the second adds them into
 // yI = xI*cos - xQ*sin and yQ = xI*sin + xQ*cos with the rounding constant.
-// The result floor((y + 2^(W-2)) / 2^(W-1)) is then saturated to 12 bits.
+// The result floor((y + 2^(W-2)) / 2^(W-1)) is then saturated to 12 bits. The
+// destination bin and the sample's own bin and frame parity ride along as one label,
+// and the frame's run flag on reset registers beside it.
 module cgt_rotator #(
   parameter int COEF_WIDTH = 14,
   parameter int SAMPLE_DELAY = 6
 ) (
   input  logic                  clk,
+  input  logic                  reset_n,
   input  logic [23:0]           sample,
   input  logic [COEF_WIDTH-2:0] sine_magnitude,
   input  logic [COEF_WIDTH-2:0] cosine_magnitude,
   input  logic                  sine_negative,
   input  logic                  cosine_negative,
   input  logic [7:0]            destination,
+  input  logic [7:0]            sample_bin,
+  input  logic                  sample_go,
+  input  logic                  sample_odd,
   output logic [23:0]           rotated,
-  output logic [7:0]            rotated_destination
+  output logic [7:0]            rotated_destination,
+  output logic [7:0]            rotated_bin,
+  output logic                  rotated_go,
+  output logic                  rotated_odd
 );
 
   localparam int HIGH_WIDTH = COEF_WIDTH + 6;
   localparam int LOW_WIDTH = COEF_WIDTH + 7;
   localparam int SUM_WIDTH = COEF_WIDTH + 13;
   localparam logic signed [SUM_WIDTH-1:0] ROUNDING = SUM_WIDTH'(1) <<< (COEF_WIDTH - 2);
+  localparam int LABEL_WIDTH = 17;
 
   logic [23:0]                   sample_delay [SAMPLE_DELAY];
   logic signed [COEF_WIDTH-1:0]  sine_positive;
@@ -29,7 +39,8 @@ module cgt_rotator #(
   logic signed [COEF_WIDTH-1:0]  sine;
   logic signed [COEF_WIDTH-1:0]  cosine;
   logic [23:0]                   operand;
-  logic [7:0]                    operand_destination;
+  logic [LABEL_WIDTH-1:0]        label;
+  logic [LABEL_WIDTH-1:0]        operand_label;
   logic signed [5:0]             i_high;
   logic signed [5:0]             q_high;
   logic signed [6:0]             i_low;
@@ -42,12 +53,14 @@ module cgt_rotator #(
   logic signed [LOW_WIDTH-1:0]   i_low_sine;
   logic signed [LOW_WIDTH-1:0]   q_low_cosine;
   logic signed [LOW_WIDTH-1:0]   q_low_sine;
-  logic [7:0]                    partial_destination;
+  logic [LABEL_WIDTH-1:0]        partial_label;
   logic signed [SUM_WIDTH-1:0]   i_total;
   logic signed [SUM_WIDTH-1:0]   q_total;
   logic signed [13:0]            i_rounded;
   logic signed [13:0]            q_rounded;
-  logic [7:0]                    rounded_destination;
+  logic [LABEL_WIDTH-1:0]        rounded_label;
+  logic [LABEL_WIDTH-1:0]        rotated_label;
+  logic [3:0]                    go_delay;
 
   // Sample alignment with the coefficients
   always_ff @(posedge clk) begin
@@ -57,6 +70,8 @@ module cgt_rotator #(
     end
   end
 
+  assign label = {sample_odd, sample_bin, destination};
+
   // Signed coefficients
   assign sine_positive = $signed({1'b0, sine_magnitude});
   assign cosine_positive = $signed({1'b0, cosine_magnitude});
@@ -65,7 +80,7 @@ module cgt_rotator #(
     sine <= sine_negative ? -sine_positive : sine_positive;
     cosine <= cosine_negative ? -cosine_positive : cosine_positive;
     operand <= sample_delay[SAMPLE_DELAY-1];
-    operand_destination <= destination;
+    operand_label <= label;
   end
 
   // Multiplier stage 1, products with the upper and lower six bits of each component
@@ -83,7 +98,7 @@ module cgt_rotator #(
     i_low_sine <= i_low * sine;
     q_low_cosine <= q_low * cosine;
     q_low_sine <= q_low * sine;
-    partial_destination <= operand_destination;
+    partial_label <= operand_label;
   end
 
   // Multiplier stage 2, sum and round
@@ -95,7 +110,7 @@ module cgt_rotator #(
   always_ff @(posedge clk) begin
     i_rounded <= 14'(i_total >>> (COEF_WIDTH - 1));
     q_rounded <= 14'(q_total >>> (COEF_WIDTH - 1));
-    rounded_destination <= partial_destination;
+    rounded_label <= partial_label;
   end
 
   // Saturation to 12 bits
@@ -113,7 +128,19 @@ module cgt_rotator #(
 
   always_ff @(posedge clk) begin
     rotated <= {saturate(i_rounded), saturate(q_rounded)};
-    rotated_destination <= rounded_destination;
+    rotated_label <= rounded_label;
   end
+
+  assign {rotated_odd, rotated_bin, rotated_destination} = rotated_label;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      go_delay <= 4'd0;
+    end else begin
+      go_delay <= {go_delay[2:0], sample_go};
+    end
+  end
+
+  assign rotated_go = go_delay[3];
 
 endmodule
