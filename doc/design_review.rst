@@ -957,3 +957,72 @@ renamed 0 in phase, probe selects in beats 0 to 62, table writes and commits dur
      - minor
      - A select in any beat of frame g, beat 63 included, applies from frame g+1.
      - ``versions_tb.probe_select``, with selects in beat 63 of several frames.
+
+Repairs (release 3.3)
+=====================
+
+Release 3.3 takes every write address in a lane from the read that fetched its data: the NCO's
+accumulator write-back, the input buffer write and the probe's frame edge. The repaired plan was
+reviewed by one reviewer with the requirements and the specification as changed, and F8 to F13 are
+the findings. The cases that held: moves by 1, 2, 8 and 63 beats, where the reads in flight are
+written back to their own entries and the subchannels that the cut frame did not reach keep their
+phase, the input buffer pages across a move, with the last old slots read before the new frame's
+first write, holds of one and two edges at bins 255, 0, 1, 3 and in mid-frame, a relock at a new
+position, a hold followed by a relock, which never overlap, the probe across a one-beat move, and
+the latency of 536 cycles after a hold, a move or a relock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, state
+   * - F8
+     - After a three-edge hold the last repeat of a subchannel reads its accumulator entry on the
+       edge of its first write-back, so its sample is rotated by no defined phase, and that write
+       to the input buffer lands last, on top of the good sample.
+     - moderate
+     - Only the first read of a bin is written: the NCO passes the write enable of its write-back to
+       the input buffer with the sample.
+     - By reasoning only. The ``phases_tb.hold3_*`` runs pass, but they do not judge the frames in
+       flight at the event, where this sample lands.
+   * - F9
+     - A SYNC in phase during even frame 40 relocks at the next ``sof`` and renames frame 41 to 0.
+       Frames 40 and 0 then share their input and output buffer pages, which follow the frame
+       number's parity, and the output frame of 40 is lost.
+     - serious
+     - None in this release. The plan allows a SYNC during traffic to corrupt the frames in flight,
+       and now states this outcome. Pages that toggle at every frame begun, whatever its number,
+       would change the buffers' addressing at both levels.
+     - Open, not run: ``frames_tb.sync_in_phase`` allows two corrupted frames and its SYNC falls in
+       one frame parity only.
+   * - F10
+     - The plan's "at most two output frames" at a move leaves out the output frame of the cut
+       frame itself, which carries no defined samples.
+     - moderate
+     - The text counts the cut frame's own output frame apart, and names the renamed relock of F9.
+     - ``frames_tb.move_p*``, which judge the two frames before the cut frame.
+   * - F11
+     - The clock gate section still said that the probe's capture loads on a condition that reads
+       the ``clk_d4`` select, against the lane table, where the lane takes the select on ``clk_smp``.
+     - moderate
+     - The text names the probe's select register as the crossing capture register, loaded where
+       the NCO's write-backs of a frame begin.
+     - ``versions_tb.probe_select``.
+   * - F12
+     - The power table still named the input time stage's write page, which the repair removed, and
+       said that every gate on a bin of the count pulses once a frame, which a hold or a restart on
+       that bin breaks.
+     - minor
+     - The table and its notes follow the RTL, and say what a hold or a restart does to those gates.
+     - Text only.
+   * - F13
+     - The plan gave neither the edge numbering across a hold, nor the edges of the NCO's read and
+       write-back, nor which subchannels a cut frame has read.
+     - minor
+     - Frame timing and NCO and rotator give them.
+     - ``phases_tb.move_p1`` and ``move_p39`` judge the phases of the subchannels that the cut frame
+       did and did not reach.

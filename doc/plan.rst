@@ -67,6 +67,10 @@ to the ``clk_d2`` edge that launches the output beat with ``sof`` is exactly 536
 plus d = 24). The specification's limit is 544. The total is fixed, and the testbench measures it
 on every port.
 
+The offsets hold in a frame where the count neither holds nor restarts. Edges always count
+``clk_smp`` edges, so where the count holds at a SYNC, every later event of the frame comes one edge
+later for each held edge.
+
 Clocks and dividers
 ===================
 
@@ -117,8 +121,9 @@ phase, never shortens one, so no ``clk_d4`` phase is shorter than two ``clk_smp`
 nothing. On each edge where the divider holds, the frame timer holds its bin count too, so the
 lanes' beat phase follows ``clk_d4`` from the SYNC on and the relocking ``sof`` arrives in phase.
 The lanes read again at the held bin. Every write in a lane takes its address from the read that
-fetched its data, carried down the pipeline beside it, so each repeat lands on the same address with
-the same data, and the NCO writes each accumulator entry back only once (NCO and rotator). The output
+fetched its data, carried down the pipeline beside it, and only the first read of a bin is written:
+the NCO writes back its accumulator entry, the input buffer takes its rotated sample and the probe
+captures its phase, and the repeats are dropped (NCO and rotator). The output
 read count runs on through the hold and realigns at the next bin 18, so the output frame on the wire
 at a SYNC out of phase is corrupted with the frame being received.
 
@@ -210,7 +215,9 @@ The timer counts bins (0 to 255) and a 16-bit frame number. It locks to ``sof`` 
   a few edges out of phase, begins no extra frame. A move always starts a new frame.
 - The frame number wraps from 65535 to 0.
 
-A SYNC or a timer move during traffic may corrupt the frames in flight (at most two output frames).
+A SYNC or a timer move during traffic may corrupt the frames in flight (at most two output frames,
+besides the output frame of a frame that a move or relock cuts). A relock that renames an odd frame
+0 gives it the buffer pages of the frame before, whose output frame is then among the corrupted.
 Output ``valid`` stays high across it. The output frame on the wire when the timer moves or relocks
 is sent to its end, and a read that starts at bin 18 carries the input frame begun two frames
 before, with that frame's number in its status word. A read that runs on after another takes the
@@ -257,8 +264,12 @@ address of that read, which travels down the pipeline with the words. An address
 count at the write would name another subchannel wherever the count held or restarted in between.
 Where the timer holds its count at a SYNC, every read is repeated once for each held edge, and after
 a three-edge hold the last repeat falls on the edge of the first write-back to the same address,
-which returns no defined word. Only the first write-back of each subchannel is made, so a hold
-changes no phase. A move or relock that cuts a frame leaves the subchannels that the frame did not
+which returns no defined word. Only the first read of each subchannel is written back, so a hold
+changes no phase, and the rotated samples of the repeats are not written to the input buffer. In a
+frame where the count neither holds nor restarts, the NCO reads the entries of subchannel s at edge
+s+5 and writes the accumulator back at edge s+8, so subchannels 253 to 255 of a frame are read in
+the first edges of the next, and a frame that a move cuts after p beats has read subchannels 0 to
+4p-1. A move or relock that cuts a frame leaves the subchannels that the frame did not
 reach with their phase from the last frame that read them, so a subchannel advances by its increment
 once for each frame that reads it.
 
@@ -1369,8 +1380,8 @@ flop on ``clk_smp`` (the probe and the input time stage's frame registers show i
 on ``clk_d4``. These banks hold for most cycles at the workload and were the candidates for a gate:
 
 * the probe's three 24-bit phase registers (72 flops, about 0.35 mW),
-* the input time stage's frame registers, which are the write page, write go, write tag, control
-  page, control go, control tag and slot tag (28 flops, about 0.12 mW),
+* the input time stage's frame registers, which are the write go, write tag, control page, control
+  go, control tag and slot tag (27 flops, about 0.12 mW),
 * the table port's request registers on ``clk_d4`` (about 0.06 mW),
 * at the top, the status block's registers, the frame timer's frame number and the registers loaded
   from it once a frame, and the parser's configuration and select registers.
@@ -1453,8 +1464,8 @@ These are the gates in revision 3:
      - ``clk_d4``
      - a write request taken
      - 0.04 mW
-   * - lane input time stage, write page, write go and write tag
-     - 10
+   * - lane input time stage, write go and write tag
+     - 9
      - ``clk_smp``
      - the lane's bin count at 11, once a frame
      - 0.04 mW
@@ -1480,7 +1491,9 @@ These are the gates in revision 3:
      - 0.11 mW
 
 The expected saving is the bank's flops times the clock pin figure above, before the gate cell's own
-power. The frame number keeps its load conditions in its own logic, so its count does not depend on
+power. A gate on a bin of the count pulses once more for each edge that the count holds on that bin,
+and not at all in a frame that a restart cuts before it. Its registers then load the value they
+hold, or keep it. The frame number keeps its load conditions in its own logic, so its count does not depend on
 the gate, and the other banks load on every pulse of their gated clock. In a lane the gates add up
 to about 0.35 mW, and the packed read's new flops take about 0.06 mW of it back. A gate on the slot
 control word and odd entry registers (22 flops at half duty) was tried and dropped: it saved nothing
@@ -1498,9 +1511,9 @@ table of runs/power_3_0.rst.
 These banks stay on the free clock:
 
 * Crossing capture registers: the serializer's beat register, the table port's page select
-  registers, the frame timer's beat and ``sof`` inputs and the packers. The probe's capture register
-  and the status word belong here too. The first loads on a condition that reads the ``clk_d4``
-  probe select, and the second samples the parser's ``clk_d4`` registers.
+  registers, the frame timer's beat and ``sof`` inputs and the packers. The probe's select register
+  and the status word belong here too. The first takes the parser's ``clk_d4`` probe select where
+  the NCO's write-backs of a frame begin, and the second samples the parser's ``clk_d4`` registers.
 * The parser counters, whose enables lie on the configuration compare path and the clear path.
 * The data pipelines (NCO, rotator, serializer and the buffer words), which load every cycle at the
   workload.

@@ -50,7 +50,6 @@ module cgt_nco #(
   logic        word_odd;
   logic [7:0]  fetch_address;
   logic [7:0]  word_address;
-  logic        write_go;
   logic        write_odd;
   logic [31:0] frequency_word;
   logic [24:0] accumulator_word;
@@ -142,12 +141,10 @@ module cgt_nco #(
     if (!reset_n) begin
       accumulator_write_enable <= 1'b0;
       accumulator_write_address <= 8'd0;
-      write_go <= 1'b0;
       write_odd <= 1'b0;
     end else begin
       accumulator_write_enable <= word_go & (word_address != accumulator_write_address);
       accumulator_write_address <= word_address;
-      write_go <= word_go;
       write_odd <= word_odd;
     end
   end
@@ -175,7 +172,9 @@ module cgt_nco #(
     destination <= accumulator_write_data[31:24];
   end
 
-  // Bin and frame state of the sample that meets this phase
+  // Bin and frame state of the sample that meets this phase. Only the sample of a written-back
+  // read goes on to the input buffer, since the last repeat after a three-edge hold rotates by no
+  // defined phase.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       sample_bin <= 8'd0;
@@ -183,7 +182,7 @@ module cgt_nco #(
       sample_odd <= 1'b0;
     end else begin
       sample_bin <= accumulator_write_address;
-      sample_go <= write_go;
+      sample_go <= accumulator_write_enable;
       sample_odd <= write_odd;
     end
   end
