@@ -92,3 +92,31 @@ foreach port $lane_reset_ports {
 
 # The repairs would otherwise size the repeaters down or take them out again
 set_dont_touch $lane_reset_buffers
+
+# Forwarded clock port buffers
+# The buffers of clk_d2_out and clk_d4_out, and the buffer in front of each that synthesis leaves,
+# belong to no region, so the legalizer keeps them out of the clocking strip beside their pins. Left
+# there, they stood 260 to 390 um up the channel between lanes 1 and 2, and the clk_d2 leaf that
+# fed one of them and a reset synchronizer register in the strip had 151.6 ps of slew at the
+# typical corner, over the specification's 150 ps. Each chain joins the clocking region under its pin.
+set clocking_group [$block findGroup clocking]
+set strip_y [expr {[microns [[$block getCoreArea] yMin]] + 5.0}]
+foreach port {clk_d2_out clk_d4_out} {
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set driver [[$bterm getNet] getFirstOutput]
+  set chain {}
+  while {$driver ne "NULL" && [regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]] \
+    && [[$driver getInst] getGroup] eq "NULL"} {
+    set cell [$driver getInst]
+    lappend chain [$cell getName]
+    $clocking_group addInst $cell
+    $cell setLocation [database_units $x] [database_units $strip_y]
+    set driver [[[$cell findITerm A] getNet] getFirstOutput]
+  }
+  if {[llength $chain] == 0} {
+    error "forwarded clocks: $port has no port buffer"
+  }
+  puts "forwarded clocks: $port buffers [join $chain {, }] join the clocking region at x [format %.1f $x]"
+}
