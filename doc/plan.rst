@@ -724,6 +724,14 @@ split as 0.3 ns inside a lane and 0.2 ns between the lanes' clock ports. Fast-co
 registers capture on the same edge at which the input register launches, so the trees are balanced
 at those registers and the flat timing report lists that pair first.
 
+Each lane pads its ``clk_d4`` root until the input register meets the serializer and the ``sof``
+check, each side counted from the loads of its clock port. The port nets are left out because their
+delay depends on the driver: the lane's constraints drive its clock ports with a small buffer, and
+the top drives them from its tree. The lane also pads every ``clk_smp`` leaf whose registers come
+more than 0.06 ns ahead of the mean, because the top's window of 0.5 ns takes a lane's spread whole.
+At the top, the buffers of ``clk_d2_out`` and ``clk_d4_out`` stand in the clocking strip under their
+pins, so that the leaves that feed them stay short.
+
 Timing budgets
 ==============
 

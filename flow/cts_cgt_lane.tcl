@@ -1,15 +1,14 @@
-# Balance of clk_d4 against clk_smp
-# clk_d4 reaches a sixth of clk_smp's registers, so its tree is shallower and arrives early. The
-# input register launches on clk_d4 into the serializer's clk_smp registers at the same edge, so an
-# early clk_d4 costs hold at the fast corner. The clk_d4 root gets buffers at the clock pin until its
-# mean insertion meets clk_smp's at the slow corner to within half a buffer. The buffers stand by
-# the root buffer, so that each adds the same delay.
+# Balance of clk_d4 against clk_smp at the beat crossing
+# The input register launches each beat on clk_d4 into the serializer's and the sof check's clk_smp
+# registers at the same edge, so an early clk_d4 there costs hold at the fast corner, and the skew
+# between registers that exchange data is held to 0.3 ns inside the lane. The clk_d4 root gets
+# buffers at the clock pin until the input register meets the registers it feeds at the slow corner,
+# to within half a buffer, each side counted from its clock port's loads. Up to release 3.2 the means
+# of the whole trees were balanced, from the ports. Once the tree changed with release 3.3's RTL, that
+# left the input register 0.36 ns ahead of the serializer in the flat clock check, because the
+# clk_d4 port net took 0.2 ns behind the constraints' small driving buffer and the top's tree drove it
+# in far less. The buffers stand by the root buffer, so that each adds the same delay.
 set pad_master sg13g2_buf_4
-
-proc mean_clock_latency {clock_name corner_name} {
-  set values [dict values [register_clock_latencies $clock_name $corner_name]]
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
 
 set root_net [[$block findBTerm clk_d4] getNet]
 set root_buffers {}
@@ -21,11 +20,10 @@ if {[llength $root_buffers] != 1} {
 }
 set root_location [[lindex $root_buffers 0] getLocation]
 set pad_location [list [microns [lindex $root_location 0]] [microns [lindex $root_location 1]]]
-set reference [mean_clock_latency clk_smp func_slow]
-set gap [expr {$reference - [mean_clock_latency clk_d4 func_slow]}]
+set gap [beat_crossing_gap func_slow]
 set step 0.0
 set pads {}
-puts [format "balance: clk_smp %.3f ns, clk_d4 %.3f ns at the slow corner" $reference [expr {$reference - $gap}]]
+puts [format "balance: input register %.3f ns ahead of the beat capture at the slow corner" $gap]
 while {$gap > $step / 2} {
   if {[llength $pads] >= 8} {
     error "balance: clk_d4 still [format %.3f $gap] ns early after [llength $pads] buffers"
@@ -35,7 +33,7 @@ while {$gap > $step / 2} {
   lappend pads $pad
   detailed_placement
   estimate_parasitics -placement
-  set new_gap [expr {$reference - [mean_clock_latency clk_d4 func_slow]}]
+  set new_gap [beat_crossing_gap func_slow]
   set step [expr {$gap - $new_gap}]
   set gap $new_gap
   puts [format "balance: buffer [llength $pads] adds %.3f ns, clk_d4 now %.3f ns early" $step $gap]

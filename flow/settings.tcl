@@ -135,6 +135,11 @@ set cts_cluster_size 8
 set cts_max_skew 0.15
 set cts_root_buffer sg13g2_buf_16
 
+# Registers on both sides of the lane's beat crossing, by which the lane's clk_d4 root is balanced:
+# the input register on clk_d4 and the clk_smp registers that take its beat
+set beat_launch {u_input_register.*}
+set beat_capture {u_serializer.* u_sof_compare.*}
+
 # The lane's tree takes only the two smallest buffers, with sg13g2_buf_2 at every leaf cluster. With
 # the clock gates' branches to balance, the full list gave 32 sg13g2_buf_16 and 85 sg13g2_buf_8 in the
 # lane's tree, and the tree's power rose from 2.37 to 2.83 mW at the workload; the two small buffers
@@ -530,6 +535,25 @@ proc register_clock_latencies {clock_name corner_name} {
   return $latencies
 }
 
+# Mean of those latencies over the registers whose clock pins match one of the patterns
+proc mean_register_latency {clock_name corner_name patterns} {
+  set total 0.0
+  set count 0
+  dict for {pin latency} [register_clock_latencies $clock_name $corner_name] {
+    foreach pattern $patterns {
+      if {[string match $pattern $pin]} {
+        set total [expr {$total + $latency}]
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    error "no $clock_name registers match $patterns"
+  }
+  return [expr {$total / $count}]
+}
+
 # Mean clock arrival at the cells on the net of a clock's source port, midway between early and
 # late; empty for a clock that is not defined on a port of this level
 proc port_load_latency {clock_name corner_name} {
@@ -557,6 +581,17 @@ proc port_load_latency {clock_name corner_name} {
     return ""
   }
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Lane's beat crossing: how much later the registers that take the beat see clk_smp than the input
+# register sees clk_d4, each counted from the loads of its clock port. The port nets are left out
+# because their delay depends on the top's driver: the lane's constraints drive them with a small
+# buffer, and the top with its tree's.
+proc beat_crossing_gap {corner_name} {
+  global beat_launch beat_capture
+  set capture [expr {[mean_register_latency clk_smp $corner_name $beat_capture] - [port_load_latency clk_smp $corner_name]}]
+  set launch [expr {[mean_register_latency clk_d4 $corner_name $beat_launch] - [port_load_latency clk_d4 $corner_name]}]
+  return [expr {$capture - $launch}]
 }
 
 # Insertion delay and spread of every clock at every corner of a mode, and the skew between the
