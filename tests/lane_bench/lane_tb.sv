@@ -1002,17 +1002,19 @@ module lane_tb;
   endtask
 
   // Phase accumulator write-back across held counts. Where the timer holds its count, the NCO
-  // reads a subchannel again on every held edge but writes it back only once. Port A is watched in
-  // the middle of each clk_smp cycle, and its writes are grouped into frames by the write-back
-  // address, which steps from 0 to 255 once a frame whether the frame runs or not.
+  // reads a subchannel again on every held edge but writes it back only once, and the probe's hold
+  // register takes one edge a frame. Port A is watched in the middle of each clk_smp cycle, and its
+  // writes are grouped into frames by the write-back address, which steps from 0 to 255 once a frame
+  // whether the frame runs or not.
   localparam int HELD_RUN_FRAMES = 8;
   localparam int HELD_IDLE_FRAMES = 2;
   localparam int HOLDS = 8;
 
-  // Frame after the first to run, bin and held edges of each hold, in time order. Bin 5 holds
-  // write-back address 255 and bin 6 address 0, either side of the write-back frame's wrap.
+  // Frame after the first to run, bin and held edges of each hold, in time order. The NCO reads
+  // subchannel s at bin s + 3, so a hold at bin 2 repeats the read of subchannel 255 and one at bin 3
+  // that of subchannel 0, either side of the write-back frame's wrap.
   localparam int HOLD_FRAMES[HOLDS] = '{1, 2, 3, 4, 4, 5, 6, 6};
-  localparam logic [7:0] HOLD_BINS[HOLDS] = '{8'd40, 8'd131, 8'd222, 8'd9, 8'd170, 8'd5, 8'd6, 8'd255};
+  localparam logic [7:0] HOLD_BINS[HOLDS] = '{8'd40, 8'd131, 8'd222, 8'd9, 8'd170, 8'd2, 8'd3, 8'd255};
   localparam int HOLD_EDGES[HOLDS] = '{1, 2, 3, 3, 1, 2, 3, 2};
 
   logic write_back_checking = 1'b0;
@@ -1027,6 +1029,7 @@ module lane_tb;
   int   idle_frames_after = 0;
   int   address_repeats = 0;
   int   held_edges = 0;
+  int   frame_hold_pulses = 0;
 
   function automatic void close_write_frame();
     int total = 0;
@@ -1053,9 +1056,13 @@ module lane_tb;
                          frame_writes[address]));
         end
       end
+      if (frame_hold_pulses != 1) begin
+        fail($sformatf("write-back frame %0d: %0d probe hold pulses, expected 1", written_frames, frame_hold_pulses));
+      end
     end
     frame_writes = '{default: 0};
     frame_repeats = 0;
+    frame_hold_pulses = 0;
   endfunction
 
   always @(negedge clk_smp) begin
@@ -1090,6 +1097,12 @@ module lane_tb;
         end
         previous_write_address = address;
       end
+    end
+  end
+
+  always @(posedge dut.u_probe.u_hold_gate.clk_gated) begin
+    if (write_back_checking && write_frame_open) begin
+      frame_hold_pulses++;
     end
   end
 
