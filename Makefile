@@ -913,7 +913,7 @@ PROOF_CASE_launch_port := tests/cases/mutant_proofs/launch_port_unreset_uncleare
 # The frame state registers of the input time stage sit on gated clocks, which the solver's one
 # clock cannot step, so their outputs are free too, and the outputs that they drive alone
 # (slot_tag, control_page_in_use, control_reading) leave the compared list.
-PROOF_FREE_launch_port := buffer_read_data control_b_read_data rotated rotated_destination rotated_bin rotated_go \
+PROOF_FREE_launch_port := buffer_read_data control_b_read_data rotated rotated_destination rotated_first rotated_go \
   rotated_odd fill_done $(addprefix u_input_time_stage.,write_go write_tag page_in_use control_go control_tag slot_tag)
 PROOF_COMPARED_launch_port := slot_data slot_bin slot_port slot_mute slot_valid buffer_write_enable \
   buffer_write_address buffer_write_data buffer_read_enable buffer_read_address control_b_enable control_b_address

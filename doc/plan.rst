@@ -1442,7 +1442,11 @@ gate changes the clock tree and moves its enable's timing, so four rules hold:
 The sign-off's slack check times the gating check at every gate, and flat timing reports the slack
 of every enable.
 
-These are the gates in revision 3:
+These are the gates in revision 3, with the probe's capture register gated from release 3.3 on. Up
+to release 3.2 that register loaded on a comparison with the parser's ``clk_d4`` select, which made
+it a crossing capture; since the lane takes the select into a ``clk_smp`` register of its own, the
+capture compares with that register. The gate takes back part of the power of release 3.3's
+carried read state in the NCO and the rotator (runs/repairs_3_3.rst):
 
 .. list-table::
    :header-rows: 1
@@ -1452,6 +1456,11 @@ These are the gates in revision 3:
      - clock
      - enable
      - expected saving at 125 MHz
+   * - lane probe, capture register
+     - 24
+     - ``clk_smp``
+     - the write-back of the probed subchannel, once a frame
+     - 0.11 mW
    * - lane probe, hold register
      - 24
      - ``clk_smp``
@@ -1501,9 +1510,9 @@ These are the gates in revision 3:
 The expected saving is the bank's flops times the clock pin figure above, before the gate cell's own
 power. A gate on a bin of the count pulses once more for each edge that the count holds on that bin,
 and not at all in a frame that a restart cuts before it. Its registers then load the value they
-hold, or keep it. The frame number keeps its load conditions in its own logic, so its count does not depend on
-the gate, and the other banks load on every pulse of their gated clock. In a lane the gates add up
-to about 0.35 mW, and the packed read's new flops take about 0.06 mW of it back. A gate on the slot
+hold, or keep it. The frame number keeps its load conditions in its own logic, so its count does not
+depend on the gate, and the other banks load on every pulse of their gated clock. In a lane the gates add up
+to about 0.46 mW, and the packed read's new flops take about 0.06 mW of it back. A gate on the slot
 control word and odd entry registers (22 flops at half duty) was tried and dropped: it saved nothing
 measurable (31.05 mW either way), and with their clock behind a gate the placer pulled those read
 data registers away from the macro's pins, which the read path and the spare keep-outs need them at.
@@ -1679,7 +1688,8 @@ carries the mutant:
      - port A enabled in every cycle
    * - ``make lane-bench-gate_pulses``
      - one pulse a frame at the probe's hold and launch gates, at their bins, and one pulse at the
-       table port's gates for each request or write taken
+       table port's gates for each request or write taken (``held_count`` counts one pulse a
+       write-back frame at the probe's capture and hold gates across held counts)
      - hold gate enable held at 1
    * - ``make gate-pulses``
      - the top's workload run with one pulse a frame at the frame number's gate and at the probe

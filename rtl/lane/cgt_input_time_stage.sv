@@ -1,5 +1,6 @@
 // Input time stage on clk_smp. Rotated samples are written into the input buffer page
-// of their frame at the bin that came with them, with the destination bin beside them. One frame
+// of their frame, counted bin by bin from the one marked bin 0, with the destination bin
+// beside them. One frame
 // later the slot control page in use is read in slot order, one word for each pair of
 // slots, each slot reads its source bin from that page, and the slot leaves 16 cycles
 // after its timer count.
@@ -13,7 +14,7 @@ module cgt_input_time_stage (
   input  logic [7:0]  frame_tag,
   input  logic [23:0] rotated,
   input  logic [7:0]  rotated_destination,
-  input  logic [7:0]  rotated_bin,
+  input  logic        rotated_first,
   input  logic        rotated_go,
   input  logic        rotated_odd,
   output logic        page_in_use,
@@ -42,6 +43,7 @@ module cgt_input_time_stage (
   localparam logic [7:0] CONTROL_LEAD = 8'd9;
   localparam logic [7:0] LAUNCH_LEAD = 8'd15;
 
+  logic [7:0]  write_bin;
   logic        write_clk;
   logic        control_clk;
   logic        tag_clk;
@@ -73,10 +75,19 @@ module cgt_input_time_stage (
   logic [1:0]  launch_port;
   logic        launch_go;
 
-  // Buffer write. Address, page and enable come with the sample, since a held or restarted count
-  // no longer names the bin in flight.
+  // Buffer write. Page and enable come with the sample, and the bin is counted from the sample
+  // marked bin 0, since a held or restarted count no longer names the bin in flight. Only written
+  // samples move the count, one for each bin.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      write_bin <= 8'd0;
+    end else if (rotated_go) begin
+      write_bin <= buffer_write_address[7:0] + 8'd1;
+    end
+  end
+
   assign buffer_write_enable = rotated_go;
-  assign buffer_write_address = {rotated_odd, rotated_bin};
+  assign buffer_write_address = {rotated_odd, rotated_first ? 8'd0 : write_bin};
   assign buffer_write_data = {rotated_destination, rotated};
 
   // Run flag and tag of the frame written, on a clock gated to the count's bin 11

@@ -70,13 +70,13 @@ module cgt_lane #(
   logic                  sine_negative;
   logic                  cosine_negative;
   logic [7:0]            destination;
-  logic [7:0]            sample_bin;
+  logic                  sample_first;
   logic                  sample_go;
   logic                  sample_odd;
   logic                  phase_frame_start;
   logic [23:0] rotated;
   logic [7:0]  rotated_destination;
-  logic [7:0]  rotated_bin;
+  logic        rotated_first;
   logic        rotated_go;
   logic        rotated_odd;
   logic        control_page_in_use;
@@ -231,7 +231,7 @@ module cgt_lane #(
     .sine_negative             (sine_negative),
     .cosine_negative           (cosine_negative),
     .destination               (destination),
-    .sample_bin                (sample_bin),
+    .sample_first              (sample_first),
     .sample_go                 (sample_go),
     .sample_odd                (sample_odd)
   );
@@ -249,12 +249,12 @@ module cgt_lane #(
     .sine_negative       (sine_negative),
     .cosine_negative     (cosine_negative),
     .destination         (destination),
-    .sample_bin          (sample_bin),
+    .sample_first        (sample_first),
     .sample_go           (sample_go),
     .sample_odd          (sample_odd),
     .rotated             (rotated),
     .rotated_destination (rotated_destination),
-    .rotated_bin         (rotated_bin),
+    .rotated_first       (rotated_first),
     .rotated_go          (rotated_go),
     .rotated_odd         (rotated_odd)
   );
@@ -283,7 +283,7 @@ module cgt_lane #(
     .frame_tag            (frame_tag),
     .rotated              (rotated),
     .rotated_destination  (rotated_destination),
-    .rotated_bin          (rotated_bin),
+    .rotated_first        (rotated_first),
     .rotated_go           (rotated_go),
     .rotated_odd          (rotated_odd),
     .page_in_use          (control_page_in_use),

@@ -30,7 +30,7 @@ module cgt_nco #(
   output logic                  sine_negative,
   output logic                  cosine_negative,
   output logic [7:0]            destination,
-  output logic [7:0]            sample_bin,
+  output logic                  sample_first,
   output logic                  sample_go,
   output logic                  sample_odd
 );
@@ -172,16 +172,17 @@ module cgt_nco #(
     destination <= accumulator_write_data[31:24];
   end
 
-  // Bin and frame state of the sample that meets this phase. Only the sample of a written-back
-  // read goes on to the input buffer, since the last repeat after a three-edge hold rotates by no
-  // defined phase.
+  // Frame state of the sample that meets this phase. Only the sample of a written-back read goes on
+  // to the input buffer, since the last repeat after a three-edge hold rotates by no defined phase.
+  // Written-back reads follow each other bin by bin from bin 0, so the buffer needs only to know
+  // where bin 0 comes.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      sample_bin <= 8'd0;
+      sample_first <= 1'b0;
       sample_go <= 1'b0;
       sample_odd <= 1'b0;
     end else begin
-      sample_bin <= accumulator_write_address;
+      sample_first <= accumulator_write_address == 8'd0;
       sample_go <= accumulator_write_enable;
       sample_odd <= write_odd;
     end

@@ -19,6 +19,8 @@ module cgt_probe (
   logic [7:0]  probe_select;
   logic [23:0] captured_phase;
   logic [23:0] held_phase;
+  logic        capture_due;
+  logic        capture_clk;
   logic        hold_due;
   logic        hold_clk;
   logic        launch_clk;
@@ -40,17 +42,27 @@ module cgt_probe (
     end
   end
 
-  // Capture, hold for the frame, launch. The hold stage is needed because the next
-  // frame's capture of a low subchannel comes before this frame's launch.
-  always_ff @(posedge clk or negedge reset_n) begin
+  // Capture, hold for the frame, launch, each on a gated clock that pulses once a frame. The hold
+  // stage is needed because the next frame's capture of a low subchannel comes before this
+  // frame's launch.
+  assign capture_due = phase_valid & (phase_subchannel == probe_select);
+
+  cgt_clock_gate u_capture_gate (
+    .clk         (clk),
+    .reset_n     (reset_n),
+    .enable      (capture_due),
+    .test_enable (scan_en),
+    .clk_gated   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge reset_n) begin
     if (!reset_n) begin
       captured_phase <= 24'd0;
-    end else if (phase_valid && phase_subchannel == probe_select) begin
+    end else begin
       captured_phase <= phase;
     end
   end
 
-  // Hold and launch on gated clocks, one pulse a frame each
   cgt_clock_gate u_hold_gate (
     .clk         (clk),
     .reset_n     (reset_n),

@@ -3,8 +3,8 @@
 // upper or lower six bits of a sample component, and the second adds them into
 // yI = xI*cos - xQ*sin and yQ = xI*sin + xQ*cos with the rounding constant.
 // The result floor((y + 2^(W-2)) / 2^(W-1)) is then saturated to 12 bits. The
-// destination bin and the sample's own bin and frame parity ride along as one label,
-// and the frame's run flag on reset registers beside it.
+// destination bin, the sample's frame parity and the mark of its frame's bin 0 ride
+// along as one label, and the write enable on reset registers beside it.
 module cgt_rotator #(
   parameter int COEF_WIDTH = 14,
   parameter int SAMPLE_DELAY = 6
@@ -17,12 +17,12 @@ module cgt_rotator #(
   input  logic                  sine_negative,
   input  logic                  cosine_negative,
   input  logic [7:0]            destination,
-  input  logic [7:0]            sample_bin,
+  input  logic                  sample_first,
   input  logic                  sample_go,
   input  logic                  sample_odd,
   output logic [23:0]           rotated,
   output logic [7:0]            rotated_destination,
-  output logic [7:0]            rotated_bin,
+  output logic                  rotated_first,
   output logic                  rotated_go,
   output logic                  rotated_odd
 );
@@ -31,7 +31,7 @@ module cgt_rotator #(
   localparam int LOW_WIDTH = COEF_WIDTH + 7;
   localparam int SUM_WIDTH = COEF_WIDTH + 13;
   localparam logic signed [SUM_WIDTH-1:0] ROUNDING = SUM_WIDTH'(1) <<< (COEF_WIDTH - 2);
-  localparam int LABEL_WIDTH = 17;
+  localparam int LABEL_WIDTH = 10;
 
   logic [23:0]                   sample_delay [SAMPLE_DELAY];
   logic signed [COEF_WIDTH-1:0]  sine_positive;
@@ -70,7 +70,7 @@ module cgt_rotator #(
     end
   end
 
-  assign label = {sample_odd, sample_bin, destination};
+  assign label = {sample_odd, sample_first, destination};
 
   // Signed coefficients
   assign sine_positive = $signed({1'b0, sine_magnitude});
@@ -131,7 +131,7 @@ module cgt_rotator #(
     rotated_label <= rounded_label;
   end
 
-  assign {rotated_odd, rotated_bin, rotated_destination} = rotated_label;
+  assign {rotated_odd, rotated_first, rotated_destination} = rotated_label;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin

@@ -1002,8 +1002,8 @@ module lane_tb;
   endtask
 
   // Phase accumulator write-back across held counts. Where the timer holds its count, the NCO
-  // reads a subchannel again on every held edge but writes it back only once, and the probe's hold
-  // register takes one edge a frame. Port A is watched in the middle of each clk_smp cycle, and its
+  // reads a subchannel again on every held edge but writes it back only once, and the probe's
+  // capture and hold registers each take one edge a frame (the probe watches subchannel 0). Port A is watched in the middle of each clk_smp cycle, and its
   // writes are grouped into frames by the write-back address, which steps from 0 to 255 once a frame
   // whether the frame runs or not.
   localparam int HELD_RUN_FRAMES = 8;
@@ -1030,6 +1030,7 @@ module lane_tb;
   int   address_repeats = 0;
   int   held_edges = 0;
   int   frame_hold_pulses = 0;
+  int   frame_capture_pulses = 0;
 
   function automatic void close_write_frame();
     int total = 0;
@@ -1056,13 +1057,15 @@ module lane_tb;
                          frame_writes[address]));
         end
       end
-      if (frame_hold_pulses != 1) begin
-        fail($sformatf("write-back frame %0d: %0d probe hold pulses, expected 1", written_frames, frame_hold_pulses));
+      if (frame_hold_pulses != 1 || frame_capture_pulses != 1) begin
+        fail($sformatf("write-back frame %0d: %0d probe hold and %0d capture pulses, expected 1 each", written_frames,
+                       frame_hold_pulses, frame_capture_pulses));
       end
     end
     frame_writes = '{default: 0};
     frame_repeats = 0;
     frame_hold_pulses = 0;
+    frame_capture_pulses = 0;
   endfunction
 
   always @(negedge clk_smp) begin
@@ -1103,6 +1106,12 @@ module lane_tb;
   always @(posedge dut.u_probe.u_hold_gate.clk_gated) begin
     if (write_back_checking && write_frame_open) begin
       frame_hold_pulses++;
+    end
+  end
+
+  always @(posedge dut.u_probe.u_capture_gate.clk_gated) begin
+    if (write_back_checking && write_frame_open) begin
+      frame_capture_pulses++;
     end
   end
 
