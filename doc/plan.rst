@@ -330,8 +330,9 @@ Input time stage
 ----------------
 
 Each lane writes its rotated samples in bin order into the input buffer at {f mod 2, s}, with the
-sample's ``dest_bin`` in bits [31:24]. The bin s and the parity of f come with the sample from the
-NCO's read. During frame f+1 it reads the slot control page in use in slot
+sample's ``dest_bin`` in bits [31:24]. The parity of f and a mark on bin 0 come with the sample from
+the NCO's read, and the stage counts the bins of a frame from that mark, one for each sample written
+(only the first read of a held bin is written). During frame f+1 it reads the slot control page in use in slot
 order. The entry of slot t holds ``mute`` (bit 10), ``dest_port`` (bits [9:8]) and ``src_bin`` (bits
 [7:0]). The stage reads the input buffer at {f mod 2, src_bin} and sends the sample, its
 ``dest_bin``, ``dest_port``, ``mute`` and the frame tag f[7:0] to the top. A muted slot sends a zero
