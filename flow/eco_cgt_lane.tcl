@@ -1,34 +1,40 @@
-# Early clk_smp leaves
+# Early leaves
 # The tree builder's leaf clusters came out 0.27 ns apart on the routed lane of release 3.3, its
 # clk_smp registers 1.438 to 1.710 ns behind the port's loads against 1.502 to 1.669 ns in release
-# 3.2, with the earliest in the rotator and the serializer. The top's window of 0.5 ns takes the
-# lane's spread whole, and the flat clock check read 8 of the lane's rotator registers 2 ps before
-# its start. Each leaf whose registers come more than leaf_early_limit ahead of the mean of every
-# clk_smp register gets a pad ahead of its buffer, in rounds until none does. This comes ahead of the
-# clk_d4 balance below, since the serializer's leaves are among the early ones.
+# 3.2, with the earliest in the rotator and the serializer, and Compact's clk_d4 registers 1.270 to
+# 1.571 ns against 1.751 to 1.894 ns, with the input register earliest. The top's window of 0.5 ns
+# takes a lane's spread whole, and the flat clock check read 8 of B0's rotator registers 2 ps
+# before its start and 12 of Compact's clk_d4 registers up to 34 ps before it. Each leaf whose
+# registers come more than leaf_early_limit ahead of the mean of its clock's registers gets a pad
+# ahead of its buffer, in rounds until none does. This comes ahead of the clk_d4 balance below,
+# since the input register and the serializer have early leaves.
 set leaf_early_limit 0.06
 set leaf_pad_master sg13g2_buf_2
 set leaf_rounds 3
 set_mode func
 for {set round 1} {$round <= $leaf_rounds} {incr round} {
   read_routed_parasitics
-  set latencies [register_clock_latencies clk_smp func_slow]
-  set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
-  set leaves {}
-  dict for {pin time} $latencies {
-    set driver [[[$block findITerm $pin] getNet] getFirstOutput]
-    dict lappend leaves [[$driver getInst] getName] $time
-  }
   set early {}
-  dict for {leaf times} $leaves {
-    set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    if {$mean - $leaf_mean > $leaf_early_limit && [regexp {^sg13g2_buf_} [[[$block findInst $leaf] getMaster] getName]]} {
-      lappend early $leaf
+  foreach clock_name {clk_smp clk_d4} {
+    set latencies [register_clock_latencies $clock_name func_slow]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+    set leaves {}
+    dict for {pin time} $latencies {
+      set driver [[[$block findITerm $pin] getNet] getFirstOutput]
+      dict lappend leaves [[$driver getInst] getName] $time
     }
+    set count 0
+    dict for {leaf times} $leaves {
+      set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      if {$mean - $leaf_mean > $leaf_early_limit && [regexp {^sg13g2_buf_} [[[$block findInst $leaf] getMaster] getName]]} {
+        lappend early $leaf
+        incr count
+      }
+    }
+    set values [dict values $latencies]
+    puts [format "eco: round %d, %s registers %.3f to %.3f ns at slow, mean %.3f ns, %d of %d leaves early" $round \
+      $clock_name [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean $count [dict size $leaves]]
   }
-  set values [dict values $latencies]
-  puts [format "eco: round %d, clk_smp registers %.3f to %.3f ns at slow, mean %.3f ns, %d of %d leaves early" $round \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean [llength $early] [dict size $leaves]]
   if {[llength $early] == 0 || $round == $leaf_rounds} {
     break
   }
@@ -38,7 +44,7 @@ for {set round 1} {$round <= $leaf_rounds} {incr round} {
   foreach leaf $early {
     set location [lmap value [[$block findInst $leaf] getLocation] {microns $value}]
     set pad [insert_buffer -buffer_cell $leaf_pad_master -load_pins [list $leaf/A] -location $location \
-      -buffer_name clk_smp_leaf_pad -net_name clk_smp_leaf_pad]
+      -buffer_name leaf_pad -net_name leaf_pad]
     set_dont_touch $pad
   }
   route_changes [changed_since $snapshot]
