@@ -52,3 +52,50 @@ global_connect
 detailed_placement
 check_placement
 require_supply_connections
+
+# scan_en tree within the fanout limit
+# The flow's constraints leave scan_en free, so the clock tree stage's setup repair times the tree
+# and rebuffers it, and in release 3.3's build it left one net of the tree with 10 loads (Compact 9)
+# against the cells' limit of 8. The design repairs after it hold scan_en constant in both modes and
+# pass the tree by. Each net of the tree with more loads than the limit gives those past the seventh
+# to a buffer of their own, placed at their centre, until none has more.
+set scan_fanout_limit 8
+set scan_split_master sg13g2_buf_2
+set split 0
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] > $scan_fanout_limit} {
+    set moved [lrange $loads [expr {$scan_fanout_limit - 1}] end]
+    set x 0.0
+    set y 0.0
+    foreach iterm $moved {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + [microns $load_x] / [llength $moved]}]
+      set y [expr {$y + [microns $load_y] / [llength $moved]}]
+    }
+    insert_buffer -buffer_cell $scan_split_master -location [list $x $y] \
+      -load_pins [lmap iterm $moved {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
+      -buffer_name scan_enable_split -net_name scan_enable_split
+    incr split
+    lappend pending $net
+    continue
+  }
+  foreach iterm $loads {
+    set instance [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|dlygate|inv_)} [[$instance getMaster] getName]]} {
+      lappend pending [[$instance getFirstOutput] getNet]
+    }
+  }
+}
+if {$split > 0} {
+  detailed_placement
+}
+puts "route: $split scan_en tree nets split to $scan_fanout_limit loads at most"
