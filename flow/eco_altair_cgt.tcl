@@ -5,10 +5,13 @@
 # at the slow corner, in both modes. Only the pads and their nets change, and those nets are routed
 # again incrementally.
 set insertion_target 5.1
-# Five rounds, the last of which only measures: the lanes' clk_smp pads below can come in the third,
-# after the roots' last large moves, and the roots then get one round more to centre on them
-set rounds 5
-set tolerance 0.03
+set insertion_window 0.25
+# Six rounds, the last of which only measures: the lanes' clk_smp pads below can come in the third,
+# after the roots' last large moves, and the roots then get rounds more to centre on them
+set rounds 6
+# A branch spread over 0.47 ns, as in release 3.3's builds, fits the 0.5 ns window only within
+# 0.015 ns of the target, so branches are centred to 0.01 ns and may take one round more
+set tolerance 0.01
 set step_master sg13g2_buf_4
 set pad_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set divider_patterns [concat $root_register_patterns spare_*_flop_root]
@@ -17,9 +20,11 @@ set divider_patterns [concat $root_register_patterns spare_*_flop_root]
 # check reads too. On the router's extraction the top's mean clk_smp register read 0.115 ns later
 # than the sign-off's (run record flow_correlation_2_0).
 # In shift mode the flat clock check read the latest registers 0.09 ns later than these estimates in
-# two rebuilds (trial at d1c1dab and clean at 587c316: 5.30 against 5.21, and 5.37 against 5.28 ns),
-# with the earliest within 0.01 ns, so the shift branches take that much more at their late end.
-set shift_late_allowance 0.09
+# two rebuilds of release 2.0 (5.30 against 5.21, and 5.37 against 5.28 ns), so the shift branches
+# took that much more at their late end up to release 3.2. In release 3.3's builds the flat check
+# read them within 0.002 ns of these estimates in four of five (B0 5.294 against 5.292 ns), and the
+# allowance left the shift branch 0.037 ns early, 472 registers under the window: it is dropped.
+set shift_late_allowance 0.0
 
 # A lane's clk_smp and clk_d4 pins are padded to within half their 0.20 ns limit where a pad brings
 # them nearer
@@ -137,14 +142,19 @@ proc branch_ranges {mode} {
   return $result
 }
 
-# Offset of each branch's centre from the target, as the flat check would read it
+# Offset of each branch's centre from the target, as the flat check would read it. A branch that
+# reaches past the window's either end is counted, since with a spread near the window's width the
+# centre's tolerance alone left Compact's clk_smp registers at 5.361 ns, 0.027 ns off centre.
 proc branch_offsets {mode} {
-  global insertion_target shift_late_allowance
+  global insertion_target shift_late_allowance insertion_window outside_window
   set offsets {}
   dict for {branch range} [branch_ranges $mode] {
     lassign $range low high
     if {$mode eq "shift"} {
       set high [expr {$high + $shift_late_allowance}]
+    }
+    if {$low < $insertion_target - $insertion_window || $high > $insertion_target + $insertion_window} {
+      incr outside_window
     }
     dict set offsets $branch [expr {($low + $high) / 2 - $insertion_target}]
     puts [format "eco: %s %s registers %.3f to %.3f ns, centre %+.3f ns from the target" $mode $branch $low $high \
@@ -507,6 +517,7 @@ route_changes [changed_since $snapshot]
 set new_pads {}
 for {set round 1} {$round <= $rounds} {incr round} {
   read_routed_parasitics
+  set outside_window 0
   set func [branch_offsets func]
   set shift [branch_offsets shift]
   if {$round > 1} {
@@ -514,7 +525,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     foreach offset [concat [dict values $func] [dict values $shift]] {
       set worst [expr {max($worst, abs($offset))}]
     }
-    if {$worst < $tolerance || $round == $rounds} {
+    if {($worst < $tolerance && $outside_window == 0) || $round == $rounds} {
       if {$worst < $tolerance} {
         puts [format "eco: round %d, every branch within %.3f ns of the target" $round $worst]
       } else {

@@ -45,10 +45,16 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# The legalization after the repairs moves port buffers between rows: in release 3.3's first build
+# the lane's beat output buffers, spread over rows 344 to 350, left a spare group that stood clear of
+# every port buffer row here inside row 347's span on the placed lane. Each row's keep-out therefore
+# reaches port_row_margin rows below and above it.
+set port_row_margin 3
 dict for {row span} $port_rows {
   lassign $span x0 x1 count
   if {$count >= 4} {
-    set y0 [expr {$core_y0 + $row * $row_height}]
-    lappend keep_outs [list "port buffer row $row ($count buffers)" [list $x0 $y0 $x1 [expr {$y0 + $row_height}]]]
+    set y0 [expr {$core_y0 + ($row - $port_row_margin) * $row_height}]
+    set y1 [expr {$core_y0 + ($row + 1 + $port_row_margin) * $row_height}]
+    lappend keep_outs [list "port buffer row $row ($count buffers)" [list $x0 $y0 $x1 $y1]]
   }
 }
