@@ -361,9 +361,11 @@ proc smp_tree_loads {} {
 }
 
 # Nets held by case analysis
-# test_mode is a constant in both modes, so no repair of the earlier stages saw its slew, and its
-# inverters of size 1 drove the lanes' test_mode pins 2 mm away at 2.8 ns against the limit of
-# 2.5 ns (sign-off run altair_cgt_signoff_1). The case analysis is lifted for one repair here.
+# test_mode and scan_en are constants in both modes, so no repair after the placement saw their slew.
+# test_mode's inverters of size 1 drove the lanes' test_mode pins 2 mm away at 2.8 ns against the
+# limit of 2.5 ns (sign-off run altair_cgt_signoff_1), and in release 3.3's build a scan_en buffer
+# that the legalizer had kept out of the clocking strip drove the divider registers' scan enables
+# from 190 um away at 3.24 ns against 2.51 ns. The case analysis is lifted for one repair here.
 set touched_nets {}
 read_routed_parasitics
 global_route -start_incremental
@@ -371,7 +373,7 @@ remove_fillers
 set snapshot [placement_snapshot]
 foreach mode $repair_modes {
   set_mode $mode
-  unset_case_analysis [get_ports test_mode]
+  unset_case_analysis [get_ports {test_mode scan_en}]
 }
 set_mode func
 # Capacitance keeps 15% in hand: with 10% a packer output register ended at 302.6 fF against its
@@ -380,7 +382,7 @@ set_mode func
 repair_design -slew_margin 10 -cap_margin 15
 foreach mode $repair_modes value {0 1} {
   set_mode $mode
-  set_case_analysis $value [get_ports test_mode]
+  set_case_analysis $value [get_ports {test_mode scan_en}]
 }
 set_mode func
 
