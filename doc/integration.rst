@@ -10,18 +10,23 @@ behaviour are specified in the Altair-CGT interface specification, and the rules
 Altair-CGT specification. These notes give what the chip needs to place, time, test and feed the
 block at either of its two speed grades.
 
-Release 3.2 repairs the frame timer, version control and the output read side (the Altair-CGT
-specification, sections Frame timer, Versions and commits, Probe and status select) and lays both
-levels out again. It changes no port, pin, pin order, outline, supply strap, clock or mode, so
-everything below about placing and feeding the block holds as written. The chip sees three changes
-of behaviour: a commit takes effect at the first frame that starts with its number however the timer
-starts it, a move or a SYNC during traffic corrupts at most two output frames, and a lane takes a new
-probe subchannel at edge 7 of the frame. The release 3.2 build (a clean clone of 2f26802, recorded at
-bddbdb0) gave B0 these figures at 125 MHz: setup +0.444 ns and hold +0.056 ns at the top, +0.340 ns
-and +0.051 ns in the lane, flat +0.340 ns and +0.046 ns, power 173.91 mW (160.01 mW at 115 MHz), and
-clock insertion 4.869 to 5.285 ns at slow over all clocks. The timing figures, reference registers,
-flat paths and power figures further on in these notes are release 3.0's, read on its hand-off views,
-and were not read again on release 3.2's (runs/repairs_3_2.rst says what was run).
+Release 3.3 repairs the lanes' write addressing (the Altair-CGT specification, sections Clocks and
+dividers, NCO and rotator, Input time stage): every write in a lane takes its address from the read
+that fetched its data, so a bin count that holds at a SYNC or restarts at a move or relock no longer
+writes a neighbour's word into a phase accumulator entry. It changes no port, pin, pin order,
+outline, supply strap, clock, mode or constraint, so everything below about placing and feeding the
+block holds as written, but both levels are laid out again and the chip must take every view anew.
+The release 3.3 build (a clean clone of ce33e69, see the README and runs/repairs_3_3.rst) is not
+signed off: the project's own clock check finds the insertion delay outside its window at both
+products' tops. No hand-off views were written from that build, so the timing figures, reference
+registers, flat paths, forwarded clock latencies and power figures further on in these notes were not
+read again on it. They are release 3.0's for B0 and release 3.1's for Compact, and the README gives
+the release 3.3 build's sign-off figures. Compact's clock slew miss of release 3.2 is gone in this
+build, and its insertion delay misses at the late end (``clk_smp`` to 5.355 ns, ``scan_clk`` to
+5.357 ns), where the Compact section below still describes release 3.1's early ``scan_clk`` miss.
+
+Release 3.2 repaired the frame timer, version control and the output read side and laid both levels
+out again; its build (a clean clone of 2f26802, recorded at bddbdb0) signed B0 off.
 
 Before release 3.2 these notes were at release 3.0 (B0), a new full mask set of both levels with the
 function of release 2.2's fix A1 (see Release 3.0). B0's figures come from the release 3.0 build, a clean clone of

@@ -41,6 +41,10 @@ checkout of its own with its own ``build/`` folder. A fresh clone serves as well
      - 0c42876
      - 40d281b
      - 3.0's B0 byte for byte, and the derivative Altair-CGT Compact
+   * - 3.2
+     - 2f26802
+     - bddbdb0
+     - repairs of the frame timer, version control and the output read side; B0 signed off
 
 Each rebuild is the same three commands, here for release 2.1:
 

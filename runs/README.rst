@@ -783,3 +783,58 @@ this table.
      - 0
      - B0 53.82% / 50.85%, Compact 53.02% / 50.50%
      - B0 168,975 / 193,473, Compact 169,371 / 198,905
+   * - forwarded clocks' buffers in the clocking strip, on release 3.2's lanes (repairs_3_3)
+     - ad20601 (trial tree)
+     - altair_cgt (Compact)
+     - routed; sign-off clocks: worst slew 117.36 ps at typical (151.63 ps before); flat clk_smp 4.839 to 5.357 ns, so the trial was not kept as a layout
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - first lanes of the carried read address (repairs_3_3)
+     - 37806f8
+     - cgt_lane, altair_cgt (B0)
+     - routed; flat clock check: in-lane skew 0.376 ns, clk_smp to 5.357 ns, scan_clk from 4.791 ns
+     - lane +0.326
+     - 0
+     - lane +0.056
+     - -
+     - 0
+     - lane 53.1% placed
+     - -
+   * - beat crossing balanced from the ports' loads, early leaves padded (repairs_3_3)
+     - 8982ef9
+     - both products
+     - routed and signed off on the development build: every check but the goals (B0 lane 31.555 mW, top 175.64 mW, Compact top 173.38 mW) and the record; B0 lane utilization 54.03%
+     - B0 lane +0.260 (sign-off)
+     - 0
+     - B0 lane +0.071 (sign-off)
+     - -
+     - 0
+     - B0 54.03% / 50.8%
+     - B0 171,891 (lane)
+   * - one-bit mark through the rotator, probe capture gated, clk_d4 leaves padded (repairs_3_3)
+     - 204688c, 0fc558e
+     - both products
+     - routed; quick sign-off: lanes 31.172 and 30.782 mW, tops with lanes 174.23 and 172.18 mW; B0 lane 53.98%; flat clocks B0 passed, Compact scan_clk from 4.805 ns
+     - B0 +0.446 / +0.355, Compact +0.367 / +0.344
+     - 0
+     - B0 +0.066 / +0.037, Compact +0.087 / +0.040
+     - -
+     - 0
+     - B0 53.98% / 50.8%, Compact 53.26% / 50.2%
+     - B0 171,205 (lane)
+   * - release 3.3 build (repairs_3_3)
+     - ce33e69, record 779774b
+     - both products
+     - routed and recorded: all eight configurations SIGNOFF PASS with their goals met; own checks failed the clock insertion window at both tops (B0 clk_smp from 4.811 ns, Compact to 5.357 ns), all others passed; no hand-off, no --release run
+     - B0 +0.453 / +0.399, Compact +0.425 / +0.420
+     - 0
+     - B0 +0.070 / +0.030, Compact +0.019 / +0.040
+     - -
+     - 0
+     - B0 54.00% / 50.98%, Compact 53.25% / 50.11%
+     - B0 171,383 (lane)
