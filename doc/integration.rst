@@ -11,57 +11,80 @@ Altair-CGT specification. These notes give what the chip needs to place, time, t
 block at either of its two speed grades.
 
 Release 3.3 repairs the lanes' write addressing (the Altair-CGT specification, sections Clocks and
-dividers, NCO and rotator, Input time stage): every write in a lane takes its address from the read
-that fetched its data, so a bin count that holds at a SYNC or restarts at a move or relock no longer
-writes a neighbour's word into a phase accumulator entry. It changes no port, pin, pin order,
-outline, supply strap, clock, mode or constraint, so everything below about placing and feeding the
-block holds as written, but both levels are laid out again and the chip must take every view anew.
-The release 3.3 build (a clean clone of ce33e69, see the README and runs/repairs_3_3.rst) is not
-signed off: the project's own clock check finds the insertion delay outside its window at both
-products' tops. No hand-off views were written from that build, so the timing figures, reference
-registers, flat paths, forwarded clock latencies and power figures further on in these notes were not
-read again on it. They are release 3.0's for B0 and release 3.1's for Compact, and the README gives
-the release 3.3 build's sign-off figures. Compact's clock slew miss of release 3.2 is gone in this
-build, and its insertion delay misses at the late end (``clk_smp`` to 5.355 ns, ``scan_clk`` to
-5.357 ns), where the Compact section below still describes release 3.1's early ``scan_clk`` miss.
+dividers, NCO and rotator, Input time stage). Every write in a lane now takes its address from the
+read that fetched its data: the NCO's write-back into the phase accumulator, the input buffer write
+and the probe's frame edge. No port, pin, pin order, outline, supply strap, clock, mode or
+constraint changes, so everything below about placing and feeding the block holds as written. Both
+levels are laid out anew, however, and the chip must take every view of release 3.3: the GDS, the
+LEF, both netlists, the parasitics, the timing models, the hand-off constraints and the forwarded
+clocks' tables. The lane's clock tree is balanced differently, and at the top the port buffers of
+``clk_d2_out`` and ``clk_d4_out`` now sit in the clocking strip under their pins, so the clock
+arrivals, the forwarded clocks' latency and the slacks have all moved.
 
-Release 3.2 repaired the frame timer, version control and the output read side and laid both levels
-out again; its build (a clean clone of 2f26802, recorded at bddbdb0) signed B0 off.
+The behaviour changes only where the frame timer's count holds at a SYNC out of phase or restarts
+at a move or a relock, and the change lies inside the lanes. Release 3.2 took the NCO's write
+address from the count, so at such an event it could write a neighbouring subchannel's phase into
+an accumulator entry, and the error stayed in every later frame (after a one-edge hold at bin 2 of
+an odd frame, for example, subchannels 253 and 254 kept a stray half cycle). In release 3.3 every
+subchannel keeps its own phase across a hold, a move or a relock, and only the first read of a held
+bin is written, so a hold changes no phase. The frames in flight at the event may still be
+corrupted, within the limits that the specification gives (section Frame timer). The probe follows
+the same carried address, so status select 1 gives the probed subchannel's own phase across these
+events, and a lane takes a new probe subchannel at edge 7 of a frame in which the count has neither
+held nor restarted since edge 3 (the Altair-CGT interface specification, section Lane ports). The
+probe's capture register now sits behind a clock gate, which the ports do not show.
 
-Before release 3.2 these notes were at release 3.0 (B0), a new full mask set of both levels with the
-function of release 2.2's fix A1 (see Release 3.0). B0's figures come from the release 3.0 build, a clean clone of
-8ff077e built with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` and then signed off with
-``signoff run --release`` on the same layouts (513fb2e), and are marked as B0's. The slacks, clock
-arrivals, power and static drops are those of the four release runs' reports
-(``build/signoff/<configuration>/report.json``), and the paths named beside the sign-off slacks are
-the ones that these reports name. ``make handoff`` wrote the hand-off views of that build, and ``make
-handoff-check``, ``make handoff-cases``, ``make handoff-example`` and ``make handoff-pins`` read them
-and passed. The paths beside the flat slacks, the reference registers and their clock arrivals were
-found with ``report_checks`` and ``report_arrival`` in timing sessions opened on those views as ``make
-handoff-check`` opens them.
+The figures in these notes come from the release 3.3 build, a clean clone of main at ce33e69 built
+with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` and recorded at 779774b. All eight sign-off
+runs, both levels of both products at both grades, gave SIGNOFF PASS. The project's own clock check
+finds the insertion delay outside its window at both products' tops (see Clocks and Altair-CGT
+Compact), so the build was not signed off again with ``SIGNOFF_FLAGS=--release``, and release 3.3 is
+not signed off. The slacks, clock arrivals, power, static drops and wire capacitance below are those
+of the eight record runs' reports (``build/signoff/<configuration>/report.json``), and the paths
+named beside them are the ones that these reports name. The flat figures come from the own checks'
+flat timing of the same build (``make own-checks``, which ``make signoff`` runs at slow and fast),
+and the outline, pins, supply straps and scan chains were read from its routed layouts. The run
+record Repairs (release 3.3) follows the layout runs that led to this build.
 
-Release 2.1's figures, wherever these notes compare with 2.1, come from its release build, a clean clone of d0279ab built with ``make signoff
-THREADS=8 SIGNOFF_FLAGS=--record``, whose four sign-off runs each gave SIGNOFF PASS. Its release
-runs and hand-off views were made on the same layouts at 741aaf8, which adds only the sign-off
-record. Releases 1.0 and 1.1 are built from their release commits (3f7b424 and 553a823),
-and their views are written by ``make handoff`` in those builds.
+No hand-off views were written from the release layouts. ``make handoff`` and ``make
+PRODUCT=compact handoff`` were not run on them, and the views in the build's hand-off folders are of
+an earlier top layout (3bf10d3), so they were not read. The figures that only the hand-off gives
+were therefore not read again on release 3.3: the hand-off checks' comparisons, the reference
+registers of the hand-off constraints, the forwarded clocks' latency at the ports, the chip example
+and the abstract's check. The sections below say so where they describe them.
 
-Release 2.1 keeps the RTL, ports, pins, outline, floorplan, memories and constraints of release 2.0.
-The lane now holds 7,301 logic cells and 260 spare cells, and the top 4,400 logic cells of its own
-and 334 spare cells (logic cells as the sign-off's size check counts them, buffers and ties aside,
-and spare cells from the routed DEFs). The spares take room in the rows and join the clock trees and
-scan chains, so both layouts changed a little, and the chip must take every view of 2.1 anew: the
-netlists, the GDS, the LEF, the timing models, the parasitics and the hand-off constraints, whose
-reference registers moved (see Constraints). The pins did not move. The routed top's pin section is
-byte-identical to release 2.0's, and ``lef_check.txt`` confirms the new abstract against it. The
-top's LEF itself was not compared with release 2.0's, because no hand-off views of the 2.0 build were
-kept. The lane's abstract, which the chip does not read, differs from 2.0's only in its antenna
-figures. The spare flops sit in the scan chains, so each lane's chains grew from 599 and 598 flops to
-609 and 608, and the top's from 757 and 757 to 772 and 772. A pattern now needs 772 shift cycles
-instead of 757.
+B0's main figures are these (Compact's are under Altair-CGT Compact):
 
-Release 2.2 was revision A1 of the 2.1 top, a fix made in metal alone, and is built from its own
-commit. Release 3.0 takes A1's function into the RTL on new masks of both levels.
+.. list-table::
+   :header-rows: 1
+
+   * - figure (B0)
+     - 125 MHz grade
+     - 115 MHz grade
+   * - power at the workload, typical corner
+     - 174.39 mW (lanes 31.27 mW each)
+     - 160.45 mW (lanes 28.77 mW each)
+   * - setup slack at slow, lane / top
+     - +0.453 / +0.399 ns
+     - +1.148 / +1.094 ns
+   * - hold slack at fast, lane / top / flat
+     - +0.070 / +0.030 / +0.030 ns
+     - the same
+   * - static drop on the worse rail, lane / top
+     - 0.057% / 0.165% (VDD, the top's at output buffer 1)
+     - 0.053% / 0.152%
+
+Release 3.2 repaired the frame timer, version control and the output read side (the Altair-CGT
+specification, sections Frame timer, Versions and commits, Probe and status select), with three
+changes that the chip sees: a commit takes effect at the first frame that starts with its number
+however the timer starts it, a move or a SYNC during traffic corrupts at most two output frames
+besides the output frame of a frame that it cuts, and a lane takes a new probe subchannel at edge 7
+of the frame. Its build (a clean clone of 2f26802, recorded at bddbdb0) signed B0 off. Release 3.0
+is B0, a new full mask set of both levels with the function of release 2.2's fix A1 (see Release
+3.0). Release 2.1 added spare cells to the base of both levels (see Spare cells), and release 2.2 was
+revision A1 of the 2.1 top, a fix made in metal alone. Older releases are rebuilt from their own
+commits, which the document Rebuilding older releases lists, and their views are written by ``make
+handoff`` in those builds.
 
 Speed grades
 ============
@@ -126,14 +149,15 @@ are one set, because the layout is the same and a timing arc does not depend on 
 timing models are written at the 125 MHz grade. As a trial on the release 2.0 build, the top's LEF
 and models were also written from the 115 MHz constraints on the same layout (``flow/abstract.tcl``
 with ``GRADE=115``). The LEF and four of the six models came out identical, and the functional models
-at slow and at fast each differed in one value, a minimum pulse width of ``clk_smp``, by 0.01 ps. The
-trial was not repeated on the release 2.1 build. The constraints differ in the clock periods, in the
-``set_max_delay`` bounds, which are one ``clk_smp`` period, and in the functional input delay of
-``scan_in``. The forwarded clocks' latency is measured with each grade's constraints, and both tables
-give the same figures (see Clocks).
+at slow and at fast each differed in one minimum pulse width of ``clk_smp``, in its last digit. The
+trial was not repeated on any later build, because the hand-off writes the models at the layout
+grade alone. The constraints differ in the clock periods, in the ``set_max_delay`` bounds, which are
+one ``clk_smp`` period, and in the functional input delay of ``scan_in``. The forwarded clocks'
+latency is measured with each grade's constraints, and does not depend on the period (see Clocks).
 
-The worst slacks of B0's top at each grade, read from the release build's hand-off constraints with
-the lanes by their models as ``make handoff-check`` reads them, were (in ns):
+The worst slacks of B0's top at each grade, as the release build's sign-off runs give them with the
+lanes by their models (the view in which ``make handoff-check`` compares the hand-off constraints
+with these runs), were (in ns):
 
 .. list-table::
    :header-rows: 1
@@ -146,60 +170,60 @@ the lanes by their models as ``make handoff-check`` reads them, were (in ns):
      - output setup, 115 MHz
      - output hold
    * - ``func`` slow
-     - 0.4845
-     - 1.1795
-     - 0.2209
-     - 1.6369
-     - 2.3319
-     - 2.5081
+     - 0.3985
+     - 1.0935
+     - 0.2656
+     - 1.9132
+     - 2.6082
+     - 2.7256
    * - ``func`` typ
-     - 2.6643
-     - 3.0118
-     - 0.1525
-     - 3.8332
-     - 4.5282
-     - 1.2137
+     - 2.7808
+     - 3.1283
+     - 0.1441
+     - 4.0018
+     - 4.6968
+     - 1.3017
    * - ``func`` fast
-     - 3.0276
-     - 3.3751
-     - 0.0800
-     - 5.0240
-     - 5.7190
-     - 0.5048
+     - 3.1257
+     - 3.4732
+     - 0.0296
+     - 5.1535
+     - 5.8485
+     - 0.5311
    * - ``shift`` slow
-     - 1.7278
-     - 2.4228
-     - 0.1778
-     - 6.0802
-     - 6.0802
-     - 2.2869
+     - 1.8340
+     - 2.5290
+     - 0.2025
+     - 6.2677
+     - 6.2677
+     - 2.5076
    * - ``shift`` typ
-     - 4.3572
-     - 5.0522
-     - 0.1133
-     - 8.3347
-     - 8.3347
-     - 0.9605
+     - 4.3865
+     - 5.0815
+     - 0.1294
+     - 8.4224
+     - 8.4224
+     - 1.0762
    * - ``shift`` fast
-     - 5.7935
-     - 6.4885
-     - 0.0409
-     - 9.5095
-     - 9.5095
-     - 0.2199
+     - 5.8089
+     - 6.5039
+     - 0.0296
+     - 9.5945
+     - 9.5945
+     - 0.3063
 
-Each figure is the sign-off run's of its grade within 0.05 ps. Hold does not depend on the period and
-is the same at both grades. At 115 MHz the worst setup slack is larger by the 0.695 ns between the
-periods in ``shift`` and in ``func`` at slow. In ``func`` at typ and fast the worst setup ends at a
-scan lockup latch, which is timed over half a period, and gains half of that. The worst ``shift``
-setup is the test-mode reset, whose bound is one ``clk_smp`` period, while the ``shift`` outputs are
-timed on ``scan_clk`` and do not move. On B0 at 125 MHz the top's worst functional setup at slow is
-the read of output buffer 0 into ``u_output_stage0.read_data_captured[31]`` (+0.484 ns), and the
-crossing from ``clk_smp`` into ``clk_d4``, timed over one ``clk_smp`` period, from
-``u_frame_timer.arrival_frame[1]`` into ``u_config_parser.rejected_commits[7]`` has +0.600 ns. In
-release 2.1 that crossing was the worst (+0.372 ns). B0's worst hold is in ``shift`` at fast, from
-``u_packer2.pair_data[2]`` into ``u_packer2.out_data[2]`` (+0.041 ns), and in ``func`` at fast
-``scan_in[8]`` into its chain's first flop (+0.080 ns).
+Hold does not depend on the period and is the same at both grades. At 115 MHz the worst setup slack
+is larger by the 0.695 ns between the periods in ``shift`` and in ``func`` at slow. In ``func`` at
+typ and fast the worst setup ends at a scan lockup latch, which is timed over half a period, and
+gains half of that. The worst ``shift`` setup is the test-mode reset, whose bound is one ``clk_smp``
+period, while the ``shift`` outputs are timed on ``scan_clk`` and do not move. On B0 at 125 MHz the
+top's worst functional setup at slow is the read of output buffer 1 into
+``u_output_stage1.read_data_captured[2]`` (+0.399 ns). The crossing from ``clk_smp`` into
+``clk_d4``, timed over one ``clk_smp`` period, from ``u_frame_timer.arrival_frame[1]`` into
+``u_config_parser.rejected_commits[7]`` has +0.817 ns in the own checks' flat timing. B0's worst hold
+is the scan path from ``u_output_stage2.checked[20]`` into ``u_output_stage2.checked[23]`` at fast,
++0.030 ns in ``func`` and in ``shift``. ``make handoff-check`` was not run on the release layouts, so
+these figures were not compared with the hand-off constraints.
 
 Views
 =====
@@ -209,7 +233,8 @@ lane's abstract where their inputs changed (the ``route-lane``, ``abstract-lane`
 targets), and it writes a view again only when the content of what the view is made from changes.
 The thread count is one of those inputs, so the hand-off targets must be run with the ``THREADS``
 that the layout was built with. With any other count, make synthesizes and lays out both levels
-again. The release build was made with ``THREADS=8``, and its hand-off targets were run with it too.
+again. The release 3.3 build was made with ``THREADS=8``, so its hand-off targets must be run with
+``THREADS=8`` too.
 
 .. list-table::
    :header-rows: 1
@@ -302,8 +327,8 @@ ports, since in ``shift`` the test multiplexers pass ``scan_clk`` straight throu
 The models are written on the finish stage's parasitics, which the finish stage extracts with the
 sign-off's extractor, so they see the same wires as the sign-off and as the hand-off's parasitics
 (see Parasitics). The lane's models, which the sign-off and ``make handoff-check`` read at the top,
-are written the same way. The router's own extraction, which gave the lane 2.6% more capacitance,
-no longer enters them (run record Flow correlation 2.0: the flow's final timing and sign-off). The
+are written the same way. The router's own extraction, which gave the lane more capacitance, no
+longer enters them (run record Flow correlation 2.0: the flow's final timing and sign-off). The
 models have not been compared with the netlists' timing.
 
 Parasitics
@@ -313,16 +338,15 @@ The hand-off's parasitics are extracted as the sign-off extracts them: OpenROAD'
 platform's rules and the technology's via resistances, one nominal set, whose capacitance is scaled
 to 1.12 at slow and 0.88 at fast, with resistance kept. The finish stage extracts the flow's own
 files (``final_<corner>.spef`` of each level) in the same way, and they serve the flow's final
-timing and the timing models. We compared the two sets of B0's release build net by net. They hold
-the same wires: the same nets (11,193 in the lane, 10,374 at the top), connections, nodes,
-capacitors and resistors, with every resistance equal. The typical files are equal but for the date
-in the header. At slow and fast the flow's files keep the typical values and carry the corner's
-factor in the capacitance unit (``*C_UNIT 1.12 PF`` and ``0.88 PF``), while the hand-off's files
-carry it in every value with a unit of 1 pF. Every net's total capacitance agrees to 0.001% (at most
-0.00091%, within the rounding of values written to six digits). OpenROAD's extraction gives the
-sign-off's slacks to within 0.05 ps (see Constraints). The totals of B0's release build equal the
-wire capacitance that the sign-off runs of ``cgt_lane_125`` and ``altair_cgt_125`` report, and the
-115 MHz runs report the same:
+timing and the timing models. On the release 3.0 build we compared the two sets net by net. They held
+the same wires: the same nets, connections, nodes, capacitors and resistors, with every resistance
+equal, and the typical files were equal but for the date in the header. At slow and fast the flow's
+files keep the typical values and carry the corner's factor in the capacitance unit (``*C_UNIT 1.12
+PF`` and ``0.88 PF``), while the hand-off's files carry it in every value with a unit of 1 pF, and
+every net's total capacitance agreed within the rounding of values written to six digits. The
+comparison was not repeated on release 3.3, since no hand-off parasitics were written from its
+layouts. The sign-off runs of ``cgt_lane_125`` and ``altair_cgt_125`` of the release build report
+this wire capacitance, and the 115 MHz runs report the same:
 
 .. list-table::
    :header-rows: 1
@@ -332,13 +356,13 @@ wire capacitance that the sign-off runs of ``cgt_lane_125`` and ``altair_cgt_125
      - typ
      - fast
    * - ``altair_cgt``
-     - 347.04 pF
-     - 309.85 pF
-     - 272.67 pF
+     - 331.98 pF
+     - 296.41 pF
+     - 260.84 pF
    * - ``cgt_lane``, each
-     - 139.45 pF
-     - 124.51 pF
-     - 109.57 pF
+     - 135.43 pF
+     - 120.92 pF
+     - 106.41 pF
 
 For flat timing of the whole block, read ``altair_cgt_<corner>.spef`` and then ``cgt_lane_<corner>.spef``
 once for each lane instance (``read_spef -path u_lane0``, and so on).
@@ -353,100 +377,12 @@ by their models as the sign-off reads them, and written back by the timer for ea
 Each port delay is written as a plain number with ``-clock`` and ``-reference_pin``, where the
 reference pin is the clock pin of the register nearest the clock's mean arrival at that corner, so
 the budget counts from the mean arrival within a few picoseconds. The register differs from corner
-to corner, so there is one file for each corner. Both grades name the same registers at every
-corner. In B0's files they are (arrival and mean in ns):
-
-.. list-table::
-   :header-rows: 1
-
-   * - mode, corner
-     - ports
-     - clock
-     - reference register
-     - arrival
-     - mean
-   * - ``func`` slow
-     - ``in*``
-     - ``clk_d4``
-     - ``u_config_parser.probe_request_subchannel[2]$_DFFE_PN0P_``
-     - 5.218
-     - 5.218
-   * - ``func`` slow
-     - ``out*``
-     - ``clk_d2``
-     - ``u_packer2.out_data[32]$_DFF_P_``
-     - 5.095
-     - 5.095
-   * - ``func`` slow
-     - ``sync``, ``scan_in``, ``scan_out``
-     - ``clk_smp``
-     - ``u_output_stage3.read_data_captured[7]$_DFF_P_``
-     - 5.126
-     - 5.126
-   * - ``func`` typ
-     - ``in*``
-     - ``clk_d4``
-     - ``u_config_parser.probe_request_subchannel[0]$_DFFE_PN0P_``
-     - 3.238
-     - 3.238
-   * - ``func`` typ
-     - ``out*``
-     - ``clk_d2``
-     - ``u_packer2.out_data[18]$_DFF_P_``
-     - 3.154
-     - 3.155
-   * - ``func`` typ
-     - ``sync``, ``scan_in``, ``scan_out``
-     - ``clk_smp``
-     - ``u_output_stage3.write_enable_captured$_DFF_PN0_``
-     - 3.201
-     - 3.201
-   * - ``func`` fast
-     - ``in*``
-     - ``clk_d4``
-     - ``u_config_parser.probe_request_lane[1]$_DFFE_PN0P_``
-     - 2.139
-     - 2.139
-   * - ``func`` fast
-     - ``out*``
-     - ``clk_d2``
-     - ``u_packer1.out_data[11]$_DFF_P_``
-     - 2.084
-     - 2.090
-   * - ``func`` fast
-     - ``sync``, ``scan_in``, ``scan_out``
-     - ``clk_smp``
-     - ``u_space_stage.data_captured[93]$_DFF_P_``
-     - 2.140
-     - 2.140
-   * - ``shift`` slow
-     - every port
-     - ``scan_clk``
-     - ``u_space_stage.data_captured[51]$_DFF_P_``
-     - 5.093
-     - 5.092
-   * - ``shift`` typ
-     - every port
-     - ``scan_clk``
-     - ``u_output_stage3.read_data_captured[10]$_DFF_P_``
-     - 3.194
-     - 3.194
-   * - ``shift`` fast
-     - every port
-     - ``scan_clk``
-     - ``u_output_stage2.checked[12]$_SDFF_PP0_``
-     - 2.137
-     - 2.137
-
-The arrival is the middle of early and late from ``report_arrival`` at the register's ``CLK`` pin, in
-ns from the clock pin's rising edge, measured on B0's hand-off views with the lanes by their models,
-one corner in a session, with the 125 MHz files (the 115 MHz files give the same). The mean is the
-sign-off's mean clock arrival, the ``clock_arrival`` figure of the release run's report of each grade
-(``altair_cgt_125`` and ``altair_cgt`` agree). Every reference is within 1 ps of the mean except
-the beam outputs' at fast, which is 5.5 ps early, because no ``clk_d2`` register of the top has its
-clock nearer the mean at that corner. Every reference on B0 is a functional flop. Release 2.1 took
-the beam outputs from a ``clk_d2`` lockup latch at slow and ``sync`` and ``scan_in`` from a spare
-flop at fast.
+to corner, so there is one file for each corner. In ``func`` the beam inputs count from a ``clk_d4``
+register, the beam outputs from a ``clk_d2`` register, and ``sync``, ``scan_in`` and ``scan_out``
+from a ``clk_smp`` register. In ``shift`` every port counts from a ``scan_clk`` register. The means
+that the registers stand for are the sign-off's mean clock arrivals, the ``clock_arrival`` figures of
+each grade's sign-off run, which Clocks gives for release 3.3. The reference registers of release
+3.3 are not named here, because no hand-off constraints were written from its layouts.
 
 The files also set the clocks propagated, the loads, driving cells, derates, case analysis and
 exceptions, and they source nothing. Each names in its header the constraints it was written from
@@ -469,9 +405,10 @@ mode and corner twice:
 The check first makes sure that the sign-off run read the same layout, lane models and constraints,
 by the hashes in its report, and that the run and every file are of the grade's ``clk_smp`` period
 (the run's period figure, each file's clock, every ``set_max_delay`` bound and the grade in its
-header). It refuses to compare otherwise. On B0's release build every session of both grades read
-clean, and all 48 compared slacks were within 0.04 ps of their sign-off runs. B0's flat view gave (in
-ns):
+header). It refuses to compare otherwise. It was not run on release 3.3, since no hand-off views
+were written from its layouts. The own checks time the release build flat as the check's flat view
+does, on netlists and parasitics that they take from the routed layouts of both levels, with the
+repository's constraints, at slow and fast only. B0's flat timing gave (in ns):
 
 .. list-table::
    :header-rows: 1
@@ -481,53 +418,41 @@ ns):
      - setup, 115 MHz
      - hold
    * - ``func`` slow
-     - 0.3961
-     - 1.0911
-     - 0.2209
-   * - ``func`` typ
-     - 2.6643
-     - 3.0118
-     - 0.1525
+     - 0.399
+     - 1.094
+     - 0.266
    * - ``func`` fast
-     - 3.0276
-     - 3.3751
-     - 0.0790
+     - 3.126
+     - 3.473
+     - 0.030
    * - ``shift`` slow
-     - 1.7278
-     - 2.4228
-     - 0.1778
-   * - ``shift`` typ
-     - 4.3572
-     - 5.0522
-     - 0.1133
+     - 1.783
+     - 2.478
+     - 0.202
    * - ``shift`` fast
-     - 5.7935
-     - 6.4885
-     - 0.0409
+     - 5.657
+     - 6.352
+     - 0.030
 
-The flat figures include the lanes' own paths. On B0 the flat ``func`` slow setup is the lane's
-sign-off figure at each grade (+0.396 and +1.091 ns; in the lane's run the frequency table's read
-into ``u_nco.frequency_word[3]``), and the flat ``shift`` slow setup and fast hold are the top's own
-figures: the test-mode reset's recovery at ``u_packer3.pair_valid`` (+1.728 ns at 125 MHz) and packer
-2's output register (+0.041 ns). In ``shift`` the test-mode reset from ``rst_n`` runs through the
-top into every clear, the top's own and the lanes', and must arrive within one ``clk_smp`` period.
-The top's sign-off sees only its share of the path into the lanes, and the lane's sign-off only the
-lane's, so only the flat view times the whole path. On B0 at 125 MHz the lane clear closest to that
-bound at slow is ``u_probe.captured_phase[6]`` in lane 0 (+2.993 ns), and the other lanes' worst
-are within 0.03 ns of it. In ``func``, ``rst_n`` reaches no lane clear. Each lane's reset
-synchronizers are cleared from the top's, and the closest to its recovery bound at slow is
-``u_reset_smp.reset_register_n`` in lane 2 (+3.538 ns). The flat ``func`` fast hold (+0.079 ns) is
-the lane's crossing from ``clk_d4`` to ``clk_smp``, from ``u_input_register.beat_valid`` into
-``u_serializer.keep`` in lane 3. The same path has +0.087 ns in lane 2 and +0.117 ns in lanes 0 and
-1, because the top's trees reach each lane at its own times. The top's own worst there is
-``scan_in[8]`` into its chain's first flop (+0.080 ns), as in the sign-off view. On release 2.1 the
-flat ``func`` fast hold was lane 0's crossing from ``u_table_port.fill_done`` into ``fill_sample``,
-and the lane clear closest to the reset's bound was ``u_nco.read_address[1]`` in lane 2 (+2.113 ns).
+The flat figures include the lanes' own paths. On B0 the flat ``func`` slow setup is the top's
+output buffer read at each grade (+0.399 and +1.094 ns). The lane's own worst, the rotator's from
+``u_rotator.operand[14]`` into ``u_rotator.i_low_sine[22]``, has +0.453 ns at 125 MHz in the lane's
+sign-off run. In ``shift`` the test-mode reset from ``rst_n`` runs through the top into every clear,
+the top's own and the lanes', and must arrive within one ``clk_smp`` period. The top's sign-off sees
+only its share of the path into the lanes, and the lane's sign-off only the lane's, so only the flat
+view times the whole path. On B0 at 125 MHz the clear closest to that bound at slow is in lane 0, at
+``u_nco.word_first`` (+1.783 ns), ahead of the top's own clears (+1.834 ns in the top's sign-off). In
+``func``, ``rst_n`` reaches no lane clear. The flat ``func`` fast hold (+0.030 ns) is the top's own
+scan path named under Speed grades. The lanes' crossing from ``clk_d4`` to ``clk_smp`` has +0.047 ns
+at fast from ``u_table_port.fill_done`` into ``fill_sample`` in lane 1, and +0.083 to +0.095 ns from
+the input register into the serializer over the four lanes, because the top's trees reach each lane
+at its own times. The own checks name only the worst path of each pair of clocks and of each
+lane's crossing, so the reset paths into each lane were not traced one by one on release 3.3.
 
 ``make handoff-cases`` shows each hand-off check failing on a damaged copy: the constraints with a
 port renamed, the 115 MHz constraints compared with the 125 MHz sign-off run, the DEF with two pins
-swapped and the LEF with a pin on Metal3. On B0's release build all four failed with the expected
-message.
+swapped and the LEF with a pin on Metal3. It was not run on release 3.3, since it damages copies of
+the hand-off views.
 
 Pin order
 =========
@@ -578,9 +503,11 @@ order in the two tables above. ``scripts/check_handoff_lef.py`` then checks the 
 routed DEF and writes ``lef_check.txt``. The outline must equal the die, and every signal pin must be
 one Metal2 rectangle at its DEF place on the south or north edge, in the order of ``pin_order.txt``.
 Every supply pin shape must lie on a TopMetal2 strap of its net, with every strap among them, and the
-obstructions must cover the core on every layer from Metal1 to TopMetal2. On B0's release build, as
-on release 2.1's, all 624 signal pins are on Metal2 in this order, and the die is 4103.04 x
-1712.34 um.
+obstructions must cover the core on every layer from Metal1 to TopMetal2. Run on the routed top of
+B0's release 3.3 build, ``scripts/pin_order.py`` found all 624 signal pins on Metal2 in this order,
+and its table matches release 2.1's pin for pin, positions included. The die is 4103.04 x 1712.34
+um. The abstract's check and ``make
+handoff-pins`` were not run on release 3.3, since no hand-off LEF was written from its layout.
 
 Clocks
 ======
@@ -610,10 +537,19 @@ Clocks
      - every register in scan shift
 
 The periods of each grade are in the table under Speed grades. At the slow corner the mean clock
-arrival at the block's registers is 5.09 to 5.22 ns after the ``clk_smp`` pin on B0, depending on the
-clock and mode (see the table below, which is B0's, from the release build's hand-off views). The chip balances its own tree to that figure, so that a chip
-register and the block's registers see the same edge together. The port budgets count from that mean
-arrival.
+arrival at the block's registers is 5.06 to 5.18 ns after the ``clk_smp`` pin on B0, depending on the
+clock and mode (see the table below, which is B0's, from the release build's sign-off runs). The
+chip balances its own tree to that figure, so that a chip register and the block's registers see the
+same edge together. The port budgets count from that mean arrival.
+
+The specification aims every clock at its registers 5.1 ns after its pin, within 0.25 ns
+(section Clock trees), and the own clock check holds each register to that window at slow. On
+release 3.3 B0 misses it at the early end, so B0 is not signed off: its ``clk_smp`` registers arrive
+at 4.811 to 5.270 ns, 1474 of them before 4.85 ns with the earliest in lane 2's serializer, its
+``clk_d4`` registers at 4.844 to 5.272 ns (7 early, in lane 1's table port), and its ``scan_clk``
+registers at 4.813 to 5.299 ns (1419 early). ``clk_d2`` stays inside, at 4.997 to 5.220 ns. The
+sign-off runs time the block with these arrivals, and its registers at the ports stay within the
+sign-off's port skew limits of the mean.
 
 The dividers run on ``clk_smp``, and every ``clk_d4`` edge is also a ``clk_d2`` and a ``clk_smp``
 edge. The divided clocks leave the block on ``clk_d2_out`` and ``clk_d4_out``, taken after the test
@@ -624,8 +560,13 @@ its own, and writes ``forwarded_clocks_<grade>.txt`` from that grade's constrain
 and late times carry the 5% on-chip variation and the 20 fF load of the constraints. The registers'
 figure is the mean, over the clock's rising-edge registers outside the lanes and SRAMs, of each
 register's middle between early and late, which is how the sign-off counts its mean arrival. Latency
-does not depend on the period, and the tables of both grades agree to the last digit. All times are
-in ns from the clock pin's rising edge:
+does not depend on the period, so the tables of both grades agree.
+
+On release 3.3 the script was not run, since no hand-off views were written from its layouts, so
+the latency of ``clk_d2_out`` and ``clk_d4_out`` is not given here. This release moved both ports'
+buffers into the clocking strip, so no table of an earlier release holds for it. The registers'
+means below are those of the release build's sign-off runs, the same at both grades, in ns from the
+clock pin's rising edge:
 
 .. list-table::
    :header-rows: 1
@@ -637,55 +578,50 @@ in ns from the clock pin's rising edge:
      - fast
    * - ``func``
      - ``clk_d2_out``
-     - 5.456 to 6.033
-     - 3.337 to 3.689
-     - 2.174 to 2.404
+     - not measured
+     - not measured
+     - not measured
    * - ``func``
      - ``clk_d4_out``
-     - 5.565 to 6.153
-     - 3.425 to 3.787
-     - 2.232 to 2.469
+     - not measured
+     - not measured
+     - not measured
    * - ``func``
      - ``clk_smp`` registers, mean
-     - 5.126
+     - 5.091
      - 3.201
-     - 2.140
+     - 2.158
    * - ``func``
      - ``clk_d2`` registers, mean
-     - 5.098
-     - 3.156
-     - 2.091
+     - 5.060
+     - 3.154
+     - 2.094
    * - ``func``
      - ``clk_d4`` registers, mean
-     - 5.218
-     - 3.238
-     - 2.139
+     - 5.177
+     - 3.215
+     - 2.127
    * - ``shift``
-     - ``clk_d2_out``
-     - 5.433 to 6.005
-     - 3.350 to 3.703
-     - 2.210 to 2.443
-   * - ``shift``
-     - ``clk_d4_out``
-     - 5.517 to 6.099
-     - 3.419 to 3.779
-     - 2.244 to 2.480
+     - ``clk_d2_out``, ``clk_d4_out``
+     - not measured
+     - not measured
+     - not measured
    * - ``shift``
      - ``scan_clk`` registers, mean
-     - 5.093
-     - 3.195
-     - 2.138
+     - 5.102
+     - 3.221
+     - 2.171
 
-In ``func`` a forwarded clock's middle thus leaves the block 0.64 to 0.65 ns after the block's
-registers on that clock see the same edge at slow, and 0.20 to 0.21 ns after at fast. The mean of
-``clk_smp`` includes the divider and its hold counter, which are clocked ahead of the tree (the
-earliest ``clk_smp`` register at 1.549 ns at slow), as the sign-off's mean does.
+The sign-off's mean of ``clk_smp`` includes the divider and its hold counter, which are clocked at
+the root ahead of the tree.
 
-In a chip that reads the functional model, the forwarded clocks get their latency from the table
-above, and multicycle paths give back the windows of the divided clocks. An input is launched on a
+In a chip that reads the functional model, the forwarded clocks get their latency from the grade's
+table, and multicycle paths give back the windows of the divided clocks. An input is launched on a
 ``clk_d4`` edge and captured on the next one, four ``clk_smp`` periods later, and an output is
 launched on a ``clk_d2`` edge, two periods before the edge that captures it. With the block as
-``u_cgt`` and the chip's clock port ``chip_clk``, at the slow corner of the 125 MHz grade:
+``u_cgt`` and the chip's clock port ``chip_clk``, at the slow corner of the 125 MHz grade, and with
+``d4_early``, ``d4_late``, ``d2_early`` and ``d2_late`` taken from the ``func`` slow rows of
+``clk_d4_out`` and ``clk_d2_out`` in ``forwarded_clocks_125.txt``:
 
 ::
 
@@ -693,13 +629,13 @@ launched on a ``clk_d2`` edge, two periods before the edge that captures it. Wit
 
   # Forwarded clocks
   # Their latency is the chip's own arrival at u_cgt/clk_smp plus the block's figure; the
-  # figures below assume the chip's arrival is zero.
+  # lines below assume the chip's arrival is zero.
   create_generated_clock -name cgt_d4 -source [get_ports chip_clk] -divide_by 4 [get_pins u_cgt/clk_d4_out]
   create_generated_clock -name cgt_d2 -source [get_ports chip_clk] -divide_by 2 [get_pins u_cgt/clk_d2_out]
-  set_clock_latency -source -max 6.153 [get_clocks cgt_d4]
-  set_clock_latency -source -min 5.565 [get_clocks cgt_d4]
-  set_clock_latency -source -max 6.033 [get_clocks cgt_d2]
-  set_clock_latency -source -min 5.456 [get_clocks cgt_d2]
+  set_clock_latency -source -max $d4_late [get_clocks cgt_d4]
+  set_clock_latency -source -min $d4_early [get_clocks cgt_d4]
+  set_clock_latency -source -max $d2_late [get_clocks cgt_d2]
+  set_clock_latency -source -min $d2_early [get_clocks cgt_d2]
 
   # Beam inputs, captured on the next clk_d4 edge
   set_multicycle_path -setup -end 4 -to [get_pins u_cgt/in*]
@@ -717,46 +653,9 @@ in OpenSTA against the functional model at the slow and the fast corner of each 
 ``in0_data[0]`` and one on ``clk_d2_out`` taking ``out0_data[0]``. With the multicycle paths the
 input is timed over a ``clk_d4`` period with its hold on the launching edge, and the output over a
 ``clk_d2`` period with its hold on the edge that launched it. Without them both setups are timed over
-one ``clk_smp`` period, and the holds are the same. On B0's release build the slacks were (in ns):
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - 125 MHz, slow
-     - 125 MHz, fast
-     - 115 MHz, slow
-     - 115 MHz, fast
-   * - input setup
-     - 28.067
-     - 30.485
-     - 30.847
-     - 33.265
-   * - input hold
-     - 6.364
-     - 2.562
-     - 6.364
-     - 2.562
-   * - output setup
-     - 16.705
-     - 16.463
-     - 18.095
-     - 17.853
-   * - output hold
-     - 2.146
-     - 0.762
-     - 2.146
-     - 0.762
-   * - input setup, without the multicycle paths
-     - 4.067
-     - 6.485
-     - 4.762
-     - 7.180
-   * - output setup, without the multicycle paths
-     - 8.705
-     - 8.463
-     - 9.400
-     - 9.158
+one ``clk_smp`` period, and the holds are the same. It was not run on release 3.3, since it reads
+the hand-off's functional model and forwarded clocks' tables, which were not written from the
+release layouts.
 
 A chip that times the block flat, from the netlists, parasitics and hand-off constraints of its grade,
 gets the divided clocks from the block's own definitions and needs neither the latencies nor the
@@ -840,10 +739,10 @@ taken up to 8.0 ns before the next edge). In ``func`` the scan ports are idle. T
 Chains 2l and 2l+1 are lane l's, and 8 and 9 are the top's. The flow writes each level's chains, in
 shift order from ``scan_in``, into ``scan_chains.txt`` of that level. Each chain runs through one
 clock tree after another, with a lockup latch at each change, which adds no shift cycle, and each
-holds the spare flops stitched into it (Spare cells). The chain table of Spare cells gives B0's
-chains: 623 and 622 flops in each lane, 775 and 775 at the top, so a pattern needs 775 shift cycles.
-``make scan-shift`` shifts a pattern through every chain and checks each length against these lists.
-In B0's release build (``make signoff``) it passed on all ten chains with no mismatch.
+holds the spare flops stitched into it (Spare cells). On B0's release build the chains hold 637
+and 637 flops in each lane and 793 and 793 at the top, so a pattern needs 793 shift cycles. ``make
+scan-shift`` shifts a pattern through every chain and checks each length against these lists. In
+the release build (``make signoff``) it passed on all ten chains of each product with no mismatch.
 
 Spare cells
 ===========
@@ -859,9 +758,13 @@ group and a spare flop of its own tree within 250 um. The spares are named ``spa
 where the area is the part of the floorplan that the group stands in. They are no part of the
 function, so the cell counts of the sign-off and of the README name them apart from the logic cells.
 
-The tables below serve the chip team's ECO planning. ``make spare-table`` wrote them on the release
-3.0 build from the routed DEFs and chain lists of both levels (B0). Every register of the parser
-has two whole groups within 250 um on B0.
+The tables below serve the chip team's ECO planning. ``make spare-table`` wrote them from the routed
+DEFs and chain lists of both levels, B0's on the release 3.0 build and Compact's on the release 3.1
+build. They were not written again on release 3.3, whose layouts place the groups elsewhere, so they
+do not hold for it, and ``make spare-table`` on the release 3.3 build gives its tables. On release
+3.3 the own floorplan check of both routed levels of each product found a whole group and a spare
+flop of the register's own tree within 250 um of every register, and two whole groups within 250 um
+of every register of the parser.
 
 .. include:: spare_table.rst
 
@@ -870,11 +773,9 @@ Release 3.0
 
 B0 changes nothing at the ports: the pins, pin order, outline, supply straps, clocks, modes and
 latency are those of release 2.1, and ``make handoff-pins`` compares the hand-off LEF's pins and the
-pin order with release 2.1's pin by pin. The chip takes every other view anew: GDS, netlists of
-both levels, parasitics, timing models per mode and corner, and the hand-off constraints. The scan
-chains are longer (each lane's 623 and 622 flops, the top's 775 and 775, so a pattern needs 775
-shift cycles), since B0 has more spare flops and, in each lane, the slot control's odd half read
-data register.
+pin order with release 2.1's pin by pin. Release 3.0 took every other view anew, and its scan
+chains grew, since B0 has more spare flops and, in each lane, the slot control's odd half read data
+register. The functional changes below hold for every release from 3.0 on.
 
 A status counter clear counts the events of its own edge in the parser's four configuration
 counters, as on A1 (the Altair-CGT interface specification, section Counter clear). Software that
@@ -886,31 +787,11 @@ On B0 the four ``out*_valid`` registers clear on ``rst_n`` itself rather than on
 stays low until the first valid frame, as before. A chip simulation that starts its registers at
 random values no longer sees a random ``valid`` while ``rst_n`` is low.
 
-.. list-table::
-   :header-rows: 1
-
-   * - figure (B0, release build)
-     - 125 MHz grade
-     - 115 MHz grade
-   * - power at the workload, typical corner
-     - 173.77 mW (lanes 31.13 mW each)
-     - 159.88 mW (lanes 28.64 mW each)
-   * - setup slack at slow
-     - +0.484 ns (output buffer read)
-     - +1.179 ns
-   * - hold slack at fast
-     - +0.041 ns (packer 2's output register, ``shift``; +0.041 ns in flat timing)
-     - the same
-   * - static drop
-     - 0.165%
-     - 0.152%
-
 The comparison of B0 with release 2.1 (slacks by mode and corner, flat timing, clocks, utilization,
 area, power by kind and unit, drop, cells and chains) is generated in runs/release_3_0_compare.rst
-and runs/power_3_0_split.rst from the release build (8ff077e). ``make handoff`` wrote the views of
-the release build, and ``make handoff-check``, ``make handoff-cases``, ``make handoff-example`` and
-``make handoff-pins`` passed on them (runs/release_3_0.rst).
-Every own check passed on B0's release build.
+and runs/power_3_0_split.rst from the release 3.0 build (8ff077e), and runs/release_3_0.rst records
+that build's hand-off checks. These figures are release 3.0's and do not describe the views of
+release 3.3.
 
 Altair-CGT Compact
 ==================
@@ -923,7 +804,9 @@ product or the other, never both, because their cells and modules have the same 
 (``altair_cgt``, ``cgt_lane``). Compact's views are written by ``make PRODUCT=compact handoff`` into
 ``build/compact/handoff/``, with the same file names as B0's and its constraints named after its
 sign-off levels (``altair_cgt_compact_125.func.slow.sdc``, ``altair_cgt_compact.func.slow.sdc``).
-The sections above hold for Compact as they stand, with these differences:
+The sections above hold for Compact as they stand, with these differences. Their timing figures are
+B0's, and Compact's own reference registers, forwarded clocks' latency and slacks are those of its
+hand-off files.
 
 .. list-table::
    :header-rows: 1
@@ -935,8 +818,8 @@ The sections above hold for Compact as they stand, with these differences:
      - 4010.88 x 1674.54 um
      - 4103.04 x 1712.34 um
    * - lanes
-     - 960.48 x 1323.00 um, 40 um channels
-     - 983.52 x 1375.92 um
+     - 960.48 x 1323.00 um, with channels of 39.84 um between them
+     - 983.52 x 1375.92 um, with channels of 39.84 um
    * - pins
      - the same order, edges and layers; positions in ``pin_order.txt`` of Compact's hand-off (each
        beam's input pins under its lane, its output group by the channel east of its lane)
@@ -949,42 +832,41 @@ The sections above hold for Compact as they stand, with these differences:
        y = 23.78 + 180 j um, j = 0 to 9, at x = 401.088 i um; 90 of each net
      - 100 VDD and 90 VSS points (Power)
    * - scan chains
-     - 621 and 621 flops in each lane, 772 and 773 at the top; a pattern needs 773 shift cycles
-     - 623 and 622, 775
+     - 638 and 637 flops in each lane, 794 and 794 at the top; a pattern needs 794 shift cycles
+     - 637 and 637, 793 and 793; 793
    * - spare cells
      - doc/spare_table_compact.rst
      - doc/spare_table.rst
 
-Compact's figures, from its sign-off runs and own checks (runs/compact_3_1.rst):
+Compact's figures, from the sign-off runs and own checks of the release 3.3 build:
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
+   * - figure (Compact)
      - 125 MHz grade
      - 115 MHz grade
    * - power at the workload, typical corner
-     - 171.69 mW (lanes 30.70 mW each)
-     - 157.97 mW (lanes 28.25 mW each)
+     - 171.99 mW (lanes 30.70 mW each)
+     - 158.24 mW (lanes 28.25 mW each)
    * - setup slack at slow, lane / top
-     - +0.354 / +0.498 ns
-     - +1.049 / +1.193 ns
+     - +0.425 / +0.420 ns
+     - +1.120 / +1.115 ns
    * - hold slack at fast, lane / top / flat
-     - +0.067 / +0.068 / +0.047 ns
+     - +0.019 / +0.040 / +0.040 ns
      - the same
-   * - static drop, lane / top
-     - 0.051% / 0.187% (VDD, at output buffer 2)
-     - 0.047% / 0.172%
+   * - static drop on the worse rail, lane / top
+     - 0.055% (VSS) / 0.187% (VDD, at output buffer 2)
+     - 0.050% / 0.172%
 
-On Compact's release build (0c42876) ``make PRODUCT=compact handoff`` wrote these views, and its
-hand-off checks, cases, chip example and pin comparison passed, every compared slack within 5 ps of
-its sign-off run.
-
-One own check misses on Compact: in ``shift`` at slow, 64 ``scan_clk`` registers of lanes 1 and 3
-arrive 0 to 15 ps before the insertion window's 4.85 ns end. A chip that balances its ``scan_clk`` to
-the block's 5.1 ns sees those registers up to 0.265 ns early against 0.25 ns, which takes 15 ps from
-the hold of the scan paths into them and is inside the block's scan hold margins (``shift`` hold at
-fast +0.068 ns in the top's sign-off).
+Compact misses the own clock check's insertion window at the late end, so it is not signed off
+either: at slow 10 ``clk_smp`` registers reach up to 5.355 ns and 10 ``scan_clk`` registers up to
+5.357 ns, against the window's end at 5.35 ns, the latest in the top's frame timer
+(``u_frame_timer.frame_number``). Every other own check passed on Compact, and its clock slew miss of
+release 3.2 is gone (113.29 ps at typ in the top's sign-off, against 150 ps). No hand-off views were
+written from Compact's release layouts either, so its hand-off checks, cases, chip example and pin
+comparison were not run on release 3.3. Run on its routed top, ``scripts/pin_order.py`` found the
+624 signal pins on Metal2 in B0's order and on the same edges.
 
 Power
 =====
@@ -1066,35 +948,47 @@ the lane's own run at the same grade.
      - VSS drop
    * - ``altair_cgt``, from the feed points
      - 125 MHz
-     - 173.77 mW
+     - 174.39 mW
      - 0.165% (1.98 mV, at output buffer 1)
-     - 0.073% (0.88 mV, at a clock buffer near the east edge)
+     - 0.070% (0.84 mV, at a leaf clock buffer near the east edge)
    * - ``altair_cgt``, from the feed points
      - 115 MHz
-     - 159.88 mW
+     - 160.45 mW
      - 0.152% (1.83 mV, at output buffer 1)
-     - 0.067% (0.81 mV, at the same clock buffer)
+     - 0.065% (0.78 mV, at the same clock buffer)
    * - ``cgt_lane``, from its TopMetal1 pins
      - 125 MHz
-     - 31.13 mW
-     - 0.049% (0.59 mV, at a leaf clock buffer)
-     - 0.035% (0.42 mV, at another leaf clock buffer)
+     - 31.27 mW
+     - 0.057% (0.69 mV, at an input port buffer)
+     - 0.038% (0.46 mV, at a leaf clock buffer)
    * - ``cgt_lane``, from its TopMetal1 pins
      - 115 MHz
-     - 28.64 mW
-     - 0.045% (0.54 mV, at the same leaf clock buffer)
-     - 0.032% (0.39 mV, at the same leaf clock buffer)
+     - 28.77 mW
+     - 0.053% (0.63 mV, at the same port buffer)
+     - 0.035% (0.42 mV, at the same clock buffer)
 
-Power scales with the clock. The workload takes the same energy at both grades (20.63 uJ for the top,
-3.70 uJ for a lane) and runs 8.7% longer at 115 MHz, and the drops scale with the power. Added, the
-top's and a lane's drops come to at most 0.21% of the supply, at 125 MHz on VDD, against the 3%
-limit. Of the top's 173.77 mW at 125 MHz, 124.52 mW are drawn by the four lanes and 35.46 mW by the
-top's own SRAMs. Against release 2.1, the power at 125 MHz fell by 10.45 mW at the top and by 2.68 mW
-in a lane (Release 3.0).
+Power scales with the clock. The workload takes the same energy at both grades (20.70 uJ for the top,
+3.71 uJ for a lane) and runs 8.7% longer at 115 MHz, and the drops scale with the power. Added, the
+top's and a lane's drops come to 0.22% of the supply at worst, at 125 MHz on VDD, against the 3%
+limit. Of the top's 174.39 mW at 125 MHz, 125.08 mW are drawn by the four lanes and 35.46 mW by the
+top's own SRAMs.
 
 What was not checked
 ====================
 
+- No hand-off views were written from release 3.3's layouts, so ``make handoff-check``, ``make
+  handoff-cases``, ``make handoff-example`` and ``make handoff-pins`` were not run on them, the
+  forwarded clocks' latency was not measured, the reference registers were not read, and the
+  abstract was not checked against the routed DEF. Only the pin order was read, from the routed
+  DEFs.
+- Release 3.3 is not signed off: its build was recorded but not run again with ``--release``, and
+  the own clock check misses the insertion window at both products' tops (Clocks, Altair-CGT
+  Compact).
+- The flat timing of release 3.3 was read at slow and fast only, from the own checks, and not at the
+  typical corner.
+- The hand-off's parasitics were last compared with the flow's on the release 3.0 build.
+- The spare tables under Spare cells are release 3.0's (B0) and release 3.1's (Compact), not release
+  3.3's.
 - The timing models were not compared with the netlists' timing. The shift models have not been read
   at the top.
 - The timing models are written at the 125 MHz grade only. The trial at 115 MHz was run on the top's
@@ -1102,23 +996,24 @@ What was not checked
 - The top's LEF of release 2.1 was not compared with release 2.0's, since the 2.0 hand-off views were
   not kept. Only the routed DEFs' pin sections were compared.
 - The flat view of the hand-off check has no sign-off figure to meet. Its slacks are recorded only.
-- The chip example under Clocks was read at the slow and fast corners only, with one register on each
-  side.
+- The chip example under Clocks reads the slow and fast corners only, with one register on each side.
 - The forwarded clocks' latency is measured with the 20 fF load of the constraints. A chip whose load
   on ``clk_d2_out`` or ``clk_d4_out`` differs must time them flat or measure again.
-- The four sign-off runs of the release build left no check unrun, but their notes name what the
+- The eight sign-off runs of the release build left no check unrun, but their notes name what the
   checks leave out, for example the density rules in the design rule check and the inside of the
   kit's SRAM macros. The antenna figures of the hand-off LEF were not checked against the layout.
 - The power figures leave out glitch power, because the workload's activity comes from a simulation
   without cell delays.
 - The static drops hold for the sign-off's activity and feed points only. No dynamic drop was run.
-- The reference registers and the paths behind the flat figures were traced at 125 MHz, and the
-  reset paths at the slow corner only.
+- The paths behind the flat figures were read at 125 MHz from the own checks' tables, which name the
+  worst path of each pair of clocks and each lane's crossing, and the reset paths at the slow corner
+  only.
 - Crosstalk is neither repaired nor checked at the top: the router's coupling repairs are off
   there, and no check of the sign-off or of the project measures coupling. This leaves open the
   asynchronous clears (``rst_n`` to every clear in test mode, and the lanes' ``rst_smp_n`` and
-  ``rst_d4_n`` trees, up to 2 mm in the north band beside its east-west wires, where a coupled pulse
-  could reset logic in mission mode) and the output buffers' SRAM inputs. With the repairs on, the
-  top's tree broke an antenna rule at a lane's ``clk_d4`` pin and its overflow around the output
-  buffers grew from 94 to 252 tracks (runs/repairs_3_2.rst). Each lane takes the repairs, on its
-  resets and SRAM inputs among others, but its coupling is not measured either.
+  ``rst_d4_n`` trees, which run long in the north band beside its east-west wires, where a coupled
+  pulse could reset logic in mission mode) and the output buffers' SRAM inputs. In a trial on
+  release 3.2 with the repairs on, the top's tree broke an antenna rule at a lane's ``clk_d4`` pin
+  and the routing overflow around the output buffers grew (run record Repairs (release 3.2)). The
+  trial was not repeated on release 3.3. Each lane takes the repairs, on its resets and SRAM inputs
+  among others, but its coupling is not measured either.
