@@ -710,7 +710,8 @@ compact-wrapper-case: $(FILES_altair_cgt) $(BENCH_FILES) tests/cases/compact/pag
 # Directed runs beside the locked bench, each driving the top's ports: commits whose frame a move
 # or relock starts, the page copy after a relock, probe selects inside a frame (versions_tb), the
 # output frames that a move or a SYNC during traffic corrupts (frames_tb), and the phase accumulator
-# entries after a held count, a move or a relock at a new position (phases_tb). Every run goes at
+# entries after a held count, a move, a relock at a new position or a reset in traffic followed by a
+# held count in the NCO's first frame (phases_tb). Every run goes at
 # both grades' periods. make top-benches-release-3-1 runs them on the RTL of release 3.1, taken from
 # the repository's history, where every run of a mended fault must fail and the others pass (outside
 # CI).
@@ -721,7 +722,8 @@ FRAMES_RUNS := steady move_p1 move_p2 move_p3 move_p4 move_p5 move_p20 move_p63 
   sync_out_of_phase_2 sync_out_of_phase_3 rev_steady rev_move_p1 rev_move_p4 rev_move_p32 rev_move_p63 \
   rev_sync_out_of_phase
 PHASES_RUNS := hold1_bin2_odd hold1_bin2_even hold2_bin3_even hold2_bin255_odd hold3_bin0_odd hold3_bin0_even \
-  hold1_bin130_even hold2_bin131_odd hold3_bin128_odd move_p39 move_p1 relock_p25
+  hold1_bin130_even hold2_bin131_odd hold3_bin128_odd move_p39 move_p1 relock_p25 reset_hold2_bin3 reset_hold1_bin2 \
+  reset_hold3_bin4 reset_no_hold
 TOP_BENCH_RUNS := $(addprefix versions_tb:,$(VERSIONS_RUNS)) $(addprefix frames_tb:,$(FRAMES_RUNS)) \
   $(addprefix phases_tb:,$(PHASES_RUNS))
 RELEASE_3_1 := 40d281b
@@ -753,7 +755,8 @@ $(addprefix top-benches-release-3-1-,$(TOP_BENCHES)): top-benches-release-3-1-%:
 TOP_BENCH_CASES := versions_tb:probe_select:rtl/lane/cgt_probe.sv:probe_select_every_edge \
   frames_tb:sync_out_of_phase:rtl/top/cgt_frame_timer.sv:count_ignores_stall \
   frames_tb:rev_move_p32:rtl/top/cgt_space_stage.sv:cut_slots_written \
-  phases_tb:hold1_bin2_odd:rtl/lane/cgt_nco.sv:write_back_address_from_count
+  phases_tb:hold1_bin2_odd:rtl/lane/cgt_nco.sv:write_back_address_from_count \
+  phases_tb:reset_hold2_bin3:rtl/lane/cgt_nco.sv:started_at_held_bin
 
 .PHONY: top-benches-case
 top-benches-case: $(FILES_altair_cgt) $(foreach case,$(TOP_BENCH_CASES),tests/cases/top_benches/$(word 4,$(subst :, ,$(case))).sed)
@@ -776,7 +779,9 @@ define top_bench_run
 endef
 
 # Run $(2) of bench $(1) on release 3.1's RTL: the runs of the mended faults must fail, the others pass
-TOP_BENCH_RELEASE_PASSING := versions_tb:commit_relock frames_tb:steady frames_tb:sync_in_phase frames_tb:rev_steady
+# Release 3.1's timer never held its count, so the reset runs pass there
+TOP_BENCH_RELEASE_PASSING := versions_tb:commit_relock frames_tb:steady frames_tb:sync_in_phase frames_tb:rev_steady \
+  phases_tb:reset_hold2_bin3 phases_tb:reset_hold1_bin2 phases_tb:reset_hold3_bin4 phases_tb:reset_no_hold
 define top_bench_release_run
 	$(if $(filter $(1):$(2),$(TOP_BENCH_RELEASE_PASSING)),\
 	  $(call top_bench_run,$(1),$(2),$(LAYOUT_GRADE),$(addprefix $(RELEASE_3_1_RTL)/,$(FILES_altair_cgt)),$(RELEASE_3_1_RTL)),\

@@ -60,7 +60,9 @@ module cgt_nco #(
   logic [COEF_WIDTH-2:0] table_sine;
   logic [COEF_WIDTH-2:0] table_cosine;
 
-  // Read address and frame state, latched as bin 0 is addressed
+  // Read address and frame state, latched as bin 0 is addressed. A count held at bin 3 repeats
+  // this latch, so started is set only once the count has left bin 3, or a repeat would clear the
+  // first frame's mark after the read of subchannel 0.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       read_address <= 8'd0;
@@ -74,9 +76,10 @@ module cgt_nco #(
       if (bin == ADDRESS_LEAD) begin
         page_in_use <= frame_page;
         reading <= frame_go;
-        started <= started | frame_go;
         frame_first <= frame_go & ~started;
         frame_parity <= frame_odd;
+      end else begin
+        started <= started | reading;
       end
     end
   end

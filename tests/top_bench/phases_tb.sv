@@ -1,4 +1,4 @@
-// Phase accumulator entries across holds, moves and relocks of the frame timer (+test=NAME)
+// Phase accumulator entries across holds, moves, relocks and a reset in traffic (+test=NAME)
 module phases_tb;
   import cgt_model_pkg::*;
 
@@ -29,6 +29,17 @@ module phases_tb;
 
   // subchannels either side of a cut frame's last read that are not judged
   localparam int CUT_MARGIN = 8;
+
+  // Reset runs: frequency writes from this frame on, rst_n falling at this beat of the fourth frame
+  // after their flip, SYNC this many edges after the release, and output frames judged in full
+  // once the identity map is in use
+  localparam int RESET_WRITE_FRAME = 9;
+  localparam int RESET_AFTER_FLIP = 4;
+  localparam int RESET_BEAT = 20;
+  localparam int RESET_SYNC_DELAY = 48;
+  localparam int RESET_JUDGED_FRAMES = 3;
+  localparam int STORED_PROBE_LANE = 1;
+  localparam int STORED_PROBE_SUBCHANNEL = 1;
 
   // Increments near badly approximable fractions of a cycle. No multiple up to 40 frames comes
   // within 1/80 of a cycle of a whole one, where a wrong phase could leave a sample unchanged.
@@ -110,6 +121,7 @@ module phases_tb;
   int probe_subchannel = 0;
   int print_limit = 24;
   int first_probe_subchannel = 0;
+  int reset_cycles = 0;
 
   // results
   int error_count = 0;
@@ -157,6 +169,28 @@ module phases_tb;
   logic [3:0] launched_sof[MAX_EDGES];
   logic [3:0] launched_valid[MAX_EDGES];
 
+  // reset in traffic and the NCO's first frame after it
+  int reset_edge = -1;
+  int release_edge = -1;
+  int restart_sync_edge = -1;
+  int reset_seq = -1;
+  int lock_seq = -1;
+  int first_seq = -1;
+  int rename_seq = -1;
+  int plan_step = 0;
+  int stored_commit_seq = -1;
+  int stored_status_seq = -1;
+  int stored_status_beat = -1;
+  int map_commit_seq = -1;
+  int map_status_seq = -1;
+  int map_status_beat = -1;
+  logic [95:0] map_writes[$];
+  int map_index = 0;
+  int samples_judged = 0;
+  int probes_judged = 0;
+  int stored_probes_running = 0;
+  int subchannel_samples[4][256];
+
   cgt_rotator rotator;
 
   function automatic void fail(int kind, string text);
@@ -172,6 +206,13 @@ module phases_tb;
   endfunction
 
   function automatic string edge_text(int cycle);
+    if (event_kind == "reset") begin
+      for (int seq = MAX_FRAMES - 1; seq >= 0; seq--) begin
+        if (capture_edge[seq] >= 0 && capture_edge[seq] <= cycle) begin
+          return $sformatf("input frame %0d edge %0d", seq, cycle - capture_edge[seq]);
+        end
+      end
+    end
     if (origin < 0) begin
       return $sformatf("edge %0d", cycle);
     end
@@ -277,6 +318,9 @@ module phases_tb;
 
   function automatic bit config_for(int seq, int beat, output logic [95:0] data);
     data = '0;
+    if (event_kind == "reset") begin
+      return reset_config_for(seq, beat, data);
+    end
     if (seq >= WRITE_FRAME && seq < COMMIT_FRAME && beat > 0 && write_index < writes.size()) begin
       data = writes[write_index];
       write_index++;
@@ -369,10 +413,13 @@ module phases_tb;
     bit d2_rose;
     bit d4_rose;
     cycle = edge_count;
-    if (cycle == RESET_CYCLES + 1) begin
+    if (cycle == RESET_CYCLES + 1 || cycle == release_edge) begin
       rst_n = 1'b1;
     end
-    sync = (cycle + 1 == sync_start_edge) || (cycle + 1 == sync_edge);
+    if (cycle == reset_edge) begin
+      rst_n = 1'b0;
+    end
+    sync = (cycle + 1 == sync_start_edge) || (cycle + 1 == sync_edge) || (cycle + 1 == restart_sync_edge);
     d2_rose = clk_d2_out === 1'b1 && !d2_before;
     d4_rose = clk_d4_out === 1'b1 && !d4_before;
 
@@ -442,6 +489,12 @@ module phases_tb;
   // timer frame number of a channelizer frame: a relock renames the frame at its sof 0, and a
   // move counts on
   function automatic int frame_number(int seq);
+    if (event_kind == "reset") begin
+      if (rename_seq >= 0 && seq >= rename_seq) begin
+        return seq - rename_seq;
+      end
+      return lock_seq >= 0 && seq >= lock_seq ? seq - lock_seq : seq;
+    end
     if (seq >= settle_seq && event_kind != "move") begin
       return seq - settle_seq;
     end
@@ -620,6 +673,345 @@ module phases_tb;
   endfunction
 
   // ---------------------------------------------------------------------------------------------
+  // reset in traffic
+
+  // Before the reset every subchannel of every lane runs, so that every accumulator entry holds a
+  // phase other than 0 when rst_n falls. The fill then restores increment 0 everywhere.
+  function automatic logic [23:0] stored_increment(int lane, int subchannel);
+    return INCREMENTS[(subchannel + subchannel / 4 + lane) % 4];
+  endfunction
+
+  function automatic void build_reset_writes();
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int subchannel = 0; subchannel < 256; subchannel++) begin
+        writes.push_back(config_beat(OPCODE_WRITE, lane, TABLE_FREQUENCY, subchannel,
+                                     frequency_word(subchannel, stored_increment(lane, subchannel))));
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int slot = 0; slot < 256; slot++) begin
+        map_writes.push_back(config_beat(OPCODE_WRITE, lane, TABLE_SLOT, slot, slot_word(0, lane, slot)));
+      end
+    end
+  endfunction
+
+  // Before the reset: the frequency writes, their commit, a probe select and status select 1. After
+  // the NCO's first frame: the identity map, its commit, and the probe of lane 0 subchannel 255,
+  // whose output bin carries the status word.
+  function automatic bit reset_config_for(int seq, int beat, output logic [95:0] data);
+    data = '0;
+    if (beat == 0) begin
+      return 1'b0;
+    end
+    if (plan_step < 3 && seq >= RESET_WRITE_FRAME) begin
+      if (write_index < writes.size()) begin
+        data = writes[write_index];
+        write_index++;
+        return 1'b1;
+      end
+      case (plan_step)
+        0: begin
+          data = config_beat(OPCODE_COMMIT, 0, 0, 0, frame_number(seq) + 2);
+          stored_commit_seq = seq;
+          reset_seq = seq + 2 + RESET_AFTER_FLIP;
+          lock_seq = reset_seq + 1;
+        end
+        1: data = config_beat(OPCODE_PROBE, STORED_PROBE_LANE, 0, STORED_PROBE_SUBCHANNEL, 32'd0);
+        default: begin
+          data = config_beat(OPCODE_STATUS, 0, 0, 1, 32'd0);
+          stored_status_seq = seq;
+          stored_status_beat = beat;
+        end
+      endcase
+      plan_step++;
+      return 1'b1;
+    end
+    if (plan_step >= 3 && first_seq >= 0 && seq > first_seq) begin
+      if (map_index < map_writes.size()) begin
+        data = map_writes[map_index];
+        map_index++;
+        return 1'b1;
+      end
+      case (plan_step)
+        3: begin
+          data = config_beat(OPCODE_COMMIT, 0, 0, 0, frame_number(seq) + 2);
+          map_commit_seq = seq;
+        end
+        4: data = config_beat(OPCODE_PROBE, 0, 0, 255, 32'd0);
+        5: begin
+          data = config_beat(OPCODE_STATUS, 0, 0, 1, 32'd0);
+          map_status_seq = seq;
+          map_status_beat = beat;
+        end
+        default: return 1'b0;
+      endcase
+      plan_step++;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // first output frame that shows a status select made in beat j of frame g
+  function automatic int status_from(int seq, int beat);
+    return beat <= 5 ? seq - 2 : seq - 1;
+  endfunction
+
+  // Phase of a subchannel in a frame before the reset. The flip frame reads the phase 0 left by
+  // the default increments and every later frame adds the increment.
+  function automatic logic [23:0] stored_phase(int seq, int lane, int subchannel);
+    longint advance;
+    if (seq <= stored_commit_seq + 2) begin
+      return 24'd0;
+    end
+    advance = longint'(seq - stored_commit_seq - 2) * longint'(stored_increment(lane, subchannel));
+    return advance[23:0];
+  endfunction
+
+  // status word of an output frame that no hold has shifted, from port 0 beat 127
+  function automatic bit status_word(int seq, output logic [23:0] word);
+    int launch;
+    word = '0;
+    launch = capture_edge[seq] + LATENCY_CYCLES + 254;
+    checks++;
+    if (launch >= MAX_EDGES || !launched[launch] || launched_valid[launch][0] !== 1'b1) begin
+      fail(KIND_FRAME, $sformatf("%s: no valid port-0 beat 127 launched at %s", frame_text(seq), edge_text(launch)));
+      return 1'b0;
+    end
+    word = launched_data[launch][0][47:24];
+    return 1'b1;
+  endfunction
+
+  function automatic void judge_probe(int seq, int lane, int subchannel, logic [23:0] phase, logic [23:0] seen);
+    checks++;
+    probes_judged++;
+    if (seen !== phase) begin
+      fail(KIND_STATUS, $sformatf("%s: probe phase of lane %0d subchannel %0d %06h, expected %06h", frame_text(seq),
+                                  lane, subchannel, seen, phase));
+    end
+  endfunction
+
+  // Every output frame of the identity map carries the input at phase 0, because the fill left
+  // increment 0 everywhere and the NCO's first frame took every stored phase as zero. A bin
+  // counts as judged for its subchannel when its input sample is not zero.
+  function automatic void judge_restarted_frame(int seq);
+    int launch;
+    int bin;
+    int wrong;
+    int judged;
+    logic [23:0] sample;
+    logic [23:0] seen;
+    logic [23:0] expected;
+    string wrong_text;
+    wrong = 0;
+    judged = 0;
+    wrong_text = "";
+    for (int beat = 0; beat < 128; beat++) begin
+      launch = capture_edge[seq] + LATENCY_CYCLES + 2 * beat;
+      checks++;
+      if (launch >= MAX_EDGES || !launched[launch]) begin
+        fail(KIND_FRAME, $sformatf("%s: no output beat %0d launched at %s", frame_text(seq), beat, edge_text(launch)));
+        continue;
+      end
+      if (launched_valid[launch] !== 4'hF || launched_sof[launch] !== {4{beat == 0}}) begin
+        fail(KIND_FRAME, $sformatf("%s beat %0d: valid %b, sof %b", frame_text(seq), beat, launched_valid[launch],
+                                   launched_sof[launch]));
+      end
+      for (int port = 0; port < 4; port++) begin
+        for (int half = 0; half < 2; half++) begin
+          bin = 2 * beat + half;
+          seen = launched_data[launch][port][24 * half +: 24];
+          if (port == 0 && bin == 255) begin
+            judge_probe(seq, 0, 255, 24'd0, seen);
+            continue;
+          end
+          sample = input_sample(seq, port, bin);
+          expected = rotator.rotate(sample, 24'd0);
+          checks++;
+          samples_judged++;
+          judged++;
+          if (sample != 24'd0) begin
+            subchannel_samples[port][bin]++;
+          end
+          if (seen !== expected) begin
+            wrong++;
+            if (wrong <= 8) begin
+              wrong_text = {wrong_text, $sformatf(" %0d:%0d", port, bin)};
+            end
+            fail(KIND_ZERO, $sformatf("%s port %0d bin %0d: %06h, expected %06h (sent %06h, phase 0)", frame_text(seq),
+                                      port, bin, seen, expected, sample));
+          end
+        end
+      end
+    end
+    $display("  %s: %0d of %0d bins wrong%s", frame_text(seq), wrong, judged,
+             wrong_text == "" ? "" : {"; port:bin", wrong_text});
+  endfunction
+
+  function automatic void judge_reset_run();
+    logic [23:0] word;
+    int rise;
+    int early_valid;
+    int covered;
+    int last_seq;
+    int numbers_judged;
+    int numbers_wrong;
+
+    // probe before the reset, once the stored increments run
+    $display("status words before the reset (probe of lane %0d subchannel %0d):", STORED_PROBE_LANE,
+             STORED_PROBE_SUBCHANNEL);
+    for (int seq = status_from(stored_status_seq, stored_status_beat); seq <= reset_seq - 3; seq++) begin
+      if (status_word(seq, word)) begin
+        judge_probe(seq, STORED_PROBE_LANE, STORED_PROBE_SUBCHANNEL,
+                    seq > stored_commit_seq ? stored_phase(seq, STORED_PROBE_LANE, STORED_PROBE_SUBCHANNEL) : 24'd0,
+                    word);
+        $display("  %s: %06h", frame_text(seq), word);
+        if (stored_phase(seq, STORED_PROBE_LANE, STORED_PROBE_SUBCHANNEL) != 24'd0) begin
+          stored_probes_running++;
+        end
+      end
+    end
+    checks++;
+    if (stored_probes_running == 0) begin
+      fail(KIND_EVENT, "bench plan: no probe phase judged after the stored increments began to run");
+    end
+
+    // valid rises with sof on the output frame of the NCO's first frame, whose hold delays it
+    rise = capture_edge[first_seq + 1] + LATENCY_CYCLES - FRAME_CYCLES;
+    early_valid = 0;
+    for (int launch = release_edge; launch < rise && launch < MAX_EDGES; launch++) begin
+      if (launched[launch] && launched_valid[launch] !== 4'h0) begin
+        early_valid++;
+        if (early_valid <= 4) begin
+          fail(KIND_FRAME, $sformatf("output valid %b at %s, before the first frame's output", launched_valid[launch],
+                                     edge_text(launch)));
+        end
+      end
+    end
+    checks++;
+    if (rise >= MAX_EDGES || !launched[rise] || launched_valid[rise] !== 4'hF || launched_sof[rise] !== 4'hF) begin
+      fail(KIND_FRAME, $sformatf("output valid and sof do not rise at %s with the output frame of %s",
+                                 edge_text(rise), frame_text(first_seq)));
+    end else begin
+      $display("output valid rises with sof at %s, on the output frame of %s", edge_text(rise), frame_text(first_seq));
+    end
+
+    // frame numbers after the lock, then the probe of lane 0 subchannel 255 at phase 0
+    numbers_judged = 0;
+    numbers_wrong = 0;
+    for (int seq = first_seq + 2; seq < map_commit_seq + 2; seq++) begin
+      if (!status_word(seq, word)) begin
+        continue;
+      end
+      if (seq < status_from(map_status_seq, map_status_beat)) begin
+        checks++;
+        numbers_judged++;
+        if (word[23] !== 1'b1 || word[15:0] !== 16'(frame_number(seq))) begin
+          numbers_wrong++;
+          fail(KIND_STATUS, $sformatf("%s: status word %06h, expected locked and frame number %0d", frame_text(seq),
+                                      word, frame_number(seq)));
+        end
+      end else begin
+        judge_probe(seq, 0, 255, 24'd0, word);
+        $display("  %s: probe phase of lane 0 subchannel 255 %06h", frame_text(seq), word);
+      end
+    end
+    $display("status words after the reset: frame number wrong in %0d of %0d, from %s", numbers_wrong, numbers_judged,
+             frame_text(first_seq + 2));
+
+    $display("output frames of the identity map:");
+    last_seq = map_commit_seq + 2 + RESET_JUDGED_FRAMES - 1;
+    for (int seq = map_commit_seq + 2; seq <= last_seq; seq++) begin
+      judge_restarted_frame(seq);
+    end
+    if (hold_edges > 0) begin
+      check_event_clocks();
+    end
+
+    // every subchannel of every lane, lane 0 subchannel 255 by the probe
+    covered = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int subchannel = 0; subchannel < 256; subchannel++) begin
+        if (subchannel_samples[lane][subchannel] > 0 || (lane == 0 && subchannel == 255 && probes_judged > 0)) begin
+          covered++;
+        end
+      end
+    end
+    $display("%s: %0d samples and %0d probe phases judged, %0d of 1024 subchannels with a sample that is not zero",
+             test_name, samples_judged, probes_judged, covered);
+    checks++;
+    if (covered < 1024) begin
+      fail(KIND_EVENT, $sformatf("only %0d of 1024 subchannels judged", covered));
+    end
+  endfunction
+
+  // rst_n falls in traffic, SYNC locks the timer again, and a hold of the count, if any, comes at
+  // the start of the NCO's first frame after the fill
+  task automatic run_reset();
+    int fill_earliest;
+    int fill_latest;
+    int predicted;
+    sync_start_edge = RESET_CYCLES + 1 + SYNC_AFTER_RELEASE;
+    wait_capture(0);
+    note($sformatf("frame 0 starts at edge %0d", origin));
+    checks++;
+    if (origin + RESET_WRITE_FRAME * FRAME_CYCLES <
+        RESET_CYCLES + 1 + RESET_RELEASE_CYCLES + TABLE_CYCLES + TABLE_SLACK_CYCLES) begin
+      fail(KIND_EVENT, "bench plan: the frequency writes begin before the fill has surely ended");
+    end
+    while (reset_seq < 0) begin
+      @(posedge clk_smp);
+    end
+    wait_capture(reset_seq);
+    reset_edge = capture_edge[reset_seq] + 4 * RESET_BEAT + 1;
+    release_edge = reset_edge + reset_cycles;
+    restart_sync_edge = release_edge + RESET_SYNC_DELAY;
+    wait_capture(lock_seq);
+    note($sformatf("rst_n low from %s for %0d edges, SYNC sampled at %s, lock at %s", edge_text(reset_edge),
+                   reset_cycles, edge_text(restart_sync_edge), edge_text(capture_edge[lock_seq])));
+    checks++;
+    if (capture_edge[lock_seq] <= restart_sync_edge + 4) begin
+      fail(KIND_EVENT, "bench plan: the SYNC after the reset comes after the next sof");
+    end
+
+    // The table ports leave reset within RESET_RELEASE_CYCLES of the release and fill for
+    // TABLE_CYCLES. No frame may begin near that end, or the first frame would be unknown.
+    fill_earliest = release_edge + TABLE_CYCLES;
+    fill_latest = release_edge + RESET_RELEASE_CYCLES + TABLE_CYCLES;
+    first_seq = lock_seq + 1;
+    predicted = capture_edge[lock_seq] + FRAME_CYCLES;
+    while (predicted < fill_latest + TABLE_SLACK_CYCLES) begin
+      first_seq++;
+      predicted += FRAME_CYCLES;
+    end
+    checks++;
+    if (predicted - FRAME_CYCLES > fill_earliest - TABLE_SLACK_CYCLES) begin
+      fail(KIND_EVENT, $sformatf("bench plan: input frame %0d begins at edge %0d, near the end of the fill (%0d to %0d)",
+                                 first_seq - 1, predicted - FRAME_CYCLES, fill_earliest, fill_latest));
+    end
+    if (hold_edges > 0) begin
+      rename_seq = first_seq + 1;
+      wait_capture(first_seq - 1);
+      sync_edge = capture_edge[first_seq - 1] + FRAME_CYCLES + hold_edges;
+      wait_edge(sync_edge + 16);
+      note($sformatf("SYNC sampled at %s, %0d edges after a clk_d4 edge, so the count holds %0d edges at bin %0d",
+                     edge_text(sync_edge), hold_edges, hold_edges, hold_edges + 1));
+    end
+    wait_capture(first_seq);
+    note($sformatf("the NCO's first frame after the reset is %s, at %s", frame_text(first_seq),
+                   edge_text(capture_edge[first_seq])));
+    checks++;
+    if (capture_edge[first_seq] != predicted) begin
+      fail(KIND_EVENT, $sformatf("bench plan: the first frame began at edge %0d, not %0d", capture_edge[first_seq],
+                                 predicted));
+    end
+    while (map_commit_seq < 0) begin
+      @(posedge clk_smp);
+    end
+    wait_capture(map_commit_seq + 2 + RESET_JUDGED_FRAMES);
+    wait_edge(capture_edge[map_commit_seq + 1 + RESET_JUDGED_FRAMES] + LATENCY_CYCLES + FRAME_CYCLES + 8);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // runs
 
   function automatic void set_hold(int edges, int bin, int frame, int lane, int subchannel);
@@ -629,6 +1021,15 @@ module phases_tb;
     sync_frame = frame;
     probe_lane = lane;
     probe_subchannel = subchannel;
+  endfunction
+
+  function automatic void set_reset(int edges, int cycles);
+    event_kind = "reset";
+    hold_edges = edges;
+    hold_bin = edges + 1;
+    reset_cycles = cycles;
+    probe_lane = 0;
+    probe_subchannel = 255;
   endfunction
 
   function automatic void set_cut(string kind, int beats, int subchannel);
@@ -643,7 +1044,10 @@ module phases_tb;
   // next sof relocks in phase. move_p<p> cuts a frame to p beats, and relock_p<p> samples SYNC at a
   // clk_d4 edge and then cuts the frame to p beats. The probe watches a zero-increment subchannel
   // whose write-back is in flight at the held bin, or one of lane 0's subchannels 253 to 255, the
-  // last of a frame, where a move or relock restarts the count.
+  // last of a frame, where a move or relock restarts the count. reset_hold<o>_bin<k> resets the
+  // block in traffic for a few edges and samples SYNC at edge o of the NCO's first frame after it.
+  // Bin 3, whose repeat once cleared the first frame's mark, comes three edges after a clk_d4 edge,
+  // so only a two-edge hold repeats it; the one- and three-edge holds repeat bins 2 and 4.
   function automatic bit set_run(string name);
     case (name)
       "hold1_bin2_odd": set_hold(1, 2, 55, 1, 254);
@@ -658,6 +1062,10 @@ module phases_tb;
       "move_p39": set_cut("move", 39, 255);
       "move_p1": set_cut("move", 1, 255);
       "relock_p25": set_cut("relock", 25, 254);
+      "reset_hold2_bin3": set_reset(2, 20);
+      "reset_hold1_bin2": set_reset(1, 24);
+      "reset_hold3_bin4": set_reset(3, 16);
+      "reset_no_hold": set_reset(0, 18);
       default: return 1'b0;
     endcase
     first_probe_subchannel = running_neighbour(probe_lane, probe_subchannel);
@@ -724,11 +1132,38 @@ module phases_tb;
     void'($value$plusargs("print_limit=%d", print_limit));
     period_ps = int'(period_ns * 1000.0);
     rotator = new(COEF_WIDTH);
-    build_writes();
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int subchannel = 0; subchannel < 256; subchannel++) begin
+        subchannel_samples[lane][subchannel] = 0;
+      end
+    end
 
     if (!set_run(test_name)) begin
       fail(KIND_EVENT, $sformatf("no test %s", test_name));
+    end else if (event_kind == "reset") begin
+      build_reset_writes();
+      $display("phases_tb +test=%s, period %0d ps, rst_n low for %0d edges, %s in the first frame after it", test_name,
+               period_ps, reset_cycles, hold_edges > 0 ? $sformatf("a hold of %0d edges", hold_edges) : "no hold");
+      fork
+        clock_loop();
+      join_none
+      #1.0;
+      rst_n = 1'b0;
+      fork
+        begin
+          run_reset();
+        end
+        begin
+          #(real'((MAX_FRAMES + 16) * FRAME_CYCLES) * period_ns);
+          fail(KIND_EVENT, "watchdog: the run did not end");
+        end
+      join_any
+      disable fork;
+      if (map_commit_seq >= 0 && capture_edge[map_commit_seq + 2 + RESET_JUDGED_FRAMES] >= 0) begin
+        judge_reset_run();
+      end
     end else begin
+      build_writes();
       if (event_kind == "move") begin
         frame_length[EVENT_FRAME - 1] = cut_beats;
       end else if (event_kind == "relock") begin
