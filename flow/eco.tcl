@@ -115,7 +115,7 @@ repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin [repair_hold_margin]
 
 # Registers behind the inputs that match the patterns, through buffers and delay cells: their clock
-# pins
+# pins. A hardened block's clock pins stand for its registers behind such an input.
 proc input_registers {patterns} {
   set block [ord::get_db_block]
   set pins {}
@@ -146,6 +146,12 @@ proc input_registers {patterns} {
           lappend nets [[$instance getFirstOutput] getNet]
         } elseif {[$master findMTerm CLK] ne "NULL"} {
           lappend pins [$instance getName]/CLK
+        } elseif {[$master isBlock]} {
+          foreach clock_port {clk_smp clk_d4} {
+            if {[$master findMTerm $clock_port] ne "NULL"} {
+              lappend pins [$instance getName]/$clock_port
+            }
+          }
         }
       }
     }
@@ -159,9 +165,13 @@ proc input_registers {patterns} {
 # top's registers. In the release 3.0 build at e56693d flat timing read scan_in[8] into its chain's
 # first register at -0.030 ns at fast in functional mode, where the top's sign-off read +0.034 ns.
 # Those registers' hold is repaired once more with the allowance added to their hold uncertainty in
-# functional mode; the constraints themselves are unchanged.
+# functional mode; the constraints themselves are unchanged. The lanes' chains begin behind the top's
+# scan inputs too, and in a build of release 3.4 flat timing read scan_in[6] into lane 3's first scan
+# register at -0.001 ns at fast, so the lanes' clock pins behind those inputs take the allowance as
+# well. In release 3.3's build every other lane input on those clocks had 0.47 ns of hold or more at
+# fast in the flat timing, so the allowance adds nothing to them.
 if {$flat_hold_allowance > 0} {
-  set pins [input_registers $flat_hold_inputs]
+  set pins [lsort -unique [input_registers $flat_hold_inputs]]
   if {[llength $pins] == 0} {
     error "eco: no register behind the inputs $flat_hold_inputs"
   }

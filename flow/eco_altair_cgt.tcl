@@ -12,6 +12,10 @@ set rounds 6
 # A branch spread over 0.47 ns, as in release 3.3's builds, fits the 0.5 ns window only within
 # 0.015 ns of the target, so branches are centred to 0.01 ns and may take one round more
 set tolerance 0.01
+# Rerouting a changed pad net moved its branch by up to 0.07 ns more or less than the estimate (the
+# release 3.3 build), and the scan_clk padding swung by 0.03 ns either side of the target from round
+# to round, so the rounds stop once every branch lies this far inside both ends of the window
+set window_margin 0.04
 set step_master sg13g2_buf_4
 set pad_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set divider_patterns [concat $root_register_patterns spare_*_flop_root]
@@ -146,7 +150,7 @@ proc branch_ranges {mode} {
 # reaches past the window's either end is counted, since with a spread near the window's width the
 # centre's tolerance alone left Compact's clk_smp registers at 5.361 ns, 0.027 ns off centre.
 proc branch_offsets {mode} {
-  global insertion_target shift_late_allowance insertion_window outside_window
+  global insertion_target shift_late_allowance insertion_window outside_window least_margin
   set offsets {}
   dict for {branch range} [branch_ranges $mode] {
     lassign $range low high
@@ -156,6 +160,8 @@ proc branch_offsets {mode} {
     if {$low < $insertion_target - $insertion_window || $high > $insertion_target + $insertion_window} {
       incr outside_window
     }
+    set least_margin [expr {min($least_margin, $low - ($insertion_target - $insertion_window),
+      $insertion_target + $insertion_window - $high)}]
     dict set offsets $branch [expr {($low + $high) / 2 - $insertion_target}]
     puts [format "eco: %s %s registers %.3f to %.3f ns, centre %+.3f ns from the target" $mode $branch $low $high \
       [expr {($low + $high) / 2 - $insertion_target}]]
@@ -520,6 +526,7 @@ set new_pads {}
 for {set round 1} {$round <= $rounds} {incr round} {
   read_routed_parasitics
   set outside_window 0
+  set least_margin $insertion_window
   set func [branch_offsets func]
   set shift [branch_offsets shift]
   if {$round > 1} {
@@ -527,8 +534,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     foreach offset [concat [dict values $func] [dict values $shift]] {
       set worst [expr {max($worst, abs($offset))}]
     }
-    if {($worst < $tolerance && $outside_window == 0) || $round == $rounds} {
-      if {$worst < $tolerance} {
+    set settled [expr {$least_margin >= $window_margin}]
+    if {($worst < $tolerance && $outside_window == 0) || $settled || $round == $rounds} {
+      if {$settled} {
+        puts [format "eco: round %d, every branch %.3f ns or more inside the window" $round $least_margin]
+      } elseif {$worst < $tolerance} {
         puts [format "eco: round %d, every branch within %.3f ns of the target" $round $worst]
       } else {
         puts [format "eco: after %d rounds a branch is still %.3f ns off the target" [expr {$rounds - 1}] $worst]
