@@ -756,7 +756,8 @@ TOP_BENCH_CASES := versions_tb:probe_select:rtl/lane/cgt_probe.sv:probe_select_e
   frames_tb:sync_out_of_phase:rtl/top/cgt_frame_timer.sv:count_ignores_stall \
   frames_tb:rev_move_p32:rtl/top/cgt_space_stage.sv:cut_slots_written \
   phases_tb:hold1_bin2_odd:rtl/lane/cgt_nco.sv:write_back_address_from_count \
-  phases_tb:reset_hold2_bin3:rtl/lane/cgt_nco.sv:started_at_held_bin
+  phases_tb:reset_hold2_bin3:rtl/lane/cgt_nco.sv:started_at_held_bin \
+  phases_tb:reset_hold2_bin3:rtl/lane/cgt_nco.sv:started_every_edge
 
 .PHONY: top-benches-case
 top-benches-case: $(FILES_altair_cgt) $(foreach case,$(TOP_BENCH_CASES),tests/cases/top_benches/$(word 4,$(subst :, ,$(case))).sed)
