@@ -265,7 +265,11 @@ count at the write would name another subchannel wherever the count held or rest
 Where the timer holds its count at a SYNC, every read is repeated once for each held edge, and after
 a three-edge hold the last repeat falls on the edge of the first write-back to the same address,
 which returns no defined word. Only the first read of each subchannel is written back, so a hold
-changes no phase, and the rotated samples of the repeats are not written to the input buffer. In a
+changes no phase, and the rotated samples of the repeats are not written to the input buffer. The
+frame state that the NCO latches where the count shows bin 3 (page, run, parity and the first-frame
+mark) is latched again at each held edge there, so every such latch must give the same value when
+repeated: the NCO records that it has started only on an edge where the count has left bin 3, and
+a hold in its first frame leaves every subchannel of that frame at P = 0. In a
 frame where the count neither holds nor restarts, the NCO reads the entries of subchannel s at edge
 s+5 and writes the accumulator back at edge s+8, so subchannels 253 to 255 of a frame are read in
 the first edges of the next, and a frame that a move cuts after p beats has read subchannels 0 to
@@ -1443,11 +1447,8 @@ gate changes the clock tree and moves its enable's timing, so four rules hold:
 The sign-off's slack check times the gating check at every gate, and flat timing reports the slack
 of every enable.
 
-These are the gates in revision 3, with the probe's capture register gated from release 3.3 on. Up
-to release 3.2 that register loaded on a comparison with the parser's ``clk_d4`` select, which made
-it a crossing capture; since the lane takes the select into a ``clk_smp`` register of its own, the
-capture compares with that register. The gate takes back part of the power of release 3.3's
-carried read state in the NCO and the rotator (runs/repairs_3_3.rst):
+These are the gates of revision 3. The probe's capture register compares the write-back address
+with the lane's own ``clk_smp`` copy of the select, so it is no crossing capture and may be gated:
 
 .. list-table::
    :header-rows: 1

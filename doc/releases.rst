@@ -45,6 +45,10 @@ checkout of its own with its own ``build/`` folder. A fresh clone serves as well
      - 2f26802
      - bddbdb0
      - repairs of the frame timer, version control and the output read side; B0 signed off
+   * - 3.3
+     - ce33e69
+     - 779774b
+     - repairs of the lanes' write addressing; not signed off (own clock check's insertion window)
 
 Each rebuild is the same three commands, here for release 2.1:
 

@@ -838,3 +838,36 @@ this table.
      - 0
      - B0 54.00% / 50.98%, Compact 53.25% / 50.11%
      - B0 171,383 (lane)
+   * - first build of the first-frame mend (repairs_3_4)
+     - 14a015d
+     - both products
+     - routed; B0 own checks: clocks passed (clk_smp 4.963 to 5.255 ns), flat timing -0.001 ns (hold, scan_in[6] into lane 3's chain at fast); the top's root ECO ran all five rounds of changes in both products
+     - -
+     - 0
+     - -
+     - -
+     - 0
+     - B0 53.92% / 50.82%
+     - B0 170,369 (lane)
+   * - root ECO stops inside the window, lanes' scan inputs with the flat hold allowance (repairs_3_4)
+     - 44c0ca2
+     - both products
+     - routed on the development build; own checks at 125 MHz all passed in both products (B0 clk_smp 4.964 to 5.256 ns, Compact 4.965 to 5.286 ns); DEFs byte for byte those of the release build
+     - B0 +0.384 / +0.435, Compact +0.438 / +0.437
+     - 0
+     - B0 +0.066 / +0.016, Compact +0.059 / +0.111
+     - -
+     - 0
+     - B0 53.92% / 50.81%, Compact 53.16% / 50.23%
+     - B0 170,369 (lane)
+   * - release 3.4 build (repairs_3_4)
+     - 44c0ca2, record ac59326
+     - both products
+     - routed, recorded and signed off: all eight configurations SIGNOFF PASS with their goals met, every own check passed at both grades; hand-off views of both products written and checked; RELEASE_RESULT
+     - B0 +0.384 / +0.435, Compact +0.438 / +0.437
+     - 0
+     - B0 +0.066 / +0.016, Compact +0.059 / +0.111
+     - -
+     - 0
+     - B0 53.92% / 50.81%, Compact 53.16% / 50.23%
+     - B0 170,369 (lane)
