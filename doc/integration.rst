@@ -10,48 +10,41 @@ behaviour are specified in the Altair-CGT interface specification, and the rules
 Altair-CGT specification. These notes give what the chip needs to place, time, test and feed the
 block at either of its two speed grades.
 
-Release 3.3 repairs the lanes' write addressing (the Altair-CGT specification, sections Clocks and
-dividers, NCO and rotator, Input time stage). Every write in a lane now takes its address from the
-read that fetched its data: the NCO's write-back into the phase accumulator, the input buffer write
-and the probe's frame edge. No port, pin, pin order, outline, supply strap, clock, mode or
-constraint changes, so everything below about placing and feeding the block holds as written. Both
-levels are laid out anew, however, and the chip must take every view of release 3.3: the GDS, the
-LEF, both netlists, the parasitics, the timing models, the hand-off constraints and the forwarded
-clocks' tables. The lane's clock tree is balanced differently, and at the top the port buffers of
-``clk_d2_out`` and ``clk_d4_out`` now sit in the clocking strip under their pins, so the clock
-arrivals, the forwarded clocks' latency and the slacks have all moved.
+Release 3.4 mends the NCO in the lanes (the Altair-CGT specification, sections Start-up and NCO and
+rotator). No port, pin, pin order, outline, supply strap, clock, mode or constraint changes, so
+everything below about placing and feeding the block holds as written. Both levels of both products
+are laid out anew, however, and the chip must take every view of release 3.4: the GDS, the LEF, both
+netlists, the parasitics, the timing models, the hand-off constraints and the forwarded clocks'
+tables. The clock trees were balanced again, so the clock arrivals, the forwarded clocks' latency
+and the slacks have all moved.
 
-The behaviour changes only where the frame timer's count holds at a SYNC out of phase or restarts
-at a move or a relock, and the change lies inside the lanes. Release 3.2 took the NCO's write
-address from the count, so at such an event it could write a neighbouring subchannel's phase into
-an accumulator entry, and the error stayed in every later frame (after a one-edge hold at bin 2 of
-an odd frame, for example, subchannels 253 and 254 kept a stray half cycle). In release 3.3 every
-subchannel keeps its own phase across a hold, a move or a relock, and only the first read of a held
-bin is written, so a hold changes no phase. The frames in flight at the event may still be
-corrupted, within the limits that the specification gives (section Frame timer). The probe follows
-the same carried address, so status select 1 gives the probed subchannel's own phase across these
-events, and a lane takes a new probe subchannel at edge 7 of a frame in which the count has neither
-held nor restarted since edge 3 (the Altair-CGT interface specification, section Lane ports). The
-probe's capture register now sits behind a clock gate, which the ports do not show.
+After a reset, every subchannel of every lane starts from phase 0 in the NCO's first frame. It does
+so also where the frame timer's count holds at bin 3 of that frame, which a SYNC sampled at edge 2
+of the frame causes. The NCO writes each phase back to the accumulator entry that it
+read it from, so a hold, a move or a relock leaves every subchannel its own phase, and a hold
+changes no phase. The frames in flight at such an event may be corrupted, within the limits that the
+specification gives (section Frame timer). The probe follows the same address, so status select 1
+gives the probed subchannel's own phase across these events, and a lane takes a new probe subchannel
+at edge 7 of a frame in which the count has neither held nor restarted since edge 3 (the Altair-CGT
+interface specification, section Lane ports).
 
-The figures in these notes come from the release 3.3 build, a clean clone of main at ce33e69 built
-with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` and recorded at 779774b. All eight sign-off
-runs, both levels of both products at both grades, gave SIGNOFF PASS. The project's own clock check
-finds the insertion delay outside its window at both products' tops (see Clocks and Altair-CGT
-Compact), so the build was not signed off again with ``SIGNOFF_FLAGS=--release``, and release 3.3 is
-not signed off. The slacks, clock arrivals, power, static drops and wire capacitance below are those
-of the eight record runs' reports (``build/signoff/<configuration>/report.json``), and the paths
-named beside them are the ones that these reports name. The flat figures come from the own checks'
-flat timing of the same build (``make own-checks``, which ``make signoff`` runs at slow and fast),
-and the outline, pins, supply straps and scan chains were read from its routed layouts. The run
-record Repairs (release 3.3) follows the layout runs that led to this build.
-
-No hand-off views were written from the release layouts. ``make handoff`` and ``make
-PRODUCT=compact handoff`` were not run on them, and the views in the build's hand-off folders are of
-an earlier top layout (3bf10d3), so they were not read. The figures that only the hand-off gives
-were therefore not read again on release 3.3: the hand-off checks' comparisons, the reference
-registers of the hand-off constraints, the forwarded clocks' latency at the ports, the chip example
-and the abstract's check. The sections below say so where they describe them.
+The figures in these notes come from the release 3.4 build, a clean clone of main at 44c0ca2 built
+with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` and recorded at ac59326. All eight sign-off
+runs, both levels of both products at both grades, gave SIGNOFF PASS, and every own check passed on
+both products, the clock check's insertion window included. In the same clone ``make handoff
+THREADS=8`` and ``make PRODUCT=compact handoff THREADS=8`` then wrote both products' views, and
+``make handoff-check``, ``make handoff-cases``, ``make handoff-example`` and ``make handoff-pins``
+passed on each. ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` then signed both products off on
+the same layouts: the eight release runs gave SIGNOFF PASS with every figure as in the record runs,
+and every own check passed again. The slacks, clock arrivals, power, static drops and wire
+capacitance below are those of the eight record runs' reports
+(``build/signoff/<configuration>/report.json``), and the paths named beside them are the ones that
+these reports name. The compared slacks, the flat view, the forwarded clocks' latency, the chip
+example and the abstract's check come from the hand-off folders of the same build. The paths behind
+the flat figures and the reference registers' clock arrivals were read in timing sessions of our own
+on copies of those views, one mode and corner in a session, opened as ``make handoff-check`` opens
+them. The run record Repairs (release 3.4) follows the fault and the layout runs that led to this
+build.
 
 B0's main figures are these (Compact's are under Altair-CGT Compact):
 
@@ -62,29 +55,30 @@ B0's main figures are these (Compact's are under Altair-CGT Compact):
      - 125 MHz grade
      - 115 MHz grade
    * - power at the workload, typical corner
-     - 174.39 mW (lanes 31.27 mW each)
-     - 160.45 mW (lanes 28.77 mW each)
+     - 174.08 mW (lanes 31.13 mW each)
+     - 160.16 mW (lanes 28.64 mW each)
    * - setup slack at slow, lane / top
-     - +0.453 / +0.399 ns
-     - +1.148 / +1.094 ns
+     - +0.384 / +0.435 ns
+     - +1.079 / +1.130 ns
    * - hold slack at fast, lane / top / flat
-     - +0.070 / +0.030 / +0.030 ns
+     - +0.066 / +0.016 / +0.016 ns
      - the same
    * - static drop on the worse rail, lane / top
-     - 0.057% / 0.165% (VDD, the top's at output buffer 1)
-     - 0.053% / 0.152%
+     - 0.054% / 0.165% (VDD, the top's at output buffer 1)
+     - 0.050% / 0.152%
 
-Release 3.2 repaired the frame timer, version control and the output read side (the Altair-CGT
-specification, sections Frame timer, Versions and commits, Probe and status select), with three
-changes that the chip sees: a commit takes effect at the first frame that starts with its number
-however the timer starts it, a move or a SYNC during traffic corrupts at most two output frames
-besides the output frame of a frame that it cuts, and a lane takes a new probe subchannel at edge 7
-of the frame. Its build (a clean clone of 2f26802, recorded at bddbdb0) signed B0 off. Release 3.0
-is B0, a new full mask set of both levels with the function of release 2.2's fix A1 (see Release
-3.0). Release 2.1 added spare cells to the base of both levels (see Spare cells), and release 2.2 was
-revision A1 of the 2.1 top, a fix made in metal alone. Older releases are rebuilt from their own
-commits, which the document Rebuilding older releases lists, and their views are written by ``make
-handoff`` in those builds.
+Release 3.3, which made every write in a lane take its address from the read that fetched its data,
+was not signed off. Release 3.2 repaired the frame timer, version control and the output read side
+(the Altair-CGT specification, sections Frame timer, Versions and commits, Probe and status select),
+with three changes that the chip sees: a commit takes effect at the first frame that starts with its
+number however the timer starts it, a move or a SYNC during traffic corrupts at most two output
+frames besides the output frame of a frame that it cuts, and a lane takes a new probe subchannel at
+edge 7 of the frame. Release 3.2's build (a clean clone of 2f26802, recorded at bddbdb0) signed B0
+off. Release 3.0 is B0, a new full mask set of both levels with the function of release 2.2's fix A1
+(see Release 3.0). Release 2.1 added spare cells to the base of both levels (see Spare cells), and
+release 2.2 was revision A1 of the 2.1 top, a fix made in metal alone. Older releases are rebuilt
+from their own commits, which the document Rebuilding older releases lists, and their views are
+written by ``make handoff`` in those builds.
 
 Speed grades
 ============
@@ -155,9 +149,8 @@ grade alone. The constraints differ in the clock periods, in the ``set_max_delay
 one ``clk_smp`` period, and in the functional input delay of ``scan_in``. The forwarded clocks'
 latency is measured with each grade's constraints, and does not depend on the period (see Clocks).
 
-The worst slacks of B0's top at each grade, as the release build's sign-off runs give them with the
-lanes by their models (the view in which ``make handoff-check`` compares the hand-off constraints
-with these runs), were (in ns):
+The worst slacks of B0's top at each grade, read from the release build's hand-off constraints with
+the lanes by their models as ``make handoff-check`` reads them, were (in ns):
 
 .. list-table::
    :header-rows: 1
@@ -170,60 +163,61 @@ with these runs), were (in ns):
      - output setup, 115 MHz
      - output hold
    * - ``func`` slow
-     - 0.3985
-     - 1.0935
-     - 0.2656
-     - 1.9132
-     - 2.6082
-     - 2.7256
+     - 0.4346
+     - 1.1296
+     - 0.2075
+     - 1.6501
+     - 2.3451
+     - 2.4730
    * - ``func`` typ
-     - 2.7808
-     - 3.1283
-     - 0.1441
-     - 4.0018
-     - 4.6968
-     - 1.3017
+     - 2.5263
+     - 2.8738
+     - 0.1079
+     - 3.8506
+     - 4.5456
+     - 1.1394
    * - ``func`` fast
-     - 3.1257
-     - 3.4732
-     - 0.0296
-     - 5.1535
-     - 5.8485
-     - 0.5311
+     - 2.9133
+     - 3.2608
+     - 0.0367
+     - 5.0295
+     - 5.7245
+     - 0.4342
    * - ``shift`` slow
-     - 1.8340
-     - 2.5290
-     - 0.2025
-     - 6.2677
-     - 6.2677
-     - 2.5076
+     - 1.8017
+     - 2.4967
+     - 0.1996
+     - 6.1295
+     - 6.1295
+     - 2.2621
    * - ``shift`` typ
-     - 4.3865
-     - 5.0815
-     - 0.1294
-     - 8.4224
-     - 8.4224
-     - 1.0762
+     - 4.3598
+     - 5.0548
+     - 0.0931
+     - 8.3315
+     - 8.3315
+     - 0.9270
    * - ``shift`` fast
-     - 5.8089
-     - 6.5039
-     - 0.0296
-     - 9.5945
-     - 9.5945
-     - 0.3063
+     - 5.7888
+     - 6.4838
+     - 0.0157
+     - 9.4960
+     - 9.4960
+     - 0.2216
 
-Hold does not depend on the period and is the same at both grades. At 115 MHz the worst setup slack
-is larger by the 0.695 ns between the periods in ``shift`` and in ``func`` at slow. In ``func`` at
-typ and fast the worst setup ends at a scan lockup latch, which is timed over half a period, and
-gains half of that. The worst ``shift`` setup is the test-mode reset, whose bound is one ``clk_smp``
-period, while the ``shift`` outputs are timed on ``scan_clk`` and do not move. On B0 at 125 MHz the
-top's worst functional setup at slow is the read of output buffer 1 into
-``u_output_stage1.read_data_captured[2]`` (+0.399 ns). The crossing from ``clk_smp`` into
-``clk_d4``, timed over one ``clk_smp`` period, from ``u_frame_timer.arrival_frame[1]`` into
-``u_config_parser.rejected_commits[7]`` has +0.817 ns in the own checks' flat timing. B0's worst hold
-is the scan path from ``u_output_stage2.checked[20]`` into ``u_output_stage2.checked[23]`` at fast,
-+0.030 ns in ``func`` and in ``shift``. ``make handoff-check`` was not run on the release layouts, so
-these figures were not compared with the hand-off constraints.
+Each figure is the sign-off run's of its grade within 0.04 ps. Hold does not depend on the period
+and is the same at both grades. At 115 MHz the worst setup slack is larger by the 0.695 ns between
+the periods in ``shift`` and in ``func`` at slow. In ``func`` at typ and fast the worst setup ends
+at a scan lockup latch, which is timed over half a period, and gains half of that. The worst
+``shift`` setup is the test-mode reset, whose bound is one ``clk_smp`` period, while the ``shift``
+outputs are timed on ``scan_clk`` and do not move. On B0 at 125 MHz the top's worst functional setup
+at slow is the read of output buffer 1 into ``u_output_stage1.read_data_captured[31]`` (+0.435 ns).
+The crossing from ``clk_smp`` into ``clk_d4``, timed over one ``clk_smp`` period, from
+``u_frame_timer.arrival_frame[1]`` into ``u_config_parser.rejected_commits[7]`` has +0.895 ns in the
+own checks' flat timing. B0's worst hold is in ``shift`` at fast, from ``u_packer0.pair_data[23]``
+into ``u_packer0.out_data[23]`` (+0.016 ns), and in ``func`` at fast the scan path from
+``u_output_stage1.write_data_captured[10]`` into ``u_output_stage1.write_data_captured[12]``
+(+0.037 ns).
 
 Views
 =====
@@ -233,8 +227,8 @@ lane's abstract where their inputs changed (the ``route-lane``, ``abstract-lane`
 targets), and it writes a view again only when the content of what the view is made from changes.
 The thread count is one of those inputs, so the hand-off targets must be run with the ``THREADS``
 that the layout was built with. With any other count, make synthesizes and lays out both levels
-again. The release 3.3 build was made with ``THREADS=8``, so its hand-off targets must be run with
-``THREADS=8`` too.
+again. The release 3.4 build was made with ``THREADS=8``, and its hand-off targets were run with it
+too.
 
 .. list-table::
    :header-rows: 1
@@ -338,15 +332,15 @@ The hand-off's parasitics are extracted as the sign-off extracts them: OpenROAD'
 platform's rules and the technology's via resistances, one nominal set, whose capacitance is scaled
 to 1.12 at slow and 0.88 at fast, with resistance kept. The finish stage extracts the flow's own
 files (``final_<corner>.spef`` of each level) in the same way, and they serve the flow's final
-timing and the timing models. On the release 3.0 build we compared the two sets net by net. They held
-the same wires: the same nets, connections, nodes, capacitors and resistors, with every resistance
-equal, and the typical files were equal but for the date in the header. At slow and fast the flow's
-files keep the typical values and carry the corner's factor in the capacitance unit (``*C_UNIT 1.12
-PF`` and ``0.88 PF``), while the hand-off's files carry it in every value with a unit of 1 pF, and
-every net's total capacitance agreed within the rounding of values written to six digits. The
-comparison was not repeated on release 3.3, since no hand-off parasitics were written from its
-layouts. The sign-off runs of ``cgt_lane_125`` and ``altair_cgt_125`` of the release build report
-this wire capacitance, and the 115 MHz runs report the same:
+timing and the timing models. We compared the two sets of B0's release build net by net. They hold
+the same wires: the same nets (11,166 in the lane, 10,625 at the top), connections, nodes,
+capacitors and resistors, with every resistance equal. The typical files are equal but for the date
+in the header. At slow and fast the flow's files keep the typical values and carry the corner's
+factor in the capacitance unit (``*C_UNIT 1.12 PF`` and ``0.88 PF``), while the hand-off's files
+carry it in every value with a unit of 1 pF. Every net's total capacitance agrees to 0.001% (at most
+0.00089%, within the rounding of values written to six digits). Compact's sets compare the same way
+(at most 0.00091%). The totals of B0's release build equal the wire capacitance that the sign-off
+runs of ``cgt_lane_125`` and ``altair_cgt_125`` report, and the 115 MHz runs report the same:
 
 .. list-table::
    :header-rows: 1
@@ -356,13 +350,13 @@ this wire capacitance, and the 115 MHz runs report the same:
      - typ
      - fast
    * - ``altair_cgt``
-     - 331.98 pF
-     - 296.41 pF
-     - 260.84 pF
+     - 327.89 pF
+     - 292.76 pF
+     - 257.63 pF
    * - ``cgt_lane``, each
-     - 135.43 pF
-     - 120.92 pF
-     - 106.41 pF
+     - 133.49 pF
+     - 119.19 pF
+     - 104.89 pF
 
 For flat timing of the whole block, read ``altair_cgt_<corner>.spef`` and then ``cgt_lane_<corner>.spef``
 once for each lane instance (``read_spef -path u_lane0``, and so on).
@@ -379,10 +373,99 @@ reference pin is the clock pin of the register nearest the clock's mean arrival 
 the budget counts from the mean arrival within a few picoseconds. The register differs from corner
 to corner, so there is one file for each corner. In ``func`` the beam inputs count from a ``clk_d4``
 register, the beam outputs from a ``clk_d2`` register, and ``sync``, ``scan_in`` and ``scan_out``
-from a ``clk_smp`` register. In ``shift`` every port counts from a ``scan_clk`` register. The means
-that the registers stand for are the sign-off's mean clock arrivals, the ``clock_arrival`` figures of
-each grade's sign-off run, which Clocks gives for release 3.3. The reference registers of release
-3.3 are not named here, because no hand-off constraints were written from its layouts.
+from a ``clk_smp`` register. In ``shift`` every port counts from a ``scan_clk`` register. Both
+grades name the same registers at every corner. In B0's files they are (arrival and mean in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - ports
+     - clock
+     - reference register
+     - arrival
+     - mean
+   * - ``func`` slow
+     - ``in*``
+     - ``clk_d4``
+     - ``u_config_parser.table_data[28]$_DFFE_PP_``
+     - 5.158
+     - 5.159
+   * - ``func`` slow
+     - ``out*``
+     - ``clk_d2``
+     - ``u_packer0.out_sof$_DFF_PN0_``
+     - 5.124
+     - 5.123
+   * - ``func`` slow
+     - ``sync``, ``scan_in``, ``scan_out``
+     - ``clk_smp``
+     - ``u_output_stage0.write_address_captured[3]$_DFF_P_``
+     - 5.125
+     - 5.125
+   * - ``func`` typ
+     - ``in*``
+     - ``clk_d4``
+     - ``u_config_parser.table_select$_DFFE_PP_``
+     - 3.218
+     - 3.217
+   * - ``func`` typ
+     - ``out*``
+     - ``clk_d2``
+     - ``u_packer3.out_data[41]$_DFF_P_``
+     - 3.206
+     - 3.205
+   * - ``func`` typ
+     - ``sync``, ``scan_in``, ``scan_out``
+     - ``clk_smp``
+     - ``u_frame_timer.mismatches[13]$_DFFE_PN0P_``
+     - 3.224
+     - 3.224
+   * - ``func`` fast
+     - ``in*``
+     - ``clk_d4``
+     - ``u_config_parser.table_select$_DFFE_PP_``
+     - 2.152
+     - 2.149
+   * - ``func`` fast
+     - ``out*``
+     - ``clk_d2``
+     - ``u_packer3.out_data[11]$_DFF_P_``
+     - 2.151
+     - 2.152
+   * - ``func`` fast
+     - ``sync``, ``scan_in``, ``scan_out``
+     - ``clk_smp``
+     - ``scan_lockup_0_0``
+     - 2.181
+     - 2.180
+   * - ``shift`` slow
+     - every port
+     - ``scan_clk``
+     - ``u_output_stage2.write_data_captured[27]$_DFF_P_``
+     - 5.103
+     - 5.103
+   * - ``shift`` typ
+     - every port
+     - ``scan_clk``
+     - ``u_frame_timer.check_tag[0]$_DFFE_PN0P_``
+     - 3.216
+     - 3.217
+   * - ``shift`` fast
+     - every port
+     - ``scan_clk``
+     - ``u_packer0.out_sof$_DFF_PN0_``
+     - 2.174
+     - 2.173
+
+The arrival is the middle of early and late from ``report_arrival`` at the register's clock pin, in
+ns from the clock pin's rising edge, measured on B0's hand-off views with the lanes by their models,
+one corner in a session, with the files of each grade. The mean is the sign-off's mean clock
+arrival, the ``clock_arrival`` figure of each grade's sign-off report (``altair_cgt_125`` and
+``altair_cgt`` agree). Every reference is within 1.2 ps of the mean except the beam inputs' at typ
+and fast, which are 1.8 and 3.1 ps late. At fast, ``sync``, ``scan_in`` and ``scan_out`` count from
+the scan lockup latch ``scan_lockup_0_0`` (its ``GATE_N`` pin), and every other reference is a
+functional flop.
 
 The files also set the clocks propagated, the loads, driving cells, derates, case analysis and
 exceptions, and they source nothing. Each names in its header the constraints it was written from
@@ -405,10 +488,9 @@ mode and corner twice:
 The check first makes sure that the sign-off run read the same layout, lane models and constraints,
 by the hashes in its report, and that the run and every file are of the grade's ``clk_smp`` period
 (the run's period figure, each file's clock, every ``set_max_delay`` bound and the grade in its
-header). It refuses to compare otherwise. It was not run on release 3.3, since no hand-off views
-were written from its layouts. The own checks time the release build flat as the check's flat view
-does, on netlists and parasitics that they take from the routed layouts of both levels, with the
-repository's constraints, at slow and fast only. B0's flat timing gave (in ns):
+header). It refuses to compare otherwise. On the release build every session of both grades read
+clean in both products, and all 48 compared slacks of each product were within 0.05 ps of their
+sign-off runs. B0's flat view gave (in ns):
 
 .. list-table::
    :header-rows: 1
@@ -418,41 +500,50 @@ repository's constraints, at slow and fast only. B0's flat timing gave (in ns):
      - setup, 115 MHz
      - hold
    * - ``func`` slow
-     - 0.399
-     - 1.094
-     - 0.266
+     - 0.3839
+     - 1.0789
+     - 0.2075
+   * - ``func`` typ
+     - 2.5263
+     - 2.8738
+     - 0.1079
    * - ``func`` fast
-     - 3.126
-     - 3.473
-     - 0.030
+     - 2.9133
+     - 3.2608
+     - 0.0367
    * - ``shift`` slow
-     - 1.783
-     - 2.478
-     - 0.202
+     - 1.6538
+     - 2.3488
+     - 0.1996
+   * - ``shift`` typ
+     - 4.1753
+     - 4.8703
+     - 0.0931
    * - ``shift`` fast
-     - 5.657
-     - 6.352
-     - 0.030
+     - 5.5638
+     - 6.2588
+     - 0.0157
 
-The flat figures include the lanes' own paths. On B0 the flat ``func`` slow setup is the top's
-output buffer read at each grade (+0.399 and +1.094 ns). The lane's own worst, the rotator's from
-``u_rotator.operand[14]`` into ``u_rotator.i_low_sine[22]``, has +0.453 ns at 125 MHz in the lane's
-sign-off run. In ``shift`` the test-mode reset from ``rst_n`` runs through the top into every clear,
-the top's own and the lanes', and must arrive within one ``clk_smp`` period. The top's sign-off sees
-only its share of the path into the lanes, and the lane's sign-off only the lane's, so only the flat
-view times the whole path. On B0 at 125 MHz the clear closest to that bound at slow is in lane 0, at
-``u_nco.word_first`` (+1.783 ns), ahead of the top's own clears (+1.834 ns in the top's sign-off). In
-``func``, ``rst_n`` reaches no lane clear. The flat ``func`` fast hold (+0.030 ns) is the top's own
-scan path named under Speed grades. The lanes' crossing from ``clk_d4`` to ``clk_smp`` has +0.047 ns
-at fast from ``u_table_port.fill_done`` into ``fill_sample`` in lane 1, and +0.083 to +0.095 ns from
-the input register into the serializer over the four lanes, because the top's trees reach each lane
-at its own times. The own checks name only the worst path of each pair of clocks and of each
-lane's crossing, so the reset paths into each lane were not traced one by one on release 3.3.
+The flat figures include the lanes' own paths. On B0 the flat ``func`` slow setup is the lane's
+sign-off figure at each grade (+0.384 and +1.079 ns; in the lane's run the slot control's read into
+``u_input_time_stage.control_word[1]``), the same in all four lanes. In ``shift`` the test-mode
+reset from ``rst_n`` runs through the top into every clear, the top's own and the lanes', and must
+arrive within one ``clk_smp`` period. The top's sign-off sees only its share of the path into the
+lanes, and the lane's sign-off only the lane's, so only the flat view times the whole path. On B0 at
+125 MHz the clear closest to that bound at slow is ``u_input_time_stage.go_read`` in lane 0 (+1.654
+ns), with the other lanes' worst within 0.03 ns of it. The top's own clears come next (+1.802 ns at
+``u_frame_timer.frame_toggle``). In ``func``, ``rst_n`` reaches no lane clear. Each lane's reset
+synchronizers are cleared from the top's, and the closest to its recovery bound at slow is
+``u_reset_smp.reset_register_n`` in lane 0 (+2.790 ns). The flat holds at fast are the top's own
+paths named under Speed grades (+0.037 ns in ``func``, +0.016 ns in ``shift``). The lanes' crossing
+from ``clk_d4`` to ``clk_smp`` has +0.052 to +0.111 ns at fast from the input register into the
+serializer, lane 3's the least and lane 0's the most, because the top's trees reach each lane at its
+own times.
 
 ``make handoff-cases`` shows each hand-off check failing on a damaged copy: the constraints with a
 port renamed, the 115 MHz constraints compared with the 125 MHz sign-off run, the DEF with two pins
-swapped and the LEF with a pin on Metal3. It was not run on release 3.3, since it damages copies of
-the hand-off views.
+swapped and the LEF with a pin on Metal3. On the release build all four failed with the expected
+message in both products.
 
 Pin order
 =========
@@ -503,11 +594,10 @@ order in the two tables above. ``scripts/check_handoff_lef.py`` then checks the 
 routed DEF and writes ``lef_check.txt``. The outline must equal the die, and every signal pin must be
 one Metal2 rectangle at its DEF place on the south or north edge, in the order of ``pin_order.txt``.
 Every supply pin shape must lie on a TopMetal2 strap of its net, with every strap among them, and the
-obstructions must cover the core on every layer from Metal1 to TopMetal2. Run on the routed top of
-B0's release 3.3 build, ``scripts/pin_order.py`` found all 624 signal pins on Metal2 in this order,
-and its table matches release 2.1's pin for pin, positions included. The die is 4103.04 x 1712.34
-um. The abstract's check and ``make
-handoff-pins`` were not run on release 3.3, since no hand-off LEF was written from its layout.
+obstructions must cover the core on every layer from Metal1 to TopMetal2. On B0's release build all
+624 signal pins are on Metal2 in this order, the die is 4103.04 x 1712.34 um, and the abstract's
+check passed. ``make handoff-pins`` found the hand-off LEF's 626 pins, the supply pins among them,
+and the pin order equal to release 2.1's pin by pin, positions included.
 
 Clocks
 ======
@@ -537,19 +627,17 @@ Clocks
      - every register in scan shift
 
 The periods of each grade are in the table under Speed grades. At the slow corner the mean clock
-arrival at the block's registers is 5.06 to 5.18 ns after the ``clk_smp`` pin on B0, depending on the
-clock and mode (see the table below, which is B0's, from the release build's sign-off runs). The
-chip balances its own tree to that figure, so that a chip register and the block's registers see the
-same edge together. The port budgets count from that mean arrival.
+arrival at the block's registers is 5.10 to 5.16 ns after the ``clk_smp`` pin on B0, depending on
+the clock and mode (see the table below, which is B0's, from the release build's hand-off views).
+The chip balances its own tree to that figure, so that a chip register and the block's registers see
+the same edge together. The port budgets count from that mean arrival.
 
 The specification aims every clock at its registers 5.1 ns after its pin, within 0.25 ns
-(section Clock trees), and the own clock check holds each register to that window at slow. On
-release 3.3 B0 misses it at the early end, so B0 is not signed off: its ``clk_smp`` registers arrive
-at 4.811 to 5.270 ns, 1474 of them before 4.85 ns with the earliest in lane 2's serializer, its
-``clk_d4`` registers at 4.844 to 5.272 ns (7 early, in lane 1's table port), and its ``scan_clk``
-registers at 4.813 to 5.299 ns (1419 early). ``clk_d2`` stays inside, at 4.997 to 5.220 ns. The
-sign-off runs time the block with these arrivals, and its registers at the ports stay within the
-sign-off's port skew limits of the mean.
+(section Clock trees), and the own clock check holds each register to that window at slow, timing
+both levels flat. On B0's release build every register is inside it: the ``clk_smp`` registers
+arrive at 4.964 to 5.256 ns, ``clk_d2`` at 5.034 to 5.207 ns, ``clk_d4`` at 4.898 to 5.209 ns and
+``scan_clk`` at 4.896 to 5.230 ns. The sign-off runs time the block with these arrivals, and its
+registers at the ports stay within the sign-off's port skew limits of the mean.
 
 The dividers run on ``clk_smp``, and every ``clk_d4`` edge is also a ``clk_d2`` and a ``clk_smp``
 edge. The divided clocks leave the block on ``clk_d2_out`` and ``clk_d4_out``, taken after the test
@@ -560,13 +648,8 @@ its own, and writes ``forwarded_clocks_<grade>.txt`` from that grade's constrain
 and late times carry the 5% on-chip variation and the 20 fF load of the constraints. The registers'
 figure is the mean, over the clock's rising-edge registers outside the lanes and SRAMs, of each
 register's middle between early and late, which is how the sign-off counts its mean arrival. Latency
-does not depend on the period, so the tables of both grades agree.
-
-On release 3.3 the script was not run, since no hand-off views were written from its layouts, so
-the latency of ``clk_d2_out`` and ``clk_d4_out`` is not given here. This release moved both ports'
-buffers into the clocking strip, so no table of an earlier release holds for it. The registers'
-means below are those of the release build's sign-off runs, the same at both grades, in ns from the
-clock pin's rising edge:
+does not depend on the period, and the tables of both grades agree to the last digit. All times are
+in ns from the clock pin's rising edge:
 
 .. list-table::
    :header-rows: 1
@@ -578,42 +661,50 @@ clock pin's rising edge:
      - fast
    * - ``func``
      - ``clk_d2_out``
-     - not measured
-     - not measured
-     - not measured
+     - 5.154 to 5.711
+     - 3.225 to 3.571
+     - 2.161 to 2.393
    * - ``func``
      - ``clk_d4_out``
-     - not measured
-     - not measured
-     - not measured
+     - 5.120 to 5.673
+     - 3.180 to 3.522
+     - 2.116 to 2.344
    * - ``func``
      - ``clk_smp`` registers, mean
-     - 5.091
-     - 3.201
-     - 2.158
+     - 5.126
+     - 3.225
+     - 2.181
    * - ``func``
      - ``clk_d2`` registers, mean
-     - 5.060
-     - 3.154
-     - 2.094
+     - 5.123
+     - 3.205
+     - 2.152
    * - ``func``
      - ``clk_d4`` registers, mean
-     - 5.177
-     - 3.215
-     - 2.127
+     - 5.159
+     - 3.217
+     - 2.149
    * - ``shift``
-     - ``clk_d2_out``, ``clk_d4_out``
-     - not measured
-     - not measured
-     - not measured
+     - ``clk_d2_out``
+     - 5.123 to 5.666
+     - 3.222 to 3.563
+     - 2.171 to 2.402
+   * - ``shift``
+     - ``clk_d4_out``
+     - 5.127 to 5.670
+     - 3.194 to 3.532
+     - 2.142 to 2.369
    * - ``shift``
      - ``scan_clk`` registers, mean
-     - 5.102
-     - 3.221
-     - 2.171
+     - 5.104
+     - 3.217
+     - 2.174
 
-The sign-off's mean of ``clk_smp`` includes the divider and its hold counter, which are clocked at
-the root ahead of the tree.
+In ``func`` a forwarded clock's middle thus leaves the block 0.24 to 0.31 ns after the block's
+registers on that clock see the same edge at slow, and 0.08 to 0.13 ns after at fast. The registers'
+means agree with the sign-off runs' mean clock arrivals within 2 ps. The mean of ``clk_smp``
+includes the divider and its hold counter, which are clocked at the root ahead of the tree (the
+earliest ``clk_smp`` register at 2.268 ns at slow), as the sign-off's mean does.
 
 In a chip that reads the functional model, the forwarded clocks get their latency from the grade's
 table, and multicycle paths give back the windows of the divided clocks. An input is launched on a
@@ -653,9 +744,46 @@ in OpenSTA against the functional model at the slow and the fast corner of each 
 ``in0_data[0]`` and one on ``clk_d2_out`` taking ``out0_data[0]``. With the multicycle paths the
 input is timed over a ``clk_d4`` period with its hold on the launching edge, and the output over a
 ``clk_d2`` period with its hold on the edge that launched it. Without them both setups are timed over
-one ``clk_smp`` period, and the holds are the same. It was not run on release 3.3, since it reads
-the hand-off's functional model and forwarded clocks' tables, which were not written from the
-release layouts.
+one ``clk_smp`` period, and the holds are the same. On B0's release build the slacks were (in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 125 MHz, slow
+     - 125 MHz, fast
+     - 115 MHz, slow
+     - 115 MHz, fast
+   * - input setup
+     - 27.753
+     - 30.298
+     - 30.533
+     - 33.078
+   * - input hold
+     - 5.985
+     - 2.512
+     - 5.985
+     - 2.512
+   * - output setup
+     - 17.052
+     - 16.586
+     - 18.442
+     - 17.976
+   * - output hold
+     - 1.174
+     - 0.401
+     - 1.174
+     - 0.401
+   * - input setup, without the multicycle paths
+     - 3.753
+     - 6.298
+     - 4.448
+     - 6.993
+   * - output setup, without the multicycle paths
+     - 9.052
+     - 8.586
+     - 9.747
+     - 9.281
 
 A chip that times the block flat, from the netlists, parasitics and hand-off constraints of its grade,
 gets the divided clocks from the block's own definitions and needs neither the latencies nor the
@@ -740,7 +868,7 @@ Chains 2l and 2l+1 are lane l's, and 8 and 9 are the top's. The flow writes each
 shift order from ``scan_in``, into ``scan_chains.txt`` of that level. Each chain runs through one
 clock tree after another, with a lockup latch at each change, which adds no shift cycle, and each
 holds the spare flops stitched into it (Spare cells). On B0's release build the chains hold 637
-and 637 flops in each lane and 793 and 793 at the top, so a pattern needs 793 shift cycles. ``make
+and 637 flops in each lane and 793 and 794 at the top, so a pattern needs 794 shift cycles. ``make
 scan-shift`` shifts a pattern through every chain and checks each length against these lists. In
 the release build (``make signoff``) it passed on all ten chains of each product with no mismatch.
 
@@ -759,12 +887,10 @@ where the area is the part of the floorplan that the group stands in. They are n
 function, so the cell counts of the sign-off and of the README name them apart from the logic cells.
 
 The tables below serve the chip team's ECO planning. ``make spare-table`` wrote them from the routed
-DEFs and chain lists of both levels, B0's on the release 3.0 build and Compact's on the release 3.1
-build. They were not written again on release 3.3, whose layouts place the groups elsewhere, so they
-do not hold for it, and ``make spare-table`` on the release 3.3 build gives its tables. On release
-3.3 the own floorplan check of both routed levels of each product found a whole group and a spare
-flop of the register's own tree within 250 um of every register, and two whole groups within 250 um
-of every register of the parser.
+DEFs and chain lists of both levels of the release 3.4 build. These are B0's, and Compact's are
+named under Altair-CGT Compact. On that build the own floorplan check of both routed levels of each
+product found a whole group and a spare flop of the register's own tree within 250 um of every
+register, and two whole groups within 250 um of every register of the parser.
 
 .. include:: spare_table.rst
 
@@ -791,7 +917,7 @@ The comparison of B0 with release 2.1 (slacks by mode and corner, flat timing, c
 area, power by kind and unit, drop, cells and chains) is generated in runs/release_3_0_compare.rst
 and runs/power_3_0_split.rst from the release 3.0 build (8ff077e), and runs/release_3_0.rst records
 that build's hand-off checks. These figures are release 3.0's and do not describe the views of
-release 3.3.
+release 3.4.
 
 Altair-CGT Compact
 ==================
@@ -832,13 +958,13 @@ hand-off files.
        y = 23.78 + 180 j um, j = 0 to 9, at x = 401.088 i um; 90 of each net
      - 100 VDD and 90 VSS points (Power)
    * - scan chains
-     - 638 and 637 flops in each lane, 794 and 794 at the top; a pattern needs 794 shift cycles
-     - 637 and 637, 793 and 793; 793
+     - 638 and 637 flops in each lane, 793 and 794 at the top; a pattern needs 794 shift cycles
+     - 637 and 637, 793 and 794; 794
    * - spare cells
      - doc/spare_table_compact.rst
      - doc/spare_table.rst
 
-Compact's figures, from the sign-off runs and own checks of the release 3.3 build:
+Compact's figures, from the sign-off runs and own checks of the release 3.4 build:
 
 .. list-table::
    :header-rows: 1
@@ -847,26 +973,25 @@ Compact's figures, from the sign-off runs and own checks of the release 3.3 buil
      - 125 MHz grade
      - 115 MHz grade
    * - power at the workload, typical corner
-     - 171.99 mW (lanes 30.70 mW each)
-     - 158.24 mW (lanes 28.25 mW each)
+     - 171.83 mW (lanes 30.68 mW each)
+     - 158.10 mW (lanes 28.22 mW each)
    * - setup slack at slow, lane / top
-     - +0.425 / +0.420 ns
-     - +1.120 / +1.115 ns
+     - +0.438 / +0.437 ns
+     - +1.133 / +1.132 ns
    * - hold slack at fast, lane / top / flat
-     - +0.019 / +0.040 / +0.040 ns
+     - +0.059 / +0.111 / +0.061 ns
      - the same
    * - static drop on the worse rail, lane / top
-     - 0.055% (VSS) / 0.187% (VDD, at output buffer 2)
-     - 0.050% / 0.172%
+     - 0.068% (VSS) / 0.187% (VDD, at output buffer 2)
+     - 0.063% / 0.172%
 
-Compact misses the own clock check's insertion window at the late end, so it is not signed off
-either: at slow 10 ``clk_smp`` registers reach up to 5.355 ns and 10 ``scan_clk`` registers up to
-5.357 ns, against the window's end at 5.35 ns, the latest in the top's frame timer
-(``u_frame_timer.frame_number``). Every other own check passed on Compact, and its clock slew miss of
-release 3.2 is gone (113.29 ps at typ in the top's sign-off, against 150 ps). No hand-off views were
-written from Compact's release layouts either, so its hand-off checks, cases, chip example and pin
-comparison were not run on release 3.3. Run on its routed top, ``scripts/pin_order.py`` found the
-624 signal pins on Metal2 in B0's order and on the same edges.
+Every own check passed on Compact's release build, the clock check's insertion window included (at
+slow ``clk_smp`` 4.965 to 5.286 ns, ``clk_d2`` 5.067 to 5.157 ns, ``clk_d4`` 4.974 to 5.305 ns and
+``scan_clk`` 4.926 to 5.260 ns), so Compact has no miss. On the release build ``make PRODUCT=compact
+handoff`` wrote Compact's views, and its hand-off checks, cases, chip example and pin comparison
+passed, every compared slack within 0.05 ps of its sign-off run. The reference registers of its
+constraints lie within 4.3 ps of the sign-off's mean arrivals, and its 624 signal pins are on Metal2
+in B0's order and on the same edges.
 
 Power
 =====
@@ -948,47 +1073,38 @@ the lane's own run at the same grade.
      - VSS drop
    * - ``altair_cgt``, from the feed points
      - 125 MHz
-     - 174.39 mW
+     - 174.08 mW
      - 0.165% (1.98 mV, at output buffer 1)
-     - 0.070% (0.84 mV, at a leaf clock buffer near the east edge)
+     - 0.067% (0.80 mV, at a repair buffer in the north band over lane 2)
    * - ``altair_cgt``, from the feed points
      - 115 MHz
-     - 160.45 mW
-     - 0.152% (1.83 mV, at output buffer 1)
-     - 0.065% (0.78 mV, at the same clock buffer)
+     - 160.16 mW
+     - 0.152% (1.82 mV, at output buffer 1)
+     - 0.061% (0.74 mV, at the same buffer)
    * - ``cgt_lane``, from its TopMetal1 pins
      - 125 MHz
-     - 31.27 mW
-     - 0.057% (0.69 mV, at an input port buffer)
-     - 0.038% (0.46 mV, at a leaf clock buffer)
+     - 31.13 mW
+     - 0.054% (0.65 mV, at an input port buffer)
+     - 0.031% (0.37 mV, at a leaf clock buffer)
    * - ``cgt_lane``, from its TopMetal1 pins
      - 115 MHz
-     - 28.77 mW
-     - 0.053% (0.63 mV, at the same port buffer)
-     - 0.035% (0.42 mV, at the same clock buffer)
+     - 28.64 mW
+     - 0.050% (0.60 mV, at the same port buffer)
+     - 0.029% (0.34 mV, at the same clock buffer)
 
-Power scales with the clock. The workload takes the same energy at both grades (20.70 uJ for the top,
-3.71 uJ for a lane) and runs 8.7% longer at 115 MHz, and the drops scale with the power. Added, the
+Power scales with the clock. The workload takes the same energy at both grades (20.66 uJ for the top,
+3.70 uJ for a lane) and runs 8.7% longer at 115 MHz, and the drops scale with the power. Added, the
 top's and a lane's drops come to 0.22% of the supply at worst, at 125 MHz on VDD, against the 3%
-limit. Of the top's 174.39 mW at 125 MHz, 125.08 mW are drawn by the four lanes and 35.46 mW by the
+limit. Of the top's 174.08 mW at 125 MHz, 124.52 mW are drawn by the four lanes and 35.46 mW by the
 top's own SRAMs.
 
 What was not checked
 ====================
 
-- No hand-off views were written from release 3.3's layouts, so ``make handoff-check``, ``make
-  handoff-cases``, ``make handoff-example`` and ``make handoff-pins`` were not run on them, the
-  forwarded clocks' latency was not measured, the reference registers were not read, and the
-  abstract was not checked against the routed DEF. Only the pin order was read, from the routed
-  DEFs.
-- Release 3.3 is not signed off: its build was recorded but not run again with ``--release``, and
-  the own clock check misses the insertion window at both products' tops (Clocks, Altair-CGT
-  Compact).
-- The flat timing of release 3.3 was read at slow and fast only, from the own checks, and not at the
-  typical corner.
-- The hand-off's parasitics were last compared with the flow's on the release 3.0 build.
-- The spare tables under Spare cells are release 3.0's (B0) and release 3.1's (Compact), not release
-  3.3's.
+- After a reset, the start of every subchannel from phase 0 was simulated with a SYNC at edges 1, 2
+  and 3 of the NCO's first frame and with none, and judged about 19 frames later with every
+  increment at 0. Two SYNCs within the dividers' settling time were not tried, since the
+  specification does not define them.
 - The timing models were not compared with the netlists' timing. The shift models have not been read
   at the top.
 - The timing models are written at the 125 MHz grade only. The trial at 115 MHz was run on the top's
@@ -999,21 +1115,21 @@ What was not checked
 - The chip example under Clocks reads the slow and fast corners only, with one register on each side.
 - The forwarded clocks' latency is measured with the 20 fF load of the constraints. A chip whose load
   on ``clk_d2_out`` or ``clk_d4_out`` differs must time them flat or measure again.
-- The eight sign-off runs of the release build left no check unrun, but their notes name what the
-  checks leave out, for example the density rules in the design rule check and the inside of the
-  kit's SRAM macros. The antenna figures of the hand-off LEF were not checked against the layout.
+- The sign-off runs of the release build left no check unrun, but their notes name what the checks
+  leave out, for example the density rules in the design rule check and the inside of the kit's SRAM
+  macros. The antenna figures of the hand-off LEF were not checked against the layout.
 - The power figures leave out glitch power, because the workload's activity comes from a simulation
   without cell delays.
 - The static drops hold for the sign-off's activity and feed points only. No dynamic drop was run.
-- The paths behind the flat figures were read at 125 MHz from the own checks' tables, which name the
-  worst path of each pair of clocks and each lane's crossing, and the reset paths at the slow corner
-  only.
-- Crosstalk is neither repaired nor checked at the top: the router's coupling repairs are off
-  there, and no check of the sign-off or of the project measures coupling. This leaves open the
+- The paths behind the flat figures were traced on B0 at 125 MHz, at slow and fast, and the reset
+  paths at slow only. Compact's were not traced. The reference registers were read on both products
+  at both grades.
+- Crosstalk is neither repaired nor checked at the top: the router's coupling repairs are off there,
+  and no check of the sign-off or of the project measures coupling. This leaves open the
   asynchronous clears (``rst_n`` to every clear in test mode, and the lanes' ``rst_smp_n`` and
   ``rst_d4_n`` trees, which run long in the north band beside its east-west wires, where a coupled
   pulse could reset logic in mission mode) and the output buffers' SRAM inputs. In a trial on
   release 3.2 with the repairs on, the top's tree broke an antenna rule at a lane's ``clk_d4`` pin
   and the routing overflow around the output buffers grew (run record Repairs (release 3.2)). The
-  trial was not repeated on release 3.3. Each lane takes the repairs, on its resets and SRAM inputs
-  among others, but its coupling is not measured either.
+  trial was not repeated on releases 3.3 and 3.4. Each lane takes the repairs, on its resets and
+  SRAM inputs among others, but its coupling is not measured either.

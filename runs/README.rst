@@ -863,7 +863,7 @@ this table.
    * - release 3.4 build (repairs_3_4)
      - 44c0ca2, record ac59326
      - both products
-     - routed, recorded and signed off: all eight configurations SIGNOFF PASS with their goals met, every own check passed at both grades; hand-off views of both products written and checked; RELEASE_RESULT
+     - routed, recorded and signed off: all eight configurations SIGNOFF PASS with their goals met, every own check passed at both grades; hand-off views of both products written and checked; --release: all eight SIGNOFF PASS, own checks passed again
      - B0 +0.384 / +0.435, Compact +0.438 / +0.437
      - 0
      - B0 +0.066 / +0.016, Compact +0.059 / +0.111

@@ -121,7 +121,10 @@ Release build
 The release build is one clean clone of main at 44c0ca2, built with ``make signoff THREADS=8
 SIGNOFF_FLAGS=--record`` in 38 min 47 s. Its four final DEFs are byte for byte those of the
 development build of the same commit. All eight configurations gave SIGNOFF PASS with their goals
-met, and every own check passed at both grades in both products (record ac59326).
+met, and every own check passed at both grades in both products (record ac59326). The hand-off
+views of both products were then written in the same clone and every hand-off check and its bad-input
+case passed, and ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` at ac59326 gave SIGNOFF PASS for
+all eight configurations again, with every own check passed.
 
 .. list-table::
    :header-rows: 1
